@@ -1,0 +1,645 @@
+Landing-RRB specification
+=========================
+
+Landing-RRB is the egress rate rebalancer of a two-port 400GbE NIC. It debits
+every dequeued packet from a minimum and a maximum token bucket at each of three
+levels of a fixed tree, tells the scheduler when a node gains or loses
+eligibility, and every 8,192 cycles moves unused guarantee to backlogged
+siblings. The block is one flat level, ``rrb``, in ASAP7 at 1.2 GHz, with full
+scan, March C- memory BIST on all 28 macros and an IEEE 1149.1 TAP. Ports,
+registers and the ring packet format are given in the interface description
+(Landing-RRB interface, all sections). This document gives the behaviour, the
+number formats, the pipeline and the unit boundaries.
+
+Tree
+----
+
+The tree has a fan-out of eight at every level. Tenant ``t`` (0 to 1,023)
+belongs to group ``t[9:3]``, group ``g`` to class node ``g[6:3]`` and class node
+``n`` to port ``n[3]``, so the class field of a dequeue is ``t[8:6]`` and its
+port field ``t[9]``. The group, class and port fields of a dequeue are compared
+with the tenant. A dequeue whose fields disagree is still debited from its
+tenant's own ancestors, and it increments the saturating error counter
+``TREE_ERRORS``.
+
+The eight siblings of group ``g`` sit at entry ``g`` of the eight tenant banks
+(bank ``t[2:0]``, entry ``t[9:3]``), so eight rebalance lanes work on one group
+in the same cycle and their results are summed by one adder tree.
+
+Number formats
+--------------
+
+All arithmetic is fixed point in core clock cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Unit of the least significant bit
+     - Range
+   * - Tokens (bucket content)
+     - 26, signed
+     - 1/16 byte
+     - -2 MB to +2 MB
+   * - Bucket fill rate
+     - 20
+     - 2^-14 byte per cycle
+     - 0 to 64 bytes per cycle (614 Gb/s)
+   * - Estimator rate (EWMA, configured minimum and maximum)
+     - 15
+     - 2^-9 byte per cycle (18.75 Mb/s)
+     - 0 to 64 bytes per cycle
+   * - Timestamp
+     - 17
+     - one cycle
+     - modulo 131,072
+   * - Byte count
+     - 17
+     - 16 bytes
+     - modulo 2 MB
+   * - Bucket depth (register)
+     - 21
+     - one byte
+     - 0 to 2 MB - 1
+   * - Packet length
+     - 15
+     - one byte
+     - 0 to 32,767
+
+An estimator rate ``r`` is the bucket fill rate ``r << 5``. A byte count
+difference taken over one rebalance period of 8,192 cycles is, without scaling,
+a rate in estimator units, because 16 bytes / 8,192 cycles is 2^-9 byte per
+cycle. A dequeue adds ``(length + 8) >> 4`` to its tenant's byte count, which
+rounds to the nearest 16 bytes.
+
+Buckets
+-------
+
+Every node (tenant, group, class node) has a minimum bucket and a maximum
+bucket. Each bucket has tokens, a fill rate and a depth. The depth is set per
+level and per kind by the six depth registers; the cap of a bucket is
+``depth * 16`` in token units.
+
+Refill
+~~~~~~
+
+An operation accepted in cycle ``c`` on a bucket last updated at timestamp
+``s`` refills it by::
+
+    elapsed = (c - s) mod 2^17
+    refill  = min((rate * elapsed) >> 10, 2^26 - 1)
+
+The timestamp written back is ``c mod 2^17``. The background refresh keeps
+``elapsed`` below 2^16 for every entry (see the slot budget), and the testbench
+asserts that no refill sees an elapsed time of 2^16 or more.
+
+Debit and saturation
+~~~~~~~~~~~~~~~~~~~~
+
+A dequeue of ``length`` bytes (``L = length * 16`` token units) on a bucket
+holding ``tokens`` sets::
+
+    tokens' = max(min(tokens + (refill - L), cap - L), -2^25)
+
+Both ``refill - L`` and ``cap - L`` are formed a cycle ahead of the sum, so the
+single-cycle loop is a select, one add, a compare and a select. Taking the
+minimum against ``cap - L`` rather than saturating ``tokens + refill`` first
+gives the right result when the bucket is at its cap: with cap 10,000, tokens
+9,000, refill 5,000 and length 1,500 the bucket holds 8,500. A maintenance
+operation applies the same formula with ``L = 0``.
+
+Eligibility and hysteresis
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bucket has an ok bit that is kept in the bucket word. After an update:
+
+* an ok bucket becomes not ok when its tokens are below zero;
+* a bucket that is not ok becomes ok when its tokens reach
+  ``MAX_FRAME * 16`` or more;
+* otherwise the bit keeps its value.
+
+The node state is the pair ``(min_ok, max_ok)``. A change of the pair is
+reported as an eligibility word ``{level, node, min_ok, max_ok, cause}``. The
+cause is 0 for a dequeue, 1 for a refill by a sweep, a refresh, a wake-up of a
+group or the per-cycle refill of a class node, 2 for a rate rewrite from the
+rebalance, and 3 for a configuration write or the initialization. Because a
+bucket served at its cap must refill a full frame before it becomes ok again, a
+node changes state about twice per bucket depth, not twice per packet.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Count
+     - Word
+     - Instances
+   * - Tenant buckets
+     - fakeregfile_128x64 (1R1W)
+     - 16, eight banks of two
+     - bucket word, 128 bits
+     - ``g_bank[b].u_bucket_lo``, ``g_bank[b].u_bucket_hi``
+   * - Group buckets
+     - fakeregfile_128x64
+     - 2
+     - bucket word, byte count zero
+     - ``u_group_lo``, ``u_group_hi``
+   * - Tenant estimators and limits
+     - fakeram7_128x64 (single port)
+     - 8
+     - estimator word, 64 bits
+     - ``g_bank[b].u_estimator``
+   * - Group limits
+     - fakeram7_128x64
+     - 1
+     - estimator word, count fields unused
+     - ``u_group_limits``
+   * - Water-filling scratch
+     - fakeram7_128x64
+     - 1
+     - per-group results
+     - ``u_scratch``
+
+Class-node state (tokens, rates, ok bits, limits and EWMA of the 16 nodes) is
+held in flops.
+
+The bucket word is, from bit 127 down: ``max_ok``, ``min_ok``,
+``byte_count[16:0]``, ``stamp[16:0]``, ``max_rate[19:0]``, ``min_rate[19:0]``,
+``max_tokens[25:0]``, ``min_tokens[25:0]``. Bits 63 to 0 are held in the low
+macro and bits 127 to 64 in the high macro of the pair, which are always read
+and written together. The estimator word is, from bit 63 down: ``missed[1:0]``,
+``ewma[14:0]``, ``cfg_max[14:0]``, ``cfg_min[14:0]``, ``last_count[16:0]``. The
+SystemVerilog package ``rrb_pkg`` defines both as packed structures.
+
+The read port of a 1R1W macro registers its address at the rising edge and
+gives data 218 ps later. A read of an entry at the edge that also writes it
+gives an undefined word, and the design never relies on it.
+
+Debit pipeline
+--------------
+
+Each of the nine bucket memories (eight tenant banks and the group memory) has
+one update pipeline, ``bucket_pipe``, which is shared by the dequeue path and
+the memory's maintenance path. Dequeues and maintenance operations therefore
+run through the same stages and the same forwarding network, and operations on
+one entry are ordered by their issue cycle whichever path issued them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - D0
+     - Input register with a two-entry skid buffer, so ``deq_ready`` comes from
+       a flop. Tree-field check. Issue to the tenant bank ``t[2:0]``, the group
+       memory and the class node.
+   * - D1
+     - Slot arbitration per memory, address through the MBIST input mux to the
+       macros; the read edge closes D1. Compare of the entry against the
+       operations in D2 to D6 of the same memory. Class-node debit from flops
+       starts.
+   * - D2
+     - Macro data into a register, nothing else.
+   * - D3, D4
+     - Elapsed time and the two rate multiplies, split over two cycles;
+       ``refill - L`` and ``cap - L`` formed in D4.
+   * - D5
+     - Forwarding select, ``min(select + (refill - L), cap - L)`` with the floor,
+       and the ok-bit update: the only single-cycle loop.
+   * - D6
+     - Write back (the write edge closes D6); eligibility changes go to
+       ``elig_queue``.
+   * - D7
+     - ``elig_queue`` and the output register.
+
+Forwarding
+~~~~~~~~~~
+
+An operation accepted up to five cycles after another on the same entry must
+not use the word that it reads from the macro, because the predecessor has not
+written it yet. Each D5 result is kept with its entry until it has been written
+(a five-deep history), and the D5 select takes the tokens of the newest older
+operation on the same entry, or the macro word when there is none. Back-to-back
+operations on one entry take the result of the previous D5 without a stall.
+
+The whole word is forwarded, not the tokens alone:
+
+* The timestamp of the predecessor is its acceptance cycle, which is known at
+  D1, so the refill of a forwarded operation is computed from it in D3.
+* The rates of the predecessor are its read rates, or its new rates if it
+  carries a rate rewrite. Both are known when the predecessor reaches D2, which
+  is in time for the successor's D3 multiply.
+* The byte count has its own single-cycle add in D5, forwarded like the
+  tokens.
+* The ok bits are forwarded with the tokens.
+
+Maintenance operations
+~~~~~~~~~~~~~~~~~~~~~~
+
+A maintenance operation (``maint_op_t``) names an entry and may carry new rates.
+It refills both buckets up to its acceptance cycle at the rates in force (the
+old rates), writes the refilled tokens and the timestamp, writes the new rates
+when it carries them, and reports the updated word. A read-only operation
+writes nothing and reports the word as the D5 select sees it. The same
+operation serves as rate rewrite, byte-count capture, sweep of an ineligible
+entry and timestamp refresh.
+
+Slot budget
+~~~~~~~~~~~
+
+Every dequeue reads its tenant bank and the group memory in D1 and writes both
+in D6, and has priority on both. A memory is free for maintenance only in a
+cycle in which no dequeue reads it. A forwarded read frees nothing, because the
+forwarded operation still writes in D6 and each macro has one write port.
+
+A maintenance operation that has waited 16 cycles makes D0 issue no dequeue
+for one cycle (a steal), and ``deq_ready`` is dropped one cycle ahead so that
+the skid buffer takes nothing it cannot issue. At most one steal happens in any
+128 cycles, and every waiting maintenance operation is served in the stolen
+cycle. An accepted dequeue is never held by a steal. This leaves 127 of 128
+cycles for dequeues (1.1906 G events/s against the 1.19 Gpps needed).
+
+The background refresh issues one maintenance operation for every entry of a
+memory within 16,384 cycles when the memory has no other free slot, which keeps
+the elapsed time of every entry below 2^16 cycles.
+
+Merging a rewrite into a dequeue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a dequeue reads a tenant entry that has a rate rewrite pending, the owning
+lane may supply the new rates for that entry exactly three cycles after the
+dequeue's D1. The dequeue then refills at the old rates as usual and writes the
+new rates, and the rewrite is complete. A lane that cannot supply the rates in
+time leaves the rewrite pending.
+
+Class nodes
+~~~~~~~~~~~
+
+The 16 class nodes are refilled every cycle by their rate (no multiply), and a
+dequeue debits its class node in D1 to D3. The class eligibility word of a
+dequeue leaves from the D3 compare, so that a dequeue accepted in cycle 0 shows
+all three of its words by cycle 8 when the output is ready and nothing is
+waiting.
+
+Group wake-up
+~~~~~~~~~~~~~
+
+Group buckets are read by every dequeue, so their memory has almost no free
+slots and no sweep can refresh an ineligible group. ``group_wake`` instead
+computes, from the D5 result of every group operation that leaves a bucket not
+ok, the cycle at which that bucket reaches ``MAX_FRAME * 16`` tokens at its
+current rate, and holds it in flops. When the cycle comes it reports the group
+as eligible with cause 1 and marks the bucket as woken, so that the next D5 of
+that group treats the bucket as ok. A group with rate zero is never woken.
+
+Eligibility queue
+-----------------
+
+``elig_queue`` keeps, for each of the 1,168 nodes, the state last sent and one
+pending word with the latest state and cause. A change that returns a node to
+the state last sent drops its pending word. Words whose state has a bit falling
+relative to the state last sent are sent before words that only rise. Among
+pending words of one kind the order is free. One word leaves per cycle when
+``elig_ready`` is high. A change arriving when nothing is pending and the
+output register is free or being emptied goes straight to the output register.
+No change is ever lost, however long ``elig_ready`` stays low, and the queue
+never holds ``deq_ready`` low.
+
+Backlog
+-------
+
+Backlog events write the 2-bit state of a tenant into flops, one event per
+cycle, always taken. A tenant counts as backlogged for the rebalance when its
+state is 1 (backlogged and not paused). A group is backlogged when any of its
+tenants is, and a class node when any of its groups is. When a dequeue and a
+backlog event name one tenant in the same cycle, they act independently: the
+dequeue is debited and the backlog state takes the event's value.
+
+Rebalance
+---------
+
+Every 8,192 cycles, counted from the end of the initialization, the
+rebalance engine runs once. For each group in turn, the lanes read the
+estimator words, the backlog state and the captured byte counts of the group's
+eight tenants, update the EWMA, run the water-filling and post the new rates
+as rewrites to their banks.
+
+Estimator update
+~~~~~~~~~~~~~~~~
+
+For a tenant whose byte count was captured since the last rebalance, with
+``delta = (count - last_count) mod 2^17`` and ``m`` the missed-period count::
+
+    measured = min(delta / (m + 1), 2^15 - 1)
+    ewma'    = ewma + ((measured - ewma) >>> EWMA_SHIFT)
+    last_count' = count,  missed' = 0,  dirty' = 0
+
+The division is an integer division rounded down, and ``>>>`` an arithmetic
+shift rounded toward minus infinity. A tenant that was not debited since its
+last capture (its dirty bit is clear) has ``measured = 0`` without a read. A
+dirty tenant whose count could not be captured in time keeps its EWMA and its
+dirty bit, and its missed count is incremented (saturating at 3). The lanes
+never wait for a capture. Captures are served oldest first.
+
+The measured rate of a group is the sum of its tenants' measured rates, where a
+tenant that was not captured contributes its EWMA. The measured rate of a class
+node is the sum of its groups' measured rates. Groups and class nodes update
+their own EWMA from these sums by the same formula.
+
+Water-filling
+~~~~~~~~~~~~~
+
+The same procedure runs for the eight tenants of each group, the eight groups
+of each class node and the eight class nodes of each port. For child ``i`` with
+guarantee ``G = min(cfg_min, cfg_max)``, maximum ``M = cfg_max``, EWMA ``E`` and
+backlog flag ``B``::
+
+    alloc_i = B_i ? G_i : min(E_i, G_i)
+    pool    = sum of (G_i - alloc_i)
+    open_i  = B_i and alloc_i < M_i
+    repeat up to four passes:
+        n = number of open children
+        stop if n = 0 or pool = 0
+        share = pool / n                      (rounded down)
+        stop if share = 0
+        for each open child:
+            give_i  = min(share, M_i - alloc_i)
+            alloc_i = alloc_i + give_i
+            pool    = pool - give_i
+            open_i  = alloc_i < M_i
+
+The new minimum fill rate of child ``i`` is ``alloc_i << 5`` and its maximum
+fill rate ``M_i << 5``. A rewrite whose rates equal the rates in force is
+skipped, but its tenant is still captured. Water-filling moves guarantee only
+among siblings, so the three levels need no result from one another within a
+period.
+
+Schedule
+~~~~~~~~
+
+At eight lanes lane ``b`` owns tenant bank ``b`` and estimator macro ``b``. At
+``LANES`` below eight, lane ``l`` owns banks ``l``, ``l + LANES`` and so on, and
+serves ``8 / LANES`` siblings of each group. The lanes take ``56 / LANES``
+cycles per group, pipelined so that several groups are in flight, which is
+``7,168 / LANES`` cycles for the 128 groups. The group engine follows one class
+node behind and runs the class level from flops at the end. The whole rebalance,
+from its start to the hand-off of the last new rate, finishes within
+``8,192 / LANES`` cycles (1,024 at eight lanes). Loading the rates into the
+buckets then follows the slot budget.
+
+A rate rewrite that waits for a slot is kept as a pending bit per tenant in its
+lane. Its rates are derived again, from the estimator word and the group's
+water-filling result in the scratch memory, when a free slot or a dequeue of
+that tenant comes. On a bank that dequeues saturate, the new rates therefore
+load within one period for every tenant that dequeues, and in the stolen slots
+for the others.
+
+Configuration reaches an estimator or group-limits word only outside the
+rebalance window, so no ring write is lost to a lane's write-back. A ring
+access to these words that arrives during a rebalance waits in the station,
+which holds one request and answers a second with a retry response. A
+configuration write of a tenant's, group's or class node's limits also posts a
+rewrite of that node with ``min = cfg_min << 5`` and ``max = cfg_max << 5`` and
+cause 3, which the next rebalance refines.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in func, capture and mbist
+     - Period in shift
+   * - ``clk``
+     - ``clk``
+     - 0.833 ns
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 4.0 ns
+     - 10 ns
+   * - ``tck``
+     - ``tck``
+     - 20 ns
+     - 20 ns
+
+The three clocks are asynchronous in functional use. The modes are ``func``,
+``shift`` (scan shift at 100 MHz on ``clk`` and ``ring_clk``, driven in phase by
+the tester), ``capture`` (at-speed capture at 1.2 GHz with ``scan_en`` low) and
+``mbist`` (March C- at 1.2 GHz, started and read through the TAP).
+
+Each domain has its own reset (``rst_n``, ``ring_rst_n``, ``trst_n``). The core
+reset is sampled by a two-flop synchronizer in both directions. When the
+synchronized reset asserts, ``deq_ready`` and ``elig_valid`` fall at that clock
+edge from their own flops, and the logic behind them is reset from the next
+edge, so that a transfer is either taken by logic that is not in reset or not
+taken at all, and the scheduler never sees these outputs change between
+edges. ``clk`` must run for at least four cycles while ``rst_n`` is low. The
+ring and TAP resets are asserted asynchronously and released through a
+two-flop synchronizer. Functional flops use the synchronized reset
+synchronously, so that every one of them can be a scan flop. In test mode
+(``SCAN_MODE``) the synchronizers are bypassed and the tester drives the resets
+directly.
+
+What a reset of one domain alone does:
+
+* Core reset: every core register and every memory entry returns to its
+  initial value (configuration included). While the core is in reset or
+  initializing, ``deq_ready`` and ``elig_valid`` are low, backlog events are
+  dropped, and the ring station answers accesses to core state with an error
+  response. After the reset the initialization writes every entry of the 28
+  macros (tokens at the cap, ok bits set, rates, counts and estimator words
+  zero, timestamps at the current cycle), which takes 128 cycles plus the
+  pipeline, and then reports the state of all 1,168 nodes with cause 3. The
+  queue manager must resend its backlog state after a core reset.
+* Ring reset: the station drops any request it holds and forwards nothing
+  while in reset (``ring_out_valid`` low). The core keeps running on its
+  configuration. An access that was in flight to the core completes there, and
+  its response is discarded.
+* TAP reset: the TAP returns to Test-Logic-Reset, the instruction becomes
+  IDCODE, and test mode and the MBIST start bit clear.
+
+Leaving MBIST (the start bit cleared after a run) starts the initialization
+again, because March C- leaves the macros holding its last pattern.
+
+Test
+----
+
+All flops but the TAP's are on 32 scan chains of equal length (within 1%),
+stitched by placement with no hop over 30 um. A chain that crosses from ``clk``
+to ``ring_clk`` flops gets a lockup latch (DLLx1) at the crossing, and no chain
+ends on the first stage of a synchronizer. Clock gates are ICG cells whose SE
+pin is tied to ``scan_en``. ``SCAN_MODE`` sets test mode. ``MBIST_CTRL`` starts
+March C- on all 28 macros at once (the 1R1W macros write through W and read
+through R), and ``MBIST_STATUS`` returns done and 28 fail bits. Start and done
+cross between ``tck`` and ``clk`` through synchronizers, and the fail bits cross
+as held data qualified by done.
+
+March C- runs the elements ``up(w0)``, ``up(r0, w1)``, ``up(r1, w0)``,
+``down(r0, w1)``, ``down(r1, w0)``, ``up(r0)`` over the 128 words with all-zero
+and all-one data. A read that returns a wrong bit sets the macro's sticky fail
+flag. The fail bit order is given in the interface description (Landing-RRB
+interface, TAP).
+
+Unit boundaries
+---------------
+
+The top ``rrb`` instantiates the 28 memory wrappers, the reset synchronizers,
+and the units below. Memory index ``m`` is 0 to 7 for the tenant banks and 8
+for the group memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``debit``
+     - clk
+     - Dequeue input, skid buffer, tree check, issue, the nine
+       ``bucket_pipe`` instances with ``slot_arbiter``, forwarding and the
+       eligibility compare.
+   * - ``class_state``
+     - clk
+     - The 16 class nodes in flops, refilled every cycle and debited in D1 to
+       D3.
+   * - ``backlog``
+     - clk
+     - 1,024 x 2 bits of backlog state, one write per cycle, read one group
+       at a time.
+   * - ``lane[0..LANES-1]``
+     - clk
+     - EWMA and tenant water-filling, dirty and pending bits, captures, and the
+       maintenance requests for the banks the lane owns.
+   * - ``lane_sum``
+     - clk
+     - Pipelined adder tree of the lanes' per-group results.
+   * - ``group_engine``
+     - clk
+     - Group and class EWMA and water-filling, maintenance requests for the
+       group memory, class limits in flops.
+   * - ``slot_arbiter``
+     - clk
+     - Per-memory slot grant between dequeues and maintenance, and the steal
+       limit.
+   * - ``group_wake``
+     - clk
+     - Recovery cycle of each ineligible group bucket, in flops.
+   * - ``elig_queue``
+     - clk
+     - Pending state of the 1,168 nodes and the output register.
+   * - ``rebalance_ctrl``
+     - clk
+     - Period counter, group sequence, rebalance window and its cycle count.
+   * - ``cfg``
+     - clk
+     - Configuration registers and accesses from the ring to memories and
+       registers.
+   * - ``ring_station``
+     - ring_clk
+     - Ring forwarding, packet decode, the request hand-off into ``clk`` and
+       the response insertion.
+   * - ``tap``
+     - tck
+     - IEEE 1149.1 controller with BYPASS, IDCODE, SCAN_MODE, MBIST_CTRL and
+       MBIST_STATUS.
+   * - ``mbist``
+     - clk
+     - One March C- sequencer for the 28 macros, a collar per macro, 28 sticky
+       fail flags.
+
+Maintenance interface (lanes and group engine to ``debit``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the nine memories has one port of this kind. The requester holds
+``mnt_valid`` and ``mnt_op`` until ``mnt_ready`` is high in the same cycle;
+the operation is then in D1 in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction (seen from ``debit``)
+     - Meaning
+   * - ``mnt_valid[m]``
+     - in
+     - a maintenance operation is offered for memory m
+   * - ``mnt_op[m]``
+     - in
+     - ``maint_op_t``: entry, new rates and their flag, read-only flag, cause,
+       owner
+   * - ``mnt_ready[m]``
+     - out
+     - the operation is taken in this cycle
+   * - ``rpt_valid[m]``
+     - out
+     - an operation on memory m is in D6 (one cycle, dequeues included)
+   * - ``rpt_debit[m]``
+     - out
+     - the reported operation is a dequeue
+   * - ``rpt_entry[m]``
+     - out
+     - its entry
+   * - ``rpt_owner[m]``
+     - out
+     - the owner field of a maintenance operation
+   * - ``rpt_word[m]``
+     - out
+     - the bucket word as written (``bucket_t``)
+   * - ``dq_issue_valid[m]``
+     - out
+     - a dequeue reads memory m in this cycle (its D1)
+   * - ``dq_issue_entry[m]``
+     - out
+     - its entry
+   * - ``merge_valid[m]``
+     - in
+     - three cycles after ``dq_issue_valid``: new rates for that dequeue
+   * - ``merge_min_rate[m]``, ``merge_max_rate[m]``
+     - in
+     - the rates to write
+
+A second port of the same kind per memory (``cfg_mnt_*``) carries the
+read-only operations of ``cfg``, which are served after the lane's.
+
+Other boundaries
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - ``backlog``
+     - lanes, group engine
+     - ``bklg_group_sel[6:0]`` in; ``bklg_group_state[15:0]`` (two bits a
+       tenant, tenant ``8g + i`` at bits ``2i+1:2i``) out in the next cycle;
+       ``bklg_group_any[127:0]`` and ``bklg_class_any[15:0]`` out
+   * - group engine
+     - ``class_state``
+     - ``cls_rate_valid``, ``cls_rate_node[3:0]``, ``cls_min_rate[19:0]``,
+       ``cls_max_rate[19:0]``
+   * - ``cfg``
+     - every unit
+     - ``max_frame[14:0]``, six depths ``[20:0]``, ``ewma_shift[2:0]``,
+       ``rebalance_enable``, ``sweep_enable``
+   * - ``cfg``
+     - rebalance (lanes and group engine)
+     - limit access: ``lim_req_valid``, ``lim_req_write``,
+       ``lim_req_addr[11:0]`` (the offset in the limits region),
+       ``lim_req_wdata[15:0]``, ``lim_req_ready``; ``lim_rsp_valid``,
+       ``lim_rsp_data[31:0]``. ``lim_req_ready`` stays low during a rebalance.
+   * - top
+     - every clk unit
+     - ``init_start`` (one cycle), ``init_done`` from each owner of memories
+   * - ``mbist``
+     - memory wrappers
+     - ``test_active``; common March address, data and enables; each
+       wrapper's read data back to its collar
