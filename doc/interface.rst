@@ -310,7 +310,8 @@ read-only registers or unknown addresses get an error response.
      - STATUS
      - R
      - 
-     - bit 0 initialization done, bit 1 rebalance in progress
+     - bit 0 initialization done, bit 1 rebalance in progress, bits 11:8
+       the number of lanes
    * - 0x00003
      - TREE_ERRORS
      - RW

@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in
+writing it, each working concrete cases through it. The table keeps every fault
+that was shown with a failing case, and the fix that the specification now
+carries. Rows R1 to R11 come from the first review and S1 to S5 from the second.
+The last column names the test or run that covers the row; where that test is
+not yet passing, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two operations on one entry accepted five cycles apart. The second reads
+       at the edge that writes the first, outside a compare that spans D1 to
+       D4, so the first debit is lost. A rotation over five tenants loses every
+       other debit, and the same holds between a dequeue and maintenance.
+     - serious
+     - One update pipeline per memory, shared by dequeues and maintenance, with
+       a five-deep history of D5 results and a compare against D2 to D6.
+     - Pipeline model check (distance five case); bench run ``hazards``
+       (distances 1 to 6, dequeues and maintenance mixed)
+   * - R2
+     - One maintenance operation per cycle cannot carry 1,024 tenant and 128
+       group rewrites plus sweeps in 1,024 cycles. The group memory is read by
+       every dequeue and has about 65 free slots a period at 1.19 Gpps, and a
+       forwarded read frees no write slot.
+     - serious
+     - A maintenance path per bank and one for the group memory; rewrites are
+       posted without waiting; a rewrite merges into a dequeue of its entry;
+       a steal drops ``deq_ready`` a cycle ahead, at most once in 128 cycles.
+     - Message model check; bench run ``rewrite`` (every rate changed under
+       line-rate spread traffic, and traffic on one bank)
+   * - R3
+     - A rewrite skipped for unchanged rates also skipped the capture, so a
+       converged tenant's estimator froze and its counter overflowed; an idle
+       entry was never touched and its timestamp wrapped.
+     - serious
+     - Free-running byte counts captured every period, a dirty bit for idle
+       tenants, only the rate write skipped, and a refresh of every entry
+       within half the timestamp range.
+     - Bench run ``converge``; elapsed-time assertion in the bench; model check
+       at reduced timestamp width
+   * - R4
+     - One dequeue drives tenant, group and class below zero together; three
+       words leave in cycles 8, 9 and 10 against the 8-cycle bound, and a steal
+       that held an accepted event added a cycle.
+     - serious
+     - Tenant and group words from the D5 compare, the class word from flops
+       in D3, a direct load of the output register, and no steal ever holds an
+       accepted event.
+     - Bench run ``burst``; goal on ``bench_max_elig_latency_cycles``
+   * - R5
+     - Eligibility by sign makes a node at its cap change twice per packet;
+       eighty capped tenants need 2.38 G words/s against 1.2 G/s out.
+     - serious
+     - Hysteresis at one maximum frame of tokens, one pending word per node,
+       falling words first, no change lost, ``deq_ready`` never held by the
+       output.
+     - Bench run ``capped`` with long ``elig_ready`` stalls
+   * - R6
+     - Thirty-two groups capped at 10 Gb/s need about 19.5 M recovery sweeps
+       a second, but the group memory gives at most 10 M, so they reach about
+       half their rate.
+     - serious
+     - ``group_wake`` computes each ineligible group bucket's recovery cycle
+       and reports it without a memory access.
+     - Bench run ``groups``
+   * - R7
+     - A ring write of a tenant's maximum lands between a lane's read and
+       write-back of its estimator word, and the old limit returns.
+     - serious
+     - Limits are written only outside the rebalance window; the station holds
+       one request and answers a second with a retry.
+     - Bench run ``config``
+   * - R8
+     - ``rst_n`` asserts just after an edge with ``deq_valid`` high, and a
+       ready from a synchronously reset flop takes a transfer while the logic
+       is in reset.
+     - serious
+     - Superseded by S5: the reset is synchronized on assertion too, the
+       handshakes fall from their flops at the first edge and the logic is
+       reset from the next.
+     - Bench run ``resets``
+   * - R9
+     - Eight cycles per group use the whole 1,024-cycle bound and leave no room
+       for the drain, the last class node and the class level.
+     - serious
+     - Seven cycles per group (896), the rest in the remaining 128; 56/L cycles
+       per group at L lanes.
+     - ``FIGURE rebalance_cycles`` of the workload run; goal on
+       ``rebalance_lane_cycles``
+   * - R10
+     - Saturating ``tokens + refill`` at the cap before the debit: with cap
+       10,000, tokens 9,000, refill 5,000 and length 1,500 it gives 10,000
+       instead of 8,500.
+     - moderate
+     - ``min(tokens + (refill - L), cap - L)``, both terms formed in D4.
+     - Reference model test of the example; bench scoreboard at full buckets
+   * - R11
+     - The size split put 53,000 instances outside the lanes, which gives
+       61,000 at two lanes against the stated 55,000.
+     - moderate
+     - About 5,000 instances a lane and 45,000 fixed, checked by synthesis at
+       eight and at two lanes.
+     - First synthesis at both lane counts, in the run records
+   * - S1
+     - The history held only tokens and the timestamp. Two 64-byte packets of
+       one tenant in cycles 0 and 1 both read count 1,000 and both write
+       1,064; a rewrite in cycle 0 is overwritten by a dequeue of cycle 3 that
+       read the old rates.
+     - serious
+     - The whole word is forwarded: rates in time for the D3 multiply, the
+       byte count through its own add in D5, ok bits with the tokens.
+     - Pipeline model check with the tokens-only variant kept as a failing
+       fault; bench run ``hazards``
+   * - S2
+     - A core reset alone clears the last-sent state while the scheduler runs
+       on, leaves old timestamps in the SRAMs against a restarted counter,
+       and after power-up or MBIST leaves random or March data as tokens and
+       rates.
+     - serious
+     - After a core reset or MBIST every macro entry is initialized while
+       ``deq_ready`` is low, then all 1,168 node states are sent; the queue
+       manager resends its backlog.
+     - Bench run ``resets``
+   * - S3
+     - Two tenants saturate bank 0, so the other 126 dirty tenants there cannot
+       be captured within the 1,024-cycle rebalance; waiting takes about
+       16,000 cycles and a zero gives away guarantee in use.
+     - serious
+     - The lanes never wait for a capture; an uncaptured tenant keeps its EWMA
+       and dirty bit, and its next capture divides the difference by the
+       periods missed; captures oldest first.
+     - Bench run ``rewrite`` (traffic on one bank)
+   * - S4
+     - With bank 0 saturated, about 119 rewrites must wait with two rates each,
+       about 4,760 flops, and a small store either stalls the lane or drops
+       rates.
+     - serious
+     - A pending bit per tenant; the rates are derived again from the
+       estimator word and the group's result in the scratch memory when a slot
+       or a dequeue comes.
+     - Bench run ``rewrite`` (traffic on one bank)
+   * - S5
+     - ``deq_ready`` and ``elig_valid`` gated by the asynchronous reset change
+       at any time, inside the setup and hold window of the scheduler's flops,
+       so the scheduler can record a transfer that the block never saw.
+     - serious
+     - Reset assertion is synchronized too; both outputs fall from flops at an
+       edge and the logic is reset from the next edge.
+     - Bench run ``resets``; the outputs are timed as registered ports in
+       every mode
