@@ -1,0 +1,1100 @@
+module group_engine
+  import rrb_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic clk,
+  input  logic rst,
+
+  input  logic [2:0] ewma_shift,
+
+  // initialization
+  input  logic init_start,
+  output logic init_done,
+
+  // rebalance window
+  input  logic rebalance_active,
+  output logic engine_done,
+
+  // group sums and tenant results
+  input  logic group_meas_valid,
+  input  logic [6:0] group_meas_group,
+  input  logic [17:0] group_meas_sum,
+  input  logic result_valid,
+  input  logic [6:0] result_group,
+  input  logic [EST_RATE_W-1:0] result_share,
+  input  logic [7:0] result_backlog,
+
+  // backlog
+  input  logic [GROUPS-1:0] bklg_group_any,
+  input  logic [CLASSES-1:0] bklg_class_any,
+
+  // scratch macro and the lanes' reads of it
+  output logic scr_ce,
+  output logic scr_we,
+  output logic [6:0] scr_addr,
+  output logic [63:0] scr_wdata,
+  input  logic [LANES-1:0] lane_scr_req_valid,
+  input  logic [LANES-1:0][6:0] lane_scr_req_group,
+  output logic [LANES-1:0] lane_scr_grant,
+  output logic [LANES-1:0] lane_scr_rsp_valid,
+  output logic scr_merge_valid,
+  output logic [6:0] scr_merge_group,
+  input  logic [63:0] scr_rdata,
+
+  // group limits macro
+  output logic glim_ce,
+  output logic glim_we,
+  output logic [6:0] glim_addr,
+  output estimator_t glim_wdata,
+  input  estimator_t glim_rdata,
+
+  // group memory maintenance
+  output logic mnt_valid,
+  output maint_op_t mnt_op,
+  input  logic mnt_ready,
+  input  logic dq_issue_valid,
+  input  logic [6:0] dq_issue_entry,
+  output logic merge_valid,
+  output logic [RATE_W-1:0] merge_min_rate,
+  output logic [RATE_W-1:0] merge_max_rate,
+
+  // class rates to class_state
+  output logic cls_rate_valid,
+  output logic [3:0] cls_rate_node,
+  output logic [RATE_W-1:0] cls_min_rate,
+  output logic [RATE_W-1:0] cls_max_rate,
+
+  // limit access from cfg
+  input  logic lim_valid,
+  input  logic lim_write,
+  input  logic lim_class,
+  input  logic [6:0] lim_index,
+  input  logic [1:0] lim_field,
+  input  logic [EST_RATE_W-1:0] lim_wdata,
+  output logic lim_busy,
+  output logic lim_rsp_valid,
+  output logic [31:0] lim_rsp_data
+);
+
+  localparam logic [14:0] RATE_MAX = 15'h7fff;
+  localparam logic [17:0] RECIP_3 = 18'd174763;
+  localparam logic [17:0] RECIP_5 = 18'd52429;
+  localparam logic [17:0] RECIP_7 = 18'd149797;
+
+  // scratch word fields
+  localparam int SCRATCH_SHARE = 0;
+  localparam int SCRATCH_BACKLOG = 15;
+  localparam int SCRATCH_HEADROOM = 23;
+  localparam int SCRATCH_UNUSED = 38;
+  localparam int SCRATCH_GROUP_BACKLOG = 53;
+
+  function automatic logic [14:0] min_rate15(input logic [14:0] a, input logic [14:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic logic [14:0] headroom_of(input logic [14:0] cfg_min, input logic [14:0] cfg_max);
+    return (cfg_min < cfg_max) ? cfg_max - cfg_min : 15'd0;
+  endfunction
+
+  // initialization
+  logic init_active;
+  logic [6:0] init_address;
+  logic running;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_active <= 1'b0;
+      init_done <= 1'b0;
+      init_address <= '0;
+    end else if (init_start) begin
+      init_active <= 1'b1;
+      init_done <= 1'b0;
+      init_address <= '0;
+    end else if (init_active) begin
+      init_address <= init_address + 7'd1;
+      if (init_address == 7'd127) begin
+        init_active <= 1'b0;
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  assign running = init_done && !init_start;
+
+  // group limits port, bit k of the reservation marks a write k cycles ahead
+  logic [3:2] glim_reserved;
+  logic glim_write_now;
+  logic glim_read_ewma;
+  logic glim_read_final;
+  logic glim_read_config;
+  logic glim_read_merge;
+  logic glim_read_pending;
+
+  // group ewma, one group at a time
+  logic meas_hold_valid;
+  logic [6:0] meas_hold_group;
+  logic [17:0] meas_hold_sum;
+  logic [2:0] ewma_phase;
+  logic [6:0] ewma_group;
+  logic [17:0] ewma_sum;
+  estimator_t ewma_word;
+  logic signed [16:0] ewma_shifted;
+  logic [14:0] ewma_guarantee;
+  logic [14:0] ewma_headroom;
+  logic [14:0] ewma_capped;
+  logic ewma_backlog;
+  logic ewma_write_glim;
+  logic head_hold_valid;
+  logic [6:0] head_hold_group;
+  logic [14:0] head_hold_headroom;
+  logic [14:0] head_hold_unused;
+  logic head_hold_backlog;
+  logic head_write;
+
+  logic [14:0] ewma_measured;
+  logic signed [16:0] ewma_difference;
+
+  assign ewma_measured = (ewma_sum > 18'(RATE_MAX)) ? RATE_MAX : ewma_sum[14:0];
+  assign ewma_difference = 17'(ewma_measured) - 17'(ewma_word.ewma);
+
+  always_ff @(posedge clk) begin
+    if (rst || init_start) begin
+      meas_hold_valid <= 1'b0;
+      ewma_phase <= '0;
+      head_hold_valid <= 1'b0;
+    end else begin
+      if (group_meas_valid) begin
+        meas_hold_valid <= 1'b1;
+      end else if (glim_read_ewma) begin
+        meas_hold_valid <= 1'b0;
+      end
+      case (ewma_phase)
+        3'd0: begin
+          if (glim_read_ewma) begin
+            ewma_phase <= 3'd1;
+          end
+        end
+        3'd5: begin
+          ewma_phase <= 3'd0;
+        end
+        default: begin
+          ewma_phase <= ewma_phase + 3'd1;
+        end
+      endcase
+      if (ewma_phase == 3'd5) begin
+        head_hold_valid <= 1'b1;
+      end else if (head_write) begin
+        head_hold_valid <= 1'b0;
+      end
+    end
+    if (group_meas_valid) begin
+      meas_hold_group <= group_meas_group;
+      meas_hold_sum <= group_meas_sum;
+    end
+    if (glim_read_ewma) begin
+      ewma_group <= meas_hold_group;
+      ewma_sum <= meas_hold_sum;
+    end
+
+    // word in
+    if (ewma_phase == 3'd1) begin
+      ewma_word <= glim_rdata;
+    end
+
+    // difference
+    if (ewma_phase == 3'd2) begin
+      ewma_shifted <= ewma_difference >>> ewma_shift;
+    end
+
+    // new ewma
+    if (ewma_phase == 3'd3) begin
+      ewma_word.ewma <= 15'(17'(ewma_word.ewma) + ewma_shifted);
+    end
+
+    // written back in phase 4, limits for the water-filling
+    if (ewma_phase == 3'd4) begin
+      ewma_guarantee <= min_rate15(ewma_word.cfg_min, ewma_word.cfg_max);
+      ewma_headroom <= headroom_of(ewma_word.cfg_min, ewma_word.cfg_max);
+      ewma_capped <= min_rate15(ewma_word.ewma, min_rate15(ewma_word.cfg_min, ewma_word.cfg_max));
+      ewma_backlog <= bklg_group_any[ewma_group];
+    end
+
+    if (ewma_phase == 3'd5) begin
+      head_hold_group <= ewma_group;
+      head_hold_headroom <= ewma_backlog ? ewma_headroom : 15'd0;
+      head_hold_unused <= ewma_backlog ? 15'd0 : ewma_guarantee - ewma_capped;
+      head_hold_backlog <= ewma_backlog;
+    end
+  end
+
+  assign ewma_write_glim = ewma_phase == 3'd4;
+
+  // class sums and class ewma
+  logic [20:0] class_sum;
+  logic class_update;
+  logic [3:0] class_update_node;
+  logic [14:0] class_update_measured;
+  logic class_shift_valid;
+  logic [3:0] class_shift_node;
+  logic signed [16:0] class_shifted;
+  logic [14:0] class_min [CLASSES];
+  logic [14:0] class_max [CLASSES];
+  logic [14:0] class_ewma [CLASSES];
+  logic [1:0] class_ready;
+
+  logic [20:0] class_sum_next;
+  logic signed [16:0] class_difference;
+
+  assign class_sum_next = ((group_meas_group[2:0] == 3'd0) ? 21'd0 : class_sum) + 21'(group_meas_sum);
+  assign class_difference = 17'(class_update_measured) - 17'(class_ewma[class_update_node]);
+
+  always_ff @(posedge clk) begin
+    if (rst || init_start) begin
+      class_update <= 1'b0;
+      class_shift_valid <= 1'b0;
+      class_ready <= '0;
+    end else begin
+      class_update <= group_meas_valid && group_meas_group[2:0] == 3'd7;
+      class_shift_valid <= class_update;
+      if (!rebalance_active) begin
+        class_ready <= '0;
+      end else if (class_shift_valid && class_shift_node[2:0] == 3'd7) begin
+        class_ready[class_shift_node[3]] <= 1'b1;
+      end
+    end
+    if (group_meas_valid) begin
+      class_sum <= class_sum_next;
+      class_update_node <= group_meas_group[6:3];
+      class_update_measured <= (class_sum_next > 21'(RATE_MAX)) ? RATE_MAX : class_sum_next[14:0];
+    end
+    if (class_update) begin
+      class_shift_node <= class_update_node;
+      class_shifted <= class_difference >>> ewma_shift;
+    end
+  end
+
+  // tenant results into the scratch
+  logic result_hold_valid;
+  logic [6:0] result_hold_group;
+  logic [14:0] result_hold_share;
+  logic [7:0] result_hold_backlog;
+  logic scr_read_result;
+  logic result_merge;
+  logic result_write;
+  logic [6:0] result_write_group;
+  logic [14:0] result_write_share;
+  logic [7:0] result_write_backlog;
+  logic [7:0] results_done;
+
+  always_ff @(posedge clk) begin
+    if (rst || init_start) begin
+      result_hold_valid <= 1'b0;
+      result_merge <= 1'b0;
+      result_write <= 1'b0;
+    end else begin
+      if (result_valid) begin
+        result_hold_valid <= 1'b1;
+      end else if (scr_read_result) begin
+        result_hold_valid <= 1'b0;
+      end
+      result_merge <= scr_read_result;
+      result_write <= result_merge;
+    end
+    if (result_valid) begin
+      result_hold_group <= result_group;
+      result_hold_share <= result_share;
+      result_hold_backlog <= result_backlog;
+    end
+    if (scr_read_result) begin
+      result_write_group <= result_hold_group;
+      result_write_share <= result_hold_share;
+      result_write_backlog <= result_hold_backlog;
+    end
+  end
+
+  logic [63:0] result_word;
+
+  always_ff @(posedge clk) begin
+    if (result_merge) begin
+      result_word <= scr_rdata;
+      result_word[SCRATCH_SHARE +: 15] <= result_write_share;
+      result_word[SCRATCH_BACKLOG +: 8] <= result_write_backlog;
+    end
+  end
+
+  // water-filling jobs over eight groups of a class node or eight class nodes of a port
+  localparam logic [1:0] JOB_IDLE = 2'd0;
+  localparam logic [1:0] JOB_LOAD = 2'd1;
+  localparam logic [1:0] JOB_PASS = 2'd2;
+  localparam logic [1:0] JOB_HANDOFF = 2'd3;
+
+  logic [1:0] job_state;
+  logic job_class;
+  logic [3:0] job_node;
+  logic [4:0] nodes_ready;
+  logic [4:0] nodes_started;
+  logic [1:0] classes_started;
+  logic [3:0] load_issued;
+  logic [3:0] load_received;
+  logic load_read;
+  logic load_return;
+  logic [2:0] load_return_index;
+  logic class_load_valid;
+  logic [2:0] class_load_index;
+  logic [14:0] class_load_guarantee;
+  logic [14:0] class_load_headroom;
+  logic [14:0] class_load_capped;
+  logic class_load_backlog;
+  logic [14:0] work_headroom [8];
+  logic [14:0] work_unused [8];
+  logic [7:0] work_backlog;
+  logic [14:0] work_share;
+  logic [2:0] pass_step;
+  logic [1:0] pass_index;
+
+  // evaluation of all eight children
+  logic signed [15:0] eval_contrib [8];
+  logic [7:0] eval_open;
+  logic signed [17:0] half_pool [2];
+  logic [2:0] half_open [2];
+  logic signed [18:0] sum_pool;
+  logic [3:0] sum_open;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      logic open;
+      open = work_share < work_headroom[i];
+      eval_open[i] <= open;
+      eval_contrib[i] <= 16'(work_unused[i]) - 16'(open ? work_share : work_headroom[i]);
+    end
+    for (int h = 0; h < 2; h++) begin
+      half_pool[h] <= 18'(eval_contrib[4 * h]) + 18'(eval_contrib[4 * h + 1]) + 18'(eval_contrib[4 * h + 2]) + 18'(eval_contrib[4 * h + 3]);
+      half_open[h] <= 3'(eval_open[4 * h]) + 3'(eval_open[4 * h + 1]) + 3'(eval_open[4 * h + 2]) + 3'(eval_open[4 * h + 3]);
+    end
+    sum_pool <= 19'(half_pool[0]) + 19'(half_pool[1]);
+    sum_open <= 4'(half_open[0]) + 4'(half_open[1]);
+  end
+
+  // share division in three stages
+  logic [17:0] pool_clamped;
+  logic [17:0] divide_operand;
+  logic [17:0] divide_recip;
+  logic [17:0] split_pool;
+  logic [3:0] split_open;
+  logic [27:0] split_low;
+  logic [25:0] split_high;
+  logic [17:0] product_pool;
+  logic [3:0] product_open;
+  logic [35:0] product;
+  logic [17:0] quotient;
+  logic [14:0] pass_share;
+  logic pass_stop;
+
+  assign pool_clamped = sum_pool[18] ? 18'd0 : sum_pool[17:0];
+
+  always_comb begin
+    divide_operand = pool_clamped;
+    case (sum_open)
+      4'd3: divide_recip = RECIP_3;
+      4'd5: divide_recip = RECIP_5;
+      4'd6: begin
+        divide_recip = RECIP_3;
+        divide_operand = pool_clamped >> 1;
+      end
+      4'd7: divide_recip = RECIP_7;
+      default: divide_recip = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (product_open)
+      4'd1: quotient = product_pool;
+      4'd2: quotient = product_pool >> 1;
+      4'd3: quotient = 18'(product[35:19]);
+      4'd4: quotient = product_pool >> 2;
+      4'd5: quotient = 18'(product[35:18]);
+      4'd6: quotient = 18'(product[35:19]);
+      4'd7: quotient = 18'(product[35:20]);
+      4'd8: quotient = product_pool >> 3;
+      default: quotient = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    split_pool <= pool_clamped;
+    split_open <= sum_open;
+    split_low <= divide_operand * divide_recip[9:0];
+    split_high <= divide_operand * divide_recip[17:10];
+    product_pool <= split_pool;
+    product_open <= split_open;
+    product <= 36'(split_low) + (36'(split_high) << 10);
+    pass_share <= (quotient > 18'd32767) ? RATE_MAX : quotient[14:0];
+    pass_stop <= product_open == 4'd0 || product_pool == 18'd0 || quotient == 18'd0;
+  end
+
+  logic [15:0] work_share_sum;
+
+  assign work_share_sum = 16'(work_share) + 16'(pass_share);
+
+  // final context for the group rewrites
+  logic node_final_busy;
+  logic [3:0] node_final_node;
+  logic [14:0] node_final_share;
+  logic [7:0] node_final_backlog;
+  logic [3:0] node_final_issued;
+  logic [3:0] node_final_done;
+  logic [4:0] node_finals;
+
+  // final context for the class rates
+  logic class_final_busy;
+  logic class_final_port;
+  logic [14:0] class_final_share;
+  logic [7:0] class_final_backlog;
+  logic [3:0] class_final_index;
+  logic [1:0] class_finals;
+
+  logic handoff;
+
+  assign handoff = job_state == JOB_HANDOFF && (job_class ? !class_final_busy : !node_final_busy);
+
+  always_ff @(posedge clk) begin
+    if (rst || init_start) begin
+      job_state <= JOB_IDLE;
+      nodes_ready <= '0;
+      nodes_started <= '0;
+      classes_started <= '0;
+      load_return <= 1'b0;
+      class_load_valid <= 1'b0;
+    end else begin
+      load_return <= load_read;
+      if (!rebalance_active) begin
+        nodes_ready <= '0;
+        nodes_started <= '0;
+        classes_started <= '0;
+      end else if (head_write && head_hold_group[2:0] == 3'd7) begin
+        nodes_ready <= nodes_ready + 5'd1;
+      end
+      class_load_valid <= job_state == JOB_LOAD && job_class && load_issued != 4'd8;
+      case (job_state)
+        JOB_IDLE: begin
+          load_issued <= '0;
+          load_received <= '0;
+          pass_step <= '0;
+          pass_index <= '0;
+          work_share <= '0;
+          if (rebalance_active && nodes_started != nodes_ready) begin
+            job_state <= JOB_LOAD;
+            job_class <= 1'b0;
+            job_node <= nodes_started[3:0];
+            nodes_started <= nodes_started + 5'd1;
+          end else if (rebalance_active && class_ready[0] && !classes_started[0]) begin
+            job_state <= JOB_LOAD;
+            job_class <= 1'b1;
+            job_node <= 4'd0;
+            classes_started[0] <= 1'b1;
+          end else if (rebalance_active && class_ready[1] && !classes_started[1]) begin
+            job_state <= JOB_LOAD;
+            job_class <= 1'b1;
+            job_node <= 4'd8;
+            classes_started[1] <= 1'b1;
+          end
+        end
+        JOB_LOAD: begin
+          if (load_read || (job_class && load_issued != 4'd8)) begin
+            load_issued <= load_issued + 4'd1;
+          end
+          if (load_return || class_load_valid) begin
+            load_received <= load_received + 4'd1;
+          end
+          if (load_received == 4'd8) begin
+            job_state <= JOB_PASS;
+          end
+        end
+        JOB_PASS: begin
+          pass_step <= (pass_step == 3'd6) ? 3'd0 : pass_step + 3'd1;
+          if (pass_step == 3'd6) begin
+            if (!pass_stop) begin
+              work_share <= work_share_sum[15] ? RATE_MAX : work_share_sum[14:0];
+            end
+            pass_index <= pass_index + 2'd1;
+            if (pass_stop || pass_index == 2'd3) begin
+              job_state <= JOB_HANDOFF;
+            end
+          end
+        end
+        default: begin
+          if (handoff) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+      endcase
+    end
+
+    // group children from the scratch
+    if (load_read) begin
+      load_return_index <= load_issued[2:0];
+    end
+    if (load_return) begin
+      work_headroom[load_return_index] <= scr_rdata[SCRATCH_HEADROOM +: 15];
+      work_unused[load_return_index] <= scr_rdata[SCRATCH_UNUSED +: 15];
+      work_backlog[load_return_index] <= scr_rdata[SCRATCH_GROUP_BACKLOG];
+    end
+
+    // class children from the flops
+    if (job_state == JOB_LOAD && job_class && load_issued != 4'd8) begin
+      class_load_index <= load_issued[2:0];
+      class_load_guarantee <= min_rate15(class_min[{job_node[3], load_issued[2:0]}], class_max[{job_node[3], load_issued[2:0]}]);
+      class_load_headroom <= headroom_of(class_min[{job_node[3], load_issued[2:0]}], class_max[{job_node[3], load_issued[2:0]}]);
+      class_load_capped <= min_rate15(class_ewma[{job_node[3], load_issued[2:0]}], min_rate15(class_min[{job_node[3], load_issued[2:0]}], class_max[{job_node[3], load_issued[2:0]}]));
+      class_load_backlog <= bklg_class_any[{job_node[3], load_issued[2:0]}];
+    end
+    if (class_load_valid) begin
+      work_headroom[class_load_index] <= class_load_backlog ? class_load_headroom : 15'd0;
+      work_unused[class_load_index] <= class_load_backlog ? 15'd0 : class_load_guarantee - class_load_capped;
+      work_backlog[class_load_index] <= class_load_backlog;
+    end
+  end
+
+  // group rewrites, read, derive, write back
+  logic [127:0] group_pending;
+  logic final_read_valid;
+  logic [6:0] final_read_group;
+  logic final_limit_valid;
+  logic [6:0] final_limit_group;
+  logic [14:0] final_guarantee;
+  logic [14:0] final_headroom;
+  logic [14:0] final_capped;
+  estimator_t final_word;
+  logic final_backlog;
+  logic [14:0] final_alloc;
+  logic final_skip;
+  logic final_write;
+
+  always_comb begin
+    if (!final_backlog) begin
+      final_alloc = final_capped;
+    end else if (node_final_share >= final_headroom) begin
+      final_alloc = final_word.cfg_max;
+    end else begin
+      final_alloc = final_guarantee + node_final_share;
+    end
+    final_skip = !group_pending[final_limit_group] && final_alloc == final_word.last_count[14:0];
+  end
+
+  assign final_write = final_limit_valid && !final_skip;
+
+  always_ff @(posedge clk) begin
+    if (rst || init_start) begin
+      node_final_busy <= 1'b0;
+      final_read_valid <= 1'b0;
+      final_limit_valid <= 1'b0;
+      node_finals <= '0;
+    end else begin
+      final_read_valid <= glim_read_final;
+      final_limit_valid <= final_read_valid;
+      if (!rebalance_active) begin
+        node_finals <= '0;
+      end
+      if (handoff && !job_class) begin
+        node_final_busy <= 1'b1;
+        node_final_issued <= '0;
+        node_final_done <= '0;
+      end
+      if (glim_read_final) begin
+        node_final_issued <= node_final_issued + 4'd1;
+      end
+      if (final_limit_valid) begin
+        node_final_done <= node_final_done + 4'd1;
+        if (node_final_done == 4'd7) begin
+          node_final_busy <= 1'b0;
+          node_finals <= node_finals + 5'd1;
+        end
+      end
+    end
+    if (handoff && !job_class) begin
+      node_final_node <= job_node;
+      node_final_share <= work_share;
+      node_final_backlog <= work_backlog;
+    end
+    if (glim_read_final) begin
+      final_read_group <= {node_final_node[3:0], node_final_issued[2:0]};
+    end
+    if (final_read_valid) begin
+      final_limit_group <= final_read_group;
+      final_word <= glim_rdata;
+      final_guarantee <= min_rate15(glim_rdata.cfg_min, glim_rdata.cfg_max);
+      final_headroom <= headroom_of(glim_rdata.cfg_min, glim_rdata.cfg_max);
+      final_capped <= min_rate15(glim_rdata.ewma, min_rate15(glim_rdata.cfg_min, glim_rdata.cfg_max));
+      final_backlog <= node_final_backlog[final_read_group[2:0]];
+    end
+  end
+
+  // class rates
+  logic class_rate_step;
+  logic [3:0] class_rate_node;
+  logic [14:0] class_rate_guarantee;
+  logic [14:0] class_rate_headroom;
+  logic [14:0] class_rate_capped;
+  logic [14:0] class_rate_max;
+  logic class_rate_backlog;
+  logic [14:0] class_alloc;
+
+  always_comb begin
+    if (!class_rate_backlog) begin
+      class_alloc = class_rate_capped;
+    end else if (class_final_share >= class_rate_headroom) begin
+      class_alloc = class_rate_max;
+    end else begin
+      class_alloc = class_rate_guarantee + class_final_share;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || init_start) begin
+      class_final_busy <= 1'b0;
+      class_rate_step <= 1'b0;
+      class_finals <= '0;
+    end else begin
+      class_rate_step <= class_final_busy && class_final_index != 4'd8;
+      if (!rebalance_active) begin
+        class_finals <= '0;
+      end
+      if (handoff && job_class) begin
+        class_final_busy <= 1'b1;
+        class_final_index <= '0;
+      end else if (class_final_busy && class_final_index != 4'd8) begin
+        class_final_index <= class_final_index + 4'd1;
+      end else if (class_final_busy && !class_rate_step) begin
+        class_final_busy <= 1'b0;
+        class_finals <= class_finals + 2'd1;
+      end
+    end
+    if (handoff && job_class) begin
+      class_final_port <= job_node[3];
+      class_final_share <= work_share;
+      class_final_backlog <= work_backlog;
+    end
+    if (class_final_busy && class_final_index != 4'd8) begin
+      class_rate_node <= {class_final_port, class_final_index[2:0]};
+      class_rate_guarantee <= min_rate15(class_min[{class_final_port, class_final_index[2:0]}], class_max[{class_final_port, class_final_index[2:0]}]);
+      class_rate_headroom <= headroom_of(class_min[{class_final_port, class_final_index[2:0]}], class_max[{class_final_port, class_final_index[2:0]}]);
+      class_rate_capped <= min_rate15(class_ewma[{class_final_port, class_final_index[2:0]}], min_rate15(class_min[{class_final_port, class_final_index[2:0]}], class_max[{class_final_port, class_final_index[2:0]}]));
+      class_rate_max <= class_max[{class_final_port, class_final_index[2:0]}];
+      class_rate_backlog <= class_final_backlog[class_final_index[2:0]];
+    end
+  end
+
+  // rebalance completion
+  logic engine_finished;
+
+  always_ff @(posedge clk) begin
+    if (rst || init_start) begin
+      results_done <= '0;
+      engine_finished <= 1'b0;
+    end else if (!rebalance_active) begin
+      results_done <= '0;
+      engine_finished <= 1'b0;
+    end else begin
+      if (result_write) begin
+        results_done <= results_done + 8'd1;
+      end
+      if (engine_done) begin
+        engine_finished <= 1'b1;
+      end
+    end
+  end
+
+  assign engine_done = rebalance_active && !engine_finished && results_done == 8'd128 && node_finals == 5'd16 && class_finals == 2'd2;
+
+  // limit access
+  logic config_read_valid;
+  logic config_write_valid;
+  logic config_write;
+  logic config_class;
+  logic [6:0] config_index;
+  logic [1:0] config_field;
+  logic [14:0] config_data;
+  estimator_t config_word;
+  logic class_config_rate;
+
+  // limit accesses arrive only outside the rebalance window, where no ewma
+  // write is reserved, so the read never waits for the port
+  assign glim_read_config = running && lim_valid && !lim_class;
+
+  always_ff @(posedge clk) begin
+    if (rst || init_start) begin
+      config_read_valid <= 1'b0;
+      config_write_valid <= 1'b0;
+      lim_rsp_valid <= 1'b0;
+      class_config_rate <= 1'b0;
+      for (int n = 0; n < CLASSES; n++) begin
+        class_min[n] <= '0;
+        class_max[n] <= '0;
+        class_ewma[n] <= '0;
+      end
+    end else begin
+      config_read_valid <= lim_valid;
+      config_write_valid <= config_read_valid && config_write && !config_class;
+      lim_rsp_valid <= config_read_valid && !config_write;
+      class_config_rate <= config_read_valid && config_write && config_class;
+      if (class_shift_valid) begin
+        class_ewma[class_shift_node] <= 15'(17'(class_ewma[class_shift_node]) + class_shifted);
+      end
+      if (config_read_valid && config_write && config_class && config_field == 2'd0) begin
+        class_min[config_index[3:0]] <= config_data;
+      end
+      if (config_read_valid && config_write && config_class && config_field == 2'd1) begin
+        class_max[config_index[3:0]] <= config_data;
+      end
+    end
+    if (lim_valid) begin
+      config_write <= lim_write;
+      config_class <= lim_class;
+      config_index <= lim_index;
+      config_field <= lim_field;
+      config_data <= lim_wdata;
+    end
+    if (config_read_valid) begin
+      config_word <= glim_rdata;
+      if (config_write && config_field == 2'd0) begin
+        config_word.cfg_min <= config_data;
+        config_word.last_count <= COUNT_W'(config_data);
+      end else begin
+        config_word.last_count <= COUNT_W'(glim_rdata.cfg_min);
+      end
+      if (config_write && config_field == 2'd1) begin
+        config_word.cfg_max <= config_data;
+      end
+      config_word.missed <= CAUSE_CONFIG;
+      lim_rsp_data <= '0;
+      if (!config_write && !config_class) begin
+        case (config_field)
+          2'd0: lim_rsp_data <= 32'(glim_rdata.cfg_min);
+          2'd1: lim_rsp_data <= 32'(glim_rdata.cfg_max);
+          2'd2: lim_rsp_data <= 32'(glim_rdata.ewma);
+          default: lim_rsp_data <= '0;
+        endcase
+      end
+      if (!config_write && config_class) begin
+        case (config_field)
+          2'd0: lim_rsp_data <= 32'(class_min[config_index[3:0]]);
+          2'd1: lim_rsp_data <= 32'(class_max[config_index[3:0]]);
+          2'd2: lim_rsp_data <= 32'(class_ewma[config_index[3:0]]);
+          default: lim_rsp_data <= '0;
+        endcase
+      end
+    end
+  end
+
+  assign lim_busy = config_read_valid || config_write_valid || class_config_rate;
+
+  // class_state rate writes
+  always_ff @(posedge clk) begin
+    if (rst || init_start) begin
+      cls_rate_valid <= 1'b0;
+    end else begin
+      cls_rate_valid <= class_rate_step || class_config_rate;
+    end
+    if (class_config_rate) begin
+      cls_rate_node <= config_index[3:0];
+      cls_min_rate <= {class_min[config_index[3:0]], 5'd0};
+      cls_max_rate <= {class_max[config_index[3:0]], 5'd0};
+    end else begin
+      cls_rate_node <= class_rate_node;
+      cls_min_rate <= {class_alloc, 5'd0};
+      cls_max_rate <= {class_rate_max, 5'd0};
+    end
+  end
+
+  // refresh and pending rewrites of the group memory
+  logic op_valid;
+  logic op_rewrite;
+  logic op_stale;
+  maint_op_t op_reg;
+  logic refresh_due;
+  logic [5:0] refresh_timer;
+  logic [6:0] refresh_entry;
+  logic [6:0] pending_entry;
+  logic pending_read_valid;
+  logic [6:0] pending_read_group;
+  logic staged_valid;
+  maint_op_t staged_op;
+  logic merge_candidate;
+  logic [6:0] merge_candidate_group;
+  logic merge_read_valid;
+  logic [6:0] merge_read_group;
+  logic maintenance_allowed;
+
+  assign maintenance_allowed = running && !rebalance_active;
+  assign mnt_valid = op_valid;
+  assign mnt_op = op_reg;
+
+  always_ff @(posedge clk) begin
+    if (rst || init_start) begin
+      op_valid <= 1'b0;
+      op_rewrite <= 1'b0;
+      op_stale <= 1'b0;
+      refresh_due <= 1'b0;
+      refresh_timer <= '0;
+      refresh_entry <= '0;
+      pending_entry <= '0;
+      pending_read_valid <= 1'b0;
+      staged_valid <= 1'b0;
+      merge_candidate <= 1'b0;
+      merge_read_valid <= 1'b0;
+      merge_valid <= 1'b0;
+      group_pending <= '0;
+    end else begin
+      pending_read_valid <= glim_read_pending;
+      merge_candidate <= maintenance_allowed && dq_issue_valid && group_pending[dq_issue_entry];
+      merge_read_valid <= glim_read_merge;
+      merge_valid <= merge_read_valid;
+      if (running) begin
+        refresh_timer <= refresh_timer + 6'd1;
+      end
+      if (running && refresh_timer == 6'd63) begin
+        refresh_due <= 1'b1;
+      end
+      if (!group_pending[pending_entry] || glim_read_pending) begin
+        pending_entry <= pending_entry + 7'd1;
+      end
+
+      // accepted operation
+      if (op_valid && mnt_ready) begin
+        op_valid <= 1'b0;
+        if (op_rewrite && !op_stale) begin
+          group_pending[op_reg.entry] <= 1'b0;
+        end
+      end
+
+      // next operation
+      if (running && (!op_valid || mnt_ready)) begin
+        if (refresh_due) begin
+          op_valid <= 1'b1;
+          op_rewrite <= 1'b0;
+          op_stale <= 1'b0;
+          op_reg <= '0;
+          op_reg.entry <= refresh_entry;
+          op_reg.cause <= CAUSE_REFILL;
+          op_reg.owner <= OWNER_LANE;
+          refresh_due <= 1'b0;
+          refresh_entry <= refresh_entry + 7'd1;
+        end else if (staged_valid && group_pending[staged_op.entry]) begin
+          op_valid <= 1'b1;
+          op_rewrite <= 1'b1;
+          op_stale <= 1'b0;
+          op_reg <= staged_op;
+          staged_valid <= 1'b0;
+        end
+      end
+      if (staged_valid && !group_pending[staged_op.entry]) begin
+        staged_valid <= 1'b0;
+      end
+      if (pending_read_valid) begin
+        staged_valid <= 1'b1;
+      end
+      if (rebalance_active) begin
+        staged_valid <= 1'b0;
+      end
+
+      // merged rewrites complete at once
+      if (merge_read_valid) begin
+        group_pending[merge_read_group] <= 1'b0;
+      end
+
+      // new rates from the rebalance or a limit write. A staged rewrite that
+      // was read before them is dropped and read again.
+      if (final_write) begin
+        group_pending[final_limit_group] <= 1'b1;
+        if (op_valid && !mnt_ready && op_rewrite && op_reg.entry == final_limit_group) begin
+          op_stale <= 1'b1;
+        end
+        if (staged_valid && staged_op.entry == final_limit_group) begin
+          staged_valid <= 1'b0;
+        end
+      end
+      if (config_write_valid) begin
+        group_pending[config_index] <= 1'b1;
+        if (op_valid && !mnt_ready && op_rewrite && op_reg.entry == config_index) begin
+          op_stale <= 1'b1;
+        end
+        if ((staged_valid && staged_op.entry == config_index) || (pending_read_valid && pending_read_group == config_index)) begin
+          staged_valid <= 1'b0;
+        end
+      end
+    end
+    if (glim_read_pending) begin
+      pending_read_group <= pending_entry;
+    end
+    if (pending_read_valid) begin
+      staged_op <= '0;
+      staged_op.entry <= pending_read_group;
+      staged_op.set_rates <= 1'b1;
+      staged_op.min_rate <= {glim_rdata.last_count[14:0], 5'd0};
+      staged_op.max_rate <= {glim_rdata.cfg_max, 5'd0};
+      staged_op.cause <= glim_rdata.missed;
+      staged_op.owner <= OWNER_LANE;
+    end
+    merge_candidate_group <= dq_issue_entry;
+    if (glim_read_merge) begin
+      merge_read_group <= merge_candidate_group;
+    end
+    if (merge_read_valid) begin
+      merge_min_rate <= {glim_rdata.last_count[14:0], 5'd0};
+      merge_max_rate <= {glim_rdata.cfg_max, 5'd0};
+    end
+  end
+
+  // group limits port arbitration
+  logic glim_free;
+
+  assign glim_write_now = ewma_write_glim || final_limit_valid || config_write_valid;
+  assign glim_free = running && !glim_write_now;
+  assign glim_read_ewma = glim_free && meas_hold_valid && ewma_phase == 3'd0;
+  assign glim_read_final = glim_free && !glim_read_ewma && node_final_busy && node_final_issued != 4'd8 && !glim_reserved[2] && !glim_read_config;
+  // the pending bit of a dequeued group is looked up a cycle ahead of its read,
+  // and the word goes straight to the merge rates
+  assign glim_read_merge = glim_free && maintenance_allowed && !glim_read_config && merge_candidate;
+  assign glim_read_pending = glim_free && maintenance_allowed && !glim_read_config && !glim_read_merge && !pending_read_valid && !staged_valid && group_pending[pending_entry];
+
+  always_ff @(posedge clk) begin
+    if (rst || init_start) begin
+      glim_reserved <= '0;
+    end else begin
+      glim_reserved <= {glim_read_ewma, glim_reserved[3]};
+    end
+  end
+
+  always_comb begin
+    glim_ce = 1'b0;
+    glim_we = 1'b0;
+    glim_addr = '0;
+    glim_wdata = '0;
+    if (init_active) begin
+      glim_ce = 1'b1;
+      glim_we = 1'b1;
+      glim_addr = init_address;
+    end else if (ewma_write_glim) begin
+      glim_ce = 1'b1;
+      glim_we = 1'b1;
+      glim_addr = ewma_group;
+      glim_wdata = ewma_word;
+    end else if (final_write) begin
+      glim_ce = 1'b1;
+      glim_we = 1'b1;
+      glim_addr = final_limit_group;
+      glim_wdata = final_word;
+      glim_wdata.last_count = COUNT_W'(final_alloc);
+      glim_wdata.missed = CAUSE_RATE;
+    end else if (config_write_valid) begin
+      glim_ce = 1'b1;
+      glim_we = 1'b1;
+      glim_addr = config_index;
+      glim_wdata = config_word;
+    end else if (glim_read_ewma) begin
+      glim_ce = 1'b1;
+      glim_addr = meas_hold_group;
+    end else if (glim_read_config) begin
+      glim_ce = 1'b1;
+      glim_addr = lim_index;
+    end else if (glim_read_final) begin
+      glim_ce = 1'b1;
+      glim_addr = {node_final_node[3:0], node_final_issued[2:0]};
+    end else if (glim_read_merge) begin
+      glim_ce = 1'b1;
+      glim_addr = merge_candidate_group;
+    end else if (glim_read_pending) begin
+      glim_ce = 1'b1;
+      glim_addr = pending_entry;
+    end
+  end
+
+  // scratch port arbitration
+  logic scr_free;
+  logic scr_read_merge;
+  logic scr_read_lane;
+  logic [$clog2(LANES)-1:0] lane_turn;
+  logic [$clog2(LANES)-1:0] lane_pick;
+  logic lane_any;
+
+  assign scr_free = running && !result_write;
+  assign head_write = scr_free && head_hold_valid;
+  assign scr_read_result = scr_free && !head_write && result_hold_valid && !result_merge;
+  assign load_read = scr_free && !head_write && !scr_read_result && job_state == JOB_LOAD && !job_class && load_issued != 4'd8;
+  assign scr_read_merge = scr_free && maintenance_allowed && dq_issue_valid;
+  assign scr_read_lane = scr_free && maintenance_allowed && !scr_read_merge && lane_any;
+
+  always_comb begin
+    lane_any = 1'b0;
+    lane_pick = lane_turn;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      logic [$clog2(LANES)-1:0] candidate;
+      candidate = lane_turn + $clog2(LANES)'(k);
+      if (lane_scr_req_valid[candidate]) begin
+        lane_any = 1'b1;
+        lane_pick = candidate;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_scr_grant[l] = scr_read_lane && lane_pick == $clog2(LANES)'(l);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || init_start) begin
+      lane_turn <= '0;
+      lane_scr_rsp_valid <= '0;
+      scr_merge_valid <= 1'b0;
+    end else begin
+      lane_scr_rsp_valid <= lane_scr_grant;
+      scr_merge_valid <= scr_read_merge;
+      if (scr_read_lane) begin
+        lane_turn <= lane_pick + $clog2(LANES)'(1);
+      end
+    end
+    if (scr_read_merge) begin
+      scr_merge_group <= dq_issue_entry;
+    end
+  end
+
+  always_comb begin
+    scr_ce = 1'b0;
+    scr_we = 1'b0;
+    scr_addr = '0;
+    scr_wdata = '0;
+    if (init_active) begin
+      scr_ce = 1'b1;
+      scr_we = 1'b1;
+      scr_addr = init_address;
+    end else if (result_write) begin
+      scr_ce = 1'b1;
+      scr_we = 1'b1;
+      scr_addr = result_write_group;
+      scr_wdata = result_word;
+    end else if (head_write) begin
+      scr_ce = 1'b1;
+      scr_we = 1'b1;
+      scr_addr = head_hold_group;
+      scr_wdata[SCRATCH_HEADROOM +: 15] = head_hold_headroom;
+      scr_wdata[SCRATCH_UNUSED +: 15] = head_hold_unused;
+      scr_wdata[SCRATCH_GROUP_BACKLOG] = head_hold_backlog;
+    end else if (scr_read_result) begin
+      scr_ce = 1'b1;
+      scr_addr = result_hold_group;
+    end else if (load_read) begin
+      scr_ce = 1'b1;
+      scr_addr = {job_node, load_issued[2:0]};
+    end else if (scr_read_merge) begin
+      scr_ce = 1'b1;
+      scr_addr = dq_issue_entry;
+    end else if (scr_read_lane) begin
+      scr_ce = 1'b1;
+      scr_addr = lane_scr_req_group[lane_pick];
+    end
+  end
+
+endmodule
