@@ -88,7 +88,13 @@ An operation accepted in cycle ``c`` on a bucket last updated at timestamp
 ``s`` refills it by::
 
     elapsed = (c - s) mod 2^17
-    refill  = min((rate * elapsed) >> 10, 2^26 - 1)
+    coarse  = elapsed with every bit below its eight most significant ones cleared
+    refill  = min((rate * coarse) >> 10, 2^26 - 1)
+
+An elapsed time below 256 cycles is used exactly. A longer one keeps its eight
+leading bits, so the refill is never larger than the exact one and at most
+0.4% smaller. This cuts each rate multiply to 20 by 8 bits plus a shift, and
+busy buckets, which are updated every few cycles, see no error at all.
 
 The timestamp written back is ``c mod 2^17``. The background refresh keeps
 ``elapsed`` below 2^16 for every entry (see the slot budget), and the testbench
@@ -312,9 +318,9 @@ never holds ``deq_ready`` low.
 Backlog
 -------
 
-Backlog events write the 2-bit state of a tenant into flops, one event per
-cycle, always taken. A tenant counts as backlogged for the rebalance when its
-state is 1 (backlogged and not paused). A group is backlogged when any of its
+Backlog events are taken one per cycle, always. A tenant counts as backlogged
+for the rebalance when its last state was 1 (backlogged and not paused), and
+only that bit is kept, in flops. A group is backlogged when any of its
 tenants is, and a class node when any of its groups is. When a dequeue and a
 backlog event name one tenant in the same cycle, they act independently: the
 dequeue is debited and the backlog state takes the event's value.

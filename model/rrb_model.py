@@ -99,8 +99,13 @@ def elapsed_cycles(cycle: int, stamp: int) -> int:
     return (cycle - stamp) % (1 << STAMP_W)
 
 
+def coarse_elapsed(elapsed: int) -> int:
+    drop = max(elapsed.bit_length() - 8, 0)
+    return (elapsed >> drop) << drop
+
+
 def refill(rate: int, elapsed: int) -> int:
-    return min((rate * elapsed) >> 10, REFILL_MAX)
+    return min((rate * coarse_elapsed(elapsed)) >> 10, REFILL_MAX)
 
 
 def settle(tokens: int, refilled: int, charge: int, cap: int) -> int:

@@ -55,7 +55,11 @@ def check_refill(m):
     assert m.refill(1024, 1) == 1
     assert m.refill(1023, 1) == 0
     assert m.refill(3000, 7) == 20
-    assert m.refill(2**20 - 1, 2**16 - 1) == 67107776
+    assert m.refill(2**20 - 1, 255) == (2**20 - 1) * 255 >> 10
+    assert m.refill(2**20 - 1, 2**16 - 1) == 66846656
+    assert m.coarse_elapsed(255) == 255
+    assert m.coarse_elapsed(257) == 256
+    assert m.coarse_elapsed(0x1ABCD) == 0x1AA00
     assert m.refill(2**20 - 1, 2**17 - 1) == 2**26 - 1
 
 
@@ -102,6 +106,11 @@ def check_hysteresis(m):
     bucket = m.update_bucket(bucket, 0, 32768, 32768, 2048, length=64)
     assert bucket.min_tokens == 100 - 1024
     assert not bucket.min_ok
+    # refill in steps of 200 cycles, which the coarse elapsed time keeps exact
+    cycle = 0
+    while cycle + 200 < 924 + threshold - 1:
+        cycle += 200
+        bucket = m.update_bucket(bucket, cycle, 32768, 32768, 2048)
     bucket = m.update_bucket(bucket, 924 + threshold - 1, 32768, 32768, 2048)
     assert bucket.min_tokens == threshold - 1
     assert not bucket.min_ok
@@ -402,10 +411,16 @@ MUTANTS = [
      "min(count + 1, TREE_ERRORS_MAX)",
      "(count + 1) & TREE_ERRORS_MAX"),
     (check_refill,
-     "min((rate * elapsed) >> 10, REFILL_MAX)",
+     "return (elapsed >> drop) << drop",
+     "return elapsed"),
+    (check_refill,
+     "min((rate * coarse_elapsed(elapsed)) >> 10, REFILL_MAX)",
      "(rate * elapsed) >> 10"),
     (check_refill,
-     "min((rate * elapsed) >> 10, REFILL_MAX)",
+     "return (elapsed >> drop) << drop",
+     "return elapsed"),
+    (check_refill,
+     "min((rate * coarse_elapsed(elapsed)) >> 10, REFILL_MAX)",
      "min((rate * elapsed + 512) >> 10, REFILL_MAX)"),
     (check_elapsed_wraps,
      "(cycle - stamp) % (1 << STAMP_W)",
