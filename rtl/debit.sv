@@ -1,0 +1,373 @@
+module debit
+  import rrb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic enable,
+  input  logic init_start,
+  output logic init_done,
+
+  input  logic deq_valid,
+  output logic deq_ready,
+  input  logic [9:0] deq_tenant,
+  input  logic [6:0] deq_group,
+  input  logic [2:0] deq_class,
+  input  logic deq_port,
+  input  logic [LENGTH_W-1:0] deq_length,
+  output logic tree_error,
+  output logic [STAMP_W-1:0] now,
+
+  input  logic [LENGTH_W-1:0] max_frame,
+  input  logic [DEPTH_W-1:0] depth_tenant_min,
+  input  logic [DEPTH_W-1:0] depth_tenant_max,
+  input  logic [DEPTH_W-1:0] depth_group_min,
+  input  logic [DEPTH_W-1:0] depth_group_max,
+
+  input  logic [8:0] mnt_valid,
+  input  maint_op_t [8:0] mnt_op,
+  output logic [8:0] mnt_ready,
+  input  logic [8:0] cfg_mnt_valid,
+  input  maint_op_t [8:0] cfg_mnt_op,
+  output logic [8:0] cfg_mnt_ready,
+
+  output logic [8:0] rpt_valid,
+  output logic [8:0] rpt_debit,
+  output logic [8:0][6:0] rpt_entry,
+  output logic [8:0][1:0] rpt_owner,
+  output bucket_t [8:0] rpt_word,
+
+  output logic [8:0] dq_issue_valid,
+  output logic [8:0][6:0] dq_issue_entry,
+  input  logic [8:0] merge_valid,
+  input  logic [8:0][RATE_W-1:0] merge_min_rate,
+  input  logic [8:0][RATE_W-1:0] merge_max_rate,
+
+  output logic [8:0] mem_ren,
+  output logic [8:0][6:0] mem_raddr,
+  input  bucket_t [8:0] mem_rdata,
+  output logic [8:0] mem_wen,
+  output logic [8:0][6:0] mem_waddr,
+  output bucket_t [8:0] mem_wdata,
+
+  output logic cls_deq_valid,
+  output logic [3:0] cls_deq_node,
+  output logic [LENGTH_W-1:0] cls_deq_length,
+
+  output logic [7:0] ten_chg_valid,
+  output logic [7:0][6:0] ten_chg_entry,
+  output logic [7:0][1:0] ten_chg_state,
+  output logic [7:0][1:0] ten_chg_cause,
+  output logic grp_chg_valid,
+  output logic [6:0] grp_chg_entry,
+  output logic [1:0] grp_chg_state,
+  output logic [1:0] grp_chg_cause,
+  output logic [7:0] wake_valid,
+  output logic [3:0] wake_class,
+  output logic [7:0][1:0] wake_state
+);
+
+  localparam int GROUP_MEMORY = 8;
+
+  typedef struct packed {
+    logic [9:0] tenant;
+    logic [6:0] group;
+    logic [2:0] class_node;
+    logic port;
+    logic [LENGTH_W-1:0] length;
+  } event_t;
+
+  // cycle counter
+  always_ff @(posedge clk) begin
+    now <= now + STAMP_W'(1);
+    if (rst) begin
+      now <= '0;
+    end
+  end
+
+  // acceptance cycle of the operations in D3, D4 and D6
+  logic [STAMP_W-1:0] stamp_d2;
+  logic [STAMP_W-1:0] stamp_d3;
+  logic [STAMP_W-1:0] stamp_d4;
+  logic [STAMP_W-1:0] stamp_d5;
+  logic [STAMP_W-1:0] stamp_d6;
+
+  always_ff @(posedge clk) begin
+    stamp_d2 <= now;
+    stamp_d3 <= stamp_d2;
+    stamp_d4 <= stamp_d3;
+    stamp_d5 <= stamp_d4;
+    stamp_d6 <= stamp_d5;
+  end
+
+  // initialization, one entry of every memory a cycle
+  logic init_writing;
+  logic [6:0] init_entry;
+
+  always_ff @(posedge clk) begin
+    if (init_start) begin
+      init_writing <= 1'b1;
+      init_entry <= '0;
+      init_done <= 1'b0;
+    end else if (init_writing) begin
+      init_entry <= init_entry + 7'd1;
+      if (init_entry == 7'd127) begin
+        init_writing <= 1'b0;
+        init_done <= 1'b1;
+      end
+    end
+    if (rst) begin
+      init_writing <= 1'b0;
+      init_entry <= '0;
+      init_done <= 1'b0;
+    end
+  end
+
+  logic flush;
+  logic idle;
+
+  // an operation issued in the cycle of init_start is cleared by the flush at its end
+  assign flush = init_start || init_writing;
+  assign idle = !init_done;
+
+  // input register and one skid entry; the input register loads whenever deq_ready is high, so that the
+  // late deq_valid reaches only its valid bit
+  logic steal_arm_next;
+  logic steal_now;
+  event_t landing;
+  logic landing_valid;
+  event_t spare;
+  logic spare_valid;
+  event_t head;
+  logic head_valid;
+  event_t incoming;
+  logic issue;
+  logic spare_valid_next;
+
+  always_comb begin
+    incoming.tenant = deq_tenant;
+    incoming.group = deq_group;
+    incoming.class_node = deq_class;
+    incoming.port = deq_port;
+    incoming.length = deq_length;
+    head = spare_valid ? spare : landing;
+    head_valid = spare_valid || landing_valid;
+    issue = head_valid && !steal_now && !idle;
+    if (spare_valid) begin
+      spare_valid_next = !issue || landing_valid;
+    end else begin
+      spare_valid_next = landing_valid && !issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (deq_ready) begin
+      landing <= incoming;
+      landing_valid <= deq_valid;
+    end else if (issue || !spare_valid) begin
+      landing_valid <= 1'b0;
+    end
+    if ((spare_valid && issue) || !spare_valid) begin
+      spare <= landing;
+    end
+    spare_valid <= spare_valid_next;
+    deq_ready <= enable && !idle && !init_start && !steal_arm_next && !spare_valid_next;
+    if (rst || flush) begin
+      landing_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      deq_ready <= 1'b0;
+    end
+  end
+
+  // tree check
+  always_ff @(posedge clk) begin
+    tree_error <= issue && ((head.group != head.tenant[9:3]) || (head.class_node != head.tenant[8:6]) || (head.port != head.tenant[9]));
+    if (rst) begin
+      tree_error <= 1'b0;
+    end
+  end
+
+  assign cls_deq_valid = issue;
+  assign cls_deq_node = head.tenant[9:6];
+  assign cls_deq_length = head.length;
+
+  // issue to the tenant bank and the group memory, D1
+  logic [8:0] dq_use;
+  logic [8:0] grant_valid;
+  maint_op_t [8:0] grant_op;
+  logic [8:0] op_valid;
+  logic [8:0][6:0] op_entry;
+
+  always_comb begin
+    for (int m = 0; m < 9; m++) begin
+      dq_use[m] = issue && ((m == GROUP_MEMORY) || (head.tenant[2:0] == 3'(m)));
+      op_valid[m] = dq_use[m] || grant_valid[m];
+      op_entry[m] = dq_use[m] ? head.tenant[9:3] : grant_op[m].entry;
+    end
+  end
+
+  assign dq_issue_valid = dq_use;
+  assign mem_ren = op_valid;
+  assign mem_raddr = op_entry;
+
+  always_comb begin
+    for (int m = 0; m < 9; m++) begin
+      dq_issue_entry[m] = head.tenant[9:3];
+    end
+  end
+
+  slot_arbiter #(
+    .MEMORIES(9)
+  ) u_arbiter (
+    .clk(clk),
+    .rst(rst),
+    .hold(idle),
+    .dq_use(dq_use),
+    .mnt_valid(mnt_valid),
+    .mnt_op(mnt_op),
+    .mnt_ready(mnt_ready),
+    .cfg_mnt_valid(cfg_mnt_valid),
+    .cfg_mnt_op(cfg_mnt_op),
+    .cfg_mnt_ready(cfg_mnt_ready),
+    .grant_valid(grant_valid),
+    .grant_op(grant_op),
+    .steal_arm_next(steal_arm_next),
+    .steal_now(steal_now)
+  );
+
+  // bucket pipelines, eight tenant banks and the group memory; the caps are registered here because they
+  // fan out to all nine
+  logic [TOKEN_W-1:0] cap_tenant_min;
+  logic [TOKEN_W-1:0] cap_tenant_max;
+  logic [TOKEN_W-1:0] cap_group_min;
+  logic [TOKEN_W-1:0] cap_group_max;
+  logic [LENGTH_W+3:0] frame;
+
+  always_ff @(posedge clk) begin
+    cap_tenant_min <= TOKEN_W'({depth_tenant_min, 4'b0000});
+    cap_tenant_max <= TOKEN_W'({depth_tenant_max, 4'b0000});
+    cap_group_min <= TOKEN_W'({depth_group_min, 4'b0000});
+    cap_group_max <= TOKEN_W'({depth_group_max, 4'b0000});
+    frame <= {max_frame, 4'b0000};
+  end
+
+  logic [8:0] pipe_wen;
+  logic [8:0][6:0] pipe_waddr;
+  bucket_t [8:0] pipe_wdata;
+  logic [8:0] chg_valid;
+  logic [8:0][1:0] chg_state;
+  logic [8:0][1:0] chg_cause;
+  logic group_d5_writes;
+  logic [6:0] group_d5_entry;
+  logic [1:0] group_woken;
+
+  for (genvar m = 0; m < 9; m++) begin : g_pipe
+    logic d5_writes;
+    logic [6:0] d5_entry;
+
+    bucket_pipe #(
+      .COUNTS(m != GROUP_MEMORY)
+    ) u_pipe (
+      .clk(clk),
+      .rst(rst),
+      .flush(flush),
+      .stamp_d3(stamp_d3),
+      .stamp_d4(stamp_d4),
+      .stamp_d6(stamp_d6),
+      .cap_min((m == GROUP_MEMORY) ? cap_group_min : cap_tenant_min),
+      .cap_max((m == GROUP_MEMORY) ? cap_group_max : cap_tenant_max),
+      .frame(frame),
+      .op_valid(op_valid[m]),
+      .op_debit(dq_use[m]),
+      .op_entry(op_entry[m]),
+      .op_length(head.length),
+      .op_maint(grant_op[m]),
+      .rdata(mem_rdata[m]),
+      .merge_valid(merge_valid[m]),
+      .merge_min_rate(merge_min_rate[m]),
+      .merge_max_rate(merge_max_rate[m]),
+      .d5_writes(d5_writes),
+      .d5_entry(d5_entry),
+      .woken((m == GROUP_MEMORY) ? group_woken : 2'b00),
+      .wen(pipe_wen[m]),
+      .waddr(pipe_waddr[m]),
+      .wdata(pipe_wdata[m]),
+      .rpt_valid(rpt_valid[m]),
+      .rpt_debit(rpt_debit[m]),
+      .rpt_entry(rpt_entry[m]),
+      .rpt_owner(rpt_owner[m]),
+      .rpt_word(rpt_word[m]),
+      .chg_valid(chg_valid[m]),
+      .chg_state(chg_state[m]),
+      .chg_cause(chg_cause[m])
+    );
+
+    if (m == GROUP_MEMORY) begin : g_group
+      assign group_d5_writes = d5_writes;
+      assign group_d5_entry = d5_entry;
+    end
+  end
+
+  group_wake u_wake (
+    .clk(clk),
+    .rst(rst),
+    .flush(flush),
+    .now(now),
+    .frame(frame),
+    .d5_writes(group_d5_writes),
+    .d5_entry(group_d5_entry),
+    .woken(group_woken),
+    .d6_writes(pipe_wen[GROUP_MEMORY]),
+    .d6_entry(pipe_waddr[GROUP_MEMORY]),
+    .d6_word(pipe_wdata[GROUP_MEMORY]),
+    .wake_valid(wake_valid),
+    .wake_class(wake_class),
+    .wake_state(wake_state)
+  );
+
+  // memory writes, from the pipelines or the initialization
+  bucket_t init_tenant_word;
+  bucket_t init_group_word;
+
+  always_comb begin
+    init_tenant_word.max_ok = 1'b1;
+    init_tenant_word.min_ok = 1'b1;
+    init_tenant_word.byte_count = '0;
+    init_tenant_word.stamp = now;
+    init_tenant_word.max_rate = '0;
+    init_tenant_word.min_rate = '0;
+    init_tenant_word.max_tokens = cap_tenant_max;
+    init_tenant_word.min_tokens = cap_tenant_min;
+    init_group_word = init_tenant_word;
+    init_group_word.max_tokens = cap_group_max;
+    init_group_word.min_tokens = cap_group_min;
+  end
+
+  always_comb begin
+    for (int m = 0; m < 9; m++) begin
+      if (init_writing) begin
+        mem_wen[m] = 1'b1;
+        mem_waddr[m] = init_entry;
+        mem_wdata[m] = (m == GROUP_MEMORY) ? init_group_word : init_tenant_word;
+      end else begin
+        mem_wen[m] = pipe_wen[m];
+        mem_waddr[m] = pipe_waddr[m];
+        mem_wdata[m] = pipe_wdata[m];
+      end
+    end
+  end
+
+  // eligibility changes
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      ten_chg_valid[b] = chg_valid[b];
+      ten_chg_entry[b] = rpt_entry[b];
+      ten_chg_state[b] = chg_state[b];
+      ten_chg_cause[b] = chg_cause[b];
+    end
+    grp_chg_valid = chg_valid[GROUP_MEMORY];
+    grp_chg_entry = rpt_entry[GROUP_MEMORY];
+    grp_chg_state = chg_state[GROUP_MEMORY];
+    grp_chg_cause = chg_cause[GROUP_MEMORY];
+  end
+
+endmodule

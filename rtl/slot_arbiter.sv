@@ -1,0 +1,121 @@
+module slot_arbiter
+  import rrb_pkg::*;
+#(
+  parameter int MEMORIES = 9
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic hold,
+
+  input  logic [MEMORIES-1:0] dq_use,
+
+  input  logic [MEMORIES-1:0] mnt_valid,
+  input  maint_op_t [MEMORIES-1:0] mnt_op,
+  output logic [MEMORIES-1:0] mnt_ready,
+
+  input  logic [MEMORIES-1:0] cfg_mnt_valid,
+  input  maint_op_t [MEMORIES-1:0] cfg_mnt_op,
+  output logic [MEMORIES-1:0] cfg_mnt_ready,
+
+  output logic [MEMORIES-1:0] grant_valid,
+  output maint_op_t [MEMORIES-1:0] grant_op,
+
+  output logic steal_arm_next,
+  output logic steal_now
+);
+
+  localparam int WAIT_LIMIT = 16;
+  localparam int STEAL_GAP = 128;
+
+  logic [MEMORIES-1:0] lane_held;
+  maint_op_t [MEMORIES-1:0] lane_op;
+  logic [MEMORIES-1:0] cfg_held;
+  logic [6:0] cfg_entry [MEMORIES];
+  logic [1:0] cfg_cause [MEMORIES];
+  logic [1:0] cfg_owner [MEMORIES];
+  maint_op_t [MEMORIES-1:0] cfg_op;
+  logic [MEMORIES-1:0] lane_grant;
+  logic [MEMORIES-1:0] cfg_grant;
+  logic [4:0] waited [MEMORIES];
+  logic [MEMORIES-1:0] starved;
+
+  // cfg operations only read, so their rates are not held
+  always_comb begin
+    for (int m = 0; m < MEMORIES; m++) begin
+      cfg_op[m] = '0;
+      cfg_op[m].entry = cfg_entry[m];
+      cfg_op[m].read_only = 1'b1;
+      cfg_op[m].cause = cfg_cause[m];
+      cfg_op[m].owner = cfg_owner[m];
+    end
+  end
+
+  // grants, the dequeue has priority and the lane goes before cfg
+  always_comb begin
+    for (int m = 0; m < MEMORIES; m++) begin
+      lane_grant[m] = lane_held[m] && !dq_use[m] && !hold;
+      cfg_grant[m] = cfg_held[m] && !lane_held[m] && !dq_use[m] && !hold;
+      mnt_ready[m] = !hold && (!lane_held[m] || lane_grant[m]);
+      cfg_mnt_ready[m] = !hold && (!cfg_held[m] || cfg_grant[m]);
+      grant_valid[m] = lane_grant[m] || cfg_grant[m];
+      grant_op[m] = lane_held[m] ? lane_op[m] : cfg_op[m];
+      starved[m] = (waited[m] >= 5'(WAIT_LIMIT));
+    end
+  end
+
+  // holding registers, each op waits here until its memory has a free D1
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MEMORIES; m++) begin
+      if (mnt_valid[m] && mnt_ready[m]) begin
+        lane_held[m] <= 1'b1;
+        lane_op[m] <= mnt_op[m];
+      end else if (lane_grant[m]) begin
+        lane_held[m] <= 1'b0;
+      end
+      if (cfg_mnt_valid[m] && cfg_mnt_ready[m]) begin
+        cfg_held[m] <= 1'b1;
+        cfg_entry[m] <= cfg_mnt_op[m].entry;
+        cfg_cause[m] <= cfg_mnt_op[m].cause;
+        cfg_owner[m] <= cfg_mnt_op[m].owner;
+      end else if (cfg_grant[m]) begin
+        cfg_held[m] <= 1'b0;
+      end
+      if (hold || grant_valid[m] || !(lane_held[m] || cfg_held[m])) begin
+        waited[m] <= '0;
+      end else if (!starved[m]) begin
+        waited[m] <= waited[m] + 5'd1;
+      end
+    end
+    if (rst || hold) begin
+      lane_held <= '0;
+      cfg_held <= '0;
+    end
+    if (rst) begin
+      for (int m = 0; m < MEMORIES; m++) begin
+        waited[m] <= '0;
+      end
+    end
+  end
+
+  // steal, armed one cycle ahead so that deq_ready falls before the stolen cycle
+  logic steal_arm;
+  logic [6:0] since_steal;
+
+  assign steal_arm_next = (|starved) && (since_steal >= 7'(STEAL_GAP - 3)) && !steal_arm && !steal_now && !hold;
+
+  always_ff @(posedge clk) begin
+    steal_arm <= steal_arm_next;
+    steal_now <= steal_arm;
+    if (steal_now) begin
+      since_steal <= '0;
+    end else if (since_steal != '1) begin
+      since_steal <= since_steal + 7'd1;
+    end
+    if (rst) begin
+      steal_arm <= 1'b0;
+      steal_now <= 1'b0;
+      since_steal <= '1;
+    end
+  end
+
+endmodule
