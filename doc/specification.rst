@@ -254,6 +254,39 @@ writes nothing and reports the word as the D5 select sees it. The same
 operation serves as rate rewrite, byte-count capture, sweep of an ineligible
 entry and timestamp refresh.
 
+Ordering rules
+~~~~~~~~~~~~~~
+
+The model check of the update rules (Landing-RRB model check, Rules the
+specification does not state) found that forwarding alone does not order the
+operations on one entry. These rules complete it.
+
+#. An operation is accepted in the cycle in which it is in D1. Its timestamp
+   and its place in the order of its entry are those of that cycle.
+#. A D5 result stays in the history for five cycles, its cycle in D6
+   included.
+#. A read-only operation never matches in the D1 compare. A later operation
+   forwards from the newest older operation that writes.
+#. Merge rates also go to the D3 rate select of an operation on the same
+   entry that is in D3 in the cycle in which they arrive, so an operation one
+   cycle behind a merged dequeue refills and writes at the new rates. Merge
+   rates come from lane flops.
+#. The lane decides when ``dq_issue_valid`` is high whether it will merge. If
+   it will, it clears the pending bit and supplies the rates three cycles
+   later. Otherwise the bit stays set.
+#. The lane merges no rewrite into a dequeue of the tenant whose operation it
+   holds on its maintenance port.
+#. The rates of an offered maintenance operation are fixed when it is offered.
+   A rewrite posted while it is offered sets the pending bit again.
+#. The report of every lane maintenance operation, and of a merged dequeue, is
+   a capture of its tenant.
+#. The dirty bit is cleared when a capture or a merged dequeue enters D1, and
+   set when any other dequeue of the tenant enters D1. The estimator update
+   does not change it.
+#. A stolen cycle serves, on each memory, the waiting maintenance operation
+   that has waited longest, the lane's or the configuration port's. In a free
+   slot the lane's goes first.
+
 Slot budget
 ~~~~~~~~~~~
 
@@ -265,8 +298,8 @@ forwarded operation still writes in D6 and each macro has one write port.
 A maintenance operation that has waited 16 cycles makes D0 issue no dequeue
 for one cycle (a steal), and ``deq_ready`` is dropped one cycle ahead so that
 the skid buffer takes nothing it cannot issue. At most one steal happens in any
-128 cycles, and every waiting maintenance operation is served in the stolen
-cycle. An accepted dequeue is never held by a steal. This leaves 127 of 128
+128 cycles, and each memory serves one waiting maintenance operation in the
+stolen cycle. An accepted dequeue is never held by a steal. This leaves 127 of 128
 cycles for dequeues (1.1906 G events/s against the 1.19 Gpps needed).
 
 The background refresh issues one maintenance operation for every entry of a
@@ -342,7 +375,7 @@ For a tenant whose byte count was captured since the last rebalance, with
 
     measured = min(delta / (m + 1), 2^15 - 1)
     ewma'    = ewma + ((measured - ewma) >>> EWMA_SHIFT)
-    last_count' = count,  missed' = 0,  dirty' = 0
+    last_count' = count,  missed' = 0
 
 The division is an integer division rounded down, and ``>>>`` an arithmetic
 shift rounded toward minus infinity. A tenant that was not debited since its

@@ -1,7 +1,3 @@
--- one bank and its lane as messages: issue, merge and report of the
--- operations on two entries, the slot arbiter with the steal rule, the
--- lane's pending, dirty and capture tables and the ring station's read
-
 const
   ENTRIES: 2;
   RATES: 2;
@@ -10,7 +6,7 @@ const
   STEAL_WAIT: 2;
   STEAL_GAP: 4;
   PERIOD: 4;
-  WAIT_LIMIT: 10;
+  WAIT_LIMIT: 2 * STEAL_GAP + 1;
 
   -- design switches
   DIRTY_AT_CAPTURE: 1;
@@ -25,7 +21,7 @@ type
   tag_kind_t: enum { EMPTY, MERGED, LANE_OP, RING_READ };
   flight_t: enum { IDLE, BY_OPERATION, BY_MERGE };
 
-  -- plain dequeues leave no tag: their report asks nothing of anyone
+  -- plain dequeues leave no tag, because their report asks nothing of anyone
   tag_t: record
     kind: tag_kind_t;
     entry: entry_t;
@@ -54,11 +50,11 @@ var
   captured: array [entry_t] of boolean;
   in_flight: array [entry_t] of flight_t;
 
-  -- ring station: one request held at a time
+  -- ring station, one request held at a time
   ring_busy: boolean;
 
-  -- the bucket word in D1 order, and a checker bit: a debit entered D1
-  -- after the last capture
+  -- the bucket word in D1 order, and a checker bit that is set when a
+  -- debit enters D1 after the last capture
   rate: array [entry_t] of rate_t;
   debited: array [entry_t] of boolean;
 
@@ -294,7 +290,8 @@ ruleset e: entry_t do
   end;
 endruleset;
 
--- estimator update and posting of one tenant; choice RATES keeps the rates
+-- estimator update and posting of one tenant, where choice RATES keeps the
+-- rates
 ruleset choice: 0..RATES do
   rule "rebalance" rebalance_next < ENTRIES ==>
   var

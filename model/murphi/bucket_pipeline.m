@@ -1,6 +1,3 @@
--- one bank of bucket_pipe, cycle by cycle: D1 to D6, the five-deep history,
--- the merge window and the lane's pending and dirty bits
-
 const
   ENTRIES: 2;
   HISTORY: 5;
@@ -20,7 +17,7 @@ const
   MERGE_TO_D3: 1;
 
 type
-  entry_t: 0..ENTRIES-1;
+  entry_t: scalarset(ENTRIES);
   tokens_t: FLOOR..CAP;
   rate_t: 0..RATES-1;
   age_t: 0..AGE_MAX;
@@ -204,8 +201,13 @@ var
 begin
   op := incoming;
   d := op.source;
-  if WHOLE_WORD = 1 & d > 0 then
+  if d > 0 then
     elapsed := d;
+  else
+    assert !op.undefined_word "D3 uses the word read at the edge of its write";
+    elapsed := op.macro_word.age;
+  endif;
+  if WHOLE_WORD = 1 & d > 0 then
     if d = 1 then
       assert stage[4].valid & stage[4].entry = op.entry "rates forwarded from another entry";
       if MERGE_TO_D3 = 1 & stage[4].lane_merge then
@@ -222,7 +224,6 @@ begin
     endif;
   else
     assert !op.undefined_word "D3 uses the word read at the edge of its write";
-    elapsed := op.macro_word.age;
     op.rate_in := op.macro_word.rate;
   endif;
   if op.kind != READ then
@@ -258,7 +259,7 @@ begin
       selected.age := selected.age - 4;
     endif;
 
-    -- tokens only: everything but tokens and ok from the macro word
+    -- tokens only: rates and byte count from the macro word
     if WHOLE_WORD = 0 then
       assert !op.undefined_word "D5 uses the word read at the edge of its write";
       word := op.macro_word;
@@ -441,26 +442,6 @@ begin
   clock(idle);
 end;
 
--- a dequeue has priority and the lane may merge a pending rewrite into it
-ruleset e: entry_t; length: 1..MAX_LENGTH; merge: boolean do
-  rule "dequeue" issued < MAX_OPS & (!merge | pending[e]) ==>
-  var
-    op: op_t;
-  begin
-    op := new_op(DEBIT, QUEUE, e);
-    op.length := length;
-    if merge then
-      op.lane_merge := true;
-      op.merge_rate := target[e];
-      pending[e] := false;
-    endif;
-    dirty[e] := true;
-    issued_count[e] := (issued_count[e] + length) % COUNTS;
-    issued := issued + 1;
-    clock(op);
-  end;
-endruleset;
-
 ruleset e: entry_t do
   -- rewrite, capture, sweep or refresh in a free slot
   rule "lane operation" issued < MAX_OPS ==>
@@ -484,6 +465,26 @@ ruleset e: entry_t do
     op: op_t;
   begin
     op := new_op(READ, CFG, e);
+    issued := issued + 1;
+    clock(op);
+  end;
+endruleset;
+
+-- a dequeue, into which the lane may merge a pending rewrite
+ruleset e: entry_t; length: 1..MAX_LENGTH; merge: boolean do
+  rule "dequeue" issued < MAX_OPS & (!merge | pending[e]) ==>
+  var
+    op: op_t;
+  begin
+    op := new_op(DEBIT, QUEUE, e);
+    op.length := length;
+    if merge then
+      op.lane_merge := true;
+      op.merge_rate := target[e];
+      pending[e] := false;
+    endif;
+    dirty[e] := true;
+    issued_count[e] := (issued_count[e] + length) % COUNTS;
     issued := issued + 1;
     clock(op);
   end;
