@@ -247,7 +247,14 @@ module group_engine
   logic signed [16:0] class_difference;
 
   assign class_sum_next = ((group_meas_group[2:0] == 3'd0) ? 21'd0 : class_sum) + 21'(group_meas_sum);
-  assign class_difference = 17'(class_update_measured) - 17'(class_ewma[class_update_node]);
+  logic [14:0] class_update_ewma;
+
+  assign class_update_ewma = class_ewma[class_update_node];
+  assign class_difference = 17'(class_update_measured) - 17'(class_update_ewma);
+
+  logic signed [16:0] class_step;
+
+  assign class_step = class_difference >>> ewma_shift;
 
   always_ff @(posedge clk) begin
     if (rst || init_start) begin
@@ -270,7 +277,7 @@ module group_engine
     end
     if (class_update) begin
       class_shift_node <= class_update_node;
-      class_shifted <= class_difference >>> ewma_shift;
+      class_shifted <= $signed({2'b00, class_update_ewma}) + class_step;
     end
   end
 
@@ -456,6 +463,33 @@ module group_engine
 
   logic handoff;
 
+  // one read port on the class limits and ewma, shared by the class loads, the
+  // class rates and the limit accesses, which never overlap
+  logic [6:0] config_index;
+  logic [3:0] class_port_node;
+  logic [14:0] class_port_min;
+  logic [14:0] class_port_max;
+  logic [14:0] class_port_ewma;
+  logic [14:0] class_port_guarantee;
+  logic [14:0] class_port_headroom;
+  logic [14:0] class_port_capped;
+
+  always_comb begin
+    if (class_final_busy) begin
+      class_port_node = {class_final_port, class_final_index[2:0]};
+    end else if (job_state == JOB_LOAD && job_class) begin
+      class_port_node = {job_node[3], load_issued[2:0]};
+    end else begin
+      class_port_node = config_index[3:0];
+    end
+    class_port_min = class_min[class_port_node];
+    class_port_max = class_max[class_port_node];
+    class_port_ewma = class_ewma[class_port_node];
+    class_port_guarantee = min_rate15(class_port_min, class_port_max);
+    class_port_headroom = headroom_of(class_port_min, class_port_max);
+    class_port_capped = min_rate15(class_port_ewma, class_port_guarantee);
+  end
+
   assign handoff = job_state == JOB_HANDOFF && (job_class ? !class_final_busy : !node_final_busy);
 
   always_ff @(posedge clk) begin
@@ -488,12 +522,12 @@ module group_engine
             job_class <= 1'b0;
             job_node <= nodes_started[3:0];
             nodes_started <= nodes_started + 5'd1;
-          end else if (rebalance_active && class_ready[0] && !classes_started[0]) begin
+          end else if (rebalance_active && class_ready[0] && !classes_started[0] && !class_final_busy) begin
             job_state <= JOB_LOAD;
             job_class <= 1'b1;
             job_node <= 4'd0;
             classes_started[0] <= 1'b1;
-          end else if (rebalance_active && class_ready[1] && !classes_started[1]) begin
+          end else if (rebalance_active && class_ready[1] && !classes_started[1] && !class_final_busy) begin
             job_state <= JOB_LOAD;
             job_class <= 1'b1;
             job_node <= 4'd8;
@@ -544,9 +578,9 @@ module group_engine
     // class children from the flops
     if (job_state == JOB_LOAD && job_class && load_issued != 4'd8) begin
       class_load_index <= load_issued[2:0];
-      class_load_guarantee <= min_rate15(class_min[{job_node[3], load_issued[2:0]}], class_max[{job_node[3], load_issued[2:0]}]);
-      class_load_headroom <= headroom_of(class_min[{job_node[3], load_issued[2:0]}], class_max[{job_node[3], load_issued[2:0]}]);
-      class_load_capped <= min_rate15(class_ewma[{job_node[3], load_issued[2:0]}], min_rate15(class_min[{job_node[3], load_issued[2:0]}], class_max[{job_node[3], load_issued[2:0]}]));
+      class_load_guarantee <= class_port_guarantee;
+      class_load_headroom <= class_port_headroom;
+      class_load_capped <= class_port_capped;
       class_load_backlog <= bklg_class_any[{job_node[3], load_issued[2:0]}];
     end
     if (class_load_valid) begin
@@ -677,10 +711,10 @@ module group_engine
     end
     if (class_final_busy && class_final_index != 4'd8) begin
       class_rate_node <= {class_final_port, class_final_index[2:0]};
-      class_rate_guarantee <= min_rate15(class_min[{class_final_port, class_final_index[2:0]}], class_max[{class_final_port, class_final_index[2:0]}]);
-      class_rate_headroom <= headroom_of(class_min[{class_final_port, class_final_index[2:0]}], class_max[{class_final_port, class_final_index[2:0]}]);
-      class_rate_capped <= min_rate15(class_ewma[{class_final_port, class_final_index[2:0]}], min_rate15(class_min[{class_final_port, class_final_index[2:0]}], class_max[{class_final_port, class_final_index[2:0]}]));
-      class_rate_max <= class_max[{class_final_port, class_final_index[2:0]}];
+      class_rate_guarantee <= class_port_guarantee;
+      class_rate_headroom <= class_port_headroom;
+      class_rate_capped <= class_port_capped;
+      class_rate_max <= class_port_max;
       class_rate_backlog <= class_final_backlog[class_final_index[2:0]];
     end
   end
@@ -712,7 +746,6 @@ module group_engine
   logic config_write_valid;
   logic config_write;
   logic config_class;
-  logic [6:0] config_index;
   logic [1:0] config_field;
   logic [14:0] config_data;
   estimator_t config_word;
@@ -739,7 +772,7 @@ module group_engine
       lim_rsp_valid <= config_read_valid && !config_write;
       class_config_rate <= config_read_valid && config_write && config_class;
       if (class_shift_valid) begin
-        class_ewma[class_shift_node] <= 15'(17'(class_ewma[class_shift_node]) + class_shifted);
+        class_ewma[class_shift_node] <= 15'(class_shifted);
       end
       if (config_read_valid && config_write && config_class && config_field == 2'd0) begin
         class_min[config_index[3:0]] <= config_data;
@@ -778,9 +811,9 @@ module group_engine
       end
       if (!config_write && config_class) begin
         case (config_field)
-          2'd0: lim_rsp_data <= 32'(class_min[config_index[3:0]]);
-          2'd1: lim_rsp_data <= 32'(class_max[config_index[3:0]]);
-          2'd2: lim_rsp_data <= 32'(class_ewma[config_index[3:0]]);
+          2'd0: lim_rsp_data <= 32'(class_port_min);
+          2'd1: lim_rsp_data <= 32'(class_port_max);
+          2'd2: lim_rsp_data <= 32'(class_port_ewma);
           default: lim_rsp_data <= '0;
         endcase
       end
@@ -798,8 +831,8 @@ module group_engine
     end
     if (class_config_rate) begin
       cls_rate_node <= config_index[3:0];
-      cls_min_rate <= {class_min[config_index[3:0]], 5'd0};
-      cls_max_rate <= {class_max[config_index[3:0]], 5'd0};
+      cls_min_rate <= {class_port_min, 5'd0};
+      cls_max_rate <= {class_port_max, 5'd0};
     end else begin
       cls_rate_node <= class_rate_node;
       cls_min_rate <= {class_alloc, 5'd0};

@@ -35,11 +35,9 @@ module lane
   output logic meas_last,
   output logic [6:0] meas_group,
   output logic [15:0] meas_value,
-  input  logic [2:0] share_tag_ahead,
-  input  logic share_valid,
-  input  logic [2:0] share_tag,
-  input  logic [EST_RATE_W-1:0] share,
-  input  logic share_stop,
+  output logic [1:0] pool_round,
+  output logic [2:0] share_slot,
+  input  logic [EST_RATE_W-1:0] slot_share,
 
   // water-filling result of a group
   output logic result_valid,
@@ -98,9 +96,11 @@ module lane
   localparam int SCRATCH_SHARE = 0;
   localparam int SCRATCH_BACKLOG = 15;
 
-  localparam logic [1:0] DERIVE_FINAL = 2'd1;
-  localparam logic [1:0] DERIVE_MERGE = 2'd2;
-  localparam logic [1:0] DERIVE_REDO = 2'd3;
+  localparam logic [2:0] DERIVE_NONE = 3'd0;
+  localparam logic [2:0] DERIVE_FINAL = 3'd1;
+  localparam logic [2:0] DERIVE_MERGE = 3'd2;
+  localparam logic [2:0] DERIVE_REDO = 3'd3;
+  localparam logic [2:0] DERIVE_ROUND = 3'd4;
 
   localparam logic [1:0] MODE_IDLE = 2'd0;
   localparam logic [1:0] MODE_MEASURE = 2'd1;
@@ -142,7 +142,9 @@ module lane
     end
   end
 
-  assign running = init_done && !init_start;
+  // init_start clears every state register at the next edge, so nothing that
+  // starts in its cycle survives, and it is kept off the macro port paths
+  assign running = init_done;
 
   // The window sequence is registered here, so all lanes run one cycle behind
   // the sequencer and the schedule decode starts from a local flop.
@@ -176,15 +178,19 @@ module lane
   assign window_wide = {1'b0, sequence_window};
   assign step_group_wide = window_wide - 9'd3;
   assign final_group_wide = window_wide - 9'd9;
-  assign round_index = 2'(sequence_offset >> SIB_LOG);
-  assign round_sibling = SIB_W'(sequence_offset & 5'(SIB - 1));
   assign round_group_wide = window_wide - 9'd5 - 9'(round_index);
-  assign round_hit = running && sequence_valid && sequence_offset < 5'(4 * SIB) && round_group_wide < 9'd128;
   assign window_begin = running && sequence_valid && sequence_offset == 5'd0 && window_wide < 9'd128;
 
+  // Each bank has seven offsets of the window: the estimator step reads at 0
+  // and writes back at 6, rounds 0 to 3 of the water-filling read the word
+  // again at 1 to 4, and the final derivation reads it at 5. The single-port
+  // estimator macro is therefore busy in every cycle of the window.
   always_comb begin
     step_hit = 1'b0;
     step_sibling = '0;
+    round_hit = 1'b0;
+    round_index = '0;
+    round_sibling = '0;
     final_hit = 1'b0;
     final_sibling = '0;
     for (int j = 0; j < SIB; j++) begin
@@ -192,7 +198,14 @@ module lane
         step_hit = running && sequence_valid && step_group_wide < 9'd128;
         step_sibling = SIB_W'(j);
       end
-      if (sequence_offset == 5'(7 * j + 4)) begin
+      for (int r = 0; r < 4; r++) begin
+        if (sequence_offset == 5'(7 * j + 1 + r)) begin
+          round_hit = running && sequence_valid && window_wide - 9'd5 - 9'(r) < 9'd128;
+          round_index = 2'(r);
+          round_sibling = SIB_W'(j);
+        end
+      end
+      if (sequence_offset == 5'(7 * j + 5)) begin
         final_hit = running && sequence_valid && final_group_wide < 9'd128;
         final_sibling = SIB_W'(j);
       end
@@ -248,9 +261,7 @@ module lane
     end
   end
 
-  // estimator step, one tenant every seven cycles. Once the word is written
-  // back in phase 6, the limit registers are reused for the water-filling
-  // limits of the tenant.
+  // estimator step, one tenant every seven cycles
   logic [2:0] step_phase;
   logic [SIB_W-1:0] step_bank;
   logic [6:0] step_group;
@@ -374,70 +385,18 @@ module lane
       step_ewma <= 15'(step_ewma + step_value[14:0]);
     end
 
-    // guarantee, headroom and capped ewma for the state
-    if (step_phase == 3'd6) begin
-      step_cfg_min <= min_rate15(step_cfg_min, step_cfg_max);
-      step_cfg_max <= (step_cfg_min < step_cfg_max) ? step_cfg_max - step_cfg_min : 15'd0;
-      step_ewma <= min_rate15(step_ewma, min_rate15(step_cfg_min, step_cfg_max));
-    end
   end
 
-  // group state per tenant, slot g mod 8
-  logic [14:0] slot_headroom [8][SIB];
-  logic [14:0] slot_unused [8][SIB];
+  // group state per tenant, slot g mod 8, held from the step to the final derivation
   logic slot_backlog [8][SIB];
   logic slot_min_known [8][SIB];
   logic [14:0] slot_min_seen [8][SIB];
-  logic [14:0] slot_share [8];
 
   always_ff @(posedge clk) begin
     if (state_write) begin
-      slot_headroom[step_group[2:0]][bank_of(step_bank)] <= step_backlog ? step_cfg_max : 15'd0;
-      slot_unused[step_group[2:0]][bank_of(step_bank)] <= step_backlog ? 15'd0 : step_cfg_min - step_ewma;
       slot_backlog[step_group[2:0]][bank_of(step_bank)] <= step_backlog;
       slot_min_known[step_group[2:0]][bank_of(step_bank)] <= step_got && cap_exact[step_slot][bank_of(step_bank)];
       slot_min_seen[step_group[2:0]][bank_of(step_bank)] <= cap_min[step_slot][bank_of(step_bank)];
-    end
-  end
-
-  // water-filling passes
-  logic [2:0] round_slot;
-  logic [14:0] round_share;
-  logic [14:0] round_headroom;
-  logic [14:0] round_unused;
-  logic round_open;
-
-  assign round_slot = round_group_wide[2:0];
-  assign round_share = (round_index == 2'd0) ? 15'd0 : slot_share[round_slot];
-  assign round_headroom = slot_headroom[round_slot][bank_of(round_sibling)];
-  assign round_unused = slot_unused[round_slot][bank_of(round_sibling)];
-  assign round_open = round_share < round_headroom;
-
-  always_ff @(posedge clk) begin
-    if (rst || init_start) begin
-      pool_valid <= 1'b0;
-    end else begin
-      pool_valid <= round_hit;
-    end
-    pool_first <= round_sibling == '0;
-    pool_last <= round_sibling == SIB_W'(SIB - 1);
-    pool_tag <= round_slot;
-    pool_open <= round_open;
-    pool_contrib <= 16'(round_unused) - 16'(round_open ? round_share : round_headroom);
-  end
-
-  logic [14:0] share_base;
-  logic [15:0] share_sum;
-
-  assign share_sum = 16'(share_base) + 16'(share);
-
-  always_ff @(posedge clk) begin
-    share_base <= slot_share[share_tag_ahead];
-    if (round_hit && round_index == 2'd0 && round_sibling == '0) begin
-      slot_share[round_slot] <= '0;
-    end
-    if (share_valid && !share_stop) begin
-      slot_share[share_tag] <= share_sum[15] ? RATE_MAX : share_sum[14:0];
     end
   end
 
@@ -587,26 +546,32 @@ module lane
     end
   end
 
-  // estimator reads that feed the derivation
-  logic [1:0] derive_kind;
+  // estimator reads that feed the water-filling rounds and the derivation
+  logic [2:0] derive_kind;
   logic [SIB_W-1:0] derive_bank;
   logic [6:0] derive_entry;
+  logic [1:0] derive_round;
 
   always_ff @(posedge clk) begin
     if (rst || init_start) begin
-      derive_kind <= '0;
+      derive_kind <= DERIVE_NONE;
     end else if (final_hit) begin
       derive_kind <= DERIVE_FINAL;
+    end else if (round_hit) begin
+      derive_kind <= DERIVE_ROUND;
     end else if (merge_go) begin
       derive_kind <= DERIVE_MERGE;
     end else if (redo_read) begin
       derive_kind <= DERIVE_REDO;
     end else begin
-      derive_kind <= '0;
+      derive_kind <= DERIVE_NONE;
     end
     if (final_hit) begin
       derive_bank <= final_sibling;
       derive_entry <= final_group_wide[6:0];
+    end else if (round_hit) begin
+      derive_bank <= round_sibling;
+      derive_entry <= round_group_wide[6:0];
     end else if (merge_read) begin
       derive_bank <= merge_bank;
       derive_entry <= merge_entry;
@@ -614,13 +579,28 @@ module lane
       derive_bank <= redo_bank;
       derive_entry <= redo_tenant;
     end
+    derive_round <= round_index;
   end
 
-  // derivation, limits of the word
+  // the group's accumulated share is read from lane_sum in the cycle after the
+  // hit and held here for the round or the derivation
+  logic [14:0] share_held;
+
+  assign share_slot = final_hit ? final_group_wide[2:0] : round_group_wide[2:0];
+
+  always_ff @(posedge clk) begin
+    share_held <= slot_share;
+  end
+
+  // limits of the word, from differences formed side by side
   estimator_t derive_word;
-  logic [1:0] limit_kind;
+  logic [15:0] word_span;
+  logic [15:0] word_min_slack;
+  logic [15:0] word_max_slack;
+  logic [2:0] limit_kind;
   logic [SIB_W-1:0] limit_bank;
   logic [6:0] limit_entry;
+  logic [1:0] limit_round;
   logic [14:0] limit_guarantee;
   logic [14:0] limit_headroom;
   logic [14:0] limit_ewma_capped;
@@ -629,21 +609,31 @@ module lane
   logic limit_backlog;
 
   assign derive_word = est_rdata[bank_of(derive_bank)];
+  assign word_span = 16'(derive_word.cfg_max) - 16'(derive_word.cfg_min);
+  assign word_min_slack = 16'(derive_word.cfg_min) - 16'(derive_word.ewma);
+  assign word_max_slack = 16'(derive_word.cfg_max) - 16'(derive_word.ewma);
 
   always_ff @(posedge clk) begin
     if (rst || init_start) begin
-      limit_kind <= '0;
+      limit_kind <= DERIVE_NONE;
     end else if (derive_kind == DERIVE_MERGE && !(scr_merge_valid && scr_merge_group == derive_entry)) begin
-      limit_kind <= '0;
+      limit_kind <= DERIVE_NONE;
     end else begin
       limit_kind <= derive_kind;
     end
     limit_bank <= derive_bank;
     limit_entry <= derive_entry;
-    limit_guarantee <= min_rate15(derive_word.cfg_min, derive_word.cfg_max);
-    limit_headroom <= (derive_word.cfg_min < derive_word.cfg_max) ? derive_word.cfg_max - derive_word.cfg_min : 15'd0;
-    limit_ewma_capped <= min_rate15(derive_word.ewma, min_rate15(derive_word.cfg_min, derive_word.cfg_max));
+    limit_round <= derive_round;
     limit_max <= derive_word.cfg_max;
+    if (word_span[15]) begin
+      limit_guarantee <= derive_word.cfg_max;
+      limit_headroom <= '0;
+      limit_ewma_capped <= word_max_slack[15] ? derive_word.cfg_max : derive_word.ewma;
+    end else begin
+      limit_guarantee <= derive_word.cfg_min;
+      limit_headroom <= word_span[14:0];
+      limit_ewma_capped <= word_min_slack[15] ? derive_word.cfg_min : derive_word.ewma;
+    end
     if (derive_kind == DERIVE_MERGE) begin
       limit_share <= scr_rdata[SCRATCH_SHARE +: 15];
       limit_backlog <= scr_rdata[SCRATCH_BACKLOG + int'(tenant_index(int'(bank_of(derive_bank))))];
@@ -651,6 +641,33 @@ module lane
       limit_share <= redo_share;
       limit_backlog <= redo_backlog;
     end
+  end
+
+  // water-filling round: the share accumulated by the earlier rounds against the limits
+  logic round_backlog;
+  logic [14:0] round_share;
+  logic [14:0] round_headroom;
+  logic [14:0] round_unused;
+  logic round_open;
+
+  assign round_backlog = slot_backlog[limit_entry[2:0]][bank_of(limit_bank)];
+  assign round_share = (limit_round == 2'd0) ? 15'd0 : share_held;
+  assign round_headroom = round_backlog ? limit_headroom : 15'd0;
+  assign round_unused = round_backlog ? 15'd0 : limit_guarantee - limit_ewma_capped;
+  assign round_open = round_share < round_headroom;
+
+  always_ff @(posedge clk) begin
+    if (rst || init_start) begin
+      pool_valid <= 1'b0;
+    end else begin
+      pool_valid <= limit_kind == DERIVE_ROUND;
+    end
+    pool_first <= limit_bank == '0;
+    pool_last <= limit_bank == SIB_W'(SIB - 1);
+    pool_round <= limit_round;
+    pool_tag <= limit_entry[2:0];
+    pool_open <= round_open;
+    pool_contrib <= 16'(round_unused) - 16'(round_open ? round_share : round_headroom);
   end
 
   // derivation, new minimum rate
@@ -662,7 +679,7 @@ module lane
 
   always_comb begin
     if (limit_kind == DERIVE_FINAL) begin
-      alloc_share = slot_share[limit_entry[2:0]];
+      alloc_share = share_held;
       alloc_backlog = slot_backlog[limit_entry[2:0]][bank_of(limit_bank)];
     end else begin
       alloc_share = limit_share;
@@ -681,7 +698,7 @@ module lane
     end
   end
 
-  logic [1:0] rates_kind;
+  logic [2:0] rates_kind;
   logic [SIB_W-1:0] rates_bank;
   logic [6:0] rates_entry;
   logic [14:0] rates_min;
@@ -690,9 +707,9 @@ module lane
 
   always_ff @(posedge clk) begin
     if (rst || init_start) begin
-      rates_kind <= '0;
+      rates_kind <= DERIVE_NONE;
     end else begin
-      rates_kind <= limit_kind;
+      rates_kind <= (limit_kind == DERIVE_ROUND) ? DERIVE_NONE : limit_kind;
     end
     rates_bank <= limit_bank;
     rates_entry <= limit_entry;
@@ -742,6 +759,16 @@ module lane
 
   logic [SIB-1:0] final_here;
   logic [SIB-1:0] config_pending;
+  logic [SIB-1:0] final_doubt;
+  logic [SIB-1:0] final_skip;
+  logic [SIB-1:0] op_final;
+
+  // A rewrite taken before the window can change the rates in force after
+  // the capture that the skip compares with, so its entry is remembered and
+  // that tenant's final rewrite is never skipped.
+  logic [SIB-1:0] doubt_valid;
+  logic [SIB-1:0] doubt_all;
+  logic [6:0] doubt_entry [SIB];
   logic [SIB-1:0] op_load;
   logic [2:0] op_source [SIB];
   maint_op_t op_next [SIB];
@@ -750,6 +777,8 @@ module lane
     for (int j = 0; j < SIB; j++) begin
       final_here[j] = rates_kind == DERIVE_FINAL && rates_bank == SIB_W'(j);
       config_pending[j] = (staged_valid[j] && staged_config[j]) || (op_valid[j] && op_reg[j].cause == CAUSE_CONFIG && op_reg[j].set_rates);
+      final_doubt[j] = doubt_all[j] || (doubt_valid[j] && doubt_entry[j] == rates_entry) || (op_valid[j] && op_rewrite[j] && !op_final[j] && op_reg[j].entry == rates_entry);
+      final_skip[j] = rates_seen && !config_pending[j] && !final_doubt[j];
     end
   end
 
@@ -763,7 +792,7 @@ module lane
       if (refresh_due[j]) begin
         op_source[j] = SOURCE_REFRESH;
         op_next[j].entry = refresh_entry[j];
-      end else if (final_here[j] && !(rates_seen && !config_pending[j])) begin
+      end else if (final_here[j] && !final_skip[j]) begin
         op_source[j] = SOURCE_FINAL;
         op_next[j].entry = rates_entry;
         op_next[j].set_rates = 1'b1;
@@ -798,12 +827,11 @@ module lane
   always_ff @(posedge clk) begin
     if (rst || init_start) begin
       for (int j = 0; j < SIB; j++) begin
-        dirty[j] <= '0;
-        pending[j] <= '0;
-        ineligible[j] <= '0;
         op_valid[j] <= 1'b0;
         op_rewrite[j] <= 1'b0;
         op_stale[j] <= 1'b0;
+        doubt_valid[j] <= 1'b0;
+        doubt_all[j] <= 1'b0;
         refresh_due[j] <= 1'b0;
         refresh_timer[j] <= '0;
         refresh_entry[j] <= '0;
@@ -833,25 +861,28 @@ module lane
           cap_issued[sequence_window[1:0]][j] <= 1'b0;
         end
 
-        // reports
-        if (report_seen[j]) begin
-          ineligible[j][rpt_entry[j]] <= !(rpt_word[j].min_ok && rpt_word[j].max_ok);
-          if (report_capture[j]) begin
-            dirty[j][rpt_entry[j]] <= 1'b0;
-            cap_got[report_slot[j]][j] <= 1'b1;
-            cap_count[report_slot[j]][j] <= rpt_word[j].byte_count;
-            cap_min[report_slot[j]][j] <= rpt_word[j].min_rate[RATE_W-1:5];
-            cap_exact[report_slot[j]][j] <= rpt_word[j].min_rate[4:0] == 5'd0;
-          end else if (rpt_debit[j]) begin
-            dirty[j][rpt_entry[j]] <= 1'b1;
-          end
+        // captures
+        if (report_capture[j]) begin
+          cap_got[report_slot[j]][j] <= 1'b1;
+          cap_count[report_slot[j]][j] <= rpt_word[j].byte_count;
+          cap_min[report_slot[j]][j] <= rpt_word[j].min_rate[RATE_W-1:5];
+          cap_exact[report_slot[j]][j] <= rpt_word[j].min_rate[4:0] == 5'd0;
         end
 
         // accepted operation
         if (op_valid[j] && mnt_ready[j]) begin
           op_valid[j] <= 1'b0;
-          if (op_rewrite[j] && !op_stale[j]) begin
-            pending[j][op_reg[j].entry] <= 1'b0;
+        end
+
+        // rewrites posted before the window that complete inside it
+        if (!rebalance_active) begin
+          doubt_valid[j] <= 1'b0;
+          doubt_all[j] <= 1'b0;
+        end else if (op_valid[j] && mnt_ready[j] && op_rewrite[j] && !op_final[j]) begin
+          doubt_valid[j] <= 1'b1;
+          doubt_entry[j] <= op_reg[j].entry;
+          if (doubt_valid[j] && doubt_entry[j] != op_reg[j].entry) begin
+            doubt_all[j] <= 1'b1;
           end
         end
 
@@ -860,6 +891,7 @@ module lane
           op_valid[j] <= 1'b1;
           op_reg[j] <= op_next[j];
           op_rewrite[j] <= op_source[j] == SOURCE_FINAL || op_source[j] == SOURCE_STAGED;
+          op_final[j] <= op_source[j] == SOURCE_FINAL;
           op_stale[j] <= op_source[j] == SOURCE_STAGED && staged_stale[j];
           case (op_source[j])
             SOURCE_REFRESH: begin
@@ -888,7 +920,6 @@ module lane
 
         // a limit write posts its rewrite in place of a derived one
         if (config_write_now && config_bank == SIB_W'(j)) begin
-          pending[j][config_index] <= 1'b0;
           staged_valid[j] <= 1'b1;
           staged_config[j] <= 1'b1;
           staged_stale[j] <= 1'b0;
@@ -897,15 +928,9 @@ module lane
           staged_max[j] <= config_new_word.cfg_max;
         end
 
-        // merged rewrites are complete
-        if (rates_kind == DERIVE_MERGE && rates_bank == SIB_W'(j)) begin
-          pending[j][rates_entry] <= 1'b0;
-        end
-
-        // new rates of the rebalance, skipped when equal to the captured rates
+        // new rates of the rebalance that are not skipped
         if (final_here[j]) begin
-          pending[j][rates_entry] <= !(rates_seen && !config_pending[j]);
-          if (!(rates_seen && !config_pending[j])) begin
+          if (!final_skip[j]) begin
             if (op_valid[j] && !mnt_ready[j] && op_rewrite[j] && op_reg[j].entry == rates_entry) begin
               op_stale[j] <= 1'b1;
             end
@@ -914,6 +939,44 @@ module lane
             end
           end
         end
+      end
+    end
+  end
+
+  // tenant flags, written through one decoded mask a source
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SIB; j++) begin
+      logic [127:0] report_mask;
+      logic [127:0] set_mask;
+      logic [127:0] clear_mask;
+      report_mask = report_seen[j] ? 128'(1) << rpt_entry[j] : '0;
+      set_mask = (final_here[j] && !final_skip[j]) ? 128'(1) << rates_entry : '0;
+      clear_mask = '0;
+      if (op_valid[j] && mnt_ready[j] && op_rewrite[j] && !op_stale[j]) begin
+        clear_mask = clear_mask | 128'(1) << op_reg[j].entry;
+      end
+      if (config_write_now && config_bank == SIB_W'(j)) begin
+        clear_mask = clear_mask | 128'(1) << config_index;
+      end
+      if ((rates_kind == DERIVE_MERGE && rates_bank == SIB_W'(j)) || (final_here[j] && final_skip[j])) begin
+        clear_mask = clear_mask | 128'(1) << rates_entry;
+      end
+      if (rst || init_start) begin
+        dirty[j] <= '0;
+        pending[j] <= '0;
+        ineligible[j] <= '0;
+      end else begin
+        if (!rpt_word[j].min_ok || !rpt_word[j].max_ok) begin
+          ineligible[j] <= ineligible[j] | report_mask;
+        end else begin
+          ineligible[j] <= ineligible[j] & ~report_mask;
+        end
+        if (report_capture[j]) begin
+          dirty[j] <= dirty[j] & ~report_mask;
+        end else if (rpt_debit[j]) begin
+          dirty[j] <= dirty[j] | report_mask;
+        end
+        pending[j] <= (pending[j] & ~clear_mask) | set_mask;
       end
     end
   end
@@ -944,6 +1007,9 @@ module lane
       end else if (final_hit && final_sibling == SIB_W'(j)) begin
         est_ce[j] = 1'b1;
         est_addr[j] = final_group_wide[6:0];
+      end else if (round_hit && round_sibling == SIB_W'(j)) begin
+        est_ce[j] = 1'b1;
+        est_addr[j] = round_group_wide[6:0];
       end else if (config_write_now && config_bank == SIB_W'(j)) begin
         est_ce[j] = 1'b1;
         est_we[j] = 1'b1;

@@ -10,14 +10,14 @@ module lane_sum
   input  logic pool_valid,
   input  logic pool_first,
   input  logic pool_last,
+  input  logic [1:0] pool_round,
   input  logic [2:0] pool_tag,
   input  logic [LANES-1:0][15:0] pool_contrib,
   input  logic [LANES-1:0] pool_open,
-  output logic [2:0] share_tag_ahead,
-  output logic share_valid,
-  output logic [2:0] share_tag,
-  output logic [EST_RATE_W-1:0] share,
-  output logic share_stop,
+
+  // accumulated share of a group, slot named by lane 0 in its hit cycle
+  input  logic [2:0] share_slot,
+  output logic [EST_RATE_W-1:0] slot_share,
 
   // measured rates, control from lane 0
   input  logic meas_valid,
@@ -30,7 +30,7 @@ module lane_sum
   output logic [17:0] group_meas_sum
 );
 
-  localparam int QUADS = (LANES + 3) / 4;
+  localparam logic [14:0] RATE_MAX = 15'h7fff;
 
   // reciprocals for the share division, exact for every pool below 2^18
   localparam logic [17:0] RECIP_3 = 18'd174763;
@@ -41,6 +41,7 @@ module lane_sum
   logic in_pool_valid;
   logic in_pool_first;
   logic in_pool_last;
+  logic [1:0] in_pool_round;
   logic [2:0] in_pool_tag;
   logic signed [15:0] in_contrib [LANES];
   logic in_open [LANES];
@@ -60,6 +61,7 @@ module lane_sum
     end
     in_pool_first <= pool_first;
     in_pool_last <= pool_last;
+    in_pool_round <= pool_round;
     in_pool_tag <= pool_tag;
     in_meas_first <= meas_first;
     in_meas_last <= meas_last;
@@ -71,60 +73,7 @@ module lane_sum
     end
   end
 
-  // first level, four lanes a quad
-  logic signed [17:0] quad_pool_next [QUADS];
-  logic [2:0] quad_open_next [QUADS];
-  logic [17:0] quad_meas_next [QUADS];
-
-  always_comb begin
-    for (int q = 0; q < QUADS; q++) begin
-      quad_pool_next[q] = '0;
-      quad_open_next[q] = '0;
-      quad_meas_next[q] = '0;
-      for (int k = 0; k < 4; k++) begin
-        if (4 * q + k < LANES) begin
-          quad_pool_next[q] = quad_pool_next[q] + 18'(in_contrib[4 * q + k]);
-          quad_open_next[q] = quad_open_next[q] + 3'(in_open[4 * q + k]);
-          quad_meas_next[q] = quad_meas_next[q] + 18'(in_meas[4 * q + k]);
-        end
-      end
-    end
-  end
-
-  logic quad_pool_valid;
-  logic quad_pool_first;
-  logic quad_pool_last;
-  logic [2:0] quad_pool_tag;
-  logic signed [17:0] quad_pool [QUADS];
-  logic [2:0] quad_open [QUADS];
-  logic quad_meas_valid;
-  logic quad_meas_first;
-  logic quad_meas_last;
-  logic [6:0] quad_meas_group;
-  logic [17:0] quad_meas [QUADS];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      quad_pool_valid <= 1'b0;
-      quad_meas_valid <= 1'b0;
-    end else begin
-      quad_pool_valid <= in_pool_valid;
-      quad_meas_valid <= in_meas_valid;
-    end
-    quad_pool_first <= in_pool_first;
-    quad_pool_last <= in_pool_last;
-    quad_pool_tag <= in_pool_tag;
-    quad_meas_first <= in_meas_first;
-    quad_meas_last <= in_meas_last;
-    quad_meas_group <= in_meas_group;
-    for (int q = 0; q < QUADS; q++) begin
-      quad_pool[q] <= quad_pool_next[q];
-      quad_open[q] <= quad_open_next[q];
-      quad_meas[q] <= quad_meas_next[q];
-    end
-  end
-
-  // group totals, accumulated over the siblings of a lane
+  // sums over the lanes
   logic signed [18:0] pool_step;
   logic [3:0] open_step;
   logic [17:0] meas_step;
@@ -133,63 +82,73 @@ module lane_sum
     pool_step = '0;
     open_step = '0;
     meas_step = '0;
-    for (int q = 0; q < QUADS; q++) begin
-      pool_step = pool_step + 19'(quad_pool[q]);
-      open_step = open_step + 4'(quad_open[q]);
-      meas_step = meas_step + quad_meas[q];
+    for (int l = 0; l < LANES; l++) begin
+      pool_step = pool_step + 19'(in_contrib[l]);
+      open_step = open_step + 4'(in_open[l]);
+      meas_step = meas_step + 18'(in_meas[l]);
     end
   end
 
+  // Below eight lanes the siblings of one round arrive a bank period apart,
+  // interleaved with the other three rounds of the window, so each round
+  // keeps its own running total.
+  logic signed [18:0] round_pool [4];
+  logic [3:0] round_open [4];
+  logic signed [18:0] pool_next;
+  logic [3:0] open_next;
+
+  assign pool_next = (in_pool_first ? 19'sd0 : round_pool[in_pool_round]) + pool_step;
+  assign open_next = (in_pool_first ? 4'd0 : round_open[in_pool_round]) + open_step;
+
   logic total_valid;
+  logic total_first_round;
   logic [2:0] total_tag;
   logic signed [18:0] total_pool;
   logic [3:0] total_open;
   logic [17:0] total_meas;
+  logic [17:0] divide_recip;
+  logic total_halve;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       total_valid <= 1'b0;
       group_meas_valid <= 1'b0;
     end else begin
-      total_valid <= quad_pool_valid && quad_pool_last;
-      group_meas_valid <= quad_meas_valid && quad_meas_last;
+      total_valid <= in_pool_valid && in_pool_last;
+      group_meas_valid <= in_meas_valid && in_meas_last;
     end
-    if (quad_pool_valid) begin
-      total_pool <= (quad_pool_first ? 19'sd0 : total_pool) + pool_step;
-      total_open <= (quad_pool_first ? 4'd0 : total_open) + open_step;
-      total_tag <= quad_pool_tag;
+    if (in_pool_valid && !in_pool_last) begin
+      round_pool[in_pool_round] <= pool_next;
+      round_open[in_pool_round] <= open_next;
     end
-    if (quad_meas_valid) begin
-      total_meas <= (quad_meas_first ? 18'd0 : total_meas) + meas_step;
-      group_meas_group <= quad_meas_group;
+    total_pool <= pool_next;
+    total_open <= open_next;
+    total_tag <= in_pool_tag;
+    total_first_round <= in_pool_round == 2'd0;
+    total_halve <= open_next == 4'd6;
+    case (open_next)
+      4'd3, 4'd6: divide_recip <= RECIP_3;
+      4'd5: divide_recip <= RECIP_5;
+      4'd7: divide_recip <= RECIP_7;
+      default: divide_recip <= '0;
+    endcase
+    if (in_meas_valid) begin
+      total_meas <= (in_meas_first ? 18'd0 : total_meas) + meas_step;
+      group_meas_group <= in_meas_group;
     end
   end
 
   assign group_meas_sum = total_meas;
 
-  // share division, split product
+  // share division, split product; the reciprocal is chosen with the total
   logic [17:0] pool_clamped;
   logic [17:0] divide_operand;
-  logic [17:0] divide_recip;
 
   assign pool_clamped = total_pool[18] ? 18'd0 : total_pool[17:0];
-
-  always_comb begin
-    divide_operand = pool_clamped;
-    divide_recip = '0;
-    case (total_open)
-      4'd3: divide_recip = RECIP_3;
-      4'd5: divide_recip = RECIP_5;
-      4'd6: begin
-        divide_recip = RECIP_3;
-        divide_operand = pool_clamped >> 1;
-      end
-      4'd7: divide_recip = RECIP_7;
-      default: divide_recip = '0;
-    endcase
-  end
+  assign divide_operand = total_halve ? pool_clamped >> 1 : pool_clamped;
 
   logic split_valid;
+  logic split_first_round;
   logic [2:0] split_tag;
   logic [17:0] split_pool;
   logic [3:0] split_open;
@@ -202,6 +161,7 @@ module lane_sum
     end else begin
       split_valid <= total_valid;
     end
+    split_first_round <= total_first_round;
     split_tag <= total_tag;
     split_pool <= pool_clamped;
     split_open <= total_open;
@@ -211,6 +171,7 @@ module lane_sum
 
   // full product
   logic product_valid;
+  logic product_first_round;
   logic [2:0] product_tag;
   logic [17:0] product_pool;
   logic [3:0] product_open;
@@ -222,15 +183,12 @@ module lane_sum
     end else begin
       product_valid <= split_valid;
     end
+    product_first_round <= split_first_round;
     product_tag <= split_tag;
     product_pool <= split_pool;
     product_open <= split_open;
     product <= 36'(split_low) + (36'(split_high) << 10);
   end
-
-  // the tag leaves a cycle before its share so that the lanes can read their
-  // share of that group from a register
-  assign share_tag_ahead = product_tag;
 
   // quotient and the stop conditions
   logic [17:0] quotient;
@@ -249,15 +207,40 @@ module lane_sum
     endcase
   end
 
+  logic share_valid;
+  logic share_first_round;
+  logic [2:0] share_tag;
+  logic [14:0] share;
+  logic share_stop;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       share_valid <= 1'b0;
     end else begin
       share_valid <= product_valid;
     end
+    share_first_round <= product_first_round;
     share_tag <= product_tag;
-    share <= (quotient > 18'd32767) ? 15'h7fff : quotient[14:0];
+    share <= (quotient > 18'd32767) ? RATE_MAX : quotient[14:0];
     share_stop <= product_open == 4'd0 || product_pool == 18'd0 || quotient == 18'd0;
+  end
+
+  // accumulated share of the groups in flight, slot g mod 8; round 0 starts
+  // from zero, and a share still being added is forwarded to the read
+  logic [14:0] group_share [8];
+  logic [15:0] share_sum;
+
+  assign share_sum = 16'(share_first_round ? 15'd0 : group_share[share_tag]) + 16'(share_stop ? 15'd0 : share);
+
+  always_ff @(posedge clk) begin
+    if (share_valid) begin
+      group_share[share_tag] <= share_sum[15] ? RATE_MAX : share_sum[14:0];
+    end
+    if (share_valid && share_tag == share_slot) begin
+      slot_share <= share_sum[15] ? RATE_MAX : share_sum[14:0];
+    end else begin
+      slot_share <= group_share[share_slot];
+    end
   end
 
 endmodule

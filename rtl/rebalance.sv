@@ -174,11 +174,9 @@ module rebalance
   logic [LANES-1:0] meas_last;
   logic [LANES-1:0][6:0] meas_group;
   logic [LANES-1:0][15:0] meas_value;
-  logic [2:0] share_tag_ahead;
-  logic share_valid;
-  logic [2:0] share_tag;
-  logic [EST_RATE_W-1:0] share;
-  logic share_stop;
+  logic [LANES-1:0][1:0] pool_round;
+  logic [LANES-1:0][2:0] share_slot;
+  logic [EST_RATE_W-1:0] slot_share;
   logic [LANES-1:0] result_valid;
   logic [LANES-1:0][6:0] result_group;
   logic [LANES-1:0][EST_RATE_W-1:0] result_share;
@@ -265,11 +263,9 @@ module rebalance
       .meas_last(meas_last[l]),
       .meas_group(meas_group[l]),
       .meas_value(meas_value[l]),
-      .share_tag_ahead(share_tag_ahead),
-      .share_valid(share_valid),
-      .share_tag(share_tag),
-      .share(share),
-      .share_stop(share_stop),
+      .pool_round(pool_round[l]),
+      .share_slot(share_slot[l]),
+      .slot_share(slot_share),
       .result_valid(result_valid[l]),
       .result_group(result_group[l]),
       .result_share(result_share[l]),
@@ -324,14 +320,12 @@ module rebalance
     .pool_valid(pool_valid[0]),
     .pool_first(pool_first[0]),
     .pool_last(pool_last[0]),
+    .pool_round(pool_round[0]),
     .pool_tag(pool_tag[0]),
     .pool_contrib(pool_contrib),
     .pool_open(pool_open),
-    .share_tag_ahead(share_tag_ahead),
-    .share_valid(share_valid),
-    .share_tag(share_tag),
-    .share(share),
-    .share_stop(share_stop),
+    .share_slot(share_slot[0]),
+    .slot_share(slot_share),
     .meas_valid(meas_valid[0]),
     .meas_first(meas_first[0]),
     .meas_last(meas_last[0]),
