@@ -15,47 +15,50 @@ module backlog
   output logic [CLASSES-1:0] bklg_class_any
 );
 
-  // input register next to the pins
-  logic event_valid;
-  logic [9:0] event_tenant;
-  logic [1:0] event_state;
+  // input register next to the pins, with the tenant decoded in three parts
+  logic [CLASSES-1:0] event_class;
+  logic [7:0] event_group;
+  logic [7:0] event_member;
+  logic event_active;
 
   always_ff @(posedge clk) begin
-    event_valid <= bklg_valid && enable;
-    event_tenant <= bklg_tenant;
-    event_state <= bklg_state;
+    for (int n = 0; n < CLASSES; n++) begin
+      event_class[n] <= bklg_valid && enable && (bklg_tenant[9:6] == 4'(n));
+    end
+    for (int i = 0; i < 8; i++) begin
+      event_group[i] <= (bklg_tenant[5:3] == 3'(i));
+      event_member[i] <= (bklg_tenant[2:0] == 3'(i));
+    end
+    event_active <= (bklg_state == 2'b01);
     if (rst) begin
-      event_valid <= 1'b0;
+      event_class <= '0;
     end
   end
 
-  logic [1:0] state [TENANTS];
+  // one bit a tenant, backlogged and not paused
+  logic [TENANTS-1:0] active;
 
   always_ff @(posedge clk) begin
-    if (event_valid) begin
-      state[event_tenant] <= event_state;
-    end
-    if (rst) begin
-      for (int t = 0; t < TENANTS; t++) begin
-        state[t] <= 2'b00;
+    for (int t = 0; t < TENANTS; t++) begin
+      if (event_class[t / 64] && event_group[(t / 8) % 8] && event_member[t % 8]) begin
+        active[t] <= event_active;
       end
     end
+    if (rst) begin
+      active <= '0;
+    end
   end
 
-  // group read, registered
+  // group read, registered, in the two-bit form the lanes take
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      bklg_group_state[2*i +: 2] <= state[{bklg_group_sel, 3'(i)}];
+      bklg_group_state[2*i +: 2] <= {1'b0, active[{bklg_group_sel, 3'(i)}]};
     end
   end
 
-  // backlogged and not paused
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      bklg_group_any[g] = 1'b0;
-      for (int i = 0; i < 8; i++) begin
-        bklg_group_any[g] = bklg_group_any[g] || (state[8*g+i] == 2'b01);
-      end
+      bklg_group_any[g] = |active[8*g +: 8];
     end
     for (int n = 0; n < CLASSES; n++) begin
       bklg_class_any[n] = |bklg_group_any[8*n +: 8];

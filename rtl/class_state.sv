@@ -3,6 +3,7 @@ module class_state
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic init_start,
   output logic init_done,
 
@@ -32,7 +33,7 @@ module class_state
   output logic [CLASSES-1:0][1:0] cls_chg_cause
 );
 
-  localparam int SUM_W = TOKEN_W + 2;
+  localparam int SUM_W = TOKEN_W + 1;
   localparam logic signed [TOKEN_W-1:0] TOKEN_FLOOR = -(TOKEN_W'(1) <<< 25);
 
   // index 0 is the minimum bucket, 1 the maximum
@@ -49,7 +50,7 @@ module class_state
     frame = {max_frame, 4'b0000};
   end
 
-  // D2: length and cap - L of the debited node
+  // D2: node of the dequeue, and cap - L a cycle ahead
   logic debit_d2;
   logic [3:0] node_d2;
   logic [LENGTH_W+3:0] scaled_d2;
@@ -80,23 +81,20 @@ module class_state
     end
   end
 
-  // D3: per-cycle refill of every node, debit of the one hit
+  // D3: every node refilled by rate >> 10, the one hit also debited; the cap test needs no length
+  // because min(t + r - L, cap - L) = min(t + r, cap) - L
   logic signed [TOKEN_W-1:0] next_tokens [CLASSES][2];
 
   always_comb begin
     for (int n = 0; n < CLASSES; n++) begin
       for (int k = 0; k < 2; k++) begin
-        logic signed [SUM_W-1:0] refill;
-        logic signed [SUM_W-1:0] length;
-        logic signed [SUM_W-1:0] sum;
-        logic signed [SUM_W-1:0] over_cap;
-        refill = SUM_W'(rate[n][k][RATE_W-1:10]);
-        length = hit_d3[n] ? SUM_W'(scaled_d3) : '0;
-        sum = SUM_W'(tokens[n][k]) + refill - length;
-        over_cap = SUM_W'(tokens[n][k]) + refill - SUM_W'(cap[k]);
-        if (!over_cap[SUM_W-1]) begin
+        logic signed [SUM_W:0] sum;
+        logic signed [SUM_W:0] over_cap;
+        sum = (SUM_W+1)'(tokens[n][k]) + (SUM_W+1)'(rate[n][k][RATE_W-1:10]) - (hit_d3[n] ? (SUM_W+1)'(scaled_d3) : '0);
+        over_cap = (SUM_W+1)'(tokens[n][k]) + (SUM_W+1)'(rate[n][k][RATE_W-1:10]) - (SUM_W+1)'(cap[k]);
+        if (over_cap > 0) begin
           next_tokens[n][k] = hit_d3[n] ? hit_cap[k] : cap[k];
-        end else if (sum[SUM_W-1] && (sum[SUM_W-2:TOKEN_W-1] != '1)) begin
+        end else if (sum < (SUM_W+1)'(TOKEN_FLOOR)) begin
           next_tokens[n][k] = TOKEN_FLOOR;
         end else begin
           next_tokens[n][k] = sum[TOKEN_W-1:0];
@@ -113,9 +111,7 @@ module class_state
   always_comb begin
     for (int n = 0; n < CLASSES; n++) begin
       for (int k = 0; k < 2; k++) begin
-        logic signed [TOKEN_W:0] margin;
-        margin = (TOKEN_W+1)'(tokens[n][k]) - (TOKEN_W+1)'(frame);
-        next_ok[n][k] = ok[n][k] ? !tokens[n][k][TOKEN_W-1] : !margin[TOKEN_W];
+        next_ok[n][k] = ok[n][k] ? !tokens[n][k][TOKEN_W-1] : ((TOKEN_W+1)'(tokens[n][k]) >= $signed((TOKEN_W+1)'(frame)));
       end
     end
   end
@@ -137,22 +133,42 @@ module class_state
         cls_chg_cause[n] <= CAUSE_REFILL;
       end
     end
-    if (cls_rate_valid) begin
-      rate[cls_rate_node][0] <= cls_min_rate;
-      rate[cls_rate_node][1] <= cls_max_rate;
-    end
     if (init_start) begin
       for (int n = 0; n < CLASSES; n++) begin
         tokens[n][0] <= cap[0];
         tokens[n][1] <= cap[1];
-        rate[n][0] <= '0;
-        rate[n][1] <= '0;
         ok[n] <= 2'b11;
       end
     end
     if (rst) begin
       cls_chg_valid <= '0;
     end
+  end
+
+  // rates, each node's pair behind a clock gate since they load a few times a period
+  for (genvar n = 0; n < CLASSES; n++) begin : g_rate
+    logic load;
+    logic rate_clk;
+
+    assign load = init_start || (cls_rate_valid && (cls_rate_node == 4'(n)));
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(rate_clk)
+    );
+
+    logic [RATE_W-1:0] min_rate;
+    logic [RATE_W-1:0] max_rate;
+
+    always_ff @(posedge rate_clk) begin
+      min_rate <= init_start ? '0 : cls_min_rate;
+      max_rate <= init_start ? '0 : cls_max_rate;
+    end
+
+    assign rate[n][0] = min_rate;
+    assign rate[n][1] = max_rate;
   end
 
   logic init_busy;

@@ -3,6 +3,7 @@ module debit
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic enable,
   input  logic init_start,
   output logic init_done,
@@ -84,26 +85,26 @@ module debit
     end
   end
 
-  // acceptance cycle of the operations in D3, D4 and D6
+  // acceptance cycle of the operations in D2 and D5
   logic [STAMP_W-1:0] stamp_d2;
   logic [STAMP_W-1:0] stamp_d3;
   logic [STAMP_W-1:0] stamp_d4;
   logic [STAMP_W-1:0] stamp_d5;
-  logic [STAMP_W-1:0] stamp_d6;
 
   always_ff @(posedge clk) begin
     stamp_d2 <= now;
     stamp_d3 <= stamp_d2;
     stamp_d4 <= stamp_d3;
     stamp_d5 <= stamp_d4;
-    stamp_d6 <= stamp_d5;
   end
 
-  // initialization, one entry of every memory a cycle
+  // initialization, one entry of every memory a cycle; the pipelines write each entry a cycle later
   logic init_writing;
+  logic init_finish;
   logic [6:0] init_entry;
 
   always_ff @(posedge clk) begin
+    init_finish <= 1'b0;
     if (init_start) begin
       init_writing <= 1'b1;
       init_entry <= '0;
@@ -112,11 +113,14 @@ module debit
       init_entry <= init_entry + 7'd1;
       if (init_entry == 7'd127) begin
         init_writing <= 1'b0;
-        init_done <= 1'b1;
+        init_finish <= 1'b1;
       end
+    end else if (init_finish) begin
+      init_done <= 1'b1;
     end
     if (rst) begin
       init_writing <= 1'b0;
+      init_finish <= 1'b0;
       init_entry <= '0;
       init_done <= 1'b0;
     end
@@ -126,61 +130,103 @@ module debit
   logic idle;
 
   // an operation issued in the cycle of init_start is cleared by the flush at its end
-  assign flush = init_start || init_writing;
+  assign flush = init_start || init_writing || init_finish;
   assign idle = !init_done;
 
   // input register and one skid entry; the input register loads whenever deq_ready is high, so that the
   // late deq_valid reaches only its valid bit
+  typedef struct packed {
+    logic [9:0] tenant;
+    logic [LENGTH_W-1:0] length;
+    logic mismatch;
+    logic [7:0] bank;
+  } head_t;
+
   logic steal_arm_next;
   logic steal_now;
   event_t landing;
   logic landing_valid;
-  event_t spare;
+  event_t landing_next;
+  logic landing_valid_next;
   logic spare_valid;
-  event_t head;
+  logic spare_valid_next;
+  head_t head;
+  head_t landing_head;
+  head_t landing_next_head;
   logic head_valid;
+  logic steal_arm;
+  logic init_done_next;
+  logic issue_open;
   event_t incoming;
   logic issue;
-  logic spare_valid_next;
 
+  function automatic head_t head_of(input event_t event_in);
+    head_t result;
+    result.tenant = event_in.tenant;
+    result.length = event_in.length;
+    result.mismatch = (event_in.group != event_in.tenant[9:3]) || (event_in.class_node != event_in.tenant[8:6]) || (event_in.port != event_in.tenant[9]);
+    result.bank = 8'b1 << event_in.tenant[2:0];
+    return result;
+  endfunction
+
+  // the head register holds the older entry while spare_valid is set, else a copy of the input register;
+  // its valid bit and the issue condition are flops of their own, so that the reads leave from flops
   always_comb begin
+    if (rst || init_start) begin
+      init_done_next = 1'b0;
+    end else begin
+      init_done_next = init_done || init_finish;
+    end
     incoming.tenant = deq_tenant;
     incoming.group = deq_group;
     incoming.class_node = deq_class;
     incoming.port = deq_port;
     incoming.length = deq_length;
-    head = spare_valid ? spare : landing;
-    head_valid = spare_valid || landing_valid;
-    issue = head_valid && !steal_now && !idle;
+    issue = head_valid && issue_open;
     if (spare_valid) begin
       spare_valid_next = !issue || landing_valid;
     end else begin
       spare_valid_next = landing_valid && !issue;
     end
+    if (deq_ready) begin
+      landing_next = incoming;
+      landing_valid_next = deq_valid;
+    end else begin
+      landing_next = landing;
+      landing_valid_next = landing_valid && !(issue || !spare_valid);
+    end
+    landing_head = head_of(landing);
+    landing_next_head = head_of(landing_next);
   end
 
   always_ff @(posedge clk) begin
-    if (deq_ready) begin
-      landing <= incoming;
-      landing_valid <= deq_valid;
-    end else if (issue || !spare_valid) begin
-      landing_valid <= 1'b0;
-    end
-    if ((spare_valid && issue) || !spare_valid) begin
-      spare <= landing;
+    landing <= landing_next;
+    landing_valid <= landing_valid_next;
+    if (!spare_valid_next) begin
+      head <= landing_next_head;
+    end else if ((spare_valid && issue) || !spare_valid) begin
+      head <= landing_head;
     end
     spare_valid <= spare_valid_next;
+    head_valid <= spare_valid_next || landing_valid_next;
     deq_ready <= enable && !idle && !init_start && !steal_arm_next && !spare_valid_next;
+    steal_arm <= steal_arm_next;
+    issue_open <= !steal_arm && init_done_next;
     if (rst || flush) begin
       landing_valid <= 1'b0;
       spare_valid <= 1'b0;
+      head_valid <= 1'b0;
       deq_ready <= 1'b0;
+    end
+    if (rst) begin
+      steal_arm <= 1'b0;
+      issue_open <= 1'b0;
     end
   end
 
   // tree check
   always_ff @(posedge clk) begin
-    tree_error <= issue && ((head.group != head.tenant[9:3]) || (head.class_node != head.tenant[8:6]) || (head.port != head.tenant[9]));
+    tree_error <= issue && head.mismatch;
     if (rst) begin
       tree_error <= 1'b0;
     end
@@ -199,7 +245,7 @@ module debit
 
   always_comb begin
     for (int m = 0; m < 9; m++) begin
-      dq_use[m] = issue && ((m == GROUP_MEMORY) || (head.tenant[2:0] == 3'(m)));
+      dq_use[m] = issue && ((m == GROUP_MEMORY) || head.bank[m % 8]);
       op_valid[m] = dq_use[m] || grant_valid[m];
       op_entry[m] = dq_use[m] ? head.tenant[9:3] : grant_op[m].entry;
     end
@@ -220,6 +266,7 @@ module debit
   ) u_arbiter (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .hold(idle),
     .dq_use(dq_use),
     .mnt_valid(mnt_valid),
@@ -270,12 +317,13 @@ module debit
       .clk(clk),
       .rst(rst),
       .flush(flush),
-      .stamp_d3(stamp_d3),
-      .stamp_d4(stamp_d4),
-      .stamp_d6(stamp_d6),
+      .stamp_d2(stamp_d2),
+      .stamp_d5(stamp_d5),
       .cap_min((m == GROUP_MEMORY) ? cap_group_min : cap_tenant_min),
       .cap_max((m == GROUP_MEMORY) ? cap_group_max : cap_tenant_max),
       .frame(frame),
+      .init_write(init_writing),
+      .init_entry(init_entry),
       .op_valid(op_valid[m]),
       .op_debit(dq_use[m]),
       .op_entry(op_entry[m]),
@@ -310,6 +358,7 @@ module debit
   group_wake u_wake (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .flush(flush),
     .now(now),
     .frame(frame),
@@ -324,37 +373,9 @@ module debit
     .wake_state(wake_state)
   );
 
-  // memory writes, from the pipelines or the initialization
-  bucket_t init_tenant_word;
-  bucket_t init_group_word;
-
-  always_comb begin
-    init_tenant_word.max_ok = 1'b1;
-    init_tenant_word.min_ok = 1'b1;
-    init_tenant_word.byte_count = '0;
-    init_tenant_word.stamp = now;
-    init_tenant_word.max_rate = '0;
-    init_tenant_word.min_rate = '0;
-    init_tenant_word.max_tokens = cap_tenant_max;
-    init_tenant_word.min_tokens = cap_tenant_min;
-    init_group_word = init_tenant_word;
-    init_group_word.max_tokens = cap_group_max;
-    init_group_word.min_tokens = cap_group_min;
-  end
-
-  always_comb begin
-    for (int m = 0; m < 9; m++) begin
-      if (init_writing) begin
-        mem_wen[m] = 1'b1;
-        mem_waddr[m] = init_entry;
-        mem_wdata[m] = (m == GROUP_MEMORY) ? init_group_word : init_tenant_word;
-      end else begin
-        mem_wen[m] = pipe_wen[m];
-        mem_waddr[m] = pipe_waddr[m];
-        mem_wdata[m] = pipe_wdata[m];
-      end
-    end
-  end
+  assign mem_wen = pipe_wen;
+  assign mem_waddr = pipe_waddr;
+  assign mem_wdata = pipe_wdata;
 
   // eligibility changes
   always_comb begin

@@ -3,6 +3,7 @@ module group_wake
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic flush,
   input  logic [STAMP_W-1:0] now,
   input  logic [LENGTH_W+3:0] frame,
@@ -20,210 +21,131 @@ module group_wake
   output logic [7:0][1:0] wake_state
 );
 
-  // a bucket more than 16,384 cycles from recovery waits for the background refresh, which comes sooner
-  localparam int QUOTIENT_W = 14;
-  localparam int DIVIDE_STAGES = QUOTIENT_W / 2;
-  localparam int FIRST_DIVIDE = 3;
-  localparam int STAGES = FIRST_DIVIDE + DIVIDE_STAGES + 1;
-  // cycles from the D1 of the operation to the last divider stage
-  localparam int LATENCY = 4 + STAGES;
+  // deadlines in steps of 64 cycles, less than 240 steps ahead so that the wrapping compare below
+  // cannot fire early; a bucket further out is left to its next operation
+  localparam int STEP_SHIFT = 6;
+  localparam int SLOT_W = 9;
+  localparam int HORIZON = 15360;
+  localparam int DEFICIT_W = TOKEN_W + 1;
+  localparam int SCALED_W = DEFICIT_W + 5;
+  localparam int CYCLES_W = SCALED_W + 6;
 
   localparam logic [1:0] BUCKET_OK = 2'd0;
   localparam logic [1:0] ARMED = 2'd1;
   localparam logic [1:0] STUCK = 2'd2;
   localparam logic [1:0] WOKEN = 2'd3;
 
-  // per bucket, index 0 the minimum and 1 the maximum; deadlines in units of 32 cycles
+  // per bucket, index 0 the minimum and 1 the maximum
   logic [1:0] state [GROUPS][2];
-  logic [10:0] deadline [GROUPS][2];
+  logic [SLOT_W-1:0] deadline [GROUPS][2];
 
   assign woken[0] = (state[d5_entry][0] == WOKEN);
   assign woken[1] = (state[d5_entry][1] == WOKEN);
 
-  // operation tags through the divider; a newer write of the group cancels older ones
-  logic [STAGES-1:1] tag_valid;
-  logic [6:0] tag_group [STAGES];
-  logic [1:0] lane_valid [STAGES];
+  // P1: deficit times a factor of 16ths taken from the two bits below the leading one of the rate.
+  // The factors 17, 14, 12 and 10 lie above 16 / (1 + f / 4) by more than the 0.8% that the coarse
+  // elapsed time can lose, so that the deadline is never early.
+  logic [RATE_W-1:0] rate_in [2];
+  logic [4:0] lead_in [2];
+  logic [1:0] fraction_in [2];
 
-  always_ff @(posedge clk) begin
-    tag_valid[1] <= d6_writes;
-    tag_group[1] <= d6_entry;
-    lane_valid[1][0] <= !d6_word.min_ok && (d6_word.min_rate != '0);
-    lane_valid[1][1] <= !d6_word.max_ok && (d6_word.max_rate != '0);
-    for (int s = 2; s < STAGES; s++) begin
-      tag_valid[s] <= tag_valid[s-1];
-      tag_group[s] <= tag_group[s-1];
-      lane_valid[s] <= lane_valid[s-1];
-    end
-    if (d6_writes) begin
-      for (int s = 2; s < STAGES; s++) begin
-        if (tag_group[s-1] == d6_entry) begin
-          tag_valid[s] <= 1'b0;
+  always_comb begin
+    rate_in[0] = d6_word.min_rate;
+    rate_in[1] = d6_word.max_rate;
+    for (int k = 0; k < 2; k++) begin
+      lead_in[k] = '0;
+      for (int b = 1; b < RATE_W; b++) begin
+        if (rate_in[k][b]) begin
+          lead_in[k] = 5'(b);
         end
       end
+      fraction_in[k] = 2'((({rate_in[k], 2'b00}) >> lead_in[k]) & 22'h3);
+    end
+  end
+
+  logic p1_valid;
+  logic [6:0] p1_group;
+  logic [STAMP_W-1:0] p1_stamp;
+  logic [1:0] p1_arm;
+  logic [SCALED_W-1:0] p1_scaled [2];
+  logic [4:0] p1_lead [2];
+
+  always_ff @(posedge clk) begin
+    p1_valid <= d6_writes;
+    p1_group <= d6_entry;
+    p1_stamp <= d6_word.stamp;
+    p1_arm[0] <= !d6_word.min_ok && (d6_word.min_rate != '0);
+    p1_arm[1] <= !d6_word.max_ok && (d6_word.max_rate != '0);
+    for (int k = 0; k < 2; k++) begin
+      logic [DEFICIT_W-1:0] deficit;
+      deficit = DEFICIT_W'(frame) - DEFICIT_W'(k == 0 ? d6_word.min_tokens : d6_word.max_tokens);
+      case (fraction_in[k])
+        2'd0: p1_scaled[k] <= (SCALED_W'(deficit) << 4) + SCALED_W'(deficit);
+        2'd1: p1_scaled[k] <= (SCALED_W'(deficit) << 4) - (SCALED_W'(deficit) << 1);
+        2'd2: p1_scaled[k] <= (SCALED_W'(deficit) << 3) + (SCALED_W'(deficit) << 2);
+        default: p1_scaled[k] <= (SCALED_W'(deficit) << 3) + (SCALED_W'(deficit) << 1);
+      endcase
+      p1_lead[k] <= lead_in[k];
     end
     if (rst || flush) begin
-      tag_valid <= '0;
+      p1_valid <= 1'b0;
     end
   end
 
-  // P1: deficit, and the rate rounded down to eight significant bits
-  logic [TOKEN_W-1:0] deficit [2];
-  logic [RATE_W-1:0] rate_p1 [2];
-  logic [12:0] shift [2];
-  logic [RATE_W-1:0] start_rate [2];
-  logic [12:0] start_shift [2];
-
-  // the shift is kept one-hot so that the shifters below are a single level of choice
-  always_comb begin
-    start_rate[0] = d6_word.min_rate;
-    start_rate[1] = d6_word.max_rate;
-    for (int k = 0; k < 2; k++) begin
-      start_shift[k] = 13'd1;
-      for (int b = 8; b < RATE_W; b++) begin
-        if (start_rate[k][b]) begin
-          start_shift[k] = 13'd1 << (b - 7);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    deficit[0] <= TOKEN_W'(frame) - d6_word.min_tokens;
-    deficit[1] <= TOKEN_W'(frame) - d6_word.max_tokens;
-    rate_p1 <= start_rate;
-    shift <= start_shift;
-  end
-
-  // cycles = ceil(deficit * 1024 / rate), taken as ceil(dividend / divisor) with both scaled by a power of two
-  logic [9:0] divisor_p1 [2];
-  logic [TOKEN_W+9:0] dividend_p1 [2];
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      divisor_p1[k] = '0;
-      dividend_p1[k] = '0;
-      for (int i = 0; i < 13; i++) begin
-        logic [7:0] mantissa;
-        mantissa = 8'(rate_p1[k] >> i);
-        if (shift[k][i]) begin
-          divisor_p1[k] = divisor_p1[k] | ((i > 10) ? (10'(mantissa) << (i - 10)) : 10'(mantissa));
-          dividend_p1[k] = dividend_p1[k] | ((i > 10) ? (TOKEN_W+10)'(deficit[k]) : ((TOKEN_W+10)'(deficit[k]) << (10 - i)));
-        end
-      end
-    end
-  end
-
-  logic [9:0] divisor [STAGES][2];
-  logic [TOKEN_W+9:0] dividend_p2 [2];
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      divisor[2][k] <= divisor_p1[k];
-      dividend_p2[k] <= dividend_p1[k];
-      for (int s = 3; s < STAGES; s++) begin
-        divisor[s][k] <= divisor[s-1][k];
-      end
-    end
-  end
-
-  // P2: round up, and give up beyond the horizon
-  logic [QUOTIENT_W+9:0] dividend_p3 [2];
-  logic [1:0] too_far [STAGES];
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      logic [TOKEN_W+9:0] rounded;
-      logic signed [TOKEN_W+11:0] beyond;
-      rounded = dividend_p2[k] + (TOKEN_W+10)'(divisor[2][k]) - (TOKEN_W+10)'(1);
-      beyond = (TOKEN_W+12)'(dividend_p2[k]) + (TOKEN_W+12)'(divisor[2][k]) - (TOKEN_W+12)'(1) - ((TOKEN_W+12)'(divisor[2][k]) << QUOTIENT_W);
-      dividend_p3[k] <= rounded[QUOTIENT_W+9:0];
-      too_far[3][k] <= !beyond[TOKEN_W+11];
-    end
-    for (int s = 4; s < STAGES; s++) begin
-      too_far[s] <= too_far[s-1];
-    end
-  end
-
-  // two quotient bits a stage, from three trial subtractions side by side
-  logic [9:0] remainder [STAGES][2];
-  logic [QUOTIENT_W-1:0] bits [STAGES][2];
-  logic [9:0] next_remainder [STAGES][2];
-  logic [QUOTIENT_W-1:0] next_bits [STAGES][2];
-
-  always_comb begin
-    for (int s = FIRST_DIVIDE; s < STAGES - 1; s++) begin
-      for (int k = 0; k < 2; k++) begin
-        logic [9:0] partial;
-        logic [QUOTIENT_W-1:0] shifted;
-        logic [11:0] widened;
-        logic [12:0] less_one;
-        logic [12:0] less_two;
-        logic [12:0] less_three;
-        if (s == FIRST_DIVIDE) begin
-          partial = dividend_p3[k][QUOTIENT_W+9:QUOTIENT_W];
-          shifted = dividend_p3[k][QUOTIENT_W-1:0];
-        end else begin
-          partial = remainder[s][k];
-          shifted = bits[s][k];
-        end
-        widened = {partial, shifted[QUOTIENT_W-1:QUOTIENT_W-2]};
-        less_one = {1'b0, widened} - 13'(divisor[s][k]);
-        less_two = {1'b0, widened} - (13'(divisor[s][k]) << 1);
-        less_three = {1'b0, widened} - 13'(divisor[s][k]) - (13'(divisor[s][k]) << 1);
-        if (!less_three[12]) begin
-          next_remainder[s][k] = less_three[9:0];
-          next_bits[s][k] = {shifted[QUOTIENT_W-3:0], 2'd3};
-        end else if (!less_two[12]) begin
-          next_remainder[s][k] = less_two[9:0];
-          next_bits[s][k] = {shifted[QUOTIENT_W-3:0], 2'd2};
-        end else if (!less_one[12]) begin
-          next_remainder[s][k] = less_one[9:0];
-          next_bits[s][k] = {shifted[QUOTIENT_W-3:0], 2'd1};
-        end else begin
-          next_remainder[s][k] = widened[9:0];
-          next_bits[s][k] = {shifted[QUOTIENT_W-3:0], 2'd0};
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      for (int s = FIRST_DIVIDE + 1; s < STAGES; s++) begin
-        remainder[s][k] <= next_remainder[s-1][k];
-        bits[s][k] <= next_bits[s-1][k];
-      end
-    end
-  end
-
-  // deadline, rounded up to a multiple of 32 cycles, registered before it fans out to the groups
+  // P2: cycles = scaled * 64 >> lead, rounded up by one, then the deadline slot, rounded up
   logic finish;
   logic [6:0] finish_group;
-  logic [1:0] finish_lane;
-  logic [10:0] due_slot [2];
-  logic [STAMP_W-1:0] due_base;
+  logic [1:0] finish_arm;
+  logic [SLOT_W-1:0] due_slot [2];
 
   always_ff @(posedge clk) begin
-    due_base <= now + STAMP_W'(1) - STAMP_W'(LATENCY) + STAMP_W'(31);
-    finish <= tag_valid[STAGES-1] && !(d6_writes && (d6_entry == tag_group[STAGES-1]));
-    finish_group <= tag_group[STAGES-1];
-    finish_lane <= lane_valid[STAGES-1] & ~too_far[STAGES-1];
+    finish <= p1_valid && !(d6_writes && (d6_entry == p1_group));
+    finish_group <= p1_group;
     for (int k = 0; k < 2; k++) begin
-      logic [STAMP_W-1:0] due;
-      due = due_base + STAMP_W'(bits[STAGES-1][k]);
-      due_slot[k] <= due[15:5];
+      logic [CYCLES_W-1:0] cycles;
+      logic [STAMP_W:0] due;
+      cycles = ((CYCLES_W'(p1_scaled[k]) << 6) >> p1_lead[k]) + CYCLES_W'(1);
+      due = (STAMP_W+1)'(p1_stamp) + (STAMP_W+1)'(cycles[13:0]) + (STAMP_W+1)'((1 << STEP_SHIFT) - 1);
+      finish_arm[k] <= p1_arm[k] && (cycles < CYCLES_W'(HORIZON));
+      due_slot[k] <= due[STEP_SHIFT +: SLOT_W];
     end
     if (rst || flush) begin
       finish <= 1'b0;
     end
   end
 
-  // scan, one class node's eight groups a cycle: read, then fire
+  // deadlines load only when a group finishes, behind one clock gate a group
+  for (genvar g = 0; g < GROUPS; g++) begin : g_deadline
+    logic load;
+    logic deadline_clk;
+
+    assign load = finish && (finish_group == 7'(g));
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(deadline_clk)
+    );
+
+    logic [SLOT_W-1:0] min_slot;
+    logic [SLOT_W-1:0] max_slot;
+
+    always_ff @(posedge deadline_clk) begin
+      min_slot <= due_slot[0];
+      max_slot <= due_slot[1];
+    end
+
+    assign deadline[g][0] = min_slot;
+    assign deadline[g][1] = max_slot;
+  end
+
+  // scan, one class node's eight groups a cycle: read and compare, then fire in the next cycle
   logic [3:0] slot;
   logic [3:0] read_slot;
+  logic [SLOT_W-1:0] now_slot;
   logic [7:0][1:0][1:0] read_state;
-  logic [7:0][1:0][10:0] read_deadline;
+  logic [7:0][1:0] read_due;
   logic last_d5;
   logic [6:0] last_d5_entry;
   logic last_d6;
@@ -231,13 +153,17 @@ module group_wake
   logic last_finish;
   logic [6:0] last_finish_group;
 
+  assign now_slot = now[STEP_SHIFT +: SLOT_W];
+
   always_ff @(posedge clk) begin
     slot <= slot + 4'd1;
     read_slot <= slot;
     for (int i = 0; i < 8; i++) begin
       for (int k = 0; k < 2; k++) begin
+        logic [SLOT_W-1:0] ahead;
+        ahead = now_slot - deadline[{slot, 3'(i)}][k];
         read_state[i][k] <= state[{slot, 3'(i)}][k];
-        read_deadline[i][k] <= deadline[{slot, 3'(i)}][k];
+        read_due[i][k] <= !ahead[SLOT_W-1];
       end
     end
     last_d5 <= d5_writes;
@@ -266,9 +192,7 @@ module group_wake
       skip = (d5_writes && (d5_entry == group)) || (d6_writes && (d6_entry == group)) || (finish && (finish_group == group));
       skip = skip || (last_d5 && (last_d5_entry == group)) || (last_d6 && (last_d6_entry == group)) || (last_finish && (last_finish_group == group));
       for (int k = 0; k < 2; k++) begin
-        logic [10:0] ahead;
-        ahead = now[15:5] - read_deadline[i][k];
-        fire[i][k] = (read_state[i][k] == ARMED) && !ahead[10] && !skip;
+        fire[i][k] = (read_state[i][k] == ARMED) && read_due[i][k] && !skip;
       end
       wake_valid[i] = |fire[i];
       wake_state[i][1] = fire[i][0] || (read_state[i][0] == BUCKET_OK) || (read_state[i][0] == WOKEN);
@@ -289,8 +213,7 @@ module group_wake
     end
     if (finish) begin
       for (int k = 0; k < 2; k++) begin
-        deadline[finish_group][k] <= due_slot[k];
-        if (finish_lane[k]) begin
+        if (finish_arm[k]) begin
           state[finish_group][k] <= ARMED;
         end
       end

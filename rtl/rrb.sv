@@ -246,6 +246,7 @@ module rrb
   debit u_debit (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .enable(enable),
     .init_start(init_start),
     .init_done(debit_init_done),
@@ -304,6 +305,7 @@ module rrb
   class_state u_class (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .init_start(init_start),
     .init_done(class_init_done),
     .max_frame(max_frame),

@@ -5,6 +5,7 @@ module slot_arbiter
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic hold,
 
   input  logic [MEMORIES-1:0] dq_use,
@@ -50,25 +51,48 @@ module slot_arbiter
     end
   end
 
-  // grants, the dequeue has priority and the lane goes before cfg
+  // grants, the dequeue has priority and the lane goes before cfg; the readies come from the holding
+  // flags alone, so that a holding register refills at the earliest in the cycle after its grant
   always_comb begin
     for (int m = 0; m < MEMORIES; m++) begin
       lane_grant[m] = lane_held[m] && !dq_use[m] && !hold;
       cfg_grant[m] = cfg_held[m] && !lane_held[m] && !dq_use[m] && !hold;
-      mnt_ready[m] = !hold && (!lane_held[m] || lane_grant[m]);
-      cfg_mnt_ready[m] = !hold && (!cfg_held[m] || cfg_grant[m]);
+      mnt_ready[m] = !hold && !lane_held[m];
+      cfg_mnt_ready[m] = !hold && !cfg_held[m];
       grant_valid[m] = lane_grant[m] || cfg_grant[m];
       grant_op[m] = lane_held[m] ? lane_op[m] : cfg_op[m];
       starved[m] = (waited[m] >= 5'(WAIT_LIMIT));
     end
   end
 
-  // holding registers, each op waits here until its memory has a free D1
+  // holding registers, each op waits here until its memory has a free D1; the lane operations load
+  // behind clock gates
+  logic [MEMORIES-1:0] lane_load;
+  logic [MEMORIES-1:0] lane_clk;
+
+  for (genvar m = 0; m < MEMORIES; m++) begin : g_hold
+    assign lane_load[m] = mnt_valid[m] && mnt_ready[m];
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(lane_load[m]),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk[m])
+    );
+
+    maint_op_t held_op;
+
+    always_ff @(posedge lane_clk[m]) begin
+      held_op <= mnt_op[m];
+    end
+
+    assign lane_op[m] = held_op;
+  end
+
   always_ff @(posedge clk) begin
     for (int m = 0; m < MEMORIES; m++) begin
-      if (mnt_valid[m] && mnt_ready[m]) begin
+      if (lane_load[m]) begin
         lane_held[m] <= 1'b1;
-        lane_op[m] <= mnt_op[m];
       end else if (lane_grant[m]) begin
         lane_held[m] <= 1'b0;
       end
