@@ -37,7 +37,8 @@ Coverage
        eligibility word.
    * - Class nodes
      - ``class_node_cycle``
-     - One cycle of refill with an optional dequeue.
+     - One cycle of a class node: its refill in its turn, and an optional
+       dequeue.
    * - Words
      - ``pack_bucket``, ``unpack_bucket``, ``pack_estimator``,
        ``unpack_estimator``, ``initial_bucket``
@@ -76,10 +77,8 @@ The model takes the following readings where the text leaves a choice.
   for every input. The form that the example does tell apart is
   ``min(tokens + refill - L, cap)``, which gives 10,000, and that is the wrong
   form the tests reject.
-* A class node is refilled each cycle by the refill formula with an elapsed
-  time of one cycle, so it gains ``rate >> 10`` token units a cycle and the
-  fraction is dropped every cycle. The specification says only that the class
-  nodes are refilled every cycle by their rate.
+* A class node gains ``rate >> 6`` token units in its turn, once in 16 cycles,
+  and the fraction is dropped in every turn.
 * A group or class node updates its EWMA from ``min(sum, 2^15 - 1)``, where the
   sum is that of its children's measured rates. The measured rate of a class
   node is the sum of its groups' unclamped sums.
@@ -106,9 +105,9 @@ model.
 
 * The refill clamp at 2^26 - 1 cannot be reached while the elapsed time stays
   below 2^16, since the largest refill is then 67,107,776.
-* The class-node refill loses up to 1,023/1,024 token unit a cycle. A class
-  rate set by a rebalance is ``alloc << 5`` and loses ``(alloc mod 32) / 32``
-  token units a cycle, which is up to 0.06 byte a cycle (0.58 Gb/s).
+* The class-node refill loses up to 63/64 token unit a turn. A class rate set
+  by a rebalance is ``alloc << 5``, so it loses ``(alloc mod 2) / 2`` token
+  units a turn, which is at most 0.002 byte a cycle (0.02 Gb/s).
 * A bucket whose depth is below ``MAX_FRAME`` never becomes ok again once its
   tokens have fallen below zero, and no register rule forbids that setting.
 * The missed count saturates at 3, while a 17-bit byte count wraps after

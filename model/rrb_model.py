@@ -223,13 +223,14 @@ def maintain_bucket(bucket: Bucket, cycle: int, min_depth: int, max_depth: int,
 
 
 # one cycle of a class node, with an optional dequeue in that cycle
-def class_node_cycle(bucket: Bucket, min_depth: int, max_depth: int,
+def class_node_cycle(bucket: Bucket, turn: bool, min_depth: int, max_depth: int,
                      max_frame: int, length: int | None = None) -> Bucket:
+    # a class node is refilled by sixteen cycles of its rate in its own turn
     charge = 0 if length is None else length * 16
-    min_tokens = settle(bucket.min_tokens, refill(bucket.min_rate, 1),
-                        charge, cap_of(min_depth))
-    max_tokens = settle(bucket.max_tokens, refill(bucket.max_rate, 1),
-                        charge, cap_of(max_depth))
+    min_refill = bucket.min_rate >> 6 if turn else 0
+    max_refill = bucket.max_rate >> 6 if turn else 0
+    min_tokens = settle(bucket.min_tokens, min_refill, charge, cap_of(min_depth))
+    max_tokens = settle(bucket.max_tokens, max_refill, charge, cap_of(max_depth))
     return replace(bucket, min_tokens=min_tokens, max_tokens=max_tokens,
                    min_ok=next_ok(bucket.min_ok, min_tokens, max_frame),
                    max_ok=next_ok(bucket.max_ok, max_tokens, max_frame))

@@ -207,17 +207,19 @@ def check_initial_bucket(m):
 
 
 def check_class_node_cycle(m):
-    bucket = m.Bucket(min_tokens=0, max_tokens=0, min_rate=3 * 1024 + 1000, max_rate=1023)
-    after = m.class_node_cycle(bucket, 4096, 4096, 2048)
+    bucket = m.Bucket(min_tokens=0, max_tokens=0, min_rate=3 * 64 + 50, max_rate=63)
+    after = m.class_node_cycle(bucket, True, 4096, 4096, 2048)
     assert (after.min_tokens, after.max_tokens) == (3, 0)
-    debited = m.class_node_cycle(bucket, 4096, 4096, 2048, length=1)
+    idle = m.class_node_cycle(bucket, False, 4096, 4096, 2048)
+    assert (idle.min_tokens, idle.max_tokens) == (0, 0)
+    debited = m.class_node_cycle(bucket, True, 4096, 4096, 2048, length=1)
     assert (debited.min_tokens, debited.max_tokens) == (3 - 16, -16)
     assert not debited.max_ok
 
-    # the fraction of a token is dropped every cycle
-    for _ in range(1024):
-        bucket = m.class_node_cycle(bucket, 4096, 4096, 2048)
-    assert (bucket.min_tokens, bucket.max_tokens) == (3 * 1024, 0)
+    # the fraction of a token is dropped in every turn
+    for _ in range(64):
+        bucket = m.class_node_cycle(bucket, True, 4096, 4096, 2048)
+    assert (bucket.min_tokens, bucket.max_tokens) == (3 * 64, 0)
 
 
 # estimators
@@ -479,8 +481,8 @@ MUTANTS = [
      "return depth * 16",
      "return depth * 8"),
     (check_class_node_cycle,
-     "min_tokens = settle(bucket.min_tokens, refill(bucket.min_rate, 1),",
-     "min_tokens = settle(bucket.min_tokens, (bucket.min_rate + 1023) >> 10,"),
+     "min_refill = bucket.min_rate >> 6 if turn else 0",
+     "min_refill = bucket.min_rate >> 6"),
     (check_ewma_rounding,
      "return ewma + ((measured - ewma) >> shift)",
      "return ewma + int((measured - ewma) / (1 << shift))"),
