@@ -38,8 +38,7 @@ module group_engine
   input  logic [LANES-1:0][6:0] lane_scr_req_group,
   output logic [LANES-1:0] lane_scr_grant,
   output logic [LANES-1:0] lane_scr_rsp_valid,
-  output logic scr_merge_valid,
-  output logic [6:0] scr_merge_group,
+  output logic scr_merge_open,
   input  logic [63:0] scr_rdata,
 
   // group limits macro
@@ -93,9 +92,52 @@ module group_engine
     return (a < b) ? a : b;
   endfunction
 
+  // min(ewma, cfg_min, cfg_max) from three compares side by side
+  function automatic logic [14:0] capped_of(input logic [14:0] ewma, input logic [14:0] cfg_min, input logic [14:0] cfg_max);
+    logic max_below_min;
+    logic ewma_below_min;
+    logic ewma_below_max;
+    max_below_min = cfg_max < cfg_min;
+    ewma_below_min = ewma < cfg_min;
+    ewma_below_max = ewma < cfg_max;
+    if (max_below_min) begin
+      return ewma_below_max ? ewma : cfg_max;
+    end
+    return ewma_below_min ? ewma : cfg_min;
+  endfunction
+
+  // guarantee left unused by a child that is not backlogged
+  function automatic logic [14:0] unused_of(input logic [14:0] ewma, input logic [14:0] cfg_min, input logic [14:0] cfg_max);
+    if (cfg_max < cfg_min) begin
+      return (ewma < cfg_max) ? cfg_max - ewma : 15'd0;
+    end
+    return (ewma < cfg_min) ? cfg_min - ewma : 15'd0;
+  endfunction
+
+  // New minimum rate. Below an inverted pair the headroom is zero, and
+  // share >= cfg_max - cfg_min is taken as cfg_min + share >= cfg_max.
+  function automatic logic [14:0] alloc_of(input logic [14:0] ewma, input logic [14:0] cfg_min, input logic [14:0] cfg_max, input logic backlog, input logic [14:0] share);
+    logic [15:0] reach;
+    reach = 16'(cfg_min) + 16'(share);
+    if (!backlog) begin
+      return capped_of(ewma, cfg_min, cfg_max);
+    end
+    if (cfg_max < cfg_min || reach >= 16'(cfg_max)) begin
+      return cfg_max;
+    end
+    return reach[14:0];
+  endfunction
+
   function automatic logic [14:0] headroom_of(input logic [14:0] cfg_min, input logic [14:0] cfg_max);
     return (cfg_min < cfg_max) ? cfg_max - cfg_min : 15'd0;
   endfunction
+
+  // the shift is a configuration register and is taken a cycle late
+  logic [2:0] shift;
+
+  always_ff @(posedge clk) begin
+    shift <= ewma_shift;
+  end
 
   // initialization
   logic init_active;
@@ -120,7 +162,16 @@ module group_engine
     end
   end
 
-  assign running = init_done && !init_start;
+  assign running = init_done;
+
+  // State registers are cleared one edge after a reset or init_start, from a
+  // local flop. The valid outputs that leave the rebalance are held low in the
+  // cycle in between.
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    clear <= rst || init_start;
+  end
 
   // group limits port, bit k of the reservation marks a write k cycles ahead
   logic [3:2] glim_reserved;
@@ -159,12 +210,14 @@ module group_engine
   assign ewma_difference = 17'(ewma_measured) - 17'(ewma_word.ewma);
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       meas_hold_valid <= 1'b0;
       ewma_phase <= '0;
       head_hold_valid <= 1'b0;
     end else begin
-      if (group_meas_valid) begin
+      // lane_sum is not cleared by init_start, so what it still delivers during
+      // the initialization is dropped here
+      if (group_meas_valid && running) begin
         meas_hold_valid <= 1'b1;
       end else if (glim_read_ewma) begin
         meas_hold_valid <= 1'b0;
@@ -204,7 +257,7 @@ module group_engine
 
     // difference
     if (ewma_phase == 3'd2) begin
-      ewma_shifted <= ewma_difference >>> ewma_shift;
+      ewma_shifted <= ewma_difference >>> shift;
     end
 
     // new ewma
@@ -216,7 +269,7 @@ module group_engine
     if (ewma_phase == 3'd4) begin
       ewma_guarantee <= min_rate15(ewma_word.cfg_min, ewma_word.cfg_max);
       ewma_headroom <= headroom_of(ewma_word.cfg_min, ewma_word.cfg_max);
-      ewma_capped <= min_rate15(ewma_word.ewma, min_rate15(ewma_word.cfg_min, ewma_word.cfg_max));
+      ewma_capped <= capped_of(ewma_word.ewma, ewma_word.cfg_min, ewma_word.cfg_max);
       ewma_backlog <= bklg_group_any[ewma_group];
     end
 
@@ -235,6 +288,10 @@ module group_engine
   logic class_update;
   logic [3:0] class_update_node;
   logic [14:0] class_update_measured;
+  logic class_step_valid;
+  logic [3:0] class_step_node;
+  logic [14:0] class_step_ewma;
+  logic signed [16:0] class_step_difference;
   logic class_shift_valid;
   logic [3:0] class_shift_node;
   logic signed [16:0] class_shifted;
@@ -254,16 +311,18 @@ module group_engine
 
   logic signed [16:0] class_step;
 
-  assign class_step = class_difference >>> ewma_shift;
+  assign class_step = class_step_difference >>> shift;
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       class_update <= 1'b0;
+      class_step_valid <= 1'b0;
       class_shift_valid <= 1'b0;
       class_ready <= '0;
     end else begin
-      class_update <= group_meas_valid && group_meas_group[2:0] == 3'd7;
-      class_shift_valid <= class_update;
+      class_update <= group_meas_valid && running && group_meas_group[2:0] == 3'd7;
+      class_step_valid <= class_update;
+      class_shift_valid <= class_step_valid;
       if (!rebalance_active) begin
         class_ready <= '0;
       end else if (class_shift_valid && class_shift_node[2:0] == 3'd7) begin
@@ -276,8 +335,13 @@ module group_engine
       class_update_measured <= (class_sum_next > 21'(RATE_MAX)) ? RATE_MAX : class_sum_next[14:0];
     end
     if (class_update) begin
-      class_shift_node <= class_update_node;
-      class_shifted <= $signed({2'b00, class_update_ewma}) + class_step;
+      class_step_node <= class_update_node;
+      class_step_ewma <= class_update_ewma;
+      class_step_difference <= class_difference;
+    end
+    if (class_step_valid) begin
+      class_shift_node <= class_step_node;
+      class_shifted <= $signed({2'b00, class_step_ewma}) + class_step;
     end
   end
 
@@ -295,12 +359,12 @@ module group_engine
   logic [7:0] results_done;
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       result_hold_valid <= 1'b0;
       result_merge <= 1'b0;
       result_write <= 1'b0;
     end else begin
-      if (result_valid) begin
+      if (result_valid && running) begin
         result_hold_valid <= 1'b1;
       end else if (scr_read_result) begin
         result_hold_valid <= 1'b0;
@@ -349,9 +413,9 @@ module group_engine
   logic [2:0] load_return_index;
   logic class_load_valid;
   logic [2:0] class_load_index;
-  logic [14:0] class_load_guarantee;
-  logic [14:0] class_load_headroom;
-  logic [14:0] class_load_capped;
+  logic [14:0] class_load_min;
+  logic [14:0] class_load_max;
+  logic [14:0] class_load_ewma;
   logic class_load_backlog;
   logic [14:0] work_headroom [8];
   logic [14:0] work_unused [8];
@@ -383,10 +447,14 @@ module group_engine
     sum_open <= 4'(half_open[0]) + 4'(half_open[1]);
   end
 
-  // share division in three stages
+  // share division in four stages
   logic [17:0] pool_clamped;
   logic [17:0] divide_operand;
   logic [17:0] divide_recip;
+  logic [17:0] operand_pool;
+  logic [3:0] operand_open;
+  logic [17:0] operand_value;
+  logic [17:0] operand_recip;
   logic [17:0] split_pool;
   logic [3:0] split_open;
   logic [27:0] split_low;
@@ -429,10 +497,14 @@ module group_engine
   end
 
   always_ff @(posedge clk) begin
-    split_pool <= pool_clamped;
-    split_open <= sum_open;
-    split_low <= divide_operand * divide_recip[9:0];
-    split_high <= divide_operand * divide_recip[17:10];
+    operand_pool <= pool_clamped;
+    operand_open <= sum_open;
+    operand_value <= divide_operand;
+    operand_recip <= divide_recip;
+    split_pool <= operand_pool;
+    split_open <= operand_open;
+    split_low <= operand_value * operand_recip[9:0];
+    split_high <= operand_value * operand_recip[17:10];
     product_pool <= split_pool;
     product_open <= split_open;
     product <= 36'(split_low) + (36'(split_high) << 10);
@@ -470,9 +542,6 @@ module group_engine
   logic [14:0] class_port_min;
   logic [14:0] class_port_max;
   logic [14:0] class_port_ewma;
-  logic [14:0] class_port_guarantee;
-  logic [14:0] class_port_headroom;
-  logic [14:0] class_port_capped;
 
   always_comb begin
     if (class_final_busy) begin
@@ -485,15 +554,12 @@ module group_engine
     class_port_min = class_min[class_port_node];
     class_port_max = class_max[class_port_node];
     class_port_ewma = class_ewma[class_port_node];
-    class_port_guarantee = min_rate15(class_port_min, class_port_max);
-    class_port_headroom = headroom_of(class_port_min, class_port_max);
-    class_port_capped = min_rate15(class_port_ewma, class_port_guarantee);
   end
 
   assign handoff = job_state == JOB_HANDOFF && (job_class ? !class_final_busy : !node_final_busy);
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       job_state <= JOB_IDLE;
       nodes_ready <= '0;
       nodes_started <= '0;
@@ -546,8 +612,8 @@ module group_engine
           end
         end
         JOB_PASS: begin
-          pass_step <= (pass_step == 3'd6) ? 3'd0 : pass_step + 3'd1;
-          if (pass_step == 3'd6) begin
+          pass_step <= pass_step + 3'd1;
+          if (pass_step == 3'd7) begin
             if (!pass_stop) begin
               work_share <= work_share_sum[15] ? RATE_MAX : work_share_sum[14:0];
             end
@@ -578,14 +644,14 @@ module group_engine
     // class children from the flops
     if (job_state == JOB_LOAD && job_class && load_issued != 4'd8) begin
       class_load_index <= load_issued[2:0];
-      class_load_guarantee <= class_port_guarantee;
-      class_load_headroom <= class_port_headroom;
-      class_load_capped <= class_port_capped;
+      class_load_min <= class_port_min;
+      class_load_max <= class_port_max;
+      class_load_ewma <= class_port_ewma;
       class_load_backlog <= bklg_class_any[{job_node[3], load_issued[2:0]}];
     end
     if (class_load_valid) begin
-      work_headroom[class_load_index] <= class_load_backlog ? class_load_headroom : 15'd0;
-      work_unused[class_load_index] <= class_load_backlog ? 15'd0 : class_load_guarantee - class_load_capped;
+      work_headroom[class_load_index] <= class_load_backlog ? headroom_of(class_load_min, class_load_max) : 15'd0;
+      work_unused[class_load_index] <= class_load_backlog ? 15'd0 : unused_of(class_load_ewma, class_load_min, class_load_max);
       work_backlog[class_load_index] <= class_load_backlog;
     end
   end
@@ -596,37 +662,34 @@ module group_engine
   logic [6:0] final_read_group;
   logic final_limit_valid;
   logic [6:0] final_limit_group;
-  logic [14:0] final_guarantee;
-  logic [14:0] final_headroom;
-  logic [14:0] final_capped;
   estimator_t final_word;
   logic final_backlog;
   logic [14:0] final_alloc;
   logic final_skip;
+  logic final_stored;
   logic final_write;
+  logic [6:0] final_write_group;
+  estimator_t final_write_word;
 
   always_comb begin
-    if (!final_backlog) begin
-      final_alloc = final_capped;
-    end else if (node_final_share >= final_headroom) begin
-      final_alloc = final_word.cfg_max;
-    end else begin
-      final_alloc = final_guarantee + node_final_share;
-    end
+    final_alloc = alloc_of(final_word.ewma, final_word.cfg_min, final_word.cfg_max, final_backlog, node_final_share);
     final_skip = !group_pending[final_limit_group] && final_alloc == final_word.last_count[14:0];
   end
 
-  assign final_write = final_limit_valid && !final_skip;
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       node_final_busy <= 1'b0;
       final_read_valid <= 1'b0;
       final_limit_valid <= 1'b0;
+      final_stored <= 1'b0;
+      final_write <= 1'b0;
       node_finals <= '0;
     end else begin
       final_read_valid <= glim_read_final;
       final_limit_valid <= final_read_valid;
+      final_stored <= final_limit_valid;
+      final_write <= final_limit_valid && !final_skip;
       if (!rebalance_active) begin
         node_finals <= '0;
       end
@@ -638,7 +701,7 @@ module group_engine
       if (glim_read_final) begin
         node_final_issued <= node_final_issued + 4'd1;
       end
-      if (final_limit_valid) begin
+      if (final_stored) begin
         node_final_done <= node_final_done + 4'd1;
         if (node_final_done == 4'd7) begin
           node_final_busy <= 1'b0;
@@ -657,35 +720,33 @@ module group_engine
     if (final_read_valid) begin
       final_limit_group <= final_read_group;
       final_word <= glim_rdata;
-      final_guarantee <= min_rate15(glim_rdata.cfg_min, glim_rdata.cfg_max);
-      final_headroom <= headroom_of(glim_rdata.cfg_min, glim_rdata.cfg_max);
-      final_capped <= min_rate15(glim_rdata.ewma, min_rate15(glim_rdata.cfg_min, glim_rdata.cfg_max));
       final_backlog <= node_final_backlog[final_read_group[2:0]];
+    end
+
+    // written back a cycle after the derivation
+    if (final_limit_valid) begin
+      final_write_group <= final_limit_group;
+      final_write_word <= final_word;
+      final_write_word.last_count <= COUNT_W'(final_alloc);
+      final_write_word.missed <= CAUSE_RATE;
     end
   end
 
   // class rates
   logic class_rate_step;
   logic [3:0] class_rate_node;
-  logic [14:0] class_rate_guarantee;
-  logic [14:0] class_rate_headroom;
-  logic [14:0] class_rate_capped;
+  logic [14:0] class_rate_min;
+  logic [14:0] class_rate_ewma;
   logic [14:0] class_rate_max;
   logic class_rate_backlog;
   logic [14:0] class_alloc;
 
   always_comb begin
-    if (!class_rate_backlog) begin
-      class_alloc = class_rate_capped;
-    end else if (class_final_share >= class_rate_headroom) begin
-      class_alloc = class_rate_max;
-    end else begin
-      class_alloc = class_rate_guarantee + class_final_share;
-    end
+    class_alloc = alloc_of(class_rate_ewma, class_rate_min, class_rate_max, class_rate_backlog, class_final_share);
   end
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       class_final_busy <= 1'b0;
       class_rate_step <= 1'b0;
       class_finals <= '0;
@@ -711,9 +772,8 @@ module group_engine
     end
     if (class_final_busy && class_final_index != 4'd8) begin
       class_rate_node <= {class_final_port, class_final_index[2:0]};
-      class_rate_guarantee <= class_port_guarantee;
-      class_rate_headroom <= class_port_headroom;
-      class_rate_capped <= class_port_capped;
+      class_rate_min <= class_port_min;
+      class_rate_ewma <= class_port_ewma;
       class_rate_max <= class_port_max;
       class_rate_backlog <= class_final_backlog[class_final_index[2:0]];
     end
@@ -723,7 +783,7 @@ module group_engine
   logic engine_finished;
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       results_done <= '0;
       engine_finished <= 1'b0;
     end else if (!rebalance_active) begin
@@ -756,7 +816,7 @@ module group_engine
   assign glim_read_config = running && lim_valid && !lim_class;
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       config_read_valid <= 1'b0;
       config_write_valid <= 1'b0;
       lim_rsp_valid <= 1'b0;
@@ -769,7 +829,7 @@ module group_engine
     end else begin
       config_read_valid <= lim_valid;
       config_write_valid <= config_read_valid && config_write && !config_class;
-      lim_rsp_valid <= config_read_valid && !config_write;
+      lim_rsp_valid <= config_read_valid && !config_write && running && !init_start;
       class_config_rate <= config_read_valid && config_write && config_class;
       if (class_shift_valid) begin
         class_ewma[class_shift_node] <= 15'(class_shifted);
@@ -824,10 +884,10 @@ module group_engine
 
   // class_state rate writes
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       cls_rate_valid <= 1'b0;
     end else begin
-      cls_rate_valid <= class_rate_step || class_config_rate;
+      cls_rate_valid <= (class_rate_step || class_config_rate) && running && !init_start;
     end
     if (class_config_rate) begin
       cls_rate_node <= config_index[3:0];
@@ -860,11 +920,11 @@ module group_engine
   logic maintenance_allowed;
 
   assign maintenance_allowed = running && !rebalance_active;
-  assign mnt_valid = op_valid;
+  assign mnt_valid = op_valid && init_done;
   assign mnt_op = op_reg;
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       op_valid <= 1'b0;
       op_rewrite <= 1'b0;
       op_stale <= 1'b0;
@@ -882,7 +942,7 @@ module group_engine
       pending_read_valid <= glim_read_pending;
       merge_candidate <= maintenance_allowed && dq_issue_valid && group_pending[dq_issue_entry];
       merge_read_valid <= glim_read_merge;
-      merge_valid <= merge_read_valid;
+      merge_valid <= merge_read_valid && running && !init_start;
       if (running) begin
         refresh_timer <= refresh_timer + 6'd1;
       end
@@ -939,11 +999,11 @@ module group_engine
       // new rates from the rebalance or a limit write. A staged rewrite that
       // was read before them is dropped and read again.
       if (final_write) begin
-        group_pending[final_limit_group] <= 1'b1;
-        if (op_valid && !mnt_ready && op_rewrite && op_reg.entry == final_limit_group) begin
+        group_pending[final_write_group] <= 1'b1;
+        if (op_valid && !mnt_ready && op_rewrite && op_reg.entry == final_write_group) begin
           op_stale <= 1'b1;
         end
-        if (staged_valid && staged_op.entry == final_limit_group) begin
+        if (staged_valid && staged_op.entry == final_write_group) begin
           staged_valid <= 1'b0;
         end
       end
@@ -982,17 +1042,18 @@ module group_engine
   // group limits port arbitration
   logic glim_free;
 
-  assign glim_write_now = ewma_write_glim || final_limit_valid || config_write_valid;
+  assign glim_write_now = ewma_write_glim || final_write || config_write_valid;
   assign glim_free = running && !glim_write_now;
   assign glim_read_ewma = glim_free && meas_hold_valid && ewma_phase == 3'd0;
-  assign glim_read_final = glim_free && !glim_read_ewma && node_final_busy && node_final_issued != 4'd8 && !glim_reserved[2] && !glim_read_config;
+  // a final read writes back three cycles later, an ewma read four
+  assign glim_read_final = glim_free && !glim_read_ewma && node_final_busy && node_final_issued != 4'd8 && !glim_reserved[3] && !glim_read_config;
   // the pending bit of a dequeued group is looked up a cycle ahead of its read,
   // and the word goes straight to the merge rates
   assign glim_read_merge = glim_free && maintenance_allowed && !glim_read_config && merge_candidate;
   assign glim_read_pending = glim_free && maintenance_allowed && !glim_read_config && !glim_read_merge && !pending_read_valid && !staged_valid && group_pending[pending_entry];
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       glim_reserved <= '0;
     end else begin
       glim_reserved <= {glim_read_ewma, glim_reserved[3]};
@@ -1000,9 +1061,10 @@ module group_engine
   end
 
   always_comb begin
+    // the last read's address is the default, so its lookup drives the enable alone
     glim_ce = 1'b0;
     glim_we = 1'b0;
-    glim_addr = '0;
+    glim_addr = pending_entry;
     glim_wdata = '0;
     if (init_active) begin
       glim_ce = 1'b1;
@@ -1016,10 +1078,8 @@ module group_engine
     end else if (final_write) begin
       glim_ce = 1'b1;
       glim_we = 1'b1;
-      glim_addr = final_limit_group;
-      glim_wdata = final_word;
-      glim_wdata.last_count = COUNT_W'(final_alloc);
-      glim_wdata.missed = CAUSE_RATE;
+      glim_addr = final_write_group;
+      glim_wdata = final_write_word;
     end else if (config_write_valid) begin
       glim_ce = 1'b1;
       glim_we = 1'b1;
@@ -1039,7 +1099,6 @@ module group_engine
       glim_addr = merge_candidate_group;
     end else if (glim_read_pending) begin
       glim_ce = 1'b1;
-      glim_addr = pending_entry;
     end
   end
 
@@ -1055,18 +1114,30 @@ module group_engine
   assign head_write = scr_free && head_hold_valid;
   assign scr_read_result = scr_free && !head_write && result_hold_valid && !result_merge;
   assign load_read = scr_free && !head_write && !scr_read_result && job_state == JOB_LOAD && !job_class && load_issued != 4'd8;
-  assign scr_read_merge = scr_free && maintenance_allowed && dq_issue_valid;
-  assign scr_read_lane = scr_free && maintenance_allowed && !scr_read_merge && lane_any;
+  assign scr_merge_open = scr_free && maintenance_allowed;
+  assign scr_read_merge = scr_merge_open && dq_issue_valid;
+  assign scr_read_lane = scr_merge_open && !scr_read_merge && lane_any && lane_scr_req_valid[lane_pick];
+
+  // The lane to serve is picked a cycle ahead, so the scratch address comes
+  // from a flop. The pick is passed on whether or not a merge read takes the
+  // port, and a lane that loses it is picked again on a later turn.
+  logic [LANES-1:0] lane_waiting;
+  logic [$clog2(LANES)-1:0] turn_next;
+  logic [$clog2(LANES)-1:0] pick_next;
+  logic any_next;
+
+  assign lane_waiting = lane_scr_req_valid & ~(lane_any ? LANES'(1) << lane_pick : '0);
+  assign turn_next = lane_any ? lane_pick + $clog2(LANES)'(1) : lane_turn;
 
   always_comb begin
-    lane_any = 1'b0;
-    lane_pick = lane_turn;
+    any_next = 1'b0;
+    pick_next = turn_next;
     for (int k = LANES - 1; k >= 0; k--) begin
       logic [$clog2(LANES)-1:0] candidate;
-      candidate = lane_turn + $clog2(LANES)'(k);
-      if (lane_scr_req_valid[candidate]) begin
-        lane_any = 1'b1;
-        lane_pick = candidate;
+      candidate = turn_next + $clog2(LANES)'(k);
+      if (lane_waiting[candidate]) begin
+        any_next = 1'b1;
+        pick_next = candidate;
       end
     end
   end
@@ -1078,26 +1149,23 @@ module group_engine
   end
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       lane_turn <= '0;
+      lane_pick <= '0;
+      lane_any <= 1'b0;
       lane_scr_rsp_valid <= '0;
-      scr_merge_valid <= 1'b0;
     end else begin
       lane_scr_rsp_valid <= lane_scr_grant;
-      scr_merge_valid <= scr_read_merge;
-      if (scr_read_lane) begin
-        lane_turn <= lane_pick + $clog2(LANES)'(1);
-      end
-    end
-    if (scr_read_merge) begin
-      scr_merge_group <= dq_issue_entry;
+      lane_turn <= turn_next;
+      lane_pick <= pick_next;
+      lane_any <= any_next;
     end
   end
 
   always_comb begin
     scr_ce = 1'b0;
     scr_we = 1'b0;
-    scr_addr = '0;
+    scr_addr = lane_scr_req_group[lane_pick];
     scr_wdata = '0;
     if (init_active) begin
       scr_ce = 1'b1;
@@ -1126,7 +1194,6 @@ module group_engine
       scr_addr = dq_issue_entry;
     end else if (scr_read_lane) begin
       scr_ce = 1'b1;
-      scr_addr = lane_scr_req_group[lane_pick];
     end
   end
 

@@ -50,8 +50,7 @@ module lane
   output logic [6:0] scr_req_group,
   input  logic scr_grant,
   input  logic scr_rsp_valid,
-  input  logic scr_merge_valid,
-  input  logic [6:0] scr_merge_group,
+  input  logic scr_merge_open,
   input  logic [63:0] scr_rdata,
 
   // limit access from cfg
@@ -115,9 +114,12 @@ module lane
     return (SIB == 1) ? '0 : bank;
   endfunction
 
-  function automatic logic [14:0] min_rate15(input logic [14:0] a, input logic [14:0] b);
-    return (a < b) ? a : b;
-  endfunction
+  // the shift is a configuration register and is taken a cycle late
+  logic [2:0] shift;
+
+  always_ff @(posedge clk) begin
+    shift <= ewma_shift;
+  end
 
   // initialization
   logic init_active;
@@ -142,8 +144,16 @@ module lane
     end
   end
 
-  // init_start clears every state register at the next edge, so nothing that
-  // starts in its cycle survives, and it is kept off the macro port paths
+  // The state registers are cleared one edge after a reset or init_start, from
+  // a local flop, so neither drives the whole lane. running is already low in
+  // the cycle in between, and the outputs that leave the rebalance are gated
+  // with it.
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    clear <= rst || init_start;
+  end
+
   assign running = init_done;
 
   // The window sequence is registered here, so all lanes run one cycle behind
@@ -153,7 +163,7 @@ module lane
   logic [4:0] sequence_offset;
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       sequence_valid <= 1'b0;
     end else begin
       sequence_valid <= seq_valid;
@@ -176,41 +186,68 @@ module lane
   logic window_begin;
 
   assign window_wide = {1'b0, sequence_window};
-  assign step_group_wide = window_wide - 9'd3;
-  assign final_group_wide = window_wide - 9'd9;
-  assign round_group_wide = window_wide - 9'd5 - 9'(round_index);
   assign window_begin = running && sequence_valid && sequence_offset == 5'd0 && window_wide < 9'd128;
 
   // Each bank has seven offsets of the window: the estimator step reads at 0
   // and writes back at 6, rounds 0 to 3 of the water-filling read the word
   // again at 1 to 4, and the final derivation reads it at 5. The single-port
-  // estimator macro is therefore busy in every cycle of the window.
-  always_comb begin
-    step_hit = 1'b0;
-    step_sibling = '0;
-    round_hit = 1'b0;
-    round_index = '0;
-    round_sibling = '0;
-    final_hit = 1'b0;
-    final_sibling = '0;
+  // estimator macro is therefore busy in every cycle of the window. The
+  // offsets are decoded from the sequencer's flops and registered with the
+  // window copy above.
+  logic [8:0] seq_window_wide;
+  logic step_seen;
+  logic round_seen;
+  logic final_seen;
+  logic [6:0] step_group_seen;
+  logic [6:0] final_group_seen;
+  logic [6:0] round_group_seen;
+
+  assign seq_window_wide = {1'b0, seq_window};
+
+  always_ff @(posedge clk) begin
+    step_seen <= 1'b0;
+    step_sibling <= '0;
+    round_seen <= 1'b0;
+    round_index <= '0;
+    round_sibling <= '0;
+    round_group_seen <= '0;
+    final_seen <= 1'b0;
+    final_sibling <= '0;
     for (int j = 0; j < SIB; j++) begin
-      if (sequence_offset == 5'(7 * j)) begin
-        step_hit = running && sequence_valid && step_group_wide < 9'd128;
-        step_sibling = SIB_W'(j);
+      if (seq_offset == 5'(7 * j)) begin
+        step_seen <= seq_valid && seq_window_wide >= 9'd3 && seq_window_wide < 9'd131;
+        step_sibling <= SIB_W'(j);
       end
       for (int r = 0; r < 4; r++) begin
-        if (sequence_offset == 5'(7 * j + 1 + r)) begin
-          round_hit = running && sequence_valid && window_wide - 9'd5 - 9'(r) < 9'd128;
-          round_index = 2'(r);
-          round_sibling = SIB_W'(j);
+        if (seq_offset == 5'(7 * j + 1 + r)) begin
+          round_seen <= seq_valid && seq_window_wide >= 9'(5 + r) && seq_window_wide < 9'(133 + r);
+          round_index <= 2'(r);
+          round_sibling <= SIB_W'(j);
+          round_group_seen <= 7'(seq_window_wide - 9'd5 - 9'(r));
         end
       end
-      if (sequence_offset == 5'(7 * j + 5)) begin
-        final_hit = running && sequence_valid && final_group_wide < 9'd128;
-        final_sibling = SIB_W'(j);
+      if (seq_offset == 5'(7 * j + 5)) begin
+        final_seen <= seq_valid && seq_window_wide >= 9'd9 && seq_window_wide < 9'd137;
+        final_sibling <= SIB_W'(j);
       end
     end
+    step_group_seen <= 7'(seq_window_wide - 9'd3);
+    final_group_seen <= 7'(seq_window_wide - 9'd9);
   end
+
+  assign step_hit = running && step_seen;
+  assign round_hit = running && round_seen;
+  assign final_hit = running && final_seen;
+  assign step_group_wide = {2'b0, step_group_seen};
+  assign final_group_wide = {2'b0, final_group_seen};
+  assign round_group_wide = {2'b0, round_group_seen};
+
+  // dequeue issue, merge and capture seen a cycle late
+  logic [SIB-1:0] issue_seen;
+  logic [6:0] issue_entry [SIB];
+  logic [SIB-1:0] merge_seen;
+  logic [SIB-1:0] capture_seen;
+  logic [6:0] capture_entry [SIB];
 
   // tenant flags of the owned banks
   logic [127:0] dirty [SIB];
@@ -228,14 +265,36 @@ module lane
   logic [SIB-1:0] report_capture;
   logic [SIB-1:0][1:0] report_slot;
 
-  // a report counts as a capture until the step of its tenant reads the entry
+  // Reports are registered as they arrive. A report counts as a capture until
+  // the step of its tenant reads the captured flag, a cycle after the step's
+  // own offset.
+  logic [SIB-1:0] report_valid;
+  logic [SIB-1:0] report_kept;
+  logic [6:0] report_entry [SIB];
+  logic [COUNT_W-1:0] report_count [SIB];
+  logic [14:0] report_min [SIB];
+  logic [SIB-1:0] report_exact;
+  logic [SIB-1:0] report_ok;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SIB; j++) begin
+      report_valid[j] <= rpt_valid[j];
+      report_kept[j] <= rpt_debit[j] || rpt_owner[j] != OWNER_INIT;
+      report_entry[j] <= rpt_entry[j];
+      report_count[j] <= rpt_word[j].byte_count;
+      report_min[j] <= rpt_word[j].min_rate[RATE_W-1:5];
+      report_exact[j] <= rpt_word[j].min_rate[4:0] == 5'd0;
+      report_ok[j] <= rpt_word[j].min_ok && rpt_word[j].max_ok;
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < SIB; j++) begin
       logic [8:0] age;
-      age = window_wide - {2'b0, rpt_entry[j]};
-      report_seen[j] = running && rpt_valid[j] && (rpt_debit[j] || rpt_owner[j] != OWNER_INIT);
-      report_capture[j] = report_seen[j] && sequence_valid && (age < 9'd3 || (age == 9'd3 && sequence_offset < 5'(7 * j)));
-      report_slot[j] = rpt_entry[j][1:0];
+      age = window_wide - {2'b0, report_entry[j]};
+      report_seen[j] = running && report_valid[j] && report_kept[j];
+      report_capture[j] = report_seen[j] && sequence_valid && (age < 9'd3 || (age == 9'd3 && sequence_offset <= 5'(7 * j)));
+      report_slot[j] = report_entry[j][1:0];
     end
   end
 
@@ -275,7 +334,8 @@ module lane
   logic [14:0] step_cfg_max;
   logic [14:0] step_ewma;
   logic [COUNT_W-1:0] step_value;
-  logic [23:0] step_times85;
+  logic [23:0] step_times80;
+  logic [23:0] step_times5;
   logic state_write;
 
   estimator_t step_word;
@@ -288,7 +348,8 @@ module lane
   assign step_word = est_rdata[bank_of(step_bank)];
   assign step_slot = step_group[1:0];
   assign step_got = cap_got[step_slot][bank_of(step_bank)];
-  assign step_third = COUNT_W'(((34'(step_times85) << 9) + (34'(step_times85) << 1) + 34'(step_value)) >> 17);
+  // (v * 43691) >> 17 is v / 3 for every v below 2^17, with 43691 = 85 * 514 + 1
+  assign step_third = COUNT_W'(((34'(step_times80) << 9) + (34'(step_times5) << 9) + (34'(step_times80) << 1) + (34'(step_times5) << 1) + 34'(step_value)) >> 17);
   assign step_difference = 17'(step_value) - 17'(step_ewma);
 
   always_comb begin
@@ -307,12 +368,18 @@ module lane
 
   always_ff @(posedge clk) begin
     if (rst || init_start) begin
-      step_phase <= '0;
-      state_write <= 1'b0;
       meas_valid <= 1'b0;
     end else begin
+      meas_valid <= step_phase == 3'd3 && running;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      step_phase <= '0;
+      state_write <= 1'b0;
+    end else begin
       state_write <= step_phase == 3'd6;
-      meas_valid <= step_phase == 3'd3;
       case (step_phase)
         3'd0: begin
           if (step_hit) begin
@@ -359,7 +426,8 @@ module lane
 
     // division by the periods covered, first half of the third
     if (step_phase == 3'd2) begin
-      step_times85 <= 24'(step_value) * 24'd85;
+      step_times80 <= (24'(step_value) << 6) + (24'(step_value) << 4);
+      step_times5 <= (24'(step_value) << 2) + 24'(step_value);
     end
 
     // measured rate and the group's measured sum
@@ -377,7 +445,7 @@ module lane
 
     // ewma difference
     if (step_phase == 3'd4) begin
-      step_value <= COUNT_W'(step_difference >>> ewma_shift);
+      step_value <= COUNT_W'(step_difference >>> shift);
     end
 
     // new ewma
@@ -458,20 +526,24 @@ module lane
     end
   end
 
-  // merge of a pending rewrite into a dequeue. The estimator word of every
-  // dequeued tenant is read, and the pending bit selects the merge a stage
-  // later, which keeps the bit lookup off the path to the macro address.
+  // Merge of a pending rewrite into a dequeue. The estimator word of every
+  // dequeued tenant is read, which keeps the pending bit off the macro address.
+  // The merge is decided in the issue cycle, with the scratch read of the
+  // group already known to be granted, and is never taken back, so the pending
+  // bit is cleared there. A tenant whose operation is held on the port is not
+  // merged, because that operation cannot be withdrawn.
   logic merge_read;
   logic merge_go;
   logic [SIB_W-1:0] merge_bank;
   logic [6:0] merge_entry;
+  logic [SIB-1:0] merge_take;
 
   always_comb begin
     merge_read = 1'b0;
     merge_bank = '0;
     merge_entry = '0;
     for (int j = SIB - 1; j >= 0; j--) begin
-      if (running && !rebalance_active && dq_issue_valid[j] && !config_uses[j]) begin
+      if (running && !rebalance_active && !sequence_valid && dq_issue_valid[j] && !config_uses[j]) begin
         merge_read = 1'b1;
         merge_bank = SIB_W'(j);
         merge_entry = dq_issue_entry[j];
@@ -479,7 +551,16 @@ module lane
     end
   end
 
-  assign merge_go = merge_read && pending[bank_of(merge_bank)][merge_entry];
+  logic [SIB-1:0] merge_allowed;
+
+  always_comb begin
+    for (int j = 0; j < SIB; j++) begin
+      merge_allowed[j] = merge_read && merge_bank == SIB_W'(j) && scr_merge_open && !(op_valid[j] && op_reg[j].entry == dq_issue_entry[j]) && !(merge_seen[j] && issue_entry[j] == dq_issue_entry[j]);
+      merge_take[j] = merge_allowed[j] && pending[j][dq_issue_entry[j]];
+    end
+  end
+
+  assign merge_go = |merge_take;
 
   // pending rewrites derived again from the estimator word and the scratch
   localparam logic [1:0] REDO_IDLE = 2'd0;
@@ -501,7 +582,7 @@ module lane
   assign redo_read = redo_state == REDO_RESPONSE && scr_rsp_valid && !merge_read && !config_uses[bank_of(redo_bank)];
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       redo_state <= REDO_IDLE;
       redo_turn <= '0;
       scr_req_valid <= 1'b0;
@@ -548,19 +629,24 @@ module lane
 
   // estimator reads that feed the water-filling rounds and the derivation
   logic [2:0] derive_kind;
+  logic derive_merge;
   logic [SIB_W-1:0] derive_bank;
   logic [6:0] derive_entry;
   logic [1:0] derive_round;
 
+  // a merge never meets a window read, and a redo read gives way to it
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
+      derive_merge <= 1'b0;
+    end else begin
+      derive_merge <= merge_go;
+    end
+    if (clear) begin
       derive_kind <= DERIVE_NONE;
     end else if (final_hit) begin
       derive_kind <= DERIVE_FINAL;
     end else if (round_hit) begin
       derive_kind <= DERIVE_ROUND;
-    end else if (merge_go) begin
-      derive_kind <= DERIVE_MERGE;
     end else if (redo_read) begin
       derive_kind <= DERIVE_REDO;
     end else begin
@@ -592,49 +678,36 @@ module lane
     share_held <= slot_share;
   end
 
-  // limits of the word, from differences formed side by side
+  // The word is registered as it leaves the macro, and the limits are formed
+  // from it in the next stage, with the sums and differences side by side.
   estimator_t derive_word;
-  logic [15:0] word_span;
-  logic [15:0] word_min_slack;
-  logic [15:0] word_max_slack;
   logic [2:0] limit_kind;
   logic [SIB_W-1:0] limit_bank;
   logic [6:0] limit_entry;
   logic [1:0] limit_round;
-  logic [14:0] limit_guarantee;
-  logic [14:0] limit_headroom;
-  logic [14:0] limit_ewma_capped;
+  logic [14:0] limit_min;
   logic [14:0] limit_max;
+  logic [14:0] limit_ewma;
   logic [14:0] limit_share;
   logic limit_backlog;
 
   assign derive_word = est_rdata[bank_of(derive_bank)];
-  assign word_span = 16'(derive_word.cfg_max) - 16'(derive_word.cfg_min);
-  assign word_min_slack = 16'(derive_word.cfg_min) - 16'(derive_word.ewma);
-  assign word_max_slack = 16'(derive_word.cfg_max) - 16'(derive_word.ewma);
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       limit_kind <= DERIVE_NONE;
-    end else if (derive_kind == DERIVE_MERGE && !(scr_merge_valid && scr_merge_group == derive_entry)) begin
-      limit_kind <= DERIVE_NONE;
+    end else if (derive_merge) begin
+      limit_kind <= DERIVE_MERGE;
     end else begin
       limit_kind <= derive_kind;
     end
     limit_bank <= derive_bank;
     limit_entry <= derive_entry;
     limit_round <= derive_round;
+    limit_min <= derive_word.cfg_min;
     limit_max <= derive_word.cfg_max;
-    if (word_span[15]) begin
-      limit_guarantee <= derive_word.cfg_max;
-      limit_headroom <= '0;
-      limit_ewma_capped <= word_max_slack[15] ? derive_word.cfg_max : derive_word.ewma;
-    end else begin
-      limit_guarantee <= derive_word.cfg_min;
-      limit_headroom <= word_span[14:0];
-      limit_ewma_capped <= word_min_slack[15] ? derive_word.cfg_min : derive_word.ewma;
-    end
-    if (derive_kind == DERIVE_MERGE) begin
+    limit_ewma <= derive_word.ewma;
+    if (derive_merge) begin
       limit_share <= scr_rdata[SCRATCH_SHARE +: 15];
       limit_backlog <= scr_rdata[SCRATCH_BACKLOG + int'(tenant_index(int'(bank_of(derive_bank))))];
     end else begin
@@ -643,38 +716,63 @@ module lane
     end
   end
 
+  // With G = min(cfg_min, cfg_max), a guarantee below the maximum leaves the
+  // headroom cfg_max - cfg_min, and share >= headroom is cfg_min + share >= cfg_max.
+  logic limit_inverted;
+  logic [14:0] limit_capped;
+  logic [14:0] limit_unused;
+  logic [14:0] limit_headroom;
+
+  assign limit_inverted = limit_max < limit_min;
+  assign limit_headroom = limit_inverted ? 15'd0 : limit_max - limit_min;
+
+  always_comb begin
+    if (limit_inverted) begin
+      limit_capped = (limit_ewma < limit_max) ? limit_ewma : limit_max;
+      limit_unused = (limit_ewma < limit_max) ? limit_max - limit_ewma : 15'd0;
+    end else begin
+      limit_capped = (limit_ewma < limit_min) ? limit_ewma : limit_min;
+      limit_unused = (limit_ewma < limit_min) ? limit_min - limit_ewma : 15'd0;
+    end
+  end
+
   // water-filling round: the share accumulated by the earlier rounds against the limits
   logic round_backlog;
   logic [14:0] round_share;
-  logic [14:0] round_headroom;
-  logic [14:0] round_unused;
+  logic [16:0] round_over;
   logic round_open;
 
   assign round_backlog = slot_backlog[limit_entry[2:0]][bank_of(limit_bank)];
   assign round_share = (limit_round == 2'd0) ? 15'd0 : share_held;
-  assign round_headroom = round_backlog ? limit_headroom : 15'd0;
-  assign round_unused = round_backlog ? 15'd0 : limit_guarantee - limit_ewma_capped;
-  assign round_open = round_share < round_headroom;
+  assign round_over = 17'(limit_min) + 17'(round_share) - 17'(limit_max);
+  assign round_open = round_backlog && !limit_inverted && round_over[16];
 
   always_ff @(posedge clk) begin
     if (rst || init_start) begin
       pool_valid <= 1'b0;
     end else begin
-      pool_valid <= limit_kind == DERIVE_ROUND;
+      pool_valid <= limit_kind == DERIVE_ROUND && running;
     end
     pool_first <= limit_bank == '0;
     pool_last <= limit_bank == SIB_W'(SIB - 1);
     pool_round <= limit_round;
     pool_tag <= limit_entry[2:0];
     pool_open <= round_open;
-    pool_contrib <= 16'(round_unused) - 16'(round_open ? round_share : round_headroom);
+    if (!round_backlog) begin
+      pool_contrib <= 16'(limit_unused);
+    end else if (round_open) begin
+      pool_contrib <= -16'(round_share);
+    end else begin
+      pool_contrib <= -16'(limit_headroom);
+    end
   end
 
   // derivation, new minimum rate
   logic [14:0] alloc_share;
   logic alloc_backlog;
+  logic [15:0] alloc_reach;
+  logic [16:0] alloc_over;
   logic [14:0] alloc_next;
-  logic alloc_seen;
   logic [SIB-1:0] alloc_group_backlog;
 
   always_comb begin
@@ -685,14 +783,15 @@ module lane
       alloc_share = limit_share;
       alloc_backlog = limit_backlog;
     end
+    alloc_reach = 16'(limit_min) + 16'(alloc_share);
+    alloc_over = 17'(limit_min) + 17'(alloc_share) - 17'(limit_max);
     if (!alloc_backlog) begin
-      alloc_next = limit_ewma_capped;
-    end else if (alloc_share >= limit_headroom) begin
+      alloc_next = limit_capped;
+    end else if (limit_inverted || !alloc_over[16]) begin
       alloc_next = limit_max;
     end else begin
-      alloc_next = limit_guarantee + alloc_share;
+      alloc_next = alloc_reach[14:0];
     end
-    alloc_seen = slot_min_known[limit_entry[2:0]][bank_of(limit_bank)] && slot_min_seen[limit_entry[2:0]][bank_of(limit_bank)] == alloc_next;
     for (int j = 0; j < SIB; j++) begin
       alloc_group_backlog[j] = slot_backlog[limit_entry[2:0]][j];
     end
@@ -703,10 +802,12 @@ module lane
   logic [6:0] rates_entry;
   logic [14:0] rates_min;
   logic [14:0] rates_max;
+  logic rates_known;
+  logic [14:0] rates_min_seen;
   logic rates_seen;
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       rates_kind <= DERIVE_NONE;
     end else begin
       rates_kind <= (limit_kind == DERIVE_ROUND) ? DERIVE_NONE : limit_kind;
@@ -715,19 +816,21 @@ module lane
     rates_entry <= limit_entry;
     rates_min <= alloc_next;
     rates_max <= limit_max;
-    rates_seen <= alloc_seen;
+    rates_known <= slot_min_known[limit_entry[2:0]][bank_of(limit_bank)];
+    rates_min_seen <= slot_min_seen[limit_entry[2:0]][bank_of(limit_bank)];
     if (limit_kind == DERIVE_FINAL && limit_bank == SIB_W'(SIB - 1)) begin
       result_share <= alloc_share;
       result_backlog <= alloc_group_backlog;
     end
   end
 
+  assign rates_seen = rates_known && rates_min_seen == rates_min;
   assign result_valid = rates_kind == DERIVE_FINAL && rates_bank == SIB_W'(SIB - 1);
   assign result_group = rates_entry;
 
   always_comb begin
     for (int j = 0; j < SIB; j++) begin
-      merge_valid[j] = rates_kind == DERIVE_MERGE && rates_bank == SIB_W'(j);
+      merge_valid[j] = running && rates_kind == DERIVE_MERGE && rates_bank == SIB_W'(j);
       merge_min_rate[j] = {rates_min, 5'd0};
       merge_max_rate[j] = {rates_max, 5'd0};
     end
@@ -762,6 +865,7 @@ module lane
   logic [SIB-1:0] final_doubt;
   logic [SIB-1:0] final_skip;
   logic [SIB-1:0] op_final;
+  logic [SIB-1:0] op_capture;
 
   // A rewrite taken before the window can change the rates in force after
   // the capture that the skip compares with, so its entry is remembered and
@@ -810,7 +914,7 @@ module lane
         op_source[j] = SOURCE_CAPTURE;
         op_next[j].entry = cap_candidate_group[j];
         op_next[j].read_only = 1'b1;
-      end else if (sweep_enable && ineligible[j][sweep_entry[j]] && !dq_issue_valid[j]) begin
+      end else if (sweep_enable && ineligible[j][sweep_entry[j]] && !issue_seen[j]) begin
         op_source[j] = SOURCE_SWEEP;
         op_next[j].entry = sweep_entry[j];
       end
@@ -819,13 +923,13 @@ module lane
 
   always_comb begin
     for (int j = 0; j < SIB; j++) begin
-      mnt_valid[j] = op_valid[j];
+      mnt_valid[j] = running && op_valid[j];
       mnt_op[j] = op_reg[j];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || init_start) begin
+    if (clear) begin
       for (int j = 0; j < SIB; j++) begin
         op_valid[j] <= 1'b0;
         op_rewrite[j] <= 1'b0;
@@ -864,9 +968,9 @@ module lane
         // captures
         if (report_capture[j]) begin
           cap_got[report_slot[j]][j] <= 1'b1;
-          cap_count[report_slot[j]][j] <= rpt_word[j].byte_count;
-          cap_min[report_slot[j]][j] <= rpt_word[j].min_rate[RATE_W-1:5];
-          cap_exact[report_slot[j]][j] <= rpt_word[j].min_rate[4:0] == 5'd0;
+          cap_count[report_slot[j]][j] <= report_count[j];
+          cap_min[report_slot[j]][j] <= report_min[j];
+          cap_exact[report_slot[j]][j] <= report_exact[j];
         end
 
         // accepted operation
@@ -892,6 +996,7 @@ module lane
           op_reg[j] <= op_next[j];
           op_rewrite[j] <= op_source[j] == SOURCE_FINAL || op_source[j] == SOURCE_STAGED;
           op_final[j] <= op_source[j] == SOURCE_FINAL;
+          op_capture[j] <= op_source[j] == SOURCE_CAPTURE;
           op_stale[j] <= op_source[j] == SOURCE_STAGED && staged_stale[j];
           case (op_source[j])
             SOURCE_REFRESH: begin
@@ -943,13 +1048,58 @@ module lane
     end
   end
 
+  // A capture taken now reports six cycles later. Only one whose report still
+  // reaches its tenant's step, with a cycle to spare, clears the dirty bit,
+  // since the lane keeps the captured counts of the capture window alone.
+  logic [SIB-1:0] capture_in_time;
+
+  always_comb begin
+    for (int j = 0; j < SIB; j++) begin
+      logic [8:0] age;
+      age = window_wide - {2'b0, op_reg[j].entry};
+      capture_in_time[j] = 1'b0;
+      for (int a = 0; a < 3; a++) begin
+        if (age == 9'(a) && 8'((3 - a) * 7 * SIB + 7 * j) > 8'(sequence_offset) + 8'd7) begin
+          capture_in_time[j] = 1'b1;
+        end
+      end
+      if (age == 9'd3 && 8'(7 * j) > 8'(sequence_offset) + 8'd7) begin
+        capture_in_time[j] = 1'b1;
+      end
+      capture_in_time[j] = capture_in_time[j] && sequence_valid && op_capture[j];
+    end
+  end
+
+  // The dirty bits and the merge's pending clear are written a cycle after the
+  // issue. A capture taken at an edge enters D1 after the dequeue issued in the
+  // cycle before it, so its clear, also a cycle late, wins over that set.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SIB; j++) begin
+      if (clear) begin
+        issue_seen[j] <= 1'b0;
+        merge_seen[j] <= 1'b0;
+        capture_seen[j] <= 1'b0;
+      end else begin
+        issue_seen[j] <= dq_issue_valid[j];
+        merge_seen[j] <= merge_allowed[j];
+        capture_seen[j] <= op_valid[j] && mnt_ready[j] && capture_in_time[j];
+      end
+      issue_entry[j] <= dq_issue_entry[j];
+      capture_entry[j] <= op_reg[j].entry;
+    end
+  end
+
   // tenant flags, written through one decoded mask a source
   always_ff @(posedge clk) begin
     for (int j = 0; j < SIB; j++) begin
       logic [127:0] report_mask;
       logic [127:0] set_mask;
       logic [127:0] clear_mask;
-      report_mask = report_seen[j] ? 128'(1) << rpt_entry[j] : '0;
+      logic [127:0] dirty_set;
+      logic [127:0] dirty_clear;
+      report_mask = report_seen[j] ? 128'(1) << report_entry[j] : '0;
+      dirty_set = issue_seen[j] ? 128'(1) << issue_entry[j] : '0;
+      dirty_clear = capture_seen[j] ? 128'(1) << capture_entry[j] : '0;
       set_mask = (final_here[j] && !final_skip[j]) ? 128'(1) << rates_entry : '0;
       clear_mask = '0;
       if (op_valid[j] && mnt_ready[j] && op_rewrite[j] && !op_stale[j]) begin
@@ -958,73 +1108,69 @@ module lane
       if (config_write_now && config_bank == SIB_W'(j)) begin
         clear_mask = clear_mask | 128'(1) << config_index;
       end
-      if ((rates_kind == DERIVE_MERGE && rates_bank == SIB_W'(j)) || (final_here[j] && final_skip[j])) begin
+      if (merge_seen[j]) begin
+        clear_mask = clear_mask | 128'(1) << issue_entry[j];
+      end
+      if (final_here[j] && final_skip[j]) begin
         clear_mask = clear_mask | 128'(1) << rates_entry;
       end
-      if (rst || init_start) begin
+      if (clear) begin
         dirty[j] <= '0;
         pending[j] <= '0;
         ineligible[j] <= '0;
       end else begin
-        if (!rpt_word[j].min_ok || !rpt_word[j].max_ok) begin
+        if (!report_ok[j]) begin
           ineligible[j] <= ineligible[j] | report_mask;
         end else begin
           ineligible[j] <= ineligible[j] & ~report_mask;
         end
-        if (report_capture[j]) begin
-          dirty[j] <= dirty[j] & ~report_mask;
-        end else if (rpt_debit[j]) begin
-          dirty[j] <= dirty[j] | report_mask;
-        end
+        dirty[j] <= (dirty[j] | dirty_set) & ~dirty_clear;
         pending[j] <= (pending[j] & ~clear_mask) | set_mask;
       end
     end
   end
 
-  // estimator ports
+  // Estimator ports. Apart from the initialization the sources never meet on
+  // one bank: the window's reads and write-back take fixed offsets, limit
+  // accesses and merges come only outside the window, and a merge or a redo
+  // read gives way to a limit access. The port is therefore an AND-OR of the
+  // sources, which keeps it two gates deep.
   always_comb begin
     for (int j = 0; j < SIB; j++) begin
-      est_ce[j] = 1'b0;
-      est_we[j] = 1'b0;
-      est_addr[j] = '0;
-      est_wdata[j] = '0;
-      if (init_active) begin
-        est_ce[j] = 1'b1;
-        est_we[j] = 1'b1;
-        est_addr[j] = init_address;
-      end else if (step_hit && step_sibling == SIB_W'(j)) begin
-        est_ce[j] = 1'b1;
-        est_addr[j] = step_group_wide[6:0];
-      end else if (step_phase == 3'd6 && step_bank == SIB_W'(j)) begin
-        est_ce[j] = 1'b1;
-        est_we[j] = 1'b1;
-        est_addr[j] = step_group;
-        est_wdata[j].missed = step_missed_next;
-        est_wdata[j].ewma = step_ewma;
-        est_wdata[j].cfg_max = step_cfg_max;
-        est_wdata[j].cfg_min = step_cfg_min;
-        est_wdata[j].last_count = step_last_count;
-      end else if (final_hit && final_sibling == SIB_W'(j)) begin
-        est_ce[j] = 1'b1;
-        est_addr[j] = final_group_wide[6:0];
-      end else if (round_hit && round_sibling == SIB_W'(j)) begin
-        est_ce[j] = 1'b1;
-        est_addr[j] = round_group_wide[6:0];
-      end else if (config_write_now && config_bank == SIB_W'(j)) begin
-        est_ce[j] = 1'b1;
-        est_we[j] = 1'b1;
-        est_addr[j] = config_index;
-        est_wdata[j] = config_new_word;
-      end else if (lim_valid && lim_sibling == 2'(j)) begin
-        est_ce[j] = 1'b1;
-        est_addr[j] = lim_entry;
-      end else if (merge_read && merge_bank == SIB_W'(j)) begin
-        est_ce[j] = 1'b1;
-        est_addr[j] = merge_entry;
-      end else if (redo_read && redo_bank == SIB_W'(j)) begin
-        est_ce[j] = 1'b1;
-        est_addr[j] = redo_tenant;
-      end
+      logic use_step;
+      logic use_write;
+      logic use_final;
+      logic use_round;
+      logic use_config;
+      logic use_limit;
+      logic use_merge;
+      logic use_redo;
+      estimator_t step_word_out;
+      use_step = !init_active && step_hit && step_sibling == SIB_W'(j);
+      use_write = !init_active && step_phase == 3'd6 && step_bank == SIB_W'(j);
+      use_final = !init_active && final_hit && final_sibling == SIB_W'(j);
+      use_round = !init_active && round_hit && round_sibling == SIB_W'(j);
+      use_config = !init_active && config_write_now && config_bank == SIB_W'(j);
+      use_limit = !init_active && lim_valid && lim_sibling == 2'(j);
+      use_merge = !init_active && merge_read && merge_bank == SIB_W'(j);
+      use_redo = !init_active && redo_read && redo_bank == SIB_W'(j);
+      step_word_out.missed = step_missed_next;
+      step_word_out.ewma = step_ewma;
+      step_word_out.cfg_max = step_cfg_max;
+      step_word_out.cfg_min = step_cfg_min;
+      step_word_out.last_count = step_last_count;
+      est_ce[j] = init_active || use_step || use_write || use_final || use_round || use_config || use_limit || use_merge || use_redo;
+      est_we[j] = init_active || use_write || use_config;
+      est_addr[j] = ({7{init_active}} & init_address)
+                  | ({7{use_step}} & step_group_wide[6:0])
+                  | ({7{use_write}} & step_group)
+                  | ({7{use_final}} & final_group_wide[6:0])
+                  | ({7{use_round}} & round_group_wide[6:0])
+                  | ({7{use_config}} & config_index)
+                  | ({7{use_limit}} & lim_entry)
+                  | ({7{use_merge}} & merge_entry)
+                  | ({7{use_redo}} & redo_tenant);
+      est_wdata[j] = ({64{use_write}} & step_word_out) | ({64{use_config}} & config_new_word);
     end
   end
 

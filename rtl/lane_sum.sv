@@ -77,6 +77,11 @@ module lane_sum
   logic signed [18:0] pool_step;
   logic [3:0] open_step;
   logic [17:0] meas_step;
+  logic step_meas_valid;
+  logic step_meas_first;
+  logic step_meas_last;
+  logic [6:0] step_meas_group;
+  logic [17:0] step_meas;
 
   always_comb begin
     pool_step = '0;
@@ -111,11 +116,23 @@ module lane_sum
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      step_meas_valid <= 1'b0;
+    end else begin
+      step_meas_valid <= in_meas_valid;
+    end
+    step_meas_first <= in_meas_first;
+    step_meas_last <= in_meas_last;
+    step_meas_group <= in_meas_group;
+    step_meas <= meas_step;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       total_valid <= 1'b0;
       group_meas_valid <= 1'b0;
     end else begin
       total_valid <= in_pool_valid && in_pool_last;
-      group_meas_valid <= in_meas_valid && in_meas_last;
+      group_meas_valid <= step_meas_valid && step_meas_last;
     end
     if (in_pool_valid && !in_pool_last) begin
       round_pool[in_pool_round] <= pool_next;
@@ -132,9 +149,9 @@ module lane_sum
       4'd7: divide_recip <= RECIP_7;
       default: divide_recip <= '0;
     endcase
-    if (in_meas_valid) begin
-      total_meas <= (in_meas_first ? 18'd0 : total_meas) + meas_step;
-      group_meas_group <= in_meas_group;
+    if (step_meas_valid) begin
+      total_meas <= (step_meas_first ? 18'd0 : total_meas) + step_meas;
+      group_meas_group <= step_meas_group;
     end
   end
 

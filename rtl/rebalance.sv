@@ -186,8 +186,7 @@ module rebalance
   logic [LANES-1:0][6:0] lane_scr_req_group;
   logic [LANES-1:0] lane_scr_grant;
   logic [LANES-1:0] lane_scr_rsp_valid;
-  logic scr_merge_valid;
-  logic [6:0] scr_merge_group;
+  logic scr_merge_open;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [SIB-1:0] mnt_valid_lane;
@@ -274,8 +273,7 @@ module rebalance
       .scr_req_group(lane_scr_req_group[l]),
       .scr_grant(lane_scr_grant[l]),
       .scr_rsp_valid(lane_scr_rsp_valid[l]),
-      .scr_merge_valid(scr_merge_valid),
-      .scr_merge_group(scr_merge_group),
+      .scr_merge_open(scr_merge_open),
       .scr_rdata(scratch_rdata),
       .lim_valid(lim_valid_lane),
       .lim_write(lim_forward_write),
@@ -364,8 +362,7 @@ module rebalance
     .lane_scr_req_group(lane_scr_req_group),
     .lane_scr_grant(lane_scr_grant),
     .lane_scr_rsp_valid(lane_scr_rsp_valid),
-    .scr_merge_valid(scr_merge_valid),
-    .scr_merge_group(scr_merge_group),
+    .scr_merge_open(scr_merge_open),
     .scr_rdata(scratch_rdata),
     .glim_ce(glim_ce),
     .glim_we(glim_we),
