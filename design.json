@@ -2,32 +2,111 @@
   "top": "rrb",
   "files": [
     "rtl/rrb_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1r1w_128x64.sv",
+    "rtl/sram_sp_128x64.sv",
+    "rtl/bucket_pipe.sv",
+    "rtl/slot_arbiter.sv",
+    "rtl/group_wake.sv",
+    "rtl/debit.sv",
+    "rtl/class_state.sv",
+    "rtl/backlog.sv",
+    "rtl/elig_queue.sv",
+    "rtl/rebalance_ctrl.sv",
+    "rtl/lane_sum.sv",
+    "rtl/lane.sv",
+    "rtl/group_engine.sv",
+    "rtl/rebalance.sv",
+    "rtl/cfg.sv",
+    "rtl/ring_station.sv",
+    "rtl/tap.sv",
+    "rtl/mbist.sv",
     "rtl/rrb.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rrb_tb",
-    "files": ["tb/rrb_tb.sv"],
-    "inc": ["tb"],
-    "data": [],
+    "files": [
+      "tb/rrb_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/waterfill_tenant.mem",
+      "tests/cases/waterfill_group.mem",
+      "tests/cases/waterfill_class.mem"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=rewrite",
+      "+test=converge",
+      "+test=burst",
+      "+test=capped",
+      "+test=groups",
+      "+test=config",
+      "+test=resets",
+      "+test=tap",
+      "+test=waterfill"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rrb_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -278,11 +278,13 @@ operations on one entry. These rules complete it.
    holds on its maintenance port.
 #. The rates of an offered maintenance operation are fixed when it is offered.
    A rewrite posted while it is offered sets the pending bit again.
-#. The report of every lane maintenance operation, and of a merged dequeue, is
-   a capture of its tenant.
-#. The dirty bit is cleared when a capture or a merged dequeue enters D1, and
-   set when any other dequeue of the tenant enters D1. The estimator update
-   does not change it.
+#. A capture is a maintenance operation that the lane issues in the capture
+   window of its tenant's group, and its report gives the byte count that
+   the estimator update uses. Reports of other operations are not captures,
+   because the lane holds captured counts only inside that window.
+#. The dirty bit is cleared when a capture whose report will reach its
+   tenant's estimator step enters D1, and set when any dequeue of the tenant
+   enters D1, merged or not. The estimator update does not change it.
 #. A stolen cycle serves, on each memory, the waiting maintenance operation
    that has waited longest, the lane's or the configuration port's. In a free
    slot the lane's goes first.
