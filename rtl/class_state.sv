@@ -33,7 +33,7 @@ module class_state
   output logic [CLASSES-1:0][1:0] cls_chg_cause
 );
 
-  localparam int SUM_W = TOKEN_W + 1;
+  localparam int SUM_W = TOKEN_W + 2;
   localparam logic signed [TOKEN_W-1:0] TOKEN_FLOOR = -(TOKEN_W'(1) <<< 25);
 
   // index 0 is the minimum bucket, 1 the maximum
@@ -41,13 +41,24 @@ module class_state
   logic [RATE_W-1:0] rate [CLASSES][2];
   logic [1:0] ok [CLASSES];
 
+  // caps and frame threshold registered next to the inputs, since the depth registers change rarely
   logic [TOKEN_W-1:0] cap [2];
   logic [LENGTH_W+3:0] frame;
 
-  always_comb begin
-    cap[0] = TOKEN_W'({depth_class_min, 4'b0000});
-    cap[1] = TOKEN_W'({depth_class_max, 4'b0000});
-    frame = {max_frame, 4'b0000};
+  always_ff @(posedge clk) begin
+    cap[0] <= TOKEN_W'({depth_class_min, 4'b0000});
+    cap[1] <= TOKEN_W'({depth_class_max, 4'b0000});
+    frame <= {max_frame, 4'b0000};
+  end
+
+  // refill turn, now mod 16, counted from the same reset as the cycle counter of debit
+  logic [3:0] turn;
+
+  always_ff @(posedge clk) begin
+    turn <= turn + 4'd1;
+    if (rst) begin
+      turn <= '0;
+    end
   end
 
   // D2: node of the dequeue, and cap - L a cycle ahead
@@ -81,67 +92,179 @@ module class_state
     end
   end
 
-  // D3: every node refilled by rate >> 10, the one hit also debited; the cap test needs no length
-  // because min(t + r - L, cap - L) = min(t + r, cap) - L
-  logic signed [TOKEN_W-1:0] next_tokens [CLASSES][2];
+  // D3: one datapath refills the node in turn by sixteen cycles of its rate, another debits the node of
+  // the dequeue, with the refill when the two are the same node
+  logic [CLASSES-1:0] in_turn;
+  logic signed [TOKEN_W-1:0] turn_tokens [2];
+  logic signed [TOKEN_W-1:0] debit_tokens [2];
+  logic [RATE_W-7:0] turn_refill [2];
+  logic [1:0] turn_ok;
+  logic [1:0] debit_ok;
+  logic debit_in_turn;
 
   always_comb begin
     for (int n = 0; n < CLASSES; n++) begin
-      for (int k = 0; k < 2; k++) begin
-        logic signed [SUM_W:0] sum;
-        logic signed [SUM_W:0] over_cap;
-        sum = (SUM_W+1)'(tokens[n][k]) + (SUM_W+1)'(rate[n][k][RATE_W-1:10]) - (hit_d3[n] ? (SUM_W+1)'(scaled_d3) : '0);
-        over_cap = (SUM_W+1)'(tokens[n][k]) + (SUM_W+1)'(rate[n][k][RATE_W-1:10]) - (SUM_W+1)'(cap[k]);
-        if (over_cap > 0) begin
-          next_tokens[n][k] = hit_d3[n] ? hit_cap[k] : cap[k];
-        end else if (sum < (SUM_W+1)'(TOKEN_FLOOR)) begin
-          next_tokens[n][k] = TOKEN_FLOOR;
-        end else begin
-          next_tokens[n][k] = sum[TOKEN_W-1:0];
-        end
+      in_turn[n] = (turn == 4'(n));
+    end
+    debit_in_turn = (hit_d3 & in_turn) != '0;
+    for (int k = 0; k < 2; k++) begin
+      debit_tokens[k] = '0;
+      for (int n = 0; n < CLASSES; n++) begin
+        debit_tokens[k] = debit_tokens[k] | (hit_d3[n] ? tokens[n][k] : '0);
       end
+    end
+    debit_ok = '0;
+    for (int n = 0; n < CLASSES; n++) begin
+      debit_ok = debit_ok | (hit_d3[n] ? ok[n] : 2'b00);
     end
   end
 
-  // D4: hysteresis on the registered tokens
-  logic [CLASSES-1:0] debit_d4;
-  logic [CLASSES-1:0] rate_d4;
-  logic [1:0] next_ok [CLASSES];
+  // the node of the next turn is read a cycle ahead, with what this cycle writes into it
+  logic [3:0] next_turn;
+  logic [CLASSES-1:0] next_hit;
+
+  assign next_turn = turn + 4'd1;
 
   always_comb begin
     for (int n = 0; n < CLASSES; n++) begin
-      for (int k = 0; k < 2; k++) begin
-        next_ok[n][k] = ok[n][k] ? !tokens[n][k][TOKEN_W-1] : ((TOKEN_W+1)'(tokens[n][k]) >= $signed((TOKEN_W+1)'(frame)));
-      end
+      next_hit[n] = hit_d3[n] && (next_turn == 4'(n));
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int n = 0; n < CLASSES; n++) begin
-      tokens[n][0] <= next_tokens[n][0];
-      tokens[n][1] <= next_tokens[n][1];
-      ok[n] <= next_ok[n];
-      debit_d4[n] <= hit_d3[n];
-      rate_d4[n] <= cls_rate_valid && (cls_rate_node == 4'(n));
-      cls_chg_valid[n] <= init_done && (next_ok[n] != ok[n]);
-      cls_chg_state[n] <= {next_ok[n][0], next_ok[n][1]};
-      if (debit_d4[n]) begin
-        cls_chg_cause[n] <= CAUSE_DEBIT;
-      end else if (rate_d4[n]) begin
-        cls_chg_cause[n] <= CAUSE_RATE;
+    for (int k = 0; k < 2; k++) begin
+      if (next_hit != '0) begin
+        turn_tokens[k] <= debit_result[k];
+      end else if (init_start) begin
+        turn_tokens[k] <= cap[k];
       end else begin
-        cls_chg_cause[n] <= CAUSE_REFILL;
+        turn_tokens[k] <= tokens[next_turn][k];
       end
+    end
+    if (next_hit != '0) begin
+      turn_ok <= debit_ok_next;
+    end else if (init_start) begin
+      turn_ok <= 2'b11;
+    end else begin
+      turn_ok <= ok[next_turn];
     end
     if (init_start) begin
-      for (int n = 0; n < CLASSES; n++) begin
-        tokens[n][0] <= cap[0];
-        tokens[n][1] <= cap[1];
-        ok[n] <= 2'b11;
+      turn_refill[0] <= '0;
+      turn_refill[1] <= '0;
+    end else if (cls_rate_valid && (cls_rate_node == next_turn)) begin
+      turn_refill[0] <= cls_min_rate[RATE_W-1:6];
+      turn_refill[1] <= cls_max_rate[RATE_W-1:6];
+    end else begin
+      turn_refill[0] <= rate[next_turn][0][RATE_W-1:6];
+      turn_refill[1] <= rate[next_turn][1][RATE_W-1:6];
+    end
+  end
+
+  logic signed [TOKEN_W-1:0] refill_result [2];
+  logic signed [TOKEN_W-1:0] debit_result [2];
+  logic [1:0] refill_ok;
+  logic [1:0] debit_ok_next;
+
+  // min(t + r - L, cap - L) is taken as min(t + r, cap) - L, so that the cap test needs no length; the
+  // ok tests run on the sums beside the cap test rather than behind the select
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic signed [SUM_W-1:0] refilled;
+      logic signed [SUM_W-1:0] debited;
+      logic signed [SUM_W-1:0] gained;
+      logic refill_capped;
+      logic debit_capped;
+      logic debit_floored;
+      logic refill_full;
+      logic debit_full;
+      logic debit_negative;
+      refilled = SUM_W'(turn_tokens[k]) + SUM_W'(turn_refill[k]);
+      refill_capped = refilled > $signed(SUM_W'(cap[k]));
+      refill_full = refill_capped ? ($signed(SUM_W'(cap[k])) >= $signed(SUM_W'(frame))) : (refilled >= $signed(SUM_W'(frame)));
+      refill_result[k] = refill_capped ? cap[k] : refilled[TOKEN_W-1:0];
+      refill_ok[k] = turn_ok[k] ? !(refill_capped ? 1'b0 : refilled[SUM_W-1]) : refill_full;
+
+      gained = SUM_W'(debit_tokens[k]) + (debit_in_turn ? SUM_W'(turn_refill[k]) : '0);
+      debited = gained - SUM_W'(scaled_d3);
+      debit_capped = gained > $signed(SUM_W'(cap[k]));
+      debit_floored = debited < SUM_W'(TOKEN_FLOOR);
+      debit_negative = debit_capped ? hit_cap[k][TOKEN_W-1] : debited[SUM_W-1];
+      debit_full = debit_capped ? ($signed(SUM_W'(hit_cap[k])) >= $signed(SUM_W'(frame))) : (debited >= $signed(SUM_W'(frame)));
+      if (debit_capped) begin
+        debit_result[k] = hit_cap[k];
+      end else if (debit_floored) begin
+        debit_result[k] = TOKEN_FLOOR;
+      end else begin
+        debit_result[k] = debited[TOKEN_W-1:0];
+      end
+      debit_ok_next[k] = debit_ok[k] ? !debit_negative : debit_full;
+      if (init_start) begin
+        refill_result[k] = cap[k];
+        debit_result[k] = cap[k];
+        refill_ok[k] = 1'b1;
+        debit_ok_next[k] = 1'b1;
       end
     end
-    if (rst) begin
+  end
+
+  // node registers behind one clock gate each, written by whichever datapath has the node; the
+  // initialization comes through both datapaths
+  for (genvar n = 0; n < CLASSES; n++) begin : g_node
+    logic write;
+    logic node_clk;
+
+    assign write = init_start || hit_d3[n] || in_turn[n];
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(write),
+      .test_enable(scan_en),
+      .gated_clk(node_clk)
+    );
+
+    logic signed [TOKEN_W-1:0] min_tokens;
+    logic signed [TOKEN_W-1:0] max_tokens;
+    logic [1:0] node_ok;
+
+    always_ff @(posedge node_clk) begin
+      if (hit_d3[n]) begin
+        min_tokens <= debit_result[0];
+        max_tokens <= debit_result[1];
+        node_ok <= debit_ok_next;
+      end else begin
+        min_tokens <= refill_result[0];
+        max_tokens <= refill_result[1];
+        node_ok <= refill_ok;
+      end
+    end
+
+    assign tokens[n][0] = min_tokens;
+    assign tokens[n][1] = max_tokens;
+    assign ok[n] = node_ok;
+  end
+
+  // eligibility changes, the state straight from the ok bits
+  logic [CLASSES-1:0] debit_change;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < CLASSES; n++) begin
+      if (hit_d3[n]) begin
+        cls_chg_valid[n] <= init_done && (debit_ok_next != debit_ok);
+        debit_change[n] <= 1'b1;
+      end else begin
+        cls_chg_valid[n] <= init_done && in_turn[n] && (refill_ok != turn_ok);
+        debit_change[n] <= 1'b0;
+      end
+    end
+    if (rst || init_start) begin
       cls_chg_valid <= '0;
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < CLASSES; n++) begin
+      cls_chg_state[n] = {ok[n][0], ok[n][1]};
+      cls_chg_cause[n] = debit_change[n] ? CAUSE_DEBIT : CAUSE_REFILL;
     end
   end
 

@@ -3,6 +3,7 @@ module elig_queue
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic enable,
 
   input  logic [7:0] ten_chg_valid,
@@ -30,6 +31,8 @@ module elig_queue
   localparam int WAKE_BASE = 1;
   localparam int TENANT_BASE = 9;
   localparam int CLASS_BASE = 17;
+  localparam int GROUP_BLOCK = TENANTS / 16;
+  localparam int CLASS_BLOCK = (TENANTS + GROUPS) / 16;
 
   function automatic logic [15:0] word(input logic [10:0] node, input logic [1:0] state, input logic [1:0] cause);
     logic [1:0] level;
@@ -82,20 +85,6 @@ module elig_queue
     source_valid = enable_q ? source_valid : '0;
   end
 
-  // per-node state: last word sent, latest state and its cause
-  logic [1:0] sent [NODES];
-  logic [1:0] current [NODES];
-  logic [1:0] cause [NODES];
-  logic [NODES-1:0] pending;
-  logic [NODES-1:0] falling;
-
-  always_comb begin
-    for (int n = 0; n < NODES; n++) begin
-      pending[n] = (current[n] != sent[n]);
-      falling[n] = |(sent[n] & ~current[n]);
-    end
-  end
-
   // output register and one more word, used only by the second of two changes that go straight through together
   logic [1:0] out_valid;
   logic [1:0][15:0] out_word;
@@ -122,15 +111,16 @@ module elig_queue
   // straight to the output when nothing waits
   logic [BLOCKS-1:0] block_pending;
   logic [BLOCKS-1:0] block_falling;
-  logic went_pending;
   logic queue_empty;
+  logic pick_valid;
   logic [SOURCES-1:0] first;
   logic [SOURCES-1:0] second;
   logic [SOURCES-1:0] bypass;
+  logic bypass_any;
   logic [15:0] first_word;
   logic [15:0] second_word;
 
-  assign queue_empty = !(|block_pending) && !went_pending;
+  assign queue_empty = !(|block_pending) && !pick_valid;
 
   always_comb begin
     first = source_valid & (~source_valid + SOURCES'(1));
@@ -139,6 +129,7 @@ module elig_queue
     if (queue_empty && enable_q && space) begin
       bypass = first | second;
     end
+    bypass_any = queue_empty && enable_q && space && (source_valid != '0);
     first_word = '0;
     second_word = '0;
     for (int s = 0; s < SOURCES; s++) begin
@@ -147,18 +138,43 @@ module elig_queue
     end
   end
 
-  // search, stage A: pending and falling flags per block of 16 nodes
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BLOCKS; b++) begin
-      block_pending[b] <= |pending[16*b +: 16];
-      block_falling[b] <= |falling[16*b +: 16];
+  // node state, filled in by the node storage below
+  logic [1:0] latest [NODES];
+  logic [1:0] cause [NODES];
+  logic [1:0] sent [NODES];
+
+  // blocks that a change leaves with a pending word; in a cycle with a change to a state with a bit low,
+  // every such block may have a falling word
+  logic [BLOCKS-1:0] block_hit;
+  logic [BLOCKS-1:0] block_hit_low;
+  logic [SOURCES-1:0] queued;
+  logic [SOURCES-1:0] low;
+  logic [7:0][GROUP_BLOCK-1:0] tenant_block;
+  logic [7:0] group_block;
+  logic [7:0] wake_block;
+
+  always_comb begin
+    queued = source_valid & ~bypass;
+    low[0] = (grp_chg_state != 2'b11);
+    for (int i = 0; i < 8; i++) begin
+      low[WAKE_BASE+i] = (wake_state[i] != 2'b11);
+      low[TENANT_BASE+i] = (ten_chg_state[i] != 2'b11);
     end
-    went_pending <= |(source_valid & ~bypass);
-    if (clear) begin
-      block_pending <= '0;
-      block_falling <= '0;
-      went_pending <= 1'b1;
+    for (int n = 0; n < CLASSES; n++) begin
+      low[CLASS_BASE+n] = (cls_chg_state[n] != 2'b11);
     end
+    for (int b = 0; b < 8; b++) begin
+      tenant_block[b] = queued[TENANT_BASE+b] ? (GROUP_BLOCK'(1) << ten_chg_entry[b][6:1]) : '0;
+    end
+    group_block = queued[0] ? (8'd1 << grp_chg_entry[6:4]) : 8'd0;
+    wake_block = (queued[WAKE_BASE +: 8] != '0) ? (8'd1 << wake_class[3:1]) : 8'd0;
+    block_hit[GROUP_BLOCK-1:0] = '0;
+    for (int b = 0; b < 8; b++) begin
+      block_hit[GROUP_BLOCK-1:0] = block_hit[GROUP_BLOCK-1:0] | tenant_block[b];
+    end
+    block_hit[CLASS_BLOCK-1:GROUP_BLOCK] = group_block | wake_block;
+    block_hit[CLASS_BLOCK] = (queued[CLASS_BASE +: CLASSES] != '0);
+    block_hit_low = ((queued & low) != '0) ? block_hit : '0;
   end
 
   // stage B: the next block, falling words first, never the block being drained
@@ -199,51 +215,88 @@ module elig_queue
   end
 
   // stage C: pick within the selected block
+  logic [BLOCKS-1:0] pick_block;
+  logic [6:0] pick_block_index;
+  logic [15:0] pick_position;
+  logic pick_falling;
+  logic send;
+  logic [15:0] in_flight;
+  logic [15:0] sending;
+  logic [15:0][1:0] row_latest;
+  logic [15:0][1:0] row_sent;
+  logic [15:0][1:0] row_cause;
   logic [15:0] row_pending;
   logic [15:0] row_falling;
-  logic [15:0][1:0] row_current;
-  logic [15:0][1:0] row_cause;
+  logic [15:0] row_hit;
   logic falling_elsewhere;
   logic [15:0] pick;
   logic [3:0] pick_index;
-  logic send;
-  logic [1:0] pick_current;
+  logic [1:0] pick_latest;
   logic [1:0] pick_cause;
-  logic [15:0] send_word;
   logic stay;
 
+  // two picks, one with the node in flight left out for when its word leaves in this cycle, one with it
+  // for when it does not; the late send only selects between them
+  logic [1:0][15:0] choice;
+  logic [1:0][15:0] choice_pending;
+  logic [1:0][15:0] choice_falling;
+  logic [1:0] choice_stay;
+
   always_comb begin
-    row_pending = '0;
-    row_falling = '0;
-    row_current = '0;
+    row_latest = '0;
+    row_sent = '0;
     row_cause = '0;
     for (int b = 0; b < BLOCKS; b++) begin
       for (int i = 0; i < 16; i++) begin
-        row_pending[i] = row_pending[i] | (selected[b] & pending[16*b+i]);
-        row_falling[i] = row_falling[i] | (selected[b] & falling[16*b+i]);
-        row_current[i] = row_current[i] | (selected[b] ? current[16*b+i] : 2'b00);
+        row_latest[i] = row_latest[i] | (selected[b] ? latest[16*b+i] : 2'b00);
+        row_sent[i] = row_sent[i] | (selected[b] ? sent[16*b+i] : 2'b00);
         row_cause[i] = row_cause[i] | (selected[b] ? cause[16*b+i] : 2'b00);
       end
     end
-    falling_elsewhere = |(block_falling & ~selected);
-    if (row_falling != '0) begin
-      pick = row_falling & (~row_falling + 16'd1);
-    end else if (!falling_elsewhere) begin
-      pick = row_pending & (~row_pending + 16'd1);
-    end else begin
-      pick = '0;
+    in_flight = (pick_valid && (pick_block_index == selected_index)) ? pick_position : 16'h0000;
+    falling_elsewhere = (|(block_falling & ~selected)) || (pick_valid && pick_falling && (pick_block_index != selected_index));
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < 16; i++) begin
+        choice_pending[k][i] = (row_latest[i] != row_sent[i]) && !(k == 1 && in_flight[i]);
+        choice_falling[k][i] = (|(row_sent[i] & ~row_latest[i])) && !(k == 1 && in_flight[i]);
+      end
+      if (choice_falling[k] != '0) begin
+        choice[k] = choice_falling[k] & (~choice_falling[k] + 16'd1);
+      end else if (!falling_elsewhere) begin
+        choice[k] = choice_pending[k] & (~choice_pending[k] + 16'd1);
+      end else begin
+        choice[k] = '0;
+      end
+      choice_stay[k] = ((choice_pending[k] & ~choice[k]) != '0) && !(candidate_falling && (choice_falling[k] == '0));
     end
+    pick = send ? choice[1] : choice[0];
+    row_pending = send ? choice_pending[1] : choice_pending[0];
+    row_falling = send ? choice_falling[1] : choice_falling[0];
+    stay = send ? choice_stay[1] : choice_stay[0];
+    sending = send ? in_flight : 16'h0000;
     pick_index = '0;
-    pick_current = '0;
+    pick_latest = '0;
     pick_cause = '0;
     for (int i = 0; i < 16; i++) begin
       pick_index = pick_index | (pick[i] ? 4'(i) : 4'd0);
-      pick_current = pick_current | (pick[i] ? row_current[i] : 2'b00);
+      pick_latest = pick_latest | (pick[i] ? row_latest[i] : 2'b00);
       pick_cause = pick_cause | (pick[i] ? row_cause[i] : 2'b00);
     end
-    send = (pick != '0) && space && enable_q && (bypass == '0);
-    send_word = word({selected_index, pick_index}, pick_current, pick_cause);
-    stay = ((row_pending & ~(send ? pick : 16'h0000)) != '0) && !(candidate_falling && (row_falling == '0));
+  end
+
+  // changes to the nodes of the selected block in this cycle, from the source fields
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      logic [6:0] group;
+      group = {selected_index[2:0], 4'(i)};
+      if (selected_index < 7'(GROUP_BLOCK)) begin
+        row_hit[i] = source_valid[TENANT_BASE+i%8] && (ten_chg_entry[i%8] == {selected_index[5:0], 1'(i / 8)});
+      end else if (selected_index < 7'(CLASS_BLOCK)) begin
+        row_hit[i] = (source_valid[0] && (grp_chg_entry == group)) || (source_valid[WAKE_BASE+i%8] && (wake_class == group[6:3]));
+      end else begin
+        row_hit[i] = source_valid[CLASS_BASE+i];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -258,18 +311,59 @@ module elig_queue
     end
   end
 
+  // block flags: exact for the selected block, counting its pick as sent, and set again by a change or by
+  // a pick that could not leave outside the selected block
+  logic pick_failed;
+
+  assign pick_failed = pick_valid && !send && (pick_block_index != selected_index);
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (selected[b]) begin
+        block_pending[b] <= ((row_pending & ~pick & ~sending) != '0) || block_hit[b] || (pick_failed && pick_block[b]);
+        block_falling[b] <= ((row_falling & ~pick & ~sending) != '0) || block_hit_low[b] || (pick_failed && pick_falling && pick_block[b]);
+      end else begin
+        block_pending[b] <= block_pending[b] || block_hit[b] || (pick_failed && pick_block[b]);
+        block_falling[b] <= block_falling[b] || block_hit_low[b] || (pick_failed && pick_falling && pick_block[b]);
+      end
+    end
+    if (clear) begin
+      block_pending <= '1;
+      block_falling <= '0;
+    end
+  end
+
+  // stage D: the picked word leaves unless its node changed at the edge of the pick
+  logic [15:0] pick_word;
+  logic pick_changed;
+
+  always_ff @(posedge clk) begin
+    pick_valid <= (pick != '0) && enable_q;
+    pick_block <= selected;
+    pick_block_index <= selected_index;
+    pick_position <= pick;
+    pick_falling <= (row_falling != '0);
+    pick_word <= word({selected_index, pick_index}, pick_latest, pick_cause);
+    pick_changed <= (row_hit & pick) != '0;
+    if (clear) begin
+      pick_valid <= 1'b0;
+    end
+  end
+
+  assign send = pick_valid && !pick_changed && space && enable_q && !bypass_any;
+
   // output fifo update
   logic [1:0] pushes;
   logic [15:0] push_word [2];
 
   always_comb begin
-    if (bypass != '0) begin
+    if (bypass_any) begin
       pushes = (bypass == first) ? 2'd1 : 2'd2;
       push_word[0] = first_word;
       push_word[1] = second_word;
     end else begin
       pushes = {1'b0, send};
-      push_word[0] = send_word;
+      push_word[0] = pick_word;
       push_word[1] = second_word;
     end
   end
@@ -294,60 +388,107 @@ module elig_queue
     end
   end
 
-  // node updates
-  logic [7:0][ENTRIES-1:0] tenant_hit;
-  logic [GROUPS-1:0] group_hit;
-  logic [GROUPS-1:0] wake_hit;
+  // write data shared by all nodes of a source; the clear values ride on the same wires, so that each
+  // node needs only its clock gates
+  logic [SOURCES-1:0][1:0] latest_bus;
+  logic [SOURCES-1:0][1:0] cause_bus;
+  logic [SOURCES-1:0][1:0] sent_bus;
+  logic [BLOCKS-1:0] block_send;
 
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        tenant_hit[b][e] = source_valid[TENANT_BASE+b] && (ten_chg_entry[b] == 7'(e));
-      end
-    end
-    for (int g = 0; g < GROUPS; g++) begin
-      group_hit[g] = source_valid[0] && (grp_chg_entry == 7'(g));
-      wake_hit[g] = source_valid[WAKE_BASE+g%8] && (wake_class == 4'(g/8));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < NODES; n++) begin
-      logic hit;
-      logic skipped;
+    for (int s = 0; s < SOURCES; s++) begin
       logic [1:0] state;
       logic [1:0] reason;
-      if (n < TENANTS) begin
-        hit = tenant_hit[n%8][n/8];
-        skipped = bypass[TENANT_BASE+n%8];
-        state = ten_chg_state[n%8];
-        reason = ten_chg_cause[n%8];
-      end else if (n < TENANTS + GROUPS) begin
-        hit = group_hit[n-TENANTS] || wake_hit[n-TENANTS];
-        skipped = group_hit[n-TENANTS] ? bypass[0] : bypass[WAKE_BASE+(n-TENANTS)%8];
-        state = group_hit[n-TENANTS] ? grp_chg_state : wake_state[(n-TENANTS)%8];
-        reason = group_hit[n-TENANTS] ? grp_chg_cause : CAUSE_REFILL;
+      if (s == 0) begin
+        state = grp_chg_state;
+        reason = grp_chg_cause;
+      end else if (s < TENANT_BASE) begin
+        state = wake_state[s-WAKE_BASE];
+        reason = CAUSE_REFILL;
+      end else if (s < CLASS_BASE) begin
+        state = ten_chg_state[s-TENANT_BASE];
+        reason = ten_chg_cause[s-TENANT_BASE];
       end else begin
-        hit = source_valid[CLASS_BASE+n-TENANTS-GROUPS];
-        skipped = bypass[CLASS_BASE+n-TENANTS-GROUPS];
-        state = cls_chg_state[n-TENANTS-GROUPS];
-        reason = cls_chg_cause[n-TENANTS-GROUPS];
+        state = cls_chg_state[s-CLASS_BASE];
+        reason = cls_chg_cause[s-CLASS_BASE];
       end
-      if (hit) begin
-        current[n] <= state;
-        cause[n] <= reason;
-      end
-      if (hit && skipped) begin
-        sent[n] <= state;
-      end else if (send && selected[n/16] && pick[n%16]) begin
-        sent[n] <= current[n];
-      end
+      latest_bus[s] = clear ? 2'b11 : state;
+      cause_bus[s] = clear ? CAUSE_CONFIG : reason;
       if (clear) begin
-        sent[n] <= 2'b00;
-        current[n] <= 2'b11;
-        cause[n] <= CAUSE_CONFIG;
+        sent_bus[s] = 2'b00;
+      end else if (bypass_any) begin
+        sent_bus[s] = state;
+      end else begin
+        sent_bus[s] = pick_word[3:2];
       end
     end
+    block_send = send ? pick_block : '0;
+  end
+
+  // node storage, latest state and cause behind one clock gate, the state last sent behind another
+  for (genvar n = 0; n < NODES; n++) begin : g_node
+    logic hit;
+    logic passed;
+    logic [1:0] latest_in;
+    logic [1:0] cause_in;
+    logic [1:0] sent_in;
+
+    if (n < TENANTS) begin : g_tenant
+      assign hit = source_valid[TENANT_BASE+n%8] && (ten_chg_entry[n%8] == 7'(n/8));
+      assign passed = hit && bypass[TENANT_BASE+n%8];
+      assign latest_in = latest_bus[TENANT_BASE+n%8];
+      assign cause_in = cause_bus[TENANT_BASE+n%8];
+      assign sent_in = sent_bus[TENANT_BASE+n%8];
+    end else if (n < TENANTS + GROUPS) begin : g_group
+      logic direct;
+      logic woken;
+      assign direct = source_valid[0] && (grp_chg_entry == 7'(n - TENANTS));
+      assign woken = source_valid[WAKE_BASE+n%8] && (wake_class == 4'((n - TENANTS) / 8));
+      assign hit = direct || woken;
+      assign passed = (direct && bypass[0]) || (woken && bypass[WAKE_BASE+n%8]);
+      assign latest_in = direct ? latest_bus[0] : latest_bus[WAKE_BASE+n%8];
+      assign cause_in = direct ? cause_bus[0] : cause_bus[WAKE_BASE+n%8];
+      assign sent_in = direct ? sent_bus[0] : sent_bus[WAKE_BASE+n%8];
+    end else begin : g_class
+      assign hit = source_valid[CLASS_BASE+n-TENANTS-GROUPS];
+      assign passed = hit && bypass[CLASS_BASE+n-TENANTS-GROUPS];
+      assign latest_in = latest_bus[CLASS_BASE+n-TENANTS-GROUPS];
+      assign cause_in = cause_bus[CLASS_BASE+n-TENANTS-GROUPS];
+      assign sent_in = sent_bus[CLASS_BASE+n-TENANTS-GROUPS];
+    end
+
+    logic latest_clk;
+    logic sent_clk;
+    logic [1:0] state;
+    logic [1:0] reason;
+    logic [1:0] last_sent;
+
+    clock_gate u_latest_gate (
+      .clk(clk),
+      .enable(hit || clear),
+      .test_enable(scan_en),
+      .gated_clk(latest_clk)
+    );
+
+    clock_gate u_sent_gate (
+      .clk(clk),
+      .enable(passed || (block_send[n/16] && pick_position[n%16]) || clear),
+      .test_enable(scan_en),
+      .gated_clk(sent_clk)
+    );
+
+    always_ff @(posedge latest_clk) begin
+      state <= latest_in;
+      reason <= cause_in;
+    end
+
+    always_ff @(posedge sent_clk) begin
+      last_sent <= sent_in;
+    end
+
+    assign latest[n] = state;
+    assign cause[n] = reason;
+    assign sent[n] = last_sent;
   end
 
 endmodule

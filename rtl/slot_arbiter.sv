@@ -51,16 +51,21 @@ module slot_arbiter
     end
   end
 
-  // grants, the dequeue has priority and the lane goes before cfg; the readies come from the holding
-  // flags alone, so that a holding register refills at the earliest in the cycle after its grant
+  // grants, the dequeue has priority and the lane goes before cfg, except in a stolen cycle, which serves the
+  // one that has waited longer; the readies come from the holding flags alone, so that a holding register
+  // refills at the earliest in the cycle after its grant
+  logic [MEMORIES-1:0] cfg_older;
+  logic [MEMORIES-1:0] cfg_first;
+
   always_comb begin
     for (int m = 0; m < MEMORIES; m++) begin
-      lane_grant[m] = lane_held[m] && !dq_use[m] && !hold;
-      cfg_grant[m] = cfg_held[m] && !lane_held[m] && !dq_use[m] && !hold;
+      cfg_first[m] = cfg_held[m] && (!lane_held[m] || (steal_now && cfg_older[m]));
+      lane_grant[m] = lane_held[m] && !cfg_first[m] && !dq_use[m] && !hold;
+      cfg_grant[m] = cfg_first[m] && !dq_use[m] && !hold;
       mnt_ready[m] = !hold && !lane_held[m];
       cfg_mnt_ready[m] = !hold && !cfg_held[m];
       grant_valid[m] = lane_grant[m] || cfg_grant[m];
-      grant_op[m] = lane_held[m] ? lane_op[m] : cfg_op[m];
+      grant_op[m] = cfg_first[m] ? cfg_op[m] : lane_op[m];
       starved[m] = (waited[m] >= 5'(WAIT_LIMIT));
     end
   end
@@ -95,6 +100,11 @@ module slot_arbiter
         lane_held[m] <= 1'b1;
       end else if (lane_grant[m]) begin
         lane_held[m] <= 1'b0;
+      end
+      if (cfg_mnt_valid[m] && cfg_mnt_ready[m]) begin
+        cfg_older[m] <= !(lane_held[m] && !lane_grant[m]);
+      end else if (lane_load[m]) begin
+        cfg_older[m] <= 1'b1;
       end
       if (cfg_mnt_valid[m] && cfg_mnt_ready[m]) begin
         cfg_held[m] <= 1'b1;
