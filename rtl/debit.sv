@@ -151,6 +151,8 @@ module debit
   logic spare_valid;
   logic spare_valid_next;
   head_t head;
+  head_t head_next;
+  logic issue_next;
   head_t landing_head;
   head_t landing_next_head;
   logic head_valid;
@@ -197,16 +199,20 @@ module debit
     end
     landing_head = head_of(landing);
     landing_next_head = head_of(landing_next);
+    if (!spare_valid_next) begin
+      head_next = landing_next_head;
+    end else if ((spare_valid && issue) || !spare_valid) begin
+      head_next = landing_head;
+    end else begin
+      head_next = head;
+    end
+    issue_next = (spare_valid_next || landing_valid_next) && !steal_arm && init_done_next && !flush;
   end
 
   always_ff @(posedge clk) begin
     landing <= landing_next;
     landing_valid <= landing_valid_next;
-    if (!spare_valid_next) begin
-      head <= landing_next_head;
-    end else if ((spare_valid && issue) || !spare_valid) begin
-      head <= landing_head;
-    end
+    head <= head_next;
     spare_valid <= spare_valid_next;
     head_valid <= spare_valid_next || landing_valid_next;
     deq_ready <= enable && !idle && !init_start && !steal_arm_next && !spare_valid_next;
@@ -236,18 +242,28 @@ module debit
   assign cls_deq_node = head.tenant[9:6];
   assign cls_deq_length = head.length;
 
-  // issue to the tenant bank and the group memory, D1
+  // issue to the tenant bank and the group memory, D1; the memory selects, read enables and addresses are
+  // decided a cycle ahead from the next head and the next waiting operations, because the macro pins and
+  // dq_issue_valid leave little time after the edge
   logic [8:0] dq_use;
   logic [8:0] grant_valid;
   maint_op_t [8:0] grant_op;
+  logic [8:0] next_waiting;
+  logic [8:0][6:0] next_entry;
   logic [8:0] op_valid;
   logic [8:0][6:0] op_entry;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int m = 0; m < 9; m++) begin
-      dq_use[m] = issue && ((m == GROUP_MEMORY) || head.bank[m % 8]);
-      op_valid[m] = dq_use[m] || grant_valid[m];
-      op_entry[m] = dq_use[m] ? head.tenant[9:3] : grant_op[m].entry;
+      logic dq_use_next;
+      dq_use_next = issue_next && ((m == GROUP_MEMORY) || head_next.bank[m % 8]);
+      dq_use[m] <= dq_use_next;
+      op_valid[m] <= dq_use_next || (next_waiting[m] && init_done_next);
+      op_entry[m] <= dq_use_next ? head_next.tenant[9:3] : next_entry[m];
+    end
+    if (rst) begin
+      dq_use <= '0;
+      op_valid <= '0;
     end
   end
 
@@ -268,6 +284,7 @@ module debit
     .rst(rst),
     .scan_en(scan_en),
     .hold(idle),
+    .hold_next(!init_done_next),
     .dq_use(dq_use),
     .mnt_valid(mnt_valid),
     .mnt_op(mnt_op),
@@ -278,7 +295,9 @@ module debit
     .grant_valid(grant_valid),
     .grant_op(grant_op),
     .steal_arm_next(steal_arm_next),
-    .steal_now(steal_now)
+    .steal_now(steal_now),
+    .next_waiting(next_waiting),
+    .next_entry(next_entry)
   );
 
   // bucket pipelines, eight tenant banks and the group memory; the caps are registered here because they
@@ -329,6 +348,7 @@ module debit
       .op_entry(op_entry[m]),
       .op_length(head.length),
       .op_maint(grant_op[m]),
+      .op_granted(grant_valid[m]),
       .rdata(mem_rdata[m]),
       .merge_valid(merge_valid[m]),
       .merge_min_rate(merge_min_rate[m]),
@@ -358,7 +378,6 @@ module debit
   group_wake u_wake (
     .clk(clk),
     .rst(rst),
-    .scan_en(scan_en),
     .flush(flush),
     .now(now),
     .frame(frame),

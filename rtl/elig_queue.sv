@@ -3,7 +3,6 @@ module elig_queue
 (
   input  logic clk,
   input  logic rst,
-  input  logic scan_en,
   input  logic enable,
 
   input  logic [7:0] ten_chg_valid,
@@ -457,33 +456,18 @@ module elig_queue
       assign sent_in = sent_bus[CLASS_BASE+n-TENANTS-GROUPS];
     end
 
-    logic latest_clk;
-    logic sent_clk;
     logic [1:0] state;
     logic [1:0] reason;
     logic [1:0] last_sent;
 
-    clock_gate u_latest_gate (
-      .clk(clk),
-      .enable(hit || clear),
-      .test_enable(scan_en),
-      .gated_clk(latest_clk)
-    );
-
-    clock_gate u_sent_gate (
-      .clk(clk),
-      .enable(passed || (block_send[n/16] && pick_position[n%16]) || clear),
-      .test_enable(scan_en),
-      .gated_clk(sent_clk)
-    );
-
-    always_ff @(posedge latest_clk) begin
-      state <= latest_in;
-      reason <= cause_in;
-    end
-
-    always_ff @(posedge sent_clk) begin
-      last_sent <= sent_in;
+    always_ff @(posedge clk) begin
+      if (hit || clear) begin
+        state <= latest_in;
+        reason <= cause_in;
+      end
+      if (passed || (block_send[n/16] && pick_position[n%16]) || clear) begin
+        last_sent <= sent_in;
+      end
     end
 
     assign latest[n] = state;

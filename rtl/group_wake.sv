@@ -3,7 +3,6 @@ module group_wake
 (
   input  logic clk,
   input  logic rst,
-  input  logic scan_en,
   input  logic flush,
   input  logic [STAMP_W-1:0] now,
   input  logic [LENGTH_W+3:0] frame,
@@ -42,9 +41,7 @@ module group_wake
   assign woken[0] = (state[d5_entry][0] == WOKEN);
   assign woken[1] = (state[d5_entry][1] == WOKEN);
 
-  // P1: deficit times a factor of 16ths taken from the two bits below the leading one of the rate.
-  // The factors 17, 14, 12 and 10 lie above 16 / (1 + f / 4) by more than the 0.8% that the coarse
-  // elapsed time can lose, so that the deadline is never early.
+  // P1: deficit, the leading one of each rate and the two bits below it
   logic [RATE_W-1:0] rate_in [2];
   logic [4:0] lead_in [2];
   logic [1:0] fraction_in [2];
@@ -65,26 +62,22 @@ module group_wake
 
   logic p1_valid;
   logic [6:0] p1_group;
-  logic [STAMP_W-1:0] p1_stamp;
+  logic [STAMP_W:0] p1_base;
   logic [1:0] p1_arm;
-  logic [SCALED_W-1:0] p1_scaled [2];
+  logic [DEFICIT_W-1:0] p1_deficit [2];
+  logic [1:0] p1_fraction [2];
   logic [4:0] p1_lead [2];
 
   always_ff @(posedge clk) begin
     p1_valid <= d6_writes;
     p1_group <= d6_entry;
-    p1_stamp <= d6_word.stamp;
+    p1_base <= (STAMP_W+1)'(d6_word.stamp) + (STAMP_W+1)'(1 << STEP_SHIFT);
     p1_arm[0] <= !d6_word.min_ok && (d6_word.min_rate != '0);
     p1_arm[1] <= !d6_word.max_ok && (d6_word.max_rate != '0);
+    p1_deficit[0] <= DEFICIT_W'(frame) - DEFICIT_W'(d6_word.min_tokens);
+    p1_deficit[1] <= DEFICIT_W'(frame) - DEFICIT_W'(d6_word.max_tokens);
     for (int k = 0; k < 2; k++) begin
-      logic [DEFICIT_W-1:0] deficit;
-      deficit = DEFICIT_W'(frame) - DEFICIT_W'(k == 0 ? d6_word.min_tokens : d6_word.max_tokens);
-      case (fraction_in[k])
-        2'd0: p1_scaled[k] <= (SCALED_W'(deficit) << 4) + SCALED_W'(deficit);
-        2'd1: p1_scaled[k] <= (SCALED_W'(deficit) << 4) - (SCALED_W'(deficit) << 1);
-        2'd2: p1_scaled[k] <= (SCALED_W'(deficit) << 3) + (SCALED_W'(deficit) << 2);
-        default: p1_scaled[k] <= (SCALED_W'(deficit) << 3) + (SCALED_W'(deficit) << 1);
-      endcase
+      p1_fraction[k] <= fraction_in[k];
       p1_lead[k] <= lead_in[k];
     end
     if (rst || flush) begin
@@ -92,21 +85,52 @@ module group_wake
     end
   end
 
-  // P2: cycles = scaled * 64 >> lead, rounded up by one, then the deadline slot, rounded up
+  // P2: deficit times a factor of 16ths taken from the two bits below the leading one of the rate.
+  // The factors 17, 14, 12 and 10 lie above 16 / (1 + f / 4) by more than the 0.8% that the coarse
+  // elapsed time can lose, so that the deadline is never early.
+  logic p2_valid;
+  logic [6:0] p2_group;
+  logic [STAMP_W:0] p2_base;
+  logic [1:0] p2_arm;
+  logic [SCALED_W-1:0] p2_scaled [2];
+  logic [4:0] p2_lead [2];
+
+  always_ff @(posedge clk) begin
+    p2_valid <= p1_valid && !(d6_writes && (d6_entry == p1_group));
+    p2_group <= p1_group;
+    p2_base <= p1_base;
+    p2_arm <= p1_arm;
+    for (int k = 0; k < 2; k++) begin
+      case (p1_fraction[k])
+        2'd0: p2_scaled[k] <= (SCALED_W'(p1_deficit[k]) << 4) + SCALED_W'(p1_deficit[k]);
+        2'd1: p2_scaled[k] <= (SCALED_W'(p1_deficit[k]) << 4) - (SCALED_W'(p1_deficit[k]) << 1);
+        2'd2: p2_scaled[k] <= (SCALED_W'(p1_deficit[k]) << 3) + (SCALED_W'(p1_deficit[k]) << 2);
+        default: p2_scaled[k] <= (SCALED_W'(p1_deficit[k]) << 3) + (SCALED_W'(p1_deficit[k]) << 1);
+      endcase
+      p2_lead[k] <= p1_lead[k];
+    end
+    if (rst || flush) begin
+      p2_valid <= 1'b0;
+    end
+  end
+
+  // P3: cycles = scaled * 64 >> lead, rounded up by one, then the deadline slot, rounded up. The one and
+  // the rounding are both in the base, so a shifted count of HORIZON - 1 or more is HORIZON cycles or more
+  // and is not armed.
   logic finish;
   logic [6:0] finish_group;
   logic [1:0] finish_arm;
   logic [SLOT_W-1:0] due_slot [2];
 
   always_ff @(posedge clk) begin
-    finish <= p1_valid && !(d6_writes && (d6_entry == p1_group));
-    finish_group <= p1_group;
+    finish <= p2_valid && !(d6_writes && (d6_entry == p2_group));
+    finish_group <= p2_group;
     for (int k = 0; k < 2; k++) begin
-      logic [CYCLES_W-1:0] cycles;
+      logic [CYCLES_W-1:0] shifted;
       logic [STAMP_W:0] due;
-      cycles = ((CYCLES_W'(p1_scaled[k]) << 6) >> p1_lead[k]) + CYCLES_W'(1);
-      due = (STAMP_W+1)'(p1_stamp) + (STAMP_W+1)'(cycles[13:0]) + (STAMP_W+1)'((1 << STEP_SHIFT) - 1);
-      finish_arm[k] <= p1_arm[k] && (cycles < CYCLES_W'(HORIZON));
+      shifted = (CYCLES_W'(p2_scaled[k]) << 6) >> p2_lead[k];
+      due = p2_base + (STAMP_W+1)'(shifted[13:0]);
+      finish_arm[k] <= p2_arm[k] && (shifted < CYCLES_W'(HORIZON - 1));
       due_slot[k] <= due[STEP_SHIFT +: SLOT_W];
     end
     if (rst || flush) begin
@@ -114,26 +138,19 @@ module group_wake
     end
   end
 
-  // deadlines load only when a group finishes, behind one clock gate a group
+  // deadlines load only when a group finishes
   for (genvar g = 0; g < GROUPS; g++) begin : g_deadline
     logic load;
-    logic deadline_clk;
-
-    assign load = finish && (finish_group == 7'(g));
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(load),
-      .test_enable(scan_en),
-      .gated_clk(deadline_clk)
-    );
-
     logic [SLOT_W-1:0] min_slot;
     logic [SLOT_W-1:0] max_slot;
 
-    always_ff @(posedge deadline_clk) begin
-      min_slot <= due_slot[0];
-      max_slot <= due_slot[1];
+    assign load = finish && (finish_group == 7'(g));
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        min_slot <= due_slot[0];
+        max_slot <= due_slot[1];
+      end
     end
 
     assign deadline[g][0] = min_slot;

@@ -346,7 +346,6 @@ module rrb
   elig_queue u_elig (
     .clk(clk),
     .rst(core_rst),
-    .scan_en(scan_en),
     .enable(enable),
     .ten_chg_valid(ten_chg_valid),
     .ten_chg_entry(ten_chg_entry),
