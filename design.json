@@ -96,9 +96,12 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/shift.sdc",
+      "constraints/capture.sdc",
+      "constraints/mbist.sdc"
     ]
   },
   "goal": {

@@ -21,6 +21,7 @@ module bucket_pipe
   input  logic [6:0] op_entry,
   input  logic [LENGTH_W-1:0] op_length,
   input  maint_op_t op_maint,
+  input  logic op_granted,
 
   input  bucket_t rdata,
 
@@ -49,6 +50,8 @@ module bucket_pipe
 
   localparam int PRODUCT_W = RATE_W + 8;
   localparam int SHIFTED_W = PRODUCT_W + 9;
+  localparam int DIFF_W = PRODUCT_W + 2;
+  localparam int BLOCKS = (STAMP_W + 3) / 4;
   localparam int REFILL_W = TOKEN_W + 2;
   localparam int SUM_W = TOKEN_W + 3;
   localparam logic signed [TOKEN_W-1:0] TOKEN_FLOOR = -(TOKEN_W'(1) <<< 25);
@@ -137,7 +140,9 @@ module bucket_pipe
     d1.owner = op_maint.owner;
     d1.distance = distance;
     p1.set_rates = !op_debit && !op_maint.read_only && op_maint.set_rates;
-    p1.data = op_debit ? (2*RATE_W)'(op_length) : {op_maint.max_rate, op_maint.min_rate};
+    // the wide select takes the grant, which is the complement of op_debit for a valid operation, so that
+    // op_debit keeps a light load
+    p1.data = op_granted ? {op_maint.max_rate, op_maint.min_rate} : (2*RATE_W)'(op_length);
   end
 
   // stage registers
@@ -171,13 +176,17 @@ module bucket_pipe
   rates_t h2_rates;
 
   // D2: macro word into a register, or the result of an older operation three to five cycles ahead; the
-  // elapsed time is taken here already, since the multiply behind it fills D3
+  // elapsed time is begun here in blocks of four bits, so that D3 only joins them before the multiply
   state_t word_state;
   rates_t word_rates;
   rates_t rates_in;
-  logic [RATE_W+1:0] triple_min;
-  logic [RATE_W+1:0] triple_max;
-  logic [STAMP_W-1:0] elapsed;
+  logic [4*BLOCKS-1:0] addend_stamp;
+  logic [4*BLOCKS-1:0] addend_stored;
+  logic [4*BLOCKS-1:0] sum_plain;
+  logic [4*BLOCKS-1:0] sum_carried;
+  logic [BLOCKS-1:0] carry_plain;
+  logic [BLOCKS-1:0] carry_carried;
+  logic [STAMP_W-1:0] old_stamp;
 
   always_comb begin
     case (d2.distance)
@@ -192,14 +201,8 @@ module bucket_pipe
     endcase
   end
 
-  // three times each rate, for the radix-4 rows of the multiply
   always_ff @(posedge clk) begin
     word_rates <= rates_in;
-    triple_min <= (RATE_W+2)'(rates_in.min_rate) + ((RATE_W+2)'(rates_in.min_rate) << 1);
-    triple_max <= (RATE_W+2)'(rates_in.max_rate) + ((RATE_W+2)'(rates_in.max_rate) << 1);
-  end
-
-  always_ff @(posedge clk) begin
     case (d2.distance)
       3'd3: word_state <= result;
       3'd4: word_state <= h1_state;
@@ -212,67 +215,128 @@ module bucket_pipe
         word_state.min_tokens <= rdata.min_tokens;
       end
     endcase
+  end
+
+  // elapsed time as stamp + ~stored + 1, each block added for either carry in; a forwarded operation adds
+  // distance - 1 and zero. The stored stamp goes on to D6 for the report of a read-only operation.
+  always_comb begin
     if (d2.distance != 3'd0) begin
-      elapsed <= STAMP_W'(d2.distance);
+      addend_stamp = (4*BLOCKS)'(d2.distance - 3'd1);
+      addend_stored = '0;
     end else begin
-      elapsed <= stamp_d2 - rdata.stamp;
+      addend_stamp = (4*BLOCKS)'(stamp_d2);
+      addend_stored = (4*BLOCKS)'(~rdata.stamp);
     end
   end
 
-  // D3: elapsed time cut to eight significant bits, m << e, and both rates times m; an operation right
-  // behind its predecessor has m = 1 and takes the rates that D4 hands over without the multiply
+  always_ff @(posedge clk) begin
+    if (d2.distance != 3'd0) begin
+      old_stamp <= stamp_d2 - STAMP_W'(d2.distance);
+    end else begin
+      old_stamp <= rdata.stamp;
+    end
+    for (int k = 0; k < BLOCKS; k++) begin
+      {carry_plain[k], sum_plain[4*k +: 4]} <= 5'(addend_stamp[4*k +: 4]) + 5'(addend_stored[4*k +: 4]);
+      {carry_carried[k], sum_carried[4*k +: 4]} <= 5'(addend_stamp[4*k +: 4]) + 5'(addend_stored[4*k +: 4]) + 5'd1;
+    end
+  end
+
+  // D3: elapsed time cut to eight significant bits, m << e, and both rates times m, left as a sum and a
+  // carry word; an operation right behind its predecessor has m = 1 and takes the rates that D4 hands over
+  // without the multiply. The triples for the radix-4 rows are formed beside the elapsed time.
   rates_t rates_old;
   logic [3:0] exponent;
   logic [7:0] mantissa;
+  logic [STAMP_W-1:0] elapsed;
+  logic [BLOCKS-1:0] block_carry;
+  logic [4*BLOCKS-1:0] elapsed_blocks;
+  logic [RATE_W+1:0] triple_min;
+  logic [RATE_W+1:0] triple_max;
 
-  function automatic logic [PRODUCT_W-1:0] times_mantissa(input logic [RATE_W-1:0] rate, input logic [RATE_W+1:0] triple, input logic [7:0] digits);
-    logic [PRODUCT_W-1:0] rows [4];
+  function automatic logic [1:0][DIFF_W-1:0] compress(input logic [DIFF_W-1:0] a, input logic [DIFF_W-1:0] b, input logic [DIFF_W-1:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [1:0][DIFF_W-1:0] refill_words(input logic [RATE_W-1:0] rate, input logic [RATE_W+1:0] triple, input logic [7:0] digits);
+    logic [DIFF_W-1:0] rows [4];
+    logic [1:0][DIFF_W-1:0] first;
     for (int j = 0; j < 4; j++) begin
       case (digits[2*j +: 2])
         2'd0: rows[j] = '0;
-        2'd1: rows[j] = PRODUCT_W'(rate) << (2 * j);
-        2'd2: rows[j] = PRODUCT_W'(rate) << (2 * j + 1);
-        default: rows[j] = PRODUCT_W'(triple) << (2 * j);
+        2'd1: rows[j] = DIFF_W'(rate) << (2 * j);
+        2'd2: rows[j] = DIFF_W'(rate) << (2 * j + 1);
+        default: rows[j] = DIFF_W'(triple) << (2 * j);
       endcase
     end
-    return rows[0] + rows[1] + rows[2] + rows[3];
+    first = compress(rows[0], rows[1], rows[2]);
+    return compress(first[0], first[1], rows[3]);
   endfunction
 
   always_comb begin
     rates_old = (d3.distance == 3'd1) ? d4_rates_out : word_rates;
+
+    // carry into each block as a sum of products over the lower blocks, the +1 entering block 0
+    for (int k = 0; k < BLOCKS; k++) begin
+      block_carry[k] = 1'b1;
+      for (int j = 0; j < k; j++) begin
+        block_carry[k] = block_carry[k] && carry_carried[j];
+      end
+      for (int j = 0; j < k; j++) begin
+        logic term;
+        term = carry_plain[j];
+        for (int i = j + 1; i < k; i++) begin
+          term = term && carry_carried[i];
+        end
+        block_carry[k] = block_carry[k] || term;
+      end
+      elapsed_blocks[4*k +: 4] = block_carry[k] ? sum_carried[4*k +: 4] : sum_plain[4*k +: 4];
+    end
+    elapsed = elapsed_blocks[STAMP_W-1:0];
+
+    // one-hot leading bit, so that the mantissa is an and-or select rather than a shift behind an encoder
+    mantissa = (elapsed[STAMP_W-1:8] == '0) ? elapsed[7:0] : 8'd0;
     exponent = 4'd0;
     for (int b = 8; b < STAMP_W; b++) begin
-      if (elapsed[b]) begin
-        exponent = 4'(b - 7);
+      if (elapsed[b] && ((elapsed >> (b + 1)) == '0)) begin
+        mantissa = mantissa | elapsed[b-7 +: 8];
+        exponent = exponent | 4'(b - 7);
       end
     end
-    mantissa = 8'(elapsed >> exponent);
+    triple_min = (RATE_W+2)'(word_rates.min_rate) + ((RATE_W+2)'(word_rates.min_rate) << 1);
+    triple_max = (RATE_W+2)'(word_rates.max_rate) + ((RATE_W+2)'(word_rates.max_rate) << 1);
   end
 
-  logic [PRODUCT_W-1:0] product_min_d4;
-  logic [PRODUCT_W-1:0] product_max_d4;
+  logic [1:0][DIFF_W-1:0] refill_min_d4;
+  logic [1:0][DIFF_W-1:0] refill_max_d4;
+  logic [DIFF_W-1:0] length_row_d4;
   logic [3:0] exponent_d4;
   rates_t rates_d4;
   state_t state_d4;
-  logic [STAMP_W-1:0] elapsed_d4;
+  logic [STAMP_W-1:0] old_stamp_d4;
   logic [LENGTH_W-1:0] length_d4;
 
   always_ff @(posedge clk) begin
     if (d3.distance == 3'd1) begin
-      product_min_d4 <= PRODUCT_W'(d4_rates_out.min_rate);
-      product_max_d4 <= PRODUCT_W'(d4_rates_out.max_rate);
+      refill_min_d4 <= {DIFF_W'(0), DIFF_W'(d4_rates_out.min_rate)};
+      refill_max_d4 <= {DIFF_W'(0), DIFF_W'(d4_rates_out.max_rate)};
     end else begin
-      product_min_d4 <= times_mantissa(word_rates.min_rate, triple_min, mantissa);
-      product_max_d4 <= times_mantissa(word_rates.max_rate, triple_max, mantissa);
+      refill_min_d4 <= refill_words(word_rates.min_rate, triple_min, mantissa);
+      refill_max_d4 <= refill_words(word_rates.max_rate, triple_max, mantissa);
     end
+    length_row_d4 <= (DIFF_W'(d3.debit ? LENGTH_W'(p3.data) : '0) << 14) >> exponent;
     exponent_d4 <= exponent;
     rates_d4 <= p3.set_rates ? rates_t'(p3.data) : rates_old;
     state_d4 <= (d3.distance == 3'd2) ? result : word_state;
-    elapsed_d4 <= elapsed;
+    old_stamp_d4 <= old_stamp;
     length_d4 <= d3.debit ? LENGTH_W'(p3.data) : '0;
   end
 
-  // D4: refill - L from the product shifted by e, cap - L, and the rates to write
+  // D4: refill - L as (m * rate - L >> e) << e, which is exact since e is below 14, cap - L, and the rates
+  // to write; the complemented length row takes its +1 in the free low bit of the carry word
+  logic [1:0][DIFF_W-1:0] min_words;
+  logic [1:0][DIFF_W-1:0] max_words;
+  logic signed [DIFF_W-1:0] min_difference;
+  logic signed [DIFF_W-1:0] max_difference;
   logic [SHIFTED_W:0] min_total;
   logic [SHIFTED_W:0] max_total;
   logic [LENGTH_W+3:0] scaled_length;
@@ -284,8 +348,12 @@ module bucket_pipe
 
   // no clamp is needed on the refill: one of 2^26 - 1 or more ends at cap - L anyway
   always_comb begin
-    min_total = ((SHIFTED_W+1)'(product_min_d4) << exponent_d4) - ((SHIFTED_W+1)'(length_d4) << 14);
-    max_total = ((SHIFTED_W+1)'(product_max_d4) << exponent_d4) - ((SHIFTED_W+1)'(length_d4) << 14);
+    min_words = compress(refill_min_d4[0], refill_min_d4[1], ~length_row_d4);
+    max_words = compress(refill_max_d4[0], refill_max_d4[1], ~length_row_d4);
+    min_difference = min_words[0] + (min_words[1] | DIFF_W'(1));
+    max_difference = max_words[0] + (max_words[1] | DIFF_W'(1));
+    min_total = (SHIFTED_W+1)'(min_difference) << exponent_d4;
+    max_total = (SHIFTED_W+1)'(max_difference) << exponent_d4;
     scaled_length = {length_d4, 4'b0000};
     min_cap_l = cap_min - TOKEN_W'(scaled_length);
     max_cap_l = cap_max - TOKEN_W'(scaled_length);
@@ -307,7 +375,7 @@ module bucket_pipe
   logic min_cap_ok_d5;
   logic max_cap_ok_d5;
   logic [11:0] increment_d5;
-  logic [STAMP_W-1:0] elapsed_d5;
+  logic [STAMP_W-1:0] old_stamp_d5;
   state_t selected;
 
   always_ff @(posedge clk) begin
@@ -319,7 +387,7 @@ module bucket_pipe
     max_cap_ok_d5 <= !max_cap_lf[TOKEN_W];
     increment_d5 <= increment;
     d5_rates <= d4_rates_out;
-    elapsed_d5 <= elapsed_d4;
+    old_stamp_d5 <= old_stamp_d4;
     selected <= (d4.distance == 3'd1) ? result : state_d4;
   end
 
@@ -402,7 +470,7 @@ module bucket_pipe
       h1_state <= result;
       h1_rates <= d5_rates;
     end
-    stamp_d6 <= (init_write || d5.writes) ? stamp_d5 : (stamp_d5 - elapsed_d5);
+    stamp_d6 <= (init_write || d5.writes) ? stamp_d5 : old_stamp_d5;
     ok_old_d6 <= {min_ok_old, max_ok_old};
     h2_state <= h1_state;
     h2_rates <= h1_rates;

@@ -7,6 +7,7 @@ module slot_arbiter
   input  logic rst,
   input  logic scan_en,
   input  logic hold,
+  input  logic hold_next,
 
   input  logic [MEMORIES-1:0] dq_use,
 
@@ -22,7 +23,10 @@ module slot_arbiter
   output maint_op_t [MEMORIES-1:0] grant_op,
 
   output logic steal_arm_next,
-  output logic steal_now
+  output logic steal_now,
+
+  output logic [MEMORIES-1:0] next_waiting,
+  output logic [MEMORIES-1:0][6:0] next_entry
 );
 
   localparam int WAIT_LIMIT = 16;
@@ -62,8 +66,6 @@ module slot_arbiter
       cfg_first[m] = cfg_held[m] && (!lane_held[m] || (steal_now && cfg_older[m]));
       lane_grant[m] = lane_held[m] && !cfg_first[m] && !dq_use[m] && !hold;
       cfg_grant[m] = cfg_first[m] && !dq_use[m] && !hold;
-      mnt_ready[m] = !hold && !lane_held[m];
-      cfg_mnt_ready[m] = !hold && !cfg_held[m];
       grant_valid[m] = lane_grant[m] || cfg_grant[m];
       grant_op[m] = cfg_first[m] ? cfg_op[m] : lane_op[m];
       starved[m] = (waited[m] >= 5'(WAIT_LIMIT));
@@ -149,6 +151,49 @@ module slot_arbiter
       steal_arm <= 1'b0;
       steal_now <= 1'b0;
       since_steal <= '1;
+    end
+  end
+
+  // the operation that waits first in the next cycle, so that the read address can leave from a flop, and
+  // the readies, which leave from flops too
+  logic [MEMORIES-1:0] lane_ready_next;
+  logic [MEMORIES-1:0] cfg_ready_next;
+
+  always_comb begin
+    for (int m = 0; m < MEMORIES; m++) begin
+      logic cfg_take;
+      logic lane_stays;
+      logic lane_next;
+      logic cfg_next;
+      logic older_next;
+      logic first_next;
+      cfg_take = cfg_mnt_valid[m] && cfg_mnt_ready[m];
+      lane_stays = lane_held[m] && !lane_grant[m];
+      lane_next = !hold && (lane_load[m] || lane_stays);
+      cfg_next = !hold && (cfg_take || (cfg_held[m] && !cfg_grant[m]));
+      if (cfg_take) begin
+        older_next = !lane_stays;
+      end else begin
+        older_next = lane_load[m] || cfg_older[m];
+      end
+      first_next = cfg_next && (!lane_next || (steal_arm && older_next));
+      next_waiting[m] = lane_next || cfg_next;
+      lane_ready_next[m] = !hold_next && !lane_next;
+      cfg_ready_next[m] = !hold_next && !cfg_next;
+      if (first_next) begin
+        next_entry[m] = cfg_take ? cfg_mnt_op[m].entry : cfg_entry[m];
+      end else begin
+        next_entry[m] = lane_load[m] ? mnt_op[m].entry : lane_op[m].entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mnt_ready <= lane_ready_next;
+    cfg_mnt_ready <= cfg_ready_next;
+    if (rst) begin
+      mnt_ready <= '0;
+      cfg_mnt_ready <= '0;
     end
   end
 
