@@ -65,6 +65,8 @@ module group_engine
   output logic [RATE_W-1:0] cls_max_rate,
 
   // limit access from cfg
+  input  logic lim_early_valid,
+  input  logic [6:0] lim_early_index,
   input  logic lim_valid,
   input  logic lim_write,
   input  logic lim_class,
@@ -173,8 +175,7 @@ module group_engine
     clear <= rst || init_start;
   end
 
-  // group limits port, bit k of the reservation marks a write k cycles ahead
-  logic [3:2] glim_reserved;
+  // group limits port
   logic glim_write_now;
   logic glim_read_ewma;
   logic glim_read_final;
@@ -207,7 +208,7 @@ module group_engine
   logic signed [16:0] ewma_difference;
 
   assign ewma_measured = (ewma_sum > 18'(RATE_MAX)) ? RATE_MAX : ewma_sum[14:0];
-  assign ewma_difference = 17'(ewma_measured) - 17'(ewma_word.ewma);
+  assign ewma_difference = 17'(ewma_measured) - 17'(glim_rdata.ewma);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -250,13 +251,10 @@ module group_engine
       ewma_sum <= meas_hold_sum;
     end
 
-    // word in
-    if (ewma_phase == 3'd1) begin
-      ewma_word <= glim_rdata;
-    end
-
-    // difference
+    // word in, two cycles after the read through the registered port, and
+    // the difference from it
     if (ewma_phase == 3'd2) begin
+      ewma_word <= glim_rdata;
       ewma_shifted <= ewma_difference >>> shift;
     end
 
@@ -386,12 +384,12 @@ module group_engine
 
   logic [63:0] result_word;
 
-  always_ff @(posedge clk) begin
-    if (result_merge) begin
-      result_word <= scr_rdata;
-      result_word[SCRATCH_SHARE +: 15] <= result_write_share;
-      result_word[SCRATCH_BACKLOG +: 8] <= result_write_backlog;
-    end
+  always_comb begin
+    result_word = scr_rdata;
+    result_word[SCRATCH_SHARE +: 15] = result_write_share;
+    result_word[SCRATCH_BACKLOG +: 8] = result_write_backlog;
+    // no field lies above the group backlog, so those bits are written as zero
+    result_word[63:SCRATCH_GROUP_BACKLOG + 1] = '0;
   end
 
   // water-filling jobs over eight groups of a class node or eight class nodes of a port
@@ -409,6 +407,8 @@ module group_engine
   logic [3:0] load_issued;
   logic [3:0] load_received;
   logic load_read;
+  logic load_wait;
+  logic [2:0] load_wait_index;
   logic load_return;
   logic [2:0] load_return_index;
   logic class_load_valid;
@@ -564,10 +564,12 @@ module group_engine
       nodes_ready <= '0;
       nodes_started <= '0;
       classes_started <= '0;
+      load_wait <= 1'b0;
       load_return <= 1'b0;
       class_load_valid <= 1'b0;
     end else begin
-      load_return <= load_read;
+      load_wait <= load_read;
+      load_return <= load_wait;
       if (!rebalance_active) begin
         nodes_ready <= '0;
         nodes_started <= '0;
@@ -633,8 +635,9 @@ module group_engine
 
     // group children from the scratch
     if (load_read) begin
-      load_return_index <= load_issued[2:0];
+      load_wait_index <= load_issued[2:0];
     end
+    load_return_index <= load_wait_index;
     if (load_return) begin
       work_headroom[load_return_index] <= scr_rdata[SCRATCH_HEADROOM +: 15];
       work_unused[load_return_index] <= scr_rdata[SCRATCH_UNUSED +: 15];
@@ -659,7 +662,9 @@ module group_engine
   // group rewrites, read, derive, write back
   logic [127:0] group_pending;
   logic final_read_valid;
+  logic final_data_valid;
   logic [6:0] final_read_group;
+  logic [6:0] final_data_group;
   logic final_limit_valid;
   logic [6:0] final_limit_group;
   estimator_t final_word;
@@ -681,13 +686,15 @@ module group_engine
     if (clear) begin
       node_final_busy <= 1'b0;
       final_read_valid <= 1'b0;
+      final_data_valid <= 1'b0;
       final_limit_valid <= 1'b0;
       final_stored <= 1'b0;
       final_write <= 1'b0;
       node_finals <= '0;
     end else begin
       final_read_valid <= glim_read_final;
-      final_limit_valid <= final_read_valid;
+      final_data_valid <= final_read_valid;
+      final_limit_valid <= final_data_valid;
       final_stored <= final_limit_valid;
       final_write <= final_limit_valid && !final_skip;
       if (!rebalance_active) begin
@@ -717,10 +724,11 @@ module group_engine
     if (glim_read_final) begin
       final_read_group <= {node_final_node[3:0], node_final_issued[2:0]};
     end
-    if (final_read_valid) begin
-      final_limit_group <= final_read_group;
+    final_data_group <= final_read_group;
+    if (final_data_valid) begin
+      final_limit_group <= final_data_group;
       final_word <= glim_rdata;
-      final_backlog <= node_final_backlog[final_read_group[2:0]];
+      final_backlog <= node_final_backlog[final_data_group[2:0]];
     end
 
     // written back a cycle after the derivation
@@ -811,15 +819,15 @@ module group_engine
   estimator_t config_word;
   logic class_config_rate;
 
-  // limit accesses arrive only outside the rebalance window, where no ewma
-  // write is reserved, so the read never waits for the port
-  assign glim_read_config = running && lim_valid && !lim_class;
+  // Limit accesses arrive only outside the rebalance window, where no ewma or
+  // final write is under way, so the read never waits for the port. It is
+  // decided from the request accepted upstream, a cycle ahead of lim_valid.
+  assign glim_read_config = running && lim_early_valid;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       config_read_valid <= 1'b0;
       config_write_valid <= 1'b0;
-      lim_rsp_valid <= 1'b0;
       class_config_rate <= 1'b0;
       for (int n = 0; n < CLASSES; n++) begin
         class_min[n] <= '0;
@@ -829,7 +837,6 @@ module group_engine
     end else begin
       config_read_valid <= lim_valid;
       config_write_valid <= config_read_valid && config_write && !config_class;
-      lim_rsp_valid <= config_read_valid && !config_write && running && !init_start;
       class_config_rate <= config_read_valid && config_write && config_class;
       if (class_shift_valid) begin
         class_ewma[class_shift_node] <= 15'(class_shifted);
@@ -860,27 +867,42 @@ module group_engine
         config_word.cfg_max <= config_data;
       end
       config_word.missed <= CAUSE_CONFIG;
-      lim_rsp_data <= '0;
+    end
+  end
+
+  // the response is registered in the rebalance top and is zero in other cycles
+  assign lim_rsp_valid = config_read_valid && !config_write && running;
+
+  always_comb begin
+    lim_rsp_data = '0;
+    if (config_read_valid) begin
       if (!config_write && !config_class) begin
         case (config_field)
-          2'd0: lim_rsp_data <= 32'(glim_rdata.cfg_min);
-          2'd1: lim_rsp_data <= 32'(glim_rdata.cfg_max);
-          2'd2: lim_rsp_data <= 32'(glim_rdata.ewma);
-          default: lim_rsp_data <= '0;
+          2'd0: lim_rsp_data = 32'(glim_rdata.cfg_min);
+          2'd1: lim_rsp_data = 32'(glim_rdata.cfg_max);
+          2'd2: lim_rsp_data = 32'(glim_rdata.ewma);
+          default: lim_rsp_data = '0;
         endcase
       end
       if (!config_write && config_class) begin
         case (config_field)
-          2'd0: lim_rsp_data <= 32'(class_port_min);
-          2'd1: lim_rsp_data <= 32'(class_port_max);
-          2'd2: lim_rsp_data <= 32'(class_port_ewma);
-          default: lim_rsp_data <= '0;
+          2'd0: lim_rsp_data = 32'(class_port_min);
+          2'd1: lim_rsp_data = 32'(class_port_max);
+          2'd2: lim_rsp_data = 32'(class_port_ewma);
+          default: lim_rsp_data = '0;
         endcase
       end
     end
   end
 
-  assign lim_busy = config_read_valid || config_write_valid || class_config_rate;
+  // busy while a limit access is read or written back
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      lim_busy <= 1'b0;
+    end else begin
+      lim_busy <= lim_valid || (config_read_valid && config_write);
+    end
+  end
 
   // class_state rate writes
   always_ff @(posedge clk) begin
@@ -910,12 +932,13 @@ module group_engine
   logic [6:0] refresh_entry;
   logic [6:0] pending_entry;
   logic pending_read_valid;
+  logic pending_data_valid;
   logic [6:0] pending_read_group;
   logic staged_valid;
   maint_op_t staged_op;
-  logic merge_candidate;
-  logic [6:0] merge_candidate_group;
   logic merge_read_valid;
+  logic merge_data_valid;
+  logic [6:0] merge_data_group;
   logic [6:0] merge_read_group;
   logic maintenance_allowed;
 
@@ -933,16 +956,18 @@ module group_engine
       refresh_entry <= '0;
       pending_entry <= '0;
       pending_read_valid <= 1'b0;
+      pending_data_valid <= 1'b0;
       staged_valid <= 1'b0;
-      merge_candidate <= 1'b0;
       merge_read_valid <= 1'b0;
+      merge_data_valid <= 1'b0;
       merge_valid <= 1'b0;
       group_pending <= '0;
     end else begin
       pending_read_valid <= glim_read_pending;
-      merge_candidate <= maintenance_allowed && dq_issue_valid && group_pending[dq_issue_entry];
+      pending_data_valid <= pending_read_valid && !(config_write_valid && pending_read_group == config_index);
       merge_read_valid <= glim_read_merge;
-      merge_valid <= merge_read_valid && running && !init_start;
+      merge_data_valid <= merge_read_valid;
+      merge_valid <= merge_data_valid && running && !init_start;
       if (running) begin
         refresh_timer <= refresh_timer + 6'd1;
       end
@@ -984,7 +1009,7 @@ module group_engine
       if (staged_valid && !group_pending[staged_op.entry]) begin
         staged_valid <= 1'b0;
       end
-      if (pending_read_valid) begin
+      if (pending_data_valid) begin
         staged_valid <= 1'b1;
       end
       if (rebalance_active) begin
@@ -992,8 +1017,8 @@ module group_engine
       end
 
       // merged rewrites complete at once
-      if (merge_read_valid) begin
-        group_pending[merge_read_group] <= 1'b0;
+      if (merge_data_valid) begin
+        group_pending[merge_data_group] <= 1'b0;
       end
 
       // new rates from the rebalance or a limit write. A staged rewrite that
@@ -1012,7 +1037,7 @@ module group_engine
         if (op_valid && !mnt_ready && op_rewrite && op_reg.entry == config_index) begin
           op_stale <= 1'b1;
         end
-        if ((staged_valid && staged_op.entry == config_index) || (pending_read_valid && pending_read_group == config_index)) begin
+        if ((staged_valid && staged_op.entry == config_index) || (pending_data_valid && pending_read_group == config_index)) begin
           staged_valid <= 1'b0;
         end
       end
@@ -1020,7 +1045,7 @@ module group_engine
     if (glim_read_pending) begin
       pending_read_group <= pending_entry;
     end
-    if (pending_read_valid) begin
+    if (pending_data_valid) begin
       staged_op <= '0;
       staged_op.entry <= pending_read_group;
       staged_op.set_rates <= 1'b1;
@@ -1029,76 +1054,60 @@ module group_engine
       staged_op.cause <= glim_rdata.missed;
       staged_op.owner <= OWNER_LANE;
     end
-    merge_candidate_group <= dq_issue_entry;
     if (glim_read_merge) begin
-      merge_read_group <= merge_candidate_group;
+      merge_read_group <= dq_issue_entry;
     end
-    if (merge_read_valid) begin
+    merge_data_group <= merge_read_group;
+    if (merge_data_valid) begin
       merge_min_rate <= {glim_rdata.last_count[14:0], 5'd0};
       merge_max_rate <= {glim_rdata.cfg_max, 5'd0};
     end
   end
 
-  // group limits port arbitration
+  // Group limits port arbitration. Each access is decided a cycle ahead of
+  // the port register, and its word comes back two cycles after the decision.
   logic glim_free;
 
   assign glim_write_now = ewma_write_glim || final_write || config_write_valid;
   assign glim_free = running && !glim_write_now;
   assign glim_read_ewma = glim_free && meas_hold_valid && ewma_phase == 3'd0;
-  // a final read writes back three cycles later, an ewma read four
-  assign glim_read_final = glim_free && !glim_read_ewma && node_final_busy && node_final_issued != 4'd8 && !glim_reserved[3] && !glim_read_config;
-  // the pending bit of a dequeued group is looked up a cycle ahead of its read,
-  // and the word goes straight to the merge rates
-  assign glim_read_merge = glim_free && maintenance_allowed && !glim_read_config && merge_candidate;
-  assign glim_read_pending = glim_free && maintenance_allowed && !glim_read_config && !glim_read_merge && !pending_read_valid && !staged_valid && group_pending[pending_entry];
+  // final and ewma reads both write back four cycles after their decision, so
+  // reads decided in different cycles never meet at a write
+  assign glim_read_final = glim_free && !glim_read_ewma && node_final_busy && node_final_issued != 4'd8 && !glim_read_config;
+  // the pending bit of a dequeued group is looked up in its issue cycle
+  assign glim_read_merge = glim_free && maintenance_allowed && !glim_read_config && dq_issue_valid && group_pending[dq_issue_entry];
+  assign glim_read_pending = glim_free && maintenance_allowed && !glim_read_config && !glim_read_merge && !pending_read_valid && !pending_data_valid && !staged_valid && group_pending[pending_entry];
 
   always_ff @(posedge clk) begin
-    if (clear) begin
-      glim_reserved <= '0;
+    if (rst) begin
+      glim_ce <= 1'b0;
+      glim_we <= 1'b0;
     end else begin
-      glim_reserved <= {glim_read_ewma, glim_reserved[3]};
+      glim_ce <= init_active || glim_write_now || glim_read_ewma || glim_read_config || glim_read_final || glim_read_merge || glim_read_pending;
+      glim_we <= init_active || glim_write_now;
     end
-  end
-
-  always_comb begin
-    // the last read's address is the default, so its lookup drives the enable alone
-    glim_ce = 1'b0;
-    glim_we = 1'b0;
-    glim_addr = pending_entry;
-    glim_wdata = '0;
+    glim_wdata <= '0;
     if (init_active) begin
-      glim_ce = 1'b1;
-      glim_we = 1'b1;
-      glim_addr = init_address;
+      glim_addr <= init_address;
     end else if (ewma_write_glim) begin
-      glim_ce = 1'b1;
-      glim_we = 1'b1;
-      glim_addr = ewma_group;
-      glim_wdata = ewma_word;
+      glim_addr <= ewma_group;
+      glim_wdata <= ewma_word;
     end else if (final_write) begin
-      glim_ce = 1'b1;
-      glim_we = 1'b1;
-      glim_addr = final_write_group;
-      glim_wdata = final_write_word;
+      glim_addr <= final_write_group;
+      glim_wdata <= final_write_word;
     end else if (config_write_valid) begin
-      glim_ce = 1'b1;
-      glim_we = 1'b1;
-      glim_addr = config_index;
-      glim_wdata = config_word;
+      glim_addr <= config_index;
+      glim_wdata <= config_word;
     end else if (glim_read_ewma) begin
-      glim_ce = 1'b1;
-      glim_addr = meas_hold_group;
+      glim_addr <= meas_hold_group;
     end else if (glim_read_config) begin
-      glim_ce = 1'b1;
-      glim_addr = lim_index;
+      glim_addr <= lim_early_index;
     end else if (glim_read_final) begin
-      glim_ce = 1'b1;
-      glim_addr = {node_final_node[3:0], node_final_issued[2:0]};
+      glim_addr <= {node_final_node[3:0], node_final_issued[2:0]};
     end else if (glim_read_merge) begin
-      glim_ce = 1'b1;
-      glim_addr = merge_candidate_group;
-    end else if (glim_read_pending) begin
-      glim_ce = 1'b1;
+      glim_addr <= dq_issue_entry;
+    end else begin
+      glim_addr <= pending_entry;
     end
   end
 
@@ -1114,13 +1123,15 @@ module group_engine
   assign head_write = scr_free && head_hold_valid;
   assign scr_read_result = scr_free && !head_write && result_hold_valid && !result_merge;
   assign load_read = scr_free && !head_write && !scr_read_result && job_state == JOB_LOAD && !job_class && load_issued != 4'd8;
+  // a merge read is decided in the issue cycle and takes the port in the next
   assign scr_merge_open = scr_free && maintenance_allowed;
   assign scr_read_merge = scr_merge_open && dq_issue_valid;
   assign scr_read_lane = scr_merge_open && !scr_read_merge && lane_any && lane_scr_req_valid[lane_pick];
 
-  // The lane to serve is picked a cycle ahead, so the scratch address comes
-  // from a flop. The pick is passed on whether or not a merge read takes the
-  // port, and a lane that loses it is picked again on a later turn.
+  // The lane to serve is picked a cycle ahead, so its address reaches the port
+  // register through one small multiplexer. The pick is passed on whether or
+  // not a merge read takes the port, and a lane that loses it is picked again
+  // on a later turn.
   logic [LANES-1:0] lane_waiting;
   logic [$clog2(LANES)-1:0] turn_next;
   logic [$clog2(LANES)-1:0] pick_next;
@@ -1148,52 +1159,52 @@ module group_engine
     end
   end
 
+  logic [LANES-1:0] lane_scr_wait;
+
   always_ff @(posedge clk) begin
     if (clear) begin
       lane_turn <= '0;
       lane_pick <= '0;
       lane_any <= 1'b0;
+      lane_scr_wait <= '0;
       lane_scr_rsp_valid <= '0;
     end else begin
-      lane_scr_rsp_valid <= lane_scr_grant;
+      lane_scr_wait <= lane_scr_grant;
+      lane_scr_rsp_valid <= lane_scr_wait;
       lane_turn <= turn_next;
       lane_pick <= pick_next;
       lane_any <= any_next;
     end
   end
 
-  always_comb begin
-    scr_ce = 1'b0;
-    scr_we = 1'b0;
-    scr_addr = lane_scr_req_group[lane_pick];
-    scr_wdata = '0;
+  // scratch port register, each access decided a cycle ahead
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scr_ce <= 1'b0;
+      scr_we <= 1'b0;
+    end else begin
+      scr_ce <= init_active || result_write || head_write || scr_read_result || load_read || scr_read_merge || scr_read_lane;
+      scr_we <= init_active || result_write || head_write;
+    end
+    scr_wdata <= '0;
     if (init_active) begin
-      scr_ce = 1'b1;
-      scr_we = 1'b1;
-      scr_addr = init_address;
+      scr_addr <= init_address;
     end else if (result_write) begin
-      scr_ce = 1'b1;
-      scr_we = 1'b1;
-      scr_addr = result_write_group;
-      scr_wdata = result_word;
+      scr_addr <= result_write_group;
+      scr_wdata <= result_word;
     end else if (head_write) begin
-      scr_ce = 1'b1;
-      scr_we = 1'b1;
-      scr_addr = head_hold_group;
-      scr_wdata[SCRATCH_HEADROOM +: 15] = head_hold_headroom;
-      scr_wdata[SCRATCH_UNUSED +: 15] = head_hold_unused;
-      scr_wdata[SCRATCH_GROUP_BACKLOG] = head_hold_backlog;
+      scr_addr <= head_hold_group;
+      scr_wdata[SCRATCH_HEADROOM +: 15] <= head_hold_headroom;
+      scr_wdata[SCRATCH_UNUSED +: 15] <= head_hold_unused;
+      scr_wdata[SCRATCH_GROUP_BACKLOG] <= head_hold_backlog;
     end else if (scr_read_result) begin
-      scr_ce = 1'b1;
-      scr_addr = result_hold_group;
+      scr_addr <= result_hold_group;
     end else if (load_read) begin
-      scr_ce = 1'b1;
-      scr_addr = {job_node, load_issued[2:0]};
+      scr_addr <= {job_node, load_issued[2:0]};
     end else if (scr_read_merge) begin
-      scr_ce = 1'b1;
-      scr_addr = dq_issue_entry;
-    end else if (scr_read_lane) begin
-      scr_ce = 1'b1;
+      scr_addr <= dq_issue_entry;
+    end else begin
+      scr_addr <= lane_scr_req_group[lane_pick];
     end
   end
 

@@ -54,6 +54,9 @@ module lane
   input  logic [63:0] scr_rdata,
 
   // limit access from cfg
+  input  logic lim_early_valid,
+  input  logic [1:0] lim_early_sibling,
+  input  logic [6:0] lim_early_entry,
   input  logic lim_valid,
   input  logic lim_write,
   input  logic [1:0] lim_sibling,
@@ -193,7 +196,8 @@ module lane
   // again at 1 to 4, and the final derivation reads it at 5. The single-port
   // estimator macro is therefore busy in every cycle of the window. The
   // offsets are decoded from the sequencer's flops and registered with the
-  // window copy above.
+  // window copy above, and the estimator port register takes the decode
+  // itself, a cycle ahead of the hit.
   logic [8:0] seq_window_wide;
   logic step_seen;
   logic round_seen;
@@ -202,37 +206,61 @@ module lane
   logic [6:0] final_group_seen;
   logic [6:0] round_group_seen;
 
+  logic step_next;
+  logic [SIB_W-1:0] step_sibling_next;
+  logic round_next;
+  logic [1:0] round_index_next;
+  logic [SIB_W-1:0] round_sibling_next;
+  logic [6:0] round_group_next;
+  logic final_next;
+  logic [SIB_W-1:0] final_sibling_next;
+  logic [6:0] step_group_next;
+  logic [6:0] final_group_next;
+
   assign seq_window_wide = {1'b0, seq_window};
 
-  always_ff @(posedge clk) begin
-    step_seen <= 1'b0;
-    step_sibling <= '0;
-    round_seen <= 1'b0;
-    round_index <= '0;
-    round_sibling <= '0;
-    round_group_seen <= '0;
-    final_seen <= 1'b0;
-    final_sibling <= '0;
+  always_comb begin
+    step_next = 1'b0;
+    step_sibling_next = '0;
+    round_next = 1'b0;
+    round_index_next = '0;
+    round_sibling_next = '0;
+    round_group_next = '0;
+    final_next = 1'b0;
+    final_sibling_next = '0;
     for (int j = 0; j < SIB; j++) begin
       if (seq_offset == 5'(7 * j)) begin
-        step_seen <= seq_valid && seq_window_wide >= 9'd3 && seq_window_wide < 9'd131;
-        step_sibling <= SIB_W'(j);
+        step_next = seq_valid && seq_window_wide >= 9'd3 && seq_window_wide < 9'd131;
+        step_sibling_next = SIB_W'(j);
       end
       for (int r = 0; r < 4; r++) begin
         if (seq_offset == 5'(7 * j + 1 + r)) begin
-          round_seen <= seq_valid && seq_window_wide >= 9'(5 + r) && seq_window_wide < 9'(133 + r);
-          round_index <= 2'(r);
-          round_sibling <= SIB_W'(j);
-          round_group_seen <= 7'(seq_window_wide - 9'd5 - 9'(r));
+          round_next = seq_valid && seq_window_wide >= 9'(5 + r) && seq_window_wide < 9'(133 + r);
+          round_index_next = 2'(r);
+          round_sibling_next = SIB_W'(j);
+          round_group_next = 7'(seq_window_wide - 9'd5 - 9'(r));
         end
       end
       if (seq_offset == 5'(7 * j + 5)) begin
-        final_seen <= seq_valid && seq_window_wide >= 9'd9 && seq_window_wide < 9'd137;
-        final_sibling <= SIB_W'(j);
+        final_next = seq_valid && seq_window_wide >= 9'd9 && seq_window_wide < 9'd137;
+        final_sibling_next = SIB_W'(j);
       end
     end
-    step_group_seen <= 7'(seq_window_wide - 9'd3);
-    final_group_seen <= 7'(seq_window_wide - 9'd9);
+    step_group_next = 7'(seq_window_wide - 9'd3);
+    final_group_next = 7'(seq_window_wide - 9'd9);
+  end
+
+  always_ff @(posedge clk) begin
+    step_seen <= step_next;
+    step_sibling <= step_sibling_next;
+    round_seen <= round_next;
+    round_index <= round_index_next;
+    round_sibling <= round_sibling_next;
+    round_group_seen <= round_group_next;
+    final_seen <= final_next;
+    final_sibling <= final_sibling_next;
+    step_group_seen <= step_group_next;
+    final_group_seen <= final_group_next;
   end
 
   assign step_hit = running && step_seen;
@@ -344,6 +372,7 @@ module lane
   logic [COUNT_W-1:0] step_third;
   logic [14:0] step_measured;
   logic signed [16:0] step_difference;
+  logic [14:0] step_ewma_next;
 
   assign step_word = est_rdata[bank_of(step_bank)];
   assign step_slot = step_group[1:0];
@@ -351,6 +380,7 @@ module lane
   // (v * 43691) >> 17 is v / 3 for every v below 2^17, with 43691 = 85 * 514 + 1
   assign step_third = COUNT_W'(((34'(step_times80) << 9) + (34'(step_times5) << 9) + (34'(step_times80) << 1) + (34'(step_times5) << 1) + 34'(step_value)) >> 17);
   assign step_difference = 17'(step_value) - 17'(step_ewma);
+  assign step_ewma_next = (step_mode != MODE_MISSED) ? 15'(step_ewma + step_value[14:0]) : step_ewma;
 
   always_comb begin
     logic [COUNT_W-1:0] quotient;
@@ -449,8 +479,8 @@ module lane
     end
 
     // new ewma
-    if (step_phase == 3'd5 && step_mode != MODE_MISSED) begin
-      step_ewma <= 15'(step_ewma + step_value[14:0]);
+    if (step_phase == 3'd5) begin
+      step_ewma <= step_ewma_next;
     end
 
   end
@@ -478,10 +508,8 @@ module lane
   logic config_write_now;
   estimator_t config_read_word;
   estimator_t config_new_word;
-  logic [SIB-1:0] config_uses;
-  logic [COUNT_W-1:0] response;
+  logic config_uses;
 
-  assign lim_rsp_data = 32'(response);
   assign config_read_word = est_rdata[bank_of(config_bank)];
   assign config_write_now = config_read_valid && config_write;
 
@@ -495,19 +523,15 @@ module lane
     end
   end
 
-  always_comb begin
-    for (int j = 0; j < SIB; j++) begin
-      config_uses[j] = (lim_valid && lim_sibling == 2'(j)) || (config_read_valid && config_bank == SIB_W'(j));
-    end
-  end
+  // The limit read and write-back take the shared port in the next cycle,
+  // on any bank of the lane, and a merge or redo read gives way to them.
+  assign config_uses = lim_early_valid || config_read_valid;
 
   always_ff @(posedge clk) begin
     if (rst || init_start) begin
       config_read_valid <= 1'b0;
-      lim_rsp_valid <= 1'b0;
     end else begin
       config_read_valid <= lim_valid;
-      lim_rsp_valid <= config_read_valid && !config_write;
     end
     if (lim_valid) begin
       config_write <= lim_write;
@@ -516,12 +540,19 @@ module lane
       config_bank <= SIB_W'(lim_sibling);
       config_index <= lim_entry;
     end
-    if (config_read_valid) begin
+  end
+
+  // the response is registered in the rebalance top and is zero in other cycles
+  assign lim_rsp_valid = config_read_valid && !config_write;
+
+  always_comb begin
+    lim_rsp_data = '0;
+    if (lim_rsp_valid) begin
       case (config_field)
-        2'd0: response <= COUNT_W'(config_read_word.cfg_min);
-        2'd1: response <= COUNT_W'(config_read_word.cfg_max);
-        2'd2: response <= COUNT_W'(config_read_word.ewma);
-        default: response <= config_read_word.last_count;
+        2'd0: lim_rsp_data = 32'(config_read_word.cfg_min);
+        2'd1: lim_rsp_data = 32'(config_read_word.cfg_max);
+        2'd2: lim_rsp_data = 32'(config_read_word.ewma);
+        default: lim_rsp_data = 32'(config_read_word.last_count);
       endcase
     end
   end
@@ -543,7 +574,7 @@ module lane
     merge_bank = '0;
     merge_entry = '0;
     for (int j = SIB - 1; j >= 0; j--) begin
-      if (running && !rebalance_active && !sequence_valid && dq_issue_valid[j] && !config_uses[j]) begin
+      if (running && !rebalance_active && !sequence_valid && dq_issue_valid[j] && !config_uses) begin
         merge_read = 1'b1;
         merge_bank = SIB_W'(j);
         merge_entry = dq_issue_entry[j];
@@ -566,6 +597,7 @@ module lane
   localparam logic [1:0] REDO_IDLE = 2'd0;
   localparam logic [1:0] REDO_REQUEST = 2'd1;
   localparam logic [1:0] REDO_RESPONSE = 2'd2;
+  localparam logic [1:0] REDO_WAIT = 2'd3;
 
   logic [1:0] redo_state;
   logic [SIB_W-1:0] redo_turn;
@@ -579,7 +611,7 @@ module lane
   logic [SIB-1:0] staged_valid;
 
   assign redo_allowed = running && !rebalance_active;
-  assign redo_read = redo_state == REDO_RESPONSE && scr_rsp_valid && !merge_read && !config_uses[bank_of(redo_bank)];
+  assign redo_read = redo_state == REDO_RESPONSE && scr_rsp_valid && !merge_read && !config_uses;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -612,9 +644,12 @@ module lane
             redo_state <= REDO_IDLE;
             scr_req_valid <= 1'b0;
           end else if (scr_grant) begin
-            redo_state <= REDO_RESPONSE;
+            redo_state <= REDO_WAIT;
             scr_req_valid <= 1'b0;
           end
+        end
+        REDO_WAIT: begin
+          redo_state <= REDO_RESPONSE;
         end
         default: begin
           redo_state <= REDO_IDLE;
@@ -629,43 +664,85 @@ module lane
 
   // estimator reads that feed the water-filling rounds and the derivation
   logic [2:0] derive_kind;
-  logic derive_merge;
   logic [SIB_W-1:0] derive_bank;
   logic [6:0] derive_entry;
   logic [1:0] derive_round;
 
-  // a merge never meets a window read, and a redo read gives way to it
   always_ff @(posedge clk) begin
-    if (clear) begin
-      derive_merge <= 1'b0;
-    end else begin
-      derive_merge <= merge_go;
-    end
     if (clear) begin
       derive_kind <= DERIVE_NONE;
     end else if (final_hit) begin
       derive_kind <= DERIVE_FINAL;
     end else if (round_hit) begin
       derive_kind <= DERIVE_ROUND;
-    end else if (redo_read) begin
-      derive_kind <= DERIVE_REDO;
     end else begin
       derive_kind <= DERIVE_NONE;
     end
     if (final_hit) begin
       derive_bank <= final_sibling;
       derive_entry <= final_group_wide[6:0];
-    end else if (round_hit) begin
+    end else begin
       derive_bank <= round_sibling;
       derive_entry <= round_group_wide[6:0];
-    end else if (merge_read) begin
-      derive_bank <= merge_bank;
-      derive_entry <= merge_entry;
-    end else begin
-      derive_bank <= redo_bank;
-      derive_entry <= redo_tenant;
     end
     derive_round <= round_index;
+  end
+
+  // Merge and redo reads leave the registered port a cycle after they are
+  // decided, so their words arrive two cycles later, and the rates are
+  // derived from the macro outputs in that same cycle, three cycles after the
+  // decision. A merge never meets a window read, and a redo read gives way to
+  // it, so the two never share a stage.
+  logic [2:0] quick_issue;
+  logic [SIB_W-1:0] quick_issue_bank;
+  logic [6:0] quick_issue_entry;
+  logic [2:0] quick_kind;
+  logic [SIB_W-1:0] quick_bank;
+  logic [6:0] quick_entry;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      quick_issue <= DERIVE_NONE;
+      quick_kind <= DERIVE_NONE;
+    end else begin
+      quick_issue <= merge_go ? DERIVE_MERGE : redo_read ? DERIVE_REDO : DERIVE_NONE;
+      quick_kind <= quick_issue;
+    end
+    quick_issue_bank <= merge_read ? merge_bank : redo_bank;
+    quick_issue_entry <= merge_read ? merge_entry : redo_tenant;
+    quick_bank <= quick_issue_bank;
+    quick_entry <= quick_issue_entry;
+  end
+
+  estimator_t quick_word;
+  logic [14:0] quick_group_share;
+  logic quick_group_backlog;
+  logic quick_inverted;
+  logic [15:0] quick_reach;
+  logic [16:0] quick_over;
+  logic [14:0] quick_min;
+
+  // A merge takes the group's share straight from the scratch output. A redo
+  // uses the share it holds, which no later request replaces this early.
+  assign quick_word = est_rdata[bank_of(quick_bank)];
+  assign quick_group_share = (quick_kind == DERIVE_MERGE) ? scr_rdata[SCRATCH_SHARE +: 15] : redo_share;
+  assign quick_group_backlog = (quick_kind == DERIVE_MERGE) ? scr_rdata[SCRATCH_BACKLOG + int'(tenant_index(int'(bank_of(quick_bank))))] : redo_backlog;
+  assign quick_inverted = quick_word.cfg_max < quick_word.cfg_min;
+  assign quick_reach = 16'(quick_word.cfg_min) + 16'(quick_group_share);
+  assign quick_over = 17'(quick_word.cfg_min) + 17'(quick_group_share) - 17'(quick_word.cfg_max);
+
+  always_comb begin
+    if (!quick_group_backlog) begin
+      if (quick_inverted) begin
+        quick_min = (quick_word.ewma < quick_word.cfg_max) ? quick_word.ewma : quick_word.cfg_max;
+      end else begin
+        quick_min = (quick_word.ewma < quick_word.cfg_min) ? quick_word.ewma : quick_word.cfg_min;
+      end
+    end else if (quick_inverted || !quick_over[16]) begin
+      quick_min = quick_word.cfg_max;
+    end else begin
+      quick_min = quick_reach[14:0];
+    end
   end
 
   // the group's accumulated share is read from lane_sum in the cycle after the
@@ -688,16 +765,12 @@ module lane
   logic [14:0] limit_min;
   logic [14:0] limit_max;
   logic [14:0] limit_ewma;
-  logic [14:0] limit_share;
-  logic limit_backlog;
 
   assign derive_word = est_rdata[bank_of(derive_bank)];
 
   always_ff @(posedge clk) begin
     if (clear) begin
       limit_kind <= DERIVE_NONE;
-    end else if (derive_merge) begin
-      limit_kind <= DERIVE_MERGE;
     end else begin
       limit_kind <= derive_kind;
     end
@@ -707,13 +780,6 @@ module lane
     limit_min <= derive_word.cfg_min;
     limit_max <= derive_word.cfg_max;
     limit_ewma <= derive_word.ewma;
-    if (derive_merge) begin
-      limit_share <= scr_rdata[SCRATCH_SHARE +: 15];
-      limit_backlog <= scr_rdata[SCRATCH_BACKLOG + int'(tenant_index(int'(bank_of(derive_bank))))];
-    end else begin
-      limit_share <= redo_share;
-      limit_backlog <= redo_backlog;
-    end
   end
 
   // With G = min(cfg_min, cfg_max), a guarantee below the maximum leaves the
@@ -776,13 +842,8 @@ module lane
   logic [SIB-1:0] alloc_group_backlog;
 
   always_comb begin
-    if (limit_kind == DERIVE_FINAL) begin
-      alloc_share = share_held;
-      alloc_backlog = slot_backlog[limit_entry[2:0]][bank_of(limit_bank)];
-    end else begin
-      alloc_share = limit_share;
-      alloc_backlog = limit_backlog;
-    end
+    alloc_share = share_held;
+    alloc_backlog = slot_backlog[limit_entry[2:0]][bank_of(limit_bank)];
     alloc_reach = 16'(limit_min) + 16'(alloc_share);
     alloc_over = 17'(limit_min) + 17'(alloc_share) - 17'(limit_max);
     if (!alloc_backlog) begin
@@ -809,13 +870,22 @@ module lane
   always_ff @(posedge clk) begin
     if (clear) begin
       rates_kind <= DERIVE_NONE;
+    end else if (quick_kind != DERIVE_NONE) begin
+      rates_kind <= quick_kind;
     end else begin
       rates_kind <= (limit_kind == DERIVE_ROUND) ? DERIVE_NONE : limit_kind;
     end
-    rates_bank <= limit_bank;
-    rates_entry <= limit_entry;
-    rates_min <= alloc_next;
-    rates_max <= limit_max;
+    if (quick_kind != DERIVE_NONE) begin
+      rates_bank <= quick_bank;
+      rates_entry <= quick_entry;
+      rates_min <= quick_min;
+      rates_max <= quick_word.cfg_max;
+    end else begin
+      rates_bank <= limit_bank;
+      rates_entry <= limit_entry;
+      rates_min <= alloc_next;
+      rates_max <= limit_max;
+    end
     rates_known <= slot_min_known[limit_entry[2:0]][bank_of(limit_bank)];
     rates_min_seen <= slot_min_seen[limit_entry[2:0]][bank_of(limit_bank)];
     if (limit_kind == DERIVE_FINAL && limit_bank == SIB_W'(SIB - 1)) begin
@@ -1130,50 +1200,96 @@ module lane
     end
   end
 
-  // Estimator ports. Apart from the initialization the sources never meet on
-  // one bank: the window's reads and write-back take fixed offsets, limit
-  // accesses and merges come only outside the window, and a merge or a redo
-  // read gives way to a limit access. The port is therefore an AND-OR of the
-  // sources, which keeps it two gates deep.
+  // Estimator ports, registered so that each macro input comes from a flop.
+  // Every source is decided a cycle ahead of its port cycle: the window reads
+  // from the sequencer, the limit read from the request accepted upstream,
+  // and the write-backs from their last stage. Merge and redo reads take the
+  // port a cycle after their decision. Apart from the initialization, which
+  // writes zeros everywhere, at most one bank of the lane is accessed in a
+  // cycle, so the banks share one address and one data register.
+  logic use_step;
+  logic use_write;
+  logic use_final;
+  logic use_round;
+  logic use_config;
+  logic use_limit;
+  logic use_merge;
+  logic use_redo;
+  logic [SIB_W-1:0] port_bank;
+  logic [SIB-1:0] port_select;
+  logic [6:0] port_address;
+  estimator_t port_data;
+  estimator_t step_word_out;
+
+  assign use_step = !init_active && running && step_next;
+  assign use_write = !init_active && step_phase == 3'd5;
+  assign use_final = !init_active && running && final_next;
+  assign use_round = !init_active && running && round_next;
+  assign use_config = !init_active && config_write_now;
+  assign use_limit = !init_active && lim_early_valid;
+  assign use_merge = !init_active && merge_read;
+  assign use_redo = !init_active && redo_read;
+
+  always_comb begin
+    step_word_out.missed = step_missed_next;
+    step_word_out.ewma = step_ewma_next;
+    step_word_out.cfg_max = step_cfg_max;
+    step_word_out.cfg_min = step_cfg_min;
+    step_word_out.last_count = step_last_count;
+    port_bank = ({SIB_W{use_step}} & step_sibling_next)
+              | ({SIB_W{use_write}} & step_bank)
+              | ({SIB_W{use_final}} & final_sibling_next)
+              | ({SIB_W{use_round}} & round_sibling_next)
+              | ({SIB_W{use_config}} & config_bank)
+              | ({SIB_W{use_limit}} & SIB_W'(lim_early_sibling))
+              | ({SIB_W{use_merge}} & merge_bank)
+              | ({SIB_W{use_redo}} & redo_bank);
+    for (int j = 0; j < SIB; j++) begin
+      port_select[j] = init_active || (bank_of(port_bank) == SIB_W'(j) && (use_step || use_write || use_final || use_round || use_config || use_limit || use_merge || use_redo));
+    end
+    port_address = ({7{init_active}} & init_address)
+                 | ({7{use_step}} & step_group_next)
+                 | ({7{use_write}} & step_group)
+                 | ({7{use_final}} & final_group_next)
+                 | ({7{use_round}} & round_group_next)
+                 | ({7{use_config}} & config_index)
+                 | ({7{use_limit}} & lim_early_entry)
+                 | ({7{use_merge}} & merge_entry)
+                 | ({7{use_redo}} & redo_tenant);
+    port_data = ({64{use_write}} & step_word_out) | ({64{use_config}} & config_new_word);
+  end
+
+  logic [6:0] port_address_reg;
+  estimator_t port_data_reg;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      est_ce <= '0;
+      est_we <= '0;
+    end else begin
+      est_ce <= port_select;
+      est_we <= port_select & {SIB{init_active || use_write || use_config}};
+    end
+    port_address_reg <= port_address;
+    port_data_reg <= port_data;
+  end
+
   always_comb begin
     for (int j = 0; j < SIB; j++) begin
-      logic use_step;
-      logic use_write;
-      logic use_final;
-      logic use_round;
-      logic use_config;
-      logic use_limit;
-      logic use_merge;
-      logic use_redo;
-      estimator_t step_word_out;
-      use_step = !init_active && step_hit && step_sibling == SIB_W'(j);
-      use_write = !init_active && step_phase == 3'd6 && step_bank == SIB_W'(j);
-      use_final = !init_active && final_hit && final_sibling == SIB_W'(j);
-      use_round = !init_active && round_hit && round_sibling == SIB_W'(j);
-      use_config = !init_active && config_write_now && config_bank == SIB_W'(j);
-      use_limit = !init_active && lim_valid && lim_sibling == 2'(j);
-      use_merge = !init_active && merge_read && merge_bank == SIB_W'(j);
-      use_redo = !init_active && redo_read && redo_bank == SIB_W'(j);
-      step_word_out.missed = step_missed_next;
-      step_word_out.ewma = step_ewma;
-      step_word_out.cfg_max = step_cfg_max;
-      step_word_out.cfg_min = step_cfg_min;
-      step_word_out.last_count = step_last_count;
-      est_ce[j] = init_active || use_step || use_write || use_final || use_round || use_config || use_limit || use_merge || use_redo;
-      est_we[j] = init_active || use_write || use_config;
-      est_addr[j] = ({7{init_active}} & init_address)
-                  | ({7{use_step}} & step_group_wide[6:0])
-                  | ({7{use_write}} & step_group)
-                  | ({7{use_final}} & final_group_wide[6:0])
-                  | ({7{use_round}} & round_group_wide[6:0])
-                  | ({7{use_config}} & config_index)
-                  | ({7{use_limit}} & lim_entry)
-                  | ({7{use_merge}} & merge_entry)
-                  | ({7{use_redo}} & redo_tenant);
-      est_wdata[j] = ({64{use_write}} & step_word_out) | ({64{use_config}} & config_new_word);
+      est_addr[j] = port_address_reg;
+      est_wdata[j] = port_data_reg;
     end
   end
 
-  assign lim_busy = config_read_valid || |(staged_valid & staged_config);
+  // The busy flag is a flop that covers the access and the staged rewrite of a
+  // limit write. It stays up a cycle after them, which only delays the next
+  // request.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      lim_busy <= 1'b0;
+    end else begin
+      lim_busy <= lim_valid || config_read_valid || |(staged_valid & staged_config);
+    end
+  end
 
 endmodule

@@ -129,16 +129,26 @@ module rebalance
   logic [31:0] engine_lim_rsp_data;
   logic lim_accept;
 
-  assign lim_req_ready = init_done && !rebalance_active && !lim_forward && !(|lane_lim_busy) && !engine_lim_busy;
+  // Requests are taken from the cycle after init_done, from a local flop, which
+  // keeps the wide AND of the units' init_done off the ready output.
+  logic lim_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lim_open <= 1'b0;
+    end else begin
+      lim_open <= init_done && !init_start;
+    end
+  end
+
+  assign lim_req_ready = lim_open && !rebalance_active && !lim_forward && !(|lane_lim_busy) && !engine_lim_busy;
   assign lim_accept = lim_req_valid && lim_req_ready;
 
   always_ff @(posedge clk) begin
     if (rst || init_start) begin
       lim_forward <= 1'b0;
-      lim_unmapped_rsp <= 1'b0;
     end else begin
       lim_forward <= lim_accept;
-      lim_unmapped_rsp <= lim_forward && !lim_forward_write && !lim_forward_tenant && !lim_forward_group && !lim_forward_class;
     end
     if (lim_accept) begin
       lim_forward_write <= lim_req_write;
@@ -151,15 +161,22 @@ module rebalance
     end
   end
 
-  always_comb begin
-    lim_rsp_valid = lim_unmapped_rsp || engine_lim_rsp_valid;
-    lim_rsp_data = engine_lim_rsp_valid ? engine_lim_rsp_data : 32'd0;
+  // The responses of the lanes and the group engine are zero outside their
+  // cycle, so they are ORed and registered here.
+  assign lim_unmapped_rsp = lim_forward && !lim_forward_write && !lim_forward_tenant && !lim_forward_group && !lim_forward_class;
+
+  always_ff @(posedge clk) begin
+    logic [31:0] data;
+    data = engine_lim_rsp_data;
     for (int l = 0; l < LANES; l++) begin
-      if (lane_lim_rsp_valid[l]) begin
-        lim_rsp_valid = 1'b1;
-        lim_rsp_data = lane_lim_rsp_data[l];
-      end
+      data = data | lane_lim_rsp_data[l];
     end
+    if (rst || init_start) begin
+      lim_rsp_valid <= 1'b0;
+    end else begin
+      lim_rsp_valid <= lim_unmapped_rsp || engine_lim_rsp_valid || |lane_lim_rsp_valid;
+    end
+    lim_rsp_data <= data;
   end
 
   // lanes
@@ -209,6 +226,7 @@ module rebalance
     estimator_t [SIB-1:0] est_rdata_lane;
     logic lim_valid_lane;
     logic [2:0] lim_bank;
+    logic lim_early_lane;
 
     // lane l owns banks l, l + LANES and so on
     for (genvar j = 0; j < SIB; j++) begin : g_bank
@@ -235,6 +253,9 @@ module rebalance
 
     assign lim_bank = lim_forward_index[2:0];
     assign lim_valid_lane = lim_forward && lim_forward_tenant && 32'(lim_bank) % LANES == l;
+
+    // the same request a cycle earlier, so the lane can register its read
+    assign lim_early_lane = lim_accept && !lim_req_addr[12] && 32'(lim_req_addr[4:2]) % LANES == l;
 
     lane #(
       .LANES(LANES),
@@ -275,6 +296,9 @@ module rebalance
       .scr_rsp_valid(lane_scr_rsp_valid[l]),
       .scr_merge_open(scr_merge_open),
       .scr_rdata(scratch_rdata),
+      .lim_early_valid(lim_early_lane),
+      .lim_early_sibling(2'(32'(lim_req_addr[4:2]) / LANES)),
+      .lim_early_entry(lim_req_addr[11:5]),
       .lim_valid(lim_valid_lane),
       .lim_write(lim_forward_write),
       .lim_sibling(2'(32'(lim_bank) / LANES)),
@@ -381,6 +405,8 @@ module rebalance
     .cls_rate_node(cls_rate_node),
     .cls_min_rate(cls_min_rate),
     .cls_max_rate(cls_max_rate),
+    .lim_early_valid(lim_accept && lim_req_addr[12:9] == 4'b1000),
+    .lim_early_index(lim_req_addr[8:2]),
     .lim_valid(lim_forward && (lim_forward_group || lim_forward_class)),
     .lim_write(lim_forward_write),
     .lim_class(lim_forward_class),
