@@ -1,7 +1,7 @@
 module rrb
   import rrb_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 2
 ) (
   input  logic clk,
   input  logic rst_n,
