@@ -33,6 +33,16 @@ module elig_queue
   localparam int GROUP_BLOCK = TENANTS / 16;
   localparam int CLASS_BLOCK = (TENANTS + GROUPS) / 16;
 
+  function automatic logic several(input logic [15:0] bits);
+    logic [3:0] any;
+    logic [3:0] pair;
+    for (int g = 0; g < 4; g++) begin
+      any[g] = (bits[4*g +: 4] != 4'b0000);
+      pair[g] = ((bits[4*g +: 4] & (bits[4*g +: 4] - 4'd1)) != 4'b0000);
+    end
+    return (pair != 4'b0000) || ((any & (any - 4'd1)) != 4'b0000);
+  endfunction
+
   function automatic logic [15:0] word(input logic [10:0] node, input logic [1:0] state, input logic [1:0] cause);
     logic [1:0] level;
     logic [9:0] id;
@@ -62,7 +72,25 @@ module elig_queue
 
   assign clear = rst || (enable && !enable_q);
 
-  // changes arriving this cycle, by source
+  // wake-ups come straight from the wake logic, so they are taken a cycle late; a group change in the cycle
+  // of the wake-up still wins over it, and so does one in the cycle after
+  logic [7:0] wake_valid_q;
+  logic [3:0] wake_class_q;
+  logic [7:0][1:0] wake_state_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      wake_valid_q[i] <= wake_valid[i] && !(grp_chg_valid && (grp_chg_entry == {wake_class, 3'(i)}));
+    end
+    wake_class_q <= wake_class;
+    wake_state_q <= wake_state;
+    if (rst) begin
+      wake_valid_q <= '0;
+    end
+  end
+
+  // changes arriving this cycle, by source; they are stored while the queue is disabled too, since the clear
+  // at enable overwrites every node and block flag before a word can leave
   logic [SOURCES-1:0] source_valid;
   logic [SOURCES-1:0][15:0] source_word;
 
@@ -70,8 +98,8 @@ module elig_queue
     source_valid[0] = grp_chg_valid;
     source_word[0] = word({4'b1000, grp_chg_entry}, grp_chg_state, grp_chg_cause);
     for (int i = 0; i < 8; i++) begin
-      source_valid[WAKE_BASE+i] = wake_valid[i] && !(grp_chg_valid && (grp_chg_entry == {wake_class, 3'(i)}));
-      source_word[WAKE_BASE+i] = word({4'b1000, wake_class, 3'(i)}, wake_state[i], CAUSE_REFILL);
+      source_valid[WAKE_BASE+i] = wake_valid_q[i] && !(grp_chg_valid && (grp_chg_entry == {wake_class_q, 3'(i)}));
+      source_word[WAKE_BASE+i] = word({4'b1000, wake_class_q, 3'(i)}, wake_state_q[i], CAUSE_REFILL);
     end
     for (int b = 0; b < 8; b++) begin
       source_valid[TENANT_BASE+b] = ten_chg_valid[b];
@@ -81,7 +109,6 @@ module elig_queue
       source_valid[CLASS_BASE+n] = cls_chg_valid[n];
       source_word[CLASS_BASE+n] = word(11'(NODES - CLASSES + n), cls_chg_state[n], cls_chg_cause[n]);
     end
-    source_valid = enable_q ? source_valid : '0;
   end
 
   // output register and one more word, used only by the second of two changes that go straight through together
@@ -114,6 +141,7 @@ module elig_queue
   logic pick_valid;
   logic [SOURCES-1:0] first;
   logic [SOURCES-1:0] second;
+  logic bypass_open;
   logic [SOURCES-1:0] bypass;
   logic bypass_any;
   logic [15:0] first_word;
@@ -124,11 +152,9 @@ module elig_queue
   always_comb begin
     first = source_valid & (~source_valid + SOURCES'(1));
     second = (source_valid & ~first) & (~(source_valid & ~first) + SOURCES'(1));
-    bypass = '0;
-    if (queue_empty && enable_q && space) begin
-      bypass = first | second;
-    end
-    bypass_any = queue_empty && enable_q && space && (source_valid != '0);
+    bypass_open = queue_empty && enable_q && space;
+    bypass = bypass_open ? (first | second) : '0;
+    bypass_any = bypass_open && (source_valid != '0);
     first_word = '0;
     second_word = '0;
     for (int s = 0; s < SOURCES; s++) begin
@@ -146,34 +172,40 @@ module elig_queue
   // every such block may have a falling word
   logic [BLOCKS-1:0] block_hit;
   logic [BLOCKS-1:0] block_hit_low;
-  logic [SOURCES-1:0] queued;
   logic [SOURCES-1:0] low;
-  logic [7:0][GROUP_BLOCK-1:0] tenant_block;
-  logic [7:0] group_block;
-  logic [7:0] wake_block;
+  logic [1:0][SOURCES-1:0] queued;
+  logic [1:0][BLOCKS-1:0] queued_hit;
+  logic [1:0][BLOCKS-1:0] queued_hit_low;
 
+  // both outcomes of the bypass are found first, and the late bypass decision only selects one
   always_comb begin
-    queued = source_valid & ~bypass;
     low[0] = (grp_chg_state != 2'b11);
     for (int i = 0; i < 8; i++) begin
-      low[WAKE_BASE+i] = (wake_state[i] != 2'b11);
+      low[WAKE_BASE+i] = (wake_state_q[i] != 2'b11);
       low[TENANT_BASE+i] = (ten_chg_state[i] != 2'b11);
     end
     for (int n = 0; n < CLASSES; n++) begin
       low[CLASS_BASE+n] = (cls_chg_state[n] != 2'b11);
     end
-    for (int b = 0; b < 8; b++) begin
-      tenant_block[b] = queued[TENANT_BASE+b] ? (GROUP_BLOCK'(1) << ten_chg_entry[b][6:1]) : '0;
+    queued[0] = source_valid;
+    queued[1] = source_valid & ~(first | second);
+    for (int k = 0; k < 2; k++) begin
+      logic [7:0] group_block;
+      logic [7:0] wake_block;
+      queued_hit[k] = '0;
+      for (int b = 0; b < 8; b++) begin
+        if (queued[k][TENANT_BASE+b]) begin
+          queued_hit[k][GROUP_BLOCK-1:0] = queued_hit[k][GROUP_BLOCK-1:0] | (GROUP_BLOCK'(1) << ten_chg_entry[b][6:1]);
+        end
+      end
+      group_block = queued[k][0] ? (8'd1 << grp_chg_entry[6:4]) : 8'd0;
+      wake_block = (queued[k][WAKE_BASE +: 8] != '0) ? (8'd1 << wake_class_q[3:1]) : 8'd0;
+      queued_hit[k][CLASS_BLOCK-1:GROUP_BLOCK] = group_block | wake_block;
+      queued_hit[k][CLASS_BLOCK] = (queued[k][CLASS_BASE +: CLASSES] != '0);
+      queued_hit_low[k] = ((queued[k] & low) != '0) ? queued_hit[k] : '0;
     end
-    group_block = queued[0] ? (8'd1 << grp_chg_entry[6:4]) : 8'd0;
-    wake_block = (queued[WAKE_BASE +: 8] != '0) ? (8'd1 << wake_class[3:1]) : 8'd0;
-    block_hit[GROUP_BLOCK-1:0] = '0;
-    for (int b = 0; b < 8; b++) begin
-      block_hit[GROUP_BLOCK-1:0] = block_hit[GROUP_BLOCK-1:0] | tenant_block[b];
-    end
-    block_hit[CLASS_BLOCK-1:GROUP_BLOCK] = group_block | wake_block;
-    block_hit[CLASS_BLOCK] = (queued[CLASS_BASE +: CLASSES] != '0);
-    block_hit_low = ((queued & low) != '0) ? block_hit : '0;
+    block_hit = bypass_open ? queued_hit[1] : queued_hit[0];
+    block_hit_low = bypass_open ? queued_hit_low[1] : queued_hit_low[0];
   end
 
   // stage B: the next block, falling words first, never the block being drained
@@ -215,17 +247,18 @@ module elig_queue
 
   // stage C: pick within the selected block
   logic [BLOCKS-1:0] pick_block;
-  logic [6:0] pick_block_index;
+  logic pick_same_block;
   logic [15:0] pick_position;
   logic pick_falling;
   logic send;
   logic [15:0] in_flight;
-  logic [15:0] sending;
+  // the selected block's nodes, held in a register that follows the node storage
   logic [15:0][1:0] row_latest;
   logic [15:0][1:0] row_sent;
   logic [15:0][1:0] row_cause;
-  logic [15:0] row_pending;
   logic [15:0] row_falling;
+  logic pending_left;
+  logic falling_left;
   logic [15:0] row_hit;
   logic falling_elsewhere;
   logic [15:0] pick;
@@ -240,20 +273,12 @@ module elig_queue
   logic [1:0][15:0] choice_pending;
   logic [1:0][15:0] choice_falling;
   logic [1:0] choice_stay;
+  logic [1:0] choice_pending_left;
+  logic [1:0] choice_falling_left;
 
   always_comb begin
-    row_latest = '0;
-    row_sent = '0;
-    row_cause = '0;
-    for (int b = 0; b < BLOCKS; b++) begin
-      for (int i = 0; i < 16; i++) begin
-        row_latest[i] = row_latest[i] | (selected[b] ? latest[16*b+i] : 2'b00);
-        row_sent[i] = row_sent[i] | (selected[b] ? sent[16*b+i] : 2'b00);
-        row_cause[i] = row_cause[i] | (selected[b] ? cause[16*b+i] : 2'b00);
-      end
-    end
-    in_flight = (pick_valid && (pick_block_index == selected_index)) ? pick_position : 16'h0000;
-    falling_elsewhere = (|(block_falling & ~selected)) || (pick_valid && pick_falling && (pick_block_index != selected_index));
+    in_flight = (pick_valid && pick_same_block) ? pick_position : 16'h0000;
+    falling_elsewhere = (|(block_falling & ~selected)) || (pick_valid && pick_falling && !pick_same_block);
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < 16; i++) begin
         choice_pending[k][i] = (row_latest[i] != row_sent[i]) && !(k == 1 && in_flight[i]);
@@ -266,13 +291,17 @@ module elig_queue
       end else begin
         choice[k] = '0;
       end
-      choice_stay[k] = ((choice_pending[k] & ~choice[k]) != '0) && !(candidate_falling && (choice_falling[k] == '0));
+
+      // words left in the block after the pick, found without waiting for the pick itself
+      choice_falling_left[k] = several(choice_falling[k]);
+      choice_pending_left[k] = several(choice_pending[k]) || ((choice_pending[k] != '0) && (choice_falling[k] == '0) && falling_elsewhere);
+      choice_stay[k] = choice_pending_left[k] && !(candidate_falling && (choice_falling[k] == '0));
     end
     pick = send ? choice[1] : choice[0];
-    row_pending = send ? choice_pending[1] : choice_pending[0];
+    pending_left = send ? choice_pending_left[1] : choice_pending_left[0];
+    falling_left = send ? choice_falling_left[1] : choice_falling_left[0];
     row_falling = send ? choice_falling[1] : choice_falling[0];
     stay = send ? choice_stay[1] : choice_stay[0];
-    sending = send ? in_flight : 16'h0000;
     pick_index = '0;
     pick_latest = '0;
     pick_cause = '0;
@@ -291,7 +320,7 @@ module elig_queue
       if (selected_index < 7'(GROUP_BLOCK)) begin
         row_hit[i] = source_valid[TENANT_BASE+i%8] && (ten_chg_entry[i%8] == {selected_index[5:0], 1'(i / 8)});
       end else if (selected_index < 7'(CLASS_BLOCK)) begin
-        row_hit[i] = (source_valid[0] && (grp_chg_entry == group)) || (source_valid[WAKE_BASE+i%8] && (wake_class == group[6:3]));
+        row_hit[i] = (source_valid[0] && (grp_chg_entry == group)) || (source_valid[WAKE_BASE+i%8] && (wake_class_q == group[6:3]));
       end else begin
         row_hit[i] = source_valid[CLASS_BASE+i];
       end
@@ -314,13 +343,13 @@ module elig_queue
   // a pick that could not leave outside the selected block
   logic pick_failed;
 
-  assign pick_failed = pick_valid && !send && (pick_block_index != selected_index);
+  assign pick_failed = pick_valid && !send && !pick_same_block;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BLOCKS; b++) begin
       if (selected[b]) begin
-        block_pending[b] <= ((row_pending & ~pick & ~sending) != '0) || block_hit[b] || (pick_failed && pick_block[b]);
-        block_falling[b] <= ((row_falling & ~pick & ~sending) != '0) || block_hit_low[b] || (pick_failed && pick_falling && pick_block[b]);
+        block_pending[b] <= pending_left || block_hit[b] || (pick_failed && pick_block[b]);
+        block_falling[b] <= falling_left || block_hit_low[b] || (pick_failed && pick_falling && pick_block[b]);
       end else begin
         block_pending[b] <= block_pending[b] || block_hit[b] || (pick_failed && pick_block[b]);
         block_falling[b] <= block_falling[b] || block_hit_low[b] || (pick_failed && pick_falling && pick_block[b]);
@@ -339,7 +368,7 @@ module elig_queue
   always_ff @(posedge clk) begin
     pick_valid <= (pick != '0) && enable_q;
     pick_block <= selected;
-    pick_block_index <= selected_index;
+    pick_same_block <= stay || (candidate_index == selected_index);
     pick_position <= pick;
     pick_falling <= (row_falling != '0);
     pick_word <= word({selected_index, pick_index}, pick_latest, pick_cause);
@@ -388,7 +417,10 @@ module elig_queue
   end
 
   // write data shared by all nodes of a source; the clear values ride on the same wires, so that each
-  // node needs only its clock gates
+  // node needs only its enables
+  logic [SOURCES-1:0][1:0] source_state;
+  logic [SOURCES-1:0][1:0] source_cause;
+  logic [SOURCES-1:0][1:0] source_sent;
   logic [SOURCES-1:0][1:0] latest_bus;
   logic [SOURCES-1:0][1:0] cause_bus;
   logic [SOURCES-1:0][1:0] sent_bus;
@@ -402,7 +434,7 @@ module elig_queue
         state = grp_chg_state;
         reason = grp_chg_cause;
       end else if (s < TENANT_BASE) begin
-        state = wake_state[s-WAKE_BASE];
+        state = wake_state_q[s-WAKE_BASE];
         reason = CAUSE_REFILL;
       end else if (s < CLASS_BASE) begin
         state = ten_chg_state[s-TENANT_BASE];
@@ -411,20 +443,100 @@ module elig_queue
         state = cls_chg_state[s-CLASS_BASE];
         reason = cls_chg_cause[s-CLASS_BASE];
       end
+      source_state[s] = state;
+      source_cause[s] = reason;
+      source_sent[s] = bypass_any ? state : pick_word[3:2];
       latest_bus[s] = clear ? 2'b11 : state;
       cause_bus[s] = clear ? CAUSE_CONFIG : reason;
-      if (clear) begin
-        sent_bus[s] = 2'b00;
-      end else if (bypass_any) begin
-        sent_bus[s] = state;
-      end else begin
-        sent_bus[s] = pick_word[3:2];
-      end
+      sent_bus[s] = clear ? 2'b00 : source_sent[s];
     end
     block_send = send ? pick_block : '0;
   end
 
-  // node storage, latest state and cause behind one clock gate, the state last sent behind another
+  // row register: the next selected block is read a cycle ahead from the candidate, and the writes of this
+  // cycle to the block kept or taken are applied to the row as they are to the node storage
+  logic [BLOCKS-1:0] next_row_block [2];
+  logic [6:0] next_row_index [2];
+  logic [1:0][15:0][1:0] next_row_latest;
+  logic [1:0][15:0][1:0] next_row_sent;
+  logic [1:0][15:0][1:0] next_row_cause;
+
+  always_comb begin
+    next_row_block[0] = selected;
+    next_row_index[0] = selected_index;
+    next_row_block[1] = candidate;
+    next_row_index[1] = candidate_index;
+    next_row_latest[0] = row_latest;
+    next_row_sent[0] = row_sent;
+    next_row_cause[0] = row_cause;
+    next_row_latest[1] = '0;
+    next_row_sent[1] = '0;
+    next_row_cause[1] = '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        next_row_latest[1][i] = next_row_latest[1][i] | (candidate[b] ? latest[16*b+i] : 2'b00);
+        next_row_sent[1][i] = next_row_sent[1][i] | (candidate[b] ? sent[16*b+i] : 2'b00);
+        next_row_cause[1][i] = next_row_cause[1][i] | (candidate[b] ? cause[16*b+i] : 2'b00);
+      end
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      logic [6:0] index;
+      logic present;
+      logic sent_by_pick;
+      index = next_row_index[k];
+      present = (next_row_block[k] != '0);
+      sent_by_pick = send && ((pick_block & next_row_block[k]) != '0);
+      for (int i = 0; i < 16; i++) begin
+        logic direct;
+        logic woken;
+        logic hit;
+        logic passed;
+        int source;
+        if (index < 7'(GROUP_BLOCK)) begin
+          source = TENANT_BASE + i % 8;
+          hit = source_valid[source] && (ten_chg_entry[i%8] == {index[5:0], 1'(i / 8)});
+          passed = hit && bypass[source];
+        end else if (index < 7'(CLASS_BLOCK)) begin
+          direct = source_valid[0] && (grp_chg_entry == {index[2:0], 4'(i)});
+          woken = source_valid[WAKE_BASE+i%8] && (wake_class_q == {index[2:0], 1'(i / 8)});
+          source = direct ? 0 : WAKE_BASE + i % 8;
+          hit = direct || woken;
+          passed = (direct && bypass[0]) || (woken && bypass[WAKE_BASE+i%8]);
+        end else begin
+          source = CLASS_BASE + i;
+          hit = source_valid[source];
+          passed = hit && bypass[source];
+        end
+        if (present && hit) begin
+          next_row_latest[k][i] = source_state[source];
+          next_row_cause[k][i] = source_cause[source];
+        end
+        if (present && (passed || (sent_by_pick && pick_position[i]))) begin
+          next_row_sent[k][i] = source_sent[source];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stay) begin
+      row_latest <= next_row_latest[0];
+      row_sent <= next_row_sent[0];
+      row_cause <= next_row_cause[0];
+    end else begin
+      row_latest <= next_row_latest[1];
+      row_sent <= next_row_sent[1];
+      row_cause <= next_row_cause[1];
+    end
+    if (clear) begin
+      row_latest <= '0;
+      row_sent <= '0;
+      row_cause <= '0;
+    end
+  end
+
+  // node storage, latest state and cause behind one enable, the state last sent behind another
   for (genvar n = 0; n < NODES; n++) begin : g_node
     logic hit;
     logic passed;
@@ -442,7 +554,7 @@ module elig_queue
       logic direct;
       logic woken;
       assign direct = source_valid[0] && (grp_chg_entry == 7'(n - TENANTS));
-      assign woken = source_valid[WAKE_BASE+n%8] && (wake_class == 4'((n - TENANTS) / 8));
+      assign woken = source_valid[WAKE_BASE+n%8] && (wake_class_q == 4'((n - TENANTS) / 8));
       assign hit = direct || woken;
       assign passed = (direct && bypass[0]) || (woken && bypass[WAKE_BASE+n%8]);
       assign latest_in = direct ? latest_bus[0] : latest_bus[WAKE_BASE+n%8];
