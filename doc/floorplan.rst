@@ -1,0 +1,298 @@
+Floorplan and power
+-------------------
+
+``rrb`` is laid out as one rectangle of standard-cell rows, 1.5 times as wide as
+it is tall. The 28 macros stand in two rows along the north edge, the ports sit
+on the edges that face their partners in the NIC, and the supply enters from
+VDD and VSS bumps above the block through a mesh on M8 and M9. Signals and
+clocks are routed on M2 to M7 only. The layout scripts find every macro, port
+and flop by its master and instance name, so the same rules place any netlist
+of the design.
+
+The figures in this section come from the layout run of the netlist
+synthesized at ``LANES`` = 8 with 163,842 cells and 38,661 registers (sha256
+593b2cd7), called the reference run below. The specification planned about 11,500 um2 of
+standard cells for this design, and so a core of about 220 by 147 um. The
+reference netlist holds 24,724 um2 of cells, and its outline is larger in
+proportion.
+
+Outline
+~~~~~~~
+
+The core is sized so that the standard cells and the macros of the
+synthesized netlist fill 62% of it, before the scan flops, the clock tree and
+timing repair add their area. For a core area ``A``, the height is the whole
+number of rows nearest to ``sqrt(A / 1.5)`` and the width the whole number of
+sites nearest to ``A`` over that height. The die adds 2.16 um, eight rows, on
+every side.
+
+.. list-table:: Outline of the reference run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard-cell area of the netlist
+     - 24,724 um2
+   * - Macro area, 18 fakeregfile_128x64 and 10 fakeram7_128x64
+     - 8,668 um2
+   * - Core
+     - 284.148 x 189.540 um, 702 rows of 5,262 sites
+   * - Die
+     - 288.468 x 193.860 um
+   * - Utilization, synthesized cells and macros
+     - 62.0%
+   * - Utilization after placement, scan flops and repair
+     - 70%
+   * - Utilization after the clock tree, routing and repair
+     - 72%
+
+Macro rows
+~~~~~~~~~~
+
+The core is cut into nine columns of equal width. The north row holds one
+pair of fakeregfile_128x64 macros in each column, flush with the north edge of
+the core: the eight tenant banks from bank 0 in the west to bank 7 in the
+east, and the group memory in the middle column. The two macros of a pair are
+mirrored so that their pins, which the views place on one side edge on M4,
+face each other across a channel.
+
+The second row holds the eight fakeram7_128x64 estimators, each in the column
+of its bank, and ``u_group_limits`` in the middle column with ``u_scratch``
+below it. The band between the two rows, 36% of the core height, is meant for
+the rebalance lanes, each between its bank pair and its estimator. The lanes
+are not fenced into their columns, since a trial that held each lane to its
+column left nearly 30% of the die over its routing capacity and lost about 110 ps
+of setup at placement. The ring station and ``cfg`` are held by a region of
+60 by 30 um at the east edge beside the ring pins, and the TAP and MBIST by one
+of the same size in the middle of the south edge. Other cells may use these
+regions too.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Macros
+     - Row and column
+     - Orientation
+   * - ``g_bank[b].u_bucket_lo``
+     - north, column ``b`` for ``b`` < 4, else ``b + 1``, west half
+     - MY, pins to the east
+   * - ``g_bank[b].u_bucket_hi``
+     - north, same column, east half
+     - R0, pins to the west
+   * - ``u_group_lo``, ``u_group_hi``
+     - north, column 4
+     - MY and R0
+   * - ``g_bank[b].u_estimator``
+     - second, column of bank ``b``, east part
+     - R0, pins to the west
+   * - ``u_group_limits``
+     - second, column 4
+     - R0
+   * - ``u_scratch``
+     - under ``u_group_limits``
+     - R0
+
+Each macro stands with its pins on the M4 tracks, and is moved by up to some
+tens of nanometres toward its channel so that no M3 or M5 track runs between
+1 and 13 nm inside its pin edge. At such offsets the router's vias on the pins
+came within spacing of the macro's own supply stripes on M4, and routing
+trials left hundreds of spacing faults at the pin edges of those macros. Pairs
+in neighbouring columns stand 0.54 um apart at their backs, so that such a
+move never brings two obstructions closer than their spacing.
+
+Channels and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+No standard cell is placed within 1.0 um of a macro's side or 1.08 um of its
+top or bottom, which leaves the M4 pins room to leave their macro. The rest of
+each channel holds placement rows with taps, so that the read data registers
+and the hold buffers of the macro inputs sit beside the pins. A
+fakeregfile_128x64 has 144 inputs, and five hold buffers of 0.073 um2 for each
+take 53 um2, against the 480 um2 of a pair channel.
+
+.. list-table:: Channels of the reference run
+   :header-rows: 1
+
+   * - Channel
+     - Width
+   * - Between the macros of a pair, north row
+     - 14.28 um
+   * - West of each macro, second row
+     - 14.55 um
+   * - Between the backs of neighbouring pairs
+     - 0.54 um, no rows
+
+Taps (TAPCELL_ASAP7_75t_R) stand every 25 um in each row, alternating between
+rows, with one at each end of every row piece, in the channels too. This
+keeps every cell within the 30 um of the ASAP7 rule.
+
+Pins
+~~~~
+
+Horizontal edges carry their pins on M5 and vertical edges on M4.
+
+.. list-table:: Pin placement
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place
+   * - North
+     - ``deq_*``, ``bklg_*``, ``elig_*``
+     - centred on the group pair, over 40% of the edge
+   * - East
+     - ``ring_*``
+     - from 8% of the edge's height up to 40% of it or the foot of the second
+       row, whichever is lower
+   * - South
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``scan_en``
+     - the middle 20% of the edge
+   * - South
+     - ``scan_in[i]``, ``scan_out[i]``
+     - in pairs at even spacing along the edge, in order of ``i``
+   * - Southwest corner
+     - ``clk``, ``rst_n``
+     - 3 and 6 um from the corner on the south edge
+
+Power grid
+~~~~~~~~~~
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch of each rail
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps, also over the macros to their M4 supply pins
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - straps
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - straps
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - mesh under the bumps, and the block's supply pins on M9
+     - 1.6 um
+     - 6.0 um
+
+Vias between M6 and M7 are placed at a cut pitch of 0.34 by 0.08 um and those
+between M8 and M9 at 0.114 um, since the tool's default arrays break the
+spacing rules of the ASAP7 deck on those cut layers.
+
+The bumps are 16 um pads. Each rail has its bumps on a 50 um square pitch, and
+the VSS array is offset from the VDD array by 25 um in x and in y. The rows are
+counted down from the north edge, where the macro row and the densest logic
+draw most current, and the top row is VDD. The reference die carries 24 VDD
+and 20 VSS bumps. The feed points of each bump are the M9 straps of its rail
+under the pad.
+
+The static drop was computed at the typical corner with the activity that the
+timer assumes for every input (0.1 toggles a cycle) and the macros' own power
+tables, with the bumps as sources. That gives the power in the table, which
+the workload of the sign-off may not reach. Against the target of 2.4% the
+grid fails at this power. It meets the target up to the power in the last
+row, since the static drop scales with the current.
+
+.. list-table:: Static drop, placed reference run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power, typical corner
+     - 0.48 W
+   * - Worst drop, VDD
+     - 6.6%
+   * - Worst drop, VSS
+     - 6.5%
+   * - Power at which the worst drop is 2.4%
+     - 0.17 W
+
+Clock trunk
+~~~~~~~~~~~
+
+``clk`` enters at the southwest corner. A trunk of BUFx12f buffers, one at the
+port and then one every 90 um, runs straight to the centroid of the clock's
+registers, where the tree starts. The trunk nets have a rule of double width
+and double spacing on M6 and M7, and clock nets that reach no register are
+kept to these layers. The tree is built from the clock ports through the
+trunk and through the 2,505 clock gates of the reference netlist, whose
+branches are balanced against the rest of the tree. Tree and trunk use SLVT
+buffers, since with RVT buffers the insertion delay at the slow corner stayed
+over its limit. Clock wires are estimated on M5 before routing.
+
+The SRAM clock pins are taken off the clock net before the tree is built and
+each is given a buffer of its own beside the pin. The tree treats the input of
+that buffer as a register pin. Afterwards each buffer is moved to the level
+and size, among the leaf net above it, the net that feeds that leaf, and
+six buffer sizes, that bring its macro pin nearest the mean arrival at the
+registers.
+
+.. list-table:: Clock tree of the reference run, routed and extracted, derates off
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay at registers
+     - Skew
+   * - Slow
+     - 279 to 321 ps
+     - 42 ps
+   * - Fast
+     - 184 to 214 ps
+     - 30 ps
+
+The limits are 380 ps of insertion delay and 60 ps of skew. Hold is repaired
+at the slow and the fast corner with a margin of 10 ps, after the tree and
+again on the global routes. The hold buffers of the reference run take 0.83%
+of the standard-cell area, against a limit of 7%.
+
+Scan chains
+~~~~~~~~~~~
+
+The synthesized flops are swapped for SDFH scan flops of the same drive and
+threshold after the floorplan. Only flops on ``clk`` and ``ring_clk`` are
+scanned. The TAP's flops on ``tck`` are left out, and so are the flops with an
+asynchronous reset, which have no scan twin in the library.
+
+The chains are stitched once the placement is legal. The scan flops are split
+into 32 blocks of equal count, in slabs along x that are cut along y, and each
+block is threaded as a serpentine of bands 2.7 um wide. Of the grids 8 by 4,
+4 by 8 and 16 by 2, and of the ways the bands of a block can run, the order
+with the shortest longest hop is kept. Within a chain the ``clk`` flops come
+first, and a DLLx1 latch on the clock of the last ``clk`` flop joins them to
+the ``ring_clk`` flops. A chain whose last flop is the first stage of a
+synchronizer swaps it with the nearest other flop of its clock. Each chain
+takes the pair of scan ports nearest its first flop along the south edge,
+with a BUFx2 at each port. The SDFH flops have only an inverted output, so
+each stage inverts.
+
+The chains are handed on in ``scan_chains.json`` beside the layout. It lists,
+for each chain, its name, its ports, its length and whether ``scan_out``
+shows the ``scan_in`` stream inverted, and then its cells in shift order, each
+with its clock, whether it is a lockup latch, and whether it holds the
+``scan_in`` bit inverted.
+
+.. list-table:: Chains of the reference run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Scan flops
+     - 38,579
+   * - Chain length
+     - 1,205 to 1,206 flops
+   * - Longest hop, placed and routed
+     - 24.9 um
+   * - Lockup latches
+     - 9
+   * - Flops left out, all on ``tck`` or with an asynchronous reset
+     - 54

@@ -1,0 +1,116 @@
+FLOW_OUT ?= build/flow$(if $(filter-out 8,$(LANES)),/lanes$(LANES))
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC ?= constraints/func.sdc
+FLOW_CONSTRAINTS ?= $(FLOW_SDC) constraints/common.tcl
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# the tool's command comes from the tool make file when the flow is run on its own
+ifndef PNR
+include tools/tools.mk
+endif
+
+ifndef stamp
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+endif
+
+.PHONY: FORCE
+FORCE:
+
+FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_OUT=$(abspath $(FLOW_OUT)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
+    FLOW_SDC=$(abspath $(FLOW_SDC)) FREE_TEST_INPUTS=1
+FLOW_LOAD := flow/load.tcl flow/settings/floorplan.tcl
+FLOW_STAGES := floorplan pdn place cts route
+
+# one stage
+define run_stage
+	@echo "flow: $(1), log in $(FLOW_OUT)/$(2).log"
+	@cd $(CURDIR) && env -u FLOW_IN $(FLOW_ENV) $(if $(3),FLOW_IN=$(abspath $(FLOW_OUT))/$(3).odb) \
+	    $(PNR) -exit flow/$(1).tcl > $(FLOW_OUT)/$(2).log 2>&1 || { tail -30 $(FLOW_OUT)/$(2).log; exit 1; }
+endef
+
+$(FLOW_OUT)/1_floorplan.stamp: $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(FLOW_LOAD) flow/floorplan.tcl flow/scan.tcl FORCE
+	$(call stamp,floorplan)
+
+$(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/1_floorplan.stamp
+	$(call run_stage,floorplan,1_floorplan,)
+
+$(FLOW_OUT)/2_pdn.stamp: $(FLOW_OUT)/1_floorplan.odb $(FLOW_CONSTRAINTS) $(FLOW_LOAD) flow/settings/pdn.tcl flow/pdn.tcl FORCE
+	$(call stamp,pdn)
+
+$(FLOW_OUT)/2_pdn.odb: $(FLOW_OUT)/2_pdn.stamp
+	$(call run_stage,pdn,2_pdn,1_floorplan)
+
+$(FLOW_OUT)/3_place.stamp: $(FLOW_OUT)/2_pdn.odb $(FLOW_CONSTRAINTS) $(FLOW_LOAD) flow/settings/pdn.tcl flow/settings/place.tcl \
+    flow/place.tcl flow/scan.tcl FORCE
+	$(call stamp,place)
+
+$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.stamp
+	$(call run_stage,place,3_place,2_pdn)
+
+$(FLOW_OUT)/4_cts.stamp: $(FLOW_OUT)/3_place.odb $(FLOW_CONSTRAINTS) $(FLOW_LOAD) flow/settings/pdn.tcl flow/settings/place.tcl \
+    flow/settings/cts.tcl flow/cts.tcl flow/scan.tcl FORCE
+	$(call stamp,cts)
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_cts.stamp
+	$(call run_stage,cts,4_cts,3_place)
+
+$(FLOW_OUT)/5_route.stamp: $(FLOW_OUT)/4_cts.odb $(FLOW_CONSTRAINTS) $(FLOW_LOAD) flow/settings/pdn.tcl flow/settings/place.tcl \
+    flow/settings/cts.tcl flow/settings/route.tcl flow/route.tcl FORCE
+	$(call stamp,route)
+
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_route.stamp
+	$(call run_stage,route,5_route,4_cts)
+
+$(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb
+	@test -f $@
+
+$(FLOW_OUT)/5_route.v: $(FLOW_OUT)/5_route.odb
+	@test -f $@
+
+# stage pictures
+$(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def flow/picture.tcl
+	@cd $(CURDIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(@:.png=.picture.log) 2>&1 || { tail -5 $(@:.png=.picture.log); exit 1; }
+
+# routed layout in GDS
+# the macros have no layout of their own, so their cells are allowed to stay empty
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(LAYOUT_LEFS) --reference-dir $(abspath $(FLOW_OUT))
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/5_route.def $(FLOW_OUT)/klayout.lyt
+	@echo "flow: gds, log in $(FLOW_OUT)/6_gds.log"
+	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=rrb -rd in_def=$(abspath $<) \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(abspath $@) \
+	    -rd tech_file=$(abspath $(FLOW_OUT)/klayout.lyt) -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/6_gds.log; exit 1; }
+
+PLACED_DEF := $(FLOW_OUT)/3_place.def
+ROUTED_DEF := $(FLOW_OUT)/5_route.def
+FINAL_GDS := $(FLOW_OUT)/final.gds
+LAST_NETLIST := $(FLOW_OUT)/5_route.v
+CI_FLOW := $(PLACED_DEF)
+FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py --self-test && \
+    $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --record $(FLOW_OUT)/1_floorplan.json \
+    --chains $(FLOW_OUT)/scan_chains.json
+
+.PHONY: floorplan pdn place cts route gds pictures
+floorplan: $(FLOW_OUT)/1_floorplan.def
+pdn: $(FLOW_OUT)/2_pdn.def
+place: $(PLACED_DEF)
+cts: $(FLOW_OUT)/4_cts.def
+route: $(ROUTED_DEF)
+gds: $(FINAL_GDS)
+pictures: $(addprefix $(FLOW_OUT)/,1_floorplan.png 3_place.png 4_cts.png 5_route.png)
