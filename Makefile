@@ -1,0 +1,85 @@
+TOP := rrb
+LANES ?= 2
+THREADS ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_INC := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+
+SYNTH_DIR := build/synth/lanes$(LANES)
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# A stage depends on a stamp of its inputs, which is rewritten only when their content
+# or the stage's settings change, so that dates alone redo nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth model bench early equiv equiv-fault floorplan-check ci signoff clean FORCE
+all: synth
+FORCE:
+
+include tools/tools.mk
+include flow/flow.mk
+
+# the flow may point these at its own results
+PLACED_DEF ?= build/flow/place.def
+LAST_NETLIST ?= $(SYNTH_NETLIST)
+FINAL_GDS ?= build/flow/final.gds
+CI_FLOW ?= $(PLACED_DEF)
+FLOORPLAN_CHECK ?= $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
+
+synth: $(SYNTH_NETLIST)
+	@cat $(SYNTH_DIR)/summary.txt
+
+model:
+	$(MAKE) -C model/murphi
+
+BENCH_CHECKS ?= lock,design,bench
+
+bench:
+	$(SIGNOFF) run signoff/rrb.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff-bench
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run signoff/rrb.toml -j $(THREADS) --early $(PLACED_DEF)
+
+equiv: $(EQUIV_DIR)/equivalent
+
+floorplan-check: $(PLACED_DEF)
+	$(FLOORPLAN_CHECK)
+
+# every step runs, and the last line counts them
+CI_STEPS := bench synth flow early equiv floorplan-check
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench: bench
+ci-synth: synth
+ci-flow: $(CI_FLOW)
+ci-early: early
+ci-equiv: equiv
+ci-floorplan-check: floorplan-check
+
+# the whole run and the project's own checks all run before the verdict
+PROJECT_CHECKS ?= equiv floorplan-check
+
+signoff: $(FINAL_GDS) $(LAST_NETLIST)
+	@status=0; \
+	$(SIGNOFF) run signoff/rrb.toml -j $(THREADS) || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+clean:
+	rm -rf build/synth build/equiv build/signoff-bench build/signoff
