@@ -44,7 +44,7 @@ every side.
    * - Utilization after placement, scan flops and repair
      - 70%
    * - Utilization after the clock tree, routing and repair
-     - 72%
+     - 71%
 
 Macro rows
 ~~~~~~~~~~
@@ -62,7 +62,10 @@ below it. The band between the two rows, 36% of the core height, is meant for
 the rebalance lanes, each between its bank pair and its estimator. The lanes
 are not fenced into their columns, since a trial that held each lane to its
 column left nearly 30% of the die over its routing capacity and lost about 110 ps
-of setup at placement. The ring station and ``cfg`` are held by a region of
+of setup at placement. In the reference run the lanes gather at the height of
+the estimator row, lanes 4 to 7 beside their own estimators and lanes 0 to 3
+drawn toward the middle, where the lane adder tree and the group engine sit.
+The ring station and ``cfg`` are held by a region of
 60 by 30 um at the east edge beside the ring pins, and the TAP and MBIST by one
 of the same size in the middle of the south edge. Other cells may use these
 regions too.
@@ -122,9 +125,9 @@ take 53 um2, against the 480 um2 of a pair channel.
    * - Between the backs of neighbouring pairs
      - 0.54 um, no rows
 
-Taps (TAPCELL_ASAP7_75t_R) stand every 25 um in each row, alternating between
-rows, with one at each end of every row piece, in the channels too. This
-keeps every cell within the 30 um of the ASAP7 rule.
+Taps (TAPCELL_ASAP7_75t_R) stand every 25 um along each row, with one at each
+end of every row piece, in the channels too. This keeps every cell within the
+30 um of the ASAP7 rule.
 
 Pins
 ~~~~
@@ -186,8 +189,8 @@ Power grid
      - 6.0 um
 
 Vias between M6 and M7 are placed at a cut pitch of 0.34 by 0.08 um and those
-between M8 and M9 at 0.114 um, since the tool's default arrays break the
-spacing rules of the ASAP7 deck on those cut layers.
+between M8 and M9 at 0.114 um, since the default via arrays break the spacing
+rules of the ASAP7 deck on those cut layers.
 
 The bumps are 16 um pads. Each rail has its bumps on a 50 um square pitch, and
 the VSS array is offset from the VDD array by 25 um in x and in y. The rows are
@@ -196,9 +199,9 @@ draw most current, and the top row is VDD. The reference die carries 24 VDD
 and 20 VSS bumps. The feed points of each bump are the M9 straps of its rail
 under the pad.
 
-The static drop was computed at the typical corner with the activity that the
-timer assumes for every input (0.1 toggles a cycle) and the macros' own power
-tables, with the bumps as sources. That gives the power in the table, which
+The static drop was computed at the typical corner with the default activity
+of the power analysis and the macros' own power tables, with the bumps as
+sources. That gives the power in the table, which
 the workload of the sign-off may not reach. Against the target of 2.4% the
 grid fails at this power. It meets the target up to the power in the last
 row, since the static drop scales with the current.
@@ -209,13 +212,13 @@ row, since the static drop scales with the current.
    * - Figure
      - Value
    * - Power, typical corner
-     - 0.48 W
+     - 0.50 W
    * - Worst drop, VDD
-     - 6.6%
+     - 8.0%
    * - Worst drop, VSS
-     - 6.5%
+     - 7.3%
    * - Power at which the worst drop is 2.4%
-     - 0.17 W
+     - 0.15 W
 
 Clock trunk
 ~~~~~~~~~~~
@@ -244,15 +247,15 @@ registers.
      - Insertion delay at registers
      - Skew
    * - Slow
-     - 279 to 321 ps
-     - 42 ps
+     - 275 to 327 ps
+     - 52 ps
    * - Fast
-     - 184 to 214 ps
-     - 30 ps
+     - 184 to 222 ps
+     - 38 ps
 
 The limits are 380 ps of insertion delay and 60 ps of skew. Hold is repaired
 at the slow and the fast corner with a margin of 10 ps, after the tree and
-again on the global routes. The hold buffers of the reference run take 0.83%
+again on the global routes. The hold buffers of the reference run take 0.76%
 of the standard-cell area, against a limit of 7%.
 
 Scan chains
@@ -291,8 +294,30 @@ with its clock, whether it is a lockup latch, and whether it holds the
    * - Chain length
      - 1,205 to 1,206 flops
    * - Longest hop, placed and routed
-     - 24.9 um
+     - 26.2 um and 26.4 um
    * - Lockup latches
-     - 9
+     - 2
    * - Flops left out, all on ``tck`` or with an asynchronous reset
      - 54
+
+Results of the reference run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Reference run, routed and extracted
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Global routing demand after placement
+     - 34% of the tracks, 219 tracks over capacity
+   * - Router faults
+     - 0
+   * - Signal wire
+     - 1.40 m
+   * - Worst setup slack, slow corner
+     - -132 ps, inside ``u_class``
+   * - Worst hold slack, fast corner
+     - +9 ps
+
+The setup miss lies in the logic of the class nodes, whose worst path needs a
+period of 968 ps, and is not a matter of the floorplan.
