@@ -641,6 +641,11 @@ the operation is then in D1 in the next cycle.
    * - ``dq_issue_entry[m]``
      - out
      - its entry
+   * - ``dq_next_valid[m]``, ``dq_next_entry[m]``
+     - out
+     - a dequeue will read memory m at the next edge, and its entry: the
+       next cycle's ``dq_issue_valid`` and ``dq_issue_entry``, given a cycle
+       early so that a lane can start its merge reads
    * - ``merge_valid[m]``
      - in
      - three cycles after ``dq_issue_valid``: new rates for that dequeue

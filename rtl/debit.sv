@@ -39,6 +39,8 @@ module debit
 
   output logic [8:0] dq_issue_valid,
   output logic [8:0][6:0] dq_issue_entry,
+  output logic [8:0] dq_next_valid,
+  output logic [8:0][6:0] dq_next_entry,
   input  logic [8:0] merge_valid,
   input  logic [8:0][RATE_W-1:0] merge_min_rate,
   input  logic [8:0][RATE_W-1:0] merge_max_rate,
@@ -268,6 +270,15 @@ module debit
   end
 
   assign dq_issue_valid = dq_use;
+
+  // the dequeue of the next cycle, announced to the rebalance merge reads
+  always_comb begin
+    for (int m = 0; m < 9; m++) begin
+      dq_next_valid[m] = issue_next && ((m == GROUP_MEMORY) || head_next.bank[m % 8]);
+      dq_next_entry[m] = head_next.tenant[9:3];
+    end
+  end
+
   assign mem_ren = op_valid;
   assign mem_raddr = op_entry;
 

@@ -493,6 +493,8 @@ module elig_queue
         logic hit;
         logic passed;
         int source;
+        direct = 1'b0;
+        woken = 1'b0;
         if (index < 7'(GROUP_BLOCK)) begin
           source = TENANT_BASE + i % 8;
           hit = source_valid[source] && (ten_chg_entry[i%8] == {index[5:0], 1'(i / 8)});

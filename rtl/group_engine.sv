@@ -54,6 +54,8 @@ module group_engine
   input  logic mnt_ready,
   input  logic dq_issue_valid,
   input  logic [6:0] dq_issue_entry,
+  input  logic dq_next_valid,
+  input  logic [6:0] dq_next_entry,
   output logic merge_valid,
   output logic [RATE_W-1:0] merge_min_rate,
   output logic [RATE_W-1:0] merge_max_rate,
@@ -128,6 +130,24 @@ module group_engine
       return cfg_max;
     end
     return reach[14:0];
+  endfunction
+
+  // alloc_of(...) == last, with the comparisons made beside the selection
+  function automatic logic alloc_matches(input logic [14:0] ewma, input logic [14:0] cfg_min, input logic [14:0] cfg_max, input logic backlog, input logic [14:0] share, input logic [14:0] last);
+    logic [15:0] reach;
+    logic max_below_min;
+    reach = 16'(cfg_min) + 16'(share);
+    max_below_min = cfg_max < cfg_min;
+    if (!backlog) begin
+      if (max_below_min) begin
+        return (ewma < cfg_max) ? ewma == last : cfg_max == last;
+      end
+      return (ewma < cfg_min) ? ewma == last : cfg_min == last;
+    end
+    if (max_below_min || reach >= 16'(cfg_max)) begin
+      return cfg_max == last;
+    end
+    return reach[14:0] == last;
   endfunction
 
   function automatic logic [14:0] headroom_of(input logic [14:0] cfg_min, input logic [14:0] cfg_max);
@@ -678,7 +698,7 @@ module group_engine
 
   always_comb begin
     final_alloc = alloc_of(final_word.ewma, final_word.cfg_min, final_word.cfg_max, final_backlog, node_final_share);
-    final_skip = !group_pending[final_limit_group] && final_alloc == final_word.last_count[14:0];
+    final_skip = !group_pending[final_limit_group] && alloc_matches(final_word.ewma, final_word.cfg_min, final_word.cfg_max, final_backlog, node_final_share, final_word.last_count[14:0]);
   end
 
 
@@ -1123,9 +1143,10 @@ module group_engine
   assign head_write = scr_free && head_hold_valid;
   assign scr_read_result = scr_free && !head_write && result_hold_valid && !result_merge;
   assign load_read = scr_free && !head_write && !scr_read_result && job_state == JOB_LOAD && !job_class && load_issued != 4'd8;
-  // a merge read is decided in the issue cycle and takes the port in the next
+  // a lane merge read is started by the dequeue announced for the next cycle
+  // and takes the port in the issue cycle
   assign scr_merge_open = scr_free && maintenance_allowed;
-  assign scr_read_merge = scr_merge_open && dq_issue_valid;
+  assign scr_read_merge = scr_merge_open && dq_next_valid;
   assign scr_read_lane = scr_merge_open && !scr_read_merge && lane_any && lane_scr_req_valid[lane_pick];
 
   // The lane to serve is picked a cycle ahead, so its address reaches the port
@@ -1202,7 +1223,7 @@ module group_engine
     end else if (load_read) begin
       scr_addr <= {job_node, load_issued[2:0]};
     end else if (scr_read_merge) begin
-      scr_addr <= dq_issue_entry;
+      scr_addr <= dq_next_entry;
     end else begin
       scr_addr <= lane_scr_req_group[lane_pick];
     end

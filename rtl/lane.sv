@@ -78,6 +78,8 @@ module lane
   input  bucket_t [SIB-1:0] rpt_word,
   input  logic [SIB-1:0] dq_issue_valid,
   input  logic [SIB-1:0][6:0] dq_issue_entry,
+  input  logic [SIB-1:0] dq_next_valid,
+  input  logic [SIB-1:0][6:0] dq_next_entry,
   output logic [SIB-1:0] merge_valid,
   output logic [SIB-1:0][RATE_W-1:0] merge_min_rate,
   output logic [SIB-1:0][RATE_W-1:0] merge_max_rate,
@@ -557,36 +559,60 @@ module lane
     end
   end
 
-  // Merge of a pending rewrite into a dequeue. The estimator word of every
-  // dequeued tenant is read, which keeps the pending bit off the macro address.
-  // The merge is decided in the issue cycle, with the scratch read of the
-  // group already known to be granted, and is never taken back, so the pending
-  // bit is cleared there. A tenant whose operation is held on the port is not
-  // merged, because that operation cannot be withdrawn.
+  // Merge of a pending rewrite into a dequeue. The estimator and scratch words
+  // of the dequeue that the debit unit announces for the next cycle are read
+  // at once, so they leave the macros a cycle before the derivation and are
+  // registered. The word of every announced tenant is read, which keeps the
+  // pending bit off the macro address. The merge is decided in the issue
+  // cycle, only if the read was started for that bank and entry, and is never
+  // taken back, so the pending bit is cleared there. A tenant whose operation
+  // is held on the port is not merged, because that operation cannot be
+  // withdrawn.
   logic merge_read;
   logic merge_go;
   logic [SIB_W-1:0] merge_bank;
   logic [6:0] merge_entry;
   logic [SIB-1:0] merge_take;
 
+  logic merge_open;
+  logic [SIB-1:0] merge_select;
+
+  assign merge_open = running && !rebalance_active && !sequence_valid && scr_merge_open && !config_uses;
+
   always_comb begin
     merge_read = 1'b0;
     merge_bank = '0;
     merge_entry = '0;
+    merge_select = '0;
     for (int j = SIB - 1; j >= 0; j--) begin
-      if (running && !rebalance_active && !sequence_valid && dq_issue_valid[j] && !config_uses) begin
+      if (merge_open && dq_next_valid[j]) begin
         merge_read = 1'b1;
         merge_bank = SIB_W'(j);
-        merge_entry = dq_issue_entry[j];
+        merge_entry = dq_next_entry[j];
+        merge_select = SIB'(1) << j;
       end
     end
+  end
+
+  logic fetch_merge;
+  logic [SIB_W-1:0] fetch_merge_bank;
+  logic [6:0] fetch_merge_entry;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      fetch_merge <= 1'b0;
+    end else begin
+      fetch_merge <= merge_read;
+    end
+    fetch_merge_bank <= merge_bank;
+    fetch_merge_entry <= merge_entry;
   end
 
   logic [SIB-1:0] merge_allowed;
 
   always_comb begin
     for (int j = 0; j < SIB; j++) begin
-      merge_allowed[j] = merge_read && merge_bank == SIB_W'(j) && scr_merge_open && !(op_valid[j] && op_reg[j].entry == dq_issue_entry[j]) && !(merge_seen[j] && issue_entry[j] == dq_issue_entry[j]);
+      merge_allowed[j] = fetch_merge && fetch_merge_bank == SIB_W'(j) && fetch_merge_entry == dq_issue_entry[j] && dq_issue_valid[j] && running && !rebalance_active && !(op_valid[j] && op_reg[j].entry == dq_issue_entry[j]) && !(merge_seen[j] && issue_entry[j] == dq_issue_entry[j]);
       merge_take[j] = merge_allowed[j] && pending[j][dq_issue_entry[j]];
     end
   end
@@ -689,10 +715,14 @@ module lane
   end
 
   // Merge and redo reads leave the registered port a cycle after they are
-  // decided, so their words arrive two cycles later, and the rates are
-  // derived from the macro outputs in that same cycle, three cycles after the
-  // decision. A merge never meets a window read, and a redo read gives way to
-  // it, so the two never share a stage.
+  // started, their words arrive two cycles later and are registered, and the
+  // rates are derived from those flops in the next cycle. A merge is started a
+  // cycle ahead of its issue, so its rates still leave the lane three cycles
+  // after the issue. A merge never meets a window read, and a redo read gives
+  // way to a merge read, so the two never share a stage.
+  logic fetch_redo;
+  logic [SIB_W-1:0] fetch_redo_bank;
+  logic [6:0] fetch_redo_entry;
   logic [2:0] quick_issue;
   logic [SIB_W-1:0] quick_issue_bank;
   logic [6:0] quick_issue_entry;
@@ -702,44 +732,64 @@ module lane
 
   always_ff @(posedge clk) begin
     if (clear) begin
+      fetch_redo <= 1'b0;
       quick_issue <= DERIVE_NONE;
       quick_kind <= DERIVE_NONE;
     end else begin
-      quick_issue <= merge_go ? DERIVE_MERGE : redo_read ? DERIVE_REDO : DERIVE_NONE;
+      fetch_redo <= redo_read;
+      quick_issue <= merge_go ? DERIVE_MERGE : fetch_redo ? DERIVE_REDO : DERIVE_NONE;
       quick_kind <= quick_issue;
     end
-    quick_issue_bank <= merge_read ? merge_bank : redo_bank;
-    quick_issue_entry <= merge_read ? merge_entry : redo_tenant;
+    fetch_redo_bank <= redo_bank;
+    fetch_redo_entry <= redo_tenant;
+    quick_issue_bank <= merge_go ? fetch_merge_bank : fetch_redo_bank;
+    quick_issue_entry <= merge_go ? fetch_merge_entry : fetch_redo_entry;
     quick_bank <= quick_issue_bank;
     quick_entry <= quick_issue_entry;
   end
 
-  estimator_t quick_word;
+  // A merge takes the group's share from the scratch output. A redo uses the
+  // share it holds, which no later request replaces this early.
+  estimator_t quick_read;
+  logic [14:0] quick_ewma;
+  logic [14:0] quick_cfg_min;
+  logic [14:0] quick_cfg_max;
   logic [14:0] quick_group_share;
   logic quick_group_backlog;
+
+  assign quick_read = est_rdata[bank_of(quick_issue_bank)];
+
+  always_ff @(posedge clk) begin
+    quick_ewma <= quick_read.ewma;
+    quick_cfg_min <= quick_read.cfg_min;
+    quick_cfg_max <= quick_read.cfg_max;
+    if (quick_issue == DERIVE_MERGE) begin
+      quick_group_share <= scr_rdata[SCRATCH_SHARE +: 15];
+      quick_group_backlog <= scr_rdata[SCRATCH_BACKLOG + int'(tenant_index(int'(bank_of(quick_issue_bank))))];
+    end else begin
+      quick_group_share <= redo_share;
+      quick_group_backlog <= redo_backlog;
+    end
+  end
+
   logic quick_inverted;
   logic [15:0] quick_reach;
   logic [16:0] quick_over;
   logic [14:0] quick_min;
 
-  // A merge takes the group's share straight from the scratch output. A redo
-  // uses the share it holds, which no later request replaces this early.
-  assign quick_word = est_rdata[bank_of(quick_bank)];
-  assign quick_group_share = (quick_kind == DERIVE_MERGE) ? scr_rdata[SCRATCH_SHARE +: 15] : redo_share;
-  assign quick_group_backlog = (quick_kind == DERIVE_MERGE) ? scr_rdata[SCRATCH_BACKLOG + int'(tenant_index(int'(bank_of(quick_bank))))] : redo_backlog;
-  assign quick_inverted = quick_word.cfg_max < quick_word.cfg_min;
-  assign quick_reach = 16'(quick_word.cfg_min) + 16'(quick_group_share);
-  assign quick_over = 17'(quick_word.cfg_min) + 17'(quick_group_share) - 17'(quick_word.cfg_max);
+  assign quick_inverted = quick_cfg_max < quick_cfg_min;
+  assign quick_reach = 16'(quick_cfg_min) + 16'(quick_group_share);
+  assign quick_over = 17'(quick_cfg_min) + 17'(quick_group_share) - 17'(quick_cfg_max);
 
   always_comb begin
     if (!quick_group_backlog) begin
       if (quick_inverted) begin
-        quick_min = (quick_word.ewma < quick_word.cfg_max) ? quick_word.ewma : quick_word.cfg_max;
+        quick_min = (quick_ewma < quick_cfg_max) ? quick_ewma : quick_cfg_max;
       end else begin
-        quick_min = (quick_word.ewma < quick_word.cfg_min) ? quick_word.ewma : quick_word.cfg_min;
+        quick_min = (quick_ewma < quick_cfg_min) ? quick_ewma : quick_cfg_min;
       end
     end else if (quick_inverted || !quick_over[16]) begin
-      quick_min = quick_word.cfg_max;
+      quick_min = quick_cfg_max;
     end else begin
       quick_min = quick_reach[14:0];
     end
@@ -879,7 +929,7 @@ module lane
       rates_bank <= quick_bank;
       rates_entry <= quick_entry;
       rates_min <= quick_min;
-      rates_max <= quick_word.cfg_max;
+      rates_max <= quick_cfg_max;
     end else begin
       rates_bank <= limit_bank;
       rates_entry <= limit_entry;
@@ -1203,8 +1253,8 @@ module lane
   // Estimator ports, registered so that each macro input comes from a flop.
   // Every source is decided a cycle ahead of its port cycle: the window reads
   // from the sequencer, the limit read from the request accepted upstream,
-  // and the write-backs from their last stage. Merge and redo reads take the
-  // port a cycle after their decision. Apart from the initialization, which
+  // the merge read from the dequeue announced for the next cycle, and the
+  // write-backs from their last stage. Apart from the initialization, which
   // writes zeros everywhere, at most one bank of the lane is accessed in a
   // cycle, so the banks share one address and one data register.
   logic use_step;
@@ -1217,6 +1267,8 @@ module lane
   logic use_redo;
   logic [SIB_W-1:0] port_bank;
   logic [SIB-1:0] port_select;
+  logic [SIB_W-1:0] write_bank;
+  logic [SIB-1:0] port_write;
   logic [6:0] port_address;
   estimator_t port_data;
   estimator_t step_word_out;
@@ -1242,10 +1294,13 @@ module lane
               | ({SIB_W{use_round}} & round_sibling_next)
               | ({SIB_W{use_config}} & config_bank)
               | ({SIB_W{use_limit}} & SIB_W'(lim_early_sibling))
-              | ({SIB_W{use_merge}} & merge_bank)
               | ({SIB_W{use_redo}} & redo_bank);
+    write_bank = ({SIB_W{use_write}} & step_bank)
+               | ({SIB_W{use_config}} & config_bank);
+    // the merge read selects its bank straight from the announced dequeue
     for (int j = 0; j < SIB; j++) begin
-      port_select[j] = init_active || (bank_of(port_bank) == SIB_W'(j) && (use_step || use_write || use_final || use_round || use_config || use_limit || use_merge || use_redo));
+      port_select[j] = init_active || merge_select[j] || (bank_of(port_bank) == SIB_W'(j) && (use_step || use_write || use_final || use_round || use_config || use_limit || use_redo));
+      port_write[j] = init_active || (bank_of(write_bank) == SIB_W'(j) && (use_write || use_config));
     end
     port_address = ({7{init_active}} & init_address)
                  | ({7{use_step}} & step_group_next)
@@ -1268,7 +1323,7 @@ module lane
       est_we <= '0;
     end else begin
       est_ce <= port_select;
-      est_we <= port_select & {SIB{init_active || use_write || use_config}};
+      est_we <= port_write;
     end
     port_address_reg <= port_address;
     port_data_reg <= port_data;

@@ -37,6 +37,42 @@ module lane_sum
   localparam logic [17:0] RECIP_5 = 18'd52429;
   localparam logic [17:0] RECIP_7 = 18'd149797;
 
+  // full adders across a row, sum and carry kept apart
+  function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  // The reciprocal product leaves the first stage in carry-save form, as a
+  // sum row and a carry row, and is added up in the next stage.
+  function automatic logic [71:0] product_rows(input logic [17:0] value, input logic [17:0] recip);
+    logic [35:0] level1 [12];
+    logic [35:0] level2 [8];
+    logic [35:0] level3 [6];
+    logic [35:0] level4 [4];
+    logic [35:0] level5 [3];
+    logic [35:0] rows [18];
+    for (int i = 0; i < 18; i++) begin
+      rows[i] = recip[i] ? 36'(value) << i : 36'd0;
+    end
+    for (int g = 0; g < 6; g++) begin
+      {level1[2 * g], level1[2 * g + 1]} = compress(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+    end
+    for (int g = 0; g < 4; g++) begin
+      {level2[2 * g], level2[2 * g + 1]} = compress(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      {level3[2 * g], level3[2 * g + 1]} = compress(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int g = 0; g < 2; g++) begin
+      {level4[2 * g], level4[2 * g + 1]} = compress(level3[3 * g], level3[3 * g + 1], level3[3 * g + 2]);
+    end
+    {level5[0], level5[1]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    return compress(level5[0], level5[1], level5[2]);
+  endfunction
+
   // input registers
   logic in_pool_valid;
   logic in_pool_first;
@@ -112,7 +148,6 @@ module lane_sum
   logic [3:0] total_open;
   logic [17:0] total_meas;
   logic [17:0] divide_recip;
-  logic total_halve;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -142,7 +177,6 @@ module lane_sum
     total_open <= open_next;
     total_tag <= in_pool_tag;
     total_first_round <= in_pool_round == 2'd0;
-    total_halve <= open_next == 4'd6;
     case (open_next)
       4'd3, 4'd6: divide_recip <= RECIP_3;
       4'd5: divide_recip <= RECIP_5;
@@ -157,20 +191,22 @@ module lane_sum
 
   assign group_meas_sum = total_meas;
 
-  // share division, split product; the reciprocal is chosen with the total
+  // Share division, product over two stages, the reciprocal chosen with the
+  // total. The product rows take the total from its flops: a negative pool
+  // goes on with no open tenant, which stops the round with a zero share, and
+  // six open tenants take one more bit of the product in place of halving the
+  // pool.
   logic [17:0] pool_clamped;
-  logic [17:0] divide_operand;
 
   assign pool_clamped = total_pool[18] ? 18'd0 : total_pool[17:0];
-  assign divide_operand = total_halve ? pool_clamped >> 1 : pool_clamped;
 
   logic split_valid;
   logic split_first_round;
   logic [2:0] split_tag;
   logic [17:0] split_pool;
   logic [3:0] split_open;
-  logic [27:0] split_low;
-  logic [25:0] split_high;
+  logic [35:0] split_sum;
+  logic [35:0] split_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -181,9 +217,8 @@ module lane_sum
     split_first_round <= total_first_round;
     split_tag <= total_tag;
     split_pool <= pool_clamped;
-    split_open <= total_open;
-    split_low <= divide_operand * divide_recip[9:0];
-    split_high <= divide_operand * divide_recip[17:10];
+    split_open <= total_pool[18] ? 4'd0 : total_open;
+    {split_sum, split_carry} <= product_rows(total_pool[17:0], divide_recip);
   end
 
   // full product
@@ -204,7 +239,7 @@ module lane_sum
     product_tag <= split_tag;
     product_pool <= split_pool;
     product_open <= split_open;
-    product <= 36'(split_low) + (36'(split_high) << 10);
+    product <= split_sum + split_carry;
   end
 
   // quotient and the stop conditions
@@ -217,7 +252,7 @@ module lane_sum
       4'd3: quotient = 18'(product[35:19]);
       4'd4: quotient = product_pool >> 2;
       4'd5: quotient = 18'(product[35:18]);
-      4'd6: quotient = 18'(product[35:19]);
+      4'd6: quotient = 18'(product[35:20]);
       4'd7: quotient = 18'(product[35:20]);
       4'd8: quotient = product_pool >> 3;
       default: quotient = '0;

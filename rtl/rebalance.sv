@@ -31,6 +31,8 @@ module rebalance
   input  bucket_t [8:0] rpt_word,
   input  logic [8:0] dq_issue_valid,
   input  logic [8:0][6:0] dq_issue_entry,
+  input  logic [8:0] dq_next_valid,
+  input  logic [8:0][6:0] dq_next_entry,
   output logic [8:0] merge_valid,
   output logic [8:0][RATE_W-1:0] merge_min_rate,
   output logic [8:0][RATE_W-1:0] merge_max_rate,
@@ -216,6 +218,8 @@ module rebalance
     bucket_t [SIB-1:0] rpt_word_lane;
     logic [SIB-1:0] dq_issue_valid_lane;
     logic [SIB-1:0][6:0] dq_issue_entry_lane;
+    logic [SIB-1:0] dq_next_valid_lane;
+    logic [SIB-1:0][6:0] dq_next_entry_lane;
     logic [SIB-1:0] merge_valid_lane;
     logic [SIB-1:0][RATE_W-1:0] merge_min_rate_lane;
     logic [SIB-1:0][RATE_W-1:0] merge_max_rate_lane;
@@ -240,6 +244,8 @@ module rebalance
       assign rpt_word_lane[j] = rpt_word[l + LANES * j];
       assign dq_issue_valid_lane[j] = dq_issue_valid[l + LANES * j];
       assign dq_issue_entry_lane[j] = dq_issue_entry[l + LANES * j];
+      assign dq_next_valid_lane[j] = dq_next_valid[l + LANES * j];
+      assign dq_next_entry_lane[j] = dq_next_entry[l + LANES * j];
       assign merge_valid[l + LANES * j] = merge_valid_lane[j];
       assign merge_min_rate[l + LANES * j] = merge_min_rate_lane[j];
       assign merge_max_rate[l + LANES * j] = merge_max_rate_lane[j];
@@ -318,6 +324,8 @@ module rebalance
       .rpt_word(rpt_word_lane),
       .dq_issue_valid(dq_issue_valid_lane),
       .dq_issue_entry(dq_issue_entry_lane),
+      .dq_next_valid(dq_next_valid_lane),
+      .dq_next_entry(dq_next_entry_lane),
       .merge_valid(merge_valid_lane),
       .merge_min_rate(merge_min_rate_lane),
       .merge_max_rate(merge_max_rate_lane),
@@ -398,6 +406,8 @@ module rebalance
     .mnt_ready(mnt_ready[GROUP]),
     .dq_issue_valid(dq_issue_valid[GROUP]),
     .dq_issue_entry(dq_issue_entry[GROUP]),
+    .dq_next_valid(dq_next_valid[GROUP]),
+    .dq_next_entry(dq_next_entry[GROUP]),
     .merge_valid(merge_valid[GROUP]),
     .merge_min_rate(merge_min_rate[GROUP]),
     .merge_max_rate(merge_max_rate[GROUP]),

@@ -87,6 +87,8 @@ module rrb
   bucket_t [8:0] rpt_word;
   logic [8:0] dq_issue_valid;
   logic [8:0][6:0] dq_issue_entry;
+  logic [8:0] dq_next_valid;
+  logic [8:0][6:0] dq_next_entry;
   logic [8:0] merge_valid;
   logic [8:0][RATE_W-1:0] merge_min_rate;
   logic [8:0][RATE_W-1:0] merge_max_rate;
@@ -277,6 +279,8 @@ module rrb
     .rpt_word(rpt_word),
     .dq_issue_valid(dq_issue_valid),
     .dq_issue_entry(dq_issue_entry),
+    .dq_next_valid(dq_next_valid),
+    .dq_next_entry(dq_next_entry),
     .merge_valid(merge_valid),
     .merge_min_rate(merge_min_rate),
     .merge_max_rate(merge_max_rate),
@@ -386,6 +390,8 @@ module rrb
     .rpt_word(rpt_word),
     .dq_issue_valid(dq_issue_valid),
     .dq_issue_entry(dq_issue_entry),
+    .dq_next_valid(dq_next_valid),
+    .dq_next_entry(dq_next_entry),
     .merge_valid(merge_valid),
     .merge_min_rate(merge_min_rate),
     .merge_max_rate(merge_max_rate),
