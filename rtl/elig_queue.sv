@@ -363,6 +363,7 @@ module elig_queue
 
   // stage D: the picked word leaves unless its node changed at the edge of the pick
   logic [15:0] pick_word;
+  logic [15:0] pick_hit;
   logic pick_changed;
 
   always_ff @(posedge clk) begin
@@ -372,12 +373,13 @@ module elig_queue
     pick_position <= pick;
     pick_falling <= (row_falling != '0);
     pick_word <= word({selected_index, pick_index}, pick_latest, pick_cause);
-    pick_changed <= (row_hit & pick) != '0;
+    pick_hit <= row_hit;
     if (clear) begin
       pick_valid <= 1'b0;
     end
   end
 
+  assign pick_changed = (pick_hit & pick_position) != '0;
   assign send = pick_valid && !pick_changed && space && enable_q && !bypass_any;
 
   // output fifo update
@@ -460,6 +462,11 @@ module elig_queue
   logic [1:0][15:0][1:0] next_row_latest;
   logic [1:0][15:0][1:0] next_row_sent;
   logic [1:0][15:0][1:0] next_row_cause;
+  logic [15:0][1:0] read_latest;
+  logic [15:0][1:0] read_sent;
+  logic [15:0][1:0] read_cause;
+  logic [15:0] read_latest_used;
+  logic [15:0] read_sent_used;
 
   always_comb begin
     next_row_block[0] = selected;
@@ -469,16 +476,21 @@ module elig_queue
     next_row_latest[0] = row_latest;
     next_row_sent[0] = row_sent;
     next_row_cause[0] = row_cause;
+    read_latest = '0;
+    read_sent = '0;
+    read_cause = '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        read_latest[i] = read_latest[i] | (candidate[b] ? latest[16*b+i] : 2'b00);
+        read_sent[i] = read_sent[i] | (candidate[b] ? sent[16*b+i] : 2'b00);
+        read_cause[i] = read_cause[i] | (candidate[b] ? cause[16*b+i] : 2'b00);
+      end
+    end
     next_row_latest[1] = '0;
     next_row_sent[1] = '0;
     next_row_cause[1] = '0;
-    for (int b = 0; b < BLOCKS; b++) begin
-      for (int i = 0; i < 16; i++) begin
-        next_row_latest[1][i] = next_row_latest[1][i] | (candidate[b] ? latest[16*b+i] : 2'b00);
-        next_row_sent[1][i] = next_row_sent[1][i] | (candidate[b] ? sent[16*b+i] : 2'b00);
-        next_row_cause[1][i] = next_row_cause[1][i] | (candidate[b] ? cause[16*b+i] : 2'b00);
-      end
-    end
+    read_latest_used = '1;
+    read_sent_used = '1;
 
     for (int k = 0; k < 2; k++) begin
       logic [6:0] index;
@@ -517,19 +529,26 @@ module elig_queue
         if (present && (passed || (sent_by_pick && pick_position[i]))) begin
           next_row_sent[k][i] = source_sent[source];
         end
+        if (k == 1) begin
+          read_latest_used[i] = !(present && hit);
+          read_sent_used[i] = !(present && (passed || (sent_by_pick && pick_position[i])));
+        end
       end
     end
   end
 
+  // the storage read is late, so it only meets an and-or whose selects come from earlier signals
   always_ff @(posedge clk) begin
-    if (stay) begin
-      row_latest <= next_row_latest[0];
-      row_sent <= next_row_sent[0];
-      row_cause <= next_row_cause[0];
-    end else begin
-      row_latest <= next_row_latest[1];
-      row_sent <= next_row_sent[1];
-      row_cause <= next_row_cause[1];
+    for (int i = 0; i < 16; i++) begin
+      if (stay) begin
+        row_latest[i] <= next_row_latest[0][i];
+        row_sent[i] <= next_row_sent[0][i];
+        row_cause[i] <= next_row_cause[0][i];
+      end else begin
+        row_latest[i] <= next_row_latest[1][i] | (read_latest_used[i] ? read_latest[i] : 2'b00);
+        row_sent[i] <= next_row_sent[1][i] | (read_sent_used[i] ? read_sent[i] : 2'b00);
+        row_cause[i] <= next_row_cause[1][i] | (read_latest_used[i] ? read_cause[i] : 2'b00);
+      end
     end
     if (clear) begin
       row_latest <= '0;

@@ -948,9 +948,33 @@ module lane
   assign result_valid = rates_kind == DERIVE_FINAL && rates_bank == SIB_W'(SIB - 1);
   assign result_group = rates_entry;
 
+  // merge flags are decoded a cycle ahead, from the next values of running, rates_kind and rates_bank, so
+  // that the debit pipes see them straight from flops
+  logic running_next;
+  logic [2:0] merge_kind_next;
+  logic [SIB_W-1:0] merge_bank_next;
+  logic [SIB-1:0] merge_flag;
+
+  always_comb begin
+    running_next = !rst && !init_start && (init_done || (init_active && init_address == 7'd127));
+    if (quick_kind != DERIVE_NONE) begin
+      merge_kind_next = quick_kind;
+      merge_bank_next = quick_bank;
+    end else begin
+      merge_kind_next = limit_kind;
+      merge_bank_next = limit_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SIB; j++) begin
+      merge_flag[j] <= running_next && !clear && merge_kind_next == DERIVE_MERGE && merge_bank_next == SIB_W'(j);
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < SIB; j++) begin
-      merge_valid[j] = running && rates_kind == DERIVE_MERGE && rates_bank == SIB_W'(j);
+      merge_valid[j] = merge_flag[j];
       merge_min_rate[j] = {rates_min, 5'd0};
       merge_max_rate[j] = {rates_max, 5'd0};
     end
