@@ -49,8 +49,9 @@ report_cell_usage -flat > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 1000 -format end > $out/endpoints.txt
 report_checks -path_count 10 > $out/paths.txt
+
 # size and threshold mix
-set counts [dict create instances 0 registers 0 buffers 0 ties 0 macros 0 clock_gates 0 slvt 0]
+set counts [dict create instances 0 registers 0 buffers 0 inverters 0 ties 0 macros 0 clock_gates 0 slvt 0]
 set area 0.0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
@@ -62,8 +63,10 @@ foreach cell [get_cells *] {
         dict incr counts clock_gates
     } elseif {[string match TIE* $master]} {
         dict incr counts ties
-    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+    } elseif {[get_property $cell is_buffer]} {
         dict incr counts buffers
+    } elseif {[get_property $cell is_inverter]} {
+        dict incr counts inverters
     }
     if {[string match *_SL $master]} {
         dict incr counts slvt
@@ -73,7 +76,8 @@ dict set counts registers [llength [all_registers -cells]]
 dict set counts logic_cells [expr {[dict get $counts instances] - [dict get $counts buffers] - [dict get $counts ties]}]
 dict set counts slvt_pct [format %.1f [expr {100.0 * [dict get $counts slvt] / [dict get $counts instances]}]]
 dict set counts area [format %.1f $area]
-dict set counts worst_slack_ps [format %.1f [worst_slack -max]]
+# ideal clocks and unbuffered nets, so far below the estimate of the layout
+dict set counts unbuffered_slack_ps [format %.1f [worst_slack -max]]
 set summary [open $out/summary.txt w]
 dict for {name value} $counts {
     puts $summary "$name $value"

@@ -3,6 +3,9 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
+# options of the layout tool beyond OpenROAD's, sourced by the stages that use them
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
