@@ -48,11 +48,15 @@ early: $(PLACED_DEF)
 
 equiv: $(EQUIV_DIR)/equivalent
 
+flow-check: $(ROUTED_DEF)
+	$(PYTHON) scripts/check_flow.py --self-test
+	$(PYTHON) scripts/check_flow.py $(FLOW_OUT)/5_route.summary --pending signoff/pending
+
 floorplan-check: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
 # every step runs, and the last line counts them
-CI_STEPS := bench synth flow early equiv floorplan-check
+CI_STEPS := bench synth flow flow-check early equiv floorplan-check
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -70,6 +74,7 @@ ci-synth: synth
 ci-flow: $(CI_FLOW)
 ci-early: early
 ci-equiv: equiv
+ci-flow-check: flow-check
 ci-floorplan-check: floorplan-check
 
 # the whole run and the project's own checks all run before the verdict

@@ -20,7 +20,10 @@ if {![info exists ::env(FREE_TEST_INPUTS)]} {
 
     # test mode is the SCAN_MODE register of the TAP, which bypasses the reset synchronizers.
     # It is held at its output pin, inverted where the flop has only an inverted output.
-    set test_mode_pin [get_pins -of_objects [get_cells {u_tap.test_mode$*}] -filter "direction == output"]
+    set test_mode_pin [get_pins {u_tap.test_mode$*/Q*}]
+    if {[llength $test_mode_pin] != 1} {
+        error "test mode: expected one register output, found [llength $test_mode_pin]"
+    }
     set test_mode_value [expr {[string match *N [$test_mode_pin port_name]] ? !$test_mode : $test_mode}]
     set_case_analysis $test_mode_value $test_mode_pin
 }

@@ -82,8 +82,13 @@ puts [format "clock tree: trunk of %d buffers from (%.1f, %.1f) to the centroid 
 global_connect
 detailed_placement
 
-# trees from the clock ports
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $trunk_buffer -max_skew $max_skew -apply_ndr $tree_ndr
+# trees from the clock ports, with any options that the tool adds beyond OpenROAD's
+set tool_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+  set tool_options [cts_tool_options $max_skew]
+}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $trunk_buffer -apply_ndr $tree_ndr {*}$tool_options
 
 # constraints behind the tree
 set ::clock_tree_built 1

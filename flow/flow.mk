@@ -1,4 +1,4 @@
-FLOW_OUT ?= build/flow$(if $(filter-out 8,$(LANES)),/lanes$(LANES))
+FLOW_OUT ?= build/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_CONSTRAINTS ?= $(FLOW_SDC) constraints/common.tcl
@@ -21,7 +21,7 @@ endif
 .PHONY: FORCE
 FORCE:
 
-FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_OUT=$(abspath $(FLOW_OUT)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
+FLOW_ENV = FLOW_DIR=$(CURDIR)/flow $(if $(PNR_HOOKS),PNR_HOOKS=$(abspath $(PNR_HOOKS))) FLOW_OUT=$(abspath $(FLOW_OUT)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
     FLOW_SDC=$(abspath $(FLOW_SDC)) FREE_TEST_INPUTS=1
 FLOW_LOAD := flow/load.tcl flow/settings/floorplan.tcl
 FLOW_STAGES := floorplan pdn place cts route
@@ -53,7 +53,7 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.stamp
 	$(call run_stage,place,3_place,2_pdn)
 
 $(FLOW_OUT)/4_cts.stamp: $(FLOW_OUT)/3_place.odb $(FLOW_CONSTRAINTS) $(FLOW_LOAD) flow/settings/pdn.tcl flow/settings/place.tcl \
-    flow/settings/cts.tcl flow/cts.tcl flow/scan.tcl FORCE
+    flow/settings/cts.tcl flow/cts.tcl flow/scan.tcl $(PNR_HOOKS) FORCE
 	$(call stamp,cts)
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_cts.stamp
@@ -101,7 +101,7 @@ PLACED_DEF := $(FLOW_OUT)/3_place.def
 ROUTED_DEF := $(FLOW_OUT)/5_route.def
 FINAL_GDS := $(FLOW_OUT)/final.gds
 LAST_NETLIST := $(FLOW_OUT)/5_route.v
-CI_FLOW := $(PLACED_DEF)
+CI_FLOW := $(ROUTED_DEF)
 FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py --self-test && \
     $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --record $(FLOW_OUT)/1_floorplan.json \
     --chains $(FLOW_OUT)/scan_chains.json

@@ -44,3 +44,19 @@ report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
 report_design_area
 report_hold_buffers
+
+# figures for the flow check
+set drc_count 0
+set drc_file [open $out/5_route_drc.rpt]
+foreach line [split [read $drc_file] "\n"] {
+  if {[string match "violation type*" [string trim $line]]} {
+    incr drc_count
+  }
+}
+close $drc_file
+set summary [open $out/5_route.summary w]
+puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $summary "router_violations $drc_count"
+close $summary

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import pathlib
+import sys
+
+FIGURES = ("setup_wns_ps", "hold_wns_ps", "setup_tns_ps", "router_violations")
+
+
+def read_summary(path):
+    figures = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 2 or words[0] not in FIGURES:
+            raise ValueError(f"{path}:{number}: unreadable line: {line!r}")
+        figures[words[0]] = float(words[1])
+    missing = [name for name in FIGURES if name not in figures]
+    if missing:
+        raise ValueError(f"{path}: missing {', '.join(missing)}")
+    return figures
+
+
+def read_pending(path):
+    keys = []
+    if path.exists():
+        for line in path.read_text().splitlines():
+            if line.strip() and not line.lstrip().startswith("#"):
+                keys.append(line.split()[0])
+    return keys
+
+
+def listed(key, keys):
+    return any(fnmatch.fnmatchcase(key, pattern) for pattern in keys)
+
+
+def misses(figures):
+    found = []
+    if figures["setup_wns_ps"] < 0:
+        found.append(("rrb:flow:setup", f"setup slack {figures['setup_wns_ps']} ps"))
+    if figures["hold_wns_ps"] < 0:
+        found.append(("rrb:flow:hold", f"hold slack {figures['hold_wns_ps']} ps"))
+    if figures["router_violations"] > 0:
+        found.append(("rrb:flow:router", f"{int(figures['router_violations'])} router violations"))
+    return found
+
+
+def check(summary, pending):
+    figures = read_summary(summary)
+    keys = read_pending(pending)
+    failed = 0
+    for key, text in misses(figures):
+        if listed(key, keys):
+            print(f"open  {key}: {text}, listed in {pending}")
+        else:
+            print(f"FAIL  {key}: {text}, not listed in {pending}")
+            failed += 1
+    print(f"flow check: {', '.join(f'{k} {v:g}' for k, v in figures.items())}")
+    return failed
+
+
+def self_test(cases):
+    # the bad case has negative setup slack and router violations that its pending file does not list
+    if check(cases / "5_route.summary", cases / "pending") != 2:
+        print("self-test: the bad case was not caught")
+        return 1
+    print("self-test: the bad case failed, as it must")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("summary", nargs="?", type=pathlib.Path)
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--self-test", action="store_true")
+    arguments = parser.parse_args()
+    if arguments.self_test:
+        return self_test(pathlib.Path("tests/cases/flow_bad"))
+    if arguments.summary is None or not arguments.summary.exists():
+        print(f"flow check: no summary at {arguments.summary}")
+        return 1
+    try:
+        return 1 if check(arguments.summary, arguments.pending) else 0
+    except ValueError as error:
+        print(f"flow check: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
