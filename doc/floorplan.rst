@@ -172,53 +172,133 @@ Power grid
      - 0.018 um
      - 0.54 um
    * - M5
-     - straps, also over the macros to their M4 supply pins
-     - 0.12 um
+     - straps
+     - 0.216 um
      - 5.4 um
+   * - M5 over the macros
+     - straps to the macros' M4 supply pins
+     - 0.408 um
+     - 1.8 um
    * - M6
      - straps
-     - 0.288 um
+     - 0.544 um
      - 5.4 um
    * - M7
      - straps
      - 0.544 um
-     - 10.8 um
+     - 3.6 um
    * - M8, M9
      - mesh under the bumps, and the block's supply pins on M9
-     - 1.6 um
+     - 2.0 um
      - 6.0 um
 
-Vias between M6 and M7 are placed at a cut pitch of 0.34 by 0.08 um and those
-between M8 and M9 at 0.114 um, since the default via arrays break the spacing
-rules of the ASAP7 deck on those cut layers.
+The M8 and M9 straps have the largest width that those layers allow, with the
+1.0 um spacing that the deck requires between such wide wires. The straps over
+the macros are three times as dense as those of the core, since a
+fakeregfile_128x64 draws about three times the current per unit area of the
+logic, all of it through its M4 pins. Vias between M6 and M7 are placed at a
+cut pitch of 0.34 by 0.08 um and those between M8 and M9 at 0.114 um, since
+the default via arrays break the spacing rules of the ASAP7 deck on those cut
+layers. Near the south edge of the fakeregfile row the grid generator leaves
+out 76 of the VSS via arrays between M5 and M6.
 
 The bumps are 16 um pads. Each rail has its bumps on a 50 um square pitch, and
 the VSS array is offset from the VDD array by 25 um in x and in y. The rows are
 counted down from the north edge, where the macro row and the densest logic
 draw most current, and the top row is VDD. The reference die carries 24 VDD
-and 20 VSS bumps. The feed points of each bump are the M9 straps of its rail
-under the pad.
+and 20 VSS bumps. The feed points of a bump, which the sign-off takes as the
+sources of its rail, are the crossings of that rail's M8 and M9 straps under
+the pad, nine for most bumps.
 
-The static drop was computed at the typical corner with the default activity
-of the power analysis and the macros' own power tables, with the bumps as
-sources. That gives the power in the table, which
-the workload of the sign-off may not reach. Against the target of 2.4% the
-grid fails at this power. It meets the target up to the power in the last
-row, since the static drop scales with the current.
+Power estimate
+~~~~~~~~~~~~~~
 
-.. list-table:: Static drop, placed reference run
+The power was estimated at the typical corner on the routed layout of the
+``LANES`` = 2 netlist (sha256 42ec7549, 201,663 instances), with wire
+parasitics estimated from the placement and every clock at its SDC period.
+The functional workload, which dequeues every cycle while a rebalance is in
+flight, is represented by one switching activity on all data nets and inputs.
+The macros' Liberty tables charge each clock cycle whatever the activity,
+6.6 mW for each fakeregfile_128x64 and 3.4 mW for each fakeram7_128x64, which
+is 0.153 W in every row below.
+
+.. list-table:: Power at the typical corner, routed ``LANES`` = 2 layout
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - Power, typical corner
-     - 0.50 W
-   * - Worst drop, VDD
-     - 8.0%
-   * - Worst drop, VSS
-     - 7.3%
-   * - Power at which the worst drop is 2.4%
-     - 0.15 W
+   * - Case
+     - Power
+   * - Default activity of the power analysis
+     - 0.522 W
+   * - Functional, activity 0.1
+     - 0.262 W
+   * - Functional, activity 0.15
+     - 0.279 W
+   * - Functional, activity 0.2
+     - 0.296 W
+   * - MBIST on all 28 macros
+     - 0.167 W
+
+For MBIST the macros are charged 3.5 mW for each fakeregfile_128x64 and 2.5 mW
+for each fakeram7_128x64, 0.088 W in all, and the logic 0.079 W, its power at
+an activity of 0.01 with the clock tree running, in which the MBIST
+controller is not given an activity of its own. Even with the macros at their
+Liberty power MBIST draws only 0.231 W. The peak is therefore taken as 0.30 W,
+the functional workload at an activity of 0.2, and the grid is sized for a
+static drop of 2.4% of the supply at that power on each rail.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop is computed at the typical corner on the placed layout, with
+M8 and M9 given the resistances of the extraction rules. Two runs of the
+``LANES`` = 2 netlist are compared, one with the grid of the earlier revision
+(M5 0.12 um, M6 0.288 um, M7 at 10.8 um, M8 and M9 1.6 um, one feed point on
+each M9 strap at the height of the bump's centre) and one with the grid above.
+The flow's own figure, in the log of the place stage, takes each bump as a
+16 um pad at the default activity. The other rows take the feed points as
+sources, as the sign-off does. The placed layout has no clock tree yet, so at
+an activity of 0.2 it draws 0.257 W against the 0.296 W of the routed
+estimate.
+
+.. list-table:: Worst static drop, placed ``LANES`` = 2 layouts, VDD and VSS
+   :header-rows: 1
+
+   * - Analysis
+     - Earlier grid
+     - This grid
+   * - Flow's own figure, bumps as pads, 0.50 W
+     - 3.97% and 5.46%
+     - 2.37% and 3.31%
+   * - Feed points, default activity, 0.44 W
+     - 4.27% and 5.90%
+     - 1.79% and 3.04%
+   * - Feed points, activity 0.15, 0.24 W
+     - 2.18% and 4.29%
+     - 0.66% and 1.93%
+   * - Feed points, activity 0.2, 0.26 W
+     - 2.20% and 4.35%
+     - 0.67% and 1.97%
+
+Scaled in proportion to the routed power of 0.30 W, the worst drop is 2.3% on
+VSS and 0.8% on VDD, which meets the target of 2.4%. At 1.25 times that power
+the drop is 2.8%, within the specification's limit. The grid would not meet the target at the power of the default
+activity.
+
+The worst VSS drop lies along the north edge, where the fakeregfile row draws
+about 0.12 W and the nearest VSS bumps stand 25 um to the south of the top
+VDD row, below the macros. The current of that row runs south on the M9 and M7
+straps, which are already as wide as the layers allow. A trial that placed the
+VSS bumps in the VDD rows, offset by 25 um in x only, brought the VSS drop at
+an activity of 0.2 from 1.92% to 1.32% on the same placement. The bump array
+belongs to the package, so that change is left open.
+
+The grid takes routing resources from M5 to M7. In the routed run with this
+grid the global route ends with 473 gcell edges over the adjusted capacity by
+482 tracks, all of them with free tracks, against 320 edges and 323 tracks with
+the earlier grid, and the detailed route ends with no violations. Its wire is
+1,563 mm long against 1,457 mm, and its worst setup slack after routing is
+-51 ps (total -14.6 ns), where the run with the earlier grid met setup. That
+loss was seen in one run of each and has not been traced to the grid.
 
 Clock trunk
 ~~~~~~~~~~~

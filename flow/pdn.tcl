@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # macro grid
 define_pdn_grid -name macros -voltage_domains CORE -macro -default
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $macro_strap_offset
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -spacing $m5_spacing -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
@@ -65,31 +65,51 @@ foreach net {VDD VSS} parity {0 1} volts [list $supply_volts 0] {
 close $bumps
 
 # sign-off feed points
+# a pad feeds every crossing of its rail's M8 and M9 straps beneath it, not only the row
+# through its centre, whose vias would otherwise carry all of the pad's current.
 set points [open $out/power_sources.toml w]
 puts $points "\[power.sources\]"
 foreach net {VDD VSS} parity {0 1} {
-  set straps {}
+  set columns_top {}
+  set rows_below {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq [lindex $supply_layers end]} {
-        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box getDX] / 2.0 / $dbu}]]
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq [lindex $supply_layers end]} {
+        lappend columns_top [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box getDX] / 2.0 / $dbu}]]
+      } elseif {$layer eq [lindex $supply_layers 0]} {
+        lappend rows_below [list [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [expr {[$box getDY] / 2.0 / $dbu}]]
       }
     }
   }
+  set columns_top [lsort -unique $columns_top]
+  set rows_below [lsort -unique $rows_below]
   set feeds {}
   for {set i 0} {$i < $columns} {incr i} {
     for {set row 0} {$row < $rows} {incr row} {
       if {$i % 2 == $parity && $row % 2 == $parity} {
         set x [expr {$x0 + $i * $step}]
         set y [expr {$top - $row * $step}]
-        foreach strap $straps {
-          lassign $strap strap_x half
-          if {abs($strap_x - $x) < $bump_size / 2 + $half} {
-            lappend feeds [format "\[\"%s\", %.3f, %.3f\]" [lindex $supply_layers end] $strap_x $y]
+        foreach column $columns_top {
+          lassign $column strap_x half_x
+          if {abs($strap_x - $x) >= $bump_size / 2 + $half_x} {
+            continue
+          }
+          foreach strap_row $rows_below {
+            lassign $strap_row strap_y half_y
+            if {abs($strap_y - $y) < $bump_size / 2 + $half_y} {
+              lappend feeds [format "\[\"%s\", %.3f, %.3f\]" [lindex $supply_layers end] $strap_x $strap_y]
+            }
           }
         }
       }
     }
+  }
+  if {$feeds eq {}} {
+    error "no feed points found for $net"
   }
   puts $points "$net = \[[join $feeds ", "]\]"
 }
