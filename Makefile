@@ -52,11 +52,15 @@ flow-check: $(ROUTED_DEF)
 	$(PYTHON) scripts/check_flow.py --self-test
 	$(PYTHON) scripts/check_flow.py $(FLOW_OUT)/5_route.summary --pending signoff/pending
 
+model-tests:
+	$(PYTHON) -m pytest -q model
+	$(PYTHON) model/make_vectors.py --check
+
 floorplan-check: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
 # every step runs, and the last line counts them
-CI_STEPS := bench synth flow flow-check early equiv floorplan-check
+CI_STEPS := model-tests bench synth flow flow-check early equiv floorplan-check
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -69,6 +73,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+ci-model-tests: model-tests
 ci-bench: bench
 ci-synth: synth
 ci-flow: $(CI_FLOW)

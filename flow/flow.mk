@@ -114,3 +114,8 @@ cts: $(FLOW_OUT)/4_cts.def
 route: $(ROUTED_DEF)
 gds: $(FINAL_GDS)
 pictures: $(addprefix $(FLOW_OUT)/,1_floorplan.png 3_place.png 4_cts.png 5_route.png)
+
+# the small picture of the routed layout in the README
+doc/layout.png: $(ROUTED_DEF) flow/picture.tcl
+	@cd $(CURDIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=640 \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_OUT)/layout_picture.log 2>&1 || { tail -5 $(FLOW_OUT)/layout_picture.log; exit 1; }

@@ -18,4 +18,8 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -width 1600 {*}$arguments $::env(PICTURE_PNG)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$arguments $::env(PICTURE_PNG)

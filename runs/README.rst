@@ -42,3 +42,36 @@ each run in its own file.
      - 
      - 
      - s1_first_synthesis.rst
+   * - r2
+     - b07117e
+     - routing
+     - 201,663 placed
+     - 37,815
+     - -192 placed, +0.2 routed
+     - -22.5 placed
+     - +5.0
+     - 
+     - 0
+     - r2_first_layout.rst
+   * - r3
+     - 5d31785
+     - routing
+     - 
+     - 38,685
+     - -136 placed, -42.9 routed
+     - -3.2 routed
+     - +8.9
+     - 
+     - 0
+     - r3_early_merge.rst
+   * - r4
+     - 1c7ba8a
+     - routing and GDS
+     - 178,041 synthesized
+     - 38,659
+     - -223 placed, -39.3 after the clock tree, -24.1 routed
+     - -1.2 routed
+     - +5.1
+     - 
+     - 0
+     - r4_reference.rst
