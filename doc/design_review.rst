@@ -36,8 +36,9 @@ not yet passing, the row says so.
      - A maintenance path per bank and one for the group memory; rewrites are
        posted without waiting; a rewrite merges into a dequeue of its entry;
        a steal drops ``deq_ready`` a cycle ahead, at most once in 128 cycles.
-     - Message model check; bench run ``rewrite`` (every rate changed under
-       line-rate spread traffic, and traffic on one bank)
+     - Message model check; bench run ``rewrite`` (every rate of eight groups
+       changed under line-rate spread traffic, and traffic on one bank; fails,
+       listed: a limit write gets no response while its rewrite waits)
    * - R3
      - A rewrite skipped for unchanged rates also skipped the capture, so a
        converged tenant's estimator froze and its counter overflowed; an idle
@@ -46,8 +47,9 @@ not yet passing, the row says so.
      - Free-running byte counts captured every period, a dirty bit for idle
        tenants, only the rate write skipped, and a refresh of every entry
        within half the timestamp range.
-     - Bench run ``converge``; elapsed-time assertion in the bench; model check
-       at reduced timestamp width
+     - Bench run ``converge`` (passes at eight lanes, fails at two, listed);
+       elapsed-time assertion in the bench; model check at reduced timestamp
+       width
    * - R4
      - One dequeue drives tenant, group and class below zero together; three
        words leave in cycles 8, 9 and 10 against the 8-cycle bound, and a steal
@@ -56,7 +58,9 @@ not yet passing, the row says so.
      - Tenant and group words from the D5 compare, the class word from flops
        in D3, a direct load of the output register, and no steal ever holds an
        accepted event.
-     - Bench run ``burst``; goal on ``bench_max_elig_latency_cycles``
+     - Bench run ``burst`` (fails, listed: the group wake-up words come late,
+       though the tenant, group and class words leave by cycle 8); goal on
+       ``bench_max_elig_latency_cycles`` (8 in the workload run)
    * - R5
      - Eligibility by sign makes a node at its cap change twice per packet;
        eighty capped tenants need 2.38 G words/s against 1.2 G/s out.
@@ -110,7 +114,8 @@ not yet passing, the row says so.
      - moderate
      - About 5,000 instances a lane and 45,000 fixed, checked by synthesis at
        eight and at two lanes.
-     - First synthesis at both lane counts, in the run records
+     - First synthesis at both lane counts (run s1): the split did not hold,
+       since most lane state is per tenant; the size miss is listed
    * - S1
      - The history held only tokens and the timestamp. Two 64-byte packets of
        one tenant in cycles 0 and 1 both read count 1,000 and both write
@@ -139,7 +144,7 @@ not yet passing, the row says so.
      - The lanes never wait for a capture; an uncaptured tenant keeps its EWMA
        and dirty bit, and its next capture divides the difference by the
        periods missed; captures oldest first.
-     - Bench run ``rewrite`` (traffic on one bank)
+     - Bench run ``rewrite`` (traffic on one bank; fails, listed)
    * - S4
      - With bank 0 saturated, about 119 rewrites must wait with two rates each,
        about 4,760 flops, and a small store either stalls the lane or drops
@@ -148,7 +153,7 @@ not yet passing, the row says so.
      - A pending bit per tenant; the rates are derived again from the
        estimator word and the group's result in the scratch memory when a slot
        or a dequeue comes.
-     - Bench run ``rewrite`` (traffic on one bank)
+     - Bench run ``rewrite`` (traffic on one bank; fails, listed)
    * - S5
      - ``deq_ready`` and ``elig_valid`` gated by the asynchronous reset change
        at any time, inside the setup and hold window of the scheduler's flops,

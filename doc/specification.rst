@@ -209,7 +209,8 @@ one entry are ordered by their issue cycle whichever path issued them.
        operations in D2 to D6 of the same memory. Class-node debit from flops
        starts.
    * - D2
-     - Macro data into a register, nothing else.
+     - Macro data into a register. The elapsed-time subtract starts on the
+       timestamp in 4-bit blocks, the only logic after the macro.
    * - D3, D4
      - Elapsed time and the two rate multiplies, split over two cycles;
        ``refill - L`` and ``cap - L`` formed in D4.
