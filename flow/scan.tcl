@@ -147,11 +147,11 @@ proc hop {a b} {
 }
 
 # serpentine through a block
-proc serpentine {cells {axis 1} {reverse 0} {turn 0}} {
+proc serpentine {cells height {axis 1} {reverse 0} {turn 0}} {
   set across [expr {1 - $axis}]
   set bands [dict create]
   foreach cell $cells {
-    dict lappend bands [expr {int([lindex $cell 2 $axis] / $::scan_band_height)}] $cell
+    dict lappend bands [expr {int([lindex $cell 2 $axis] / $height)}] $cell
   }
   set keys [lsort -integer [dict keys $bands]]
   if {$reverse} {
@@ -178,13 +178,17 @@ proc path_hop {path} {
   return $longest
 }
 
-# band directions
+# band heights and directions
+# A band that a macro or an empty strip cuts leaves a long hop at its turn, so
+# several band heights are tried and the shortest longest hop wins.
 proc serpentines {cells} {
   set paths {}
-  foreach axis {1 0} {
-    foreach reverse {0 1} {
-      foreach turn {0 1} {
-        lappend paths [serpentine $cells $axis $reverse $turn]
+  foreach height $::scan_band_heights {
+    foreach axis {1 0} {
+      foreach reverse {0 1} {
+        foreach turn {0 1} {
+          lappend paths [serpentine $cells $height $axis $reverse $turn]
+        }
       }
     }
   }

@@ -38,11 +38,11 @@ def listed(key, keys):
 def misses(figures):
     found = []
     if figures["setup_wns_ps"] < 0:
-        found.append(("rrb:flow:setup", f"setup slack {figures['setup_wns_ps']} ps"))
+        found.append(("flow_setup", f"setup slack {figures['setup_wns_ps']} ps"))
     if figures["hold_wns_ps"] < 0:
-        found.append(("rrb:flow:hold", f"hold slack {figures['hold_wns_ps']} ps"))
+        found.append(("flow_hold", f"hold slack {figures['hold_wns_ps']} ps"))
     if figures["router_violations"] > 0:
-        found.append(("rrb:flow:router", f"{int(figures['router_violations'])} router violations"))
+        found.append(("flow_router", f"{int(figures['router_violations'])} router violations"))
     return found
 
 

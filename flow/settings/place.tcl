@@ -9,7 +9,7 @@ set edge_half 30.0
 
 # scan chains
 set scan_grids {{8 4} {4 8} {16 2}}
-set scan_band_height 2.7
+set scan_band_heights {2.7 5.4 10.8}
 set scan_balance_pct 1.0
 set scan_max_hop 30.0
 set lockup_master DLLx1_ASAP7_75t_R

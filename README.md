@@ -7,7 +7,7 @@ changes to the scheduler, and every 8,192 cycles moves unused guarantee to
 backlogged siblings by water-filling. It is one flat ASAP7 block, `rrb`, at
 1.2 GHz with 28 SRAM macros, full scan, March C- memory BIST and an IEEE 1149.1
 TAP. The design is **not signed off**: the misses are listed below and in
-`signoff/pending` and `tb/pending`.
+`signoff/pending`.
 
 ![Routed layout](doc/layout.png)
 
@@ -42,7 +42,7 @@ whole on this layout, so no row below is signed off.
 
 The RTL, the testbench, the reference model and the Murphi models are
 complete. Eight of the eleven bench runs pass; `rewrite`, `burst` and
-`converge` fail and are listed in `tb/pending` with the sentence of the
+`converge` fail and are listed in `signoff/pending` with the sentence of the
 specification that the RTL breaks. The design is more than twice the planned
 size: three rounds of area work on every unit brought the first synthesis of
 228,000 cells down to 179,000, and the lane count, which the plan expected to
