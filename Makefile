@@ -24,6 +24,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/tests.mk
 
 # the flow may point these at its own results
 PLACED_DEF ?= build/flow/place.def
@@ -83,7 +84,7 @@ ci-flow-check: flow-check
 ci-floorplan-check: floorplan-check
 
 # the whole run and the project's own checks all run before the verdict
-PROJECT_CHECKS ?= equiv floorplan-check
+PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim
 
 signoff: $(FINAL_GDS) $(LAST_NETLIST)
 	@status=0; \

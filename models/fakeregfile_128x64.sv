@@ -11,6 +11,7 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] mem [128];
+  logic [63:0] rdata_word;
   logic collision;
 
   always_ff @(posedge wclk) begin
@@ -25,11 +26,39 @@ module fakeregfile_128x64 (
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       if (collision) begin
-        rdata_out <= (mem[raddr_in] & ~wmask_in) | ({64{1'bx}} & wmask_in);
+        rdata_word <= (mem[raddr_in] & ~wmask_in) | ({64{1'bx}} & wmask_in);
       end else begin
-        rdata_out <= mem[raddr_in];
+        rdata_word <= mem[raddr_in];
       end
     end
   end
+
+`ifdef MACRO_FAULT
+  // fault for the MBIST test: +stuck_macro=NAME holds read bit +stuck_bit (default 0) at 0
+  // in every instance whose path contains NAME
+  logic [63:0] stuck_mask = '0;
+
+  function automatic bit path_contains(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  initial begin
+    string target;
+    int bit_index;
+    bit_index = 0;
+    void'($value$plusargs("stuck_bit=%d", bit_index));
+    if ($value$plusargs("stuck_macro=%s", target) && path_contains($sformatf("%m"), target)) begin
+      stuck_mask[bit_index] = 1'b1;
+      $display("macro fault: %m reads bit %0d stuck at 0", bit_index);
+    end
+  end
+
+  assign rdata_out = rdata_word & ~stuck_mask;
+`else
+  assign rdata_out = rdata_word;
+`endif
 
 endmodule

@@ -1,0 +1,97 @@
+# gate-level simulation
+GLS_DIR := build/gls
+GLS_NETLIST ?= $(FLOW_OUT)/5_route.v
+GLS_CHAINS ?= $(dir $(GLS_NETLIST))scan_chains.json
+GLS_THREADS ?= 4
+VERILATOR ?= verilator
+
+GLS_CELL_LIBS = $(foreach vt,RVT LVT SLVT, \
+    $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+GLS_CELLS := $(GLS_DIR)/cells/asap7_logic.v tb/cells/asap7_seq.v
+GLS_MODELS := models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
+
+# the model's C++ is compiled at -O1 and -O0, since at this size the build, not the run, takes the time
+GLS_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j $(GLS_THREADS) \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
+
+.PHONY: scan-sim scan-cut mbist-sim
+
+# the netlist is stamped by content, and is never rebuilt from here
+$(GLS_DIR)/netlist.stamp: FORCE
+	@test -f $(GLS_NETLIST) || { echo "gls: no netlist at $(GLS_NETLIST)"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $(GLS_NETLIST) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(GLS_DIR)/cells/asap7_logic.v: $(GLS_DIR)/netlist.stamp tb/cells/make_cells.py
+	@$(PYTHON) tb/cells/make_cells.py $(GLS_NETLIST) $@ $(addprefix --lib ,$(GLS_CELL_LIBS))
+
+$(GLS_DIR)/mbist/Vmbist_netlist_tb: $(GLS_DIR)/netlist.stamp $(GLS_CELLS) $(GLS_MODELS) tests/mbist_netlist.sv
+	@echo "mbist-sim: building $(GLS_NETLIST), log in $(GLS_DIR)/mbist/build.log"
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	$(VERILATOR) $(GLS_VERILATOR_FLAGS) -DMACRO_FAULT --top-module mbist_netlist_tb --Mdir $(@D) \
+	    $(GLS_CELLS) $(GLS_MODELS) $(GLS_NETLIST) tests/mbist_netlist.sv > $(@D)/build.log 2>&1 \
+	    || { tail -30 $(@D)/build.log; exit 1; }; \
+	echo "mbist-sim: built in $$(( $$(date +%s) - start )) s"
+
+# a clean run, then one with bit 5 of g_bank[3].u_estimator (fail bit 21) stuck at 0
+MBIST_FAULT_MACRO ?= g_bank[3].u_estimator
+MBIST_FAULT_FLAG ?= 21
+
+mbist-sim: $(GLS_DIR)/mbist/Vmbist_netlist_tb
+	@passed=0; failed=0; \
+	if $< +verilator+rand+reset+2 > $(GLS_DIR)/mbist/clean.log 2>&1 && grep -q 'mbist: PASS' $(GLS_DIR)/mbist/clean.log; \
+	then passed=$$((passed + 1)); echo "mbist-sim: clean macros pass"; \
+	else failed=$$((failed + 1)); echo "mbist-sim: clean macros FAIL"; tail -5 $(GLS_DIR)/mbist/clean.log; fi; \
+	if $< +verilator+rand+reset+2 '+stuck_macro=$(MBIST_FAULT_MACRO)' +stuck_bit=5 +expect_fail=$(MBIST_FAULT_FLAG) \
+	    > $(GLS_DIR)/mbist/fault.log 2>&1 && grep -q 'mbist: PASS' $(GLS_DIR)/mbist/fault.log \
+	    && grep -q 'macro fault:' $(GLS_DIR)/mbist/fault.log; \
+	then passed=$$((passed + 1)); echo "mbist-sim: stuck bit in $(MBIST_FAULT_MACRO) fails flag $(MBIST_FAULT_FLAG) alone"; \
+	else failed=$$((failed + 1)); echo "mbist-sim: stuck bit run FAIL"; tail -5 $(GLS_DIR)/mbist/fault.log; fi; \
+	echo "mbist-sim: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the flop list changes only with the set of chain flops, so a reordered definition needs no new build
+$(GLS_DIR)/scan/flops.svh: $(GLS_DIR)/netlist.stamp scripts/scan_shift.py FORCE
+	@test -f $(GLS_CHAINS) || { echo "scan-sim: no chain definition at $(GLS_CHAINS)"; exit 1; }
+	@$(PYTHON) scripts/scan_shift.py prepare $(GLS_CHAINS) --out $(@D)
+
+$(GLS_DIR)/scan/Vscan_shift_tb: $(GLS_DIR)/netlist.stamp $(GLS_CELLS) $(GLS_MODELS) $(GLS_DIR)/scan/flops.svh tests/scan_shift.sv
+	@echo "scan-sim: building $(GLS_NETLIST), log in $(GLS_DIR)/scan/build.log"
+	@start=$$(date +%s); \
+	$(VERILATOR) $(GLS_VERILATOR_FLAGS) --top-module scan_shift_tb --Mdir $(@D) -I$(@D) \
+	    $(GLS_CELLS) $(GLS_MODELS) $(GLS_NETLIST) tests/scan_shift.sv > $(@D)/build.log 2>&1 \
+	    || { tail -30 $(@D)/build.log; exit 1; }; \
+	echo "scan-sim: built in $$(( $$(date +%s) - start )) s"
+
+# the definition must pass, and the same one with two neighbouring flops of chain 5 exchanged must fail
+SCAN_SWAP ?= 5:600
+
+scan-sim: $(GLS_DIR)/scan/Vscan_shift_tb
+	@passed=0; failed=0; \
+	if $(PYTHON) scripts/scan_shift.py run $(GLS_CHAINS) --binary $< --out $(GLS_DIR)/scan/good; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if $(PYTHON) scripts/scan_shift.py run $(GLS_CHAINS) --binary $< --out $(GLS_DIR)/scan/swapped --swap $(SCAN_SWAP) \
+	    --expect-mismatch; \
+	then passed=$$((passed + 1)); echo "scan-sim: the swapped definition failed, as it must"; \
+	else failed=$$((failed + 1)); echo "scan-sim: the swapped definition was not caught"; fi; \
+	echo "scan-sim: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# a copy of the netlist with the SI of chain 12 position 400 tied low must fail; it takes a build of its own
+SCAN_CUT ?= 12:400
+
+scan-cut:
+	@mkdir -p $(GLS_DIR)/cut
+	@$(PYTHON) scripts/scan_shift.py cut $(GLS_CHAINS) $(GLS_NETLIST) $(GLS_DIR)/cut/rrb.v --at $(SCAN_CUT)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GLS_DIR)/cut/scan/Vscan_shift_tb \
+	    GLS_DIR=$(GLS_DIR)/cut GLS_NETLIST=$(GLS_DIR)/cut/rrb.v GLS_CHAINS=$(GLS_CHAINS)
+	@if $(PYTHON) scripts/scan_shift.py run $(GLS_CHAINS) --binary $(GLS_DIR)/cut/scan/Vscan_shift_tb \
+	    --out $(GLS_DIR)/cut/scan/run --expect-mismatch; \
+	then echo "scan-cut: the cut netlist failed, as it must"; echo "scan-cut: 1 passed, 0 failed"; \
+	else echo "scan-cut: the cut netlist was not caught"; echo "scan-cut: 0 passed, 1 failed"; exit 1; fi
