@@ -49,7 +49,8 @@ the two clocks in phase during shift. The TAP's own flops are not on the
 chains. Test mode is set through the TAP instruction ``SCAN_MODE`` before
 shift, and it bypasses the reset synchronizers, so that the tester controls the
 resets directly. MBIST is started by writing 1 to ``MBIST_CTRL``. When the March C- run
-ends, ``MBIST_STATUS`` shows done and one fail flag for each of
+ends, within 2,640 ``clk`` cycles on the routed netlist of run r4,
+``MBIST_STATUS`` shows done and one fail flag for each of
 the 28 macros. Writing 0 to ``MBIST_CTRL`` afterwards reinitializes the core.
 
 Power

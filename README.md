@@ -37,6 +37,8 @@ whole on this layout, so no row below is signed off.
 | Static IR drop | at most 3% at 1.25 times peak (2.4% at peak) | about 2.3% on VSS at an estimated 0.30 W peak, scaled from the placed layout (estimate, `doc/floorplan.rst`) | not judged by sign-off |
 | Size | about 85,000 placed instances | 178,041 synthesized, about 200,000 placed at two lanes | missed |
 | Outline | 1.5:1 at 62% starting utilization | 1.5:1 at 62.0% | met |
+| Scan shift on the final netlist | every chain | 32 chains, 37,202 bits, all flops read back (`make scan-sim`) | passes on r4 |
+| March C- on the final netlist | done and 28 pass flags through the TAP | done within 2,640 cycles, 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes on r4 |
 
 ## Status
 
@@ -48,8 +50,10 @@ size: three rounds of area work on every unit brought the first synthesis of
 228,000 cells down to 179,000, and the lane count, which the plan expected to
 set the size, changes it by only 2,800 cells a lane, because the lanes' state is
 per tenant. LANES is therefore two, the value nearest the planned size. The
-whole sign-off run and the final-netlist scan and MBIST simulations have not
-been run yet. RTL freeze has not been declared.
+scan shift and March C- simulations pass on the routed netlist of run r4. The
+whole sign-off run and the four-state reset simulation have not been run yet,
+the design being near the machine's limit for a whole run. RTL freeze has not
+been declared.
 
 ## Build and test
 
@@ -63,7 +67,7 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 | `make synth` | synthesis at `LANES=2` |
 | `make route`, `make gds` | the layout flow; each stage is redone only when the content of its inputs changes |
 | `make model` | the two Murphi models of the update rules (needs the Debian package rumur; not in CI) |
-| `make signoff` | everything from a clean checkout to GDS, then the whole `signoff` run and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, then the whole `signoff` run and the project's own checks (equivalence, route check, floorplan and scan check, scan shift and March C- simulations) |
 | `python3 -m pytest model` | the reference model's tests |
 
 `build/` may be a link to a folder elsewhere; CI starts with it empty.
