@@ -75,3 +75,14 @@ each run in its own file.
      - 
      - 0
      - r4_reference.rst
+   * - r5 (CI)
+     - 46d5125
+     - routing, early check, equivalence
+     - 178,041 synthesized
+     - 38,678
+     - -17.3 routed
+     - -0.35 routed
+     - +1.7
+     - 
+     - 0
+     - r5_ci.rst
