@@ -11,11 +11,11 @@ TAP. The design is **not signed off**: the misses are listed below and in
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run r4 (`runs/r4_reference.rst`), made by `make doc/layout.png`.
+The picture is the routed layout of run r4 (run record "Reference layout at two lanes"), made by `make doc/layout.png`.
 
 ## Targets and results
 
-Figures come from run r4 (commit 1c7ba8a, `runs/r4_reference.rst`) at the slow corner
+Figures come from run r4 (commit 1c7ba8a, run record "Reference layout at two lanes") at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates, 10% on the macros and 25 ps setup
 uncertainty, timed by the layout tool after routing; the bench figures come
 from the `workload` run on the RTL. The sign-off command has not yet been run
@@ -34,7 +34,7 @@ whole on this layout, so no row below is signed off.
 | Hold buffers | under 7% of cell area | 0.54% | met |
 | SLVT share | at most 28% of instances | 4.0% at synthesis | met at synthesis |
 | Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,161 to 1,162, longest hop 27.3 um, 2 lockup latches | met |
-| Static IR drop | at most 3% at 1.25 times peak (2.4% at peak) | about 2.3% on VSS at an estimated 0.30 W peak, scaled from the placed layout (estimate, `doc/floorplan.rst`) | not judged by sign-off |
+| Static IR drop | at most 3% at 1.25 times peak (2.4% at peak) | about 2.3% on VSS at an estimated 0.30 W peak, scaled from the placed layout (estimate, Floorplan and power, Static drop) | not judged by sign-off |
 | Size | about 85,000 placed instances | 178,041 synthesized, about 200,000 placed at two lanes | missed |
 | Outline | 1.5:1 at 62% starting utilization | 1.5:1 at 62.0% | met |
 | Scan shift on the final netlist | every chain | 32 chains, 37,202 bits, all flops read back (`make scan-sim`) | passes on r4 |
