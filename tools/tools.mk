@@ -73,3 +73,40 @@ equiv-fault: $(SYNTH_NETLIST)
 	@if $(MAKE) --no-print-directory equiv LAST_NETLIST=$(EQUIV_FAULT_DIR)/$(TOP).v EQUIV_DIR=$(EQUIV_FAULT_DIR)/run; then \
 	    echo "equiv-fault: the changed netlist passed"; exit 1; \
 	else echo "equiv-fault: the changed netlist failed, as it must"; fi
+
+# four-state reset check of the routed netlist, from X with the kit's cell models
+FOURSTATE_DIR := build/fourstate
+FOURSTATE_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+FOURSTATE_THREADS ?= 4
+FOURSTATE_SEED ?= 1
+FOURSTATE_CUTS ?= deq_ready elig_valid
+
+# the kit's flops take their inputs through specify blocks, hence -nospecify
+FOURSTATE_SIM = $(SIM) sim --top reset_xcheck_tb --timescale 1ns/1ps -nospecify --seed $(FOURSTATE_SEED) \
+    --threads $(FOURSTATE_THREADS) --build-threads $(FOURSTATE_THREADS) \
+    $(FOURSTATE_DIR)/cells.v $(GLS_MODELS)
+
+.PHONY: fourstate-sim
+
+# the routed netlist must pass, and each copy with the flop of one output cut from reset must fail on that output
+fourstate-sim:
+	@test -f $(GLS_NETLIST) || { echo "fourstate-sim: no netlist at $(GLS_NETLIST)"; exit 1; }
+	@mkdir -p $(FOURSTATE_DIR)
+	@$(PYTHON) scripts/reset_xcheck.py cells $(GLS_NETLIST) $(FOURSTATE_DIR)/cells.v --kit $(FOURSTATE_KIT)
+	@passed=0; failed=0; start=$$(date +%s); \
+	if $(FOURSTATE_SIM) $(GLS_NETLIST) tests/reset_xcheck.sv > $(FOURSTATE_DIR)/routed.log 2>&1 \
+	    && grep -q '^reset-xcheck: PASS' $(FOURSTATE_DIR)/routed.log; \
+	then passed=$$((passed + 1)); echo "fourstate-sim: $(GLS_NETLIST) passes in $$(( $$(date +%s) - start )) s"; \
+	else failed=$$((failed + 1)); echo "fourstate-sim: $(GLS_NETLIST) FAIL"; tail -8 $(FOURSTATE_DIR)/routed.log; fi; \
+	for port in $(FOURSTATE_CUTS); do \
+	    log=$(FOURSTATE_DIR)/cut_$$port.log; \
+	    if ! $(PYTHON) scripts/reset_xcheck.py cut $(GLS_NETLIST) $(FOURSTATE_DIR)/cut_$$port.v --port $$port > $$log 2>&1; \
+	    then failed=$$((failed + 1)); echo "fourstate-sim: no cut for $$port"; tail -3 $$log; \
+	    elif $(FOURSTATE_SIM) $(FOURSTATE_DIR)/cut_$$port.v tests/reset_xcheck.sv >> $$log 2>&1; \
+	    then failed=$$((failed + 1)); echo "fourstate-sim: the netlist with $$port cut from reset passed"; \
+	    elif grep -q "reset-xcheck: FAIL: .*\b$$port\b" $$log; \
+	    then passed=$$((passed + 1)); echo "fourstate-sim: the netlist with $$port cut from reset failed on it, as it must"; \
+	    else failed=$$((failed + 1)); echo "fourstate-sim: the netlist with $$port cut from reset failed without naming it"; tail -5 $$log; fi; \
+	done; \
+	echo "fourstate-sim: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
