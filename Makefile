@@ -62,7 +62,7 @@ floorplan-check: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
 # every step runs, and the last line counts them
-CI_STEPS := model-tests bench synth flow flow-check early equiv floorplan-check
+CI_STEPS := model-tests bench synth flow flow-check early equiv floorplan-check fourstate-sim
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -83,9 +83,11 @@ ci-early: early
 ci-equiv: equiv
 ci-flow-check: flow-check
 ci-floorplan-check: floorplan-check
+ci-fourstate-sim: $(LAST_NETLIST)
+	$(MAKE) --no-print-directory fourstate-sim
 
 # the whole run and the project's own checks all run before the verdict
-PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim
+PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim fourstate-sim
 
 signoff: $(FINAL_GDS) $(LAST_NETLIST)
 	@status=0; \

@@ -1,6 +1,6 @@
 # gate-level simulation
 GLS_DIR := build/gls
-GLS_NETLIST ?= $(FLOW_OUT)/5_route.v
+GLS_NETLIST ?= $(LAST_NETLIST)
 GLS_CHAINS ?= $(dir $(GLS_NETLIST))scan_chains.json
 GLS_THREADS ?= 4
 VERILATOR ?= verilator
