@@ -41,6 +41,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and ring_clk flops, open while the clock is low"
+
 # resets
 [[crossing]]
 scheme = "synchroniser"
