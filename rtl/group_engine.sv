@@ -1143,11 +1143,26 @@ module group_engine
   assign head_write = scr_free && head_hold_valid;
   assign scr_read_result = scr_free && !head_write && result_hold_valid && !result_merge;
   assign load_read = scr_free && !head_write && !scr_read_result && job_state == JOB_LOAD && !job_class && load_issued != 4'd8;
-  // a lane merge read is started by the dequeue announced for the next cycle
-  // and takes the port in the issue cycle
-  assign scr_merge_open = scr_free && maintenance_allowed;
+  // A lane merge read is started by the dequeue announced for the next cycle
+  // and takes the port in the issue cycle. A lane request that has waited 15
+  // cycles goes ahead of the merge reads, which are then started nowhere,
+  // because dequeues that saturate the group memory announce one every cycle
+  // and a rewrite derived again would otherwise never be read.
+  logic [3:0] lane_wait_count;
+  logic lane_first;
+
+  assign lane_first = (&lane_wait_count) && lane_any && lane_scr_req_valid[lane_pick];
+  assign scr_merge_open = scr_free && maintenance_allowed && !lane_first;
   assign scr_read_merge = scr_merge_open && dq_next_valid;
-  assign scr_read_lane = scr_merge_open && !scr_read_merge && lane_any && lane_scr_req_valid[lane_pick];
+  assign scr_read_lane = scr_free && maintenance_allowed && !scr_read_merge && lane_any && lane_scr_req_valid[lane_pick];
+
+  always_ff @(posedge clk) begin
+    if (clear || scr_read_lane || !(|lane_scr_req_valid)) begin
+      lane_wait_count <= '0;
+    end else if (!(&lane_wait_count)) begin
+      lane_wait_count <= lane_wait_count + 4'd1;
+    end
+  end
 
   // The lane to serve is picked a cycle ahead, so its address reaches the port
   // register through one small multiplexer. The pick is passed on whether or

@@ -576,8 +576,9 @@ module lane
 
   logic merge_open;
   logic [SIB-1:0] merge_select;
+  logic redo_first;
 
-  assign merge_open = running && !rebalance_active && !sequence_valid && scr_merge_open && !config_uses;
+  assign merge_open = running && !rebalance_active && !sequence_valid && scr_merge_open && !config_uses && !redo_first;
 
   always_comb begin
     merge_read = 1'b0;
@@ -635,9 +636,38 @@ module lane
   logic redo_read;
   logic redo_allowed;
   logic [SIB-1:0] staged_valid;
+  logic [6:0] staged_entry [SIB];
+  logic [SIB-1:0] op_valid;
+  logic [SIB-1:0] op_rewrite;
+  logic [SIB-1:0] op_stale;
+  maint_op_t op_reg [SIB];
+  logic [SIB-1:0] refresh_due;
+  logic [6:0] refresh_entry [SIB];
 
+  // The redo read of the estimator goes ahead of a merge read, whose dequeue
+  // then leaves its rewrite pending, so that a redo also completes on a bank
+  // that dequeues saturate.
   assign redo_allowed = running && !rebalance_active;
-  assign redo_read = redo_state == REDO_RESPONSE && scr_rsp_valid && !merge_read && !config_uses;
+  assign redo_first = redo_state == REDO_RESPONSE && scr_rsp_valid;
+  assign redo_read = redo_first && !config_uses;
+
+  // On a bank that dequeues saturate, the background refresh takes every
+  // stolen slot, so a rewrite waiting there would never leave. The tenant
+  // that the next refresh will reach is therefore derived first, and its
+  // rewrite goes out in place of that refresh. The scan skips a tenant whose
+  // rewrite is already offered, and each refresh entry is asked for once.
+  logic [SIB-1:0] refresh_asked;
+  logic [SIB-1:0] refresh_staged;
+  logic [SIB-1:0] redo_refresh;
+  logic [SIB-1:0] redo_scan;
+
+  always_comb begin
+    for (int j = 0; j < SIB; j++) begin
+      refresh_staged[j] = staged_valid[j] && staged_entry[j] == refresh_entry[j];
+      redo_refresh[j] = pending[j][refresh_entry[j]] && !refresh_asked[j] && !refresh_staged[j] && !(op_valid[j] && op_rewrite[j] && op_reg[j].entry == refresh_entry[j]);
+      redo_scan[j] = pending[j][pending_entry[j]] && !staged_valid[j] && !(op_valid[j] && op_rewrite[j] && op_reg[j].entry == pending_entry[j]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -656,7 +686,13 @@ module lane
       case (redo_state)
         REDO_IDLE: begin
           redo_turn <= (redo_turn == SIB_W'(SIB - 1)) ? '0 : redo_turn + SIB_W'(1);
-          if (redo_allowed && pending[bank_of(redo_turn)][pending_entry[bank_of(redo_turn)]] && !staged_valid[bank_of(redo_turn)]) begin
+          if (redo_allowed && redo_refresh[bank_of(redo_turn)]) begin
+            redo_state <= REDO_REQUEST;
+            redo_bank <= redo_turn;
+            redo_tenant <= refresh_entry[bank_of(redo_turn)];
+            scr_req_valid <= 1'b1;
+            scr_req_group <= refresh_entry[bank_of(redo_turn)];
+          end else if (redo_allowed && redo_scan[bank_of(redo_turn)]) begin
             redo_state <= REDO_REQUEST;
             redo_bank <= redo_turn;
             redo_tenant <= pending_entry[bank_of(redo_turn)];
@@ -718,8 +754,8 @@ module lane
   // started, their words arrive two cycles later and are registered, and the
   // rates are derived from those flops in the next cycle. A merge is started a
   // cycle ahead of its issue, so its rates still leave the lane three cycles
-  // after the issue. A merge never meets a window read, and a redo read gives
-  // way to a merge read, so the two never share a stage.
+  // after the issue. A merge never meets a window read, and no merge read is
+  // started in the cycle of a redo read, so the two never share a stage.
   logic fetch_redo;
   logic [SIB_W-1:0] fetch_redo_bank;
   logic [6:0] fetch_redo_entry;
@@ -916,6 +952,7 @@ module lane
   logic rates_known;
   logic [14:0] rates_min_seen;
   logic rates_seen;
+  logic rates_pending;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -937,6 +974,7 @@ module lane
       rates_max <= limit_max;
     end
     rates_known <= slot_min_known[limit_entry[2:0]][bank_of(limit_bank)];
+    rates_pending <= pending[bank_of(limit_bank)][limit_entry];
     rates_min_seen <= slot_min_seen[limit_entry[2:0]][bank_of(limit_bank)];
     if (limit_kind == DERIVE_FINAL && limit_bank == SIB_W'(SIB - 1)) begin
       result_share <= alloc_share;
@@ -944,7 +982,9 @@ module lane
     end
   end
 
-  assign rates_seen = rates_known && rates_min_seen == rates_min;
+  // a tenant with a rewrite still pending, a limit write's among them, is
+  // never skipped, because the captured rates predate that rewrite
+  assign rates_seen = rates_known && !rates_pending && rates_min_seen == rates_min;
   assign result_valid = rates_kind == DERIVE_FINAL && rates_bank == SIB_W'(SIB - 1);
   assign result_group = rates_entry;
 
@@ -988,19 +1028,11 @@ module lane
   localparam logic [2:0] SOURCE_CAPTURE = 3'd4;
   localparam logic [2:0] SOURCE_SWEEP = 3'd5;
 
-  logic [SIB-1:0] op_valid;
-  logic [SIB-1:0] op_rewrite;
-  logic [SIB-1:0] op_stale;
-  maint_op_t op_reg [SIB];
-
-  logic [SIB-1:0] refresh_due;
   logic [5:0] refresh_timer [SIB];
-  logic [6:0] refresh_entry [SIB];
   logic [6:0] sweep_entry [SIB];
 
   logic [SIB-1:0] staged_config;
   logic [SIB-1:0] staged_stale;
-  logic [6:0] staged_entry [SIB];
   logic [14:0] staged_min [SIB];
   logic [14:0] staged_max [SIB];
 
@@ -1037,9 +1069,16 @@ module lane
       op_next[j] = '0;
       op_next[j].owner = OWNER_LANE;
       op_next[j].cause = CAUSE_REFILL;
-      if (refresh_due[j]) begin
+      if (refresh_due[j] && !refresh_staged[j]) begin
         op_source[j] = SOURCE_REFRESH;
         op_next[j].entry = refresh_entry[j];
+      end else if (refresh_due[j]) begin
+        op_source[j] = SOURCE_STAGED;
+        op_next[j].entry = staged_entry[j];
+        op_next[j].set_rates = 1'b1;
+        op_next[j].min_rate = {staged_min[j], 5'd0};
+        op_next[j].max_rate = {staged_max[j], 5'd0};
+        op_next[j].cause = staged_config[j] ? CAUSE_CONFIG : CAUSE_RATE;
       end else if (final_here[j] && !final_skip[j]) begin
         op_source[j] = SOURCE_FINAL;
         op_next[j].entry = rates_entry;
@@ -1083,6 +1122,7 @@ module lane
         refresh_due[j] <= 1'b0;
         refresh_timer[j] <= '0;
         refresh_entry[j] <= '0;
+        refresh_asked[j] <= 1'b0;
         sweep_entry[j] <= '0;
         staged_valid[j] <= 1'b0;
         staged_config[j] <= 1'b0;
@@ -1101,6 +1141,9 @@ module lane
         end
         if (running && refresh_timer[j] == 6'd63) begin
           refresh_due[j] <= 1'b1;
+        end
+        if (redo_state == REDO_IDLE && redo_allowed && bank_of(redo_turn) == SIB_W'(j) && redo_refresh[j]) begin
+          refresh_asked[j] <= 1'b1;
         end
 
         // capture window entries
@@ -1146,8 +1189,16 @@ module lane
             SOURCE_REFRESH: begin
               refresh_due[j] <= 1'b0;
               refresh_entry[j] <= refresh_entry[j] + 7'd1;
+              refresh_asked[j] <= 1'b0;
             end
-            SOURCE_STAGED: staged_valid[j] <= 1'b0;
+            SOURCE_STAGED: begin
+              staged_valid[j] <= 1'b0;
+              if (refresh_due[j]) begin
+                refresh_due[j] <= 1'b0;
+                refresh_entry[j] <= refresh_entry[j] + 7'd1;
+                refresh_asked[j] <= 1'b0;
+              end
+            end
             SOURCE_CAPTURE: cap_issued[cap_candidate_group[j][1:0]][j] <= 1'b1;
             default: begin
             end
@@ -1158,7 +1209,7 @@ module lane
         if (rebalance_active && !staged_config[j]) begin
           staged_valid[j] <= 1'b0;
         end
-        if (rates_kind == DERIVE_REDO && rates_bank == SIB_W'(j) && !staged_valid[j]) begin
+        if (rates_kind == DERIVE_REDO && rates_bank == SIB_W'(j) && (!staged_valid[j] || rates_entry == refresh_entry[j])) begin
           staged_valid[j] <= 1'b1;
           staged_config[j] <= 1'b0;
           staged_stale[j] <= 1'b0;
@@ -1167,7 +1218,9 @@ module lane
           staged_max[j] <= rates_max;
         end
 
-        // a limit write posts its rewrite in place of a derived one
+        // A limit write posts its rewrite in place of a derived one. Either
+        // keeps its pending bit until it is offered, so one that is replaced
+        // is derived again later.
         if (config_write_now && config_bank == SIB_W'(j)) begin
           staged_valid[j] <= 1'b1;
           staged_config[j] <= 1'b1;
@@ -1245,12 +1298,12 @@ module lane
       dirty_set = issue_seen[j] ? 128'(1) << issue_entry[j] : '0;
       dirty_clear = capture_seen[j] ? 128'(1) << capture_entry[j] : '0;
       set_mask = (final_here[j] && !final_skip[j]) ? 128'(1) << rates_entry : '0;
+      if (config_write_now && config_bank == SIB_W'(j)) begin
+        set_mask = set_mask | 128'(1) << config_index;
+      end
       clear_mask = '0;
       if (op_valid[j] && mnt_ready[j] && op_rewrite[j] && !op_stale[j]) begin
         clear_mask = clear_mask | 128'(1) << op_reg[j].entry;
-      end
-      if (config_write_now && config_bank == SIB_W'(j)) begin
-        clear_mask = clear_mask | 128'(1) << config_index;
       end
       if (merge_seen[j]) begin
         clear_mask = clear_mask | 128'(1) << issue_entry[j];
@@ -1360,14 +1413,14 @@ module lane
     end
   end
 
-  // The busy flag is a flop that covers the access and the staged rewrite of a
-  // limit write. It stays up a cycle after them, which only delays the next
-  // request.
+  // The busy flag is a flop that covers the limit access alone, since the
+  // rewrite that a write posts waits as a pending bit. It stays up a cycle
+  // after the access, which only delays the next request.
   always_ff @(posedge clk) begin
     if (clear) begin
       lim_busy <= 1'b0;
     end else begin
-      lim_busy <= lim_valid || config_read_valid || |(staged_valid & staged_config);
+      lim_busy <= lim_valid || config_read_valid;
     end
   end
 
