@@ -11,8 +11,10 @@
   localparam longint TOKEN_FLOOR = -(64'sd1 <<< 25);
   localparam longint REFILL_LIMIT = (64'sd1 <<< 26) - 1;
   localparam longint WORD_LAG = 10;
-  localparam longint WAKE_MARGIN = 16;
+  // a wake-up word leaves at most 20 cycles after the crossing (specification, Group wake-up)
+  localparam longint WAKE_MARGIN = 20;
   localparam longint REFRESH_BOUND = 16384 + 1024;
+  localparam longint POLLED_REFRESH_BOUND = 32768 + 1024;
 
   longint tokens_low [NODES][2];
   longint tokens_high [NODES][2];

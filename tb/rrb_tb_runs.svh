@@ -259,7 +259,7 @@
     stamp_offset = offsets[0] < offsets[1] ? offsets[0] : offsets[1];
   endtask
 
-  task automatic audit_stamps(int nodes [$], string label);
+  task automatic audit_stamps(int nodes [$], string label, longint bound = REFRESH_BOUND);
     longint worst;
     worst = 0;
     foreach (nodes[i]) begin
@@ -272,7 +272,7 @@
       if (age >= 65536)
         fail($sformatf("%s: %s was last updated %0d cycles ago, a refill would see 2^16 or more", label,
                        node_name(nodes[i]), age));
-      else if (age > REFRESH_BOUND)
+      else if (age > bound)
         fail($sformatf("%s: %s not refreshed for %0d cycles", label, node_name(nodes[i]), age));
       if (age > worst)
         worst = age;
@@ -328,6 +328,10 @@
     $display("workload: %0d uncontended changes measured", latency_count);
     if (latency_count == 0)
       fail("workload: no uncontended eligibility change was measured");
+
+    // group bucket read at line rate
+    reg_expect(bucket_address(group_node(77), 3), 32'(256 << 5), '1, "group maximum rate under line-rate traffic");
+    reg_expect(bucket_address(group_node(77), 5), 32'h0, '1, "group byte count under line-rate traffic");
     traffic_off();
     report_traffic("workload");
 
@@ -560,7 +564,7 @@
     int idle_maximum [$];
     int audit [$];
     bench_start();
-    cycle_limit = 60000;
+    cycle_limit = 120000;  // the idle loads alone may take POLLED_REFRESH_BOUND cycles
 
     // eight groups at eight positions in their class nodes cover every bank and lane
     groups = '{3, 20, 37, 54, 71, 88, 105, 122};
@@ -634,7 +638,8 @@
     $display("FIGURE bank_dequeues_per_kcycle %0d", ((accepted_total - phase_accepted) * 1000) / (cycle - phase_start));
     poll_loaded(sample, minimum_of, maximum_of, 8192, waited);
     $display("FIGURE bank_load_cycles %0d", waited + 4096);
-    poll_loaded(idle_sample, idle_minimum, idle_maximum, 16384, waited);
+    // the polling reads of the rates take every other steal on the saturated bank
+    poll_loaded(idle_sample, idle_minimum, idle_maximum, POLLED_REFRESH_BOUND, waited);
     $display("FIGURE bank_idle_load_cycles %0d", waited + 4096);
 
     // entries that the saturated memories leave to the background refresh
@@ -643,7 +648,7 @@
       audit.push_back(group * 8 + bank);
     for (int group = 5; group < GROUPS; group += 40)
       audit.push_back(group_node(group));
-    audit_stamps(audit, "rewrite bank");
+    audit_stamps(audit, "rewrite bank", POLLED_REFRESH_BOUND);
     report_traffic("rewrite bank");
 
     // a group bucket read while every dequeue still uses the group memory
@@ -845,10 +850,17 @@
     audit.push_back(group_node(0));
     audit.push_back(group_node(100));
 
-    // three rebalances, with the stopped tenant's estimator falling after the first
+    // three rebalances, with the stopped tenant's estimator falling at each
     for (int period = 0; period < 3; period++) begin
       int tenant_sum;
       string label;
+
+      // the tenant stops ahead of the first capture, since bytes sent after a capture count towards
+      // the next one, and at two lanes the estimators are read back long after the capture
+      if (period == 0)
+        for (int i = 0; i < periodic_tenant.size(); i++)
+          if (periodic_tenant[i] == stopped)
+            periodic_period[i] = 0;
       wait_rebalances(1);
       label = $sformatf("converge period %0d", period);
       check_estimators(group, label, tenant_sum);
@@ -856,10 +868,6 @@
       check_node_estimate(class_node(1), tenant_sum, label);
       check_node_estimate(group_node(8), 0, label);
       falls.push_back(estimate[stopped]);
-      if (period == 0)
-        for (int i = 0; i < periodic_tenant.size(); i++)
-          if (periodic_tenant[i] == stopped)
-            periodic_period[i] = 0;
       if (period == 2) begin
         check_siblings(group * 8, 0, label);
         check_siblings(group_node(8), 1, label);
@@ -1138,6 +1146,58 @@
 
   // every register kind, errors, retries and writes during a rebalance
 
+  // packed writes, of which the retried ones are not carried out
+  task automatic packed_writes();
+    logic [19:0] address [8];
+    int value [8];
+    int held [8];
+    logic [3:0] kind [8];
+    logic [31:0] data;
+    int saved_foreign;
+    int taken;
+    saved_foreign = foreign_percent;
+    foreign_percent = 0;
+    while (ring_queue.size() != 0)
+      @(posedge ring_clk);
+    for (int i = 0; i < 8; i++) begin
+      address[i] = (i < 6) ? REG_DEPTH + 20'(i) : (i == 6) ? REG_MAX_FRAME : REG_EWMA_SHIFT;
+      held[i] = (i < 6) ? depth[i] : (i == 6) ? max_frame : ewma_shift;
+      value[i] = (i < 6) ? 20000 + 111 * i : (i == 6) ? 1500 : 5;
+      ring_send(1, address[i], value[i]);
+      for (int gap = 0; gap < i; gap++)
+        ring_queue.push_back('0);
+    end
+    taken = 0;
+    for (int i = 0; i < 8; i++) begin
+      ring_receive(address[i], kind[i], data);
+      if (kind[i] == KIND_ACK) begin
+        taken++;
+        if (i < 6) begin
+          depth[i] = value[i];
+          depth_changed(i);
+        end else if (i == 6) begin
+          max_frame = value[i];
+        end else begin
+          ewma_shift = value[i];
+        end
+      end else if (kind[i] != KIND_RETRY)
+        fail($sformatf("config: packed write %0d to %h answered with kind %0d", i, address[i], kind[i]));
+    end
+    if (kind[0] != KIND_ACK)
+      fail("config: the first of the packed writes, met by an idle station, was not acknowledged");
+    for (int i = 0; i < 8; i++) begin
+      reg_read(address[i], data);
+      if (data !== 32'(kind[i] == KIND_ACK ? value[i] : held[i]))
+        fail($sformatf("config: %h reads %0d after a packed write of %0d answered with kind %0d, it held %0d",
+                       address[i], data, value[i], kind[i], held[i]));
+    end
+    $display("config: %0d of 8 packed writes acknowledged, the others retried", taken);
+    set_depths(32768, 32768, 32768, 32768, 32768, 32768);
+    set_max_frame(2048);
+    set_ewma_shift(2);
+    foreign_percent = saved_foreign;
+  endtask
+
   task automatic run_config();
     logic [31:0] data;
     logic [3:0] kind;
@@ -1241,6 +1301,7 @@
       reg_expect(REG_MAX_FRAME, 32'(1000 + round), '1, "MAX_FRAME after the held write");
     end
     set_max_frame(2048);
+    packed_writes();
 
     // limits accesses wait while a rebalance is in progress, other registers do not
     for (int round = 0; round < 2; round++) begin
@@ -1296,14 +1357,23 @@
 
   // each domain reset alone in mid-traffic, with an access in the first cycle after it
 
-  task automatic core_reset_cycle(string label);
+  task automatic core_reset_cycle(string label, bit limits_waiting);
     logic [3:0] kind;
     logic [31:0] data;
     longint accepted_before;
+    int init_reads;
+    int init_errors;
     deq_mode = DEQ_SPREAD;
     spread_all();
     traffic_spread(60, 64, 1500, 0);
     wait_cycles(500 + random_below(200));
+
+    // limits write waiting for the rebalance
+    if (limits_waiting) begin
+      wait_rebalance_active();
+      ring_send(1, limits_address(10, 0), cfg_min[10]);
+      wait_cycles(40);
+    end
 
     // assertion between edges
     @(posedge clk);
@@ -1315,6 +1385,11 @@
     init_words_left = NODES;
     model_reset(cycle);
     traffic_off();
+    if (limits_waiting) begin
+      ring_receive(limits_address(10, 0), kind, data, 400);
+      if (kind != KIND_ERROR)
+        fail($sformatf("%s: limits write waiting at the core reset answered with kind %0d", label, kind));
+    end
     reg_access(0, REG_MAX_FRAME, 0, kind, data);
     if (kind != KIND_ERROR)
       fail($sformatf("%s: ring read during the core reset answered with kind %0d", label, kind));
@@ -1335,6 +1410,22 @@
     if (kind != KIND_ERROR)
       fail($sformatf("%s: ring read while initializing answered with kind %0d", label, kind));
     accepted_before = accepted_total;
+
+    // reads while initializing
+    init_reads = 0;
+    init_errors = 0;
+    while (!core_up && init_reads < 40) begin
+      reg_access(0, REG_ID, 0, kind, data);
+      init_reads++;
+      if (kind == KIND_ERROR)
+        init_errors++;
+      else if (kind != KIND_DATA || data !== 32'h52524231)
+        fail($sformatf("%s: ID read while initializing answered with kind %0d, data %h", label, kind, data));
+      else if (!core_up)
+        fail($sformatf("%s: ID read answered with data before deq_ready rose", label));
+    end
+    if (init_errors == 0)
+      fail($sformatf("%s: no read during the initialization got an error response", label));
     wait_core_up(label);
     wait_init_words(label);
     wait_script_done();
@@ -1373,11 +1464,26 @@
     tree_errors = 0;
 
     // core reset
-    core_reset_cycle("core reset");
+    core_reset_cycle("core reset", 0);
 
     // the dropped backlog event leaves tenant 20 idle at the next rebalance
     set_limits(20, 200, 200);
-    wait_rebalances(1);
+
+    // ring reset under a waiting limits write
+    // The write is held in the core until the rebalance ends, and the ring monitor fails on a response to it.
+    wait_rebalance_active();
+    ring_send(1, limits_address(10, 0), cfg_min[10]);
+    wait_cycles(40);
+    #(RING_PERIOD * 0.4);
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    #(RING_PERIOD * 0.7);
+    ring_rst_n = 1'b1;
+    responses.delete();
+    repeat (8) @(posedge ring_clk);
+    reg_expect(REG_ID, 32'h52524231, '1, "ID after a ring reset dropped a waiting write");
+    reg_expect(limits_address(10, 0), 32'(cfg_min[10]), '1, "limits after a ring reset dropped a waiting write");
+    wait_rebalance_idle();
     wait_cycles(512);
     reg_read(bucket_address(20, 2), data);
     if (data[19:0] != 0)
@@ -1453,6 +1559,9 @@
     if (accepted_total == accepted_before)
       fail("TAP reset: no dequeue was taken while the TAP was reset");
 
+    // core reset under a waiting limits write
+    core_reset_cycle("core reset during a limits write", 1);
+
     traffic_off();
     foreign_percent = 0;
     report_traffic("resets");
@@ -1463,6 +1572,7 @@
 
   task automatic run_tap();
     bit [63:0] captured;
+    int floor_nodes [$];
     bit done;
     bit [27:0] fails;
     longint start;
@@ -1497,11 +1607,15 @@
     tap_dr(1, 64'h0, captured);
     if (captured[0] !== 1'b0)
       fail("SCAN_MODE did not clear");
+    tap_pause_checks();
 
     // MBIST on all 28 macros
     tap_mbist_status(done, fails);
     if (done)
       fail("MBIST done before a run");
+
+    // started during a rebalance
+    wait_rebalance_active();
     traffic_off();
     wait_cycles(64);
     words_ignored = 1;
@@ -1533,6 +1647,10 @@
     tap_dr(1, 64'h0, captured);
     wait_core_up("after MBIST", 40000);
     wait_init_words("after MBIST");
+    for (int node = 3; node < NODES; node += 97)
+      reg_expect(limits_address(node, 2), 32'h0, '1, "EWMA after MBIST");
+    for (int tenant = 40; tenant < TENANTS; tenant += 331)
+      reg_expect(limits_address(tenant, 3), 32'h0, '1, "last captured count after MBIST");
     tap_mbist_status(done, fails);
     if (done)
       fail("MBIST done still set after start was cleared");
@@ -1544,6 +1662,21 @@
     for (int i = 0; i < 100; i++)
       push_dequeue(random_below(TENANTS), 64 + random_below(1400));
     wait_script_done();
+
+    // token floor at rate zero
+    for (int i = 0; i < 70; i++)
+      push_dequeue(600, 32767);
+    wait_script_done();
+    wait_cycles(16);
+    floor_nodes.push_back(600);
+    floor_nodes.push_back(group_node(600 >> 3));
+    floor_nodes.push_back(class_node(600 >> 6));
+    foreach (floor_nodes[i]) begin
+      for (int kind = 0; kind < 2; kind++)
+        reg_expect(bucket_address(floor_nodes[i], kind), 32'hfe00_0000, '1, "tokens at the floor");
+      check_bucket(floor_nodes[i], "token floor");
+    end
+
     tap_instruction(IR_IDCODE);
     tap_read_idcode("end");
     quiesce_and_check("tap", 1024, 8);
@@ -1571,6 +1704,54 @@
       fail($sformatf("waterfill: %s holds rates %0d and %0d, the reference gives %0d and %0d", node_name(node),
                      minimum_rate, maximum_rate, allocation << 5, maximum << 5));
     checked++;
+  endtask
+
+  // open tenants per group in class node 2
+  // Group 20 holds a pool that no single share can carry, and group 16 a share that passes the rate range
+  // over two passes.
+  int open_group [5] = '{17, 18, 19, 20, 16};
+  int open_count [5] = '{3, 5, 7, 1, 5};
+
+  task automatic open_groups();
+    // backlog, with paused tenants idle
+    for (int i = 0; i < 5; i++)
+      for (int position = 0; position < 8; position++) begin
+        int tenant;
+        tenant = open_group[i] * 8 + position;
+        if (position < open_count[i])
+          send_backlog(tenant, 1);
+        else
+          send_backlog(tenant, (position % 3 == 0) ? 3 : (position % 3 == 1) ? 2 : 0);
+      end
+    for (int tenant = 21 * 8; tenant < 24 * 8; tenant++)
+      send_backlog(tenant, (tenant % 2 == 0) ? 0 : 2);
+    wait_backlog_done();
+
+    // tenant limits
+    for (int i = 0; i < 5; i++)
+      for (int position = 0; position < 8; position++) begin
+        int tenant;
+        tenant = open_group[i] * 8 + position;
+        if (i == 3)
+          set_limits(tenant, position == 0 ? 0 : 32767, 32767);
+        else if (i == 4)
+          set_limits(tenant, position < 4 ? 10 + position : position == 4 ? 0 : 32767,
+                     position < 4 ? 110 + position : 32767);
+        else if (position == 0)
+          set_limits(tenant, 40 + i, 45 + 3 * i);
+        else if (position < open_count[i])
+          set_limits(tenant, 17 * position + i, 3000 + 977 * position);
+        else
+          set_limits(tenant, 2000 + 1234 * position + 97 * i, 2000 + 1234 * position + 97 * i);
+      end
+
+    // group limits, with an idle group whose cfg_min is above its cfg_max
+    for (int group = 16; group < 20; group++)
+      set_limits(group_node(group), group - 6, group + 94);
+    set_limits(group_node(20), 0, 32767);
+    set_limits(group_node(21), 500, 0);
+    set_limits(group_node(22), 32767, 32767);
+    set_limits(group_node(23), 32767, 32767);
   endtask
 
   task automatic run_waterfill();
@@ -1649,6 +1830,7 @@
         tenant = group_sample[i] * 8 + position;
         set_vector_limits(tenant, int'(vector_tenant[tenant][46:32]), int'(vector_tenant[tenant][31:17]));
       end
+    open_groups();
     wait_rebalances(1);
     wait_cycles(256);
 
@@ -1675,5 +1857,8 @@
     for (int node = 0; node < NODES; node++)
       if (cfg_min[node] != 0 || cfg_max[node] != 0)
         rate_range(node, 0, 0, (cfg_min[node] > cfg_max[node] ? cfg_min[node] : cfg_max[node]) << 5);
+    foreach (open_group[i])
+      check_siblings(open_group[i] * 8, 0, $sformatf("waterfill, %0d open tenants", open_count[i]));
+    check_siblings(group_node(16), 1, "waterfill, five open groups");
     quiesce_and_check("waterfill", 4096, 16);
   endtask

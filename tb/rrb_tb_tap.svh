@@ -156,3 +156,62 @@
     done = captured[0];
     fails = captured[28:1];
   endtask
+
+  // one TMS and one TDI bit a step, index 0 first
+  task automatic tap_walk(input int count, input bit [63:0] modes, input bit [63:0] data, output bit [63:0] outs);
+    bit out;
+    outs = 0;
+    for (int i = 0; i < count; i++) begin
+      tap_step(modes[i], data[i], out);
+      outs[i] = out;
+    end
+  endtask
+
+  function automatic bit [63:0] step_bits(int positions [$]);
+    bit [63:0] bits;
+    bits = 0;
+    foreach (positions[i])
+      bits[positions[i]] = 1'b1;
+    return bits;
+  endfunction
+
+  // pause states and updates without a shift
+  task automatic tap_pause_checks();
+    bit [63:0] outs;
+    bit [63:0] captured;
+    logic [31:0] value;
+
+    // IR updated from its capture, which selects IDCODE
+    tap_instruction(IR_BYPASS);
+    tap_walk(6, step_bits('{0, 1, 3, 4}), 64'h0, outs);
+    tap_read_idcode("instruction updated from its capture");
+
+    // SCAN_MODE around Pause-IR
+    tap_walk(16, step_bits('{0, 1, 5, 8, 11, 13, 14}), step_bits('{5}), outs);
+    if ({outs[11], outs[10], outs[5], outs[4]} !== 4'b0001)
+      fail($sformatf("instruction register shifted out %b around Pause-IR, expected 0001",
+                     {outs[11], outs[10], outs[5], outs[4]}));
+    tap_dr(1, 64'h1, captured);
+    tap_dr(1, 64'h1, captured);
+    if (captured[0] !== 1'b1)
+      fail("SCAN_MODE loaded around Pause-IR does not read back the test mode it set");
+
+    // test mode kept by an update without a shift
+    tap_walk(5, step_bits('{0, 2, 3}), 64'h0, outs);
+    tap_dr(1, 64'h0, captured);
+    if (captured[0] !== 1'b1)
+      fail("an update without a shift changed the SCAN_MODE test mode");
+    tap_dr(1, 64'h0, captured);
+    if (captured[0] !== 1'b0)
+      fail("SCAN_MODE did not clear after the paused scans");
+
+    // IDCODE around Pause-DR
+    tap_instruction(IR_IDCODE);
+    tap_walk(43, step_bits('{0, 14, 17, 38, 40, 41}), 64'h0, outs);
+    for (int i = 0; i < 12; i++)
+      value[i] = outs[3 + i];
+    for (int i = 0; i < 20; i++)
+      value[12 + i] = outs[19 + i];
+    if (value !== IDCODE)
+      fail($sformatf("IDCODE shifted around Pause-DR reads %h, expected %h", value, IDCODE));
+  endtask
