@@ -92,8 +92,8 @@ An operation accepted in cycle ``c`` on a bucket last updated at timestamp
     refill  = min((rate * coarse) >> 10, 2^26 - 1)
 
 An elapsed time below 256 cycles is used exactly. A longer one keeps its eight
-leading bits, so the refill is never larger than the exact one and at most
-0.4% smaller. This cuts each rate multiply to 20 by 8 bits plus a shift, and
+leading bits, so the refill is never larger than the exact one and
+less than 1/128 (0.78%) smaller. This cuts each rate multiply to 20 by 8 bits plus a shift, and
 busy buckets, which are updated every few cycles, see no error at all.
 
 The timestamp written back is ``c mod 2^17``. The background refresh keeps
@@ -306,8 +306,14 @@ stolen cycle. An accepted dequeue is never held by a steal. This leaves 127 of 1
 cycles for dequeues (1.1906 G events/s against the 1.19 Gpps needed).
 
 The background refresh issues one maintenance operation for every entry of a
-memory within 16,384 cycles when the memory has no other free slot, which keeps
-the elapsed time of every entry below 2^16 cycles.
+memory within 16,384 cycles when the memory has no other free slot. A
+configuration access that waits on that memory takes a stolen cycle by the
+oldest-first rule, and the station holds one access at a time, so at worst
+every other steal goes to configuration and the round takes 32,768 cycles. Both
+keep the elapsed time of every entry below 2^16 cycles. On a saturated bank the
+lane derives the rewrite of the tenant that the refresh reaches next ahead of
+it, and sends that rewrite in place of the refresh, so a tenant that does not
+dequeue loads its new rates within one refresh round.
 
 Merging a rewrite into a dequeue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,9 +342,15 @@ Group buckets are read by every dequeue, so their memory has almost no free
 slots and no sweep can refresh an ineligible group. ``group_wake`` instead
 computes, from the D5 result of every group operation that leaves a bucket not
 ok, the cycle at which that bucket reaches ``MAX_FRAME * 16`` tokens at its
-current rate, and holds it in flops. When the cycle comes it reports the group
-as eligible with cause 1 and marks the bucket as woken, so that the next D5 of
-that group treats the bucket as ok. A group with rate zero is never woken.
+current rate, and holds it in flops. The wait is the deficit times a
+reciprocal of the rate that is never below the exact one, rounded up to the
+first elapsed time of 8 significant bits at which the refill gives the full
+bucket. Each group is compared once every 16 cycles, and not before two cycles
+after that crossing, so that every operation that reads the woken state was
+accepted at or after it. It then reports the group as eligible with cause 1
+and marks the bucket as woken, so that the next D5 of that group treats the
+bucket as ok. The word leaves 5 to 20 cycles after the crossing when the output
+is free, and never before it. A group with rate zero is never woken.
 
 Eligibility queue
 -----------------
@@ -448,7 +460,11 @@ access to these words that arrives during a rebalance waits in the station,
 which holds one request and answers a second with a retry response. A
 configuration write of a tenant's, group's or class node's limits also posts a
 rewrite of that node with ``min = cfg_min << 5`` and ``max = cfg_max << 5`` and
-cause 3, which the next rebalance refines.
+cause 3, which the next rebalance refines. That rewrite is kept as the tenant's
+pending bit like any other, and ``lim_req_ready`` is low only for the limit
+access itself. A redo read of the estimator and scratch words goes ahead of the
+merge reads, and a dequeue whose merge read was not started leaves its rewrite
+pending.
 
 Clocks, resets and modes
 ------------------------
