@@ -51,7 +51,7 @@ equiv: $(EQUIV_DIR)/equivalent
 
 flow-check: $(ROUTED_DEF)
 	$(PYTHON) scripts/check_flow.py --self-test
-	$(PYTHON) scripts/check_flow.py $(FLOW_OUT)/5_route.summary --pending signoff/pending
+	$(PYTHON) scripts/check_flow.py $(FLOW_SUMMARY) --pending signoff/pending
 	$(PYTHON) scripts/power_sources.py $(FLOW_OUT)/power_sources.toml signoff/rrb.toml
 
 model-tests:

@@ -24,7 +24,7 @@ FORCE:
 FLOW_ENV = FLOW_DIR=$(CURDIR)/flow $(if $(PNR_HOOKS),PNR_HOOKS=$(abspath $(PNR_HOOKS))) FLOW_OUT=$(abspath $(FLOW_OUT)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
     FLOW_SDC=$(abspath $(FLOW_SDC)) FREE_TEST_INPUTS=1
 FLOW_LOAD := flow/load.tcl flow/settings/floorplan.tcl
-FLOW_STAGES := floorplan pdn place cts route
+FLOW_STAGES := floorplan pdn place cts route eco
 
 # one stage
 define run_stage
@@ -66,11 +66,32 @@ $(FLOW_OUT)/5_route.stamp: $(FLOW_OUT)/4_cts.odb $(FLOW_CONSTRAINTS) $(FLOW_LOAD
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_route.stamp
 	$(call run_stage,route,5_route,4_cts)
 
+$(FLOW_OUT)/6_eco.stamp: $(FLOW_OUT)/5_route.odb $(FLOW_CONSTRAINTS) $(FLOW_LOAD) flow/settings/pdn.tcl flow/settings/place.tcl \
+    flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/eco.tcl FORCE
+	$(call stamp,eco)
+
+$(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_eco.stamp
+	$(call run_stage,eco,6_eco,5_route)
+
 $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb
 	@test -f $@
 
 $(FLOW_OUT)/5_route.v: $(FLOW_OUT)/5_route.odb
 	@test -f $@
+
+$(FLOW_OUT)/6_eco.v $(FLOW_OUT)/6_eco.summary: $(FLOW_OUT)/6_eco.odb
+	@test -f $@
+
+# results of the last stage
+PLACED_DEF := $(FLOW_OUT)/3_place.def
+ROUTED_DEF := $(FLOW_OUT)/6_eco.def
+FINAL_GDS := $(FLOW_OUT)/final.gds
+LAST_NETLIST := $(FLOW_OUT)/6_eco.v
+FLOW_SUMMARY := $(FLOW_OUT)/6_eco.summary
+CI_FLOW := $(ROUTED_DEF)
+FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py --self-test && \
+    $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --record $(FLOW_OUT)/1_floorplan.json \
+    --chains $(FLOW_OUT)/scan_chains.json
 
 # stage pictures
 $(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def flow/picture.tcl
@@ -90,30 +111,22 @@ $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(LAYOUT_LEFS) --reference-dir $(abspath $(FLOW_OUT))
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/5_route.def $(FLOW_OUT)/klayout.lyt
+$(FLOW_OUT)/final.gds: $(ROUTED_DEF) $(FLOW_OUT)/klayout.lyt
 	@echo "flow: gds, log in $(FLOW_OUT)/6_gds.log"
 	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=rrb -rd in_def=$(abspath $<) \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(abspath $@) \
 	    -rd tech_file=$(abspath $(FLOW_OUT)/klayout.lyt) -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/6_gds.log; exit 1; }
 
-PLACED_DEF := $(FLOW_OUT)/3_place.def
-ROUTED_DEF := $(FLOW_OUT)/5_route.def
-FINAL_GDS := $(FLOW_OUT)/final.gds
-LAST_NETLIST := $(FLOW_OUT)/5_route.v
-CI_FLOW := $(ROUTED_DEF)
-FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py --self-test && \
-    $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --record $(FLOW_OUT)/1_floorplan.json \
-    --chains $(FLOW_OUT)/scan_chains.json
-
-.PHONY: floorplan pdn place cts route gds pictures
+.PHONY: floorplan pdn place cts route eco gds pictures
 floorplan: $(FLOW_OUT)/1_floorplan.def
 pdn: $(FLOW_OUT)/2_pdn.def
 place: $(PLACED_DEF)
 cts: $(FLOW_OUT)/4_cts.def
-route: $(ROUTED_DEF)
+route: $(FLOW_OUT)/5_route.def
+eco: $(ROUTED_DEF) $(LAST_NETLIST) $(FLOW_SUMMARY)
 gds: $(FINAL_GDS)
-pictures: $(addprefix $(FLOW_OUT)/,1_floorplan.png 3_place.png 4_cts.png 5_route.png)
+pictures: $(addprefix $(FLOW_OUT)/,1_floorplan.png 3_place.png 4_cts.png 5_route.png 6_eco.png)
 
 # the small picture of the routed layout in the README
 doc/layout.png: $(ROUTED_DEF) flow/picture.tcl
