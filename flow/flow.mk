@@ -132,3 +132,6 @@ pictures: $(addprefix $(FLOW_OUT)/,1_floorplan.png 3_place.png 4_cts.png 5_route
 doc/layout.png: $(ROUTED_DEF) flow/picture.tcl
 	@cd $(CURDIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=640 \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_OUT)/layout_picture.log 2>&1 || { tail -5 $(FLOW_OUT)/layout_picture.log; exit 1; }
+
+FINAL_ODB := $(FLOW_OUT)/6_eco.odb
+include flow/handoff.mk
