@@ -39,7 +39,7 @@ synth: $(SYNTH_NETLIST)
 model:
 	$(MAKE) -C model/murphi
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	$(SIGNOFF) run signoff/rrb.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff-bench
@@ -62,7 +62,7 @@ floorplan-check: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
 # every step runs, and the last line counts them
-CI_STEPS := model-tests bench synth flow flow-check early equiv floorplan-check fourstate-sim
+CI_STEPS := model-tests bench synth flow flow-check early equiv floorplan-check fourstate-sim targets-check
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -85,9 +85,10 @@ ci-flow-check: flow-check
 ci-floorplan-check: floorplan-check
 ci-fourstate-sim: $(LAST_NETLIST)
 	$(MAKE) --no-print-directory fourstate-sim
+ci-targets-check: targets-check
 
 # the whole run and the project's own checks all run before the verdict
-PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim fourstate-sim
+PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim fourstate-sim handoff targets-check
 
 signoff: $(FINAL_GDS) $(LAST_NETLIST)
 	@status=0; \

@@ -379,7 +379,9 @@ read-only registers or unknown addresses get an error response.
 
 A limits access waits in the station while a rebalance is in progress. A write
 of a configured minimum or maximum also posts a rewrite of that node's fill
-rates to ``cfg_min << 5`` and ``cfg_max << 5`` (cause 3). A bucket read shows
+rates to ``cfg_min << 5`` and ``cfg_max << 5`` (cause 3). The write is
+answered once the limits word is written, and the new rates reach the bucket
+within one background refresh round, which is 32,768 cycles at most. A bucket read shows
 the word as the pipeline sees it at the read, with forwarding, without a
 refill.
 
