@@ -86,3 +86,14 @@ each run in its own file.
      - 
      - 0
      - r5_ci.rst
+   * - r6
+     - 1189e61
+     - ECO, GDS, whole sign-off
+     - 184,007 synthesized
+     - 39,792
+     - -24.1 routed, -8.9 after the ECO
+     - -0.09 after the ECO
+     - +12.3
+     - 
+     - 0
+     - r6_whole_signoff.rst

@@ -11,49 +11,51 @@ TAP. The design is **not signed off**: the misses are listed below and in
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run r4 (run record "Reference layout at two lanes"), made by `make doc/layout.png`.
+The picture is the routed layout after the ECO stage of run r6 (run record "First whole sign-off run on the ECO layout"), made by `make doc/layout.png`.
 
 ## Targets and results
 
-Figures come from run r4 (commit 1c7ba8a, run record "Reference layout at two lanes") at the slow corner
-(SS, 0.63 V, 100 C) with 5% derates, 10% on the macros and 25 ps setup
-uncertainty, timed by the layout tool after routing; the bench figures come
-from the `workload` run on the RTL. The sign-off command has not yet been run
-whole on this layout, so no row below is signed off.
+Figures come from run r6 (commit 1189e61) at the slow corner (SS, 0.63 V,
+100 C) with 5% derates, 10% on the macros and 25 ps setup uncertainty, timed by
+the layout tool on extracted wires after the ECO stage; clock figures come from
+`make targets-check` with derates off; the bench figures come from the RTL. The
+design is flat, so its sign-off timing is the flat timing of the block. The
+whole sign-off run r6 had failed crossings, electrical and slack when this was
+written, so no row below is signed off.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) | routed setup WNS -24.1 ps, TNS -1.24 ns | missed, listed |
-| Placed timing before RTL freeze | within 5% of the period (-42 ps) | -223 ps at placement with ideal clocks, -39.3 ps after the clock tree and repair | met only after the clock tree |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | routed hold WNS +5.1 ps | met in the flow |
+| Core clock | 1.2 GHz (833 ps) | setup WNS -8.9 ps, TNS -94.5 ps after the ECO (-24.1 ps routed) | missed, listed |
+| Sign-off slack, four modes | no negative slack | 69 of 96 items; misses from scan ports in func and functional paths in shift | missed, listed |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | +12.3 ps in the flow (func); shift misses listed | missed in shift, listed |
 | Sustained dequeues | at least 992 per 1,000 cycles | 992 | met (RTL) |
 | Dequeue to eligibility, uncontended | at most 8 cycles | 8 | met (RTL) |
 | Full rebalance | 8,192 / LANES cycles | 3,843 at two lanes | met (RTL) |
-| Insertion delay, every mode | at most 380 ps | 271 to 331 ps at SS, 185 to 237 ps at FF (func) | met for func; other modes not measured |
-| Clock skew, every mode | at most 60 ps | 44 to 47 ps at SS, 36 to 42 ps at FF (func) | met for func; other modes not measured |
-| Hold buffers | under 7% of cell area | 0.54% | met |
-| SLVT share | at most 28% of instances | 4.0% at synthesis | met at synthesis |
-| Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,161 to 1,162, longest hop 27.3 um, 2 lockup latches | met |
-| Static IR drop | at most 3% at 1.25 times peak (2.4% at peak) | about 2.3% on VSS at an estimated 0.30 W peak, scaled from the placed layout (estimate, Floorplan and power, Static drop) | not judged by sign-off |
-| Size | about 85,000 placed instances | 178,041 synthesized, about 200,000 placed at two lanes | missed |
-| Outline | 1.5:1 at 62% starting utilization | 1.5:1 at 62.0% | met |
-| Scan shift on the final netlist | every chain | 32 chains, 37,202 bits, all flops read back (`make scan-sim`) | passes on r4 |
-| March C- on the final netlist | done and 28 pass flags through the TAP | done within 2,640 cycles, 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes on r4 |
+| Insertion delay, every mode | at most 380 ps | 288.8 to 359.2 ps at SS, 193.8 to 239.0 ps at FF, in all four modes | met |
+| Clock skew, every mode | at most 60 ps | 55.6 ps at SS, 36.8 ps at FF, in all four modes | met |
+| Hold buffers | under 7% of cell area | 0.83% | met |
+| SLVT share | at most 28% of instances | 10.1% of 208,118 logic instances | met |
+| Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,198 to 1,199, longest hop 25.4 um | met |
+| Static IR drop | at most 3% at 1.25 times peak | sign-off ir check passed (workload); the MBIST-peak run of the project was not made | partly judged |
+| Size | about 85,000 placed instances | 184,007 synthesized, 208,118 placed logic instances | missed |
+| Scan shift on the final netlist | every chain | 32 chains, all flops read back (`make scan-sim`) | passes on r6 |
+| March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes on r6 |
+| Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes on r6 |
+| Coverage | 90% of lines and branches | sign-off coverage passed | met |
+| Mutants | 85% of all, 70% of control | 70% and 55% | missed, listed |
 
 ## Status
 
 The RTL, the testbench, the reference model and the Murphi models are
-complete. Eight of the eleven bench runs pass; `rewrite`, `burst` and
-`converge` fail and are listed in `signoff/pending` with the sentence of the
-specification that the RTL breaks. The design is more than twice the planned
-size: three rounds of area work on every unit brought the first synthesis of
-228,000 cells down to 179,000, and the lane count, which the plan expected to
-set the size, changes it by only 2,800 cells a lane, because the lanes' state is
-per tenant. LANES is therefore two, the value nearest the planned size. The
-scan shift and March C- simulations pass on the routed netlist of run r4. The
-whole sign-off run and the four-state reset simulation have not been run yet,
-the design being near the machine's limit for a whole run. RTL freeze has not
-been declared.
+complete, and all eleven bench runs pass. RTL freeze is declared at commit
+293b28e; after it an RTL change needs a reason from a report, a review or a
+failing test. The remaining routed setup miss (the class nodes' `node_ok`
+cone) is such a reason. The design is more than twice the planned size, because
+the lanes' state is per tenant; LANES is two. One whole sign-off run (r6) has
+run on the ECO layout; its misses stand in `signoff/pending`. Open: the
+constraint fixes for scan ports and shift-mode paths, port buffers, the test
+mode crossing entry, better bench checks for 18 surviving mutants, and the
+project's own IR run at the MBIST peak.
 
 ## Build and test
 
@@ -63,7 +65,7 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the reference model tests, the bench on the RTL through `signoff` (lock, design, bench), synthesis, the layout flow through detailed routing, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the routed netlist with the RTL, and the floorplan and scan check |
+| `make ci` | the test command: the reference model tests, the bench on the RTL through `signoff` (lock, design, bench, coverage, mutants), synthesis, the layout flow through detailed routing and the ECO stage, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the routed netlist with the RTL, the floorplan and scan check, the four-state reset simulation and the target check |
 | `make synth` | synthesis at `LANES=2` |
 | `make route`, `make gds` | the layout flow; each stage is redone only when the content of its inputs changes |
 | `make model` | the two Murphi models of the update rules (needs the Debian package rumur; not in CI) |
