@@ -54,15 +54,11 @@ proc read_constraints {} {
     set_propagated_clock [all_clocks]
   }
 
-  # with the test inputs left free, the scan ports carry the delays of both scan clocks, and
-  # those of one clock meet the bound between the clocks at flops of the other. The tester
-  # holds scan_en steady around every capture and a chain port serves one clock, so those
-  # paths are cut here, while shift paths through SI are still timed.
+  # With the test inputs left free, scan enable is cut from timing: the tester holds it
+  # steady around every capture. Shift paths through SI are still timed. The scan ports'
+  # paths between the two clocks are cut in the constraints themselves.
   if {[info exists ::env(FREE_TEST_INPUTS)]} {
     set_false_path -from [get_ports scan_en]
-    foreach {launch capture} {ring_clk clk clk ring_clk} {
-      set_false_path -from [get_clocks $launch] -through [get_ports {scan_in* scan_out*}] -to [get_clocks $capture]
-    }
   }
 }
 

@@ -92,10 +92,8 @@ scheme = "qualified"
 from = ["u_mbist.fail"]
 reason = "held until start clears, and read only while the synchronized done is high"
 
-[[crossing]]
-scheme = "static"
-from = ["u_tap.test_mode"]
-reason = "test mode is set through the tap before a test and held through it"
+# Test mode (the TAP's SCAN_MODE register) needs no entry: every mode's constraints hold
+# it by case analysis, so it forms no crossing in any mode (run r6 found the entry unused).
 
 [power]
 mode = "func"
