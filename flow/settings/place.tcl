@@ -14,4 +14,5 @@ set scan_balance_pct 1.0
 set scan_max_hop 30.0
 set lockup_master DLLx1_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
+set clock_ports {clk ring_clk tck}
 set scan_enable_fanout 24
