@@ -78,3 +78,20 @@ $(FLOW_OUT)/clock_modes.txt: $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_OUT)/clo
 targets-check: $(FLOW_OUT)/clock_modes.txt $$(LAST_NETLIST) $$(FINAL_LOG)
 	@$(PYTHON) scripts/check_targets.py --self-test
 	@$(PYTHON) scripts/check_targets.py --clock $(FLOW_OUT)/clock_modes.txt --log $(FINAL_LOG) --netlist $(LAST_NETLIST)
+
+# static drop with march c- on every macro at once, on the final layout
+IR_INPUTS := $(FLOW_LOAD) constraints/mbist.sdc constraints/common.tcl flow/settings/ir.tcl flow/ir_mbist.tcl
+IR_ACTIVITY ?= build/gls/activity/mbist.vcd
+
+$(FLOW_OUT)/ir_mbist.log: $$(FINAL_ODB) $(IR_INPUTS) $(IR_ACTIVITY)
+	@echo "ir: mbist peak, log in $@"
+	@cd $(CURDIR) && env -u FREE_TEST_INPUTS FLOW_DIR=$(CURDIR)/flow FLOW_OUT=$(abspath $(FLOW_OUT)) \
+	    FLOW_SDC=$(abspath constraints/mbist.sdc) FLOW_IN=$(abspath $(FINAL_ODB)) \
+	    IR_ACTIVITY=$(abspath $(IR_ACTIVITY)) IR_WINDOW="$$(sed -n 's/^activity: window \([0-9]*\) \([0-9]*\) ps$$/\1 \2/p' $(IR_ACTIVITY:.vcd=.log))" \
+	    $(PNR) -exit flow/ir_mbist.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+
+.PHONY: ir-check
+ir-check: $(FLOW_OUT)/ir_mbist.log
+	@$(PYTHON) scripts/check_ir.py --self-test
+	@$(PYTHON) scripts/check_ir.py $(FLOW_OUT)/ir_mbist.log

@@ -8,6 +8,8 @@ module mbist_netlist_tb;
   localparam int MACROS = 28;
   localparam longint TIMEOUT_CYCLES = 100000;
   localparam int INIT_CYCLES = 2000;
+  localparam int ACTIVITY_DELAY = 16;
+  localparam int ACTIVITY_CYCLES = 1000;
 
   localparam logic [3:0] IR_MBIST_CTRL = 4'h3;
   localparam logic [3:0] IR_MBIST_STATUS = 4'h4;
@@ -29,7 +31,14 @@ module mbist_netlist_tb;
   logic [31:0] ring_out_data;
   logic [31:0] scan_out;
 
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
+  real clk_half = CLK_PERIOD / 2.0;
+  int clk_ps;
+
+  initial
+    if ($value$plusargs("clk_ps=%d", clk_ps))
+      clk_half = clk_ps / 2000.0;
+
+  always #(clk_half) clk = ~clk;
   always #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   always #(TCK_PERIOD / 2.0) tck = ~tck;
 
@@ -127,6 +136,8 @@ module mbist_netlist_tb;
     logic [63:0] captured;
     int faulty;
     longint start;
+    string vcd_file;
+    realtime window_start;
 
     expected = '0;
     if ($value$plusargs("expect_fail=%d", faulty))
@@ -150,6 +161,19 @@ module mbist_netlist_tb;
     tap_scan(1'b1, 4, {60'd0, IR_MBIST_CTRL}, captured);
     tap_scan(1'b0, 1, 64'd1, captured);
     start = cycle;
+
+    // activity of the march for the drop analysis: a window of its first cycles, after the start
+    // has passed its synchronizer, and well inside the 1,280 cycles of march c- on 128 words
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      repeat (ACTIVITY_DELAY) @(posedge clk);
+      window_start = $realtime;
+      $dumpfile(vcd_file);
+      $dumpvars(1, dut);
+      repeat (ACTIVITY_CYCLES) @(posedge clk);
+      $display("activity: window %0d %0d ps", longint'(window_start * 1000.0), longint'($realtime * 1000.0));
+      $finish;
+    end
+
     do begin
       read_status(done, fails);
     end while (!done && cycle - start < TIMEOUT_CYCLES);

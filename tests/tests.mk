@@ -56,6 +56,21 @@ mbist-sim: $(GLS_DIR)/mbist/Vmbist_netlist_tb
 	echo "mbist-sim: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# switching activity of the march at the core clock, for the drop analysis; only the block's own
+# nets are dumped, which the layout tool spreads to their pins
+$(GLS_DIR)/activity/Vmbist_netlist_tb: $(GLS_DIR)/netlist.stamp $(GLS_CELLS) $(GLS_MODELS) tests/mbist_netlist.sv
+	@echo "activity: building $(GLS_NETLIST) with tracing, log in $(@D)/build.log"
+	@mkdir -p $(@D)
+	@$(VERILATOR) $(GLS_VERILATOR_FLAGS) --trace --top-module mbist_netlist_tb --Mdir $(@D) \
+	    $(GLS_CELLS) $(GLS_MODELS) $(GLS_NETLIST) tests/mbist_netlist.sv > $(@D)/build.log 2>&1 \
+	    || { tail -30 $(@D)/build.log; exit 1; }
+
+$(IR_ACTIVITY) $(IR_ACTIVITY:.vcd=.log): $(GLS_DIR)/activity/Vmbist_netlist_tb
+	@$< +verilator+rand+reset+2 +clk_ps=833 +vcd=$(abspath $(IR_ACTIVITY)) > $(IR_ACTIVITY:.vcd=.log).new 2>&1 \
+	    || { tail -5 $(IR_ACTIVITY:.vcd=.log).new; exit 1; }
+	@grep -q '^activity: window ' $(IR_ACTIVITY:.vcd=.log).new || { echo "activity: no window in the log"; exit 1; }
+	@mv $(IR_ACTIVITY:.vcd=.log).new $(IR_ACTIVITY:.vcd=.log)
+
 # the flop list changes only with the set of chain flops, so a reordered definition needs no new build
 $(GLS_DIR)/scan/flops.svh: $(GLS_DIR)/netlist.stamp scripts/scan_shift.py FORCE
 	@test -f $(GLS_CHAINS) || { echo "scan-sim: no chain definition at $(GLS_CHAINS)"; exit 1; }
