@@ -154,6 +154,27 @@ dict for {net pins} $load_pins {
 puts "useful skew: $kept_buffers of $skew_buffers leaf buffers kept"
 read_constraints
 
+# a buffer at every switching port that an earlier repair left bare
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    puts "port buffer: [$bterm getName]"
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer
+    incr port_buffers
+  }
+}
+puts "port buffers: $port_buffers added"
+
 # repair
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use [get_lib_cells */HB*]

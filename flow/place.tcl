@@ -50,14 +50,6 @@ scan_stitch $out/scan_chains.json
 # a buffer at every port that switches; clock ports are left to the tree
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# later repairs removed the buffer of ring_rst_n in run r7, so the port nets are held as they are
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports} {
-    $net setDoNotTouch 1
-  }
-}
-
 # scan_en buffer tree
 set_max_fanout $scan_enable_fanout [get_ports scan_en]
 estimate_parasitics -placement
