@@ -74,23 +74,27 @@ set_output_delay {*}$ring_clock -max [expr {$ring_period / 2.0}] -add_delay $sca
 set_output_delay {*}$ring_clock -min 0 -add_delay $scan_outputs
 
 # each chain's head and tail flop belong to one clock, so a scan port's delays for the
-# other clock would meet the bound between the clocks at the wrong flops; cut those paths
+# other clock would meet the bound between the clocks at the wrong flops; those paths
+# keep only a bound of the ring period, as crossings must, and no hold check
 foreach {launch capture} {ring_clk clk clk ring_clk} {
-    set_false_path -from [get_clocks $launch] -through [concat $scan_inputs $scan_outputs] -to [get_clocks $capture]
+    set scan_crossing [list -from [get_clocks $launch] -through [concat $scan_inputs $scan_outputs] -to [get_clocks $capture]]
+    set_max_delay $ring_period -ignore_clock_latency {*}$scan_crossing
+    set_false_path -hold {*}$scan_crossing
 }
 
 if {$mode eq "shift"} {
     # the tester holds the resets inactive while shifting
     set_case_analysis 1 [get_ports {rst_n ring_rst_n trst_n}]
 
-    # scan enable at 1 makes every scan flop capture SI, but the cell's checks on D are not
-    # conditioned on SE; cut D, which the scan shift simulation of every chain shows unused
+    # scan enable at 1 makes every scan flop capture SI, but the cell's hold check on D is not
+    # conditioned on SE; D keeps its setup bound, and the scan shift simulation of every chain
+    # shows it unused
     set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
     set scan_data_pins [get_pins -of_objects $scan_flops -filter "direction == input && name == D"]
     if {![llength $scan_data_pins]} {
         error "shift: no scan flop found"
     }
-    set_false_path -to $scan_data_pins
+    set_false_path -hold -to $scan_data_pins
 } else {
     # Outside shift the resets are asynchronous, sampled by synchronizers, or held by the
     # tester in capture. Every path from them is bounded by one period of their clock,
