@@ -39,6 +39,7 @@
   longint offered_total;
   longint ready_low_total;
   longint last_ready_low;
+  longint last_offer;
   longint group_bytes [GROUPS];
   int mismatched_total;
 
@@ -261,6 +262,13 @@
       if (bklg_valid === 1'b1 && bklg_tenant == deq_tenant)
         backlog_same_edge++;
     end
+
+    // A steal serves an operation that waited 16 cycles for a memory that dequeues read, so with no
+    // dequeue offered for 40 cycles every memory is free and deq_ready stays high.
+    if (deq_valid === 1'b1)
+      last_offer = cycle;
+    if (core_up && deq_ready === 1'b0 && cycle - last_offer > 40)
+      fail($sformatf("deq_ready low with no dequeue offered since cycle %0d", last_offer));
 
     // at most one stolen cycle in any 128
     if (core_up && deq_ready === 1'b0) begin

@@ -38,6 +38,7 @@
   int words_total;
   bit trace_words;
   int words_cause [4];
+  int cause_expected [NODES];
 
   // recent model states of each node, newest at the head
   longint history_time [NODES][4];
@@ -255,6 +256,7 @@
       end
       sent_state[node] = 2'b11;
       sent_cycle[node] = at;
+      cause_expected[node] = -1;
       rise_seen[node][0] = 0;
       rise_seen[node][1] = 0;
       init_seen[node] = 0;
@@ -544,6 +546,10 @@
 
     if (state == sent_state[node])
       fail($sformatf("word %h repeats the state last sent for %s", word, node_name(node)));
+    if (cause_expected[node] >= 0 && int'(word[1:0]) != cause_expected[node])
+      fail($sformatf("word %h for %s carries cause %0d, expected %0d", word, node_name(node), word[1:0],
+                     cause_expected[node]));
+    cause_expected[node] = -1;
     sets = possible_sets(node, loaded - WORD_LAG, now);
     if (!sets[state[1] ? 3 : 2] || !sets[state[0] ? 1 : 0])
       fail($sformatf("word %h gives %s state %b, which the model never had (sets %b, tokens %0d..%0d / %0d..%0d)",

@@ -25,6 +25,7 @@
     offered_total = 0;
     ready_low_total = 0;
     last_ready_low = -1000;
+    last_offer = cycle;
     mismatched_total = 0;
     backlog_taken = 0;
     backlog_same_edge = 0;
@@ -909,6 +910,10 @@
     return latest;
   endfunction
 
+  // group rates that are no power of two, so that the wake-up wait uses every bit of the reciprocal
+  int group_minimum [8] = '{266, 271, 275, 279, 286, 291, 295, 301};
+  int group_maximum [8] = '{483, 489, 495, 501, 507, 533, 541, 549};
+
   task automatic run_burst();
     int tenants [$];
     int nodes [$];
@@ -926,7 +931,7 @@
       tenant = index * 64 + index * 8 + (index % 5);
       tenants.push_back(tenant);
       set_limits(tenant, 256, 256);
-      set_limits(group_node(tenant >> 3), 256, 512);
+      set_limits(group_node(tenant >> 3), group_minimum[index], group_maximum[index]);
       set_limits(class_node(index), 512, 512);
       nodes.push_back(tenant);
       nodes.push_back(group_node(tenant >> 3));
@@ -1019,6 +1024,37 @@
 
   // capped tenants behind long eligibility stalls
 
+  // Tenants at rate zero are taken below zero, first one alone at an idle output, whose word goes straight
+  // out, then four behind a stall, whose words wait in the queue. Each word must come once, with cause 0.
+  task automatic debit_words(string label);
+    int stalled [$];
+    traffic_off();
+    deq_mode = DEQ_SCRIPT;
+    ready_mode = READY_ON;
+    wait_drain();
+    cause_expected[878] = 0;
+    push_dequeue(878, 32767);
+    wait_script_done();
+    wait_drain();
+
+    // the first change fills the output register, so the others queue, one beside the lone tenant
+    stalled = '{803, 804, 828, 877};
+    ready_mode = READY_STALL;
+    stall_until = cycle + 300;
+    foreach (stalled[i]) begin
+      cause_expected[stalled[i]] = 0;
+      push_dequeue(stalled[i], 32767);
+    end
+    wait_script_done();
+    wait_cycles(300);
+    wait_drain();
+    stalled.push_back(878);
+    foreach (stalled[i])
+      if (cause_expected[stalled[i]] >= 0 || sent_state[stalled[i]] != 2'b00)
+        fail($sformatf("%s: %s gave no word for its debit below zero (last state %b)", label,
+                       node_name(stalled[i]), sent_state[stalled[i]]));
+  endtask
+
   task automatic run_capped();
     int nodes [$];
     bench_start();
@@ -1059,6 +1095,7 @@
     report_traffic("capped");
     if (words_cause[0] == 0 || words_cause[1] == 0)
       fail("capped: the run produced no debit or no refill changes");
+    debit_words("capped");
     quiesce_and_check("capped", 512, 16);
     check_bucket(128, "capped");
     check_bucket(141, "capped");
@@ -1239,6 +1276,12 @@
       depth[index] = 1000 * (index + 1);
       depth_changed(index);
     end
+
+    // a zero-length dequeue of a full tenant clips both buckets to the lowered caps
+    deq_mode = DEQ_SCRIPT;
+    push_dequeue(400, 0);
+    wait_script_done();
+    check_bucket(400, "tenant clipped to lowered depths");
     // a write whose data word looks like a request header to this station
     reg_write(REG_MAX_FRAME, {KIND_READ, STATION, 20'h00100});
     reg_expect(REG_MAX_FRAME, 32'h0100, '1, "MAX_FRAME from a header-like word");
@@ -1440,6 +1483,8 @@
     reg_expect(REG_TREE_ERRORS, 32'd0, '1, "TREE_ERRORS after a core reset");
     reg_expect(limits_address(10, 0), 32'd0, '1, "limits after a core reset");
     reg_expect(limits_address(10, 1), 32'd0, '1, "limits after a core reset");
+    reg_expect(limits_address(class_node(5), 0), 32'd0, '1, "class limits after a core reset");
+    reg_expect(limits_address(class_node(5), 1), 32'd0, '1, "class limits after a core reset");
     check_bucket(10, label);
     check_bucket(3, label);
     check_bucket(group_node(1), label);
@@ -1461,6 +1506,7 @@
     set_max_frame(1000);
     set_depth(0, 4096);
     set_limits(10, 100, 200);
+    set_limits(class_node(5), 300, 700);
     tree_errors = 0;
 
     // core reset
@@ -1712,6 +1758,12 @@
   int open_group [5] = '{17, 18, 19, 20, 16};
   int open_count [5] = '{3, 5, 7, 1, 5};
 
+  // two groups of class node 9, outside the vectors' samples
+  // In the first, tenants of one lane share 300 over two passes with no share reaching 1024. In the second,
+  // five open tenants split a pool that leaves four over.
+  int small_group = 75;
+  int fifth_group = 76;
+
   task automatic open_groups();
     // backlog, with paused tenants idle
     for (int i = 0; i < 5; i++)
@@ -1725,6 +1777,10 @@
       end
     for (int tenant = 21 * 8; tenant < 24 * 8; tenant++)
       send_backlog(tenant, (tenant % 2 == 0) ? 0 : 2);
+    for (int position = 0; position < 8; position++) begin
+      send_backlog(small_group * 8 + position, (position % 2 == 0 && position != 0) ? 1 : (position % 4 == 1) ? 2 : 0);
+      send_backlog(fifth_group * 8 + position, (position < 5) ? 1 : 0);
+    end
     wait_backlog_done();
 
     // tenant limits
@@ -1752,6 +1808,17 @@
     set_limits(group_node(21), 500, 0);
     set_limits(group_node(22), 32767, 32767);
     set_limits(group_node(23), 32767, 32767);
+
+    // small shares over two passes, and five open tenants sharing a pool of 104
+    set_limits(small_group * 8, 300, 300);
+    set_limits(small_group * 8 + 2, 0, 10);
+    set_limits(small_group * 8 + 4, 0, 1000);
+    set_limits(small_group * 8 + 6, 0, 1000);
+    for (int position = 0; position < 5; position++)
+      set_limits(fifth_group * 8 + position, 0, 1000);
+    set_limits(fifth_group * 8 + 5, 30, 30);
+    set_limits(fifth_group * 8 + 6, 34, 34);
+    set_limits(fifth_group * 8 + 7, 40, 40);
   endtask
 
   task automatic run_waterfill();
@@ -1860,5 +1927,7 @@
     foreach (open_group[i])
       check_siblings(open_group[i] * 8, 0, $sformatf("waterfill, %0d open tenants", open_count[i]));
     check_siblings(group_node(16), 1, "waterfill, five open groups");
+    check_siblings(small_group * 8, 0, "waterfill, small shares");
+    check_siblings(fifth_group * 8, 0, "waterfill, a pool of 104 over five");
     quiesce_and_check("waterfill", 4096, 16);
   endtask
