@@ -284,6 +284,16 @@ VSS and 0.8% on VDD, which meets the target of 2.4%. At 1.25 times that power
 the drop is 2.8%, within the specification's limit. The grid would not meet the target at the power of the default
 activity.
 
+The MBIST peak is also checked on the routed layout by ``make ir-check``. The
+switching activity comes from the first 1,000 cycles of March C- on the final
+netlist at 1.2 GHz, and each macro is charged its test power. On the layout of
+run r7 the block then draws 0.170 W, of which the macros take 0.088 W and the
+clock tree and the clock pins of the idle core most of the rest. The worst drop
+is 9.5 mV on VDD and 10.8 mV on VSS, or 1.70% and 1.93% at 1.25 times that
+power, within the specification's 3%. The same analysis at the default activity
+of 0.1 on every net draws 0.427 W and reaches 3.77% on VDD, which shows that the
+margin depends on the idle core.
+
 The worst VSS drop lies along the north edge, where the fakeregfile row draws
 about 0.12 W and the nearest VSS bumps stand 25 um to the south of the top
 VDD row, below the macros. The current of that row runs south on the M9 and M7

@@ -97,3 +97,36 @@ each run in its own file.
      - 
      - 0
      - r6_whole_signoff.rst
+   * - r7
+     - c382110
+     - ECO, GDS, sign-off of timing, crossings and ports
+     - 184,007 synthesized
+     - 39,774
+     - -36.0 routed, -16.5 after the ECO
+     - -1.05 after the ECO
+     - +12.0
+     - 
+     - 0
+     - r8_whole_signoff.rst
+   * - r8
+     - 28a829e
+     - ECO, GDS, whole sign-off
+     - 184,007 synthesized
+     - 39,775
+     - -36.0 routed, -16.6 after the ECO
+     - -1.05 after the ECO
+     - +12.0
+     - 
+     - 0
+     - r8_whole_signoff.rst
+   * - r9
+     - 219d2a3
+     - the layout of r8, sign-off of the constraints
+     - 184,007 synthesized
+     - 39,775
+     - -16.6 after the ECO
+     - -1.05 after the ECO
+     - +12.0
+     - 
+     - 0
+     - r8_whole_signoff.rst

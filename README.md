@@ -11,51 +11,56 @@ TAP. The design is **not signed off**: the misses are listed below and in
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout after the ECO stage of run r6 (run record "First whole sign-off run on the ECO layout"), made by `make doc/layout.png`.
+The picture is the routed layout after the ECO stage of runs r8 and r9 (run record "Whole sign-off run after the constraint and port fixes"), made by `make doc/layout.png`.
 
 ## Targets and results
 
-Figures come from run r6 (commit 1189e61) at the slow corner (SS, 0.63 V,
-100 C) with 5% derates, 10% on the macros and 25 ps setup uncertainty, timed by
-the layout tool on extracted wires after the ECO stage; clock figures come from
-`make targets-check` with derates off; the bench figures come from the RTL. The
-design is flat, so its sign-off timing is the flat timing of the block. The
-whole sign-off run r6 had failed crossings, electrical and slack when this was
-written, so no row below is signed off.
+Layout figures come from runs r8 and r9, which share one layout (commits
+28a829e and 219d2a3), at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
+10% on the macros and 25 ps setup uncertainty. The core clock row is the layout
+tool's own timing after the ECO stage, the sign-off rows are those of `signoff`,
+the clock figures come from `make targets-check` with derates off, and the bench
+figures come from the RTL. The design is flat, so its sign-off timing is the
+flat timing of the block. No row below is signed off while the whole run has
+misses.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) | setup WNS -8.9 ps, TNS -94.5 ps after the ECO (-24.1 ps routed) | missed, listed |
-| Sign-off slack, four modes | no negative slack | 69 of 96 items; misses from scan ports in func and functional paths in shift | missed, listed |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | +12.3 ps in the flow (func); shift misses listed | missed in shift, listed |
+| Core clock | 1.2 GHz (833 ps) | setup WNS -16.6 ps, TNS -1.05 ns after the ECO (-36.0 ps routed) | missed, listed |
+| Sign-off slack, four modes | no negative slack | 93 of 96 items; setup at SS in func, capture and mbist, -9.4 ps on 37 endpoints of the class nodes' cone | missed, listed |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | no sign-off hold miss in any mode; +12.0 ps in the flow | met |
 | Sustained dequeues | at least 992 per 1,000 cycles | 992 | met (RTL) |
 | Dequeue to eligibility, uncontended | at most 8 cycles | 8 | met (RTL) |
 | Full rebalance | 8,192 / LANES cycles | 3,843 at two lanes | met (RTL) |
-| Insertion delay, every mode | at most 380 ps | 288.8 to 359.2 ps at SS, 193.8 to 239.0 ps at FF, in all four modes | met |
-| Clock skew, every mode | at most 60 ps | 55.6 ps at SS, 36.8 ps at FF, in all four modes | met |
-| Hold buffers | under 7% of cell area | 0.83% | met |
-| SLVT share | at most 28% of instances | 10.1% of 208,118 logic instances | met |
+| Insertion delay, every mode | at most 380 ps | 288.4 to 357.4 ps at SS, 193.3 to 242.6 ps at FF, in all four modes | met |
+| Clock skew, every mode | at most 60 ps | 57.0 ps at SS, 40.0 ps at FF, in all four modes | met |
+| Hold buffers | under 7% of cell area | 0.85% | met |
+| SLVT share | at most 28% of instances | 10.1% of 208,061 logic instances | met |
 | Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,198 to 1,199, longest hop 25.4 um | met |
-| Static IR drop | at most 3% at 1.25 times peak | sign-off ir check passed (workload); the MBIST-peak run of the project was not made | partly judged |
-| Size | about 85,000 placed instances | 184,007 synthesized, 208,118 placed logic instances | missed |
-| Scan shift on the final netlist | every chain | 32 chains, all flops read back (`make scan-sim`) | passes on r6 |
-| March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes on r6 |
-| Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes on r6 |
-| Coverage | 90% of lines and branches | sign-off coverage passed | met |
-| Mutants | 85% of all, 70% of control | 70% and 55% | missed, listed |
+| Static IR drop, workload | at most 3% at 1.25 times peak | sign-off ir check passed at the locked 2.4% | met |
+| Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | 1.70% on VDD and 1.93% on VSS at 1.25 times 0.170 W (`make ir-check`) | met |
+| Port buffers | a buffer at every switching port | sign-off electrical passed | met |
+| Constraints | every crossing bounded, every port timed | constrained fails `port_hold` in the early run: 84 inputs lose hold in shift | missed, listed |
+| Size | about 85,000 placed instances | 184,007 synthesized, 208,061 placed logic instances | missed |
+| Scan shift on the final netlist | every chain | 32 chains, all flops read back (`make scan-sim`) | passes on r8 |
+| March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes on r8 |
+| Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes on r8 |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | met |
+| Mutants | 85% of all, 70% of control | 26 of 30 and 15 of 20 with the bench of 48f6e20 | met |
 
 ## Status
 
 The RTL, the testbench, the reference model and the Murphi models are
 complete, and all eleven bench runs pass. RTL freeze is declared at commit
 293b28e; after it an RTL change needs a reason from a report, a review or a
-failing test. The remaining routed setup miss (the class nodes' `node_ok`
-cone) is such a reason. The design is more than twice the planned size, because
-the lanes' state is per tenant; LANES is two. One whole sign-off run (r6) has
-run on the ECO layout; its misses stand in `signoff/pending`. Open: the
-constraint fixes for scan ports and shift-mode paths, port buffers, the test
-mode crossing entry, better bench checks for 18 surviving mutants, and the
-project's own IR run at the MBIST peak.
+failing test. The remaining setup miss (the class nodes' `node_ok` cone) is such
+a reason. The design is more than twice the planned size, because the lanes'
+state is per tenant; LANES is two. The whole sign-off run r8 has run on the
+layout of 28a829e; run r9 judged the constraint fix of 219d2a3 on the same
+layout. Their misses stand in `signoff/pending` and in the run record. Open: the
+`node_ok` cone, the hold cut on the scan flops' D pins in shift, which also
+takes the hold check off 84 data inputs (sign-off constrained, `port_hold`),
+and nine surviving mutants that the bars allow.
 
 ## Build and test
 
@@ -69,7 +74,8 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 | `make synth` | synthesis at `LANES=2` |
 | `make route`, `make gds` | the layout flow; each stage is redone only when the content of its inputs changes |
 | `make model` | the two Murphi models of the update rules (needs the Debian package rumur; not in CI) |
-| `make signoff` | everything from a clean checkout to GDS, then the whole `signoff` run and the project's own checks (equivalence, route check, floorplan and scan check, scan shift and March C- simulations) |
+| `make signoff` | everything from a clean checkout to GDS, then the whole `signoff` run and the project's own checks (equivalence, route check, floorplan and scan check, scan shift, March C- and four-state simulations, hand-off views, target check, static drop at the MBIST peak) |
+| `make ir-check` | the static drop with March C- on all 28 macros, from the activity of the final netlist |
 | `python3 -m pytest model` | the reference model's tests |
 
 `build/` may be a link to a folder elsewhere; CI starts with it empty.
