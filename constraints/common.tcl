@@ -87,14 +87,19 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports {rst_n ring_rst_n trst_n}]
 
     # scan enable at 1 makes every scan flop capture SI, but the cell's hold check on D is not
-    # conditioned on SE; D keeps its setup bound, and the scan shift simulation of every chain
-    # shows it unused
-    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-    set scan_data_pins [get_pins -of_objects $scan_flops -filter "direction == input && name == D"]
-    if {![llength $scan_data_pins]} {
-        error "shift: no scan flop found"
+    # conditioned on SE. D is unused while shifting, which the scan shift simulation of every
+    # chain shows, and the ring hand-off between ring_clk and clk, held words behind
+    # synchronized levels in function, misses hold there. Only those crossings into D lose
+    # their hold check; ports, paths within one clock and the chains' SI keep theirs.
+    set ring_flops [get_cells -filter "ref_name =~ SDFH*" {u_ring.* u_ring_reset.*}]
+    set core_flops [get_cells -hierarchical -filter "ref_name =~ SDFH* && name !~ u_ring*"]
+    if {![llength $ring_flops] || ![llength $core_flops]} {
+        error "shift: no scan flop found in one of the clock domains"
     }
-    set_false_path -hold -to $scan_data_pins
+    set ring_data_pins [get_pins -of_objects $ring_flops -filter "direction == input && name == D"]
+    set core_data_pins [get_pins -of_objects $core_flops -filter "direction == input && name == D"]
+    set_false_path -hold -from [get_clocks ring_clk] -to $core_data_pins
+    set_false_path -hold -from [get_clocks clk] -to $ring_data_pins
 } else {
     # Outside shift the resets are asynchronous, sampled by synchronizers, or held by the
     # tester in capture. Every path from them is bounded by one period of their clock,
