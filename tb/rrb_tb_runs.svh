@@ -652,6 +652,28 @@
     audit_stamps(audit, "rewrite bank", POLLED_REFRESH_BOUND);
     report_traffic("rewrite bank");
 
+    // the same on a bank of the other lane, for the loads through dequeues
+    bank = 4;
+    spread_tenants.delete();
+    for (int group = 0; group < GROUPS; group += 2)
+      spread_tenants.push_back(group * 8 + bank);
+    wait_cycles(256);
+    sample.delete();
+    minimum_of.delete();
+    maximum_of.delete();
+    foreach (groups[i]) begin
+      int tenant;
+      tenant = groups[i] * 8 + bank;
+      if (groups[i] % 2 == 0) begin
+        set_limits(tenant, cfg_min[tenant], 128);
+        sample.push_back(tenant);
+        minimum_of.push_back(cfg_min[tenant] << 5);
+        maximum_of.push_back(128 << 5);
+      end
+    end
+    poll_loaded(sample, minimum_of, maximum_of, 8192, waited);
+    $display("rewrite: bank %0d loaded through dequeues in %0d cycles", bank, waited);
+
     // a group bucket read while every dequeue still uses the group memory
     sample.delete();
     minimum_of.delete();
@@ -914,6 +936,77 @@
   int group_minimum [8] = '{266, 271, 275, 279, 286, 291, 295, 301};
   int group_maximum [8] = '{483, 489, 495, 501, 507, 533, 541, 549};
 
+  // Waits of several thousand cycles, each started right after the background refresh of its group so that
+  // no later update shortens it. At rate 2040 << 5 and this length both buckets fill a few cycles before a
+  // 32-cycle step of the cut wait, so a wait computed 0.4% short wakes the group a whole step early.
+  int long_groups [8] = '{7, 23, 39, 55, 71, 87, 103, 119};
+
+  task automatic long_wakes();
+    int reference;
+    logic [31:0] data;
+    longint refreshed;
+    longint due [8];
+    int chosen [$];
+    longint start [$];
+    int nodes [$];
+    longint earliest [2][2];
+    longint latest [2][2];
+    longint last;
+    deq_mode = DEQ_SCRIPT;
+    calibrate_stamps(8 * 100 + 1, 8 * 101 + 1);
+
+    // groups are refreshed in turn, 64 cycles apart, and group 120 has seen no other update
+    reference = 120;
+    reg_read(bucket_address(group_node(reference), 4), data);
+    refreshed = cycle - ((cycle + stamp_offset - longint'(data[16:0])) & 64'h1ffff);
+    foreach (long_groups[i]) begin
+      due[i] = refreshed + 64 * (long_groups[i] - reference);
+      while (due[i] < cycle + 1200)
+        due[i] += 8192;
+      while (due[i] >= cycle + 1200 + 8192)
+        due[i] -= 8192;
+    end
+
+    // the two groups refreshed next
+    for (int count = 0; count < 2; count++) begin
+      int first;
+      first = -1;
+      foreach (long_groups[i])
+        if (!(long_groups[i] inside {chosen}) && (first < 0 || due[i] < due[first]))
+          first = i;
+      chosen.push_back(long_groups[first]);
+      start.push_back(due[first] + 16);
+      nodes.push_back(group_node(long_groups[first]));
+      set_limits(group_node(long_groups[first]), 2040, 2040);
+    end
+    assume_loaded(nodes, "burst, long waits");
+
+    foreach (chosen[i]) begin
+      while (cycle < start[i])
+        @(posedge clk);
+      push_dequeue(chosen[i] * 8 + 2, 31479);
+      wait_script_done();
+      for (int kind = 0; kind < 2; kind++) begin
+        earliest[i][kind] = crossing_cycle(nodes[i], kind, 1);
+        latest[i][kind] = crossing_cycle(nodes[i], kind, 0) + WAKE_MARGIN;
+      end
+    end
+
+    last = 0;
+    foreach (chosen[i])
+      for (int kind = 0; kind < 2; kind++)
+        if (latest[i][kind] > last)
+          last = latest[i][kind];
+    while (cycle < last + 64)
+      wait_cycles(64);
+    foreach (chosen[i])
+      for (int kind = 0; kind < 2; kind++)
+        if (rise_seen[nodes[i]][kind] < earliest[i][kind] || rise_seen[nodes[i]][kind] > latest[i][kind])
+          fail($sformatf("burst: %s %s bucket reaches MAX_FRAME * 16 between cycles %0d and %0d, its word rose at cycle %0d",
+                         node_name(nodes[i]), kind == 0 ? "minimum" : "maximum", earliest[i][kind],
+                         latest[i][kind] - WAKE_MARGIN, rise_seen[nodes[i]][kind]));
+  endtask
+
   task automatic run_burst();
     int tenants [$];
     int nodes [$];
@@ -1016,6 +1109,7 @@
       wait_cycles(16);
       check_bucket(group_node(fresh[i] >> 3), $sformatf("burst, refill over %0d cycles", gap + 1));
     end
+    long_wakes();
     report_traffic("burst");
     quiesce_and_check("burst", 512, 8);
     for (int i = 0; i < 6; i++)
