@@ -4,7 +4,9 @@ Runs
 Each row is one run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with 25 ps of setup uncertainty and 5% derates; before the
 clock tree it uses ideal clocks. A record of the cause and the fix follows for
-each run in its own file.
+each run in its own file. Runs t1 and t2 are trials on branches that are not
+merged. ``signoff.csv`` holds the main figures of the last whole sign-off run,
+written by ``signoff run signoff/rrb.toml --record``.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +132,36 @@ each run in its own file.
      - 
      - 0
      - r8_whole_signoff.rst
+   * - r10
+     - 6abfed6
+     - the layout of r8, whole sign-off
+     - 184,007 synthesized
+     - 39,775
+     - -16.6 after the ECO
+     - -1.05 after the ECO
+     - +12.0
+     - 
+     - 0
+     - r10_whole_signoff.rst
+   * - t1
+     - 626095a (branch trial/debit-in-turn)
+     - ECO
+     - 185,131 synthesized
+     - 39,911
+     - -31.8 routed, -29.4 after the ECO
+     - -1.47 after the ECO
+     - +11.5
+     - 
+     - 0
+     - r10_whole_signoff.rst
+   * - t2
+     - 50bdc3e (branch trial/eco-node-skew)
+     - ECO
+     - 184,007 synthesized
+     - 39,787
+     - -20.3 after the ECO
+     - -1.49 after the ECO
+     - +3.6
+     - 
+     - 0
+     - r10_whole_signoff.rst

@@ -11,13 +11,13 @@ TAP. The design is **not signed off**: the misses are listed below and in
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout after the ECO stage of runs r8 and r9 (run record "Whole sign-off run after the constraint and port fixes"), made by `make doc/layout.png`.
+The picture is the routed layout after the ECO stage of runs r8 to r10, which share one layout (run records "Whole sign-off run after the constraint and port fixes" and "Whole sign-off run with the narrowed shift constraints"), made by `make doc/layout.png`.
 
 ## Targets and results
 
-Layout figures come from runs r8 and r9, which share one layout (commits
-28a829e and 219d2a3), at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
-10% on the macros and 25 ps setup uncertainty. The core clock row is the layout
+Layout figures come from run r10 (commit 6abfed6), whose netlist and routed
+DEF are bit for bit those of runs r8 and r9, at the slow corner (SS, 0.63 V,
+100 C) with 5% derates, 10% on the macros and 25 ps setup uncertainty. The core clock row is the layout
 tool's own timing after the ECO stage, the sign-off rows are those of `signoff`,
 the clock figures come from `make targets-check` with derates off, and the bench
 figures come from the RTL. The design is flat, so its sign-off timing is the
@@ -27,7 +27,7 @@ misses.
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Core clock | 1.2 GHz (833 ps) | setup WNS -16.6 ps, TNS -1.05 ns after the ECO (-36.0 ps routed) | missed, listed |
-| Sign-off slack, four modes | no negative slack | 93 of 96 items; setup at SS in func, capture and mbist, -9.4 ps on 37 endpoints of the class nodes' cone | missed, listed |
+| Sign-off slack, four modes | no negative slack | 93 of 96 items in run r10; setup at SS in func, capture and mbist, -9.4 ps on 37 endpoints, 22 of them in the class nodes' cone | missed, listed |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | no sign-off hold miss in any mode; +12.0 ps in the flow | met |
 | Sustained dequeues | at least 992 per 1,000 cycles | 992 | met (RTL) |
 | Dequeue to eligibility, uncontended | at most 8 cycles | 8 | met (RTL) |
@@ -40,13 +40,13 @@ misses.
 | Static IR drop, workload | at most 3% at 1.25 times peak | sign-off ir check passed at the locked 2.4% | met |
 | Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | 1.70% on VDD and 1.93% on VSS at 1.25 times 0.170 W (`make ir-check`) | met |
 | Port buffers | a buffer at every switching port | sign-off electrical passed | met |
-| Constraints | every crossing bounded, every port timed | constrained fails `port_hold` in the early run: 84 inputs lose hold in shift | missed, listed |
+| Constraints | every crossing bounded, every port timed | constrained 33 of 33 and exceptions 3 of 3 in run r10 | met |
 | Size | about 85,000 placed instances | 184,007 synthesized, 208,061 placed logic instances | missed |
-| Scan shift on the final netlist | every chain | 32 chains, all flops read back (`make scan-sim`) | passes on r8 |
-| March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes on r8 |
-| Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes on r8 |
+| Scan shift on the final netlist | every chain | 32 chains, all flops read back (`make scan-sim`) | passes on r10 |
+| March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes on r10 |
+| Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes on r10 |
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | met |
-| Mutants | 85% of all, 70% of control | 26 of 30 and 15 of 20 with the bench of 48f6e20 | met |
+| Mutants | 85% of all, 70% of control | 28 of 30 and 15 of 20 with the bench of 474dba9 | met |
 
 ## Status
 
@@ -55,12 +55,19 @@ complete, and all eleven bench runs pass. RTL freeze is declared at commit
 293b28e; after it an RTL change needs a reason from a report, a review or a
 failing test. The remaining setup miss (the class nodes' `node_ok` cone) is such
 a reason. The design is more than twice the planned size, because the lanes'
-state is per tenant; LANES is two. The whole sign-off run r8 has run on the
-layout of 28a829e; run r9 judged the constraint fix of 219d2a3 on the same
-layout. Their misses stand in `signoff/pending` and in the run record. Open: the
-`node_ok` cone, the hold cut on the scan flops' D pins in shift, which also
-takes the hold check off 84 data inputs (sign-off constrained, `port_hold`),
-and nine surviving mutants that the bars allow.
+state is per tenant; LANES is two. The whole sign-off run r10 on commit 6abfed6 reported every
+check and ended SIGNOFF OPEN, with slack as the only open check. Its misses stand in
+`signoff/pending` and in the run record "Whole sign-off run with the narrowed
+shift constraints". Two fixes of the cone, a registered turn decode and useful
+skew on the node registers, came out worse in the layout and stay on the
+branches `trial/debit-in-turn` and `trial/eco-node-skew`.
+
+Open: the `node_ok` cone and 15 small setup misses elsewhere, seven surviving
+mutants that the bars allow, and a possible race in the group limit logic,
+found by reading the RTL and not confirmed in simulation: a limit write in the
+same cycle as the load of a queued rewrite of the same group may be lost, since
+the rewrite carries the limits read before the write and clears the group's
+pending bit when it completes.
 
 ## Build and test
 
