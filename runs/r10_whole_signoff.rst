@@ -2,7 +2,7 @@ Whole sign-off run with the narrowed shift constraints
 =====================================================
 
 Run r10 is the whole ``signoff run signoff/rrb.toml -j 3 --record`` on commit
-6abfed6, started at 02:06 from /work/main with a build made from a clean
+6abfed6, started at 02:06 from the project's root with a build made from a clean
 checkout of that commit. Synthesis and the layout came out bit for bit the same
 as in runs r8 and r9 (the same netlist and the same routed DEF), since only the
 shift part of the constraints changed. The layout picture of runs r8 and r9
