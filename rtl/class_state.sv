@@ -119,6 +119,11 @@ module class_state
     end
   end
 
+  logic signed [TOKEN_W-1:0] refill_result [2];
+  logic signed [TOKEN_W-1:0] debit_result [2];
+  logic [1:0] refill_ok;
+  logic [1:0] debit_ok_next;
+
   // the node of the next turn is read a cycle ahead, with what this cycle writes into it
   logic [3:0] next_turn;
   logic [CLASSES-1:0] next_hit;
@@ -160,42 +165,82 @@ module class_state
     end
   end
 
-  logic signed [TOKEN_W-1:0] refill_result [2];
-  logic signed [TOKEN_W-1:0] debit_result [2];
-  logic [1:0] refill_ok;
-  logic [1:0] debit_ok_next;
-
-  // min(t + r - L, cap - L) is taken as min(t + r, cap) - L, so that the cap test needs no length; the
-  // ok tests run on the sums beside the cap test rather than behind the select
+  // min(t + r - L, cap - L) is taken as min(t + r, cap) - L, so that the cap test needs no length.
+  // Each test compares the tokens with a bound made from registers (cap - r, frame + L - r and so
+  // on) rather than adding first, and the debit's tests are made with and without the refill and
+  // picked by debit_in_turn last, because the turn decode arrives late.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      logic signed [SUM_W-1:0] cap_wide;
+      logic signed [SUM_W-1:0] frame_wide;
+      logic signed [SUM_W-1:0] refill_wide;
+      logic signed [SUM_W-1:0] scaled_wide;
+      logic signed [SUM_W-1:0] turn_wide;
+      logic signed [SUM_W-1:0] debit_wide;
       logic signed [SUM_W-1:0] refilled;
-      logic signed [SUM_W-1:0] debited;
-      logic signed [SUM_W-1:0] gained;
       logic refill_capped;
+      logic refill_full;
+      logic refill_negative;
+
+      // index 1 has the refill taken in
+      logic signed [SUM_W-1:0] cap_bound [2];
+      logic signed [SUM_W-1:0] empty_bound [2];
+      logic signed [SUM_W-1:0] full_bound [2];
+      logic signed [SUM_W-1:0] floor_bound [2];
+      logic signed [SUM_W-1:0] debited [2];
+      logic [1:0] capped_by;
+      logic [1:0] negative_by;
+      logic [1:0] full_by;
+      logic [1:0] floored_by;
       logic debit_capped;
       logic debit_floored;
-      logic refill_full;
       logic debit_full;
       logic debit_negative;
-      refilled = SUM_W'(turn_tokens[k]) + SUM_W'(turn_refill[k]);
-      refill_capped = refilled > $signed(SUM_W'(cap[k]));
-      refill_full = refill_capped ? ($signed(SUM_W'(cap[k])) >= $signed(SUM_W'(frame))) : (refilled >= $signed(SUM_W'(frame)));
-      refill_result[k] = refill_capped ? cap[k] : refilled[TOKEN_W-1:0];
-      refill_ok[k] = turn_ok[k] ? !(refill_capped ? 1'b0 : refilled[SUM_W-1]) : refill_full;
 
-      gained = SUM_W'(debit_tokens[k]) + (debit_in_turn ? SUM_W'(turn_refill[k]) : '0);
-      debited = gained - SUM_W'(scaled_d3);
-      debit_capped = gained > $signed(SUM_W'(cap[k]));
-      debit_floored = debited < SUM_W'(TOKEN_FLOOR);
-      debit_negative = debit_capped ? hit_cap[k][TOKEN_W-1] : debited[SUM_W-1];
-      debit_full = debit_capped ? ($signed(SUM_W'(hit_cap[k])) >= $signed(SUM_W'(frame))) : (debited >= $signed(SUM_W'(frame)));
+      cap_wide = SUM_W'(cap[k]);
+      frame_wide = SUM_W'(frame);
+      refill_wide = SUM_W'(turn_refill[k]);
+      scaled_wide = SUM_W'(scaled_d3);
+      turn_wide = SUM_W'(turn_tokens[k]);
+      debit_wide = SUM_W'(debit_tokens[k]);
+
+      // bounds
+      cap_bound[0] = cap_wide;
+      cap_bound[1] = cap_wide - refill_wide;
+      empty_bound[0] = scaled_wide;
+      empty_bound[1] = scaled_wide - refill_wide;
+      full_bound[0] = frame_wide + scaled_wide;
+      full_bound[1] = frame_wide + scaled_wide - refill_wide;
+      floor_bound[0] = SUM_W'(TOKEN_FLOOR) + scaled_wide;
+      floor_bound[1] = SUM_W'(TOKEN_FLOOR) + scaled_wide - refill_wide;
+
+      // refill of the node in turn
+      refilled = turn_wide + refill_wide;
+      refill_capped = turn_wide > cap_bound[1];
+      refill_negative = turn_wide < -refill_wide;
+      refill_full = refill_capped ? (cap_wide >= frame_wide) : (turn_wide >= frame_wide - refill_wide);
+      refill_result[k] = refill_capped ? cap[k] : refilled[TOKEN_W-1:0];
+      refill_ok[k] = turn_ok[k] ? !(refill_capped ? 1'b0 : refill_negative) : refill_full;
+
+      // debit of the dequeued node
+      for (int j = 0; j < 2; j++) begin
+        capped_by[j] = debit_wide > cap_bound[j];
+        negative_by[j] = debit_wide < empty_bound[j];
+        full_by[j] = debit_wide >= full_bound[j];
+        floored_by[j] = debit_wide < floor_bound[j];
+      end
+      debited[0] = debit_wide - scaled_wide;
+      debited[1] = debit_wide + (refill_wide - scaled_wide);
+      debit_capped = capped_by[debit_in_turn];
+      debit_floored = floored_by[debit_in_turn];
+      debit_negative = debit_capped ? hit_cap[k][TOKEN_W-1] : negative_by[debit_in_turn];
+      debit_full = debit_capped ? ($signed(SUM_W'(hit_cap[k])) >= frame_wide) : full_by[debit_in_turn];
       if (debit_capped) begin
         debit_result[k] = hit_cap[k];
       end else if (debit_floored) begin
         debit_result[k] = TOKEN_FLOOR;
       end else begin
-        debit_result[k] = debited[TOKEN_W-1:0];
+        debit_result[k] = debited[debit_in_turn][TOKEN_W-1:0];
       end
       debit_ok_next[k] = debit_ok[k] ? !debit_negative : debit_full;
       if (init_start) begin
