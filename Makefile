@@ -18,7 +18,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth model bench early equiv equiv-fault floorplan-check ci signoff clean FORCE
+.PHONY: all synth model bench early equiv equiv-fault floorplan-check class-bounds ci signoff clean FORCE
 all: synth
 FORCE:
 
@@ -61,8 +61,13 @@ model-tests:
 floorplan-check: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
+# the class state against its reference, then against a copy with one bound moved
+class-bounds:
+	$(PYTHON) tests/formal/class_bounds.py
+	$(PYTHON) tests/formal/class_bounds.py --self-test
+
 # every step runs, and the last line counts them
-CI_STEPS := model-tests bench synth flow flow-check early equiv floorplan-check fourstate-sim targets-check
+CI_STEPS := model-tests bench class-bounds synth flow flow-check early equiv floorplan-check fourstate-sim targets-check
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -77,6 +82,7 @@ ci:
 
 ci-model-tests: model-tests
 ci-bench: bench
+ci-class-bounds: class-bounds
 ci-synth: synth
 ci-flow: $(CI_FLOW)
 ci-early: early
