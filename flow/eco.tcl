@@ -272,8 +272,18 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-detailed_route -output_drc $out/6_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -or_seed $route_seed -verbose 1
+set route_options [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -or_seed $route_seed]
+detailed_route -output_drc $out/6_eco_routed_drc.rpt {*}$route_options -verbose 1
+
+# rounds of repair on extracted wires, where the layout tool has them
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+  routed_timing_repair $platform/rcx_patterns.rules $eco_setup_margin $hold_margin $routed_repair_rounds $route_options
+} else {
+  puts "eco: no repair on the routed design"
+}
+drt::check_drc -output_file $out/6_eco_drc.rpt
 
 write_db $out/6_eco.odb
 write_def $out/6_eco.def

@@ -67,7 +67,7 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_route.stamp
 	$(call run_stage,route,5_route,4_cts)
 
 $(FLOW_OUT)/6_eco.stamp: $(FLOW_OUT)/5_route.odb $(FLOW_CONSTRAINTS) $(FLOW_LOAD) flow/settings/pdn.tcl flow/settings/place.tcl \
-    flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/eco.tcl FORCE
+    flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/eco.tcl $(PNR_HOOKS) FORCE
 	$(call stamp,eco)
 
 $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_eco.stamp

@@ -5,6 +5,9 @@ set route_seed 0
 # setup repair on extracted wires, a few ps beyond the sign-off corner
 set eco_setup_margin 5
 
+# rounds of repair after the router, each routed and extracted again
+set routed_repair_rounds 4
+
 # useful skew
 # The cls_chg_valid and turn_ok registers of the class state miss setup by the logic depth of
 # one cone from turn, and the row_sent registers of the eligibility queue by the wire from
