@@ -42,7 +42,7 @@ read_sdc -read_dir /opt/signoff [dict get $argv sdc]
 # clock tree is no loss at the ports
 set_clock_latency 0 [all_clocks]
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages -effort high
 
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
