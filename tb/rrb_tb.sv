@@ -176,7 +176,7 @@ module rrb_tb;
     #0.01;
     $display("run %s, clk period %0.3f ns", test_name, clk_period);
     if (!(test_name inside {"workload", "hazards", "rewrite", "converge", "burst", "capped", "groups", "config",
-                            "resets", "tap", "waterfill"})) begin
+                            "resets", "tap", "waterfill", "limit_race"})) begin
       fail($sformatf("unknown test %s", test_name));
       bench_end();
     end
@@ -268,6 +268,14 @@ module rrb_tb;
     wait (run_selected);
     if (test_name == "waterfill") begin
       run_waterfill();
+      bench_end();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "limit_race") begin
+      run_limit_race();
       bench_end();
     end
   end

@@ -33,6 +33,10 @@
   int periodic_period [$];
   longint periodic_due [$];
   int periodic_length;
+  bit forced_due;
+  int forced_tenant;
+  longint forced_at;
+  longint forced_taken;
 
   // dequeue statistics
   longint accepted_total;
@@ -154,7 +158,10 @@
         end
       end
       DEQ_SPREAD: begin
-        if (spread_tenants.size() != 0 && random_percent(spread_percent)) begin
+        // one dequeue placed in a chosen cycle, offered until taken
+        if (forced_due && cycle >= forced_at) begin
+          drive_offer(make_offer(forced_tenant, spread_length_low, 0, 0));
+        end else if (spread_tenants.size() != 0 && random_percent(spread_percent)) begin
           item = make_offer(spread_tenants[random_below(spread_tenants.size())],
                             spread_length_low + random_below(spread_length_high - spread_length_low + 1), 0,
                             random_percent(mismatch_percent));
@@ -255,6 +262,10 @@
       if (deq_mode == DEQ_SCRIPT && offer_active && gap_left == 0 && deq_tenant == offer.tenant &&
           deq_length == offer.length && deq_group == offer.group)
         offer_taken = 1;
+      if (forced_due && deq_mode == DEQ_SPREAD && int'(deq_tenant) == forced_tenant && cycle > forced_at) begin
+        forced_due = 0;
+        forced_taken = cycle;
+      end
       if (deq_mode == DEQ_PERIODIC)
         foreach (periodic_tenant[i])
           if (periodic_tenant[i] == int'(deq_tenant))

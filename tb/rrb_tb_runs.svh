@@ -111,6 +111,7 @@
     word_held = 0;
     stamp_offset = -1;
     schedule_next = 0;
+    forced_due = 0;
     repeat (20) @(posedge clk);
     #0.13;
     trst_n = 1'b1;
@@ -2024,4 +2025,161 @@
     check_siblings(small_group * 8, 0, "waterfill, small shares");
     check_siblings(fifth_group * 8, 0, "waterfill, a pool of 104 over five");
     quiesce_and_check("waterfill", 4096, 16);
+  endtask
+
+  // group limit writes that land while a queued rewrite of the same group loads
+
+  localparam int RACE_PASSES = 4;
+  localparam int RACE_SWEEP = 128;
+  localparam longint RACE_ROUND = 32768 + 4096;
+
+  int race_minimum [GROUPS];
+  int race_maximum [GROUPS];
+  int race_offset [GROUPS];
+  longint race_landing [GROUPS];
+  bit race_idle [GROUPS];
+
+  // round trip of a limits write in core cycles, taken as the least of a few under traffic
+  task automatic race_round_trip(input int group, output longint trip);
+    logic [3:0] kind;
+    logic [31:0] data;
+    trip = 1 << 20;
+    for (int i = 0; i < 4; i++) begin
+      longint sent;
+      @(posedge ring_clk);
+      sent = cycle;
+      ring_send(1, limits_address(group_node(group), 1), 32'(50 + i));
+      ring_receive(limits_address(group_node(group), 1), kind, data);
+      if (kind != KIND_ACK)
+        fail($sformatf("limit_race: calibration write answered with kind %0d", kind));
+      if (cycle - sent < trip)
+        trip = cycle - sent;
+    end
+  endtask
+
+  task automatic race_trial(int group, int pass, longint trip);
+    logic [3:0] kind;
+    logic [31:0] data;
+    longint sent;
+    longint start;
+    int node;
+    node = group_node(group);
+    race_minimum[group] = 100 + 8 * pass + group % 8;
+    race_maximum[group] = 2000 + 64 * pass + group;
+    race_offset[group] = (group + 37 * pass) % RACE_SWEEP;
+
+    // the minimum posts a rewrite that the saturated group memory keeps queued
+    reg_write(limits_address(node, 0), race_minimum[group]);
+
+    // the maximum follows with a dequeue of the group placed at the swept offset around its landing
+    @(posedge ring_clk);
+    sent = cycle;
+    forced_tenant = group * 8 + (group + pass) % 8;
+    forced_at = sent + trip / 2 - RACE_SWEEP / 2 + race_offset[group];
+    if (forced_at <= sent)
+      forced_at = sent + 1;
+    forced_due = 1;
+    ring_send(1, limits_address(node, 1), race_maximum[group]);
+    ring_receive(limits_address(node, 1), kind, data);
+    if (kind != KIND_ACK)
+      fail($sformatf("limit_race: maximum write of group %0d answered with kind %0d", group, kind));
+    start = cycle;
+    while (forced_due) begin
+      @(posedge clk);
+      if (cycle - start > 4096) begin
+        fail($sformatf("limit_race: the dequeue of tenant %0d was not taken", forced_tenant));
+        forced_due = 0;
+      end
+    end
+    race_landing[group] = forced_taken - sent;
+  endtask
+
+  task automatic run_limit_race();
+    longint trip;
+    longint round_start;
+    int trials;
+    int lost;
+    int unloaded;
+    int late;
+    int wrong;
+    int shown;
+    bench_start();
+    cycle_limit = 480000;
+
+    // rates come only from the limit writes, and the model does not follow the groups
+    set_control(2);
+    words_ignored = 1;
+    set_max_frame(256);
+    spread_all();
+    traffic_spread(100, 64, 64, 0);
+    race_round_trip(0, trip);
+    $display("limit_race: a limits write takes %0d cycles from send to answer, dequeues swept over %0d cycles from %0d",
+             trip, RACE_SWEEP, trip / 2 - RACE_SWEEP / 2);
+
+    trials = 0;
+    lost = 0;
+    unloaded = 0;
+    late = 0;
+    wrong = 0;
+    shown = 0;
+    for (int pass = 0; pass < RACE_PASSES; pass++) begin
+      // each half of the groups is written while the other half carries the line-rate traffic
+      for (int half = 0; half < 2; half++) begin
+        spread_tenants.delete();
+        for (int tenant = 0; tenant < TENANTS; tenant++)
+          if ((tenant >> 3) % 2 != half)
+            spread_tenants.push_back(tenant);
+        for (int group = half; group < GROUPS; group += 2) begin
+          race_idle[group] = (half == 1);
+          race_trial(group, pass, trip);
+        end
+      end
+
+      // the groups of the second half see no dequeue after their own and rely on the refresh
+      round_start = cycle;
+      wait_cycles(RACE_ROUND);
+      foreach (race_minimum[group]) begin
+        int minimum;
+        int maximum;
+        trials++;
+        read_rates(group_node(group), minimum, maximum);
+        if (minimum == race_minimum[group] << 5 && maximum == race_maximum[group] << 5)
+          continue;
+
+        // a rewrite still pending loads at once in an idle memory, a lost one never does
+        traffic_off();
+        wait_cycles(512);
+        read_rates(group_node(group), minimum, maximum);
+        if (minimum == race_minimum[group] << 5 && maximum == race_maximum[group] << 5) begin
+          if (race_idle[group])
+            unloaded++;
+          else
+            late++;
+        end else if (minimum == race_minimum[group] << 5) begin
+          lost++;
+        end else begin
+          wrong++;
+        end
+        if (shown < 20) begin
+          shown++;
+          $display("limit_race: pass %0d group %0d (%s traffic) offset %0d, dequeue %0d cycles after the send: rates %0d and %0d, %0d and %0d written",
+                   pass, group, race_idle[group] ? "no" : "other", race_offset[group], race_landing[group],
+                   minimum >> 5, maximum >> 5, race_minimum[group], race_maximum[group]);
+        end
+        traffic_spread(100, 64, 64, 0);
+      end
+      $display("limit_race: pass %0d judged %0d cycles after its last write", pass, cycle - round_start);
+    end
+
+    $display("limit_race: %0d of %0d writes lost", lost, trials);
+    $display("limit_race: %0d groups not loaded within one refresh round without dequeues", unloaded);
+    $display("limit_race: %0d groups with traffic loaded only after it stopped, %0d with rates no write set", late,
+             wrong);
+    if (lost != 0)
+      fail($sformatf("limit_race: %0d of %0d group limit writes never reached the bucket", lost, trials));
+    if (unloaded + late != 0)
+      fail($sformatf("limit_race: %0d groups loaded their rates only after the traffic stopped", unloaded + late));
+    if (wrong != 0)
+      fail($sformatf("limit_race: %0d groups hold rates that no write set", wrong));
+    report_traffic("limit_race");
   endtask
