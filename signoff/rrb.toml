@@ -104,111 +104,107 @@ sources.VDD = [
     ["M9", 18.160, 180.160], ["M9", 18.160, 186.160], ["M9", 6.160, 174.160], ["M9", 6.160, 180.160],
     ["M9", 6.160, 186.160], ["M9", 12.160, 126.160], ["M9", 12.160, 132.160], ["M9", 12.160, 138.160],
     ["M9", 18.160, 126.160], ["M9", 18.160, 132.160], ["M9", 18.160, 138.160], ["M9", 6.160, 126.160],
-    ["M9", 6.160, 132.160], ["M9", 6.160, 138.160], ["M9", 12.160, 78.160], ["M9", 12.160, 84.160],
-    ["M9", 12.160, 90.160], ["M9", 18.160, 78.160], ["M9", 18.160, 84.160], ["M9", 18.160, 90.160],
-    ["M9", 6.160, 78.160], ["M9", 6.160, 84.160], ["M9", 6.160, 90.160], ["M9", 12.160, 24.160],
+    ["M9", 6.160, 132.160], ["M9", 6.160, 138.160], ["M9", 12.160, 72.160], ["M9", 12.160, 78.160],
+    ["M9", 12.160, 84.160], ["M9", 18.160, 72.160], ["M9", 18.160, 78.160], ["M9", 18.160, 84.160],
+    ["M9", 6.160, 72.160], ["M9", 6.160, 78.160], ["M9", 6.160, 84.160], ["M9", 12.160, 24.160],
     ["M9", 12.160, 30.160], ["M9", 12.160, 36.160], ["M9", 18.160, 24.160], ["M9", 18.160, 30.160],
     ["M9", 18.160, 36.160], ["M9", 6.160, 24.160], ["M9", 6.160, 30.160], ["M9", 6.160, 36.160],
     ["M9", 54.160, 174.160], ["M9", 54.160, 180.160], ["M9", 54.160, 186.160], ["M9", 60.160, 174.160],
     ["M9", 60.160, 180.160], ["M9", 60.160, 186.160], ["M9", 66.160, 174.160], ["M9", 66.160, 180.160],
     ["M9", 66.160, 186.160], ["M9", 54.160, 126.160], ["M9", 54.160, 132.160], ["M9", 54.160, 138.160],
     ["M9", 60.160, 126.160], ["M9", 60.160, 132.160], ["M9", 60.160, 138.160], ["M9", 66.160, 126.160],
-    ["M9", 66.160, 132.160], ["M9", 66.160, 138.160], ["M9", 54.160, 78.160], ["M9", 54.160, 84.160],
-    ["M9", 54.160, 90.160], ["M9", 60.160, 78.160], ["M9", 60.160, 84.160], ["M9", 60.160, 90.160],
-    ["M9", 66.160, 78.160], ["M9", 66.160, 84.160], ["M9", 66.160, 90.160], ["M9", 54.160, 24.160],
+    ["M9", 66.160, 132.160], ["M9", 66.160, 138.160], ["M9", 54.160, 72.160], ["M9", 54.160, 78.160],
+    ["M9", 54.160, 84.160], ["M9", 60.160, 72.160], ["M9", 60.160, 78.160], ["M9", 60.160, 84.160],
+    ["M9", 66.160, 72.160], ["M9", 66.160, 78.160], ["M9", 66.160, 84.160], ["M9", 54.160, 24.160],
     ["M9", 54.160, 30.160], ["M9", 54.160, 36.160], ["M9", 60.160, 24.160], ["M9", 60.160, 30.160],
     ["M9", 60.160, 36.160], ["M9", 66.160, 24.160], ["M9", 66.160, 30.160], ["M9", 66.160, 36.160],
     ["M9", 102.160, 174.160], ["M9", 102.160, 180.160], ["M9", 102.160, 186.160], ["M9", 108.160, 174.160],
     ["M9", 108.160, 180.160], ["M9", 108.160, 186.160], ["M9", 114.160, 174.160], ["M9", 114.160, 180.160],
     ["M9", 114.160, 186.160], ["M9", 102.160, 126.160], ["M9", 102.160, 132.160], ["M9", 102.160, 138.160],
     ["M9", 108.160, 126.160], ["M9", 108.160, 132.160], ["M9", 108.160, 138.160], ["M9", 114.160, 126.160],
-    ["M9", 114.160, 132.160], ["M9", 114.160, 138.160], ["M9", 102.160, 78.160], ["M9", 102.160, 84.160],
-    ["M9", 102.160, 90.160], ["M9", 108.160, 78.160], ["M9", 108.160, 84.160], ["M9", 108.160, 90.160],
-    ["M9", 114.160, 78.160], ["M9", 114.160, 84.160], ["M9", 114.160, 90.160], ["M9", 102.160, 24.160],
+    ["M9", 114.160, 132.160], ["M9", 114.160, 138.160], ["M9", 102.160, 72.160], ["M9", 102.160, 78.160],
+    ["M9", 102.160, 84.160], ["M9", 108.160, 72.160], ["M9", 108.160, 78.160], ["M9", 108.160, 84.160],
+    ["M9", 114.160, 72.160], ["M9", 114.160, 78.160], ["M9", 114.160, 84.160], ["M9", 102.160, 24.160],
     ["M9", 102.160, 30.160], ["M9", 102.160, 36.160], ["M9", 108.160, 24.160], ["M9", 108.160, 30.160],
     ["M9", 108.160, 36.160], ["M9", 114.160, 24.160], ["M9", 114.160, 30.160], ["M9", 114.160, 36.160],
     ["M9", 156.160, 174.160], ["M9", 156.160, 180.160], ["M9", 156.160, 186.160], ["M9", 162.160, 174.160],
     ["M9", 162.160, 180.160], ["M9", 162.160, 186.160], ["M9", 168.160, 174.160], ["M9", 168.160, 180.160],
     ["M9", 168.160, 186.160], ["M9", 156.160, 126.160], ["M9", 156.160, 132.160], ["M9", 156.160, 138.160],
     ["M9", 162.160, 126.160], ["M9", 162.160, 132.160], ["M9", 162.160, 138.160], ["M9", 168.160, 126.160],
-    ["M9", 168.160, 132.160], ["M9", 168.160, 138.160], ["M9", 156.160, 78.160], ["M9", 156.160, 84.160],
-    ["M9", 156.160, 90.160], ["M9", 162.160, 78.160], ["M9", 162.160, 84.160], ["M9", 162.160, 90.160],
-    ["M9", 168.160, 78.160], ["M9", 168.160, 84.160], ["M9", 168.160, 90.160], ["M9", 156.160, 24.160],
+    ["M9", 168.160, 132.160], ["M9", 168.160, 138.160], ["M9", 156.160, 72.160], ["M9", 156.160, 78.160],
+    ["M9", 156.160, 84.160], ["M9", 162.160, 72.160], ["M9", 162.160, 78.160], ["M9", 162.160, 84.160],
+    ["M9", 168.160, 72.160], ["M9", 168.160, 78.160], ["M9", 168.160, 84.160], ["M9", 156.160, 24.160],
     ["M9", 156.160, 30.160], ["M9", 156.160, 36.160], ["M9", 162.160, 24.160], ["M9", 162.160, 30.160],
     ["M9", 162.160, 36.160], ["M9", 168.160, 24.160], ["M9", 168.160, 30.160], ["M9", 168.160, 36.160],
     ["M9", 204.160, 174.160], ["M9", 204.160, 180.160], ["M9", 204.160, 186.160], ["M9", 210.160, 174.160],
     ["M9", 210.160, 180.160], ["M9", 210.160, 186.160], ["M9", 216.160, 174.160], ["M9", 216.160, 180.160],
     ["M9", 216.160, 186.160], ["M9", 204.160, 126.160], ["M9", 204.160, 132.160], ["M9", 204.160, 138.160],
     ["M9", 210.160, 126.160], ["M9", 210.160, 132.160], ["M9", 210.160, 138.160], ["M9", 216.160, 126.160],
-    ["M9", 216.160, 132.160], ["M9", 216.160, 138.160], ["M9", 204.160, 78.160], ["M9", 204.160, 84.160],
-    ["M9", 204.160, 90.160], ["M9", 210.160, 78.160], ["M9", 210.160, 84.160], ["M9", 210.160, 90.160],
-    ["M9", 216.160, 78.160], ["M9", 216.160, 84.160], ["M9", 216.160, 90.160], ["M9", 204.160, 24.160],
+    ["M9", 216.160, 132.160], ["M9", 216.160, 138.160], ["M9", 204.160, 72.160], ["M9", 204.160, 78.160],
+    ["M9", 204.160, 84.160], ["M9", 210.160, 72.160], ["M9", 210.160, 78.160], ["M9", 210.160, 84.160],
+    ["M9", 216.160, 72.160], ["M9", 216.160, 78.160], ["M9", 216.160, 84.160], ["M9", 204.160, 24.160],
     ["M9", 204.160, 30.160], ["M9", 204.160, 36.160], ["M9", 210.160, 24.160], ["M9", 210.160, 30.160],
     ["M9", 210.160, 36.160], ["M9", 216.160, 24.160], ["M9", 216.160, 30.160], ["M9", 216.160, 36.160],
     ["M9", 252.160, 174.160], ["M9", 252.160, 180.160], ["M9", 252.160, 186.160], ["M9", 258.160, 174.160],
     ["M9", 258.160, 180.160], ["M9", 258.160, 186.160], ["M9", 264.160, 174.160], ["M9", 264.160, 180.160],
     ["M9", 264.160, 186.160], ["M9", 252.160, 126.160], ["M9", 252.160, 132.160], ["M9", 252.160, 138.160],
     ["M9", 258.160, 126.160], ["M9", 258.160, 132.160], ["M9", 258.160, 138.160], ["M9", 264.160, 126.160],
-    ["M9", 264.160, 132.160], ["M9", 264.160, 138.160], ["M9", 252.160, 78.160], ["M9", 252.160, 84.160],
-    ["M9", 252.160, 90.160], ["M9", 258.160, 78.160], ["M9", 258.160, 84.160], ["M9", 258.160, 90.160],
-    ["M9", 264.160, 78.160], ["M9", 264.160, 84.160], ["M9", 264.160, 90.160], ["M9", 252.160, 24.160],
+    ["M9", 264.160, 132.160], ["M9", 264.160, 138.160], ["M9", 252.160, 72.160], ["M9", 252.160, 78.160],
+    ["M9", 252.160, 84.160], ["M9", 258.160, 72.160], ["M9", 258.160, 78.160], ["M9", 258.160, 84.160],
+    ["M9", 264.160, 72.160], ["M9", 264.160, 78.160], ["M9", 264.160, 84.160], ["M9", 252.160, 24.160],
     ["M9", 252.160, 30.160], ["M9", 252.160, 36.160], ["M9", 258.160, 24.160], ["M9", 258.160, 30.160],
     ["M9", 258.160, 36.160], ["M9", 264.160, 24.160], ["M9", 264.160, 30.160], ["M9", 264.160, 36.160],
 ]
 sources.VSS = [
-    ["M9", 27.160, 153.160], ["M9", 27.160, 159.160], ["M9", 27.160, 165.160], ["M9", 33.160, 153.160],
-    ["M9", 33.160, 159.160], ["M9", 33.160, 165.160], ["M9", 39.160, 153.160], ["M9", 39.160, 159.160],
-    ["M9", 39.160, 165.160], ["M9", 27.160, 105.160], ["M9", 27.160, 111.160], ["M9", 27.160, 99.160],
+    ["M9", 27.160, 147.160], ["M9", 27.160, 153.160], ["M9", 27.160, 159.160], ["M9", 33.160, 147.160],
+    ["M9", 33.160, 153.160], ["M9", 33.160, 159.160], ["M9", 39.160, 147.160], ["M9", 39.160, 153.160],
+    ["M9", 39.160, 159.160], ["M9", 27.160, 105.160], ["M9", 27.160, 111.160], ["M9", 27.160, 99.160],
     ["M9", 33.160, 105.160], ["M9", 33.160, 111.160], ["M9", 33.160, 99.160], ["M9", 39.160, 105.160],
     ["M9", 39.160, 111.160], ["M9", 39.160, 99.160], ["M9", 27.160, 51.160], ["M9", 27.160, 57.160],
     ["M9", 27.160, 63.160], ["M9", 33.160, 51.160], ["M9", 33.160, 57.160], ["M9", 33.160, 63.160],
-    ["M9", 39.160, 51.160], ["M9", 39.160, 57.160], ["M9", 39.160, 63.160], ["M9", 27.160, 15.160],
-    ["M9", 27.160, 3.160], ["M9", 27.160, 9.160], ["M9", 33.160, 15.160], ["M9", 33.160, 3.160],
-    ["M9", 33.160, 9.160], ["M9", 39.160, 15.160], ["M9", 39.160, 3.160], ["M9", 39.160, 9.160],
-    ["M9", 81.160, 153.160], ["M9", 81.160, 159.160], ["M9", 81.160, 165.160], ["M9", 87.160, 153.160],
-    ["M9", 87.160, 159.160], ["M9", 87.160, 165.160], ["M9", 93.160, 153.160], ["M9", 93.160, 159.160],
-    ["M9", 93.160, 165.160], ["M9", 81.160, 105.160], ["M9", 81.160, 111.160], ["M9", 81.160, 99.160],
-    ["M9", 87.160, 105.160], ["M9", 87.160, 111.160], ["M9", 87.160, 99.160], ["M9", 93.160, 105.160],
-    ["M9", 93.160, 111.160], ["M9", 93.160, 99.160], ["M9", 81.160, 51.160], ["M9", 81.160, 57.160],
-    ["M9", 81.160, 63.160], ["M9", 87.160, 51.160], ["M9", 87.160, 57.160], ["M9", 87.160, 63.160],
-    ["M9", 93.160, 51.160], ["M9", 93.160, 57.160], ["M9", 93.160, 63.160], ["M9", 81.160, 15.160],
-    ["M9", 81.160, 3.160], ["M9", 81.160, 9.160], ["M9", 87.160, 15.160], ["M9", 87.160, 3.160],
-    ["M9", 87.160, 9.160], ["M9", 93.160, 15.160], ["M9", 93.160, 3.160], ["M9", 93.160, 9.160],
-    ["M9", 129.160, 153.160], ["M9", 129.160, 159.160], ["M9", 129.160, 165.160], ["M9", 135.160, 153.160],
-    ["M9", 135.160, 159.160], ["M9", 135.160, 165.160], ["M9", 141.160, 153.160], ["M9", 141.160, 159.160],
-    ["M9", 141.160, 165.160], ["M9", 129.160, 105.160], ["M9", 129.160, 111.160], ["M9", 129.160, 99.160],
-    ["M9", 135.160, 105.160], ["M9", 135.160, 111.160], ["M9", 135.160, 99.160], ["M9", 141.160, 105.160],
-    ["M9", 141.160, 111.160], ["M9", 141.160, 99.160], ["M9", 129.160, 51.160], ["M9", 129.160, 57.160],
-    ["M9", 129.160, 63.160], ["M9", 135.160, 51.160], ["M9", 135.160, 57.160], ["M9", 135.160, 63.160],
-    ["M9", 141.160, 51.160], ["M9", 141.160, 57.160], ["M9", 141.160, 63.160], ["M9", 129.160, 15.160],
-    ["M9", 129.160, 3.160], ["M9", 129.160, 9.160], ["M9", 135.160, 15.160], ["M9", 135.160, 3.160],
-    ["M9", 135.160, 9.160], ["M9", 141.160, 15.160], ["M9", 141.160, 3.160], ["M9", 141.160, 9.160],
-    ["M9", 177.160, 153.160], ["M9", 177.160, 159.160], ["M9", 177.160, 165.160], ["M9", 183.160, 153.160],
-    ["M9", 183.160, 159.160], ["M9", 183.160, 165.160], ["M9", 189.160, 153.160], ["M9", 189.160, 159.160],
-    ["M9", 189.160, 165.160], ["M9", 177.160, 105.160], ["M9", 177.160, 111.160], ["M9", 177.160, 99.160],
-    ["M9", 183.160, 105.160], ["M9", 183.160, 111.160], ["M9", 183.160, 99.160], ["M9", 189.160, 105.160],
-    ["M9", 189.160, 111.160], ["M9", 189.160, 99.160], ["M9", 177.160, 51.160], ["M9", 177.160, 57.160],
-    ["M9", 177.160, 63.160], ["M9", 183.160, 51.160], ["M9", 183.160, 57.160], ["M9", 183.160, 63.160],
-    ["M9", 189.160, 51.160], ["M9", 189.160, 57.160], ["M9", 189.160, 63.160], ["M9", 177.160, 15.160],
-    ["M9", 177.160, 3.160], ["M9", 177.160, 9.160], ["M9", 183.160, 15.160], ["M9", 183.160, 3.160],
-    ["M9", 183.160, 9.160], ["M9", 189.160, 15.160], ["M9", 189.160, 3.160], ["M9", 189.160, 9.160],
-    ["M9", 231.160, 153.160], ["M9", 231.160, 159.160], ["M9", 231.160, 165.160], ["M9", 237.160, 153.160],
-    ["M9", 237.160, 159.160], ["M9", 237.160, 165.160], ["M9", 243.160, 153.160], ["M9", 243.160, 159.160],
-    ["M9", 243.160, 165.160], ["M9", 231.160, 105.160], ["M9", 231.160, 111.160], ["M9", 231.160, 99.160],
+    ["M9", 39.160, 51.160], ["M9", 39.160, 57.160], ["M9", 39.160, 63.160], ["M9", 27.160, 3.160],
+    ["M9", 27.160, 9.160], ["M9", 33.160, 3.160], ["M9", 33.160, 9.160], ["M9", 39.160, 3.160],
+    ["M9", 39.160, 9.160], ["M9", 81.160, 147.160], ["M9", 81.160, 153.160], ["M9", 81.160, 159.160],
+    ["M9", 87.160, 147.160], ["M9", 87.160, 153.160], ["M9", 87.160, 159.160], ["M9", 93.160, 147.160],
+    ["M9", 93.160, 153.160], ["M9", 93.160, 159.160], ["M9", 81.160, 105.160], ["M9", 81.160, 111.160],
+    ["M9", 81.160, 99.160], ["M9", 87.160, 105.160], ["M9", 87.160, 111.160], ["M9", 87.160, 99.160],
+    ["M9", 93.160, 105.160], ["M9", 93.160, 111.160], ["M9", 93.160, 99.160], ["M9", 81.160, 51.160],
+    ["M9", 81.160, 57.160], ["M9", 81.160, 63.160], ["M9", 87.160, 51.160], ["M9", 87.160, 57.160],
+    ["M9", 87.160, 63.160], ["M9", 93.160, 51.160], ["M9", 93.160, 57.160], ["M9", 93.160, 63.160],
+    ["M9", 81.160, 3.160], ["M9", 81.160, 9.160], ["M9", 87.160, 3.160], ["M9", 87.160, 9.160],
+    ["M9", 93.160, 3.160], ["M9", 93.160, 9.160], ["M9", 129.160, 147.160], ["M9", 129.160, 153.160],
+    ["M9", 129.160, 159.160], ["M9", 135.160, 147.160], ["M9", 135.160, 153.160], ["M9", 135.160, 159.160],
+    ["M9", 141.160, 147.160], ["M9", 141.160, 153.160], ["M9", 141.160, 159.160], ["M9", 129.160, 105.160],
+    ["M9", 129.160, 111.160], ["M9", 129.160, 99.160], ["M9", 135.160, 105.160], ["M9", 135.160, 111.160],
+    ["M9", 135.160, 99.160], ["M9", 141.160, 105.160], ["M9", 141.160, 111.160], ["M9", 141.160, 99.160],
+    ["M9", 129.160, 51.160], ["M9", 129.160, 57.160], ["M9", 129.160, 63.160], ["M9", 135.160, 51.160],
+    ["M9", 135.160, 57.160], ["M9", 135.160, 63.160], ["M9", 141.160, 51.160], ["M9", 141.160, 57.160],
+    ["M9", 141.160, 63.160], ["M9", 129.160, 3.160], ["M9", 129.160, 9.160], ["M9", 135.160, 3.160],
+    ["M9", 135.160, 9.160], ["M9", 141.160, 3.160], ["M9", 141.160, 9.160], ["M9", 177.160, 147.160],
+    ["M9", 177.160, 153.160], ["M9", 177.160, 159.160], ["M9", 183.160, 147.160], ["M9", 183.160, 153.160],
+    ["M9", 183.160, 159.160], ["M9", 189.160, 147.160], ["M9", 189.160, 153.160], ["M9", 189.160, 159.160],
+    ["M9", 177.160, 105.160], ["M9", 177.160, 111.160], ["M9", 177.160, 99.160], ["M9", 183.160, 105.160],
+    ["M9", 183.160, 111.160], ["M9", 183.160, 99.160], ["M9", 189.160, 105.160], ["M9", 189.160, 111.160],
+    ["M9", 189.160, 99.160], ["M9", 177.160, 51.160], ["M9", 177.160, 57.160], ["M9", 177.160, 63.160],
+    ["M9", 183.160, 51.160], ["M9", 183.160, 57.160], ["M9", 183.160, 63.160], ["M9", 189.160, 51.160],
+    ["M9", 189.160, 57.160], ["M9", 189.160, 63.160], ["M9", 177.160, 3.160], ["M9", 177.160, 9.160],
+    ["M9", 183.160, 3.160], ["M9", 183.160, 9.160], ["M9", 189.160, 3.160], ["M9", 189.160, 9.160],
+    ["M9", 231.160, 147.160], ["M9", 231.160, 153.160], ["M9", 231.160, 159.160], ["M9", 237.160, 147.160],
+    ["M9", 237.160, 153.160], ["M9", 237.160, 159.160], ["M9", 243.160, 147.160], ["M9", 243.160, 153.160],
+    ["M9", 243.160, 159.160], ["M9", 231.160, 105.160], ["M9", 231.160, 111.160], ["M9", 231.160, 99.160],
     ["M9", 237.160, 105.160], ["M9", 237.160, 111.160], ["M9", 237.160, 99.160], ["M9", 243.160, 105.160],
     ["M9", 243.160, 111.160], ["M9", 243.160, 99.160], ["M9", 231.160, 51.160], ["M9", 231.160, 57.160],
     ["M9", 231.160, 63.160], ["M9", 237.160, 51.160], ["M9", 237.160, 57.160], ["M9", 237.160, 63.160],
-    ["M9", 243.160, 51.160], ["M9", 243.160, 57.160], ["M9", 243.160, 63.160], ["M9", 231.160, 15.160],
-    ["M9", 231.160, 3.160], ["M9", 231.160, 9.160], ["M9", 237.160, 15.160], ["M9", 237.160, 3.160],
-    ["M9", 237.160, 9.160], ["M9", 243.160, 15.160], ["M9", 243.160, 3.160], ["M9", 243.160, 9.160],
-    ["M9", 279.160, 153.160], ["M9", 279.160, 159.160], ["M9", 279.160, 165.160], ["M9", 285.160, 153.160],
-    ["M9", 285.160, 159.160], ["M9", 285.160, 165.160], ["M9", 291.160, 153.160], ["M9", 291.160, 159.160],
-    ["M9", 291.160, 165.160], ["M9", 279.160, 105.160], ["M9", 279.160, 111.160], ["M9", 279.160, 99.160],
-    ["M9", 285.160, 105.160], ["M9", 285.160, 111.160], ["M9", 285.160, 99.160], ["M9", 291.160, 105.160],
-    ["M9", 291.160, 111.160], ["M9", 291.160, 99.160], ["M9", 279.160, 51.160], ["M9", 279.160, 57.160],
-    ["M9", 279.160, 63.160], ["M9", 285.160, 51.160], ["M9", 285.160, 57.160], ["M9", 285.160, 63.160],
-    ["M9", 291.160, 51.160], ["M9", 291.160, 57.160], ["M9", 291.160, 63.160], ["M9", 279.160, 15.160],
-    ["M9", 279.160, 3.160], ["M9", 279.160, 9.160], ["M9", 285.160, 15.160], ["M9", 285.160, 3.160],
-    ["M9", 285.160, 9.160], ["M9", 291.160, 15.160], ["M9", 291.160, 3.160], ["M9", 291.160, 9.160],
+    ["M9", 243.160, 51.160], ["M9", 243.160, 57.160], ["M9", 243.160, 63.160], ["M9", 231.160, 3.160],
+    ["M9", 231.160, 9.160], ["M9", 237.160, 3.160], ["M9", 237.160, 9.160], ["M9", 243.160, 3.160],
+    ["M9", 243.160, 9.160], ["M9", 279.160, 147.160], ["M9", 279.160, 153.160], ["M9", 279.160, 159.160],
+    ["M9", 285.160, 147.160], ["M9", 285.160, 153.160], ["M9", 285.160, 159.160], ["M9", 291.160, 147.160],
+    ["M9", 291.160, 153.160], ["M9", 291.160, 159.160], ["M9", 279.160, 105.160], ["M9", 279.160, 111.160],
+    ["M9", 279.160, 99.160], ["M9", 285.160, 105.160], ["M9", 285.160, 111.160], ["M9", 285.160, 99.160],
+    ["M9", 291.160, 105.160], ["M9", 291.160, 111.160], ["M9", 291.160, 99.160], ["M9", 279.160, 51.160],
+    ["M9", 279.160, 57.160], ["M9", 279.160, 63.160], ["M9", 285.160, 51.160], ["M9", 285.160, 57.160],
+    ["M9", 285.160, 63.160], ["M9", 291.160, 51.160], ["M9", 291.160, 57.160], ["M9", 291.160, 63.160],
+    ["M9", 279.160, 3.160], ["M9", 279.160, 9.160], ["M9", 285.160, 3.160], ["M9", 285.160, 9.160],
+    ["M9", 291.160, 3.160], ["M9", 291.160, 9.160],
 ]
 # feed points end
