@@ -4,8 +4,8 @@ Runs
 Each row is one run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with 25 ps of setup uncertainty and 5% derates; before the
 clock tree it uses ideal clocks. A record of the cause and the fix follows for
-each run in its own file. Runs t1 and t2 are trials on branches that are not
-merged. ``signoff.csv`` holds the main figures of the last whole sign-off run,
+each run in its own file. Runs t1, t2 and t4 to t6 are trials on branches that
+are not merged, and t3 a trial whose change was not kept. ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run signoff/rrb.toml --record``.
 
 .. list-table::
@@ -165,3 +165,58 @@ written by ``signoff run signoff/rrb.toml --record``.
      - 
      - 0
      - r10_whole_signoff.rst
+   * - t3
+     - 2c6108a at medium synthesis effort
+     - routing
+     - 184,478 synthesized
+     - 
+     - -107 routed
+     - -157 routed
+     - +8.8
+     - 
+     - 
+     - r11_whole_signoff.rst
+   * - r11
+     - 6f9e619
+     - whole sign-off, SIGNOFF PASS
+     - 180,938 synthesized
+     - 39,628
+     - +6.1 after the ECO, +6.9 sign-off
+     - 0
+     - +12.1, +11.8 sign-off
+     - 
+     - 0
+     - r11_whole_signoff.rst
+   * - t4
+     - 710e107 (branch trial/limit-race-fix)
+     - ECO
+     - 178,915 synthesized
+     - 
+     - -49.2 after the ECO
+     - -18.1 after the ECO
+     - +12.4
+     - 
+     - 0
+     - r11_whole_signoff.rst
+   * - t5
+     - 378bc1c (branch trial/limit-race-fix)
+     - ECO
+     - 186,151 synthesized
+     - 
+     - -23.3 after the ECO
+     - -0.55 after the ECO
+     - +11.4
+     - 
+     - 0
+     - r11_whole_signoff.rst
+   * - t6
+     - ed677d3 (branch trial/limit-race-fix)
+     - ECO
+     - 186,151 synthesized
+     - 40,336
+     - -24.1 after the ECO
+     - -0.63 after the ECO
+     - +11.4
+     - 
+     - 0
+     - r11_whole_signoff.rst
