@@ -28,7 +28,7 @@ six not applicable.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) | setup WNS +6.1 ps, TNS 0 after the ECO (+4.5 ps routed, before the repair on the routed design) | met (flow) |
+| Core clock | 1.2 GHz (833 ps) | setup WNS +6.1 ps, TNS 0 after the ECO (-1.4 ps after the route stage) | met (flow) |
 | Sign-off slack, four modes | no negative slack | 96 of 96 items in run r11; worst setup +6.9 ps at SS in func, capture and mbist | met |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | 96 of 96 items in run r11; worst hold +11.8 ps at FF; +12.1 ps in the flow | met |
 | Sustained dequeues | at least 992 per 1,000 cycles | 992 | met (RTL) |
