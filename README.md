@@ -75,7 +75,7 @@ SIGNOFF PASS; its record is "Whole sign-off run on the class bounds change".
 Sign-off does not run `limit_race`, so the misses below stand beside that
 verdict.
 
-Open items, also in `signoff/pending`:
+Open items; the first two are also rows of `signoff/pending`:
 
 - The group limit race above, on main.
 - Four of 512 groups written without dequeues did not load the new rates
