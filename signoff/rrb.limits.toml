@@ -103,3 +103,8 @@ max = 8
 figure = "rebalance_lane_cycles"
 value = "bench_max_rebalance_cycles * bench_lanes"
 max = 8192
+
+# outline: the rectangle at 1.5:1 that the frozen netlist's cells and macros fill to 62%
+[[goal]]
+figure = "die_area_um2"
+max = 58000
