@@ -111,28 +111,17 @@ module elig_queue
     end
   end
 
-  // output register and one more word, used only by the second of two changes that go straight through together
-  logic [1:0] out_valid;
-  logic [1:0][15:0] out_word;
+  // output stage of three words; elig_ready reaches only pop and the stage's own muxes, and the core may
+  // push only in a cycle that begins with at most one word here, so that two pushes fit whether or not the
+  // head word leaves
+  logic [2:0] out_valid;
+  logic [2:0][15:0] out_word;
   logic pop;
-  logic [15:0] keep_word [2];
-  logic [1:0] kept;
   logic space;
 
   assign elig_valid = out_valid[0];
   assign elig_data = out_word[0];
   assign pop = out_valid[0] && elig_ready;
-
-  always_comb begin
-    keep_word[0] = pop ? out_word[1] : out_word[0];
-    keep_word[1] = out_word[1];
-    if (pop) begin
-      kept = {1'b0, out_valid[1]};
-    end else begin
-      kept = 2'(out_valid[0]) + 2'(out_valid[1]);
-    end
-    space = (kept == 2'd0);
-  end
 
   // straight to the output when nothing waits
   logic [BLOCKS-1:0] block_pending;
@@ -382,9 +371,14 @@ module elig_queue
   assign pick_changed = (pick_hit & pick_position) != '0;
   assign send = pick_valid && !pick_changed && space && enable_q && !bypass_any;
 
-  // output fifo update
+  // stage update, both outcomes of pop found first
   logic [1:0] pushes;
   logic [15:0] push_word [2];
+  logic [2:0] fill;
+  logic [2:0][15:0] hold_word;
+  logic [2:0][15:0] shift_word;
+  logic [2:0] hold_valid;
+  logic [2:0] shift_valid;
 
   always_comb begin
     if (bypass_any) begin
@@ -396,25 +390,26 @@ module elig_queue
       push_word[0] = pick_word;
       push_word[1] = second_word;
     end
+
+    fill = 3'(out_valid[0]) + 3'(out_valid[1]) + 3'(out_valid[2]) + 3'(pushes);
+    hold_valid = {fill >= 3'd3, fill >= 3'd2, fill >= 3'd1};
+    shift_valid = {1'b0, fill >= 3'd3, fill >= 3'd2};
+
+    hold_word[0] = out_valid[0] ? out_word[0] : push_word[0];
+    hold_word[1] = out_valid[1] ? out_word[1] : (out_valid[0] ? push_word[0] : push_word[1]);
+    hold_word[2] = out_valid[2] ? out_word[2] : push_word[1];
+    shift_word[0] = out_valid[1] ? out_word[1] : push_word[0];
+    shift_word[1] = out_valid[2] ? out_word[2] : push_word[1];
+    shift_word[2] = out_word[2];
   end
 
   always_ff @(posedge clk) begin
-    if (kept != 2'd0) begin
-      out_word[0] <= keep_word[0];
-    end else begin
-      out_word[0] <= push_word[0];
-    end
-    if (kept == 2'd2) begin
-      out_word[1] <= keep_word[1];
-    end else if (kept == 2'd1) begin
-      out_word[1] <= push_word[0];
-    end else begin
-      out_word[1] <= push_word[1];
-    end
-    out_valid[0] <= (kept + pushes) >= 2'd1;
-    out_valid[1] <= (kept + pushes) >= 2'd2;
+    out_word <= pop ? shift_word : hold_word;
+    out_valid <= pop ? shift_valid : hold_valid;
+    space <= pop ? !shift_valid[1] : !hold_valid[1];
     if (rst || !enable) begin
-      out_valid <= 2'b00;
+      out_valid <= 3'b000;
+      space <= 1'b1;
     end
   end
 
