@@ -214,10 +214,18 @@ One word leaves at each edge with ``elig_valid`` and ``elig_ready`` high. The
 class node (level 2, bits 3:0), with the unused bits zero. ``min_ok`` and
 ``max_ok`` give the node's state after the change. The last word sent for a
 node always gives its current state, once the queue has drained. A node whose
-state changes and changes back before its word leaves sends nothing. Falling
-words (a bit that was 1 in the last word sent is 0) leave before rising ones.
-The order among words of one kind is free. A dequeue accepted at edge 0 whose
-words meet an empty queue and a ready output gives all of them by edge 8.
+state changes and changes back before its word leaves sends nothing.
+``elig_valid`` and ``elig_data`` come from flops, and ``elig_data`` holds while
+its word waits.
+
+Words pass through an output stage of three words and leave it in the order
+they entered. Falling words (a bit that was 1 in the last word sent is 0) enter
+the stage before rising ones, and the order among words of one kind is free.
+A dequeue accepted at edge 0 whose words meet an empty queue and a ready
+output gives all of them by edge 8. While ``elig_ready`` is low, up to two
+words can enter the stage in the first cycle of the stall and no more until it
+has drained to one word. A rising word already in the stage can therefore leave
+ahead of a falling word that arrived later.
 
 After a core reset the initialization sends one word for every node, 1,168 in
 all, with both bits set and cause 3.

@@ -221,7 +221,7 @@ one entry are ordered by their issue cycle whichever path issued them.
      - Write back (the write edge closes D6); eligibility changes go to
        ``elig_queue``.
    * - D7
-     - ``elig_queue`` and the output register.
+     - ``elig_queue`` and its output stage.
 
 Forwarding
 ~~~~~~~~~~
@@ -357,13 +357,29 @@ Eligibility queue
 
 ``elig_queue`` keeps, for each of the 1,168 nodes, the state last sent and one
 pending word with the latest state and cause. A change that returns a node to
-the state last sent drops its pending word. Words whose state has a bit falling
-relative to the state last sent are sent before words that only rise. Among
-pending words of one kind the order is free. One word leaves per cycle when
-``elig_ready`` is high. A change arriving when nothing is pending and the
-output register is free or being emptied goes straight to the output register.
-No change is ever lost, however long ``elig_ready`` stays low, and the queue
-never holds ``deq_ready`` low.
+the state last sent drops its pending word. Words reach the port through an
+output stage of three words, which they leave in the order they entered. The
+head word drives ``elig_valid`` and ``elig_data`` straight from flops, and one
+word leaves per cycle when ``elig_ready`` is high.
+
+Words enter the stage only in a cycle that begins with at most one word in it.
+In such a cycle the queue moves one or two changes that arrive when nothing is
+pending, which go straight to the stage, or else one pending word. The
+permission to enter is a register, so two words always fit whether or not the
+head word leaves in that cycle, and ``elig_ready`` drives nothing but the pop
+of the head word and the stage's own muxes and count. With ``elig_ready`` high
+the stage holds at most two words, and a change that arrives while nothing is
+pending enters it whenever the stage is empty or its only word leaves in that
+cycle.
+
+Words whose state has a bit falling relative to the state last sent enter the
+stage before words that only rise. Among pending words of one kind the order is
+free. When ``elig_ready`` goes low, up to two words can still enter the stage in
+the first cycle of the stall, and then none until the stage has drained to one
+word. A word that only rises can therefore leave ahead of a falling word that
+became pending after it entered the stage. No change is ever lost, however long
+``elig_ready`` stays low, and the queue never holds ``deq_ready`` low. A core
+reset or a low enable empties the stage.
 
 Backlog
 -------
@@ -593,7 +609,7 @@ for the group memory.
      - Recovery cycle of each ineligible group bucket, in flops.
    * - ``elig_queue``
      - clk
-     - Pending state of the 1,168 nodes and the output register.
+     - Pending state of the 1,168 nodes and the output stage.
    * - ``rebalance_ctrl``
      - clk
      - Period counter, group sequence, rebalance window and its cycle count.
