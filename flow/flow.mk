@@ -135,3 +135,33 @@ doc/layout.png: $(ROUTED_DEF) flow/picture.tcl
 
 FINAL_ODB := $(FLOW_OUT)/6_eco.odb
 include flow/handoff.mk
+
+# pictures of the routed layout for the documents
+# PICTURE_DIR may name the folder of a finished run, which is then read and not remade
+PICTURE_DIR ?= $(FLOW_OUT)
+PICTURE_RUN ?= $(notdir $(abspath $(PICTURE_DIR)))
+PICTURE_THREADS ?= 2
+LAYOUT_PICTURES = $(PYTHON) scripts/layout_pictures.py
+
+.PHONY: layout-pictures
+layout-pictures: doc/placement.png doc/clock_tree.png doc/congestion.png
+
+doc/placement.png: $(PICTURE_DIR)/6_eco.def scripts/layout_pictures.py
+	$(LAYOUT_PICTURES) placement $< $@ --title "rrb $(PICTURE_RUN), $(notdir $<): placement by unit"
+
+doc/clock_tree.png: $(PICTURE_DIR)/6_eco.def scripts/layout_pictures.py
+	$(LAYOUT_PICTURES) clock $< $@ --title "rrb $(PICTURE_RUN), $(notdir $<): clock tree of clk"
+
+# the route stage again up to its last global route, for the grid that its database does not keep
+$(FLOW_OUT)/pictures/congestion.map: $(PICTURE_DIR)/4_cts.odb flow/congestion_map.tcl $(FLOW_LOAD) $(FLOW_CONSTRAINTS)
+	@mkdir -p $(@D)
+	@echo "congestion map: log in $(@D)/congestion_map.log"
+	@cd $(CURDIR) && env -u FLOW_IN $(FLOW_ENV) FLOW_IN=$(abspath $<) MAP_THREADS=$(PICTURE_THREADS) \
+	    MAP_REPORT=$(abspath $(@D))/congestion_rerun.rpt MAP_FILE=$(abspath $@) \
+	    $(PNR) -exit flow/congestion_map.tcl > $(@D)/congestion_map.log 2>&1 || { tail -20 $(@D)/congestion_map.log; exit 1; }
+
+doc/congestion.png: $(PICTURE_DIR)/6_eco.def $(FLOW_OUT)/pictures/congestion.map $(PICTURE_DIR)/5_route_congestion.rpt \
+    scripts/layout_pictures.py
+	$(LAYOUT_PICTURES) congestion $< $@ --map $(FLOW_OUT)/pictures/congestion.map \
+	    --stage-report $(PICTURE_DIR)/5_route_congestion.rpt --rerun-report $(FLOW_OUT)/pictures/congestion_rerun.rpt \
+	    --title "rrb $(PICTURE_RUN), $(notdir $<): routing congestion"
