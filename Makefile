@@ -104,3 +104,9 @@ signoff: $(FINAL_GDS) $(LAST_NETLIST)
 
 clean:
 	rm -rf build/synth build/equiv build/signoff-bench build/signoff
+
+# worst paths and endpoints of a whole sign-off run, for its run record
+SIGNOFF_TIMING ?= build/signoff/rrb/timing
+.PHONY: timing-summary
+timing-summary:
+	@$(PYTHON) scripts/timing_summary.py $(SIGNOFF_TIMING) --config signoff/rrb.toml $(if $(RUN),--run $(RUN))
