@@ -442,7 +442,7 @@ are an estimate. Filler, decap and tap cells are not drawn.
 The tree is traced from the port through buffers, inverters and clock gates,
 and the routed centre lines of its 1,229 nets are drawn over a faint
 placement. In run r11 the four trunk buffers stand within 3 um of one another
-at the register centroid, as the clock tree stage left them, and the 190 um
+at the register centroid, as the clock tree stage left them, and the 230 um
 from the port are carried by the port net and two buffers that the tree
 builder added on it (``clkbuf_0_clk`` at the port and ``clkbuf_leaf_0_clk``
 at 67.6, 48.1 um). The trunk of the run therefore differs from the one
