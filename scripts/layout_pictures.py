@@ -291,9 +291,10 @@ def assign_units(design, logic, max_fanout):
         found = unit_of(name)
         unit[name] = rest if found is None else found
     seeds = collections.Counter(unit.values())
-    for index, (label, _, _, _) in enumerate(UNITS):
-        if seeds[index] == 0:
-            fail(f"no instance of the {label} ({UNITS[index][1]}) in the layout")
+    for label, _, _, patterns in UNITS:
+        for pattern in patterns:
+            if not any(re.match(pattern, name) for name in unit):
+                fail(f"no instance of the {label} matches {pattern} in the layout")
 
     neighbours = collections.defaultdict(list)
     for pins in design.nets.values():
