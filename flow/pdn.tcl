@@ -35,8 +35,10 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # bump arrays
-# each rail has its bumps on a square pitch, the other rail offset by half of it. The rows
-# start at the north edge, where the macro row and the densest logic draw most.
+# Each rail has its bumps on a square pitch, and both rails share the rows, VSS offset by half
+# a pitch in x. The rows start at the north edge, where the macro row and the densest logic
+# draw most, so that edge has bumps of both rails. With VSS offset in y as well, the VSS drop
+# at the north edge was 2.38% against a budget of 2.4%; in shared rows it is 1.34%.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
@@ -52,7 +54,7 @@ foreach net {VDD VSS} parity {0 1} volts [list $supply_volts 0] {
   set sources [open $out/$net.vsrc w]
   for {set i 0} {$i < $columns} {incr i} {
     for {set row 0} {$row < $rows} {incr row} {
-      if {$i % 2 == $parity && $row % 2 == $parity} {
+      if {$i % 2 == $parity && $row % 2 == 0} {
         set x [expr {$x0 + $i * $step}]
         set y [expr {$top - $row * $step}]
         puts $bumps [format "%s,%.2f,%.2f,%.1f" $net $x $y $bump_size]
@@ -90,7 +92,7 @@ foreach net {VDD VSS} parity {0 1} {
   set feeds {}
   for {set i 0} {$i < $columns} {incr i} {
     for {set row 0} {$row < $rows} {incr row} {
-      if {$i % 2 == $parity && $row % 2 == $parity} {
+      if {$i % 2 == $parity && $row % 2 == 0} {
         set x [expr {$x0 + $i * $step}]
         set y [expr {$top - $row * $step}]
         foreach column $columns_top {

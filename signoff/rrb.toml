@@ -156,55 +156,59 @@ sources.VDD = [
     ["M9", 258.160, 36.160], ["M9", 264.160, 24.160], ["M9", 264.160, 30.160], ["M9", 264.160, 36.160],
 ]
 sources.VSS = [
-    ["M9", 27.160, 147.160], ["M9", 27.160, 153.160], ["M9", 27.160, 159.160], ["M9", 33.160, 147.160],
-    ["M9", 33.160, 153.160], ["M9", 33.160, 159.160], ["M9", 39.160, 147.160], ["M9", 39.160, 153.160],
-    ["M9", 39.160, 159.160], ["M9", 27.160, 105.160], ["M9", 27.160, 111.160], ["M9", 27.160, 99.160],
-    ["M9", 33.160, 105.160], ["M9", 33.160, 111.160], ["M9", 33.160, 99.160], ["M9", 39.160, 105.160],
-    ["M9", 39.160, 111.160], ["M9", 39.160, 99.160], ["M9", 27.160, 51.160], ["M9", 27.160, 57.160],
-    ["M9", 27.160, 63.160], ["M9", 33.160, 51.160], ["M9", 33.160, 57.160], ["M9", 33.160, 63.160],
-    ["M9", 39.160, 51.160], ["M9", 39.160, 57.160], ["M9", 39.160, 63.160], ["M9", 27.160, 3.160],
-    ["M9", 27.160, 9.160], ["M9", 33.160, 3.160], ["M9", 33.160, 9.160], ["M9", 39.160, 3.160],
-    ["M9", 39.160, 9.160], ["M9", 81.160, 147.160], ["M9", 81.160, 153.160], ["M9", 81.160, 159.160],
-    ["M9", 87.160, 147.160], ["M9", 87.160, 153.160], ["M9", 87.160, 159.160], ["M9", 93.160, 147.160],
-    ["M9", 93.160, 153.160], ["M9", 93.160, 159.160], ["M9", 81.160, 105.160], ["M9", 81.160, 111.160],
-    ["M9", 81.160, 99.160], ["M9", 87.160, 105.160], ["M9", 87.160, 111.160], ["M9", 87.160, 99.160],
-    ["M9", 93.160, 105.160], ["M9", 93.160, 111.160], ["M9", 93.160, 99.160], ["M9", 81.160, 51.160],
-    ["M9", 81.160, 57.160], ["M9", 81.160, 63.160], ["M9", 87.160, 51.160], ["M9", 87.160, 57.160],
-    ["M9", 87.160, 63.160], ["M9", 93.160, 51.160], ["M9", 93.160, 57.160], ["M9", 93.160, 63.160],
-    ["M9", 81.160, 3.160], ["M9", 81.160, 9.160], ["M9", 87.160, 3.160], ["M9", 87.160, 9.160],
-    ["M9", 93.160, 3.160], ["M9", 93.160, 9.160], ["M9", 129.160, 147.160], ["M9", 129.160, 153.160],
-    ["M9", 129.160, 159.160], ["M9", 135.160, 147.160], ["M9", 135.160, 153.160], ["M9", 135.160, 159.160],
-    ["M9", 141.160, 147.160], ["M9", 141.160, 153.160], ["M9", 141.160, 159.160], ["M9", 129.160, 105.160],
-    ["M9", 129.160, 111.160], ["M9", 129.160, 99.160], ["M9", 135.160, 105.160], ["M9", 135.160, 111.160],
-    ["M9", 135.160, 99.160], ["M9", 141.160, 105.160], ["M9", 141.160, 111.160], ["M9", 141.160, 99.160],
-    ["M9", 129.160, 51.160], ["M9", 129.160, 57.160], ["M9", 129.160, 63.160], ["M9", 135.160, 51.160],
-    ["M9", 135.160, 57.160], ["M9", 135.160, 63.160], ["M9", 141.160, 51.160], ["M9", 141.160, 57.160],
-    ["M9", 141.160, 63.160], ["M9", 129.160, 3.160], ["M9", 129.160, 9.160], ["M9", 135.160, 3.160],
-    ["M9", 135.160, 9.160], ["M9", 141.160, 3.160], ["M9", 141.160, 9.160], ["M9", 177.160, 147.160],
-    ["M9", 177.160, 153.160], ["M9", 177.160, 159.160], ["M9", 183.160, 147.160], ["M9", 183.160, 153.160],
-    ["M9", 183.160, 159.160], ["M9", 189.160, 147.160], ["M9", 189.160, 153.160], ["M9", 189.160, 159.160],
-    ["M9", 177.160, 105.160], ["M9", 177.160, 111.160], ["M9", 177.160, 99.160], ["M9", 183.160, 105.160],
-    ["M9", 183.160, 111.160], ["M9", 183.160, 99.160], ["M9", 189.160, 105.160], ["M9", 189.160, 111.160],
-    ["M9", 189.160, 99.160], ["M9", 177.160, 51.160], ["M9", 177.160, 57.160], ["M9", 177.160, 63.160],
-    ["M9", 183.160, 51.160], ["M9", 183.160, 57.160], ["M9", 183.160, 63.160], ["M9", 189.160, 51.160],
-    ["M9", 189.160, 57.160], ["M9", 189.160, 63.160], ["M9", 177.160, 3.160], ["M9", 177.160, 9.160],
-    ["M9", 183.160, 3.160], ["M9", 183.160, 9.160], ["M9", 189.160, 3.160], ["M9", 189.160, 9.160],
-    ["M9", 231.160, 147.160], ["M9", 231.160, 153.160], ["M9", 231.160, 159.160], ["M9", 237.160, 147.160],
-    ["M9", 237.160, 153.160], ["M9", 237.160, 159.160], ["M9", 243.160, 147.160], ["M9", 243.160, 153.160],
-    ["M9", 243.160, 159.160], ["M9", 231.160, 105.160], ["M9", 231.160, 111.160], ["M9", 231.160, 99.160],
-    ["M9", 237.160, 105.160], ["M9", 237.160, 111.160], ["M9", 237.160, 99.160], ["M9", 243.160, 105.160],
-    ["M9", 243.160, 111.160], ["M9", 243.160, 99.160], ["M9", 231.160, 51.160], ["M9", 231.160, 57.160],
-    ["M9", 231.160, 63.160], ["M9", 237.160, 51.160], ["M9", 237.160, 57.160], ["M9", 237.160, 63.160],
-    ["M9", 243.160, 51.160], ["M9", 243.160, 57.160], ["M9", 243.160, 63.160], ["M9", 231.160, 3.160],
-    ["M9", 231.160, 9.160], ["M9", 237.160, 3.160], ["M9", 237.160, 9.160], ["M9", 243.160, 3.160],
-    ["M9", 243.160, 9.160], ["M9", 279.160, 147.160], ["M9", 279.160, 153.160], ["M9", 279.160, 159.160],
-    ["M9", 285.160, 147.160], ["M9", 285.160, 153.160], ["M9", 285.160, 159.160], ["M9", 291.160, 147.160],
-    ["M9", 291.160, 153.160], ["M9", 291.160, 159.160], ["M9", 279.160, 105.160], ["M9", 279.160, 111.160],
-    ["M9", 279.160, 99.160], ["M9", 285.160, 105.160], ["M9", 285.160, 111.160], ["M9", 285.160, 99.160],
-    ["M9", 291.160, 105.160], ["M9", 291.160, 111.160], ["M9", 291.160, 99.160], ["M9", 279.160, 51.160],
-    ["M9", 279.160, 57.160], ["M9", 279.160, 63.160], ["M9", 285.160, 51.160], ["M9", 285.160, 57.160],
-    ["M9", 285.160, 63.160], ["M9", 291.160, 51.160], ["M9", 291.160, 57.160], ["M9", 291.160, 63.160],
-    ["M9", 279.160, 3.160], ["M9", 279.160, 9.160], ["M9", 285.160, 3.160], ["M9", 285.160, 9.160],
-    ["M9", 291.160, 3.160], ["M9", 291.160, 9.160],
+    ["M9", 27.160, 177.160], ["M9", 27.160, 183.160], ["M9", 27.160, 189.160], ["M9", 33.160, 177.160],
+    ["M9", 33.160, 183.160], ["M9", 33.160, 189.160], ["M9", 39.160, 177.160], ["M9", 39.160, 183.160],
+    ["M9", 39.160, 189.160], ["M9", 27.160, 123.160], ["M9", 27.160, 129.160], ["M9", 27.160, 135.160],
+    ["M9", 33.160, 123.160], ["M9", 33.160, 129.160], ["M9", 33.160, 135.160], ["M9", 39.160, 123.160],
+    ["M9", 39.160, 129.160], ["M9", 39.160, 135.160], ["M9", 27.160, 75.160], ["M9", 27.160, 81.160],
+    ["M9", 27.160, 87.160], ["M9", 33.160, 75.160], ["M9", 33.160, 81.160], ["M9", 33.160, 87.160],
+    ["M9", 39.160, 75.160], ["M9", 39.160, 81.160], ["M9", 39.160, 87.160], ["M9", 27.160, 27.160],
+    ["M9", 27.160, 33.160], ["M9", 27.160, 39.160], ["M9", 33.160, 27.160], ["M9", 33.160, 33.160],
+    ["M9", 33.160, 39.160], ["M9", 39.160, 27.160], ["M9", 39.160, 33.160], ["M9", 39.160, 39.160],
+    ["M9", 81.160, 177.160], ["M9", 81.160, 183.160], ["M9", 81.160, 189.160], ["M9", 87.160, 177.160],
+    ["M9", 87.160, 183.160], ["M9", 87.160, 189.160], ["M9", 93.160, 177.160], ["M9", 93.160, 183.160],
+    ["M9", 93.160, 189.160], ["M9", 81.160, 123.160], ["M9", 81.160, 129.160], ["M9", 81.160, 135.160],
+    ["M9", 87.160, 123.160], ["M9", 87.160, 129.160], ["M9", 87.160, 135.160], ["M9", 93.160, 123.160],
+    ["M9", 93.160, 129.160], ["M9", 93.160, 135.160], ["M9", 81.160, 75.160], ["M9", 81.160, 81.160],
+    ["M9", 81.160, 87.160], ["M9", 87.160, 75.160], ["M9", 87.160, 81.160], ["M9", 87.160, 87.160],
+    ["M9", 93.160, 75.160], ["M9", 93.160, 81.160], ["M9", 93.160, 87.160], ["M9", 81.160, 27.160],
+    ["M9", 81.160, 33.160], ["M9", 81.160, 39.160], ["M9", 87.160, 27.160], ["M9", 87.160, 33.160],
+    ["M9", 87.160, 39.160], ["M9", 93.160, 27.160], ["M9", 93.160, 33.160], ["M9", 93.160, 39.160],
+    ["M9", 129.160, 177.160], ["M9", 129.160, 183.160], ["M9", 129.160, 189.160], ["M9", 135.160, 177.160],
+    ["M9", 135.160, 183.160], ["M9", 135.160, 189.160], ["M9", 141.160, 177.160], ["M9", 141.160, 183.160],
+    ["M9", 141.160, 189.160], ["M9", 129.160, 123.160], ["M9", 129.160, 129.160], ["M9", 129.160, 135.160],
+    ["M9", 135.160, 123.160], ["M9", 135.160, 129.160], ["M9", 135.160, 135.160], ["M9", 141.160, 123.160],
+    ["M9", 141.160, 129.160], ["M9", 141.160, 135.160], ["M9", 129.160, 75.160], ["M9", 129.160, 81.160],
+    ["M9", 129.160, 87.160], ["M9", 135.160, 75.160], ["M9", 135.160, 81.160], ["M9", 135.160, 87.160],
+    ["M9", 141.160, 75.160], ["M9", 141.160, 81.160], ["M9", 141.160, 87.160], ["M9", 129.160, 27.160],
+    ["M9", 129.160, 33.160], ["M9", 129.160, 39.160], ["M9", 135.160, 27.160], ["M9", 135.160, 33.160],
+    ["M9", 135.160, 39.160], ["M9", 141.160, 27.160], ["M9", 141.160, 33.160], ["M9", 141.160, 39.160],
+    ["M9", 177.160, 177.160], ["M9", 177.160, 183.160], ["M9", 177.160, 189.160], ["M9", 183.160, 177.160],
+    ["M9", 183.160, 183.160], ["M9", 183.160, 189.160], ["M9", 189.160, 177.160], ["M9", 189.160, 183.160],
+    ["M9", 189.160, 189.160], ["M9", 177.160, 123.160], ["M9", 177.160, 129.160], ["M9", 177.160, 135.160],
+    ["M9", 183.160, 123.160], ["M9", 183.160, 129.160], ["M9", 183.160, 135.160], ["M9", 189.160, 123.160],
+    ["M9", 189.160, 129.160], ["M9", 189.160, 135.160], ["M9", 177.160, 75.160], ["M9", 177.160, 81.160],
+    ["M9", 177.160, 87.160], ["M9", 183.160, 75.160], ["M9", 183.160, 81.160], ["M9", 183.160, 87.160],
+    ["M9", 189.160, 75.160], ["M9", 189.160, 81.160], ["M9", 189.160, 87.160], ["M9", 177.160, 27.160],
+    ["M9", 177.160, 33.160], ["M9", 177.160, 39.160], ["M9", 183.160, 27.160], ["M9", 183.160, 33.160],
+    ["M9", 183.160, 39.160], ["M9", 189.160, 27.160], ["M9", 189.160, 33.160], ["M9", 189.160, 39.160],
+    ["M9", 231.160, 177.160], ["M9", 231.160, 183.160], ["M9", 231.160, 189.160], ["M9", 237.160, 177.160],
+    ["M9", 237.160, 183.160], ["M9", 237.160, 189.160], ["M9", 243.160, 177.160], ["M9", 243.160, 183.160],
+    ["M9", 243.160, 189.160], ["M9", 231.160, 123.160], ["M9", 231.160, 129.160], ["M9", 231.160, 135.160],
+    ["M9", 237.160, 123.160], ["M9", 237.160, 129.160], ["M9", 237.160, 135.160], ["M9", 243.160, 123.160],
+    ["M9", 243.160, 129.160], ["M9", 243.160, 135.160], ["M9", 231.160, 75.160], ["M9", 231.160, 81.160],
+    ["M9", 231.160, 87.160], ["M9", 237.160, 75.160], ["M9", 237.160, 81.160], ["M9", 237.160, 87.160],
+    ["M9", 243.160, 75.160], ["M9", 243.160, 81.160], ["M9", 243.160, 87.160], ["M9", 231.160, 27.160],
+    ["M9", 231.160, 33.160], ["M9", 231.160, 39.160], ["M9", 237.160, 27.160], ["M9", 237.160, 33.160],
+    ["M9", 237.160, 39.160], ["M9", 243.160, 27.160], ["M9", 243.160, 33.160], ["M9", 243.160, 39.160],
+    ["M9", 279.160, 177.160], ["M9", 279.160, 183.160], ["M9", 279.160, 189.160], ["M9", 285.160, 177.160],
+    ["M9", 285.160, 183.160], ["M9", 285.160, 189.160], ["M9", 291.160, 177.160], ["M9", 291.160, 183.160],
+    ["M9", 291.160, 189.160], ["M9", 279.160, 123.160], ["M9", 279.160, 129.160], ["M9", 279.160, 135.160],
+    ["M9", 285.160, 123.160], ["M9", 285.160, 129.160], ["M9", 285.160, 135.160], ["M9", 291.160, 123.160],
+    ["M9", 291.160, 129.160], ["M9", 291.160, 135.160], ["M9", 279.160, 75.160], ["M9", 279.160, 81.160],
+    ["M9", 279.160, 87.160], ["M9", 285.160, 75.160], ["M9", 285.160, 81.160], ["M9", 285.160, 87.160],
+    ["M9", 291.160, 75.160], ["M9", 291.160, 81.160], ["M9", 291.160, 87.160], ["M9", 279.160, 27.160],
+    ["M9", 279.160, 33.160], ["M9", 279.160, 39.160], ["M9", 285.160, 27.160], ["M9", 285.160, 33.160],
+    ["M9", 285.160, 39.160], ["M9", 291.160, 27.160], ["M9", 291.160, 33.160], ["M9", 291.160, 39.160],
 ]
 # feed points end
