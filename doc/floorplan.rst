@@ -9,42 +9,56 @@ clocks are routed on M2 to M7 only. The layout scripts find every macro, port
 and flop by its master and instance name, so the same rules place any netlist
 of the design.
 
-The figures in this section come from the layout run of the netlist
+The outline figures come from run r11 (commit 6f9e619, ``LANES`` = 2). The
+other figures of this section come from the layout run of the netlist
 synthesized at ``LANES`` = 8 with 163,842 cells and 38,661 registers (sha256
-593b2cd7), called the reference run below. The specification planned about 11,500 um2 of
-standard cells for this design, and so a core of about 220 by 147 um. The
-reference netlist holds 24,724 um2 of cells, and its outline is larger in
-proportion.
+593b2cd7), called the reference run below. The specification planned about
+11,500 um2 of standard cells for this design, and so a core of about 220 by
+147 um. The reference netlist holds 24,724 um2 of cells, and its outline is
+larger in proportion.
 
 Outline
 ~~~~~~~
 
-The core is sized so that the standard cells and the macros of the
-synthesized netlist fill 62% of it, before the scan flops, the clock tree and
-timing repair add their area. For a core area ``A``, the height is the whole
-number of rows nearest to ``sqrt(A / 1.5)`` and the width the whole number of
-sites nearest to ``A`` over that height. The die adds 2.16 um, eight rows, on
-every side.
+The die and the core are fixed boxes in the floorplan settings. They are the
+outline of run r11, in which the core was sized so that the standard cells and
+the macros of the synthesized netlist filled 62% of it at 1.5:1, before the
+scan flops, the clock tree and timing repair added their area. The outline was
+frozen with that netlist after RTL freeze and no longer follows it. The bump array,
+the power grid and the feed points that sign-off takes from the grid therefore
+keep their places while the netlist changes. The die adds 2.16 um, eight rows,
+to the core on every side, and its area meets the specification's goal of at
+most 58,000 um2.
 
-.. list-table:: Outline of the reference run
+.. list-table:: Frozen outline, run r11
    :header-rows: 1
 
    * - Figure
      - Value
+   * - Die
+     - 0, 0 to 293.706, 197.100 um; 57,889.5 um2
+   * - Core
+     - 2.16, 2.16 to 291.546, 194.940 um; 289.386 x 192.780 um, 714 rows of
+       5,359 sites, 1.501:1
    * - Standard-cell area of the netlist
-     - 24,724 um2
+     - 25,920 um2
    * - Macro area, 18 fakeregfile_128x64 and 10 fakeram7_128x64
      - 8,668 um2
-   * - Core
-     - 284.148 x 189.540 um, 702 rows of 5,262 sites
-   * - Die
-     - 288.468 x 193.860 um
    * - Utilization, synthesized cells and macros
      - 62.0%
-   * - Utilization after placement, scan flops and repair
-     - 70%
+   * - Utilization after placement, scan flops, taps and repair
+     - 69.7%
    * - Utilization after the clock tree, routing and repair
-     - 71%
+     - 71.0%
+
+The placement figure is that of the floorplan check on the placed layout, and
+the routed one that of sign-off. In the place stage of run r11 the global
+placement found the movable cells at 68.2% of the free area, against its
+target density of 0.70. The RTL fixes under way add some hundreds of cells.
+At the mean size of the r11 netlist, 0.143 um2, 500 cells add about 72 um2,
+0.13% of the core, so the synthesized netlist would fill about 62.1% of the
+frozen core. The margin to the target density is about 750 um2 of movable
+area, some 5,000 cells of that size.
 
 Macro rows
 ~~~~~~~~~~

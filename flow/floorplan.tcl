@@ -2,8 +2,34 @@ set flow_stage floorplan
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/scan.tcl
 
-# outline from the netlist
+# outline
+initialize_floorplan -site $site -die_area $die_box -core_area $core_box
+source $platform/openRoad/make_tracks.tcl
+
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
+
+# rows are cut to whole sites inside the core box, so a box off the site grid would move the outline
+foreach have [list $core_x $core_y [expr {$core_x + $core_width}] $core_top] want $core_box {
+  if {abs($have - $want) > 0.0005} {
+    error "core [format {%.3f %.3f %.3f %.3f} $core_x $core_y [expr {$core_x + $core_width}] $core_top] is not the settings' core_box $core_box"
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} {
+    set site_width [expr {[$found getWidth] / double($dbu)}]
+    set row_height [expr {[$found getHeight] / double($dbu)}]
+  }
+}
+
+# starting utilization
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -15,30 +41,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-foreach lib [[ord::get_db] getLibs] {
-  set found [$lib findSite $site]
-  if {$found ne "NULL"} {
-    set site_width [expr {[$found getWidth] / double($dbu)}]
-    set row_height [expr {[$found getHeight] / double($dbu)}]
-  }
-}
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {int(round(sqrt($core_area / $aspect_ratio) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows, %d sites)" \
-  $cell_area $macro_area $core_width $core_height $rows $sites]
-
-set die_box [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
-set core_box [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]
-initialize_floorplan -site $site -die_area $die_box -core_area $core_box
-source $platform/openRoad/make_tracks.tcl
-
-set core [$block getCoreArea]
-set core_x [expr {[$core xMin] / double($dbu)}]
-set core_y [expr {[$core yMin] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: core %.3f x %.3f um, cells %.1f um2 and macros %.1f um2 fill %.1f%%" \
+  $core_width $core_height $cell_area $macro_area [expr {100 * $utilization}]]
 
 # macros by master and name
 proc macro_size {master} {
@@ -242,8 +247,7 @@ scan_swap
 # outline record
 set record [open $out/1_floorplan.json w]
 puts $record [format "\{\"cell_area_um2\": %.3f, \"macro_area_um2\": %.3f, \"core_width_um\": %.3f, \"core_height_um\": %.3f, \"utilization\": %.4f, \"aspect_ratio\": %.4f\}" \
-  $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] \
-  [expr {$core_width / $core_height}]]
+  $cell_area $macro_area $core_width $core_height $utilization [expr {$core_width / $core_height}]]
 close $record
 
 write_db $out/1_floorplan.odb

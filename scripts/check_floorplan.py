@@ -6,9 +6,10 @@ import json
 import os
 import re
 import sys
+import tomllib
 
-UTILIZATION = 0.62
 ASPECT_RATIO = 1.5
+ROW_HEIGHT = 0.27
 CHAINS = 32
 BALANCE_PCT = 1.0
 MAX_HOP_UM = 30.0
@@ -22,6 +23,7 @@ ESTIMATOR_MACRO = "fakeram7_128x64"
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 BAD_CASE = os.path.join(ROOT, "tests", "cases", "floorplan_bad")
+LIMITS = os.path.join(ROOT, "signoff", "rrb.limits.toml")
 
 
 def read_settings(folder):
@@ -88,7 +90,7 @@ def read_def(path):
                     design["die"] = numbers[:2] + numbers[-2:]
                 elif text.startswith("ROW "):
                     words = text.split()
-                    design.setdefault("rows", []).append((float(words[3]), float(words[4])))
+                    design.setdefault("rows", []).append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
                 else:
                     for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                         if text.startswith(name + " "):
@@ -130,6 +132,11 @@ def read_def(path):
                 design["special_layers"][words[1]] = layers
     dbu = design["dbu"]
     design["die"] = [value / dbu for value in design["die"]]
+    rows = design.get("rows", [])
+    if rows:
+        design["core"] = [min(x for x, _, _, _ in rows) / dbu, min(y for _, y, _, _ in rows) / dbu,
+                          max(x + count * step for x, _, count, step in rows) / dbu,
+                          max(y for _, y, _, _ in rows) / dbu + ROW_HEIGHT]
     for component in design["components"].values():
         if component["place"]:
             x, y, orient = component["place"]
@@ -169,21 +176,74 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_outline(check, design, record, settings):
-    check.rule("settings/utilization", abs(float(settings["core_utilization"]) - UTILIZATION) < 1e-6,
-               f"core_utilization {settings['core_utilization']}, target {UTILIZATION}")
-    check.rule("settings/aspect", abs(float(settings["aspect_ratio"]) - ASPECT_RATIO) < 1e-6,
-               f"aspect_ratio {settings['aspect_ratio']}, target {ASPECT_RATIO}")
-    check.rule("outline/utilization", abs(record["utilization"] - UTILIZATION) < 0.005,
-               f"starting utilization {record['utilization']:.4f}, target {UTILIZATION}")
-    check.rule("outline/aspect", abs(record["aspect_ratio"] - ASPECT_RATIO) < 0.015,
-               f"core {record['core_width_um']:.2f} x {record['core_height_um']:.2f} um")
-    margin = float(settings["core_margin"])
+def read_goal(path):
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    found = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if len(found) != 1:
+        raise SystemExit(f"{path}: no single goal with a maximum for die_area_um2")
+    return float(found[0])
+
+
+def read_box(settings, name):
+    words = settings.get(name, "").split()
+    if len(words) != 4:
+        raise SystemExit(f"settings: {name} must be four numbers, not {settings.get(name)!r}")
+    return [float(word) for word in words]
+
+
+def same_box(first, second):
+    return all(abs(a - b) < 0.0005 for a, b in zip(first, second))
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def ratio(box):
+    return (box[2] - box[0]) / (box[3] - box[1])
+
+
+def check_outline(check, design, record, settings, sizes, goal):
+    die_box = read_box(settings, "die_box")
+    core_box = read_box(settings, "core_box")
+    check.rule("settings/goal", area(die_box) <= goal, f"die_box {die_box} is {area(die_box):.1f} um2, goal at most {goal:.0f}")
+    check.rule("settings/aspect", abs(ratio(core_box) - ASPECT_RATIO) < 0.015,
+               f"core_box {core_box} is {ratio(core_box):.3f}:1, target {ASPECT_RATIO}")
+    check.rule("settings/core_inside", die_box[0] <= core_box[0] < core_box[2] <= die_box[2] and die_box[1] <= core_box[1] < core_box[3] <= die_box[3],
+               f"core_box {core_box} leaves die_box {die_box}")
+
     die = design["die"]
-    width = die[2] - die[0] - 2 * margin
-    height = die[3] - die[1] - 2 * margin
-    check.rule("outline/die", abs(width - record["core_width_um"]) < 0.01 and abs(height - record["core_height_um"]) < 0.01,
-               f"die {die} holds a core of {width:.3f} x {height:.3f} um, the floorplan made {record['core_width_um']} x {record['core_height_um']}")
+    core = design.get("core")
+    check.rule("outline/die", same_box(die, die_box), f"die {die}, settings {die_box}")
+    check.rule("outline/goal", area(die) <= goal, f"die {area(die):.1f} um2, goal at most {goal:.0f}")
+    check.rule("outline/core", core is not None and same_box(core, core_box), f"rows span {core}, settings {core_box}")
+    if core is None:
+        return
+    check.rule("outline/aspect", abs(ratio(core) - ASPECT_RATIO) < 0.015, f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
+    check.rule("outline/record", abs(record["core_width_um"] - (core_box[2] - core_box[0])) < 0.001 and
+               abs(record["core_height_um"] - (core_box[3] - core_box[1])) < 0.001,
+               f"the floorplan made a core of {record['core_width_um']} x {record['core_height_um']} um")
+
+    # utilization of the placed design, taps and buffers included
+    cell_area = macro_area = 0.0
+    cells = 0
+    unknown = set()
+    for component in design["components"].values():
+        master = component["master"]
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        if master in (BANK_MACRO, ESTIMATOR_MACRO):
+            macro_area += sizes[master][0] * sizes[master][1]
+        else:
+            cell_area += sizes[master][0] * sizes[master][1]
+            cells += 1
+    check.rule("outline/cell_sizes", not unknown, f"no size for {len(unknown)} masters, first {sorted(unknown)[:3]}")
+    print(f"outline: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {area(die):.1f} um2 (goal at most {goal:.0f}), "
+          f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {area(core):.1f} um2")
+    print(f"utilization: {100 * (cell_area + macro_area) / area(core):.2f}% placed ({cells} cells of {cell_area:.1f} um2, "
+          f"macros {macro_area:.1f} um2), {100 * record['utilization']:.2f}% at the floorplan")
 
 
 def find_macro(macros, pattern):
@@ -194,12 +254,9 @@ def find_macro(macros, pattern):
 def check_macros(check, design, sizes, sides, settings):
     components = design["components"]
     macros = {name: c for name, c in components.items() if c["master"] in (BANK_MACRO, ESTIMATOR_MACRO)}
-    margin = float(settings["core_margin"])
-    die = design["die"]
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    core = read_box(settings, "core_box")
     halo_x = float(settings["macro_halo_x"])
     halo_y = float(settings["macro_halo_y"])
-    row_height = 0.27
 
     boxes = {}
     for name, component in macros.items():
@@ -260,7 +317,7 @@ def check_macros(check, design, sizes, sides, settings):
         if lo is None or hi is None:
             continue
         lo_box, hi_box = boxes[lo], boxes[hi]
-        flush = core[3] - lo_box[3] < row_height and core[3] - hi_box[3] < row_height
+        flush = core[3] - lo_box[3] < ROW_HEIGHT and core[3] - hi_box[3] < ROW_HEIGHT
         check.rule("macros/north_row", flush, f"{label} pair is not flush with the north edge of the core")
         check.rule("macros/pair_orientation",
                    macros[lo]["place"][2] == "FN" and macros[hi]["place"][2] == "N" and lo_box[2] <= hi_box[0],
@@ -443,7 +500,7 @@ def check_layers(check, design, settings):
             check.rule("layers/supply", net in ("VDD", "VSS"), f"{net} on {sorted(layers & SUPPLY_LAYERS)}")
 
 
-def run(def_path, record_path, chains_path, settings_folder, lef_paths):
+def run(def_path, record_path, chains_path, settings_folder, lef_paths, limits_path=LIMITS):
     settings = read_settings(settings_folder)
     sizes, sides = read_lef_sizes(lef_paths)
     design = read_def(def_path)
@@ -451,8 +508,9 @@ def run(def_path, record_path, chains_path, settings_folder, lef_paths):
         record = json.load(handle)
     with open(chains_path) as handle:
         chains = json.load(handle)
+    goal = read_goal(limits_path)
     check = Check()
-    check_outline(check, design, record, settings)
+    check_outline(check, design, record, settings, sizes, goal)
     check_macros(check, design, sizes, sides, settings)
     check_pins(check, design, settings)
     check_chains(check, design, sizes, chains, settings)
@@ -493,6 +551,7 @@ def main():
     parser.add_argument("--record", help="outline figures of the floorplan stage")
     parser.add_argument("--chains", help="chain definitions of the scan stitch")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings"))
+    parser.add_argument("--limits", default=LIMITS, help="the specification's limits, for the outline goal")
     parser.add_argument("--self-test", action="store_true", help="run the check on the bad case, which must fail")
     options = parser.parse_args()
     if options.self_test:
@@ -502,7 +561,7 @@ def main():
     folder = os.path.dirname(os.path.abspath(options.def_file))
     record = options.record or os.path.join(folder, "1_floorplan.json")
     chains = options.chains or os.path.join(folder, "scan_chains.json")
-    failed = run(options.def_file, record, chains, options.settings, platform_lefs())
+    failed = run(options.def_file, record, chains, options.settings, platform_lefs(), options.limits)
     return 1 if failed else 0
 
 

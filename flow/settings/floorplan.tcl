@@ -1,8 +1,10 @@
 # outline
+# the die and core of run r11, 1.5:1 with the cells and macros of the netlist at RTL freeze
+# filling 62% of the core. They stay fixed as the netlist grows, so that the power grid and
+# the feed points that sign-off takes from it do not move.
 set site asap7sc7p5t
-set core_utilization 0.62
-set aspect_ratio 1.5
-set core_margin 2.16
+set die_box {0 0 293.706 197.100}
+set core_box {2.16 2.16 291.546 194.940}
 
 # macro rows
 set bank_macro fakeregfile_128x64

@@ -1,7 +1,6 @@
 set site asap7sc7p5t
-set core_utilization 0.55
-set aspect_ratio 1.5
-set core_margin 2.16
+set die_box {0 0 260.0 230.0}
+set core_box {2.16 2.16 262.16 148.84}
 set macro_halo_x 1.0
 set macro_halo_y 1.08
 set signal_layers M2-M8
