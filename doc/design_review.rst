@@ -5,18 +5,21 @@ The plan was read against the requirements by readers who had no part in
 writing it, each working concrete cases through it. The table keeps every fault
 that was shown with a failing case, and the fix that the specification now
 carries. Rows R1 to R11 come from the first review and S1 to S5 from the second.
-The last column names the test or run that covers the row; where that test is
-not yet passing, the row says so.
+Rows G1 and G2 were found after RTL freeze, G1 by reading the group engine and
+both by the bench run ``limit_race``, which is kept outside the bench's list
+and runs as ``make known-fail``. The last two columns name the test or run
+that covers the row and its current result, with the run and commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 5 28 7 26 18 16
 
    * - Row
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - Two operations on one entry accepted five cycles apart. The second reads
        at the edge that writes the first, outside a compare that spans D1 to
@@ -27,6 +30,9 @@ not yet passing, the row says so.
        a five-deep history of D5 results and a compare against D2 to D6.
      - Pipeline model check (distance five case); bench run ``hazards``
        (distances 1 to 6, dequeues and maintenance mixed)
+     - ``hazards`` passes in run r11 (6f9e619); the model check passes as
+       recorded in Landing-RRB model check of the bucket update rules, Results,
+       outside run r11
    * - R2
      - One maintenance operation per cycle cannot carry 1,024 tenant and 128
        group rewrites plus sweeps in 1,024 cycles. The group memory is read by
@@ -37,8 +43,10 @@ not yet passing, the row says so.
        posted without waiting; a rewrite merges into a dequeue of its entry;
        a steal drops ``deq_ready`` a cycle ahead, at most once in 128 cycles.
      - Message model check; bench run ``rewrite`` (every rate of eight groups
-       changed under line-rate spread traffic, and traffic on one bank; fails,
-       listed: a limit write gets no response while its rewrite waits)
+       changed under line-rate spread traffic, and traffic on one bank)
+     - ``rewrite`` passes in run r11 (6f9e619); the model check passes as
+       recorded in Landing-RRB model check of the bucket update rules, Results,
+       outside run r11
    * - R3
      - A rewrite skipped for unchanged rates also skipped the capture, so a
        converged tenant's estimator froze and its counter overflowed; an idle
@@ -47,9 +55,12 @@ not yet passing, the row says so.
      - Free-running byte counts captured every period, a dirty bit for idle
        tenants, only the rate write skipped, and a refresh of every entry
        within half the timestamp range.
-     - Bench run ``converge`` (passes at eight lanes, fails at two, listed);
-       elapsed-time assertion in the bench; model check at reduced timestamp
-       width
+     - Bench run ``converge``; elapsed-time assertion in the bench; model
+       check at reduced timestamp width
+     - ``converge`` passes at two lanes in run r11 (6f9e619), with the
+       assertion in every run; the model check passes
+       as recorded in Landing-RRB model check of the bucket update rules,
+       Results, outside run r11
    * - R4
      - One dequeue drives tenant, group and class below zero together; three
        words leave in cycles 8, 9 and 10 against the 8-cycle bound, and a steal
@@ -58,9 +69,8 @@ not yet passing, the row says so.
      - Tenant and group words from the D5 compare, the class word from flops
        in D3, a direct load of the output register, and no steal ever holds an
        accepted event.
-     - Bench run ``burst`` (fails, listed: the group wake-up words come late,
-       though the tenant, group and class words leave by cycle 8); goal on
-       ``bench_max_elig_latency_cycles`` (8 in the workload run)
+     - Bench run ``burst``; goal on ``bench_max_elig_latency_cycles``
+     - ``burst`` passes in run r11 (6f9e619); the goal is met at 8 cycles
    * - R5
      - Eligibility by sign makes a node at its cap change twice per packet;
        eighty capped tenants need 2.38 G words/s against 1.2 G/s out.
@@ -69,6 +79,7 @@ not yet passing, the row says so.
        falling words first, no change lost, ``deq_ready`` never held by the
        output.
      - Bench run ``capped`` with long ``elig_ready`` stalls
+     - ``capped`` passes in run r11 (6f9e619)
    * - R6
      - Thirty-two groups capped at 10 Gb/s need about 19.5 M recovery sweeps
        a second, but the group memory gives at most 10 M, so they reach about
@@ -77,6 +88,7 @@ not yet passing, the row says so.
      - ``group_wake`` computes each ineligible group bucket's recovery cycle
        and reports it without a memory access.
      - Bench run ``groups``
+     - ``groups`` passes in run r11 (6f9e619)
    * - R7
      - A ring write of a tenant's maximum lands between a lane's read and
        write-back of its estimator word, and the old limit returns.
@@ -84,6 +96,7 @@ not yet passing, the row says so.
      - Limits are written only outside the rebalance window; the station holds
        one request and answers a second with a retry.
      - Bench run ``config``
+     - ``config`` passes in run r11 (6f9e619)
    * - R8
      - ``rst_n`` asserts just after an edge with ``deq_valid`` high, and a
        ready from a synchronously reset flop takes a transfer while the logic
@@ -93,6 +106,7 @@ not yet passing, the row says so.
        handshakes fall from their flops at the first edge and the logic is
        reset from the next.
      - Bench run ``resets``
+     - ``resets`` passes in run r11 (6f9e619)
    * - R9
      - Eight cycles per group use the whole 1,024-cycle bound and leave no room
        for the drain, the last class node and the class level.
@@ -101,6 +115,8 @@ not yet passing, the row says so.
        per group at L lanes.
      - ``FIGURE rebalance_cycles`` of the workload run; goal on
        ``rebalance_lane_cycles``
+     - 3,843 cycles at two lanes, 7,686 lane cycles of at most 8,192, in run
+       r11 (6f9e619)
    * - R10
      - Saturating ``tokens + refill`` at the cap before the debit: with cap
        10,000, tokens 9,000, refill 5,000 and length 1,500 it gives 10,000
@@ -108,14 +124,17 @@ not yet passing, the row says so.
      - moderate
      - ``min(tokens + (refill - L), cap - L)``, both terms formed in D4.
      - Reference model test of the example; bench scoreboard at full buckets
+     - the reference model tests pass in the CI run on 6f9e619, and the
+       scoreboard in every run of r11
    * - R11
      - The size split put 53,000 instances outside the lanes, which gives
        61,000 at two lanes against the stated 55,000.
      - moderate
      - About 5,000 instances a lane and 45,000 fixed, checked by synthesis at
        eight and at two lanes.
-     - First synthesis at both lane counts (run s1): the split did not hold,
-       since most lane state is per tenant; the size miss is listed
+     - Synthesis at both lane counts (run s1), and the netlist of run r11
+     - missed: 180,938 cells at two lanes in run r11 (6f9e619) against 55,000;
+       the corrected estimate is given in Landing-RRB specification, Size
    * - S1
      - The history held only tokens and the timestamp. Two 64-byte packets of
        one tenant in cycles 0 and 1 both read count 1,000 and both write
@@ -126,6 +145,9 @@ not yet passing, the row says so.
        byte count through its own add in D5, ok bits with the tokens.
      - Pipeline model check with the tokens-only variant kept as a failing
        fault; bench run ``hazards``
+     - ``hazards`` passes in run r11 (6f9e619); the model check passes as
+       recorded in Landing-RRB model check of the bucket update rules, Results,
+       outside run r11
    * - S2
      - A core reset alone clears the last-sent state while the scheduler runs
        on, leaves old timestamps in the SRAMs against a restarted counter,
@@ -136,6 +158,7 @@ not yet passing, the row says so.
        ``deq_ready`` is low, then all 1,168 node states are sent; the queue
        manager resends its backlog.
      - Bench run ``resets``
+     - ``resets`` passes in run r11 (6f9e619)
    * - S3
      - Two tenants saturate bank 0, so the other 126 dirty tenants there cannot
        be captured within the 1,024-cycle rebalance; waiting takes about
@@ -144,7 +167,8 @@ not yet passing, the row says so.
      - The lanes never wait for a capture; an uncaptured tenant keeps its EWMA
        and dirty bit, and its next capture divides the difference by the
        periods missed; captures oldest first.
-     - Bench run ``rewrite`` (traffic on one bank; fails, listed)
+     - Bench run ``rewrite`` (traffic on one bank)
+     - ``rewrite`` passes in run r11 (6f9e619)
    * - S4
      - With bank 0 saturated, about 119 rewrites must wait with two rates each,
        about 4,760 flops, and a small store either stalls the lane or drops
@@ -153,7 +177,8 @@ not yet passing, the row says so.
      - A pending bit per tenant; the rates are derived again from the
        estimator word and the group's result in the scratch memory when a slot
        or a dequeue comes.
-     - Bench run ``rewrite`` (traffic on one bank; fails, listed)
+     - Bench run ``rewrite`` (traffic on one bank)
+     - ``rewrite`` passes in run r11 (6f9e619)
    * - S5
      - ``deq_ready`` and ``elig_valid`` gated by the asynchronous reset change
        at any time, inside the setup and hold window of the scheduler's flops,
@@ -163,3 +188,25 @@ not yet passing, the row says so.
        edge and the logic is reset from the next edge.
      - Bench run ``resets``; the outputs are timed as registered ports in
        every mode
+     - ``resets`` passes in run r11 (6f9e619), and sign-off slack passes 96 of
+       96 items in every mode
+   * - G1
+     - A group limit write that meets the merge read or the staged load of a
+       queued rewrite of its group is lost, because that rewrite carries the
+       limits read before the write and clears the pending bit. The bench run
+       ``limit_race`` lost 2 of 512 writes on 6f9e619.
+     - serious
+     - Under way in the group engine, with its compares registered a cycle
+       ahead.
+     - Reading of the group engine; bench run ``limit_race``
+     - open
+   * - G2
+     - Four of 512 groups written without dequeues did not load the limit
+       write's rewrite within one refresh round of 32,768 cycles in
+       ``limit_race``, with or without the race fix of the trial branch. They
+       loaded once the other groups' traffic stopped.
+     - serious
+     - Under way: the rewrite of the entry that the refresh reaches next is
+       sent in place of that refresh.
+     - Bench run ``limit_race``
+     - open
