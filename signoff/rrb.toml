@@ -97,6 +97,12 @@ reason = "held until start clears, and read only while the synchronized done is 
 
 [power]
 mode = "func"
+# Power is averaged over the workload's traffic, from its first dequeue to the end of the measured
+# window, so that the drop is judged at the peak and not diluted by ring setup, initialization and drain.
+# The span is 13,288 cycles, longer than a period of 8,192 plus a rebalance of at most 4,096 at two
+# lanes, so it holds a whole rebalance at any phase of the period counter.
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 # The feed points are the M9 straps under the VDD and VSS bumps (50 um pitch) of the power grid step.
 # feed points begin: written by scripts/power_sources.py from the power grid step
 sources.VDD = [

@@ -40,8 +40,8 @@ six not applicable.
 | Hold buffers | under 7% of cell area | 0.88% | met |
 | SLVT share | at most 28% of instances | 11.9% of 206,041 logic instances | met |
 | Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,198 to 1,199, longest hop 24.2 um | met |
-| Static IR drop, workload | at most 3% at 1.25 times peak | sign-off ir check passed at the locked 2.4% | met |
-| Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | 1.43% on VDD and 1.80% on VSS at 1.25 times 0.170 W (`make ir-check`) | met |
+| Static IR drop, workload | at most 3% at 1.25 times peak | run r11: 1.36% (9.51 mV) on VDD and 2.38% (16.6 mV) on VSS at 325.7 mW, the average of the whole workload run, against the locked 2.4%; with the traffic window that sign-off now takes, the power and ir checks alone on the r11 layout give 1.37% (9.56 mV) and 2.38% (16.7 mV) at 331.6 mW | met; VSS 0.02 points under the limit |
+| Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | run r11: 1.43% on VDD and 1.80% on VSS at 1.25 times 0.170 W (`make ir-check`) | met |
 | Port buffers | a buffer at every switching port | sign-off electrical passed, 25 of 25 items | met |
 | Constraints | every crossing bounded, every port timed | constrained 33 of 33 and exceptions 3 of 3 in run r11 | met |
 | Size | first estimate about 85,000 placed instances at eight lanes (55,000 at two); corrected estimate at two lanes about 181,000 synthesized cells and 206,000 placed instances | 180,938 synthesized cells, 206,041 placed logic instances in run r11 | first estimate missed |
