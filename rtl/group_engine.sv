@@ -947,7 +947,9 @@ module group_engine
   logic op_rewrite;
   logic op_stale;
   maint_op_t op_reg;
+  logic op_load;
   logic refresh_due;
+  logic refresh_advance;
   logic [5:0] refresh_timer;
   logic [6:0] refresh_entry;
   logic [6:0] pending_entry;
@@ -958,6 +960,7 @@ module group_engine
   maint_op_t staged_op;
   logic merge_read_valid;
   logic merge_data_valid;
+  logic merge_clear;
   logic [6:0] merge_data_group;
   logic [6:0] merge_read_group;
   logic maintenance_allowed;
@@ -965,6 +968,45 @@ module group_engine
   assign maintenance_allowed = running && !rebalance_active;
   assign mnt_valid = op_valid && init_done;
   assign mnt_op = op_reg;
+  assign op_load = running && (!op_valid || mnt_ready);
+  assign refresh_advance = op_load && refresh_due;
+
+  // A limit or final write is known a cycle before it takes the limits port,
+  // from config_read_valid and final_limit_valid. The final is taken as a
+  // write even when it is skipped later, which costs at most a read again.
+  logic config_write_next;
+  logic write_next_staged;
+  logic write_next_read;
+  logic write_now_read;
+  logic write_now_merge;
+
+  assign config_write_next = config_read_valid && config_write && !config_class;
+
+  // the staged rewrite of the next cycle is the arriving word when there is one
+  always_comb begin
+    write_next_read = (config_write_next && pending_read_group == config_index) || (final_limit_valid && pending_read_group == final_limit_group);
+    if (pending_data_valid) begin
+      write_next_staged = write_next_read;
+    end else begin
+      write_next_staged = staged_valid && ((config_write_next && staged_op.entry == config_index) || (final_limit_valid && staged_op.entry == final_limit_group));
+    end
+    write_now_read = (config_write_valid && pending_read_group == config_index) || (final_write && pending_read_group == final_write_group);
+    write_now_merge = (config_write_valid && merge_read_group == config_index) || (final_write && merge_read_group == final_write_group);
+  end
+
+  // On a memory that dequeues saturate, the refresh takes every stolen slot,
+  // so a staged rewrite would never leave. The rewrite of the group that the
+  // refresh reaches next is therefore read ahead of it, in the rebalance
+  // window too, and sent in place of that refresh. An ahead read evicts a
+  // staged rewrite of another group, which stays pending and is read again.
+  logic ahead_want;
+  logic refresh_asked;
+  logic pending_read_ahead;
+  logic pending_data_ahead;
+  logic staged_ahead;
+  logic refresh_rewrite;
+
+  assign refresh_rewrite = staged_valid && staged_ahead;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -980,13 +1022,20 @@ module group_engine
       staged_valid <= 1'b0;
       merge_read_valid <= 1'b0;
       merge_data_valid <= 1'b0;
+      merge_clear <= 1'b0;
       merge_valid <= 1'b0;
       group_pending <= '0;
+      ahead_want <= 1'b0;
+      refresh_asked <= 1'b0;
+      pending_read_ahead <= 1'b0;
+      pending_data_ahead <= 1'b0;
+      staged_ahead <= 1'b0;
     end else begin
       pending_read_valid <= glim_read_pending;
-      pending_data_valid <= pending_read_valid && !(config_write_valid && pending_read_group == config_index);
+      pending_data_valid <= pending_read_valid && !write_now_read && !write_next_read;
       merge_read_valid <= glim_read_merge;
       merge_data_valid <= merge_read_valid;
+      merge_clear <= merge_read_valid && !write_now_merge;
       merge_valid <= merge_data_valid && running && !init_start;
       if (running) begin
         refresh_timer <= refresh_timer + 6'd1;
@@ -998,6 +1047,17 @@ module group_engine
         pending_entry <= pending_entry + 7'd1;
       end
 
+      // read ahead of the refresh, each refresh entry asked for once
+      ahead_want <= running && group_pending[refresh_entry] && !refresh_asked && !refresh_advance;
+      if (refresh_advance || (config_write_valid && config_index == refresh_entry) || (final_write && final_write_group == refresh_entry)) begin
+        refresh_asked <= 1'b0;
+      end else if (glim_read_pending && ahead_want) begin
+        refresh_asked <= 1'b1;
+      end
+      pending_read_ahead <= ahead_want && !refresh_advance;
+      pending_data_ahead <= pending_read_ahead && !refresh_advance;
+      staged_ahead <= !refresh_advance && (pending_data_valid ? pending_data_ahead : staged_ahead);
+
       // accepted operation
       if (op_valid && mnt_ready) begin
         op_valid <= 1'b0;
@@ -1006,16 +1066,21 @@ module group_engine
         end
       end
 
-      // next operation
-      if (running && (!op_valid || mnt_ready)) begin
+      // next operation, a staged rewrite of the refresh entry in place of its refresh
+      if (op_load) begin
         if (refresh_due) begin
           op_valid <= 1'b1;
-          op_rewrite <= 1'b0;
+          op_rewrite <= refresh_rewrite;
           op_stale <= 1'b0;
-          op_reg <= '0;
-          op_reg.entry <= refresh_entry;
-          op_reg.cause <= CAUSE_REFILL;
-          op_reg.owner <= OWNER_LANE;
+          if (refresh_rewrite) begin
+            op_reg <= staged_op;
+            staged_valid <= 1'b0;
+          end else begin
+            op_reg <= '0;
+            op_reg.entry <= refresh_entry;
+            op_reg.cause <= CAUSE_REFILL;
+            op_reg.owner <= OWNER_LANE;
+          end
           refresh_due <= 1'b0;
           refresh_entry <= refresh_entry + 7'd1;
         end else if (staged_valid && group_pending[staged_op.entry]) begin
@@ -1032,24 +1097,24 @@ module group_engine
       if (pending_data_valid) begin
         staged_valid <= 1'b1;
       end
-      if (rebalance_active) begin
+
+      // A staged rewrite that was read before a limit or final write of its
+      // group is dropped a cycle ahead of the write and read again.
+      if (write_next_staged) begin
         staged_valid <= 1'b0;
       end
 
-      // merged rewrites complete at once
-      if (merge_data_valid) begin
+      // merged rewrites complete at once, unless the read met a write
+      if (merge_clear) begin
         group_pending[merge_data_group] <= 1'b0;
       end
 
-      // new rates from the rebalance or a limit write. A staged rewrite that
-      // was read before them is dropped and read again.
+      // new rates from the rebalance or a limit write; an offered rewrite is
+      // still taken but keeps the pending bit
       if (final_write) begin
         group_pending[final_write_group] <= 1'b1;
         if (op_valid && !mnt_ready && op_rewrite && op_reg.entry == final_write_group) begin
           op_stale <= 1'b1;
-        end
-        if (staged_valid && staged_op.entry == final_write_group) begin
-          staged_valid <= 1'b0;
         end
       end
       if (config_write_valid) begin
@@ -1057,13 +1122,10 @@ module group_engine
         if (op_valid && !mnt_ready && op_rewrite && op_reg.entry == config_index) begin
           op_stale <= 1'b1;
         end
-        if ((staged_valid && staged_op.entry == config_index) || (pending_data_valid && pending_read_group == config_index)) begin
-          staged_valid <= 1'b0;
-        end
       end
     end
     if (glim_read_pending) begin
-      pending_read_group <= pending_entry;
+      pending_read_group <= ahead_want ? refresh_entry : pending_entry;
     end
     if (pending_data_valid) begin
       staged_op <= '0;
@@ -1096,7 +1158,9 @@ module group_engine
   assign glim_read_final = glim_free && !glim_read_ewma && node_final_busy && node_final_issued != 4'd8 && !glim_read_config;
   // the pending bit of a dequeued group is looked up in its issue cycle
   assign glim_read_merge = glim_free && maintenance_allowed && !glim_read_config && dq_issue_valid && group_pending[dq_issue_entry];
-  assign glim_read_pending = glim_free && maintenance_allowed && !glim_read_config && !glim_read_merge && !pending_read_valid && !pending_data_valid && !staged_valid && group_pending[pending_entry];
+  // an ahead read also runs in the rebalance window, where it waits for the ewma and final reads
+  assign glim_read_pending = glim_free && !glim_read_config && !glim_read_merge && !pending_read_valid && !pending_data_valid
+      && ((maintenance_allowed && !staged_valid && group_pending[pending_entry]) || (ahead_want && !meas_hold_valid && !node_final_busy));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1127,7 +1191,7 @@ module group_engine
     end else if (glim_read_merge) begin
       glim_addr <= dq_issue_entry;
     end else begin
-      glim_addr <= pending_entry;
+      glim_addr <= ahead_want ? refresh_entry : pending_entry;
     end
   end
 
