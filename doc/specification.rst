@@ -313,7 +313,8 @@ every other steal goes to configuration and the round takes 32,768 cycles. Both
 keep the elapsed time of every entry below 2^16 cycles. On a saturated bank the
 lane derives the rewrite of the tenant that the refresh reaches next ahead of
 it, and sends that rewrite in place of the refresh, so a tenant that does not
-dequeue loads its new rates within one refresh round.
+dequeue loads its new rates within one refresh round. The group engine does
+the same on the group memory (see Group rewrites).
 
 Merging a rewrite into a dequeue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,6 +466,54 @@ pending bit like any other, and ``lim_req_ready`` is low only for the limit
 access itself. A redo read of the estimator and scratch words goes ahead of the
 merge reads, and a dequeue whose merge read was not started leaves its rewrite
 pending.
+
+Group rewrites
+~~~~~~~~~~~~~~
+
+The group engine keeps one pending bit per group and offers at most one
+maintenance operation on the group memory at a time. A final write of the
+rebalance or a limit write of a group sets the group's bit. A rewrite of the
+group then reads the group's limits word and carries ``min = last_count << 5``
+and ``max = cfg_max << 5``. It is merged into a dequeue of the group, whose
+merge read is decided in the dequeue's issue cycle, or it is read by a scan of
+the pending bits, staged and offered on the maintenance port when no refresh
+is due. A staged rewrite stays staged through the rebalance window.
+
+The pending bit clears only when a rewrite that read the limits of the group's
+latest write is taken by the port or merged. A write reaches the limits macro
+two edges after the cycle in which it is decided, so a read decided up to the
+cycle before the write returns the old limits. Such a rewrite leaves the bit
+set:
+
+* an offered rewrite of the group is marked stale and is still taken,
+* a staged rewrite of the group, and a read of the group on its way to the
+  staging register, is dropped and read again,
+* a merge read still at the port gives its rates to the dequeue.
+
+A bit cleared in the cycle of a write is set again by the write. The engine
+knows each write a cycle before it is decided, a limit write from the read of
+the limit access and a final write from its derivation cycle, in which a final
+that is later skipped also counts as a write. It compares the written group
+with the staged rewrite, the read in flight and the merge read in that cycle
+or the next, and registers the result, so the operation load and the pending
+bits see only flags.
+
+On a group memory that dequeues saturate, the port takes an operation only in
+a stolen slot, and a refresh is due by then, so a staged rewrite would never
+be offered. The engine therefore reads the rewrite of the group that the
+refresh reaches next, when its bit is set, and sends it in place of that
+refresh, as the lanes do. This read also runs in the rebalance window, where
+the EWMA and final reads go first. On a free limits port it takes five cycles
+from the refresh before it or from a write of the group.
+
+A pending group rewrite is therefore offered at the latest in place of the
+first refresh of its group that is loaded five cycles or more after the write.
+The refresh reaches every group within one refresh round (32,768 cycles, see
+Slot budget), so the bound is one refresh round and five cycles from the write
+to the offer, and the new rates load when the port serves that operation. A
+refresh loaded less than five cycles after the one before, which can happen
+only while the memory has free slots, goes without the rewrite, which then
+waits for a free slot or the next round.
 
 Clocks, resets and modes
 ------------------------
