@@ -7,7 +7,9 @@ the Landing-RRB interface description, and it works on whole integers in the
 units of the specification's number formats, so that every result can be
 compared bit for bit with the RTL. It is a function-level model. It has no
 clock, pipeline, memory port or queue, and it is driven by the testbench or by
-the vector generator with one operation at a time.
+the vector generator with one operation at a time. The group rewrites are the
+exception, because their rule is about the order of cycles: they are modelled
+with the cycle of each event and no pipeline.
 
 Coverage
 --------
@@ -57,6 +59,12 @@ Coverage
      - ``fill_rates``, ``config_rates``, ``rewrite_needed``
      - Rates derived from a rebalance and from a limits write, and the test
        that skips a rewrite equal to the rates in force.
+   * - Group rewrites
+     - ``GroupRewrites``, ``refresh_loads``
+     - The group's pending bit, which clears only when a rewrite that read the
+       limits of the latest write is taken or merged, and the refresh at
+       which a saturated group memory offers a pending rewrite in place of the
+       refresh.
 
 Intermediate values are kept exact. The sum ``tokens + (refill - L)`` reaches
 about 2^26 + 2^25 before the minimum is taken, so a datapath that forms it
@@ -120,8 +128,8 @@ Left out
 The model does not describe the debit pipeline, forwarding, the slot budget
 and steals, the merge of a rewrite into a dequeue in time, the group wake-up
 cycle, the eligibility queue and its ordering, the rebalance schedule and its
-lanes, the pending rewrites, the register ring and its station, resets and
-initialization timing, MBIST and the TAP. The bucket word is modelled as it
+lanes, the tenants' pending rewrites, the register ring and its station,
+resets and initialization timing, MBIST and the TAP. The bucket word is modelled as it
 is written, and no check is made that an operation follows the order of the
 pipeline.
 

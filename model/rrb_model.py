@@ -455,3 +455,96 @@ def rebalance(tenants: Sequence[Limits], groups: Sequence[Limits],
 
     return Rebalance(tenant=tenant_fills, group=group_fills, class_node=class_fills,
                      group_backlogged=group_flags, class_backlogged=class_flags)
+
+
+# group rewrites: the pending bit of a group and when its new rates load
+
+REFRESH_SLOTS = GROUPS
+REFRESH_ROUND = 32768
+# the read of the refresh entry's rewrite, from the refresh before it or the write
+AHEAD_READ_CYCLES = 5
+
+
+@dataclass(frozen=True)
+class RewriteRead:
+    group: int
+    cycle: int
+    rates: tuple[int, int]
+    write: int
+
+
+class GroupRewrites:
+    """Limits words and pending bits of the groups, driven in cycle order.
+
+    A write is decided in a cycle in which no read is decided. A rewrite is a
+    read of the group's limits word that a later take by the port or merge
+    into a dequeue loads into the bucket.
+    """
+
+    def __init__(self, groups: int = GROUPS):
+        self.writes: list[list[tuple[int, tuple[int, int]]]] = [[] for _ in range(groups)]
+        self.pending = [False] * groups
+        self.loaded: list[tuple[int, int] | None] = [None] * groups
+        self.cleared: list[int | None] = [None] * groups
+        self.last_cycle = -1
+
+    def _advance(self, cycle: int) -> None:
+        if cycle < self.last_cycle:
+            raise ValueError(f"cycle {cycle} comes before cycle {self.last_cycle}")
+        self.last_cycle = cycle
+
+    def write(self, cycle: int, group: int, rates: tuple[int, int]) -> None:
+        self._advance(cycle)
+        self.writes[group].append((cycle, rates))
+        self.pending[group] = True
+
+    # a write reaches the macro two edges after its cycle, so only reads decided later return it
+    def read(self, cycle: int, group: int) -> RewriteRead:
+        self._advance(cycle)
+        seen = [index for index, (written, _) in enumerate(self.writes[group]) if written < cycle]
+        if any(written == cycle for written, _ in self.writes[group]):
+            raise ValueError(f"read of group {group} in the cycle of its write")
+        if not seen:
+            return RewriteRead(group, cycle, (0, 0), -1)
+        return RewriteRead(group, cycle, self.writes[group][seen[-1]][1], seen[-1])
+
+    def take(self, cycle: int, rewrite: RewriteRead) -> None:
+        self._load(cycle, rewrite)
+
+    def merge(self, cycle: int, rewrite: RewriteRead) -> None:
+        self._load(cycle, rewrite)
+
+    # the bucket takes the rates it was given; the bit clears only for a read of the latest write
+    def _load(self, cycle: int, rewrite: RewriteRead) -> None:
+        self._advance(cycle)
+        group = rewrite.group
+        self.loaded[group] = rewrite.rates
+        if rewrite.write == len(self.writes[group]) - 1:
+            self.pending[group] = False
+            self.cleared[group] = cycle
+
+    def holds_latest(self, group: int) -> bool:
+        return bool(self.writes[group]) and self.loaded[group] == self.writes[group][-1][1]
+
+
+def refresh_loads(writes: dict[int, int], first_refresh: int, slot_cycles: int,
+                  first_entry: int = 0, cycles: int = 4 * REFRESH_ROUND) -> dict[int, int]:
+    """Cycles at which pending group rewrites are offered on a saturated group memory.
+
+    Every slot_cycles cycles the port takes one operation, the refresh of the
+    next entry. A group with a write at least AHEAD_READ_CYCLES before that
+    refresh, and after its previous refresh, has its rewrite read ahead and
+    offered in place of the refresh.
+    """
+    offered: dict[int, int] = {}
+    waiting = dict(writes)
+    previous = first_refresh - slot_cycles
+    entry = first_entry
+    for refresh in range(first_refresh, first_refresh + cycles, slot_cycles):
+        written = waiting.get(entry)
+        if written is not None and refresh - max(written, previous) >= AHEAD_READ_CYCLES:
+            offered[entry] = refresh
+            del waiting[entry]
+        previous = refresh
+        entry = (entry + 1) % REFRESH_SLOTS
+    return offered

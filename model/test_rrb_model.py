@@ -367,6 +367,82 @@ def check_rebalance_levels(m):
     assert sum(class_alloc) == 100
 
 
+# group rewrites
+
+def check_pending_merge_race(m):
+    rewrites = m.GroupRewrites()
+    rewrites.write(100, 7, (10, 20))
+    rewrites.take(110, rewrites.read(101, 7))
+    assert not rewrites.pending[7] and rewrites.loaded[7] == (10, 20)
+
+    # a merge read decided the cycle before the write returns the old limits
+    merge = rewrites.read(199, 7)
+    rewrites.write(200, 7, (30, 40))
+    rewrites.merge(201, merge)
+    assert merge.rates == (10, 20)
+    assert rewrites.pending[7] and rewrites.loaded[7] == (10, 20)
+    assert not rewrites.holds_latest(7)
+
+    # the next merge reads the new limits and clears the bit
+    rewrites.merge(203, rewrites.read(201, 7))
+    assert not rewrites.pending[7] and rewrites.holds_latest(7)
+    assert rewrites.cleared[7] == 203
+
+
+def check_pending_staged_race(m):
+    rewrites = m.GroupRewrites()
+    rewrites.write(10, 3, (1, 2))
+
+    # staged three cycles before the write and taken in its cycle, either order
+    for rates, first_take in (((5, 6), True), ((7, 8), False)):
+        staged = rewrites.read(rewrites.last_cycle + 1, 3)
+        write_cycle = staged.cycle + 3
+        if first_take:
+            rewrites.take(write_cycle, staged)
+            rewrites.write(write_cycle, 3, rates)
+        else:
+            rewrites.write(write_cycle, 3, rates)
+            rewrites.take(write_cycle, staged)
+        assert rewrites.pending[3] and not rewrites.holds_latest(3)
+    again = rewrites.read(rewrites.last_cycle + 1, 3)
+    rewrites.take(again.cycle + 40, again)
+    assert not rewrites.pending[3] and rewrites.loaded[3] == (7, 8)
+
+    # no read is decided in a write's cycle
+    with pytest.raises(ValueError):
+        rewrites.read(rewrites.writes[3][-1][0], 3)
+
+
+def check_refresh_load_bound(m):
+    assert m.REFRESH_SLOTS * 256 == m.REFRESH_ROUND
+    # a stolen slot every 128 cycles, every other one taken by configuration at worst
+    for slot in (128, 256):
+        bound = m.REFRESH_SLOTS * slot + m.AHEAD_READ_CYCLES
+        first = 1000
+        for group in range(0, m.GROUPS, 9):
+            refresh = first + group * slot
+            for written in (first - slot // 2, refresh - m.AHEAD_READ_CYCLES, refresh - 1, refresh + 1):
+                offered = m.refresh_loads({group: written}, first, slot)
+                assert group in offered
+                assert offered[group] - written < bound
+                assert (offered[group] - refresh) % (m.REFRESH_SLOTS * slot) == 0
+
+    # a write too close to its group's refresh waits for the next round
+    offered = m.refresh_loads({9: 1000 + 9 * 128 - 4}, 1000, 128)
+    assert offered[9] == 1000 + 9 * 128 + m.REFRESH_SLOTS * 128
+
+    # every group written at once is offered within one round
+    offered = m.refresh_loads({group: 0 for group in range(m.GROUPS)}, 64, 256, first_entry=40)
+    assert len(offered) == m.GROUPS
+    assert max(offered.values()) < m.REFRESH_ROUND + 64
+
+
+def check_refresh_needs_read_time(m):
+    # refreshes closer than the read ahead never carry the rewrite
+    assert m.refresh_loads({0: 0}, 10, m.AHEAD_READ_CYCLES - 1, cycles=2000) == {}
+    assert m.refresh_loads({0: 0}, 10, m.AHEAD_READ_CYCLES, cycles=2000) == {0: 10}
+
+
 CHECKS = [
     check_tree_mapping,
     check_tree_fields,
@@ -396,6 +472,10 @@ CHECKS = [
     check_backlog_flags,
     check_fill_rates,
     check_rebalance_levels,
+    check_pending_merge_race,
+    check_pending_staged_race,
+    check_refresh_load_bound,
+    check_refresh_needs_read_time,
 ]
 
 # each mutant is one text replacement in the model source
@@ -540,6 +620,24 @@ MUTANTS = [
     (check_rebalance_levels,
      "class_flags = class_backlog(group_flags)",
      "class_flags = class_backlog(states)"),
+    (check_pending_merge_race,
+     "if rewrite.write == len(self.writes[group]) - 1:",
+     "if True:"),
+    (check_pending_merge_race,
+     "if written < cycle]",
+     "if written < cycle - 1]"),
+    (check_pending_staged_race,
+     "if rewrite.write == len(self.writes[group]) - 1:",
+     "if rewrite.write >= len(self.writes[group]) - 2:"),
+    (check_refresh_load_bound,
+     "if written is not None and refresh - max(written, previous) >= AHEAD_READ_CYCLES:",
+     "if written is not None and previous < written:"),
+    (check_refresh_load_bound,
+     "REFRESH_ROUND = 32768",
+     "REFRESH_ROUND = 16384"),
+    (check_refresh_needs_read_time,
+     "if written is not None and refresh - max(written, previous) >= AHEAD_READ_CYCLES:",
+     "if written is not None and refresh - written >= AHEAD_READ_CYCLES:"),
 ]
 
 
