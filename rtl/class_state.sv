@@ -127,6 +127,7 @@ module class_state
   // the node of the next turn is read a cycle ahead, with what this cycle writes into it
   logic [3:0] next_turn;
   logic [CLASSES-1:0] next_hit;
+  logic [RATE_W-7:0] next_refill [2];
 
   assign next_turn = turn + 4'd1;
 
@@ -153,40 +154,69 @@ module class_state
     end else begin
       turn_ok <= ok[next_turn];
     end
+    turn_refill <= next_refill;
+  end
+
+  always_comb begin
     if (init_start) begin
-      turn_refill[0] <= '0;
-      turn_refill[1] <= '0;
+      next_refill[0] = '0;
+      next_refill[1] = '0;
     end else if (cls_rate_valid && (cls_rate_node == next_turn)) begin
-      turn_refill[0] <= cls_min_rate[RATE_W-1:6];
-      turn_refill[1] <= cls_max_rate[RATE_W-1:6];
+      next_refill[0] = cls_min_rate[RATE_W-1:6];
+      next_refill[1] = cls_max_rate[RATE_W-1:6];
     end else begin
-      turn_refill[0] <= rate[next_turn][0][RATE_W-1:6];
-      turn_refill[1] <= rate[next_turn][1][RATE_W-1:6];
+      next_refill[0] = rate[next_turn][0][RATE_W-1:6];
+      next_refill[1] = rate[next_turn][1][RATE_W-1:6];
+    end
+  end
+
+  // Bounds of the D3 tests, registered beside cap, frame, scaled_d3 and turn_refill from the same
+  // inputs, so that each test in D3 is a single compare of the tokens. Index 1 has the refill of the
+  // node in turn taken off.
+  logic signed [SUM_W-1:0] cap_bound [2][2];
+  logic signed [SUM_W-1:0] empty_bound [2][2];
+  logic signed [SUM_W-1:0] full_bound [2][2];
+  logic signed [SUM_W-1:0] floor_bound [2][2];
+  logic signed [SUM_W-1:0] debit_offset [2][2];
+  logic signed [SUM_W-1:0] refill_empty_bound [2];
+  logic signed [SUM_W-1:0] refill_full_bound [2];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      logic signed [SUM_W-1:0] cap_next;
+      logic signed [SUM_W-1:0] frame_next;
+      logic signed [SUM_W-1:0] refill_next;
+      logic signed [SUM_W-1:0] scaled_next;
+      cap_next = SUM_W'(TOKEN_W'({k == 0 ? depth_class_min : depth_class_max, 4'b0000}));
+      frame_next = SUM_W'({max_frame, 4'b0000});
+      refill_next = SUM_W'(next_refill[k]);
+      scaled_next = SUM_W'(scaled_d2);
+      cap_bound[k][0] <= cap_next;
+      cap_bound[k][1] <= cap_next - refill_next;
+      empty_bound[k][0] <= scaled_next;
+      empty_bound[k][1] <= scaled_next - refill_next;
+      full_bound[k][0] <= frame_next + scaled_next;
+      full_bound[k][1] <= frame_next + scaled_next - refill_next;
+      floor_bound[k][0] <= SUM_W'(TOKEN_FLOOR) + scaled_next;
+      floor_bound[k][1] <= SUM_W'(TOKEN_FLOOR) + scaled_next - refill_next;
+      debit_offset[k][0] <= -scaled_next;
+      debit_offset[k][1] <= refill_next - scaled_next;
+      refill_empty_bound[k] <= -refill_next;
+      refill_full_bound[k] <= frame_next - refill_next;
     end
   end
 
   // min(t + r - L, cap - L) is taken as min(t + r, cap) - L, so that the cap test needs no length.
-  // Each test compares the tokens with a bound made from registers (cap - r, frame + L - r and so
-  // on) rather than adding first, and the debit's tests are made with and without the refill and
-  // picked by debit_in_turn last, because the turn decode arrives late.
+  // The debit's tests are made with and without the refill and picked by debit_in_turn last,
+  // because the turn decode arrives late.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      logic signed [SUM_W-1:0] cap_wide;
-      logic signed [SUM_W-1:0] frame_wide;
-      logic signed [SUM_W-1:0] refill_wide;
-      logic signed [SUM_W-1:0] scaled_wide;
       logic signed [SUM_W-1:0] turn_wide;
       logic signed [SUM_W-1:0] debit_wide;
       logic signed [SUM_W-1:0] refilled;
       logic refill_capped;
       logic refill_full;
       logic refill_negative;
-
-      // index 1 has the refill taken in
-      logic signed [SUM_W-1:0] cap_bound [2];
-      logic signed [SUM_W-1:0] empty_bound [2];
-      logic signed [SUM_W-1:0] full_bound [2];
-      logic signed [SUM_W-1:0] floor_bound [2];
       logic signed [SUM_W-1:0] debited [2];
       logic [1:0] capped_by;
       logic [1:0] negative_by;
@@ -197,44 +227,29 @@ module class_state
       logic debit_full;
       logic debit_negative;
 
-      cap_wide = SUM_W'(cap[k]);
-      frame_wide = SUM_W'(frame);
-      refill_wide = SUM_W'(turn_refill[k]);
-      scaled_wide = SUM_W'(scaled_d3);
       turn_wide = SUM_W'(turn_tokens[k]);
       debit_wide = SUM_W'(debit_tokens[k]);
 
-      // bounds
-      cap_bound[0] = cap_wide;
-      cap_bound[1] = cap_wide - refill_wide;
-      empty_bound[0] = scaled_wide;
-      empty_bound[1] = scaled_wide - refill_wide;
-      full_bound[0] = frame_wide + scaled_wide;
-      full_bound[1] = frame_wide + scaled_wide - refill_wide;
-      floor_bound[0] = SUM_W'(TOKEN_FLOOR) + scaled_wide;
-      floor_bound[1] = SUM_W'(TOKEN_FLOOR) + scaled_wide - refill_wide;
-
       // refill of the node in turn
-      refilled = turn_wide + refill_wide;
-      refill_capped = turn_wide > cap_bound[1];
-      refill_negative = turn_wide < -refill_wide;
-      refill_full = refill_capped ? (cap_wide >= frame_wide) : (turn_wide >= frame_wide - refill_wide);
+      refilled = turn_wide + SUM_W'(turn_refill[k]);
+      refill_capped = turn_wide > cap_bound[k][1];
+      refill_negative = turn_wide < refill_empty_bound[k];
+      refill_full = refill_capped ? ($signed(SUM_W'(cap[k])) >= $signed(SUM_W'(frame))) : (turn_wide >= refill_full_bound[k]);
       refill_result[k] = refill_capped ? cap[k] : refilled[TOKEN_W-1:0];
       refill_ok[k] = turn_ok[k] ? !(refill_capped ? 1'b0 : refill_negative) : refill_full;
 
       // debit of the dequeued node
       for (int j = 0; j < 2; j++) begin
-        capped_by[j] = debit_wide > cap_bound[j];
-        negative_by[j] = debit_wide < empty_bound[j];
-        full_by[j] = debit_wide >= full_bound[j];
-        floored_by[j] = debit_wide < floor_bound[j];
+        capped_by[j] = debit_wide > cap_bound[k][j];
+        negative_by[j] = debit_wide < empty_bound[k][j];
+        full_by[j] = debit_wide >= full_bound[k][j];
+        floored_by[j] = debit_wide < floor_bound[k][j];
+        debited[j] = debit_wide + debit_offset[k][j];
       end
-      debited[0] = debit_wide - scaled_wide;
-      debited[1] = debit_wide + (refill_wide - scaled_wide);
       debit_capped = capped_by[debit_in_turn];
       debit_floored = floored_by[debit_in_turn];
       debit_negative = debit_capped ? hit_cap[k][TOKEN_W-1] : negative_by[debit_in_turn];
-      debit_full = debit_capped ? ($signed(SUM_W'(hit_cap[k])) >= frame_wide) : full_by[debit_in_turn];
+      debit_full = debit_capped ? ($signed(SUM_W'(hit_cap[k])) >= $signed(SUM_W'(frame))) : full_by[debit_in_turn];
       if (debit_capped) begin
         debit_result[k] = hit_cap[k];
       end else if (debit_floored) begin

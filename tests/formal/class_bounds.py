@@ -16,7 +16,7 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 REFERENCE = "tests/formal/class_bounds_reference.sv"
 SOURCES = ["rtl/rrb_pkg.sv", "tests/formal/icg_model.sv", "rtl/clock_gate.sv"]
-MUTATION = ("cap_bound[1] = cap_wide - refill_wide;", "cap_bound[1] = cap_wide - refill_wide + 1;")
+MUTATION = ("cap_bound[k][1] <= cap_next - refill_next;", "cap_bound[k][1] <= cap_next - refill_next + 1;")
 
 
 def prove(design, log_path, timeout):
@@ -25,7 +25,7 @@ def prove(design, log_path, timeout):
         f"read_slang {files} --top class_state --top class_state_reference; "
         "proc; setattr -mod -unset top; flatten; memory; opt_clean; "
         "equiv_make class_state_reference class_state equiv; hierarchy -top equiv; "
-        "equiv_simple -undef; equiv_induct -undef; equiv_status"
+        "equiv_simple -undef -seq 1; equiv_induct -undef; equiv_status"
     )
     try:
         result = subprocess.run([os.environ.get("YOSYS", "yosys"), "-p", script], cwd=ROOT,
