@@ -157,18 +157,35 @@ module class_state
     turn_refill <= next_refill;
   end
 
-  always_comb begin
+  // Rates of the node two turns ahead are registered, so that the bounds below start from a
+  // register. A rate write or init in the cycle before the turn cannot be seen that early, so the
+  // bounds are also made from the write and picked by refill_late after the adders.
+  logic [3:0] ahead_turn;
+  logic [RATE_W-7:0] ahead_refill [2];
+  logic [RATE_W-7:0] late_refill [2];
+  logic refill_late;
+
+  // a reset restarts turn at 0, so the node after it is 1
+  assign ahead_turn = rst ? 4'd1 : turn + 4'd2;
+
+  always_ff @(posedge clk) begin
     if (init_start) begin
-      next_refill[0] = '0;
-      next_refill[1] = '0;
-    end else if (cls_rate_valid && (cls_rate_node == next_turn)) begin
-      next_refill[0] = cls_min_rate[RATE_W-1:6];
-      next_refill[1] = cls_max_rate[RATE_W-1:6];
+      ahead_refill[0] <= '0;
+      ahead_refill[1] <= '0;
+    end else if (cls_rate_valid && (cls_rate_node == ahead_turn)) begin
+      ahead_refill[0] <= cls_min_rate[RATE_W-1:6];
+      ahead_refill[1] <= cls_max_rate[RATE_W-1:6];
     end else begin
-      next_refill[0] = rate[next_turn][0][RATE_W-1:6];
-      next_refill[1] = rate[next_turn][1][RATE_W-1:6];
+      ahead_refill[0] <= rate[ahead_turn][0][RATE_W-1:6];
+      ahead_refill[1] <= rate[ahead_turn][1][RATE_W-1:6];
     end
   end
+
+  assign refill_late = init_start || (cls_rate_valid && (cls_rate_node == next_turn));
+  assign late_refill[0] = init_start ? '0 : cls_min_rate[RATE_W-1:6];
+  assign late_refill[1] = init_start ? '0 : cls_max_rate[RATE_W-1:6];
+  assign next_refill[0] = refill_late ? late_refill[0] : ahead_refill[0];
+  assign next_refill[1] = refill_late ? late_refill[1] : ahead_refill[1];
 
   // Bounds of the D3 tests, registered beside cap, frame, scaled_d3 and turn_refill from the same
   // inputs, so that each test in D3 is a single compare of the tokens. Index 1 has the refill of the
@@ -185,24 +202,45 @@ module class_state
     for (int k = 0; k < 2; k++) begin
       logic signed [SUM_W-1:0] cap_next;
       logic signed [SUM_W-1:0] frame_next;
-      logic signed [SUM_W-1:0] refill_next;
       logic signed [SUM_W-1:0] scaled_next;
+
+      // index 0 from ahead_refill, 1 from late_refill
+      logic signed [SUM_W-1:0] refill_by [2];
+      logic signed [SUM_W-1:0] cap_less [2];
+      logic signed [SUM_W-1:0] empty_less [2];
+      logic signed [SUM_W-1:0] full_less [2];
+      logic signed [SUM_W-1:0] floor_less [2];
+      logic signed [SUM_W-1:0] offset_more [2];
+      logic signed [SUM_W-1:0] zero_less [2];
+      logic signed [SUM_W-1:0] frame_less [2];
+
       cap_next = SUM_W'(TOKEN_W'({k == 0 ? depth_class_min : depth_class_max, 4'b0000}));
       frame_next = SUM_W'({max_frame, 4'b0000});
-      refill_next = SUM_W'(next_refill[k]);
       scaled_next = SUM_W'(scaled_d2);
+      refill_by[0] = SUM_W'(ahead_refill[k]);
+      refill_by[1] = SUM_W'(late_refill[k]);
+      for (int s = 0; s < 2; s++) begin
+        cap_less[s] = cap_next - refill_by[s];
+        empty_less[s] = scaled_next - refill_by[s];
+        full_less[s] = frame_next + scaled_next - refill_by[s];
+        floor_less[s] = SUM_W'(TOKEN_FLOOR) + scaled_next - refill_by[s];
+        offset_more[s] = refill_by[s] - scaled_next;
+        zero_less[s] = -refill_by[s];
+        frame_less[s] = frame_next - refill_by[s];
+      end
+
       cap_bound[k][0] <= cap_next;
-      cap_bound[k][1] <= cap_next - refill_next;
+      cap_bound[k][1] <= cap_less[refill_late];
       empty_bound[k][0] <= scaled_next;
-      empty_bound[k][1] <= scaled_next - refill_next;
+      empty_bound[k][1] <= empty_less[refill_late];
       full_bound[k][0] <= frame_next + scaled_next;
-      full_bound[k][1] <= frame_next + scaled_next - refill_next;
+      full_bound[k][1] <= full_less[refill_late];
       floor_bound[k][0] <= SUM_W'(TOKEN_FLOOR) + scaled_next;
-      floor_bound[k][1] <= SUM_W'(TOKEN_FLOOR) + scaled_next - refill_next;
+      floor_bound[k][1] <= floor_less[refill_late];
       debit_offset[k][0] <= -scaled_next;
-      debit_offset[k][1] <= refill_next - scaled_next;
-      refill_empty_bound[k] <= -refill_next;
-      refill_full_bound[k] <= frame_next - refill_next;
+      debit_offset[k][1] <= offset_more[refill_late];
+      refill_empty_bound[k] <= zero_less[refill_late];
+      refill_full_bound[k] <= frame_less[refill_late];
     end
   end
 

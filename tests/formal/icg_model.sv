@@ -1,5 +1,5 @@
-// the integrated clock gate as an AND of the clock and the enables, enough for a proof in which
-// both sides gate alike
+// the integrated clock gate as an AND of the clock and the functional enable; the proof turns every
+// register behind it into an enable register of clk, and runs with scan_en low
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
@@ -7,6 +7,6 @@ module ICGx1_ASAP7_75t_R (
   output logic GCLK
 );
 
-  assign GCLK = CLK & (ENA | SE);
+  assign GCLK = CLK & ENA;
 
 endmodule
