@@ -120,8 +120,8 @@ the core reset was asserted 10 to 24 cycles after its request was driven,
 one reset for each cycle. With mutant 98 on, 3 of the 15 writes were
 acknowledged and 12 refused, the class maximum read 0 after every reset, and
 the run passed. The reset that meets the write holds ``clear`` for
-further cycles, so the write is cleared again. The sweep added 0.2 s to the
-run and caught nothing, so it was not kept.
+further cycles, so the write is cleared again. The sweep added 5 us of simulated time
+(0.36 s) to the run and caught nothing, so it was not kept.
 
 Mutant 107 moves the cycle in which the group's backlog is taken for the class
 level by one. The specification (Landing-RRB specification, Backlog and
