@@ -54,9 +54,9 @@ idle macros. The other six remain survivors, for the reasons given below.
      - ``rtl/group_engine.sv:848``, a class maximum write is no longer blocked
        by ``clear``
      - A class maximum write that meets a single cycle of ``clear`` is kept.
-       A core reset holds ``clear`` for at least four cycles and clears the
-       write again, so only the MBIST exit, one cycle after the write is
-       taken, shows it.
+       A core reset gives at least two cycles of ``clear``, its own and the
+       ``init_start`` of its release, and clears the write again, so only
+       the MBIST exit, one cycle after the write is taken, shows it.
      - A sweep of core resets, not kept (below)
      - Survives
    * - 107
@@ -119,8 +119,11 @@ A sweep was tried in the run ``resets``. A class maximum write was sent, and
 the core reset was asserted 10 to 24 cycles after its request was driven,
 one reset for each cycle. With mutant 98 on, 3 of the 15 writes were
 acknowledged and 12 refused, the class maximum read 0 after every reset, and
-the run passed. The reset that meets the write holds ``clear`` for
-further cycles, so the write is cleared again. The sweep added 5 us of simulated time
+the run passed. The same sweep with resets held low for one cycle, outside
+the four cycles of the specification (Landing-RRB specification, Clocks,
+resets and modes), also passed with the mutant on, because the release
+raises ``init_start`` in the next cycle and the write is cleared again. The
+sweep added 5 us of simulated time
 (0.36 s) to the run and caught nothing, so it was not kept.
 
 Mutant 107 moves the cycle in which the group's backlog is taken for the class
