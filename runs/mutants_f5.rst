@@ -123,8 +123,8 @@ the run passed. The same sweep with resets held low for one cycle, outside
 the four cycles of the specification (Landing-RRB specification, Clocks,
 resets and modes), also passed with the mutant on, because the release
 raises ``init_start`` in the next cycle and the write is cleared again. The
-sweep added 5 us of simulated time
-(0.36 s) to the run and caught nothing, so it was not kept.
+sweep added 5 us of simulated time (0.36 s) to the run and caught nothing, so
+it was not kept.
 
 Mutant 107 moves the cycle in which the group's backlog is taken for the class
 level by one. The specification (Landing-RRB specification, Backlog and
