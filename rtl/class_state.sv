@@ -163,7 +163,9 @@ module class_state
   logic [3:0] ahead_turn;
   logic [RATE_W-7:0] ahead_refill [2];
   logic [RATE_W-7:0] late_refill [2];
+  logic [RATE_W-7:0] write_refill [2];
   logic refill_late;
+  logic refill_written;
 
   // a reset restarts turn at 0, so the node after it is 1
   assign ahead_turn = rst ? 4'd1 : turn + 4'd2;
@@ -181,7 +183,12 @@ module class_state
     end
   end
 
-  assign refill_late = init_start || (cls_rate_valid && (cls_rate_node == next_turn));
+  // init_start comes from the core reset's release and reaches this block late, so the bounds
+  // take it at their last select, where a zero refill leaves the bounds of index 0
+  assign refill_written = cls_rate_valid && (cls_rate_node == next_turn);
+  assign refill_late = init_start || refill_written;
+  assign write_refill[0] = cls_min_rate[RATE_W-1:6];
+  assign write_refill[1] = cls_max_rate[RATE_W-1:6];
   assign late_refill[0] = init_start ? '0 : cls_min_rate[RATE_W-1:6];
   assign late_refill[1] = init_start ? '0 : cls_max_rate[RATE_W-1:6];
   assign next_refill[0] = refill_late ? late_refill[0] : ahead_refill[0];
@@ -218,7 +225,7 @@ module class_state
       frame_next = SUM_W'({max_frame, 4'b0000});
       scaled_next = SUM_W'(scaled_d2);
       refill_by[0] = SUM_W'(ahead_refill[k]);
-      refill_by[1] = SUM_W'(late_refill[k]);
+      refill_by[1] = SUM_W'(write_refill[k]);
       for (int s = 0; s < 2; s++) begin
         cap_less[s] = cap_next - refill_by[s];
         empty_less[s] = scaled_next - refill_by[s];
@@ -230,17 +237,17 @@ module class_state
       end
 
       cap_bound[k][0] <= cap_next;
-      cap_bound[k][1] <= cap_less[refill_late];
+      cap_bound[k][1] <= init_start ? cap_next : cap_less[refill_written];
       empty_bound[k][0] <= scaled_next;
-      empty_bound[k][1] <= empty_less[refill_late];
+      empty_bound[k][1] <= init_start ? scaled_next : empty_less[refill_written];
       full_bound[k][0] <= frame_next + scaled_next;
-      full_bound[k][1] <= full_less[refill_late];
+      full_bound[k][1] <= init_start ? frame_next + scaled_next : full_less[refill_written];
       floor_bound[k][0] <= SUM_W'(TOKEN_FLOOR) + scaled_next;
-      floor_bound[k][1] <= floor_less[refill_late];
+      floor_bound[k][1] <= init_start ? SUM_W'(TOKEN_FLOOR) + scaled_next : floor_less[refill_written];
       debit_offset[k][0] <= -scaled_next;
-      debit_offset[k][1] <= offset_more[refill_late];
-      refill_empty_bound[k] <= zero_less[refill_late];
-      refill_full_bound[k] <= frame_less[refill_late];
+      debit_offset[k][1] <= init_start ? -scaled_next : offset_more[refill_written];
+      refill_empty_bound[k] <= init_start ? '0 : zero_less[refill_written];
+      refill_full_bound[k] <= init_start ? frame_next : frame_less[refill_written];
     end
   end
 
