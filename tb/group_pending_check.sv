@@ -19,10 +19,10 @@ module group_pending_check #(
   input logic final_write,
   input logic [6:0] final_write_group,
 
-  // rewrite reads, in their decision cycle
+  // merge reads in their decision cycle, pending reads a cycle after it
   input logic merge_read,
   input logic [6:0] merge_read_group,
-  input logic pending_read,
+  input logic pending_read_valid,
   input logic [6:0] pending_read_group,
 
   // maintenance port
@@ -45,10 +45,11 @@ module group_pending_check #(
 
   assign written = select(config_write_valid, config_index) | select(final_write, final_write_group);
   assign merge_started = select(merge_read, merge_read_group);
-  assign pending_started = select(pending_read, pending_read_group);
+  assign pending_started = select(pending_read_valid, pending_read_group);
   assign op_group = select(1'b1, op_entry);
 
   // freshness of the reads in flight
+  logic [GROUPS-1:0] written_before;
   logic [GROUPS-1:0] read_fresh;
   logic [GROUPS-1:0] merge_fresh [2];
   logic offer_held;
@@ -67,7 +68,7 @@ module group_pending_check #(
       offer_held <= 1'b0;
       offer_held_fresh <= 1'b0;
     end else begin
-      read_fresh <= (read_fresh | pending_started) & ~written;
+      read_fresh <= (read_fresh | (pending_started & ~written_before)) & ~written;
       merge_fresh[0] <= merge_started & ~written;
       merge_fresh[1] <= merge_fresh[0] & ~written;
       offer_held <= op_valid && !op_ready;
@@ -84,7 +85,6 @@ module group_pending_check #(
   logic judge = 1'b0;
   logic [GROUPS-1:0] pending_before;
   logic [GROUPS-1:0] fresh_clear_before;
-  logic [GROUPS-1:0] written_before;
   logic [GROUPS-1:0] lost;
   logic [GROUPS-1:0] unset;
 
