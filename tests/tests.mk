@@ -144,3 +144,12 @@ known-fail: $(KNOWN_FAIL_DIR)/V$(BENCH_TOP)
 	    echo "known-fail: limit_race gave no summary line"; grep '^ERROR' $$log | head -5; exit 1; fi; \
 	if grep -q '^BENCH PASS' $$log; then echo "known-fail: limit_race now passes and can join the bench's list"; \
 	else echo "known-fail: limit_race fails as listed, $$(grep -o '^limit_race: [0-9]* of [0-9]* writes lost' $$log)"; fi
+
+# bounded proof of the group pending bit rule on the group engine alone, and its self-test
+PENDING_DEPTH ?= 24
+
+.PHONY: pending-proof
+
+pending-proof:
+	$(PYTHON) tests/formal/group_pending.py --depth $(PENDING_DEPTH)
+	$(PYTHON) tests/formal/group_pending.py --depth $(PENDING_DEPTH) --self-test
