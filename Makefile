@@ -67,7 +67,7 @@ class-bounds:
 	$(PYTHON) tests/formal/class_bounds.py --self-test
 
 # every step runs, and the last line counts them
-CI_STEPS := model-tests bench class-bounds synth flow flow-check early equiv floorplan-check fourstate-sim targets-check
+CI_STEPS := model-tests bench class-bounds pending-proof synth flow flow-check early equiv floorplan-check fourstate-sim targets-check
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -83,6 +83,7 @@ ci:
 ci-model-tests: model-tests
 ci-bench: bench
 ci-class-bounds: class-bounds
+ci-pending-proof: pending-proof
 ci-synth: synth
 ci-flow: $(CI_FLOW)
 ci-early: early
