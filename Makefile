@@ -67,7 +67,7 @@ class-bounds:
 	$(PYTHON) tests/formal/class_bounds.py --self-test
 
 # every step runs, and the last line counts them
-CI_STEPS := model-tests bench class-bounds pending-proof synth flow flow-check early equiv floorplan-check fourstate-sim targets-check
+CI_STEPS := model-tests bench bench-checked class-bounds pending-proof synth flow flow-check early equiv floorplan-check fourstate-sim targets-check
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -82,6 +82,7 @@ ci:
 
 ci-model-tests: model-tests
 ci-bench: bench
+ci-bench-checked: bench-checked
 ci-class-bounds: class-bounds
 ci-pending-proof: pending-proof
 ci-synth: synth

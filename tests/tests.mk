@@ -111,39 +111,42 @@ scan-cut:
 	then echo "scan-cut: the cut netlist failed, as it must"; echo "scan-cut: 1 passed, 0 failed"; \
 	else echo "scan-cut: the cut netlist was not caught"; echo "scan-cut: 0 passed, 1 failed"; exit 1; fi
 
-# listed misses, built as the sign-off bench is built and run outside its list; a miss that fails
-# as expected passes here, and a crash or a missing summary line fails
-KNOWN_FAIL_DIR := build/known-fail
-KNOWN_FAIL_THREADS ?= 3
+# the bench as sign-off builds it, with checkers that reach inside the design
+CHECKED_DIR := build/bench-checked
+CHECKED_THREADS ?= 3
 # the clock gate of the rtl is the kit's cell
-KNOWN_FAIL_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CHECKED_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_INC := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
 
-.PHONY: known-fail
+.PHONY: bench-checked
 
-$(KNOWN_FAIL_DIR)/V$(BENCH_TOP): $(DESIGN_FILES) $(GLS_MODELS) $(KNOWN_FAIL_CELLS) $(BENCH_FILES) $(wildcard tb/*.svh) tests/tests.mk
-	@echo "known-fail: building the bench, log in $(@D)/build.log"
+CHECKED_FILES := tb/group_pending_check.sv tb/group_pending_bind.sv
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+$(CHECKED_DIR)/V$(BENCH_TOP): $(DESIGN_FILES) $(GLS_MODELS) $(CHECKED_CELLS) $(BENCH_FILES) $(CHECKED_FILES) $(wildcard tb/*.svh) tests/tests.mk
+	@echo "bench-checked: building the bench with the pending bit checker bound, log in $(@D)/build.log"
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(KNOWN_FAIL_THREADS) \
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CHECKED_THREADS) \
 	    --top-module $(BENCH_TOP) --Mdir $(@D) $(addprefix -I,$(BENCH_INC)) \
-	    -v $(KNOWN_FAIL_CELLS) $(GLS_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
+	    -v $(CHECKED_CELLS) $(GLS_MODELS) $(DESIGN_FILES) $(CHECKED_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
 	    || { tail -30 $(@D)/build.log; exit 1; }; \
-	echo "known-fail: built in $$(( $$(date +%s) - start )) s"
+	echo "bench-checked: built in $$(( $$(date +%s) - start )) s"
 
-# limit_race: a group limit write that lands while a queued rewrite of its group loads
-known-fail: $(KNOWN_FAIL_DIR)/V$(BENCH_TOP)
-	@log=$(KNOWN_FAIL_DIR)/limit_race.log; start=$$(date +%s); \
-	$< +test=limit_race > $$log 2>&1; status=$$?; \
-	echo "known-fail: limit_race ran $$(( $$(date +%s) - start )) s, exit status $$status, log in $$log"; \
-	grep '^limit_race: ' $$log | grep -v ' offset ' ; \
-	if ! grep -q '^BENCH \(PASS\|FAIL\)' $$log; then echo "known-fail: limit_race crashed"; tail -5 $$log; exit 1; fi; \
-	if ! grep -q '^limit_race: [0-9]* of [0-9]* writes lost' $$log; then \
-	    echo "known-fail: limit_race gave no summary line"; grep '^ERROR' $$log | head -5; exit 1; fi; \
-	if grep -q '^BENCH PASS' $$log; then echo "known-fail: limit_race now passes and can join the bench's list"; \
-	else echo "known-fail: limit_race fails as listed, $$(grep -o '^limit_race: [0-9]* of [0-9]* writes lost' $$log)"; fi
+# every run of the bench's list with the group engine's pending bit checker bound; a run passes
+# on BENCH PASS with no failure or error line
+bench-checked: $(CHECKED_DIR)/V$(BENCH_TOP)
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(CHECKED_DIR)/$$run.log; \
+	    $< +test=$$run +period_ns=0.833 > $$log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL\|%Error\|Assertion failed' $$log; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "bench-checked: $$run failed, log in $$log"; grep -m 3 '%Error\|FAIL' $$log; fi; \
+	done; \
+	echo "bench-checked: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
 
 # bounded proof of the group pending bit rule on the group engine alone, and its self-test
 PENDING_DEPTH ?= 24
