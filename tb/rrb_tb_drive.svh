@@ -75,6 +75,11 @@
   bit [15:0] held_word;
   longint word_loaded;
 
+  // the last two words taken, for the output stage's entry bound
+  int stage_history;
+  longint ahead_visible [2];
+  longint ahead_taken [2];
+
   function automatic offer_t make_offer(int tenant, int length, int gap, bit mismatch);
     offer_t item;
     item.tenant = tenant[9:0];
@@ -222,6 +227,26 @@
     endcase
   end
 
+  // Earliest edge at which a word first seen at edge visible can have entered the output stage. The stage
+  // holds three words that leave in order, and one or two words enter it only in a cycle that begins with at
+  // most one word in it. A word seen at once after its predecessor left may therefore have entered together
+  // with that predecessor, the edge before the predecessor was seen. It may have entered earlier only while
+  // the word two ahead was alone in the stage and waiting, which is from the edge that word was seen, and only
+  // if the predecessor followed that word at once. Any other word entered the edge before it was seen.
+  longint word_visible_at;
+
+  function automatic longint stage_entry(longint visible);
+    longint entry;
+    word_visible_at = visible;
+    entry = visible - 1;
+    if (stage_history >= 1 && visible == ahead_taken[0] + 1) begin
+      entry = ahead_visible[0] - 1;
+      if (stage_history >= 2 && ahead_taken[1] > ahead_visible[1] && ahead_visible[0] == ahead_taken[1] + 1)
+        entry = ahead_visible[1];
+    end
+    return entry;
+  endfunction
+
   // dequeue and backlog acceptance, steals and the eligibility monitor
   always @(posedge clk) begin
     bit accepted;
@@ -299,17 +324,24 @@
     // eligibility output, not judged in the cycles before a reset takes hold
     if (rst_n !== 1'b1 || words_ignored) begin
       word_held = 0;
+      stage_history = 0;
     end else if (elig_valid === 1'b1) begin
       if (word_held) begin
         if (elig_data !== held_word)
           fail($sformatf("elig_data changed from %h to %h while the word waited", held_word, elig_data));
       end else begin
-        word_loaded = cycle - 1;
+        word_loaded = stage_entry(cycle);
         word_visible(elig_data, word_loaded);
       end
       if (elig_ready === 1'b1) begin
         word_taken(elig_data, word_loaded, cycle);
         latency_word(elig_data, 1, cycle);
+        ahead_visible[1] = ahead_visible[0];
+        ahead_taken[1] = ahead_taken[0];
+        ahead_visible[0] = word_visible_at;
+        ahead_taken[0] = cycle;
+        if (stage_history < 2)
+          stage_history++;
         word_held = 0;
       end else begin
         word_held = 1;

@@ -109,6 +109,7 @@
     tap_state = TAP_RESET;
     latency_strict = 0;
     word_held = 0;
+    stage_history = 0;
     stamp_offset = -1;
     schedule_next = 0;
     forced_due = 0;
