@@ -85,7 +85,8 @@
       "+test=config",
       "+test=resets",
       "+test=tap",
-      "+test=waterfill"
+      "+test=waterfill",
+      "+test=limit_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2030,18 +2030,47 @@
 
   // group limit writes that land while a queued rewrite of the same group loads
 
-  localparam int RACE_PASSES = 4;
   localparam int RACE_SWEEP = 128;
-  localparam longint RACE_ROUND = 32768 + 4096;
+  localparam int RACE_ATTEMPTS = 3;
+  // a limit write reaches the bucket within one background refresh round of its answer, 32,768 cycles at most
+  localparam longint RACE_BOUND = 32768;
+  // every send sits at this fraction of a core cycle after a core edge, so each offset from the send is also
+  // a single offset from the write's arrival in the core
+  localparam real RACE_PHASE = 0.375;
+  // a group bucket read takes a stolen cycle under traffic, every other one at worst
+  localparam longint RACE_SPACING = 280;
 
-  int race_minimum [GROUPS];
-  int race_maximum [GROUPS];
+  int race_order [GROUPS];
   int race_offset [GROUPS];
+  int race_attempt [GROUPS];
+  longint race_answer [GROUPS];
   longint race_landing [GROUPS];
   bit race_idle [GROUPS];
+  bit race_missed [GROUPS];
+  int race_first [GROUPS];
+  realtime race_period;
 
-  // round trip of a limits write in core cycles, taken as the least of a few under traffic
-  task automatic race_round_trip(input int group, output longint trip);
+  function automatic int race_minimum(int group, int attempt);
+    return 96 + group % 32 + 40 * attempt;
+  endfunction
+
+  function automatic int race_maximum(int group, int attempt);
+    return 1900 + group + 200 * attempt;
+  endfunction
+
+  // a rate the bucket may hold: the reset value or one of the group's own writes
+  function automatic bit race_known(int group, int rate, int field);
+    if (rate == 0)
+      return 1;
+    for (int attempt = 0; attempt <= race_attempt[group]; attempt++)
+      if (rate == (field == 0 ? race_minimum(group, attempt) : race_maximum(group, attempt)) << 5)
+        return 1;
+    return 0;
+  endfunction
+
+  // round trip of a limits write in core cycles, the least of a few under traffic; the written zero is the
+  // value in force, so the rewrites it posts change nothing
+  task automatic race_round_trip(output longint trip);
     logic [3:0] kind;
     logic [31:0] data;
     trip = 1 << 20;
@@ -2049,8 +2078,8 @@
       longint sent;
       @(posedge ring_clk);
       sent = cycle;
-      ring_send(1, limits_address(group_node(group), 1), 32'(50 + i));
-      ring_receive(limits_address(group_node(group), 1), kind, data);
+      ring_send(1, limits_address(group_node(0), 1), 32'h0);
+      ring_receive(limits_address(group_node(0), 1), kind, data);
       if (kind != KIND_ACK)
         fail($sformatf("limit_race: calibration write answered with kind %0d", kind));
       if (cycle - sent < trip)
@@ -2058,129 +2087,262 @@
     end
   endtask
 
-  task automatic race_trial(int group, int pass, longint trip);
+  // the maximum write of a group, sent at a ring edge chosen ahead so that its dequeue can come before it
+  task automatic race_trial(input int group, input int offset, input int base, output bit reached);
     logic [3:0] kind;
     logic [31:0] data;
-    longint sent;
+    longint send;
     longint start;
     int node;
+    int lead;
     node = group_node(group);
-    race_minimum[group] = 100 + 8 * pass + group % 8;
-    race_maximum[group] = 2000 + 64 * pass + group;
-    race_offset[group] = (group + 37 * pass) % RACE_SWEEP;
 
     // the minimum posts a rewrite that the saturated group memory keeps queued
-    reg_write(limits_address(node, 0), race_minimum[group]);
+    cfg_min[node] = race_minimum(group, race_attempt[group]);
+    rate_expect(node, cfg_min[node] << 5, cfg_max[node] << 5);
+    reg_write(limits_address(node, 0), cfg_min[node]);
 
-    // the maximum follows with a dequeue of the group placed at the swept offset around its landing
-    @(posedge ring_clk);
-    sent = cycle;
-    forced_tenant = group * 8 + (group + pass) % 8;
-    forced_at = sent + trip / 2 - RACE_SWEEP / 2 + race_offset[group];
-    if (forced_at <= sent)
-      forced_at = sent + 1;
+    lead = int'($ceil((8 - base) * race_period / RING_PERIOD));
+    if (lead < 1)
+      lead = 1;
+    forever begin
+      real span;
+      real edges;
+      @(posedge ring_clk);
+      span = ($realtime + lead * RING_PERIOD - last_clock_edge) / race_period;
+      edges = $floor(span);
+      if (span - edges >= RACE_PHASE && span - edges < RACE_PHASE + 0.25) begin
+        send = cycle + longint'(edges);
+        break;
+      end
+    end
+    forced_tenant = group * 8 + random_below(8);
+    forced_at = send + base + offset - 1;
     forced_due = 1;
-    ring_send(1, limits_address(node, 1), race_maximum[group]);
+    repeat (lead) @(posedge ring_clk);
+    if (cycle != send)
+      fail($sformatf("limit_race: write of group %0d sent at cycle %0d, planned for %0d", group, cycle, send));
+
+    cfg_max[node] = race_maximum(group, race_attempt[group]);
+    rate_expect(node, cfg_min[node] << 5, cfg_max[node] << 5);
+    ring_send(1, limits_address(node, 1), cfg_max[node]);
     ring_receive(limits_address(node, 1), kind, data);
     if (kind != KIND_ACK)
       fail($sformatf("limit_race: maximum write of group %0d answered with kind %0d", group, kind));
+    race_answer[group] = cycle;
     start = cycle;
     while (forced_due) begin
       @(posedge clk);
       if (cycle - start > 4096) begin
         fail($sformatf("limit_race: the dequeue of tenant %0d was not taken", forced_tenant));
         forced_due = 0;
+        forced_taken = -1;
       end
     end
-    race_landing[group] = forced_taken - sent;
+    race_landing[group] = forced_taken - send;
+    reached = race_landing[group] == base + offset;
+  endtask
+
+  // The maximum rate tells whether a rewrite that read the group's last write has loaded, because a rewrite
+  // takes both rates from the limits word and the maximum is written last.
+  task automatic race_judge(input int group, output bit loaded);
+    logic [31:0] data;
+    int node;
+    node = group_node(group);
+    reg_read(bucket_address(node, 3), data);
+    if (data[31:20] != 0 || !race_known(group, int'(data[19:0]), 1))
+      fail($sformatf("limit_race: group %0d holds maximum rate %h, which no write set", group, data));
+    race_first[group] = int'(data[19:0]);
+    loaded = race_first[group] == cfg_max[node] << 5;
   endtask
 
   task automatic run_limit_race();
     longint trip;
-    longint round_start;
-    int trials;
-    int lost;
+    longint late_first;
+    longint late_last;
+    realtime edge_time;
+    int base;
+    int shuffle [RACE_SWEEP];
+    int busy [$];
+    int idle [$];
+    int recheck [$];
+    int redone;
+    int unreached;
     int unloaded;
+    int early;
+    int lost;
     int late;
-    int wrong;
     int shown;
     bench_start();
-    cycle_limit = 480000;
+    cycle_limit = 150000;
 
-    // rates come only from the limit writes, and the model does not follow the groups
+    // rates come only from the limit writes; small group buckets let the groups fall and wake under traffic
     set_control(2);
-    words_ignored = 1;
     set_max_frame(256);
-    spread_all();
+    set_depth(2, 8192);
+    set_depth(3, 8192);
+    @(posedge clk);
+    edge_time = $realtime;
+    @(posedge clk);
+    race_period = $realtime - edge_time;
+
+    // groups alternate between the two halves, and each half is written while the other carries the traffic
+    spread_tenants.delete();
+    for (int tenant = 0; tenant < TENANTS; tenant++)
+      if ((tenant >> 3) % 2 == 1)
+        spread_tenants.push_back(tenant);
     traffic_spread(100, 64, 64, 0);
-    race_round_trip(0, trip);
-    $display("limit_race: a limits write takes %0d cycles from send to answer, dequeues swept over %0d cycles from %0d",
-             trip, RACE_SWEEP, trip / 2 - RACE_SWEEP / 2);
+    race_round_trip(trip);
+    base = int'(trip / 2) - RACE_SWEEP / 2;
+    $display("limit_race: a limits write takes %0d cycles from send to answer, dequeues at %0d to %0d cycles from the send",
+             trip, base, base + RACE_SWEEP - 1);
 
-    trials = 0;
-    lost = 0;
-    unloaded = 0;
-    late = 0;
-    wrong = 0;
-    shown = 0;
-    for (int pass = 0; pass < RACE_PASSES; pass++) begin
-      // each half of the groups is written while the other half carries the line-rate traffic
-      for (int half = 0; half < 2; half++) begin
-        spread_tenants.delete();
-        for (int tenant = 0; tenant < TENANTS; tenant++)
-          if ((tenant >> 3) % 2 != half)
-            spread_tenants.push_back(tenant);
-        for (int group = half; group < GROUPS; group += 2) begin
-          race_idle[group] = (half == 1);
-          race_trial(group, pass, trip);
-        end
-      end
-
-      // the groups of the second half see no dequeue after their own and rely on the refresh
-      round_start = cycle;
-      wait_cycles(RACE_ROUND);
-      foreach (race_minimum[group]) begin
-        int minimum;
-        int maximum;
-        trials++;
-        read_rates(group_node(group), minimum, maximum);
-        if (minimum == race_minimum[group] << 5 && maximum == race_maximum[group] << 5)
-          continue;
-
-        // a rewrite still pending loads at once in an idle memory, a lost one never does
-        traffic_off();
-        wait_cycles(512);
-        read_rates(group_node(group), minimum, maximum);
-        if (minimum == race_minimum[group] << 5 && maximum == race_maximum[group] << 5) begin
-          if (race_idle[group])
-            unloaded++;
-          else
-            late++;
-        end else if (minimum == race_minimum[group] << 5) begin
-          lost++;
-        end else begin
-          wrong++;
-        end
-        if (shown < 20) begin
-          shown++;
-          $display("limit_race: pass %0d group %0d (%s traffic) offset %0d, dequeue %0d cycles after the send: rates %0d and %0d, %0d and %0d written",
-                   pass, group, race_idle[group] ? "no" : "other", race_offset[group], race_landing[group],
-                   minimum >> 5, maximum >> 5, race_minimum[group], race_maximum[group]);
-        end
-        traffic_spread(100, 64, 64, 0);
-      end
-      $display("limit_race: pass %0d judged %0d cycles after its last write", pass, cycle - round_start);
+    // every offset once, in a random order
+    for (int i = 0; i < RACE_SWEEP; i++)
+      shuffle[i] = i;
+    for (int i = RACE_SWEEP - 1; i > 0; i--) begin
+      int other;
+      int kept;
+      other = random_below(i + 1);
+      kept = shuffle[i];
+      shuffle[i] = shuffle[other];
+      shuffle[other] = kept;
     end
 
-    $display("limit_race: %0d of %0d writes lost", lost, trials);
-    $display("limit_race: %0d groups not loaded within one refresh round without dequeues", unloaded);
-    $display("limit_race: %0d groups with traffic loaded only after it stopped, %0d with rates no write set", late,
-             wrong);
+    // The groups written second see no dequeue after their own and load through the refresh. Their writes
+    // are spaced by more than a bucket read under traffic takes, so that each is read at its own bound.
+    redone = 0;
+    unreached = 0;
+    for (int trial = 0; trial < GROUPS; trial++) begin
+      int group;
+      bit reached;
+      if (trial == GROUPS / 2) begin
+        spread_tenants.delete();
+        for (int tenant = 0; tenant < TENANTS; tenant++)
+          if ((tenant >> 3) % 2 == 0)
+            spread_tenants.push_back(tenant);
+      end
+      group = 2 * (trial % (GROUPS / 2)) + trial / (GROUPS / 2);
+      race_order[trial] = group;
+      race_offset[group] = shuffle[trial];
+      race_idle[group] = trial >= GROUPS / 2;
+      race_attempt[group] = 0;
+      if (race_idle[group])
+        idle.push_back(group);
+      else
+        busy.push_back(group);
+      if (trial > GROUPS / 2)
+        while (cycle < race_answer[race_order[trial - 1]] + RACE_SPACING)
+          @(posedge clk);
+      forever begin
+        race_trial(group, race_offset[group], base, reached);
+        if (reached || race_attempt[group] == RACE_ATTEMPTS - 1)
+          break;
+        race_attempt[group]++;
+        redone++;
+      end
+      if (!reached)
+        unreached++;
+    end
+    $display("limit_race: %0d of %0d offsets reached, %0d writes repeated after a dequeue missed its offset",
+             RACE_SWEEP - unreached, RACE_SWEEP, redone);
+    if (unreached != 0)
+      fail($sformatf("limit_race: %0d offsets not reached in %0d attempts", unreached, RACE_ATTEMPTS));
+
+    // Idle groups are read one refresh round after their answers. A group with traffic may be read earlier
+    // while the ring has time, since its rates stay once loaded, and is read again at its bound if wrong.
+    unloaded = 0;
+    early = 0;
+    late_first = 1 << 30;
+    late_last = 0;
+    while (idle.size() != 0 || busy.size() != 0) begin
+      int group;
+      bit loaded;
+      if (idle.size() != 0 && cycle >= race_answer[idle[0]] + RACE_BOUND) begin
+        group = idle.pop_front();
+        if (cycle - race_answer[group] < late_first)
+          late_first = cycle - race_answer[group];
+        if (cycle - race_answer[group] > late_last)
+          late_last = cycle - race_answer[group];
+      end else if (busy.size() != 0 &&
+                   (idle.size() == 0 || cycle + RACE_SPACING < race_answer[idle[0]] + RACE_BOUND)) begin
+        group = busy.pop_front();
+      end else begin
+        @(posedge clk);
+        continue;
+      end
+      race_judge(group, loaded);
+      race_missed[group] = 0;
+      if (!loaded && !race_idle[group] && cycle < race_answer[group] + RACE_BOUND) begin
+        recheck.push_back(group);
+        early++;
+      end else if (!loaded) begin
+        race_missed[group] = 1;
+        unloaded++;
+      end
+    end
+    foreach (recheck[i]) begin
+      bit loaded;
+      while (cycle < race_answer[recheck[i]] + RACE_BOUND)
+        @(posedge clk);
+      race_judge(recheck[i], loaded);
+      if (!loaded) begin
+        race_missed[recheck[i]] = 1;
+        unloaded++;
+      end
+    end
+    $display("limit_race: idle groups read %0d to %0d cycles after their answers, %0d groups read again at their bound, %0d not loaded",
+             late_first, late_last, early, unloaded);
+    if (late_last > RACE_BOUND + RACE_SPACING)
+      fail($sformatf("limit_race: an idle group was read %0d cycles after its answer, not at its bound", late_last));
+
+    // A group whose rewrite is still pending loads at a dequeue of its own, while one whose write was lost
+    // keeps its rates.
+    lost = 0;
+    late = 0;
+    shown = 0;
+    foreach (race_order[trial]) begin
+      int group;
+      int minimum;
+      int maximum;
+      longint start;
+      group = race_order[trial];
+      if (!race_missed[group])
+        continue;
+      for (int i = 0; i < 4; i++) begin
+        forced_tenant = group * 8 + i;
+        forced_at = cycle;
+        forced_due = 1;
+        start = cycle;
+        while (forced_due && cycle - start < 4096)
+          @(posedge clk);
+        forced_due = 0;
+        wait_cycles(64);
+      end
+      read_rates(group_node(group), minimum, maximum);
+      if (!race_known(group, minimum, 0) || !race_known(group, maximum, 1))
+        fail($sformatf("limit_race: group %0d holds rates %0d and %0d, which no write set", group, minimum,
+                       maximum));
+      if (minimum == cfg_min[group_node(group)] << 5 && maximum == cfg_max[group_node(group)] << 5)
+        late++;
+      else
+        lost++;
+      if (shown < 20) begin
+        shown++;
+        $display("limit_race: group %0d (%s after its write) offset %0d, dequeue %0d cycles after the send: maximum %0d at the bound, rates %0d and %0d after dequeues of its own, %0d and %0d written",
+                 group, race_idle[group] ? "no traffic" : "traffic", race_offset[group], race_landing[group],
+                 race_first[group] >> 5, minimum >> 5, maximum >> 5, cfg_min[group_node(group)],
+                 cfg_max[group_node(group)]);
+      end
+    end
+
+    $display("limit_race: %0d of %0d writes lost", lost, GROUPS);
+    $display("limit_race: %0d of %0d groups loaded late, pending at their bound", late, GROUPS);
     if (lost != 0)
-      fail($sformatf("limit_race: %0d of %0d group limit writes never reached the bucket", lost, trials));
-    if (unloaded + late != 0)
-      fail($sformatf("limit_race: %0d groups loaded their rates only after the traffic stopped", unloaded + late));
-    if (wrong != 0)
-      fail($sformatf("limit_race: %0d groups hold rates that no write set", wrong));
+      fail($sformatf("limit_race: %0d group limit writes never reached the bucket", lost));
+    if (late != 0)
+      fail($sformatf("limit_race: %0d group limit writes not in the bucket one refresh round after their answers",
+                     late));
+    quiesce_and_check("limit_race", 2048, 16);
     report_traffic("limit_race");
   endtask
