@@ -111,8 +111,8 @@ scan-cut:
 	then echo "scan-cut: the cut netlist failed, as it must"; echo "scan-cut: 1 passed, 0 failed"; \
 	else echo "scan-cut: the cut netlist was not caught"; echo "scan-cut: 0 passed, 1 failed"; exit 1; fi
 
-# listed misses, built as the sign-off bench is built and run outside its list; a miss that fails
-# as expected passes here, and a crash or a missing summary line fails
+# the listed miss limit_race, built as the sign-off bench is built and run alone for its lost and late
+# counts; a run that fails as listed passes here, and a crash or a missing summary line fails
 KNOWN_FAIL_DIR := build/known-fail
 KNOWN_FAIL_THREADS ?= 3
 # the clock gate of the rtl is the kit's cell
@@ -140,7 +140,7 @@ known-fail: $(KNOWN_FAIL_DIR)/V$(BENCH_TOP)
 	echo "known-fail: limit_race ran $$(( $$(date +%s) - start )) s, exit status $$status, log in $$log"; \
 	grep '^limit_race: ' $$log | grep -v ' offset ' ; \
 	if ! grep -q '^BENCH \(PASS\|FAIL\)' $$log; then echo "known-fail: limit_race crashed"; tail -5 $$log; exit 1; fi; \
-	if ! grep -q '^limit_race: [0-9]* of [0-9]* writes lost' $$log; then \
+	if ! grep -q '^limit_race: [0-9]* of [0-9]* writes lost' $$log || ! grep -q '^limit_race: [0-9]* of [0-9]* groups loaded late' $$log; then \
 	    echo "known-fail: limit_race gave no summary line"; grep '^ERROR' $$log | head -5; exit 1; fi; \
-	if grep -q '^BENCH PASS' $$log; then echo "known-fail: limit_race now passes and can join the bench's list"; \
+	if grep -q '^BENCH PASS' $$log; then echo "known-fail: limit_race now passes and is no longer a miss"; \
 	else echo "known-fail: limit_race fails as listed, $$(grep -o '^limit_race: [0-9]* of [0-9]* writes lost' $$log)"; fi
