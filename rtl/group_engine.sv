@@ -961,6 +961,9 @@ module group_engine
   logic merge_read_valid;
   logic merge_data_valid;
   logic merge_clear;
+  logic merge_stale_op;
+  logic rewrite_held;
+  logic [6:0] held_entry;
   logic [6:0] merge_data_group;
   logic [6:0] merge_read_group;
   logic maintenance_allowed;
@@ -1023,6 +1026,8 @@ module group_engine
       merge_read_valid <= 1'b0;
       merge_data_valid <= 1'b0;
       merge_clear <= 1'b0;
+      merge_stale_op <= 1'b0;
+      rewrite_held <= 1'b0;
       merge_valid <= 1'b0;
       group_pending <= '0;
       ahead_want <= 1'b0;
@@ -1035,7 +1040,20 @@ module group_engine
       pending_data_valid <= pending_read_valid && !write_now_read && !write_next_read;
       merge_read_valid <= glim_read_merge;
       merge_data_valid <= merge_read_valid;
-      merge_clear <= merge_read_valid && !write_now_merge;
+
+      // An accepted operation waits in the port's holding register for a slot
+      // without a dequeue, so a later dequeue passes it. A merge whose group
+      // has a stale rewrite offered or held leaves the bit set, because that
+      // rewrite loads the bucket after the merge. A held rewrite of a group
+      // that is pending again was read before the write that set the bit.
+      if (op_valid && mnt_ready) begin
+        rewrite_held <= op_rewrite;
+        held_entry <= op_reg.entry;
+      end else if (mnt_ready) begin
+        rewrite_held <= 1'b0;
+      end
+      merge_stale_op <= (op_valid && op_stale && op_reg.entry == dq_issue_entry) || (rewrite_held && held_entry == dq_issue_entry);
+      merge_clear <= merge_read_valid && !write_now_merge && !merge_stale_op;
       merge_valid <= merge_data_valid && running && !init_start;
       if (running) begin
         refresh_timer <= refresh_timer + 6'd1;
