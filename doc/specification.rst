@@ -514,6 +514,17 @@ with the staged rewrite, the read in flight and the merge read in that cycle
 or the next, and registers the result, so the operation load and the pending
 bits see only flags.
 
+A taken operation waits in the port's holding register for a slot without a
+dequeue, so a dequeue issued later reaches the bucket first. A merge therefore
+leaves the bit set when, in the dequeue's issue cycle, its group has a stale
+rewrite offered or a rewrite taken and not yet out of the holding register.
+Either one was read before the latest write of the group, and it would load
+the old limits over the merged ones. The engine keeps the group of the last
+rewrite taken until the port is ready again, compares it and the offered
+rewrite with the dequeued group in the issue cycle, and registers the result.
+The bit then clears at a later merge or at the rewrite sent in place of the
+group's next refresh.
+
 On a group memory that dequeues saturate, the port takes an operation only in
 a stolen slot, and a refresh is due by then, so a staged rewrite would never
 be offered. The engine therefore reads the rewrite of the group that the
