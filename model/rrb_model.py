@@ -486,6 +486,7 @@ class GroupRewrites:
         self.pending = [False] * groups
         self.loaded: list[tuple[int, int] | None] = [None] * groups
         self.cleared: list[int | None] = [None] * groups
+        self.held: list[RewriteRead | None] = [None] * groups
         self.last_cycle = -1
 
     def _advance(self, cycle: int) -> None:
@@ -512,7 +513,27 @@ class GroupRewrites:
         self._load(cycle, rewrite)
 
     def merge(self, cycle: int, rewrite: RewriteRead) -> None:
+        waiting = self.held[rewrite.group]
+        if waiting is not None and waiting.write != len(self.writes[rewrite.group]) - 1:
+            self._advance(cycle)
+            self.loaded[rewrite.group] = rewrite.rates
+            return
         self._load(cycle, rewrite)
+
+    # offered or taken into the port's holding register; dequeues pass it until its slot
+    def hold(self, cycle: int, rewrite: RewriteRead) -> None:
+        self._advance(cycle)
+        self.held[rewrite.group] = rewrite
+        if rewrite.write == len(self.writes[rewrite.group]) - 1:
+            self.pending[rewrite.group] = False
+            self.cleared[rewrite.group] = cycle
+
+    def release(self, cycle: int, group: int) -> None:
+        self._advance(cycle)
+        rewrite = self.held[group]
+        if rewrite is not None:
+            self.loaded[group] = rewrite.rates
+            self.held[group] = None
 
     # the bucket takes the rates it was given; the bit clears only for a read of the latest write
     def _load(self, cycle: int, rewrite: RewriteRead) -> None:

@@ -413,6 +413,25 @@ def check_pending_staged_race(m):
         rewrites.read(rewrites.writes[3][-1][0], 3)
 
 
+def check_pending_held_race(m):
+    rewrites = m.GroupRewrites()
+    rewrites.write(10, 5, (1, 2))
+
+    # taken before the next write, still held when a later dequeue merges the new limits
+    held = rewrites.read(20, 5)
+    rewrites.hold(30, held)
+    assert not rewrites.pending[5]
+    rewrites.write(40, 5, (3, 4))
+    rewrites.merge(52, rewrites.read(50, 5))
+    assert rewrites.loaded[5] == (3, 4) and rewrites.pending[5]
+    rewrites.release(60, 5)
+    assert rewrites.loaded[5] == (1, 2) and rewrites.pending[5]
+
+    # the next merge finds the holding register empty
+    rewrites.merge(72, rewrites.read(70, 5))
+    assert not rewrites.pending[5] and rewrites.holds_latest(5)
+
+
 def check_refresh_load_bound(m):
     assert m.REFRESH_SLOTS * 256 == m.REFRESH_ROUND
     # a stolen slot every 128 cycles, every other one taken by configuration at worst
@@ -474,6 +493,7 @@ CHECKS = [
     check_rebalance_levels,
     check_pending_merge_race,
     check_pending_staged_race,
+    check_pending_held_race,
     check_refresh_load_bound,
     check_refresh_needs_read_time,
 ]
@@ -629,6 +649,9 @@ MUTANTS = [
     (check_pending_staged_race,
      "if rewrite.write == len(self.writes[group]) - 1:",
      "if rewrite.write >= len(self.writes[group]) - 2:"),
+    (check_pending_held_race,
+     "if waiting is not None and waiting.write != len(self.writes[rewrite.group]) - 1:",
+     "if False:"),
     (check_refresh_load_bound,
      "if written is not None and refresh - max(written, previous) >= AHEAD_READ_CYCLES:",
      "if written is not None and previous < written:"),
