@@ -2166,6 +2166,9 @@
     int busy [$];
     int idle [$];
     int recheck [$];
+    longint trial_start;
+    longint shortest;
+    longint closest;
     int redone;
     int unreached;
     int unloaded;
@@ -2209,10 +2212,14 @@
       shuffle[other] = kept;
     end
 
-    // The groups written second see no dequeue after their own and load through the refresh. Their writes
-    // are spaced by more than a bucket read under traffic takes, so that each is read at its own bound.
+    // The groups written second see no dequeue after their own and load through the refresh. Their answers
+    // are spaced by more than a bucket read under traffic takes, so that each is read at its own bound. A
+    // trial starts that much after the previous answer less the shortest first attempt seen, because the
+    // trial's own writes take up part of the spacing.
     redone = 0;
     unreached = 0;
+    shortest = RACE_SPACING;
+    closest = 1 << 30;
     for (int trial = 0; trial < GROUPS; trial++) begin
       int group;
       bit reached;
@@ -2232,10 +2239,13 @@
       else
         busy.push_back(group);
       if (trial > GROUPS / 2)
-        while (cycle < race_answer[race_order[trial - 1]] + RACE_SPACING)
+        while (cycle < race_answer[race_order[trial - 1]] + RACE_SPACING - shortest)
           @(posedge clk);
+      trial_start = cycle;
       forever begin
         race_trial(group, race_offset[group], base, reached);
+        if (race_attempt[group] == 0 && race_answer[group] - trial_start < shortest)
+          shortest = race_answer[group] - trial_start;
         if (reached || race_attempt[group] == RACE_ATTEMPTS - 1)
           break;
         race_attempt[group]++;
@@ -2243,9 +2253,13 @@
       end
       if (!reached)
         unreached++;
+      if (trial > GROUPS / 2 && race_answer[group] - race_answer[race_order[trial - 1]] < closest)
+        closest = race_answer[group] - race_answer[race_order[trial - 1]];
     end
     $display("limit_race: %0d of %0d offsets reached, %0d writes repeated after a dequeue missed its offset",
              RACE_SWEEP - unreached, RACE_SWEEP, redone);
+    $display("limit_race: trials end at cycle %0d, shortest write pair %0d cycles, idle answers at least %0d cycles apart",
+             cycle, shortest, closest);
     if (unreached != 0)
       fail($sformatf("limit_race: %0d offsets not reached in %0d attempts", unreached, RACE_ATTEMPTS));
 
