@@ -2045,6 +2045,7 @@
   int race_attempt [GROUPS];
   longint race_answer [GROUPS];
   longint race_landing [GROUPS];
+  longint race_own [GROUPS];
   bit race_idle [GROUPS];
   bit race_missed [GROUPS];
   int race_first [GROUPS];
@@ -2311,28 +2312,40 @@
       fail($sformatf("limit_race: an idle group was read %0d cycles after its answer, not at its bound", late_last));
 
     // A group whose rewrite is still pending loads at a dequeue of its own, while one whose write was lost
-    // keeps its rates.
+    // keeps its rates. The missed groups take their dequeues in turns, each 64 cycles or more after the
+    // group's previous one, and are read 64 cycles or more after their last.
     lost = 0;
     late = 0;
     shown = 0;
-    foreach (race_order[trial]) begin
-      int group;
-      int minimum;
-      int maximum;
-      longint start;
-      group = race_order[trial];
-      if (!race_missed[group])
-        continue;
-      for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 4; i++)
+      foreach (race_order[trial]) begin
+        int group;
+        longint start;
+        group = race_order[trial];
+        if (!race_missed[group])
+          continue;
+        while (i > 0 && cycle < race_own[group] + 64)
+          @(posedge clk);
         forced_tenant = group * 8 + i;
         forced_at = cycle;
         forced_due = 1;
         start = cycle;
         while (forced_due && cycle - start < 4096)
           @(posedge clk);
+        if (forced_due)
+          fail($sformatf("limit_race: the dequeue of tenant %0d was not taken", forced_tenant));
         forced_due = 0;
-        wait_cycles(64);
+        race_own[group] = cycle;
       end
+    if (unloaded != 0)
+      wait_cycles(64);
+    foreach (race_order[trial]) begin
+      int group;
+      int minimum;
+      int maximum;
+      group = race_order[trial];
+      if (!race_missed[group])
+        continue;
       read_rates(group_node(group), minimum, maximum);
       if (!race_known(group, minimum, 0) || !race_known(group, maximum, 1))
         fail($sformatf("limit_race: group %0d holds rates %0d and %0d, which no write set", group, minimum,
