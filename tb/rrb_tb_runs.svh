@@ -2037,8 +2037,9 @@
   // every send sits at this fraction of a core cycle after a core edge, so each offset from the send is also
   // a single offset from the write's arrival in the core
   localparam real RACE_PHASE = 0.375;
-  // a group bucket read takes a stolen cycle under traffic, every other one at worst
-  localparam longint RACE_SPACING = 280;
+  // A group bucket read under traffic waits 16 cycles and then up to two steals, which come 128 cycles
+  // apart, on top of its ring round trip of 52 cycles.
+  localparam longint RACE_SPACING = 324;
 
   int race_order [GROUPS];
   int race_offset [GROUPS];
