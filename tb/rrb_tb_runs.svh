@@ -2338,8 +2338,11 @@
         forced_due = 0;
         race_own[group] = cycle;
       end
-    if (unloaded != 0)
+    // the traffic stops once the dequeues are taken, so that the reads wait for no steal
+    if (unloaded != 0) begin
       wait_cycles(64);
+      traffic_off();
+    end
     foreach (race_order[trial]) begin
       int group;
       int minimum;
