@@ -2037,14 +2037,16 @@
   // every send sits at this fraction of a core cycle after a core edge, so each offset from the send is also
   // a single offset from the write's arrival in the core
   localparam real RACE_PHASE = 0.375;
-  // a group bucket read takes a stolen cycle under traffic, every other one at worst
-  localparam longint RACE_SPACING = 280;
+  // A group bucket read under traffic waits 16 cycles and then up to two steals, which come 128 cycles
+  // apart, on top of its ring round trip of 52 cycles.
+  localparam longint RACE_SPACING = 324;
 
   int race_order [GROUPS];
   int race_offset [GROUPS];
   int race_attempt [GROUPS];
   longint race_answer [GROUPS];
   longint race_landing [GROUPS];
+  longint race_own [GROUPS];
   bit race_idle [GROUPS];
   bit race_missed [GROUPS];
   int race_first [GROUPS];
@@ -2166,6 +2168,9 @@
     int busy [$];
     int idle [$];
     int recheck [$];
+    longint trial_start;
+    longint shortest;
+    longint closest;
     int redone;
     int unreached;
     int unloaded;
@@ -2209,10 +2214,14 @@
       shuffle[other] = kept;
     end
 
-    // The groups written second see no dequeue after their own and load through the refresh. Their writes
-    // are spaced by more than a bucket read under traffic takes, so that each is read at its own bound.
+    // The groups written second see no dequeue after their own and load through the refresh. Their answers
+    // are spaced by more than a bucket read under traffic takes, so that each is read at its own bound. A
+    // trial starts that much after the previous answer less the shortest first attempt seen, because the
+    // trial's own writes take up part of the spacing.
     redone = 0;
     unreached = 0;
+    shortest = RACE_SPACING;
+    closest = 1 << 30;
     for (int trial = 0; trial < GROUPS; trial++) begin
       int group;
       bit reached;
@@ -2232,10 +2241,13 @@
       else
         busy.push_back(group);
       if (trial > GROUPS / 2)
-        while (cycle < race_answer[race_order[trial - 1]] + RACE_SPACING)
+        while (cycle < race_answer[race_order[trial - 1]] + RACE_SPACING - shortest)
           @(posedge clk);
+      trial_start = cycle;
       forever begin
         race_trial(group, race_offset[group], base, reached);
+        if (race_attempt[group] == 0 && race_answer[group] - trial_start < shortest)
+          shortest = race_answer[group] - trial_start;
         if (reached || race_attempt[group] == RACE_ATTEMPTS - 1)
           break;
         race_attempt[group]++;
@@ -2243,9 +2255,13 @@
       end
       if (!reached)
         unreached++;
+      if (trial > GROUPS / 2 && race_answer[group] - race_answer[race_order[trial - 1]] < closest)
+        closest = race_answer[group] - race_answer[race_order[trial - 1]];
     end
     $display("limit_race: %0d of %0d offsets reached, %0d writes repeated after a dequeue missed its offset",
              RACE_SWEEP - unreached, RACE_SWEEP, redone);
+    $display("limit_race: trials end at cycle %0d, shortest write pair %0d cycles, idle answers at least %0d cycles apart",
+             cycle, shortest, closest);
     if (unreached != 0)
       fail($sformatf("limit_race: %0d offsets not reached in %0d attempts", unreached, RACE_ATTEMPTS));
 
@@ -2297,28 +2313,43 @@
       fail($sformatf("limit_race: an idle group was read %0d cycles after its answer, not at its bound", late_last));
 
     // A group whose rewrite is still pending loads at a dequeue of its own, while one whose write was lost
-    // keeps its rates.
+    // keeps its rates. The missed groups take their dequeues in turns, each 64 cycles or more after the
+    // group's previous one, and are read 64 cycles or more after their last.
     lost = 0;
     late = 0;
     shown = 0;
-    foreach (race_order[trial]) begin
-      int group;
-      int minimum;
-      int maximum;
-      longint start;
-      group = race_order[trial];
-      if (!race_missed[group])
-        continue;
-      for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 4; i++)
+      foreach (race_order[trial]) begin
+        int group;
+        longint start;
+        group = race_order[trial];
+        if (!race_missed[group])
+          continue;
+        while (i > 0 && cycle < race_own[group] + 64)
+          @(posedge clk);
         forced_tenant = group * 8 + i;
         forced_at = cycle;
         forced_due = 1;
         start = cycle;
         while (forced_due && cycle - start < 4096)
           @(posedge clk);
+        if (forced_due)
+          fail($sformatf("limit_race: the dequeue of tenant %0d was not taken", forced_tenant));
         forced_due = 0;
-        wait_cycles(64);
+        race_own[group] = cycle;
       end
+    // the traffic stops once the dequeues are taken, so that the reads wait for no steal
+    if (unloaded != 0) begin
+      wait_cycles(64);
+      traffic_off();
+    end
+    foreach (race_order[trial]) begin
+      int group;
+      int minimum;
+      int maximum;
+      group = race_order[trial];
+      if (!race_missed[group])
+        continue;
       read_rates(group_node(group), minimum, maximum);
       if (!race_known(group, minimum, 0) || !race_known(group, maximum, 1))
         fail($sformatf("limit_race: group %0d holds rates %0d and %0d, which no write set", group, minimum,
