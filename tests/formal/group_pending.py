@@ -23,7 +23,7 @@ CUTS = ["init_address", "refresh_timer", "pending_entry", "final_skip", "pass_st
 
 # each reopens one race window and must fail
 MUTATIONS = {
-    "merge": ("merge_clear <= merge_read_valid && !write_now_merge;", "merge_clear <= merge_read_valid;"),
+    "merge": ("merge_clear <= merge_read_valid && !write_now_merge && !merge_stale_op;", "merge_clear <= merge_read_valid && !merge_stale_op;"),
     "staged": ("if (write_next_staged) begin", "if (1'b0) begin"),
 }
 
