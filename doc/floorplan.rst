@@ -429,50 +429,48 @@ period of 968 ps, and is not a matter of the floorplan.
 Pictures
 ~~~~~~~~
 
-The three pictures below show the routed layout of run r11 after the ECO
-stage (commit 6f9e619, run record "Whole sign-off run on the class bounds
-change"). They are generated files, drawn by ``scripts/layout_pictures.py``
-from that run's DEF, with the congestion grid read by
-``flow/congestion_map.tcl``, and are made again by ``make layout-pictures``
-with ``PICTURE_DIR`` set to the run's layout folder and ``PICTURE_RUN=r11``.
+The three pictures below show the routed layout of run r13 after the ECO
+stage (commit e172df6, run record "Closure of the group limit race"). They
+are generated files, drawn by ``scripts/layout_pictures.py`` from that run's
+DEF, with the congestion grid read by ``flow/congestion_map.tcl``, and are
+made again by ``make layout-pictures`` with ``PICTURE_DIR`` set to the run's
+layout folder and ``PICTURE_RUN=r13``.
 
 .. figure:: placement.png
    :width: 100%
 
-   Placement by unit, run r11, after the ECO stage.
+   Placement by unit, run r13, after the ECO stage.
 
 Registers carry their module path in their instance names and are coloured
-by it. The 164,637 logic cells without a path, which synthesis and repair name
-by number, take the unit that most cells on their nets have, over nets of up
-to 24 pins, round after round until none changes. In run r11 this took seven
-rounds and left 459 cells grey, so the colours near the border of two units
+by it. The logic cells without a path, which synthesis and repair name by
+number, take the unit that most cells on their nets have, over nets of up to
+24 pins, round after round until none changes. In run r13 this took seven
+rounds and left 468 cells grey, so the colours near the border of two units
 are an estimate. Filler, decap and tap cells are not drawn.
 
 .. figure:: clock_tree.png
    :width: 100%
 
-   Clock tree of ``clk`` from the southwest port, run r11, after the ECO stage.
+   Clock tree of ``clk`` from the southwest port, run r13, after the ECO stage.
 
 The tree is traced from the port through buffers, inverters and clock gates,
-and the routed centre lines of its 1,229 nets are drawn over a faint
-placement. In run r11 the four trunk buffers stand within 3 um of one another
+and the routed centre lines of its 1,341 nets (1,340 buffers and gates in 13
+stages, 38,893 register pins and 46 macro pins) are drawn over a faint
+placement. In run r11 the four trunk buffers stood within 3 um of one another
 at the register centroid, as the clock tree stage left them, and the 230 um
-from the port are carried by the port net and two buffers that the tree
-builder added on it (``clkbuf_0_clk`` at the port and ``clkbuf_leaf_0_clk``
-at 67.6, 48.1 um). The trunk of the run therefore differs from the one
-described under Clock trunk.
+from the port were carried by the port net and two buffers that the tree
+builder added on it. The trunk of those runs therefore differs from the one
+described under Clock trunk; run r13 was not measured for it.
 
 .. figure:: congestion.png
    :width: 100%
 
-   Routing congestion after the route stage's last global route, run r11.
+   Routing congestion after the route stage's last global route, run r13.
 
 The routed database keeps no gcell usage, so the map's make target runs the
 route stage again on the clock tree stage's database up to its last global
-route and reads the usage and capacity of every gcell on M2 to M7. In run r11
+route and reads the usage and capacity of every gcell on M2 to M7. In run r13
 the congestion report of that rerun is the same file as the route stage's
-(sha256 a1c9d3ce), so the map is the route stage's own. The share of a gcell
+(513 tiles in each), so the map is the route stage's own. The share of a gcell
 counts wires, blockages and the routing adjustment against its tracks, so a
-gcell with every track blocked shows as exactly 100%. The 121 gcells over
-100% and the 139 tiles of the stage's report lie beside the macros of the
-second row's middle columns and at the foot of the north row.
+gcell with every track blocked shows as exactly 100%.
