@@ -5,9 +5,8 @@ The plan was read against the requirements by readers who had no part in
 writing it, each working concrete cases through it. The table keeps every fault
 that was shown with a failing case, and the fix that the specification now
 carries. Rows R1 to R11 come from the first review and S1 to S5 from the second.
-Rows G1 and G2 were found after RTL freeze, G1 by reading the group engine and
-both by the bench run ``limit_race``, which is kept outside the bench's list
-and runs as ``make known-fail``. The last two columns name the test or run
+Rows G1 to G3 were found after RTL freeze, G1 by reading the group engine and
+all three by the bench run ``limit_race``, which is now in the bench's list. The last two columns name the test or run
 that covers the row and its current result, with the run and commit.
 
 .. list-table::
@@ -196,17 +195,34 @@ that covers the row and its current result, with the run and commit.
        limits read before the write and clears the pending bit. The bench run
        ``limit_race`` lost 2 of 512 writes on 6f9e619.
      - serious
-     - Under way in the group engine, with its compares registered a cycle
-       ahead.
-     - Reading of the group engine; bench run ``limit_race``
-     - open
+     - The group engine matches each limit or final write with the queued
+       rewrites a cycle ahead, from registered compares: a staged rewrite of
+       the group is dropped and read again, a merge read in flight leaves the
+       bit set, and an offered rewrite is marked stale.
+     - Bench run ``limit_race`` (all 128 offsets of the window); the pending
+       bit checker of ``make bench-checked``; ``make pending-proof`` (24 cycles
+       from reset)
+     - passes in run r13 on e172df6
    * - G2
      - Four of 512 groups written without dequeues did not load the limit
        write's rewrite within one refresh round of 32,768 cycles in
-       ``limit_race``, with or without the race fix of the trial branch. They
-       loaded once the other groups' traffic stopped.
+       ``limit_race``. With the group memory saturated by dequeues, a due
+       refresh took every stolen slot ahead of the staged rewrite (traced on
+       6f9e619: 679 of 735 accepted operations found a refresh due).
      - serious
-     - Under way: the rewrite of the entry that the refresh reaches next is
-       sent in place of that refresh.
+     - The rewrite of the entry that the refresh reaches next is read ahead
+       and sent in place of that refresh, so a rewrite loads within one
+       refresh round.
      - Bench run ``limit_race``
-     - open
+     - passes in run r13 on e172df6
+   * - G3
+     - With G2's change, a rewrite offered in place of a refresh and then
+       marked stale by a second limit write could be taken after a merge of
+       the new limits had cleared the bit, so the old maximum was loaded over
+       the merged rates (2 of 128 writes lost in ``limit_race``).
+     - serious
+     - A merge leaves the bit set while a stale rewrite of its group is
+       offered or a taken rewrite of it is still held in the slot arbiter.
+     - Bench run ``limit_race``; ``make bench-checked``. The held case is
+       closed by reading, and no run places a merge there.
+     - passes in run r13 on e172df6

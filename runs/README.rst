@@ -5,7 +5,8 @@ Each row is one run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with 25 ps of setup uncertainty and 5% derates; before the
 clock tree it uses ideal clocks. A record of the cause and the fix follows for
 each run in its own file. Runs t1, t2 and t4 to t6 are trials on branches that
-are not merged, and t3 a trial whose change was not kept. ``signoff.csv`` holds the main figures of the last whole sign-off run,
+are not merged, t3 a trial whose change was not kept, and ta to tc trials of
+the closure changes on their way to main. ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run signoff/rrb.toml --record``.
 
 .. list-table::
@@ -220,3 +221,47 @@ written by ``signoff run signoff/rrb.toml --record``.
      - 
      - 0
      - r11_whole_signoff.rst
+   * - ta
+     - 9164c11
+     - ECO
+     - 179,200 synthesized
+     - 39,572
+     - -88.8 routed, -59.6 after the ECO
+     - -31.4 after the ECO
+     - +12.5
+     - 
+     - 0
+     - r13_closure.rst
+   * - tb
+     - 21ce9c1
+     - ECO
+     - 182,467 synthesized
+     - 40,038
+     - -8.9 routed, +0.4 after the ECO
+     - 0 after the ECO
+     - +11.0
+     - 
+     - 0
+     - r13_closure.rst
+   * - tc
+     - f2f1668
+     - ECO; whole sign-off stopped as a rehearsal
+     - 189,728 synthesized
+     - 40,325
+     - +10.9 routed, +11.1 after the ECO
+     - 0
+     - +12.5
+     - 
+     - 0
+     - r13_closure.rst
+   * - r13
+     - e172df6 (layout of e727a8b)
+     - whole sign-off, SIGNOFF PASS
+     - 182,457 synthesized
+     - 40,098
+     - +9.1 after the ECO, +14.6 sign-off
+     - 0
+     - +12.2, +11.9 sign-off
+     - 
+     - 0
+     - r13_closure.rst

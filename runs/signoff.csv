@@ -11,17 +11,17 @@ rrb,bench_rewrite_dequeues_per_kcycle,992
 rrb,bench_rewrite_load_cycles,1041
 rrb,bench_traffic_end_ns,23264
 rrb,bench_traffic_start_ns,12182
-rrb,cell_area_um2,30732.9
+rrb,cell_area_um2,31203
 rrb,core_area_um2,55787.8
 rrb,die_area_um2,57889.5
-rrb,excepted_endpoints,25382
+rrb,excepted_endpoints,26226
 rrb,exceptions,21
-rrb,hold_slack_ns,0.011761
+rrb,hold_slack_ns,0.011856
 rrb,max_delays_ns,34.833
 rrb,period_ns,0.833
-rrb,power_mw,325.671
+rrb,power_mw,333.452
 rrb,rebalance_lane_cycles,7686
-rrb,setup_slack_ns,0.006938
-rrb,synth_cells,180910
-rrb,timed_endpoints,315019
-rrb,wire_length_um,1.63713e+06
+rrb,setup_slack_ns,0.014583
+rrb,synth_cells,182429
+rrb,timed_endpoints,320393
+rrb,wire_length_um,1.65247e+06

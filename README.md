@@ -6,93 +6,94 @@ a fixed tree (1,024 tenants, 128 groups, 16 class nodes), reports eligibility
 changes to the scheduler, and every 8,192 cycles moves unused guarantee to
 backlogged siblings by water-filling. It is one flat ASAP7 block, `rrb`, at
 1.2 GHz with 28 SRAM macros, full scan, March C- memory BIST and an IEEE 1149.1
-TAP. The whole sign-off run r11 ended **SIGNOFF PASS**. A group limit race and
-late group rate loads, which the bench run `limit_race` shows and sign-off does
-not run, stay open with the size miss; they are listed below and in
-`signoff/pending`.
+TAP. The whole sign-off run r13 on commit e172df6 ended **SIGNOFF PASS**, with
+the group limit race and the late group loads fixed and the bench run
+`limit_race` in the bench's list; `signoff/pending` is empty.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout after the ECO stage of run r11 (run record "Whole sign-off run on the class bounds change"), made by `make doc/layout.png`.
+The picture is the routed layout after the ECO stage of run r13 (run record "Closure of the group limit race"), made by `make doc/layout.png`. The placement by unit, the clock tree and the congestion map after global route are in doc/floorplan.rst, section Pictures.
 
 ## Targets and results
 
-Layout figures come from run r11 (commit 6f9e619) at the slow corner (SS,
+Layout figures come from run r13 (commit e172df6) at the slow corner (SS,
 0.63 V, 100 C) with 5% derates, 10% on the macros and 25 ps setup uncertainty.
 The core clock row is the layout tool's own timing after the ECO stage, the
 sign-off rows are those of `signoff`, the clock figures come from `make
 targets-check` with derates off, and the bench figures come from the RTL. The
 design is flat, so its sign-off timing is the flat timing of the block.
-The whole sign-off run r11 ended SIGNOFF PASS, with 28 checks passed and
-six not applicable.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) | setup WNS +6.1 ps, TNS 0 after the ECO (-1.4 ps after the route stage) | met (flow) |
-| Sign-off slack, four modes | no negative slack | 96 of 96 items in run r11; worst setup +6.9 ps at SS in func, capture and mbist | met |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | 96 of 96 items in run r11; worst hold +11.8 ps at FF; +12.1 ps in the flow | met |
+| Core clock | 1.2 GHz (833 ps) | setup WNS +9.1 ps, TNS 0 after the ECO (+9.0 ps after the route stage) | met (flow) |
+| Sign-off slack, four modes | no negative slack | 96 of 96 items in run r13; worst setup +14.6 ps at SS in func, capture and mbist | met |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | worst hold +11.9 ps at FF in run r13; +12.2 ps in the flow | met |
 | Sustained dequeues | at least 992 per 1,000 cycles | 992 | met (RTL) |
 | Dequeue to eligibility, uncontended | at most 8 cycles | 8 | met (RTL) |
 | Full rebalance | 8,192 / LANES cycles | 3,843 at two lanes | met (RTL) |
-| Group limit write to the bucket's rates | within one refresh round (32,768 cycles) | 2 of 512 writes lost and 4 of 512 groups loaded late in the bench run `limit_race` (`make known-fail`) | missed, listed |
-| Insertion delay, every mode | at most 380 ps | 282.0 to 347.3 ps at SS, 188.6 to 245.9 ps at FF, in all four modes | met |
-| Clock skew, every mode | at most 60 ps | 55.8 ps at SS, 46.0 ps at FF, in all four modes | met |
-| Hold buffers | under 7% of cell area | 0.88% | met |
-| SLVT share | at most 28% of instances | 11.9% of 206,041 logic instances | met |
-| Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,198 to 1,199, longest hop 24.2 um | met |
-| Static IR drop, workload | at most 3% at 1.25 times peak | run r11: 1.36% (9.51 mV) on VDD and 2.38% (16.6 mV) on VSS at 325.7 mW, the average of the whole workload run, against the locked 2.4%; with the traffic window that sign-off now takes, the power and ir checks alone on the r11 layout give 1.37% (9.56 mV) and 2.38% (16.7 mV) at 331.6 mW | met; VSS 0.02 points under the limit |
-| Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | run r11: 1.43% on VDD and 1.80% on VSS at 1.25 times 0.170 W (`make ir-check`) | met |
-| Port buffers | a buffer at every switching port | sign-off electrical passed, 25 of 25 items | met |
-| Constraints | every crossing bounded, every port timed | constrained 33 of 33 and exceptions 3 of 3 in run r11 | met |
-| Size | first estimate about 85,000 placed instances at eight lanes (55,000 at two); corrected estimate at two lanes about 181,000 synthesized cells and 206,000 placed instances | 180,938 synthesized cells, 206,041 placed logic instances in run r11 | first estimate missed |
-| Scan shift on the final netlist | every chain | 32 chains, all 38,340 flops read back, and a swapped chain definition fails (`make scan-sim`) | passes on r11 |
-| March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes on r11 |
-| Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes on r11 |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | met |
-| Mutants | 85% of all, 70% of control | 28 of 30 and 15 of 20 in run r11 | met |
+| Group limit write to the bucket's rates | within one refresh round (32,768 cycles) | 0 of 128 writes lost and 0 of 128 groups late in the bench run `limit_race`, every offset of the 128-cycle window around the write's send | met (RTL) |
+| Insertion delay, every mode | at most 380 ps | 304.6 to 374.2 ps at SS, 208.4 to 265.0 ps at FF, in all four modes | met |
+| Clock skew, every mode | at most 60 ps | 54.4 ps at SS, 45.9 ps at FF, in all four modes | met |
+| Hold buffers | under 7% of cell area | 0.99% | met |
+| SLVT share | at most 28% of instances | 9.6% of 207,903 logic instances | met |
+| Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,220 to 1,221, longest hop 24.6 um | met |
+| Outline | 1.5:1, die at most 58,000 um2 | 293.706 x 197.100 um, 57,889.5 um2, frozen at the outline of run r11; 62.65% at the floorplan, 70.40% placed | met |
+| Static IR drop, workload | at most 3% at 1.25 times peak; the block's share 2.4% | run r13: 1.37% (9.6 mV) on VDD and 1.49% (10.5 mV) on VSS at 333.5 mW over the traffic window, against the locked 2.4% | met |
+| Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | run r13: 1.59% on VDD and 1.68% on VSS at 1.25 times 0.171 W (`make ir-check`) | met |
+| Port buffers | a buffer at every switching port | sign-off electrical passed, 25 of 25 items in run r13 | met |
+| Constraints | every crossing bounded, every port timed | constrained 33 of 33 and exceptions 3 of 3 in run r13 | met |
+| Size | first estimate about 85,000 placed instances at eight lanes (55,000 at two); corrected estimate at two lanes about 181,000 synthesized cells and 206,000 placed instances | 182,457 synthesized cells, 207,903 placed logic instances in run r13 | first estimate missed |
+| Scan shift on the final netlist | every chain | 32 chains, all 39,046 flops read back, and a swapped chain definition fails (`make scan-sim`) | passes on r13 |
+| March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes on r13 |
+| Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes on r13 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | met |
+| Mutants | 85% of all, 70% of control | 28 of 30 and 15 of 20 in run r13 | met |
 
 ## Status
 
 The RTL, the testbench, the reference model and the Murphi models are
-complete, and the eleven runs in the bench's list pass. RTL freeze is declared
+complete, and the twelve runs in the bench's list pass. RTL freeze is declared
 at commit 293b28e; after it an RTL change needs a reason from a report, a
-review or a failing test. Since the freeze the RTL has changed once on main:
+review or a failing test. Since the freeze the RTL has changed as follows:
 
 | Commit | Change | Reason |
 |---|---|---|
-| 2c6108a | the class state's refill and debit tests compare the tokens with bounds made from registers, and the late turn decode picks between two ready results | the setup miss of run r10 in the class nodes' `node_ok` cone (-9.4 ps at sign-off); `make class-bounds` proves the new module equal to the old one |
+| 2c6108a | the class state's refill and debit tests compare the tokens with bounds made from registers | the setup miss of run r10 in the class nodes' `node_ok` cone; `make class-bounds` proves the module equal to its earlier form |
+| 99f7045 | the eligibility queue's push permission comes from a flop, and its output is a stage of three words, so `elig_ready` drives only the pop and the stage's muxes | the setup misses of trials t4 to t6 behind `elig_ready` (-24 ps), about 20 logic levels from a port with 330 ps of input delay |
+| 5b15ad3, 92b0188, e58b3a9 | the class state's bounds are registered, from the rate of the turn after next and with `init_start` at their last select | the misses of trial t6 at `full_bound` (-18 ps) and of trial tb at `debit_offset` (-63 ps after the clock tree), both behind the turn decode or the core reset's release; `make class-bounds` proves the module equal to the earlier forms |
+| d68823c, cd52bfd | the group engine matches limit and final writes with its queued rewrites a cycle ahead, sends the rewrite of the refresh entry in place of that refresh, and keeps the pending bit past a merge while a stale rewrite of the group is offered or held | the bench run `limit_race`: 2 of 512 writes lost and 4 groups loaded late on 6f9e619, then 2 of 128 lost on d68823c |
 
-The group limit race is confirmed by the bench run `limit_race`, which lost 2
-of 512 writes. A fix in the group engine (the merge's pending clear withheld and
-a staged rewrite dropped when a limit write of its group meets them) lost none
-of 512, but its layouts missed setup by 49 ps and, with the class bounds
-registered as well, by 24 ps, so it stays on the branch
-`trial/limit-race-fix` with its specification text. Synthesis runs at high
-effort, because at medium effort the class bounds change alone routed at -107
-ps (`tools/README.rst`). The design is more than twice the planned size,
-because the lanes' state is per tenant; LANES is two. The whole sign-off run r11 on commit 6f9e619 ended
-SIGNOFF PASS; its record is "Whole sign-off run on the class bounds change".
-Sign-off does not run `limit_race`, so the misses below stand beside that
-verdict.
+Synthesis runs at high effort, and the outline is frozen at that of run r11,
+so the power grid and its feed points stay put as the netlist grows. The VSS
+bumps share the VDD rows, offset by half a pitch in x, which brought the VSS
+drop at the north edge from 2.38% to 1.34% on the layout of run r11. Sign-off's
+power is taken over the workload's traffic window, which holds a whole
+rebalance. The design is more than twice the planned size, because the lanes'
+state is per tenant; LANES is two, and the specification's size section gives
+the corrected estimate. The record of the runs is "Closure of the group limit
+race" in `runs/`.
 
-Open items; the first two are also rows of `signoff/pending`:
+Open items and known weaknesses:
 
-- The group limit race above, on main.
-- Four of 512 groups written without dequeues did not load the new rates
-  within one refresh round in `limit_race`, with or without the fix; they
-  loaded once the other groups' traffic stopped. The cause is not traced. In
-  the group engine a due refresh takes the maintenance port ahead of a staged
-  rewrite, which may delay it; this is found by reading and not confirmed.
-- The run `limit_race` sweeps the dequeue over 2 to 89 cycles after the
-  write's send rather than a whole 128-cycle window, takes 35 to 37 s against
-  the bench's 40 s, checks no eligibility words while it runs, and infers a
-  lost write from a group still wrong after the traffic stops.
-- No proof covers the group engine's pending bit; an attempt gave no answer
-  within 25 minutes and is not part of the project.
-- Seven mutants survive within the bars: 6 and 90 in the MBIST block, and 23,
-  92, 98, 107 and 108 in the group engine. Their findings are in the run
-  record "Whole sign-off run with the narrowed shift constraints".
+- Seven mutants of run r11 survive within the bars. Mutant 6 is shown, by a
+  proof at the macros' pins, to change only the address while the macro is
+  idle; 90, 92, 98, 107 and 108 change nothing that a run can aim at from the
+  ports, and 23 is undecided. Their findings are in "Surviving mutants of
+  the last whole sign-off run".
+- The pending bit proof (`make pending-proof`) is bounded at 24 cycles from
+  reset, which reaches no final write; the checker of `make bench-checked`
+  runs outside sign-off, whose bench may not bind into the design.
+- The held-rewrite window of row G3 of the design review is closed by reading;
+  no run places a merge while a rewrite of the group is held in the slot
+  arbiter. The lanes may have a late load of the same kind as G2 during the
+  rebalance window, found by reading and not checked.
+- `limit_race` sweeps one phase of the ring clock against the core clock with
+  one seed, aims its dequeue at the merge path only, and judges the maximum
+  rate. The twelve runs take about 33 to 43 s together on this machine
+  depending on its load, against the 40 s that sign-off asks for.
 - The size target is missed, as in the table.
+- The sign-off rtl check rests some compare points on random cycles, and its
+  drc check runs the deck on sampled windows; both are notes of run r13 and not faults.
 
 ## Build and test
 
@@ -102,10 +103,13 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the reference model tests, the bench on the RTL through `signoff` (lock, design, bench, coverage, mutants), the class bounds proof, synthesis, the layout flow through detailed routing and the ECO stage, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the routed netlist with the RTL, the floorplan and scan check, the four-state reset simulation and the target check |
+| `make ci` | the test command: the reference model tests, the bench on the RTL through `signoff` (lock, design, bench, coverage, mutants), the bench with the pending bit checker, the class bounds proof, the pending bit proof, synthesis, the layout flow through detailed routing and the ECO stage, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the routed netlist with the RTL, the floorplan and scan check, the four-state reset simulation and the target check |
 | `make synth` | synthesis at `LANES=2` |
-| `make class-bounds` | the proof that the class state equals its form before the bounds change, and its self-test on a copy with one bound moved (in CI) |
-| `make known-fail` | the bench run `limit_race`, a listed miss kept outside the bench's list; it passes while the run fails as listed and fails on a crash or a missing summary |
+| `make class-bounds` | the proof that the class state equals its forms before the bounds changes, and its self-test on a copy with one bound moved (in CI) |
+| `make layout-pictures` | the placement by unit, the clock tree and the congestion map of the routed layout |
+| `make timing-summary` | the worst setup and hold paths and the ten worst endpoints of a whole sign-off run, for its record |
+| `make bench-checked` | the bench built as sign-off builds it, with the group engine's pending bit checker bound, and every run of its list (in CI) |
+| `make pending-proof` | the bounded proof of the group pending bit rule, 24 cycles from reset, and its self-test with the merge and staged race windows reopened (in CI) |
 | `make route`, `make gds` | the layout flow; each stage is redone only when the content of its inputs changes |
 | `make model` | the two Murphi models of the update rules (needs the Debian package rumur; not in CI) |
 | `make signoff` | everything from a clean checkout to GDS, then the whole `signoff` run and the project's own checks (equivalence, route check, floorplan and scan check, scan shift, March C- and four-state simulations, hand-off views, target check, static drop at the MBIST peak) |
