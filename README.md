@@ -14,6 +14,8 @@ the group limit race and the late group loads fixed and the bench run
 
 The picture is the routed layout after the ECO stage of run r13 (run record "Closure of the group limit race"), made by `make doc/layout.png`. The placement by unit, the clock tree and the congestion map after global route are in doc/floorplan.rst, section Pictures.
 
+The ports, registers and TAP of the block are given in [Landing-RRB interface](doc/interface.rst), and the hand-off views, clock figures, port budgets, resets, power and scan chains that the NIC top needs in [Landing-RRB integration notes](doc/integration.rst).
+
 ## Targets and results
 
 Layout figures come from run r13 (commit e172df6) at the slow corner (SS,
