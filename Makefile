@@ -116,3 +116,9 @@ SIGNOFF_TIMING ?= build/signoff/rrb/timing
 .PHONY: timing-summary
 timing-summary:
 	@$(PYTHON) scripts/timing_summary.py $(SIGNOFF_TIMING) --config signoff/rrb.toml $(if $(RUN),--run $(RUN))
+
+# checksums of the hand-off views for the release notes, from an existing make handoff
+.PHONY: handoff-sums
+handoff-sums:
+	@cd $(HANDOFF_DIR) && sha256sum rrb.gds rrb.v rrb_slow.spef rrb_fast.spef
+	@sha256sum views/*
