@@ -146,7 +146,12 @@ end of every row piece, in the channels too. This keeps every cell within the
 Pins
 ~~~~
 
-Horizontal edges carry their pins on M5 and vertical edges on M4.
+Horizontal edges carry their pins on M5 and vertical edges on M4. The table
+gives the regions that the floorplan allows, and the pin placer chooses the
+places within them and the order of the bits. In run r14 the 68 ring pins take
+only 54.86 to 67.73 um of the east edge, and no bus is in index order (the
+integration notes give the places, Landing-RRB integration notes, Pins and
+power).
 
 .. list-table:: Pin placement
    :header-rows: 1
@@ -159,7 +164,7 @@ Horizontal edges carry their pins on M5 and vertical edges on M4.
      - centred on the group pair, over 40% of the edge
    * - East
      - ``ring_*``
-     - from 8% of the edge's height up to 40% of it or the foot of the second
+     - within 8% of the edge's height and 40% of it or the foot of the second
        row, whichever is lower
    * - South
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``scan_en``
@@ -217,12 +222,13 @@ layers. Near the south edge of the fakeregfile row the grid generator leaves
 out 76 of the VSS via arrays between M5 and M6.
 
 The bumps are 16 um pads. Each rail has its bumps on a 50 um square pitch, and
-the VSS array is offset from the VDD array by 25 um in x and in y. The rows are
-counted down from the north edge, where the macro row and the densest logic
-draw most current, and the top row is VDD. The reference die carries 24 VDD
-and 20 VSS bumps. The feed points of a bump, which the sign-off takes as the
-sources of its rail, are the crossings of that rail's M8 and M9 straps under
-the pad, nine for most bumps.
+both rails share the rows, with VSS offset from VDD by half a pitch (25 um) in
+x. The rows are counted down from the north edge, where the macro row and the
+densest logic draw most current, so that edge has bumps of both rails. The die
+carries 24 VDD and 24 VSS bumps in four rows, with centres at y = 31.10 to
+181.10 um (``build/flow/bumps.csv`` of run r14). The feed points of a bump,
+which the sign-off takes as the sources of its rail, are the crossings of that
+rail's M8 and M9 straps under the pad.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -308,13 +314,16 @@ power, within the specification's 3%. The same analysis at the default activity
 of 0.1 on every net draws 0.427 W and reaches 3.77% on VDD, which shows that the
 margin depends on the idle core.
 
-The worst VSS drop lies along the north edge, where the fakeregfile row draws
-about 0.12 W and the nearest VSS bumps stand 25 um to the south of the top
-VDD row, below the macros. The current of that row runs south on the M9 and M7
-straps, which are already as wide as the layers allow. A trial that placed the
-VSS bumps in the VDD rows, offset by 25 um in x only, brought the VSS drop at
-an activity of 0.2 from 1.92% to 1.32% on the same placement. The bump array
-belongs to the package, so that change is left open.
+The worst VSS drop of the runs above lies along the north edge, where the
+fakeregfile row draws about 0.12 W. In these runs the VSS rows were offset by
+25 um in y as well, so the nearest VSS bumps stood 25 um to the south of the
+top VDD row, below the macros, and the current of that row ran south on the M9
+and M7 straps, which are already as wide as the layers allow. A trial that
+placed the VSS bumps in the VDD rows, offset in x only, brought the VSS drop at
+an activity of 0.2 from 1.92% to 1.32% on the same placement. On the layout of
+run r11 with the workload's traffic window the shared rows took the VSS drop
+from 2.38% to 1.34%, and the layout has used them since run r13 (run record
+"Closure of the group limit race").
 
 The grid takes routing resources from M5 to M7. In the routed run with this
 grid the global route ends with 473 gcell edges over the adjusted capacity by
@@ -386,7 +395,12 @@ The chains are handed on in ``scan_chains.json`` beside the layout. It lists,
 for each chain, its name, its ports, its length and whether ``scan_out``
 shows the ``scan_in`` stream inverted, and then its cells in shift order, each
 with its clock, whether it is a lockup latch, and whether it holds the
-``scan_in`` bit inverted.
+``scan_in`` bit inverted. The length counts the chain's flops and leaves out
+its lockup latch. The cells are named as in the routed netlist ``rrb.v`` of
+the hand-off set, with a backslash before each bracket where ``rrb.v`` writes
+an escaped identifier. The place stage writes the file, and the ECO stage
+keeps every name, so in run r14 each of its 39,049 cells is an instance of
+``rrb.v``.
 
 .. list-table:: Chains of the reference run
    :header-rows: 1

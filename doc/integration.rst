@@ -68,78 +68,93 @@ Clocks
 ------
 
 ``clk`` enters at the southwest corner and drives 38,921 clock pins in run r14
-(38,890 flops, 3 lockup latches and the 28 macros). The table gives the
-insertion delay from the ``clk`` pin to these clock pins on the routed and
-extracted layout with derates off, from ``build/flow/clock_modes.txt`` of run
-r14 (``make targets-check``). The columns for either edge take the earliest
-and latest arrival of the rising and the falling edge. They are the figures
-that the specification limits to 380 ps of insertion delay and 60 ps of skew.
+(38,890 flops, 3 lockup latches and the 28 macros). The flops take the rising
+edge. The falling edge matters to the lockup latches, which are open while
+``clk`` is low.
 
-.. list-table:: Insertion delay and skew of ``clk``, run r14
+The table gives the insertion delay from the ``clk`` pin to these clock pins on
+the routed and extracted layout of run r14, with derates off and the BUFx4
+driver of the constraints at the pin, from ``build/flow/clock_modes.txt`` and
+its logs (``make targets-check``). The four modes give the same figures, since
+they differ only in their periods and in the case analysis of ``scan_en`` and
+test mode. The figures equal those recorded for run r13.
+
+.. list-table:: Insertion delay and skew of ``clk``, every mode, run r14
    :header-rows: 1
 
-   * - Mode
-     - Corner
+   * - Corner
      - Rising edge (ps)
-     - Skew, rising edge (ps)
-     - Either edge (ps)
-     - Skew, either edge (ps)
-   * - func
-     - SS
+     - Falling edge (ps)
+     - Skew (ps)
+   * - SS
      - 304.6 to 357.6
-     - 52.9
-     - 304.6 to 374.2
+     - 319.8 to 374.2
      - 54.4
-   * - shift
-     - SS
-     - 304.6 to 357.6
-     - 52.9
-     - 304.6 to 374.2
-     - 54.4
-   * - capture
-     - SS
-     - 304.6 to 357.6
-     - 52.9
-     - 304.6 to 374.2
-     - 54.4
-   * - mbist
-     - SS
-     - 304.6 to 357.6
-     - 52.9
-     - 304.6 to 374.2
-     - 54.4
-   * - func
-     - FF
+   * - FF
      - 208.4 to 247.0
-     - 38.6
-     - 208.4 to 265.0
-     - 45.9
-   * - shift
-     - FF
-     - 208.4 to 247.0
-     - 38.6
-     - 208.4 to 265.0
-     - 45.9
-   * - capture
-     - FF
-     - 208.4 to 247.0
-     - 38.6
-     - 208.4 to 265.0
-     - 45.9
-   * - mbist
-     - FF
-     - 208.4 to 247.0
-     - 38.6
-     - 208.4 to 265.0
+     - 219.2 to 265.0
      - 45.9
 
-The records of run r13 give one range for each corner and none for each mode,
-304.6 to 374.2 ps with 54.4 ps of skew at SS and 208.4 to 265.0 ps with 45.9
-ps at FF, which are the either-edge figures above. Every mode has the same
-figures, since the modes differ only in their periods and in the case
-analysis of ``scan_en`` and test mode, which change no clock path's delay. The
-top balances its own registers on ``clk`` to these figures. The insertion
-delay of ``ring_clk`` and ``tck`` was not measured.
+Skew is the latest minus the earliest arrival of one edge, and
+``flow/clock_modes.tcl`` reports the larger of the two edges' skews. At SS the
+rising edge has 52.9 ps and the falling edge 54.4 ps, and at FF 38.6 ps and
+45.9 ps. The insertion delay is taken over both edges, from the earliest rising
+arrival to the latest falling one (304.6 to 374.2 ps at SS, 208.4 to 265.0 ps
+at FF). The width of that range (69.6 ps at SS) compares two different edges
+and is not a skew. ``make targets-check`` compares these two figures with the
+specification's 380 ps of insertion delay and 60 ps of skew.
+
+The port budgets count from the arrival of ``clk`` at a register near the mean
+rising-edge arrival (Port timing), so the top balances its registers that
+exchange data with the block to that arrival. The arrival itself was not
+measured in run r14. The nearest figure that the views give is the midpoint of
+the rising-edge clock tree path of the Liberty models, 322.2 ps at SS and
+223.7 ps at FF, and the top balances to it.
+
+.. list-table:: Clock tree paths in the Liberty models of run r14
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Rising edge, min to max (ps)
+     - Falling edge, min to max (ps)
+   * - ``clk``
+     - SS
+     - 296.5 to 348.0
+     - 311.3 to 364.2
+   * - ``clk``
+     - FF
+     - 204.6 to 242.7
+     - 215.1 to 260.4
+   * - ``ring_clk``
+     - SS
+     - 47.3 to 52.8
+     - 49.3 to 54.8
+   * - ``ring_clk``
+     - FF
+     - 31.8 to 35.8
+     - 31.9 to 36.2
+   * - ``tck``
+     - SS
+     - 59.6 to 63.9
+     - 63.7 to 68.1
+   * - ``tck``
+     - FF
+     - 40.1 to 43.8
+     - 40.5 to 44.5
+
+``tck`` has a second, inverted pair of arcs, for the two flops of ``tdo`` and
+``tdo_en`` that take its falling edge: 59.3 to 62.0 ps at SS and 38.7 to 40.4
+ps at FF from the falling edge at the pin. ``ring_clk`` and ``tck`` have no
+other measured insertion delay.
+
+The model's ``clk`` arcs lie 8 to 10 ps below the table at SS and 4 to 5 ps
+below it at FF. Neither is derated. The model is written without the input
+driver, so its arcs hold an ideal transition at the pin, and they are single
+values that do not change with the transition that the top delivers. The table
+has the BUFx4 driver. The top uses the model's arcs, since its timing run takes
+the block's clock path from them, and adds the effect of its own transition at
+the pin. The table is the figure against the specification's limits.
 
 .. list-table:: Clock periods
    :header-rows: 1
@@ -174,13 +189,46 @@ was not measured.
 Port timing
 -----------
 
-Port budgets count from the mean arrival of the port's clock at the block's
-registers, midway between its early and late arrival, at each corner. An input
-delay is the time after that edge at which the signal reaches the pin, and an
-output delay is the time that the top needs after the pin before its capturing
-edge. Each minimum delay is 0. Sign-off times every mode at SS, TT and FF with
-25 ps of setup and 8 ps of hold uncertainty on every clock, 5% early and late
-derates on cells and nets, and 10% on the macros.
+Every port budget counts from the edge of its clock at one register clock pin
+of the block, the reference pin. Sign-off's ``at_mean_arrival`` takes each
+register's arrival midway between its early and late arrival, averages it over
+the clock's edge-triggered registers (macros and clock gates left out) at every
+corner that the run loads, and picks the register whose rising-edge arrival is
+nearest that mean at the worst of those corners. An input delay is the time
+after the edge at the reference pin at which the signal reaches the port. An
+output delay is the time that the top needs after the port before its
+capturing edge, counted at the reference pin. Each minimum delay is 0.
+
+.. list-table:: Reference pins in the constraints of ``views/``, run r14
+   :header-rows: 1
+
+   * - Clock
+     - Modes
+     - Reference pin
+   * - ``clk``
+     - func, capture, mbist
+     - ``u_debit.g_pipe[2].u_pipe.h1_state[17]$_DFF_P_/CLK``
+   * - ``clk``
+     - shift
+     - ``u_debit.g_pipe[8].u_pipe.exponent_d4[1]$_DFF_P_/CLK``
+   * - ``ring_clk``
+     - every mode
+     - ``u_ring.rsp_word[2]$_SDFFE_PP0P_/CLK``
+   * - ``tck``
+     - every mode
+     - ``u_tap.state[3]$_DFF_PN0_/CLK``
+
+These pins were picked on the layout of run r14 with the SS and FF parasitics
+loaded together. A sign-off run picks its own with the corners that it loads,
+so it can name another register. The sign-off timing of ``capture`` at SS in
+run r14 named ``u_backlog.active[298]$_SDFFE_PP0P_/CLK`` for ``clk`` and
+``u_ring.rsp_kind[0]$_SDFFE_PP0P_/CLK`` for ``ring_clk``. No report of run r14
+gives the arrival at any reference pin, so it was not measured. For ``clk`` it
+lies within the rising-edge range of the table under Clocks.
+
+Sign-off times every mode at SS, TT and FF with 25 ps of setup and 8 ps of hold
+uncertainty on every clock, 5% early and late derates on cells and nets, and
+10% on the macros.
 
 .. list-table:: Port budgets, maximum delay outside the block
    :header-rows: 1
@@ -218,15 +266,20 @@ derates on cells and nets, and 10% on the macros.
      - 10 ns
      - 10 ns
    * - ``tdo``, ``tdo_en``
-     - ``tck``, falling
+     - ``tck``, falling (capturing edge)
      - out
      - 10 ns
      - 10 ns
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_in``
      - ``clk`` and ``ring_clk``, rising
      - in
      - 416.5 ps from ``clk``, 2 ns from ``ring_clk``
      - 5 ns from each
+   * - ``scan_en``
+     - none in sign-off
+     - in
+     - held at 0
+     - held at 1
    * - ``scan_out``
      - ``clk`` and ``ring_clk``, rising
      - out
@@ -248,17 +301,87 @@ derates on cells and nets, and 10% on the macros.
      - any path at most 20 ns, no hold check
      - held high
 
-``tdo`` and ``tdo_en`` change at the falling edge of ``tck`` and are sampled by
-the tester at the next rising edge, so their budget counts from the falling
-edge. A chain's head and tail flop belong to one clock, so a path from a scan
-port to a flop of the other clock keeps only a bound of one ``ring_clk``
-period and no hold check.
+``tdo`` and ``tdo_en`` are launched by flops on the falling edge of ``tck``.
+Their output delay is set against the falling edge (``-clock_fall``), so the
+capturing edge in the constraints is the next falling edge, a whole period
+after the launch. The block must then drive the pins within 10 ns of the
+launching edge, that is by the rising edge between, and the top has the
+following 10 ns. A tester or another TAP that samples ``tdo`` at that rising
+edge, as IEEE 1149.1 has it, is left the half period less the block's own
+delay, which the slow model gives as 242 to 320 ps from the falling edge at the
+pin into 1.4 to 23 fF.
+
+``scan_en`` is held by case analysis in every mode, so sign-off never times a
+change of it, and the constraints' delays for it take no effect. The layout
+flow leaves it free while it repairs (``FREE_TEST_INPUTS``) and then uses the
+delays of the ``scan_in`` row, which is not a sign-off result. A chain's head
+and tail flop belong to one clock, so a path from a scan port to a flop of the
+other clock keeps only a bound of one ``ring_clk`` period and no hold check.
 
 Every input, the clock ports included, is driven by a BUFx4_ASAP7_75t_R, and
-every output drives 10 fF. ``scan_en`` is held at 1 in ``shift`` and at 0 in
-the other modes, and test mode is held at 1 in ``shift`` and ``capture`` and at
-0 in ``func`` and ``mbist``. Run r13 met these budgets in every mode and
-corner, with 96 of 96 slack items passed.
+every output drives 10 fF. Test mode is held at 1 in ``shift`` and ``capture``
+and at 0 in ``func`` and ``mbist``. Run r13 met these budgets in every mode
+and corner, with 96 of 96 slack items passed.
+
+Liberty models
+--------------
+
+The models of run r14 describe the ``func`` mode. Their other properties that
+the top needs are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Value
+   * - Conditions of ``rrb_slow.lib``
+     - 0.63 V, 100 C
+   * - Conditions of ``rrb_fast.lib``
+     - 0.77 V, 0 C, the FF corner of the cell libraries
+   * - Typical model
+     - none. Sign-off times the block at TT too, but the hand-off set has no
+       typical model or parasitics.
+   * - Cell area
+     - 39,586.352 um2 in ``views/``, the model writer's area and not the
+       outline. The outline is that of the LEF, 293.706 by 197.100 um
+       (57,889.5 um2).
+   * - Early clock to output times
+     - in the models that ``make handoff`` wrote, a second arc of each output
+       marked ``sdf_cond : "1'b1"`` (the file's comment says so). A reader
+       that ignores ``sdf_cond`` must take the smaller arc for hold. The
+       copies in ``views/`` have one arc for each output edge and no
+       ``sdf_cond``.
+
+The other inputs show 0.5 to 15.0 fF. Six show 15.4 to 18.5 fF, because the first
+cell behind the pin is a buffer of the timing repair that stands far inside
+the block, so the pin carries its wire (``build/flow/6_eco.def`` of run r14):
+
+.. list-table:: Largest input capacitance, slow model of run r14
+   :header-rows: 1
+
+   * - Port
+     - Capacitance (fF)
+     - First cell and its distance from the pin
+   * - ``bklg_tenant[8]``
+     - 18.5
+     - BUFx2, 93 um
+   * - ``scan_in[19]``
+     - 17.9
+     - BUFx3, 105 um
+   * - ``bklg_tenant[9]``
+     - 16.9
+     - BUFx3, 93 um
+   * - ``scan_in[29]``
+     - 16.4
+     - HB2xp67 hold buffer, 115 um
+   * - ``bklg_valid``
+     - 15.5
+     - BUFx2, 76 um
+   * - ``scan_in[25]``
+     - 15.4
+     - BUFx3, 102 um
+
+The distances are Manhattan, from the pin to the buffer's origin.
 
 Reset and initialization
 ------------------------
@@ -278,11 +401,11 @@ the tester drives those resets directly. The TAP's reset is never bypassed.
      - Effect
    * - ``rst_n``
      - at least four ``clk`` cycles low with ``clk`` running
-     - ``deq_ready`` and ``elig_valid`` fall at an edge of ``clk`` once the
-       synchronizer asserts (the third rising edge after ``rst_n`` falls in
-       the RTL simulation below), and the core is reset from the next edge.
-       Every core register and memory entry returns to its initial value, the
-       configuration registers included. Ring and TAP keep running.
+     - ``deq_ready`` and ``elig_valid`` fall at the third rising edge of
+       ``clk`` after ``rst_n`` falls, and the core is reset from the fourth.
+       Before that third edge after power-on the two outputs are unknown.
+       Every core register and memory entry returns to its initial value,
+       the configuration registers included. Ring and TAP keep running.
    * - ``ring_rst_n``
      - none specified, but ``ring_clk`` must run for the release
      - the station drops any request it holds, and ``ring_out_valid`` is low,
@@ -291,22 +414,67 @@ the tester drives those resets directly. The TAP's reset is never bypassed.
    * - ``trst_n``
      - none specified, but ``tck`` must run for the release
      - the TAP goes to Test-Logic-Reset and its registers to their reset
-       values (Landing-RRB interface, TAP). Clearing start after a March C-
-       run starts the core initialization.
+       values, with test mode and MBIST start clear and ``tdo`` and
+       ``tdo_en`` low (Landing-RRB interface, TAP).
 
-After the core reset is released, the initialization writes every entry of
-the 28 macros and then reports every node. In an RTL simulation of commit
-87d1a52 with ``elig_ready`` high, which is not a recorded run, ``deq_ready``
-rose at the 135th rising edge of ``clk`` after ``rst_n`` rose, with ``rst_n``
-changed half a cycle before an edge. The first initialization word was offered
-at the 139th edge and the last of the 1,168 at the 1,306th, one a cycle, each
-as the interface description gives it (Landing-RRB interface, Eligibility).
-Clearing start after a March C- run starts the same initialization.
+``trst_n`` must be low at power-on. Test mode and MBIST start come up
+unknown, and while test mode is set the core and ring resets bypass their
+synchronizers, and a set start runs March C- and stops the core. In mission
+mode the top can hold ``trst_n`` low, which keeps the TAP in Test-Logic-Reset
+with test mode and start clear and needs no ``tck``. A top that keeps the TAP
+reachable instead must not leave SCAN_MODE or MBIST_CTRL set.
 
-The block takes dequeues and backlog events from the rise of ``deq_ready``,
-while the initialization words still leave. Before that, backlog events are
-dropped and every ring access gets an error response. The partners then do
-the following:
+The TAP has no boundary-scan register, so the chip's boundary scan must come
+from the top. The TAP can stand in a serial chain of the top's TAPs, sharing
+``tck``, ``tms`` and ``trst_n``, with ``tdi`` fed from the previous device's
+``tdo`` and its own ``tdo`` feeding the next. It selects IDCODE after a reset
+and BYPASS for every unused code, and ``tdo_en`` marks the cycles in which
+``tdo`` is valid, for a top that drives a shared output. Its instruction
+register is 4 bits long (Landing-RRB interface, TAP). A chain at the top was
+not simulated.
+
+The edges below are counted from the RTL of commit 87d1a52 by reading it, with
+``rst_n`` rising between two edges of ``clk`` and test mode clear. No recorded
+run counted them.
+
+.. list-table:: Release of the core reset
+   :header-rows: 1
+
+   * - Rising edge of ``clk`` after ``rst_n`` rises
+     - Event
+   * - 3
+     - the core leaves reset, and the initialization starts
+   * - 4 to 131
+     - one entry of every macro is written in each cycle
+   * - 133
+     - the last memory owner reports its initialization done
+   * - 134
+     - STATUS bit 0 sets, and ring accesses are served from here on
+   * - 135
+     - ``deq_ready`` rises, and backlog events are taken from this edge
+   * - 136
+     - the first edge at which a dequeue can be taken
+
+An event offered at edge 135 is not taken, since ``deq_ready`` was still low
+before that edge. The eligibility queue starts the 1,168 initialization words
+(Landing-RRB interface, Eligibility) a few edges after ``deq_ready`` rises and
+sends one at each edge with ``elig_ready`` high, so the last leaves no earlier
+than 1,168 edges after the first. Their order is not specified, and words of
+dequeues taken meanwhile can come among them. Clearing MBIST start after a
+March C- run starts the same initialization, once the fall of start has
+crossed into ``clk``.
+
+The block puts nothing on the ring when the core is reset or March C- runs.
+The ring master learns of it from the error responses that every access gets
+until STATUS bit 0 is set again. A STATUS read is itself answered with an error
+until then, so a read that succeeds always shows bit 0 set. After a core reset
+the configuration registers are back at their reset values, which a read of
+one that the master had changed shows. After March C- they keep their values and only the
+limits are zero, so the run is seen only through the errors during it and from
+whoever drives the TAP.
+
+Backlog events before edge 135 are dropped. The partners then do the
+following:
 
 * The scheduler takes the 1,168 words as the state of every node.
 * The queue manager sends, after a core reset, a backlog event for every
@@ -321,10 +489,42 @@ Pins and power
 --------------
 
 The pins stand on the edges that face their partners (Floorplan and power,
-Pins). Signal pins are on M5 on the north and south edges and on M4 on the east
-and west edges, and the block routes signals and clocks on M2 to M7 only. The
-LEF of run r14 obstructs M1 to M9 over the whole block, and VDD and VSS are
-pins on the block's M9 straps, 2.0 um wide at a pitch of 6.0 um for each rail.
+Pins). Their places in the LEF of run r14 are these:
+
+.. list-table:: Pins, LEF of run r14
+   :header-rows: 1
+
+   * - Edge and layer
+     - Ports
+     - Place
+   * - North, M5
+     - ``deq_*``, ``bklg_*``, ``elig_*``
+     - x from 88.08 to 205.39 um
+   * - East, M4
+     - ``ring_*``, ``ring_clk`` and ``ring_rst_n`` included
+     - y from 54.86 to 67.73 um
+   * - South, M5
+     - ``clk``, ``rst_n``
+     - x 2.98 and 6.00 um
+   * - South, M5
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``, ``scan_en``
+     - x from 133.78 to 139.73 um, and ``scan_en`` at 158.54 um
+   * - South, M5
+     - ``scan_in[i]``, ``scan_out[i]``
+     - in pairs in order of ``i``, from 14.16 um (``scan_in[0]``) to
+       288.53 um (``scan_out[31]``)
+
+The bits of a bus are not in index order along an edge. On the east edge, for
+example, ``ring_out_data`` runs 9 down to 3, then 31, 30, 2, 29 and so on
+upward from the south, so the top takes each pin's place from the LEF. Every
+signal pin, ``clk``, ``ring_clk`` and ``tck`` included, is ``USE SIGNAL``, and
+a top tool that finds clock pins by their use must be told which they are.
+
+The block routes signals and clocks on M2 to M7 only. The LEF obstructs M1 to
+M9 and the six threshold-voltage layers over the whole block, from 0, 0 to
+293.706, 197.100 um, so the top routes nothing across it. VDD and VSS are pins
+on the block's M9 straps, 2.0 um wide at a pitch of 6.0 um for each rail (49
+VDD and 50 VSS straps).
 
 The supply comes from 16 um bumps straight above the block, each rail on a
 50 um square pitch, VSS in the VDD rows and offset by half a pitch in x. The
@@ -348,13 +548,14 @@ sign-off configuration takes its feed points from the M9 straps under them.
      - 31.10 + 50j, j = 0 to 3
 
 The specification limits the static drop to 3% of the supply at 1.25 times the
-peak power. Static drop is proportional to current, so sign-off holds the
-block to 2.4% (3% divided by 1.25) at its measured power, at the typical
-corner (0.70 V), on the block's grid from the feed points down. The drop in
-the bumps, the package and the top's own supply is outside this figure and
-adds to it. The peak is taken as the bench's workload, which dequeues at full
-rate with a whole rebalance in flight, averaged over its traffic window of
-13,288 cycles.
+peak power. The block's share is 2.4% at the peak power itself. Static drop is
+proportional to current, so 2.4% at the peak is 3% at 1.25 times it, and the
+share is the whole of the limit. By that allocation nothing is left for the
+bumps, the package and the top's own supply. The measured drop leaves room for
+them, which the table gives. Sign-off measures the drop at the typical corner
+(0.70 V) on the block's grid from the feed points down, and takes the peak as
+the bench's workload, which dequeues at full rate with a whole rebalance in
+flight, averaged over its traffic window of 13,288 cycles.
 
 .. list-table:: Power and static drop
    :header-rows: 1
@@ -364,30 +565,33 @@ rate with a whole rebalance in flight, averaged over its traffic window of
      - Current a rail
      - Drop on VDD
      - Drop on VSS
+     - Left for the top, VDD and VSS
      - Run
    * - Functional workload, ``func`` mode, typical corner
      - 333.5 mW
      - 476 mA
      - 1.37% (9.6 mV)
      - 1.49% (10.5 mV)
+     -
      - r13 sign-off
    * - The same, scaled to 1.25 times the power
      - 416.9 mW
      - 596 mA
      - 1.71%
      - 1.86%
+     - 1.29% and 1.14%
      - r13, scaled
    * - March C- on all 28 macros at 1.2 GHz, at 1.25 times its power
      - 1.25 times 171 mW
      - 305 mA
      - 1.59%
      - 1.68%
+     - 1.41% and 1.32%
      - r13, ``make ir-check``
 
 The currents are the power divided by 0.70 V, and the scaled row uses the
-proportion of static drop to current. The block's measured drop takes 57% (VDD)
-and 62% (VSS) of its 2.4% share. The power in ``shift`` and ``capture`` was not
-measured.
+proportion of static drop to current. The power in ``shift`` and ``capture``
+was not measured.
 
 Scan test
 ---------
@@ -395,18 +599,24 @@ Scan test
 Test mode is the SCAN_MODE register of the TAP (Landing-RRB interface, TAP).
 The tester takes the TAP out of reset, loads SCAN_MODE and shifts a 1 through
 Update-DR. It then keeps ``trst_n`` high and the TAP out of Test-Logic-Reset,
-since either clears test mode. In test mode the core and
+since either clears test mode. The scan shift simulation leaves the TAP in
+Run-Test/Idle with ``tms`` low and ``tck`` running. In test mode the core and
 ring reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act
 directly. The tester holds every reset high while shifting.
 
-The tester shifts with ``scan_en`` high and ``clk`` and ``ring_clk`` in phase at
-100 MHz, and captures with ``scan_en`` low, ``clk`` at 1.2 GHz and ``ring_clk``
-at 250 MHz. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, with a
+The tester shifts with ``scan_en`` high and ``clk`` and ``ring_clk`` in phase
+at 100 MHz. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, with a
 BUFx2 at each port. Within a chain the ``clk`` flops come first, and a DLLx1
 lockup latch on the clock of the last ``clk`` flop joins them to the
 ``ring_clk`` flops. The SDFH scan flops have only an inverted output, so each
 stage inverts, and ``scan_chains.json`` says for each chain and flop whether
 the bit is inverted.
+
+The lockup latch adds no shift cycle, so loading every chain takes as many
+shift cycles as the longest chain has flops, 1,221, and the scan shift
+simulation uses that count. The chain file, whose ``length`` leaves the latch
+out and whose names are those of ``rrb.v``, is described in the floorplan
+(Floorplan and power, Scan chains).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -439,12 +649,61 @@ the bit is inverted.
      - all 32 chains, 39,046 flops read back
      - r13 (``make scan-sim``)
 
-The flops left out are the TAP's 52 flops on ``tck`` and the two flops of the
-ring reset synchronizer. The TAP holds test mode, which must stay set through
-shift and capture, and its flops reset asynchronously so that test mode is
-clear before ``tck`` runs. The library has no scan twin of a flop with an
-asynchronous reset, so the ring reset synchronizer stays off the chains as
-well. No chain ends on the first stage of a synchronizer.
+.. list-table:: Flops not on the chains, run r14
+   :header-rows: 1
+
+   * - Flops
+     - Count
+     - Clock
+     - Reason
+   * - ``u_tap``, with asynchronous reset
+     - 48
+     - ``tck`` (``tdo`` and ``tdo_en`` on its falling edge)
+     - the TAP holds test mode through shift and capture, and the library
+       has no scan flop with an asynchronous reset
+   * - ``u_tap.u_done_sync``
+     - 2
+     - ``tck``
+     - only ``clk`` and ``ring_clk`` flops are scanned
+   * - ``u_tap_reset``
+     - 2
+     - ``tck``
+     - asynchronous reset, and on ``tck``
+   * - ``u_ring_reset``
+     - 2
+     - ``ring_clk``
+     - asynchronous reset. In test mode its output is bypassed.
+
+No chain ends on the first stage of a synchronizer.
+
+The capture constraints give ``clk`` 833 ps and ``ring_clk`` 4 ns,
+asynchronous to each other, with ``scan_en`` at 0 and test mode at 1, and the
+resets held by the tester. The rest of the capture protocol is not specified:
+the number of capture pulses, whether ``clk`` and ``ring_clk`` pulse in the
+same capture, and the time from a change of ``scan_en`` to the first pulse,
+which sign-off does not time (Port timing). No capture was simulated. The
+constraints and the RTL give the following for a test program:
+
+* Paths between ``clk`` and ``ring_clk`` flops have a bound of 833 ps and no
+  hold check in ``capture``. If both clocks pulse in one capture, the flops
+  that take data from the other clock must be masked: the first stages of the
+  request synchronizer in ``u_cfg`` and of the acknowledge and ``core_up``
+  synchronizer in ``u_ring``, and the held-word registers behind them
+  (``u_cfg`` address, write data and direction, ``u_ring.rsp_word`` and
+  ``u_ring.rsp_kind``).
+* The first stage of the MBIST start synchronizer in ``u_mbist`` samples
+  ``u_tap.mbist_start`` on ``clk``. It holds 0 as long as the TAP is not
+  moved, so ``tck`` stays stopped or runs with ``tms`` low during capture.
+* The flops off the chains are neither loaded nor observed. The TAP keeps the
+  state that the tester left (Run-Test/Idle, SCAN_MODE, test mode 1, start 0),
+  and ``u_ring_reset`` is bypassed.
+
+The Liberty models describe ``func`` only. The top times ``shift``,
+``capture`` and ``mbist`` on the netlist ``rrb.v`` with ``rrb_slow.spef`` or
+``rrb_fast.spef`` and the mode's constraints from ``views/``, which stand
+alone. The GDS, the netlist and the SPEF are outputs of ``make handoff`` and
+are not committed. ``make handoff-sums`` prints their sha256, with those of
+the committed views, for the release notes.
 
 Open and estimated
 ------------------
@@ -453,8 +712,8 @@ Open and estimated
   timing view only. Sign-off uses it at every corner with 10% derates, so every
   path through a macro, in the block and in its timing models, is an estimate.
 * ``common.tcl`` takes the mean clock arrival from the sign-off command's own
-  procedure (``at_mean_arrival``), so the mode constraints are read only where
-  that command is installed.
+  procedure (``at_mean_arrival``), so the mode constraints in ``constraints/``
+  are read only where that command is installed.
 * The sign-off drc check runs the deck on sampled windows of the die, not on
   all of it. Run r11 checked 120 of 600 windows, and the count of run r13 is
   not in its record. The router's own check found no violation. The kit has

@@ -262,51 +262,58 @@ The ring carries 32-bit words, one per ``ring_clk`` cycle with
      - 1
      - the station holds another request, so send again later
 
-The station takes request words whose station field equals its ``STATION``
-parameter (default 8'h52) and removes them from the ring, which leaves their
-slots idle. A response carries the station field and the address of its
-request and is placed in the first idle slots that follow, a two-word response
-in two consecutive idle slots. The station holds one request at a time, from
-the moment it is taken until its response leaves. A request that arrives while
-another is held gets a retry response in its own slot and is not carried out.
-A request that arrives while the core is in reset gets an error response in
-its own slot. Words of other kinds, and requests for other stations, are forwarded
-unchanged.
+The station id of the hard block is 0x52. It is the default of the RTL's
+``STATION`` parameter, which ``rrb`` does not override, so it is fixed in the
+netlist and the layout. The station takes request words with this station
+field and removes them from the ring, the data word of a write included, which
+leaves their slots idle. A response carries the station field and the address
+of its request and is placed in the first idle slot that follows, and a read
+response in the first two consecutive idle slots. Beyond the slots of the
+requests that it removes, the station makes no idle slots, so keeping enough of
+them on the ring is the ring master's duty. A read request frees one slot and
+its response needs two in a row. A response waits in the station until its
+slots come, and meanwhile every other request gets a retry.
+
+The station holds one request at a time, from the moment it is taken until its
+response leaves. A request that arrives while another is held gets a retry
+response in its own slot, and one that arrives while the core is in reset gets
+an error response in its own slot. Either is removed, a write with its data
+word, and has no effect, so the master sends it again, header and data. A
+write answered with an error for any other reason (unknown address, read-only
+address, initialization, March C-) has no effect either. Words of other kinds,
+and requests for other stations, are forwarded unchanged.
 
 A request crosses into ``clk`` and its response back into ``ring_clk`` through
-two-flop synchronizers. The table gives the delay from the ``ring_clk`` edge
-that takes the header to the edge that drives the response header, with the
-ring otherwise idle, no dequeues and no rebalance running, ``clk`` at 1.2 GHz
-and ``ring_clk`` at 250 MHz. It was measured in an RTL simulation of commit
-87d1a52, which is not a recorded run, and can differ by a cycle with the phase
-of the two clocks.
+two-flop synchronizers. The table counts the ``ring_clk`` edges from the one
+that takes the header to the one that registers the response header, on an
+idle ring with ``clk`` at 1.2 GHz and ``ring_clk`` at 250 MHz. The counts come
+from reading the RTL of commit 87d1a52, and no recorded run measured them. A
+read raises the request at edge 2 and a write, which first takes its data
+word, at edge 3. The core side then needs six edges of ``clk`` (two to
+synchronize, then decode, dispatch and respond), which end within the next
+``ring_clk`` period, and the acknowledge takes two more ``ring_clk`` edges to
+synchronize.
 
-.. list-table:: Access time, idle ring
+.. list-table:: Access time, idle ring, from reading the RTL
    :header-rows: 1
 
    * - Access
      - Response
      - ``ring_clk`` edges
-   * - Register read or write
-     - read response, write acknowledge
-     - 8
-   * - Limits write
-     - write acknowledge
-     - 8
-   * - Limits read, tenant or group bucket read
-     - read response
-     - 9
-   * - Class bucket read
-     - read response
-     - 8
-   * - Unknown address or write to a read-only one
-     - error response
-     - 7 to 8
-   * - Any request during the initialization
-     - error response
+   * - Register read, or a read with an unknown address or during the
+       initialization
+     - read response or error response
      - 7
-   * - Any request while the core is in reset
-     - error response, in the request's own slot
+   * - Register write, or a write with an unknown or read-only address or
+       during the initialization
+     - write acknowledge or error response
+     - 8
+   * - Limits or bucket access
+     - read response or write acknowledge
+     - 7 or 8 and the ``clk`` cycles of the lane, the group engine or the
+       memory port, which were not counted
+   * - Any request while the core is in reset or another request is held
+     - error or retry response, in the request's own slot
      - 1
 
 A limits access waits in the station while a rebalance is in progress, which
@@ -346,7 +353,9 @@ write uses bits 20:0 of its data word.
      - R
      -
      - bit 0 initialization done, bit 1 rebalance in progress, bits 11:8
-       the number of lanes
+       the number of lanes. Every access gets an error response while bit 0
+       is clear, so a read that succeeds shows it set (Landing-RRB
+       integration notes, Reset and initialization).
    * - 0x00003
      - TREE_ERRORS
      - RW
@@ -383,8 +392,9 @@ write uses bits 20:0 of its data word.
      - TENANT_LIMITS
      - see content
      - 0
-     - f = 0 configured minimum (RW), 1 configured maximum (RW), 2 EWMA (R),
-       3 last captured count (R), in bits 14:0, rates in estimator units
+     - f = 0 configured minimum (RW), 1 configured maximum (RW) and 2 EWMA
+       (R) in bits 14:0, rates in estimator units, and 3 last captured count
+       (R) in bits 16:0
    * - 0x11000 + 4g + f
      - GROUP_LIMITS
      - see content
@@ -399,9 +409,10 @@ write uses bits 20:0 of its data word.
      - TENANT_BUCKET
      - R
      -
-     - f = 0 minimum tokens, 1 maximum tokens (sign-extended), 2 minimum rate,
-       3 maximum rate, 4 timestamp, 5 byte count, 6 ``{max_ok, min_ok}``,
-       and f = 7 is unknown
+     - f = 0 minimum tokens and 1 maximum tokens, each 26 bits
+       sign-extended to 32, then 2 minimum rate, 3 maximum rate, 4 timestamp,
+       5 byte count and 6 ``{max_ok, min_ok}``, zero-extended, and f = 7 is
+       unknown
    * - 0x22000 + 8g + f
      - GROUP_BUCKET
      - R

@@ -607,7 +607,9 @@ again, because March C- leaves the macros holding its last pattern.
 Test
 ----
 
-All flops but the TAP's are on 32 scan chains of equal length (within 1%),
+All flops on ``clk`` and ``ring_clk`` are on 32 scan chains of equal length
+(within 1%), except the two of the ring reset synchronizer, which have an
+asynchronous reset. The flops on ``tck`` are not scanned. The chains are
 stitched by placement with no hop over 30 um. A chain that crosses from ``clk``
 to ``ring_clk`` flops gets a lockup latch (DLLx1) at the crossing, and no chain
 ends on the first stage of a synchronizer. Clock gates are ICG cells whose SE
