@@ -6,6 +6,9 @@ EQUIV := eqcheck
 # options of the layout tool beyond OpenROAD's, sourced by the stages that use them
 PNR_HOOKS := tools/pnr_hooks.tcl
 
+# the first line of each file the layout tool writes, with its name and build
+PNR_BANNER := generated-by: laypnr
+
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
