@@ -6,6 +6,16 @@ slow and fast corners, the scan-inserted netlist with its chain definitions,
 SPEF, the SDC of each mode, and the TAP and MBIST register description in the
 interface description (Landing-RRB interface, TAP).
 
+The small views are kept in ``views/``: the abstract LEF, Liberty at the slow
+and fast corners, the SDC of each mode with ``common.tcl``, which they source,
+and ``scan_chains.json``. They are written by ``make views`` from the routed
+layout and copied there by ``make views-commit``, and sign-off compares them
+with the next build. The GDS, the netlist and the SPEF are built by ``make
+handoff`` and are not committed. Each timing view is written in a session of
+its own, from the constraints without ``set_driving_cell``. Note that the SDC
+files source the sign-off helper ``/opt/signoff/sdc.tcl`` for the port budgets
+(``at_mean_arrival``), which a top must provide.
+
 Clocks
 ------
 

@@ -95,3 +95,35 @@ $(FLOW_OUT)/ir_mbist.log: $$(FINAL_ODB) $(IR_INPUTS) $(IR_ACTIVITY)
 ir-check: $(FLOW_OUT)/ir_mbist.log
 	@$(PYTHON) scripts/check_ir.py --self-test
 	@$(PYTHON) scripts/check_ir.py $(FLOW_OUT)/ir_mbist.log
+
+# committed views: LEF, timing views, mode constraints and scan chains, each marked as generated
+VIEWS_DIR ?= build/views
+VIEW_NAMES := rrb.lef $(foreach corner,$(HANDOFF_CORNERS),rrb_$(corner).lib) $(addsuffix .sdc,$(HANDOFF_MODES)) \
+    common.tcl scan_chains.json
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
+WRITE_VIEW = $(PYTHON) scripts/write_views.py
+
+$(VIEWS_DIR)/rrb.lef: $(HANDOFF_DIR)/rrb.lef scripts/write_views.py
+	@$(WRITE_VIEW) $< $@ --generator flow/handoff.tcl --banner '$(PNR_BANNER)'
+
+$(VIEWS_DIR)/rrb_%.lib: $(HANDOFF_DIR)/rrb_%.lib scripts/write_views.py
+	@$(WRITE_VIEW) $< $@ --generator flow/handoff.tcl --banner '$(PNR_BANNER)'
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc scripts/write_views.py
+	@$(WRITE_VIEW) $< $@
+
+$(VIEWS_DIR)/common.tcl: constraints/common.tcl scripts/write_views.py
+	@$(WRITE_VIEW) $< $@
+
+$(VIEWS_DIR)/scan_chains.json: $$(FLOW_OUT)/scan_chains.json scripts/write_views.py
+	@$(WRITE_VIEW) $< $@ --generator "flow/scan.tcl at placement"
+
+.PHONY: views views-commit
+
+views: $(VIEW_FILES)
+	@cd $(VIEWS_DIR) && ls -l $(VIEW_NAMES)
+
+views-commit: views
+	@mkdir -p views
+	@cp $(VIEW_FILES) views/
+	@git status --short views

@@ -35,6 +35,27 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# hand-off views, copied from build/views by make views-commit
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/common.tcl"
+built = "build/views/common.tcl"
+
+[[rebuilt]]
+committed = "views/scan_chains.json"
+built = "build/views/scan_chains.json"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -113,6 +113,8 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 | `make route`, `make gds` | the layout flow; each stage is redone only when the content of its inputs changes |
 | `make model` | the two Murphi models of the update rules (needs the Debian package rumur; not in CI) |
 | `make signoff` | everything from a clean checkout to GDS, then the whole `signoff` run and the project's own checks (equivalence, route check, floorplan and scan check, scan shift, March C- and four-state simulations, hand-off views, target check, static drop at the MBIST peak) |
+| `make views` | the hand-off views in `build/views`: the abstract LEF, the timing views at the slow and fast corners (each written in a session of its own, from the constraints without the input driver), the constraints of the four modes and the scan chains |
+| `make views-commit` | copies `build/views` to `views/`, which is committed and which sign-off compares with the next build |
 | `make ir-check` | the static drop with March C- on all 28 macros, from the activity of the final netlist |
 | `python3 -m pytest model` | the reference model's tests |
 
@@ -132,5 +134,6 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 | `scripts/` | the project's own checks of the layout |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `doc/` | specification, interface, floorplan, integration notes, design review, model check |
+| `views/` | the hand-off views of the last layout, written by `make views` |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/cases/` | inputs that the project writes itself |
