@@ -96,7 +96,7 @@ ci-fourstate-sim: $(LAST_NETLIST)
 ci-targets-check: targets-check
 
 # the whole run and the project's own checks all run before the verdict
-PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim fourstate-sim handoff targets-check ir-check
+PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim fourstate-sim handoff views-check targets-check ir-check
 
 signoff: $(FINAL_GDS) $(LAST_NETLIST)
 	@status=0; \

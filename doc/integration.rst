@@ -16,6 +16,65 @@ its own, from the constraints without ``set_driving_cell``. Note that the SDC
 files source the sign-off helper ``/opt/signoff/sdc.tcl`` for the port budgets
 (``at_mean_arrival``), which a top must provide.
 
+Timing views
+------------
+
+A timing view holds setup and hold arcs at the ports with the on-chip derate of
+the block constraints (0.95 early, 1.05 late) already in them. Its clock to
+output arcs and its clock insertion (``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk`` and ``ring_clk``) are not derated, so a top
+applies its own derate to them, as it does to its cells. The early clock to
+output times stand in separate arcs with an ``sdf_cond``, and a top that reads
+both arcs takes the early one for hold.
+
+``make views-check`` times a wrapper whose only cell is the block, read from
+its view, and the flat routed netlist with the corner's SPEF, with the same
+clocks, global derates and output load, no input driver, port delays and
+uncertainty of zero, and the three clocks asynchronous. It compares the worst
+setup and hold figures of the north and ring inputs, the latest and earliest
+clock to output times of the north and ring outputs, and the insertion of both
+clocks, within 2 ps or 1%, whichever is larger. ``rst_n`` and ``ring_rst_n``
+are left out, since their paths carry a maximum delay that ignores clock
+latency and no hold check.
+
+On the reference build of 87d1a52, every output and ring port and both clocks'
+insertion agreed within 0.8 ps at both corners. Eight north inputs did not at
+the slow corner and one at the fast corner, all with the view tighter than
+flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - View (ps)
+     - Flat (ps)
+   * - ``deq_length[5]``, slow
+     - setup / hold
+     - -19.9 / 192.1
+     - -33.1 / 170.4
+   * - ``deq_valid``, slow
+     - setup
+     - 118.2
+     - 112.2
+   * - ``deq_tenant[3,4,6,8,9]``, ``elig_ready``, slow
+     - hold
+     - 2.0 to 3.0 over flat
+     -
+   * - ``deq_length[5]``, fast
+     - hold
+     - 158.7
+     - 147.0
+
+The view is written by the layout tool's own timer and the flat figures come
+from OpenSTA, and the two differ where a port's input buffer drives a long
+wire. ``deq_length[5]`` enters through a BUFx2 that drives 22.9 fF with a
+138 ps slew, and on the same SPEF the AO32x1 after it takes 65.8 ps in the
+layout tool and 88.1 ps in OpenSTA. The check therefore fails on the views of
+this layout. Since the views are the tighter side at these ports, a top that
+meets them meets flat timing there, at the cost of up to 22 ps of hold that
+it need not fix.
+
 Clocks
 ------
 

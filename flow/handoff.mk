@@ -118,7 +118,7 @@ $(VIEWS_DIR)/common.tcl: constraints/common.tcl scripts/write_views.py
 $(VIEWS_DIR)/scan_chains.json: $$(FLOW_OUT)/scan_chains.json scripts/write_views.py
 	@$(WRITE_VIEW) $< $@ --generator "flow/scan.tcl at placement"
 
-.PHONY: views views-commit
+.PHONY: views views-commit views-check
 
 views: $(VIEW_FILES)
 	@cd $(VIEWS_DIR) && ls -l $(VIEW_NAMES)
@@ -127,3 +127,66 @@ views-commit: views
 	@mkdir -p views
 	@cp $(VIEW_FILES) views/
 	@git status --short views
+
+# Each timing view against flat timing of the routed netlist at its corner, with the same
+# clocks and port delays. The view written from the constraints with the input driver
+# left in must fail.
+VIEWS_CHECK_DIR ?= build/views-check
+VIEWS_LOAD ?= 10
+VIEWS_CHECK = VIEWS_THREADS=$(HANDOFF_THREADS) VIEWS_LOAD=$(VIEWS_LOAD) $(STA) -no_init -no_splash -exit flow/views_check.tcl
+
+$(VIEWS_CHECK_DIR)/flat_%.rpt $(VIEWS_CHECK_DIR)/environment_%.tcl: $$(LAST_NETLIST) $(HANDOFF_DIR)/rrb_%.spef \
+    $(HANDOFF_DIR)/model/func.sdc flow/views_check.tcl
+	@mkdir -p $(@D)
+	@echo "views check: flat timing at the $* corner, log in $(VIEWS_CHECK_DIR)/flat_$*.log"
+	@rm -f $(VIEWS_CHECK_DIR)/flat_$*.rpt
+	@VIEWS_CORNER=$* VIEWS_SIDE=flat VIEWS_NETLIST=$(LAST_NETLIST) VIEWS_SPEF=$(HANDOFF_DIR)/rrb_$*.spef \
+	    VIEWS_SDC=$(HANDOFF_DIR)/model/func.sdc VIEWS_ENVIRONMENT=$(VIEWS_CHECK_DIR)/environment_$*.tcl \
+	    VIEWS_REPORT=$(VIEWS_CHECK_DIR)/flat_$*.rpt $(VIEWS_CHECK) > $(VIEWS_CHECK_DIR)/flat_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_CHECK_DIR)/flat_$*.log; exit 1; }
+
+$(VIEWS_CHECK_DIR)/rrb_view.v: $$(LAST_NETLIST) scripts/check_views.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/check_views.py --wrapper $< $@
+
+$(VIEWS_CHECK_DIR)/view_%.rpt: $(VIEWS_DIR)/rrb_%.lib $(VIEWS_CHECK_DIR)/rrb_view.v $(VIEWS_CHECK_DIR)/environment_%.tcl flow/views_check.tcl
+	@rm -f $@
+	@VIEWS_CORNER=$* VIEWS_SIDE=view VIEWS_LIBERTY=$< VIEWS_WRAPPER=$(VIEWS_CHECK_DIR)/rrb_view.v \
+	    VIEWS_ENVIRONMENT=$(VIEWS_CHECK_DIR)/environment_$*.tcl VIEWS_REPORT=$@ $(VIEWS_CHECK) > $(@:.rpt=.log) 2>&1 \
+	    || { tail -20 $(@:.rpt=.log); exit 1; }
+
+# the slow view again, from the block constraints as they are, input driver and all
+$(VIEWS_CHECK_DIR)/driven/rrb_slow.lib: $$(FINAL_ODB) constraints/func.sdc constraints/common.tcl flow/handoff.tcl
+	@grep -q set_driving_cell constraints/common.tcl || { echo "views check: the constraints have no input driver"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "views check: slow view with the input driver, log in $(@D)/handoff_slow.log"
+	@cd $(CURDIR) && HANDOFF_CORNER=slow HANDOFF_DIR=$(abspath $(@D)) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	    FINAL_ODB=$(abspath $(FINAL_ODB)) HANDOFF_SDC=$(abspath constraints/func.sdc) \
+	    $(PNR) -exit flow/handoff.tcl > $(@D)/handoff_slow.log 2>&1 \
+	    || { tail -20 $(@D)/handoff_slow.log; exit 1; }
+
+$(VIEWS_CHECK_DIR)/driven_slow.rpt: $(VIEWS_CHECK_DIR)/driven/rrb_slow.lib $(VIEWS_CHECK_DIR)/rrb_view.v \
+    $(VIEWS_CHECK_DIR)/environment_slow.tcl flow/views_check.tcl
+	@rm -f $@
+	@VIEWS_CORNER=slow VIEWS_SIDE=view VIEWS_LIBERTY=$< VIEWS_WRAPPER=$(VIEWS_CHECK_DIR)/rrb_view.v \
+	    VIEWS_ENVIRONMENT=$(VIEWS_CHECK_DIR)/environment_slow.tcl VIEWS_REPORT=$@ $(VIEWS_CHECK) > $(@:.rpt=.log) 2>&1 \
+	    || { tail -20 $(@:.rpt=.log); exit 1; }
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/environment_$(corner).tcl)
+
+# The fast view against slow flat timing stands for a view that took another corner's figures.
+# The driven view must fail where the driver would be counted: the clock insertion and the
+# clock to output arcs.
+views-check: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).rpt $(VIEWS_CHECK_DIR)/view_$(corner).rpt) \
+    $(VIEWS_CHECK_DIR)/driven_slow.rpt
+	@status=0; \
+	$(PYTHON) scripts/check_views.py --self-test || status=1; \
+	$(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/flat_slow.rpt --view $(VIEWS_CHECK_DIR)/view_fast.rpt \
+	    --expect-failure-at clk deq_ready elig_valid ring_out_valid || status=1; \
+	$(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/flat_slow.rpt --view $(VIEWS_CHECK_DIR)/driven_slow.rpt \
+	    --expect-failure-at clk deq_ready elig_valid || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/flat_$$corner.rpt \
+	        --view $(VIEWS_CHECK_DIR)/view_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
