@@ -7,25 +7,60 @@ SPEF, the SDC of each mode, and the TAP and MBIST register description in the
 interface description (Landing-RRB interface, TAP).
 
 The small views are kept in ``views/``: the abstract LEF, Liberty at the slow
-and fast corners, the SDC of each mode with ``common.tcl``, which they source,
-and ``scan_chains.json``. They are written by ``make views`` from the routed
-layout and copied there by ``make views-commit``, and sign-off compares them
-with the next build. The GDS, the netlist and the SPEF are built by ``make
-handoff`` and are not committed. Each timing view is written in a session of
-its own, from the constraints without ``set_driving_cell``. Note that the SDC
-files source the sign-off helper ``/opt/signoff/sdc.tcl`` for the port budgets
-(``at_mean_arrival``), which a top must provide.
+and fast corners, the SDC of each mode and ``scan_chains.json``. They are
+written by ``make views`` from the routed layout and copied there by ``make
+views-commit``, and sign-off compares them with the next build. The GDS, the
+netlist and the SPEF are built by ``make handoff`` and are not committed. The
+LEF and the SPEF come from the layout tool. Each timing view is written by
+OpenSTA in a session of its own, from the routed netlist, the SPEF of its
+corner and the functional constraints without ``set_driving_cell``.
+
+Each SDC in ``views/`` stands alone. The block's own constraints source
+``common.tcl`` and a sign-off helper, whose ``at_mean_arrival`` picks a
+register clock pin near the mean clock arrival as the reference of each port
+budget. In the views, ``common.tcl`` is written in line and each budget names
+the pin that the helper returned on this layout, with both corners'
+parasitics loaded, so a top needs neither file. The pins of run r14 (the
+reference build of 87d1a52) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Modes
+     - Reference pin
+   * - ``clk``
+     - func, capture, mbist
+     - ``u_debit.g_pipe[2].u_pipe.h1_state[17]$_DFF_P_/CLK``
+   * - ``clk``
+     - shift
+     - ``u_debit.g_pipe[8].u_pipe.exponent_d4[1]$_DFF_P_/CLK``
+   * - ``ring_clk``
+     - every mode
+     - ``u_ring.rsp_word[2]$_SDFFE_PP0P_/CLK``
+   * - ``tck``
+     - every mode
+     - ``u_tap.state[3]$_DFF_PN0_/CLK``
+
+The pins belong to this layout and are resolved again by ``make views`` after
+every layout change. The block's constraints in ``constraints/`` keep the
+helper, since sign-off picks the pins on the layout that it checks. In run
+r14, OpenSTA read each of the four SDCs of ``views/`` on the routed netlist
+without a warning, and the functional SDC of ``views/`` gave the same worst
+setup and hold slack at both corners as the block's own: setup +9.6 ps and
+hold +28.1 ps at the slow corner, +209.9 ps and +12.2 ps at the fast corner.
+These come from both corners in one session on the layout tool's SPEF, and
+differ from sign-off's figures for that reason.
 
 Timing views
 ------------
 
-A timing view holds setup and hold arcs at the ports with the on-chip derate of
-the block constraints (0.95 early, 1.05 late) already in them. Its clock to
-output arcs and its clock insertion (``min_clock_tree_path`` and
-``max_clock_tree_path`` of ``clk`` and ``ring_clk``) are not derated, so a top
-applies its own derate to them, as it does to its cells. The early clock to
-output times stand in separate arcs with an ``sdf_cond``, and a top that reads
-both arcs takes the early one for hold.
+OpenSTA's ``write_timing_model`` gives each input a setup and a hold arc at a
+single input slew, the one that the constraints imply (none here, since the
+input driver is left out), each output a clock to output arc, and each clock
+its insertion (``min_clock_tree_path`` and ``max_clock_tree_path``). None of
+the arcs carries the on-chip derate of the block constraints: views written
+with and without ``set_timing_derate`` were equal byte for byte in run r14.
 
 ``make views-check`` times a wrapper whose only cell is the block, read from
 its view, and the flat routed netlist with the corner's SPEF, with the same
@@ -35,45 +70,52 @@ setup and hold figures of the north and ring inputs, the latest and earliest
 clock to output times of the north and ring outputs, and the insertion of both
 clocks, within 2 ps or 1%, whichever is larger. ``rst_n`` and ``ring_rst_n``
 are left out, since their paths carry a maximum delay that ignores clock
-latency and no hold check.
+latency and no hold check. Two views must fail it: the fast view against slow
+flat timing, and the slow view written from the constraints with
+``set_driving_cell`` left in, which is compared with the good slow view.
 
-On the reference build of 87d1a52, every output and ring port and both clocks'
-insertion agreed within 0.8 ps at both corners. Eight north inputs did not at
-the slow corner and one at the fast corner, all with the view tighter than
-flat timing:
+In run r14 the check fails on the views of this layout, at 135 of the 135
+compared ports at each corner, while the clock insertion agrees within
+0.01 ps. The views are looser than flat timing, by about the derate that they
+lack, so a top that meets them can still miss flat timing at the block's
+ports. Until the derate is carried into the views, they are not fit for a
+top's timing at the block's ports, and this is open:
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Figure
-     - View (ps)
-     - Flat (ps)
-   * - ``deq_length[5]``, slow
-     - setup / hold
-     - -19.9 / 192.1
-     - -33.1 / 170.4
-   * - ``deq_valid``, slow
-     - setup
-     - 118.2
-     - 112.2
-   * - ``deq_tenant[3,4,6,8,9]``, ``elig_ready``, slow
-     - hold
-     - 2.0 to 3.0 over flat
-     -
-   * - ``deq_length[5]``, fast
-     - hold
-     - 158.7
-     - 147.0
+   * - Figure
+     - Slow, worst (ps)
+     - Fast, worst (ps)
+   * - North input setup
+     - 33.2 looser (``deq_group[1]``)
+     - 21.0 looser (``deq_tenant[6]``)
+   * - North input hold
+     - 26.7 looser (``bklg_tenant[5]``)
+     - 16.6 looser (``bklg_tenant[5]``)
+   * - North output, earliest
+     - 28.7 looser (``deq_ready``)
+     - 15.5 looser (``deq_ready``)
+   * - Ring input setup / hold
+     - 19.0 / 7.0 looser
+     - 10.0 / 3.9 looser
+   * - Ring output, latest / earliest
+     - 5.2 / 6.6 looser
+     - 4.5 / 2.4 looser
+   * - Clock insertion, ``clk`` and ``ring_clk``
+     - within 0.01
+     - within 0.01
 
-The view is written by the layout tool's own timer and the flat figures come
-from OpenSTA, and the two differ where a port's input buffer drives a long
-wire. ``deq_length[5]`` enters through a BUFx2 that drives 22.9 fF with a
-138 ps slew, and on the same SPEF the AO32x1 after it takes 65.8 ps in the
-layout tool and 88.1 ps in OpenSTA. The check therefore fails on the views of
-this layout. Since the views are the tighter side at these ports, a top that
-meets them meets flat timing there, at the cost of up to 22 ps of hold that
-it need not fix.
+The view written with the input driver differs from the good one at 113
+ports: the insertion of ``clk`` grows by 8.2 ps early and 9.5 ps late, that of
+``ring_clk`` by 18.2 and 19.2 ps, and the clock to output times by up to
+20.2 ps, so the check's self-test fails on it as it must. The fast view
+against slow flat timing fails at every port and both clocks.
+
+Views written earlier by the layout tool's own timer were within 0.8 ps of
+flat timing at every output, ring port and clock, but up to 21.7 ps tighter at
+8 north inputs at the slow corner and 1 at the fast corner, and equal with and
+without the input driver (``tools/README.rst``).
 
 Clocks
 ------

@@ -27,17 +27,29 @@ $(HANDOFF_DIR)/model/func.sdc: constraints/func.sdc constraints/common.tcl
 	@sed '/^ *set_driving_cell/d' constraints/common.tcl > $(@D)/common.tcl
 	@if grep -q set_driving_cell $(@D)/common.tcl; then echo "handoff: set_driving_cell left in $(@D)/common.tcl"; exit 1; fi
 
-# timing view and parasitics, one corner a session; the slow session writes the LEF too
-$(HANDOFF_DIR)/rrb_%.lib $(HANDOFF_DIR)/rrb_%.spef: $$(FINAL_ODB) $(HANDOFF_DIR)/model/func.sdc flow/handoff.tcl
-	@echo "handoff: $* corner, log in $(HANDOFF_DIR)/handoff_$*.log"
+# parasitics, one corner a session; the slow session writes the LEF too
+$(HANDOFF_DIR)/rrb_%.spef: $$(FINAL_ODB) flow/handoff.tcl
+	@mkdir -p $(@D)
+	@echo "handoff: $* parasitics, log in $(HANDOFF_DIR)/handoff_$*.log"
 	@cd $(CURDIR) && HANDOFF_CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	    FINAL_ODB=$(abspath $(FINAL_ODB)) HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/model/func.sdc) \
-	    $(if $(filter slow,$*),HANDOFF_LEF=$(abspath $(HANDOFF_DIR)/rrb.lef)) \
+	    FINAL_ODB=$(abspath $(FINAL_ODB)) $(if $(filter slow,$*),HANDOFF_LEF=$(abspath $(HANDOFF_DIR)/rrb.lef)) \
 	    $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/handoff_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/rrb.lef: $(HANDOFF_DIR)/rrb_slow.lib
+$(HANDOFF_DIR)/rrb.lef: $(HANDOFF_DIR)/rrb_slow.spef
 	@test -f $@
+
+# Timing views come from OpenSTA, the timer of sign-off and of the top, on the routed
+# netlist and the parasitics above, one corner a session.
+TIMING_VIEW = env -u FREE_TEST_INPUTS VIEW_THREADS=$(HANDOFF_THREADS) $(STA) -no_init -no_splash -exit flow/timing_view.tcl
+
+$(HANDOFF_DIR)/rrb_%.lib: $$(LAST_NETLIST) $(HANDOFF_DIR)/rrb_%.spef $(HANDOFF_DIR)/model/func.sdc flow/timing_view.tcl
+	@echo "handoff: $* timing view, log in $(HANDOFF_DIR)/timing_view_$*.log"
+	@rm -f $@
+	@VIEW_CORNER=$* VIEW_NETLIST=$(LAST_NETLIST) VIEW_SPEF=$(HANDOFF_DIR)/rrb_$*.spef \
+	    VIEW_SDC=$(HANDOFF_DIR)/model/func.sdc VIEW_LIBERTY=$@ $(TIMING_VIEW) > $(HANDOFF_DIR)/timing_view_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/timing_view_$*.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "handoff: no timing view written, see $(HANDOFF_DIR)/timing_view_$*.log"; exit 1; }
 
 $(HANDOFF_DIR)/rrb.gds: $$(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -99,7 +111,7 @@ ir-check: $(FLOW_OUT)/ir_mbist.log
 # committed views: LEF, timing views, mode constraints and scan chains, each marked as generated
 VIEWS_DIR ?= build/views
 VIEW_NAMES := rrb.lef $(foreach corner,$(HANDOFF_CORNERS),rrb_$(corner).lib) $(addsuffix .sdc,$(HANDOFF_MODES)) \
-    common.tcl scan_chains.json
+    scan_chains.json
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
 WRITE_VIEW = $(PYTHON) scripts/write_views.py
 
@@ -107,13 +119,23 @@ $(VIEWS_DIR)/rrb.lef: $(HANDOFF_DIR)/rrb.lef scripts/write_views.py
 	@$(WRITE_VIEW) $< $@ --generator flow/handoff.tcl --banner '$(PNR_BANNER)'
 
 $(VIEWS_DIR)/rrb_%.lib: $(HANDOFF_DIR)/rrb_%.lib scripts/write_views.py
-	@$(WRITE_VIEW) $< $@ --generator flow/handoff.tcl --banner '$(PNR_BANNER)'
+	@$(WRITE_VIEW) $< $@ --generator flow/timing_view.tcl
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc scripts/write_views.py
-	@$(WRITE_VIEW) $< $@
+# The port budgets count from a register clock pin near the mean arrival, which the sign-off
+# helper picks on the layout. A top has no such helper, so the pin that it returns on the
+# routed netlist with both corners' parasitics is written into each mode's constraints.
+$(HANDOFF_DIR)/reference_pins_%.txt: $$(LAST_NETLIST) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rrb_$(corner).spef) \
+    constraints/%.sdc constraints/common.tcl flow/reference_pins.tcl
+	@echo "views: reference pins of $*, log in $(@:.txt=.log)"
+	@rm -f $@
+	@env -u FREE_TEST_INPUTS VIEW_THREADS=$(HANDOFF_THREADS) VIEW_NETLIST=$(LAST_NETLIST) VIEW_SDC=constraints/$*.sdc \
+	    VIEW_SPEF_SLOW=$(HANDOFF_DIR)/rrb_slow.spef VIEW_SPEF_FAST=$(HANDOFF_DIR)/rrb_fast.spef VIEW_PINS=$@ \
+	    $(STA) -no_init -no_splash -exit flow/reference_pins.tcl > $(@:.txt=.log) 2>&1 \
+	    || { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
+	@test -s $@ || { echo "views: no reference pin found for $*"; exit 1; }
 
-$(VIEWS_DIR)/common.tcl: constraints/common.tcl scripts/write_views.py
-	@$(WRITE_VIEW) $< $@
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc constraints/common.tcl $(HANDOFF_DIR)/reference_pins_%.txt scripts/write_views.py
+	@$(WRITE_VIEW) $< $@ --common constraints/common.tcl --pins $(HANDOFF_DIR)/reference_pins_$*.txt
 
 $(VIEWS_DIR)/scan_chains.json: $$(FLOW_OUT)/scan_chains.json scripts/write_views.py
 	@$(WRITE_VIEW) $< $@ --generator "flow/scan.tcl at placement"
@@ -156,14 +178,16 @@ $(VIEWS_CHECK_DIR)/view_%.rpt: $(VIEWS_DIR)/rrb_%.lib $(VIEWS_CHECK_DIR)/rrb_vie
 	    || { tail -20 $(@:.rpt=.log); exit 1; }
 
 # the slow view again, from the block constraints as they are, input driver and all
-$(VIEWS_CHECK_DIR)/driven/rrb_slow.lib: $$(FINAL_ODB) constraints/func.sdc constraints/common.tcl flow/handoff.tcl
+$(VIEWS_CHECK_DIR)/driven/rrb_slow.lib: $$(LAST_NETLIST) $(HANDOFF_DIR)/rrb_slow.spef constraints/func.sdc \
+    constraints/common.tcl flow/timing_view.tcl
 	@grep -q set_driving_cell constraints/common.tcl || { echo "views check: the constraints have no input driver"; exit 1; }
 	@mkdir -p $(@D)
-	@echo "views check: slow view with the input driver, log in $(@D)/handoff_slow.log"
-	@cd $(CURDIR) && HANDOFF_CORNER=slow HANDOFF_DIR=$(abspath $(@D)) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	    FINAL_ODB=$(abspath $(FINAL_ODB)) HANDOFF_SDC=$(abspath constraints/func.sdc) \
-	    $(PNR) -exit flow/handoff.tcl > $(@D)/handoff_slow.log 2>&1 \
-	    || { tail -20 $(@D)/handoff_slow.log; exit 1; }
+	@echo "views check: slow view with the input driver, log in $(@D)/timing_view_slow.log"
+	@rm -f $@
+	@VIEW_CORNER=slow VIEW_NETLIST=$(LAST_NETLIST) VIEW_SPEF=$(HANDOFF_DIR)/rrb_slow.spef \
+	    VIEW_SDC=constraints/func.sdc VIEW_LIBERTY=$@ $(TIMING_VIEW) > $(@D)/timing_view_slow.log 2>&1 \
+	    || { tail -20 $(@D)/timing_view_slow.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "views check: no driven view written"; exit 1; }
 
 $(VIEWS_CHECK_DIR)/driven_slow.rpt: $(VIEWS_CHECK_DIR)/driven/rrb_slow.lib $(VIEWS_CHECK_DIR)/rrb_view.v \
     $(VIEWS_CHECK_DIR)/environment_slow.tcl flow/views_check.tcl
@@ -172,19 +196,20 @@ $(VIEWS_CHECK_DIR)/driven_slow.rpt: $(VIEWS_CHECK_DIR)/driven/rrb_slow.lib $(VIE
 	    VIEWS_ENVIRONMENT=$(VIEWS_CHECK_DIR)/environment_slow.tcl VIEWS_REPORT=$@ $(VIEWS_CHECK) > $(@:.rpt=.log) 2>&1 \
 	    || { tail -20 $(@:.rpt=.log); exit 1; }
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/environment_$(corner).tcl)
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/environment_$(corner).tcl) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/reference_pins_$(mode).txt)
 
 # The fast view against slow flat timing stands for a view that took another corner's figures.
-# The driven view must fail where the driver would be counted: the clock insertion and the
-# clock to output arcs.
+# The driven view must differ from the good one where the driver is counted: the clock
+# insertion and the clock to output arcs.
 views-check: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).rpt $(VIEWS_CHECK_DIR)/view_$(corner).rpt) \
     $(VIEWS_CHECK_DIR)/driven_slow.rpt
 	@status=0; \
 	$(PYTHON) scripts/check_views.py --self-test || status=1; \
 	$(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/flat_slow.rpt --view $(VIEWS_CHECK_DIR)/view_fast.rpt \
 	    --expect-failure-at clk deq_ready elig_valid ring_out_valid || status=1; \
-	$(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/flat_slow.rpt --view $(VIEWS_CHECK_DIR)/driven_slow.rpt \
-	    --expect-failure-at clk deq_ready elig_valid || status=1; \
+	$(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/view_slow.rpt --view $(VIEWS_CHECK_DIR)/driven_slow.rpt \
+	    --expect-failure-at clk elig_valid ring_out_valid || status=1; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/flat_$$corner.rpt \
 	        --view $(VIEWS_CHECK_DIR)/view_$$corner.rpt || status=1; \

@@ -19,8 +19,8 @@ def note(source, generator):
         (f", written by {generator}" if generator else "") + "; do not edit"
 
 
-def write_text(source, out, generator, checked, banner):
-    text = source.read_text()
+def write_text(source, out, generator, checked, banner, text=None, remark=""):
+    text = source.read_text() if text is None else text
 
     # The writer's first line names its own build. It is dropped, so that the view stays
     # equal from one build of the tool to the next.
@@ -31,7 +31,46 @@ def write_text(source, out, generator, checked, banner):
             if UNSTABLE.search(line):
                 raise ValueError(f"{source}:{number}: a date or a path would make the view unstable: {line.strip()}")
     comment = COMMENTS[out.suffix].format(note(source, generator))
+    if remark:
+        comment += "\n" + COMMENTS[out.suffix].format(remark)
     out.write_text(f"{comment}\n{text}" if text.endswith("\n") else f"{comment}\n{text}\n")
+
+
+SOURCE_COMMON = re.compile(r"^source \[file join \[file dirname \[info script\]\] common\.tcl\]\s*$", re.M)
+SOURCE_HELPER = re.compile(r"^source /opt/signoff/sdc\.tcl\s*\n", re.M)
+AT_MEAN_ARRIVAL = re.compile(r"\[at_mean_arrival (\w+)\]")
+
+
+def resolve(source, common, pins):
+    """The mode constraints with common.tcl in line and each port budget's reference pin
+    written out, so that the file needs neither common.tcl nor the sign-off helper."""
+    chosen = {}
+    for number, line in enumerate(pins.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 2:
+            raise ValueError(f"{pins}:{number}: expected a clock and a pin: {line.strip()}")
+        if fields[0] in chosen:
+            raise ValueError(f"{pins}:{number}: a second pin for {fields[0]}")
+        chosen[fields[0]] = fields[1]
+    body = common.read_text()
+    body, count = SOURCE_HELPER.subn("", body)
+    if count != 1:
+        raise ValueError(f"{common}: expected one source of the sign-off helper, found {count}")
+
+    def pin(match):
+        clock = match.group(1)
+        if clock not in chosen:
+            raise ValueError(f"{pins}: no reference pin for {clock}")
+        return f"[list -clock {clock} -reference_pin [get_pins {{{chosen[clock]}}}]]"
+    body = AT_MEAN_ARRIVAL.sub(pin, body)
+    unused = set(chosen) - set(AT_MEAN_ARRIVAL.findall(common.read_text()))
+    if unused:
+        raise ValueError(f"{pins}: pins for clocks the constraints do not budget: {' '.join(sorted(unused))}")
+    text = source.read_text()
+    text, count = SOURCE_COMMON.subn(lambda match: body.rstrip("\n"), text)
+    if count != 1:
+        raise ValueError(f"{source}: expected one source of common.tcl, found {count}")
+    return text
 
 
 def write_json(source, out, generator):
@@ -64,6 +103,8 @@ def main():
     parser.add_argument("out", type=pathlib.Path)
     parser.add_argument("--generator", default="")
     parser.add_argument("--banner", default="", help="text that marks the writer's own first line")
+    parser.add_argument("--common", type=pathlib.Path, help="constraints to put in line")
+    parser.add_argument("--pins", type=pathlib.Path, help="reference pin of each clock, from flow/reference_pins.tcl")
     arguments = parser.parse_args()
     out = arguments.out
     if out.suffix not in COMMENTS and out.suffix != ".json":
@@ -73,6 +114,13 @@ def main():
     try:
         if out.suffix == ".json":
             write_json(arguments.source, out, arguments.generator)
+        elif arguments.common or arguments.pins:
+            if not (arguments.common and arguments.pins):
+                raise ValueError("--common and --pins go together")
+            text = resolve(arguments.source, arguments.common, arguments.pins)
+            remark = (f"with {arguments.common} in line, and the reference pins of the port budgets "
+                      "resolved on this layout with both corners' parasitics by flow/reference_pins.tcl")
+            write_text(arguments.source, out, arguments.generator, False, "", text, remark)
         else:
             # the constraints name the sign-off helper by its absolute path, as the project's own copy does
             write_text(arguments.source, out, arguments.generator, out.suffix in (".lef", ".lib"), arguments.banner)

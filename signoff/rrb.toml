@@ -49,10 +49,6 @@ committed = "views/*.sdc"
 built = "build/views/*.sdc"
 
 [[rebuilt]]
-committed = "views/common.tcl"
-built = "build/views/common.tcl"
-
-[[rebuilt]]
 committed = "views/scan_chains.json"
 built = "build/views/scan_chains.json"
 

@@ -113,7 +113,7 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 | `make route`, `make gds` | the layout flow; each stage is redone only when the content of its inputs changes |
 | `make model` | the two Murphi models of the update rules (needs the Debian package rumur; not in CI) |
 | `make signoff` | everything from a clean checkout to GDS, then the whole `signoff` run and the project's own checks (equivalence, route check, floorplan and scan check, scan shift, March C- and four-state simulations, hand-off views and their check against flat timing, target check, static drop at the MBIST peak) |
-| `make views` | the hand-off views in `build/views`: the abstract LEF, the timing views at the slow and fast corners (each written in a session of its own, from the constraints without the input driver), the constraints of the four modes and the scan chains |
+| `make views` | the hand-off views in `build/views`: the abstract LEF, the timing views at the slow and fast corners (written by OpenSTA, one corner a session, from the constraints without the input driver), the constraints of the four modes (each standing alone, with the port budgets' reference pins resolved on the layout) and the scan chains |
 | `make views-commit` | copies `build/views` to `views/`, which is committed and which sign-off compares with the next build |
 | `make views-check` | each timing view against flat timing of the routed netlist at its corner (north and ring ports, clock insertion), within 2 ps or 1%; a view written with the input driver left in must fail |
 | `make ir-check` | the static drop with March C- on all 28 macros, from the activity of the final netlist |
