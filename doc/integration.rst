@@ -106,6 +106,16 @@ top's timing at the block's ports, and this is open:
      - within 0.01
      - within 0.01
 
+A probe of run r14, outside ``make views-check``, timed both sides again with
+every derate removed. The input setup and hold figures and the clock insertion
+then agreed within 0.01 ps at both corners, so the derate is the whole
+difference at the inputs. The outputs did not agree: the view's earliest clock
+to output time was later than flat timing's by up to 30.2 ps at the slow
+corner and 16.3 ps at the fast corner (``deq_ready``), and its latest time at
+the ring outputs earlier by up to 5.0 ps and 4.3 ps (``ring_out_data[19]``).
+Both errors are on the unsafe side for a top, and carrying the derate into the
+views would not remove them.
+
 The view written with the input driver differs from the good one at 113
 ports: the insertion of ``clk`` grows by 8.2 ps early and 9.5 ps late, that of
 ``ring_clk`` by 18.2 and 19.2 ps, and the clock to output times by up to
