@@ -115,7 +115,7 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 | `make signoff` | everything from a clean checkout to GDS, then the whole `signoff` run and the project's own checks (equivalence, route check, floorplan and scan check, scan shift, March C- and four-state simulations, hand-off views and their check against flat timing, target check, static drop at the MBIST peak) |
 | `make views` | the hand-off views in `build/views`: the abstract LEF, the timing views at the slow and fast corners (written by OpenSTA, one corner a session, from the constraints without the input driver), the constraints of the four modes (each standing alone, with the port budgets' reference pins resolved on the layout) and the scan chains |
 | `make views-commit` | copies `build/views` to `views/`, which is committed and which sign-off compares with the next build |
-| `make views-check` | each timing view against flat timing of the routed netlist at its corner (north and ring ports, clock insertion), within 2 ps or 1%; a view written with the input driver left in must fail |
+| `make views-check` | each timing view against flat timing of the routed netlist at its corner (north and ring ports, clock insertion), within 2 ps or 1%; the fast view against slow timing must fail, and the slow view written with the input driver left in must differ from the good one |
 | `make ir-check` | the static drop with March C- on all 28 macros, from the activity of the final netlist |
 | `python3 -m pytest model` | the reference model's tests |
 
