@@ -11,9 +11,10 @@ and fast corners, the SDC of each mode and ``scan_chains.json``. They are
 written by ``make views`` from the routed layout and copied there by ``make
 views-commit``, and sign-off compares them with the next build. The GDS, the
 netlist and the SPEF are built by ``make handoff`` and are not committed. The
-LEF and the SPEF come from the layout tool. Each timing view is written by
-OpenSTA in a session of its own, from the routed netlist, the SPEF of its
-corner and the functional constraints without ``set_driving_cell``.
+LEF, the SPEF and both timing views come from the layout tool, one corner a
+session. Each timing view is written from the routed layout, the SPEF of its
+corner as read back from the file, and the functional constraints without
+``set_driving_cell``.
 
 Each SDC in ``views/`` stands alone. The block's own constraints source
 ``common.tcl`` and a sign-off helper, whose ``at_mean_arrival`` picks a
@@ -55,77 +56,151 @@ differ from sign-off's figures for that reason.
 Timing views
 ------------
 
-OpenSTA's ``write_timing_model`` gives each input a setup and a hold arc at a
-single input slew, the one that the constraints imply (none here, since the
-input driver is left out), each output a clock to output arc, and each clock
-its insertion (``min_clock_tree_path`` and ``max_clock_tree_path``). None of
-the arcs carries the on-chip derate of the block constraints: views written
-with and without ``set_timing_derate`` were equal byte for byte in run r14.
+A timing view holds setup and hold arcs at the ports with the on-chip derate of
+the block constraints (0.95 early, 1.05 late) already in them. Its clock to
+output arcs and its clock insertion (``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk`` and ``ring_clk``) are not derated, so a top
+applies its own derate to them, as it does to its cells. The early clock to
+output times stand in separate arcs with an ``sdf_cond``, and a top that reads
+both arcs takes the early one for hold.
 
 ``make views-check`` times a wrapper whose only cell is the block, read from
-its view, and the flat routed netlist with the corner's SPEF, with the same
-clocks, global derates and output load, no input driver, port delays and
-uncertainty of zero, and the three clocks asynchronous. It compares the worst
-setup and hold figures of the north and ring inputs, the latest and earliest
-clock to output times of the north and ring outputs, and the insertion of both
-clocks, within 2 ps or 1%, whichever is larger. ``rst_n`` and ``ring_rst_n``
-are left out, since their paths carry a maximum delay that ignores clock
-latency and no hold check. Two views must fail it: the fast view against slow
-flat timing, and the slow view written from the constraints with
-``set_driving_cell`` left in, which is compared with the good slow view.
+its view, and the flat routed netlist with the corner's SPEF, both in OpenSTA,
+with the same clocks, global derates and output load, no input driver, port
+delays and uncertainty of zero, and the three clocks asynchronous. It compares
+the worst setup and hold figures of the north and ring inputs, the latest and
+earliest clock to output times of the north and ring outputs, and the
+insertion of both clocks, within 2 ps or 1%, whichever is larger. ``rst_n``
+and ``ring_rst_n`` are left out, since their paths carry a maximum delay that
+ignores clock latency and no hold check.
 
-In run r14 the check fails on the views of this layout, at 135 of the 135
-compared ports at each corner, while the clock insertion agrees within
-0.01 ps. The views are looser than flat timing, by about the derate that they
-lack, so a top that meets them can still miss flat timing at the block's
-ports. Until the derate is carried into the views, they are not fit for a
-top's timing at the block's ports, and this is open:
+In run r14 (the reference build of 87d1a52), every output and ring port and
+both clocks' insertion agreed within 0.8 ps at both corners. The check fails
+at 9 north inputs, 8 at the slow corner and 1 at the fast corner (ten figures,
+since ``deq_length[5]`` fails setup and hold at the slow corner). At each of
+them the view is tighter than flat timing by the amount below. This is open
+and stays in the check as a listed miss:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Slow, worst (ps)
-     - Fast, worst (ps)
-   * - North input setup
-     - 33.2 looser (``deq_group[1]``)
-     - 21.0 looser (``deq_tenant[6]``)
-   * - North input hold
-     - 26.7 looser (``bklg_tenant[5]``)
-     - 16.6 looser (``bklg_tenant[5]``)
-   * - North output, earliest
-     - 28.7 looser (``deq_ready``)
-     - 15.5 looser (``deq_ready``)
-   * - Ring input setup / hold
-     - 19.0 / 7.0 looser
-     - 10.0 / 3.9 looser
-   * - Ring output, latest / earliest
-     - 5.2 / 6.6 looser
-     - 4.5 / 2.4 looser
-   * - Clock insertion, ``clk`` and ``ring_clk``
-     - within 0.01
-     - within 0.01
+   * - Port
+     - Corner
+     - Figure
+     - View (ps)
+     - Flat (ps)
+     - View tighter by (ps)
+   * - ``deq_length[5]``
+     - slow
+     - setup
+     - -19.9
+     - -33.1
+     - 13.3
+   * - ``deq_length[5]``
+     - slow
+     - hold
+     - 192.1
+     - 170.4
+     - 21.7
+   * - ``deq_valid``
+     - slow
+     - setup
+     - 118.2
+     - 112.2
+     - 6.0
+   * - ``deq_tenant[3]``
+     - slow
+     - hold
+     - 195.2
+     - 193.2
+     - 2.0
+   * - ``deq_tenant[4]``
+     - slow
+     - hold
+     - 193.5
+     - 190.9
+     - 2.6
+   * - ``deq_tenant[6]``
+     - slow
+     - hold
+     - 207.7
+     - 205.5
+     - 2.2
+   * - ``deq_tenant[8]``
+     - slow
+     - hold
+     - 179.3
+     - 176.4
+     - 2.9
+   * - ``deq_tenant[9]``
+     - slow
+     - hold
+     - 188.3
+     - 185.3
+     - 3.0
+   * - ``elig_ready``
+     - slow
+     - hold
+     - 200.3
+     - 197.9
+     - 2.4
+   * - ``deq_length[5]``
+     - fast
+     - hold
+     - 158.7
+     - 147.0
+     - 11.8
 
-A probe of run r14, outside ``make views-check``, timed both sides again with
-every derate removed. The input setup and hold figures and the clock insertion
-then agreed within 0.01 ps at both corners, so the derate is the whole
-difference at the inputs. The outputs did not agree: the view's earliest clock
-to output time was later than flat timing's by up to 30.2 ps at the slow
-corner and 16.3 ps at the fast corner (``deq_ready``), and its latest time at
-the ring outputs earlier by up to 5.0 ps and 4.3 ps (``ring_out_data[19]``).
-Both errors are on the unsafe side for a top, and carrying the derate into the
-views would not remove them.
+The layout tool's timer and OpenSTA give different delays to a cell behind a
+slow input slew. ``deq_length[5]`` enters through a BUFx2 that drives 22.9 fF
+with a 138 ps slew, and on the same SPEF the AO32x1 after it takes 65.8 ps in
+the layout tool and 88.1 ps in OpenSTA. Since the view is the tighter side at
+these 9 inputs, a top that meets the view meets flat timing there. It may
+spend up to 21.7 ps of hold margin and 13.3 ps of setup margin that flat
+timing would not ask for.
 
-The view written with the input driver differs from the good one at 113
-ports: the insertion of ``clk`` grows by 8.2 ps early and 9.5 ps late, that of
-``ring_clk`` by 18.2 and 19.2 ps, and the clock to output times by up to
-20.2 ps, so the check's self-test fails on it as it must. The fast view
-against slow flat timing fails at every port and both clocks.
+The layout tool reports that its writer leaves out path exceptions given with
+``-through`` or ``-to``. In the functional constraints these are the maximum
+delay and the hold false path of the scan ports between ``clk`` and
+``ring_clk``, so the view's arcs at the scan ports need not follow the block
+constraints. The check does not compare the scan ports.
 
-Views written earlier by the layout tool's own timer were within 0.8 ps of
-flat timing at every output, ring port and clock, but up to 21.7 ps tighter at
-8 north inputs at the slow corner and 1 at the fast corner, and equal with and
-without the input driver (``tools/README.rst``).
+Views that OpenSTA writes with ``write_timing_model`` were tried in place of
+the layout tool's and are not used. In run r14 they carried no on-chip derate
+(they were equal byte for byte with and without ``set_timing_derate``), so
+they were looser than flat timing at all 135 compared ports, by up to 33.2 ps.
+With every derate removed from both sides, their earliest clock to output time
+was still later than flat timing's by up to 30.2 ps (``deq_ready``, slow
+corner), which is unsafe for a top's hold.
+
+The check must fail on two bad views. The fast view against slow flat timing
+stands for a view with another corner's figures. The second is a slow view
+written with ``set_driving_cell`` left in the constraints. The layout tool
+writes the same bytes with and without the driver, so this view is written by
+OpenSTA. OpenSTA's views also lack the derate, so its failure against flat
+timing is not the driver's alone. The driver's own effect is shown by
+comparing it with an OpenSTA view written without the driver. In run r14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad view
+     - Compared with
+     - Result
+   * - Fast view
+     - Slow flat timing
+     - fails at all 135 ports and both clocks, by up to 278.9 ps
+   * - OpenSTA's slow view with the driver
+     - Slow flat timing
+     - fails at all 135 ports and both clocks, by up to 50.7 ps
+   * - OpenSTA's slow view with the driver
+     - OpenSTA's slow view without the driver
+     - differs at 111 ports and both clocks
+
+With the driver, the insertion of ``clk`` grew by 8.2 ps early and 9.5 ps
+late, that of ``ring_clk`` by 18.2 and 19.2 ps, the clock to output times by
+up to 20.2 ps (``ring_out_data[11]``) and the input setup figures by up to
+32.5 ps (``bklg_tenant[8]``).
 
 Clocks
 ------

@@ -27,29 +27,17 @@ $(HANDOFF_DIR)/model/func.sdc: constraints/func.sdc constraints/common.tcl
 	@sed '/^ *set_driving_cell/d' constraints/common.tcl > $(@D)/common.tcl
 	@if grep -q set_driving_cell $(@D)/common.tcl; then echo "handoff: set_driving_cell left in $(@D)/common.tcl"; exit 1; fi
 
-# parasitics, one corner a session; the slow session writes the LEF too
-$(HANDOFF_DIR)/rrb_%.spef: $$(FINAL_ODB) flow/handoff.tcl
-	@mkdir -p $(@D)
-	@echo "handoff: $* parasitics, log in $(HANDOFF_DIR)/handoff_$*.log"
+# timing view and parasitics, one corner a session; the slow session writes the LEF too
+$(HANDOFF_DIR)/rrb_%.lib $(HANDOFF_DIR)/rrb_%.spef: $$(FINAL_ODB) $(HANDOFF_DIR)/model/func.sdc flow/handoff.tcl
+	@echo "handoff: $* corner, log in $(HANDOFF_DIR)/handoff_$*.log"
 	@cd $(CURDIR) && HANDOFF_CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	    FINAL_ODB=$(abspath $(FINAL_ODB)) $(if $(filter slow,$*),HANDOFF_LEF=$(abspath $(HANDOFF_DIR)/rrb.lef)) \
+	    FINAL_ODB=$(abspath $(FINAL_ODB)) HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/model/func.sdc) \
+	    $(if $(filter slow,$*),HANDOFF_LEF=$(abspath $(HANDOFF_DIR)/rrb.lef)) \
 	    $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/handoff_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/rrb.lef: $(HANDOFF_DIR)/rrb_slow.spef
+$(HANDOFF_DIR)/rrb.lef: $(HANDOFF_DIR)/rrb_slow.lib
 	@test -f $@
-
-# Timing views come from OpenSTA, the timer of sign-off and of the top, on the routed
-# netlist and the parasitics above, one corner a session.
-TIMING_VIEW = env -u FREE_TEST_INPUTS VIEW_THREADS=$(HANDOFF_THREADS) $(STA) -no_init -no_splash -exit flow/timing_view.tcl
-
-$(HANDOFF_DIR)/rrb_%.lib: $$(LAST_NETLIST) $(HANDOFF_DIR)/rrb_%.spef $(HANDOFF_DIR)/model/func.sdc flow/timing_view.tcl
-	@echo "handoff: $* timing view, log in $(HANDOFF_DIR)/timing_view_$*.log"
-	@rm -f $@
-	@VIEW_CORNER=$* VIEW_NETLIST=$(LAST_NETLIST) VIEW_SPEF=$(HANDOFF_DIR)/rrb_$*.spef \
-	    VIEW_SDC=$(HANDOFF_DIR)/model/func.sdc VIEW_LIBERTY=$@ $(TIMING_VIEW) > $(HANDOFF_DIR)/timing_view_$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/timing_view_$*.log; rm -f $@; exit 1; }
-	@test -s $@ || { echo "handoff: no timing view written, see $(HANDOFF_DIR)/timing_view_$*.log"; exit 1; }
 
 $(HANDOFF_DIR)/rrb.gds: $$(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -119,7 +107,7 @@ $(VIEWS_DIR)/rrb.lef: $(HANDOFF_DIR)/rrb.lef scripts/write_views.py
 	@$(WRITE_VIEW) $< $@ --generator flow/handoff.tcl --banner '$(PNR_BANNER)'
 
 $(VIEWS_DIR)/rrb_%.lib: $(HANDOFF_DIR)/rrb_%.lib scripts/write_views.py
-	@$(WRITE_VIEW) $< $@ --generator flow/timing_view.tcl
+	@$(WRITE_VIEW) $< $@ --generator flow/handoff.tcl --banner '$(PNR_BANNER)'
 
 # The port budgets count from a register clock pin near the mean arrival, which the sign-off
 # helper picks on the layout. A top has no such helper, so the pin that it returns on the
@@ -177,19 +165,23 @@ $(VIEWS_CHECK_DIR)/view_%.rpt: $(VIEWS_DIR)/rrb_%.lib $(VIEWS_CHECK_DIR)/rrb_vie
 	    VIEWS_ENVIRONMENT=$(VIEWS_CHECK_DIR)/environment_$*.tcl VIEWS_REPORT=$@ $(VIEWS_CHECK) > $(@:.rpt=.log) 2>&1 \
 	    || { tail -20 $(@:.rpt=.log); exit 1; }
 
-# the slow view again, from the block constraints as they are, input driver and all
-$(VIEWS_CHECK_DIR)/driven/rrb_slow.lib: $$(LAST_NETLIST) $(HANDOFF_DIR)/rrb_slow.spef constraints/func.sdc \
-    constraints/common.tcl flow/timing_view.tcl
+# Self-test views at the slow corner, written by OpenSTA from the constraints with and
+# without the input driver. The layout tool's writer gives the same bytes either way, so
+# it cannot make the bad view.
+SELFTEST_VIEW = env -u FREE_TEST_INPUTS VIEW_THREADS=$(HANDOFF_THREADS) $(STA) -no_init -no_splash -exit flow/views_selftest.tcl
+
+$(VIEWS_CHECK_DIR)/selftest/rrb_slow_%.lib: $$(LAST_NETLIST) $(HANDOFF_DIR)/rrb_slow.spef $(HANDOFF_DIR)/model/func.sdc \
+    constraints/func.sdc constraints/common.tcl flow/views_selftest.tcl
 	@grep -q set_driving_cell constraints/common.tcl || { echo "views check: the constraints have no input driver"; exit 1; }
 	@mkdir -p $(@D)
-	@echo "views check: slow view with the input driver, log in $(@D)/timing_view_slow.log"
+	@echo "views check: $* self-test view, log in $(@:.lib=.log)"
 	@rm -f $@
 	@VIEW_CORNER=slow VIEW_NETLIST=$(LAST_NETLIST) VIEW_SPEF=$(HANDOFF_DIR)/rrb_slow.spef \
-	    VIEW_SDC=constraints/func.sdc VIEW_LIBERTY=$@ $(TIMING_VIEW) > $(@D)/timing_view_slow.log 2>&1 \
-	    || { tail -20 $(@D)/timing_view_slow.log; rm -f $@; exit 1; }
-	@test -s $@ || { echo "views check: no driven view written"; exit 1; }
+	    VIEW_SDC=$(if $(filter driven,$*),constraints/func.sdc,$(HANDOFF_DIR)/model/func.sdc) VIEW_LIBERTY=$@ \
+	    $(SELFTEST_VIEW) > $(@:.lib=.log) 2>&1 || { tail -20 $(@:.lib=.log); rm -f $@; exit 1; }
+	@test -s $@ || { echo "views check: no $* self-test view written"; exit 1; }
 
-$(VIEWS_CHECK_DIR)/driven_slow.rpt: $(VIEWS_CHECK_DIR)/driven/rrb_slow.lib $(VIEWS_CHECK_DIR)/rrb_view.v \
+$(VIEWS_CHECK_DIR)/selftest_%.rpt: $(VIEWS_CHECK_DIR)/selftest/rrb_slow_%.lib $(VIEWS_CHECK_DIR)/rrb_view.v \
     $(VIEWS_CHECK_DIR)/environment_slow.tcl flow/views_check.tcl
 	@rm -f $@
 	@VIEWS_CORNER=slow VIEWS_SIDE=view VIEWS_LIBERTY=$< VIEWS_WRAPPER=$(VIEWS_CHECK_DIR)/rrb_view.v \
@@ -197,18 +189,26 @@ $(VIEWS_CHECK_DIR)/driven_slow.rpt: $(VIEWS_CHECK_DIR)/driven/rrb_slow.lib $(VIE
 	    || { tail -20 $(@:.rpt=.log); exit 1; }
 
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/environment_$(corner).tcl) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/reference_pins_$(mode).txt)
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/reference_pins_$(mode).txt) \
+    $(foreach kind,driven undriven,$(VIEWS_CHECK_DIR)/selftest/rrb_slow_$(kind).lib)
 
 # The fast view against slow flat timing stands for a view that took another corner's figures.
-# The driven view must differ from the good one where the driver is counted: the clock
-# insertion and the clock to output arcs.
+# The driven view must fail against flat timing, and its difference from the undriven view
+# shows what the driver alone adds.
 views-check: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).rpt $(VIEWS_CHECK_DIR)/view_$(corner).rpt) \
-    $(VIEWS_CHECK_DIR)/driven_slow.rpt
+    $(VIEWS_CHECK_DIR)/selftest_driven.rpt $(VIEWS_CHECK_DIR)/selftest_undriven.rpt
 	@status=0; \
 	$(PYTHON) scripts/check_views.py --self-test || status=1; \
+	echo "views check: the fast view against slow flat timing must fail"; \
 	$(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/flat_slow.rpt --view $(VIEWS_CHECK_DIR)/view_fast.rpt \
 	    --expect-failure-at clk deq_ready elig_valid ring_out_valid || status=1; \
-	$(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/view_slow.rpt --view $(VIEWS_CHECK_DIR)/driven_slow.rpt \
+	echo "views check: the slow view written with set_driving_cell must fail against slow flat timing. It is written"; \
+	echo "views check: by OpenSTA, since the layout tool's writer gives the same view with and without the driver."; \
+	echo "views check: OpenSTA's views also lack the on-chip derate, so this failure is not the driver's alone."; \
+	$(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/flat_slow.rpt --view $(VIEWS_CHECK_DIR)/selftest_driven.rpt \
+	    --expect-failure-at clk elig_valid ring_out_valid || status=1; \
+	echo "views check: the driver alone, OpenSTA's view with set_driving_cell against OpenSTA's view without it"; \
+	$(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/selftest_undriven.rpt --view $(VIEWS_CHECK_DIR)/selftest_driven.rpt \
 	    --expect-failure-at clk elig_valid ring_out_valid || status=1; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/flat_$$corner.rpt \

@@ -80,9 +80,12 @@ def compare(flat_path, view_path, quiet=False):
     view, view_insertion, view_problems = read_report(view_path)
     problems += view_problems
     failed = {}
+    largest = []
 
-    def fail(port, reason):
+    def fail(port, reason, difference=None):
         failed.setdefault(port, []).append(reason)
+        if difference is not None and (not largest or abs(difference) > abs(largest[1])):
+            largest[:] = [port, difference]
 
     for group, (pattern, direction) in GROUPS.items():
         kinds = [kind for kind, side in KINDS.items() if side == direction]
@@ -102,7 +105,7 @@ def compare(flat_path, view_path, quiet=False):
                     # a larger figure is the safe side, except for the earliest output change
                     tighter = (difference < 0) if kind == "min" else (difference > 0)
                     fail(port, f"{kind} {value:.1f} ps in the view, {reference:.1f} flat ({difference:+.1f}, "
-                               f"{'tighter' if tighter else 'looser'})")
+                               f"{'tighter' if tighter else 'looser'})", difference)
                 if worst is None or abs(difference) > abs(worst[1]):
                     worst = (port, difference, reference)
             if worst and not quiet:
@@ -134,23 +137,29 @@ def compare(flat_path, view_path, quiet=False):
                       + (f", {derated[early_late]:.2f} flat with the derate" if derated else ""))
             if abs(difference) > allowed(reference[early_late]):
                 fail(clock, f"{label} insertion {value[early_late]:.1f} ps in the view, "
-                            f"{reference[early_late]:.1f} flat ({difference:+.1f})")
-    return failed, problems
+                            f"{reference[early_late]:.1f} flat ({difference:+.1f})", difference)
+    return failed, problems, largest
+
+
+def plural(count, noun):
+    return f"{count} {noun}" + ("" if count == 1 else "s")
 
 
 def judge(flat_path, view_path):
-    failed, problems = compare(flat_path, view_path)
+    failed, problems, _ = compare(flat_path, view_path)
     for problem in problems:
         print(f"FAIL  {problem}")
     for port in sorted(failed):
         print(f"FAIL  {port}: {'; '.join(failed[port])}")
     verdict = "FAIL" if failed or problems else "PASS"
-    print(f"{verdict}  {view_path.name} against {flat_path.name}: {len(failed)} ports off, {len(problems)} problems")
+    figures = sum(len(reasons) for reasons in failed.values())
+    print(f"{verdict}  {view_path.name} against {flat_path.name}: {plural(len(failed), 'port')} off "
+          f"({plural(figures, 'figure')}), {plural(len(problems), 'problem')}")
     return 1 if verdict == "FAIL" else 0
 
 
 def expect_failure(flat_path, view_path, ports):
-    failed, problems = compare(flat_path, view_path, quiet=True)
+    failed, problems, largest = compare(flat_path, view_path, quiet=True)
     if problems:
         print(f"self-test: {view_path.name} could not be judged: {problems[0]}")
         return 1
@@ -160,7 +169,9 @@ def expect_failure(flat_path, view_path, ports):
               f"where it must fail")
         return 1
     shown = " ".join(sorted(failed)[:6]) + (" ..." if len(failed) > 6 else "")
-    print(f"self-test: {view_path.name} failed at {len(failed)} ports ({shown}), as it must")
+    worst = f", largest difference {largest[1]:+.1f} ps at {largest[0]}" if largest else ""
+    print(f"self-test: {view_path.name} against {flat_path.name} failed at {len(failed)} ports ({shown}){worst}, "
+          "as it must")
     return 0
 
 
@@ -177,7 +188,7 @@ def self_test():
     }
     wrong = 0
     for name, expected in cases.items():
-        failed, problems = compare(flat, SELF_TEST / name, quiet=True)
+        failed, problems, _ = compare(flat, SELF_TEST / name, quiet=True)
         got = 1 if failed or problems else 0
         if got != expected:
             wrong += 1

@@ -2,7 +2,6 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEW_CORNER)
 sta::set_thread_count $::env(VIEW_THREADS)
 
-# one corner a session, so that the fast view holds no slow figure
 set tag [dict get {slow SS fast FF} $corner]
 foreach vt {L R SL} {
   foreach family {AO INVBUF OA SIMPLE SEQ} {

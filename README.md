@@ -113,9 +113,9 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 | `make route`, `make gds` | the layout flow; each stage is redone only when the content of its inputs changes |
 | `make model` | the two Murphi models of the update rules (needs the Debian package rumur; not in CI) |
 | `make signoff` | everything from a clean checkout to GDS, then the whole `signoff` run and the project's own checks (equivalence, route check, floorplan and scan check, scan shift, March C- and four-state simulations, hand-off views and their check against flat timing, target check, static drop at the MBIST peak) |
-| `make views` | the hand-off views in `build/views`: the abstract LEF, the timing views at the slow and fast corners (written by OpenSTA, one corner a session, from the constraints without the input driver), the constraints of the four modes (each standing alone, with the port budgets' reference pins resolved on the layout) and the scan chains |
+| `make views` | the hand-off views in `build/views`: the abstract LEF, the timing views at the slow and fast corners (written by the layout tool, one corner a session, from the constraints without the input driver), the constraints of the four modes (each standing alone, with the port budgets' reference pins resolved on the layout) and the scan chains |
 | `make views-commit` | copies `build/views` to `views/`, which is committed and which sign-off compares with the next build |
-| `make views-check` | each timing view against flat timing of the routed netlist at its corner (north and ring ports, clock insertion), within 2 ps or 1%; the fast view against slow timing must fail, and the slow view written with the input driver left in must differ from the good one |
+| `make views-check` | each timing view against OpenSTA's flat timing of the routed netlist at its corner, with the same derates on both sides (setup and hold at the north and ring inputs, clock to output at the north and ring outputs, clock insertion), within 2 ps or 1%; the fast view against slow timing and a slow view that OpenSTA writes with the input driver left in must fail. It fails at 9 north inputs (8 slow, 1 fast), where the view is up to 21.7 ps tighter than flat timing; this is a listed miss (Integration notes, Timing views) |
 | `make ir-check` | the static drop with March C- on all 28 macros, from the activity of the final netlist |
 | `python3 -m pytest model` | the reference model's tests |
 
