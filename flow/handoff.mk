@@ -95,3 +95,123 @@ $(FLOW_OUT)/ir_mbist.log: $$(FINAL_ODB) $(IR_INPUTS) $(IR_ACTIVITY)
 ir-check: $(FLOW_OUT)/ir_mbist.log
 	@$(PYTHON) scripts/check_ir.py --self-test
 	@$(PYTHON) scripts/check_ir.py $(FLOW_OUT)/ir_mbist.log
+
+# committed views: LEF, timing views, mode constraints and scan chains, each marked as generated
+VIEWS_DIR ?= build/views
+VIEW_NAMES := rrb.lef $(foreach corner,$(HANDOFF_CORNERS),rrb_$(corner).lib) $(addsuffix .sdc,$(HANDOFF_MODES)) \
+    scan_chains.json
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
+WRITE_VIEW = $(PYTHON) scripts/write_views.py
+
+$(VIEWS_DIR)/rrb.lef: $(HANDOFF_DIR)/rrb.lef scripts/write_views.py
+	@$(WRITE_VIEW) $< $@ --generator flow/handoff.tcl --banner '$(PNR_BANNER)'
+
+$(VIEWS_DIR)/rrb_%.lib: $(HANDOFF_DIR)/rrb_%.lib scripts/write_views.py
+	@$(WRITE_VIEW) $< $@ --generator flow/handoff.tcl --banner '$(PNR_BANNER)'
+
+# The port budgets count from a register clock pin near the mean arrival, which the sign-off
+# helper picks on the layout. A top has no such helper, so the pin that it returns on the
+# routed netlist with both corners' parasitics is written into each mode's constraints.
+$(HANDOFF_DIR)/reference_pins_%.txt: $$(LAST_NETLIST) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rrb_$(corner).spef) \
+    constraints/%.sdc constraints/common.tcl flow/reference_pins.tcl
+	@echo "views: reference pins of $*, log in $(@:.txt=.log)"
+	@rm -f $@
+	@env -u FREE_TEST_INPUTS VIEW_THREADS=$(HANDOFF_THREADS) VIEW_NETLIST=$(LAST_NETLIST) VIEW_SDC=constraints/$*.sdc \
+	    VIEW_SPEF_SLOW=$(HANDOFF_DIR)/rrb_slow.spef VIEW_SPEF_FAST=$(HANDOFF_DIR)/rrb_fast.spef VIEW_PINS=$@ \
+	    $(STA) -no_init -no_splash -exit flow/reference_pins.tcl > $(@:.txt=.log) 2>&1 \
+	    || { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
+	@test -s $@ || { echo "views: no reference pin found for $*"; exit 1; }
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc constraints/common.tcl $(HANDOFF_DIR)/reference_pins_%.txt scripts/write_views.py
+	@$(WRITE_VIEW) $< $@ --common constraints/common.tcl --pins $(HANDOFF_DIR)/reference_pins_$*.txt
+
+$(VIEWS_DIR)/scan_chains.json: $$(FLOW_OUT)/scan_chains.json scripts/write_views.py
+	@$(WRITE_VIEW) $< $@ --generator "flow/scan.tcl at placement"
+
+.PHONY: views views-commit views-check
+
+views: $(VIEW_FILES)
+	@cd $(VIEWS_DIR) && ls -l $(VIEW_NAMES)
+
+views-commit: views
+	@mkdir -p views
+	@cp $(VIEW_FILES) views/
+	@git status --short views
+
+# Each timing view against flat timing of the routed netlist at its corner, with the same
+# clocks and port delays. The view written from the constraints with the input driver
+# left in must fail.
+VIEWS_CHECK_DIR ?= build/views-check
+VIEWS_LOAD ?= 10
+VIEWS_CHECK = VIEWS_THREADS=$(HANDOFF_THREADS) VIEWS_LOAD=$(VIEWS_LOAD) $(STA) -no_init -no_splash -exit flow/views_check.tcl
+
+$(VIEWS_CHECK_DIR)/flat_%.rpt $(VIEWS_CHECK_DIR)/environment_%.tcl: $$(LAST_NETLIST) $(HANDOFF_DIR)/rrb_%.spef \
+    $(HANDOFF_DIR)/model/func.sdc flow/views_check.tcl
+	@mkdir -p $(@D)
+	@echo "views check: flat timing at the $* corner, log in $(VIEWS_CHECK_DIR)/flat_$*.log"
+	@rm -f $(VIEWS_CHECK_DIR)/flat_$*.rpt
+	@VIEWS_CORNER=$* VIEWS_SIDE=flat VIEWS_NETLIST=$(LAST_NETLIST) VIEWS_SPEF=$(HANDOFF_DIR)/rrb_$*.spef \
+	    VIEWS_SDC=$(HANDOFF_DIR)/model/func.sdc VIEWS_ENVIRONMENT=$(VIEWS_CHECK_DIR)/environment_$*.tcl \
+	    VIEWS_REPORT=$(VIEWS_CHECK_DIR)/flat_$*.rpt $(VIEWS_CHECK) > $(VIEWS_CHECK_DIR)/flat_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_CHECK_DIR)/flat_$*.log; exit 1; }
+
+$(VIEWS_CHECK_DIR)/rrb_view.v: $$(LAST_NETLIST) scripts/check_views.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/check_views.py --wrapper $< $@
+
+$(VIEWS_CHECK_DIR)/view_%.rpt: $(VIEWS_DIR)/rrb_%.lib $(VIEWS_CHECK_DIR)/rrb_view.v $(VIEWS_CHECK_DIR)/environment_%.tcl flow/views_check.tcl
+	@rm -f $@
+	@VIEWS_CORNER=$* VIEWS_SIDE=view VIEWS_LIBERTY=$< VIEWS_WRAPPER=$(VIEWS_CHECK_DIR)/rrb_view.v \
+	    VIEWS_ENVIRONMENT=$(VIEWS_CHECK_DIR)/environment_$*.tcl VIEWS_REPORT=$@ $(VIEWS_CHECK) > $(@:.rpt=.log) 2>&1 \
+	    || { tail -20 $(@:.rpt=.log); exit 1; }
+
+# Self-test views at the slow corner, written by OpenSTA from the constraints with and
+# without the input driver. The layout tool's writer gives the same bytes either way, so
+# it cannot make the bad view.
+SELFTEST_VIEW = env -u FREE_TEST_INPUTS VIEW_THREADS=$(HANDOFF_THREADS) $(STA) -no_init -no_splash -exit flow/views_selftest.tcl
+
+$(VIEWS_CHECK_DIR)/selftest/rrb_slow_%.lib: $$(LAST_NETLIST) $(HANDOFF_DIR)/rrb_slow.spef $(HANDOFF_DIR)/model/func.sdc \
+    constraints/func.sdc constraints/common.tcl flow/views_selftest.tcl
+	@grep -q set_driving_cell constraints/common.tcl || { echo "views check: the constraints have no input driver"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "views check: $* self-test view, log in $(@:.lib=.log)"
+	@rm -f $@
+	@VIEW_CORNER=slow VIEW_NETLIST=$(LAST_NETLIST) VIEW_SPEF=$(HANDOFF_DIR)/rrb_slow.spef \
+	    VIEW_SDC=$(if $(filter driven,$*),constraints/func.sdc,$(HANDOFF_DIR)/model/func.sdc) VIEW_LIBERTY=$@ \
+	    $(SELFTEST_VIEW) > $(@:.lib=.log) 2>&1 || { tail -20 $(@:.lib=.log); rm -f $@; exit 1; }
+	@test -s $@ || { echo "views check: no $* self-test view written"; exit 1; }
+
+$(VIEWS_CHECK_DIR)/selftest_%.rpt: $(VIEWS_CHECK_DIR)/selftest/rrb_slow_%.lib $(VIEWS_CHECK_DIR)/rrb_view.v \
+    $(VIEWS_CHECK_DIR)/environment_slow.tcl flow/views_check.tcl
+	@rm -f $@
+	@VIEWS_CORNER=slow VIEWS_SIDE=view VIEWS_LIBERTY=$< VIEWS_WRAPPER=$(VIEWS_CHECK_DIR)/rrb_view.v \
+	    VIEWS_ENVIRONMENT=$(VIEWS_CHECK_DIR)/environment_slow.tcl VIEWS_REPORT=$@ $(VIEWS_CHECK) > $(@:.rpt=.log) 2>&1 \
+	    || { tail -20 $(@:.rpt=.log); exit 1; }
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/environment_$(corner).tcl) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/reference_pins_$(mode).txt) \
+    $(foreach kind,driven undriven,$(VIEWS_CHECK_DIR)/selftest/rrb_slow_$(kind).lib)
+
+# The fast view against slow flat timing stands for a view that took another corner's figures.
+# The driven view must fail against flat timing, and its difference from the undriven view
+# shows what the driver alone adds.
+views-check: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).rpt $(VIEWS_CHECK_DIR)/view_$(corner).rpt) \
+    $(VIEWS_CHECK_DIR)/selftest_driven.rpt $(VIEWS_CHECK_DIR)/selftest_undriven.rpt
+	@status=0; \
+	$(PYTHON) scripts/check_views.py --self-test || status=1; \
+	echo "views check: the fast view against slow flat timing must fail"; \
+	$(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/flat_slow.rpt --view $(VIEWS_CHECK_DIR)/view_fast.rpt \
+	    --expect-failure-at clk deq_ready elig_valid ring_out_valid || status=1; \
+	echo "views check: the slow view written with set_driving_cell must fail against slow flat timing. It is written"; \
+	echo "views check: by OpenSTA, since the layout tool's writer gives the same view with and without the driver."; \
+	echo "views check: OpenSTA's views also lack the on-chip derate, so this failure is not the driver's alone."; \
+	$(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/flat_slow.rpt --view $(VIEWS_CHECK_DIR)/selftest_driven.rpt \
+	    --expect-failure-at clk elig_valid ring_out_valid || status=1; \
+	echo "views check: the driver alone, OpenSTA's view with set_driving_cell against OpenSTA's view without it"; \
+	$(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/selftest_undriven.rpt --view $(VIEWS_CHECK_DIR)/selftest_driven.rpt \
+	    --expect-failure-at clk elig_valid ring_out_valid || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/flat_$$corner.rpt \
+	        --view $(VIEWS_CHECK_DIR)/view_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
