@@ -34,14 +34,14 @@ root of the repository. Layout, netlist and parasitics stay build outputs.
      - ``make handoff``, from the routed layout and its parasitics, with the
        ``func`` constraints less the input driver
      - yes
-   * - Constraints of the four modes
-     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc`` and
-       ``common.tcl``, which each of them reads
-     - ``make handoff``, copied from ``constraints/``
+   * - Constraints of the four modes, each standing alone
+     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``
+     - ``make views``, from ``constraints/`` with ``common.tcl`` in line and
+       the reference pins resolved on the layout
      - yes
    * - Scan chains in shift order
      - ``scan_chains.json``
-     - the place stage (``make place``), copied by ``make handoff``
+     - the place stage (``make place``), copied by ``make views``
      - yes
    * - Layout
      - ``rrb.gds``
@@ -79,27 +79,8 @@ Each SDC in ``views/`` stands alone. The block's own constraints source
 register clock pin near the mean clock arrival as the reference of each port
 budget. In the views, ``common.tcl`` is written in line and each budget names
 the pin that the helper returned on this layout, with both corners'
-parasitics loaded, so a top needs neither file. The pins of run r14 (the
-reference build of 87d1a52) are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Modes
-     - Reference pin
-   * - ``clk``
-     - func, capture, mbist
-     - ``u_debit.g_pipe[2].u_pipe.h1_state[17]$_DFF_P_/CLK``
-   * - ``clk``
-     - shift
-     - ``u_debit.g_pipe[8].u_pipe.exponent_d4[1]$_DFF_P_/CLK``
-   * - ``ring_clk``
-     - every mode
-     - ``u_ring.rsp_word[2]$_SDFFE_PP0P_/CLK``
-   * - ``tck``
-     - every mode
-     - ``u_tap.state[3]$_DFF_PN0_/CLK``
+parasitics loaded, so a top needs neither file. The pins of run r14 are
+listed under Port timing.
 
 The pins belong to this layout and are resolved again by ``make views`` after
 every layout change. The block's constraints in ``constraints/`` keep the
@@ -538,15 +519,13 @@ the top needs are these:
      - none. Sign-off times the block at TT too, but the hand-off set has no
        typical model or parasitics.
    * - Cell area
-     - 39,586.352 um2 in ``views/``, the model writer's area and not the
+     - 39,596.226 um2 in ``views/rrb_slow.lib``, the model writer's area and not the
        outline. The outline is that of the LEF, 293.706 by 197.100 um
        (57,889.5 um2).
    * - Early clock to output times
-     - in the models that ``make handoff`` wrote, a second arc of each output
-       marked ``sdf_cond : "1'b1"`` (the file's comment says so). A reader
-       that ignores ``sdf_cond`` must take the smaller arc for hold. The
-       copies in ``views/`` have one arc for each output edge and no
-       ``sdf_cond``.
+     - a second arc of each output marked ``sdf_cond : "1'b1"`` (the file's
+       comment says so). A reader that ignores ``sdf_cond`` must take the
+       smaller arc for hold.
 
 The other inputs show 0.5 to 15.0 fF. Six show 15.4 to 18.5 fF, because the first
 cell behind the pin is a buffer of the timing repair that stands far inside
