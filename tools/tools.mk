@@ -44,7 +44,12 @@ $(EQUIV_DIR)/inputs.stamp: $$(EQUIV_INPUTS) FORCE
 	$(call stamp,$(SYNTH_VERSION) $(EQUIV_VERSION) top=$(TOP) lanes=$(LANES) wall=$(EQUIV_WALL))
 
 $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.stamp
-	@rm -rf $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/hints $@
+	@$(MAKE) --no-print-directory equiv-only
+
+# the proof alone on the netlist already built, which remakes neither synthesis nor the layout
+.PHONY: equiv-only
+equiv-only:
+	@rm -rf $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/hints $(EQUIV_DIR)/equivalent
 	@mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
 	@echo "equivalence: $(LAST_NETLIST) against the rtl, log in $(EQUIV_DIR)/eqcheck.log"
 	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -G LANES=$(LANES) \
@@ -61,7 +66,7 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.stamp
 	@cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 	    status=$$?; grep 'Verdict' eqcheck.out || tail -5 eqcheck.out; \
 	    test $$status -eq 0 && touch equivalent
-	@test -f $@
+	@test -f $(EQUIV_DIR)/equivalent
 
 # the equivalence check must fail on a netlist with one AND gate turned into an OR
 EQUIV_FAULT_DIR := build/equiv/fault$(LANES)
