@@ -19,6 +19,7 @@ define stamp
 endef
 
 .PHONY: all synth model bench early equiv equiv-fault floorplan-check class-bounds ci signoff clean FORCE
+.PHONY: flow-check flow-check-only floorplan-check-only
 all: synth
 FORCE:
 
@@ -50,6 +51,11 @@ early: $(PLACED_DEF)
 equiv: $(EQUIV_DIR)/equivalent
 
 flow-check: $(ROUTED_DEF)
+	@$(MAKE) --no-print-directory flow-check-only
+
+# A target ending in -only runs its check on the files already built and remakes nothing,
+# since a copy of the build with new file dates could otherwise redo synthesis or the layout.
+flow-check-only:
 	$(PYTHON) scripts/check_flow.py --self-test
 	$(PYTHON) scripts/check_flow.py $(FLOW_SUMMARY) --pending signoff/pending
 	$(PYTHON) scripts/power_sources.py $(FLOW_OUT)/power_sources.toml signoff/rrb.toml
@@ -59,6 +65,9 @@ model-tests:
 	$(PYTHON) model/make_vectors.py --check
 
 floorplan-check: $(PLACED_DEF)
+	@$(MAKE) --no-print-directory floorplan-check-only
+
+floorplan-check-only:
 	$(FLOORPLAN_CHECK)
 
 # the class state against its reference, then against a copy with one bound moved

@@ -51,13 +51,16 @@ $(HANDOFF_DIR)/scan_chains.json: $$(FLOW_OUT)/scan_chains.json
 	@mkdir -p $(@D)
 	@cp $< $@
 
-.PHONY: handoff handoff-check targets-check
+.PHONY: handoff handoff-check handoff-check-only targets-check targets-check-only
 
 handoff: $(HANDOFF_VIEWS) handoff-check
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS))
 
 # the LEF and both Liberty views must carry the netlist's ports
 handoff-check: $(HANDOFF_DIR)/rrb.lef $(HANDOFF_DIR)/rrb.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rrb_$(corner).lib)
+	@$(MAKE) --no-print-directory handoff-check-only
+
+handoff-check-only:
 	@$(PYTHON) scripts/check_handoff.py --self-test --sta $(STA)
 	@$(PYTHON) scripts/check_handoff.py --sta $(STA) --lef $(HANDOFF_DIR)/rrb.lef --netlist $(HANDOFF_DIR)/rrb.v \
 	    $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_DIR)/rrb_$(corner).lib)
@@ -76,6 +79,9 @@ $(FLOW_OUT)/clock_modes.txt: $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_OUT)/clo
 	@cat $^ > $@
 
 targets-check: $(FLOW_OUT)/clock_modes.txt $$(LAST_NETLIST) $$(FINAL_LOG)
+	@$(MAKE) --no-print-directory targets-check-only
+
+targets-check-only:
 	@$(PYTHON) scripts/check_targets.py --self-test
 	@$(PYTHON) scripts/check_targets.py --clock $(FLOW_OUT)/clock_modes.txt --log $(FINAL_LOG) --netlist $(LAST_NETLIST)
 
@@ -91,7 +97,10 @@ $(FLOW_OUT)/ir_mbist.log: $$(FINAL_ODB) $(IR_INPUTS) $(IR_ACTIVITY)
 	    $(PNR) -exit flow/ir_mbist.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@mv $@.new $@
 
-.PHONY: ir-check
+.PHONY: ir-check ir-check-only
 ir-check: $(FLOW_OUT)/ir_mbist.log
+	@$(MAKE) --no-print-directory ir-check-only
+
+ir-check-only:
 	@$(PYTHON) scripts/check_ir.py --self-test
 	@$(PYTHON) scripts/check_ir.py $(FLOW_OUT)/ir_mbist.log

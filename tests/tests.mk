@@ -18,7 +18,7 @@ GLS_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps --x-assign unique --
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j $(GLS_THREADS) \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 
-.PHONY: scan-sim scan-cut mbist-sim
+.PHONY: scan-sim scan-sim-only scan-cut mbist-sim mbist-sim-only
 
 # the netlist is stamped by content, and is never rebuilt from here
 $(GLS_DIR)/netlist.stamp: FORCE
@@ -44,11 +44,17 @@ MBIST_FAULT_MACRO ?= g_bank[3].u_estimator
 MBIST_FAULT_FLAG ?= 21
 
 mbist-sim: $(GLS_DIR)/mbist/Vmbist_netlist_tb
+	@$(MAKE) --no-print-directory mbist-sim-only
+
+MBIST_BINARY := $(GLS_DIR)/mbist/Vmbist_netlist_tb
+
+mbist-sim-only:
+	@test -x $(MBIST_BINARY) || { echo "mbist-sim: no build at $(MBIST_BINARY)"; exit 1; }
 	@passed=0; failed=0; \
-	if $< +verilator+rand+reset+2 > $(GLS_DIR)/mbist/clean.log 2>&1 && grep -q 'mbist: PASS' $(GLS_DIR)/mbist/clean.log; \
+	if $(MBIST_BINARY) +verilator+rand+reset+2 > $(GLS_DIR)/mbist/clean.log 2>&1 && grep -q 'mbist: PASS' $(GLS_DIR)/mbist/clean.log; \
 	then passed=$$((passed + 1)); echo "mbist-sim: clean macros pass"; \
 	else failed=$$((failed + 1)); echo "mbist-sim: clean macros FAIL"; tail -5 $(GLS_DIR)/mbist/clean.log; fi; \
-	if $< +verilator+rand+reset+2 '+stuck_macro=$(MBIST_FAULT_MACRO)' +stuck_bit=5 +expect_fail=$(MBIST_FAULT_FLAG) \
+	if $(MBIST_BINARY) +verilator+rand+reset+2 '+stuck_macro=$(MBIST_FAULT_MACRO)' +stuck_bit=5 +expect_fail=$(MBIST_FAULT_FLAG) \
 	    > $(GLS_DIR)/mbist/fault.log 2>&1 && grep -q 'mbist: PASS' $(GLS_DIR)/mbist/fault.log \
 	    && grep -q 'macro fault:' $(GLS_DIR)/mbist/fault.log; \
 	then passed=$$((passed + 1)); echo "mbist-sim: stuck bit in $(MBIST_FAULT_MACRO) fails flag $(MBIST_FAULT_FLAG) alone"; \
@@ -88,10 +94,17 @@ $(GLS_DIR)/scan/Vscan_shift_tb: $(GLS_DIR)/netlist.stamp $(GLS_CELLS) $(GLS_MODE
 SCAN_SWAP ?= 5:600
 
 scan-sim: $(GLS_DIR)/scan/Vscan_shift_tb
+	@$(MAKE) --no-print-directory scan-sim-only
+
+# the build's flop list must be that of the definition, which a reordered definition keeps
+SCAN_BINARY := $(GLS_DIR)/scan/Vscan_shift_tb
+
+scan-sim-only:
+	@test -x $(SCAN_BINARY) || { echo "scan-sim: no build at $(SCAN_BINARY)"; exit 1; }
 	@passed=0; failed=0; \
-	if $(PYTHON) scripts/scan_shift.py run $(GLS_CHAINS) --binary $< --out $(GLS_DIR)/scan/good; \
+	if $(PYTHON) scripts/scan_shift.py run $(GLS_CHAINS) --binary $(SCAN_BINARY) --out $(GLS_DIR)/scan/good; \
 	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	if $(PYTHON) scripts/scan_shift.py run $(GLS_CHAINS) --binary $< --out $(GLS_DIR)/scan/swapped --swap $(SCAN_SWAP) \
+	if $(PYTHON) scripts/scan_shift.py run $(GLS_CHAINS) --binary $(SCAN_BINARY) --out $(GLS_DIR)/scan/swapped --swap $(SCAN_SWAP) \
 	    --expect-mismatch; \
 	then passed=$$((passed + 1)); echo "scan-sim: the swapped definition failed, as it must"; \
 	else failed=$$((failed + 1)); echo "scan-sim: the swapped definition was not caught"; fi; \
