@@ -65,6 +65,7 @@ equiv-only:
 	    --hints hints --threads $(THREADS) --wall $(EQUIV_WALL)
 	@cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 	    status=$$?; grep 'Verdict' eqcheck.out || tail -5 eqcheck.out; \
+	    if [ $$status -eq 1 ]; then echo "equivalence: $(LAST_NETLIST) differs from the rtl"; fi; \
 	    test $$status -eq 0 && touch equivalent
 	@test -f $(EQUIV_DIR)/equivalent
 
