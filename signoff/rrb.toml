@@ -218,3 +218,101 @@ sources.VSS = [
     ["M9", 285.160, 39.160], ["M9", 291.160, 27.160], ["M9", 291.160, 33.160], ["M9", 291.160, 39.160],
 ]
 # feed points end
+
+# Faults of the project's own checks. Each command runs a check on the files already built
+# (the -only targets remake nothing), and a fault of a built file damages the copy's file.
+[[fault]]
+name = "group_limit_race"
+patch = "tests/faults/group_limit_race.patch"
+fails = "bench:run/test=limit_race"
+release = true
+
+[[fault]]
+name = "merge_held_rewrite"
+patch = "tests/faults/merge_held_rewrite.patch"
+command = "make bench-checked"
+says = "bench-checked: limit_race failed"
+release = true
+
+[[fault]]
+name = "pending_read_window"
+patch = "tests/faults/pending_read_window.patch"
+command = "make pending-proof"
+says = "pending-proof: FAIL"
+
+[[fault]]
+name = "class_floor_bound"
+patch = "tests/faults/class_floor_bound.patch"
+command = "make class-bounds"
+says = "class-bounds: FAIL"
+release = true
+
+[[fault]]
+name = "settle_cap_order"
+patch = "tests/faults/settle_cap_order.patch"
+command = "make model-tests"
+says = "FAILED model/test_rrb_model.py"
+
+[[fault]]
+name = "feed_point_shift"
+patch = "tests/faults/feed_point_shift.patch"
+command = "make flow-check-only"
+says = "differ from build/flow/power_sources.toml"
+
+[[fault]]
+name = "lower_bank_macro"
+build = "python3 tests/faults/lower_bank_macro.py build/flow/3_place.def"
+command = "make floorplan-check-only"
+says = "FAIL macros/north_row: bank 1 pair is not flush"
+needs = ["build/flow/3_place.def", "build/flow/scan_chains.json"]
+
+[[fault]]
+name = "swap_scan_chains"
+build = "python3 tests/faults/swap_scan_chains.py build/flow/scan_chains.json"
+command = "make scan-sim-only"
+says = "scan: chain definition FAIL"
+needs = ["build/flow/scan_chains.json", "build/gls/scan/Vscan_shift_tb"]
+
+[[fault]]
+name = "ram_stuck_bit"
+patch = "tests/faults/ram_stuck_bit.patch"
+build = "make build/gls/mbist/Vmbist_netlist_tb"
+command = "make mbist-sim-only"
+says = "mbist-sim: clean macros FAIL"
+needs = ["build/flow/6_eco.v", "build/gls/mbist/Vmbist_netlist_tb"]
+release = true
+
+[[fault]]
+name = "cut_ring_reset"
+build = "sh tests/faults/cut_ring_reset.sh build/flow/6_eco.v"
+command = "make fourstate-sim FOURSTATE_CUTS="
+says = "fourstate-sim: build/flow/6_eco.v FAIL"
+needs = ["build/flow/6_eco.v"]
+
+[[fault]]
+name = "invert_output_buffer"
+build = "sh tests/faults/invert_output_buffer.sh build/flow/6_eco.v"
+command = "make equiv-only"
+says = "equivalence: build/flow/6_eco.v differs from the rtl"
+needs = ["build/flow/6_eco.v", "build/synth/lanes2/hints/*"]
+release = true
+
+[[fault]]
+name = "slvt_netlist"
+build = "sh tests/faults/slvt_netlist.sh build/flow/6_eco.v"
+command = "make targets-check-only"
+says = "targets: 1 failed"
+needs = ["build/flow/6_eco.v"]
+
+[[fault]]
+name = "raise_mbist_drop"
+build = "python3 tests/faults/raise_mbist_drop.py build/flow/ir_mbist.log"
+command = "make ir-check-only"
+says = "ir: 1 failed"
+
+[[fault]]
+name = "drop_lef_pin"
+build = "python3 tests/faults/drop_lef_pin.py build/handoff/rrb.lef"
+command = "make handoff-check-only"
+says = "handoff check: 1 failed"
+needs = ["build/handoff/rrb.lef", "build/handoff/rrb.v", "build/handoff/rrb_slow.lib", "build/handoff/rrb_fast.lib"]

@@ -118,6 +118,40 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 
 `build/` may be a link to a folder elsewhere; CI starts with it empty.
 
+### Planted faults
+
+Sign-off's faults check plants each fault of `signoff/rrb.toml` in a copy of the
+project and its build, and the named check must then fail where it passes on a
+clean copy. A fault is a patch in `tests/faults/` or a script there that damages a
+built file of the copy. Its command is one of the project's checks, and the
+targets that end in `-only` (`make flow-check-only`, `scan-sim-only`,
+`mbist-sim-only`, `floorplan-check-only`, `handoff-check-only`,
+`targets-check-only`, `ir-check-only`, `equiv-only`) run a check on the files
+already built and remake nothing, because a copy with new file dates could
+otherwise redo synthesis or the layout. The faults marked for release take more
+than about two minutes and run only with `--release`.
+
+| Fault | Planted in | Check that must fail | Runs |
+|---|---|---|---|
+| `group_limit_race` | the group engine as before commits d68823c and cd52bfd | sign-off's bench, run `limit_race` | release |
+| `merge_held_rewrite` | a merge that clears the pending bit while a stale rewrite of its group is offered or held | `make bench-checked` | release |
+| `pending_read_window` | a pending rewrite read that a limit write follows a cycle later is still delivered | `make pending-proof` | every run |
+| `class_floor_bound` | the class state's floor bound after a refill write one token low | `make class-bounds` | release |
+| `settle_cap_order` | the reference model caps a bucket before the charge | `make model-tests` | every run |
+| `feed_point_shift` | one VDD feed point of the configuration 1 um off its strap | `make flow-check` | every run |
+| `lower_bank_macro` | a bank macro four rows below the north edge in the placed layout | `make floorplan-check` | every run |
+| `swap_scan_chains` | two chains that exchange their flops in the chain definition | `make scan-sim` | every run |
+| `ram_stuck_bit` | bit 9 of every estimator macro read stuck at 1 in the macro model | `make mbist-sim` | release |
+| `cut_ring_reset` | the flop of `ring_out_valid` cut from reset in the routed netlist | `make fourstate-sim`, routed netlist only | every run |
+| `invert_output_buffer` | the output buffer of `ring_out_valid` in the routed netlist turned into an inverter | `make equiv` | release |
+| `slvt_netlist` | every RVT cell of the routed netlist swapped for SLVT | `make targets-check` | every run |
+| `raise_mbist_drop` | the worst VDD drop of the MBIST analysis two and a half times as large | `make ir-check` | every run |
+| `drop_lef_pin` | the pin of `deq_ready` removed from the hand-off LEF | `make handoff-check` | every run |
+
+The faults of the floorplan, target, drop and hand-off checks damage the built
+reports and views that those checks read, so they test the checks and not the
+layout steps that write those files.
+
 ## Layout of the repository
 
 | Folder | Content |
