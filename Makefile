@@ -104,17 +104,18 @@ ci-fourstate-sim: $(LAST_NETLIST)
 	$(MAKE) --no-print-directory fourstate-sim
 ci-targets-check: targets-check
 
-# the whole run and the project's own checks all run before the verdict; a release adds --release
+# the project's own checks come first, since they build what the whole run's faults copy
+# (gate-level simulations, hand-off and committed views, the drop log); a release adds --release
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim fourstate-sim handoff views-check targets-check ir-check
 
-signoff: $(FINAL_GDS) $(LAST_NETLIST)
+signoff: $(FINAL_GDS) $(LAST_NETLIST) views
 	@status=0; \
-	$(SIGNOFF) run signoff/rrb.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then echo "signoff: $$check passed"; \
 	    else echo "signoff: $$check FAILED"; status=1; fi; \
 	done; \
+	$(SIGNOFF) run signoff/rrb.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:
