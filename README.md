@@ -114,7 +114,8 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 | `make pending-proof` | the bounded proof of the group pending bit rule, 24 cycles from reset, and its self-test with the merge and staged race windows reopened (in CI) |
 | `make route`, `make gds` | the layout flow; each stage is redone only when the content of its inputs changes |
 | `make model` | the two Murphi models of the update rules (needs the Debian package rumur; not in CI) |
-| `make signoff` | everything from a clean checkout to GDS, then the whole `signoff` run and the project's own checks (equivalence, route check, floorplan and scan check, scan shift, March C- and four-state simulations, hand-off views and their check against flat timing, target check, static drop at the MBIST peak) |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the project's own checks (equivalence, route check, floorplan and scan check, scan shift, March C- and four-state simulations, hand-off views and their check against flat timing, target check, static drop at the MBIST peak) and the whole `signoff` run; `SIGNOFF_FLAGS=--release` applies the release bars and the release faults |
+| `make handoff`, `make handoff-sums` | the whole hand-off set in `build/handoff` (GDS, routed netlist, LEF, Liberty and SPEF at SS and FF, the mode constraints, the scan chains), and the sha256 of the built GDS, netlist and SPEF and of the committed views |
 | `make views` | the hand-off views in `build/views`: the abstract LEF, the timing views at the slow and fast corners (written by the layout tool, one corner a session, from the constraints without the input driver), the constraints of the four modes (each standing alone, with the port budgets' reference pins resolved on the layout) and the scan chains |
 | `make views-commit` | copies `build/views` to `views/`, which is committed and which sign-off compares with the next build |
 | `make views-check` | each timing view against OpenSTA's flat timing of the routed netlist at its corner, with the same derates on both sides (setup and hold at the north and ring inputs, clock to output at the north and ring outputs, clock insertion), within 2 ps or 1%; the fast view against slow timing and a slow view that OpenSTA writes with the input driver left in must fail. It fails at 9 north inputs (8 slow, 1 fast), where the view is up to 21.7 ps tighter than flat timing; this is a listed miss (Integration notes, Timing views) |
@@ -152,6 +153,9 @@ than about two minutes and run only with `--release`.
 | `slvt_netlist` | every RVT cell of the routed netlist swapped for SLVT | `make targets-check` | every run |
 | `raise_mbist_drop` | the worst VDD drop of the MBIST analysis two and a half times as large | `make ir-check` | every run |
 | `drop_lef_pin` | the pin of `deq_ready` removed from the hand-off LEF | `make handoff-check` | every run |
+
+`make views-check` has no planted fault: it fails today at nine inputs (a listed
+miss), and its own bad views are run inside it.
 
 The faults of the floorplan, target, drop and hand-off checks damage the built
 reports and views that those checks read, so they test the checks and not the
