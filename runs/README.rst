@@ -265,3 +265,14 @@ written by ``signoff run signoff/rrb.toml --record``.
      - 
      - 0
      - r13_closure.rst
+   * - r14
+     - 87d1a52
+     - ECO, project checks; whole sign-off stopped as a rehearsal after 12 checks passed
+     - 182,457 synthesized
+     - 40,098
+     - +9.1 after the ECO
+     - 0
+     - +12.2
+     - 
+     - 0
+     - r14_rebuild.rst
