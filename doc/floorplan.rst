@@ -9,13 +9,13 @@ clocks are routed on M2 to M7 only. The layout scripts find every macro, port
 and flop by its master and instance name, so the same rules place any netlist
 of the design.
 
-The outline figures come from run r11 (commit 6f9e619, ``LANES`` = 2). The
-other figures of this section come from the layout run of the netlist
-synthesized at ``LANES`` = 8 with 163,842 cells and 38,661 registers (sha256
-593b2cd7), called the reference run below. The specification planned about
-11,500 um2 of standard cells for this design, and so a core of about 220 by
-147 um. The reference netlist holds 24,724 um2 of cells, and its outline is
-larger in proportion.
+Each figure names its run. The outline comes from run r11 (commit 6f9e619,
+``LANES`` = 2), and the layout figures from run r13 (commit e172df6), the last
+whole sign-off run, or from run r14 (commit 87d1a52), which rebuilt the same
+flow and whose DEF and netlist the release run r15 repeats byte for byte. The
+specification planned about 11,500 um2 of standard cells for this design, and
+so a core of about 220 by 147 um. The netlist of run r11 holds 25,920 um2 of
+cells, and its outline is larger in proportion.
 
 Outline
 ~~~~~~~
@@ -54,11 +54,8 @@ most 58,000 um2.
 The placement figure is that of the floorplan check on the placed layout, and
 the routed one that of sign-off. In the place stage of run r11 the global
 placement found the movable cells at 68.2% of the free area, against its
-target density of 0.70. The RTL fixes under way add some hundreds of cells.
-At the mean size of the r11 netlist, 0.143 um2, 500 cells add about 72 um2,
-0.13% of the core, so the synthesized netlist would fill about 62.1% of the
-frozen core. The margin to the target density is about 750 um2 of movable
-area, some 5,000 cells of that size.
+target density of 0.70. In run r13 the netlist filled 62.65% of the frozen
+core at the floorplan and 70.40% after placement.
 
 Macro rows
 ~~~~~~~~~~
@@ -74,12 +71,9 @@ The second row holds the eight fakeram7_128x64 estimators, each in the column
 of its bank, and ``u_group_limits`` in the middle column with ``u_scratch``
 below it. The band between the two rows, 36% of the core height, is meant for
 the rebalance lanes, each between its bank pair and its estimator. The lanes
-are not fenced into their columns, since a trial that held each lane to its
-column left nearly 30% of the die over its routing capacity and lost about 110 ps
-of setup at placement. In the reference run the lanes gather at the height of
-the estimator row, lanes 4 to 7 beside their own estimators and lanes 0 to 3
-drawn toward the middle, where the lane adder tree and the group engine sit.
-The ring station and ``cfg`` are held by a region of
+are not fenced into their columns, because an early trial that held each lane
+to its column overloaded the routing and lost setup at placement. That trial
+has no run record. The ring station and ``cfg`` are held by a region of
 60 by 30 um at the east edge beside the ring pins, and the TAP and MBIST by one
 of the same size in the middle of the south edge. Other cells may use these
 regions too.
@@ -112,8 +106,9 @@ regions too.
 Each macro stands with its pins on the M4 tracks, and is moved by up to some
 tens of nanometres toward its channel so that no M3 or M5 track runs between
 1 and 13 nm inside its pin edge. At such offsets the router's vias on the pins
-came within spacing of the macro's own supply stripes on M4, and routing
-trials left hundreds of spacing faults at the pin edges of those macros. Pairs
+came within spacing of the macro's own supply stripes on M4, and early
+routing trials, which have no run record, left spacing faults at the pin edges
+of those macros. Pairs
 in neighbouring columns stand 0.54 um apart at their backs, so that such a
 move never brings two obstructions closer than their spacing.
 
@@ -125,19 +120,20 @@ top or bottom, which leaves the M4 pins room to leave their macro. The rest of
 each channel holds placement rows with taps, so that the read data registers
 and the hold buffers of the macro inputs sit beside the pins. A
 fakeregfile_128x64 has 144 inputs, and five hold buffers of 0.073 um2 for each
-take 53 um2, against the 480 um2 of a pair channel.
+take 53 um2, against the 499 to 516 um2 of a pair channel in run r14.
 
-.. list-table:: Channels of the reference run
+.. list-table:: Channels, ``6_eco.def`` of run r14
    :header-rows: 1
 
    * - Channel
      - Width
    * - Between the macros of a pair, north row
-     - 14.28 um
-   * - West of each macro, second row
-     - 14.55 um
+     - 14.84 to 15.36 um
+   * - West of each macro of the second row, to the next macro or the core
+       edge
+     - 15.14 to 15.90 um
    * - Between the backs of neighbouring pairs
-     - 0.54 um, no rows
+     - 0.54 to 0.56 um, no rows
 
 Taps (TAPCELL_ASAP7_75t_R) stand every 25 um along each row, with one at each
 end of every row piece, in the channels too. This keeps every cell within the
@@ -164,8 +160,8 @@ power).
      - centred on the group pair, over 40% of the edge
    * - East
      - ``ring_*``
-     - within 8% of the edge's height and 40% of it or the foot of the second
-       row, whichever is lower
+     - from 8% of the edge's height (15.77 um) up to 40% of it (78.84 um) or
+       2.16 um below the second macro row (67.73 um), whichever is lower
    * - South
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``scan_en``
      - the middle 20% of the edge
@@ -219,7 +215,8 @@ logic, all of it through its M4 pins. Vias between M6 and M7 are placed at a
 cut pitch of 0.34 by 0.08 um and those between M8 and M9 at 0.114 um, since
 the default via arrays break the spacing rules of the ASAP7 deck on those cut
 layers. Near the south edge of the fakeregfile row the grid generator leaves
-out 76 of the VSS via arrays between M5 and M6.
+out some VSS via arrays between M5 and M6 (76 on an early layout that has no
+run record).
 
 The bumps are 16 um pads. Each rail has its bumps on a 50 um square pitch, and
 both rails share the rows, with VSS offset from VDD by half a pitch (25 um) in
@@ -232,6 +229,13 @@ rail's M8 and M9 straps under the pad.
 
 Power estimate
 ~~~~~~~~~~~~~~
+
+The power grid was sized from estimates made for commit ddbc0f5, between
+runs r3 and r4, on layouts that have no run record. The figures of this
+section and of the first table under Static drop are therefore the grid
+plan's estimates and not results of a recorded run. The sign-off's measured
+peak is that of run r13, 333.5 mW (Landing-RRB integration notes, Pins and
+power).
 
 The power was estimated at the typical corner on the routed layout of the
 ``LANES`` = 2 netlist (sha256 42ec7549, 201,663 instances), with wire
@@ -262,9 +266,10 @@ For MBIST the macros are charged 3.5 mW for each fakeregfile_128x64 and 2.5 mW
 for each fakeram7_128x64, 0.088 W in all, and the logic 0.079 W, its power at
 an activity of 0.01 with the clock tree running, in which the MBIST
 controller is not given an activity of its own. Even with the macros at their
-Liberty power MBIST draws only 0.231 W. The peak is therefore taken as 0.30 W,
-the functional workload at an activity of 0.2, and the grid is sized for a
-static drop of 2.4% of the supply at that power on each rail.
+Liberty power MBIST draws only 0.231 W. The plan therefore took the peak as
+0.30 W, the functional workload at an activity of 0.2, and sized the grid for
+the block's allocation of 2.4% of the supply at the peak on each rail, which
+is the specification's 3% at 1.25 times the peak.
 
 Static drop
 ~~~~~~~~~~~
@@ -299,10 +304,10 @@ estimate.
      - 2.20% and 4.35%
      - 0.67% and 1.97%
 
-Scaled in proportion to the routed power of 0.30 W, the worst drop is 2.3% on
-VSS and 0.8% on VDD, which meets the target of 2.4%. At 1.25 times that power
-the drop is 2.8%, within the specification's limit. The grid would not meet the target at the power of the default
-activity.
+Scaled in proportion to the planned peak of 0.30 W, the worst drop is 2.3% on
+VSS and 0.8% on VDD, within the block's allocation of 2.4%, and 2.8% at 1.25
+times that power. The grid would not meet the allocation at the power of the
+default activity.
 
 The MBIST peak is also checked on the routed layout by ``make ir-check``. The
 switching activity comes from the first 1,000 cycles of March C- on the final
@@ -318,33 +323,39 @@ The worst VSS drop of the runs above lies along the north edge, where the
 fakeregfile row draws about 0.12 W. In these runs the VSS rows were offset by
 25 um in y as well, so the nearest VSS bumps stood 25 um to the south of the
 top VDD row, below the macros, and the current of that row ran south on the M9
-and M7 straps, which are already as wide as the layers allow. A trial that
-placed the VSS bumps in the VDD rows, offset in x only, brought the VSS drop at
-an activity of 0.2 from 1.92% to 1.32% on the same placement. On the layout of
-run r11 with the workload's traffic window the shared rows took the VSS drop
-from 2.38% to 1.34%, and the layout has used them since run r13 (run record
-"Closure of the group limit race").
+and M7 straps, which are already as wide as the layers allow. Placing the
+VSS bumps in the VDD rows, offset in x only, lowered the VSS drop in a trial
+without a run record. On the layout of run r11 with the workload's traffic
+window the shared rows took the VSS drop from 2.38% to 1.34%, and the layout
+has used them since run r13 (run record "Closure of the group limit race").
 
-The grid takes routing resources from M5 to M7. In the routed run with this
-grid the global route ends with 473 gcell edges over the adjusted capacity by
-482 tracks, all of them with free tracks, against 320 edges and 323 tracks with
-the earlier grid, and the detailed route ends with no violations. Its wire is
-1,563 mm long against 1,457 mm, and its worst setup slack after routing is
--51 ps (total -14.6 ns), where the run with the earlier grid met setup. That
-loss was seen in one run of each and has not been traced to the grid.
+The grid takes routing resources from M5 to M7. In the routed trials of the
+grid plan, which have no run record, the layout with this grid had more
+global route overflow, more wire and less setup slack than the one with the
+earlier grid, and the loss was not traced to the grid. Run r13, with this
+grid, routed with no violation and met setup and hold in sign-off.
 
 Clock trunk
 ~~~~~~~~~~~
 
-``clk`` enters at the southwest corner. A trunk of BUFx12f buffers, one at the
-port and then one every 90 um, runs straight to the centroid of the clock's
-registers, where the tree starts. The trunk nets have a rule of double width
-and double spacing on M6 and M7, and clock nets that reach no register are
-kept to these layers. The tree is built from the clock ports through the
-trunk and through the 2,505 clock gates of the reference netlist, whose
-branches are balanced against the rest of the tree. Tree and trunk use SLVT
-buffers, since with RVT buffers the insertion delay at the slow corner stayed
-over its limit. Clock wires are estimated on M5 before routing.
+``clk`` enters at the southwest corner. The clock tree stage places a trunk
+of BUFx12f buffers on the line from the port to the centroid of the clock's
+registers, one every 90 um, and hangs the registers on the last of them. In
+run r14 it placed four, from (3.0, 0.0) to the centroid at (136.0, 98.3) um.
+The trunk nets have a rule of double width and double spacing on M6 and M7,
+and clock nets that reach no register are kept to these layers. The tree is
+then built from the clock ports through the trunk and through the 41 clock
+gate cells of its netlist, whose branches are balanced against the rest of the
+tree. Tree and trunk use SLVT buffers, since with RVT buffers the insertion
+delay at the slow corner stayed over its limit. Clock wires are estimated on
+M5 before routing.
+
+The trunk does not stay as placed. The tree builder takes the first trunk
+buffer as a sink of the port net and buffers that net itself, and the later
+stages move the trunk buffers. In ``6_eco.def`` of run r14 the four trunk
+buffers stand within 7 um of one another near (164, 82) um, and the port net
+reaches them through two BUFx12f buffers that the tree builder added, one
+beside the port and one at (82.9, 39.7) um.
 
 The SRAM clock pins are taken off the clock net before the tree is built and
 each is given a buffer of its own beside the pin. The tree treats the input of
@@ -353,23 +364,24 @@ and size, among the leaf net above it, the net that feeds that leaf, and
 six buffer sizes, that bring its macro pin nearest the mean arrival at the
 registers.
 
-.. list-table:: Clock tree of the reference run, routed and extracted, derates off
+.. list-table:: Clock tree of run r14, routed and extracted, derates off
    :header-rows: 1
 
    * - Corner
-     - Insertion delay at registers
+     - Insertion delay at registers, both edges
      - Skew
    * - Slow
-     - 275 to 327 ps
-     - 52 ps
+     - 304.6 to 374.2 ps
+     - 54.4 ps
    * - Fast
-     - 184 to 222 ps
-     - 38 ps
+     - 208.4 to 265.0 ps
+     - 45.9 ps
 
-The limits are 380 ps of insertion delay and 60 ps of skew. Hold is repaired
-at the slow and the fast corner with a margin of 10 ps, after the tree and
-again on the global routes. The hold buffers of the reference run take 0.76%
-of the standard-cell area, against a limit of 7%.
+The limits are 380 ps of insertion delay and 60 ps of skew, and the
+integration notes split the figures by edge (Landing-RRB integration notes,
+Clocks). Hold is repaired at the slow and the fast corner with a margin of
+10 ps, after the tree and again on the global routes. The hold buffers of run
+r13 take 0.99% of the standard-cell area, against a limit of 7%.
 
 Scan chains
 ~~~~~~~~~~~
@@ -402,43 +414,27 @@ an escaped identifier. The place stage writes the file, and the ECO stage
 keeps every name, so in run r14 each of its 39,049 cells is an instance of
 ``rrb.v``.
 
-.. list-table:: Chains of the reference run
+.. list-table:: Chains
    :header-rows: 1
 
    * - Figure
      - Value
+     - Run
    * - Scan flops
-     - 38,579
+     - 39,046
+     - r13
    * - Chain length
-     - 1,205 to 1,206 flops
-   * - Longest hop, placed and routed
-     - 26.2 um and 26.4 um
+     - 1,220 to 1,221 flops
+     - r13
+   * - Longest hop
+     - 24.6 um
+     - r13
    * - Lockup latches
-     - 2
+     - 3
+     - r14
    * - Flops left out, all on ``tck`` or with an asynchronous reset
      - 54
-
-Results of the reference run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table:: Reference run, routed and extracted
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Global routing demand after placement
-     - 34% of the tracks, 219 tracks over capacity
-   * - Router faults
-     - 0
-   * - Signal wire
-     - 1.40 m
-   * - Worst setup slack, slow corner
-     - -132 ps, inside ``u_class``
-   * - Worst hold slack, fast corner
-     - +9 ps
-
-The setup miss lies in the logic of the class nodes, whose worst path needs a
-period of 968 ps, and is not a matter of the floorplan.
+     - r14
 
 Pictures
 ~~~~~~~~
@@ -471,10 +467,9 @@ The tree is traced from the port through buffers, inverters and clock gates,
 and the routed centre lines of its 1,341 nets (1,340 buffers and gates in 13
 stages, 38,893 register pins and 46 macro pins) are drawn over a faint
 placement. In run r11 the four trunk buffers stood within 3 um of one another
-at the register centroid, as the clock tree stage left them, and the 230 um
-from the port were carried by the port net and two buffers that the tree
-builder added on it. The trunk of those runs therefore differs from the one
-described under Clock trunk; run r13 was not measured for it.
+at the register centroid, and the 230 um from the port were carried by the
+port net and two buffers that the tree builder added on it, as in run r14
+(Clock trunk). The trunk of run r13 was not measured.
 
 .. figure:: congestion.png
    :width: 100%

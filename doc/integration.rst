@@ -4,19 +4,42 @@ Landing-RRB integration notes
 ``rrb`` is delivered to the NIC top as a hard block of 293.706 by 197.100 um
 with 28 SRAM macros, supplied from VDD and VSS bumps directly above it. Its
 ports, registers and TAP are given in the interface description (Landing-RRB
-interface). Figures come from run r13, the last whole sign-off run (commit
-e172df6, run record "Closure of the group limit race"), unless another run is
-named. Run r14 is the flow of commit 87d1a52 rebuilt from an empty build folder
-on 2026-12-24. Its layout ends with the same slack as r13 after the ECO stage
-(setup +9.1 ps, hold +12.2 ps), and its clock figures equal those recorded for
-r13.
+interface).
+
+Every figure below names the run that made it. Three runs stand behind them:
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What it is
+   * - r13
+     - e172df6
+     - the last whole sign-off run before the release, which ended SIGNOFF
+       PASS (run record "Closure of the group limit race")
+   * - r14
+     - 87d1a52
+     - the flow rebuilt from an empty build folder, with the project's checks.
+       Its views are the ones committed in ``views/``. It ends with the slack
+       of r13 after the ECO stage (setup +9.1 ps, hold +12.2 ps), and its
+       clock figures equal r13's (run record "Rebuild of the signed-off
+       layout").
+   * - r15
+     - ce5e239
+     - the release run, ``make signoff`` with the release bars on a clean
+       clone and an empty build folder. Its layout DEF and routed netlist are
+       equal to r14's byte for byte. Its sign-off has not finished, and no
+       result of it is given here.
 
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff``. The views that the
-top reads for floorplanning and timing are also committed in ``views/`` at the
-root of the repository. Layout, netlist and parasitics stay build outputs.
+``make handoff`` writes every view into ``build/handoff``. ``make views``
+writes the views that the top reads for floorplanning and timing into
+``build/views``, and ``make views-commit`` copies them to ``views/``, which
+sign-off compares with the next build. The last column of the table says
+which views are in ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -56,69 +79,142 @@ root of the repository. Layout, netlist and parasitics stay build outputs.
      - ``make handoff``
      - no
 
-The timing models describe the ``func`` mode only. The other modes are timed
-on the netlist with its parasitics and the mode's constraints. The models
-carry the block's clock tree as minimum and maximum clock tree paths of
-``clk``, ``ring_clk`` and ``tck``. The model writer leaves out path exceptions
-with ``-through`` or ``-to``, so a model can be tighter than the block (hand-off
-log of run r14). ``scan_chains.json`` is described in the floorplan
-(Floorplan and power, Scan chains).
-
-The small views are kept in ``views/``: the abstract LEF, Liberty at the slow
-and fast corners, the SDC of each mode and ``scan_chains.json``. They are
-written by ``make views`` from the routed layout and copied there by ``make
-views-commit``, and sign-off compares them with the next build. The GDS, the
-netlist and the SPEF are built by ``make handoff`` and are not committed. The
-LEF, the SPEF and both timing views come from the layout tool, one corner a
-session. Each timing view is written from the routed layout, the SPEF of its
-corner as read back from the file, and the functional constraints without
-``set_driving_cell``.
+The LEF, the SPEF and both timing models come from the layout tool, one corner
+a session. Each timing model is written from the routed layout, the SPEF of
+its corner as read back from the file, and the functional constraints without
+``set_driving_cell``. The models describe the ``func`` mode only, and the
+other modes are timed on the netlist with its parasitics and the mode's
+constraints. ``scan_chains.json`` is described in the floorplan (Floorplan and
+power, Scan chains).
 
 Each SDC in ``views/`` stands alone. The block's own constraints source
 ``common.tcl`` and a sign-off helper, whose ``at_mean_arrival`` picks a
 register clock pin near the mean clock arrival as the reference of each port
 budget. In the views, ``common.tcl`` is written in line and each budget names
-the pin that the helper returned on this layout, with both corners'
-parasitics loaded, so a top needs neither file. The pins of run r14 are
-listed under Port timing.
+the pin that the helper returned on the layout of run r14, with both corners'
+parasitics loaded. The pins are listed under Port timing. They belong to this
+layout and are resolved again by ``make views`` after every layout change,
+while the constraints in ``constraints/`` keep the helper, since sign-off
+picks the pins on the layout that it checks.
 
-The pins belong to this layout and are resolved again by ``make views`` after
-every layout change. The block's constraints in ``constraints/`` keep the
-helper, since sign-off picks the pins on the layout that it checks. In run
-r14, OpenSTA read each of the four SDCs of ``views/`` on the routed netlist
-without a warning, and the functional SDC of ``views/`` gave the same worst
-setup and hold slack at both corners as the block's own: setup +9.6 ps and
-hold +28.1 ps at the slow corner, +209.9 ps and +12.2 ps at the fast corner.
-These come from both corners in one session on the layout tool's SPEF, and
-differ from sign-off's figures for that reason.
+In run r14, OpenSTA read each of the four SDCs of ``views/`` on the routed
+netlist without a warning, and the functional SDC of ``views/`` gave the same
+worst setup and hold slack at both corners as the block's own: setup +9.6 ps
+and hold +28.1 ps at the slow corner, +209.9 ps and +12.2 ps at the fast
+corner. These come from both corners in one session on the layout tool's SPEF,
+and differ from sign-off's figures for that reason.
+
+The SDCs of this release have these known limits for a top:
+
+* They are block constraints. They apply to the netlist ``rrb.v`` with its
+  SPEF and name pins inside it (the reference pins and the test mode
+  register), so they cannot be read against the Liberty models.
+* The test mode case analysis takes its value from
+  ``[$test_mode_pin port_name]``, a method call on an OpenSTA pin object that
+  other timers do not accept. In ``rrb.v`` of run r14 the pin is
+  ``u_tap.test_mode$_DFFE_PN0P_/QN``, an inverted output, so the case value
+  is 1 in ``func`` and ``mbist`` and 0 in ``shift`` and ``capture``. A top
+  that reads the SDCs in another timer sets that value directly.
+* The case analysis of ``scan_en`` and test mode stands inside a test of the
+  environment variable ``FREE_TEST_INPUTS``, which the layout flow sets to
+  leave both inputs free during repair. The variable must not be set where a
+  top reads the SDCs, or both case analyses are skipped.
+* There is no ``set_units``. Times are in ps and capacitances in fF, the units
+  of the cell libraries, and a timer whose default units differ must be told.
+
+A top that times the block from the Liberty models writes its own
+constraints. Paths between the top's registers and the block's pins are timed
+through the models' arcs and need no delay at those pins (Port timing). A
+wrapper whose only cell is the block, which checks the models against the
+budget table alone, can use the template below. It counts the budgets from
+the clock pin of the block, so it adds the arrival at the reference pin, for
+which no measured figure exists (Port timing). The values shown are the
+midpoints of the slow model's clock tree paths at an ideal transition
+(Clocks), which the top replaces with its own. The scan ports and the resets
+are left out.
+
+.. code-block:: tcl
+
+   set_units -time ps -capacitance fF
+
+   create_clock -name clk -period 833 [get_ports clk]
+   create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+   create_clock -name tck -period 20000 [get_ports tck]
+   set_clock_groups -asynchronous -group clk -group ring_clk -group tck
+   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+   set_load 10 [all_outputs]
+   set_case_analysis 0 [get_ports scan_en]
+
+   # arrival at the reference pins, midpoints of the slow model's paths
+   set clk_arrival 322.3
+   set ring_arrival 50.0
+   set tck_arrival 61.8
+   set tck_fall_arrival 65.9
+
+   # scheduler and queue manager
+   set north_inputs [get_ports {deq_valid deq_tenant* deq_group* deq_class* deq_port deq_length* bklg_* elig_ready}]
+   set north_outputs [get_ports {deq_ready elig_valid elig_data*}]
+   set_input_delay -clock clk -max [expr {330 + $clk_arrival}] $north_inputs
+   set_input_delay -clock clk -min $clk_arrival $north_inputs
+   set_output_delay -clock clk -max [expr {375 - $clk_arrival}] $north_outputs
+   set_output_delay -clock clk -min [expr {-$clk_arrival}] $north_outputs
+
+   # register ring
+   set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+   set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+   set_input_delay -clock ring_clk -max [expr {2000 + $ring_arrival}] $ring_inputs
+   set_input_delay -clock ring_clk -min $ring_arrival $ring_inputs
+   set_output_delay -clock ring_clk -max [expr {2000 - $ring_arrival}] $ring_outputs
+   set_output_delay -clock ring_clk -min [expr {-$ring_arrival}] $ring_outputs
+
+   # tap
+   set_input_delay -clock tck -max [expr {10000 + $tck_arrival}] [get_ports {tms tdi}]
+   set_input_delay -clock tck -min $tck_arrival [get_ports {tms tdi}]
+   set tap_outputs [get_ports {tdo tdo_en}]
+   set_output_delay -clock tck -clock_fall -max [expr {10000 - $tck_fall_arrival}] $tap_outputs
+   set_output_delay -clock tck -clock_fall -min [expr {-$tck_fall_arrival}] $tap_outputs
+
+OpenSTA read the template without a warning on the wrapper of ``make
+views-check`` with the slow model of run r14. Its slacks were not compared
+with sign-off's.
 
 Timing views
 ------------
 
-A timing view holds setup and hold arcs at the ports with the on-chip derate of
-the block constraints (0.95 early, 1.05 late) already in them. Its clock to
-output arcs and its clock insertion (``min_clock_tree_path`` and
-``max_clock_tree_path`` of ``clk`` and ``ring_clk``) are not derated, so a top
-applies its own derate to them, as it does to its cells. The early clock to
-output times stand in separate arcs with an ``sdf_cond``, and a top that reads
-both arcs takes the early one for hold.
+A timing model holds setup and hold arcs at the ports with the on-chip derate
+of the block constraints (0.95 early, 1.05 late) already in them. Its clock to
+output arcs and its clock tree paths (``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk``, ``ring_clk`` and ``tck``) are not derated,
+so a top applies its own derate to them, as it does to its cells. The early
+clock to output times stand in separate arcs with an ``sdf_cond``, and a top
+that reads both arcs takes the early one for hold. The model writer leaves out
+path exceptions given with ``-through`` or ``-to``. In the functional
+constraints these are the maximum delay and the hold false path of the scan
+ports between ``clk`` and ``ring_clk``, so the models' arcs at the scan ports
+need not follow the block constraints.
 
 ``make views-check`` times a wrapper whose only cell is the block, read from
-its view, and the flat routed netlist with the corner's SPEF, both in OpenSTA,
-with the same clocks, global derates and output load, no input driver, port
-delays and uncertainty of zero, and the three clocks asynchronous. It compares
-the worst setup and hold figures of the north and ring inputs, the latest and
-earliest clock to output times of the north and ring outputs, and the
-insertion of both clocks, within 2 ps or 1%, whichever is larger. ``rst_n``
-and ``ring_rst_n`` are left out, since their paths carry a maximum delay that
-ignores clock latency and no hold check.
+its model, and the flat routed netlist with the corner's SPEF, both in
+OpenSTA, with the same clocks, global derates and output load, no input
+driver, port delays and uncertainty of zero, and the three clocks
+asynchronous. It compares the worst setup and hold figures of the north and
+ring inputs, the latest and earliest clock to output times of the north and
+ring outputs, and the insertion of both clocks, within 2 ps or 1%, whichever
+is larger. ``rst_n`` and ``ring_rst_n`` are left out, since their paths carry
+a maximum delay that ignores clock latency and no hold check, and so are the
+scan ports. The check must fail on two bad views, the fast model against slow
+flat timing and a slow model that OpenSTA writes with ``set_driving_cell``
+left in, which it compares with one written without the driver. In run r14
+the fast model failed at all 135 ports and both clocks, by up to 278.9 ps, and
+the model with the driver differed from the one without at 111 ports and both
+clocks.
 
-In run r14 (the reference build of 87d1a52), every output and ring port and
-both clocks' insertion agreed within 0.8 ps at both corners. The check fails
-at 9 north inputs, 8 at the slow corner and 1 at the fast corner (ten figures,
-since ``deq_length[5]`` fails setup and hold at the slow corner). At each of
-them the view is tighter than flat timing by the amount below. This is open
-and stays in the check as a listed miss:
+In run r14, every output and ring port and both clocks' insertion agreed
+within 0.8 ps at both corners. The check fails at 9 north inputs, 8 at the
+slow corner and 1 at the fast corner (ten figures, since ``deq_length[5]``
+fails setup and hold at the slow corner). At each of them the model is
+tighter than flat timing by the amount below. This is open and stays in the
+check as a listed miss:
 
 .. list-table::
    :header-rows: 1
@@ -193,68 +289,36 @@ and stays in the check as a listed miss:
 The layout tool's timer and OpenSTA give different delays to a cell behind a
 slow input slew. ``deq_length[5]`` enters through a BUFx2 that drives 22.9 fF
 with a 138 ps slew, and on the same SPEF the AO32x1 after it takes 65.8 ps in
-the layout tool and 88.1 ps in OpenSTA. Since the view is the tighter side at
-these 9 inputs, a top that meets the view meets flat timing there. It may
+the layout tool and 88.1 ps in OpenSTA. Since the model is the tighter side at
+these 9 inputs, a top that meets the model meets flat timing there. It may
 spend up to 21.7 ps of hold margin and 13.3 ps of setup margin that flat
 timing would not ask for.
 
-The layout tool reports that its writer leaves out path exceptions given with
-``-through`` or ``-to``. In the functional constraints these are the maximum
-delay and the hold false path of the scan ports between ``clk`` and
-``ring_clk``, so the view's arcs at the scan ports need not follow the block
-constraints. The check does not compare the scan ports.
-
-Views that OpenSTA writes with ``write_timing_model`` were tried in place of
-the layout tool's and are not used. In run r14 they carried no on-chip derate
-(they were equal byte for byte with and without ``set_timing_derate``), so
-they were looser than flat timing at all 135 compared ports, by up to 33.2 ps.
-With every derate removed from both sides, their earliest clock to output time
-was still later than flat timing's by up to 30.2 ps (``deq_ready``, slow
-corner), which is unsafe for a top's hold.
-
-The check must fail on two bad views. The fast view against slow flat timing
-stands for a view with another corner's figures. The second is a slow view
-written with ``set_driving_cell`` left in the constraints. The layout tool
-writes the same bytes with and without the driver, so this view is written by
-OpenSTA. OpenSTA's views also lack the derate, so its failure against flat
-timing is not the driver's alone. The driver's own effect is shown by
-comparing it with an OpenSTA view written without the driver. In run r14:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bad view
-     - Compared with
-     - Result
-   * - Fast view
-     - Slow flat timing
-     - fails at all 135 ports and both clocks, by up to 278.9 ps
-   * - OpenSTA's slow view with the driver
-     - Slow flat timing
-     - fails at all 135 ports and both clocks, by up to 50.7 ps
-   * - OpenSTA's slow view with the driver
-     - OpenSTA's slow view without the driver
-     - differs at 111 ports and both clocks
-
-With the driver, the insertion of ``clk`` grew by 8.2 ps early and 9.5 ps
-late, that of ``ring_clk`` by 18.2 and 19.2 ps, the clock to output times by
-up to 20.2 ps (``ring_out_data[11]``) and the input setup figures by up to
-32.5 ps (``bklg_tenant[8]``).
+Models written by OpenSTA's ``write_timing_model`` were tried in run r14 and
+are not used, because they carry no on-chip derate and their earliest clock to
+output times were later than flat timing's (run record "Rebuild of the
+signed-off layout").
 
 Clocks
 ------
 
-``clk`` enters at the southwest corner and drives 38,921 clock pins in run r14
-(38,890 flops, 3 lockup latches and the 28 macros). The flops take the rising
-edge. The falling edge matters to the lockup latches, which are open while
-``clk`` is low.
+``clk`` enters at the southwest corner. In the routed netlist of run r14 it
+drives 38,939 clock pins: 38,893 register pins (38,890 flops and 3 lockup
+latches) and 46 macro pins (``rclk`` and ``wclk`` of the 18
+fakeregfile_128x64 and ``clk`` of the 10 fakeram7_128x64). The flops take the
+rising edge. The falling edge matters to the lockup latches, which are open
+while ``clk`` is low.
 
-The table gives the insertion delay from the ``clk`` pin to these clock pins on
-the routed and extracted layout of run r14, with derates off and the BUFx4
-driver of the constraints at the pin, from ``build/flow/clock_modes.txt`` and
-its logs (``make targets-check``). The four modes give the same figures, since
-they differ only in their periods and in the case analysis of ``scan_en`` and
-test mode. The figures equal those recorded for run r13.
+The table gives the insertion delay from the ``clk`` pin to the register clock
+pins on the routed and extracted layout of run r14, with derates off and the
+BUFx4 driver of the constraints at the pin, from ``build/flow/clock_modes.txt``
+and its logs (``make targets-check``). The logs count 38,921 register clock
+pins. That is the timer's count, which takes the clock pin of each macro that
+has a clock to output arc and so leaves out the 18 ``wclk`` pins. Whether the
+latency report covers the ``wclk`` pins was not checked. The four modes give
+the same figures, since they differ only in their periods and in the case
+analysis of ``scan_en`` and test mode. The figures equal those recorded for
+run r13.
 
 .. list-table:: Insertion delay and skew of ``clk``, every mode, run r14
    :header-rows: 1
@@ -281,14 +345,15 @@ at FF). The width of that range (69.6 ps at SS) compares two different edges
 and is not a skew. ``make targets-check`` compares these two figures with the
 specification's 380 ps of insertion delay and 60 ps of skew.
 
-The port budgets count from the arrival of ``clk`` at a register near the mean
-rising-edge arrival (Port timing), so the top balances its registers that
-exchange data with the block to that arrival. The arrival itself was not
-measured in run r14. The nearest figure that the views give is the midpoint of
-the rising-edge clock tree path of the Liberty models, 322.2 ps at SS and
-223.7 ps at FF, and the top balances to it.
+The Liberty models carry the block's clock tree as minimum and maximum clock
+tree paths of ``clk``, ``ring_clk`` and ``tck``. Each is a table over the
+transition at the clock pin, from 0 to 319 ps in the slow model, and the top's
+timing run reads it at the transition that the top delivers. For ``clk`` at SS
+the minimum rising path runs from 296.45 ps at 0 ps to 316.29 ps at 319 ps,
+and the maximum rising path from 348.05 to 367.82 ps. The table below gives
+the 0 ps column of each model, that is an ideal transition.
 
-.. list-table:: Clock tree paths in the Liberty models of run r14
+.. list-table:: Clock tree paths at a 0 ps transition, Liberty models of run r14
    :header-rows: 1
 
    * - Clock
@@ -297,15 +362,15 @@ the rising-edge clock tree path of the Liberty models, 322.2 ps at SS and
      - Falling edge, min to max (ps)
    * - ``clk``
      - SS
-     - 296.5 to 348.0
-     - 311.3 to 364.2
+     - 296.5 to 348.1
+     - 311.3 to 364.3
    * - ``clk``
      - FF
      - 204.6 to 242.7
      - 215.1 to 260.4
    * - ``ring_clk``
      - SS
-     - 47.3 to 52.8
+     - 47.2 to 52.8
      - 49.3 to 54.8
    * - ``ring_clk``
      - FF
@@ -322,16 +387,22 @@ the rising-edge clock tree path of the Liberty models, 322.2 ps at SS and
 
 ``tck`` has a second, inverted pair of arcs, for the two flops of ``tdo`` and
 ``tdo_en`` that take its falling edge: 59.3 to 62.0 ps at SS and 38.7 to 40.4
-ps at FF from the falling edge at the pin. ``ring_clk`` and ``tck`` have no
-other measured insertion delay.
+ps at FF from the falling edge at the pin, at 0 ps. ``ring_clk`` and ``tck``
+have no other measured insertion delay.
 
-The model's ``clk`` arcs lie 8 to 10 ps below the table at SS and 4 to 5 ps
-below it at FF. Neither is derated. The model is written without the input
-driver, so its arcs hold an ideal transition at the pin, and they are single
-values that do not change with the transition that the top delivers. The table
-has the BUFx4 driver. The top uses the model's arcs, since its timing run takes
-the block's clock path from them, and adds the effect of its own transition at
-the pin. The table is the figure against the specification's limits.
+The maximum falling path of ``clk`` in the slow model grows fastest with the
+transition: 373.92 ps at 40 ps and 380.62 ps at 80 ps. By linear
+interpolation between these two columns it reaches 380 ps at a transition of
+about 76 ps, so a transition at ``clk`` below about 76 ps keeps the model's
+insertion under the specification's 380 ps at SS. The maximum rising path
+stays below 380 ps over the whole table. These arcs are not derated.
+
+At 0 ps the models' ``clk`` paths lie 8.2 to 9.9 ps below the insertion table
+at SS and 3.8 to 4.6 ps below it at FF, because the table was measured with
+the BUFx4 driver at the pin. The insertion table is the figure against the
+specification's limits, and the models are what a top's timing run uses. A
+top that times the block from the models takes the block's clock latency from
+these arcs, so it needs no arrival at the reference pins (Port timing).
 
 .. list-table:: Clock periods
    :header-rows: 1
@@ -366,15 +437,25 @@ was not measured.
 Port timing
 -----------
 
-Every port budget counts from the edge of its clock at one register clock pin
-of the block, the reference pin. Sign-off's ``at_mean_arrival`` takes each
-register's arrival midway between its early and late arrival, averages it over
-the clock's edge-triggered registers (macros and clock gates left out) at every
-corner that the run loads, and picks the register whose rising-edge arrival is
-nearest that mean at the worst of those corners. An input delay is the time
-after the edge at the reference pin at which the signal reaches the port. An
-output delay is the time that the top needs after the port before its
-capturing edge, counted at the reference pin. Each minimum delay is 0.
+A top that times the block with the Liberty models gets the timing of every
+port from the models' arcs. Those arcs already hold the block's clock latency
+from its clock pin to its registers, so the top's run needs no arrival at the
+reference pins below and times the paths from and to its own registers
+directly. The budgets of this section are what the block's own constraints
+leave to the outside of each path, and a top that works from the budgets
+instead of the models balances its registers to the reference pins.
+
+Every port budget of the block's constraints counts from the edge of its clock
+at one register clock pin of the block, the reference pin. The reference pins
+only define how the block's constraints count the budgets. Sign-off's
+``at_mean_arrival`` takes each register's arrival midway between its early and
+late arrival, averages it over the clock's edge-triggered registers (macros
+and clock gates left out) at every corner that the run loads, and picks the
+register whose rising-edge arrival is nearest that mean at the worst of those
+corners. An input delay is the time after the edge at the reference pin at
+which the signal reaches the port. An output delay is the time that the top
+needs after the port before its capturing edge, counted at the reference pin.
+Each minimum delay is 0.
 
 .. list-table:: Reference pins in the constraints of ``views/``, run r14
    :header-rows: 1
@@ -401,7 +482,7 @@ so it can name another register. The sign-off timing of ``capture`` at SS in
 run r14 named ``u_backlog.active[298]$_SDFFE_PP0P_/CLK`` for ``clk`` and
 ``u_ring.rsp_kind[0]$_SDFFE_PP0P_/CLK`` for ``ring_clk``. No report of run r14
 gives the arrival at any reference pin, so it was not measured. For ``clk`` it
-lies within the rising-edge range of the table under Clocks.
+lies within the rising-edge range of the insertion table under Clocks.
 
 Sign-off times every mode at SS, TT and FF with 25 ps of setup and 8 ps of hold
 uncertainty on every clock, 5% early and late derates on cells and nets, and
@@ -443,7 +524,7 @@ uncertainty on every clock, 5% early and late derates on cells and nets, and
      - 10 ns
      - 10 ns
    * - ``tdo``, ``tdo_en``
-     - ``tck``, falling (capturing edge)
+     - ``tck``, falling
      - out
      - 10 ns
      - 10 ns
@@ -479,14 +560,23 @@ uncertainty on every clock, 5% early and late derates on cells and nets, and
      - held high
 
 ``tdo`` and ``tdo_en`` are launched by flops on the falling edge of ``tck``.
-Their output delay is set against the falling edge (``-clock_fall``), so the
-capturing edge in the constraints is the next falling edge, a whole period
-after the launch. The block must then drive the pins within 10 ns of the
-launching edge, that is by the rising edge between, and the top has the
-following 10 ns. A tester or another TAP that samples ``tdo`` at that rising
-edge, as IEEE 1149.1 has it, is left the half period less the block's own
-delay, which the slow model gives as 242 to 320 ps from the falling edge at the
-pin into 1.4 to 23 fF.
+Their output delay of 10 ns is set against the falling edge
+(``-clock_fall``), so the constraint captures at the next falling edge, 20 ns
+after the launch, and requires the block's own delay from the launching edge
+to be at most 10 ns, that is to end by the rising edge between. The comment in
+the constraints puts it the same way: the tester samples at the next rising
+edge, so the budget counts from the falling edge. The output delay thus
+reserves the second half period, which a tester that samples at the rising
+edge does not use. A tester or another TAP that samples ``tdo``
+at the rising edge, as IEEE 1149.1 has it, has the half period of 10 ns less
+the block's own delay for its wires and setup.
+
+The slow model's late arcs give that delay from the falling edge at the
+``tck`` pin. With an ideal transition at ``tck`` they run from 249.6 to
+258.4 ps for ``tdo`` and 244.2 to 251.1 ps for ``tdo_en`` at the smallest load
+of the model's tables (4.0 and 2.7 fF), to 477.8 to 562.4 ps and 473.8 to
+554.5 ps at the largest (92.2 fF). At the largest transition of the tables
+(312 ps) the ``tdo`` arc reaches 603.1 ps.
 
 ``scan_en`` is held by case analysis in every mode, so sign-off never times a
 change of it, and the constraints' delays for it take no effect. The layout
@@ -512,9 +602,11 @@ the top needs are these:
    * - Property
      - Value
    * - Conditions of ``rrb_slow.lib``
-     - 0.63 V, 100 C
+     - 0.63 V, 100 C, given only as ``nom_voltage`` and ``nom_temperature``
    * - Conditions of ``rrb_fast.lib``
-     - 0.77 V, 0 C, the FF corner of the cell libraries
+     - 0.77 V, 0 C, the FF corner of the cell libraries, given the same way
+   * - ``operating_conditions`` group
+     - none in either model
    * - Typical model
      - none. Sign-off times the block at TT too, but the hand-off set has no
        typical model or parasitics.
@@ -526,8 +618,15 @@ the top needs are these:
      - a second arc of each output marked ``sdf_cond : "1'b1"`` (the file's
        comment says so). A reader that ignores ``sdf_cond`` must take the
        smaller arc for hold.
+   * - Resets
+     - ``rst_n``, ``ring_rst_n`` and ``trst_n`` have setup arcs
+       (``setup_rising``) to their clocks and no recovery, removal or hold
+       arc. The block's constraints give them a maximum delay of one period
+       that ignores clock latency, and no hold check.
+   * - ``scan_en``
+     - no arc
 
-The other inputs show 0.5 to 15.0 fF. Six show 15.4 to 18.5 fF, because the first
+Most inputs show 0.5 to 15.0 fF. Six show 15.4 to 18.5 fF, because the first
 cell behind the pin is a buffer of the timing repair that stands far inside
 the block, so the pin carries its wire (``build/flow/6_eco.def`` of run r14):
 
@@ -564,8 +663,10 @@ Reset and initialization
 Each domain has its own active-low reset, and any of them can be asserted
 alone. The core reset is sampled at ``clk`` by a two-flop synchronizer for both
 assertion and release, so ``clk`` must run while ``rst_n`` is low. The ring and
-TAP resets act at once and are released through a two-flop synchronizer on
-their own clock. In test mode the core and ring synchronizers are bypassed and
+TAP synchronizers assert their output at once and release it through two
+flops on their own clock. The TAP's flops have an asynchronous reset and are
+reset at once, while the ring station resets at the next rising edge of
+``ring_clk``. In test mode the core and ring synchronizers are bypassed and
 the tester drives those resets directly. The TAP's reset is never bypassed.
 
 .. list-table::
@@ -582,10 +683,14 @@ the tester drives those resets directly. The TAP's reset is never bypassed.
        Every core register and memory entry returns to its initial value,
        the configuration registers included. Ring and TAP keep running.
    * - ``ring_rst_n``
-     - none specified, but ``ring_clk`` must run for the release
+     - none specified, but ``ring_clk`` must run for the reset and the release
      - the station drops any request it holds, and ``ring_out_valid`` is low,
        so nothing is forwarded. The core keeps its configuration. An access in
        flight to the core completes there and its response is discarded.
+       After ``ring_rst_n`` rises, with test mode clear, the station leaves
+       reset after the second rising edge of ``ring_clk``, and a request
+       header present at the third edge is the first that it can take. In
+       test mode it can take one at the first edge.
    * - ``trst_n``
      - none specified, but ``tck`` must run for the release
      - the TAP goes to Test-Logic-Reset and its registers to their reset
@@ -608,9 +713,10 @@ and BYPASS for every unused code, and ``tdo_en`` marks the cycles in which
 register is 4 bits long (Landing-RRB interface, TAP). A chain at the top was
 not simulated.
 
-The edges below are counted from the RTL of commit 87d1a52 by reading it, with
-``rst_n`` rising between two edges of ``clk`` and test mode clear. No recorded
-run counted them.
+The ``ring_clk`` edges in the reset table and the ``clk`` edges below are
+counted from the RTL of commit 87d1a52 by reading it, and no recorded run
+counted them. The ``clk`` edges assume ``rst_n`` rising between two edges of
+``clk`` and test mode clear.
 
 .. list-table:: Release of the core reset
    :header-rows: 1
@@ -639,13 +745,17 @@ dequeues taken meanwhile can come among them. Clearing MBIST start after a
 March C- run starts the same initialization, once the fall of start has
 crossed into ``clk``.
 
-The block puts nothing on the ring when the core is reset or March C- runs.
-The ring master learns of it from the error responses that every access gets
-until STATUS bit 0 is set again. A STATUS read is itself answered with an error
-until then, so a read that succeeds always shows bit 0 set. After a core reset
-the configuration registers are back at their reset values, which a read of
-one that the master had changed shows. After March C- they keep their values and only the
-limits are zero, so the run is seen only through the errors during it and from
+While the core is reset, the station answers every request addressed to it
+with an error response in the request's own slot. During March C- and the
+initialization after it or after a reset, every access is taken and answered
+with an error response (Landing-RRB interface, Register ring). Words for
+other stations are forwarded throughout. The ring master thus learns of a core
+reset or a March C- run from the errors, which last until STATUS bit 0 is set
+again. A STATUS read is itself answered with an error until then, so a read
+that succeeds always shows bit 0 set. After a core reset the configuration
+registers are back at their reset values, which a read of one that the master
+had changed shows. After March C- they keep their values and only the limits
+are zero, so the run is seen only through the errors during it and from
 whoever drives the TAP.
 
 Backlog events before edge 135 are dropped. The partners then do the
@@ -697,14 +807,20 @@ a top tool that finds clock pins by their use must be told which they are.
 
 The block routes signals and clocks on M2 to M7 only. The LEF obstructs M1 to
 M9 and the six threshold-voltage layers over the whole block, from 0, 0 to
-293.706, 197.100 um, so the top routes nothing across it. VDD and VSS are pins
-on the block's M9 straps, 2.0 um wide at a pitch of 6.0 um for each rail (49
-VDD and 50 VSS straps).
+293.706, 197.100 um, so the top routes nothing across it. The LEF has no
+antenna data.
 
-The supply comes from 16 um bumps straight above the block, each rail on a
-50 um square pitch, VSS in the VDD rows and offset by half a pitch in x. The
-power grid stage writes their centres to ``build/flow/bumps.csv``, and the
-sign-off configuration takes its feed points from the M9 straps under them.
+VDD and VSS are pins on the block's M9 straps, which run north to south from
+y 2.151 to 194.949 um, 2.0 um wide at a pitch of 6.0 um for each rail. The LEF
+of run r14 has 48 VDD straps, whose left edges run from x 5.16 to 287.16 um,
+and 49 VSS straps, from x 2.16 to 290.16 um. The M9 obstruction covers these
+pins too. The supply comes from 16 um bumps straight above the block, each
+rail on a 50 um square pitch, VSS in the VDD rows and offset by half a pitch
+in x. Each bump reaches the block from above, onto the M9 straps under it,
+which are the supply pins, so a top tool that will not connect inside an
+obstruction must be told to connect the supply pins from above. The power grid
+stage writes the bump centres to ``build/flow/bumps.csv``, and the sign-off
+configuration takes its feed points from the M9 straps under them.
 
 .. list-table:: Bumps, run r14
    :header-rows: 1
@@ -722,15 +838,20 @@ sign-off configuration takes its feed points from the M9 straps under them.
      - 34.35 + 50i, i = 0 to 5
      - 31.10 + 50j, j = 0 to 3
 
-The specification limits the static drop to 3% of the supply at 1.25 times the
-peak power. The block's share is 2.4% at the peak power itself. Static drop is
-proportional to current, so 2.4% at the peak is 3% at 1.25 times it, and the
-share is the whole of the limit. By that allocation nothing is left for the
-bumps, the package and the top's own supply. The measured drop leaves room for
-them, which the table gives. Sign-off measures the drop at the typical corner
-(0.70 V) on the block's grid from the feed points down, and takes the peak as
-the bench's workload, which dequeues at full rate with a whole rebalance in
-flight, averaged over its traffic window of 13,288 cycles.
+The specification limits the static drop on each rail to 3% of the supply at
+1.25 times the peak power. The block's allocation is 2.4% of the supply at the
+peak power itself, the limit that sign-off judges. Static drop is proportional
+to current, so 2.4% at the peak is 3% at 1.25 times it. The block's share is
+thus the whole of the specification's limit, and the allocation leaves nothing
+for the bumps, the package and the top's own supply. The drop measured in run
+r13 is smaller and leaves the margins that the table gives.
+
+The peak power is 333.5 mW, from the sign-off of run r13. Sign-off takes it at
+the typical corner (0.70 V) from the bench's workload, which dequeues at full
+rate with a whole rebalance in flight, averaged over its traffic window of
+13,288 cycles, and measures the drop on the block's grid from the feed points
+down. The 0.30 W of the floorplan (Floorplan and power, Power estimate) is the
+grid plan's estimate from an early two-lane layout, not a measured peak.
 
 .. list-table:: Power and static drop
    :header-rows: 1
@@ -876,9 +997,8 @@ constraints and the RTL give the following for a test program:
 The Liberty models describe ``func`` only. The top times ``shift``,
 ``capture`` and ``mbist`` on the netlist ``rrb.v`` with ``rrb_slow.spef`` or
 ``rrb_fast.spef`` and the mode's constraints from ``views/``, which stand
-alone. The GDS, the netlist and the SPEF are outputs of ``make handoff`` and
-are not committed. ``make handoff-sums`` prints their sha256, with those of
-the committed views, for the release notes.
+alone. ``make handoff-sums`` prints the sha256 of the GDS, the netlist and
+the SPEF, with those of the committed views, for the release notes.
 
 Open and estimated
 ------------------

@@ -283,16 +283,25 @@ write answered with an error for any other reason (unknown address, read-only
 address, initialization, March C-) has no effect either. Words of other kinds,
 and requests for other stations, are forwarded unchanged.
 
+While ``ring_rst_n`` is low, the station drops every word that arrives and
+keeps ``ring_out_valid`` low. After ``ring_rst_n`` rises, with test mode
+clear, the station leaves reset after the second rising edge of ``ring_clk``,
+and a request header present at the third edge is the first that it takes.
+This count comes from reading the RTL of commit 87d1a52.
+
 A request crosses into ``clk`` and its response back into ``ring_clk`` through
 two-flop synchronizers. The table counts the ``ring_clk`` edges from the one
 that takes the header to the one that registers the response header, on an
 idle ring with ``clk`` at 1.2 GHz and ``ring_clk`` at 250 MHz. The counts come
 from reading the RTL of commit 87d1a52, and no recorded run measured them. A
 read raises the request at edge 2 and a write, which first takes its data
-word, at edge 3. The core side then needs six edges of ``clk`` (two to
-synchronize, then decode, dispatch and respond), which end within the next
-``ring_clk`` period, and the acknowledge takes two more ``ring_clk`` edges to
-synchronize.
+word, at edge 3. The core side then takes six edges of ``clk``: two to
+synchronize the request, then decode, dispatch, the response and the
+acknowledge. The first of them comes up to one ``clk`` period after the
+request rises, so the acknowledge rises 4.2 to 5.0 ns after it, between the
+first and the second ``ring_clk`` edge that follow. Two more ``ring_clk``
+edges synchronize it, the next one moves the station to send, and the one
+after registers the response header on an idle ring.
 
 .. list-table:: Access time, idle ring, from reading the RTL
    :header-rows: 1

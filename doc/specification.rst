@@ -162,7 +162,8 @@ Memories
    * - Group limits
      - fakeram7_128x64
      - 1
-     - estimator word, count fields unused
+     - estimator word, with ``last_count`` holding the group's minimum rate
+       and ``missed`` the cause of its next rewrite
      - ``u_group_limits``
    * - Water-filling scratch
      - fakeram7_128x64
@@ -490,8 +491,15 @@ The group engine keeps one pending bit per group and offers at most one
 maintenance operation on the group memory at a time. A final write of the
 rebalance or a limit write of a group sets the group's bit. A rewrite of the
 group then reads the group's limits word and carries ``min = last_count << 5``
-and ``max = cfg_max << 5``. It is merged into a dequeue of the group, whose
-merge read is decided in the dequeue's issue cycle, or it is read by a scan of
+and ``max = cfg_max << 5``, with ``missed`` as its cause. In a group's limits
+word ``last_count`` holds the group's minimum rate and not a byte count. A
+final write sets it to the group's water-filling result ``alloc`` and the
+cause to 2. A limit write sets it to ``cfg_min`` as it stands after the write
+and the cause to 3, so the rewrite after a group limit write loads
+``cfg_min << 5`` and ``cfg_max << 5``, as for tenants and class nodes.
+
+The rewrite is merged into a dequeue of the group, whose merge read is
+decided in the dequeue's issue cycle, or it is read by a scan of
 the pending bits, staged and offered on the maintenance port when no refresh
 is due. A staged rewrite stays staged through the rebalance window.
 

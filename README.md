@@ -12,7 +12,7 @@ the group limit race and the late group loads fixed and the bench run
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout after the ECO stage of run r13 (run record "Closure of the group limit race"), made by `make doc/layout.png`. The placement by unit, the clock tree and the congestion map after global route are in doc/floorplan.rst, section Pictures.
+The picture is the routed layout after the ECO stage of run r13 (run record "Closure of the group limit race"), made by `make doc/layout.png`. The placement by unit, the clock tree and the congestion map after global route are in Floorplan and power, section Pictures.
 
 The ports, registers and TAP of the block are given in [Landing-RRB interface](doc/interface.rst), and the hand-off views, clock figures, port budgets, resets, power and scan chains that the NIC top needs in [Landing-RRB integration notes](doc/integration.rst).
 
@@ -40,7 +40,7 @@ design is flat, so its sign-off timing is the flat timing of the block.
 | SLVT share | at most 28% of instances | 9.6% of 207,903 logic instances | met |
 | Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,220 to 1,221, longest hop 24.6 um | met |
 | Outline | 1.5:1, die at most 58,000 um2 | 293.706 x 197.100 um, 57,889.5 um2, frozen at the outline of run r11; 62.65% at the floorplan, 70.40% placed | met |
-| Static IR drop, workload | at most 3% at 1.25 times peak; the block's share 2.4% | run r13: 1.37% (9.6 mV) on VDD and 1.49% (10.5 mV) on VSS at 333.5 mW over the traffic window, against the locked 2.4% | met |
+| Static IR drop, workload | at most 3% at 1.25 times peak; the block's share 2.4% at the peak, which is the whole 3% at 1.25 times | run r13: 1.37% (9.6 mV) on VDD and 1.49% (10.5 mV) on VSS at 333.5 mW over the traffic window, against the locked 2.4% | met |
 | Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | run r13: 1.59% on VDD and 1.68% on VSS at 1.25 times 0.171 W (`make ir-check`) | met |
 | Port buffers | a buffer at every switching port | sign-off electrical passed, 25 of 25 items in run r13 | met |
 | Constraints | every crossing bounded, every port timed | constrained 33 of 33 and exceptions 3 of 3 in run r13 | met |
@@ -99,7 +99,7 @@ Open items and known weaknesses:
 
 ## Build and test
 
-The project needs the installed tools listed in `tools/README.rst`, the ASAP7
+The project needs the installed tools listed in Tools (in `tools/`), the ASAP7
 platform of the installed flow scripts (`$FLOW_HOME/platforms/asap7`), and the
 sign-off command `signoff`, which judges the design and is the only sign-off.
 
