@@ -276,3 +276,14 @@ written by ``signoff run signoff/rrb.toml --record``.
      - 
      - 0
      - r14_rebuild.rst
+   * - r15
+     - ce5e239 (release 1.0)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - 182,457 synthesized
+     - 40,098
+     - +9.1 after the ECO, +14.6 sign-off
+     - 0
+     - +12.2, +11.9 sign-off
+     - 
+     - 0
+     - r15_release.rst

@@ -6,9 +6,13 @@ a fixed tree (1,024 tenants, 128 groups, 16 class nodes), reports eligibility
 changes to the scheduler, and every 8,192 cycles moves unused guarantee to
 backlogged siblings by water-filling. It is one flat ASAP7 block, `rrb`, at
 1.2 GHz with 28 SRAM macros, full scan, March C- memory BIST and an IEEE 1149.1
-TAP. The whole sign-off run r13 on commit e172df6 ended **SIGNOFF PASS**, with
-the group limit race and the late group loads fixed and the bench run
-`limit_race` in the bench's list; `signoff/pending` is empty.
+TAP. Release 1.0 is commit ce5e239. Run r15, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an empty build
+folder, ended **SIGNOFF PASS** with the release bars, `signoff/pending` empty
+and all 14 planted faults caught. The project's own checks passed except
+`make views-check`, which fails at nine north inputs where the timing views are
+tighter than flat timing (a listed miss). The release notes are [Landing-RRB
+release 1.0](doc/release_notes.rst), and the table below comes from run r15.
 
 ![Routed layout](doc/layout.png)
 
@@ -18,7 +22,8 @@ The ports, registers and TAP of the block are given in [Landing-RRB interface](d
 
 ## Targets and results
 
-Layout figures come from run r13 (commit e172df6) at the slow corner (SS,
+Layout figures come from run r15 (release 1.0, commit ce5e239), whose figures
+equal those of run r13 (commit e172df6), at the slow corner (SS,
 0.63 V, 100 C) with 5% derates, 10% on the macros and 25 ps setup uncertainty.
 The core clock row is the layout tool's own timing after the ECO stage, the
 sign-off rows are those of `signoff`, the clock figures come from `make
@@ -76,6 +81,10 @@ the corrected estimate. The record of the runs is "Closure of the group limit
 race" in `runs/`.
 
 Open items and known weaknesses:
+
+- `make views-check` fails at nine north inputs, where the timing views are 2.0
+  to 21.7 ps tighter than OpenSTA's flat timing (integration notes, Timing
+  views). The SDCs in `views/` are block scope and hold OpenSTA-only commands.
 
 - Seven mutants of run r11 survive within the bars. Mutant 6 is shown, by a
   proof at the macros' pins, to change only the address while the macro is
