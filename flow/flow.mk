@@ -134,6 +134,7 @@ doc/layout.png: $(ROUTED_DEF) flow/picture.tcl
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_OUT)/layout_picture.log 2>&1 || { tail -5 $(FLOW_OUT)/layout_picture.log; exit 1; }
 
 FINAL_ODB := $(FLOW_OUT)/6_eco.odb
+include flow/eco1.mk
 include flow/handoff.mk
 
 # pictures of the routed layout for the documents

@@ -47,7 +47,7 @@ $(HANDOFF_DIR)/rrb.v: $$(LAST_NETLIST)
 	@mkdir -p $(@D)
 	@cp $< $@
 
-$(HANDOFF_DIR)/scan_chains.json: $$(FLOW_OUT)/scan_chains.json
+$(HANDOFF_DIR)/scan_chains.json: $$(LAYOUT_OUT)/scan_chains.json
 	@mkdir -p $(@D)
 	@cp $< $@
 
@@ -66,44 +66,44 @@ handoff-check-only:
 	    $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_DIR)/rrb_$(corner).lib)
 
 # clock insertion and skew of clk in every mode, one corner a session on the extracted parasitics
-$(FLOW_OUT)/clock_modes_%.txt: $$(FINAL_ODB) $(HANDOFF_DIR)/rrb_%.spef $(addprefix constraints/,$(addsuffix .sdc,$(HANDOFF_MODES))) \
+$(LAYOUT_OUT)/clock_modes_%.txt: $$(FINAL_ODB) $(HANDOFF_DIR)/rrb_%.spef $(addprefix constraints/,$(addsuffix .sdc,$(HANDOFF_MODES))) \
     constraints/common.tcl flow/clock_modes.tcl
-	@echo "clock modes: $* corner, log in $(FLOW_OUT)/clock_modes_$*.log"
+	@echo "clock modes: $* corner, log in $(LAYOUT_OUT)/clock_modes_$*.log"
 	@cd $(CURDIR) && CLOCK_CORNER=$* CLOCK_THREADS=$(HANDOFF_THREADS) CLOCK_MODES="$(HANDOFF_MODES)" \
 	    CLOCK_SDC_DIR=$(CURDIR)/constraints FINAL_ODB=$(abspath $(FINAL_ODB)) \
 	    CLOCK_SPEF=$(abspath $(HANDOFF_DIR)/rrb_$*.spef) CLOCK_OUT=$(abspath $@) \
-	    $(PNR) -exit flow/clock_modes.tcl > $(FLOW_OUT)/clock_modes_$*.log 2>&1 \
-	    || { rm -f $@; tail -20 $(FLOW_OUT)/clock_modes_$*.log; exit 1; }
+	    $(PNR) -exit flow/clock_modes.tcl > $(LAYOUT_OUT)/clock_modes_$*.log 2>&1 \
+	    || { rm -f $@; tail -20 $(LAYOUT_OUT)/clock_modes_$*.log; exit 1; }
 
-$(FLOW_OUT)/clock_modes.txt: $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_OUT)/clock_modes_$(corner).txt)
+$(LAYOUT_OUT)/clock_modes.txt: $(foreach corner,$(HANDOFF_CORNERS),$(LAYOUT_OUT)/clock_modes_$(corner).txt)
 	@cat $^ > $@
 
-targets-check: $(FLOW_OUT)/clock_modes.txt $$(LAST_NETLIST) $$(FINAL_LOG)
+targets-check: $(LAYOUT_OUT)/clock_modes.txt $$(LAST_NETLIST) $$(FINAL_LOG)
 	@$(MAKE) --no-print-directory targets-check-only
 
 targets-check-only:
 	@$(PYTHON) scripts/check_targets.py --self-test
-	@$(PYTHON) scripts/check_targets.py --clock $(FLOW_OUT)/clock_modes.txt --log $(FINAL_LOG) --netlist $(LAST_NETLIST)
+	@$(PYTHON) scripts/check_targets.py --clock $(LAYOUT_OUT)/clock_modes.txt --log $(FINAL_LOG) --netlist $(LAST_NETLIST)
 
 # static drop with march c- on every macro at once, on the final layout
 IR_INPUTS := $(FLOW_LOAD) constraints/mbist.sdc constraints/common.tcl flow/settings/ir.tcl flow/ir_mbist.tcl
 IR_ACTIVITY ?= build/gls/activity/mbist.vcd
 
-$(FLOW_OUT)/ir_mbist.log: $$(FINAL_ODB) $(IR_INPUTS) $(IR_ACTIVITY)
+$(LAYOUT_OUT)/ir_mbist.log: $$(FINAL_ODB) $(IR_INPUTS) $(IR_ACTIVITY) $(LAYOUT_OUT)/VDD.vsrc $(LAYOUT_OUT)/VSS.vsrc
 	@echo "ir: mbist peak, log in $@"
-	@cd $(CURDIR) && env -u FREE_TEST_INPUTS FLOW_DIR=$(CURDIR)/flow FLOW_OUT=$(abspath $(FLOW_OUT)) \
+	@cd $(CURDIR) && env -u FREE_TEST_INPUTS FLOW_DIR=$(CURDIR)/flow FLOW_OUT=$(abspath $(LAYOUT_OUT)) \
 	    FLOW_SDC=$(abspath constraints/mbist.sdc) FLOW_IN=$(abspath $(FINAL_ODB)) \
 	    IR_ACTIVITY=$(abspath $(IR_ACTIVITY)) IR_WINDOW="$$(sed -n 's/^activity: window \([0-9]*\) \([0-9]*\) ps$$/\1 \2/p' $(IR_ACTIVITY:.vcd=.log))" \
 	    $(PNR) -exit flow/ir_mbist.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@mv $@.new $@
 
 .PHONY: ir-check ir-check-only
-ir-check: $(FLOW_OUT)/ir_mbist.log
+ir-check: $(LAYOUT_OUT)/ir_mbist.log
 	@$(MAKE) --no-print-directory ir-check-only
 
 ir-check-only:
 	@$(PYTHON) scripts/check_ir.py --self-test
-	@$(PYTHON) scripts/check_ir.py $(FLOW_OUT)/ir_mbist.log
+	@$(PYTHON) scripts/check_ir.py $(LAYOUT_OUT)/ir_mbist.log
 
 # committed views: LEF, timing views, mode constraints and scan chains, each marked as generated
 VIEWS_DIR ?= build/views
@@ -134,7 +134,7 @@ $(HANDOFF_DIR)/reference_pins_%.txt: $$(LAST_NETLIST) $(foreach corner,$(HANDOFF
 $(VIEWS_DIR)/%.sdc: constraints/%.sdc constraints/common.tcl $(HANDOFF_DIR)/reference_pins_%.txt scripts/write_views.py
 	@$(WRITE_VIEW) $< $@ --common constraints/common.tcl --pins $(HANDOFF_DIR)/reference_pins_$*.txt
 
-$(VIEWS_DIR)/scan_chains.json: $$(FLOW_OUT)/scan_chains.json scripts/write_views.py
+$(VIEWS_DIR)/scan_chains.json: $$(LAYOUT_OUT)/scan_chains.json scripts/write_views.py
 	@$(WRITE_VIEW) $< $@ --generator "flow/scan.tcl at placement"
 
 .PHONY: views views-commit views-check

@@ -5,6 +5,9 @@ import pathlib
 import sys
 
 FIGURES = ("setup_wns_ps", "hold_wns_ps", "setup_tns_ps", "router_violations")
+# an ECO stage adds its changes and the slew of the north inputs' buffers against its bound
+ECO_FIGURES = ("north_input_slew_ps", "north_input_slew_limit_ps", "cells_added", "cells_removed", "cells_resized",
+               "cells_moved", "nets_touched")
 
 
 def read_summary(path):
@@ -13,10 +16,11 @@ def read_summary(path):
         words = line.split()
         if not words:
             continue
-        if len(words) != 2 or words[0] not in FIGURES:
+        if len(words) != 2 or words[0] not in FIGURES + ECO_FIGURES:
             raise ValueError(f"{path}:{number}: unreadable line: {line!r}")
         figures[words[0]] = float(words[1])
-    missing = [name for name in FIGURES if name not in figures]
+    required = FIGURES + (ECO_FIGURES if any(name in figures for name in ECO_FIGURES) else ())
+    missing = [name for name in required if name not in figures]
     if missing:
         raise ValueError(f"{path}: missing {', '.join(missing)}")
     return figures
@@ -43,6 +47,9 @@ def misses(figures):
         found.append(("flow_hold", f"hold slack {figures['hold_wns_ps']} ps"))
     if figures["router_violations"] > 0:
         found.append(("flow_router", f"{int(figures['router_violations'])} router violations"))
+    if figures.get("north_input_slew_ps", 0.0) > figures.get("north_input_slew_limit_ps", 0.0):
+        found.append(("flow_north_slew", f"north input buffer slew {figures['north_input_slew_ps']} ps "
+                      f"over the bound of {figures['north_input_slew_limit_ps']} ps"))
     return found
 
 
@@ -61,12 +68,16 @@ def check(summary, pending):
 
 
 def self_test(cases):
-    # the bad case has negative setup slack and router violations that its pending file does not list
-    if check(cases / "5_route.summary", cases / "pending") != 2:
-        print("self-test: the bad case was not caught")
-        return 1
-    print("self-test: the bad case failed, as it must")
-    return 0
+    # the bad cases have negative setup slack and router violations that the pending file does not
+    # list, and an ECO whose north input buffers drive a slew over its bound
+    failed = 0
+    for summary, expected in (("5_route.summary", 2), ("6_eco1.summary", 1)):
+        if check(cases / summary, cases / "pending") != expected:
+            print(f"self-test: the bad case {summary} was not caught")
+            failed += 1
+        else:
+            print(f"self-test: the bad case {summary} failed, as it must")
+    return 1 if failed else 0
 
 
 def main():
