@@ -75,22 +75,44 @@ class-bounds:
 	$(PYTHON) tests/formal/class_bounds.py
 	$(PYTHON) tests/formal/class_bounds.py --self-test
 
-# every step runs, and the last line counts them
-CI_STEPS := model-tests bench bench-checked class-bounds pending-proof synth flow flow-check early equiv floorplan-check fourstate-sim targets-check
-.PHONY: $(addprefix ci-,$(CI_STEPS))
+# Every step runs, and the last line counts them. The steps on the RTL alone run beside
+# synthesis and the layout, each group in order, so that CI takes about the layout's time.
+CI_RTL_STEPS := model-tests bench eco1-bench bench-checked class-bounds pending-proof
+CI_LAYOUT_STEPS := synth flow flow-check early equiv floorplan-check fourstate-sim targets-check
+CI_STEPS := $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
+CI_DIR := build/ci
+.PHONY: ci-group $(addprefix ci-,$(CI_STEPS))
 
-ci:
+ci-group:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_GROUP); do \
 	    echo "ci: $$step"; \
 	    if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
+	echo "$$passed $$failed" > $(CI_COUNT)
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory eco1-src
+	@echo "ci: $(CI_RTL_STEPS) beside $(CI_LAYOUT_STEPS); the RTL steps' output follows the layout's"
+	@$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_RTL_STEPS)" CI_COUNT=$(CI_DIR)/rtl.count \
+	    > $(CI_DIR)/rtl.log 2>&1 & rtl=$$!; \
+	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_LAYOUT_STEPS)" CI_COUNT=$(CI_DIR)/layout.count; \
+	wait $$rtl; \
+	cat $(CI_DIR)/rtl.log; \
+	passed=0; failed=0; \
+	for group in rtl layout; do \
+	    if [ -s $(CI_DIR)/$$group.count ]; then read p f < $(CI_DIR)/$$group.count; \
+	    else p=0; f=1; echo "ci: the $$group steps left no count"; fi; \
+	    passed=$$((passed + p)); failed=$$((failed + f)); \
+	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
 
 ci-model-tests: model-tests
 ci-bench: bench
+ci-eco1-bench: eco1-bench
 ci-bench-checked: bench-checked
 ci-class-bounds: class-bounds
 ci-pending-proof: pending-proof
