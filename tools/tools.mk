@@ -39,7 +39,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 # equivalence of the last netlist with the rtl, scan held off
 EQUIV_DIR := build/equiv/lanes$(LANES)
 EQUIV_WALL ?= 1800
-EQUIV_INPUTS = $(LAST_NETLIST) $(SYNTH_NETLIST) design.json $(DESIGN_FILES) tools/eqcheck_job.py tools/remove_ports.py
+# an ECO with an RTL change proves its netlist against the changed RTL and its synthesis
+EQUIV_DESIGN_FILES ?= $(DESIGN_FILES)
+EQUIV_SYNTH_DIR ?= $(SYNTH_DIR)
+EQUIV_INPUTS = $(LAST_NETLIST) $(EQUIV_SYNTH_DIR)/$(TOP).v design.json $(EQUIV_DESIGN_FILES) tools/eqcheck_job.py tools/remove_ports.py
 
 # the flow names its last netlist after this file is read
 .SECONDEXPANSION:
@@ -57,10 +60,10 @@ equiv-only:
 	@echo "equivalence: $(LAST_NETLIST) against the rtl, log in $(EQUIV_DIR)/eqcheck.log"
 	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -G LANES=$(LANES) \
 	    $(addprefix -I ,$(DESIGN_INC)) --all-boxes --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ref.v $(DESIGN_FILES) \
+	    --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ref.v $(EQUIV_DESIGN_FILES) \
 	    > $(EQUIV_DIR)/ref/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref/ref.log; exit 1; }
 	@$(PYTHON) tools/remove_ports.py $(LAST_NETLIST) $(EQUIV_DIR)/net/$(TOP).v --top $(TOP) --port scan_out
-	@cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/hints
+	@cp -r $(EQUIV_SYNTH_DIR)/hints $(EQUIV_DIR)/hints
 	@$(PYTHON) tools/eqcheck_job.py $(EQUIV_DIR)/job.yaml --top $(TOP) \
 	    --reference ref/ref.v --netlist net/$(TOP).v --findings $(EQUIV_DIR)/ref/findings.txt \
 	    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --clock clk --clock ring_clk --clock tck \
