@@ -58,7 +58,7 @@ flow-check: $(ROUTED_DEF)
 flow-check-only:
 	$(PYTHON) scripts/check_flow.py --self-test
 	$(PYTHON) scripts/check_flow.py $(FLOW_SUMMARY) --pending signoff/pending
-	$(PYTHON) scripts/power_sources.py $(FLOW_OUT)/power_sources.toml signoff/rrb.toml
+	$(PYTHON) scripts/power_sources.py $(FLOW_OUT)/power_sources.toml $(SIGNOFF_CONFIG)
 
 model-tests:
 	$(PYTHON) -m pytest -q model
@@ -131,13 +131,13 @@ ci-targets-check: targets-check
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim fourstate-sim handoff views-check targets-check ir-check
 
-signoff: $(FINAL_GDS) $(LAST_NETLIST) views
+signoff: $(FINAL_GDS) $(LAST_NETLIST) $(SIGNOFF_DESIGN) views
 	@status=0; \
 	for check in $(PROJECT_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then echo "signoff: $$check passed"; \
 	    else echo "signoff: $$check FAILED"; status=1; fi; \
 	done; \
-	$(SIGNOFF) run signoff/rrb.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:

@@ -46,8 +46,12 @@ LAST_NETLIST := $(ECO1_OUT)/6_eco1.v
 FLOW_SUMMARY := $(ECO1_OUT)/6_eco1.summary
 FINAL_ODB := $(ECO1_OUT)/6_eco1.odb
 CI_FLOW := $(ROUTED_DEF)
+SIGNOFF_CONFIG := signoff/rrb_eco1.toml
+SIGNOFF_DESIGN = $(ECO1_DESIGN)
 else ifeq ($(LAYOUT),base)
 LAYOUT_OUT := $(FLOW_OUT)
+SIGNOFF_CONFIG := signoff/rrb.toml
+SIGNOFF_DESIGN := design.json
 else
 $(error LAYOUT is eco1 or base, not $(LAYOUT))
 endif
