@@ -119,3 +119,8 @@ fourstate-sim:
 	done; \
 	echo "fourstate-sim: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# one capture pattern on the routed netlist, with the kit's cell models and no timing checks
+CAPTURE_THREADS ?= 4
+CAPTURE_SIM = $(SIM) sim --top capture_tb --timescale 1ns/1ps -nospecify --seed 1 \
+    --threads $(CAPTURE_THREADS) --build-threads $(CAPTURE_THREADS)
