@@ -119,25 +119,32 @@ $(VIEWS_DIR)/rrb_%.lib: $(HANDOFF_DIR)/rrb_%.lib scripts/write_views.py
 	@$(WRITE_VIEW) $< $@ --generator flow/handoff.tcl --banner '$(PNR_BANNER)'
 
 # The port budgets count from a register clock pin near the mean arrival, which the sign-off
-# helper picks on the layout. A top has no such helper, so the pin that it returns on the
-# routed netlist with both corners' parasitics is written into each mode's constraints.
-$(HANDOFF_DIR)/reference_pins_%.txt: $$(LAST_NETLIST) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rrb_$(corner).spef) \
-    constraints/%.sdc constraints/common.tcl flow/reference_pins.tcl
-	@echo "views: reference pins of $*, log in $(@:.txt=.log)"
-	@rm -f $@
+# helper picks on the layout, and the constraints find the test mode register and the flops
+# of each clock by querying the design. A top has neither the helper nor the same timer, so
+# the session logs the pins and every query's answer, and the views name them literally.
+$(HANDOFF_DIR)/reference_pins_%.txt $(HANDOFF_DIR)/queries_%.txt $(HANDOFF_DIR)/canonical_%.sdc: $$(LAST_NETLIST) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rrb_$(corner).spef) constraints/%.sdc constraints/common.tcl \
+    flow/reference_pins.tcl
+	@echo "views: reference pins and design objects of $*, log in $(HANDOFF_DIR)/reference_pins_$*.log"
+	@rm -f $(HANDOFF_DIR)/reference_pins_$*.txt $(HANDOFF_DIR)/queries_$*.txt $(HANDOFF_DIR)/canonical_$*.sdc
 	@env -u FREE_TEST_INPUTS VIEW_THREADS=$(HANDOFF_THREADS) VIEW_NETLIST=$(LAST_NETLIST) VIEW_SDC=constraints/$*.sdc \
-	    VIEW_SPEF_SLOW=$(HANDOFF_DIR)/rrb_slow.spef VIEW_SPEF_FAST=$(HANDOFF_DIR)/rrb_fast.spef VIEW_PINS=$@ \
-	    $(STA) -no_init -no_splash -exit flow/reference_pins.tcl > $(@:.txt=.log) 2>&1 \
-	    || { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
-	@test -s $@ || { echo "views: no reference pin found for $*"; exit 1; }
+	    VIEW_SPEF_SLOW=$(HANDOFF_DIR)/rrb_slow.spef VIEW_SPEF_FAST=$(HANDOFF_DIR)/rrb_fast.spef \
+	    VIEW_PINS=$(HANDOFF_DIR)/reference_pins_$*.txt VIEW_QUERIES=$(HANDOFF_DIR)/queries_$*.txt \
+	    VIEW_CANONICAL=$(HANDOFF_DIR)/canonical_$*.sdc \
+	    $(STA) -no_init -no_splash -exit flow/reference_pins.tcl > $(HANDOFF_DIR)/reference_pins_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/reference_pins_$*.log; rm -f $(HANDOFF_DIR)/reference_pins_$*.txt; exit 1; }
+	@test -s $(HANDOFF_DIR)/reference_pins_$*.txt || { echo "views: no reference pin found for $*"; exit 1; }
+	@test -s $(HANDOFF_DIR)/queries_$*.txt || { echo "views: no design query logged for $*"; exit 1; }
+	@test -s $(HANDOFF_DIR)/canonical_$*.sdc || { echo "views: no canonical constraints written for $*"; exit 1; }
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc constraints/common.tcl $(HANDOFF_DIR)/reference_pins_%.txt scripts/write_views.py
-	@$(WRITE_VIEW) $< $@ --common constraints/common.tcl --pins $(HANDOFF_DIR)/reference_pins_$*.txt
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc constraints/common.tcl $(HANDOFF_DIR)/reference_pins_%.txt $(HANDOFF_DIR)/queries_%.txt \
+    scripts/write_views.py scripts/literal_sdc.tcl
+	@$(WRITE_VIEW) $< $@ --pins $(HANDOFF_DIR)/reference_pins_$*.txt --queries $(HANDOFF_DIR)/queries_$*.txt
 
 $(VIEWS_DIR)/scan_chains.json: $$(FLOW_OUT)/scan_chains.json scripts/write_views.py
 	@$(WRITE_VIEW) $< $@ --generator "flow/scan.tcl at placement"
 
-.PHONY: views views-commit views-check
+.PHONY: views views-commit views-check views-sdc-check views-sdc-check-only
 
 views: $(VIEW_FILES)
 	@cd $(VIEWS_DIR) && ls -l $(VIEW_NAMES)
@@ -146,6 +153,20 @@ views-commit: views
 	@mkdir -p views
 	@cp $(VIEW_FILES) views/
 	@git status --short views
+
+# Each mode's view must be plain SDC, must read into OpenSTA on the routed netlist with the
+# cell and macro libraries alone loaded and no warning, and must leave OpenSTA holding the
+# same constraints as the mode's own SDC with the sign-off helper on the layout. Copies of
+# the first view with the test mode value from a method call, with that pin misspelled and
+# with a derate changed must fail.
+VIEWS_SDC_DIR ?= build/views-sdc
+
+views-sdc-check: $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/$(mode).sdc $(HANDOFF_DIR)/canonical_$(mode).sdc) $$(LAST_NETLIST)
+	@$(MAKE) --no-print-directory views-sdc-check-only
+
+views-sdc-check-only:
+	@$(PYTHON) scripts/check_views_sdc.py $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/$(mode).sdc) \
+	    --canonical $(HANDOFF_DIR) --netlist $(LAST_NETLIST) --sta $(STA) --out $(VIEWS_SDC_DIR) --threads $(HANDOFF_THREADS)
 
 # Each timing view against flat timing of the routed netlist at its corner, with the same
 # clocks and port delays. The view written from the constraints with the input driver
@@ -198,7 +219,8 @@ $(VIEWS_CHECK_DIR)/selftest_%.rpt: $(VIEWS_CHECK_DIR)/selftest/rrb_slow_%.lib $(
 	    || { tail -20 $(@:.rpt=.log); exit 1; }
 
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/environment_$(corner).tcl) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/reference_pins_$(mode).txt) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/reference_pins_$(mode).txt $(HANDOFF_DIR)/queries_$(mode).txt \
+        $(HANDOFF_DIR)/canonical_$(mode).sdc) \
     $(foreach kind,driven undriven,$(VIEWS_CHECK_DIR)/selftest/rrb_slow_$(kind).lib)
 
 # The fast view against slow flat timing stands for a view that took another corner's figures.

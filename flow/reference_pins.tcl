@@ -20,6 +20,26 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(VIEW_SPEF_[string toupper $corner])
 }
 
+# Each design query of the constraints is logged with its answer by name, so that the
+# views can name the objects literally. Object arguments are logged by name too.
+proc object_names {word} {
+  if {[catch {llength $word}] || ![llength $word]} { return $word }
+  foreach element $word {
+    if {![regexp {^_[0-9a-f]+_p_(Pin|Instance|Net|Port)$} $element]} { return $word }
+  }
+  return [list objects {*}[lmap element $word { get_full_name $element }]]
+}
+
+set queries {}
+foreach command {get_pins get_cells get_nets} {
+  rename $command ::logged_$command
+  proc $command {args} [string map [list @ $command] {
+    set found [::logged_@ {*}$args]
+    lappend ::queries [list [list @ [lmap word $args { object_names $word }]] [lmap object $found { get_full_name $object }]]
+    return $found
+  }]
+}
+
 # the port budgets count from the routed tree
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
@@ -31,3 +51,12 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts $file "$clock $pin"
 }
 close $file
+
+set file [open $::env(VIEW_QUERIES) w]
+foreach query $queries {
+  puts $file $query
+}
+close $file
+
+# the constraints as OpenSTA holds them, which the views check compares with each view
+write_sdc -no_timestamp -digits 4 $::env(VIEW_CANONICAL)

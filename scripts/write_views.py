@@ -3,6 +3,7 @@ import argparse
 import json
 import pathlib
 import re
+import subprocess
 import sys
 
 COMMENTS = {".lef": "# {}", ".lib": "/* {} */", ".sdc": "# {}", ".tcl": "# {}"}
@@ -36,41 +37,74 @@ def write_text(source, out, generator, checked, banner, text=None, remark=""):
     out.write_text(f"{comment}\n{text}" if text.endswith("\n") else f"{comment}\n{text}\n")
 
 
-SOURCE_COMMON = re.compile(r"^source \[file join \[file dirname \[info script\]\] common\.tcl\]\s*$", re.M)
-SOURCE_HELPER = re.compile(r"^source /opt/signoff/sdc\.tcl\s*\n", re.M)
-AT_MEAN_ARRIVAL = re.compile(r"\[at_mean_arrival (\w+)\]")
+LITERAL_SDC = pathlib.Path(__file__).with_name("literal_sdc.tcl")
+UNITS = "set_units -time ps -capacitance fF"
+LONG_LIST = re.compile(r"\[get_(pins|cells|nets) \{([^{}]*)\}\]")
 
 
-def resolve(source, common, pins):
-    """The mode constraints with common.tcl in line and each port budget's reference pin
-    written out, so that the file needs neither common.tcl nor the sign-off helper."""
-    chosen = {}
-    for number, line in enumerate(pins.read_text().splitlines(), 1):
-        fields = line.split()
-        if len(fields) != 2:
-            raise ValueError(f"{pins}:{number}: expected a clock and a pin: {line.strip()}")
-        if fields[0] in chosen:
-            raise ValueError(f"{pins}:{number}: a second pin for {fields[0]}")
-        chosen[fields[0]] = fields[1]
-    body = common.read_text()
-    body, count = SOURCE_HELPER.subn("", body)
-    if count != 1:
-        raise ValueError(f"{common}: expected one source of the sign-off helper, found {count}")
+def comment_above(lines, number):
+    """The comment block nearest above a line of the same paragraph, as (first line, text)."""
+    index = number - 2
+    while index >= 0 and lines[index].strip() and not lines[index].lstrip().startswith("#"):
+        index -= 1
+    if index < 0 or not lines[index].strip():
+        return None
+    end = index
+    while index >= 0 and lines[index].lstrip().startswith("#"):
+        index -= 1
+    return index + 2, [line.strip() for line in lines[index + 1:end + 1]]
 
-    def pin(match):
-        clock = match.group(1)
-        if clock not in chosen:
-            raise ValueError(f"{pins}: no reference pin for {clock}")
-        return f"[list -clock {clock} -reference_pin [get_pins {{{chosen[clock]}}}]]"
-    body = AT_MEAN_ARRIVAL.sub(pin, body)
-    unused = set(chosen) - set(AT_MEAN_ARRIVAL.findall(common.read_text()))
-    if unused:
-        raise ValueError(f"{pins}: pins for clocks the constraints do not budget: {' '.join(sorted(unused))}")
-    text = source.read_text()
-    text, count = SOURCE_COMMON.subn(lambda match: body.rstrip("\n"), text)
-    if count != 1:
-        raise ValueError(f"{source}: expected one source of common.tcl, found {count}")
-    return text
+
+def paragraph(lines, number):
+    index = number - 1
+    while index > 0 and lines[index - 1].strip():
+        index -= 1
+    return index
+
+
+def wrap(command):
+    """A long list of pins one name a line, inside the braces of its query."""
+    def names(match):
+        items = match.group(2).split()
+        if len(items) < 4:
+            return match.group(0)
+        return f"[get_{match.group(1)} {{\n  " + "\n  ".join(items) + "\n}]"
+    return LONG_LIST.sub(names, command) if len(command) > 200 else command
+
+
+def resolve(source, pins, queries):
+    """The mode's constraints as plain SDC: every value literal, every design object by name."""
+    result = subprocess.run(["tclsh", str(LITERAL_SDC), "resolve", str(source), str(pins), str(queries)],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise ValueError(f"{source}: {result.stderr.strip() or 'the constraints did not resolve'}")
+    files = {}
+    out = [UNITS]
+    shown = set()
+    last = None
+    for number, line in enumerate(result.stdout.splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[0] != "RECORD" or not fields[2].isdigit():
+            raise ValueError(f"{source}: unparsed line {number} of the resolver: {line[:120]}")
+        _, path, row, remark, command = fields
+        row = int(row)
+        if path not in files:
+            files[path] = pathlib.Path(path).read_text().splitlines() if path else []
+        lines = files[path]
+        if remark:
+            out += ["", f"# {remark}", command]
+            last = None
+            continue
+        block = comment_above(lines, row) if row else None
+        where = (path, paragraph(lines, row)) if row else None
+        if where != last or (block and (path, block[0]) not in shown):
+            out.append("")
+        if block and (path, block[0]) not in shown:
+            shown.add((path, block[0]))
+            out += block[1]
+        out.append(wrap(command))
+        last = where
+    return "\n".join(out) + "\n"
 
 
 def write_json(source, out, generator):
@@ -103,8 +137,8 @@ def main():
     parser.add_argument("out", type=pathlib.Path)
     parser.add_argument("--generator", default="")
     parser.add_argument("--banner", default="", help="text that marks the writer's own first line")
-    parser.add_argument("--common", type=pathlib.Path, help="constraints to put in line")
     parser.add_argument("--pins", type=pathlib.Path, help="reference pin of each clock, from flow/reference_pins.tcl")
+    parser.add_argument("--queries", type=pathlib.Path, help="the layout's answers to the constraints' design queries")
     arguments = parser.parse_args()
     out = arguments.out
     if out.suffix not in COMMENTS and out.suffix != ".json":
@@ -114,13 +148,13 @@ def main():
     try:
         if out.suffix == ".json":
             write_json(arguments.source, out, arguments.generator)
-        elif arguments.common or arguments.pins:
-            if not (arguments.common and arguments.pins):
-                raise ValueError("--common and --pins go together")
-            text = resolve(arguments.source, arguments.common, arguments.pins)
-            remark = (f"with {arguments.common} in line, and the reference pins of the port budgets "
-                      "resolved on this layout with both corners' parasitics by flow/reference_pins.tcl")
-            write_text(arguments.source, out, arguments.generator, False, "", text, remark)
+        elif arguments.pins or arguments.queries:
+            if not (arguments.pins and arguments.queries):
+                raise ValueError("--pins and --queries go together")
+            text = resolve(arguments.source, arguments.pins, arguments.queries)
+            remark = ("plain SDC, with every value that the constraints compute written out, and the reference pins "
+                      "and design objects taken from this layout with both corners' parasitics by flow/reference_pins.tcl")
+            write_text(arguments.source, out, arguments.generator, True, "", text, remark)
         else:
             # the constraints name the sign-off helper by its absolute path, as the project's own copy does
             write_text(arguments.source, out, arguments.generator, out.suffix in (".lef", ".lib"), arguments.banner)
