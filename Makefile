@@ -76,7 +76,7 @@ class-bounds:
 	$(PYTHON) tests/formal/class_bounds.py --self-test
 
 # every step runs, and the last line counts them
-CI_STEPS := model-tests bench bench-checked class-bounds pending-proof synth flow flow-check early equiv floorplan-check fourstate-sim targets-check
+CI_STEPS := model-tests bench bench-checked class-bounds pending-proof synth flow flow-check early equiv floorplan-check fourstate-sim capture-sim targets-check
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -102,12 +102,14 @@ ci-flow-check: flow-check
 ci-floorplan-check: floorplan-check
 ci-fourstate-sim: $(LAST_NETLIST)
 	$(MAKE) --no-print-directory fourstate-sim
+ci-capture-sim: $(LAST_NETLIST)
+	$(MAKE) --no-print-directory capture-sim
 ci-targets-check: targets-check
 
 # the project's own checks come first, since they build what the whole run's faults copy
 # (gate-level simulations, hand-off and committed views, the drop log); a release adds --release
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim fourstate-sim handoff views-check targets-check ir-check
+PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim fourstate-sim capture-sim handoff views-check views-sdc-check targets-check ir-check
 
 signoff: $(FINAL_GDS) $(LAST_NETLIST) views
 	@status=0; \

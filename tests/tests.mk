@@ -169,3 +169,40 @@ PENDING_DEPTH ?= 24
 pending-proof:
 	$(PYTHON) tests/formal/group_pending.py --depth $(PENDING_DEPTH)
 	$(PYTHON) tests/formal/group_pending.py --depth $(PENDING_DEPTH) --self-test
+
+# One capture pattern through the scan ports: scan entry through the TAP, a load, launch and
+# capture pulses of clk one core period apart, and the unload, which must give the values
+# predicted for a few synchronizer and reset flops and every ring_clk flop. The same run
+# with the capture pulse left out must fail, and with the macros set to known contents
+# after the load no unloaded bit may be unknown.
+CAPTURE_DIR := build/capture
+CAPTURE_RUNS := good skipped filled
+CAPTURE_ARGS_good :=
+CAPTURE_ARGS_skipped := +skip_capture
+CAPTURE_ARGS_filled := +fill_macros
+CAPTURE_JUDGE_good :=
+CAPTURE_JUDGE_skipped := --expect-mismatch
+CAPTURE_JUDGE_filled := --expect-known
+
+.PHONY: capture-sim
+
+capture-sim:
+	@test -f $(GLS_NETLIST) || { echo "capture-sim: no netlist at $(GLS_NETLIST)"; exit 1; }
+	@test -f $(GLS_CHAINS) || { echo "capture-sim: no chain definition at $(GLS_CHAINS)"; exit 1; }
+	@mkdir -p $(CAPTURE_DIR)
+	@$(PYTHON) scripts/reset_xcheck.py cells $(GLS_NETLIST) $(CAPTURE_DIR)/cells.v --kit $(FOURSTATE_KIT)
+	@$(PYTHON) scripts/capture_pattern.py prepare $(GLS_CHAINS) --out $(CAPTURE_DIR)/pattern
+	@passed=0; failed=0; \
+	read load unload predicted < $(CAPTURE_DIR)/pattern/cycles.txt; \
+	$(foreach run,$(CAPTURE_RUNS), \
+	    start=$$(date +%s); \
+	    $(CAPTURE_SIM) $(CAPTURE_DIR)/cells.v $(GLS_MODELS) $(GLS_NETLIST) tests/capture.sv tests/capture_macros.sv \
+	        +data=$(CAPTURE_DIR)/pattern +dump=$(CAPTURE_DIR)/$(run).unload +load_cycles=$$load +unload_cycles=$$unload \
+	        $(CAPTURE_ARGS_$(run)) > $(CAPTURE_DIR)/$(run).log 2>&1; \
+	    echo "capture-sim: $(run) run ended with status $$? in $$(( $$(date +%s) - start )) s, log in $(CAPTURE_DIR)/$(run).log"; \
+	    if $(PYTHON) scripts/capture_pattern.py judge $(GLS_CHAINS) --data $(CAPTURE_DIR)/pattern \
+	        --log $(CAPTURE_DIR)/$(run).log --dump $(CAPTURE_DIR)/$(run).unload $(CAPTURE_JUDGE_$(run)); \
+	    then passed=$$((passed + 1)); grep '^capture: ' $(CAPTURE_DIR)/$(run).log; \
+	    else failed=$$((failed + 1)); echo "capture-sim: $(run) run FAIL"; tail -8 $(CAPTURE_DIR)/$(run).log; fi;) \
+	echo "capture-sim: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
