@@ -59,8 +59,8 @@ which views are in ``views/``.
      - yes
    * - Constraints of the four modes, each standing alone
      - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``
-     - ``make views``, from ``constraints/`` with ``common.tcl`` in line and
-       the reference pins resolved on the layout
+     - ``make views``, from ``constraints/`` with every value written out and
+       the reference pins and design objects taken from the layout
      - yes
    * - Scan chains in shift order
      - ``scan_chains.json``
@@ -87,28 +87,82 @@ other modes are timed on the netlist with its parasitics and the mode's
 constraints. ``scan_chains.json`` is described in the floorplan (Floorplan and
 power, Scan chains).
 
-Each SDC in ``views/`` stands alone. The block's own constraints source
-``common.tcl`` and a sign-off helper, whose ``at_mean_arrival`` picks a
-register clock pin near the mean clock arrival as the reference of each port
-budget. In the views, ``common.tcl`` is written in line and each budget names
-the pin that the helper returned on the layout of run r14, with both corners'
-parasitics loaded. The pins are listed under Port timing. They belong to this
-layout and are resolved again by ``make views`` after every layout change,
-while the constraints in ``constraints/`` keep the helper, since sign-off
-picks the pins on the layout that it checks.
+Each SDC that ``make views`` writes is plain SDC for the routed netlist
+``rrb.v``, which another timer can read with nothing else loaded. It begins
+with ``set_units -time ps -capacitance fF``, the units of the cell libraries,
+and holds only SDC commands whose arguments are numbers, names, port and
+library cell patterns and ``all_clocks``, ``all_inputs`` and ``all_outputs``.
+It has no variable, expression, procedure, method call on a timer's object,
+test of the environment or sourced file. The block's own constraints source
+``common.tcl`` and a sign-off helper, and compute several values from the
+design. The generator, ``scripts/write_views.py``, evaluates them for each
+mode with the answers that OpenSTA gave on the layout with both corners'
+parasitics loaded (``flow/reference_pins.tcl``) and writes the results
+literally:
 
-In run r14, OpenSTA read each of the four SDCs of ``views/`` on the routed
-netlist without a warning, and the functional SDC of ``views/`` gave the same
-worst setup and hold slack at both corners as the block's own: setup +9.6 ps
-and hold +28.1 ps at the slow corner, +209.9 ps and +12.2 ps at the fast
-corner. These come from both corners in one session on the layout tool's SPEF,
-and differ from sign-off's figures for that reason.
+.. list-table:: Values written out in the views
+   :header-rows: 1
 
-The SDCs of this release have these known limits for a top:
+   * - Value
+     - In the block's constraints
+     - In the views
+   * - Test mode
+     - the output pin of the SCAN_MODE register found by a pattern, and its
+       value inverted when the pin's name ends in N
+     - ``set_case_analysis`` on ``u_tap.test_mode$_DFFE_PN0P_/QN``, 1 in
+       ``func`` and ``mbist`` and 0 in ``shift`` and ``capture``
+   * - Reference pins of the port budgets
+     - ``at_mean_arrival`` of the sign-off helper
+     - the pin that it returned, by name (Port timing)
+   * - Propagated clocks
+     - set by the helper once the clock tree is built
+     - ``set_propagated_clock [all_clocks]``
+   * - Scan enable and test mode held in every mode
+     - skipped when ``FREE_TEST_INPUTS`` is set, as in the layout flow
+     - always held
+   * - Periods, port delays, bounds
+     - Tcl variables and expressions
+     - numbers in ps
+   * - Hold false paths into D in ``shift``
+     - the D pins of the scan flops of each clock, found by filters on cell
+       names
+     - 38,890 ``clk`` and 156 ``ring_clk`` pins by name, one a line, which
+       makes ``shift.sdc`` about 2 MB
+   * - Comments
+     - on the constraints' groups
+     - the same comments, above the commands that they describe
 
-* They are block constraints. They apply to the netlist ``rrb.v`` with its
-  SPEF and name pins inside it (the reference pins and the test mode
-  register), so they cannot be read against the Liberty models.
+The reference pins and the test mode pin belong to one layout, so ``make
+views`` resolves them again after every layout change. The constraints in
+``constraints/`` keep the helper, since sign-off picks the pins on the layout
+that it checks.
+
+``make views-sdc-check`` checks each view in three ways. A Tcl interpreter
+that holds only the SDC commands and queries runs it, so that any other
+command, variable or method call fails and the first command must be
+``set_units``. OpenSTA then reads it on the routed netlist with only the
+kit's slow cell libraries and the macros' libraries loaded, and any warning
+or error after ``read_sdc`` starts fails it. The libraries and the
+netlist's physical cells give 52 warnings of their own before that, which the
+check reports but does not judge. Last, OpenSTA's ``write_sdc`` of the view
+must give the same constraints as its ``write_sdc`` of the mode's own SDC with
+the helper on the layout, line for line, each line counted once. Three
+damaged copies of the ``func`` view must fail: one takes the test mode value
+from a method call, as the views of release 1.0 do, one misspells the test
+mode pin, and one has an early cell derate of 0.96. OpenSTA reads the first
+without a warning, so only the interpreter catches it, the second fails on
+OpenSTA's warning, and the third on the comparison.
+
+The SDCs in ``views/`` were written by release 1.0's generator on the layout
+of run r14 and will be replaced when the views are written from the ECO's
+layout. In run r14, OpenSTA read each of them on the routed netlist without a
+warning, and the functional one gave the same worst setup and hold slack at
+both corners as the block's own: setup +9.6 ps and hold +28.1 ps at the slow
+corner, +209.9 ps and +12.2 ps at the fast corner. These come from both
+corners in one session on the layout tool's SPEF, and differ from sign-off's
+figures for that reason. Until they are replaced they have these limits for a
+top:
+
 * The test mode case analysis takes its value from
   ``[$test_mode_pin port_name]``, a method call on an OpenSTA pin object that
   other timers do not accept. In ``rrb.v`` of run r14 the pin is
@@ -121,6 +175,13 @@ The SDCs of this release have these known limits for a top:
   top reads the SDCs, or both case analyses are skipped.
 * There is no ``set_units``. Times are in ps and capacitances in fF, the units
   of the cell libraries, and a timer whose default units differ must be told.
+* The clocks are not set propagated, which the sign-off helper does on a
+  routed layout, so a top sets them itself.
+
+Both generations are block constraints. They apply to the netlist ``rrb.v``
+with its SPEF and name pins inside it (the reference pins, the test mode
+register and in ``shift`` the D pins), so they cannot be read against the
+Liberty models.
 
 A top that times the block from the Liberty models writes its own
 constraints. Paths between the top's registers and the block's pins are timed
@@ -972,27 +1033,207 @@ out and whose names are those of ``rrb.v``, is described in the floorplan
 
 No chain ends on the first stage of a synchronizer.
 
-The capture constraints give ``clk`` 833 ps and ``ring_clk`` 4 ns,
-asynchronous to each other, with ``scan_en`` at 0 and test mode at 1, and the
-resets held by the tester. The rest of the capture protocol is not specified:
-the number of capture pulses, whether ``clk`` and ``ring_clk`` pulse in the
-same capture, and the time from a change of ``scan_en`` to the first pulse,
-which sign-off does not time (Port timing). No capture was simulated. The
-constraints and the RTL give the following for a test program:
+Capture
+~~~~~~~
 
-* Paths between ``clk`` and ``ring_clk`` flops have a bound of 833 ps and no
-  hold check in ``capture``. If both clocks pulse in one capture, the flops
-  that take data from the other clock must be masked: the first stages of the
-  request synchronizer in ``u_cfg`` and of the acknowledge and ``core_up``
-  synchronizer in ``u_ring``, and the held-word registers behind them
-  (``u_cfg`` address, write data and direction, ``u_ring.rsp_word`` and
-  ``u_ring.rsp_kind``).
-* The first stage of the MBIST start synchronizer in ``u_mbist`` samples
-  ``u_tap.mbist_start`` on ``clk``. It holds 0 as long as the TAP is not
-  moved, so ``tck`` stays stopped or runs with ``tms`` low during capture.
-* The flops off the chains are neither loaded nor observed. The TAP keeps the
-  state that the tester left (Run-Test/Idle, SCAN_MODE, test mode 1, start 0),
-  and ``u_ring_reset`` is bypassed.
+A pattern is shifted in, captured by two pulses of ``clk`` one core period
+apart, and shifted out while the next is shifted in. Each step below names
+where it comes from: the RTL modules, the ``shift`` and ``capture``
+constraints, and the scan insertion of the place stage (``flow/scan.tcl``).
+``make capture-sim`` runs one pattern of it on the routed netlist (Capture
+simulation below).
+
+#. Scan entry. A low pulse on ``trst_n`` resets the TAP at once, and after
+   ``trst_n`` rises the TAP leaves reset at the second rising edge of ``tck``
+   (the two flops of ``u_tap_reset``). Three ``tck`` cycles with ``tms`` low
+   from the rise of ``trst_n`` reach Run-Test/Idle. Instruction 0x2
+   (SCAN_MODE) is loaded, and one pass through its 1-bit data register with
+   ``tdi`` at 1 sets test mode at Update-DR (``tap``). A second pass with ``tdi`` at 1 reads test mode back on ``tdo``
+   and leaves it set. The TAP then stays in Run-Test/Idle, with ``tck``
+   stopped low or running with ``tms`` low. MBIST start keeps its reset value
+   0, since MBIST_CTRL is never loaded.
+#. Resets. ``rst_n``, ``ring_rst_n`` and ``trst_n`` are high from scan entry
+   to exit. With test mode set, ``reset_sync`` passes ``rst_n`` and
+   ``ring_rst_n`` straight to the core and ring resets, so a low ``rst_n``
+   during a capture would reset the core flops at that edge. The ``shift``
+   constraints hold all three high by case analysis, and the ``capture``
+   constraints bound them by one period of their clock as inputs that the
+   tester holds.
+#. Load. ``scan_en`` is high, and ``clk`` and ``ring_clk`` run in phase at
+   100 MHz (the ``shift`` constraints). Each load takes 1,221 shift cycles,
+   the length of the longest chain. The lockup latches add no cycle, since each
+   is open while ``clk`` is low and passes the last ``clk`` flop's bit to the
+   first ``ring_clk`` flop at the same rising edge (``flow/scan.tcl``).
+#. Capture. ``scan_en`` falls at least 10 ns before the launch pulse. The
+   launch and capture pulses are two rising edges of ``clk`` 833 ps apart, each
+   high for 416.5 ps (the ``capture`` constraints' period and default
+   waveform), so the launch edge starts transitions from the loaded state and
+   the capture edge takes their result at the core clock (launch on capture).
+   ``ring_clk`` stays low, and ``tck`` stays stopped or keeps ``tms`` low.
+   ``scan_en`` rises at least 10 ns after the capture pulse.
+#. Unload. 1,221 shift cycles as in the load. The flop at position ``k`` of
+   a chain of ``n`` flops shows at ``scan_out`` before unload edge
+   ``n - 1 - k``, as its captured value XOR its own ``inverted`` flag XOR the
+   chain's ``out_inverted`` flag in ``scan_chains.json``. The next pattern is
+   shifted in at the same time.
+#. Exit. ``scan_en`` is taken low, and five ``tck`` cycles with ``tms`` high (or
+   ``trst_n`` low) put the TAP in Test-Logic-Reset, which clears test mode.
+   The core then holds scan data, so ``rst_n`` is taken low for at least four
+   ``clk`` cycles with ``clk`` running and ``ring_rst_n`` low with
+   ``ring_clk`` running, as for a functional reset (Reset and
+   initialization).
+
+Sign-off does not time ``scan_en`` in any mode (Port timing). Its buffer tree
+reaches 39,087 SE pins (the 39,046 scan flops and the clock gates), and on the
+release 1.0 layout the latest of them sees a change at the port 2,280 ps later
+at SS with a 5% late derate and the BUFx4 driver. That figure comes from a
+single OpenSTA run with the slow SPEF, outside the project's checks. With the
+launch edge reaching the flops at least 304.6 ps after the ``clk`` pin
+(Clocks) and a setup time of 63.8 ps at the SE pin, ``scan_en`` must fall at
+least about 2.04 ns before the launch edge at the pin. The 10 ns of the
+protocol, one shift period, leaves the rest as margin. The fastest change of
+``scan_en`` that the tree allows after the capture edge was not measured, and
+10 ns is taken for it as well.
+
+``clk`` and ``ring_clk`` never pulse in the same capture. The ``capture``
+constraints make them asynchronous, with the paths between them bounded by
+833 ps and no hold check, so a capture of both would need masks on every flop
+that takes data from the other clock: the first stages of the request
+synchronizer in ``u_cfg`` and of the acknowledge and ``core_up`` synchronizer
+in ``u_ring``, and the held words behind them (``u_cfg`` address, write data
+and direction, ``u_ring.rsp_word`` and ``u_ring.rsp_kind``). In a ``clk``
+capture the ``ring_clk`` flops hold, so those ``clk`` flops sample a steady
+value and need no mask. The 156 ``ring_clk`` flops are tested by a capture of
+their own, two pulses of ``ring_clk`` 4 ns apart with ``clk`` low, which was
+not simulated.
+
+.. list-table:: Inputs during a ``clk`` capture
+   :header-rows: 1
+
+   * - Input
+     - Value
+     - Reason
+   * - ``scan_en``
+     - 0 from 10 ns before the launch pulse to 10 ns after the capture pulse
+     - the flops take D, and the clock gates (SE on ``scan_en``) follow their
+       functional enable
+   * - ``rst_n``, ``ring_rst_n``, ``trst_n``
+     - 1
+     - test mode passes ``rst_n`` and ``ring_rst_n`` straight to the flops,
+       and ``trst_n`` low clears test mode
+   * - ``ring_clk``
+     - 0
+     - no ``ring_clk`` flop changes, and the crossings into ``clk`` see steady
+       data
+   * - ``tck``, ``tms``
+     - ``tck`` stopped low, or running with ``tms`` 0
+     - the TAP stays in Run-Test/Idle with test mode 1 and start 0
+   * - ``deq_*``, ``bklg_*``, ``elig_ready``, ``ring_in_*``
+     - the pattern's values, steady from before ``scan_en`` falls to after
+       the capture pulse
+     - they feed ``clk`` and ``ring_clk`` flops, and an undriven input is an
+       unknown
+   * - ``scan_in``, ``tdi``
+     - any
+     - no flop takes SI with ``scan_en`` low, and the TAP shifts nothing in
+       Run-Test/Idle
+
+The outputs are not compared in a capture, since the port budgets are not a
+tester's strobe times. Only ``scan_out`` is compared, during the unload.
+
+The flops and cells that are not loaded by a pattern, and whether they
+make an unknown, are these:
+
+.. list-table:: Unknown sources in a ``clk`` capture
+   :header-rows: 1
+
+   * - Source
+     - In a capture
+     - Mask
+   * - The 28 macros' read data
+     - unknown. During the load the macros' enables and addresses come from
+       flops that are being shifted, so their contents and read registers
+       are whatever the shift left. The register file also returns unknown
+       bits when an entry is read at the edge that writes it
+       (``fakeregfile_128x64`` model).
+     - every flop whose D depends on a macro's read data in the launch cycle.
+       In the capture simulation these were 2,398 flops, all in ``u_debit``'s
+       pipes (1,733), the lanes of ``u_rebalance`` (393), the MBIST collars'
+       mismatch flags (180) and the group engine (92)
+   * - The TAP, 48 flops, with ``u_tap_reset`` (2) and ``u_done_sync`` (2)
+     - steady. Test mode is 1 and start 0, and nothing on ``clk`` reads the
+       rest
+     - none
+   * - ``u_ring_reset``, 2 flops
+     - bypassed by test mode
+     - none
+   * - The lockup latches in chains 29, 30 and 31
+     - open while ``clk`` is low, following the last ``clk`` flop of the
+       chain. They feed only the SI of a ``ring_clk`` flop.
+     - none
+   * - ``rst_n``, ``ring_rst_n``, ``trst_n``
+     - held at 1
+     - none, as long as they are held
+   * - Functional inputs
+     - the pattern's values
+     - the flops behind any input that the tester leaves undriven
+
+Capture simulation
+~~~~~~~~~~~~~~~~~~
+
+``make capture-sim`` runs the protocol on the routed netlist in the
+simulator, from unknown, with the kit's cell models and no timing, so it
+shows the order of the steps and the logic, and not the timing at 833 ps,
+which the ``capture`` constraints cover in sign-off. The pattern is random,
+with 11 flops set to values that make a single capture pulse give other
+results than two. After the unload the bench compares 166 flops with their
+predicted values. 10 are ``clk`` flops whose next state is a constant or
+another flop: the core reset synchronizer's ``stage[0]``, ``stage[1]`` and
+``late`` (``rst_n`` is 1), ``core_rst_q`` (0) and ``u_cfg.core_up`` (1), the
+MBIST start synchronizer and ``u_mbist.start_q`` (start is 0), and the
+request synchronizer of ``u_cfg`` (from ``u_ring.req``). The other 156 are the
+``ring_clk`` flops, which must unload what was loaded. Before the load the
+bench reads SCAN_MODE back as 1 through the TAP, and at exit as 0 after
+Test-Logic-Reset, and it checks that ``deq_ready`` rises after a core reset.
+A second run leaves out the capture pulse and must fail, and a third sets
+every macro word and read register to 0 after the load and must unload no
+unknown bit.
+
+On the release 1.0 layout (routed netlist and SPEF equal to the sha256 in the
+release notes) the simulation gave:
+
+.. list-table:: Capture simulation, release 1.0 layout
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - Pattern as above
+     - pass, 166 of 166 predicted bits, 2,398 of 39,072 unloaded bits unknown
+     - 10 s
+   * - Capture pulse left out
+     - fails, as it must, on 5 flops: ``stage[1]`` and ``late`` of the core
+       reset synchronizer, ``u_mbist.u_start_sync.q``, ``u_mbist.start_q`` and
+       ``u_cfg.u_req_sync.q``
+     - 9 s
+   * - Macros set to 0 after the load
+     - pass, no unloaded bit unknown
+     - 10 s
+
+In the first run test mode was set at 540 ns, the 1,221 load cycles ended at
+12,760 ns, the launch edge came at 12,775.000 ns and the capture edge at
+12,775.833 ns, and after the exit ``deq_ready`` rose at the 135th rising edge
+of ``clk`` after ``rst_n``, as under Reset and initialization. The third run
+shows that the macros were the only unknown source of the pattern. The times
+include building the simulation, were taken with two threads and vary with
+the machine's load by a few seconds.
+
+The simulation does not exercise a ``ring_clk`` capture, ``tck`` running
+during a capture, a load overlapped with an unload, the timing of
+``scan_en`` or of the pulses, the register file's read of an entry written
+at the same edge, nor the ring reset at exit. Its masks are those of one
+pattern, and no ATPG tool was run, so the fault coverage and the masks of a
+whole pattern set are not known.
 
 The Liberty models describe ``func`` only. The top times ``shift``,
 ``capture`` and ``mbist`` on the netlist ``rrb.v`` with ``rrb_slow.spef`` or

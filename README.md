@@ -84,7 +84,19 @@ Open items and known weaknesses:
 
 - `make views-check` fails at nine north inputs, where the timing views are 2.0
   to 21.7 ps tighter than OpenSTA's flat timing (integration notes, Timing
-  views). The SDCs in `views/` are block scope and hold OpenSTA-only commands.
+  views).
+- The SDCs in `views/` are still those of release 1.0, block scope and with
+  OpenSTA-only commands. `make views` now writes plain SDC, which passes `make
+  views-sdc-check` on the release 1.0 layout, and replaces them when the views
+  are committed from the ECO's layout. Until then the built SDCs differ from
+  the committed ones, which sign-off's comparison of the two reports; that
+  comparison was not run here.
+- The capture protocol was simulated for one `clk` pattern only. A `ring_clk`
+  capture, `tck` running during capture, overlapped load and unload, the
+  timing of `scan_en` and the pulses, and the register file's read of an entry
+  written at the same edge were not exercised, and no ATPG tool was run, so
+  fault coverage and the masks of a pattern set are unknown (Integration
+  notes, Scan test).
 
 - Seven mutants of run r11 survive within the bars. Mutant 6 is shown, by a
   proof at the macros' pins, to change only the address while the macro is
@@ -114,7 +126,7 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the reference model tests, the bench on the RTL through `signoff` (lock, design, bench, coverage, mutants), the bench with the pending bit checker, the class bounds proof, the pending bit proof, synthesis, the layout flow through detailed routing and the ECO stage, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the routed netlist with the RTL, the floorplan and scan check, the four-state reset simulation and the target check |
+| `make ci` | the test command: the reference model tests, the bench on the RTL through `signoff` (lock, design, bench, coverage, mutants), the bench with the pending bit checker, the class bounds proof, the pending bit proof, synthesis, the layout flow through detailed routing and the ECO stage, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the routed netlist with the RTL, the floorplan and scan check, the four-state reset simulation, the capture simulation and the target check |
 | `make synth` | synthesis at `LANES=2` |
 | `make class-bounds` | the proof that the class state equals its forms before the bounds changes, and its self-test on a copy with one bound moved (in CI) |
 | `make layout-pictures` | the placement by unit, the clock tree and the congestion map of the routed layout |
@@ -123,10 +135,12 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 | `make pending-proof` | the bounded proof of the group pending bit rule, 24 cycles from reset, and its self-test with the merge and staged race windows reopened (in CI) |
 | `make route`, `make gds` | the layout flow; each stage is redone only when the content of its inputs changes |
 | `make model` | the two Murphi models of the update rules (needs the Debian package rumur; not in CI) |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the project's own checks (equivalence, route check, floorplan and scan check, scan shift, March C- and four-state simulations, hand-off views and their check against flat timing, target check, static drop at the MBIST peak) and the whole `signoff` run; `SIGNOFF_FLAGS=--release` applies the release bars and the release faults |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the project's own checks (equivalence, route check, floorplan and scan check, scan shift, capture, March C- and four-state simulations, hand-off views, their check against flat timing and the plain SDC check of the mode views, target check, static drop at the MBIST peak) and the whole `signoff` run; `SIGNOFF_FLAGS=--release` applies the release bars and the release faults |
 | `make handoff`, `make handoff-sums` | the whole hand-off set in `build/handoff` (GDS, routed netlist, LEF, Liberty and SPEF at SS and FF, the mode constraints, the scan chains), and the sha256 of the built GDS, netlist and SPEF and of the committed views |
-| `make views` | the hand-off views in `build/views`: the abstract LEF, the timing views at the slow and fast corners (written by the layout tool, one corner a session, from the constraints without the input driver), the constraints of the four modes (each standing alone, with the port budgets' reference pins resolved on the layout) and the scan chains |
+| `make views` | the hand-off views in `build/views`: the abstract LEF, the timing views at the slow and fast corners (written by the layout tool, one corner a session, from the constraints without the input driver), the constraints of the four modes (plain SDC with every value written out, and the port budgets' reference pins and the design objects that the constraints query taken from the layout) and the scan chains |
 | `make views-commit` | copies `build/views` to `views/`, which is committed and which sign-off compares with the next build |
+| `make views-sdc-check` | each mode's SDC in `build/views` must run in an interpreter that knows only SDC commands, read into OpenSTA on the routed netlist with only the libraries loaded and no warning, and give OpenSTA the same constraints as the mode's own SDC with the sign-off helper; three damaged copies of the `func` view (a method call, a misspelled pin, a changed derate) must fail (Integration notes, Views) |
+| `make capture-sim` | one capture pattern on the routed netlist in the simulator: scan entry through the TAP, a load, launch and capture pulses of `clk` 833 ps apart, an unload compared with the values predicted for 166 flops, and the exit; the same run without the capture pulse must fail, and one with the macros set to known contents after the load must unload no unknown bit (Integration notes, Scan test) |
 | `make views-check` | each timing view against OpenSTA's flat timing of the routed netlist at its corner, with the same derates on both sides (setup and hold at the north and ring inputs, clock to output at the north and ring outputs, clock insertion), within 2 ps or 1%; the fast view against slow timing and a slow view that OpenSTA writes with the input driver left in must fail. It fails at 9 north inputs (8 slow, 1 fast), where the view is up to 21.7 ps tighter than flat timing; this is a listed miss (Integration notes, Timing views) |
 | `make ir-check` | the static drop with March C- on all 28 macros, from the activity of the final netlist |
 | `python3 -m pytest model` | the reference model's tests |
@@ -164,7 +178,9 @@ than about two minutes and run only with `--release`.
 | `drop_lef_pin` | the pin of `deq_ready` removed from the hand-off LEF | `make handoff-check` | every run |
 
 `make views-check` has no planted fault: it fails today at nine inputs (a listed
-miss), and its own bad views are run inside it.
+miss), and its own bad views are run inside it. `make views-sdc-check` and `make
+capture-sim` have no planted fault either, and their damaged views and the run
+without the capture pulse are run inside them.
 
 The faults of the floorplan, target, drop and hand-off checks damage the built
 reports and views that those checks read, so they test the checks and not the
