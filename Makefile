@@ -78,7 +78,7 @@ class-bounds:
 # Every step runs, and the last line counts them. The steps on the RTL alone run beside
 # synthesis and the layout, each group in order, so that CI takes about the layout's time.
 CI_RTL_STEPS := model-tests bench eco1-bench bench-checked class-bounds pending-proof
-CI_LAYOUT_STEPS := synth flow flow-check early equiv floorplan-check fourstate-sim targets-check
+CI_LAYOUT_STEPS := synth flow flow-check early equiv floorplan-check fourstate-sim capture-sim targets-check
 CI_STEPS := $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 CI_DIR := build/ci
 .PHONY: ci-group $(addprefix ci-,$(CI_STEPS))
@@ -124,12 +124,14 @@ ci-flow-check: flow-check
 ci-floorplan-check: floorplan-check
 ci-fourstate-sim: $(LAST_NETLIST)
 	$(MAKE) --no-print-directory fourstate-sim
+ci-capture-sim: $(LAST_NETLIST)
+	$(MAKE) --no-print-directory capture-sim
 ci-targets-check: targets-check
 
 # the project's own checks come first, since they build what the whole run's faults copy
 # (gate-level simulations, hand-off and committed views, the drop log); a release adds --release
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim fourstate-sim handoff views-check targets-check ir-check
+PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim fourstate-sim capture-sim handoff views-check views-sdc-check targets-check ir-check
 
 signoff: $(FINAL_GDS) $(LAST_NETLIST) $(SIGNOFF_DESIGN) views
 	@status=0; \
