@@ -229,8 +229,6 @@ def main():
     report += [f"removed point {name}/{pin}" for name, pin in removed]
     if removed:
         raise SystemExit("eco cones: the new RTL drops registers or macro pins: " + " ".join(f"{n}/{p}" for n, p in removed))
-    if added_registers:
-        raise SystemExit("eco cones: the new RTL adds registers, which this script does not place: " + " ".join(added_registers))
 
     # the routed design's net for each leaf of the new cones
     def routed_net(source, net):
@@ -246,15 +244,38 @@ def main():
                 loads = routed.loads.get(port_net, [])
             return port_net
         name, pin = source
-        cell, pins = routed.instances.get(name, (None, None))
-        if pins is None or pin not in pins:
+        if name in register_outputs:
+            return register_outputs[name][pin]
+        if name not in routed.instances:
             raise SystemExit(f"eco cones: {name}/{pin} of the new netlist is not in the routed netlist")
-        return pins[pin][0]
+        try:
+            return pin_net(routed, name, pin)
+        except (KeyError, AttributeError, IndexError):
+            raise SystemExit(f"eco cones: {name}/{pin} of the new netlist is not in the routed netlist")
 
     created = {}
     new_instances = []
     new_wires = []
     counter = [0]
+
+    # New registers take the clock net of a register that shares their clock in the new
+    # netlist and stands in the routed one, so that they hang on the same leaf of the tree.
+    register_outputs = {}
+    added_clocks = {}
+    for name in added_registers:
+        cell, pins = new.instances[name]
+        register_outputs[name] = {}
+        for pin, nets in pins.items():
+            if new.direction(cell, pin) == "output":
+                counter[0] += 1
+                wire = f"{arguments.prefix}reg_net_{counter[0]}"
+                new_wires.append(wire)
+                register_outputs[name][pin] = wire
+        clock_net = pins["CLK"][0]
+        siblings = [load for load in new.loads.get(clock_net, []) if load[0] in routed.instances and load[1] == "CLK"]
+        if not siblings:
+            raise SystemExit(f"eco cones: no register of the routed netlist shares the clock of {name}")
+        added_clocks[name] = routed.instances[siblings[0][0]][1]["CLK"][0]
 
     def copy_net(net):
         if net in created:
@@ -288,14 +309,32 @@ def main():
         new_instances.append((cell, gate, connections))
         return wire
 
+    def pin_net(netlist, name, pin):
+        pins = netlist.instances[name][1]
+        if pin in pins:
+            return pins[pin][0]
+        base, bit = re.match(r"^(.*)\[(\d+)\]$", pin).groups()
+        nets = pins[base]
+        return nets[len(nets) - 1 - int(bit)]
+
     rewired = {}
     for name, pin in changed:
         if name == "port":
             raise SystemExit(f"eco cones: the cone of output {pin} changed; an output port is not rewired by this script")
-        net = new.instances[name][1][pin][0] if pin in new.instances[name][1] else None
-        if net is None:
-            raise SystemExit(f"eco cones: {name}/{pin} is a bus bit, which this script does not rewire")
-        rewired[(name, pin)] = copy_net(net)
+        if name in added_registers:
+            continue
+        rewired[(name, pin)] = copy_net(pin_net(new, name, pin))
+    for name in added_registers:
+        cell, pins = new.instances[name]
+        connections = {}
+        for pin in pins:
+            if pin in register_outputs[name]:
+                connections[pin] = register_outputs[name][pin]
+            elif pin == "CLK":
+                connections[pin] = added_clocks[name]
+            else:
+                connections[pin] = copy_net(pins[pin][0])
+        new_instances.append((cell, name, connections))
 
     # the old cones in the routed design, for the sweep
     old_gates = set()
@@ -309,12 +348,17 @@ def main():
             collect(bit_net)
 
     for name, pin in rewired:
-        collect(routed.instances[name][1][pin][0])
+        collect(pin_net(routed, name, pin))
 
     # rewire and sweep
     for (name, pin), net in rewired.items():
-        old_net = routed.instances[name][1][pin][0]
-        routed.instances[name][1][pin] = [net]
+        old_net = pin_net(routed, name, pin)
+        pins = routed.instances[name][1]
+        if pin in pins:
+            pins[pin] = [net]
+        else:
+            base, bit = re.match(r"^(.*)\[(\d+)\]$", pin).groups()
+            pins[base][len(pins[base]) - 1 - int(bit)] = net
         routed.loads[old_net] = [load for load in routed.loads.get(old_net, []) if load != (name, pin)]
     removed_gates = set()
     changed_flag = True
@@ -337,8 +381,15 @@ def main():
             return net
         return escape(net)
 
+    def connection(nets):
+        if not isinstance(nets, list):
+            return net_text(nets)
+        if len(nets) == 1:
+            return net_text(nets[0])
+        return "{" + ",\n    ".join(net_text(net) for net in nets) + "}"
+
     def instance_text(cell, name, pins):
-        connections = ",\n    ".join(f".{pin}({net_text(nets[0]) if isinstance(nets, list) else net_text(nets)})" for pin, nets in pins.items())
+        connections = ",\n    ".join(f".{pin}({connection(nets)})" for pin, nets in pins.items())
         return f" {cell} {escape(name)} ({connections});"
 
     pieces = []
@@ -356,8 +407,9 @@ def main():
     pieces.append(routed.text[routed.end:])
     arguments.output.write_text("".join(pieces))
 
-    summary = (f"eco cones: {len(changed)} points changed, {len(new_instances)} cells copied, "
-               f"{len(removed_gates)} old cells swept, {len(rewired)} pins rewired")
+    report += [f"added register {name} on clock net {added_clocks[name]}" for name in added_registers]
+    summary = (f"eco cones: {len(changed)} points changed, {len(new_instances)} cells copied "
+               f"({len(added_registers)} registers), {len(removed_gates)} old cells swept, {len(rewired)} pins rewired")
     report.append(summary)
     if arguments.report:
         arguments.report.write_text("\n".join(report) + "\n")
