@@ -241,8 +241,7 @@ views-check: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corne
 	echo "views check: the driver alone, OpenSTA's view with set_driving_cell against OpenSTA's view without it"; \
 	$(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/selftest_undriven.rpt --view $(VIEWS_CHECK_DIR)/selftest_driven.rpt \
 	    --expect-failure-at clk elig_valid ring_out_valid || status=1; \
-	for corner in $(HANDOFF_CORNERS); do \
-	    $(PYTHON) scripts/check_views.py --flat $(VIEWS_CHECK_DIR)/flat_$$corner.rpt \
-	        --view $(VIEWS_CHECK_DIR)/view_$$corner.rpt || status=1; \
-	done; \
+	$(PYTHON) scripts/check_views.py --pending signoff/pending \
+	    $(foreach corner,$(HANDOFF_CORNERS),--flat $(VIEWS_CHECK_DIR)/flat_$(corner).rpt --view $(VIEWS_CHECK_DIR)/view_$(corner).rpt) \
+	    || status=1; \
 	exit $$status

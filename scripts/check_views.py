@@ -145,17 +145,42 @@ def plural(count, noun):
     return f"{count} {noun}" + ("" if count == 1 else "s")
 
 
-def judge(flat_path, view_path):
-    failed, problems, _ = compare(flat_path, view_path)
-    for problem in problems:
-        print(f"FAIL  {problem}")
-    for port in sorted(failed):
-        print(f"FAIL  {port}: {'; '.join(failed[port])}")
-    verdict = "FAIL" if failed or problems else "PASS"
-    figures = sum(len(reasons) for reasons in failed.values())
-    print(f"{verdict}  {view_path.name} against {flat_path.name}: {plural(len(failed), 'port')} off "
-          f"({plural(figures, 'figure')}), {plural(len(problems), 'problem')}")
-    return 1 if verdict == "FAIL" else 0
+def read_listed(path):
+    # open misses of this check in the pending list, one port a row under the key views_PORT
+    listed = {}
+    if path and path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split(maxsplit=1)
+            if words and words[0].startswith("views_"):
+                listed[words[0][len("views_"):]] = words[1] if len(words) > 1 else ""
+    return listed
+
+
+def judge(pairs, pending=None):
+    listed = read_listed(pending)
+    status = 0
+    failing = set()
+    for flat_path, view_path in pairs:
+        failed, problems, _ = compare(flat_path, view_path)
+        failing |= set(failed)
+        for problem in problems:
+            print(f"FAIL  {problem}")
+        for port in sorted(failed):
+            if port in listed:
+                print(f"open  {port}: {'; '.join(failed[port])}, listed in {pending}")
+            else:
+                print(f"FAIL  {port}: {'; '.join(failed[port])}")
+        unlisted = [port for port in failed if port not in listed]
+        verdict = "FAIL" if unlisted or problems else "PASS"
+        figures = sum(len(reasons) for reasons in failed.values())
+        print(f"{verdict}  {view_path.name} against {flat_path.name}: {plural(len(failed), 'port')} off "
+              f"({plural(figures, 'figure')}, {len(failed) - len(unlisted)} of them listed), "
+              f"{plural(len(problems), 'problem')}")
+        status |= verdict == "FAIL"
+    for port in sorted(set(listed) - failing):
+        print(f"FAIL  {port} is listed in {pending} but agrees at every corner, so its row must go")
+        status = 1
+    return status
 
 
 def expect_failure(flat_path, view_path, ports):
@@ -193,20 +218,29 @@ def self_test():
         if got != expected:
             wrong += 1
             print(f"self-test: {name} {'failed' if got else 'passed'}, which it must not")
+    # a listed port that fails stays open, and a listed port that agrees must fail the check
+    pending = SELF_TEST / "pending"
+    if judge([(flat, SELF_TEST / "shifted.rpt")], pending) != 0:
+        wrong += 1
+        print("self-test: the shifted report failed with its port listed, which it must not")
+    if judge([(flat, SELF_TEST / "good.rpt")], pending) != 1:
+        wrong += 1
+        print("self-test: a listed port that agrees passed, which it must not")
     if wrong:
         return 1
-    print(f"self-test: {len(cases) - 1} bad reports failed and the good one passed")
+    print(f"self-test: {len(cases) - 1} bad reports failed and the good one passed, and the pending list's rows were judged")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--wrapper", nargs=2, type=pathlib.Path, metavar=("NETLIST", "OUT"))
-    parser.add_argument("--flat", type=pathlib.Path)
-    parser.add_argument("--view", type=pathlib.Path)
+    parser.add_argument("--flat", type=pathlib.Path, action="append")
+    parser.add_argument("--view", type=pathlib.Path, action="append")
     parser.add_argument("--expect-failure-at", nargs="+", metavar="PORT",
                         help="the view must fail, at least at these ports")
     parser.add_argument("--top", default="rrb")
+    parser.add_argument("--pending", type=pathlib.Path, help="a pending list whose views_PORT rows are open misses")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
     if arguments.self_test:
@@ -221,9 +255,12 @@ def main():
     if not arguments.flat or not arguments.view:
         print("views check: name --flat and --view")
         return 1
+    if len(arguments.flat) != len(arguments.view):
+        print("views check: give a --view for each --flat")
+        return 1
     if arguments.expect_failure_at:
-        return expect_failure(arguments.flat, arguments.view, arguments.expect_failure_at)
-    return judge(arguments.flat, arguments.view)
+        return expect_failure(arguments.flat[0], arguments.view[0], arguments.expect_failure_at)
+    return judge(list(zip(arguments.flat, arguments.view)), arguments.pending)
 
 
 if __name__ == "__main__":
