@@ -144,7 +144,7 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc constraints/common.tcl $(HANDOFF_DIR)/refe
 $(VIEWS_DIR)/scan_chains.json: $$(LAYOUT_OUT)/scan_chains.json scripts/write_views.py
 	@$(WRITE_VIEW) $< $@ --generator "flow/scan.tcl at placement"
 
-.PHONY: views views-commit views-check views-sdc-check views-sdc-check-only
+.PHONY: views views-commit views-check views-check-only views-sdc-check views-sdc-check-only
 
 views: $(VIEW_FILES)
 	@cd $(VIEWS_DIR) && ls -l $(VIEW_NAMES)
@@ -245,3 +245,15 @@ views-check: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corne
 	    $(foreach corner,$(HANDOFF_CORNERS),--flat $(VIEWS_CHECK_DIR)/flat_$(corner).rpt --view $(VIEWS_CHECK_DIR)/view_$(corner).rpt) \
 	    || status=1; \
 	exit $$status
+
+# the views against the flat reports already built: each view is timed again and judged,
+# and nothing else is remade
+views-check-only:
+	@for corner in $(HANDOFF_CORNERS); do \
+	    test -f $(VIEWS_CHECK_DIR)/flat_$$corner.rpt || { echo "views check: no flat report at the $$corner corner"; exit 1; }; \
+	    VIEWS_CORNER=$$corner VIEWS_SIDE=view VIEWS_LIBERTY=$(VIEWS_DIR)/rrb_$$corner.lib VIEWS_WRAPPER=$(VIEWS_CHECK_DIR)/rrb_view.v \
+	        VIEWS_ENVIRONMENT=$(VIEWS_CHECK_DIR)/environment_$$corner.tcl VIEWS_REPORT=$(VIEWS_CHECK_DIR)/view_$$corner.rpt \
+	        $(VIEWS_CHECK) > $(VIEWS_CHECK_DIR)/view_$$corner.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/view_$$corner.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/check_views.py --pending signoff/pending \
+	    $(foreach corner,$(HANDOFF_CORNERS),--flat $(VIEWS_CHECK_DIR)/flat_$(corner).rpt --view $(VIEWS_CHECK_DIR)/view_$(corner).rpt)

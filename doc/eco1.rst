@@ -1,0 +1,88 @@
+Landing-RRB ECO 1
+=================
+
+ECO 1 is the change from release 1.0 to release 1.1 of ``rrb``. It starts from
+the routed database of release 1.0 (``build/flow/6_eco.odb``, which ``make``
+rebuilds byte for byte from the frozen RTL and layout scripts) and writes its
+own database, DEF, netlist and GDS under ``build/eco1`` with ``make eco1`` and
+``make eco1-gds``. The stage script is ``flow/eco1.tcl`` with its settings in
+``flow/settings/eco1.tcl``. RTL and bench changes are kept as the patch
+``eco/eco1.patch``, which ``make eco1-src`` applies to a copy of the project in
+``build/eco1/src``. Sign-off judges the result with ``signoff/rrb_eco1.toml``,
+which holds the specification's limits of release 1.0 unchanged.
+
+The ECO carries three changes:
+
+- the lanes' rewrite of a tenant whose refresh falls in the rebalance window
+  (design review, row G4), an RTL change that is copied into the routed
+  netlist as logic cones,
+- the buffers of the north inputs, which are moved and sized so that the
+  timing views and flat timing agree at those ports,
+- the hand-off constraints in ``views/``, which are written as plain SDC, and
+  the capture protocol in the integration notes. These change no cell.
+
+North input buffers
+-------------------
+
+Every north input enters through a port buffer placed at its pin, and the
+placement stage's buffer is a BUFx2. The debit pipeline's input registers
+stand about 87 um south of the pins, beyond the row of bank macros, so in
+release 1.0 most of these buffers drove 15 to 24 fF and gave their loads 100
+to 203 ps of slew at the slow corner. In run r16 (the views check of the
+rebuilt release 1.0 database), the timing views were tighter than OpenSTA's
+flat timing at nine north inputs, by up to 21.7 ps at ``deq_length[5]``.
+
+Slew alone does not decide whether the two timers agree. Ports with 203 ps
+agreed, and ``elig_ready`` and ``deq_tenant[6]``, with 36 and 50 ps, differed by
+2.4 and 2.2 ps. The ports that differed by more than 2.5 ps all had slews of
+82 ps and more, and the slowest port under that which agreed was
+``bklg_valid`` at 59.8 ps. The plan therefore bounds the slew that a north
+input's buffers give their loads at 60 ps at the slow corner on extracted
+wires.
+
+The stage meets the bound in two steps:
+
+- a buffer chain (the port buffer and any hold buffers beside it) that stands
+  more than 40 um from the centre of its loads is moved along the line to
+  them until it is 40 um away, so that the port net carries the wire over the
+  macro row,
+- each buffer of the chain that still gives more than 60 ps is taken one
+  size up in its own threshold flavour (BUFx2, x3, x4, x4f, x5, x6f, x8),
+  first on the placement's wire estimate and then in up to three rounds on
+  extracted wires after the router.
+
+Hold buffers keep their size. Hold is repaired only below 2 ps, not below the
+route stage's 10 ps, because a hold buffer put into an input's chain would
+drive its long wire with the slow slew that the ECO removes.
+
+Plan of the changes
+-------------------
+
+The counts below were set before the first sign-off run of the ECO, from the
+stage's trial runs on the rebuilt release 1.0 database, and stand as goals in
+``signoff/rrb_eco1.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Expected
+     - Goal
+   * - Cells resized
+     - 31 north input buffers
+     - at most 60
+   * - Cells moved
+     - 19 north input buffers
+     - at most 60
+   * - Cells added
+     - none for the buffers
+     - at most 20
+   * - Cells removed
+     - none
+     - 0
+   * - Nets rerouted
+     - 97 for the buffers
+     - at most 200
+
+The frozen table keeps the ports, pin shapes, pin order, outline and clock
+tree of release 1.0.
