@@ -220,12 +220,31 @@ def main():
     old = Netlist(arguments.old, directions)
     new = Netlist(arguments.new, directions)
     routed = Netlist(arguments.routed, directions)
+    # A register whose kind changed keeps its RTL name but takes another suffix
+    # ($_DFF_P_ to $_SDFF_PP0_, say); it is the same register of the routed design.
+    def base(name):
+        return name.split("$", 1)[0]
+
+    renamed = {}
+    old_bases = {}
+    for name in old.instances:
+        if old.is_leaf(name):
+            old_bases.setdefault(base(name), []).append(name)
+    for name in list(new.instances):
+        if new.is_leaf(name) and name not in old.instances and len(old_bases.get(base(name), [])) == 1:
+            renamed[name] = old_bases[base(name)][0]
+    for name, old_name in renamed.items():
+        new.instances[old_name] = new.instances.pop(name)
+    if renamed:
+        new.index()
+
     old_points = cone_hashes(old)
     new_points = cone_hashes(new)
     changed = sorted(point for point, value in new_points.items() if old_points.get(point) != value)
     removed = sorted(point for point in old_points if point not in new_points)
     added_registers = sorted({name for name, pin in changed if name != "port" and name not in routed.instances})
-    report = [f"changed point {name}/{pin}" for name, pin in changed]
+    report = [f"renamed register {name} is {old_name}" for name, old_name in renamed.items()]
+    report += [f"changed point {name}/{pin}" for name, pin in changed]
     report += [f"removed point {name}/{pin}" for name, pin in removed]
     if removed:
         raise SystemExit("eco cones: the new RTL drops registers or macro pins: " + " ".join(f"{n}/{p}" for n, p in removed))
