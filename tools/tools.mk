@@ -83,6 +83,18 @@ equiv-fault: $(SYNTH_NETLIST)
 	    echo "equiv-fault: the changed netlist passed"; exit 1; \
 	else echo "equiv-fault: the changed netlist failed, as it must"; fi
 
+# the class state against its forms before the bounds changes
+CLASS_BOUNDS = SYNTH=$(SYNTH) EQUIV=$(EQUIV) $(PYTHON) tools/class_bounds.py $(addprefix --lib ,$(CELL_LIBS)) --threads $(THREADS)
+
+# gate-level benches, preprocessed into one source when built and run from it in four states
+GLS_BUILD = $(SIM) pp -E --timescale 1ns/1ps
+gls_lint = $(SIM) sim --lint-only --top $(1) --timescale 1ns/1ps
+gls_run = $(SIM) sim --top $(1) --timescale 1ns/1ps --threads $(GLS_THREADS) --build-threads $(GLS_THREADS)
+
+# The activity run starts the block in two states from random values, as the silicon does. From X
+# about 24,000 nets of the unreset datapath stay unknown through the window and count no toggles.
+gls_activity = $(call gls_run,$(1)) --two-state=random:$(3) --two-state-module $(2)
+
 # four-state reset check of the routed netlist, from X with the kit's cell models
 FOURSTATE_DIR := build/fourstate
 FOURSTATE_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
