@@ -3,6 +3,7 @@ import json
 import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -119,8 +120,8 @@ def run(options):
     with open(os.path.join(options.out, 'flops.mem'), 'w') as handle:
         handle.write(''.join('%d\n' % value for value in flop_qn))
 
-    command = [options.binary, '+verilator+rand+reset+2', '+data=%s' % options.out,
-               '+cycles=%d' % cycles, '+load_cycles=%d' % load_cycles]
+    plusargs = ['+data=%s' % options.out, '+cycles=%d' % cycles, '+load_cycles=%d' % load_cycles]
+    command = shlex.split(options.simulator) + plusargs
     start = time.time()
     result = subprocess.run(command, capture_output=True, text=True)
     seconds = time.time() - start
@@ -209,7 +210,7 @@ def main():
     prepare_parser.add_argument('--out', required=True)
     run_parser = commands.add_parser('run')
     run_parser.add_argument('chains')
-    run_parser.add_argument('--binary', required=True)
+    run_parser.add_argument('--simulator', required=True, help='command that runs the built bench, before its plusargs')
     run_parser.add_argument('--out', required=True)
     run_parser.add_argument('--seed', type=int, default=1)
     run_parser.add_argument('--swap', help='CHAIN:POSITION, exchange two neighbouring flops from there')

@@ -13,48 +13,48 @@ GLS_CELL_LIBS = $(foreach vt,RVT LVT SLVT, \
 GLS_CELLS := $(GLS_DIR)/cells/asap7_logic.v tb/cells/asap7_seq.v
 GLS_MODELS := models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
 
-# the model's C++ is compiled at -O1 and -O0, since at this size the build, not the run, takes the time
-GLS_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j $(GLS_THREADS) \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
-
 .PHONY: scan-sim scan-sim-only scan-cut mbist-sim mbist-sim-only
 
 # the netlist is stamped by content, and is never rebuilt from here
 $(GLS_DIR)/netlist.stamp: FORCE
 	@test -f $(GLS_NETLIST) || { echo "gls: no netlist at $(GLS_NETLIST)"; exit 1; }
 	@mkdir -p $(@D)
-	@sha256sum $(GLS_NETLIST) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@sha256sum $(GLS_NETLIST) > $(@:.sv=.new.sv)
+	@if cmp -s $(@:.sv=.new.sv) $@; then rm -f $(@:.sv=.new.sv); else mv $(@:.sv=.new.sv) $@; fi
 
 $(GLS_DIR)/cells/asap7_logic.v: $(GLS_DIR)/netlist.stamp tb/cells/make_cells.py
 	@$(PYTHON) tb/cells/make_cells.py $(GLS_NETLIST) $@ $(addprefix --lib ,$(GLS_CELL_LIBS))
 
-$(GLS_DIR)/mbist/Vmbist_netlist_tb: $(GLS_DIR)/netlist.stamp $(GLS_CELLS) $(GLS_MODELS) tests/mbist_netlist.sv
-	@echo "mbist-sim: building $(GLS_NETLIST), log in $(GLS_DIR)/mbist/build.log"
-	@mkdir -p $(@D)
-	@start=$$(date +%s); \
-	$(VERILATOR) $(GLS_VERILATOR_FLAGS) -DMACRO_FAULT --top-module mbist_netlist_tb --Mdir $(@D) \
-	    $(GLS_CELLS) $(GLS_MODELS) $(GLS_NETLIST) tests/mbist_netlist.sv > $(@D)/build.log 2>&1 \
-	    || { tail -30 $(@D)/build.log; exit 1; }; \
-	echo "mbist-sim: built in $$(( $$(date +%s) - start )) s"
+# A bench is built into one source that holds the cells, the models and the netlist, so that a
+# later run reads what was built and not what the files hold then.
+define gls_build
+@mkdir -p $(@D)
+@$(GLS_BUILD) $(1) > $(@:.sv=.new.sv) 2> $(@D)/build.log || { tail -30 $(@D)/build.log; rm -f $(@:.sv=.new.sv); exit 1; }
+@$(call gls_lint,$(2)) $(@:.sv=.new.sv) >> $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; rm -f $(@:.sv=.new.sv); exit 1; }
+@mv $(@:.sv=.new.sv) $@
+endef
+
+MBIST_BUILD := $(GLS_DIR)/mbist/mbist_netlist_tb.sv
+
+$(MBIST_BUILD): $(GLS_DIR)/netlist.stamp $(GLS_CELLS) $(GLS_MODELS) tests/mbist_netlist.sv
+	@echo "mbist-sim: building $(GLS_NETLIST), log in $(@D)/build.log"
+	$(call gls_build,-DMACRO_FAULT $(GLS_CELLS) $(GLS_MODELS) $(GLS_NETLIST) tests/mbist_netlist.sv,mbist_netlist_tb)
 
 # a clean run, then one with bit 5 of g_bank[3].u_estimator (fail bit 21) stuck at 0
 MBIST_FAULT_MACRO ?= g_bank[3].u_estimator
 MBIST_FAULT_FLAG ?= 21
+MBIST_SIM = $(call gls_run,mbist_netlist_tb) $(MBIST_BUILD)
 
-mbist-sim: $(GLS_DIR)/mbist/Vmbist_netlist_tb
+mbist-sim: $(MBIST_BUILD)
 	@$(MAKE) --no-print-directory mbist-sim-only
 
-MBIST_BINARY := $(GLS_DIR)/mbist/Vmbist_netlist_tb
-
 mbist-sim-only:
-	@test -x $(MBIST_BINARY) || { echo "mbist-sim: no build at $(MBIST_BINARY)"; exit 1; }
+	@test -f $(MBIST_BUILD) || { echo "mbist-sim: no build at $(MBIST_BUILD)"; exit 1; }
 	@passed=0; failed=0; \
-	if $(MBIST_BINARY) +verilator+rand+reset+2 > $(GLS_DIR)/mbist/clean.log 2>&1 && grep -q 'mbist: PASS' $(GLS_DIR)/mbist/clean.log; \
+	if $(MBIST_SIM) > $(GLS_DIR)/mbist/clean.log 2>&1 && grep -q 'mbist: PASS' $(GLS_DIR)/mbist/clean.log; \
 	then passed=$$((passed + 1)); echo "mbist-sim: clean macros pass"; \
 	else failed=$$((failed + 1)); echo "mbist-sim: clean macros FAIL"; tail -5 $(GLS_DIR)/mbist/clean.log; fi; \
-	if $(MBIST_BINARY) +verilator+rand+reset+2 '+stuck_macro=$(MBIST_FAULT_MACRO)' +stuck_bit=5 +expect_fail=$(MBIST_FAULT_FLAG) \
+	if $(MBIST_SIM) '+stuck_macro=$(MBIST_FAULT_MACRO)' +stuck_bit=5 +expect_fail=$(MBIST_FAULT_FLAG) \
 	    > $(GLS_DIR)/mbist/fault.log 2>&1 && grep -q 'mbist: PASS' $(GLS_DIR)/mbist/fault.log \
 	    && grep -q 'macro fault:' $(GLS_DIR)/mbist/fault.log; \
 	then passed=$$((passed + 1)); echo "mbist-sim: stuck bit in $(MBIST_FAULT_MACRO) fails flag $(MBIST_FAULT_FLAG) alone"; \
@@ -64,16 +64,16 @@ mbist-sim-only:
 
 # switching activity of the march at the core clock, for the drop analysis; only the block's own
 # nets are dumped, which the layout tool spreads to their pins
-$(GLS_DIR)/activity/Vmbist_netlist_tb: $(GLS_DIR)/netlist.stamp $(GLS_CELLS) $(GLS_MODELS) tests/mbist_netlist.sv
-	@echo "activity: building $(GLS_NETLIST) with tracing, log in $(@D)/build.log"
-	@mkdir -p $(@D)
-	@$(VERILATOR) $(GLS_VERILATOR_FLAGS) --trace --top-module mbist_netlist_tb --Mdir $(@D) \
-	    $(GLS_CELLS) $(GLS_MODELS) $(GLS_NETLIST) tests/mbist_netlist.sv > $(@D)/build.log 2>&1 \
-	    || { tail -30 $(@D)/build.log; exit 1; }
+ACTIVITY_BUILD := $(GLS_DIR)/activity/mbist_netlist_tb.sv
+ACTIVITY_SEED ?= 2
 
-$(IR_ACTIVITY) $(IR_ACTIVITY:.vcd=.log): $(GLS_DIR)/activity/Vmbist_netlist_tb
-	@$< +verilator+rand+reset+2 +clk_ps=833 +vcd=$(abspath $(IR_ACTIVITY)) > $(IR_ACTIVITY:.vcd=.log).new 2>&1 \
-	    || { tail -5 $(IR_ACTIVITY:.vcd=.log).new; exit 1; }
+$(ACTIVITY_BUILD): $(GLS_DIR)/netlist.stamp $(GLS_CELLS) $(GLS_MODELS) tests/mbist_netlist.sv
+	@echo "activity: building $(GLS_NETLIST), log in $(@D)/build.log"
+	$(call gls_build,$(GLS_CELLS) $(GLS_MODELS) $(GLS_NETLIST) tests/mbist_netlist.sv,mbist_netlist_tb)
+
+$(IR_ACTIVITY) $(IR_ACTIVITY:.vcd=.log): $(ACTIVITY_BUILD)
+	@$(call gls_activity,mbist_netlist_tb,$(TOP),$(ACTIVITY_SEED)) $< +clk_ps=833 +vcd=$(abspath $(IR_ACTIVITY)) \
+	    > $(IR_ACTIVITY:.vcd=.log).new 2>&1 || { tail -5 $(IR_ACTIVITY:.vcd=.log).new; exit 1; }
 	@grep -q '^activity: window ' $(IR_ACTIVITY:.vcd=.log).new || { echo "activity: no window in the log"; exit 1; }
 	@mv $(IR_ACTIVITY:.vcd=.log).new $(IR_ACTIVITY:.vcd=.log)
 
@@ -82,30 +82,27 @@ $(GLS_DIR)/scan/flops.svh: $(GLS_DIR)/netlist.stamp scripts/scan_shift.py FORCE
 	@test -f $(GLS_CHAINS) || { echo "scan-sim: no chain definition at $(GLS_CHAINS)"; exit 1; }
 	@$(PYTHON) scripts/scan_shift.py prepare $(GLS_CHAINS) --out $(@D)
 
-$(GLS_DIR)/scan/Vscan_shift_tb: $(GLS_DIR)/netlist.stamp $(GLS_CELLS) $(GLS_MODELS) $(GLS_DIR)/scan/flops.svh tests/scan_shift.sv
-	@echo "scan-sim: building $(GLS_NETLIST), log in $(GLS_DIR)/scan/build.log"
-	@start=$$(date +%s); \
-	$(VERILATOR) $(GLS_VERILATOR_FLAGS) --top-module scan_shift_tb --Mdir $(@D) -I$(@D) \
-	    $(GLS_CELLS) $(GLS_MODELS) $(GLS_NETLIST) tests/scan_shift.sv > $(@D)/build.log 2>&1 \
-	    || { tail -30 $(@D)/build.log; exit 1; }; \
-	echo "scan-sim: built in $$(( $$(date +%s) - start )) s"
+SCAN_BUILD := $(GLS_DIR)/scan/scan_shift_tb.sv
+
+$(SCAN_BUILD): $(GLS_DIR)/netlist.stamp $(GLS_CELLS) $(GLS_MODELS) $(GLS_DIR)/scan/flops.svh tests/scan_shift.sv
+	@echo "scan-sim: building $(GLS_NETLIST), log in $(@D)/build.log"
+	$(call gls_build,-I$(@D) $(GLS_CELLS) $(GLS_MODELS) $(GLS_NETLIST) tests/scan_shift.sv,scan_shift_tb)
 
 # the definition must pass, and the same one with two neighbouring flops of chain 5 exchanged must fail
 SCAN_SWAP ?= 5:600
+SCAN_SIM = $(call gls_run,scan_shift_tb)
 
-scan-sim: $(GLS_DIR)/scan/Vscan_shift_tb
+scan-sim: $(SCAN_BUILD)
 	@$(MAKE) --no-print-directory scan-sim-only
 
 # the build's flop list must be that of the definition, which a reordered definition keeps
-SCAN_BINARY := $(GLS_DIR)/scan/Vscan_shift_tb
-
 scan-sim-only:
-	@test -x $(SCAN_BINARY) || { echo "scan-sim: no build at $(SCAN_BINARY)"; exit 1; }
+	@test -f $(SCAN_BUILD) || { echo "scan-sim: no build at $(SCAN_BUILD)"; exit 1; }
 	@passed=0; failed=0; \
-	if $(PYTHON) scripts/scan_shift.py run $(GLS_CHAINS) --binary $(SCAN_BINARY) --out $(GLS_DIR)/scan/good; \
+	if $(PYTHON) scripts/scan_shift.py run $(GLS_CHAINS) --simulator '$(SCAN_SIM) $(SCAN_BUILD)' --out $(GLS_DIR)/scan/good; \
 	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	if $(PYTHON) scripts/scan_shift.py run $(GLS_CHAINS) --binary $(SCAN_BINARY) --out $(GLS_DIR)/scan/swapped --swap $(SCAN_SWAP) \
-	    --expect-mismatch; \
+	if $(PYTHON) scripts/scan_shift.py run $(GLS_CHAINS) --simulator '$(SCAN_SIM) $(SCAN_BUILD)' --out $(GLS_DIR)/scan/swapped \
+	    --swap $(SCAN_SWAP) --expect-mismatch; \
 	then passed=$$((passed + 1)); echo "scan-sim: the swapped definition failed, as it must"; \
 	else failed=$$((failed + 1)); echo "scan-sim: the swapped definition was not caught"; fi; \
 	echo "scan-sim: $$passed passed, $$failed failed"; \
@@ -117,9 +114,9 @@ SCAN_CUT ?= 12:400
 scan-cut:
 	@mkdir -p $(GLS_DIR)/cut
 	@$(PYTHON) scripts/scan_shift.py cut $(GLS_CHAINS) $(GLS_NETLIST) $(GLS_DIR)/cut/rrb.v --at $(SCAN_CUT)
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GLS_DIR)/cut/scan/Vscan_shift_tb \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GLS_DIR)/cut/scan/scan_shift_tb.sv \
 	    GLS_DIR=$(GLS_DIR)/cut GLS_NETLIST=$(GLS_DIR)/cut/rrb.v GLS_CHAINS=$(GLS_CHAINS)
-	@if $(PYTHON) scripts/scan_shift.py run $(GLS_CHAINS) --binary $(GLS_DIR)/cut/scan/Vscan_shift_tb \
+	@if $(PYTHON) scripts/scan_shift.py run $(GLS_CHAINS) --simulator '$(SCAN_SIM) $(GLS_DIR)/cut/scan/scan_shift_tb.sv' \
 	    --out $(GLS_DIR)/cut/scan/run --expect-mismatch; \
 	then echo "scan-cut: the cut netlist failed, as it must"; echo "scan-cut: 1 passed, 0 failed"; \
 	else echo "scan-cut: the cut netlist was not caught"; echo "scan-cut: 0 passed, 1 failed"; exit 1; fi
