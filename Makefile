@@ -72,8 +72,8 @@ floorplan-check-only:
 
 # the class state against its reference, then against a copy with one bound moved
 class-bounds:
-	$(PYTHON) tests/formal/class_bounds.py
-	$(PYTHON) tests/formal/class_bounds.py --self-test
+	@$(CLASS_BOUNDS)
+	@$(CLASS_BOUNDS) --self-test
 
 # every step runs, and the last line counts them
 CI_STEPS := model-tests bench bench-checked class-bounds pending-proof synth flow flow-check early equiv floorplan-check fourstate-sim targets-check
