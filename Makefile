@@ -72,8 +72,8 @@ floorplan-check-only:
 
 # the class state against its reference, then against a copy with one bound moved
 class-bounds:
-	$(PYTHON) tests/formal/class_bounds.py
-	$(PYTHON) tests/formal/class_bounds.py --self-test
+	@$(CLASS_BOUNDS)
+	@$(CLASS_BOUNDS) --self-test
 
 # Every step runs, and the last line counts them. The steps on the RTL alone run beside
 # synthesis and the layout, each group in order, so that CI takes about the layout's time.
