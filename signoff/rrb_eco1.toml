@@ -317,15 +317,15 @@ name = "swap_scan_chains"
 build = "python3 tests/faults/swap_scan_chains.py build/eco1/scan_chains.json"
 command = "make scan-sim-only"
 says = "scan: chain definition FAIL"
-needs = ["build/eco1/scan_chains.json", "build/gls/scan/Vscan_shift_tb"]
+needs = ["build/eco1/scan_chains.json", "build/gls/scan/scan_shift_tb.sv"]
 
 [[fault]]
 name = "ram_stuck_bit"
 patch = "tests/faults/ram_stuck_bit.patch"
-build = "make build/gls/mbist/Vmbist_netlist_tb"
+build = "make build/gls/mbist/mbist_netlist_tb.sv"
 command = "make mbist-sim-only"
 says = "mbist-sim: clean macros FAIL"
-needs = ["build/eco1/6_eco1.v", "build/gls/mbist/Vmbist_netlist_tb"]
+needs = ["build/eco1/6_eco1.v", "build/gls/mbist/mbist_netlist_tb.sv"]
 release = true
 
 [[fault]]
