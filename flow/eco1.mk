@@ -1,4 +1,5 @@
-# ECO 1 of release 1.1 on the routed database of release 1.0
+# ECO 1 of release 1.1 on the routed database of release 1.0. ECO1_CONES may name a routed
+# netlist with an RTL change's cones copied in, which the stage then takes on first.
 ECO1_OUT := build/eco1
 ECO1_FROM := $(FLOW_OUT)/6_eco.odb
 
@@ -8,7 +9,7 @@ $(ECO1_OUT)/6_eco1.stamp: $(ECO1_FROM) $(FLOW_CONSTRAINTS) $(FLOW_LOAD) flow/set
 
 $(ECO1_OUT)/6_eco1.odb: $(ECO1_OUT)/6_eco1.stamp
 	@echo "flow: eco1, log in $(ECO1_OUT)/6_eco1.log"
-	@cd $(CURDIR) && env $(FLOW_ENV) $(ECO1_STAGE_ENV) FLOW_OUT=$(abspath $(ECO1_OUT)) FLOW_IN=$(abspath $(ECO1_FROM)) \
+	@cd $(CURDIR) && env $(FLOW_ENV) $(if $(ECO1_CONES),ECO1_CONES=$(abspath $(ECO1_CONES))) FLOW_OUT=$(abspath $(ECO1_OUT)) FLOW_IN=$(abspath $(ECO1_FROM)) \
 	    $(PNR) -exit flow/eco1.tcl > $(ECO1_OUT)/6_eco1.log 2>&1 || { tail -30 $(ECO1_OUT)/6_eco1.log; exit 1; }
 
 $(ECO1_OUT)/6_eco1.def $(ECO1_OUT)/6_eco1.v $(ECO1_OUT)/6_eco1.summary: $(ECO1_OUT)/6_eco1.odb
@@ -56,52 +57,59 @@ else
 $(error LAYOUT is eco1 or base, not $(LAYOUT))
 endif
 
-# the patched copy of the project: the ECO's changes to the RTL and the bench
+# The patched copies of the project. The sign-off copy takes the bench changes of
+# eco/eco1.patch, on the RTL of release 1.0 that the layout carries. The fix copy adds the
+# lanes' RTL change of eco/eco1_fix.patch (design review, row G4), which the layout does
+# not carry (Landing-RRB ECO 1, The lanes' fix).
 ECO1_PATCH := eco/eco1.patch
+ECO1_FIX_PATCH := eco/eco1_fix.patch
 ECO1_SRC := $(ECO1_OUT)/src
 ECO1_DESIGN := $(ECO1_OUT)/design.json
+ECO1_FIX := $(ECO1_OUT)/fix
+ECO1_FIX_DESIGN := $(ECO1_OUT)/design_fix.json
 ECO1_COPIED := design.json rtl models tb tests model
+ECO1_COPIED_FILES := $(shell find $(ECO1_COPIED) -type f -not -path '*/__pycache__/*' | sort)
 
-$(ECO1_OUT)/src.stamp: $(ECO1_PATCH) $(shell find $(ECO1_COPIED) -type f -not -path '*/__pycache__/*' | sort) FORCE
+$(ECO1_OUT)/src.stamp: $(ECO1_PATCH) $(ECO1_COPIED_FILES) FORCE
 	$(call stamp,eco1 copy)
 
-$(ECO1_DESIGN): $(ECO1_OUT)/src.stamp scripts/eco_design.py
-	@rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)
-	@cp -r $(ECO1_COPIED) $(ECO1_SRC)/
-	@patch -s -p1 -d $(ECO1_SRC) < $(ECO1_PATCH)
-	@$(PYTHON) scripts/eco_design.py $(ECO1_SRC) $@
+$(ECO1_OUT)/fix.stamp: $(ECO1_PATCH) $(ECO1_FIX_PATCH) $(ECO1_COPIED_FILES) FORCE
+	$(call stamp,eco1 fix copy)
 
-.PHONY: eco1-src eco1-bench
+# one copy: its folder, the patches in order, and its design description
+define eco1_copy
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp -r $(ECO1_COPIED) $(1)/
+	@for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
+	@$(PYTHON) scripts/eco_design.py $(1) $(3)
+endef
+
+$(ECO1_DESIGN): $(ECO1_OUT)/src.stamp scripts/eco_design.py
+	$(call eco1_copy,$(ECO1_SRC),$(ECO1_PATCH),$@)
+
+$(ECO1_FIX_DESIGN): $(ECO1_OUT)/fix.stamp scripts/eco_design.py
+	$(call eco1_copy,$(ECO1_FIX),$(ECO1_PATCH) $(ECO1_FIX_PATCH),$@)
+
+.PHONY: eco1-src eco1-bench eco1-fix-bench eco1-cones
 eco1-src: $(ECO1_DESIGN)
 
 eco1-bench: $(ECO1_DESIGN)
 	$(SIGNOFF) run signoff/rrb_eco1.toml -j $(THREADS) --only lock,design,bench --out build/signoff-eco1-bench
 
-# An RTL change in the patch is synthesized from the copy, and the cones that differ from
-# release 1.0's synthesis are copied into the routed netlist that the ECO stage takes on.
-ECO1_RTL_CHANGE := $(shell grep -qs '^+++ b/rtl/' $(ECO1_PATCH) && echo yes)
-ifeq ($(ECO1_RTL_CHANGE),yes)
-ECO1_SYNTH_DIR := $(ECO1_OUT)/synth
-ECO1_DESIGN_FILES = $(addprefix $(ECO1_SRC)/,$(DESIGN_FILES))
+# the bench of the sign-off copy on the fixed RTL
+eco1-fix-bench: $(ECO1_FIX_DESIGN)
+	$(SIGNOFF) run signoff/rrb_eco1.toml -D copy=design_fix -j $(THREADS) --only design,bench --out build/signoff-eco1-fix-bench
 
-$(ECO1_SYNTH_DIR)/$(TOP).v: $(ECO1_DESIGN)
-	@$(MAKE) --no-print-directory $(ECO1_SYNTH_DIR)/$(TOP).v -f $(firstword $(MAKEFILE_LIST)) \
-	    SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_NETLIST=$(ECO1_SYNTH_DIR)/$(TOP).v DESIGN_FILES="$(ECO1_DESIGN_FILES)" \
-	    ECO1_RTL_CHANGE=built
+# The fix synthesized, and its cones against those of release 1.0's synthesis, as far as
+# the cones script takes them (Landing-RRB ECO 1, The lanes' fix).
+ECO1_FIX_SYNTH_DIR := $(ECO1_OUT)/fix_synth
+ECO1_FIX_FILES = $(addprefix $(ECO1_FIX)/,$(DESIGN_FILES))
 
-$(ECO1_OUT)/cones.v: $(SYNTH_NETLIST) $(ECO1_SYNTH_DIR)/$(TOP).v $(FLOW_OUT)/6_eco.v scripts/eco_cones.py
-	@echo "eco1: cones of the RTL change, log in $(ECO1_OUT)/cones.log"
-	@$(PYTHON) scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO1_SYNTH_DIR)/$(TOP).v $(FLOW_OUT)/6_eco.v $@ \
-	    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --report $(ECO1_OUT)/cones.txt > $(ECO1_OUT)/cones.log 2>&1 \
-	    || { tail -5 $(ECO1_OUT)/cones.log; exit 1; }
-	@tail -1 $(ECO1_OUT)/cones.log
+$(ECO1_FIX_SYNTH_DIR)/$(TOP).v: $(ECO1_FIX_DESIGN)
+	@$(MAKE) --no-print-directory $@ -f $(firstword $(MAKEFILE_LIST)) \
+	    SYNTH_DIR=$(ECO1_FIX_SYNTH_DIR) SYNTH_NETLIST=$@ DESIGN_FILES="$(ECO1_FIX_FILES)"
 
-$(ECO1_OUT)/6_eco1.stamp: $(ECO1_OUT)/cones.v
-$(ECO1_OUT)/6_eco1.odb: ECO1_STAGE_ENV = ECO1_CONES=$(abspath $(ECO1_OUT)/cones.v)
-
-ifeq ($(LAYOUT),eco1)
-EQUIV_DESIGN_FILES = $(ECO1_DESIGN_FILES)
-EQUIV_SYNTH_DIR := $(ECO1_SYNTH_DIR)
-endif
-endif
+eco1-cones: $(SYNTH_NETLIST) $(ECO1_FIX_SYNTH_DIR)/$(TOP).v $(FLOW_OUT)/6_eco.v scripts/eco_cones.py
+	@$(PYTHON) scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO1_FIX_SYNTH_DIR)/$(TOP).v $(FLOW_OUT)/6_eco.v $(ECO1_OUT)/cones.v \
+	    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --report $(ECO1_OUT)/cones.txt

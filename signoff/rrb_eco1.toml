@@ -1,23 +1,24 @@
 include = "signoff/rrb_eco1.limits.toml"
-# the design of the patched copy that make eco1-src writes: the ECO's RTL and bench changes
-design = "build/eco1/design.json"
+# the design of the patched copy that make eco1-src writes (the bench changes); make
+# eco1-fix-bench names the copy with the lanes' fix as well (-D copy=design_fix)
+design = "build/eco1/$copy.json"
 
 related_clocks = [["clk", "ring_clk"]]
 
 [vars]
 lanes = "2"
+copy = "design"
 
 [files]
-# the patched RTL synthesized; its changed cones are copied into the routed netlist
-synth = "build/eco1/synth/rrb.v"
+synth = "build/synth/lanes$lanes/rrb.v"
 def = "build/eco1/6_eco1.def"
 gds = "build/eco1/final.gds"
 
 # The ECO starts from the routed layout of release 1.0, which make rebuilds byte for byte.
 [frozen]
 start = "build/flow/6_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "logic is not kept, because the lanes' rewrite in the rebalance window (design review, row G4) changes logic cones; equiv proves the netlist against the patched RTL"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+reason = "ECO 1 moves and sizes the north inputs' buffers; no port, pin, clock cell or register changes"
 
 # the ECO's plan (Landing-RRB ECO 1, Plan)
 [[goal]]
