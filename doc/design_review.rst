@@ -6,7 +6,11 @@ writing it, each working concrete cases through it. The table keeps every fault
 that was shown with a failing case, and the fix that the specification now
 carries. Rows R1 to R11 come from the first review and S1 to S5 from the second.
 Rows G1 to G3 were found after RTL freeze, G1 by reading the group engine and
-all three by the bench run ``limit_race``, which is now in the bench's list. The last two columns name the test or run
+all three by the bench run ``limit_race``, which is now in the bench's list. Row G4 was found by
+the bench run ``lane_late`` of ECO 1 (release 1.1), which is in the list of the ECO's
+bench. Rows G5 to G7 were found by a review of G4's fix, by reading, by a reviewer who
+had no part in the fix and read the requirements, the specification's Rebalance and
+Schedule sections and the patch. The last two columns name the test or run
 that covers the row and its current result, with the run and commit.
 
 .. list-table::
@@ -223,6 +227,79 @@ that covers the row and its current result, with the run and commit.
      - serious
      - A merge leaves the bit set while a stale rewrite of its group is
        offered or a taken rewrite of it is still held in the slot arbiter.
-     - Bench run ``limit_race``; ``make bench-checked``. The held case is
-       closed by reading, and no run places a merge there.
-     - passes in run r13 on e172df6
+     - Bench run ``limit_race``; ``make bench-checked``. Since ECO 1 the run
+       ends with four merges placed while a stale rewrite of their group
+       waits, two while it is offered and two while it is held in the slot
+       arbiter, and a later dequeue must load the second write.
+     - passes in run r13 on e172df6; the held trials reach all four cases
+       and pass on the RTL of release 1.0 (ECO bench of 400c614), and the
+       fault ``held_rewrite_merge`` loses all four second writes
+   * - G4
+     - Tenant rewrites load late through the refresh. With bank 1 saturated by
+       dequeues and the maximum of its 64 idle tenants written over the ring
+       (answers at cycles 2,060 to 5,384), ``lane_late`` found 20 writes not
+       in the bucket 32,768 cycles after their answers and 8 loaded 33,931 to
+       37,146 cycles after them. A refresh offered in the rebalance window
+       carries no rewrite, because the lanes derive none there, and with
+       every other steal taken by configuration reads the round is four
+       periods, so the same tenants meet the window in every round: tenant 745
+       (answer at cycle 4,487) was refreshed at cycles 42,092 and 74,860, both
+       933 cycles into the period, whose window is the first 3,843, and still
+       held maximum rate 0 instead of 9,376 at cycle 97,298.
+     - serious
+     - The lane derives the rewrite of the next refresh entry in the
+       rebalance window too, as the group engine does since G2, with its
+       estimator read on a bank that the window leaves idle in that cycle and
+       its scratch read in a cycle that the group engine leaves. A staged
+       rewrite stays through the window. The group engine marks a scratch word
+       from its head write to its result write, and a rewrite read from a
+       marked word takes the backlog flag of the tenant's step and leaves the
+       pending bit set. A derivation whose estimator read a limit access
+       displaces is asked for again, and a limit write no longer evicts the
+       staged rewrite of the refresh entry. These two were found by reading,
+       and a temporary probe then counted ten such evictions in
+       ``lane_late``. At eight
+       lanes the window leaves no bank idle, so the bound still fails there.
+     - Bench run ``lane_late`` of the ECO's bench. No run fails without the
+       marked-word rule, the second read or the kept refresh rewrite, which
+       are closed by reading.
+     - fails on the RTL of release 1.0 (ce5e239), which the layout of release
+       1.1 still carries (Landing-RRB ECO 1, The lanes' fix); passes with
+       ``eco/eco1_fix.patch`` (dd78808) in sign-off's bench, worst delay
+       23,368 cycles
+   * - G5
+     - A limit write made while an older rewrite of the same tenant is
+       offered on the maintenance port is lost. On a saturated bank the
+       staged rewrite of entry 40 is offered in place of its refresh, the
+       ring writes a new maximum for the tenant before the steal that takes
+       it, and with the refresh entry's rewrite kept nothing is staged and
+       the pending bit is set. The steal then takes the old rewrite without
+       a stale mark and clears the bit, so the new maximum never loads.
+     - serious (in release 1.0 too; the fix's kept refresh rewrite makes it
+       certain in this case)
+     - open: a limit write whose entry matches the offered rewrite marks it
+       stale, as a final does and as the group engine does
+     - no run; found by reading
+     - open
+   * - G6
+     - A redo whose estimator read is decided one cycle after a limit
+       access, when only the access's late valid is high, is not displaced.
+       Its read takes the old word, and its rewrite later replaces the
+       configuration's staged rewrite of the same entry and clears the
+       pending bit, so the write is lost. A merge read in that cycle loses it
+       the same way.
+     - serious (in release 1.0 too; a window of two cycles)
+     - open: a written entry is compared with the lane's derivations in
+       flight, as the group engine does, and a matching redo is asked for
+       again
+     - no run; found by reading
+     - open
+   * - G7
+     - At eight lanes a redo can hold a scratch answer from early in the
+       rebalance window until the window's sequence ends, and then stage the
+       old share over the final's new one.
+     - moderate (not the built two lanes)
+     - open: with one bank a lane, the scratch read waits for the end of the
+       window's sequence
+     - no run; found by reading
+     - open

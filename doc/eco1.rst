@@ -11,15 +11,42 @@ own database, DEF, netlist and GDS under ``build/eco1`` with ``make eco1`` and
 ``build/eco1/src``. Sign-off judges the result with ``signoff/rrb_eco1.toml``,
 which holds the specification's limits of release 1.0 unchanged.
 
-The ECO carries three changes:
+The ECO carries these changes:
 
-- the lanes' rewrite of a tenant whose refresh falls in the rebalance window
-  (design review, row G4), an RTL change that is copied into the routed
-  netlist as logic cones,
 - the buffers of the north inputs, which are moved and sized so that the
   timing views and flat timing agree at those ports,
 - the hand-off constraints in ``views/``, which are written as plain SDC, and
-  the capture protocol in the integration notes. These change no cell.
+  the capture protocol in the integration notes. These change no cell,
+- bench runs that aim at the lanes' late load (``lane_late``) and at a merge
+  placed while a stale rewrite of its group is held (``limit_race``), in
+  ``eco/eco1.patch``.
+
+``lane_late`` fails on the RTL of release 1.0 (design review, row G4). Its fix
+is kept as ``eco/eco1_fix.patch`` with its passing runs, and is not in the
+layout of release 1.1, for the reason below.
+
+The lanes' fix
+--------------
+
+The fix changes ``rtl/lane.sv`` and ``rtl/group_engine.sv`` (62 lines added and
+29 removed) and adds one register to each lane (``redo_partial``). Synthesis of
+the patched RTL gives 183,566 cells and 39,130 registers, against 182,457 and
+39,100 for release 1.0.
+
+A functional ECO copies into the routed netlist the logic cones of every
+register, macro pin and clock gate whose input logic differs between the two
+syntheses (``make eco1-cones``, ``scripts/eco_cones.py``), and the layout tool
+then takes that netlist on (``update_netlist``, under ``ECO1_CONES`` of the
+stage). The copy works on a single changed gate (2 cells copied, 5 swept, 3
+nets changed on the routed database). On the fix it does not serve. Synthesis
+of the flat netlist restructures logic far from the two changed modules, so
+36,591 points differ in structure and the copy would take 147,522 cells in and
+152,986 out, most of the block. An equivalence run of release 1.0's netlist
+against the patched RTL, to find the points that differ in function, ended
+with no answer after 18 minutes (no relation found between 263 registers and
+their partners). The change is therefore not carried by this ECO. It stays as
+a patch, ``make eco1-fix-bench`` runs the ECO's bench on it, and row G4 stays
+open for the layout.
 
 North input buffers
 -------------------

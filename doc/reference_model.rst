@@ -7,9 +7,10 @@ the Landing-RRB interface description, and it works on whole integers in the
 units of the specification's number formats, so that every result can be
 compared bit for bit with the RTL. It is a function-level model. It has no
 clock, pipeline, memory port or queue, and it is driven by the testbench or by
-the vector generator with one operation at a time. The group rewrites are the
-exception, because their rule is about the order of cycles: they are modelled
-with the cycle of each event and no pipeline.
+the vector generator with one operation at a time. The group rewrites and the
+refresh that offers a tenant rewrite are the exception, because their rules are
+about the order of cycles: they are modelled with the cycle of each event and
+no pipeline.
 
 Coverage
 --------
@@ -65,6 +66,11 @@ Coverage
        limits of the latest write is taken or merged, and the refresh at
        which a saturated group memory offers a pending rewrite in place of the
        refresh.
+   * - Tenant rewrites
+     - ``tenant_refresh_offers``
+     - The refresh at which a saturated tenant bank offers the rewrite of a
+       limit write, with the bank's staged rewrite, the one derivation of the
+       refresh entry and its time, in the rebalance window as outside it.
 
 Intermediate values are kept exact. The sum ``tokens + (refill - L)`` reaches
 about 2^26 + 2^25 before the minimum is taken, so a datapath that forms it
@@ -128,8 +134,9 @@ Left out
 The model does not describe the debit pipeline, forwarding, the slot budget
 and steals, the merge of a rewrite into a dequeue in time, the group wake-up
 cycle, the eligibility queue and its ordering, the rebalance schedule and its
-lanes, the tenants' pending rewrites, the register ring and its station,
-resets and initialization timing, MBIST and the TAP. The bucket word is modelled as it
+lanes, the tenants' pending rewrites apart from the refresh that offers them,
+the register ring and its station, resets and initialization timing, MBIST and
+the TAP. The bucket word is modelled as it
 is written, and no check is made that an operation follows the order of the
 pipeline.
 

@@ -472,6 +472,62 @@ that tenant comes. On a bank that dequeues saturate, the new rates therefore
 load within one period for every tenant that dequeues, and in the stolen slots
 for the others.
 
+A tenant that does not dequeue loads its rewrite through the background
+refresh, in the same way as a group (see Group rewrites). A limit write stages
+its own rewrite in the cycle after the write. It takes the place of a rewrite
+staged for another tenant, which then waits as a pending bit, but not of the
+staged rewrite of the entry that the refresh reaches next. The lane derives the
+rewrite of the tenant that the refresh of a bank reaches next as soon as the
+refresh before it is loaded or the tenant is written (the bank's turn, a
+scratch read, an estimator read and the derivation, about ten cycles on a free
+scratch port), and sends it in place of that refresh. A limit access that takes
+the estimator port in the cycle of that read displaces it, and the derivation
+starts again. A staged rewrite stays staged through the rebalance window.
+
+The rules of this section and the next two paragraphs are those of the lanes'
+fix (design review, row G4), kept as the patch ``eco/eco1_fix.patch`` on the RTL
+of release 1.0. The layout of release 1.1 carries the RTL of release 1.0, whose
+lanes derive no rewrite in the rebalance window, so there the bound below does
+not hold for a tenant whose refresh falls in the window (Landing-RRB ECO 1, The
+lanes' fix).
+
+The derivation of the next refresh entry also runs in the rebalance window, as
+the group engine's read does, while the scan of the pending bits waits for the
+end of the window. The window holds the lane's port register in every cycle, so
+the estimator read goes to a bank of the lane that the window leaves idle in
+that cycle, with the address from a register of its own, and never in the cycle
+of a final read, whose rates it would meet in the lane's rates stage. The
+lane's scratch reads take the cycles that the group engine leaves. At eight
+lanes a lane has one bank, which the window uses in every cycle, so there the
+derivation waits for the end of the window's sequence, and the bound below does
+not hold for a refresh loaded in the window.
+
+On a bank that dequeues saturate the refreshes are loaded 128 cycles or more
+apart, one at each stolen slot that the lane takes. A pending tenant rewrite is
+therefore offered at the latest in place of the first refresh of its tenant
+that is loaded after the write, in the rebalance window as outside it. The
+refresh reaches every tenant within one refresh round (32,768 cycles, see Slot
+budget), so the bound for a tenant rewrite is one refresh round from the write
+to the offer, and the new rates load when the port serves that operation, as
+for a group rewrite. The lanes of release 1.0 derived no rewrite in the window,
+and on a saturated bank, whose refresh round is two periods or four, a tenant
+whose refresh fell in the window met it in every round (design review, row G4).
+
+In the window the scratch word of a group passes through a partial state. The
+group engine's head write, which follows the group's EWMA, writes the fields of
+the group level with no share and no tenant backlog and sets bit 54 of the
+word, and the result write of the group clears it. A derivation that reads a
+word with bit 54 set takes the tenant's backlog flag from the lane's record of
+the tenant's estimator step, so a backlogged tenant gets at least its
+guarantee, and its rewrite leaves the pending bit set when it is taken, because
+it can reach the port after the final of its tenant with other rates. A
+derivation that reads the word before the head write uses the previous period's
+share with the EWMA as it stands, and the final of the tenant sets the pending
+bit again, as for any rewrite staged, offered or taken before the final. A
+tenant that does not dequeue and whose refresh falls between these two writes
+of its group in every round loads such rates in each round and keeps its
+pending bit. Its rates are those of the final when it is not backlogged.
+
 Configuration reaches an estimator or group-limits word only outside the
 rebalance window, so no ring write is lost to a lane's write-back. A ring
 access to these words that arrives during a rebalance waits in the station,

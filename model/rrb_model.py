@@ -569,3 +569,50 @@ def refresh_loads(writes: dict[int, int], first_refresh: int, slot_cycles: int,
         previous = refresh
         entry = (entry + 1) % REFRESH_SLOTS
     return offered
+
+
+# tenant rewrites: the staged rewrite of a bank and the refresh that offers it
+
+def tenant_refresh_offers(writes: Sequence[tuple[int, int]], first_refresh: int, slot_cycles: int,
+                          derive_cycles: int, first_entry: int = 0,
+                          cycles: int = 4 * REFRESH_ROUND) -> dict[int, int]:
+    """Cycles at which the limit writes of one saturated bank are offered.
+
+    writes holds (cycle, entry) pairs. Every slot_cycles cycles the port takes
+    the refresh of the next entry, which is loaded with the staged rewrite when
+    that is of its entry. A limit write stages its own rewrite unless the staged
+    one is of the refresh entry and of another tenant. The rewrite of a pending
+    refresh entry is derived once, derive_cycles after the later of the
+    previous refresh and the write, and takes the staged slot. The rebalance
+    window does not change any of this.
+    """
+    events = sorted(writes)
+    offered: dict[int, int] = {}
+    pending: dict[int, int] = {}
+    staged: int | None = None
+    entry = first_entry
+    previous = first_refresh - slot_cycles
+    asked = False
+    index = 0
+    for refresh in range(first_refresh, first_refresh + cycles, slot_cycles):
+        while index < len(events) and events[index][0] < refresh:
+            written, tenant = events[index]
+            index += 1
+            # a derivation that ends before this write has already taken the slot
+            if not asked and entry in pending and max(previous, pending[entry]) + derive_cycles <= written:
+                staged = entry
+                asked = True
+            pending.setdefault(tenant, written)
+            if not (staged == entry and tenant != entry):
+                staged = tenant
+        if not asked and entry in pending and staged != entry:
+            if refresh - max(previous, pending[entry]) >= derive_cycles:
+                staged = entry
+        if staged == entry and entry in pending:
+            offered[entry] = refresh
+            del pending[entry]
+            staged = None
+        previous = refresh
+        entry = (entry + 1) % REFRESH_SLOTS
+        asked = False
+    return offered

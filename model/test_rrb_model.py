@@ -462,6 +462,42 @@ def check_refresh_needs_read_time(m):
     assert m.refresh_loads({0: 0}, 10, m.AHEAD_READ_CYCLES, cycles=2000) == {0: 10}
 
 
+def first_refresh_after(written, entry, first, slot, first_entry=0):
+    refresh = first + ((entry - first_entry) % 128) * slot
+    while refresh <= written:
+        refresh += 128 * slot
+    return refresh
+
+
+def check_tenant_refresh_offers(m):
+    # writes of every other tenant 53 cycles apart run ahead of a refresh every 256 cycles
+    writes = [(2000 + 53 * i, 1 + 2 * i) for i in range(64)]
+    offered = m.tenant_refresh_offers(writes, 1000, 256, 32)
+    assert len(offered) == 64
+    for written, entry in writes:
+        assert offered[entry] == first_refresh_after(written, entry, 1000, 256)
+        assert offered[entry] - written < m.REFRESH_ROUND
+
+    # the derived rewrite of the refresh entry stays staged through a later write of another tenant
+    offered = m.tenant_refresh_offers([(900, 1), (1100, 5)], 1000, 256, 32)
+    assert offered == {1: 1256, 5: 1000 + 5 * 256}
+
+    # a write of the refresh entry itself needs no derivation time
+    offered = m.tenant_refresh_offers([(1250, 1), (1252, 9)], 1000, 256, 32)
+    assert offered[1] == 1256 and offered[9] == 1000 + 9 * 256
+
+    # a write that takes the slot before the derivation ends is evicted by it and waits for its own refresh
+    offered = m.tenant_refresh_offers([(900, 1), (1020, 9)], 1000, 256, 32)
+    assert offered == {1: 1256, 9: 1000 + 9 * 256}
+
+
+def check_tenant_refresh_needs_derivation(m):
+    # refreshes closer than the derivation carry only the staged write of their own entry
+    assert m.tenant_refresh_offers([(0, 3), (1, 50)], 10, 31, 32, cycles=4000) == {50: 10 + 50 * 31}
+    assert m.tenant_refresh_offers([(0, 3), (1, 50)], 10, 32, 32, cycles=4000) == {3: 10 + 3 * 32, 50: 10 + 50 * 32}
+    assert m.tenant_refresh_offers([(0, 3)], 10, 31, 32, cycles=4000) == {3: 10 + 3 * 31}
+
+
 CHECKS = [
     check_tree_mapping,
     check_tree_fields,
@@ -496,6 +532,8 @@ CHECKS = [
     check_pending_held_race,
     check_refresh_load_bound,
     check_refresh_needs_read_time,
+    check_tenant_refresh_offers,
+    check_tenant_refresh_needs_derivation,
 ]
 
 # each mutant is one text replacement in the model source
@@ -661,6 +699,15 @@ MUTANTS = [
     (check_refresh_needs_read_time,
      "if written is not None and refresh - max(written, previous) >= AHEAD_READ_CYCLES:",
      "if written is not None and refresh - written >= AHEAD_READ_CYCLES:"),
+    (check_tenant_refresh_offers,
+     "if not (staged == entry and tenant != entry):",
+     "if True:"),
+    (check_tenant_refresh_needs_derivation,
+     "        previous = refresh\n        entry = (entry + 1) % REFRESH_SLOTS\n        asked = False\n",
+     "        previous = refresh\n        entry = (entry + 1) % REFRESH_SLOTS\n        asked = False\n        staged = None\n"),
+    (check_tenant_refresh_needs_derivation,
+     "if refresh - max(previous, pending[entry]) >= derive_cycles:",
+     "if refresh - pending[entry] >= derive_cycles:"),
 ]
 
 
