@@ -287,3 +287,25 @@ written by ``signoff run signoff/rrb.toml --record``.
      - 
      - 0
      - r15_release.rst
+   * - r16
+     - 8e83f89
+     - ECO stage of release 1.0, rebuilt
+     - 207,903
+     - 31,134
+     - +9.1
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - r16_eco1.rst
+   * - r17
+     - 90e9313
+     - ECO 1
+     - 207,903
+     - 31,136
+     - +9.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - r16_eco1.rst

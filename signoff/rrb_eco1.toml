@@ -369,7 +369,7 @@ needs = ["build/handoff/rrb.lef", "build/handoff/rrb.v", "build/handoff/rrb_slow
 name = "north_slew_over"
 build = "python3 tests/faults/raise_north_slew.py build/eco1/6_eco1.summary"
 command = "make flow-check-only"
-says = "FAIL  flow_north_slew"
+says = "over the bound of 60.0 ps, not listed in signoff/pending"
 needs = ["build/eco1/6_eco1.summary", "build/flow/power_sources.toml"]
 
 [[fault]]
@@ -385,3 +385,9 @@ build = "python3 tests/faults/views_sdc_method.py build/views/func.sdc"
 command = "make views-sdc-check-only"
 says = "views-sdc: 6 passed, 1 failed"
 needs = ["build/views/*.sdc", "build/handoff/canonical_*.sdc", "build/eco1/6_eco1.v"]
+
+[[fault]]
+name = "held_rewrite_merge"
+patch = "tests/faults/held_rewrite_merge.patch"
+fails = "bench:run/test=limit_race"
+release = true

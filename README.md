@@ -6,117 +6,127 @@ a fixed tree (1,024 tenants, 128 groups, 16 class nodes), reports eligibility
 changes to the scheduler, and every 8,192 cycles moves unused guarantee to
 backlogged siblings by water-filling. It is one flat ASAP7 block, `rrb`, at
 1.2 GHz with 28 SRAM macros, full scan, March C- memory BIST and an IEEE 1149.1
-TAP. Release 1.0 is commit ce5e239. Run r15, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an empty build
-folder, ended **SIGNOFF PASS** with the release bars, `signoff/pending` empty
-and all 14 planted faults caught. The project's own checks passed except
-`make views-check`, which fails at nine north inputs where the timing views are
-tighter than flat timing (a listed miss). The release notes are [Landing-RRB
-release 1.0](doc/release_notes.rst), and the table below comes from run r15.
+TAP.
+
+Release 1.0 is commit ce5e239, signed off by run r15 (SIGNOFF PASS with the
+release bars). It is frozen: its RTL and layout scripts are in the lock, and
+`make synth eco` rebuilds its routed database byte for byte (run r16).
+Release 1.1 is ECO 1 on that database ([Landing-RRB ECO 1](doc/eco1.rst)): the
+north inputs' buffers moved and sized, plain SDC in the hand-off views, the
+capture protocol, bench runs for the lanes' late load and the held-rewrite
+merge, and the project's gate-level simulations and class bounds proof in the
+team's simulator and equivalence checker. **Release 1.1 is not signed off.** The
+whole run of `signoff run signoff/rrb_eco1.toml --release` was not made, and the
+bench run `lane_late` fails on the RTL that its layout carries (design review,
+row G4). The fix of G4 is kept as `eco/eco1_fix.patch` and passes every bench
+run, but is not in the layout. The release notes are [Landing-RRB release
+1.1](doc/release_notes_1_1.rst), and the table below comes from run r17, the
+ECO's layout, unless a row names another run.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout after the ECO stage of run r13 (run record "Closure of the group limit race"), made by `make doc/layout.png`. The placement by unit, the clock tree and the congestion map after global route are in Floorplan and power, section Pictures.
+The picture is the routed layout after ECO 1 (run r17), made by `make
+doc/layout.png`. The placement by unit, the clock tree and the congestion map
+of release 1.0 are in Floorplan and power, section Pictures.
 
-The ports, registers and TAP of the block are given in [Landing-RRB interface](doc/interface.rst), and the hand-off views, clock figures, port budgets, resets, power and scan chains that the NIC top needs in [Landing-RRB integration notes](doc/integration.rst).
+The ports, registers and TAP of the block are given in [Landing-RRB interface](doc/interface.rst), and the hand-off views, clock figures, port budgets, resets, power, scan chains and capture protocol that the NIC top needs in [Landing-RRB integration notes](doc/integration.rst). The tools that run each step are listed in `tools/README.rst`.
 
 ## Targets and results
 
-Layout figures come from run r15 (release 1.0, commit ce5e239), whose figures
-equal those of run r13 (commit e172df6), at the slow corner (SS,
-0.63 V, 100 C) with 5% derates, 10% on the macros and 25 ps setup uncertainty.
-The core clock row is the layout tool's own timing after the ECO stage, the
-sign-off rows are those of `signoff`, the clock figures come from `make
-targets-check` with derates off, and the bench figures come from the RTL. The
-design is flat, so its sign-off timing is the flat timing of the block.
+Layout figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10%
+on the macros and 25 ps setup uncertainty. The flow rows are the layout tool's
+own timing after ECO 1, the clock figures come from `make targets-check` with
+derates off, and the bench figures come from the ECO's bench (`make
+eco1-bench`) on the RTL of release 1.0. Sign-off figures of run r13 stand for
+release 1.0 where no sign-off check was run on the ECO's layout.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) | setup WNS +9.1 ps, TNS 0 after the ECO (+9.0 ps after the route stage) | met (flow) |
-| Sign-off slack, four modes | no negative slack | 96 of 96 items in run r13; worst setup +14.6 ps at SS in func, capture and mbist | met |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | worst hold +11.9 ps at FF in run r13; +12.2 ps in the flow | met |
+| Core clock | 1.2 GHz (833 ps) | setup WNS +9.1 ps, TNS 0 after ECO 1 (r17), as in release 1.0 | met (flow) |
+| Sign-off slack, four modes | no negative slack | release 1.0: 96 of 96 items in run r13, worst setup +14.6 ps; not run on the ECO's layout | not judged on 1.1 |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | +5.2 ps in the flow after ECO 1 (+12.2 ps in release 1.0), at a register behind a north input | met (flow) |
 | Sustained dequeues | at least 992 per 1,000 cycles | 992 | met (RTL) |
 | Dequeue to eligibility, uncontended | at most 8 cycles | 8 | met (RTL) |
 | Full rebalance | 8,192 / LANES cycles | 3,843 at two lanes | met (RTL) |
-| Group limit write to the bucket's rates | within one refresh round (32,768 cycles) | 0 of 128 writes lost and 0 of 128 groups late in the bench run `limit_race`, every offset of the 128-cycle window around the write's send | met (RTL) |
-| Insertion delay, every mode | at most 380 ps | 304.6 to 374.2 ps at SS, 208.4 to 265.0 ps at FF, in all four modes | met |
-| Clock skew, every mode | at most 60 ps | 54.4 ps at SS, 45.9 ps at FF, in all four modes | met |
+| Group limit write to the bucket's rates | within one refresh round (32,768 cycles) | `limit_race` passes, with four merges placed while a stale rewrite of the group waits, two of them while it is held (row G3) | met (RTL) |
+| Tenant limit write to the bucket's rates | within one refresh round (32,768 cycles) | `lane_late`: 20 of 64 writes not loaded after 32,768 cycles on the RTL of the layout; 23,368 cycles at worst with `eco/eco1_fix.patch` | missed on the layout, met with the fix patch (RTL) |
+| Insertion delay, every mode | at most 380 ps | 304.6 to 374.3 ps at SS, 208.4 to 265.1 ps at FF, in all four modes | met |
+| Clock skew, every mode | at most 60 ps | 54.5 ps at SS, 45.9 ps at FF, in all four modes | met |
 | Hold buffers | under 7% of cell area | 0.99% | met |
 | SLVT share | at most 28% of instances | 9.6% of 207,903 logic instances | met |
-| Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,220 to 1,221, longest hop 24.6 um | met |
-| Outline | 1.5:1, die at most 58,000 um2 | 293.706 x 197.100 um, 57,889.5 um2, frozen at the outline of run r11; 62.65% at the floorplan, 70.40% placed | met |
-| Static IR drop, workload | at most 3% at 1.25 times peak; the block's share 2.4% at the peak, which is the whole 3% at 1.25 times | run r13: 1.37% (9.6 mV) on VDD and 1.49% (10.5 mV) on VSS at 333.5 mW over the traffic window, against the locked 2.4% | met |
-| Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | run r13: 1.59% on VDD and 1.68% on VSS at 1.25 times 0.171 W (`make ir-check`) | met |
-| Port buffers | a buffer at every switching port | sign-off electrical passed, 25 of 25 items in run r13 | met |
-| Constraints | every crossing bounded, every port timed | constrained 33 of 33 and exceptions 3 of 3 in run r13 | met |
-| Size | first estimate about 85,000 placed instances at eight lanes (55,000 at two); corrected estimate at two lanes about 181,000 synthesized cells and 206,000 placed instances | 182,457 synthesized cells, 207,903 placed logic instances in run r13 | first estimate missed |
-| Scan shift on the final netlist | every chain | 32 chains, all 39,046 flops read back, and a swapped chain definition fails (`make scan-sim`) | passes on r13 |
-| March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes on r13 |
-| Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes on r13 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | met |
-| Mutants | 85% of all, 70% of control | 28 of 30 and 15 of 20 in run r13 | met |
+| Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,220 to 1,221, longest hop 24.6 um at placement (the ECO moves no flop) | met |
+| Outline | 1.5:1, die at most 58,000 um2 | 293.706 x 197.100 um, 57,889.5 um2, frozen at the outline of run r11 | met |
+| Static IR drop, workload | at most 3% at 1.25 times peak; the block's share 2.4% at the peak | release 1.0, run r13: 1.37% on VDD and 1.49% on VSS; not run on the ECO's layout | not judged on 1.1 |
+| Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | 1.58% on VDD and 1.68% on VSS at 1.25 times 0.170 W, activity from the simulator (`make ir-check`) | met |
+| North input buffers | a bound of 60 ps on the slew at their loads, from the ports that agreed in release 1.0 | 59.7 ps at worst (203.1 ps in release 1.0) | met |
+| Timing views against flat timing | within 2 ps or 1% | 6 north inputs off, up to 16.4 ps at `deq_length[5]` (9 in release 1.0, up to 21.7 ps), listed in `signoff/pending` with their cause | listed miss |
+| ECO changes | at most 60 cells resized and moved, 20 added, 0 removed, 200 nets rerouted | 31 resized, 19 moved, 0 added, 0 removed, 97 nets | met (flow) |
+| Size | first estimate about 85,000 placed instances at eight lanes (55,000 at two); corrected estimate at two lanes about 181,000 synthesized cells and 206,000 placed instances | 182,457 synthesized cells, 207,903 placed logic instances | first estimate missed |
+| Scan shift on the final netlist | every chain | 32 chains, all 39,046 flops read back, and a swapped chain definition fails (`make scan-sim`) | passes on r17 |
+| Capture on the final netlist | one pattern, launch and capture at 833 ps | 166 of 166 predicted bits, and a left-out capture pulse fails (`make capture-sim`) | passes on r17 |
+| March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes on r17 |
+| Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes on r17 |
+| Equivalence | the final netlist equals the RTL | equal to the RTL of release 1.0 (`make equiv`, 109 s) | passes on r17 |
+| Coverage | 90% of lines and branches | release 1.0, run r13: 99.2% of lines, 98.5% of branches; not run on the ECO's bench | not judged on 1.1 |
+| Mutants | 85% of all, 70% of control | release 1.0, run r13: 28 of 30 and 15 of 20; not run on the ECO's bench | not judged on 1.1 |
 
 ## Status
 
-The RTL, the testbench, the reference model and the Murphi models are
-complete, and the twelve runs in the bench's list pass. RTL freeze is declared
-at commit 293b28e; after it an RTL change needs a reason from a report, a
-review or a failing test. Since the freeze the RTL has changed as follows:
-
-| Commit | Change | Reason |
-|---|---|---|
-| 2c6108a | the class state's refill and debit tests compare the tokens with bounds made from registers | the setup miss of run r10 in the class nodes' `node_ok` cone; `make class-bounds` proves the module equal to its earlier form |
-| 99f7045 | the eligibility queue's push permission comes from a flop, and its output is a stage of three words, so `elig_ready` drives only the pop and the stage's muxes | the setup misses of trials t4 to t6 behind `elig_ready` (-24 ps), about 20 logic levels from a port with 330 ps of input delay |
-| 5b15ad3, 92b0188, e58b3a9 | the class state's bounds are registered, from the rate of the turn after next and with `init_start` at their last select | the misses of trial t6 at `full_bound` (-18 ps) and of trial tb at `debit_offset` (-63 ps after the clock tree), both behind the turn decode or the core reset's release; `make class-bounds` proves the module equal to the earlier forms |
-| d68823c, cd52bfd | the group engine matches limit and final writes with its queued rewrites a cycle ahead, sends the rewrite of the refresh entry in place of that refresh, and keeps the pending bit past a merge while a stale rewrite of the group is offered or held | the bench run `limit_race`: 2 of 512 writes lost and 4 groups loaded late on 6f9e619, then 2 of 128 lost on d68823c |
-
-Synthesis runs at high effort, and the outline is frozen at that of run r11,
-so the power grid and its feed points stay put as the netlist grows. The VSS
-bumps share the VDD rows, offset by half a pitch in x, which brought the VSS
-drop at the north edge from 2.38% to 1.34% on the layout of run r11. Sign-off's
-power is taken over the workload's traffic window, which holds a whole
-rebalance. The design is more than twice the planned size, because the lanes'
-state is per tenant; LANES is two, and the specification's size section gives
-the corrected estimate. The record of the runs is "Closure of the group limit
-race" in `runs/`.
+The RTL of release 1.0 is frozen. ECO 1 changes no RTL in the layout; its bench
+changes are `eco/eco1.patch`, which `make eco1-src` applies to a copy in
+`build/eco1/src`, and sign-off judges that copy's design with
+`signoff/rrb_eco1.toml` (the same limits, a `[frozen]` table that keeps ports,
+pins, pin order, outline, clock tree and logic, and the ECO's own goals). The
+records are run r16 and r17 ("ECO 1 on the routed layout of release 1.0" in
+`runs/`).
 
 Open items and known weaknesses:
 
-- `make views-check` fails at nine north inputs, where the timing views are 2.0
-  to 21.7 ps tighter than OpenSTA's flat timing (integration notes, Timing
-  views).
-- The SDCs in `views/` are still those of release 1.0, block scope and with
-  OpenSTA-only commands. `make views` now writes plain SDC, which passes `make
-  views-sdc-check` on the release 1.0 layout, and replaces them when the views
-  are committed from the ECO's layout. Until then the built SDCs differ from
-  the committed ones, which sign-off's comparison of the two reports; that
-  comparison was not run here.
+- Not signed off. Of `signoff run signoff/rrb_eco1.toml`, only design, lock,
+  bench and frozen (6 of 6 items) were run on the ECO; the whole run with the
+  release bars, and with it the planted faults of the ECO's configuration,
+  was not run. `runs/signoff.csv` holds no figures of `rrb_eco1` yet.
+- The lanes' late load (row G4): `lane_late` fails on the RTL of the layout.
+  Its fix (`eco/eco1_fix.patch`) passes every run of the ECO's bench, but the
+  functional ECO did not serve: 36,591 points differ in structure between the
+  two syntheses, and the equivalence run that was to find the functional
+  differences gave no answer (Landing-RRB ECO 1, The lanes' fix).
+- A review of the fix found three more faults by reading (rows G5 to G7): two
+  ways to lose a tenant limit write that release 1.0 has too, and one at eight
+  lanes. They are open, and no run aims at them.
+- Six north inputs still differ between the timing views and flat timing, up
+  to 16.4 ps, listed in `signoff/pending`. At `deq_length[5]` the cause is an
+  AO32x1 with one net on two inputs, which the layout tool and OpenSTA time
+  28.1 and 43.4 ps at the same slew and load; sizing it does not cure it. The
+  paths of `deq_tenant[8]` and `deq_tenant[9]` were not traced.
+- The ECO's hold is +5.2 ps in the flow against +12.2 ps in release 1.0. Hold is
+  repaired only under 2 ps, because hold buffers in a north input's chain
+  brought the slow slew back in a trial.
+- The ECO's bench takes 57 s (on 1.0 RTL) and 66 s (with the fix) for its
+  twelve runs on this machine at a load of about 7 to 9, against the 40 s
+  that sign-off asks for. The list holds `lane_late` as its own run and
+  `hazards` and `capped` in one.
+- `make class-bounds` now proves in the equivalence checker, which covers only
+  states after reset and an initialization; its planted fault is caught by a
+  proof that gives no answer within its budget, not by a difference found.
+- The floorplan check passes on the placed layout; on the routed DEF of
+  release 1.0 it fails on a hold buffer in chain 9 that it does not follow and
+  a 34.6 um hop in chain 31 after the later stages' legalization, which the
+  scan target does not allow. This was found by a probe and is not mended.
 - The capture protocol was simulated for one `clk` pattern only. A `ring_clk`
   capture, `tck` running during capture, overlapped load and unload, the
   timing of `scan_en` and the pulses, and the register file's read of an entry
   written at the same edge were not exercised, and no ATPG tool was run, so
   fault coverage and the masks of a pattern set are unknown (Integration
   notes, Scan test).
-
-- Seven mutants of run r11 survive within the bars. Mutant 6 is shown, by a
-  proof at the macros' pins, to change only the address while the macro is
-  idle; 90, 92, 98, 107 and 108 change nothing that a run can aim at from the
-  ports, and 23 is undecided. Their findings are in "Surviving mutants of
-  the last whole sign-off run".
+- Seven mutants of run r11 survive within the bars ("Surviving mutants of the
+  last whole sign-off run").
 - The pending bit proof (`make pending-proof`) is bounded at 24 cycles from
   reset, which reaches no final write; the checker of `make bench-checked`
   runs outside sign-off, whose bench may not bind into the design.
-- The held-rewrite window of row G3 of the design review is closed by reading;
-  no run places a merge while a rewrite of the group is held in the slot
-  arbiter. The lanes may have a late load of the same kind as G2 during the
-  rebalance window, found by reading and not checked.
 - `limit_race` sweeps one phase of the ring clock against the core clock with
-  one seed, aims its dequeue at the merge path only, and judges the maximum
-  rate. The twelve runs take about 33 to 43 s together on this machine
-  depending on its load, against the 40 s that sign-off asks for.
+  one seed.
 - The size target is missed, as in the table.
-- The sign-off rtl check rests some compare points on random cycles, and its
-  drc check runs the deck on sampled windows; both are notes of run r13 and not faults.
 
 ## Build and test
 
@@ -126,7 +136,11 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the reference model tests, the bench on the RTL through `signoff` (lock, design, bench, coverage, mutants), the bench with the pending bit checker, the class bounds proof, the pending bit proof, synthesis, the layout flow through detailed routing and the ECO stage, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the routed netlist with the RTL, the floorplan and scan check, the four-state reset simulation, the capture simulation and the target check |
+| `make ci` | the test command. Beside synthesis and the layout it runs the reference model tests, the bench of release 1.0 through `signoff` (lock, design, bench, coverage, mutants), the ECO's bench (`make eco1-bench`), the bench with the pending bit checker, the class bounds proof and the pending bit proof; the layout group is synthesis, the flow through detailed routing, the ECO stage of release 1.0 and ECO 1, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the ECO's netlist with the RTL, the floorplan and scan check, the four-state reset and capture simulations and the target check |
+| `make eco1`, `make eco1-gds` | ECO 1 on the routed database of release 1.0, into `build/eco1` (database, DEF, netlist, summary, GDS) |
+| `make eco1-src`, `make eco1-bench`, `make eco1-fix-bench` | the copy with the ECO's bench patch and its `signoff --only lock,design,bench`; the copy with the lanes' fix as well and its bench |
+| `make eco1-cones` | the fix synthesized and its changed cones copied into the routed netlist of release 1.0 (`build/eco1/cones.v`), for a functional ECO (`make eco1 ECO1_CONES=build/eco1/cones.v`) |
+| `LAYOUT=base` | points the hand-off, the project's checks and `make signoff` at release 1.0 and `signoff/rrb.toml` instead of ECO 1 |
 | `make synth` | synthesis at `LANES=2` |
 | `make class-bounds` | the proof that the class state equals its forms before the bounds changes, and its self-test on a copy with one bound moved (in CI) |
 | `make layout-pictures` | the placement by unit, the clock tree and the congestion map of the routed layout |
@@ -135,13 +149,14 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 | `make pending-proof` | the bounded proof of the group pending bit rule, 24 cycles from reset, and its self-test with the merge and staged race windows reopened (in CI) |
 | `make route`, `make gds` | the layout flow; each stage is redone only when the content of its inputs changes |
 | `make model` | the two Murphi models of the update rules (needs the Debian package rumur; not in CI) |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the project's own checks (equivalence, route check, floorplan and scan check, scan shift, capture, March C- and four-state simulations, hand-off views, their check against flat timing and the plain SDC check of the mode views, target check, static drop at the MBIST peak) and the whole `signoff` run; `SIGNOFF_FLAGS=--release` applies the release bars and the release faults |
+| `make signoff` | everything from a clean checkout to the GDS of release 1.0 and of ECO 1 and the hand-off views, then the project's own checks on the ECO's layout (equivalence, route check, floorplan and scan check, scan shift, capture, March C- and four-state simulations, hand-off views, their check against flat timing and the plain SDC check of the mode views, target check, static drop at the MBIST peak) and the whole `signoff run signoff/rrb_eco1.toml`; `SIGNOFF_FLAGS=--release` applies the release bars and the release faults |
+| `make views-check-only` | the built views timed again against the flat reports already built, and judged |
 | `make handoff`, `make handoff-sums` | the whole hand-off set in `build/handoff` (GDS, routed netlist, LEF, Liberty and SPEF at SS and FF, the mode constraints, the scan chains), and the sha256 of the built GDS, netlist and SPEF and of the committed views |
 | `make views` | the hand-off views in `build/views`: the abstract LEF, the timing views at the slow and fast corners (written by the layout tool, one corner a session, from the constraints without the input driver), the constraints of the four modes (plain SDC with every value written out, and the port budgets' reference pins and the design objects that the constraints query taken from the layout) and the scan chains |
 | `make views-commit` | copies `build/views` to `views/`, which is committed and which sign-off compares with the next build |
 | `make views-sdc-check` | each mode's SDC in `build/views` must run in an interpreter that knows only SDC commands, read into OpenSTA on the routed netlist with only the libraries loaded and no warning, and give OpenSTA the same constraints as the mode's own SDC with the sign-off helper; three damaged copies of the `func` view (a method call, a misspelled pin, a changed derate) must fail (Integration notes, Views) |
 | `make capture-sim` | one capture pattern on the routed netlist in the simulator: scan entry through the TAP, a load, launch and capture pulses of `clk` 833 ps apart, an unload compared with the values predicted for 166 flops, and the exit; the same run without the capture pulse must fail, and one with the macros set to known contents after the load must unload no unknown bit (Integration notes, Scan test) |
-| `make views-check` | each timing view against OpenSTA's flat timing of the routed netlist at its corner, with the same derates on both sides (setup and hold at the north and ring inputs, clock to output at the north and ring outputs, clock insertion), within 2 ps or 1%; the fast view against slow timing and a slow view that OpenSTA writes with the input driver left in must fail. It fails at 9 north inputs (8 slow, 1 fast), where the view is up to 21.7 ps tighter than flat timing; this is a listed miss (Integration notes, Timing views) |
+| `make views-check` | each timing view against OpenSTA's flat timing of the routed netlist at its corner, with the same derates on both sides (setup and hold at the north and ring inputs, clock to output at the north and ring outputs, clock insertion), within 2 ps or 1%; the fast view against slow timing and a slow view that OpenSTA writes with the input driver left in must fail. A port that still differs passes only when `signoff/pending` lists it as `views_PORT`, and a listed port that agrees fails the check. On ECO 1 six north inputs are listed (run r17) |
 | `make ir-check` | the static drop with March C- on all 28 macros, from the activity of the final netlist |
 | `python3 -m pytest model` | the reference model's tests |
 
@@ -177,10 +192,22 @@ than about two minutes and run only with `--release`.
 | `raise_mbist_drop` | the worst VDD drop of the MBIST analysis two and a half times as large | `make ir-check` | every run |
 | `drop_lef_pin` | the pin of `deq_ready` removed from the hand-off LEF | `make handoff-check` | every run |
 
-`make views-check` has no planted fault: it fails today at nine inputs (a listed
-miss), and its own bad views are run inside it. `make views-sdc-check` and `make
-capture-sim` have no planted fault either, and their damaged views and the run
-without the capture pulse are run inside them.
+`signoff/rrb_eco1.toml` holds the same faults on the ECO's files, and these of
+its own checks:
+
+| Fault | Planted in | Check that must fail | Runs |
+|---|---|---|---|
+| `north_slew_over` | the ECO stage's summary with a north input slew 5 ps over its bound | `make flow-check-only` | every run |
+| `view_setup_shift` | the setup arcs of `deq_tenant[0]` in the slow view 10 ps off | `make views-check-only` | every run |
+| `views_sdc_method` | a mode view whose case analysis takes its value from a method call | `make views-sdc-check-only` | every run |
+| `held_rewrite_merge` | the group engine's merge without its held-rewrite term (row G3) | sign-off's bench, run `limit_race` | release |
+
+`make capture-sim` has no planted fault of its own; its run without the capture
+pulse is run inside it. The fault that would restore release 1.0's lanes is not
+planted, because the ECO's layout carries them. None of the ECO's faults has
+been run by sign-off's faults check, since its whole run was not made; each was
+seen to fail by hand, except `held_rewrite_merge`, whose failure was seen in the
+bench of the ECO's patch.
 
 The faults of the floorplan, target, drop and hand-off checks damage the built
 reports and views that those checks read, so they test the checks and not the
