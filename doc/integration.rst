@@ -153,30 +153,9 @@ mode pin, and one has an early cell derate of 0.96. OpenSTA reads the first
 without a warning, so only the interpreter catches it, the second fails on
 OpenSTA's warning, and the third on the comparison.
 
-The SDCs in ``views/`` were written by release 1.0's generator on the layout
-of run r14 and will be replaced when the views are written from the ECO's
-layout. In run r14, OpenSTA read each of them on the routed netlist without a
-warning, and the functional one gave the same worst setup and hold slack at
-both corners as the block's own: setup +9.6 ps and hold +28.1 ps at the slow
-corner, +209.9 ps and +12.2 ps at the fast corner. These come from both
-corners in one session on the layout tool's SPEF, and differ from sign-off's
-figures for that reason. Until they are replaced they have these limits for a
-top:
-
-* The test mode case analysis takes its value from
-  ``[$test_mode_pin port_name]``, a method call on an OpenSTA pin object that
-  other timers do not accept. In ``rrb.v`` of run r14 the pin is
-  ``u_tap.test_mode$_DFFE_PN0P_/QN``, an inverted output, so the case value
-  is 1 in ``func`` and ``mbist`` and 0 in ``shift`` and ``capture``. A top
-  that reads the SDCs in another timer sets that value directly.
-* The case analysis of ``scan_en`` and test mode stands inside a test of the
-  environment variable ``FREE_TEST_INPUTS``, which the layout flow sets to
-  leave both inputs free during repair. The variable must not be set where a
-  top reads the SDCs, or both case analyses are skipped.
-* There is no ``set_units``. Times are in ps and capacitances in fF, the units
-  of the cell libraries, and a timer whose default units differ must be told.
-* The clocks are not set propagated, which the sign-off helper does on a
-  routed layout, so a top sets them itself.
+The SDCs in ``views/`` are those that ``make views`` wrote from the layout of
+ECO 1 (run r17), and ``make views-sdc-check`` read each of them into OpenSTA on
+the routed netlist of run r17 with no warning.
 
 Both generations are block constraints. They apply to the netlist ``rrb.v``
 with its SPEF and name pins inside it (the reference pins, the test mode
@@ -271,11 +250,11 @@ the model with the driver differed from the one without at 111 ports and both
 clocks.
 
 In run r14, every output and ring port and both clocks' insertion agreed
-within 0.8 ps at both corners. The check fails at 9 north inputs, 8 at the
-slow corner and 1 at the fast corner (ten figures, since ``deq_length[5]``
-fails setup and hold at the slow corner). At each of them the model is
-tighter than flat timing by the amount below. This is open and stays in the
-check as a listed miss:
+within 0.8 ps at both corners, and the check failed at 9 north inputs, by up to
+21.7 ps at ``deq_length[5]``. ECO 1 moved and sized the north inputs' buffers
+(Landing-RRB ECO 1). On its layout (run r17) outputs, ring ports and insertion
+still agree, and six north inputs still differ. At each of them the model is
+tighter than flat timing, and each is listed in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -288,72 +267,57 @@ check as a listed miss:
      - View tighter by (ps)
    * - ``deq_length[5]``
      - slow
-     - setup
-     - -19.9
-     - -33.1
-     - 13.3
+     - hold
+     - 227.2
+     - 210.8
+     - 16.4
    * - ``deq_length[5]``
-     - slow
+     - fast
      - hold
-     - 192.1
-     - 170.4
-     - 21.7
-   * - ``deq_valid``
-     - slow
-     - setup
-     - 118.2
-     - 112.2
-     - 6.0
-   * - ``deq_tenant[3]``
-     - slow
-     - hold
-     - 195.2
-     - 193.2
-     - 2.0
+     - 171.9
+     - 163.5
+     - 8.3
    * - ``deq_tenant[4]``
      - slow
      - hold
-     - 193.5
-     - 190.9
+     - 224.2
+     - 221.6
      - 2.6
    * - ``deq_tenant[6]``
      - slow
      - hold
-     - 207.7
-     - 205.5
+     - 206.8
+     - 204.7
      - 2.2
    * - ``deq_tenant[8]``
      - slow
      - hold
-     - 179.3
-     - 176.4
-     - 2.9
+     - 210.1
+     - 207.4
+     - 2.7
    * - ``deq_tenant[9]``
      - slow
      - hold
-     - 188.3
-     - 185.3
-     - 3.0
-   * - ``elig_ready``
+     - 208.7
+     - 206.0
+     - 2.7
+   * - ``deq_valid``
      - slow
-     - hold
-     - 200.3
-     - 197.9
-     - 2.4
-   * - ``deq_length[5]``
-     - fast
-     - hold
-     - 158.7
-     - 147.0
-     - 11.8
+     - setup
+     - 104.0
+     - 99.0
+     - 4.9
 
-The layout tool's timer and OpenSTA give different delays to a cell behind a
-slow input slew. ``deq_length[5]`` enters through a BUFx2 that drives 22.9 fF
-with a 138 ps slew, and on the same SPEF the AO32x1 after it takes 65.8 ps in
-the layout tool and 88.1 ps in OpenSTA. Since the model is the tighter side at
-these 9 inputs, a top that meets the model meets flat timing there. It may
-spend up to 21.7 ps of hold margin and 13.3 ps of setup margin that flat
-timing would not ask for.
+The input buffers now give their loads at most 59.7 ps of slew, and the two
+timers agree on the buffers and their wires to 0.05 ps. At ``deq_length[5]``
+the difference is the AO32x1 behind the buffer, which has the input on both A2
+and A3: at the same input slew (43.9 ps) and load (0.81 fF) the layout tool
+gives its falling arc 28.1 ps and OpenSTA 43.4 ps. ``deq_tenant[4]`` and
+``deq_tenant[6]`` pass an AO32x2 with one net on A2 and A3, and ``deq_valid``'s
+two worst paths start on opposite edges in the two timers. Since the model is
+the tighter side at these inputs, a top that meets the model meets flat timing
+there. It may spend up to 16.4 ps of hold margin and 4.9 ps of setup margin
+that flat timing would not ask for.
 
 Models written by OpenSTA's ``write_timing_model`` were tried in run r14 and
 are not used, because they carry no on-chip derate and their earliest clock to
