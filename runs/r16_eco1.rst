@@ -126,9 +126,33 @@ at its buffer into their worst paths. The six ports stand in
 ``signoff/pending`` as listed misses of the views check, with these figures.
 The paths of ``deq_tenant[8]`` and ``deq_tenant[9]`` were not traced.
 
+The lanes' fix
+--------------
+
+The bench run ``lane_late`` of the ECO's bench fails on the RTL of release 1.0
+(20 of 64 tenant limit writes not loaded within 32,768 cycles) and passes with
+``eco/eco1_fix.patch`` (worst 23,368 cycles, 17 of 17 bench items). Synthesis
+of the fix gave 183,566 cells against 182,457. ``make eco1-cones`` found
+36,591 register, macro and clock gate inputs whose cones differ in structure
+between the two syntheses, and would copy 147,522 cells in and sweep 152,986::
+
+  eco cones: 36591 points changed, 147522 cells copied (2 registers), 152986 old cells swept, 36587 pins rewired
+
+The equivalence run of release 1.0's netlist against the fix, which was to
+name the points that differ in function, ended so after 18 minutes::
+
+  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+  diagnosis: 263 registers have no partner
+
+So the fix was not carried into the layout, and row G4 stays open there.
+
 Not run or not met
 ------------------
 
-The whole sign-off run of ``signoff/rrb_eco1.toml`` was not run in this
-session; the checks that were run, and their results, are in the release
+The whole sign-off run of ``signoff/rrb_eco1.toml`` was not run, so there are
+no sign-off setup and hold figures of the ECO at SS and FF; the flow's figures
+above are the layout tool's at the slow corner. A run of its design, frozen,
+slack, electrical and clocks checks was stopped after design (14 of 14) and
+frozen (6 of 6 items, 792 s) had passed, to leave the machine to a CI
+rehearsal. The checks that were run, and their results, are in the release
 notes of release 1.1.
