@@ -77,8 +77,8 @@ class-bounds:
 
 # Every step runs, and the last line counts them. The steps on the RTL alone run beside
 # synthesis and the layout, each group in order, so that CI takes about the layout's time.
-CI_RTL_STEPS := model-tests bench eco1-bench bench-checked class-bounds pending-proof
-CI_LAYOUT_STEPS := synth flow flow-check early equiv floorplan-check fourstate-sim capture-sim targets-check
+CI_RTL_STEPS := model-tests bench eco1-bench bench-checked
+CI_LAYOUT_STEPS := synth flow flow-check early equiv floorplan-check fourstate-sim capture-sim targets-check class-bounds pending-proof
 CI_STEPS := $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 CI_DIR := build/ci
 .PHONY: ci-group $(addprefix ci-,$(CI_STEPS))

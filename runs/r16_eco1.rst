@@ -156,3 +156,14 @@ slack, electrical and clocks checks was stopped after design (14 of 14) and
 frozen (6 of 6 items, 792 s) had passed, to leave the machine to a CI
 rehearsal. The checks that were run, and their results, are in the release
 notes of release 1.1.
+
+A CI rehearsal (run r18, ``bash .ci/run`` with an empty HOME on a clean clone
+of 29e2f5a) rebuilt synthesis, release 1.0 and ECO 1, and its ECO DEF equals
+that of run r17 byte for byte. Its model tests, the bench of release 1.0 (17 of
+17 items) with coverage (3 of 3), and the flow check passed. It was stopped
+when the session ended, 65 minutes in, with the mutants of the RTL steps and
+``signoff --early`` still running, so the ECO's bench, the equivalence, the
+gate-level simulations, the target check and the proofs were not seen in it.
+The class bounds proof and the pending bit proof then moved to the layout's
+group of steps, so that the two groups take about the same time.
+
