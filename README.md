@@ -67,8 +67,8 @@ release 1.0 where no sign-off check was run on the ECO's layout.
 | March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes on r17 |
 | Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes on r17 |
 | Equivalence | the final netlist equals the RTL | equal to the RTL of release 1.0 (`make equiv`, 109 s) | passes on r17 |
-| Coverage | 90% of lines and branches | release 1.0, run r13: 99.2% of lines, 98.5% of branches; not run on the ECO's bench | not judged on 1.1 |
-| Mutants | 85% of all, 70% of control | release 1.0, run r13: 28 of 30 and 15 of 20; not run on the ECO's bench | not judged on 1.1 |
+| Coverage | 90% of lines and branches | ECO's bench on the fix copy: 99.41% of lines, 98.83% of branches (`--only coverage,mutants`); release 1.0, run r13: 99.2%, 98.5% | met on the fix copy; not run on the layout's RTL |
+| Mutants | 85% of all, 70% of control | ECO's bench on the fix copy: 28 of 30 and 15 of 20, survivors 6, 23, 90, 92, 97, 106 and 107 (97 and 106 new, not yet answered by a test); release 1.0, run r13: 28 of 30 and 15 of 20 | met on the fix copy; not run on the layout's RTL |
 
 ## Status
 
@@ -102,8 +102,8 @@ Open items and known weaknesses:
 - The ECO's hold is +5.2 ps in the flow against +12.2 ps in release 1.0. Hold is
   repaired only under 2 ps, because hold buffers in a north input's chain
   brought the slow slew back in a trial.
-- The ECO's bench takes 57 s (on 1.0 RTL) and 66 s (with the fix) for its
-  twelve runs on this machine at a load of about 7 to 9, against the 40 s
+- The ECO's bench takes 57 s (on 1.0 RTL) and 66 to 71 s (with the fix) for its
+  twelve runs on this machine at a load of about 7 to 12, against the 40 s
   that sign-off asks for. The list holds `lane_late` as its own run and
   `hazards` and `capped` in one.
 - `make class-bounds` now proves in the equivalence checker, which covers only
