@@ -124,7 +124,7 @@ ci-flow-check: flow-check
 ci-floorplan-check: floorplan-check
 ci-fourstate-sim: $(LAST_NETLIST)
 	$(MAKE) --no-print-directory fourstate-sim
-ci-capture-sim: $(LAST_NETLIST)
+ci-capture-sim: $(LAST_NETLIST) $(GLS_CHAINS)
 	$(MAKE) --no-print-directory capture-sim
 ci-targets-check: targets-check
 
