@@ -4,19 +4,28 @@ ECO1_OUT := build/eco1
 ECO1_FROM := $(FLOW_OUT)/6_eco.odb
 
 $(ECO1_OUT)/6_eco1.stamp: $(ECO1_FROM) $(FLOW_CONSTRAINTS) $(FLOW_LOAD) flow/settings/pdn.tcl flow/settings/place.tcl \
-    flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/eco1.tcl flow/eco1.tcl FORCE
+    flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/eco1.tcl flow/eco1.tcl \
+    $(if $(ECO1_CONES),$(ECO1_CONES) $(ECO1_HOOKS)) FORCE
 	$(call stamp,eco1)
 
 $(ECO1_OUT)/6_eco1.odb: $(ECO1_OUT)/6_eco1.stamp
 	@echo "flow: eco1, log in $(ECO1_OUT)/6_eco1.log"
-	@cd $(CURDIR) && env $(FLOW_ENV) $(if $(ECO1_CONES),ECO1_CONES=$(abspath $(ECO1_CONES))) FLOW_OUT=$(abspath $(ECO1_OUT)) FLOW_IN=$(abspath $(ECO1_FROM)) \
+	@cd $(CURDIR) && env $(FLOW_ENV) $(if $(ECO1_CONES),ECO1_CONES=$(abspath $(ECO1_CONES)) ECO1_HOOKS=$(abspath $(ECO1_HOOKS))) \
+	    $(if $(ECO1_THREADS),ECO1_THREADS=$(ECO1_THREADS)) FLOW_OUT=$(abspath $(ECO1_OUT)) FLOW_IN=$(abspath $(ECO1_FROM)) \
 	    $(PNR) -exit flow/eco1.tcl > $(ECO1_OUT)/6_eco1.log 2>&1 || { tail -30 $(ECO1_OUT)/6_eco1.log; exit 1; }
 
 $(ECO1_OUT)/6_eco1.def $(ECO1_OUT)/6_eco1.v $(ECO1_OUT)/6_eco1.summary: $(ECO1_OUT)/6_eco1.odb
 	@test -f $@
 
-# the ECO moves no scan flop and leaves the grid alone, so the chains and feed points stand
-$(ECO1_OUT)/scan_chains.json $(ECO1_OUT)/VDD.vsrc $(ECO1_OUT)/VSS.vsrc: $(ECO1_OUT)/%: $(FLOW_OUT)/%
+# The ECO moves no scan flop and leaves the grid alone, so the feed points stand, and so do
+# the chains unless the cones bring new flops into them.
+ECO1_CHAINS ?= $(FLOW_OUT)/scan_chains.json
+
+$(ECO1_OUT)/VDD.vsrc $(ECO1_OUT)/VSS.vsrc: $(ECO1_OUT)/%: $(FLOW_OUT)/%
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(ECO1_OUT)/scan_chains.json: $(ECO1_CHAINS)
 	@mkdir -p $(@D)
 	@cp $< $@
 
@@ -106,10 +115,26 @@ eco1-fix-bench: $(ECO1_FIX_DESIGN)
 ECO1_FIX_SYNTH_DIR := $(ECO1_OUT)/fix_synth
 ECO1_FIX_FILES = $(addprefix $(ECO1_FIX)/,$(DESIGN_FILES))
 
+# the inner make builds it with the synthesis rule, so this rule stands only outside it
+ifneq ($(SYNTH_DIR),$(ECO1_FIX_SYNTH_DIR))
 $(ECO1_FIX_SYNTH_DIR)/$(TOP).v: $(ECO1_FIX_DESIGN)
 	@$(MAKE) --no-print-directory $@ -f $(firstword $(MAKEFILE_LIST)) \
 	    SYNTH_DIR=$(ECO1_FIX_SYNTH_DIR) SYNTH_NETLIST=$@ DESIGN_FILES="$(ECO1_FIX_FILES)"
+endif
 
 eco1-cones: $(SYNTH_NETLIST) $(ECO1_FIX_SYNTH_DIR)/$(TOP).v $(FLOW_OUT)/6_eco.v scripts/eco_cones.py
 	@$(PYTHON) scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO1_FIX_SYNTH_DIR)/$(TOP).v $(FLOW_OUT)/6_eco.v $(ECO1_OUT)/cones.v \
 	    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --report $(ECO1_OUT)/cones.txt
+
+# The cones of the points that differ in function, copied down to the nets that the routed
+# netlist already has, and the new flops stitched into its chains. The stage takes them with
+# make eco1 ECO1_CONES=$(ECO1_FUNCTION)/cones.v ECO1_CHAINS=$(ECO1_FUNCTION)/scan_chains.json.
+ECO1_FUNCTION := $(ECO1_OUT)/function
+ECO1_ROUTED_NETLIST ?= $(FLOW_OUT)/6_eco.v
+
+.PHONY: eco1-function
+eco1-function: $(ECO1_FIX_SYNTH_DIR)/$(TOP).v $(ECO1_ROUTED_NETLIST) $(FLOW_OUT)/scan_chains.json scripts/eco_function.py
+	@mkdir -p $(ECO1_FUNCTION)
+	@$(PYTHON) scripts/eco_function.py $(ECO1_FIX_SYNTH_DIR)/$(TOP).v $(ECO1_ROUTED_NETLIST) $(ECO1_FUNCTION)/cones.v \
+	    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --chains $(FLOW_OUT)/scan_chains.json \
+	    --chains-out $(ECO1_FUNCTION)/scan_chains.json --report $(ECO1_FUNCTION)/report.txt
