@@ -5,6 +5,7 @@ EQUIV := eqcheck
 
 # options of the layout tool beyond OpenROAD's, sourced by the stages that use them
 PNR_HOOKS := tools/pnr_hooks.tcl
+ECO1_HOOKS := tools/eco_hooks.tcl
 
 # the first line of each file the layout tool writes, with its name and build
 PNR_BANNER := generated-by: laypnr
