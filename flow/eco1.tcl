@@ -2,6 +2,9 @@ set flow_stage eco
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/settings/eco.tcl
 source $::env(FLOW_DIR)/settings/eco1.tcl
+if {[info exists ::env(ECO1_THREADS)]} {
+  set eco1_threads $::env(ECO1_THREADS)
+}
 set_thread_count $eco1_threads
 
 set ::clock_tree_built 1
@@ -157,7 +160,8 @@ proc size_north_buffers {ports} {
 # The cones of the RTL change come in first, from the routed netlist with the new RTL's
 # cones copied in. The new cells stand near their loads until they are legalized below.
 if {[info exists ::env(ECO1_CONES)]} {
-  set rewired [update_netlist $::env(ECO1_CONES)]
+  source $::env(ECO1_HOOKS)
+  set rewired [take_cones $::env(ECO1_CONES)]
   puts "eco1: cones of the RTL change in, $rewired nets with other pins"
 }
 
