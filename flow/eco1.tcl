@@ -159,7 +159,10 @@ proc size_north_buffers {ports} {
 
 # The cones of the RTL change come in first, from the routed netlist with the new RTL's
 # cones copied in. The new cells stand near their loads until they are legalized below.
+# The global router's session opens ahead of the netlist change, so that it sees the new
+# nets and the pins that moved between nets.
 if {[info exists ::env(ECO1_CONES)]} {
+  global_route -start_incremental
   source $::env(ECO1_HOOKS)
   set rewired [take_cones $::env(ECO1_CONES)]
   puts "eco1: cones of the RTL change in, $rewired nets with other pins"
@@ -227,7 +230,9 @@ proc legalize_changed {} {
 legalize_changed
 
 # first sizes on the placement's wire estimate
-global_route -start_incremental
+if {![info exists ::env(ECO1_CONES)]} {
+  global_route -start_incremental
+}
 estimate_parasitics -placement
 set resize_steps 0
 set over [size_north_buffers $north_inputs]
