@@ -234,6 +234,12 @@ if {![info exists ::env(ECO1_CONES)]} {
   global_route -start_incremental
 }
 estimate_parasitics -placement
+
+# Synthesis leaves the buffers of high-fanout enables to the layout, so copied cones come
+# without them (nets of the lanes' fix with 80 to 110 loads).
+if {[info exists ::env(ECO1_CONES)]} {
+  repair_design
+}
 set resize_steps 0
 set over [size_north_buffers $north_inputs]
 puts "north inputs: $resize_steps size steps on estimated wires, [llength $over] over the bound: $over"

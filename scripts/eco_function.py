@@ -97,9 +97,23 @@ def read_functions(libraries):
     return cells
 
 
+SALT = ""
+
+
+# Words of vectors in turn: even values, then values biased by ANDing or ORing two to four
+# even ones. Biased values make wide equalities between fields hold often, which even
+# values almost never show, and a rare difference then shows in the cones.
+BIAS = [("and", 1), ("and", 2), ("or", 2), ("and", 3), ("or", 3), ("and", 4), ("or", 4), ("and", 1)]
+
+
 def key_values(key, words):
-    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
-    return numpy.random.default_rng(seed).integers(0, 2**64, size=words, dtype=numpy.uint64)
+    seed = int.from_bytes(hashlib.sha256((SALT + key).encode()).digest()[:8], "little")
+    draws = numpy.random.default_rng(seed).integers(0, 2**64, size=(4, words), dtype=numpy.uint64)
+    values = numpy.empty(words, dtype=numpy.uint64)
+    for index, (operator, count) in enumerate(BIAS):
+        picked = draws[:count, index::len(BIAS)]
+        values[index::len(BIAS)] = numpy.bitwise_and.reduce(picked) if operator == "and" else numpy.bitwise_or.reduce(picked)
+    return values
 
 
 def base(name):
@@ -275,9 +289,13 @@ def main():
     parser.add_argument("--skip-port", action="append", default=[r"^scan_out\["])
     parser.add_argument("--words", type=int, default=512)
     parser.add_argument("--min-weight", type=int, default=64)
+    parser.add_argument("--whole-buses", action="store_true", help="a changed bit takes the whole bus of its point with it")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--report", type=pathlib.Path)
+    parser.add_argument("--salt", default="", help="other random values, to check a copy on vectors it was not made on")
     arguments = parser.parse_args()
+    global SALT
+    SALT = arguments.salt
 
     directions = read_directions(arguments.lib)
     functions = read_functions(arguments.lib)
@@ -303,6 +321,17 @@ def main():
             raise SystemExit(f"eco function: {kind} {name} {pin} of the new netlist has no partner in the routed one")
         if not numpy.array_equal(value, routed_points[point]):
             changed.append(point)
+    # A difference that random values show in a few bits of a register or a pin bus is
+    # taken to hold for all of its bits, since the rest most often differ as rarely and
+    # were missed. Copying an unchanged cone costs cells and never changes function.
+    def bus(name):
+        return re.sub(r"\[\d+\]$", "", name)
+
+    if arguments.whole_buses:
+        buses = {(kind, bus(name), bus(pin)) for kind, name, pin in changed}
+        changed = sorted(point for point in new_points
+                         if (point[0], bus(point[1]), bus(point[2])) in buses
+                         and not (point[0] == "register" and point[1] not in routed_registers))
     lost = sorted(point for point in routed_points if point not in new_points and point[0] != "port")
     lost = [point for point in lost if not (point[0] == "register" and point[1] not in {base(n) for n in new.instances})]
     if lost:
@@ -516,7 +545,7 @@ def main():
     edits.update({gate: "" for gate in removed_gates})
     # new wires are declared ahead of the first instance, since a name must be declared before use
     position = min(start for start, stop in routed.spans.values())
-    pieces = [routed.text[:position], "".join(f" wire {escape(wire)};\n" for wire in new_wires)]
+    pieces = [routed.text[:position], "".join(f"\n wire {escape(wire)};" for wire in new_wires)]
     for name in sorted(edits, key=lambda n: routed.spans[n][0]):
         start, stop = routed.spans[name]
         pieces.append(routed.text[position:start])
