@@ -127,14 +127,28 @@ eco1-cones: $(SYNTH_NETLIST) $(ECO1_FIX_SYNTH_DIR)/$(TOP).v $(FLOW_OUT)/6_eco.v 
 	    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --report $(ECO1_OUT)/cones.txt
 
 # The cones of the points that differ in function, copied down to the nets that the routed
-# netlist already has, and the new flops stitched into its chains. The stage takes them with
-# make eco1 ECO1_CONES=$(ECO1_FUNCTION)/cones.v ECO1_CHAINS=$(ECO1_FUNCTION)/scan_chains.json.
+# netlist already has, and the new flops stitched into its chains. Random values can take a
+# rarely different net for an equal one, so each round checks the last copy on values of
+# its own and copies what still differs, until a round finds nothing. The stage takes them
+# with make eco1 ECO1_CONES=$(ECO1_FUNCTION)/cones.v ECO1_CHAINS=$(ECO1_FUNCTION)/scan_chains.json.
 ECO1_FUNCTION := $(ECO1_OUT)/function
 ECO1_ROUTED_NETLIST ?= $(FLOW_OUT)/6_eco.v
+ECO1_FUNCTION_ROUNDS := 4
+ECO1_FUNCTION_RUN = $(PYTHON) scripts/eco_function.py $(ECO1_FIX_SYNTH_DIR)/$(TOP).v \
+    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --words 1024
 
 .PHONY: eco1-function
 eco1-function: $(ECO1_FIX_SYNTH_DIR)/$(TOP).v $(ECO1_ROUTED_NETLIST) $(FLOW_OUT)/scan_chains.json scripts/eco_function.py
-	@mkdir -p $(ECO1_FUNCTION)
-	@$(PYTHON) scripts/eco_function.py $(ECO1_FIX_SYNTH_DIR)/$(TOP).v $(ECO1_ROUTED_NETLIST) $(ECO1_FUNCTION)/cones.v \
-	    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --chains $(FLOW_OUT)/scan_chains.json \
-	    --chains-out $(ECO1_FUNCTION)/scan_chains.json --report $(ECO1_FUNCTION)/report.txt
+	@rm -rf $(ECO1_FUNCTION) && mkdir -p $(ECO1_FUNCTION)/0
+	@$(ECO1_FUNCTION_RUN) $(ECO1_ROUTED_NETLIST) $(ECO1_FUNCTION)/0/cones.v --whole-buses \
+	    --chains $(FLOW_OUT)/scan_chains.json --chains-out $(ECO1_FUNCTION)/0/scan_chains.json --report $(ECO1_FUNCTION)/0/report.txt
+	@last=0; for round in $$(seq $(ECO1_FUNCTION_ROUNDS)); do \
+	    mkdir -p $(ECO1_FUNCTION)/$$round; \
+	    $(ECO1_FUNCTION_RUN) $(ECO1_FUNCTION)/$$last/cones.v $(ECO1_FUNCTION)/$$round/cones.v --salt round$$round --prefix eco1r$${round}_ \
+	        --chains $(ECO1_FUNCTION)/$$last/scan_chains.json --chains-out $(ECO1_FUNCTION)/$$round/scan_chains.json \
+	        --report $(ECO1_FUNCTION)/$$round/report.txt || exit 1; \
+	    if grep -q ': 0 points changed' $(ECO1_FUNCTION)/$$round/report.txt; then break; fi; \
+	    last=$$round; \
+	done; \
+	grep -q ': 0 points changed' $(ECO1_FUNCTION)/$$round/report.txt || { echo "eco1-function: still changing after $(ECO1_FUNCTION_ROUNDS) rounds"; exit 1; }; \
+	cp $(ECO1_FUNCTION)/$$last/cones.v $(ECO1_FUNCTION)/$$last/scan_chains.json $(ECO1_FUNCTION)/
