@@ -33,20 +33,85 @@ The fix changes ``rtl/lane.sv`` and ``rtl/group_engine.sv`` (62 lines added and
 the patched RTL gives 183,566 cells and 39,130 registers, against 182,457 and
 39,100 for release 1.0.
 
-A functional ECO copies into the routed netlist the logic cones of every
-register, macro pin and clock gate whose input logic differs between the two
-syntheses (``make eco1-cones``, ``scripts/eco_cones.py``), and the layout tool
-then takes that netlist on (``update_netlist``, under ``ECO1_CONES`` of the
-stage). The copy works on a single changed gate (2 cells copied, 5 swept, 3
-nets changed on the routed database). On the fix it does not serve. Synthesis
-of the flat netlist restructures logic far from the two changed modules, so
+Copying the cones of every point whose input logic differs in structure
+(``make eco1-cones``, ``scripts/eco_cones.py``) does not serve. Synthesis of
+the flat netlist restructures logic far from the two changed modules, so
 36,591 points differ in structure and the copy would take 147,522 cells in and
-152,986 out, most of the block. An equivalence run of release 1.0's netlist
-against the patched RTL, to find the points that differ in function, ended
-with no answer after 18 minutes (no relation found between 263 registers and
-their partners). The change is therefore not carried by this ECO. It stays as
-a patch, ``make eco1-fix-bench`` runs the ECO's bench on it, and row G4 stays
-open for the layout.
+152,986 out, most of the block.
+
+The ECO therefore copies only what differs in function (``make eco1-function``,
+``scripts/eco_function.py``). Both netlists are cut at registers, latches,
+clock gates, macros and ports, and each net is simulated on 65,536 random
+vectors of the cut values with ``scan_en`` held low. A quarter of the vectors
+take even values and the rest values biased towards 0 or 1, so that wide
+equalities between fields hold often. A register, clock gate enable, macro
+input or output port whose values differ is a changed point, and a point with
+one changed bit takes the whole bus of its register or pin with it. Each
+changed point's cone is copied from the fix's synthesis down to the nets whose
+values equal, or complement, a net of the routed netlist, and the routed gates
+that then drive nothing are swept. A net that differs only on rare values can
+pass for an equal one, so the copy is simulated again on values of its own and
+what still differs is copied, until a round finds nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round (run r19)
+     - Points changed
+     - Cells copied
+     - Routed cells swept
+   * - first copy
+     - 535
+     - 1,603 (2 flops, 358 inverters)
+     - 1,075
+   * - first check
+     - 65
+     - 107
+     - 30
+   * - second check
+     - 1
+     - 7
+     - 1
+   * - third check
+     - 0
+     - 0
+     - 0
+
+The copy adds 1,713 cells to the routed netlist and takes 1,102 out. The
+layout tool's netlist update then keeps the routed cells that it proves equal
+to copied ones, so that 536 cells come into the database and 105 go, and 98
+register, macro and port inputs get another signal.
+
+The new flops are scan flops on the clock leaf of their lane's
+``redo_backlog`` flop and stand right behind it in its chain, so that chain 16
+grows from 1,220 to 1,222 flops (the others have 1,220 or 1,221).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Cell
+     - Chain
+     - Behind
+   * - ``u_rebalance.g_lane[0].u_lane.redo_partial``
+     - SDFHx1 (RVT)
+     - 16
+     - ``u_rebalance.g_lane[0].u_lane.redo_backlog``
+   * - ``u_rebalance.g_lane[1].u_lane.redo_partial``
+     - SDFHx1 (RVT)
+     - 16
+     - ``u_rebalance.g_lane[1].u_lane.redo_backlog``
+
+In run r19 the stage took the copy on, and its repair on extracted wires
+brought setup from -321.4 ps to +6.0 ps with 1,443 buffers and 1,170 resized
+cells, far over the plan's goals. Its detailed route had not closed when the
+run ended, with 3 to 10 violations at one congested place. The copy is not
+proved equal to the patched RTL. The equivalence checker gave no answer
+against the RTL after 20 minutes, and none against the fix's synthesis after
+18, although it proved that synthesis equal to the RTL in under 3 minutes. The
+change is therefore not carried by this ECO. It stays as a patch, ``make
+eco1-fix-bench`` runs the ECO's bench on it, and row G4 stays open for the
+layout.
 
 North input buffers
 -------------------

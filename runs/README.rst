@@ -309,3 +309,14 @@ written by ``signoff run signoff/rrb.toml --record``.
      - 0
      - 0
      - r16_eco1.rst
+   * - r19
+     - a51b710
+     - ECO 1 with the lanes' fix, detailed route of round 2 not ended
+     - 
+     - 
+     - +6.0 before the route of round 2
+     - 0
+     - +12.2
+     - 
+     - 8 after round 1
+     - r19_eco1_fix.rst
