@@ -103,8 +103,8 @@ grows from 1,220 to 1,222 flops (the others have 1,220 or 1,221).
      - ``u_rebalance.g_lane[1].u_lane.redo_backlog``
 
 In run r19 the stage took the copy on, and its repair on extracted wires
-brought setup from -321.4 ps to +6.0 ps with 1,443 buffers and 1,170 resized
-cells, far over the plan's goals. Its detailed route had not closed when the
+brought setup from -321.4 ps to +6.0 ps with 1,443 buffers and 1,171 cells of
+another master, far over the plan's goals. Its detailed route had not closed when the
 run ended, with 3 to 10 violations at one congested place. The copy is not
 proved equal to the patched RTL. The equivalence checker gave no answer
 against the RTL after 20 minutes, and none against the fix's synthesis after

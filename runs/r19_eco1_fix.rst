@@ -59,8 +59,10 @@ before the first route, and the rounds repair setup on extracted wires::
   eco1 round 2: 1 size steps, 4 inputs over the bound, worst setup -19.8 ps, worst hold 12.2 ps
   eco1 round 2: 0 cells added, 0 removed, 4 resized, 1 moved; 14 nets touched, wires of 14 taken up
 
-The repair of round 1 took setup to +4.4 ps with 1,443 buffers and 43 resized
-cells, and that of round 2 to +6.0 ps with 3 resized cells. The detailed route
+The repair of round 1 took setup to +4.4 ps, and its table counts 1,443
+buffers inserted and 43 gates resized, where the stage's count against the
+round's start gives 1,167 cells of another master. That of round 2 took setup
+to +6.0 ps with 3 resized cells. The detailed route
 of round 1 took 27 min 32 s at two threads and left 8 violations near (139, 73)
 um, where global routing had already found 136% of the capacity::
 
