@@ -104,8 +104,9 @@ grows from 1,220 to 1,222 flops (the others have 1,220 or 1,221).
 
 In run r19 the stage took the copy on, and its repair on extracted wires
 brought setup from -321.4 ps to +6.0 ps with 1,443 buffers and 1,171 cells of
-another master, far over the plan's goals. Its detailed route had not closed when the
-run ended, with 3 to 10 violations at one congested place. The copy is not
+another master, far over the plan's goals. The stage ended with setup at
++5.9 ps, hold at +12.2 ps, one router violation at a congested place, four
+north inputs over their slew bound and 4,979 nets rerouted. The copy is not
 proved equal to the patched RTL. The equivalence checker gave no answer
 against the RTL after 20 minutes, and none against the fix's synthesis after
 18, although it proved that synthesis equal to the RTL in under 3 minutes. The

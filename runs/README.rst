@@ -311,12 +311,12 @@ written by ``signoff run signoff/rrb.toml --record``.
      - r16_eco1.rst
    * - r19
      - a51b710
-     - ECO 1 with the lanes' fix, detailed route of round 2 not ended
+     - ECO 1 with the lanes' fix, not proved equal
      - 
      - 
-     - +6.0 before the route of round 2
+     - +5.9
      - 0
      - +12.2
      - 
-     - 8 after round 1
+     - 1
      - r19_eco1_fix.rst

@@ -68,8 +68,13 @@ um, where global routing had already found 136% of the capacity::
 
   [WARNING DRT-9910] 8 violations are left after 36 rounds; this call does not close the route.
 
-The route of round 2 was still working at 04:41 UTC, 66 minutes into the
-stage, at 2 to 10 violations in its 28th round, when the run was reported.
+The route of round 2 took 32 min 12 s and left one violation. Round 3 changed
+nothing, and the stage ended 71 minutes in with four north inputs over their
+slew bound of 60 ps::
+
+  [WARNING DRT-9910] 1 violations are left after 29 rounds; this layout does not close.
+  eco1 round 3: 0 size steps, 4 inputs over the bound, worst setup 5.9 ps, worst hold 12.2 ps
+  eco1: 2059 cells added, 105 removed, 1044 resized, 292 moved, 4979 nets rerouted against release 1.0
 
 .. list-table::
    :header-rows: 1
@@ -79,19 +84,25 @@ stage, at 2 to 10 violations in its 28th round, when the run was reported.
      - ECO 1 with the fix (r19)
    * - Cells added, removed
      - 0, 0
-     - 2,059, 105 (sum of the rounds)
+     - 2,059, 105
    * - Cells resized, moved
      - 31, 19
-     - 1,209, 329 (sum of the rounds)
-   * - Setup WNS after the last repair
+     - 1,044, 292
+   * - Nets rerouted
+     - 97
+     - 4,979
+   * - Setup WNS (flow, slow corner, extracted)
      - +9.1 ps
-     - +6.0 ps (round 2, before its route)
+     - +5.9 ps
    * - Hold WNS
      - +5.2 ps
-     - +12.2 ps (round 2)
+     - +12.2 ps
    * - Router violations
      - 0
-     - 8 after round 1
+     - 1
+   * - North inputs over the slew bound
+     - 0
+     - 4
 
 
 Equivalence
@@ -141,9 +152,9 @@ Not run or not met
 
 - The copy is not proved equal to the patched RTL (above), so the fix is not
   carried into release 1.1, and row G4 stays open for the layout.
-- The stage with the fix did not end a clean route in the time of the run (see
-  above), so there is no DEF, netlist or GDS of it, and neither ``make equiv``
-  on its netlist nor ``signoff run signoff/rrb_eco1.toml -D copy=design_fix
+- The stage wrote its DEF and netlist (``build/eco1/6_eco1.def``, ``.v``) with
+  one router violation and four north inputs over the slew bound, and no GDS
+  was made. Neither ``make equiv`` on its netlist nor ``signoff run signoff/rrb_eco1.toml -D copy=design_fix
   --only design,bench,equiv,gatesim,frozen,slack`` was run. A copy of the
   configuration that names the fix's synthesis stands in
   ``build/signoff-fix/rrb_eco1.toml`` for that run.
