@@ -102,7 +102,7 @@ slew bound of 60 ps::
      - 1
    * - North inputs over the slew bound
      - 0
-     - 4
+     - 4, worst 232.1 ps against 60 ps
 
 
 Equivalence
