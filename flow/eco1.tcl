@@ -2,6 +2,9 @@ set flow_stage eco
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/settings/eco.tcl
 source $::env(FLOW_DIR)/settings/eco1.tcl
+if {[info exists ::env(ECO1_THREADS)]} {
+  set eco1_threads $::env(ECO1_THREADS)
+}
 set_thread_count $eco1_threads
 
 set ::clock_tree_built 1
@@ -156,8 +159,12 @@ proc size_north_buffers {ports} {
 
 # The cones of the RTL change come in first, from the routed netlist with the new RTL's
 # cones copied in. The new cells stand near their loads until they are legalized below.
+# The global router's session opens ahead of the netlist change, so that it sees the new
+# nets and the pins that moved between nets.
 if {[info exists ::env(ECO1_CONES)]} {
-  set rewired [update_netlist $::env(ECO1_CONES)]
+  global_route -start_incremental
+  source $::env(ECO1_HOOKS)
+  set rewired [take_cones $::env(ECO1_CONES)]
   puts "eco1: cones of the RTL change in, $rewired nets with other pins"
 }
 
@@ -223,8 +230,16 @@ proc legalize_changed {} {
 legalize_changed
 
 # first sizes on the placement's wire estimate
-global_route -start_incremental
+if {![info exists ::env(ECO1_CONES)]} {
+  global_route -start_incremental
+}
 estimate_parasitics -placement
+
+# Synthesis leaves the buffers of high-fanout enables to the layout, so copied cones come
+# without them (nets of the lanes' fix with 80 to 110 loads).
+if {[info exists ::env(ECO1_CONES)]} {
+  repair_design
+}
 set resize_steps 0
 set over [size_north_buffers $north_inputs]
 puts "north inputs: $resize_steps size steps on estimated wires, [llength $over] over the bound: $over"

@@ -309,3 +309,14 @@ written by ``signoff run signoff/rrb.toml --record``.
      - 0
      - 0
      - r16_eco1.rst
+   * - r19
+     - a51b710
+     - ECO 1 with the lanes' fix, not proved equal
+     - 
+     - 
+     - +5.9
+     - 0
+     - +12.2
+     - 
+     - 1
+     - r19_eco1_fix.rst
