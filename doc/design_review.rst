@@ -266,7 +266,10 @@ that covers the row and its current result, with the run and commit.
      - fails on the RTL of release 1.0 (ce5e239), which the layout of release
        1.1 still carries (Landing-RRB ECO 1, The lanes' fix); passes with
        ``eco/eco1_fix.patch`` (dd78808) in sign-off's bench, worst delay
-       23,368 cycles
+       23,368 cycles. Its functional ECO (run r19, 1,713 cells copied) has
+       no equivalence proof and broke the ECO's plan, so it is not carried;
+       ``lane_late``, coverage, mutants and gatesim stand as pending rows of
+       the whole sign-off run of the ECO (run r20)
    * - G5
      - A limit write made while an older rewrite of the same tenant is
        offered on the maintenance port is lost. On a saturated bank the

@@ -88,9 +88,18 @@ Open items and known weaknesses:
   was not run. `runs/signoff.csv` holds no figures of `rrb_eco1` yet.
 - The lanes' late load (row G4): `lane_late` fails on the RTL of the layout.
   Its fix (`eco/eco1_fix.patch`) passes every run of the ECO's bench, but the
-  functional ECO did not serve: 36,591 points differ in structure between the
-  two syntheses, and the equivalence run that was to find the functional
-  differences gave no answer (Landing-RRB ECO 1, The lanes' fix).
+  functional ECO did not serve. By structure 36,591 points differ between the
+  two syntheses (run r17). By function, on random values at the registers,
+  macros and ports (`make eco1-function`, run r19), 535 points differ, and the
+  copy closed in three check rounds at 1,713 cells in and 1,102 out. The
+  equivalence checker gave no answer on that copy against the patched RTL in
+  20 minutes, and the stage's repair and route of it broke the ECO's plan
+  (2,059 cells added, 4,979 nets rerouted, one router violation, four north
+  inputs at up to 232.1 ps of slew), so the copy is not in the layout
+  (Landing-RRB ECO 1, The lanes' fix). `make eco1-fix-bench` passes all 17 of
+  its bench items on the fixed copy and then ends FAIL on one item alone, the
+  pending row of `lane_late`, which holds for the layout's copy and so has
+  nothing to fail on the fixed one.
 - A review of the fix found three more faults by reading (rows G5 to G7): two
   ways to lose a tenant limit write that release 1.0 has too, and one at eight
   lanes. They are open, and no run aims at them.
