@@ -10,18 +10,21 @@ release 1.0. The figures below come from runs r16 (release 1.0 rebuilt) and r17
 Verdict
 -------
 
-Release 1.1 is not signed off. The whole run of ``signoff run
-signoff/rrb_eco1.toml --release`` was not made, so neither its timing, power,
-drop, deck, gate-level and mutant checks on the ECO's layout nor the planted
-faults of the ECO's configuration have a verdict. The parts that were run are:
+Release 1.1 is not signed off. Its layout carries the lanes of release 1.0,
+on which ``lane_late`` fails, so ``signoff run signoff/rrb_eco1.toml --release``
+can't pass. The first whole run without the release bars, run r20, had not
+ended when these notes were written, and its timing, power, drop, DRC,
+gate-level and fault checks have no verdict. The parts that were run are:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - sign-off lock and design
-     - passed (2 of 2, 14 of 14)
+   * - sign-off run r20, the checks that ended
+     - rebuilt, lock, placement, size, design, structure, grid, crossings,
+       equiv, frozen, rtl, lvs and macros passed; bench, coverage and mutants
+       open under pending rows, all from ``lane_late``
    * - sign-off frozen, against the routed DEF of release 1.0
      - passed, 6 of 6 items (ports, pins, pin order, outline, clock tree, logic)
    * - sign-off bench of the ECO (``make eco1-bench``)
@@ -29,7 +32,9 @@ faults of the ECO's configuration have a verdict. The parts that were run are:
        (20 of 64 tenant limit writes not loaded within one refresh round), and
        is listed in ``signoff/pending``
    * - the same bench with the lanes' fix (``make eco1-fix-bench``)
-     - 17 of 17 items, worst tenant load 23,368 cycles
+     - 17 of 17 bench items, worst tenant load 23,368 cycles; the run then
+       ends FAIL on the pending row of ``lane_late``, which has nothing to
+       fail on the fixed copy
    * - ``equiv``
      - EQUIVALENT to the RTL of release 1.0, 109 s
    * - ``flow-check``
@@ -63,7 +68,8 @@ Changes from release 1.0
   the team's simulator, and ``make class-bounds`` proves in the team's
   equivalence checker (``tools/README.rst``).
 - The lanes' fix of row G4 is the patch ``eco/eco1_fix.patch``. It is not in the
-  layout.
+  layout. Its functional copy (run r19, 1,713 cells) has no equivalence proof
+  and broke the ECO's plan in the layout.
 
 Hand-off set
 ------------
@@ -105,7 +111,7 @@ outputs, with these checksums from run r17 (``make handoff-sums``):
 Open items
 ----------
 
-The open items are those of the README: the whole sign-off run, the lanes'
+The open items are those of the README: the end of the whole sign-off run, the lanes'
 late load on the layout (row G4), the review's findings G5 to G7, the six north
 inputs whose views differ, the bench's time over 40 s, and the weaknesses of
 the class bounds proof and the capture simulation.

@@ -320,3 +320,14 @@ written by ``signoff run signoff/rrb.toml --record``.
      - 
      - 1
      - r19_eco1_fix.rst
+   * - r20
+     - a832ad7
+     - whole sign-off of ECO 1, not ended
+     - 207,903
+     - 31,136
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r20_eco1_signoff.rst

@@ -16,9 +16,10 @@ north inputs' buffers moved and sized, plain SDC in the hand-off views, the
 capture protocol, bench runs for the lanes' late load and the held-rewrite
 merge, and the project's gate-level simulations and class bounds proof in the
 team's simulator and equivalence checker. **Release 1.1 is not signed off.** The
-whole run of `signoff run signoff/rrb_eco1.toml --release` was not made, and the
 bench run `lane_late` fails on the RTL that its layout carries (design review,
-row G4). The fix of G4 is kept as `eco/eco1_fix.patch` and passes every bench
+row G4), so the release bars of `signoff run signoff/rrb_eco1.toml --release`
+can't be met, and the first whole run without them (run r20) had not ended when
+these figures were written. The fix of G4 is kept as `eco/eco1_fix.patch` and passes every bench
 run, but is not in the layout. The release notes are [Landing-RRB release
 1.1](doc/release_notes_1_1.rst), and the table below comes from run r17, the
 ECO's layout, unless a row names another run.
@@ -43,7 +44,7 @@ release 1.0 where no sign-off check was run on the ECO's layout.
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Core clock | 1.2 GHz (833 ps) | setup WNS +9.1 ps, TNS 0 after ECO 1 (r17), as in release 1.0 | met (flow) |
-| Sign-off slack, four modes | no negative slack | release 1.0: 96 of 96 items in run r13, worst setup +14.6 ps; not run on the ECO's layout | not judged on 1.1 |
+| Sign-off slack, four modes | no negative slack | release 1.0: 96 of 96 items in run r13, worst setup +14.6 ps; on the ECO's layout the slack check of run r20 had not ended | not judged on 1.1 |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | +5.2 ps in the flow after ECO 1 (+12.2 ps in release 1.0), at a register behind a north input | met (flow) |
 | Sustained dequeues | at least 992 per 1,000 cycles | 992 | met (RTL) |
 | Dequeue to eligibility, uncontended | at most 8 cycles | 8 | met (RTL) |
@@ -82,10 +83,14 @@ records are run r16 and r17 ("ECO 1 on the routed layout of release 1.0" in
 
 Open items and known weaknesses:
 
-- Not signed off. Of `signoff run signoff/rrb_eco1.toml`, only design, lock,
-  bench and frozen (6 of 6 items) were run on the ECO; the whole run with the
-  release bars, and with it the planted faults of the ECO's configuration,
-  was not run. `runs/signoff.csv` holds no figures of `rrb_eco1` yet.
+- Not signed off. The first whole run of `signoff/rrb_eco1.toml` (run r20,
+  without the release bars) passed rebuilt, lock, placement, size, design,
+  structure, grid, crossings, equiv, frozen, rtl, lvs and macros, with bench,
+  coverage and mutants open under pending rows that all come from `lane_late`.
+  Its timing, power, drop, deck, routing, gatesim and faults checks had not
+  ended when the session's time ran out, so they have no verdict, and
+  `runs/signoff.csv` holds no figures of `rrb_eco1`. A whole run takes over
+  two and a half hours at eight cores here.
 - The lanes' late load (row G4): `lane_late` fails on the RTL of the layout.
   Its fix (`eco/eco1_fix.patch`) passes every run of the ECO's bench, but the
   functional ECO did not serve. By structure 36,591 points differ between the
@@ -214,7 +219,7 @@ its own checks:
 `make capture-sim` has no planted fault of its own; its run without the capture
 pulse is run inside it. The fault that would restore release 1.0's lanes is not
 planted, because the ECO's layout carries them. None of the ECO's faults has
-been run by sign-off's faults check, since its whole run was not made; each was
+been run by sign-off's faults check, since run r20 had not reached it; each was
 seen to fail by hand, except `held_rewrite_merge`, whose failure was seen in the
 bench of the ECO's patch.
 
