@@ -13,8 +13,8 @@ Verdict
 Release 1.1 is not signed off. Its layout carries the lanes of release 1.0,
 on which ``lane_late`` fails, so ``signoff run signoff/rrb_eco1.toml --release``
 can't pass. The first whole run without the release bars, run r20, had not
-ended when these notes were written, and its timing, power, drop, DRC,
-gate-level and fault checks have no verdict. The parts that were run are:
+ended when these notes were written, and its drop, routing, clock,
+constraint, goal and fault checks have no verdict. The parts that were run are:
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,9 @@ gate-level and fault checks have no verdict. The parts that were run are:
      - Result
    * - sign-off run r20, the checks that ended
      - rebuilt, lock, placement, size, design, structure, grid, crossings,
-       equiv, frozen, rtl, lvs and macros passed; bench, coverage and mutants
-       open under pending rows, all from ``lane_late``
+       equiv, frozen, rtl, lvs, macros, drc, power, electrical, parasitics,
+       slack (96 of 96) and corners passed; bench, coverage, mutants and
+       gatesim open under pending rows, all from ``lane_late``
    * - sign-off frozen, against the routed DEF of release 1.0
      - passed, 6 of 6 items (ports, pins, pin order, outline, clock tree, logic)
    * - sign-off bench of the ECO (``make eco1-bench``)

@@ -13,8 +13,8 @@ both need every run of the list to pass and ``lane_late`` fails on the
 layout's RTL (design review, row G4). Commit a832ad7 lists coverage, mutants
 and gatesim for that reason. The second start lacked ``--record``.
 
-The run had not ended at 07:17 UTC, when this record was written, and the
-session's time ran out before it could. Its checks had printed these lines::
+The run had not ended at 07:49 UTC, when this record was written, and the
+landing time of the session came before its end. Its checks had printed these lines::
 
   PASS  rebuilt      8 of 8 items passed, 2 s
   PASS  lock         2 of 2 items passed, 2 s
@@ -33,12 +33,20 @@ session's time ran out before it could. Its checks had printed these lines::
   PASS  rtl          7 of 7 items passed, 5222 s
   PASS  lvs          7 of 7 items passed, 6476 s
   PASS  macros       11 of 11 items passed, 7197 s
+  OPEN  gatesim      22 of 24 items passed, 8211 s
+  PASS  drc          3 of 3 items passed, 8269 s
+  PASS  power        5 of 5 items passed, 8758 s
+  PASS  electrical   25 of 25 items passed, 8945 s
+  PASS  parasitics   3 of 3 items passed, 8950 s
+  PASS  slack        96 of 96 items passed, 8987 s
+  PASS  corners      17 of 17 items passed, 8995 s
 
-Still running or not started then: slack, corners, electrical, drc, ir, power, gatesim, routing, parasitics, clocks, sdc, constrained, exceptions, levels, goals, faults, record. They have no
+Still running or not started then: ir, routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record. They have no
 verdict here, and ``runs/signoff.csv`` has no figures of ``rrb_eco1``, since
 ``--record`` writes only at the end of a run.
 
-Coverage and mutants are open under the pending rows of commit a832ad7, and
+Coverage, mutants and gatesim (22 of 24 items, ``lane_late`` on both netlists)
+are open under the pending rows of commit a832ad7, and
 the bench under the row of ``lane_late``. Each of these comes from ``lane_late``
 alone (row G4).
 

@@ -44,7 +44,7 @@ release 1.0 where no sign-off check was run on the ECO's layout.
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Core clock | 1.2 GHz (833 ps) | setup WNS +9.1 ps, TNS 0 after ECO 1 (r17), as in release 1.0 | met (flow) |
-| Sign-off slack, four modes | no negative slack | release 1.0: 96 of 96 items in run r13, worst setup +14.6 ps; on the ECO's layout the slack check of run r20 had not ended | not judged on 1.1 |
+| Sign-off slack, four modes | no negative slack | ECO 1, run r20: slack 96 of 96 items and corners 17 of 17 at SS and FF in the four modes; release 1.0: 96 of 96 in run r13, worst setup +14.6 ps | met (run r20, not ended) |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | +5.2 ps in the flow after ECO 1 (+12.2 ps in release 1.0), at a register behind a north input | met (flow) |
 | Sustained dequeues | at least 992 per 1,000 cycles | 992 | met (RTL) |
 | Dequeue to eligibility, uncontended | at most 8 cycles | 8 | met (RTL) |
@@ -85,10 +85,11 @@ Open items and known weaknesses:
 
 - Not signed off. The first whole run of `signoff/rrb_eco1.toml` (run r20,
   without the release bars) passed rebuilt, lock, placement, size, design,
-  structure, grid, crossings, equiv, frozen, rtl, lvs and macros, with bench,
-  coverage and mutants open under pending rows that all come from `lane_late`.
-  Its timing, power, drop, deck, routing, gatesim and faults checks had not
-  ended when the session's time ran out, so they have no verdict, and
+  structure, grid, crossings, equiv, frozen, rtl, lvs, macros, drc, power,
+  electrical, parasitics, slack and corners, with bench, coverage, mutants and
+  gatesim open under pending rows that all come from `lane_late`. Its drop,
+  routing, clocks, constraints, levels, goals and faults checks had not ended
+  by the landing time of the session, so they have no verdict, and
   `runs/signoff.csv` holds no figures of `rrb_eco1`. A whole run takes over
   two and a half hours at eight cores here.
 - The lanes' late load (row G4): `lane_late` fails on the RTL of the layout.
@@ -118,8 +119,10 @@ Open items and known weaknesses:
   brought the slow slew back in a trial.
 - The ECO's bench takes 57 s (on 1.0 RTL) and 66 to 71 s (with the fix) for its
   twelve runs on this machine at a load of about 7 to 12, against the 40 s
-  that sign-off asks for. The list holds `lane_late` as its own run and
-  `hazards` and `capped` in one.
+  that sign-off asks for, and 47 to 60 s in the runs of r20 and its starts
+  (load 9 to 12). The list holds `lane_late` as its own run and `hazards` and
+  `capped` in one. A rework of the runs' phases to bring the list under 40 s
+  was still at 50 s on the fixed copy and is not on main.
 - `make class-bounds` now proves in the equivalence checker, which covers only
   states after reset and an initialization; its planted fault is caught by a
   proof that gives no answer within its budget, not by a difference found.
