@@ -76,17 +76,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=hazards",
+      "+test=hazards,capped",
       "+test=rewrite",
       "+test=converge",
       "+test=burst",
-      "+test=capped",
       "+test=groups",
       "+test=config",
       "+test=resets",
       "+test=tap",
       "+test=waterfill",
-      "+test=limit_race"
+      "+test=limit_race",
+      "+test=lane_late"
     ]
   },
   "spec": "doc/specification.rst",

@@ -91,6 +91,7 @@ module group_engine
   localparam int SCRATCH_HEADROOM = 23;
   localparam int SCRATCH_UNUSED = 38;
   localparam int SCRATCH_GROUP_BACKLOG = 53;
+  localparam int SCRATCH_PARTIAL = 54;
 
   function automatic logic [14:0] min_rate15(input logic [14:0] a, input logic [14:0] b);
     return (a < b) ? a : b;
@@ -408,8 +409,8 @@ module group_engine
     result_word = scr_rdata;
     result_word[SCRATCH_SHARE +: 15] = result_write_share;
     result_word[SCRATCH_BACKLOG +: 8] = result_write_backlog;
-    // no field lies above the group backlog, so those bits are written as zero
-    result_word[63:SCRATCH_GROUP_BACKLOG + 1] = '0;
+    // the partial mark clears, and no field lies above it
+    result_word[63:SCRATCH_PARTIAL] = '0;
   end
 
   // water-filling jobs over eight groups of a class node or eight class nodes of a port
@@ -1229,14 +1230,15 @@ module group_engine
   // and takes the port in the issue cycle. A lane request that has waited 15
   // cycles goes ahead of the merge reads, which are then started nowhere,
   // because dequeues that saturate the group memory announce one every cycle
-  // and a rewrite derived again would otherwise never be read.
+  // and a rewrite derived again would otherwise never be read. In the
+  // rebalance window a lane request takes the cycles that the engine leaves.
   logic [3:0] lane_wait_count;
   logic lane_first;
 
   assign lane_first = (&lane_wait_count) && lane_any && lane_scr_req_valid[lane_pick];
   assign scr_merge_open = scr_free && maintenance_allowed && !lane_first;
   assign scr_read_merge = scr_merge_open && dq_next_valid;
-  assign scr_read_lane = scr_free && maintenance_allowed && !scr_read_merge && lane_any && lane_scr_req_valid[lane_pick];
+  assign scr_read_lane = scr_free && !head_write && !scr_read_result && !load_read && !scr_read_merge && lane_any && lane_scr_req_valid[lane_pick];
 
   always_ff @(posedge clk) begin
     if (clear || scr_read_lane || !(|lane_scr_req_valid)) begin
@@ -1315,6 +1317,7 @@ module group_engine
       scr_wdata[SCRATCH_HEADROOM +: 15] <= head_hold_headroom;
       scr_wdata[SCRATCH_UNUSED +: 15] <= head_hold_unused;
       scr_wdata[SCRATCH_GROUP_BACKLOG] <= head_hold_backlog;
+      scr_wdata[SCRATCH_PARTIAL] <= 1'b1;
     end else if (scr_read_result) begin
       scr_addr <= result_hold_group;
     end else if (load_read) begin

@@ -83,7 +83,6 @@ module rrb_tb;
   int unsigned random_state;
   string test_name;
   longint cycle_limit;
-  bit run_selected = 0;
 
   // clocks
   initial begin
@@ -151,6 +150,8 @@ module rrb_tb;
   `include "rrb_tb_ring.svh"
   `include "rrb_tb_tap.svh"
   `include "rrb_tb_runs.svh"
+  `include "rrb_tb_late.svh"
+  `include "rrb_tb_held.svh"
 
   // watchdog
   always @(posedge clk) begin
@@ -159,6 +160,42 @@ module rrb_tb;
       bench_end();
     end
   end
+
+  // +test=a,b runs a and then b in one simulation, each from its own reset
+  localparam string RUN_NAMES [13] = '{"workload", "hazards", "rewrite", "converge", "burst", "capped", "groups",
+                                       "config", "resets", "tap", "waterfill", "limit_race", "lane_late"};
+  int runs [$];
+  int current_run = -1;
+  int run_index = 0;
+
+  task automatic split_runs(string names);
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        string name;
+        int number;
+        name = names.substr(from, i - 1);
+        number = -1;
+        foreach (RUN_NAMES[j])
+          if (RUN_NAMES[j] == name)
+            number = j;
+        if (number < 0) begin
+          fail($sformatf("unknown test %s", name));
+          bench_end();
+        end
+        runs.push_back(number);
+        from = i + 1;
+      end
+  endtask
+
+  task automatic run_done();
+    run_index++;
+    if (run_index == runs.size())
+      bench_end();
+    else
+      current_run = runs[run_index];
+  endtask
 
   initial begin
     errors = 0;
@@ -175,109 +212,88 @@ module rrb_tb;
     trace_words = $test$plusargs("trace_words");
     #0.01;
     $display("run %s, clk period %0.3f ns", test_name, clk_period);
-    if (!(test_name inside {"workload", "hazards", "rewrite", "converge", "burst", "capped", "groups", "config",
-                            "resets", "tap", "waterfill", "limit_race"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      bench_end();
-    end
-    run_selected = 1;
+    split_runs(test_name);
+    current_run = runs[0];
   end
 
   // each run in a process of its own, which keeps every process small enough to compile quickly
+
   initial begin
-    wait (run_selected);
-    if (test_name == "workload") begin
-      run_workload();
-      bench_end();
-    end
+    wait (current_run == 0);
+    run_workload();
+    run_done();
   end
 
   initial begin
-    wait (run_selected);
-    if (test_name == "hazards") begin
-      run_hazards();
-      bench_end();
-    end
+    wait (current_run == 1);
+    run_hazards();
+    run_done();
   end
 
   initial begin
-    wait (run_selected);
-    if (test_name == "rewrite") begin
-      run_rewrite();
-      bench_end();
-    end
+    wait (current_run == 2);
+    run_rewrite();
+    run_done();
   end
 
   initial begin
-    wait (run_selected);
-    if (test_name == "converge") begin
-      run_converge();
-      bench_end();
-    end
+    wait (current_run == 3);
+    run_converge();
+    run_done();
   end
 
   initial begin
-    wait (run_selected);
-    if (test_name == "burst") begin
-      run_burst();
-      bench_end();
-    end
+    wait (current_run == 4);
+    run_burst();
+    run_done();
   end
 
   initial begin
-    wait (run_selected);
-    if (test_name == "capped") begin
-      run_capped();
-      bench_end();
-    end
+    wait (current_run == 5);
+    run_capped();
+    run_done();
   end
 
   initial begin
-    wait (run_selected);
-    if (test_name == "groups") begin
-      run_groups();
-      bench_end();
-    end
+    wait (current_run == 6);
+    run_groups();
+    run_done();
   end
 
   initial begin
-    wait (run_selected);
-    if (test_name == "config") begin
-      run_config();
-      bench_end();
-    end
+    wait (current_run == 7);
+    run_config();
+    run_done();
   end
 
   initial begin
-    wait (run_selected);
-    if (test_name == "resets") begin
-      run_resets();
-      bench_end();
-    end
+    wait (current_run == 8);
+    run_resets();
+    run_done();
   end
 
   initial begin
-    wait (run_selected);
-    if (test_name == "tap") begin
-      run_tap();
-      bench_end();
-    end
+    wait (current_run == 9);
+    run_tap();
+    run_done();
   end
 
   initial begin
-    wait (run_selected);
-    if (test_name == "waterfill") begin
-      run_waterfill();
-      bench_end();
-    end
+    wait (current_run == 10);
+    run_waterfill();
+    run_done();
   end
 
   initial begin
-    wait (run_selected);
-    if (test_name == "limit_race") begin
-      run_limit_race();
-      bench_end();
-    end
+    wait (current_run == 11);
+    run_limit_race();
+    run_done();
+  end
+
+  initial begin
+    wait (current_run == 12);
+    run_lane_late();
+    run_done();
   end
 
 endmodule

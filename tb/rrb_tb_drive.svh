@@ -43,6 +43,7 @@
   longint offered_total;
   longint ready_low_total;
   longint last_ready_low;
+  longint ready_low_at [$];
   longint last_offer;
   longint group_bytes [GROUPS];
   int mismatched_total;
@@ -312,6 +313,9 @@
       if (cycle - last_ready_low < 128)
         fail($sformatf("deq_ready low at cycles %0d and %0d, closer than 128", last_ready_low, cycle));
       last_ready_low = cycle;
+      ready_low_at.push_back(cycle);
+      if (ready_low_at.size() > 512)
+        void'(ready_low_at.pop_front());
     end
     if (core_up && deq_ready !== 1'b0 && deq_ready !== 1'b1)
       fail("deq_ready is unknown");

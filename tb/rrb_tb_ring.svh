@@ -224,6 +224,7 @@
   logic [3:0] access_kind;
   logic [31:0] access_rdata;
   bit access_done = 0;
+  longint group_reads_answered [$];
 
   always begin
     wait (access_pending);
@@ -243,6 +244,8 @@
     wait (access_done);
     kind = access_kind;
     rdata = access_rdata;
+    if (!write && address >= bucket_address(group_node(0), 0) && address < bucket_address(class_node(0), 0))
+      group_reads_answered.push_back(cycle);
     if (kind == 0) begin
       fail($sformatf("no ring response for %s of address %h", write ? "write" : "read", address));
       bench_end();
@@ -472,5 +475,30 @@
         fail("no rebalance started");
         bench_end();
       end
+    end
+  endtask
+
+  // A rebalance window holds back the loads through dequeues, so a phase of span cycles that must not meet
+  // one starts after the window when one runs or is due within span. Periods are counted from the end of
+  // the initialization.
+  task automatic wait_rebalance_clear(longint span);
+    logic [31:0] status;
+    longint next_start;
+    reg_read(REG_STATUS, status);
+    next_start = init_done_cycle + ((cycle - init_done_cycle) / 8192 + 1) * 8192;
+    if (status[1] || next_start - cycle < span) begin
+      if (!status[1])
+        wait_rebalance_active();
+      wait_rebalance_idle();
+    end
+  endtask
+
+  // returns inside a rebalance window with at least room cycles of its longest length, 8,192 / LANES, left
+  task automatic wait_rebalance_open(longint room);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (!status[1] || (cycle - init_done_cycle) % 8192 > 8192 / lanes - room) begin
+      wait_rebalance_idle();
+      wait_rebalance_active();
     end
   endtask

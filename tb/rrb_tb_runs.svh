@@ -25,6 +25,8 @@
     offered_total = 0;
     ready_low_total = 0;
     last_ready_low = -1000;
+    ready_low_at.delete();
+    group_reads_answered.delete();
     last_offer = cycle;
     mismatched_total = 0;
     backlog_taken = 0;
@@ -86,7 +88,7 @@
     words_ignored = 0;
     reset_age = 0;
     init_words_left = NODES;
-    model_reset(0);
+    model_reset(cycle);
     counters_clear();
     trace_tenant = -1;
     deq_mode = DEQ_IDLE;
@@ -293,7 +295,7 @@
     logic [31:0] data;
     int nodes [$];
     bench_start();
-    cycle_limit = 60000;
+    cycle_limit = cycle + 60000;
 
     // class nodes near their demand, group maximum buckets near theirs, tenants unconfigured
     for (int index = 0; index < CLASSES; index++)
@@ -391,7 +393,7 @@
     int targets [$];
     int hazard_reads;
     bench_start();
-    cycle_limit = 60000;
+    cycle_limit = cycle + 60000;
     set_control(2);
     set_max_frame(256);
     set_depths(2048, 4096, 8192, 16384, 16384, 32768);
@@ -562,12 +564,8 @@
     int sample [$];
     int minimum_of [$];
     int maximum_of [$];
-    int idle_sample [$];
-    int idle_minimum [$];
-    int idle_maximum [$];
-    int audit [$];
     bench_start();
-    cycle_limit = 120000;  // the idle loads alone may take POLLED_REFRESH_BOUND cycles
+    cycle_limit = cycle + 60000;
 
     // eight groups at eight positions in their class nodes cover every bank and lane
     groups = '{3, 20, 37, 54, 71, 88, 105, 122};
@@ -612,7 +610,8 @@
     $display("FIGURE rewrite_dequeues_per_kcycle %0d", ((accepted_total - phase_accepted) * 1000) / (cycle - phase_start));
     report_traffic("rewrite spread");
 
-    // traffic held on one bank, whose tenants load new rates through dequeues and stolen slots
+    // traffic held on one bank, whose dequeued tenants load new rates through their dequeues; its idle
+    // tenants, which load through the stolen slots, are those of the lane_late run
     bank = 3;
     spread_tenants.delete();
     for (int group = 0; group < GROUPS; group += 2)
@@ -624,15 +623,11 @@
     foreach (groups[i]) begin
       int tenant;
       tenant = groups[i] * 8 + bank;
-      set_limits(tenant, cfg_min[tenant], 128);
       if (groups[i] % 2 == 0) begin
+        set_limits(tenant, cfg_min[tenant], 128);
         sample.push_back(tenant);
         minimum_of.push_back(cfg_min[tenant] << 5);
         maximum_of.push_back(128 << 5);
-      end else begin
-        idle_sample.push_back(tenant);
-        idle_minimum.push_back(cfg_min[tenant] << 5);
-        idle_maximum.push_back(128 << 5);
       end
     end
     phase_start = cycle;
@@ -641,20 +636,10 @@
     $display("FIGURE bank_dequeues_per_kcycle %0d", ((accepted_total - phase_accepted) * 1000) / (cycle - phase_start));
     poll_loaded(sample, minimum_of, maximum_of, 8192, waited);
     $display("FIGURE bank_load_cycles %0d", waited + 4096);
-    // the polling reads of the rates take every other steal on the saturated bank
-    poll_loaded(idle_sample, idle_minimum, idle_maximum, POLLED_REFRESH_BOUND, waited);
-    $display("FIGURE bank_idle_load_cycles %0d", waited + 4096);
-
-    // entries that the saturated memories leave to the background refresh
-    calibrate_stamps(8 * 9 + bank, 8 * 11 + bank);
-    for (int group = 1; group < GROUPS; group += 26)
-      audit.push_back(group * 8 + bank);
-    for (int group = 5; group < GROUPS; group += 40)
-      audit.push_back(group_node(group));
-    audit_stamps(audit, "rewrite bank", POLLED_REFRESH_BOUND);
     report_traffic("rewrite bank");
 
     // the same on a bank of the other lane, for the loads through dequeues
+    wait_rebalance_clear(4096);
     bank = 4;
     spread_tenants.delete();
     for (int group = 0; group < GROUPS; group += 2)
@@ -831,7 +816,7 @@
     int stopped;
     int falls [$];
     bench_start();
-    cycle_limit = 60000;
+    cycle_limit = cycle + 60000;
     group = 9;
     stopped = group * 8 + 4;
 
@@ -1017,7 +1002,7 @@
     longint wake_late;
     int fresh [3];
     bench_start();
-    cycle_limit = 60000;
+    cycle_limit = cycle + 60000;
     set_control(2);
     set_max_frame(512);
     set_depths(1024, 2048, 1024, 2048, 1024, 2048);
@@ -1154,7 +1139,7 @@
   task automatic run_capped();
     int nodes [$];
     bench_start();
-    cycle_limit = 60000;
+    cycle_limit = cycle + 60000;
     set_control(2);
     set_max_frame(128);
     set_depths(256, 512, 1024, 2048, 4096, 8192);
@@ -1209,7 +1194,7 @@
     longint window;
     int measured_estimate [4];
     bench_start();
-    cycle_limit = 60000;
+    cycle_limit = cycle + 60000;
     capped = '{32, 40, 48, 56};
     caps = '{8192, 4096, 2048, 1024};
     set_max_frame(512);
@@ -1246,7 +1231,7 @@
     window_start = cycle;
     for (int i = 0; i < 4; i++)
       start_bytes[i] = group_bytes[capped[i]];
-    wait_cycles(16000);
+    wait_cycles(12288);
     window = cycle - window_start;
     for (int i = 0; i < 4; i++) begin
       longint bytes;
@@ -1263,6 +1248,7 @@
     end
 
     // at EWMA_SHIFT 0 the estimate is the rate measured over the last period, which was capped throughout
+    wait_rebalance_idle();
     for (int i = 0; i < 4; i++) begin
       logic [31:0] data;
       int tolerance;
@@ -1331,6 +1317,36 @@
     foreign_percent = saved_foreign;
   endtask
 
+  // limits accesses wait while a rebalance is in progress, other registers do not
+  task automatic config_window(int round);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [3:0] kind;
+    logic [3:0] second_kind;
+    logic [31:0] second_data;
+    wait_rebalance_open(1024);
+    set_depth(0, 30000 + round);
+    reg_read(REG_STATUS, status);
+    if (!status[1])
+      fail("config: a DEPTH write did not complete inside the rebalance window");
+    reg_read(bucket_address(77, 0), data);
+    cfg_min[77] = 55 + round;
+    rate_expect(77, cfg_min[77] << 5, cfg_max[77] << 5);
+    ring_send(1, limits_address(77, 0), 55 + round);
+    wait_cycles(40);
+    ring_send(0, REG_STATUS, 0);
+    ring_receive(REG_STATUS, second_kind, second_data);
+    if (second_kind != KIND_RETRY)
+      fail($sformatf("config: a request behind a waiting limits write got kind %0d", second_kind));
+    ring_receive(limits_address(77, 0), kind, data);
+    if (kind != KIND_ACK)
+      fail($sformatf("config: limits write during a rebalance answered with kind %0d", kind));
+    reg_read(REG_STATUS, status);
+    if (status[1])
+      fail("config: limits write acknowledged while the rebalance is still in progress");
+    reg_expect(limits_address(77, 0), 32'(55 + round), '1, "limits written during a rebalance");
+  endtask
+
   task automatic run_config();
     logic [31:0] data;
     logic [3:0] kind;
@@ -1339,7 +1355,7 @@
     logic [19:0] unknown [$];
     int sample [$];
     bench_start();
-    cycle_limit = 60000;
+    cycle_limit = cycle + 60000;
     foreign_percent = 30;
 
     // reset values
@@ -1406,6 +1422,8 @@
     tree_errors = 0;
     check_tree_errors("config after clear");
 
+    config_window(0);
+
     // read-only registers and unknown addresses
     reg_expect_kind(1, REG_ID, 0, KIND_ERROR, "ID");
     reg_expect_kind(1, REG_STATUS, 0, KIND_ERROR, "STATUS");
@@ -1442,32 +1460,7 @@
     set_max_frame(2048);
     packed_writes();
 
-    // limits accesses wait while a rebalance is in progress, other registers do not
-    for (int round = 0; round < 2; round++) begin
-      logic [31:0] status;
-      wait_rebalance_idle();
-      wait_rebalance_active();
-      set_depth(0, 30000 + round);
-      reg_read(REG_STATUS, status);
-      if (!status[1])
-        fail("config: a DEPTH write did not complete inside the rebalance window");
-      reg_read(bucket_address(77, 0), data);
-      cfg_min[77] = 55 + round;
-      rate_expect(77, cfg_min[77] << 5, cfg_max[77] << 5);
-      ring_send(1, limits_address(77, 0), 55 + round);
-      wait_cycles(40);
-      ring_send(0, REG_STATUS, 0);
-      ring_receive(REG_STATUS, second_kind, second_data);
-      if (second_kind != KIND_RETRY)
-        fail($sformatf("config: a request behind a waiting limits write got kind %0d", second_kind));
-      ring_receive(limits_address(77, 0), kind, data);
-      if (kind != KIND_ACK)
-        fail($sformatf("config: limits write during a rebalance answered with kind %0d", kind));
-      reg_read(REG_STATUS, status);
-      if (status[1])
-        fail("config: limits write acknowledged while the rebalance is still in progress");
-      reg_expect(limits_address(77, 0), 32'(55 + round), '1, "limits written during a rebalance");
-    end
+    config_window(1);
     set_depth(0, 32768);
 
     // responses in a busy ring
@@ -1597,7 +1590,7 @@
     longint words_before;
     int answered;
     bench_start();
-    cycle_limit = 60000;
+    cycle_limit = cycle + 60000;
     foreign_percent = 20;
     set_max_frame(1000);
     set_depth(0, 4096);
@@ -1720,7 +1713,7 @@
     longint start;
     logic [3:0] codes [$];
     bench_start();
-    cycle_limit = 60000;
+    cycle_limit = cycle + 60000;
 
     // IDCODE is selected by the reset
     tap_steps(3, 1'b0);
@@ -1749,14 +1742,11 @@
     tap_dr(1, 64'h0, captured);
     if (captured[0] !== 1'b0)
       fail("SCAN_MODE did not clear");
-    tap_pause_checks();
 
-    // MBIST on all 28 macros
+    // MBIST on all 28 macros, started during the first rebalance, which these scans reach
     tap_mbist_status(done, fails);
     if (done)
       fail("MBIST done before a run");
-
-    // started during a rebalance
     wait_rebalance_active();
     traffic_off();
     wait_cycles(64);
@@ -1819,6 +1809,7 @@
       check_bucket(floor_nodes[i], "token floor");
     end
 
+    tap_pause_checks();
     tap_instruction(IR_IDCODE);
     tap_read_idcode("end");
     quiesce_and_check("tap", 1024, 8);
@@ -1923,7 +1914,7 @@
     int checked;
     bit loaded_ok;
     bench_start();
-    cycle_limit = 60000;
+    cycle_limit = cycle + 60000;
     class_sample = '{1, 5, 10, 14};
     group_sample = '{9, 46, 83, 120};
 
@@ -1978,7 +1969,10 @@
     if (backlog_same_edge == 0)
       fail("waterfill: no backlog event met a dequeue of its tenant");
 
-    // limits of all class nodes, of every group in four class nodes and of every tenant in four groups
+    // Limits of all class nodes, of every group in four class nodes and of every tenant in four groups. The
+    // rebalance is off meanwhile, since limit writes wait in the station while it runs, and the estimators
+    // have no traffic to follow.
+    set_control(2);
     for (int index = 0; index < CLASSES; index++)
       set_vector_limits(class_node(index), int'(vector_class[index][44:30]), int'(vector_class[index][29:15]));
     foreach (class_sample[i])
@@ -1994,6 +1988,7 @@
         set_vector_limits(tenant, int'(vector_tenant[tenant][46:32]), int'(vector_tenant[tenant][31:17]));
       end
     open_groups();
+    set_control(3);
     wait_rebalances(1);
     wait_cycles(256);
 
@@ -2040,6 +2035,9 @@
   // A group bucket read under traffic waits 16 cycles and then up to two steals, which come 128 cycles
   // apart, on top of its ring round trip of 52 cycles.
   localparam longint RACE_SPACING = 324;
+  // the refresh reaches every group within this many steals that serve it, and its rewrite is served two
+  // steals after it is offered
+  localparam int RACE_REFRESHED = GROUPS + 3;
 
   int race_order [GROUPS];
   int race_offset [GROUPS];
@@ -2179,13 +2177,14 @@
     int late;
     int shown;
     bench_start();
-    cycle_limit = 150000;
+    cycle_limit = cycle + 150000;
 
     // rates come only from the limit writes; small group buckets let the groups fall and wake under traffic
     set_control(2);
     set_max_frame(256);
     set_depth(2, 8192);
     set_depth(3, 8192);
+    calibrate_stamps(8 * 2 + 1, 8 * 4 + 1);
     @(posedge clk);
     edge_time = $realtime;
     @(posedge clk);
@@ -2214,13 +2213,10 @@
       shuffle[other] = kept;
     end
 
-    // The groups written second see no dequeue after their own and load through the refresh. Their answers
-    // are spaced by more than a bucket read under traffic takes, so that each is read at its own bound. A
-    // trial starts that much after the previous answer less the shortest first attempt seen, because the
-    // trial's own writes take up part of the spacing.
+    // the groups written second see no dequeue after their own and load through the refresh
     redone = 0;
     unreached = 0;
-    shortest = RACE_SPACING;
+    shortest = 1 << 30;
     closest = 1 << 30;
     for (int trial = 0; trial < GROUPS; trial++) begin
       int group;
@@ -2240,9 +2236,6 @@
         idle.push_back(group);
       else
         busy.push_back(group);
-      if (trial > GROUPS / 2)
-        while (cycle < race_answer[race_order[trial - 1]] + RACE_SPACING - shortest)
-          @(posedge clk);
       trial_start = cycle;
       forever begin
         race_trial(group, race_offset[group], base, reached);
@@ -2265,8 +2258,10 @@
     if (unreached != 0)
       fail($sformatf("limit_race: %0d offsets not reached in %0d attempts", unreached, RACE_ATTEMPTS));
 
-    // Idle groups are read one refresh round after their answers. A group with traffic may be read earlier
-    // while the ring has time, since its rates stay once loaded, and is read again at its bound if wrong.
+    // An idle group is read once the refresh has passed it since its answer, which the steals that served
+    // no group bucket read show, or at its bound if that comes first. A group with traffic may be read
+    // earlier while the ring has time, since its rates stay once loaded. Either is read again at its bound
+    // if wrong.
     unloaded = 0;
     early = 0;
     late_first = 1 << 30;
@@ -2274,7 +2269,8 @@
     while (idle.size() != 0 || busy.size() != 0) begin
       int group;
       bit loaded;
-      if (idle.size() != 0 && cycle >= race_answer[idle[0]] + RACE_BOUND) begin
+      if (idle.size() != 0 && (cycle >= race_answer[idle[0]] + RACE_BOUND ||
+                               refresh_steals_after(race_answer[idle[0]]) >= RACE_REFRESHED)) begin
         group = idle.pop_front();
         if (cycle - race_answer[group] < late_first)
           late_first = cycle - race_answer[group];
@@ -2289,7 +2285,7 @@
       end
       race_judge(group, loaded);
       race_missed[group] = 0;
-      if (!loaded && !race_idle[group] && cycle < race_answer[group] + RACE_BOUND) begin
+      if (!loaded && cycle < race_answer[group] + RACE_BOUND) begin
         recheck.push_back(group);
         early++;
       end else if (!loaded) begin
@@ -2297,6 +2293,7 @@
         unloaded++;
       end
     end
+    recheck.sort() with (race_answer[item]);
     foreach (recheck[i]) begin
       bit loaded;
       while (cycle < race_answer[recheck[i]] + RACE_BOUND)
@@ -2307,7 +2304,7 @@
         unloaded++;
       end
     end
-    $display("limit_race: idle groups read %0d to %0d cycles after their answers, %0d groups read again at their bound, %0d not loaded",
+    $display("limit_race: idle groups first read %0d to %0d cycles after their answers, %0d groups read again at their bound, %0d not loaded",
              late_first, late_last, early, unloaded);
     if (late_last > RACE_BOUND + RACE_SPACING)
       fail($sformatf("limit_race: an idle group was read %0d cycles after its answer, not at its bound", late_last));
@@ -2374,6 +2371,7 @@
     if (late != 0)
       fail($sformatf("limit_race: %0d group limit writes not in the bucket one refresh round after their answers",
                      late));
+    held_merges();
     quiesce_and_check("limit_race", 2048, 16);
     report_traffic("limit_race");
   endtask
