@@ -175,6 +175,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $port_buffers added"
 
+# north input buffers sized on extracted wires
+source $::env(FLOW_DIR)/north_inputs.tcl
+set north_inputs [get_ports -filter "direction == input" $north_pins]
+lassign [size_north_buffers $north_inputs $north_input_slew_limit $north_input_buffer_sizes] steps over
+puts "north inputs: $steps size steps, [llength $over] over the bound: $over"
+
 # repair
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use [get_lib_cells */HB*]
@@ -315,4 +321,6 @@ puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
 puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
 puts $summary "router_violations $drc_count"
+puts $summary "north_input_slew_ps [format %.1f [worst_north_slew $north_inputs]]"
+puts $summary "north_input_slew_limit_ps [format %.1f $north_input_slew_limit]"
 close $summary

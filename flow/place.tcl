@@ -54,6 +54,15 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set_max_fanout $scan_enable_fanout [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+
+# north input buffers near their loads, then sized on the placement's wires
+source $::env(FLOW_DIR)/north_inputs.tcl
+set north_inputs [get_ports -filter "direction == input" $north_pins]
+puts "north inputs: [move_north_buffers $north_inputs $north_input_reach] buffers moved towards their loads"
+detailed_placement
+estimate_parasitics -placement
+lassign [size_north_buffers $north_inputs $north_input_slew_limit $north_input_buffer_sizes] steps over
+puts "north inputs: $steps size steps, [llength $over] over the bound: $over"
 detailed_placement
 global_connect
 check_placement

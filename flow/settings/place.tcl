@@ -16,3 +16,11 @@ set lockup_master DLLx1_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
 set clock_ports {clk ring_clk tck}
 set scan_enable_fanout 24
+
+# north input buffers
+# The bound on the slew at a north input buffer's loads, at the slow corner. It lies below
+# the slew at every north input where the timing views and flat timing of an earlier layout
+# parted, and above most of those where they agreed.
+set north_input_slew_limit 60.0
+set north_input_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8}
+set north_input_reach 40.0
