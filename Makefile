@@ -77,7 +77,7 @@ class-bounds:
 
 # Every step runs, and the last line counts them. The steps on the RTL alone run beside
 # synthesis and the layout, each group in order, so that CI takes about the layout's time.
-CI_RTL_STEPS := model-tests bench eco1-bench bench-checked
+CI_RTL_STEPS := model-tests bench bench-checked
 CI_LAYOUT_STEPS := synth flow flow-check early equiv floorplan-check fourstate-sim capture-sim targets-check class-bounds pending-proof
 CI_STEPS := $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 CI_DIR := build/ci
@@ -94,7 +94,6 @@ ci-group:
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco1-src
 	@echo "ci: $(CI_RTL_STEPS) beside $(CI_LAYOUT_STEPS); the RTL steps' output follows the layout's"
 	@$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_RTL_STEPS)" CI_COUNT=$(CI_DIR)/rtl.count \
 	    > $(CI_DIR)/rtl.log 2>&1 & rtl=$$!; \
@@ -112,7 +111,6 @@ ci:
 
 ci-model-tests: model-tests
 ci-bench: bench
-ci-eco1-bench: eco1-bench
 ci-bench-checked: bench-checked
 ci-class-bounds: class-bounds
 ci-pending-proof: pending-proof

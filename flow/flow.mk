@@ -46,7 +46,7 @@ $(FLOW_OUT)/2_pdn.odb: $(FLOW_OUT)/2_pdn.stamp
 	$(call run_stage,pdn,2_pdn,1_floorplan)
 
 $(FLOW_OUT)/3_place.stamp: $(FLOW_OUT)/2_pdn.odb $(FLOW_CONSTRAINTS) $(FLOW_LOAD) flow/settings/pdn.tcl flow/settings/place.tcl \
-    flow/place.tcl flow/scan.tcl FORCE
+    flow/place.tcl flow/scan.tcl flow/north_inputs.tcl FORCE
 	$(call stamp,place)
 
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.stamp
@@ -67,7 +67,7 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_route.stamp
 	$(call run_stage,route,5_route,4_cts)
 
 $(FLOW_OUT)/6_eco.stamp: $(FLOW_OUT)/5_route.odb $(FLOW_CONSTRAINTS) $(FLOW_LOAD) flow/settings/pdn.tcl flow/settings/place.tcl \
-    flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/eco.tcl $(PNR_HOOKS) FORCE
+    flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/eco.tcl flow/north_inputs.tcl $(PNR_HOOKS) FORCE
 	$(call stamp,eco)
 
 $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_eco.stamp
@@ -134,7 +134,9 @@ doc/layout.png: $(ROUTED_DEF) flow/picture.tcl
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_OUT)/layout_picture.log 2>&1 || { tail -5 $(FLOW_OUT)/layout_picture.log; exit 1; }
 
 FINAL_ODB := $(FLOW_OUT)/6_eco.odb
-include flow/eco1.mk
+LAYOUT_OUT := $(FLOW_OUT)
+SIGNOFF_CONFIG := signoff/rrb.toml
+SIGNOFF_DESIGN := design.json
 include flow/handoff.mk
 
 # pictures of the routed layout for the documents

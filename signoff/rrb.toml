@@ -236,7 +236,7 @@ sources.VSS = [
 ]
 # feed points end
 
-# Faults of the project's own checks, on the layout of release 1.0 (LAYOUT=base). Each command runs a check on the files already built
+# Faults of the project's own checks. Each command runs a check on the files already built
 # (the -only targets remake nothing), and a fault of a built file damages the copy's file.
 [[fault]]
 name = "group_limit_race"
@@ -247,54 +247,54 @@ release = true
 [[fault]]
 name = "merge_held_rewrite"
 patch = "tests/faults/merge_held_rewrite.patch"
-command = "make bench-checked LAYOUT=base"
+command = "make bench-checked"
 says = "bench-checked: limit_race failed"
 release = true
 
 [[fault]]
 name = "pending_read_window"
 patch = "tests/faults/pending_read_window.patch"
-command = "make pending-proof LAYOUT=base"
+command = "make pending-proof"
 says = "pending-proof: FAIL"
 
 [[fault]]
 name = "class_floor_bound"
 patch = "tests/faults/class_floor_bound.patch"
-command = "make class-bounds LAYOUT=base"
+command = "make class-bounds"
 says = "class-bounds: FAIL"
 release = true
 
 [[fault]]
 name = "settle_cap_order"
 patch = "tests/faults/settle_cap_order.patch"
-command = "make model-tests LAYOUT=base"
+command = "make model-tests"
 says = "FAILED model/test_rrb_model.py"
 
 [[fault]]
 name = "feed_point_shift"
 patch = "tests/faults/feed_point_shift.patch"
-command = "make flow-check-only LAYOUT=base"
+command = "make flow-check-only"
 says = "differ from build/flow/power_sources.toml"
 
 [[fault]]
 name = "lower_bank_macro"
 build = "python3 tests/faults/lower_bank_macro.py build/flow/3_place.def"
-command = "make floorplan-check-only LAYOUT=base"
+command = "make floorplan-check-only"
 says = "FAIL macros/north_row: bank 1 pair is not flush"
 needs = ["build/flow/3_place.def", "build/flow/scan_chains.json"]
 
 [[fault]]
 name = "swap_scan_chains"
 build = "python3 tests/faults/swap_scan_chains.py build/flow/scan_chains.json"
-command = "make scan-sim-only LAYOUT=base"
+command = "make scan-sim-only"
 says = "scan: chain definition FAIL"
 needs = ["build/flow/scan_chains.json", "build/gls/scan/scan_shift_tb.sv"]
 
 [[fault]]
 name = "ram_stuck_bit"
 patch = "tests/faults/ram_stuck_bit.patch"
-build = "make build/gls/mbist/mbist_netlist_tb.sv LAYOUT=base"
-command = "make mbist-sim-only LAYOUT=base"
+build = "make build/gls/mbist/mbist_netlist_tb.sv"
+command = "make mbist-sim-only"
 says = "mbist-sim: clean macros FAIL"
 needs = ["build/flow/6_eco.v", "build/gls/mbist/mbist_netlist_tb.sv"]
 release = true
@@ -302,14 +302,14 @@ release = true
 [[fault]]
 name = "cut_ring_reset"
 build = "sh tests/faults/cut_ring_reset.sh build/flow/6_eco.v"
-command = "make fourstate-sim FOURSTATE_CUTS= LAYOUT=base"
+command = "make fourstate-sim FOURSTATE_CUTS="
 says = "fourstate-sim: build/flow/6_eco.v FAIL"
 needs = ["build/flow/6_eco.v"]
 
 [[fault]]
 name = "invert_output_buffer"
 build = "sh tests/faults/invert_output_buffer.sh build/flow/6_eco.v"
-command = "make equiv-only LAYOUT=base"
+command = "make equiv-only"
 says = "equivalence: build/flow/6_eco.v differs from the rtl"
 needs = ["build/flow/6_eco.v", "build/synth/lanes2/hints/*"]
 release = true
@@ -317,19 +317,19 @@ release = true
 [[fault]]
 name = "slvt_netlist"
 build = "sh tests/faults/slvt_netlist.sh build/flow/6_eco.v"
-command = "make targets-check-only LAYOUT=base"
+command = "make targets-check-only"
 says = "targets: 1 failed"
 needs = ["build/flow/6_eco.v"]
 
 [[fault]]
 name = "raise_mbist_drop"
 build = "python3 tests/faults/raise_mbist_drop.py build/flow/ir_mbist.log"
-command = "make ir-check-only LAYOUT=base"
+command = "make ir-check-only"
 says = "ir: 1 failed"
 
 [[fault]]
 name = "drop_lef_pin"
 build = "python3 tests/faults/drop_lef_pin.py build/handoff/rrb.lef"
-command = "make handoff-check-only LAYOUT=base"
+command = "make handoff-check-only"
 says = "handoff check: 1 failed"
 needs = ["build/handoff/rrb.lef", "build/handoff/rrb.v", "build/handoff/rrb_slow.lib", "build/handoff/rrb_fast.lib"]
