@@ -709,8 +709,11 @@ the tester drives those resets directly. The TAP's reset is never bypassed.
        the configuration registers included. Ring and TAP keep running.
    * - ``ring_rst_n``
      - none specified, but ``ring_clk`` must run for the reset and the release
-     - the station drops any request it holds, and ``ring_out_valid`` is low,
-       so nothing is forwarded. The core keeps its configuration. An access in
+     - the station takes the reset at the first rising edge of ``ring_clk``
+       after ``ring_rst_n`` falls, so a word in its output register still
+       leaves at that edge. From then until it leaves reset it drops any
+       request it holds and every word that arrives, and keeps
+       ``ring_out_valid`` low. The core keeps its configuration. An access in
        flight to the core completes there and its response is discarded.
        After ``ring_rst_n`` rises, with test mode clear, the station leaves
        reset after the second rising edge of ``ring_clk``, and a request

@@ -283,11 +283,15 @@ write answered with an error for any other reason (unknown address, read-only
 address, initialization, March C-) has no effect either. Words of other kinds,
 and requests for other stations, are forwarded unchanged.
 
-While ``ring_rst_n`` is low, the station drops every word that arrives and
-keeps ``ring_out_valid`` low. After ``ring_rst_n`` rises, with test mode
-clear, the station leaves reset after the second rising edge of ``ring_clk``,
-and a request header present at the third edge is the first that it takes.
-This count comes from reading the RTL of commit 87d1a52.
+The station takes ``ring_rst_n`` at the first rising edge of ``ring_clk``
+after it falls, so a word in its output register still leaves at that edge.
+From then until it leaves reset it drops every word that arrives and keeps
+``ring_out_valid`` low. After ``ring_rst_n`` rises, with test mode clear, the
+station leaves reset after the second rising edge of ``ring_clk``, and a
+request header present at the third edge is the first that it takes. This
+count comes from reading the RTL of commit 87d1a52. A two-word message must
+not straddle a ring reset of the station, which decodes the first word after
+the reset as a header.
 
 A request crosses into ``clk`` and its response back into ``ring_clk`` through
 two-flop synchronizers. The table counts the ``ring_clk`` edges from the one
