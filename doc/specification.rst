@@ -208,7 +208,8 @@ one entry are ordered by their issue cycle whichever path issued them.
      - Slot arbitration per memory, address through the MBIST input mux to the
        macros; the read edge closes D1. Compare of the entry against the
        operations in D2 to D6 of the same memory. Class-node debit from flops
-       starts.
+       starts. A dequeue taken at edge E is in D1 in the cycle that begins at
+       edge E.
    * - D2
      - Macro data into a register. The elapsed-time subtract starts on the
        timestamp in 4-bit blocks, the only logic after the macro.
@@ -351,8 +352,11 @@ bucket. Each group is compared once every 16 cycles, and not before two cycles
 after that crossing, so that every operation that reads the woken state was
 accepted at or after it. It then reports the group as eligible with cause 1
 and marks the bucket as woken, so that the next D5 of that group treats the
-bucket as ok. The word leaves 5 to 20 cycles after the crossing when the output
-is free, and never before it. A group with rate zero is never woken.
+bucket as ok. The crossing is an acceptance cycle, counted as for a dequeue
+(see the D1 row of the pipeline table). If it begins at edge W, the word
+enters the output stage at an edge from W + 5 to W + 20 when the output is
+free, and leaves at the next edge with ``elig_ready`` high. A group with rate
+zero is never woken.
 
 Eligibility queue
 -----------------
