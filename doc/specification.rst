@@ -129,7 +129,9 @@ The node state is the pair ``(min_ok, max_ok)``. A change of the pair is
 reported as an eligibility word ``{level, node, min_ok, max_ok, cause}``. The
 cause is 0 for a dequeue, 1 for a refill by a sweep, a refresh, a wake-up of a
 group or the per-cycle refill of a class node, 2 for a rate rewrite from the
-rebalance, and 3 for a configuration write or the initialization. Because a
+rebalance, and 3 for a configuration write or the initialization. A
+dequeue's word has cause 0 also when the dequeue loads a rewrite, and a
+maintenance operation that loads a rewrite has that rewrite's cause. Because a
 bucket served at its cap must refill a full frame before it becomes ok again, a
 node changes state about twice per bucket depth, not twice per packet.
 
