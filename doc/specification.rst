@@ -335,7 +335,9 @@ Class nodes
 The 16 class nodes are refilled in turn, node ``now mod 16`` in each cycle, by
 sixteen cycles of its rate (``tokens + (rate >> 6)``, then the cap), so one
 refill datapath serves all of them and no multiply is needed. A dequeue debits
-its class node in D1 to D3 with the debit formula and no refill of its own. The class eligibility word of a
+its class node in D1 to D3 with the debit formula and no refill of its own.
+When the node in turn is also debited, the two are one update by the debit
+formula, with the turn's refill. The class eligibility word of a
 dequeue leaves from the D3 compare, so that a dequeue accepted in cycle 0 shows
 all three of its words by cycle 8 when the output is ready and nothing is
 waiting.
