@@ -389,12 +389,14 @@ write uses bits 20:0 of its data word.
      - REBALANCE_COUNT
      - R
      - 0
-     - bits 15:0, rebalances completed, wrapping
+     - bits 15:0, rebalances completed, wrapping, and 0 after a core reset
+       and after March C-
    * - 0x00007
      - REBALANCE_CYCLES
      - R
      - 0
-     - bits 15:0, cycles from start to last hand-off of the last rebalance
+     - bits 15:0, cycles from start to last hand-off of the last rebalance,
+       and 0 after a core reset and after March C-
    * - 0x00010 to 0x00015
      - DEPTH
      - RW
