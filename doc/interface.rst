@@ -432,7 +432,9 @@ write uses bits 20:0 of its data word.
      - GROUP_BUCKET
      - R
      -
-     - as for tenants, byte count zero
+     - as for tenants, byte count zero. A group woken by the group wake-up
+       reads with the ok bits held in memory until its next writing
+       operation.
    * - 0x22400 + 8n + f
      - CLASS_BUCKET
      - R
