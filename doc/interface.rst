@@ -360,7 +360,10 @@ write uses bits 20:0 of its data word.
      - CONTROL
      - RW
      - 0x3
-     - bit 0 rebalance enable, bit 1 sweep enable
+     - bit 0 rebalance enable, bit 1 sweep enable. A sweep has no bound of
+       its own, and the background refresh updates every entry, ok bits
+       included, within one refresh round (32,768 cycles, Landing-RRB
+       specification, Slot budget).
    * - 0x00002
      - STATUS
      - R
