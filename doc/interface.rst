@@ -387,7 +387,9 @@ write uses bits 20:0 of its data word.
      - EWMA_SHIFT
      - RW
      - 2
-     - bits 2:0
+     - bits 2:0. Each estimator step takes the value that the register held
+       in the cycle before the step, so a write during a rebalance applies to
+       the nodes whose step comes later.
    * - 0x00006
      - REBALANCE_COUNT
      - R
