@@ -570,6 +570,9 @@ functional rate:
    and starts the core initialization again, since the macros hold the
    march's last pattern.
 
+A core reset during the run stops it. Done then stays clear until start is
+cleared and set again, and the core initializes as after any core reset.
+
 The march length is counted from the RTL. The final netlist of run r13 passed
 March C- through the TAP with all 28 flags clear, and a stuck bit set only its
 own macro's flag (``make mbist-sim``). The time to done was not recorded.
