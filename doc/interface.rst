@@ -382,7 +382,8 @@ write uses bits 20:0 of its data word.
      - MAX_FRAME
      - RW
      - 2048
-     - bits 14:0, bytes a bucket must hold to become ok again
+     - bits 14:0, bytes a bucket must hold to become ok again, never more
+       than a DEPTH
    * - 0x00005
      - EWMA_SHIFT
      - RW
@@ -407,7 +408,9 @@ write uses bits 20:0 of its data word.
      - RW
      - 32768
      - bits 20:0, bucket depth in bytes: tenant minimum, tenant maximum, group
-       minimum, group maximum, class minimum, class maximum
+       minimum, group maximum, class minimum, class maximum. A depth below
+       MAX_FRAME is not allowed at any level, and a write is not checked
+       against it.
    * - 0x10000 + 4t + f
      - TENANT_LIMITS
      - see content

@@ -106,6 +106,10 @@ The model takes the following readings where the text leaves a choice.
   refill.
 * ``update_bucket`` raises ``ElapsedTooLong`` for an elapsed time of 2^16
   cycles or more, in the same way that the testbench asserts against it.
+* ``update_bucket`` and ``class_node_cycle`` raise ``DepthBelowFrame`` for a
+  depth below ``MAX_FRAME``, which the interface does not allow at any level
+  (Landing-RRB interface, Registers), and so does ``maintain_bucket`` for an
+  operation that writes.
 * A limits write posts ``cfg_min << 5`` as the minimum rate even when the
   configured minimum is above the configured maximum, as the text says. The
   rebalance uses ``min(cfg_min, cfg_max)`` and so corrects it at the next
@@ -122,8 +126,6 @@ model.
 * The class-node refill loses up to 63/64 token unit a turn. A class rate set
   by a rebalance is ``alloc << 5``, so it loses ``(alloc mod 2) / 2`` token
   units a turn, which is at most 0.002 byte a cycle (0.02 Gb/s).
-* A bucket whose depth is below ``MAX_FRAME`` never becomes ok again once its
-  tokens have fallen below zero, and no register rule forbids that setting.
 * The missed count saturates at 3, while a 17-bit byte count wraps after
   four periods at 64 bytes a cycle. A tenant that misses more captures than
   that is measured from an aliased difference.

@@ -186,10 +186,21 @@ class ElapsedTooLong(Exception):
     pass
 
 
+class DepthBelowFrame(Exception):
+    pass
+
+
+# a bucket shallower than a frame would never become ok again
+def check_depths(min_depth: int, max_depth: int, max_frame: int) -> None:
+    if min(min_depth, max_depth) < max_frame:
+        raise DepthBelowFrame(f"depths {min_depth}, {max_depth} below MAX_FRAME {max_frame}")
+
+
 def update_bucket(bucket: Bucket, cycle: int, min_depth: int, max_depth: int,
                   max_frame: int, length: int | None = None,
                   rates: tuple[int, int] | None = None,
                   counts_bytes: bool = True) -> Bucket:
+    check_depths(min_depth, max_depth, max_frame)
     elapsed = elapsed_cycles(cycle, bucket.stamp)
     if elapsed >= ELAPSED_LIMIT:
         raise ElapsedTooLong(f"elapsed {elapsed} at cycle {cycle}")
@@ -225,6 +236,8 @@ def maintain_bucket(bucket: Bucket, cycle: int, min_depth: int, max_depth: int,
 # one cycle of a class node, with an optional dequeue in that cycle
 def class_node_cycle(bucket: Bucket, turn: bool, min_depth: int, max_depth: int,
                      max_frame: int, length: int | None = None) -> Bucket:
+    check_depths(min_depth, max_depth, max_frame)
+
     # a class node is refilled by sixteen cycles of its rate in its own turn
     charge = 0 if length is None else length * 16
     min_refill = bucket.min_rate >> 6 if turn else 0

@@ -187,6 +187,26 @@ def check_elapsed_limit(m):
     assert refused, "an elapsed time of 2^16 cycles was accepted"
 
 
+def check_depth_below_frame(m):
+    bucket = m.Bucket(stamp=0)
+    m.update_bucket(bucket, 10, 2048, 2048, 2048)
+    m.maintain_bucket(bucket, 10, 2048, 2048, 2048)
+    m.class_node_cycle(bucket, True, 2048, 2048, 2048)
+    calls = [
+        lambda: m.update_bucket(bucket, 10, 2047, 2048, 2048),
+        lambda: m.maintain_bucket(bucket, 10, 2048, 2047, 2048),
+        lambda: m.class_node_cycle(bucket, True, 2047, 2048, 2048),
+        lambda: m.class_node_cycle(bucket, True, 2048, 2047, 2048),
+    ]
+    for index, call in enumerate(calls):
+        refused = False
+        try:
+            call()
+        except m.DepthBelowFrame:
+            refused = True
+        assert refused, f"call {index} accepted a depth below MAX_FRAME"
+
+
 def check_eligibility_word(m):
     assert m.eligibility_word(m.LEVEL_TENANT, 709, False, True, m.CAUSE_DEBIT) == 0x2C54
     assert m.eligibility_word(m.LEVEL_CLASS, 11, True, True, m.CAUSE_CONFIG) == 0x80BF
@@ -201,8 +221,8 @@ def check_eligibility_word(m):
 
 
 def check_initial_bucket(m):
-    bucket = m.initial_bucket(131073, 100, 200)
-    assert bucket == m.Bucket(min_tokens=1600, max_tokens=3200, min_rate=0, max_rate=0,
+    bucket = m.initial_bucket(131073, 3000, 4000)
+    assert bucket == m.Bucket(min_tokens=48000, max_tokens=64000, min_rate=0, max_rate=0,
                               stamp=1, byte_count=0, min_ok=True, max_ok=True)
 
 
@@ -512,6 +532,7 @@ CHECKS = [
     check_dequeue_update,
     check_rewrite_refills_at_old_rates,
     check_elapsed_limit,
+    check_depth_below_frame,
     check_eligibility_word,
     check_initial_bucket,
     check_class_node_cycle,
@@ -606,6 +627,12 @@ MUTANTS = [
     (check_elapsed_limit,
      "ELAPSED_LIMIT = 1 << 16",
      "ELAPSED_LIMIT = 1 << 17"),
+    (check_depth_below_frame,
+     "if min(min_depth, max_depth) < max_frame:",
+     "if min_depth < max_frame:"),
+    (check_depth_below_frame,
+     "    check_depths(min_depth, max_depth, max_frame)\n\n    # a class node",
+     "\n    # a class node"),
     (check_eligibility_word,
      "(int(min_ok) << 3) | (int(max_ok) << 2)",
      "(int(max_ok) << 3) | (int(min_ok) << 2)"),
