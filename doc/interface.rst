@@ -283,11 +283,15 @@ write answered with an error for any other reason (unknown address, read-only
 address, initialization, March C-) has no effect either. Words of other kinds,
 and requests for other stations, are forwarded unchanged.
 
-While ``ring_rst_n`` is low, the station drops every word that arrives and
-keeps ``ring_out_valid`` low. After ``ring_rst_n`` rises, with test mode
-clear, the station leaves reset after the second rising edge of ``ring_clk``,
-and a request header present at the third edge is the first that it takes.
-This count comes from reading the RTL of commit 87d1a52.
+The station takes ``ring_rst_n`` at the first rising edge of ``ring_clk``
+after it falls, so a word in its output register still leaves at that edge.
+From then until it leaves reset it drops every word that arrives and keeps
+``ring_out_valid`` low. After ``ring_rst_n`` rises, with test mode clear, the
+station leaves reset after the second rising edge of ``ring_clk``, and a
+request header present at the third edge is the first that it takes. This
+count comes from reading the RTL of commit 87d1a52. A two-word message must
+not straddle a ring reset of the station, which decodes the first word after
+the reset as a header.
 
 A request crosses into ``clk`` and its response back into ``ring_clk`` through
 two-flop synchronizers. The table counts the ``ring_clk`` edges from the one
@@ -356,7 +360,10 @@ write uses bits 20:0 of its data word.
      - CONTROL
      - RW
      - 0x3
-     - bit 0 rebalance enable, bit 1 sweep enable
+     - bit 0 rebalance enable, bit 1 sweep enable. A sweep has no bound of
+       its own, and the background refresh updates every entry, ok bits
+       included, within one refresh round (32,768 cycles, Landing-RRB
+       specification, Slot budget).
    * - 0x00002
      - STATUS
      - R
@@ -375,28 +382,35 @@ write uses bits 20:0 of its data word.
      - MAX_FRAME
      - RW
      - 2048
-     - bits 14:0, bytes a bucket must hold to become ok again
+     - bits 14:0, bytes a bucket must hold to become ok again, never more
+       than a DEPTH
    * - 0x00005
      - EWMA_SHIFT
      - RW
      - 2
-     - bits 2:0
+     - bits 2:0. Each estimator step takes the value that the register held
+       in the cycle before the step, so a write during a rebalance applies to
+       the nodes whose step comes later.
    * - 0x00006
      - REBALANCE_COUNT
      - R
      - 0
-     - bits 15:0, rebalances completed, wrapping
+     - bits 15:0, rebalances completed, wrapping, and 0 after a core reset
+       and after March C-
    * - 0x00007
      - REBALANCE_CYCLES
      - R
      - 0
-     - bits 15:0, cycles from start to last hand-off of the last rebalance
+     - bits 15:0, cycles from start to last hand-off of the last rebalance,
+       and 0 after a core reset and after March C-
    * - 0x00010 to 0x00015
      - DEPTH
      - RW
      - 32768
      - bits 20:0, bucket depth in bytes: tenant minimum, tenant maximum, group
-       minimum, group maximum, class minimum, class maximum
+       minimum, group maximum, class minimum, class maximum. A depth below
+       MAX_FRAME is not allowed at any level, and a write is not checked
+       against it.
    * - 0x10000 + 4t + f
      - TENANT_LIMITS
      - see content
@@ -426,7 +440,9 @@ write uses bits 20:0 of its data word.
      - GROUP_BUCKET
      - R
      -
-     - as for tenants, byte count zero
+     - as for tenants, byte count zero. A group woken by the group wake-up
+       reads with the ok bits held in memory until its next writing
+       operation.
    * - 0x22400 + 8n + f
      - CLASS_BUCKET
      - R
@@ -556,6 +572,9 @@ functional rate:
 #. Load MBIST_CTRL and shift a 0. The fall of start clears done and the flags
    and starts the core initialization again, since the macros hold the
    march's last pattern.
+
+A core reset during the run stops it. Done then stays clear until start is
+cleared and set again, and the core initializes as after any core reset.
 
 The march length is counted from the RTL. The final netlist of run r13 passed
 March C- through the TAP with all 28 flags clear, and a stuck bit set only its

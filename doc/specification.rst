@@ -129,7 +129,9 @@ The node state is the pair ``(min_ok, max_ok)``. A change of the pair is
 reported as an eligibility word ``{level, node, min_ok, max_ok, cause}``. The
 cause is 0 for a dequeue, 1 for a refill by a sweep, a refresh, a wake-up of a
 group or the per-cycle refill of a class node, 2 for a rate rewrite from the
-rebalance, and 3 for a configuration write or the initialization. Because a
+rebalance, and 3 for a configuration write or the initialization. A
+dequeue's word has cause 0 also when the dequeue loads a rewrite, and a
+maintenance operation that loads a rewrite has that rewrite's cause. Because a
 bucket served at its cap must refill a full frame before it becomes ok again, a
 node changes state about twice per bucket depth, not twice per packet.
 
@@ -208,7 +210,8 @@ one entry are ordered by their issue cycle whichever path issued them.
      - Slot arbitration per memory, address through the MBIST input mux to the
        macros; the read edge closes D1. Compare of the entry against the
        operations in D2 to D6 of the same memory. Class-node debit from flops
-       starts.
+       starts. A dequeue taken at edge E is in D1 in the cycle that begins at
+       edge E.
    * - D2
      - Macro data into a register. The elapsed-time subtract starts on the
        timestamp in 4-bit blocks, the only logic after the macro.
@@ -332,7 +335,9 @@ Class nodes
 The 16 class nodes are refilled in turn, node ``now mod 16`` in each cycle, by
 sixteen cycles of its rate (``tokens + (rate >> 6)``, then the cap), so one
 refill datapath serves all of them and no multiply is needed. A dequeue debits
-its class node in D1 to D3 with the debit formula and no refill of its own. The class eligibility word of a
+its class node in D1 to D3 with the debit formula and no refill of its own.
+When the node in turn is also debited, the two are one update by the debit
+formula, with the turn's refill. The class eligibility word of a
 dequeue leaves from the D3 compare, so that a dequeue accepted in cycle 0 shows
 all three of its words by cycle 8 when the output is ready and nothing is
 waiting.
@@ -351,8 +356,11 @@ bucket. Each group is compared once every 16 cycles, and not before two cycles
 after that crossing, so that every operation that reads the woken state was
 accepted at or after it. It then reports the group as eligible with cause 1
 and marks the bucket as woken, so that the next D5 of that group treats the
-bucket as ok. The word leaves 5 to 20 cycles after the crossing when the output
-is free, and never before it. A group with rate zero is never woken.
+bucket as ok. The crossing is an acceptance cycle, counted as for a dequeue
+(see the D1 row of the pipeline table). If it begins at edge W, the word
+enters the output stage at an edge from W + 5 to W + 20 when the output is
+free, and leaves at the next edge with ``elig_ready`` high. A group with rate
+zero is never woken.
 
 Eligibility queue
 -----------------
