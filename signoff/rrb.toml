@@ -333,3 +333,30 @@ build = "python3 tests/faults/drop_lef_pin.py build/handoff/rrb.lef"
 command = "make handoff-check-only"
 says = "handoff check: 1 failed"
 needs = ["build/handoff/rrb.lef", "build/handoff/rrb.v", "build/handoff/rrb_slow.lib", "build/handoff/rrb_fast.lib"]
+
+[[fault]]
+name = "north_slew_over"
+build = "python3 tests/faults/raise_north_slew.py build/flow/6_eco.summary"
+command = "make flow-check-only"
+says = "over the bound of 60.0 ps, not listed in signoff/pending"
+needs = ["build/flow/6_eco.summary", "build/flow/power_sources.toml"]
+
+[[fault]]
+name = "view_setup_shift"
+build = "python3 tests/faults/shift_view_setup.py build/views/rrb_slow.lib"
+command = "make views-check-only"
+says = "FAIL  deq_tenant[0]"
+needs = ["build/views/rrb_slow.lib", "build/views/rrb_fast.lib", "build/views-check/*"]
+
+[[fault]]
+name = "views_sdc_method"
+build = "python3 tests/faults/views_sdc_method.py build/views/func.sdc"
+command = "make views-sdc-check-only"
+says = "views-sdc: 6 passed, 1 failed"
+needs = ["build/views/*.sdc", "build/handoff/canonical_*.sdc", "build/flow/6_eco.v"]
+
+[[fault]]
+name = "held_rewrite_merge"
+patch = "tests/faults/held_rewrite_merge.patch"
+fails = "bench:run/test=limit_race"
+release = true
