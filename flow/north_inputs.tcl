@@ -86,9 +86,14 @@ proc move_north_buffers {ports reach} {
   return $moved
 }
 
-# the next larger buffer of the same flavour; hold buffers keep their size
+# The next larger buffer of the same flavour. A hold buffer gives a slow edge at every size,
+# so one over the bound becomes the smallest plain buffer. The hold repair that follows
+# puts back what hold still needs, and at the north inputs it needed none in the last run.
 proc larger_buffer {cell sizes} {
   set master [get_property $cell ref_name]
+  if {[regexp {^HB[0-9]xp67_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+    return [lindex $sizes 0]_ASAP7_75t_$flavour
+  }
   if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master -> size flavour]} {
     return ""
   }

@@ -22,5 +22,5 @@ set scan_enable_fanout 24
 # the slew at every north input where the timing views and flat timing of an earlier layout
 # parted, and above most of those where they agreed.
 set north_input_slew_limit 60.0
-set north_input_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8}
+set north_input_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 set north_input_reach 40.0
