@@ -358,7 +358,7 @@ module elig_queue
   always_ff @(posedge clk) begin
     pick_valid <= (pick != '0) && enable_q;
     pick_block <= selected;
-    pick_same_block <= stay || (candidate_index == selected_index);
+    pick_same_block <= stay || ((candidate & selected) != '0);
     pick_position <= pick;
     pick_falling <= (row_falling != '0);
     pick_word <= word({selected_index, pick_index}, pick_latest, pick_cause);
