@@ -357,9 +357,13 @@ is free, and never before it. A group with rate zero is never woken.
 Eligibility queue
 -----------------
 
-``elig_queue`` keeps, for each of the 1,168 nodes, the state last sent and one
-pending word with the latest state and cause. A change that returns a node to
-the state last sent drops its pending word. Words reach the port through an
+``elig_queue`` keeps, for each of the 1,168 nodes, the state last sent, one
+pending word with the latest state and cause, and an unsent mark. The marks of
+all nodes are set when the initialization words are queued, and a node's mark
+is cleared when its first word leaves. A change that returns an unmarked node
+to the state last sent drops its pending word. A marked node always has a
+pending word, so the initialization sends one word for every node, with the
+state that the node has when the word leaves. Words reach the port through an
 output stage of three words, which they leave in the order they entered. The
 head word drives ``elig_valid`` and ``elig_data`` straight from flops, and one
 word leaves per cycle when ``elig_ready`` is high.

@@ -152,10 +152,12 @@ module elig_queue
     end
   end
 
-  // node state, filled in by the node storage below
+  // node state, filled in by the node storage below; a node is unsent from the clear until a word of it
+  // leaves, and owes that word even when it has returned to the state last sent, which no word carried yet
   logic [1:0] latest [NODES];
   logic [1:0] cause [NODES];
   logic [1:0] sent [NODES];
+  logic unsent [NODES];
 
   // blocks that a change leaves with a pending word; in a cycle with a change to a state with a bit low,
   // every such block may have a falling word
@@ -245,6 +247,7 @@ module elig_queue
   logic [15:0][1:0] row_latest;
   logic [15:0][1:0] row_sent;
   logic [15:0][1:0] row_cause;
+  logic [15:0] row_unsent;
   logic [15:0] row_falling;
   logic pending_left;
   logic falling_left;
@@ -270,7 +273,7 @@ module elig_queue
     falling_elsewhere = (|(block_falling & ~selected)) || (pick_valid && pick_falling && !pick_same_block);
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < 16; i++) begin
-        choice_pending[k][i] = (row_latest[i] != row_sent[i]) && !(k == 1 && in_flight[i]);
+        choice_pending[k][i] = ((row_latest[i] != row_sent[i]) || row_unsent[i]) && !(k == 1 && in_flight[i]);
         choice_falling[k][i] = (|(row_sent[i] & ~row_latest[i])) && !(k == 1 && in_flight[i]);
       end
       if (choice_falling[k] != '0) begin
@@ -457,9 +460,11 @@ module elig_queue
   logic [1:0][15:0][1:0] next_row_latest;
   logic [1:0][15:0][1:0] next_row_sent;
   logic [1:0][15:0][1:0] next_row_cause;
+  logic [1:0][15:0] next_row_unsent;
   logic [15:0][1:0] read_latest;
   logic [15:0][1:0] read_sent;
   logic [15:0][1:0] read_cause;
+  logic [15:0] read_unsent;
   logic [15:0] read_latest_used;
   logic [15:0] read_sent_used;
 
@@ -471,19 +476,23 @@ module elig_queue
     next_row_latest[0] = row_latest;
     next_row_sent[0] = row_sent;
     next_row_cause[0] = row_cause;
+    next_row_unsent[0] = row_unsent;
     read_latest = '0;
     read_sent = '0;
     read_cause = '0;
+    read_unsent = '0;
     for (int b = 0; b < BLOCKS; b++) begin
       for (int i = 0; i < 16; i++) begin
         read_latest[i] = read_latest[i] | (candidate[b] ? latest[16*b+i] : 2'b00);
         read_sent[i] = read_sent[i] | (candidate[b] ? sent[16*b+i] : 2'b00);
         read_cause[i] = read_cause[i] | (candidate[b] ? cause[16*b+i] : 2'b00);
+        read_unsent[i] = read_unsent[i] | (candidate[b] && unsent[16*b+i]);
       end
     end
     next_row_latest[1] = '0;
     next_row_sent[1] = '0;
     next_row_cause[1] = '0;
+    next_row_unsent[1] = '0;
     read_latest_used = '1;
     read_sent_used = '1;
 
@@ -523,6 +532,7 @@ module elig_queue
         end
         if (present && (passed || (sent_by_pick && pick_position[i]))) begin
           next_row_sent[k][i] = source_sent[source];
+          next_row_unsent[k][i] = 1'b0;
         end
         if (k == 1) begin
           read_latest_used[i] = !(present && hit);
@@ -539,16 +549,19 @@ module elig_queue
         row_latest[i] <= next_row_latest[0][i];
         row_sent[i] <= next_row_sent[0][i];
         row_cause[i] <= next_row_cause[0][i];
+        row_unsent[i] <= next_row_unsent[0][i];
       end else begin
         row_latest[i] <= next_row_latest[1][i] | (read_latest_used[i] ? read_latest[i] : 2'b00);
         row_sent[i] <= next_row_sent[1][i] | (read_sent_used[i] ? read_sent[i] : 2'b00);
         row_cause[i] <= next_row_cause[1][i] | (read_latest_used[i] ? read_cause[i] : 2'b00);
+        row_unsent[i] <= read_sent_used[i] && read_unsent[i];
       end
     end
     if (clear) begin
       row_latest <= '0;
       row_sent <= '0;
       row_cause <= '0;
+      row_unsent <= '0;
     end
   end
 
@@ -587,6 +600,7 @@ module elig_queue
     logic [1:0] state;
     logic [1:0] reason;
     logic [1:0] last_sent;
+    logic never_sent;
 
     always_ff @(posedge clk) begin
       if (hit || clear) begin
@@ -595,12 +609,14 @@ module elig_queue
       end
       if (passed || (block_send[n/16] && pick_position[n%16]) || clear) begin
         last_sent <= sent_in;
+        never_sent <= clear;
       end
     end
 
     assign latest[n] = state;
     assign cause[n] = reason;
     assign sent[n] = last_sent;
+    assign unsent[n] = never_sent;
   end
 
 endmodule
