@@ -657,7 +657,10 @@ What a reset of one domain alone does:
   initial value (configuration included). While the core is in reset or
   initializing, ``deq_ready`` and ``elig_valid`` are low, backlog events are
   dropped, and the ring station answers accesses to core state with an error
-  response. After the reset the initialization writes every entry of the 28
+  response. The exception is a ring access that ``cfg`` has already answered
+  when the reset comes, whose acknowledge and response are held until the
+  station drops the request, so that the station sends that response. After
+  the reset the initialization writes every entry of the 28
   macros (tokens at the cap, ok bits set, rates, counts and estimator words
   zero, timestamps at the current cycle), which takes 128 cycles plus the
   pipeline, and then reports the state of all 1,168 nodes with cause 3. The

@@ -184,9 +184,16 @@ module cfg
       lim_req_write <= 1'b0;
       lim_req_addr <= '0;
       lim_req_wdata <= '0;
-      ack <= 1'b0;
-      rsp_error <= 1'b0;
-      rsp_data <= '0;
+
+      // an acknowledged response is held through the reset until the station drops its request, because
+      // the station may already see the acknowledge and take the response in ring_clk
+      if (state == ACKED && req_sync) begin
+        state <= ACKED;
+      end else begin
+        ack <= 1'b0;
+        rsp_error <= 1'b0;
+        rsp_data <= '0;
+      end
     end else begin
       if ((state != IDLE) && (state != ACKED) && !req_sync) begin
         aborted <= 1'b1;

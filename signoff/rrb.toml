@@ -96,7 +96,7 @@ reason = "held by the station while the synchronized request is high"
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.rsp_error", "u_cfg.rsp_data"]
-reason = "held by cfg while the synchronized acknowledge is high"
+reason = "held by cfg from the rise of the acknowledge until it sees the request fall, a core reset included, and taken by the station on its synchronized acknowledge, at the edge that drops the request"
 
 # tap to core and back
 [[crossing]]
