@@ -365,9 +365,13 @@ zero is never woken.
 Eligibility queue
 -----------------
 
-``elig_queue`` keeps, for each of the 1,168 nodes, the state last sent and one
-pending word with the latest state and cause. A change that returns a node to
-the state last sent drops its pending word. Words reach the port through an
+``elig_queue`` keeps, for each of the 1,168 nodes, the state last sent, one
+pending word with the latest state and cause, and an unsent mark. The marks of
+all nodes are set when the initialization words are queued, and a node's mark
+is cleared when its first word leaves. A change that returns an unmarked node
+to the state last sent drops its pending word. A marked node always has a
+pending word, so the initialization sends one word for every node, with the
+state that the node has when the word leaves. Words reach the port through an
 output stage of three words, which they leave in the order they entered. The
 head word drives ``elig_valid`` and ``elig_data`` straight from flops, and one
 word leaves per cycle when ``elig_ready`` is high.
@@ -661,7 +665,10 @@ What a reset of one domain alone does:
   initial value (configuration included). While the core is in reset or
   initializing, ``deq_ready`` and ``elig_valid`` are low, backlog events are
   dropped, and the ring station answers accesses to core state with an error
-  response. After the reset the initialization writes every entry of the 28
+  response. The exception is a ring access that ``cfg`` has already answered
+  when the reset comes, whose acknowledge and response are held until the
+  station drops the request, so that the station sends that response. After
+  the reset the initialization writes every entry of the 28
   macros (tokens at the cap, ok bits set, rates, counts and estimator words
   zero, timestamps at the current cycle), which takes 128 cycles plus the
   pipeline, and then reports the state of all 1,168 nodes with cause 3. The
