@@ -208,7 +208,9 @@ falling words arriving first.
 
 The initialization after a core reset or a March C- run sends one word for
 every node, 1,168 in all (1,024 tenants, 128 groups and 16 class nodes), with
-both bits set and cause 3.
+both bits set and cause 3. A node that changes before its initialization word
+leaves sends a word with its current state in its place, with the cause of
+that change, and this holds also when the change takes the node to 00.
 
 Register ring
 -------------
