@@ -31,19 +31,107 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set routed_cells [dict create]
-foreach inst [$block getInsts] {
-  if {[is_fill $inst]} {
-    continue
+proc snapshot_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_fill $inst]} {
+      dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
   }
-  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  return $cells
 }
-set routed_nets [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set routed_nets [$net getName] [net_pins $net]
+
+proc snapshot_nets {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
   }
+  return $nets
 }
+
+# Cells unchanged since the snapshot are locked, so that only new, resized and moved cells
+# are legalized. Each gets its own status back afterwards.
+proc legalize_changed {cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# The nets of cells changed since the snapshot, and nets whose pins changed, lose their
+# wires and get new global routes.
+proc reroute_changed {cells nets label} {
+  set block [ord::get_db_block]
+  set counts [dict create added 0 removed 0 resized 0 moved 0]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_fill $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      dict incr counts added
+    } else {
+      lassign [dict get $cells $name] master location orient
+      if {$master ne [[$inst getMaster] getName]} {
+        dict incr counts resized
+      } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        dict incr counts moved
+      } else {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  dict for {name state} $cells {
+    if {[$block findInst $name] eq "NULL"} {
+      dict incr counts removed
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
+  set rerouted 0
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "$label: [dict get $counts added] cells added, [dict get $counts removed] removed,\
+    [dict get $counts resized] resized, [dict get $counts moved] moved;\
+    [dict size $touched] nets touched, wires of $rerouted taken up"
+  global_route -end_incremental -verbose
+}
+
+set routed_cells [snapshot_cells]
+set routed_nets [snapshot_nets]
 
 # fill and decaps come back after legalization
 remove_fillers
@@ -186,80 +274,8 @@ repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin
 
-# Cells that the repair left alone are locked, so that only new, resized and moved cells are
-# legalized. Each gets its own status back afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  if {[dict get $routed_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# changed cells and the nets to route again
-set resized 0
-set moved 0
-set added 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  if {[is_fill $inst]} {
-    continue
-  }
-  set name [$inst getName]
-  if {![dict exists $routed_cells $name]} {
-    incr added
-  } else {
-    lassign [dict get $routed_cells $name] master location orient
-    if {$master ne [[$inst getMaster] getName]} {
-      incr resized
-    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-      incr moved
-    } else {
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-set removed 0
-dict for {name state} $routed_cells {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
-    dict set touched $name 1
-  }
-}
-set rerouted 0
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "eco: $added cells added, $removed removed, $resized resized, $moved moved;\
-  [dict size $touched] nets touched, wires of $rerouted taken up"
-global_route -end_incremental -verbose
+legalize_changed $routed_cells
+reroute_changed $routed_cells $routed_nets "eco"
 
 # timing on the new global routes, before the router
 estimate_parasitics -global_routing
@@ -288,6 +304,26 @@ if {[info exists ::env(PNR_HOOKS)]} {
   routed_timing_repair $platform/rcx_patterns.rules $eco_setup_margin $hold_margin $routed_repair_rounds $route_options
 } else {
   puts "eco: no repair on the routed design"
+}
+
+# The routed repair can put a hold buffer into a north input's chain or leave a buffer
+# sized on estimated wires over the bound, so the buffers are sized once more on the
+# repaired wires and their nets routed again.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set repaired_cells [snapshot_cells]
+set repaired_nets [snapshot_nets]
+lassign [size_north_buffers $north_inputs [expr {$north_input_slew_limit - $north_input_slew_margin}] \
+  $north_input_buffer_sizes] steps over
+puts "north inputs after the repair: $steps size steps, [llength $over] over the bound: $over"
+if {$steps} {
+  remove_fillers
+  global_route -start_incremental
+  legalize_changed $repaired_cells
+  reroute_changed $repaired_cells $repaired_nets "north inputs"
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  detailed_route -output_drc $out/6_eco_north_drc.rpt {*}$route_options -verbose 1
 }
 drt::check_drc -output_file $out/6_eco_drc.rpt
 

@@ -19,3 +19,8 @@ set late_capture_buffer BUFx4_ASAP7_75t_SL
 # the skew target of the specification, less a margin for the wire of each new leaf net
 set clock_skew_limit 60.0
 set clock_skew_margin 4.0
+
+# The last sizing of the north input buffers aims this far under their bound, since the
+# nets routed again after it come out a few ps slower than their extraction before
+# (63.0 ps against the bound of 60 in a trial without it).
+set north_input_slew_margin 5.0
