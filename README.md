@@ -153,11 +153,7 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command. Beside synthesis and the layout it runs the reference model tests, the bench of release 1.0 through `signoff` (lock, design, bench, coverage, mutants), the ECO's bench (`make eco1-bench`), the bench with the pending bit checker, the class bounds proof and the pending bit proof; the layout group is synthesis, the flow through detailed routing, the ECO stage of release 1.0 and ECO 1, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the ECO's netlist with the RTL, the floorplan and scan check, the four-state reset and capture simulations and the target check |
-| `make eco1`, `make eco1-gds` | ECO 1 on the routed database of release 1.0, into `build/eco1` (database, DEF, netlist, summary, GDS) |
-| `make eco1-src`, `make eco1-bench`, `make eco1-fix-bench` | the copy with the ECO's bench patch and its `signoff --only lock,design,bench`; the copy with the lanes' fix as well and its bench |
-| `make eco1-cones` | the fix synthesized and its changed cones copied into the routed netlist of release 1.0 (`build/eco1/cones.v`), for a functional ECO (`make eco1 ECO1_CONES=build/eco1/cones.v`) |
-| `LAYOUT=base` | points the hand-off, the project's checks and `make signoff` at release 1.0 and `signoff/rrb.toml` instead of ECO 1 |
+| `make ci` | the test command. Beside synthesis and the layout it runs the reference model tests, the bench through `signoff` (lock, design, bench, coverage, mutants), the bench with the pending bit checker, the class bounds proof and the pending bit proof; the layout group is synthesis, the flow through its last stage, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the routed netlist with the RTL, the floorplan and scan check, the four-state reset and capture simulations and the target check |
 | `make synth` | synthesis at `LANES=2` |
 | `make class-bounds` | the proof that the class state equals its forms before the bounds changes, and its self-test on a copy with one bound moved (in CI) |
 | `make layout-pictures` | the placement by unit, the clock tree and the congestion map of the routed layout |
@@ -166,14 +162,14 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 | `make pending-proof` | the bounded proof of the group pending bit rule, 24 cycles from reset, and its self-test with the merge and staged race windows reopened (in CI) |
 | `make route`, `make gds` | the layout flow; each stage is redone only when the content of its inputs changes |
 | `make model` | the two Murphi models of the update rules (needs the Debian package rumur; not in CI) |
-| `make signoff` | everything from a clean checkout to the GDS of release 1.0 and of ECO 1 and the hand-off views, then the project's own checks on the ECO's layout (equivalence, route check, floorplan and scan check, scan shift, capture, March C- and four-state simulations, hand-off views, their check against flat timing and the plain SDC check of the mode views, target check, static drop at the MBIST peak) and the whole `signoff run signoff/rrb_eco1.toml`; `SIGNOFF_FLAGS=--release` applies the release bars and the release faults |
+| `make signoff` | everything from a clean checkout to the GDS and the hand-off views, then the project's own checks (equivalence, route check, floorplan and scan check, scan shift, capture, March C- and four-state simulations, hand-off views, their check against flat timing and the plain SDC check of the mode views, target check, static drop at the MBIST peak) and the whole `signoff run signoff/rrb.toml`; `SIGNOFF_FLAGS=--release` applies the release bars and the release faults |
 | `make views-check-only` | the built views timed again against the flat reports already built, and judged |
 | `make handoff`, `make handoff-sums` | the whole hand-off set in `build/handoff` (GDS, routed netlist, LEF, Liberty and SPEF at SS and FF, the mode constraints, the scan chains), and the sha256 of the built GDS, netlist and SPEF and of the committed views |
 | `make views` | the hand-off views in `build/views`: the abstract LEF, the timing views at the slow and fast corners (written by the layout tool, one corner a session, from the constraints without the input driver), the constraints of the four modes (plain SDC with every value written out, and the port budgets' reference pins and the design objects that the constraints query taken from the layout) and the scan chains |
 | `make views-commit` | copies `build/views` to `views/`, which is committed and which sign-off compares with the next build |
 | `make views-sdc-check` | each mode's SDC in `build/views` must run in an interpreter that knows only SDC commands, read into OpenSTA on the routed netlist with only the libraries loaded and no warning, and give OpenSTA the same constraints as the mode's own SDC with the sign-off helper; three damaged copies of the `func` view (a method call, a misspelled pin, a changed derate) must fail (Integration notes, Views) |
 | `make capture-sim` | one capture pattern on the routed netlist in the simulator: scan entry through the TAP, a load, launch and capture pulses of `clk` 833 ps apart, an unload compared with the values predicted for 166 flops, and the exit; the same run without the capture pulse must fail, and one with the macros set to known contents after the load must unload no unknown bit (Integration notes, Scan test) |
-| `make views-check` | each timing view against OpenSTA's flat timing of the routed netlist at its corner, with the same derates on both sides (setup and hold at the north and ring inputs, clock to output at the north and ring outputs, clock insertion), within 2 ps or 1%; the fast view against slow timing and a slow view that OpenSTA writes with the input driver left in must fail. A port that still differs passes only when `signoff/pending` lists it as `views_PORT`, and a listed port that agrees fails the check. On ECO 1 six north inputs are listed (run r17) |
+| `make views-check` | each timing view against OpenSTA's flat timing of the routed netlist at its corner, with the same derates on both sides (setup and hold at the north and ring inputs, clock to output at the north and ring outputs, clock insertion), within 2 ps or 1%; the fast view against slow timing and a slow view that OpenSTA writes with the input driver left in must fail. A port that still differs passes only when `signoff/pending` lists it as `views_PORT`, and a listed port that agrees fails the check |
 | `make ir-check` | the static drop with March C- on all 28 macros, from the activity of the final netlist |
 | `python3 -m pytest model` | the reference model's tests |
 
@@ -208,23 +204,13 @@ than about two minutes and run only with `--release`.
 | `slvt_netlist` | every RVT cell of the routed netlist swapped for SLVT | `make targets-check` | every run |
 | `raise_mbist_drop` | the worst VDD drop of the MBIST analysis two and a half times as large | `make ir-check` | every run |
 | `drop_lef_pin` | the pin of `deq_ready` removed from the hand-off LEF | `make handoff-check` | every run |
-
-`signoff/rrb_eco1.toml` holds the same faults on the ECO's files, and these of
-its own checks:
-
-| Fault | Planted in | Check that must fail | Runs |
-|---|---|---|---|
-| `north_slew_over` | the ECO stage's summary with a north input slew 5 ps over its bound | `make flow-check-only` | every run |
+| `north_slew_over` | the last stage's summary with a north input slew 5 ps over its bound | `make flow-check-only` | every run |
 | `view_setup_shift` | the setup arcs of `deq_tenant[0]` in the slow view 10 ps off | `make views-check-only` | every run |
 | `views_sdc_method` | a mode view whose case analysis takes its value from a method call | `make views-sdc-check-only` | every run |
 | `held_rewrite_merge` | the group engine's merge without its held-rewrite term (row G3) | sign-off's bench, run `limit_race` | release |
 
 `make capture-sim` has no planted fault of its own; its run without the capture
-pulse is run inside it. The fault that would restore release 1.0's lanes is not
-planted, because the ECO's layout carries them. None of the ECO's faults has
-been run by sign-off's faults check, since run r20 had not reached it; each was
-seen to fail by hand, except `held_rewrite_merge`, whose failure was seen in the
-bench of the ECO's patch.
+pulse is run inside it.
 
 The faults of the floorplan, target, drop and hand-off checks damage the built
 reports and views that those checks read, so they test the checks and not the
