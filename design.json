@@ -77,12 +77,12 @@
     "plusargs": [
       "+test=workload",
       "+test=hazards,capped",
-      "+test=rewrite",
+      "+test=rewrite,limit_displaced",
       "+test=converge",
-      "+test=burst",
+      "+test=burst,elig_stall",
       "+test=groups",
-      "+test=config",
-      "+test=resets",
+      "+test=config,reset_access",
+      "+test=resets,init_fall",
       "+test=tap",
       "+test=waterfill",
       "+test=limit_race",

@@ -152,6 +152,9 @@ module rrb_tb;
   `include "rrb_tb_runs.svh"
   `include "rrb_tb_late.svh"
   `include "rrb_tb_held.svh"
+  `include "rrb_tb_queue.svh"
+  `include "rrb_tb_station.svh"
+  `include "rrb_tb_limits.svh"
 
   // watchdog
   always @(posedge clk) begin
@@ -162,8 +165,9 @@ module rrb_tb;
   end
 
   // +test=a,b runs a and then b in one simulation, each from its own reset
-  localparam string RUN_NAMES [13] = '{"workload", "hazards", "rewrite", "converge", "burst", "capped", "groups",
-                                       "config", "resets", "tap", "waterfill", "limit_race", "lane_late"};
+  localparam string RUN_NAMES [17] = '{"workload", "hazards", "rewrite", "converge", "burst", "capped", "groups",
+                                       "config", "resets", "tap", "waterfill", "limit_race", "lane_late",
+                                       "elig_stall", "init_fall", "reset_access", "limit_displaced"};
   int runs [$];
   int current_run = -1;
   int run_index = 0;
@@ -293,6 +297,30 @@ module rrb_tb;
   initial begin
     wait (current_run == 12);
     run_lane_late();
+    run_done();
+  end
+
+  initial begin
+    wait (current_run == 13);
+    run_elig_stall();
+    run_done();
+  end
+
+  initial begin
+    wait (current_run == 14);
+    run_init_fall();
+    run_done();
+  end
+
+  initial begin
+    wait (current_run == 15);
+    run_reset_access();
+    run_done();
+  end
+
+  initial begin
+    wait (current_run == 16);
+    run_limit_displaced();
     run_done();
   end
 

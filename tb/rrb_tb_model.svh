@@ -35,6 +35,7 @@
   longint rise_seen [NODES][2];
   int init_words_left;
   bit init_seen [NODES];
+  bit init_changes;
   int words_total;
   bit trace_words;
   int words_cause [4];
@@ -532,16 +533,22 @@
       $display("word %h: %s state %b cause %0d at cycle %0d, loaded %0d", word, node_name(node), state, word[1:0],
                now, loaded);
 
-    // initialization report
-    if (init_words_left > 0) begin
-      if (state != 2'b11 || word[1:0] != 2'd3)
-        fail($sformatf("initialization word %h for %s is not state 11 with cause 3", word, node_name(node)));
-      if (init_seen[node])
-        fail($sformatf("initialization reports %s twice", node_name(node)));
-      init_seen[node] = 1;
-      init_words_left--;
-      sent_state[node] = 2'b11;
-      return;
+    // initialization report; with dequeues during it, a change may take the place of a node's word, and a
+    // node already reported may send changes
+    if (init_words_left > 0 && !(init_changes && init_seen[node])) begin
+      if (init_changes && (state != 2'b11 || word[1:0] != 2'd3)) begin
+        init_seen[node] = 1;
+        init_words_left--;
+      end else begin
+        if (state != 2'b11 || word[1:0] != 2'd3)
+          fail($sformatf("initialization word %h for %s is not state 11 with cause 3", word, node_name(node)));
+        if (init_seen[node])
+          fail($sformatf("initialization reports %s twice", node_name(node)));
+        init_seen[node] = 1;
+        init_words_left--;
+        sent_state[node] = 2'b11;
+        return;
+      end
     end
 
     if (state == sent_state[node])

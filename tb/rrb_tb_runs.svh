@@ -77,7 +77,7 @@
       fail($sformatf("%s: STATUS %h has unused bits set", label, status));
   endtask
 
-  task automatic bench_start();
+  task automatic bench_hold();
     drivers_idle();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -115,11 +115,20 @@
     stamp_offset = -1;
     schedule_next = 0;
     forced_due = 0;
+    init_changes = 0;
     repeat (20) @(posedge clk);
+  endtask
+
+  task automatic bench_release();
     #0.13;
     trst_n = 1'b1;
     ring_rst_n = 1'b1;
     rst_n = 1'b1;
+  endtask
+
+  task automatic bench_start();
+    bench_hold();
+    bench_release();
     wait_core_up("start");
     tap_checks = 1;
     wait_init_words("start");

@@ -158,6 +158,39 @@ bench-checked: $(CHECKED_DIR)/V$(BENCH_TOP)
 	echo "bench-checked: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0
 
+# The same bench on a copy of the top whose LANES default is 8, since the bench never overrides the
+# design's parameters. The runs are those whose timing depends on the lane count.
+LANES8_DIR := build/bench-lanes8
+LANES8_RUNS ?= lane_late limit_displaced reset_access
+LANES8_TOP := $(LANES8_DIR)/rrb.sv
+
+.PHONY: bench-lanes8
+
+$(LANES8_TOP): rtl/rrb.sv
+	@mkdir -p $(@D)
+	@sed 's/^\(  parameter int LANES = \)2$$/\18/' $< > $@
+	@grep -q '^  parameter int LANES = 8$$' $@ || { echo "bench-lanes8: no LANES default of 2 in $<"; rm -f $@; exit 1; }
+
+$(LANES8_DIR)/V$(BENCH_TOP): $(LANES8_TOP) $(DESIGN_FILES) $(GLS_MODELS) $(CHECKED_CELLS) $(BENCH_FILES) $(CHECKED_FILES) $(wildcard tb/*.svh) tests/tests.mk
+	@echo "bench-lanes8: building the bench at eight lanes, log in $(@D)/build.log"
+	@start=$$(date +%s); \
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CHECKED_THREADS) \
+	    --top-module $(BENCH_TOP) --Mdir $(@D) $(addprefix -I,$(BENCH_INC)) \
+	    -v $(CHECKED_CELLS) $(GLS_MODELS) $(filter-out rtl/rrb.sv,$(DESIGN_FILES)) $(LANES8_TOP) $(CHECKED_FILES) \
+	    $(BENCH_FILES) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }; \
+	echo "bench-lanes8: built in $$(( $$(date +%s) - start )) s"
+
+bench-lanes8: $(LANES8_DIR)/V$(BENCH_TOP)
+	@passed=0; failed=0; \
+	for run in $(LANES8_RUNS); do \
+	    log=$(LANES8_DIR)/$$run.log; \
+	    $< +test=$$run +period_ns=0.833 > $$log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL\|%Error\|Assertion failed' $$log; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "bench-lanes8: $$run failed, log in $$log"; grep -m 3 '%Error\|FAIL' $$log; fi; \
+	done; \
+	echo "bench-lanes8: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
 # bounded proof of the group pending bit rule on the group engine alone, and its self-test
 PENDING_DEPTH ?= 24
 
