@@ -85,7 +85,7 @@
       "+test=resets,init_fall",
       "+test=tap",
       "+test=waterfill",
-      "+test=limit_race",
+      "+test=limit_race,limit_offered",
       "+test=lane_late"
     ]
   },

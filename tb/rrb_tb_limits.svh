@@ -44,3 +44,100 @@
     report_traffic("limit_displaced");
   endtask
 
+  // A second maximum written while the rewrite of the first is offered in place of the tenant's refresh.
+  // The refresh of a saturated bank goes through its entries in order at a steady pace, which the
+  // timestamps of two idle entries give. The second writes of 16 tenants are placed at swept offsets around
+  // the predicted refresh of each, and every tenant must load its second maximum within one refresh round.
+  localparam int OFFERED_BANK = 1;
+  localparam int OFFERED_TARGETS = 16;
+
+  task automatic run_limit_offered();
+    longint stamp_low;
+    longint stamp_high;
+    longint anchor;
+    int anchor_entry;
+    longint pace;
+    int targets [$];
+    longint planned [$];
+    longint offsets [$];
+    int wrong;
+    bench_start();
+    cycle_limit = cycle + 120000;
+    set_control(2);
+    calibrate_stamps(8 * 2 + OFFERED_BANK, 8 * 4 + OFFERED_BANK);
+    spread_tenants.delete();
+    for (int group = 0; group < GROUPS; group += 2)
+      spread_tenants.push_back(group * 8 + OFFERED_BANK);
+    traffic_spread(100, 64, 64, 0);
+    wait_cycles(17000);
+
+    // two idle entries half a round apart
+    read_stamp(3 * 8 + OFFERED_BANK, stamp_low);
+    read_stamp(67 * 8 + OFFERED_BANK, stamp_high);
+    if (stamp_high > stamp_low) begin
+      pace = (stamp_high - stamp_low) / 64;
+      anchor = stamp_high;
+      anchor_entry = 67;
+    end else begin
+      pace = (stamp_low - stamp_high) / 64;
+      anchor = stamp_low;
+      anchor_entry = 3;
+    end
+    $display("limit_offered: entries 3 and 67 refreshed at cycles %0d and %0d, %0d cycles an entry", stamp_low,
+             stamp_high, pace);
+
+    // first maximum well ahead of each refresh, second one at the swept offset
+    for (int index = 0; index < OFFERED_TARGETS; index++) begin
+      int entry;
+      longint due;
+      entry = (anchor_entry + 9 + 6 * index) % GROUPS;
+      if (entry % 2 == 0)
+        entry = (entry + 1) % GROUPS;
+      // the two reads above take two steals of the bank
+      due = anchor + pace * ((entry - anchor_entry + GROUPS) % GROUPS + 2);
+      while (due < cycle + 2000)
+        due += pace * GROUPS;
+      targets.push_back(entry * 8 + OFFERED_BANK);
+      offsets.push_back(-3 * pace + (index * pace * 5) / OFFERED_TARGETS);
+      planned.push_back(due + offsets[index]);
+    end
+    for (int i = 0; i < OFFERED_TARGETS; i++)
+      for (int j = OFFERED_TARGETS - 1; j > i; j--)
+        if (planned[j] < planned[j - 1]) begin
+          int tenant;
+          longint at;
+          longint offset;
+          tenant = targets[j];
+          targets[j] = targets[j - 1];
+          targets[j - 1] = tenant;
+          at = planned[j];
+          planned[j] = planned[j - 1];
+          planned[j - 1] = at;
+          offset = offsets[j];
+          offsets[j] = offsets[j - 1];
+          offsets[j - 1] = offset;
+        end
+    foreach (targets[i]) begin
+      wait_cycles(planned[i] - 1500 - cycle > 0 ? planned[i] - 1500 - cycle : 0);
+      set_limit_maximum(targets[i], 3000 + 16 * i);
+      wait_cycles(planned[i] - cycle > 0 ? planned[i] - cycle : 0);
+      set_limit_maximum(targets[i], 5000 + 16 * i);
+    end
+    wait_cycles(LATE_BOUND);
+    traffic_off();
+    wait_cycles(1000);
+    wrong = 0;
+    foreach (targets[i]) begin
+      int minimum;
+      int maximum;
+      read_rates(targets[i], minimum, maximum);
+      if (maximum != cfg_max[targets[i]] << 5) begin
+        wrong++;
+        fail($sformatf("limit_offered: tenant %0d holds maximum rate %0d, expected %0d (second write at cycle %0d, %0d from the predicted refresh)",
+                       targets[i], maximum, cfg_max[targets[i]] << 5, planned[i], offsets[i]));
+      end else begin
+        rate_loaded(targets[i], cycle, minimum, maximum);
+      end
+    end
+    $display("limit_offered: %0d of %0d tenants lost their second maximum", wrong, OFFERED_TARGETS);
+  endtask
