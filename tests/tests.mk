@@ -161,7 +161,7 @@ bench-checked: $(CHECKED_DIR)/V$(BENCH_TOP)
 # The same bench on a copy of the top whose LANES default is 8, since the bench never overrides the
 # design's parameters. The runs are those whose timing depends on the lane count.
 LANES8_DIR := build/bench-lanes8
-LANES8_RUNS ?= lane_late limit_displaced reset_access
+LANES8_RUNS ?= lane_late limit_displaced limit_offered reset_access
 LANES8_TOP := $(LANES8_DIR)/rrb.sv
 
 .PHONY: bench-lanes8
@@ -175,6 +175,7 @@ $(LANES8_DIR)/V$(BENCH_TOP): $(LANES8_TOP) $(DESIGN_FILES) $(GLS_MODELS) $(CHECK
 	@echo "bench-lanes8: building the bench at eight lanes, log in $(@D)/build.log"
 	@start=$$(date +%s); \
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CHECKED_THREADS) \
+	    --output-groups $(CHECKED_THREADS) --output-split-cfuncs 1000 \
 	    --top-module $(BENCH_TOP) --Mdir $(@D) $(addprefix -I,$(BENCH_INC)) \
 	    -v $(CHECKED_CELLS) $(GLS_MODELS) $(filter-out rtl/rrb.sv,$(DESIGN_FILES)) $(LANES8_TOP) $(CHECKED_FILES) \
 	    $(BENCH_FILES) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }; \
