@@ -46,8 +46,9 @@
   endtask
 
   // A tenant of block 0 that last sent 00 rises to 01 while two words fill the stalled output, one word
-  // leaves, and the tenant falls back to 00 later. The tenant may send nothing, or 01 and then 00.
-  task automatic rise_and_return(int tenant, int filler, int pulse, int back);
+  // leaves, and the tenant falls back to 00 later, in a stall again or with the output ready (hold clear).
+  // The tenant may send nothing, or 01 and then 00.
+  task automatic rise_and_return(int tenant, int filler, int pulse, int back, bit hold);
     deq_mode = DEQ_SCRIPT;
     push_dequeue(tenant, 1100);
     wait_script_done();
@@ -69,7 +70,7 @@
     stall_until = cycle;
     @(posedge clk);
     #0.05;
-    stall_until = cycle + 1000;
+    stall_until = hold ? cycle + 1000 : cycle;
     push_dequeue(tenant, 1100, back);
     wait_script_done();
     wait_cycles(20);
@@ -102,7 +103,7 @@
     end
     assume_loaded(nodes, "elig_stall");
     for (int trial = 0; trial < 16; trial++)
-      rise_and_return(trial, 700 + 16 * trial + (trial & 7), trial % 4, 8 + trial % 5);
+      rise_and_return(trial, 700 + 16 * trial + (trial & 7), trial % 4, 8 + trial % 5, trial < 8);
     report_traffic("elig_stall, second form");
 
     // random rounds of stalls, in each of which a tenant of block 0 and two to four tenants elsewhere fall
