@@ -315,7 +315,12 @@ set repaired_nets [snapshot_nets]
 lassign [size_north_buffers $north_inputs [expr {$north_input_slew_limit - $north_input_slew_margin}] \
   $north_input_buffer_sizes] steps over
 puts "north inputs after the repair: $steps size steps, [llength $over] over the bound: $over"
-if {$steps} {
+set spread 0
+foreach port $over {
+  incr spread [spread_north_chain [get_ports $port] $north_input_spread_reach]
+}
+puts "north inputs after the repair: $spread buffers moved towards their loads"
+if {$steps || $spread} {
   remove_fillers
   global_route -start_incremental
   legalize_changed $repaired_cells

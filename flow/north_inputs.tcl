@@ -86,6 +86,31 @@ proc move_north_buffers {ports reach} {
   return $moved
 }
 
+# Each buffer of a port's chain that stands further than the reach from the centre of its
+# own loads moves towards them, to the reach. It serves where a wire too long for any size
+# is left between two buffers of a chain.
+proc spread_north_chain {port reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach cell [port_chain $port] {
+    set inst [$block findInst [get_full_name $cell]]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    lassign [load_centre $cell] load_x load_y
+    set distance [expr {hypot($load_x - $x, $load_y - $y) / $dbu}]
+    if {$distance <= $reach} {
+      continue
+    }
+    set step [expr {1.0 - $reach / $distance}]
+    lassign [$inst getLocation] cell_x cell_y
+    $inst setLocation [expr {round($cell_x + $step * ($load_x - $x))}] [expr {round($cell_y + $step * ($load_y - $y))}]
+    incr moved
+  }
+  return $moved
+}
+
 # The next larger buffer of the same flavour. A hold buffer gives a slow edge at every size,
 # so one over the bound becomes the smallest plain buffer. The hold repair that follows
 # puts back what hold still needs, and at the north inputs it needed none in the last run.

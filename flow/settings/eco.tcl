@@ -24,3 +24,8 @@ set clock_skew_margin 4.0
 # nets routed again after it come out a few ps slower than their extraction before
 # (63.0 ps against the bound of 60 in a trial without it).
 set north_input_slew_margin 5.0
+
+# A chain still over the bound at its largest useful size has a wire that is too long for
+# any buffer, so each of its buffers moves to within this reach of its own loads (two
+# inputs of a trial, at 62.3 ps, had a 50 um wire from the port buffer to the next one).
+set north_input_spread_reach 25.0
