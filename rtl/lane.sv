@@ -288,6 +288,7 @@ module lane
   // tenant flags of the owned banks
   logic [127:0] dirty [SIB];
   logic [127:0] pending [SIB];
+  logic [127:0] owed [SIB];
   logic [127:0] ineligible [SIB];
 
   // capture window, entry g mod 4 holds group g
@@ -532,8 +533,10 @@ module lane
   end
 
   // The limit read and write-back take the shared port in the next cycle,
-  // on any bank of the lane, and a merge or redo read gives way to them.
-  assign config_uses = lim_early_valid || config_read_valid;
+  // on any bank of the lane. A merge or redo read gives way to the whole
+  // access, the cycle between them included, because a read started there
+  // returns the word before the write.
+  assign config_uses = lim_early_valid || lim_valid || config_read_valid;
 
   always_ff @(posedge clk) begin
     if (rst || init_start) begin
@@ -572,8 +575,9 @@ module lane
   // pending bit off the macro address. The merge is decided in the issue
   // cycle, only if the read was started for that bank and entry, and is never
   // taken back, so the pending bit is cleared there. A tenant whose operation
-  // is held on the port is not merged, because that operation cannot be
-  // withdrawn.
+  // is offered on the port, or taken and still waiting in the slot arbiter,
+  // is not merged, because that operation cannot be withdrawn and would load
+  // its rates after the merged ones.
   logic merge_read;
   logic merge_go;
   logic [SIB_W-1:0] merge_bank;
@@ -619,7 +623,7 @@ module lane
 
   always_comb begin
     for (int j = 0; j < SIB; j++) begin
-      merge_allowed[j] = fetch_merge && fetch_merge_bank == SIB_W'(j) && fetch_merge_entry == dq_issue_entry[j] && dq_issue_valid[j] && running && !rebalance_active && !(op_valid[j] && op_reg[j].entry == dq_issue_entry[j]) && !(merge_seen[j] && issue_entry[j] == dq_issue_entry[j]);
+      merge_allowed[j] = fetch_merge && fetch_merge_bank == SIB_W'(j) && fetch_merge_entry == dq_issue_entry[j] && dq_issue_valid[j] && running && !rebalance_active && !(op_valid[j] && op_reg[j].entry == dq_issue_entry[j]) && !(taken_valid[j] && taken_entry[j] == dq_issue_entry[j]) && !(merge_seen[j] && issue_entry[j] == dq_issue_entry[j]);
       merge_take[j] = merge_allowed[j] && pending[j][dq_issue_entry[j]];
     end
   end
@@ -649,6 +653,8 @@ module lane
   logic [SIB-1:0] op_rewrite;
   logic [SIB-1:0] op_stale;
   maint_op_t op_reg [SIB];
+  logic [SIB-1:0] taken_valid;
+  logic [6:0] taken_entry [SIB];
   logic [SIB-1:0] refresh_due;
   logic [6:0] refresh_entry [SIB];
 
@@ -661,10 +667,26 @@ module lane
 
   // In the rebalance window the window owns the port register, so a redo
   // reads from the address in fetch_redo_entry on a bank that the window
-  // leaves idle in that cycle. No limit access starts in the window, and a
-  // final read is left alone because its rates would meet the redo's in the
-  // rates stage.
-  assign ahead_read = redo_state == REDO_WAIT && rebalance_active && !config_read_valid && !final_next && !(seq_valid && window_bank_next == bank_of(redo_bank));
+  // leaves idle in that cycle. A lane with one bank has no idle bank, so
+  // there round 3 takes the word that round 2 read and leaves its port cycle,
+  // offset 4, to the redo. No limit access starts in the window, and a final
+  // read is left alone because its rates would meet the redo's in the rates
+  // stage.
+  logic window_busy_next;
+
+  assign window_busy_next = seq_valid && window_bank_next == bank_of(redo_bank) && !(SIB == 1 && seq_offset == 5'd4);
+  assign ahead_read = redo_state == REDO_WAIT && rebalance_active && !config_read_valid && !final_next && !window_busy_next;
+
+  // A limit write or a final of the tenant that comes while its redo is in
+  // flight makes the redo's rates old, so the redo is dropped at the rates
+  // stage and its tenant stays pending, and the refresh entry is asked for
+  // again. The doubt follows the redo from its request to that stage.
+  logic [SIB-1:0] final_loads;
+  logic redo_doubt;
+  logic fetch_redo_doubt;
+  logic quick_issue_doubt;
+  logic quick_doubt;
+  logic rates_doubt;
 
   // On a bank that dequeues saturate, the background refresh takes every
   // stolen slot, so a rewrite waiting there would never leave. The tenant
@@ -698,9 +720,13 @@ module lane
           pending_entry[j] <= pending_entry[j] + 7'd1;
         end
       end
+      if (redo_state != REDO_IDLE && written_now(redo_bank, redo_tenant)) begin
+        redo_doubt <= 1'b1;
+      end
       case (redo_state)
         REDO_IDLE: begin
           redo_turn <= (redo_turn == SIB_W'(SIB - 1)) ? '0 : redo_turn + SIB_W'(1);
+          redo_doubt <= 1'b0;
           if (running && redo_refresh[bank_of(redo_turn)]) begin
             redo_state <= REDO_REQUEST;
             redo_bank <= redo_turn;
@@ -801,6 +827,10 @@ module lane
       quick_issue <= merge_go ? DERIVE_MERGE : fetch_redo ? DERIVE_REDO : DERIVE_NONE;
       quick_kind <= quick_issue;
     end
+    fetch_redo_doubt <= redo_doubt || written_now(redo_bank, redo_tenant);
+    quick_issue_doubt <= fetch_redo_doubt || written_now(fetch_redo_bank, fetch_redo_entry);
+    quick_doubt <= quick_issue_doubt || written_now(quick_issue_bank, quick_issue_entry);
+    rates_doubt <= quick_doubt || written_now(quick_bank, quick_entry);
     fetch_redo_bank <= redo_bank;
     fetch_redo_entry <= redo_tenant;
     quick_issue_bank <= merge_go ? fetch_merge_bank : fetch_redo_bank;
@@ -810,13 +840,16 @@ module lane
   end
 
   // A merge takes the group's share from the scratch output. A redo uses the
-  // share it holds, which no later request replaces this early.
+  // share it holds, which no later request replaces this early. A tenant that
+  // owes the load of a limit write takes its limits instead of the
+  // water-filling result.
   estimator_t quick_read;
   logic [14:0] quick_ewma;
   logic [14:0] quick_cfg_min;
   logic [14:0] quick_cfg_max;
   logic [14:0] quick_group_share;
   logic quick_group_backlog;
+  logic quick_owed;
 
   assign quick_read = est_rdata[bank_of(quick_issue_bank)];
 
@@ -824,6 +857,7 @@ module lane
     quick_ewma <= quick_read.ewma;
     quick_cfg_min <= quick_read.cfg_min;
     quick_cfg_max <= quick_read.cfg_max;
+    quick_owed <= owed[bank_of(quick_issue_bank)][quick_issue_entry];
     if (quick_issue == DERIVE_MERGE) begin
       quick_group_share <= scr_rdata[SCRATCH_SHARE +: 15];
       quick_group_backlog <= scr_rdata[SCRATCH_BACKLOG + int'(tenant_index(int'(bank_of(quick_issue_bank))))];
@@ -843,7 +877,9 @@ module lane
   assign quick_over = 17'(quick_cfg_min) + 17'(quick_group_share) - 17'(quick_cfg_max);
 
   always_comb begin
-    if (!quick_group_backlog) begin
+    if (quick_owed) begin
+      quick_min = quick_cfg_min;
+    end else if (!quick_group_backlog) begin
       if (quick_inverted) begin
         quick_min = (quick_ewma < quick_cfg_max) ? quick_ewma : quick_cfg_max;
       end else begin
@@ -879,6 +915,36 @@ module lane
 
   assign derive_word = est_rdata[bank_of(derive_bank)];
 
+  // round 3 of a lane with one bank, whose port cycle goes to the redo
+  logic round_held;
+  logic [14:0] held_min;
+  logic [14:0] held_max;
+  logic [14:0] held_ewma;
+
+  assign round_held = SIB == 1 && derive_kind == DERIVE_ROUND && derive_round == 2'd3;
+
+  if (SIB == 1) begin : g_round_hold
+    logic [14:0] kept_min [2];
+    logic [14:0] kept_max [2];
+    logic [14:0] kept_ewma [2];
+
+    always_ff @(posedge clk) begin
+      if (derive_kind == DERIVE_ROUND && derive_round == 2'd2) begin
+        kept_min[derive_entry[0]] <= derive_word.cfg_min;
+        kept_max[derive_entry[0]] <= derive_word.cfg_max;
+        kept_ewma[derive_entry[0]] <= derive_word.ewma;
+      end
+    end
+
+    assign held_min = kept_min[derive_entry[0]];
+    assign held_max = kept_max[derive_entry[0]];
+    assign held_ewma = kept_ewma[derive_entry[0]];
+  end else begin : g_round_read
+    assign held_min = derive_word.cfg_min;
+    assign held_max = derive_word.cfg_max;
+    assign held_ewma = derive_word.ewma;
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
       limit_kind <= DERIVE_NONE;
@@ -888,9 +954,9 @@ module lane
     limit_bank <= derive_bank;
     limit_entry <= derive_entry;
     limit_round <= derive_round;
-    limit_min <= derive_word.cfg_min;
-    limit_max <= derive_word.cfg_max;
-    limit_ewma <= derive_word.ewma;
+    limit_min <= round_held ? held_min : derive_word.cfg_min;
+    limit_max <= round_held ? held_max : derive_word.cfg_max;
+    limit_ewma <= round_held ? held_ewma : derive_word.ewma;
   end
 
   // With G = min(cfg_min, cfg_max), a guarantee below the maximum leaves the
@@ -978,6 +1044,12 @@ module lane
   logic [14:0] rates_min_seen;
   logic rates_seen;
   logic rates_pending;
+  logic rates_owed;
+
+  function automatic logic written_now(input logic [SIB_W-1:0] bank, input logic [6:0] entry);
+    return (final_loads[bank_of(bank)] && bank_of(bank) == bank_of(rates_bank) && entry == rates_entry)
+        || (config_write_now && bank_of(bank) == bank_of(config_bank) && entry == config_index);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -987,6 +1059,7 @@ module lane
     end else begin
       rates_kind <= (limit_kind == DERIVE_ROUND) ? DERIVE_NONE : limit_kind;
     end
+    rates_owed <= quick_kind != DERIVE_NONE && quick_owed;
     if (quick_kind != DERIVE_NONE) begin
       rates_bank <= quick_bank;
       rates_entry <= quick_entry;
@@ -1066,6 +1139,7 @@ module lane
   logic [SIB-1:0] final_doubt;
   logic [SIB-1:0] final_skip;
   logic [SIB-1:0] refresh_kept;
+  logic [SIB-1:0] redo_here;
   logic [SIB-1:0] op_final;
   logic [SIB-1:0] op_capture;
 
@@ -1085,7 +1159,9 @@ module lane
       config_pending[j] = (staged_valid[j] && staged_config[j]) || (op_valid[j] && op_reg[j].cause == CAUSE_CONFIG && op_reg[j].set_rates);
       final_doubt[j] = doubt_all[j] || (doubt_valid[j] && doubt_entry[j] == rates_entry) || (op_valid[j] && op_rewrite[j] && !op_final[j] && op_reg[j].entry == rates_entry);
       final_skip[j] = rates_seen && !config_pending[j] && !final_doubt[j];
-      refresh_kept[j] = (refresh_staged[j] || (rates_kind == DERIVE_REDO && rates_bank == SIB_W'(j) && rates_entry == refresh_entry[j])) && config_index != refresh_entry[j];
+      final_loads[j] = final_here[j] && !final_skip[j];
+      redo_here[j] = rates_kind == DERIVE_REDO && rates_bank == SIB_W'(j) && !rates_doubt;
+      refresh_kept[j] = (refresh_staged[j] || (redo_here[j] && rates_entry == refresh_entry[j])) && config_index != refresh_entry[j];
     end
   end
 
@@ -1144,6 +1220,7 @@ module lane
         op_valid[j] <= 1'b0;
         op_rewrite[j] <= 1'b0;
         op_stale[j] <= 1'b0;
+        taken_valid[j] <= 1'b0;
         doubt_valid[j] <= 1'b0;
         doubt_all[j] <= 1'b0;
         refresh_due[j] <= 1'b0;
@@ -1192,9 +1269,14 @@ module lane
           cap_exact[report_slot[j]][j] <= report_exact[j];
         end
 
-        // accepted operation
+        // accepted operation, and the rewrite that waits in the slot arbiter
+        // until the port is ready again
         if (op_valid[j] && mnt_ready[j]) begin
           op_valid[j] <= 1'b0;
+          taken_valid[j] <= op_rewrite[j];
+          taken_entry[j] <= op_reg[j].entry;
+        end else if (mnt_ready[j]) begin
+          taken_valid[j] <= 1'b0;
         end
 
         // rewrites posted before the window that complete inside it
@@ -1241,19 +1323,28 @@ module lane
         // the final of its tenant, so it loads without clearing the pending
         // bit. redo_partial still holds its flag here, since the next scratch
         // answer comes at least five cycles after this redo's estimator read.
-        if (rates_kind == DERIVE_REDO && rates_bank == SIB_W'(j) && (!staged_valid[j] || rates_entry == refresh_entry[j])) begin
+        if (redo_here[j] && (!staged_valid[j] || rates_entry == refresh_entry[j])) begin
           staged_valid[j] <= 1'b1;
-          staged_config[j] <= 1'b0;
+          staged_config[j] <= rates_owed;
           staged_stale[j] <= redo_partial;
           staged_entry[j] <= rates_entry;
           staged_min[j] <= rates_min;
           staged_max[j] <= rates_max;
         end
 
+        if (rates_kind == DERIVE_REDO && rates_doubt && rates_bank == SIB_W'(j) && rates_entry == refresh_entry[j]) begin
+          refresh_asked[j] <= 1'b0;
+        end
+
         // A limit write posts its rewrite in place of a derived one. Either
-        // keeps its pending bit until it is offered, so one that is replaced
-        // is derived again later. The rewrite of the refresh entry stays,
-        // because that entry is not asked for again before its refresh.
+        // keeps its pending bit until it is offered, and a limit write's also
+        // its owed bit, so one that is replaced is derived again later with
+        // the limits. The rewrite of the refresh entry stays, because that
+        // entry is not asked for again before its refresh. An offered rewrite
+        // of the written tenant read the old limits, so it is marked stale.
+        if (config_write_now && config_bank == SIB_W'(j) && op_valid[j] && !mnt_ready[j] && op_rewrite[j] && op_reg[j].entry == config_index) begin
+          op_stale[j] <= 1'b1;
+        end
         if (config_write_now && config_bank == SIB_W'(j) && !refresh_kept[j]) begin
           staged_valid[j] <= 1'b1;
           staged_config[j] <= 1'b1;
@@ -1325,15 +1416,16 @@ module lane
       logic [127:0] report_mask;
       logic [127:0] set_mask;
       logic [127:0] clear_mask;
+      logic [127:0] config_mask;
+      logic [127:0] final_mask;
       logic [127:0] dirty_set;
       logic [127:0] dirty_clear;
       report_mask = report_seen[j] ? 128'(1) << report_entry[j] : '0;
       dirty_set = issue_seen[j] ? 128'(1) << issue_entry[j] : '0;
       dirty_clear = capture_seen[j] ? 128'(1) << capture_entry[j] : '0;
-      set_mask = (final_here[j] && !final_skip[j]) ? 128'(1) << rates_entry : '0;
-      if (config_write_now && config_bank == SIB_W'(j)) begin
-        set_mask = set_mask | 128'(1) << config_index;
-      end
+      final_mask = final_loads[j] ? 128'(1) << rates_entry : '0;
+      config_mask = (config_write_now && config_bank == SIB_W'(j)) ? 128'(1) << config_index : '0;
+      set_mask = final_mask | config_mask;
       clear_mask = '0;
       if (op_valid[j] && mnt_ready[j] && op_rewrite[j] && !op_stale[j]) begin
         clear_mask = clear_mask | 128'(1) << op_reg[j].entry;
@@ -1347,6 +1439,7 @@ module lane
       if (clear) begin
         dirty[j] <= '0;
         pending[j] <= '0;
+        owed[j] <= '0;
         ineligible[j] <= '0;
       end else begin
         if (!report_ok[j]) begin
@@ -1356,6 +1449,9 @@ module lane
         end
         dirty[j] <= (dirty[j] | dirty_set) & ~dirty_clear;
         pending[j] <= (pending[j] & ~clear_mask) | set_mask;
+        // a limit write is owed until a rewrite read after it loads, or a
+        // final of the rebalance replaces it
+        owed[j] <= (owed[j] & ~clear_mask & ~final_mask) | config_mask;
       end
     end
   end
