@@ -7,10 +7,12 @@ that was shown with a failing case, and the fix that the specification now
 carries. Rows R1 to R11 come from the first review and S1 to S5 from the second.
 Rows G1 to G3 were found after RTL freeze, G1 by reading the group engine and
 all three by the bench run ``limit_race``, which is now in the bench's list. Row G4 was found by
-the bench run ``lane_late`` of ECO 1 (release 1.1), which is in the list of the ECO's
-bench. Rows G5 to G7 were found by a review of G4's fix, by reading, by a reviewer who
+the bench run ``lane_late`` of ECO 1 (release 1.1), which is now in the bench's list.
+Rows G5 to G7 were found by a review of G4's fix, by reading, by a reviewer who
 had no part in the fix and read the requirements, the specification's Rebalance and
-Schedule sections and the patch. The last two columns name the test or run
+Schedule sections and the patch. Row G8 was found by a directed case of tenant limit
+writes on a saturated bank with the rebalance off, which the bench run
+``limit_displaced`` repeats. The last two columns name the test or run
 that covers the row and its current result, with the run and commit.
 
 .. list-table::
@@ -245,31 +247,29 @@ that covers the row and its current result, with the run and commit.
        periods, so the same tenants meet the window in every round: tenant 745
        (answer at cycle 4,487) was refreshed at cycles 42,092 and 74,860, both
        933 cycles into the period, whose window is the first 3,843, and still
-       held maximum rate 0 instead of 9,376 at cycle 97,298.
+       held maximum rate 0 instead of 9,376 at cycle 97,298. At eight lanes
+       the window uses the lane's one estimator port in every cycle, and the
+       same run left 2 writes unloaded and 3 late on f30e0fa.
      - serious
      - The lane derives the rewrite of the next refresh entry in the
        rebalance window too, as the group engine does since G2, with its
        estimator read on a bank that the window leaves idle in that cycle and
-       its scratch read in a cycle that the group engine leaves. A staged
-       rewrite stays through the window. The group engine marks a scratch word
-       from its head write to its result write, and a rewrite read from a
-       marked word takes the backlog flag of the tenant's step and leaves the
-       pending bit set. A derivation whose estimator read a limit access
-       displaces is asked for again, and a limit write no longer evicts the
-       staged rewrite of the refresh entry. These two were found by reading,
-       and a temporary probe then counted ten such evictions in
-       ``lane_late``. At eight
-       lanes the window leaves no bank idle, so the bound still fails there.
-     - Bench run ``lane_late`` of the ECO's bench. No run fails without the
-       marked-word rule, the second read or the kept refresh rewrite, which
-       are closed by reading.
-     - fails on the RTL of release 1.0 (ce5e239), which the layout of release
-       1.1 still carries (Landing-RRB ECO 1, The lanes' fix); passes with
-       ``eco/eco1_fix.patch`` (dd78808) in sign-off's bench, worst delay
-       23,368 cycles. Its functional ECO (run r19, 1,713 cells copied) has
-       no equivalence proof and broke the ECO's plan, so it is not carried;
-       ``lane_late``, coverage, mutants and gatesim stand as pending rows of
-       the whole sign-off run of the ECO (run r20)
+       its scratch read in a cycle that the group engine leaves. A lane with
+       one bank takes round 3's word from round 2's read and gives round 3's
+       port cycle to that estimator read. A staged rewrite stays through the
+       window. The group engine marks a scratch word from its head write to
+       its result write, and a rewrite read from a marked word takes the
+       backlog flag of the tenant's step and leaves the pending bit set. A
+       derivation whose estimator read a limit access displaces is asked for
+       again, and a limit write does not evict the staged rewrite of the
+       refresh entry.
+     - Bench run ``lane_late`` at two lanes in the bench's list, and at eight
+       lanes on a copy of the top whose ``LANES`` default is 8. No run fails
+       without the marked-word rule, the second read or the kept refresh
+       rewrite, which are closed by reading.
+     - passes on 73b1ecd, worst delay 23,368 cycles at two lanes in sign-off's
+       bench and 26,403 cycles at eight lanes in the simulator; fails at eight
+       lanes on f30e0fa
    * - G5
      - A limit write made while an older rewrite of the same tenant is
        offered on the maintenance port is lost. On a saturated bank the
@@ -278,12 +278,14 @@ that covers the row and its current result, with the run and commit.
        it, and with the refresh entry's rewrite kept nothing is staged and
        the pending bit is set. The steal then takes the old rewrite without
        a stale mark and clears the bit, so the new maximum never loads.
-     - serious (in release 1.0 too; the fix's kept refresh rewrite makes it
-       certain in this case)
-     - open: a limit write whose entry matches the offered rewrite marks it
-       stale, as a final does and as the group engine does
-     - no run; found by reading
-     - open
+     - serious
+     - A limit write whose tenant matches the offered rewrite marks it stale,
+       as a final does and as the group engine does. A stale rewrite loads
+       without clearing the pending and owed bits.
+     - Bench run ``limit_offered`` (second maxima of 16 tenants swept around
+       their refresh)
+     - fails on f30e0fa (3 of 16 second maxima lost); passes on 73b1ecd at two
+       and eight lanes
    * - G6
      - A redo whose estimator read is decided one cycle after a limit
        access, when only the access's late valid is high, is not displaced.
@@ -291,18 +293,39 @@ that covers the row and its current result, with the run and commit.
        configuration's staged rewrite of the same entry and clears the
        pending bit, so the write is lost. A merge read in that cycle loses it
        the same way.
-     - serious (in release 1.0 too; a window of two cycles)
-     - open: a written entry is compared with the lane's derivations in
-       flight, as the group engine does, and a matching redo is asked for
-       again
-     - no run; found by reading
-     - open
+     - serious
+     - Merge and redo reads give way to the whole limit access, from its read
+       to its write-back. A redo carries a doubt flag from its request to its
+       rates stage, which a limit write or a final of its tenant sets, and a
+       doubted redo is dropped there and its refresh entry asked for again.
+     - No run of the bench's list fails without these rules, which are closed
+       by reading
+     - fixed on 73b1ecd; no bench run
    * - G7
      - At eight lanes a redo can hold a scratch answer from early in the
        rebalance window until the window's sequence ends, and then stage the
        old share over the final's new one.
-     - moderate (not the built two lanes)
-     - open: with one bank a lane, the scratch read waits for the end of the
-       window's sequence
-     - no run; found by reading
-     - open
+     - moderate
+     - A lane with one bank reads the estimator for a redo in round 3's port
+       cycle, so a redo no longer waits for the end of the window's
+       sequence, and a final of the redo's tenant while the redo is in flight
+       drops it, as in G6.
+     - No run fails without the doubt flag, which is closed by reading
+     - fixed on 73b1ecd; no bench run
+   * - G8
+     - A limit write's rewrite displaced from the staging register by a later
+       limit write or by the refresh entry's rewrite lives on only as a
+       pending bit, which does not record that it came from a limit write.
+       Derived again from the estimator word and the scratch share, or merged
+       into a dequeue, it loads the water-filling minimum. With the rebalance
+       off, bank 7 saturated and the limits of tenants 943, 887 and 71 written
+       back to back, the three held minimum rate 0 for good instead of
+       304,160, 191,712 and 263,648.
+     - serious
+     - A per-tenant owed bit records a limit write. Every rewrite derived
+       again for that tenant, for a refresh, the scan or a merge, loads
+       ``cfg_min << 5`` and ``cfg_max << 5``, and only the load of a rewrite
+       read after the write, or a final of the rebalance, clears the bit.
+     - Bench run ``limit_displaced``
+     - fails on f30e0fa (3 of 4 tenants); passes on 73b1ecd at two and eight
+       lanes

@@ -277,7 +277,8 @@ operations on one entry. These rules complete it.
    it will, it clears the pending bit and supplies the rates three cycles
    later. Otherwise the bit stays set.
 #. The lane merges no rewrite into a dequeue of the tenant whose operation it
-   holds on its maintenance port.
+   holds on its maintenance port, or whose rewrite the port has taken and the
+   slot arbiter still holds.
 #. The rates of an offered maintenance operation are fixed when it is offered.
    A rewrite posted while it is offered sets the pending bit again.
 #. A capture is a maintenance operation that the lane issues in the capture
@@ -480,38 +481,55 @@ staged rewrite of the entry that the refresh reaches next. The lane derives the
 rewrite of the tenant that the refresh of a bank reaches next as soon as the
 refresh before it is loaded or the tenant is written (the bank's turn, a
 scratch read, an estimator read and the derivation, about ten cycles on a free
-scratch port), and sends it in place of that refresh. A limit access that takes
-the estimator port in the cycle of that read displaces it, and the derivation
-starts again. A staged rewrite stays staged through the rebalance window.
+scratch port), and sends it in place of that refresh. A staged rewrite stays
+staged through the rebalance window.
 
-The rules of this section and the next two paragraphs are those of the lanes'
-fix (design review, row G4), kept as the patch ``eco/eco1_fix.patch`` on the RTL
-of release 1.0. The layout of release 1.1 carries the RTL of release 1.0, whose
-lanes derive no rewrite in the rebalance window, so there the bound below does
-not hold for a tenant whose refresh falls in the window (Landing-RRB ECO 1, The
-lanes' fix).
+A limit write also sets an owed bit of its tenant. While that bit is set, a
+rewrite derived again for the tenant, for the refresh, the scan of the pending
+bits or a merge, loads ``cfg_min << 5`` and ``cfg_max << 5`` instead of the
+water-filling result, with cause 3 when it is sent on the port. A limit
+write's rewrite that another one displaced therefore loads the same rates as
+the one that the write staged. The owed bit clears when the pending bit
+clears, and at a final of the tenant that is not skipped, whose rates then
+replace those of the write.
+
+Apart from a skipped final, the pending and owed bits clear only when a
+rewrite that read the estimator word after the tenant's latest write, limit or
+final, is taken by the port or merged. The lane keeps every older rewrite from
+clearing them:
+
+* a limit write marks an offered rewrite of its tenant stale, as a final does,
+  and a stale rewrite loads without clearing the bits,
+* a limit write replaces a staged rewrite of its tenant, and a final marks it
+  stale,
+* a merge or redo read is not started from the limit access's read to its
+  write-back, the cycle between them included,
+* a redo whose tenant is written by a limit write or a final between its
+  request and its rates stage is dropped there, and its entry is asked for
+  again when it is the refresh entry,
+* a dequeue takes no merge while a rewrite of its tenant is offered, or taken
+  and still waiting in the slot arbiter, because that rewrite would load after
+  the merged rates.
 
 The derivation of the next refresh entry also runs in the rebalance window, as
 the group engine's read does, while the scan of the pending bits waits for the
 end of the window. The window holds the lane's port register in every cycle, so
 the estimator read goes to a bank of the lane that the window leaves idle in
 that cycle, with the address from a register of its own, and never in the cycle
-of a final read, whose rates it would meet in the lane's rates stage. The
-lane's scratch reads take the cycles that the group engine leaves. At eight
-lanes a lane has one bank, which the window uses in every cycle, so there the
-derivation waits for the end of the window's sequence, and the bound below does
-not hold for a refresh loaded in the window.
+of a final read, whose rates it would meet in the lane's rates stage. A lane
+with one bank has no idle bank, so there round 3 of the water-filling takes the
+word that round 2 of the same group read, and the derivation reads in round
+3's port cycle, one in every seven. The lane's scratch reads take the cycles
+that the group engine leaves.
 
 On a bank that dequeues saturate the refreshes are loaded 128 cycles or more
 apart, one at each stolen slot that the lane takes. A pending tenant rewrite is
 therefore offered at the latest in place of the first refresh of its tenant
-that is loaded after the write, in the rebalance window as outside it. The
-refresh reaches every tenant within one refresh round (32,768 cycles, see Slot
-budget), so the bound for a tenant rewrite is one refresh round from the write
-to the offer, and the new rates load when the port serves that operation, as
-for a group rewrite. The lanes of release 1.0 derived no rewrite in the window,
-and on a saturated bank, whose refresh round is two periods or four, a tenant
-whose refresh fell in the window met it in every round (design review, row G4).
+that is loaded after the write, in the rebalance window as outside it, at
+every lane count. The refresh reaches every tenant within one refresh round
+(32,768 cycles, see Slot budget), so the bound for a tenant rewrite is one
+refresh round from the write to the offer, and the new rates load when the
+port serves that operation, as for a group rewrite.
 
 In the window the scratch word of a group passes through a partial state. The
 group engine's head write, which follows the group's EWMA, writes the fields of
@@ -534,11 +552,11 @@ access to these words that arrives during a rebalance waits in the station,
 which holds one request and answers a second with a retry response. A
 configuration write of a tenant's, group's or class node's limits also posts a
 rewrite of that node with ``min = cfg_min << 5`` and ``max = cfg_max << 5`` and
-cause 3, which the next rebalance refines. That rewrite is kept as the tenant's
-pending bit like any other, and ``lim_req_ready`` is low only for the limit
-access itself. A redo read of the estimator and scratch words goes ahead of the
-merge reads, and a dequeue whose merge read was not started leaves its rewrite
-pending.
+cause 3, which the next rebalance refines. While it waits, that rewrite is
+kept as the tenant's pending and owed bits, and ``lim_req_ready`` is low only
+for the limit access itself. A redo read of the estimator and scratch words goes ahead
+of the merge reads, and a dequeue whose merge read was not started leaves its
+rewrite pending.
 
 Group rewrites
 ~~~~~~~~~~~~~~
