@@ -70,7 +70,8 @@ Coverage
      - ``tenant_refresh_offers``
      - The refresh at which a saturated tenant bank offers the rewrite of a
        limit write, with the bank's staged rewrite, the one derivation of the
-       refresh entry and its time, in the rebalance window as outside it.
+       refresh entry and its time, in the rebalance window as outside it and
+       at every lane count. The offer loads the write's ``config_rates``.
 
 Intermediate values are kept exact. The sum ``tokens + (refill - L)`` reaches
 about 2^26 + 2^25 before the minimum is taken, so a datapath that forms it

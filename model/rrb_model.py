@@ -583,8 +583,10 @@ def tenant_refresh_offers(writes: Sequence[tuple[int, int]], first_refresh: int,
     that is of its entry. A limit write stages its own rewrite unless the staged
     one is of the refresh entry and of another tenant. The rewrite of a pending
     refresh entry is derived once, derive_cycles after the later of the
-    previous refresh and the write, and takes the staged slot. The rebalance
-    window does not change any of this.
+    previous refresh and the write, and takes the staged slot. Either way the
+    offer loads config_rates of the tenant's latest limits, since the lane's
+    owed bit keeps a displaced limit write until a rewrite read after it loads.
+    Neither the rebalance window nor the lane count changes any of this.
     """
     events = sorted(writes)
     offered: dict[int, int] = {}
