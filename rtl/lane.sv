@@ -586,6 +586,8 @@ module lane
 
   logic merge_open;
   logic [SIB-1:0] merge_select;
+  logic [SIB-1:0] taken_valid;
+  logic [6:0] taken_entry [SIB];
   logic redo_first;
 
   assign merge_open = running && !rebalance_active && !sequence_valid && scr_merge_open && !config_uses && !redo_first;
@@ -653,8 +655,6 @@ module lane
   logic [SIB-1:0] op_rewrite;
   logic [SIB-1:0] op_stale;
   maint_op_t op_reg [SIB];
-  logic [SIB-1:0] taken_valid;
-  logic [6:0] taken_entry [SIB];
   logic [SIB-1:0] refresh_due;
   logic [6:0] refresh_entry [SIB];
 
