@@ -493,10 +493,10 @@ the one that the write staged. The owed bit clears when the pending bit
 clears, and at a final of the tenant that is not skipped, whose rates then
 replace those of the write.
 
-Apart from a skipped final, the pending and owed bits clear only when a
-rewrite that read the estimator word after the tenant's latest write, limit or
-final, is taken by the port or merged. The lane keeps every older rewrite from
-clearing them:
+Apart from a final, which clears the owed bit, and the pending bit too when
+it is skipped, the two bits clear only when a rewrite that read the estimator
+word after the tenant's latest write, limit or final, is taken by the port or
+merged. The lane keeps every older rewrite from clearing them:
 
 * a limit write marks an offered rewrite of its tenant stale, as a final does,
   and a stale rewrite loads without clearing the bits,
