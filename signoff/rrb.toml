@@ -123,116 +123,62 @@ to_ns = "traffic_end_ns"
 # The feed points are the M9 straps under the VDD and VSS bumps (50 um pitch) of the power grid step.
 # feed points begin: written by scripts/power_sources.py from the power grid step
 sources.VDD = [
-    ["M9", 12.160, 174.160], ["M9", 12.160, 180.160], ["M9", 12.160, 186.160], ["M9", 18.160, 174.160],
-    ["M9", 18.160, 180.160], ["M9", 18.160, 186.160], ["M9", 6.160, 174.160], ["M9", 6.160, 180.160],
-    ["M9", 6.160, 186.160], ["M9", 12.160, 126.160], ["M9", 12.160, 132.160], ["M9", 12.160, 138.160],
-    ["M9", 18.160, 126.160], ["M9", 18.160, 132.160], ["M9", 18.160, 138.160], ["M9", 6.160, 126.160],
-    ["M9", 6.160, 132.160], ["M9", 6.160, 138.160], ["M9", 12.160, 72.160], ["M9", 12.160, 78.160],
-    ["M9", 12.160, 84.160], ["M9", 18.160, 72.160], ["M9", 18.160, 78.160], ["M9", 18.160, 84.160],
-    ["M9", 6.160, 72.160], ["M9", 6.160, 78.160], ["M9", 6.160, 84.160], ["M9", 12.160, 24.160],
-    ["M9", 12.160, 30.160], ["M9", 12.160, 36.160], ["M9", 18.160, 24.160], ["M9", 18.160, 30.160],
-    ["M9", 18.160, 36.160], ["M9", 6.160, 24.160], ["M9", 6.160, 30.160], ["M9", 6.160, 36.160],
-    ["M9", 54.160, 174.160], ["M9", 54.160, 180.160], ["M9", 54.160, 186.160], ["M9", 60.160, 174.160],
-    ["M9", 60.160, 180.160], ["M9", 60.160, 186.160], ["M9", 66.160, 174.160], ["M9", 66.160, 180.160],
-    ["M9", 66.160, 186.160], ["M9", 54.160, 126.160], ["M9", 54.160, 132.160], ["M9", 54.160, 138.160],
-    ["M9", 60.160, 126.160], ["M9", 60.160, 132.160], ["M9", 60.160, 138.160], ["M9", 66.160, 126.160],
-    ["M9", 66.160, 132.160], ["M9", 66.160, 138.160], ["M9", 54.160, 72.160], ["M9", 54.160, 78.160],
-    ["M9", 54.160, 84.160], ["M9", 60.160, 72.160], ["M9", 60.160, 78.160], ["M9", 60.160, 84.160],
-    ["M9", 66.160, 72.160], ["M9", 66.160, 78.160], ["M9", 66.160, 84.160], ["M9", 54.160, 24.160],
-    ["M9", 54.160, 30.160], ["M9", 54.160, 36.160], ["M9", 60.160, 24.160], ["M9", 60.160, 30.160],
-    ["M9", 60.160, 36.160], ["M9", 66.160, 24.160], ["M9", 66.160, 30.160], ["M9", 66.160, 36.160],
-    ["M9", 102.160, 174.160], ["M9", 102.160, 180.160], ["M9", 102.160, 186.160], ["M9", 108.160, 174.160],
-    ["M9", 108.160, 180.160], ["M9", 108.160, 186.160], ["M9", 114.160, 174.160], ["M9", 114.160, 180.160],
-    ["M9", 114.160, 186.160], ["M9", 102.160, 126.160], ["M9", 102.160, 132.160], ["M9", 102.160, 138.160],
-    ["M9", 108.160, 126.160], ["M9", 108.160, 132.160], ["M9", 108.160, 138.160], ["M9", 114.160, 126.160],
-    ["M9", 114.160, 132.160], ["M9", 114.160, 138.160], ["M9", 102.160, 72.160], ["M9", 102.160, 78.160],
-    ["M9", 102.160, 84.160], ["M9", 108.160, 72.160], ["M9", 108.160, 78.160], ["M9", 108.160, 84.160],
-    ["M9", 114.160, 72.160], ["M9", 114.160, 78.160], ["M9", 114.160, 84.160], ["M9", 102.160, 24.160],
-    ["M9", 102.160, 30.160], ["M9", 102.160, 36.160], ["M9", 108.160, 24.160], ["M9", 108.160, 30.160],
-    ["M9", 108.160, 36.160], ["M9", 114.160, 24.160], ["M9", 114.160, 30.160], ["M9", 114.160, 36.160],
-    ["M9", 156.160, 174.160], ["M9", 156.160, 180.160], ["M9", 156.160, 186.160], ["M9", 162.160, 174.160],
-    ["M9", 162.160, 180.160], ["M9", 162.160, 186.160], ["M9", 168.160, 174.160], ["M9", 168.160, 180.160],
-    ["M9", 168.160, 186.160], ["M9", 156.160, 126.160], ["M9", 156.160, 132.160], ["M9", 156.160, 138.160],
-    ["M9", 162.160, 126.160], ["M9", 162.160, 132.160], ["M9", 162.160, 138.160], ["M9", 168.160, 126.160],
-    ["M9", 168.160, 132.160], ["M9", 168.160, 138.160], ["M9", 156.160, 72.160], ["M9", 156.160, 78.160],
-    ["M9", 156.160, 84.160], ["M9", 162.160, 72.160], ["M9", 162.160, 78.160], ["M9", 162.160, 84.160],
-    ["M9", 168.160, 72.160], ["M9", 168.160, 78.160], ["M9", 168.160, 84.160], ["M9", 156.160, 24.160],
-    ["M9", 156.160, 30.160], ["M9", 156.160, 36.160], ["M9", 162.160, 24.160], ["M9", 162.160, 30.160],
-    ["M9", 162.160, 36.160], ["M9", 168.160, 24.160], ["M9", 168.160, 30.160], ["M9", 168.160, 36.160],
-    ["M9", 204.160, 174.160], ["M9", 204.160, 180.160], ["M9", 204.160, 186.160], ["M9", 210.160, 174.160],
-    ["M9", 210.160, 180.160], ["M9", 210.160, 186.160], ["M9", 216.160, 174.160], ["M9", 216.160, 180.160],
-    ["M9", 216.160, 186.160], ["M9", 204.160, 126.160], ["M9", 204.160, 132.160], ["M9", 204.160, 138.160],
-    ["M9", 210.160, 126.160], ["M9", 210.160, 132.160], ["M9", 210.160, 138.160], ["M9", 216.160, 126.160],
-    ["M9", 216.160, 132.160], ["M9", 216.160, 138.160], ["M9", 204.160, 72.160], ["M9", 204.160, 78.160],
-    ["M9", 204.160, 84.160], ["M9", 210.160, 72.160], ["M9", 210.160, 78.160], ["M9", 210.160, 84.160],
-    ["M9", 216.160, 72.160], ["M9", 216.160, 78.160], ["M9", 216.160, 84.160], ["M9", 204.160, 24.160],
-    ["M9", 204.160, 30.160], ["M9", 204.160, 36.160], ["M9", 210.160, 24.160], ["M9", 210.160, 30.160],
-    ["M9", 210.160, 36.160], ["M9", 216.160, 24.160], ["M9", 216.160, 30.160], ["M9", 216.160, 36.160],
-    ["M9", 252.160, 174.160], ["M9", 252.160, 180.160], ["M9", 252.160, 186.160], ["M9", 258.160, 174.160],
-    ["M9", 258.160, 180.160], ["M9", 258.160, 186.160], ["M9", 264.160, 174.160], ["M9", 264.160, 180.160],
-    ["M9", 264.160, 186.160], ["M9", 252.160, 126.160], ["M9", 252.160, 132.160], ["M9", 252.160, 138.160],
-    ["M9", 258.160, 126.160], ["M9", 258.160, 132.160], ["M9", 258.160, 138.160], ["M9", 264.160, 126.160],
-    ["M9", 264.160, 132.160], ["M9", 264.160, 138.160], ["M9", 252.160, 72.160], ["M9", 252.160, 78.160],
-    ["M9", 252.160, 84.160], ["M9", 258.160, 72.160], ["M9", 258.160, 78.160], ["M9", 258.160, 84.160],
-    ["M9", 264.160, 72.160], ["M9", 264.160, 78.160], ["M9", 264.160, 84.160], ["M9", 252.160, 24.160],
-    ["M9", 252.160, 30.160], ["M9", 252.160, 36.160], ["M9", 258.160, 24.160], ["M9", 258.160, 30.160],
-    ["M9", 258.160, 36.160], ["M9", 264.160, 24.160], ["M9", 264.160, 30.160], ["M9", 264.160, 36.160],
+    ["M9", 13.978, 123.225], ["M9", 13.978, 129.475], ["M9", 13.978, 135.725], ["M9", 20.228, 123.225],
+    ["M9", 20.228, 129.475], ["M9", 20.228, 135.725], ["M9", 26.478, 123.225], ["M9", 26.478, 129.475],
+    ["M9", 26.478, 135.725], ["M9", 13.978, 23.225], ["M9", 13.978, 29.475], ["M9", 13.978, 35.725],
+    ["M9", 20.228, 23.225], ["M9", 20.228, 29.475], ["M9", 20.228, 35.725], ["M9", 26.478, 23.225],
+    ["M9", 26.478, 29.475], ["M9", 26.478, 35.725], ["M9", 63.978, 173.225], ["M9", 63.978, 179.475],
+    ["M9", 63.978, 185.725], ["M9", 70.228, 173.225], ["M9", 70.228, 179.475], ["M9", 70.228, 185.725],
+    ["M9", 76.478, 173.225], ["M9", 76.478, 179.475], ["M9", 76.478, 185.725], ["M9", 63.978, 73.225],
+    ["M9", 63.978, 79.475], ["M9", 63.978, 85.725], ["M9", 70.228, 73.225], ["M9", 70.228, 79.475],
+    ["M9", 70.228, 85.725], ["M9", 76.478, 73.225], ["M9", 76.478, 79.475], ["M9", 76.478, 85.725],
+    ["M9", 113.978, 123.225], ["M9", 113.978, 129.475], ["M9", 113.978, 135.725], ["M9", 120.228, 123.225],
+    ["M9", 120.228, 129.475], ["M9", 120.228, 135.725], ["M9", 126.478, 123.225], ["M9", 126.478, 129.475],
+    ["M9", 126.478, 135.725], ["M9", 113.978, 23.225], ["M9", 113.978, 29.475], ["M9", 113.978, 35.725],
+    ["M9", 120.228, 23.225], ["M9", 120.228, 29.475], ["M9", 120.228, 35.725], ["M9", 126.478, 23.225],
+    ["M9", 126.478, 29.475], ["M9", 126.478, 35.725], ["M9", 163.978, 173.225], ["M9", 163.978, 179.475],
+    ["M9", 163.978, 185.725], ["M9", 170.228, 173.225], ["M9", 170.228, 179.475], ["M9", 170.228, 185.725],
+    ["M9", 176.478, 173.225], ["M9", 176.478, 179.475], ["M9", 176.478, 185.725], ["M9", 163.978, 73.225],
+    ["M9", 163.978, 79.475], ["M9", 163.978, 85.725], ["M9", 170.228, 73.225], ["M9", 170.228, 79.475],
+    ["M9", 170.228, 85.725], ["M9", 176.478, 73.225], ["M9", 176.478, 79.475], ["M9", 176.478, 85.725],
+    ["M9", 213.978, 123.225], ["M9", 213.978, 129.475], ["M9", 213.978, 135.725], ["M9", 220.228, 123.225],
+    ["M9", 220.228, 129.475], ["M9", 220.228, 135.725], ["M9", 226.478, 123.225], ["M9", 226.478, 129.475],
+    ["M9", 226.478, 135.725], ["M9", 213.978, 23.225], ["M9", 213.978, 29.475], ["M9", 213.978, 35.725],
+    ["M9", 220.228, 23.225], ["M9", 220.228, 29.475], ["M9", 220.228, 35.725], ["M9", 226.478, 23.225],
+    ["M9", 226.478, 29.475], ["M9", 226.478, 35.725], ["M9", 263.978, 173.225], ["M9", 263.978, 179.475],
+    ["M9", 263.978, 185.725], ["M9", 270.228, 173.225], ["M9", 270.228, 179.475], ["M9", 270.228, 185.725],
+    ["M9", 276.478, 173.225], ["M9", 276.478, 179.475], ["M9", 276.478, 185.725], ["M9", 263.978, 73.225],
+    ["M9", 263.978, 79.475], ["M9", 263.978, 85.725], ["M9", 270.228, 73.225], ["M9", 270.228, 79.475],
+    ["M9", 270.228, 85.725], ["M9", 276.478, 73.225], ["M9", 276.478, 79.475], ["M9", 276.478, 85.725],
 ]
 sources.VSS = [
-    ["M9", 27.160, 177.160], ["M9", 27.160, 183.160], ["M9", 27.160, 189.160], ["M9", 33.160, 177.160],
-    ["M9", 33.160, 183.160], ["M9", 33.160, 189.160], ["M9", 39.160, 177.160], ["M9", 39.160, 183.160],
-    ["M9", 39.160, 189.160], ["M9", 27.160, 123.160], ["M9", 27.160, 129.160], ["M9", 27.160, 135.160],
-    ["M9", 33.160, 123.160], ["M9", 33.160, 129.160], ["M9", 33.160, 135.160], ["M9", 39.160, 123.160],
-    ["M9", 39.160, 129.160], ["M9", 39.160, 135.160], ["M9", 27.160, 75.160], ["M9", 27.160, 81.160],
-    ["M9", 27.160, 87.160], ["M9", 33.160, 75.160], ["M9", 33.160, 81.160], ["M9", 33.160, 87.160],
-    ["M9", 39.160, 75.160], ["M9", 39.160, 81.160], ["M9", 39.160, 87.160], ["M9", 27.160, 27.160],
-    ["M9", 27.160, 33.160], ["M9", 27.160, 39.160], ["M9", 33.160, 27.160], ["M9", 33.160, 33.160],
-    ["M9", 33.160, 39.160], ["M9", 39.160, 27.160], ["M9", 39.160, 33.160], ["M9", 39.160, 39.160],
-    ["M9", 81.160, 177.160], ["M9", 81.160, 183.160], ["M9", 81.160, 189.160], ["M9", 87.160, 177.160],
-    ["M9", 87.160, 183.160], ["M9", 87.160, 189.160], ["M9", 93.160, 177.160], ["M9", 93.160, 183.160],
-    ["M9", 93.160, 189.160], ["M9", 81.160, 123.160], ["M9", 81.160, 129.160], ["M9", 81.160, 135.160],
-    ["M9", 87.160, 123.160], ["M9", 87.160, 129.160], ["M9", 87.160, 135.160], ["M9", 93.160, 123.160],
-    ["M9", 93.160, 129.160], ["M9", 93.160, 135.160], ["M9", 81.160, 75.160], ["M9", 81.160, 81.160],
-    ["M9", 81.160, 87.160], ["M9", 87.160, 75.160], ["M9", 87.160, 81.160], ["M9", 87.160, 87.160],
-    ["M9", 93.160, 75.160], ["M9", 93.160, 81.160], ["M9", 93.160, 87.160], ["M9", 81.160, 27.160],
-    ["M9", 81.160, 33.160], ["M9", 81.160, 39.160], ["M9", 87.160, 27.160], ["M9", 87.160, 33.160],
-    ["M9", 87.160, 39.160], ["M9", 93.160, 27.160], ["M9", 93.160, 33.160], ["M9", 93.160, 39.160],
-    ["M9", 129.160, 177.160], ["M9", 129.160, 183.160], ["M9", 129.160, 189.160], ["M9", 135.160, 177.160],
-    ["M9", 135.160, 183.160], ["M9", 135.160, 189.160], ["M9", 141.160, 177.160], ["M9", 141.160, 183.160],
-    ["M9", 141.160, 189.160], ["M9", 129.160, 123.160], ["M9", 129.160, 129.160], ["M9", 129.160, 135.160],
-    ["M9", 135.160, 123.160], ["M9", 135.160, 129.160], ["M9", 135.160, 135.160], ["M9", 141.160, 123.160],
-    ["M9", 141.160, 129.160], ["M9", 141.160, 135.160], ["M9", 129.160, 75.160], ["M9", 129.160, 81.160],
-    ["M9", 129.160, 87.160], ["M9", 135.160, 75.160], ["M9", 135.160, 81.160], ["M9", 135.160, 87.160],
-    ["M9", 141.160, 75.160], ["M9", 141.160, 81.160], ["M9", 141.160, 87.160], ["M9", 129.160, 27.160],
-    ["M9", 129.160, 33.160], ["M9", 129.160, 39.160], ["M9", 135.160, 27.160], ["M9", 135.160, 33.160],
-    ["M9", 135.160, 39.160], ["M9", 141.160, 27.160], ["M9", 141.160, 33.160], ["M9", 141.160, 39.160],
-    ["M9", 177.160, 177.160], ["M9", 177.160, 183.160], ["M9", 177.160, 189.160], ["M9", 183.160, 177.160],
-    ["M9", 183.160, 183.160], ["M9", 183.160, 189.160], ["M9", 189.160, 177.160], ["M9", 189.160, 183.160],
-    ["M9", 189.160, 189.160], ["M9", 177.160, 123.160], ["M9", 177.160, 129.160], ["M9", 177.160, 135.160],
-    ["M9", 183.160, 123.160], ["M9", 183.160, 129.160], ["M9", 183.160, 135.160], ["M9", 189.160, 123.160],
-    ["M9", 189.160, 129.160], ["M9", 189.160, 135.160], ["M9", 177.160, 75.160], ["M9", 177.160, 81.160],
-    ["M9", 177.160, 87.160], ["M9", 183.160, 75.160], ["M9", 183.160, 81.160], ["M9", 183.160, 87.160],
-    ["M9", 189.160, 75.160], ["M9", 189.160, 81.160], ["M9", 189.160, 87.160], ["M9", 177.160, 27.160],
-    ["M9", 177.160, 33.160], ["M9", 177.160, 39.160], ["M9", 183.160, 27.160], ["M9", 183.160, 33.160],
-    ["M9", 183.160, 39.160], ["M9", 189.160, 27.160], ["M9", 189.160, 33.160], ["M9", 189.160, 39.160],
-    ["M9", 231.160, 177.160], ["M9", 231.160, 183.160], ["M9", 231.160, 189.160], ["M9", 237.160, 177.160],
-    ["M9", 237.160, 183.160], ["M9", 237.160, 189.160], ["M9", 243.160, 177.160], ["M9", 243.160, 183.160],
-    ["M9", 243.160, 189.160], ["M9", 231.160, 123.160], ["M9", 231.160, 129.160], ["M9", 231.160, 135.160],
-    ["M9", 237.160, 123.160], ["M9", 237.160, 129.160], ["M9", 237.160, 135.160], ["M9", 243.160, 123.160],
-    ["M9", 243.160, 129.160], ["M9", 243.160, 135.160], ["M9", 231.160, 75.160], ["M9", 231.160, 81.160],
-    ["M9", 231.160, 87.160], ["M9", 237.160, 75.160], ["M9", 237.160, 81.160], ["M9", 237.160, 87.160],
-    ["M9", 243.160, 75.160], ["M9", 243.160, 81.160], ["M9", 243.160, 87.160], ["M9", 231.160, 27.160],
-    ["M9", 231.160, 33.160], ["M9", 231.160, 39.160], ["M9", 237.160, 27.160], ["M9", 237.160, 33.160],
-    ["M9", 237.160, 39.160], ["M9", 243.160, 27.160], ["M9", 243.160, 33.160], ["M9", 243.160, 39.160],
-    ["M9", 279.160, 177.160], ["M9", 279.160, 183.160], ["M9", 279.160, 189.160], ["M9", 285.160, 177.160],
-    ["M9", 285.160, 183.160], ["M9", 285.160, 189.160], ["M9", 291.160, 177.160], ["M9", 291.160, 183.160],
-    ["M9", 291.160, 189.160], ["M9", 279.160, 123.160], ["M9", 279.160, 129.160], ["M9", 279.160, 135.160],
-    ["M9", 285.160, 123.160], ["M9", 285.160, 129.160], ["M9", 285.160, 135.160], ["M9", 291.160, 123.160],
-    ["M9", 291.160, 129.160], ["M9", 291.160, 135.160], ["M9", 279.160, 75.160], ["M9", 279.160, 81.160],
-    ["M9", 279.160, 87.160], ["M9", 285.160, 75.160], ["M9", 285.160, 81.160], ["M9", 285.160, 87.160],
-    ["M9", 291.160, 75.160], ["M9", 291.160, 81.160], ["M9", 291.160, 87.160], ["M9", 279.160, 27.160],
-    ["M9", 279.160, 33.160], ["M9", 279.160, 39.160], ["M9", 285.160, 27.160], ["M9", 285.160, 33.160],
-    ["M9", 285.160, 39.160], ["M9", 291.160, 27.160], ["M9", 291.160, 33.160], ["M9", 291.160, 39.160],
+    ["M9", 17.228, 176.475], ["M9", 17.228, 182.725], ["M9", 17.228, 188.975], ["M9", 23.478, 176.475],
+    ["M9", 23.478, 182.725], ["M9", 23.478, 188.975], ["M9", 29.728, 176.475], ["M9", 29.728, 182.725],
+    ["M9", 29.728, 188.975], ["M9", 17.228, 76.475], ["M9", 17.228, 82.725], ["M9", 17.228, 88.975],
+    ["M9", 23.478, 76.475], ["M9", 23.478, 82.725], ["M9", 23.478, 88.975], ["M9", 29.728, 76.475],
+    ["M9", 29.728, 82.725], ["M9", 29.728, 88.975], ["M9", 67.228, 126.475], ["M9", 67.228, 132.725],
+    ["M9", 67.228, 138.975], ["M9", 73.478, 126.475], ["M9", 73.478, 132.725], ["M9", 73.478, 138.975],
+    ["M9", 79.728, 126.475], ["M9", 79.728, 132.725], ["M9", 79.728, 138.975], ["M9", 67.228, 26.475],
+    ["M9", 67.228, 32.725], ["M9", 67.228, 38.975], ["M9", 73.478, 26.475], ["M9", 73.478, 32.725],
+    ["M9", 73.478, 38.975], ["M9", 79.728, 26.475], ["M9", 79.728, 32.725], ["M9", 79.728, 38.975],
+    ["M9", 117.228, 176.475], ["M9", 117.228, 182.725], ["M9", 117.228, 188.975], ["M9", 123.478, 176.475],
+    ["M9", 123.478, 182.725], ["M9", 123.478, 188.975], ["M9", 129.728, 176.475], ["M9", 129.728, 182.725],
+    ["M9", 129.728, 188.975], ["M9", 117.228, 76.475], ["M9", 117.228, 82.725], ["M9", 117.228, 88.975],
+    ["M9", 123.478, 76.475], ["M9", 123.478, 82.725], ["M9", 123.478, 88.975], ["M9", 129.728, 76.475],
+    ["M9", 129.728, 82.725], ["M9", 129.728, 88.975], ["M9", 167.228, 126.475], ["M9", 167.228, 132.725],
+    ["M9", 167.228, 138.975], ["M9", 173.478, 126.475], ["M9", 173.478, 132.725], ["M9", 173.478, 138.975],
+    ["M9", 179.728, 126.475], ["M9", 179.728, 132.725], ["M9", 179.728, 138.975], ["M9", 167.228, 26.475],
+    ["M9", 167.228, 32.725], ["M9", 167.228, 38.975], ["M9", 173.478, 26.475], ["M9", 173.478, 32.725],
+    ["M9", 173.478, 38.975], ["M9", 179.728, 26.475], ["M9", 179.728, 32.725], ["M9", 179.728, 38.975],
+    ["M9", 217.228, 176.475], ["M9", 217.228, 182.725], ["M9", 217.228, 188.975], ["M9", 223.478, 176.475],
+    ["M9", 223.478, 182.725], ["M9", 223.478, 188.975], ["M9", 229.728, 176.475], ["M9", 229.728, 182.725],
+    ["M9", 229.728, 188.975], ["M9", 217.228, 76.475], ["M9", 217.228, 82.725], ["M9", 217.228, 88.975],
+    ["M9", 223.478, 76.475], ["M9", 223.478, 82.725], ["M9", 223.478, 88.975], ["M9", 229.728, 76.475],
+    ["M9", 229.728, 82.725], ["M9", 229.728, 88.975], ["M9", 267.228, 126.475], ["M9", 267.228, 132.725],
+    ["M9", 267.228, 138.975], ["M9", 273.478, 126.475], ["M9", 273.478, 132.725], ["M9", 273.478, 138.975],
+    ["M9", 279.728, 126.475], ["M9", 279.728, 132.725], ["M9", 279.728, 138.975], ["M9", 267.228, 26.475],
+    ["M9", 267.228, 32.725], ["M9", 267.228, 38.975], ["M9", 273.478, 26.475], ["M9", 273.478, 32.725],
+    ["M9", 273.478, 38.975], ["M9", 279.728, 26.475], ["M9", 279.728, 32.725], ["M9", 279.728, 38.975],
 ]
 # feed points end
 
