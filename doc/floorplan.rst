@@ -205,11 +205,13 @@ Power grid
    * - M8, M9
      - mesh under the bumps, and the block's supply pins on M9
      - 2.0 um
-     - 6.0 um
+     - 6.25 um
 
-The M8 and M9 straps have the largest width that those layers allow, with the
-1.0 um spacing that the deck requires between such wide wires. The straps over
-the macros are three times as dense as those of the core, since a
+The M8 and M9 straps have the largest width that those layers allow, with at
+least the 1.0 um spacing that the deck requires between such wide wires. Their
+pitch is an eighth of the bump pitch, so that every bump stands on the mesh in
+the same way. The straps over the macros are three times as dense as those of
+the core, since a
 fakeregfile_128x64 draws about three times the current per unit area of the
 logic, all of it through its M4 pins. Vias between M6 and M7 are placed at a
 cut pitch of 0.34 by 0.08 um and those between M8 and M9 at 0.114 um, since
@@ -218,22 +220,48 @@ layers. Near the south edge of the fakeregfile row the grid generator leaves
 out some VSS via arrays between M5 and M6 (76 on an early layout that has no
 run record).
 
-The bumps are 16 um pads. Each rail has its bumps on a 50 um square pitch, and
-both rails share the rows, with VSS offset from VDD by half a pitch (25 um) in
-x. The rows are counted down from the north edge, where the macro row and the
-densest logic draw most current, so that edge has bumps of both rails. The die
-carries 24 VDD and 24 VSS bumps in four rows, with centres at y = 31.10 to
-181.10 um (``build/flow/bumps.csv`` of run r14). The feed points of a bump,
-which the sign-off takes as the sources of its rail, are the crossings of that
-rail's M8 and M9 straps under the pad.
+The bumps are 16 um pads on one array of 50 um pitch, six columns by four
+rows, centred on the die in x. The rails alternate along every row and every
+column, with VSS at the northwest corner, so each rail has 12 bumps and its
+nearest bumps stand 70.7 um apart on the diagonals. The rows are counted down
+from the north edge, where the macro row and the densest logic draw most
+current, so that the top row holds three bumps of each rail.
+
+.. list-table:: Bump centres, ``build/flow/bumps.csv`` of the layout at commit 7f00bac
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - VDD
+     - 71.85, 171.85, 271.85
+     - 181.10, 81.10
+   * - VDD
+     - 21.85, 121.85, 221.85
+     - 131.10, 31.10
+   * - VSS
+     - 21.85, 121.85, 221.85
+     - 181.10, 81.10
+   * - VSS
+     - 71.85, 171.85, 271.85
+     - 131.10, 31.10
+
+The power grid stage derives the offsets of the M8 and M9 straps from the
+array, so that the centre of every bump lies on the middle of the 1.25 um gap
+between a VDD strap and the VSS strap next to it. Each pad then covers three
+straps of its own rail in each direction, with centres 1.6, 4.6 and 7.9 um from
+the centre of the pad. The nine crossings of these straps are the feed points
+of the bump, which the sign-off takes as the sources of its rail, 108 for each
+rail. The stage stops if two bumps of a rail have a different number of feed
+points.
 
 Power estimate
 ~~~~~~~~~~~~~~
 
 The power grid was sized from estimates made for commit ddbc0f5, between
 runs r3 and r4, on layouts that have no run record. The figures of this
-section and of the first table under Static drop are therefore the grid
-plan's estimates and not results of a recorded run. The sign-off's measured
+section are therefore the grid plan's estimates and not results of a recorded
+run. The sign-off's measured
 peak is that of run r13, 333.5 mW (Landing-RRB integration notes, Pins and
 power).
 
@@ -274,66 +302,54 @@ is the specification's 3% at 1.25 times the peak.
 Static drop
 ~~~~~~~~~~~
 
-The static drop is computed at the typical corner on the placed layout, with
-M8 and M9 given the resistances of the extraction rules. Two runs of the
-``LANES`` = 2 netlist are compared, one with the grid of the earlier revision
-(M5 0.12 um, M6 0.288 um, M7 at 10.8 um, M8 and M9 1.6 um, one feed point on
-each M9 strap at the height of the bump's centre) and one with the grid above.
-The flow's own figure, in the log of the place stage, takes each bump as a
-16 um pad at the default activity. The other rows take the feed points as
-sources, as the sign-off does. The placed layout has no clock tree yet, so at
-an activity of 0.2 it draws 0.257 W against the 0.296 W of the routed
-estimate.
+The sign-off's ``ir`` check takes the static drop at the typical corner, at
+the power of the workload over its traffic window, with the feed points as
+ideal sources and the kit's sheet resistances (0.401 ohm per square on M7, M8
+and M9). ``make ir-check`` takes the drop of March C- on all 28 macros at once,
+with the switching activity of its first 1,000 cycles on the final netlist at
+1.2 GHz, each macro charged its test power and the bumps taken as 16 um pads.
+The table gives both for the layout built at commit 7f00bac from synthesis to
+``6_eco.def``, which has no run record, with ``signoff run --only ir`` and
+``make ir-check LAYOUT=base``.
 
-.. list-table:: Worst static drop, placed ``LANES`` = 2 layouts, VDD and VSS
+.. list-table:: Worst static drop, layout at commit 7f00bac
    :header-rows: 1
 
-   * - Analysis
-     - Earlier grid
-     - This grid
-   * - Flow's own figure, bumps as pads, 0.50 W
-     - 3.97% and 5.46%
-     - 2.37% and 3.31%
-   * - Feed points, default activity, 0.44 W
-     - 4.27% and 5.90%
-     - 1.79% and 3.04%
-   * - Feed points, activity 0.15, 0.24 W
-     - 2.18% and 4.29%
-     - 0.66% and 1.93%
-   * - Feed points, activity 0.2, 0.26 W
-     - 2.20% and 4.35%
-     - 0.67% and 1.97%
+   * - Peak
+     - Power
+     - VDD
+     - VSS
+   * - Workload, sign-off
+     - 333 mW
+     - 23.8 mV, 3.40%
+     - 23.5 mV, 3.36%
+   * - MBIST, ``make ir-check``
+     - 170 mW
+     - 13.5 mV, 1.92%
+     - 14.2 mV, 2.02%
 
-Scaled in proportion to the planned peak of 0.30 W, the worst drop is 2.3% on
-VSS and 0.8% on VDD, within the block's allocation of 2.4%, and 2.8% at 1.25
-times that power. The grid would not meet the allocation at the power of the
-default activity.
+The block's allocation is 2.4% of the supply at the peak on each rail, which is
+the specification's 3% at 1.25 times the peak. MBIST meets it, with 2.41% on VDD
+and 2.54% on VSS at 1.25 times its power. The workload does not, with 4.25% at
+1.25 times its power.
 
-The MBIST peak is also checked on the routed layout by ``make ir-check``. The
-switching activity comes from the first 1,000 cycles of March C- on the final
-netlist at 1.2 GHz, and each macro is charged its test power. On the layout of
-run r7 the block then draws 0.170 W, of which the macros take 0.088 W and the
-clock tree and the clock pins of the idle core most of the rest. The worst drop
-is 9.5 mV on VDD and 10.8 mV on VSS, or 1.70% and 1.93% at 1.25 times that
-power, within the specification's 3%. The same analysis at the default activity
-of 0.1 on every net draws 0.427 W and reaches 3.77% on VDD, which shows that the
-margin depends on the idle core.
+The worst point of each rail lies on the north edge, at the clock buffers of
+the fakeregfile row (``clock_macro_15`` at (120.1, 193.1) um on VDD,
+``clock_macro_35`` at (281.3, 193.3) um on VSS), between two bumps of that rail
+in the top row, which stand 100 um apart. The drop is almost all lateral, in
+the M8 and M9 mesh between the bumps. A drop analysis with the sign-off's
+resistances and the workload's instance powers on the placed layout of the
+same commit, which has no run record, gave 3.2% on each rail with the mesh as
+built and 0.5% with M8 and M9 taken as ideal. The mesh is already at the limits of the deck, since
+straps wider than 2.0 um are not allowed on M8 and M9 and long straps there
+need 1.0 um of spacing, and M6 and M7 allow no strap wider than 0.64 um. Further
+power straps can only come from the signal tracks of M6 and M7.
 
-The worst VSS drop of the runs above lies along the north edge, where the
-fakeregfile row draws about 0.12 W. In these runs the VSS rows were offset by
-25 um in y as well, so the nearest VSS bumps stood 25 um to the south of the
-top VDD row, below the macros, and the current of that row ran south on the M9
-and M7 straps, which are already as wide as the layers allow. Placing the
-VSS bumps in the VDD rows, offset in x only, lowered the VSS drop in a trial
-without a run record. On the layout of run r11 with the workload's traffic
-window the shared rows took the VSS drop from 2.38% to 1.34%, and the layout
-has used them since run r13 (run record "Closure of the group limit race").
-
-The grid takes routing resources from M5 to M7. In the routed trials of the
-grid plan, which have no run record, the layout with this grid had more
-global route overflow, more wire and less setup slack than the one with the
-earlier grid, and the loss was not traced to the grid. Run r13, with this
-grid, routed with no violation and met setup and hold in sign-off.
+The grid takes routing resources from M5 to M7, and M8 and M9 carry no
+signals. On the layout at commit 7f00bac the first global route of the route
+stage left 876 tracks of overflow on 856 gcell edges, with M7 at 36.9% of its
+resource, the detailed router left no violation, and the flow ended with
+setup slack of +6.2 ps and hold slack of +12.4 ps.
 
 Clock trunk
 ~~~~~~~~~~~

@@ -22,6 +22,7 @@ set top [expr {$die_height - $bump_size}]
 proc bump_net {column row} {
   return [lindex $::corner_bump_nets [expr {($column + $row) % 2}]]
 }
+
 # mesh under the bumps
 # The M8 and M9 pitch divides the bump pitch, so that every bump sits alike on the mesh, centred
 # on the gap between a VDD strap and the VSS strap after it. pdngen centres the first strap of a
