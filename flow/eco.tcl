@@ -324,6 +324,16 @@ if {$steps || $spread} {
   remove_fillers
   global_route -start_incremental
   legalize_changed $repaired_cells
+}
+# the moved chains are sized again on the placement's estimate of their new wires
+if {$spread} {
+  estimate_parasitics -placement
+  lassign [size_north_buffers [get_ports $over] [expr {$north_input_slew_limit - $north_input_slew_margin}] \
+    $north_input_buffer_sizes] steps over
+  puts "north inputs after the move: $steps size steps, [llength $over] over the bound: $over"
+  legalize_changed $repaired_cells
+}
+if {$steps || $spread} {
   reroute_changed $repaired_cells $repaired_nets "north inputs"
   filler_placement $fill_cells
   global_connect
