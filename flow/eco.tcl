@@ -72,9 +72,8 @@ proc legalize_changed {cells} {
   check_placement
 }
 
-# The nets of cells changed since the snapshot, and nets whose pins changed, lose their
-# wires and get new global routes.
-proc reroute_changed {cells nets label} {
+# cells added, removed, resized and moved since the snapshot, and the nets they touch
+proc changes_since {cells nets} {
   set block [ord::get_db_block]
   set counts [dict create added 0 removed 0 resized 0 moved 0]
   set touched [dict create]
@@ -116,8 +115,18 @@ proc reroute_changed {cells nets label} {
       dict set touched $name 1
     }
   }
+  dict set counts touched [dict keys $touched]
+  return $counts
+}
+
+# The nets of cells changed since the snapshot, and nets whose pins changed, lose their
+# wires and get new global routes.
+proc reroute_changed {cells nets label} {
+  set block [ord::get_db_block]
+  set counts [changes_since $cells $nets]
+  set touched [dict get $counts touched]
   set rerouted 0
-  foreach name [dict keys $touched] {
+  foreach name $touched {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -126,7 +135,7 @@ proc reroute_changed {cells nets label} {
   }
   puts "$label: [dict get $counts added] cells added, [dict get $counts removed] removed,\
     [dict get $counts resized] resized, [dict get $counts moved] moved;\
-    [dict size $touched] nets touched, wires of $rerouted taken up"
+    [llength $touched] nets touched, wires of $rerouted taken up"
   global_route -end_incremental -verbose
 }
 
@@ -374,4 +383,9 @@ puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
 puts $summary "router_violations $drc_count"
 puts $summary "north_input_slew_ps [format %.1f [worst_north_slew $north_inputs]]"
 puts $summary "north_input_slew_limit_ps [format %.1f $north_input_slew_limit]"
+set changes [changes_since $routed_cells $routed_nets]
+foreach kind {added removed resized moved} {
+  puts $summary "cells_$kind [dict get $changes $kind]"
+}
+puts $summary "nets_touched [llength [dict get $changes touched]]"
 close $summary
