@@ -123,62 +123,62 @@ to_ns = "traffic_end_ns"
 # The feed points are the M9 straps under the VDD and VSS bumps (50 um pitch) of the power grid step.
 # feed points begin: written by scripts/power_sources.py from the power grid step
 sources.VDD = [
-    ["M9", 13.978, 123.225], ["M9", 13.978, 129.475], ["M9", 13.978, 135.725], ["M9", 20.228, 123.225],
-    ["M9", 20.228, 129.475], ["M9", 20.228, 135.725], ["M9", 26.478, 123.225], ["M9", 26.478, 129.475],
-    ["M9", 26.478, 135.725], ["M9", 13.978, 23.225], ["M9", 13.978, 29.475], ["M9", 13.978, 35.725],
-    ["M9", 20.228, 23.225], ["M9", 20.228, 29.475], ["M9", 20.228, 35.725], ["M9", 26.478, 23.225],
-    ["M9", 26.478, 29.475], ["M9", 26.478, 35.725], ["M9", 63.978, 173.225], ["M9", 63.978, 179.475],
-    ["M9", 63.978, 185.725], ["M9", 70.228, 173.225], ["M9", 70.228, 179.475], ["M9", 70.228, 185.725],
-    ["M9", 76.478, 173.225], ["M9", 76.478, 179.475], ["M9", 76.478, 185.725], ["M9", 63.978, 73.225],
-    ["M9", 63.978, 79.475], ["M9", 63.978, 85.725], ["M9", 70.228, 73.225], ["M9", 70.228, 79.475],
-    ["M9", 70.228, 85.725], ["M9", 76.478, 73.225], ["M9", 76.478, 79.475], ["M9", 76.478, 85.725],
-    ["M9", 113.978, 123.225], ["M9", 113.978, 129.475], ["M9", 113.978, 135.725], ["M9", 120.228, 123.225],
-    ["M9", 120.228, 129.475], ["M9", 120.228, 135.725], ["M9", 126.478, 123.225], ["M9", 126.478, 129.475],
-    ["M9", 126.478, 135.725], ["M9", 113.978, 23.225], ["M9", 113.978, 29.475], ["M9", 113.978, 35.725],
-    ["M9", 120.228, 23.225], ["M9", 120.228, 29.475], ["M9", 120.228, 35.725], ["M9", 126.478, 23.225],
-    ["M9", 126.478, 29.475], ["M9", 126.478, 35.725], ["M9", 163.978, 173.225], ["M9", 163.978, 179.475],
-    ["M9", 163.978, 185.725], ["M9", 170.228, 173.225], ["M9", 170.228, 179.475], ["M9", 170.228, 185.725],
-    ["M9", 176.478, 173.225], ["M9", 176.478, 179.475], ["M9", 176.478, 185.725], ["M9", 163.978, 73.225],
-    ["M9", 163.978, 79.475], ["M9", 163.978, 85.725], ["M9", 170.228, 73.225], ["M9", 170.228, 79.475],
-    ["M9", 170.228, 85.725], ["M9", 176.478, 73.225], ["M9", 176.478, 79.475], ["M9", 176.478, 85.725],
-    ["M9", 213.978, 123.225], ["M9", 213.978, 129.475], ["M9", 213.978, 135.725], ["M9", 220.228, 123.225],
-    ["M9", 220.228, 129.475], ["M9", 220.228, 135.725], ["M9", 226.478, 123.225], ["M9", 226.478, 129.475],
-    ["M9", 226.478, 135.725], ["M9", 213.978, 23.225], ["M9", 213.978, 29.475], ["M9", 213.978, 35.725],
-    ["M9", 220.228, 23.225], ["M9", 220.228, 29.475], ["M9", 220.228, 35.725], ["M9", 226.478, 23.225],
-    ["M9", 226.478, 29.475], ["M9", 226.478, 35.725], ["M9", 263.978, 173.225], ["M9", 263.978, 179.475],
-    ["M9", 263.978, 185.725], ["M9", 270.228, 173.225], ["M9", 270.228, 179.475], ["M9", 270.228, 185.725],
-    ["M9", 276.478, 173.225], ["M9", 276.478, 179.475], ["M9", 276.478, 185.725], ["M9", 263.978, 73.225],
-    ["M9", 263.978, 79.475], ["M9", 263.978, 85.725], ["M9", 270.228, 73.225], ["M9", 270.228, 79.475],
-    ["M9", 270.228, 85.725], ["M9", 276.478, 73.225], ["M9", 276.478, 79.475], ["M9", 276.478, 85.725],
+    ["M9", 13.978, 173.225], ["M9", 13.978, 179.475], ["M9", 13.978, 185.725], ["M9", 20.228, 173.225],
+    ["M9", 20.228, 179.475], ["M9", 20.228, 185.725], ["M9", 26.478, 173.225], ["M9", 26.478, 179.475],
+    ["M9", 26.478, 185.725], ["M9", 13.978, 73.225], ["M9", 13.978, 79.475], ["M9", 13.978, 85.725],
+    ["M9", 20.228, 73.225], ["M9", 20.228, 79.475], ["M9", 20.228, 85.725], ["M9", 26.478, 73.225],
+    ["M9", 26.478, 79.475], ["M9", 26.478, 85.725], ["M9", 63.978, 123.225], ["M9", 63.978, 129.475],
+    ["M9", 63.978, 135.725], ["M9", 70.228, 123.225], ["M9", 70.228, 129.475], ["M9", 70.228, 135.725],
+    ["M9", 76.478, 123.225], ["M9", 76.478, 129.475], ["M9", 76.478, 135.725], ["M9", 63.978, 23.225],
+    ["M9", 63.978, 29.475], ["M9", 63.978, 35.725], ["M9", 70.228, 23.225], ["M9", 70.228, 29.475],
+    ["M9", 70.228, 35.725], ["M9", 76.478, 23.225], ["M9", 76.478, 29.475], ["M9", 76.478, 35.725],
+    ["M9", 113.978, 173.225], ["M9", 113.978, 179.475], ["M9", 113.978, 185.725], ["M9", 120.228, 173.225],
+    ["M9", 120.228, 179.475], ["M9", 120.228, 185.725], ["M9", 126.478, 173.225], ["M9", 126.478, 179.475],
+    ["M9", 126.478, 185.725], ["M9", 113.978, 73.225], ["M9", 113.978, 79.475], ["M9", 113.978, 85.725],
+    ["M9", 120.228, 73.225], ["M9", 120.228, 79.475], ["M9", 120.228, 85.725], ["M9", 126.478, 73.225],
+    ["M9", 126.478, 79.475], ["M9", 126.478, 85.725], ["M9", 163.978, 123.225], ["M9", 163.978, 129.475],
+    ["M9", 163.978, 135.725], ["M9", 170.228, 123.225], ["M9", 170.228, 129.475], ["M9", 170.228, 135.725],
+    ["M9", 176.478, 123.225], ["M9", 176.478, 129.475], ["M9", 176.478, 135.725], ["M9", 163.978, 23.225],
+    ["M9", 163.978, 29.475], ["M9", 163.978, 35.725], ["M9", 170.228, 23.225], ["M9", 170.228, 29.475],
+    ["M9", 170.228, 35.725], ["M9", 176.478, 23.225], ["M9", 176.478, 29.475], ["M9", 176.478, 35.725],
+    ["M9", 213.978, 173.225], ["M9", 213.978, 179.475], ["M9", 213.978, 185.725], ["M9", 220.228, 173.225],
+    ["M9", 220.228, 179.475], ["M9", 220.228, 185.725], ["M9", 226.478, 173.225], ["M9", 226.478, 179.475],
+    ["M9", 226.478, 185.725], ["M9", 213.978, 73.225], ["M9", 213.978, 79.475], ["M9", 213.978, 85.725],
+    ["M9", 220.228, 73.225], ["M9", 220.228, 79.475], ["M9", 220.228, 85.725], ["M9", 226.478, 73.225],
+    ["M9", 226.478, 79.475], ["M9", 226.478, 85.725], ["M9", 263.978, 123.225], ["M9", 263.978, 129.475],
+    ["M9", 263.978, 135.725], ["M9", 270.228, 123.225], ["M9", 270.228, 129.475], ["M9", 270.228, 135.725],
+    ["M9", 276.478, 123.225], ["M9", 276.478, 129.475], ["M9", 276.478, 135.725], ["M9", 263.978, 23.225],
+    ["M9", 263.978, 29.475], ["M9", 263.978, 35.725], ["M9", 270.228, 23.225], ["M9", 270.228, 29.475],
+    ["M9", 270.228, 35.725], ["M9", 276.478, 23.225], ["M9", 276.478, 29.475], ["M9", 276.478, 35.725],
 ]
 sources.VSS = [
-    ["M9", 17.228, 176.475], ["M9", 17.228, 182.725], ["M9", 17.228, 188.975], ["M9", 23.478, 176.475],
-    ["M9", 23.478, 182.725], ["M9", 23.478, 188.975], ["M9", 29.728, 176.475], ["M9", 29.728, 182.725],
-    ["M9", 29.728, 188.975], ["M9", 17.228, 76.475], ["M9", 17.228, 82.725], ["M9", 17.228, 88.975],
-    ["M9", 23.478, 76.475], ["M9", 23.478, 82.725], ["M9", 23.478, 88.975], ["M9", 29.728, 76.475],
-    ["M9", 29.728, 82.725], ["M9", 29.728, 88.975], ["M9", 67.228, 126.475], ["M9", 67.228, 132.725],
-    ["M9", 67.228, 138.975], ["M9", 73.478, 126.475], ["M9", 73.478, 132.725], ["M9", 73.478, 138.975],
-    ["M9", 79.728, 126.475], ["M9", 79.728, 132.725], ["M9", 79.728, 138.975], ["M9", 67.228, 26.475],
-    ["M9", 67.228, 32.725], ["M9", 67.228, 38.975], ["M9", 73.478, 26.475], ["M9", 73.478, 32.725],
-    ["M9", 73.478, 38.975], ["M9", 79.728, 26.475], ["M9", 79.728, 32.725], ["M9", 79.728, 38.975],
-    ["M9", 117.228, 176.475], ["M9", 117.228, 182.725], ["M9", 117.228, 188.975], ["M9", 123.478, 176.475],
-    ["M9", 123.478, 182.725], ["M9", 123.478, 188.975], ["M9", 129.728, 176.475], ["M9", 129.728, 182.725],
-    ["M9", 129.728, 188.975], ["M9", 117.228, 76.475], ["M9", 117.228, 82.725], ["M9", 117.228, 88.975],
-    ["M9", 123.478, 76.475], ["M9", 123.478, 82.725], ["M9", 123.478, 88.975], ["M9", 129.728, 76.475],
-    ["M9", 129.728, 82.725], ["M9", 129.728, 88.975], ["M9", 167.228, 126.475], ["M9", 167.228, 132.725],
-    ["M9", 167.228, 138.975], ["M9", 173.478, 126.475], ["M9", 173.478, 132.725], ["M9", 173.478, 138.975],
-    ["M9", 179.728, 126.475], ["M9", 179.728, 132.725], ["M9", 179.728, 138.975], ["M9", 167.228, 26.475],
-    ["M9", 167.228, 32.725], ["M9", 167.228, 38.975], ["M9", 173.478, 26.475], ["M9", 173.478, 32.725],
-    ["M9", 173.478, 38.975], ["M9", 179.728, 26.475], ["M9", 179.728, 32.725], ["M9", 179.728, 38.975],
-    ["M9", 217.228, 176.475], ["M9", 217.228, 182.725], ["M9", 217.228, 188.975], ["M9", 223.478, 176.475],
-    ["M9", 223.478, 182.725], ["M9", 223.478, 188.975], ["M9", 229.728, 176.475], ["M9", 229.728, 182.725],
-    ["M9", 229.728, 188.975], ["M9", 217.228, 76.475], ["M9", 217.228, 82.725], ["M9", 217.228, 88.975],
-    ["M9", 223.478, 76.475], ["M9", 223.478, 82.725], ["M9", 223.478, 88.975], ["M9", 229.728, 76.475],
-    ["M9", 229.728, 82.725], ["M9", 229.728, 88.975], ["M9", 267.228, 126.475], ["M9", 267.228, 132.725],
-    ["M9", 267.228, 138.975], ["M9", 273.478, 126.475], ["M9", 273.478, 132.725], ["M9", 273.478, 138.975],
-    ["M9", 279.728, 126.475], ["M9", 279.728, 132.725], ["M9", 279.728, 138.975], ["M9", 267.228, 26.475],
-    ["M9", 267.228, 32.725], ["M9", 267.228, 38.975], ["M9", 273.478, 26.475], ["M9", 273.478, 32.725],
-    ["M9", 273.478, 38.975], ["M9", 279.728, 26.475], ["M9", 279.728, 32.725], ["M9", 279.728, 38.975],
+    ["M9", 17.228, 126.475], ["M9", 17.228, 132.725], ["M9", 17.228, 138.975], ["M9", 23.478, 126.475],
+    ["M9", 23.478, 132.725], ["M9", 23.478, 138.975], ["M9", 29.728, 126.475], ["M9", 29.728, 132.725],
+    ["M9", 29.728, 138.975], ["M9", 17.228, 26.475], ["M9", 17.228, 32.725], ["M9", 17.228, 38.975],
+    ["M9", 23.478, 26.475], ["M9", 23.478, 32.725], ["M9", 23.478, 38.975], ["M9", 29.728, 26.475],
+    ["M9", 29.728, 32.725], ["M9", 29.728, 38.975], ["M9", 67.228, 176.475], ["M9", 67.228, 182.725],
+    ["M9", 67.228, 188.975], ["M9", 73.478, 176.475], ["M9", 73.478, 182.725], ["M9", 73.478, 188.975],
+    ["M9", 79.728, 176.475], ["M9", 79.728, 182.725], ["M9", 79.728, 188.975], ["M9", 67.228, 76.475],
+    ["M9", 67.228, 82.725], ["M9", 67.228, 88.975], ["M9", 73.478, 76.475], ["M9", 73.478, 82.725],
+    ["M9", 73.478, 88.975], ["M9", 79.728, 76.475], ["M9", 79.728, 82.725], ["M9", 79.728, 88.975],
+    ["M9", 117.228, 126.475], ["M9", 117.228, 132.725], ["M9", 117.228, 138.975], ["M9", 123.478, 126.475],
+    ["M9", 123.478, 132.725], ["M9", 123.478, 138.975], ["M9", 129.728, 126.475], ["M9", 129.728, 132.725],
+    ["M9", 129.728, 138.975], ["M9", 117.228, 26.475], ["M9", 117.228, 32.725], ["M9", 117.228, 38.975],
+    ["M9", 123.478, 26.475], ["M9", 123.478, 32.725], ["M9", 123.478, 38.975], ["M9", 129.728, 26.475],
+    ["M9", 129.728, 32.725], ["M9", 129.728, 38.975], ["M9", 167.228, 176.475], ["M9", 167.228, 182.725],
+    ["M9", 167.228, 188.975], ["M9", 173.478, 176.475], ["M9", 173.478, 182.725], ["M9", 173.478, 188.975],
+    ["M9", 179.728, 176.475], ["M9", 179.728, 182.725], ["M9", 179.728, 188.975], ["M9", 167.228, 76.475],
+    ["M9", 167.228, 82.725], ["M9", 167.228, 88.975], ["M9", 173.478, 76.475], ["M9", 173.478, 82.725],
+    ["M9", 173.478, 88.975], ["M9", 179.728, 76.475], ["M9", 179.728, 82.725], ["M9", 179.728, 88.975],
+    ["M9", 217.228, 126.475], ["M9", 217.228, 132.725], ["M9", 217.228, 138.975], ["M9", 223.478, 126.475],
+    ["M9", 223.478, 132.725], ["M9", 223.478, 138.975], ["M9", 229.728, 126.475], ["M9", 229.728, 132.725],
+    ["M9", 229.728, 138.975], ["M9", 217.228, 26.475], ["M9", 217.228, 32.725], ["M9", 217.228, 38.975],
+    ["M9", 223.478, 26.475], ["M9", 223.478, 32.725], ["M9", 223.478, 38.975], ["M9", 229.728, 26.475],
+    ["M9", 229.728, 32.725], ["M9", 229.728, 38.975], ["M9", 267.228, 176.475], ["M9", 267.228, 182.725],
+    ["M9", 267.228, 188.975], ["M9", 273.478, 176.475], ["M9", 273.478, 182.725], ["M9", 273.478, 188.975],
+    ["M9", 279.728, 176.475], ["M9", 279.728, 182.725], ["M9", 279.728, 188.975], ["M9", 267.228, 76.475],
+    ["M9", 267.228, 82.725], ["M9", 267.228, 88.975], ["M9", 273.478, 76.475], ["M9", 273.478, 82.725],
+    ["M9", 273.478, 88.975], ["M9", 279.728, 76.475], ["M9", 279.728, 82.725], ["M9", 279.728, 88.975],
 ]
 # feed points end
 

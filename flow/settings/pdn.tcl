@@ -22,7 +22,7 @@ set m8_m9_cut_pitch 0.114
 # bumps and drop
 set bump_pitch 50.0
 set bump_size 16.0
-set corner_bump_nets {VSS VDD}
+set corner_bump_nets {VDD VSS}
 set supply_volts 0.7
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
