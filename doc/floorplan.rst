@@ -222,28 +222,28 @@ run record).
 
 The bumps are 16 um pads on one array of 50 um pitch, six columns by four
 rows, centred on the die in x. The rails alternate along every row and every
-column, with VSS at the northwest corner, so each rail has 12 bumps and its
+column, with VDD at the northwest corner, so each rail has 12 bumps and its
 nearest bumps stand 70.7 um apart on the diagonals. The rows are counted down
 from the north edge, where the macro row and the densest logic draw most
 current, so that the top row holds three bumps of each rail.
 
-.. list-table:: Bump centres, ``build/flow/bumps.csv`` of the layout at commit 7f00bac
+.. list-table:: Bump centres, ``bumps.csv`` of the power grid stage at commit 0ac8257
    :header-rows: 1
 
    * - Rail
      - x (um)
      - y (um)
    * - VDD
-     - 71.85, 171.85, 271.85
+     - 21.85, 121.85, 221.85
      - 181.10, 81.10
    * - VDD
-     - 21.85, 121.85, 221.85
+     - 71.85, 171.85, 271.85
      - 131.10, 31.10
    * - VSS
-     - 21.85, 121.85, 221.85
+     - 71.85, 171.85, 271.85
      - 181.10, 81.10
    * - VSS
-     - 71.85, 171.85, 271.85
+     - 21.85, 121.85, 221.85
      - 131.10, 31.10
 
 The power grid stage derives the offsets of the M8 and M9 straps from the
@@ -308,11 +308,11 @@ ideal sources and the kit's sheet resistances (0.401 ohm per square on M7, M8
 and M9). ``make ir-check`` takes the drop of March C- on all 28 macros at once,
 with the switching activity of its first 1,000 cycles on the final netlist at
 1.2 GHz, each macro charged its test power and the bumps taken as 16 um pads.
-The table gives both for the layout built at commit 7f00bac from synthesis to
+The table gives both for the layout built at commit 0ac8257 from synthesis to
 ``6_eco.def``, which has no run record, with ``signoff run --only ir`` and
 ``make ir-check LAYOUT=base``.
 
-.. list-table:: Worst static drop, layout at commit 7f00bac
+.. list-table:: Worst static drop, layout at commit 0ac8257
    :header-rows: 1
 
    * - Peak
@@ -321,32 +321,35 @@ The table gives both for the layout built at commit 7f00bac from synthesis to
      - VSS
    * - Workload, sign-off
      - 333 mW
-     - 23.8 mV, 3.40%
-     - 23.5 mV, 3.36%
+     - 23.0 mV, 3.29%
+     - 20.4 mV, 2.91%
    * - MBIST, ``make ir-check``
      - 170 mW
-     - 13.5 mV, 1.92%
-     - 14.2 mV, 2.02%
+     - 11.1 mV, 1.59%
+     - 13.1 mV, 1.87%
 
 The block's allocation is 2.4% of the supply at the peak on each rail, which is
-the specification's 3% at 1.25 times the peak. MBIST meets it, with 2.41% on VDD
-and 2.54% on VSS at 1.25 times its power. The workload does not, with 4.25% at
-1.25 times its power.
+the specification's 3% at 1.25 times the peak. MBIST meets it, with 1.98% on VDD
+and 2.34% on VSS at 1.25 times its power. The workload does not, with 4.11% on
+VDD and 3.64% on VSS at 1.25 times its power.
 
-The worst point of each rail lies on the north edge, at the clock buffers of
-the fakeregfile row (``clock_macro_15`` at (120.1, 193.1) um on VDD,
-``clock_macro_35`` at (281.3, 193.3) um on VSS), between two bumps of that rail
-in the top row, which stand 100 um apart. The drop is almost all lateral, in
-the M8 and M9 mesh between the bumps. A drop analysis with the sign-off's
+The worst point of each rail lies in the fakeregfile row, at the end of the
+top row whose corner bump belongs to the other rail: on VDD the clock buffer
+``clock_macro_37`` at (269.2, 193.1) um, 47 um east of the nearest VDD bump of
+that row, and on VSS the macro ``g_bank[0].u_bucket_lo.u_macro`` at (6.3,
+177.7) um, 66 um west of the nearest VSS bump of that row. The bumps of a rail
+stand 100 um apart along the top row. The drop is almost all lateral, in the
+M8 and M9 mesh between the bumps. A drop analysis with the sign-off's
 resistances and the workload's instance powers on the placed layout of the
-same commit, which has no run record, gave 3.2% on each rail with the mesh as
-built and 0.5% with M8 and M9 taken as ideal. The mesh is already at the limits of the deck, since
-straps wider than 2.0 um are not allowed on M8 and M9 and long straps there
-need 1.0 um of spacing, and M6 and M7 allow no strap wider than 0.64 um. Further
-power straps can only come from the signal tracks of M6 and M7.
+same commit, which has no run record, gave 3.3% on VDD and 3.2% on VSS with the
+mesh as built and 0.5% with M8 and M9 taken as ideal. The mesh is already at
+the limits of the deck, since straps wider than 2.0 um are not allowed on M8
+and M9 and long straps there need 1.0 um of spacing, and M6 and M7 allow no
+strap wider than 0.64 um. Further power straps can only come from the signal
+tracks of M6 and M7.
 
 The grid takes routing resources from M5 to M7, and M8 and M9 carry no
-signals. On the layout at commit 7f00bac the first global route of the route
+signals. On the layout at commit 0ac8257 the first global route of the route
 stage left 876 tracks of overflow on 856 gcell edges, with M7 at 36.9% of its
 resource, the detailed router left no violation, and the flow ended with
 setup slack of +6.2 ps and hold slack of +12.4 ps.
