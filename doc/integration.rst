@@ -6,31 +6,11 @@ with 28 SRAM macros, supplied from VDD and VSS bumps directly above it. Its
 ports, registers and TAP are given in the interface description (Landing-RRB
 interface).
 
-Every figure below names the run that made it. Three runs stand behind them:
-
-.. list-table:: Runs
-   :header-rows: 1
-
-   * - Run
-     - Commit
-     - What it is
-   * - r13
-     - e172df6
-     - the last whole sign-off run before the release, which ended SIGNOFF
-       PASS (run record "Closure of the group limit race")
-   * - r14
-     - 87d1a52
-     - the flow rebuilt from an empty build folder, with the project's checks.
-       Its views are the ones committed in ``views/``. It ends with the slack
-       of r13 after the ECO stage (setup +9.1 ps, hold +12.2 ps), and its
-       clock figures equal r13's (run record "Rebuild of the signed-off
-       layout").
-   * - r15
-     - ce5e239
-     - the release run, ``make signoff`` with the release bars on a clean
-       clone and an empty build folder. Its layout DEF and routed netlist are
-       equal to r14's byte for byte. Its sign-off has not finished, and no
-       result of it is given here.
+The figures below come from run r21, the layout built at commit f24f9c9 from
+synthesis to the GDS, and from the project's checks on it, each named where its
+figure is given. No sign-off result of run r21 is given here. The power and
+static drop table under Pins and power is the one exception to run r21, and
+its rows name their own runs.
 
 Views
 -----
@@ -126,8 +106,8 @@ literally:
    * - Hold false paths into D in ``shift``
      - the D pins of the scan flops of each clock, found by filters on cell
        names
-     - 38,890 ``clk`` and 156 ``ring_clk`` pins by name, one a line, which
-       makes ``shift.sdc`` about 2 MB
+     - 41,178 ``clk`` and 156 ``ring_clk`` pins by name, one a line, which
+       makes ``shift.sdc`` about 2.1 MB
    * - Comments
      - on the constraints' groups
      - the same comments, above the commands that they describe
@@ -146,16 +126,20 @@ or error after ``read_sdc`` starts fails it. The libraries and the
 netlist's physical cells give 52 warnings of their own before that, which the
 check reports but does not judge. Last, OpenSTA's ``write_sdc`` of the view
 must give the same constraints as its ``write_sdc`` of the mode's own SDC with
-the helper on the layout, line for line, each line counted once. Three
+the helper on the layout, line for line, each line counted once (856
+constraints in ``func``, ``capture`` and ``mbist`` and 42,182 in ``shift`` on
+run r21). Three
 damaged copies of the ``func`` view must fail: one takes the test mode value
-from a method call, as the views of release 1.0 do, one misspells the test
+from a method call, one misspells the test
 mode pin, and one has an early cell derate of 0.96. OpenSTA reads the first
 without a warning, so only the interpreter catches it, the second fails on
 OpenSTA's warning, and the third on the comparison.
 
-The SDCs in ``views/`` are those that ``make views`` wrote from the layout of
-ECO 1 (run r17), and ``make views-sdc-check`` read each of them into OpenSTA on
-the routed netlist of run r17 with no warning.
+``make views`` wrote the SDCs of run r21 into ``build/views``, and ``make
+views-sdc-check`` read each of them into OpenSTA on the routed netlist of run
+r21 with no warning, and the three damaged copies failed. The files committed
+in ``views/`` are not those of run r21, since ``make views-commit`` was not run
+on it, and they differ from ``build/views`` in every file.
 
 Both generations are block constraints. They apply to the netlist ``rrb.v``
 with its SPEF and name pins inside it (the reference pins, the test mode
@@ -186,10 +170,10 @@ are left out.
    set_case_analysis 0 [get_ports scan_en]
 
    # arrival at the reference pins, midpoints of the slow model's paths
-   set clk_arrival 322.3
-   set ring_arrival 50.0
-   set tck_arrival 61.8
-   set tck_fall_arrival 65.9
+   set clk_arrival 288.0
+   set ring_arrival 50.1
+   set tck_arrival 43.1
+   set tck_fall_arrival 44.6
 
    # scheduler and queue manager
    set north_inputs [get_ports {deq_valid deq_tenant* deq_group* deq_class* deq_port deq_length* bklg_* elig_ready}]
@@ -215,8 +199,10 @@ are left out.
    set_output_delay -clock tck -clock_fall -min [expr {-$tck_fall_arrival}] $tap_outputs
 
 OpenSTA read the template without a warning on the wrapper of ``make
-views-check`` with the slow model of run r14. Its slacks were not compared
-with sign-off's.
+views-check`` with the slow model of run r21. Its worst setup slack there was
+-209.1 ps, at ``deq_tenant[2]`` in ``clk``, which was neither analysed nor
+compared with sign-off's, so the template is not known to give the block's
+own slack.
 
 Timing views
 ------------
@@ -244,19 +230,19 @@ is larger. ``rst_n`` and ``ring_rst_n`` are left out, since their paths carry
 a maximum delay that ignores clock latency and no hold check, and so are the
 scan ports. The check must fail on two bad views, the fast model against slow
 flat timing and a slow model that OpenSTA writes with ``set_driving_cell``
-left in, which it compares with one written without the driver. In run r14
-the fast model failed at all 135 ports and both clocks, by up to 278.9 ps, and
-the model with the driver differed from the one without at 111 ports and both
-clocks.
+left in, which it compares with one written without the driver. In run r21
+the fast model failed at 137 ports, by up to 261.3 ps, and the model with the
+driver differed from the one without at 132 ports, by up to 27.9 ps.
 
-In run r14, every output and ring port and both clocks' insertion agreed
-within 0.8 ps at both corners, and the check failed at 9 north inputs, by up to
-21.7 ps at ``deq_length[5]``. ECO 1 moved and sized the north inputs' buffers
-(Landing-RRB ECO 1). On its layout (run r17) outputs, ring ports and insertion
-still agree, and six north inputs still differ. At each of them the model is
-tighter than flat timing, and each is listed in ``signoff/pending``:
+In run r21 every output and ring port and both clocks' insertion agreed
+within 0.7 ps at both corners. The check failed at 10 north inputs, all of
+them ``deq_tenant`` bits, on 12 figures at SS and 9 at FF. At each of them the
+model is tighter than flat timing. Four of these ports are listed in
+``signoff/pending``, six are not, and the list still holds ``deq_length[5]``
+and ``deq_valid``, which agree at both corners, so ``make views-check`` fails
+on run r21 until the list is brought up to date:
 
-.. list-table::
+.. list-table:: North inputs where the views check fails, run r21
    :header-rows: 1
 
    * - Port
@@ -265,87 +251,187 @@ tighter than flat timing, and each is listed in ``signoff/pending``:
      - View (ps)
      - Flat (ps)
      - View tighter by (ps)
-   * - ``deq_length[5]``
+     - In ``signoff/pending``
+   * - ``deq_tenant[0]``
+     - slow
+     - setup
+     - 114.8
+     - 110.4
+     - 4.4
+     - no
+   * - ``deq_tenant[0]``
      - slow
      - hold
-     - 227.2
-     - 210.8
-     - 16.4
-   * - ``deq_length[5]``
+     - 219.3
+     - 207.7
+     - 11.6
+     - no
+   * - ``deq_tenant[0]``
      - fast
      - hold
-     - 171.9
-     - 163.5
-     - 8.3
+     - 152.7
+     - 145.3
+     - 7.4
+     - no
+   * - ``deq_tenant[1]``
+     - slow
+     - setup
+     - 109.9
+     - 105.5
+     - 4.4
+     - no
+   * - ``deq_tenant[1]``
+     - slow
+     - hold
+     - 202.0
+     - 194.4
+     - 7.6
+     - no
+   * - ``deq_tenant[1]``
+     - fast
+     - hold
+     - 146.2
+     - 139.4
+     - 6.8
+     - no
+   * - ``deq_tenant[2]``
+     - slow
+     - hold
+     - 173.6
+     - 164.8
+     - 8.8
+     - no
+   * - ``deq_tenant[2]``
+     - fast
+     - setup
+     - 65.7
+     - 62.7
+     - 3.0
+     - no
+   * - ``deq_tenant[2]``
+     - fast
+     - hold
+     - 132.6
+     - 127.0
+     - 5.6
+     - no
+   * - ``deq_tenant[3]``
+     - slow
+     - hold
+     - 204.5
+     - 202.1
+     - 2.5
+     - no
    * - ``deq_tenant[4]``
      - slow
      - hold
-     - 224.2
-     - 221.6
-     - 2.6
+     - 198.5
+     - 184.9
+     - 13.6
+     - yes
+   * - ``deq_tenant[4]``
+     - fast
+     - hold
+     - 148.8
+     - 141.4
+     - 7.5
+     - yes
+   * - ``deq_tenant[5]``
+     - slow
+     - hold
+     - 203.9
+     - 201.4
+     - 2.5
+     - no
    * - ``deq_tenant[6]``
      - slow
      - hold
-     - 206.8
-     - 204.7
-     - 2.2
+     - 213.4
+     - 198.5
+     - 14.9
+     - yes
+   * - ``deq_tenant[6]``
+     - fast
+     - hold
+     - 157.9
+     - 150.0
+     - 7.9
+     - yes
+   * - ``deq_tenant[7]``
+     - slow
+     - hold
+     - 198.3
+     - 182.7
+     - 15.6
+     - no
+   * - ``deq_tenant[7]``
+     - fast
+     - hold
+     - 147.6
+     - 138.5
+     - 9.1
+     - no
    * - ``deq_tenant[8]``
      - slow
      - hold
-     - 210.1
-     - 207.4
-     - 2.7
+     - 198.3
+     - 184.2
+     - 14.1
+     - yes
+   * - ``deq_tenant[8]``
+     - fast
+     - hold
+     - 149.2
+     - 141.6
+     - 7.7
+     - yes
    * - ``deq_tenant[9]``
      - slow
      - hold
-     - 208.7
-     - 206.0
-     - 2.7
-   * - ``deq_valid``
-     - slow
-     - setup
-     - 104.0
-     - 99.0
-     - 4.9
+     - 207.3
+     - 193.8
+     - 13.5
+     - yes
+   * - ``deq_tenant[9]``
+     - fast
+     - hold
+     - 149.3
+     - 141.7
+     - 7.6
+     - yes
 
-The input buffers now give their loads at most 59.7 ps of slew, and the two
-timers agree on the buffers and their wires to 0.05 ps. At ``deq_length[5]``
-the difference is the AO32x1 behind the buffer, which has the input on both A2
-and A3: at the same input slew (43.9 ps) and load (0.81 fF) the layout tool
-gives its falling arc 28.1 ps and OpenSTA 43.4 ps. ``deq_tenant[4]`` and
-``deq_tenant[6]`` pass an AO32x2 with one net on A2 and A3, and ``deq_valid``'s
-two worst paths start on opposite edges in the two timers. Since the model is
-the tighter side at these inputs, a top that meets the model meets flat timing
-there. It may spend up to 16.4 ps of hold margin and 4.9 ps of setup margin
-that flat timing would not ask for.
+The north input buffers give their loads at most 58.3 ps of slew in run r21,
+within the flow's bound of 60 ps (``make flow-check``). The cells behind the
+buffers that make the two timers differ at these ports were not examined on
+run r21. Since the model is the tighter side at every such input, a top that
+meets the model meets flat timing there. It may spend up to 15.6 ps of hold
+margin and 4.4 ps of setup margin that flat timing would not ask for.
 
-Models written by OpenSTA's ``write_timing_model`` were tried in run r14 and
-are not used, because they carry no on-chip derate and their earliest clock to
-output times were later than flat timing's (run record "Rebuild of the
-signed-off layout").
+Models written by OpenSTA's ``write_timing_model`` are not used, because they
+carry no on-chip derate and their earliest clock to output times were later
+than flat timing's (run record "Rebuild of the signed-off layout").
 
 Clocks
 ------
 
-``clk`` enters at the southwest corner. In the routed netlist of run r14 it
-drives 38,939 clock pins: 38,893 register pins (38,890 flops and 3 lockup
+``clk`` enters at the southwest corner. In the routed netlist of run r21 it
+drives 41,226 clock pins: 41,180 register pins (41,178 flops and 2 lockup
 latches) and 46 macro pins (``rclk`` and ``wclk`` of the 18
 fakeregfile_128x64 and ``clk`` of the 10 fakeram7_128x64). The flops take the
 rising edge. The falling edge matters to the lockup latches, which are open
 while ``clk`` is low.
 
 The table gives the insertion delay from the ``clk`` pin to the register clock
-pins on the routed and extracted layout of run r14, with derates off and the
+pins on the routed and extracted layout of run r21, with derates off and the
 BUFx4 driver of the constraints at the pin, from ``build/flow/clock_modes.txt``
-and its logs (``make targets-check``). The logs count 38,921 register clock
+and its logs (``make targets-check``). The logs count 41,208 register clock
 pins. That is the timer's count, which takes the clock pin of each macro that
 has a clock to output arc and so leaves out the 18 ``wclk`` pins. Whether the
 latency report covers the ``wclk`` pins was not checked. The four modes give
 the same figures, since they differ only in their periods and in the case
-analysis of ``scan_en`` and test mode. The figures equal those recorded for
-run r13.
+analysis of ``scan_en`` and test mode.
 
-.. list-table:: Insertion delay and skew of ``clk``, every mode, run r14
+.. list-table:: Insertion delay and skew of ``clk``, every mode, run r21
    :header-rows: 1
 
    * - Corner
@@ -353,32 +439,37 @@ run r13.
      - Falling edge (ps)
      - Skew (ps)
    * - SS
-     - 304.6 to 357.6
-     - 319.8 to 374.2
-     - 54.4
+     - 268.7 to 326.0
+     - 281.1 to 341.2
+     - 60.2
    * - FF
-     - 208.4 to 247.0
-     - 219.2 to 265.0
-     - 45.9
+     - 182.5 to 225.8
+     - 192.3 to 241.9
+     - 49.6
 
 Skew is the latest minus the earliest arrival of one edge, and
 ``flow/clock_modes.tcl`` reports the larger of the two edges' skews. At SS the
-rising edge has 52.9 ps and the falling edge 54.4 ps, and at FF 38.6 ps and
-45.9 ps. The insertion delay is taken over both edges, from the earliest rising
-arrival to the latest falling one (304.6 to 374.2 ps at SS, 208.4 to 265.0 ps
-at FF). The width of that range (69.6 ps at SS) compares two different edges
-and is not a skew. ``make targets-check`` compares these two figures with the
-specification's 380 ps of insertion delay and 60 ps of skew.
+rising edge has 57.3 ps and the falling edge 60.2 ps, and at FF 43.3 ps and
+49.6 ps. At both corners and on both edges the earliest pin is the clock pin of
+the lockup latch of chain 31 (``scan_lockup_31``) and the latest that of
+``u_rebalance.g_lane[0].u_lane.report_count[1][6]``. The insertion delay is
+taken over both edges, from the earliest rising arrival to the latest falling
+one (268.7 to 341.2 ps at SS, 182.5 to 241.9 ps at FF). The width of that
+range (72.5 ps at SS) compares two different edges and is not a skew. ``make
+targets-check`` compares these two figures with the specification's 380 ps of
+insertion delay and 60 ps of skew. On run r21 it fails: the skew at SS, 60.16
+ps, is over the limit in every mode, while the insertion delay at both corners
+and the skew at FF are within their limits.
 
 The Liberty models carry the block's clock tree as minimum and maximum clock
 tree paths of ``clk``, ``ring_clk`` and ``tck``. Each is a table over the
 transition at the clock pin, from 0 to 319 ps in the slow model, and the top's
 timing run reads it at the transition that the top delivers. For ``clk`` at SS
-the minimum rising path runs from 296.45 ps at 0 ps to 316.29 ps at 319 ps,
-and the maximum rising path from 348.05 to 367.82 ps. The table below gives
+the minimum rising path runs from 260.00 ps at 0 ps to 279.85 ps at 319 ps,
+and the maximum rising path from 316.03 to 335.80 ps. The table below gives
 the 0 ps column of each model, that is an ideal transition.
 
-.. list-table:: Clock tree paths at a 0 ps transition, Liberty models of run r14
+.. list-table:: Clock tree paths at a 0 ps transition, Liberty models of run r21
    :header-rows: 1
 
    * - Clock
@@ -387,43 +478,41 @@ the 0 ps column of each model, that is an ideal transition.
      - Falling edge, min to max (ps)
    * - ``clk``
      - SS
-     - 296.5 to 348.1
-     - 311.3 to 364.3
+     - 260.0 to 316.0
+     - 272.1 to 330.9
    * - ``clk``
      - FF
-     - 204.6 to 242.7
-     - 215.1 to 260.4
+     - 178.4 to 221.2
+     - 188.0 to 237.1
    * - ``ring_clk``
      - SS
-     - 47.2 to 52.8
-     - 49.3 to 54.8
+     - 46.7 to 53.5
+     - 47.6 to 54.6
    * - ``ring_clk``
      - FF
-     - 31.8 to 35.8
-     - 31.9 to 36.2
+     - 32.1 to 37.3
+     - 32.5 to 38.4
    * - ``tck``
      - SS
-     - 59.6 to 63.9
-     - 63.7 to 68.1
+     - 40.8 to 45.5
+     - 42.2 to 46.9
    * - ``tck``
      - FF
-     - 40.1 to 43.8
-     - 40.5 to 44.5
+     - 27.9 to 31.3
+     - 28.2 to 31.7
 
 ``tck`` has a second, inverted pair of arcs, for the two flops of ``tdo`` and
-``tdo_en`` that take its falling edge: 59.3 to 62.0 ps at SS and 38.7 to 40.4
+``tdo_en`` that take its falling edge: 44.6 to 47.2 ps at SS and 28.8 to 30.3
 ps at FF from the falling edge at the pin, at 0 ps. ``ring_clk`` and ``tck``
 have no other measured insertion delay.
 
 The maximum falling path of ``clk`` in the slow model grows fastest with the
-transition: 373.92 ps at 40 ps and 380.62 ps at 80 ps. By linear
-interpolation between these two columns it reaches 380 ps at a transition of
-about 76 ps, so a transition at ``clk`` below about 76 ps keeps the model's
-insertion under the specification's 380 ps at SS. The maximum rising path
-stays below 380 ps over the whole table. These arcs are not derated.
+transition, from 330.86 ps at 0 ps to 347.16 ps at 80 ps and 373.86 ps at
+319 ps. Both maximum paths of ``clk`` thus stay below the specification's
+380 ps over the whole table of the slow model. These arcs are not derated.
 
-At 0 ps the models' ``clk`` paths lie 8.2 to 9.9 ps below the insertion table
-at SS and 3.8 to 4.6 ps below it at FF, because the table was measured with
+At 0 ps the models' ``clk`` paths lie 8.7 to 10.4 ps below the insertion table
+at SS and 4.1 to 4.8 ps below it at FF, because the table was measured with
 the BUFx4 driver at the pin. The insertion table is the figure against the
 specification's limits, and the models are what a top's timing run uses. A
 top that times the block from the models takes the block's clock latency from
@@ -482,7 +571,7 @@ which the signal reaches the port. An output delay is the time that the top
 needs after the port before its capturing edge, counted at the reference pin.
 Each minimum delay is 0.
 
-.. list-table:: Reference pins in the constraints of ``views/``, run r14
+.. list-table:: Reference pins in the constraints of ``build/views``, run r21
    :header-rows: 1
 
    * - Clock
@@ -490,24 +579,22 @@ Each minimum delay is 0.
      - Reference pin
    * - ``clk``
      - func, capture, mbist
-     - ``u_debit.g_pipe[2].u_pipe.h1_state[17]$_DFF_P_/CLK``
+     - ``u_rebalance.g_lane[0].u_lane.cap_min[1][23]$_DFFE_PP_/CLK``
    * - ``clk``
      - shift
-     - ``u_debit.g_pipe[8].u_pipe.exponent_d4[1]$_DFF_P_/CLK``
+     - ``u_rebalance.g_lane[0].u_lane.cap_min[3][16]$_DFFE_PP_/CLK``
    * - ``ring_clk``
      - every mode
-     - ``u_ring.rsp_word[2]$_SDFFE_PP0P_/CLK``
+     - ``u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK``
    * - ``tck``
      - every mode
-     - ``u_tap.state[3]$_DFF_PN0_/CLK``
+     - ``u_tap.instruction[2]$_DFFE_PN0P_/CLK``
 
-These pins were picked on the layout of run r14 with the SS and FF parasitics
+These pins were picked on the layout of run r21 with the SS and FF parasitics
 loaded together. A sign-off run picks its own with the corners that it loads,
-so it can name another register. The sign-off timing of ``capture`` at SS in
-run r14 named ``u_backlog.active[298]$_SDFFE_PP0P_/CLK`` for ``clk`` and
-``u_ring.rsp_kind[0]$_SDFFE_PP0P_/CLK`` for ``ring_clk``. No report of run r14
-gives the arrival at any reference pin, so it was not measured. For ``clk`` it
-lies within the rising-edge range of the insertion table under Clocks.
+so it can name another register. No report of run r21 gives the arrival at
+any reference pin, so it was not measured. For ``clk`` it lies within the
+rising-edge range of the insertion table under Clocks.
 
 Sign-off times every mode at SS, TT and FF with 25 ps of setup and 8 ps of hold
 uncertainty on every clock, 5% early and late derates on cells and nets, and
@@ -597,11 +684,11 @@ at the rising edge, as IEEE 1149.1 has it, has the half period of 10 ns less
 the block's own delay for its wires and setup.
 
 The slow model's late arcs give that delay from the falling edge at the
-``tck`` pin. With an ideal transition at ``tck`` they run from 249.6 to
-258.4 ps for ``tdo`` and 244.2 to 251.1 ps for ``tdo_en`` at the smallest load
-of the model's tables (4.0 and 2.7 fF), to 477.8 to 562.4 ps and 473.8 to
-554.5 ps at the largest (92.2 fF). At the largest transition of the tables
-(312 ps) the ``tdo`` arc reaches 603.1 ps.
+``tck`` pin. With an ideal transition at ``tck`` they run from 181.5 to
+189.9 ps for ``tdo`` and 179.8 to 187.8 ps for ``tdo_en`` at the smallest load
+of the model's tables (3.4 and 3.0 fF), to 410.7 to 494.4 ps and 413.4 to
+499.4 ps at the largest (92.2 fF). At the largest transition of the tables
+(315 ps) the ``tdo`` arc reaches 536.2 ps.
 
 ``scan_en`` is held by case analysis in every mode, so sign-off never times a
 change of it, and the constraints' delays for it take no effect. The layout
@@ -612,13 +699,16 @@ other clock keeps only a bound of one ``ring_clk`` period and no hold check.
 
 Every input, the clock ports included, is driven by a BUFx4_ASAP7_75t_R, and
 every output drives 10 fF. Test mode is held at 1 in ``shift`` and ``capture``
-and at 0 in ``func`` and ``mbist``. Run r13 met these budgets in every mode
-and corner, with 96 of 96 slack items passed.
+and at 0 in ``func`` and ``mbist``. Sign-off timing of run r21 is not given
+here. The layout flow times the ``func`` constraints, these budgets included,
+and ends run r21 with setup slack of +12.0 ps and hold slack of +11.4 ps
+(``make flow-check``), which is not a sign-off result and covers the ``func``
+mode only.
 
 Liberty models
 --------------
 
-The models of run r14 describe the ``func`` mode. Their other properties that
+The models of run r21 describe the ``func`` mode. Their other properties that
 the top needs are these:
 
 .. list-table::
@@ -636,7 +726,7 @@ the top needs are these:
      - none. Sign-off times the block at TT too, but the hand-off set has no
        typical model or parasitics.
    * - Cell area
-     - 39,596.226 um2 in ``views/rrb_slow.lib``, the model writer's area and not the
+     - 41,415.927 um2 in ``rrb_slow.lib``, the model writer's area and not the
        outline. The outline is that of the LEF, 293.706 by 197.100 um
        (57,889.5 um2).
    * - Early clock to output times
@@ -651,34 +741,34 @@ the top needs are these:
    * - ``scan_en``
      - no arc
 
-Most inputs show 0.5 to 15.0 fF. Six show 15.4 to 18.5 fF, because the first
-cell behind the pin is a buffer of the timing repair that stands far inside
-the block, so the pin carries its wire (``build/flow/6_eco.def`` of run r14):
+Most inputs show 0.7 to 12.7 fF. Six show 12.8 to 19.3 fF, because the first
+cell behind the pin is a buffer that stands far inside the block, so the pin
+carries its wire (``build/flow/6_eco.def``):
 
-.. list-table:: Largest input capacitance, slow model of run r14
+.. list-table:: Largest input capacitance, slow model of run r21
    :header-rows: 1
 
    * - Port
      - Capacitance (fF)
      - First cell and its distance from the pin
-   * - ``bklg_tenant[8]``
-     - 18.5
-     - BUFx2, 93 um
-   * - ``scan_in[19]``
-     - 17.9
-     - BUFx3, 105 um
+   * - ``scan_in[1]``
+     - 19.3
+     - BUFx2 of the scan port, 102 um
+   * - ``bklg_tenant[5]``
+     - 16.8
+     - BUFx3, 67 um
    * - ``bklg_tenant[9]``
-     - 16.9
-     - BUFx3, 93 um
-   * - ``scan_in[29]``
-     - 16.4
-     - HB2xp67 hold buffer, 115 um
+     - 14.5
+     - BUFx8, 60 um
    * - ``bklg_valid``
-     - 15.5
-     - BUFx2, 76 um
-   * - ``scan_in[25]``
-     - 15.4
-     - BUFx3, 102 um
+     - 14.2
+     - BUFx2, 91 um
+   * - ``scan_in[16]``
+     - 13.1
+     - BUFx4 hold buffer, 78 um
+   * - ``bklg_tenant[7]``
+     - 12.8
+     - BUFx3, 76 um
 
 The distances are Manhattan, from the pin to the buffer's origin.
 
