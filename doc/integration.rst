@@ -892,9 +892,9 @@ Pins and power
 --------------
 
 The pins stand on the edges that face their partners (Floorplan and power,
-Pins). Their places in the LEF of run r14 are these:
+Pins). Their places in the LEF of run r21 are these:
 
-.. list-table:: Pins, LEF of run r14
+.. list-table:: Pins, LEF of run r21
    :header-rows: 1
 
    * - Edge and layer
@@ -911,7 +911,7 @@ Pins). Their places in the LEF of run r14 are these:
      - x 2.98 and 6.00 um
    * - South, M5
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``, ``scan_en``
-     - x from 133.78 to 139.73 um, and ``scan_en`` at 158.54 um
+     - x from 143.38 to 147.02 um
    * - South, M5
      - ``scan_in[i]``, ``scan_out[i]``
      - in pairs in order of ``i``, from 14.16 um (``scan_in[0]``) to
@@ -929,18 +929,21 @@ M9 and the six threshold-voltage layers over the whole block, from 0, 0 to
 antenna data.
 
 VDD and VSS are pins on the block's M9 straps, which run north to south from
-y 2.151 to 194.949 um, 2.0 um wide at a pitch of 6.0 um for each rail. The LEF
-of run r14 has 48 VDD straps, whose left edges run from x 5.16 to 287.16 um,
-and 49 VSS straps, from x 2.16 to 290.16 um. The M9 obstruction covers these
-pins too. The supply comes from 16 um bumps straight above the block, each
-rail on a 50 um square pitch, VSS in the VDD rows and offset by half a pitch
-in x. Each bump reaches the block from above, onto the M9 straps under it,
-which are the supply pins, so a top tool that will not connect inside an
-obstruction must be told to connect the supply pins from above. The power grid
-stage writes the bump centres to ``build/flow/bumps.csv``, and the sign-off
-configuration takes its feed points from the M9 straps under them.
+y 2.151 to 194.949 um, 2.0 um wide at a pitch of 6.25 um for each rail. The
+LEF of run r21 has 46 VDD straps, whose left edges run from x 6.728 to
+287.978 um, and 46 VSS straps, from x 3.728 to 284.978 um. The M9 obstruction
+covers these pins too. The supply comes from 24 bumps of 16 um straight above
+the block, on one array of six columns and four rows at a pitch of 50 um. The
+rails alternate along every row and every column, with VDD at the northwest
+corner, so each rail has 12 bumps (Floorplan and power, Power grid). Each bump
+reaches the block from above, onto the M9 straps under it, which are the
+supply pins, so a top tool that will not connect inside an obstruction must
+be told to connect the supply pins from above. The power grid stage writes
+the bump centres to ``build/flow/bumps.csv``, and the sign-off configuration
+takes its feed points from the M9 straps under them, 108 for each rail in run
+r21 (``make flow-check``).
 
-.. list-table:: Bumps, run r14
+.. list-table:: Bumps, run r21
    :header-rows: 1
 
    * - Rail
@@ -948,21 +951,21 @@ configuration takes its feed points from the M9 straps under them.
      - Centres x (um)
      - Centres y (um)
    * - VDD
-     - 24
-     - 9.35 + 50i, i = 0 to 5
-     - 31.10 + 50j, j = 0 to 3
+     - 12
+     - 21.85 + 50i, i = 0 to 5
+     - 31.10 + 50j, j = 0 to 3, with i + j odd
    * - VSS
-     - 24
-     - 34.35 + 50i, i = 0 to 5
-     - 31.10 + 50j, j = 0 to 3
+     - 12
+     - 21.85 + 50i, i = 0 to 5
+     - 31.10 + 50j, j = 0 to 3, with i + j even
 
 The specification limits the static drop on each rail to 3% of the supply at
 1.25 times the peak power. The block's allocation is 2.4% of the supply at the
 peak power itself, the limit that sign-off judges. Static drop is proportional
 to current, so 2.4% at the peak is 3% at 1.25 times it. The block's share is
 thus the whole of the specification's limit, and the allocation leaves nothing
-for the bumps, the package and the top's own supply. The drop measured in run
-r13 is smaller and leaves the margins that the table gives.
+for the bumps, the package and the top's own supply. The drops in the
+table are smaller and leave the margins that it gives.
 
 The peak power is 333.5 mW, from the sign-off of run r13. Sign-off takes it at
 the typical corner (0.70 V) from the bench's workload, which dequeues at full
@@ -996,16 +999,19 @@ grid plan's estimate from an early two-lane layout, not a measured peak.
      - 1.29% and 1.14%
      - r13, scaled
    * - March C- on all 28 macros at 1.2 GHz, at 1.25 times its power
-     - 1.25 times 171 mW
-     - 305 mA
-     - 1.59%
-     - 1.68%
-     - 1.41% and 1.32%
-     - r13, ``make ir-check``
+     - 1.25 times 174 mW
+     - 311 mA
+     - 2.46% (1.25 times 13.8 mV)
+     - 2.30% (1.25 times 12.9 mV)
+     - 0.54% and 0.70%
+     - r21, ``make ir-check``
 
 The currents are the power divided by 0.70 V, and the scaled row uses the
 proportion of static drop to current. The power in ``shift`` and ``capture``
-was not measured.
+was not measured. The two rows of run r13 were measured on its own layout,
+whose grid had 48 bumps, and the drop of run r21 at the workload was not
+measured for these notes. The floorplan gives the workload's drop on a layout
+with the present grid (Floorplan and power, Static drop).
 
 Scan test
 ---------
@@ -1020,50 +1026,44 @@ directly. The tester holds every reset high while shifting.
 
 The tester shifts with ``scan_en`` high and ``clk`` and ``ring_clk`` in phase
 at 100 MHz. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, with a
-BUFx2 at each port. Within a chain the ``clk`` flops come first, and a DLLx1
+buffer at each port. The scan insertion places a BUFx2 there, which the timing
+repair can resize or replace (in run r21, 23 of the 32 ``scan_in`` buffers are
+hold buffers). Within a chain the ``clk`` flops come first, and a DLLx1
 lockup latch on the clock of the last ``clk`` flop joins them to the
 ``ring_clk`` flops. The SDFH scan flops have only an inverted output, so each
 stage inverts, and ``scan_chains.json`` says for each chain and flop whether
 the bit is inverted.
 
 The lockup latch adds no shift cycle, so loading every chain takes as many
-shift cycles as the longest chain has flops, 1,221, and the scan shift
+shift cycles as the longest chain has flops, 1,292, and the scan shift
 simulation uses that count. The chain file, whose ``length`` leaves the latch
 out and whose names are those of ``rrb.v``, is described in the floorplan
 (Floorplan and power, Scan chains).
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, run r21
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
    * - Chains
      - 32
-     - r13
    * - Scan flops
-     - 39,046, of them 38,890 on ``clk`` and 156 on ``ring_clk``
-     - r13 (total), r14 (split)
+     - 41,334, of them 41,178 on ``clk`` and 156 on ``ring_clk``
    * - Chain length
-     - 1,220 to 1,221 flops
-     - r13
+     - 1,291 to 1,292 flops
    * - Longest hop
-     - 24.6 um
-     - r13
+     - 25.6 um
    * - Lockup latches
-     - 3, in chains 29, 30 and 31
-     - r14
+     - 2, in chains 28 and 31
    * - Chains whose ``scan_out`` shows ``scan_in`` inverted
-     - 6
-     - r14
+     - 10
    * - Flops not on the chains
      - 54
-     - r14
-   * - Scan shift simulation of the final netlist
-     - all 32 chains, 39,046 flops read back
-     - r13 (``make scan-sim``)
+   * - Scan shift simulation of the routed netlist (``make scan-sim``)
+     - all 32 chains, 41,334 flops read back in 2,584 shift cycles, and a
+       chain file with two neighbours of chain 5 swapped fails, as it must
 
-.. list-table:: Flops not on the chains, run r14
+.. list-table:: Flops not on the chains, run r21
    :header-rows: 1
 
    * - Flops
@@ -1117,7 +1117,7 @@ simulation below).
    constraints bound them by one period of their clock as inputs that the
    tester holds.
 #. Load. ``scan_en`` is high, and ``clk`` and ``ring_clk`` run in phase at
-   100 MHz (the ``shift`` constraints). Each load takes 1,221 shift cycles,
+   100 MHz (the ``shift`` constraints). Each load takes 1,292 shift cycles,
    the length of the longest chain. The lockup latches add no cycle, since each
    is open while ``clk`` is low and passes the last ``clk`` flop's bit to the
    first ``ring_clk`` flop at the same rising edge (``flow/scan.tcl``).
@@ -1128,7 +1128,7 @@ simulation below).
    the capture edge takes their result at the core clock (launch on capture).
    ``ring_clk`` stays low, and ``tck`` stays stopped or keeps ``tms`` low.
    ``scan_en`` rises at least 10 ns after the capture pulse.
-#. Unload. 1,221 shift cycles as in the load. The flop at position ``k`` of
+#. Unload. 1,292 shift cycles as in the load. The flop at position ``k`` of
    a chain of ``n`` flops shows at ``scan_out`` before unload edge
    ``n - 1 - k``, as its captured value XOR its own ``inverted`` flag XOR the
    chain's ``out_inverted`` flag in ``scan_chains.json``. The next pattern is
@@ -1141,16 +1141,18 @@ simulation below).
    initialization).
 
 Sign-off does not time ``scan_en`` in any mode (Port timing). Its buffer tree
-reaches 39,087 SE pins (the 39,046 scan flops and the clock gates), and on the
-release 1.0 layout the latest of them sees a change at the port 2,280 ps later
-at SS with a 5% late derate and the BUFx4 driver. That figure comes from a
-single OpenSTA run with the slow SPEF, outside the project's checks. With the
-launch edge reaching the flops at least 304.6 ps after the ``clk`` pin
-(Clocks) and a setup time of 63.8 ps at the SE pin, ``scan_en`` must fall at
-least about 2.04 ns before the launch edge at the pin. The 10 ns of the
-protocol, one shift period, leaves the rest as margin. The fastest change of
-``scan_en`` that the tree allows after the capture edge was not measured, and
-10 ns is taken for it as well.
+reaches 41,375 SE pins (the 41,334 scan flops and the 41 clock gates). On the
+layout of run r21 the latest of them sees a change at the port 1,963 ps later
+at SS, with a 5% late derate on cells and nets, the BUFx4 driver and the slow
+SPEF. With ``clk`` propagated through the extracted tree the same run gives
+the SE pin of ``u_debit.g_pipe[7].u_pipe.state_d4[58]`` the least margin: a
+change of ``scan_en`` at an edge of ``clk`` misses the setup time (66.4 ps) of
+the next edge by 910.6 ps. ``scan_en`` must thus fall at least about 1.74 ns
+before the launch edge at the pin. These figures come from a single OpenSTA
+run, outside the project's checks. The 10 ns of the protocol, one shift
+period, leaves the rest as margin. The fastest change of ``scan_en`` that the
+tree allows after the capture edge was not measured, and 10 ns is taken for it
+as well.
 
 ``clk`` and ``ring_clk`` never pulse in the same capture. The ``capture``
 constraints make them asynchronous, with the paths between them bounded by
@@ -1214,9 +1216,8 @@ make an unknown, are these:
        bits when an entry is read at the edge that writes it
        (``fakeregfile_128x64`` model).
      - every flop whose D depends on a macro's read data in the launch cycle.
-       In the capture simulation these were 2,398 flops, all in ``u_debit``'s
-       pipes (1,733), the lanes of ``u_rebalance`` (393), the MBIST collars'
-       mismatch flags (180) and the group engine (92)
+       In the capture simulation of run r21 these were 2,858 flops, all in
+       ``u_debit``'s pipes (2,706) and the lanes of ``u_rebalance`` (152)
    * - The TAP, 48 flops, with ``u_tap_reset`` (2) and ``u_done_sync`` (2)
      - steady. Test mode is 1 and start 0, and nothing on ``clk`` reads the
        rest
@@ -1224,7 +1225,7 @@ make an unknown, are these:
    * - ``u_ring_reset``, 2 flops
      - bypassed by test mode
      - none
-   * - The lockup latches in chains 29, 30 and 31
+   * - The lockup latches in chains 28 and 31
      - open while ``clk`` is low, following the last ``clk`` flop of the
        chain. They feed only the SI of a ``ring_clk`` flop.
      - none
@@ -1256,34 +1257,33 @@ A second run leaves out the capture pulse and must fail, and a third sets
 every macro word and read register to 0 after the load and must unload no
 unknown bit.
 
-On the release 1.0 layout (routed netlist and SPEF equal to the sha256 in the
-release notes) the simulation gave:
+On the routed netlist of run r21 the simulation gave:
 
-.. list-table:: Capture simulation, release 1.0 layout
+.. list-table:: Capture simulation, run r21
    :header-rows: 1
 
    * - Run
      - Result
      - Time
    * - Pattern as above
-     - pass, 166 of 166 predicted bits, 2,398 of 39,072 unloaded bits unknown
-     - 10 s
+     - pass, 166 of 166 predicted bits, 2,858 of 41,344 unloaded bits unknown
+     - 3 s
    * - Capture pulse left out
      - fails, as it must, on 5 flops: ``stage[1]`` and ``late`` of the core
        reset synchronizer, ``u_mbist.u_start_sync.q``, ``u_mbist.start_q`` and
        ``u_cfg.u_req_sync.q``
-     - 9 s
+     - 3 s
    * - Macros set to 0 after the load
      - pass, no unloaded bit unknown
-     - 10 s
+     - 3 s
 
-In the first run test mode was set at 540 ns, the 1,221 load cycles ended at
-12,760 ns, the launch edge came at 12,775.000 ns and the capture edge at
-12,775.833 ns, and after the exit ``deq_ready`` rose at the 135th rising edge
+In the first run test mode was set at 540 ns, the 1,292 load cycles ended at
+13,470 ns, the launch edge came at 13,485.000 ns and the capture edge at
+13,485.833 ns, and after the exit ``deq_ready`` rose at the 135th rising edge
 of ``clk`` after ``rst_n``, as under Reset and initialization. The third run
-shows that the macros were the only unknown source of the pattern. The times
-include building the simulation, were taken with two threads and vary with
-the machine's load by a few seconds.
+shows that the macros were the only unknown source of the pattern. The
+unloaded bits count 1,292 for each of the 32 chains. The times are those that
+``make capture-sim`` printed for each run and vary with the machine's load.
 
 The simulation does not exercise a ``ring_clk`` capture, ``tck`` running
 during a capture, a load overlapped with an unload, the timing of
