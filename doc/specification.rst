@@ -887,15 +887,16 @@ Other boundaries
 Size
 ----
 
-At ``LANES`` = 2 the design is about 181,000 synthesized cells, of them 38,400
-registers and the 28 macros, and about 206,000 placed instances once the
-layout has added its buffers. The table gives each unit's share of the
-netlist of run r11 (commit 6f9e619, synthesized with the settings of commit
-60fe3db). The netlist keeps the names of registers, clock gates and macros
-only, so every other cell is counted with the unit of the nearest named cell
-that it feeds.
+At ``LANES`` = 2 the design is 194,876 synthesized cells, of them 41,388
+registers and the 28 macros, and 220,849 placed instances once the layout has
+added its buffers, with taps, fill and decaps not counted (run r21, commit
+f24f9c9, from the synthesis summary and the routed netlist). The table gives
+each unit's share of the synthesized netlist of run r21. The netlist keeps
+the names of registers, clock gates and macros, and of 13 other cells only, so
+every other cell is counted with the unit of the nearest named cell that it
+feeds.
 
-.. list-table:: Cells and registers by unit, run r11
+.. list-table:: Cells and registers by unit, run r21
    :header-rows: 1
 
    * - Unit
@@ -904,100 +905,102 @@ that it feeds.
      - Registers
    * - ``debit``, nine ``bucket_pipe``
      - ``u_debit.g_pipe``
-     - 44,590
+     - 45,248
      - 10,032
    * - ``debit``, ``group_wake``
      - ``u_debit.u_wake``
-     - 18,895
+     - 19,177
      - 4,276
    * - ``debit``, ``slot_arbiter``
      - ``u_debit.u_arbiter``
-     - 1,623
+     - 1,557
      - 675
    * - ``debit``, input, tree check and issue
      - ``u_debit``
-     - 1,088
+     - 1,108
      - 373
    * - ``elig_queue``
      - ``u_elig``
-     - 39,799
-     - 7,671
+     - 44,228
+     - 8,873
    * - ``lane``, two
      - ``u_rebalance.g_lane``
-     - 39,515
-     - 8,171
+     - 45,709
+     - 9,275
    * - ``group_engine``
      - ``u_rebalance.u_group_engine``
-     - 11,963
-     - 2,759
+     - 12,480
+     - 2,774
    * - ``lane_sum``
      - ``u_rebalance.u_lane_sum``
-     - 2,594
+     - 2,572
      - 576
    * - ``rebalance_ctrl``
      - ``u_rebalance.u_ctrl``
-     - 329
+     - 323
      - 83
    * - rebalance, limit access
      - ``u_rebalance``
-     - 686
+     - 639
      - 66
    * - ``class_state``
      - ``u_class``
-     - 6,527
-     - 1,806
+     - 8,195
+     - 2,479
    * - ``backlog``
      - ``u_backlog``
-     - 5,812
+     - 5,816
      - 1,073
    * - ``cfg``
      - ``u_cfg``
-     - 2,565
+     - 2,587
      - 333
    * - ``mbist``
      - ``u_mbist``
-     - 2,097
+     - 2,249
      - 285
    * - Memory wrappers, the 28 macros and the logic at their inputs
      - ``g_bank[b]``, ``u_group_*``, ``u_scratch``
-     - 2,096
+     - 2,189
      - 0
    * - ``ring_station``
      - ``u_ring``
-     - 519
+     - 491
      - 156
    * - ``tap``
      - ``u_tap``
-     - 212
+     - 209
      - 50
    * - Reset synchronizers and top
      - ``rrb``
-     - 28
+     - 99
      - 9
    * - Total
      -
-     - 180,938
-     - 38,394
+     - 194,876
+     - 41,388
 
 The first estimate was about 85,000 placed instances at eight lanes, 5,000 a
 lane and 45,000 fixed, which gives 55,000 at two lanes, from 11,500 um2 of
 standard cells. It was low for these reasons:
 
-* The registers alone take about 11,200 um2 as plain flops (1.08 by 0.27 um) and,
-  once they are swapped for scan flops (1.35 um wide), 14,000 um2, more than
-  the whole planned cell area.
+* The registers alone take about 12,100 um2 as plain flops (1.08 by 0.27 um)
+  and, once they are swapped for scan flops (1.35 um wide), 15,100 um2, more
+  than the whole planned cell area.
 * Each of the nine update pipelines holds 1,115 registers for its stages and
-  the five-deep history that forwarding reads, 10,032 in all, with 44,590
+  the five-deep history that forwarding reads, 10,032 in all, with 45,248
   cells of compare, select and refill logic.
-* The eligibility queue keeps the pending state of 1,168 nodes, 6.6 registers
-  a node, and takes 39,799 cells with the search for the next word, and the
+* The eligibility queue keeps the pending state of 1,168 nodes, 7.6 registers
+  a node, and takes 44,228 cells with the search for the next word, and the
   group wake-up keeps a recovery cycle of 33 bits for each of the 128 group
-  buckets (4,276 registers, 18,895 cells). The fixed logic is 141,423 cells
+  buckets (4,276 registers, 19,177 cells). The fixed logic is 149,167 cells
   against the 45,000 planned.
-* A lane is 19,758 cells and 4,086 registers, four times the plan, because
-  much of its state, such as the dirty and pending bits, is kept per tenant
-  and does not shrink with the lane count.
-* The layout adds 25,131 instances, 14% of the netlist: 11,178 inverters and
-  7,157 buffers of timing repair and the clock tree, 4,507 hold buffers,
-  1,516 tie cells and 773 cells of other repairs. Taps, endcaps, fill and
-  decaps are not counted.
+* A lane is about 22,900 cells and 4,640 registers (22,947 and 4,654 in lane
+  0, 22,762 and 4,621 in lane 1), more than four times the plan, because much
+  of its state, such as the dirty and pending bits, is kept per tenant and
+  does not shrink with the lane count.
+* The layout of run r21 adds 27,705 instances and removes 1,732 of the
+  netlist's, a net gain of 25,973 or 13% of the netlist. The added cells are
+  11,873 inverters and 8,276 buffers of timing repair, the clock tree and the
+  ports, 4,857 hold buffers, 1,585 tie cells and 1,114 cells of other repairs.
+  Taps, end caps, fill and decaps are not counted.
