@@ -8,9 +8,11 @@ interface).
 
 The figures below come from run r21, the layout built at commit f24f9c9 from
 synthesis to the GDS, and from the project's checks on it, each named where its
-figure is given. No sign-off result of run r21 is given here. The power and
-static drop table under Pins and power is the one exception to run r21, and
-its rows name their own runs.
+figure is given. No sign-off result of run r21 is given here. The few figures
+that come from elsewhere name their source: the peak power and the drop at the
+workload under Pins and power, which come from the sign-off of run r13 on an
+earlier layout, the reset edges, which were counted by reading the RTL, and
+the sign-off records under Open and estimated.
 
 Views
 -----
@@ -832,8 +834,10 @@ register is 4 bits long (Landing-RRB interface, TAP). A chain at the top was
 not simulated.
 
 The ``ring_clk`` edges in the reset table and the ``clk`` edges below are
-counted from the RTL of commit 87d1a52 by reading it, and no recorded run
-counted them. The ``clk`` edges assume ``rst_n`` rising between two edges of
+counted from the RTL of commit 87d1a52 by reading it. The RTL of run r21
+differs from it in ``cfg``, ``elig_queue``, ``group_engine`` and ``lane``, and
+was not read again for these edges. Of them only the rise of ``deq_ready`` was
+seen in a run, at edge 135 in the capture simulation of run r21. The ``clk`` edges assume ``rst_n`` rising between two edges of
 ``clk`` and test mode clear.
 
 .. list-table:: Release of the core reset
