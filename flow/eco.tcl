@@ -249,6 +249,45 @@ dict for {net pins} $load_pins {
   }
 }
 puts "useful skew: $kept_buffers of $skew_buffers leaf buffers kept"
+
+# early clock pins
+# While the spread of clk is over the skew target less its margin, the earliest clock pin
+# gets a leaf buffer of its own. Two lockup latches at the ends of the tree were such pins
+# in the release layout (60.15 ps without this step, 55.1 ps after their buffers).
+# the earliest clock pin of clk and the spread of either edge, with derates off
+proc earliest_clock_pin {} {
+  clock_latency_bounds
+  with_output_to_variable latency {report_clock_latency -clock clk -corner slow -digits 2}
+  set found [list "" 0.0]
+  set pin ""
+  foreach line [split $latency "\n"] {
+    if {[regexp {^ {0,3}(-?[0-9.]+)\s+network latency (\S+)$} $line -> early name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
+      if {$late - $early > [lindex $found 1]} {
+        set found [list $pin [expr {$late - $early}]]
+      }
+      set pin ""
+    }
+  }
+  return $found
+}
+
+set early_buffers 0
+while {$early_buffers < $clock_early_buffers_max} {
+  lassign [earliest_clock_pin] pin spread
+  if {$pin eq "" || $spread <= $clock_skew_limit - $clock_early_margin} {
+    break
+  }
+  set buffer [insert_buffer -buffer_cell $late_capture_buffer -load_pins [get_pins $pin] \
+    -buffer_name early_clock_$early_buffers -net_name early_clock_net_$early_buffers]
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  [$block findNet [get_full_name [get_nets -of_objects $output]]] setSigType CLOCK
+  puts [format "early clock pin: %s behind %s, spread %.2f ps" $pin [get_full_name $buffer] $spread]
+  incr early_buffers
+}
+puts "early clock pins: $early_buffers leaf buffers"
+puts [format "early clock pins: spread of clk %.2f ps" [lindex [earliest_clock_pin] 1]]
 read_constraints
 
 # a buffer at every switching port that an earlier repair left bare

@@ -20,6 +20,11 @@ set late_capture_buffer BUFx4_ASAP7_75t_SL
 set clock_skew_limit 60.0
 set clock_skew_margin 4.0
 
+# early clock pins are given leaf buffers until the spread of clk is under the skew target
+# less this margin, and at most this many
+set clock_early_margin 4.0
+set clock_early_buffers_max 64
+
 # The last sizing of the north input buffers aims this far under their bound, since the
 # nets routed again after it come out a few ps slower than their extraction before
 # (63.0 ps against the bound of 60 in a trial without it).
