@@ -34,34 +34,34 @@ set_load 10 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # scheduler and queue manager
-set_input_delay -clock clk -reference_pin [get_pins {u_debit.g_pipe[8].u_pipe.refill_max_d4[35]$_DFF_P_/CLK}] -max 5000.0 [get_ports {deq_valid deq_tenant* deq_group* deq_class* deq_port deq_length* bklg_* elig_ready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_debit.g_pipe[8].u_pipe.refill_max_d4[35]$_DFF_P_/CLK}] -min 0 [get_ports {deq_valid deq_tenant* deq_group* deq_class* deq_port deq_length* bklg_* elig_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_debit.g_pipe[8].u_pipe.refill_max_d4[35]$_DFF_P_/CLK}] -max 5000.0 [get_ports {deq_ready elig_valid elig_data*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_debit.g_pipe[8].u_pipe.refill_max_d4[35]$_DFF_P_/CLK}] -min 0 [get_ports {deq_ready elig_valid elig_data*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[3][16]$_DFFE_PP_/CLK}] -max 5000.0 [get_ports {deq_valid deq_tenant* deq_group* deq_class* deq_port deq_length* bklg_* elig_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[3][16]$_DFFE_PP_/CLK}] -min 0 [get_ports {deq_valid deq_tenant* deq_group* deq_class* deq_port deq_length* bklg_* elig_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[3][16]$_DFFE_PP_/CLK}] -max 5000.0 [get_ports {deq_ready elig_valid elig_data*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[3][16]$_DFFE_PP_/CLK}] -min 0 [get_ports {deq_ready elig_valid elig_data*}]
 
 # register ring
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[2]$_SDFFE_PP0P_/CLK}] -max 5000.0 [get_ports {ring_in_valid ring_in_data*}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[2]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {ring_in_valid ring_in_data*}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[2]$_SDFFE_PP0P_/CLK}] -max 5000.0 [get_ports {ring_out_valid ring_out_data*}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[2]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -max 5000.0 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -max 5000.0 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # tap
 # tdo and tdo_en change at the falling edge of tck and are sampled by the tester at the
 # next rising edge, so their budget counts from the falling edge
-set_input_delay -clock tck -reference_pin [get_pins {u_tap.state[3]$_DFF_PN0_/CLK}] -max 10000.0 [get_ports {tms tdi}]
-set_input_delay -clock tck -reference_pin [get_pins {u_tap.state[3]$_DFF_PN0_/CLK}] -min 0 [get_ports {tms tdi}]
-set_output_delay -clock tck -reference_pin [get_pins {u_tap.state[3]$_DFF_PN0_/CLK}] -clock_fall -max 10000.0 [get_ports {tdo tdo_en}]
-set_output_delay -clock tck -reference_pin [get_pins {u_tap.state[3]$_DFF_PN0_/CLK}] -clock_fall -min 0 [get_ports {tdo tdo_en}]
+set_input_delay -clock tck -reference_pin [get_pins {u_tap.instruction[2]$_DFFE_PN0P_/CLK}] -max 10000.0 [get_ports {tms tdi}]
+set_input_delay -clock tck -reference_pin [get_pins {u_tap.instruction[2]$_DFFE_PN0P_/CLK}] -min 0 [get_ports {tms tdi}]
+set_output_delay -clock tck -reference_pin [get_pins {u_tap.instruction[2]$_DFFE_PN0P_/CLK}] -clock_fall -max 10000.0 [get_ports {tdo tdo_en}]
+set_output_delay -clock tck -reference_pin [get_pins {u_tap.instruction[2]$_DFFE_PN0P_/CLK}] -clock_fall -min 0 [get_ports {tdo tdo_en}]
 
 # scan ports serve chains of both clk and ring_clk
-set_input_delay -clock clk -reference_pin [get_pins {u_debit.g_pipe[8].u_pipe.refill_max_d4[35]$_DFF_P_/CLK}] -max 5000.0 [get_ports {scan_en scan_in*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_debit.g_pipe[8].u_pipe.refill_max_d4[35]$_DFF_P_/CLK}] -min 0 [get_ports {scan_en scan_in*}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[2]$_SDFFE_PP0P_/CLK}] -max 5000.0 -add_delay [get_ports {scan_en scan_in*}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[2]$_SDFFE_PP0P_/CLK}] -min 0 -add_delay [get_ports {scan_en scan_in*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_debit.g_pipe[8].u_pipe.refill_max_d4[35]$_DFF_P_/CLK}] -max 5000.0 [get_ports {scan_out*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_debit.g_pipe[8].u_pipe.refill_max_d4[35]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out*}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[2]$_SDFFE_PP0P_/CLK}] -max 5000.0 -add_delay [get_ports {scan_out*}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[2]$_SDFFE_PP0P_/CLK}] -min 0 -add_delay [get_ports {scan_out*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[3][16]$_DFFE_PP_/CLK}] -max 5000.0 [get_ports {scan_en scan_in*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[3][16]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -max 5000.0 -add_delay [get_ports {scan_en scan_in*}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -min 0 -add_delay [get_ports {scan_en scan_in*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[3][16]$_DFFE_PP_/CLK}] -max 5000.0 [get_ports {scan_out*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[3][16]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out*}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -max 5000.0 -add_delay [get_ports {scan_out*}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -min 0 -add_delay [get_ports {scan_out*}]
 
 # each chain's head and tail flop belong to one clock, so a scan port's delays for the
 # other clock would meet the bound between the clocks at the wrong flops; those paths
@@ -1156,7 +1156,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_backlog.event_member[6]$_DFF_P_/D
   u_backlog.event_member[7]$_DFF_P_/D
   u_cfg.aborted$_SDFFE_PP0P_/D
-  u_cfg.ack$_SDFFE_PP0P_/D
+  u_cfg.ack$_DFFE_PP_/D
   u_cfg.addr_q[0]$_SDFFE_PP0P_/D
   u_cfg.addr_q[1]$_SDFFE_PP0P_/D
   u_cfg.addr_q[2]$_SDFFE_PP0P_/D
@@ -1408,43 +1408,43 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_cfg.memory_select[6]$_SDFFE_PP0P_/D
   u_cfg.memory_select[7]$_SDFFE_PP0P_/D
   u_cfg.memory_select[8]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[0]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[1]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[2]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[3]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[4]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[5]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[6]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[7]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[8]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[9]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[10]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[11]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[12]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[13]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[14]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[15]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[16]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[17]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[18]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[19]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[20]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[21]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[22]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[23]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[24]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[25]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[26]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[27]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[28]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[29]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[30]$_SDFFE_PP0P_/D
-  u_cfg.rsp_data[31]$_SDFFE_PP0P_/D
-  u_cfg.rsp_error$_SDFFE_PP0P_/D
-  u_cfg.state[0]$_SDFFE_PP0P_/D
+  u_cfg.rsp_data[0]$_DFFE_PP_/D
+  u_cfg.rsp_data[1]$_DFFE_PP_/D
+  u_cfg.rsp_data[2]$_DFFE_PP_/D
+  u_cfg.rsp_data[3]$_DFFE_PP_/D
+  u_cfg.rsp_data[4]$_DFFE_PP_/D
+  u_cfg.rsp_data[5]$_DFFE_PP_/D
+  u_cfg.rsp_data[6]$_DFFE_PP_/D
+  u_cfg.rsp_data[7]$_DFFE_PP_/D
+  u_cfg.rsp_data[8]$_DFFE_PP_/D
+  u_cfg.rsp_data[9]$_DFFE_PP_/D
+  u_cfg.rsp_data[10]$_DFFE_PP_/D
+  u_cfg.rsp_data[11]$_DFFE_PP_/D
+  u_cfg.rsp_data[12]$_DFFE_PP_/D
+  u_cfg.rsp_data[13]$_DFFE_PP_/D
+  u_cfg.rsp_data[14]$_DFFE_PP_/D
+  u_cfg.rsp_data[15]$_DFFE_PP_/D
+  u_cfg.rsp_data[16]$_DFFE_PP_/D
+  u_cfg.rsp_data[17]$_DFFE_PP_/D
+  u_cfg.rsp_data[18]$_DFFE_PP_/D
+  u_cfg.rsp_data[19]$_DFFE_PP_/D
+  u_cfg.rsp_data[20]$_DFFE_PP_/D
+  u_cfg.rsp_data[21]$_DFFE_PP_/D
+  u_cfg.rsp_data[22]$_DFFE_PP_/D
+  u_cfg.rsp_data[23]$_DFFE_PP_/D
+  u_cfg.rsp_data[24]$_DFFE_PP_/D
+  u_cfg.rsp_data[25]$_DFFE_PP_/D
+  u_cfg.rsp_data[26]$_DFFE_PP_/D
+  u_cfg.rsp_data[27]$_DFFE_PP_/D
+  u_cfg.rsp_data[28]$_DFFE_PP_/D
+  u_cfg.rsp_data[29]$_DFFE_PP_/D
+  u_cfg.rsp_data[30]$_DFFE_PP_/D
+  u_cfg.rsp_data[31]$_DFFE_PP_/D
+  u_cfg.rsp_error$_DFFE_PP_/D
+  u_cfg.state[0]$_DFFE_PP_/D
   u_cfg.state[1]$_SDFFE_PP0P_/D
   u_cfg.state[2]$_SDFFE_PP0P_/D
-  u_cfg.state[3]$_SDFFE_PP0P_/D
+  u_cfg.state[3]$_DFFE_PP_/D
   u_cfg.target[0]$_SDFFE_PP0P_/D
   u_cfg.target[1]$_SDFFE_PP0P_/D
   u_cfg.target[2]$_SDFFE_PP0P_/D
@@ -17648,7 +17648,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_debit.u_wake.last_d5_entry[4]$_DFF_P_/D
   u_debit.u_wake.last_d5_entry[5]$_DFF_P_/D
   u_debit.u_wake.last_d5_entry[6]$_DFF_P_/D
-  u_debit.u_wake.last_d6$_SDFF_PP0_/D
+  u_debit.u_wake.last_d6$_DFF_P_/D
   u_debit.u_wake.last_d6_entry[0]$_DFF_P_/D
   u_debit.u_wake.last_d6_entry[1]$_DFF_P_/D
   u_debit.u_wake.last_d6_entry[2]$_DFF_P_/D
@@ -17817,7 +17817,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_debit.u_wake.p1_stamp[11]$_DFF_P_/D
   u_debit.u_wake.p1_stamp[12]$_DFF_P_/D
   u_debit.u_wake.p1_stamp[13]$_DFF_P_/D
-  u_debit.u_wake.p1_valid$_SDFF_PP0_/D
+  u_debit.u_wake.p1_valid$_DFF_P_/D
   u_debit.u_wake.p2_arm[0]$_DFF_P_/D
   u_debit.u_wake.p2_arm[1]$_DFF_P_/D
   u_debit.u_wake.p2_deficit[0][0]$_DFF_P_/D
@@ -18011,7 +18011,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_debit.u_wake.p2_stamp[11]$_DFF_P_/D
   u_debit.u_wake.p2_stamp[12]$_DFF_P_/D
   u_debit.u_wake.p2_stamp[13]$_DFF_P_/D
-  u_debit.u_wake.p2_valid$_SDFF_PP0_/D
+  u_debit.u_wake.p2_valid$_DFF_P_/D
   u_debit.u_wake.p3_arm[0]$_DFF_P_/D
   u_debit.u_wake.p3_arm[1]$_DFF_P_/D
   u_debit.u_wake.p3_deficit[0][0]$_DFF_P_/D
@@ -18211,7 +18211,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_debit.u_wake.p3_stamp[11]$_DFF_P_/D
   u_debit.u_wake.p3_stamp[12]$_DFF_P_/D
   u_debit.u_wake.p3_stamp[13]$_DFF_P_/D
-  u_debit.u_wake.p3_valid$_SDFF_PP0_/D
+  u_debit.u_wake.p3_valid$_DFF_P_/D
   u_debit.u_wake.p4_arm[0]$_DFF_P_/D
   u_debit.u_wake.p4_arm[1]$_DFF_P_/D
   u_debit.u_wake.p4_deficit[0][0]$_DFF_P_/D
@@ -18329,7 +18329,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_debit.u_wake.p4_stamp[11]$_DFF_P_/D
   u_debit.u_wake.p4_stamp[12]$_DFF_P_/D
   u_debit.u_wake.p4_stamp[13]$_DFF_P_/D
-  u_debit.u_wake.p4_valid$_SDFF_PP0_/D
+  u_debit.u_wake.p4_valid$_DFF_P_/D
   u_debit.u_wake.p4_wait[0][0]$_DFF_P_/D
   u_debit.u_wake.p4_wait[0][1]$_DFF_P_/D
   u_debit.u_wake.p4_wait[0][2]$_DFF_P_/D
@@ -18577,7 +18577,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_debit.u_wake.p5_target[1][34]$_DFF_P_/D
   u_debit.u_wake.p5_target[1][35]$_DFF_P_/D
   u_debit.u_wake.p5_target[1][36]$_DFF_P_/D
-  u_debit.u_wake.p5_valid$_SDFF_PP0_/D
+  u_debit.u_wake.p5_valid$_DFF_P_/D
   u_debit.u_wake.p6_arm[0]$_DFF_P_/D
   u_debit.u_wake.p6_arm[1]$_DFF_P_/D
   u_debit.u_wake.p6_group[0]$_DFF_P_/D
@@ -18761,7 +18761,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_debit.u_wake.p6_target[1][34]$_DFF_P_/D
   u_debit.u_wake.p6_target[1][35]$_DFF_P_/D
   u_debit.u_wake.p6_target[1][36]$_DFF_P_/D
-  u_debit.u_wake.p6_valid$_SDFF_PP0_/D
+  u_debit.u_wake.p6_valid$_DFF_P_/D
   u_debit.u_wake.read_due[0]$_DFF_P_/D
   u_debit.u_wake.read_due[1]$_DFF_P_/D
   u_debit.u_wake.read_due[2]$_DFF_P_/D
@@ -18814,31 +18814,31 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_debit.u_wake.read_state[29]$_SDFF_PP0_/D
   u_debit.u_wake.read_state[30]$_SDFF_PP0_/D
   u_debit.u_wake.read_state[31]$_SDFF_PP0_/D
-  u_debit.u_wake.state[0][0]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[0][1]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[0][2]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[0][3]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[1][0]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[1][1]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[1][2]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[1][3]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[2][0]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[2][1]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[2][2]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[2][3]$_SDFFE_PP0P_/D
+  u_debit.u_wake.state[0][0]$_DFFE_PP_/D
+  u_debit.u_wake.state[0][1]$_DFFE_PP_/D
+  u_debit.u_wake.state[0][2]$_DFFE_PP_/D
+  u_debit.u_wake.state[0][3]$_DFFE_PP_/D
+  u_debit.u_wake.state[1][0]$_DFFE_PP_/D
+  u_debit.u_wake.state[1][1]$_DFFE_PP_/D
+  u_debit.u_wake.state[1][2]$_DFFE_PP_/D
+  u_debit.u_wake.state[1][3]$_DFFE_PP_/D
+  u_debit.u_wake.state[2][0]$_DFFE_PP_/D
+  u_debit.u_wake.state[2][1]$_DFFE_PP_/D
+  u_debit.u_wake.state[2][2]$_DFFE_PP_/D
+  u_debit.u_wake.state[2][3]$_DFFE_PP_/D
   u_debit.u_wake.state[3][0]$_SDFFE_PP0P_/D
   u_debit.u_wake.state[3][1]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[3][2]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[3][3]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[4][0]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[4][1]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[4][2]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[4][3]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[5][0]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[5][1]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[5][2]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[5][3]$_SDFFE_PP0P_/D
-  u_debit.u_wake.state[6][0]$_SDFFE_PP0P_/D
+  u_debit.u_wake.state[3][2]$_DFFE_PP_/D
+  u_debit.u_wake.state[3][3]$_DFFE_PP_/D
+  u_debit.u_wake.state[4][0]$_DFFE_PP_/D
+  u_debit.u_wake.state[4][1]$_DFFE_PP_/D
+  u_debit.u_wake.state[4][2]$_DFFE_PP_/D
+  u_debit.u_wake.state[4][3]$_DFFE_PP_/D
+  u_debit.u_wake.state[5][0]$_DFFE_PP_/D
+  u_debit.u_wake.state[5][1]$_DFFE_PP_/D
+  u_debit.u_wake.state[5][2]$_DFFE_PP_/D
+  u_debit.u_wake.state[5][3]$_DFFE_PP_/D
+  u_debit.u_wake.state[6][0]$_DFFE_PP_/D
   u_debit.u_wake.state[6][1]$_SDFFE_PP0P_/D
   u_debit.u_wake.state[6][2]$_SDFFE_PP0P_/D
   u_debit.u_wake.state[6][3]$_SDFFE_PP0P_/D
@@ -19556,7008 +19556,8176 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_elig.enable_q$_SDFF_PP0_/D
   u_elig.g_node[0].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[0].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[0].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[0].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[0].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[0].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[0].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[2].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[2].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[2].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[2].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[2].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[2].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[2].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[3].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[3].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[3].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[3].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[3].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[3].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[3].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[4].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[4].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[4].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[4].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[4].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[4].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[4].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[5].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[5].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[5].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[5].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[5].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[5].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[5].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[6].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[6].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[6].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[6].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[6].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[6].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[6].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[7].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[7].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[7].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[7].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[7].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[7].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[7].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[8].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[8].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[8].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[8].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[8].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[8].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[8].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[9].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[9].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[9].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[9].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[9].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[9].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[9].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[10].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[10].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[10].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[10].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[10].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[10].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[10].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[11].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[11].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[11].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[11].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[11].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[11].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[11].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[12].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[12].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[12].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[12].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[12].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[12].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[12].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[13].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[13].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[13].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[13].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[13].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[13].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[13].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[14].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[14].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[14].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[14].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[14].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[14].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[14].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[15].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[15].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[15].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[15].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[15].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[15].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[15].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[16].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[16].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[16].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[16].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[16].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[16].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[16].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[17].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[17].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[17].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[17].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[17].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[17].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[17].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[18].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[18].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[18].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[18].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[18].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[18].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[18].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[19].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[19].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[19].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[19].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[19].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[19].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[19].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[20].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[20].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[20].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[20].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[20].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[20].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[20].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[21].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[21].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[21].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[21].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[21].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[21].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[21].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[22].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[22].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[22].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[22].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[22].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[22].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[22].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[23].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[23].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[23].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[23].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[23].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[23].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[23].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[24].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[24].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[24].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[24].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[24].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[24].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[24].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[25].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[25].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[25].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[25].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[25].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[25].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[25].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[26].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[26].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[26].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[26].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[26].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[26].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[26].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[27].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[27].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[27].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[27].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[27].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[27].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[27].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[28].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[28].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[28].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[28].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[28].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[28].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[28].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[29].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[29].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[29].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[29].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[29].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[29].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[29].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[30].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[30].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[30].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[30].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[30].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[30].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[30].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[31].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[31].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[31].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[31].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[31].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[31].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[31].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[32].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[32].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[32].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[32].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[32].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[32].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[32].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[33].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[33].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[33].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[33].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[33].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[33].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[33].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[34].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[34].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[34].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[34].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[34].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[34].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[34].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[35].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[35].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[35].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[35].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[35].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[35].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[35].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[36].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[36].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[36].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[36].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[36].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[36].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[36].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[37].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[37].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[37].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[37].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[37].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[37].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[37].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[38].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[38].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[38].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[38].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[38].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[38].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[38].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[39].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[39].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[39].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[39].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[39].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[39].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[39].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[40].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[40].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[40].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[40].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[40].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[40].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[40].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[41].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[41].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[41].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[41].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[41].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[41].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[41].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[42].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[42].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[42].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[42].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[42].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[42].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[42].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[43].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[43].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[43].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[43].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[43].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[43].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[43].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[44].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[44].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[44].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[44].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[44].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[44].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[44].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[45].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[45].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[45].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[45].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[45].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[45].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[45].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[46].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[46].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[46].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[46].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[46].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[46].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[46].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[47].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[47].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[47].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[47].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[47].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[47].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[47].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[48].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[48].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[48].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[48].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[48].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[48].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[48].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[49].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[49].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[49].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[49].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[49].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[49].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[49].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[50].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[50].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[50].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[50].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[50].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[50].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[50].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[51].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[51].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[51].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[51].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[51].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[51].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[51].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[52].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[52].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[52].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[52].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[52].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[52].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[52].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[53].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[53].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[53].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[53].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[53].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[53].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[53].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[54].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[54].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[54].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[54].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[54].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[54].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[54].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[55].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[55].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[55].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[55].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[55].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[55].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[55].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[56].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[56].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[56].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[56].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[56].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[56].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[56].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[57].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[57].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[57].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[57].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[57].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[57].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[57].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[58].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[58].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[58].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[58].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[58].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[58].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[58].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[59].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[59].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[59].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[59].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[59].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[59].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[59].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[60].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[60].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[60].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[60].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[60].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[60].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[60].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[61].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[61].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[61].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[61].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[61].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[61].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[61].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[62].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[62].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[62].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[62].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[62].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[62].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[62].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[63].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[63].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[63].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[63].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[63].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[63].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[63].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[64].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[64].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[64].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[64].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[64].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[64].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[64].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[65].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[65].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[65].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[65].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[65].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[65].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[65].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[66].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[66].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[66].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[66].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[66].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[66].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[66].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[67].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[67].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[67].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[67].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[67].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[67].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[67].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[68].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[68].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[68].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[68].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[68].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[68].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[68].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[69].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[69].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[69].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[69].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[69].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[69].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[69].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[70].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[70].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[70].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[70].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[70].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[70].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[70].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[71].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[71].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[71].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[71].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[71].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[71].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[71].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[72].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[72].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[72].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[72].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[72].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[72].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[72].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[73].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[73].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[73].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[73].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[73].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[73].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[73].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[74].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[74].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[74].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[74].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[74].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[74].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[74].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[75].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[75].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[75].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[75].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[75].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[75].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[75].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[76].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[76].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[76].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[76].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[76].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[76].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[76].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[77].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[77].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[77].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[77].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[77].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[77].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[77].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[78].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[78].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[78].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[78].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[78].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[78].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[78].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[79].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[79].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[79].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[79].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[79].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[79].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[79].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[80].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[80].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[80].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[80].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[80].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[80].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[80].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[81].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[81].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[81].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[81].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[81].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[81].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[81].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[82].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[82].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[82].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[82].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[82].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[82].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[82].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[83].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[83].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[83].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[83].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[83].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[83].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[83].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[84].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[84].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[84].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[84].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[84].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[84].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[84].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[85].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[85].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[85].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[85].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[85].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[85].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[85].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[86].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[86].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[86].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[86].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[86].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[86].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[86].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[87].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[87].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[87].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[87].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[87].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[87].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[87].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[88].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[88].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[88].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[88].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[88].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[88].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[88].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[89].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[89].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[89].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[89].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[89].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[89].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[89].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[90].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[90].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[90].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[90].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[90].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[90].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[90].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[91].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[91].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[91].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[91].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[91].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[91].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[91].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[92].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[92].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[92].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[92].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[92].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[92].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[92].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[93].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[93].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[93].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[93].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[93].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[93].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[93].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[94].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[94].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[94].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[94].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[94].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[94].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[94].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[95].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[95].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[95].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[95].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[95].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[95].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[95].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[96].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[96].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[96].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[96].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[96].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[96].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[96].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[97].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[97].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[97].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[97].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[97].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[97].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[97].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[98].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[98].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[98].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[98].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[98].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[98].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[98].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[99].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[99].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[99].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[99].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[99].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[99].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[99].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[100].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[100].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[100].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[100].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[100].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[100].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[100].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[101].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[101].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[101].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[101].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[101].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[101].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[101].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[102].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[102].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[102].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[102].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[102].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[102].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[102].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[103].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[103].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[103].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[103].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[103].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[103].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[103].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[104].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[104].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[104].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[104].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[104].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[104].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[104].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[105].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[105].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[105].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[105].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[105].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[105].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[105].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[106].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[106].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[106].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[106].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[106].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[106].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[106].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[107].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[107].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[107].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[107].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[107].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[107].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[107].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[108].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[108].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[108].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[108].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[108].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[108].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[108].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[109].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[109].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[109].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[109].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[109].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[109].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[109].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[110].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[110].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[110].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[110].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[110].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[110].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[110].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[111].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[111].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[111].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[111].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[111].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[111].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[111].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[112].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[112].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[112].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[112].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[112].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[112].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[112].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[113].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[113].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[113].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[113].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[113].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[113].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[113].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[114].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[114].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[114].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[114].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[114].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[114].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[114].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[115].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[115].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[115].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[115].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[115].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[115].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[115].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[116].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[116].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[116].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[116].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[116].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[116].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[116].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[117].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[117].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[117].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[117].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[117].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[117].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[117].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[118].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[118].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[118].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[118].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[118].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[118].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[118].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[119].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[119].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[119].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[119].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[119].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[119].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[119].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[120].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[120].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[120].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[120].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[120].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[120].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[120].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[121].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[121].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[121].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[121].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[121].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[121].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[121].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[122].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[122].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[122].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[122].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[122].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[122].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[122].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[123].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[123].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[123].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[123].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[123].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[123].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[123].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[124].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[124].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[124].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[124].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[124].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[124].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[124].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[125].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[125].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[125].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[125].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[125].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[125].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[125].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[126].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[126].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[126].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[126].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[126].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[126].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[126].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[127].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[127].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[127].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[127].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[127].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[127].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[127].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[128].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[128].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[128].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[128].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[128].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[128].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[128].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[129].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[129].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[129].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[129].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[129].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[129].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[129].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[130].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[130].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[130].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[130].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[130].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[130].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[130].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[131].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[131].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[131].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[131].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[131].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[131].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[131].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[132].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[132].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[132].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[132].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[132].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[132].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[132].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[133].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[133].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[133].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[133].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[133].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[133].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[133].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[134].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[134].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[134].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[134].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[134].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[134].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[134].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[135].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[135].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[135].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[135].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[135].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[135].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[135].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[136].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[136].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[136].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[136].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[136].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[136].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[136].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[137].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[137].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[137].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[137].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[137].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[137].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[137].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[138].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[138].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[138].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[138].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[138].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[138].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[138].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[139].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[139].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[139].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[139].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[139].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[139].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[139].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[140].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[140].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[140].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[140].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[140].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[140].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[140].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[141].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[141].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[141].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[141].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[141].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[141].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[141].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[142].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[142].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[142].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[142].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[142].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[142].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[142].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[143].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[143].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[143].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[143].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[143].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[143].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[143].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[144].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[144].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[144].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[144].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[144].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[144].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[144].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[145].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[145].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[145].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[145].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[145].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[145].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[145].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[146].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[146].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[146].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[146].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[146].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[146].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[146].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[147].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[147].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[147].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[147].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[147].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[147].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[147].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[148].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[148].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[148].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[148].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[148].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[148].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[148].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[149].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[149].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[149].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[149].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[149].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[149].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[149].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[150].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[150].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[150].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[150].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[150].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[150].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[150].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[151].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[151].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[151].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[151].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[151].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[151].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[151].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[152].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[152].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[152].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[152].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[152].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[152].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[152].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[153].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[153].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[153].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[153].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[153].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[153].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[153].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[154].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[154].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[154].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[154].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[154].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[154].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[154].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[155].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[155].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[155].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[155].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[155].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[155].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[155].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[156].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[156].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[156].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[156].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[156].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[156].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[156].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[157].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[157].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[157].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[157].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[157].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[157].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[157].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[158].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[158].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[158].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[158].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[158].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[158].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[158].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[159].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[159].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[159].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[159].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[159].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[159].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[159].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[160].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[160].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[160].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[160].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[160].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[160].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[160].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[161].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[161].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[161].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[161].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[161].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[161].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[161].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[162].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[162].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[162].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[162].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[162].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[162].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[162].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[163].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[163].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[163].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[163].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[163].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[163].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[163].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[164].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[164].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[164].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[164].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[164].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[164].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[164].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[165].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[165].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[165].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[165].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[165].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[165].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[165].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[166].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[166].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[166].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[166].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[166].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[166].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[166].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[167].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[167].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[167].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[167].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[167].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[167].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[167].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[168].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[168].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[168].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[168].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[168].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[168].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[168].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[169].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[169].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[169].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[169].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[169].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[169].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[169].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[170].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[170].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[170].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[170].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[170].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[170].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[170].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[171].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[171].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[171].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[171].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[171].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[171].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[171].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[172].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[172].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[172].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[172].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[172].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[172].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[172].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[173].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[173].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[173].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[173].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[173].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[173].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[173].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[174].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[174].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[174].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[174].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[174].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[174].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[174].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[175].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[175].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[175].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[175].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[175].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[175].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[175].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[176].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[176].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[176].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[176].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[176].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[176].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[176].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[177].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[177].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[177].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[177].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[177].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[177].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[177].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[178].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[178].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[178].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[178].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[178].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[178].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[178].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[179].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[179].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[179].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[179].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[179].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[179].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[179].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[180].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[180].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[180].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[180].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[180].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[180].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[180].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[181].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[181].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[181].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[181].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[181].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[181].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[181].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[182].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[182].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[182].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[182].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[182].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[182].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[182].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[183].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[183].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[183].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[183].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[183].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[183].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[183].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[184].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[184].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[184].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[184].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[184].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[184].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[184].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[185].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[185].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[185].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[185].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[185].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[185].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[185].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[186].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[186].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[186].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[186].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[186].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[186].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[186].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[187].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[187].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[187].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[187].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[187].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[187].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[187].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[188].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[188].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[188].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[188].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[188].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[188].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[188].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[189].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[189].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[189].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[189].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[189].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[189].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[189].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[190].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[190].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[190].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[190].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[190].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[190].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[190].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[191].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[191].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[191].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[191].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[191].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[191].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[191].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[192].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[192].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[192].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[192].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[192].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[192].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[192].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[193].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[193].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[193].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[193].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[193].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[193].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[193].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[194].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[194].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[194].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[194].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[194].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[194].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[194].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[195].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[195].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[195].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[195].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[195].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[195].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[195].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[196].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[196].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[196].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[196].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[196].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[196].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[196].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[197].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[197].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[197].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[197].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[197].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[197].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[197].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[198].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[198].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[198].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[198].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[198].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[198].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[198].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[199].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[199].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[199].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[199].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[199].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[199].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[199].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[200].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[200].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[200].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[200].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[200].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[200].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[200].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[201].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[201].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[201].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[201].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[201].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[201].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[201].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[202].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[202].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[202].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[202].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[202].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[202].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[202].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[203].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[203].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[203].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[203].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[203].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[203].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[203].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[204].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[204].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[204].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[204].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[204].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[204].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[204].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[205].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[205].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[205].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[205].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[205].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[205].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[205].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[206].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[206].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[206].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[206].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[206].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[206].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[206].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[207].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[207].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[207].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[207].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[207].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[207].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[207].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[208].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[208].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[208].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[208].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[208].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[208].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[208].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[209].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[209].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[209].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[209].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[209].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[209].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[209].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[210].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[210].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[210].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[210].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[210].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[210].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[210].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[211].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[211].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[211].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[211].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[211].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[211].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[211].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[212].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[212].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[212].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[212].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[212].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[212].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[212].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[213].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[213].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[213].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[213].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[213].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[213].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[213].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[214].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[214].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[214].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[214].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[214].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[214].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[214].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[215].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[215].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[215].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[215].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[215].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[215].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[215].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[216].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[216].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[216].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[216].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[216].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[216].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[216].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[217].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[217].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[217].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[217].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[217].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[217].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[217].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[218].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[218].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[218].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[218].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[218].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[218].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[218].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[219].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[219].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[219].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[219].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[219].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[219].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[219].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[220].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[220].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[220].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[220].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[220].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[220].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[220].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[221].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[221].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[221].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[221].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[221].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[221].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[221].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[222].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[222].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[222].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[222].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[222].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[222].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[222].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[223].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[223].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[223].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[223].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[223].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[223].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[223].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[224].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[224].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[224].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[224].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[224].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[224].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[224].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[225].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[225].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[225].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[225].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[225].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[225].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[225].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[226].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[226].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[226].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[226].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[226].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[226].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[226].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[227].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[227].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[227].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[227].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[227].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[227].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[227].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[228].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[228].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[228].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[228].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[228].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[228].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[228].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[229].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[229].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[229].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[229].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[229].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[229].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[229].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[230].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[230].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[230].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[230].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[230].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[230].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[230].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[231].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[231].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[231].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[231].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[231].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[231].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[231].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[232].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[232].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[232].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[232].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[232].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[232].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[232].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[233].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[233].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[233].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[233].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[233].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[233].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[233].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[234].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[234].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[234].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[234].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[234].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[234].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[234].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[235].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[235].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[235].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[235].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[235].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[235].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[235].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[236].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[236].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[236].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[236].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[236].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[236].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[236].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[237].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[237].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[237].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[237].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[237].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[237].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[237].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[238].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[238].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[238].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[238].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[238].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[238].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[238].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[239].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[239].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[239].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[239].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[239].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[239].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[239].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[240].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[240].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[240].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[240].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[240].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[240].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[240].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[241].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[241].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[241].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[241].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[241].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[241].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[241].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[242].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[242].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[242].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[242].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[242].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[242].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[242].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[243].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[243].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[243].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[243].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[243].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[243].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[243].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[244].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[244].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[244].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[244].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[244].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[244].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[244].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[245].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[245].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[245].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[245].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[245].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[245].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[245].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[246].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[246].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[246].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[246].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[246].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[246].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[246].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[247].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[247].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[247].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[247].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[247].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[247].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[247].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[248].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[248].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[248].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[248].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[248].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[248].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[248].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[249].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[249].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[249].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[249].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[249].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[249].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[249].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[250].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[250].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[250].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[250].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[250].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[250].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[250].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[251].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[251].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[251].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[251].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[251].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[251].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[251].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[252].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[252].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[252].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[252].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[252].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[252].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[252].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[253].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[253].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[253].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[253].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[253].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[253].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[253].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[254].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[254].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[254].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[254].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[254].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[254].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[254].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[255].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[255].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[255].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[255].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[255].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[255].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[255].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[256].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[256].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[256].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[256].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[256].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[256].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[256].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[257].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[257].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[257].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[257].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[257].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[257].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[257].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[258].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[258].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[258].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[258].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[258].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[258].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[258].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[259].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[259].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[259].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[259].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[259].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[259].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[259].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[260].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[260].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[260].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[260].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[260].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[260].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[260].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[261].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[261].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[261].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[261].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[261].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[261].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[261].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[262].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[262].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[262].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[262].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[262].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[262].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[262].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[263].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[263].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[263].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[263].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[263].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[263].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[263].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[264].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[264].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[264].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[264].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[264].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[264].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[264].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[265].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[265].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[265].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[265].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[265].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[265].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[265].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[266].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[266].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[266].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[266].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[266].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[266].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[266].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[267].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[267].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[267].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[267].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[267].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[267].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[267].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[268].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[268].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[268].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[268].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[268].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[268].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[268].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[269].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[269].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[269].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[269].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[269].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[269].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[269].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[270].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[270].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[270].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[270].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[270].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[270].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[270].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[271].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[271].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[271].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[271].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[271].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[271].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[271].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[272].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[272].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[272].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[272].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[272].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[272].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[272].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[273].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[273].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[273].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[273].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[273].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[273].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[273].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[274].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[274].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[274].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[274].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[274].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[274].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[274].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[275].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[275].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[275].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[275].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[275].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[275].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[275].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[276].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[276].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[276].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[276].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[276].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[276].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[276].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[277].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[277].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[277].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[277].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[277].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[277].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[277].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[278].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[278].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[278].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[278].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[278].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[278].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[278].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[279].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[279].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[279].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[279].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[279].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[279].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[279].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[280].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[280].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[280].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[280].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[280].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[280].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[280].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[281].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[281].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[281].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[281].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[281].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[281].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[281].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[282].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[282].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[282].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[282].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[282].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[282].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[282].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[283].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[283].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[283].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[283].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[283].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[283].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[283].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[284].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[284].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[284].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[284].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[284].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[284].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[284].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[285].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[285].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[285].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[285].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[285].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[285].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[285].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[286].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[286].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[286].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[286].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[286].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[286].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[286].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[287].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[287].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[287].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[287].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[287].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[287].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[287].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[288].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[288].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[288].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[288].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[288].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[288].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[288].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[289].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[289].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[289].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[289].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[289].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[289].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[289].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[290].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[290].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[290].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[290].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[290].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[290].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[290].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[291].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[291].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[291].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[291].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[291].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[291].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[291].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[292].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[292].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[292].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[292].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[292].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[292].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[292].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[293].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[293].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[293].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[293].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[293].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[293].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[293].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[294].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[294].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[294].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[294].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[294].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[294].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[294].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[295].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[295].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[295].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[295].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[295].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[295].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[295].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[296].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[296].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[296].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[296].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[296].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[296].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[296].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[297].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[297].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[297].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[297].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[297].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[297].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[297].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[298].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[298].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[298].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[298].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[298].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[298].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[298].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[299].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[299].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[299].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[299].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[299].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[299].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[299].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[300].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[300].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[300].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[300].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[300].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[300].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[300].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[301].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[301].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[301].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[301].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[301].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[301].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[301].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[302].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[302].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[302].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[302].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[302].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[302].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[302].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[303].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[303].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[303].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[303].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[303].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[303].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[303].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[304].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[304].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[304].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[304].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[304].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[304].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[304].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[305].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[305].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[305].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[305].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[305].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[305].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[305].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[306].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[306].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[306].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[306].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[306].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[306].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[306].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[307].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[307].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[307].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[307].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[307].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[307].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[307].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[308].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[308].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[308].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[308].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[308].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[308].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[308].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[309].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[309].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[309].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[309].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[309].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[309].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[309].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[310].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[310].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[310].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[310].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[310].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[310].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[310].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[311].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[311].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[311].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[311].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[311].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[311].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[311].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[312].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[312].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[312].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[312].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[312].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[312].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[312].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[313].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[313].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[313].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[313].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[313].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[313].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[313].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[314].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[314].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[314].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[314].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[314].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[314].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[314].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[315].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[315].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[315].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[315].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[315].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[315].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[315].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[316].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[316].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[316].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[316].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[316].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[316].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[316].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[317].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[317].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[317].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[317].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[317].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[317].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[317].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[318].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[318].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[318].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[318].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[318].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[318].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[318].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[319].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[319].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[319].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[319].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[319].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[319].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[319].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[320].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[320].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[320].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[320].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[320].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[320].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[320].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[321].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[321].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[321].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[321].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[321].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[321].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[321].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[322].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[322].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[322].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[322].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[322].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[322].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[322].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[323].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[323].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[323].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[323].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[323].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[323].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[323].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[324].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[324].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[324].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[324].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[324].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[324].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[324].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[325].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[325].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[325].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[325].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[325].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[325].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[325].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[326].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[326].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[326].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[326].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[326].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[326].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[326].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[327].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[327].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[327].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[327].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[327].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[327].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[327].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[328].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[328].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[328].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[328].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[328].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[328].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[328].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[329].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[329].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[329].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[329].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[329].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[329].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[329].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[330].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[330].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[330].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[330].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[330].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[330].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[330].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[331].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[331].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[331].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[331].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[331].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[331].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[331].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[332].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[332].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[332].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[332].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[332].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[332].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[332].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[333].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[333].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[333].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[333].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[333].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[333].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[333].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[334].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[334].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[334].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[334].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[334].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[334].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[334].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[335].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[335].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[335].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[335].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[335].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[335].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[335].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[336].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[336].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[336].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[336].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[336].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[336].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[336].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[337].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[337].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[337].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[337].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[337].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[337].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[337].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[338].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[338].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[338].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[338].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[338].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[338].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[338].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[339].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[339].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[339].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[339].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[339].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[339].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[339].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[340].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[340].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[340].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[340].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[340].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[340].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[340].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[341].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[341].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[341].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[341].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[341].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[341].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[341].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[342].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[342].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[342].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[342].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[342].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[342].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[342].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[343].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[343].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[343].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[343].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[343].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[343].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[343].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[344].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[344].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[344].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[344].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[344].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[344].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[344].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[345].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[345].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[345].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[345].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[345].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[345].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[345].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[346].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[346].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[346].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[346].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[346].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[346].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[346].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[347].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[347].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[347].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[347].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[347].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[347].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[347].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[348].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[348].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[348].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[348].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[348].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[348].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[348].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[349].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[349].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[349].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[349].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[349].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[349].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[349].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[350].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[350].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[350].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[350].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[350].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[350].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[350].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[351].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[351].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[351].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[351].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[351].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[351].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[351].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[352].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[352].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[352].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[352].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[352].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[352].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[352].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[353].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[353].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[353].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[353].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[353].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[353].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[353].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[354].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[354].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[354].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[354].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[354].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[354].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[354].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[355].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[355].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[355].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[355].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[355].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[355].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[355].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[356].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[356].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[356].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[356].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[356].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[356].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[356].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[357].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[357].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[357].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[357].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[357].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[357].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[357].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[358].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[358].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[358].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[358].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[358].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[358].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[358].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[359].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[359].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[359].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[359].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[359].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[359].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[359].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[360].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[360].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[360].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[360].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[360].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[360].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[360].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[361].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[361].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[361].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[361].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[361].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[361].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[361].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[362].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[362].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[362].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[362].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[362].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[362].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[362].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[363].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[363].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[363].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[363].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[363].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[363].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[363].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[364].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[364].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[364].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[364].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[364].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[364].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[364].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[365].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[365].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[365].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[365].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[365].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[365].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[365].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[366].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[366].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[366].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[366].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[366].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[366].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[366].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[367].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[367].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[367].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[367].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[367].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[367].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[367].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[368].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[368].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[368].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[368].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[368].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[368].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[368].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[369].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[369].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[369].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[369].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[369].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[369].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[369].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[370].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[370].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[370].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[370].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[370].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[370].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[370].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[371].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[371].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[371].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[371].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[371].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[371].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[371].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[372].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[372].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[372].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[372].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[372].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[372].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[372].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[373].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[373].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[373].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[373].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[373].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[373].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[373].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[374].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[374].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[374].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[374].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[374].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[374].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[374].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[375].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[375].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[375].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[375].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[375].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[375].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[375].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[376].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[376].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[376].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[376].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[376].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[376].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[376].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[377].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[377].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[377].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[377].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[377].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[377].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[377].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[378].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[378].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[378].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[378].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[378].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[378].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[378].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[379].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[379].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[379].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[379].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[379].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[379].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[379].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[380].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[380].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[380].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[380].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[380].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[380].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[380].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[381].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[381].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[381].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[381].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[381].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[381].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[381].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[382].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[382].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[382].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[382].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[382].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[382].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[382].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[383].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[383].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[383].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[383].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[383].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[383].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[383].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[384].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[384].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[384].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[384].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[384].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[384].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[384].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[385].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[385].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[385].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[385].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[385].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[385].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[385].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[386].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[386].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[386].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[386].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[386].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[386].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[386].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[387].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[387].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[387].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[387].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[387].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[387].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[387].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[388].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[388].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[388].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[388].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[388].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[388].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[388].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[389].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[389].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[389].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[389].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[389].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[389].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[389].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[390].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[390].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[390].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[390].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[390].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[390].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[390].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[391].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[391].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[391].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[391].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[391].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[391].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[391].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[392].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[392].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[392].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[392].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[392].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[392].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[392].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[393].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[393].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[393].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[393].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[393].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[393].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[393].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[394].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[394].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[394].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[394].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[394].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[394].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[394].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[395].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[395].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[395].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[395].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[395].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[395].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[395].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[396].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[396].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[396].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[396].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[396].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[396].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[396].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[397].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[397].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[397].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[397].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[397].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[397].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[397].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[398].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[398].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[398].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[398].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[398].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[398].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[398].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[399].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[399].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[399].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[399].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[399].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[399].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[399].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[400].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[400].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[400].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[400].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[400].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[400].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[400].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[401].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[401].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[401].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[401].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[401].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[401].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[401].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[402].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[402].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[402].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[402].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[402].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[402].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[402].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[403].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[403].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[403].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[403].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[403].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[403].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[403].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[404].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[404].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[404].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[404].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[404].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[404].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[404].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[405].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[405].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[405].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[405].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[405].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[405].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[405].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[406].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[406].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[406].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[406].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[406].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[406].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[406].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[407].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[407].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[407].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[407].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[407].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[407].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[407].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[408].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[408].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[408].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[408].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[408].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[408].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[408].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[409].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[409].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[409].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[409].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[409].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[409].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[409].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[410].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[410].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[410].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[410].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[410].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[410].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[410].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[411].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[411].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[411].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[411].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[411].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[411].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[411].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[412].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[412].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[412].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[412].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[412].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[412].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[412].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[413].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[413].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[413].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[413].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[413].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[413].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[413].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[414].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[414].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[414].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[414].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[414].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[414].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[414].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[415].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[415].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[415].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[415].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[415].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[415].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[415].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[416].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[416].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[416].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[416].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[416].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[416].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[416].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[417].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[417].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[417].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[417].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[417].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[417].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[417].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[418].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[418].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[418].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[418].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[418].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[418].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[418].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[419].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[419].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[419].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[419].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[419].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[419].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[419].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[420].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[420].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[420].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[420].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[420].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[420].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[420].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[421].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[421].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[421].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[421].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[421].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[421].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[421].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[422].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[422].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[422].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[422].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[422].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[422].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[422].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[423].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[423].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[423].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[423].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[423].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[423].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[423].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[424].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[424].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[424].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[424].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[424].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[424].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[424].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[425].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[425].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[425].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[425].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[425].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[425].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[425].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[426].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[426].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[426].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[426].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[426].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[426].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[426].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[427].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[427].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[427].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[427].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[427].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[427].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[427].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[428].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[428].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[428].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[428].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[428].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[428].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[428].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[429].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[429].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[429].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[429].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[429].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[429].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[429].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[430].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[430].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[430].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[430].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[430].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[430].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[430].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[431].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[431].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[431].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[431].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[431].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[431].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[431].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[432].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[432].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[432].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[432].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[432].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[432].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[432].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[433].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[433].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[433].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[433].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[433].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[433].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[433].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[434].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[434].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[434].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[434].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[434].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[434].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[434].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[435].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[435].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[435].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[435].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[435].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[435].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[435].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[436].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[436].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[436].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[436].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[436].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[436].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[436].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[437].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[437].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[437].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[437].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[437].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[437].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[437].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[438].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[438].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[438].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[438].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[438].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[438].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[438].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[439].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[439].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[439].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[439].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[439].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[439].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[439].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[440].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[440].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[440].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[440].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[440].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[440].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[440].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[441].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[441].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[441].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[441].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[441].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[441].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[441].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[442].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[442].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[442].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[442].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[442].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[442].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[442].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[443].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[443].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[443].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[443].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[443].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[443].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[443].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[444].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[444].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[444].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[444].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[444].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[444].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[444].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[445].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[445].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[445].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[445].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[445].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[445].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[445].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[446].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[446].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[446].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[446].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[446].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[446].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[446].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[447].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[447].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[447].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[447].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[447].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[447].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[447].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[448].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[448].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[448].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[448].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[448].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[448].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[448].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[449].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[449].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[449].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[449].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[449].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[449].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[449].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[450].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[450].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[450].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[450].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[450].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[450].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[450].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[451].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[451].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[451].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[451].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[451].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[451].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[451].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[452].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[452].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[452].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[452].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[452].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[452].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[452].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[453].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[453].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[453].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[453].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[453].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[453].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[453].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[454].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[454].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[454].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[454].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[454].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[454].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[454].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[455].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[455].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[455].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[455].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[455].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[455].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[455].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[456].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[456].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[456].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[456].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[456].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[456].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[456].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[457].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[457].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[457].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[457].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[457].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[457].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[457].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[458].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[458].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[458].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[458].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[458].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[458].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[458].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[459].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[459].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[459].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[459].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[459].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[459].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[459].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[460].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[460].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[460].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[460].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[460].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[460].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[460].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[461].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[461].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[461].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[461].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[461].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[461].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[461].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[462].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[462].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[462].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[462].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[462].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[462].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[462].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[463].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[463].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[463].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[463].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[463].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[463].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[463].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[464].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[464].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[464].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[464].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[464].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[464].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[464].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[465].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[465].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[465].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[465].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[465].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[465].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[465].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[466].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[466].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[466].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[466].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[466].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[466].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[466].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[467].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[467].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[467].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[467].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[467].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[467].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[467].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[468].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[468].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[468].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[468].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[468].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[468].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[468].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[469].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[469].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[469].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[469].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[469].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[469].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[469].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[470].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[470].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[470].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[470].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[470].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[470].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[470].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[471].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[471].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[471].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[471].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[471].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[471].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[471].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[472].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[472].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[472].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[472].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[472].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[472].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[472].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[473].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[473].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[473].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[473].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[473].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[473].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[473].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[474].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[474].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[474].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[474].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[474].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[474].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[474].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[475].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[475].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[475].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[475].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[475].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[475].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[475].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[476].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[476].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[476].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[476].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[476].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[476].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[476].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[477].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[477].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[477].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[477].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[477].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[477].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[477].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[478].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[478].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[478].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[478].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[478].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[478].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[478].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[479].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[479].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[479].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[479].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[479].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[479].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[479].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[480].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[480].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[480].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[480].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[480].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[480].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[480].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[481].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[481].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[481].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[481].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[481].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[481].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[481].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[482].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[482].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[482].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[482].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[482].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[482].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[482].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[483].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[483].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[483].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[483].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[483].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[483].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[483].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[484].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[484].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[484].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[484].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[484].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[484].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[484].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[485].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[485].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[485].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[485].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[485].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[485].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[485].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[486].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[486].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[486].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[486].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[486].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[486].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[486].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[487].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[487].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[487].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[487].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[487].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[487].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[487].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[488].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[488].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[488].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[488].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[488].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[488].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[488].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[489].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[489].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[489].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[489].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[489].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[489].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[489].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[490].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[490].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[490].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[490].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[490].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[490].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[490].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[491].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[491].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[491].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[491].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[491].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[491].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[491].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[492].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[492].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[492].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[492].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[492].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[492].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[492].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[493].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[493].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[493].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[493].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[493].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[493].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[493].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[494].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[494].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[494].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[494].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[494].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[494].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[494].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[495].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[495].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[495].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[495].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[495].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[495].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[495].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[496].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[496].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[496].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[496].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[496].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[496].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[496].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[497].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[497].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[497].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[497].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[497].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[497].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[497].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[498].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[498].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[498].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[498].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[498].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[498].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[498].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[499].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[499].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[499].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[499].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[499].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[499].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[499].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[500].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[500].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[500].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[500].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[500].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[500].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[500].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[501].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[501].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[501].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[501].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[501].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[501].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[501].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[502].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[502].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[502].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[502].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[502].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[502].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[502].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[503].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[503].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[503].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[503].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[503].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[503].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[503].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[504].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[504].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[504].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[504].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[504].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[504].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[504].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[505].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[505].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[505].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[505].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[505].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[505].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[505].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[506].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[506].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[506].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[506].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[506].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[506].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[506].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[507].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[507].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[507].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[507].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[507].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[507].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[507].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[508].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[508].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[508].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[508].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[508].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[508].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[508].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[509].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[509].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[509].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[509].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[509].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[509].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[509].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[510].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[510].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[510].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[510].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[510].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[510].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[510].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[511].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[511].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[511].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[511].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[511].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[511].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[511].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[512].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[512].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[512].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[512].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[512].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[512].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[512].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[513].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[513].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[513].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[513].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[513].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[513].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[513].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[514].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[514].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[514].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[514].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[514].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[514].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[514].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[515].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[515].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[515].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[515].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[515].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[515].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[515].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[516].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[516].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[516].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[516].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[516].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[516].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[516].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[517].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[517].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[517].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[517].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[517].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[517].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[517].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[518].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[518].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[518].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[518].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[518].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[518].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[518].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[519].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[519].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[519].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[519].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[519].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[519].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[519].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[520].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[520].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[520].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[520].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[520].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[520].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[520].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[521].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[521].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[521].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[521].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[521].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[521].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[521].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[522].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[522].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[522].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[522].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[522].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[522].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[522].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[523].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[523].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[523].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[523].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[523].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[523].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[523].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[524].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[524].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[524].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[524].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[524].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[524].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[524].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[525].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[525].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[525].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[525].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[525].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[525].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[525].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[526].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[526].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[526].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[526].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[526].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[526].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[526].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[527].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[527].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[527].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[527].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[527].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[527].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[527].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[528].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[528].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[528].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[528].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[528].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[528].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[528].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[529].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[529].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[529].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[529].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[529].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[529].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[529].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[530].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[530].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[530].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[530].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[530].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[530].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[530].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[531].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[531].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[531].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[531].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[531].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[531].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[531].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[532].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[532].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[532].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[532].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[532].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[532].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[532].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[533].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[533].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[533].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[533].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[533].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[533].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[533].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[534].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[534].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[534].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[534].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[534].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[534].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[534].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[535].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[535].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[535].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[535].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[535].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[535].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[535].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[536].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[536].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[536].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[536].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[536].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[536].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[536].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[537].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[537].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[537].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[537].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[537].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[537].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[537].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[538].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[538].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[538].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[538].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[538].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[538].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[538].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[539].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[539].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[539].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[539].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[539].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[539].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[539].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[540].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[540].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[540].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[540].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[540].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[540].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[540].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[541].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[541].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[541].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[541].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[541].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[541].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[541].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[542].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[542].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[542].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[542].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[542].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[542].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[542].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[543].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[543].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[543].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[543].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[543].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[543].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[543].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[544].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[544].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[544].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[544].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[544].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[544].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[544].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[545].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[545].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[545].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[545].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[545].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[545].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[545].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[546].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[546].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[546].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[546].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[546].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[546].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[546].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[547].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[547].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[547].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[547].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[547].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[547].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[547].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[548].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[548].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[548].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[548].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[548].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[548].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[548].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[549].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[549].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[549].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[549].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[549].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[549].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[549].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[550].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[550].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[550].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[550].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[550].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[550].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[550].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[551].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[551].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[551].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[551].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[551].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[551].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[551].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[552].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[552].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[552].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[552].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[552].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[552].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[552].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[553].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[553].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[553].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[553].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[553].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[553].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[553].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[554].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[554].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[554].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[554].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[554].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[554].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[554].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[555].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[555].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[555].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[555].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[555].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[555].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[555].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[556].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[556].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[556].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[556].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[556].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[556].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[556].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[557].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[557].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[557].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[557].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[557].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[557].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[557].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[558].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[558].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[558].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[558].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[558].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[558].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[558].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[559].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[559].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[559].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[559].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[559].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[559].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[559].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[560].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[560].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[560].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[560].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[560].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[560].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[560].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[561].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[561].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[561].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[561].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[561].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[561].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[561].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[562].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[562].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[562].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[562].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[562].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[562].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[562].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[563].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[563].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[563].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[563].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[563].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[563].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[563].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[564].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[564].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[564].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[564].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[564].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[564].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[564].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[565].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[565].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[565].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[565].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[565].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[565].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[565].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[566].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[566].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[566].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[566].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[566].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[566].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[566].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[567].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[567].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[567].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[567].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[567].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[567].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[567].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[568].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[568].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[568].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[568].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[568].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[568].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[568].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[569].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[569].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[569].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[569].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[569].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[569].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[569].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[570].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[570].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[570].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[570].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[570].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[570].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[570].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[571].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[571].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[571].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[571].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[571].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[571].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[571].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[572].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[572].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[572].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[572].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[572].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[572].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[572].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[573].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[573].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[573].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[573].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[573].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[573].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[573].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[574].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[574].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[574].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[574].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[574].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[574].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[574].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[575].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[575].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[575].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[575].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[575].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[575].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[575].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[576].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[576].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[576].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[576].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[576].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[576].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[576].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[577].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[577].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[577].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[577].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[577].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[577].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[577].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[578].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[578].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[578].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[578].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[578].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[578].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[578].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[579].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[579].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[579].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[579].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[579].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[579].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[579].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[580].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[580].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[580].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[580].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[580].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[580].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[580].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[581].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[581].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[581].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[581].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[581].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[581].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[581].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[582].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[582].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[582].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[582].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[582].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[582].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[582].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[583].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[583].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[583].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[583].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[583].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[583].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[583].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[584].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[584].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[584].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[584].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[584].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[584].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[584].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[585].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[585].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[585].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[585].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[585].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[585].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[585].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[586].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[586].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[586].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[586].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[586].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[586].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[586].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[587].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[587].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[587].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[587].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[587].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[587].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[587].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[588].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[588].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[588].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[588].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[588].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[588].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[588].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[589].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[589].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[589].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[589].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[589].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[589].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[589].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[590].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[590].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[590].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[590].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[590].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[590].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[590].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[591].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[591].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[591].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[591].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[591].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[591].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[591].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[592].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[592].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[592].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[592].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[592].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[592].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[592].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[593].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[593].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[593].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[593].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[593].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[593].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[593].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[594].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[594].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[594].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[594].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[594].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[594].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[594].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[595].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[595].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[595].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[595].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[595].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[595].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[595].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[596].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[596].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[596].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[596].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[596].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[596].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[596].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[597].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[597].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[597].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[597].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[597].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[597].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[597].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[598].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[598].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[598].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[598].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[598].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[598].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[598].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[599].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[599].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[599].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[599].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[599].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[599].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[599].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[600].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[600].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[600].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[600].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[600].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[600].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[600].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[601].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[601].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[601].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[601].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[601].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[601].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[601].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[602].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[602].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[602].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[602].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[602].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[602].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[602].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[603].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[603].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[603].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[603].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[603].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[603].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[603].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[604].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[604].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[604].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[604].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[604].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[604].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[604].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[605].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[605].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[605].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[605].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[605].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[605].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[605].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[606].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[606].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[606].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[606].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[606].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[606].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[606].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[607].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[607].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[607].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[607].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[607].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[607].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[607].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[608].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[608].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[608].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[608].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[608].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[608].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[608].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[609].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[609].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[609].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[609].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[609].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[609].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[609].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[610].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[610].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[610].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[610].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[610].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[610].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[610].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[611].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[611].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[611].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[611].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[611].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[611].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[611].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[612].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[612].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[612].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[612].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[612].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[612].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[612].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[613].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[613].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[613].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[613].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[613].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[613].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[613].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[614].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[614].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[614].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[614].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[614].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[614].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[614].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[615].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[615].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[615].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[615].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[615].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[615].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[615].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[616].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[616].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[616].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[616].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[616].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[616].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[616].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[617].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[617].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[617].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[617].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[617].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[617].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[617].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[618].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[618].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[618].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[618].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[618].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[618].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[618].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[619].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[619].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[619].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[619].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[619].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[619].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[619].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[620].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[620].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[620].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[620].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[620].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[620].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[620].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[621].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[621].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[621].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[621].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[621].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[621].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[621].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[622].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[622].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[622].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[622].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[622].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[622].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[622].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[623].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[623].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[623].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[623].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[623].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[623].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[623].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[624].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[624].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[624].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[624].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[624].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[624].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[624].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[625].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[625].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[625].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[625].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[625].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[625].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[625].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[626].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[626].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[626].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[626].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[626].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[626].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[626].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[627].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[627].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[627].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[627].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[627].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[627].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[627].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[628].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[628].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[628].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[628].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[628].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[628].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[628].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[629].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[629].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[629].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[629].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[629].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[629].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[629].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[630].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[630].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[630].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[630].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[630].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[630].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[630].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[631].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[631].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[631].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[631].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[631].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[631].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[631].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[632].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[632].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[632].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[632].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[632].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[632].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[632].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[633].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[633].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[633].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[633].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[633].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[633].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[633].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[634].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[634].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[634].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[634].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[634].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[634].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[634].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[635].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[635].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[635].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[635].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[635].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[635].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[635].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[636].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[636].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[636].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[636].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[636].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[636].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[636].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[637].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[637].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[637].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[637].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[637].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[637].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[637].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[638].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[638].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[638].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[638].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[638].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[638].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[638].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[639].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[639].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[639].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[639].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[639].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[639].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[639].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[640].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[640].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[640].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[640].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[640].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[640].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[640].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[641].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[641].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[641].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[641].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[641].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[641].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[641].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[642].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[642].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[642].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[642].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[642].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[642].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[642].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[643].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[643].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[643].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[643].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[643].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[643].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[643].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[644].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[644].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[644].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[644].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[644].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[644].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[644].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[645].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[645].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[645].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[645].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[645].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[645].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[645].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[646].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[646].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[646].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[646].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[646].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[646].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[646].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[647].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[647].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[647].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[647].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[647].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[647].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[647].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[648].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[648].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[648].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[648].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[648].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[648].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[648].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[649].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[649].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[649].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[649].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[649].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[649].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[649].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[650].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[650].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[650].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[650].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[650].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[650].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[650].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[651].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[651].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[651].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[651].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[651].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[651].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[651].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[652].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[652].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[652].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[652].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[652].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[652].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[652].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[653].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[653].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[653].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[653].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[653].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[653].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[653].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[654].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[654].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[654].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[654].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[654].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[654].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[654].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[655].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[655].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[655].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[655].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[655].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[655].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[655].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[656].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[656].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[656].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[656].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[656].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[656].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[656].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[657].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[657].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[657].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[657].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[657].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[657].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[657].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[658].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[658].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[658].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[658].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[658].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[658].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[658].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[659].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[659].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[659].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[659].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[659].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[659].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[659].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[660].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[660].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[660].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[660].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[660].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[660].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[660].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[661].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[661].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[661].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[661].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[661].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[661].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[661].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[662].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[662].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[662].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[662].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[662].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[662].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[662].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[663].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[663].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[663].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[663].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[663].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[663].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[663].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[664].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[664].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[664].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[664].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[664].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[664].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[664].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[665].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[665].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[665].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[665].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[665].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[665].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[665].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[666].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[666].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[666].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[666].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[666].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[666].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[666].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[667].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[667].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[667].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[667].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[667].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[667].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[667].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[668].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[668].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[668].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[668].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[668].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[668].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[668].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[669].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[669].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[669].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[669].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[669].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[669].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[669].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[670].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[670].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[670].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[670].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[670].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[670].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[670].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[671].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[671].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[671].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[671].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[671].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[671].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[671].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[672].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[672].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[672].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[672].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[672].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[672].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[672].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[673].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[673].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[673].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[673].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[673].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[673].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[673].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[674].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[674].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[674].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[674].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[674].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[674].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[674].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[675].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[675].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[675].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[675].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[675].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[675].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[675].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[676].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[676].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[676].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[676].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[676].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[676].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[676].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[677].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[677].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[677].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[677].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[677].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[677].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[677].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[678].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[678].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[678].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[678].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[678].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[678].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[678].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[679].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[679].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[679].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[679].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[679].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[679].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[679].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[680].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[680].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[680].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[680].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[680].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[680].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[680].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[681].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[681].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[681].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[681].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[681].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[681].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[681].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[682].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[682].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[682].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[682].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[682].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[682].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[682].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[683].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[683].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[683].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[683].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[683].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[683].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[683].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[684].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[684].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[684].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[684].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[684].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[684].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[684].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[685].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[685].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[685].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[685].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[685].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[685].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[685].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[686].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[686].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[686].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[686].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[686].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[686].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[686].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[687].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[687].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[687].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[687].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[687].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[687].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[687].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[688].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[688].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[688].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[688].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[688].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[688].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[688].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[689].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[689].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[689].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[689].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[689].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[689].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[689].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[690].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[690].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[690].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[690].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[690].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[690].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[690].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[691].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[691].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[691].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[691].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[691].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[691].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[691].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[692].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[692].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[692].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[692].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[692].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[692].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[692].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[693].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[693].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[693].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[693].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[693].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[693].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[693].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[694].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[694].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[694].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[694].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[694].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[694].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[694].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[695].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[695].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[695].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[695].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[695].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[695].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[695].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[696].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[696].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[696].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[696].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[696].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[696].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[696].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[697].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[697].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[697].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[697].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[697].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[697].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[697].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[698].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[698].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[698].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[698].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[698].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[698].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[698].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[699].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[699].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[699].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[699].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[699].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[699].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[699].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[700].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[700].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[700].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[700].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[700].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[700].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[700].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[701].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[701].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[701].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[701].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[701].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[701].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[701].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[702].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[702].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[702].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[702].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[702].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[702].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[702].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[703].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[703].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[703].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[703].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[703].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[703].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[703].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[704].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[704].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[704].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[704].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[704].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[704].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[704].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[705].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[705].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[705].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[705].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[705].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[705].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[705].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[706].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[706].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[706].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[706].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[706].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[706].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[706].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[707].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[707].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[707].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[707].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[707].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[707].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[707].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[708].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[708].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[708].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[708].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[708].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[708].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[708].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[709].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[709].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[709].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[709].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[709].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[709].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[709].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[710].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[710].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[710].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[710].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[710].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[710].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[710].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[711].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[711].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[711].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[711].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[711].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[711].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[711].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[712].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[712].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[712].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[712].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[712].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[712].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[712].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[713].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[713].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[713].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[713].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[713].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[713].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[713].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[714].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[714].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[714].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[714].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[714].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[714].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[714].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[715].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[715].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[715].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[715].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[715].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[715].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[715].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[716].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[716].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[716].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[716].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[716].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[716].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[716].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[717].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[717].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[717].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[717].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[717].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[717].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[717].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[718].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[718].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[718].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[718].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[718].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[718].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[718].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[719].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[719].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[719].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[719].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[719].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[719].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[719].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[720].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[720].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[720].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[720].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[720].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[720].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[720].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[721].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[721].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[721].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[721].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[721].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[721].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[721].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[722].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[722].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[722].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[722].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[722].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[722].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[722].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[723].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[723].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[723].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[723].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[723].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[723].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[723].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[724].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[724].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[724].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[724].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[724].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[724].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[724].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[725].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[725].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[725].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[725].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[725].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[725].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[725].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[726].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[726].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[726].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[726].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[726].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[726].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[726].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[727].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[727].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[727].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[727].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[727].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[727].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[727].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[728].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[728].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[728].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[728].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[728].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[728].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[728].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[729].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[729].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[729].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[729].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[729].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[729].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[729].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[730].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[730].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[730].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[730].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[730].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[730].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[730].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[731].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[731].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[731].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[731].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[731].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[731].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[731].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[732].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[732].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[732].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[732].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[732].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[732].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[732].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[733].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[733].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[733].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[733].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[733].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[733].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[733].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[734].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[734].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[734].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[734].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[734].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[734].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[734].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[735].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[735].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[735].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[735].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[735].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[735].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[735].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[736].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[736].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[736].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[736].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[736].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[736].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[736].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[737].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[737].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[737].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[737].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[737].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[737].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[737].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[738].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[738].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[738].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[738].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[738].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[738].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[738].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[739].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[739].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[739].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[739].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[739].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[739].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[739].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[740].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[740].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[740].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[740].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[740].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[740].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[740].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[741].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[741].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[741].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[741].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[741].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[741].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[741].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[742].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[742].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[742].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[742].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[742].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[742].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[742].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[743].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[743].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[743].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[743].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[743].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[743].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[743].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[744].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[744].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[744].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[744].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[744].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[744].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[744].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[745].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[745].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[745].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[745].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[745].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[745].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[745].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[746].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[746].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[746].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[746].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[746].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[746].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[746].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[747].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[747].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[747].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[747].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[747].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[747].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[747].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[748].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[748].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[748].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[748].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[748].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[748].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[748].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[749].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[749].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[749].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[749].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[749].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[749].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[749].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[750].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[750].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[750].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[750].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[750].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[750].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[750].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[751].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[751].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[751].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[751].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[751].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[751].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[751].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[752].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[752].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[752].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[752].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[752].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[752].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[752].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[753].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[753].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[753].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[753].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[753].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[753].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[753].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[754].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[754].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[754].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[754].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[754].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[754].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[754].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[755].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[755].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[755].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[755].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[755].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[755].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[755].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[756].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[756].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[756].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[756].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[756].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[756].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[756].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[757].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[757].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[757].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[757].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[757].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[757].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[757].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[758].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[758].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[758].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[758].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[758].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[758].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[758].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[759].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[759].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[759].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[759].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[759].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[759].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[759].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[760].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[760].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[760].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[760].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[760].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[760].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[760].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[761].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[761].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[761].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[761].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[761].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[761].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[761].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[762].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[762].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[762].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[762].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[762].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[762].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[762].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[763].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[763].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[763].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[763].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[763].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[763].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[763].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[764].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[764].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[764].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[764].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[764].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[764].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[764].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[765].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[765].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[765].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[765].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[765].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[765].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[765].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[766].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[766].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[766].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[766].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[766].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[766].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[766].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[767].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[767].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[767].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[767].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[767].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[767].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[767].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[768].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[768].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[768].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[768].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[768].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[768].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[768].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[769].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[769].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[769].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[769].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[769].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[769].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[769].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[770].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[770].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[770].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[770].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[770].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[770].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[770].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[771].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[771].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[771].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[771].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[771].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[771].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[771].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[772].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[772].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[772].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[772].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[772].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[772].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[772].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[773].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[773].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[773].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[773].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[773].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[773].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[773].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[774].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[774].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[774].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[774].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[774].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[774].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[774].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[775].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[775].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[775].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[775].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[775].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[775].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[775].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[776].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[776].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[776].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[776].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[776].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[776].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[776].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[777].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[777].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[777].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[777].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[777].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[777].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[777].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[778].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[778].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[778].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[778].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[778].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[778].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[778].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[779].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[779].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[779].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[779].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[779].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[779].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[779].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[780].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[780].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[780].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[780].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[780].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[780].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[780].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[781].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[781].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[781].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[781].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[781].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[781].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[781].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[782].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[782].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[782].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[782].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[782].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[782].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[782].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[783].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[783].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[783].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[783].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[783].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[783].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[783].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[784].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[784].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[784].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[784].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[784].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[784].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[784].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[785].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[785].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[785].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[785].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[785].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[785].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[785].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[786].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[786].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[786].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[786].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[786].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[786].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[786].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[787].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[787].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[787].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[787].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[787].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[787].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[787].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[788].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[788].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[788].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[788].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[788].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[788].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[788].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[789].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[789].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[789].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[789].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[789].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[789].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[789].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[790].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[790].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[790].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[790].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[790].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[790].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[790].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[791].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[791].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[791].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[791].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[791].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[791].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[791].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[792].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[792].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[792].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[792].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[792].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[792].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[792].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[793].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[793].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[793].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[793].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[793].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[793].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[793].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[794].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[794].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[794].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[794].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[794].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[794].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[794].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[795].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[795].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[795].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[795].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[795].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[795].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[795].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[796].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[796].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[796].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[796].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[796].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[796].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[796].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[797].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[797].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[797].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[797].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[797].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[797].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[797].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[798].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[798].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[798].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[798].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[798].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[798].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[798].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[799].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[799].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[799].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[799].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[799].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[799].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[799].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[800].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[800].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[800].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[800].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[800].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[800].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[800].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[801].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[801].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[801].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[801].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[801].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[801].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[801].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[802].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[802].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[802].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[802].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[802].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[802].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[802].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[803].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[803].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[803].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[803].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[803].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[803].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[803].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[804].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[804].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[804].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[804].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[804].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[804].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[804].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[805].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[805].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[805].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[805].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[805].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[805].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[805].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[806].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[806].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[806].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[806].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[806].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[806].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[806].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[807].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[807].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[807].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[807].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[807].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[807].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[807].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[808].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[808].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[808].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[808].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[808].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[808].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[808].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[809].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[809].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[809].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[809].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[809].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[809].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[809].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[810].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[810].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[810].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[810].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[810].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[810].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[810].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[811].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[811].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[811].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[811].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[811].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[811].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[811].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[812].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[812].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[812].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[812].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[812].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[812].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[812].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[813].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[813].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[813].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[813].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[813].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[813].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[813].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[814].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[814].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[814].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[814].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[814].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[814].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[814].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[815].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[815].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[815].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[815].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[815].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[815].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[815].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[816].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[816].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[816].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[816].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[816].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[816].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[816].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[817].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[817].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[817].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[817].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[817].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[817].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[817].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[818].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[818].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[818].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[818].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[818].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[818].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[818].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[819].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[819].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[819].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[819].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[819].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[819].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[819].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[820].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[820].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[820].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[820].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[820].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[820].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[820].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[821].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[821].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[821].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[821].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[821].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[821].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[821].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[822].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[822].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[822].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[822].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[822].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[822].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[822].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[823].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[823].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[823].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[823].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[823].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[823].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[823].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[824].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[824].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[824].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[824].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[824].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[824].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[824].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[825].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[825].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[825].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[825].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[825].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[825].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[825].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[826].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[826].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[826].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[826].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[826].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[826].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[826].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[827].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[827].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[827].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[827].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[827].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[827].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[827].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[828].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[828].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[828].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[828].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[828].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[828].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[828].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[829].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[829].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[829].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[829].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[829].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[829].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[829].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[830].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[830].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[830].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[830].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[830].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[830].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[830].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[831].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[831].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[831].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[831].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[831].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[831].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[831].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[832].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[832].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[832].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[832].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[832].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[832].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[832].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[833].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[833].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[833].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[833].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[833].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[833].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[833].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[834].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[834].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[834].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[834].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[834].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[834].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[834].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[835].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[835].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[835].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[835].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[835].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[835].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[835].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[836].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[836].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[836].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[836].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[836].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[836].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[836].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[837].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[837].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[837].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[837].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[837].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[837].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[837].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[838].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[838].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[838].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[838].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[838].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[838].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[838].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[839].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[839].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[839].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[839].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[839].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[839].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[839].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[840].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[840].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[840].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[840].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[840].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[840].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[840].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[841].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[841].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[841].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[841].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[841].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[841].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[841].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[842].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[842].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[842].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[842].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[842].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[842].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[842].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[843].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[843].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[843].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[843].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[843].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[843].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[843].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[844].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[844].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[844].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[844].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[844].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[844].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[844].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[845].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[845].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[845].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[845].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[845].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[845].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[845].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[846].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[846].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[846].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[846].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[846].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[846].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[846].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[847].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[847].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[847].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[847].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[847].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[847].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[847].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[848].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[848].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[848].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[848].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[848].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[848].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[848].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[849].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[849].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[849].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[849].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[849].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[849].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[849].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[850].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[850].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[850].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[850].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[850].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[850].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[850].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[851].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[851].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[851].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[851].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[851].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[851].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[851].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[852].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[852].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[852].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[852].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[852].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[852].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[852].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[853].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[853].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[853].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[853].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[853].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[853].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[853].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[854].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[854].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[854].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[854].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[854].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[854].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[854].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[855].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[855].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[855].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[855].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[855].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[855].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[855].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[856].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[856].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[856].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[856].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[856].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[856].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[856].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[857].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[857].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[857].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[857].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[857].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[857].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[857].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[858].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[858].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[858].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[858].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[858].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[858].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[858].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[859].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[859].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[859].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[859].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[859].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[859].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[859].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[860].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[860].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[860].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[860].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[860].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[860].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[860].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[861].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[861].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[861].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[861].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[861].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[861].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[861].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[862].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[862].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[862].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[862].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[862].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[862].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[862].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[863].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[863].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[863].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[863].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[863].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[863].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[863].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[864].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[864].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[864].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[864].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[864].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[864].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[864].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[865].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[865].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[865].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[865].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[865].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[865].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[865].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[866].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[866].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[866].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[866].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[866].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[866].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[866].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[867].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[867].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[867].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[867].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[867].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[867].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[867].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[868].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[868].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[868].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[868].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[868].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[868].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[868].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[869].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[869].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[869].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[869].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[869].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[869].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[869].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[870].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[870].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[870].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[870].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[870].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[870].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[870].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[871].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[871].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[871].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[871].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[871].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[871].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[871].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[872].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[872].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[872].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[872].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[872].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[872].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[872].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[873].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[873].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[873].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[873].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[873].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[873].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[873].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[874].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[874].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[874].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[874].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[874].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[874].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[874].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[875].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[875].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[875].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[875].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[875].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[875].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[875].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[876].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[876].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[876].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[876].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[876].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[876].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[876].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[877].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[877].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[877].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[877].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[877].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[877].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[877].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[878].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[878].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[878].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[878].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[878].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[878].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[878].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[879].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[879].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[879].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[879].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[879].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[879].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[879].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[880].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[880].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[880].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[880].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[880].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[880].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[880].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[881].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[881].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[881].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[881].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[881].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[881].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[881].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[882].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[882].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[882].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[882].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[882].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[882].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[882].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[883].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[883].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[883].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[883].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[883].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[883].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[883].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[884].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[884].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[884].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[884].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[884].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[884].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[884].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[885].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[885].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[885].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[885].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[885].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[885].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[885].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[886].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[886].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[886].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[886].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[886].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[886].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[886].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[887].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[887].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[887].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[887].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[887].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[887].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[887].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[888].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[888].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[888].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[888].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[888].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[888].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[888].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[889].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[889].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[889].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[889].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[889].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[889].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[889].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[890].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[890].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[890].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[890].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[890].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[890].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[890].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[891].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[891].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[891].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[891].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[891].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[891].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[891].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[892].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[892].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[892].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[892].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[892].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[892].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[892].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[893].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[893].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[893].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[893].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[893].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[893].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[893].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[894].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[894].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[894].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[894].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[894].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[894].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[894].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[895].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[895].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[895].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[895].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[895].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[895].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[895].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[896].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[896].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[896].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[896].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[896].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[896].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[896].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[897].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[897].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[897].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[897].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[897].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[897].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[897].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[898].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[898].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[898].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[898].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[898].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[898].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[898].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[899].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[899].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[899].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[899].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[899].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[899].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[899].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[900].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[900].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[900].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[900].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[900].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[900].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[900].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[901].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[901].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[901].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[901].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[901].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[901].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[901].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[902].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[902].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[902].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[902].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[902].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[902].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[902].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[903].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[903].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[903].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[903].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[903].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[903].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[903].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[904].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[904].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[904].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[904].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[904].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[904].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[904].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[905].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[905].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[905].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[905].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[905].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[905].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[905].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[906].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[906].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[906].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[906].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[906].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[906].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[906].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[907].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[907].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[907].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[907].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[907].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[907].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[907].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[908].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[908].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[908].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[908].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[908].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[908].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[908].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[909].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[909].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[909].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[909].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[909].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[909].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[909].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[910].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[910].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[910].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[910].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[910].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[910].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[910].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[911].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[911].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[911].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[911].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[911].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[911].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[911].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[912].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[912].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[912].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[912].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[912].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[912].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[912].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[913].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[913].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[913].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[913].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[913].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[913].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[913].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[914].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[914].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[914].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[914].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[914].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[914].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[914].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[915].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[915].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[915].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[915].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[915].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[915].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[915].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[916].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[916].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[916].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[916].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[916].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[916].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[916].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[917].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[917].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[917].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[917].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[917].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[917].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[917].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[918].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[918].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[918].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[918].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[918].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[918].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[918].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[919].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[919].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[919].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[919].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[919].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[919].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[919].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[920].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[920].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[920].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[920].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[920].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[920].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[920].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[921].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[921].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[921].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[921].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[921].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[921].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[921].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[922].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[922].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[922].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[922].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[922].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[922].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[922].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[923].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[923].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[923].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[923].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[923].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[923].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[923].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[924].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[924].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[924].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[924].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[924].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[924].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[924].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[925].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[925].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[925].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[925].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[925].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[925].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[925].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[926].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[926].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[926].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[926].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[926].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[926].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[926].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[927].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[927].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[927].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[927].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[927].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[927].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[927].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[928].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[928].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[928].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[928].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[928].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[928].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[928].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[929].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[929].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[929].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[929].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[929].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[929].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[929].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[930].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[930].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[930].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[930].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[930].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[930].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[930].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[931].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[931].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[931].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[931].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[931].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[931].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[931].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[932].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[932].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[932].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[932].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[932].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[932].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[932].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[933].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[933].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[933].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[933].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[933].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[933].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[933].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[934].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[934].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[934].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[934].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[934].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[934].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[934].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[935].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[935].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[935].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[935].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[935].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[935].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[935].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[936].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[936].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[936].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[936].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[936].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[936].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[936].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[937].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[937].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[937].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[937].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[937].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[937].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[937].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[938].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[938].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[938].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[938].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[938].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[938].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[938].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[939].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[939].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[939].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[939].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[939].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[939].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[939].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[940].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[940].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[940].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[940].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[940].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[940].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[940].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[941].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[941].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[941].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[941].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[941].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[941].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[941].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[942].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[942].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[942].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[942].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[942].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[942].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[942].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[943].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[943].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[943].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[943].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[943].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[943].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[943].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[944].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[944].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[944].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[944].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[944].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[944].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[944].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[945].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[945].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[945].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[945].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[945].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[945].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[945].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[946].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[946].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[946].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[946].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[946].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[946].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[946].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[947].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[947].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[947].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[947].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[947].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[947].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[947].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[948].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[948].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[948].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[948].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[948].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[948].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[948].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[949].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[949].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[949].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[949].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[949].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[949].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[949].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[950].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[950].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[950].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[950].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[950].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[950].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[950].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[951].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[951].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[951].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[951].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[951].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[951].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[951].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[952].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[952].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[952].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[952].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[952].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[952].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[952].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[953].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[953].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[953].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[953].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[953].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[953].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[953].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[954].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[954].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[954].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[954].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[954].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[954].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[954].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[955].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[955].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[955].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[955].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[955].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[955].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[955].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[956].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[956].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[956].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[956].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[956].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[956].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[956].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[957].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[957].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[957].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[957].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[957].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[957].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[957].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[958].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[958].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[958].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[958].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[958].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[958].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[958].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[959].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[959].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[959].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[959].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[959].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[959].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[959].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[960].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[960].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[960].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[960].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[960].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[960].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[960].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[961].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[961].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[961].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[961].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[961].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[961].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[961].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[962].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[962].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[962].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[962].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[962].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[962].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[962].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[963].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[963].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[963].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[963].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[963].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[963].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[963].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[964].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[964].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[964].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[964].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[964].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[964].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[964].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[965].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[965].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[965].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[965].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[965].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[965].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[965].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[966].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[966].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[966].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[966].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[966].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[966].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[966].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[967].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[967].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[967].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[967].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[967].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[967].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[967].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[968].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[968].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[968].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[968].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[968].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[968].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[968].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[969].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[969].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[969].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[969].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[969].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[969].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[969].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[970].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[970].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[970].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[970].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[970].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[970].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[970].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[971].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[971].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[971].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[971].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[971].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[971].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[971].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[972].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[972].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[972].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[972].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[972].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[972].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[972].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[973].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[973].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[973].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[973].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[973].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[973].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[973].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[974].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[974].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[974].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[974].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[974].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[974].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[974].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[975].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[975].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[975].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[975].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[975].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[975].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[975].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[976].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[976].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[976].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[976].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[976].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[976].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[976].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[977].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[977].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[977].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[977].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[977].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[977].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[977].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[978].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[978].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[978].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[978].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[978].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[978].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[978].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[979].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[979].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[979].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[979].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[979].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[979].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[979].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[980].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[980].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[980].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[980].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[980].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[980].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[980].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[981].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[981].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[981].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[981].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[981].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[981].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[981].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[982].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[982].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[982].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[982].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[982].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[982].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[982].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[983].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[983].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[983].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[983].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[983].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[983].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[983].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[984].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[984].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[984].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[984].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[984].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[984].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[984].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[985].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[985].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[985].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[985].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[985].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[985].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[985].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[986].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[986].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[986].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[986].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[986].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[986].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[986].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[987].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[987].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[987].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[987].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[987].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[987].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[987].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[988].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[988].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[988].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[988].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[988].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[988].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[988].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[989].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[989].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[989].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[989].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[989].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[989].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[989].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[990].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[990].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[990].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[990].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[990].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[990].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[990].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[991].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[991].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[991].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[991].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[991].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[991].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[991].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[992].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[992].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[992].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[992].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[992].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[992].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[992].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[993].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[993].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[993].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[993].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[993].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[993].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[993].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[994].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[994].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[994].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[994].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[994].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[994].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[994].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[995].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[995].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[995].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[995].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[995].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[995].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[995].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[996].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[996].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[996].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[996].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[996].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[996].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[996].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[997].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[997].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[997].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[997].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[997].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[997].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[997].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[998].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[998].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[998].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[998].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[998].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[998].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[998].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[999].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[999].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[999].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[999].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[999].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[999].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[999].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1000].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1000].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1000].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1000].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1000].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1000].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1000].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1001].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1001].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1001].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1001].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1001].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1001].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1001].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1002].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1002].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1002].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1002].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1002].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1002].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1002].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1003].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1003].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1003].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1003].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1003].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1003].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1003].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1004].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1004].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1004].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1004].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1004].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1004].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1004].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1005].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1005].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1005].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1005].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1005].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1005].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1005].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1006].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1006].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1006].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1006].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1006].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1006].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1006].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1007].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1007].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1007].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1007].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1007].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1007].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1007].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1008].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1008].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1008].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1008].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1008].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1008].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1008].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1009].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1009].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1009].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1009].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1009].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1009].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1009].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1010].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1010].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1010].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1010].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1010].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1010].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1010].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1011].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1011].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1011].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1011].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1011].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1011].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1011].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1012].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1012].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1012].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1012].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1012].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1012].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1012].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1013].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1013].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1013].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1013].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1013].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1013].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1013].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1014].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1014].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1014].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1014].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1014].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1014].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1014].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1015].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1015].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1015].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1015].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1015].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1015].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1015].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1016].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1016].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1016].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1016].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1016].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1016].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1016].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1017].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1017].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1017].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1017].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1017].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1017].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1017].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1018].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1018].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1018].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1018].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1018].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1018].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1018].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1019].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1019].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1019].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1019].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1019].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1019].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1019].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1020].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1020].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1020].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1020].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1020].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1020].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1020].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1021].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1021].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1021].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1021].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1021].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1021].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1021].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1022].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1022].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1022].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1022].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1022].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1022].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1022].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1023].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1023].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1023].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1023].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1023].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1023].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1023].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1024].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1024].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1024].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1024].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1024].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1024].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1024].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1025].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1025].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1025].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1025].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1025].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1025].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1025].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1026].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1026].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1026].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1026].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1026].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1026].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1026].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1027].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1027].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1027].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1027].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1027].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1027].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1027].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1028].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1028].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1028].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1028].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1028].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1028].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1028].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1029].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1029].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1029].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1029].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1029].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1029].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1029].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1030].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1030].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1030].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1030].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1030].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1030].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1030].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1031].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1031].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1031].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1031].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1031].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1031].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1031].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1032].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1032].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1032].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1032].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1032].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1032].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1032].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1033].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1033].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1033].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1033].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1033].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1033].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1033].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1034].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1034].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1034].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1034].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1034].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1034].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1034].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1035].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1035].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1035].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1035].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1035].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1035].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1035].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1036].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1036].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1036].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1036].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1036].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1036].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1036].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1037].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1037].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1037].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1037].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1037].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1037].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1037].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1038].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1038].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1038].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1038].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1038].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1038].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1038].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1039].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1039].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1039].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1039].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1039].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1039].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1039].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1040].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1040].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1040].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1040].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1040].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1040].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1040].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1041].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1041].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1041].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1041].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1041].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1041].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1041].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1042].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1042].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1042].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1042].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1042].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1042].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1042].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1043].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1043].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1043].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1043].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1043].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1043].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1043].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1044].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1044].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1044].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1044].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1044].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1044].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1044].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1045].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1045].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1045].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1045].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1045].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1045].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1045].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1046].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1046].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1046].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1046].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1046].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1046].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1046].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1047].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1047].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1047].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1047].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1047].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1047].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1047].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1048].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1048].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1048].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1048].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1048].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1048].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1048].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1049].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1049].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1049].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1049].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1049].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1049].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1049].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1050].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1050].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1050].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1050].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1050].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1050].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1050].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1051].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1051].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1051].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1051].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1051].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1051].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1051].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1052].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1052].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1052].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1052].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1052].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1052].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1052].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1053].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1053].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1053].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1053].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1053].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1053].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1053].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1054].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1054].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1054].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1054].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1054].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1054].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1054].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1055].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1055].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1055].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1055].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1055].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1055].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1055].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1056].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1056].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1056].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1056].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1056].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1056].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1056].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1057].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1057].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1057].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1057].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1057].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1057].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1057].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1058].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1058].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1058].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1058].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1058].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1058].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1058].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1059].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1059].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1059].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1059].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1059].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1059].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1059].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1060].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1060].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1060].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1060].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1060].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1060].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1060].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1061].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1061].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1061].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1061].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1061].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1061].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1061].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1062].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1062].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1062].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1062].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1062].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1062].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1062].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1063].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1063].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1063].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1063].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1063].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1063].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1063].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1064].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1064].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1064].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1064].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1064].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1064].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1064].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1065].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1065].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1065].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1065].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1065].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1065].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1065].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1066].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1066].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1066].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1066].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1066].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1066].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1066].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1067].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1067].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1067].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1067].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1067].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1067].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1067].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1068].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1068].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1068].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1068].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1068].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1068].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1068].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1069].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1069].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1069].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1069].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1069].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1069].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1069].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1070].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1070].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1070].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1070].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1070].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1070].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1070].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1071].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1071].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1071].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1071].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1071].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1071].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1071].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1072].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1072].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1072].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1072].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1072].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1072].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1072].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1073].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1073].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1073].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1073].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1073].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1073].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1073].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1074].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1074].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1074].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1074].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1074].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1074].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1074].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1075].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1075].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1075].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1075].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1075].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1075].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1075].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1076].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1076].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1076].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1076].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1076].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1076].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1076].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1077].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1077].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1077].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1077].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1077].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1077].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1077].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1078].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1078].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1078].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1078].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1078].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1078].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1078].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1079].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1079].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1079].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1079].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1079].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1079].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1079].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1080].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1080].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1080].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1080].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1080].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1080].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1080].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1081].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1081].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1081].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1081].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1081].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1081].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1081].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1082].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1082].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1082].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1082].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1082].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1082].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1082].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1083].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1083].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1083].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1083].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1083].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1083].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1083].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1084].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1084].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1084].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1084].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1084].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1084].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1084].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1085].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1085].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1085].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1085].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1085].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1085].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1085].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1086].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1086].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1086].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1086].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1086].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1086].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1086].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1087].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1087].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1087].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1087].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1087].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1087].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1087].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1088].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1088].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1088].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1088].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1088].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1088].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1088].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1089].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1089].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1089].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1089].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1089].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1089].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1089].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1090].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1090].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1090].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1090].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1090].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1090].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1090].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1091].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1091].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1091].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1091].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1091].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1091].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1091].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1092].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1092].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1092].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1092].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1092].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1092].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1092].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1093].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1093].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1093].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1093].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1093].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1093].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1093].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1094].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1094].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1094].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1094].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1094].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1094].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1094].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1095].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1095].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1095].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1095].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1095].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1095].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1095].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1096].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1096].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1096].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1096].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1096].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1096].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1096].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1097].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1097].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1097].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1097].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1097].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1097].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1097].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1098].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1098].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1098].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1098].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1098].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1098].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1098].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1099].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1099].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1099].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1099].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1099].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1099].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1099].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1100].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1100].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1100].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1100].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1100].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1100].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1100].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1101].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1101].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1101].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1101].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1101].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1101].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1101].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1102].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1102].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1102].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1102].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1102].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1102].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1102].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1103].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1103].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1103].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1103].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1103].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1103].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1103].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1104].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1104].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1104].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1104].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1104].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1104].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1104].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1105].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1105].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1105].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1105].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1105].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1105].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1105].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1106].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1106].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1106].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1106].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1106].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1106].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1106].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1107].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1107].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1107].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1107].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1107].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1107].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1107].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1108].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1108].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1108].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1108].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1108].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1108].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1108].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1109].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1109].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1109].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1109].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1109].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1109].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1109].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1110].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1110].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1110].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1110].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1110].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1110].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1110].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1111].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1111].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1111].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1111].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1111].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1111].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1111].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1112].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1112].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1112].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1112].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1112].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1112].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1112].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1113].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1113].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1113].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1113].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1113].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1113].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1113].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1114].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1114].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1114].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1114].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1114].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1114].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1114].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1115].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1115].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1115].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1115].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1115].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1115].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1115].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1116].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1116].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1116].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1116].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1116].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1116].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1116].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1117].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1117].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1117].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1117].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1117].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1117].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1117].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1118].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1118].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1118].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1118].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1118].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1118].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1118].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1119].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1119].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1119].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1119].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1119].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1119].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1119].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1120].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1120].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1120].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1120].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1120].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1120].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1120].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1121].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1121].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1121].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1121].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1121].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1121].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1121].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1122].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1122].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1122].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1122].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1122].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1122].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1122].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1123].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1123].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1123].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1123].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1123].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1123].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1123].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1124].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1124].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1124].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1124].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1124].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1124].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1124].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1125].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1125].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1125].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1125].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1125].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1125].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1125].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1126].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1126].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1126].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1126].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1126].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1126].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1126].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1127].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1127].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1127].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1127].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1127].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1127].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1127].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1128].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1128].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1128].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1128].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1128].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1128].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1128].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1129].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1129].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1129].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1129].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1129].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1129].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1129].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1130].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1130].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1130].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1130].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1130].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1130].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1130].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1131].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1131].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1131].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1131].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1131].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1131].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1131].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1132].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1132].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1132].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1132].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1132].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1132].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1132].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1133].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1133].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1133].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1133].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1133].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1133].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1133].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1134].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1134].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1134].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1134].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1134].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1134].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1134].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1135].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1135].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1135].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1135].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1135].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1135].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1135].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1136].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1136].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1136].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1136].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1136].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1136].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1136].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1137].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1137].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1137].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1137].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1137].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1137].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1137].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1138].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1138].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1138].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1138].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1138].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1138].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1138].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1139].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1139].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1139].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1139].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1139].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1139].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1139].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1140].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1140].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1140].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1140].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1140].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1140].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1140].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1141].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1141].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1141].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1141].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1141].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1141].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1141].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1142].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1142].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1142].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1142].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1142].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1142].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1142].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1143].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1143].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1143].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1143].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1143].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1143].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1143].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1144].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1144].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1144].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1144].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1144].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1144].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1144].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1145].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1145].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1145].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1145].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1145].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1145].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1145].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1146].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1146].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1146].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1146].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1146].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1146].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1146].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1147].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1147].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1147].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1147].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1147].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1147].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1147].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1148].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1148].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1148].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1148].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1148].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1148].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1148].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1149].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1149].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1149].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1149].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1149].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1149].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1149].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1150].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1150].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1150].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1150].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1150].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1150].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1150].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1151].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1151].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1151].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1151].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1151].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1151].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1151].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1152].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1152].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1152].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1152].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1152].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1152].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1152].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1153].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1153].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1153].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1153].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1153].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1153].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1153].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1154].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1154].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1154].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1154].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1154].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1154].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1154].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1155].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1155].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1155].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1155].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1155].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1155].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1155].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1156].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1156].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1156].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1156].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1156].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1156].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1156].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1157].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1157].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1157].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1157].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1157].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1157].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1157].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1158].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1158].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1158].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1158].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1158].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1158].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1158].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1159].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1159].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1159].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1159].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1159].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1159].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1159].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1160].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1160].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1160].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1160].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1160].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1160].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1160].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1161].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1161].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1161].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1161].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1161].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1161].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1161].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1162].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1162].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1162].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1162].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1162].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1162].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1162].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1163].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1163].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1163].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1163].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1163].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1163].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1163].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1164].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1164].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1164].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1164].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1164].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1164].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1164].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1165].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1165].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1165].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1165].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1165].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1165].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1165].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1166].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1166].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1166].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1166].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1166].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1166].state[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1166].state[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1167].last_sent[0]$_SDFFE_PP0P_/D
   u_elig.g_node[1167].last_sent[1]$_SDFFE_PP0P_/D
+  u_elig.g_node[1167].never_sent$_SDFFE_PP1P_/D
   u_elig.g_node[1167].reason[0]$_SDFFE_PP1P_/D
   u_elig.g_node[1167].reason[1]$_SDFFE_PP1P_/D
   u_elig.g_node[1167].state[0]$_SDFFE_PP1P_/D
@@ -26906,6 +28074,22 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_elig.row_sent[29]$_SDFFE_PP0P_/D
   u_elig.row_sent[30]$_SDFFE_PP0P_/D
   u_elig.row_sent[31]$_SDFFE_PP0P_/D
+  u_elig.row_unsent[0]$_SDFF_PP0_/D
+  u_elig.row_unsent[1]$_SDFF_PP0_/D
+  u_elig.row_unsent[2]$_SDFF_PP0_/D
+  u_elig.row_unsent[3]$_SDFF_PP0_/D
+  u_elig.row_unsent[4]$_SDFF_PP0_/D
+  u_elig.row_unsent[5]$_SDFF_PP0_/D
+  u_elig.row_unsent[6]$_SDFF_PP0_/D
+  u_elig.row_unsent[7]$_SDFF_PP0_/D
+  u_elig.row_unsent[8]$_SDFF_PP0_/D
+  u_elig.row_unsent[9]$_SDFF_PP0_/D
+  u_elig.row_unsent[10]$_SDFF_PP0_/D
+  u_elig.row_unsent[11]$_SDFF_PP0_/D
+  u_elig.row_unsent[12]$_SDFF_PP0_/D
+  u_elig.row_unsent[13]$_SDFF_PP0_/D
+  u_elig.row_unsent[14]$_SDFF_PP0_/D
+  u_elig.row_unsent[15]$_SDFF_PP0_/D
   u_elig.selected[0]$_SDFFE_PP0P_/D
   u_elig.selected[1]$_SDFFE_PP0P_/D
   u_elig.selected[2]$_SDFFE_PP0P_/D
@@ -27024,7 +28208,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_mbist.address[6]$_SDFFE_PP0P_/D
   u_mbist.check_data$_SDFF_PP0_/D
   u_mbist.check_valid$_SDFF_PP0_/D
-  u_mbist.done$_SDFFE_PP0P_/D
+  u_mbist.done$_DFFE_PP_/D
   u_mbist.drain_count[0]$_SDFFE_PP0P_/D
   u_mbist.drain_count[1]$_SDFFE_PP0P_/D
   u_mbist.element[0]$_SDFFE_PP0P_/D
@@ -27046,18 +28230,18 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_mbist.fail[13]$_SDFFE_PP0P_/D
   u_mbist.fail[14]$_SDFFE_PP0P_/D
   u_mbist.fail[15]$_SDFFE_PP0P_/D
-  u_mbist.fail[16]$_SDFFE_PP0P_/D
-  u_mbist.fail[17]$_SDFFE_PP0P_/D
-  u_mbist.fail[18]$_SDFFE_PP0P_/D
-  u_mbist.fail[19]$_SDFFE_PP0P_/D
-  u_mbist.fail[20]$_SDFFE_PP0P_/D
-  u_mbist.fail[21]$_SDFFE_PP0P_/D
-  u_mbist.fail[22]$_SDFFE_PP0P_/D
-  u_mbist.fail[23]$_SDFFE_PP0P_/D
-  u_mbist.fail[24]$_SDFFE_PP0P_/D
-  u_mbist.fail[25]$_SDFFE_PP0P_/D
-  u_mbist.fail[26]$_SDFFE_PP0P_/D
-  u_mbist.fail[27]$_SDFFE_PP0P_/D
+  u_mbist.fail[16]$_DFFE_PP_/D
+  u_mbist.fail[17]$_DFFE_PP_/D
+  u_mbist.fail[18]$_DFFE_PP_/D
+  u_mbist.fail[19]$_DFFE_PP_/D
+  u_mbist.fail[20]$_DFFE_PP_/D
+  u_mbist.fail[21]$_DFFE_PP_/D
+  u_mbist.fail[22]$_DFFE_PP_/D
+  u_mbist.fail[23]$_DFFE_PP_/D
+  u_mbist.fail[24]$_DFFE_PP_/D
+  u_mbist.fail[25]$_DFFE_PP_/D
+  u_mbist.fail[26]$_DFFE_PP_/D
+  u_mbist.fail[27]$_DFFE_PP_/D
   u_mbist.mbist_exit$_SDFF_PP0_/D
   u_mbist.mismatch[0]$_SDFF_PP0_/D
   u_mbist.mismatch[1]$_SDFF_PP0_/D
@@ -27588,38 +28772,38 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[0].u_lane.cap_exact[3][1]$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.cap_exact[3][2]$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.cap_exact[3][3]$_DFFE_PP_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[0][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[0][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[0][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[0][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[1][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[1][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[1][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[1][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[2][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[2][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[2][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[2][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[3][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[3][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[3][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_got[3][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[0][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[0][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[0][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[0][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[1][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[1][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[1][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[1][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[2][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[2][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[2][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[2][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[3][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[3][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[3][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.cap_issued[3][3]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[0][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[0][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[0][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[0][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[1][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[1][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[1][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[1][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[2][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[2][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[2][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[2][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[3][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[3][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[3][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_got[3][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[0][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[0][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[0][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[0][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[1][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[1][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[1][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[1][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[2][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[2][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[2][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[2][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[3][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[3][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[3][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.cap_issued[3][3]$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.cap_min[0][0]$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.cap_min[0][1]$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.cap_min[0][2]$_DFFE_PP_/D
@@ -28504,6 +29688,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[0].u_lane.fetch_redo$_SDFF_PP0_/D
   u_rebalance.g_lane[0].u_lane.fetch_redo_bank[0]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.fetch_redo_bank[1]$_DFF_P_/D
+  u_rebalance.g_lane[0].u_lane.fetch_redo_doubt$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.fetch_redo_entry[0]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.fetch_redo_entry[1]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.fetch_redo_entry[2]$_DFF_P_/D
@@ -29143,7 +30328,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[0].u_lane.meas_group[5]$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.meas_group[6]$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.meas_last$_DFFE_PP_/D
-  u_rebalance.g_lane[0].u_lane.meas_valid$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.meas_valid$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.meas_value[0]$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.meas_value[1]$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.meas_value[2]$_DFFE_PP_/D
@@ -29400,6 +30585,518 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[0].u_lane.op_valid[1]$_SDFFE_PP0P_/D
   u_rebalance.g_lane[0].u_lane.op_valid[2]$_SDFFE_PP0P_/D
   u_rebalance.g_lane[0].u_lane.op_valid[3]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][0]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][1]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][2]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][3]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][4]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][5]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][6]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][7]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][8]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][9]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][10]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][11]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][12]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][13]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][14]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][15]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][16]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][17]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][18]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][19]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][20]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][21]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][22]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][23]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][24]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][25]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][26]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][27]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][28]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][29]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][30]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][31]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][32]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][33]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][34]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][35]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][36]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][37]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][38]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][39]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][40]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][41]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][42]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][43]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][44]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][45]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][46]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][47]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][48]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][49]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][50]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][51]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][52]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][53]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][54]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][55]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][56]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][57]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][58]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][59]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][60]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][61]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][62]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][63]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][64]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][65]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][66]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][67]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][68]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][69]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][70]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][71]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][72]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][73]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][74]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][75]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][76]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][77]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][78]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][79]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][80]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][81]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][82]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][83]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][84]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][85]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][86]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][87]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][88]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][89]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][90]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][91]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][92]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][93]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][94]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][95]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][96]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][97]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][98]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][99]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][100]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][101]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][102]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][103]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][104]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][105]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][106]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][107]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][108]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][109]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][110]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][111]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][112]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][113]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][114]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][115]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][116]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][117]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][118]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][119]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][120]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][121]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][122]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][123]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][124]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][125]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][126]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[0][127]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][0]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][1]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][2]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][3]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][4]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][5]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][6]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][7]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][8]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][9]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][10]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][11]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][12]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][13]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][14]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][15]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][16]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][17]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][18]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][19]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][20]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][21]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][22]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][23]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][24]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][25]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][26]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][27]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][28]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][29]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][30]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][31]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][32]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][33]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][34]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][35]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][36]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][37]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][38]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][39]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][40]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][41]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][42]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][43]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][44]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][45]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][46]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][47]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][48]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][49]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][50]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][51]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][52]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][53]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][54]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][55]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][56]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][57]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][58]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][59]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][60]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][61]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][62]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][63]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][64]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][65]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][66]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][67]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][68]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][69]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][70]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][71]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][72]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][73]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][74]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][75]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][76]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][77]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][78]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][79]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][80]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][81]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][82]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][83]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][84]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][85]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][86]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][87]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][88]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][89]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][90]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][91]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][92]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][93]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][94]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][95]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][96]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][97]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][98]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][99]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][100]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][101]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][102]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][103]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][104]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][105]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][106]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][107]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][108]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][109]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][110]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][111]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][112]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][113]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][114]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][115]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][116]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][117]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][118]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][119]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][120]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][121]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][122]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][123]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][124]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][125]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][126]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[1][127]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][0]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][1]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][2]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][3]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][4]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][5]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][6]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][7]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][8]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][9]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][10]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][11]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][12]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][13]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][14]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][15]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][16]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][17]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][18]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][19]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][20]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][21]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][22]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][23]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][24]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][25]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][26]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][27]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][28]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][29]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][30]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][31]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][32]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][33]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][34]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][35]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][36]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][37]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][38]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][39]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][40]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][41]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][42]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][43]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][44]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][45]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][46]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][47]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][48]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][49]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][50]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][51]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][52]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][53]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][54]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][55]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][56]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][57]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][58]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][59]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][60]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][61]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][62]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][63]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][64]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][65]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][66]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][67]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][68]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][69]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][70]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][71]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][72]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][73]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][74]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][75]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][76]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][77]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][78]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][79]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][80]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][81]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][82]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][83]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][84]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][85]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][86]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][87]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][88]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][89]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][90]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][91]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][92]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][93]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][94]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][95]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][96]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][97]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][98]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][99]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][100]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][101]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][102]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][103]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][104]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][105]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][106]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][107]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][108]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][109]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][110]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][111]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][112]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][113]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][114]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][115]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][116]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][117]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][118]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][119]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][120]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][121]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][122]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][123]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][124]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][125]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][126]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[2][127]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][0]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][1]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][2]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][3]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][4]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][5]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][6]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][7]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][8]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][9]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][10]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][11]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][12]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][13]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][14]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][15]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][16]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][17]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][18]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][19]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][20]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][21]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][22]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][23]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][24]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][25]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][26]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][27]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][28]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][29]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][30]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][31]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][32]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][33]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][34]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][35]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][36]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][37]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][38]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][39]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][40]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][41]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][42]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][43]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][44]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][45]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][46]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][47]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][48]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][49]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][50]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][51]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][52]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][53]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][54]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][55]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][56]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][57]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][58]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][59]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][60]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][61]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][62]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][63]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][64]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][65]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][66]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][67]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][68]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][69]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][70]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][71]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][72]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][73]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][74]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][75]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][76]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][77]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][78]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][79]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][80]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][81]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][82]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][83]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][84]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][85]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][86]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][87]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][88]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][89]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][90]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][91]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][92]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][93]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][94]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][95]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][96]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][97]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][98]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][99]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][100]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][101]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][102]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][103]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][104]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][105]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][106]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][107]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][108]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][109]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][110]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][111]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][112]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][113]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][114]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][115]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][116]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][117]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][118]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][119]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][120]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][121]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][122]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][123]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][124]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][125]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][126]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.owed[3][127]$_SDFF_PP0_/D
   u_rebalance.g_lane[0].u_lane.pending[0][0]$_SDFF_PP0_/D
   u_rebalance.g_lane[0].u_lane.pending[0][1]$_SDFF_PP0_/D
   u_rebalance.g_lane[0].u_lane.pending[0][2]$_SDFF_PP0_/D
@@ -29912,34 +31609,34 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[0].u_lane.pending[3][125]$_SDFF_PP0_/D
   u_rebalance.g_lane[0].u_lane.pending[3][126]$_SDFF_PP0_/D
   u_rebalance.g_lane[0].u_lane.pending[3][127]$_SDFF_PP0_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[0][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[0][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[0][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[0][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[0][4]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[0][5]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[0][6]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[1][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[1][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[1][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[1][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[1][4]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[1][5]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[1][6]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[2][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[2][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[2][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[2][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[2][4]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[2][5]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[2][6]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[3][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[3][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[3][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[3][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[3][4]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[3][5]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[0].u_lane.pending_entry[3][6]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[0][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[0][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[0][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[0][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[0][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[0][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[0][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[1][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[1][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[1][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[1][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[1][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[1][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[1][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[2][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[2][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[2][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[2][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[2][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[2][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[2][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[3][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[3][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[3][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[3][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[3][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[3][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.pending_entry[3][6]$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.pool_contrib[0]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.pool_contrib[1]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.pool_contrib[2]$_DFF_P_/D
@@ -29964,7 +31661,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[0].u_lane.pool_tag[0]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.pool_tag[1]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.pool_tag[2]$_DFF_P_/D
-  u_rebalance.g_lane[0].u_lane.pool_valid$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.pool_valid$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.port_address_reg[0]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.port_address_reg[1]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.port_address_reg[2]$_DFF_P_/D
@@ -30068,6 +31765,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[0].u_lane.quick_cfg_min[12]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.quick_cfg_min[13]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.quick_cfg_min[14]$_DFF_P_/D
+  u_rebalance.g_lane[0].u_lane.quick_doubt$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.quick_entry[0]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.quick_entry[1]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.quick_entry[2]$_DFF_P_/D
@@ -30111,6 +31809,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[0].u_lane.quick_issue[2]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.quick_issue_bank[0]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.quick_issue_bank[1]$_DFF_P_/D
+  u_rebalance.g_lane[0].u_lane.quick_issue_doubt$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.quick_issue_entry[0]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.quick_issue_entry[1]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.quick_issue_entry[2]$_DFF_P_/D
@@ -30121,8 +31820,10 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[0].u_lane.quick_kind[0]$_SDFF_PP0_/D
   u_rebalance.g_lane[0].u_lane.quick_kind[1]$_SDFF_PP0_/D
   u_rebalance.g_lane[0].u_lane.quick_kind[2]$_SDFF_PP0_/D
+  u_rebalance.g_lane[0].u_lane.quick_owed$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.rates_bank[0]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.rates_bank[1]$_DFF_P_/D
+  u_rebalance.g_lane[0].u_lane.rates_doubt$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.rates_entry[0]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.rates_entry[1]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.rates_entry[2]$_DFF_P_/D
@@ -30179,10 +31880,13 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[0].u_lane.rates_min_seen[12]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.rates_min_seen[13]$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.rates_min_seen[14]$_DFF_P_/D
+  u_rebalance.g_lane[0].u_lane.rates_owed$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.rates_pending$_DFF_P_/D
   u_rebalance.g_lane[0].u_lane.redo_backlog$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.redo_bank[0]$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.redo_bank[1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.redo_doubt$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.redo_partial$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.redo_share[0]$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.redo_share[1]$_DFFE_PP_/D
   u_rebalance.g_lane[0].u_lane.redo_share[2]$_DFFE_PP_/D
@@ -31402,6 +33106,38 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[0].u_lane.sweep_entry[3][4]$_SDFFE_PP0P_/D
   u_rebalance.g_lane[0].u_lane.sweep_entry[3][5]$_SDFFE_PP0P_/D
   u_rebalance.g_lane[0].u_lane.sweep_entry[3][6]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[0][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[0][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[0][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[0][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[0][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[0][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[0][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[1][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[1][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[1][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[1][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[1][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[1][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[1][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[2][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[2][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[2][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[2][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[2][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[2][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[2][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[3][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[3][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[3][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[3][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[3][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[3][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_entry[3][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[0].u_lane.taken_valid[0]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[0].u_lane.taken_valid[1]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[0].u_lane.taken_valid[2]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[0].u_lane.taken_valid[3]$_SDFFE_PP0P_/D
   u_rebalance.g_lane[1].u_lane.cap_count[0][0]$_DFFE_PP_/D
   u_rebalance.g_lane[1].u_lane.cap_count[0][1]$_DFFE_PP_/D
   u_rebalance.g_lane[1].u_lane.cap_count[0][2]$_DFFE_PP_/D
@@ -31690,38 +33426,38 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[1].u_lane.cap_exact[3][1]$_DFFE_PP_/D
   u_rebalance.g_lane[1].u_lane.cap_exact[3][2]$_DFFE_PP_/D
   u_rebalance.g_lane[1].u_lane.cap_exact[3][3]$_DFFE_PP_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[0][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[0][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[0][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[0][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[1][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[1][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[1][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[1][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[2][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[2][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[2][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[2][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[3][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[3][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[3][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_got[3][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[0][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[0][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[0][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[0][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[1][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[1][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[1][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[1][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[2][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[2][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[2][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[2][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[3][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[3][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[3][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.cap_issued[3][3]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[0][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[0][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[0][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[0][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[1][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[1][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[1][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[1][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[2][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[2][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[2][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[2][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[3][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[3][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[3][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_got[3][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[0][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[0][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[0][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[0][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[1][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[1][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[1][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[1][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[2][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[2][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[2][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[2][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[3][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[3][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[3][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.cap_issued[3][3]$_DFFE_PP_/D
   u_rebalance.g_lane[1].u_lane.cap_min[0][0]$_DFFE_PP_/D
   u_rebalance.g_lane[1].u_lane.cap_min[0][1]$_DFFE_PP_/D
   u_rebalance.g_lane[1].u_lane.cap_min[0][2]$_DFFE_PP_/D
@@ -32606,6 +34342,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[1].u_lane.fetch_redo$_SDFF_PP0_/D
   u_rebalance.g_lane[1].u_lane.fetch_redo_bank[0]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.fetch_redo_bank[1]$_DFF_P_/D
+  u_rebalance.g_lane[1].u_lane.fetch_redo_doubt$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.fetch_redo_entry[0]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.fetch_redo_entry[1]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.fetch_redo_entry[2]$_DFF_P_/D
@@ -33492,6 +35229,518 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[1].u_lane.op_valid[1]$_SDFFE_PP0P_/D
   u_rebalance.g_lane[1].u_lane.op_valid[2]$_SDFFE_PP0P_/D
   u_rebalance.g_lane[1].u_lane.op_valid[3]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][0]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][1]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][2]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][3]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][4]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][5]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][6]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][7]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][8]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][9]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][10]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][11]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][12]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][13]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][14]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][15]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][16]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][17]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][18]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][19]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][20]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][21]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][22]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][23]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][24]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][25]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][26]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][27]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][28]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][29]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][30]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][31]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][32]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][33]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][34]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][35]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][36]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][37]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][38]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][39]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][40]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][41]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][42]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][43]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][44]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][45]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][46]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][47]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][48]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][49]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][50]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][51]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][52]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][53]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][54]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][55]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][56]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][57]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][58]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][59]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][60]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][61]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][62]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][63]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][64]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][65]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][66]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][67]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][68]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][69]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][70]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][71]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][72]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][73]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][74]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][75]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][76]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][77]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][78]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][79]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][80]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][81]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][82]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][83]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][84]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][85]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][86]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][87]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][88]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][89]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][90]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][91]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][92]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][93]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][94]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][95]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][96]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][97]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][98]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][99]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][100]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][101]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][102]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][103]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][104]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][105]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][106]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][107]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][108]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][109]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][110]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][111]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][112]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][113]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][114]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][115]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][116]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][117]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][118]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][119]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][120]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][121]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][122]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][123]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][124]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][125]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][126]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[0][127]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][0]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][1]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][2]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][3]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][4]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][5]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][6]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][7]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][8]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][9]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][10]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][11]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][12]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][13]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][14]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][15]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][16]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][17]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][18]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][19]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][20]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][21]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][22]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][23]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][24]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][25]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][26]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][27]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][28]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][29]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][30]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][31]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][32]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][33]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][34]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][35]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][36]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][37]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][38]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][39]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][40]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][41]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][42]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][43]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][44]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][45]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][46]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][47]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][48]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][49]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][50]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][51]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][52]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][53]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][54]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][55]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][56]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][57]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][58]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][59]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][60]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][61]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][62]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][63]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][64]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][65]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][66]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][67]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][68]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][69]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][70]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][71]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][72]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][73]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][74]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][75]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][76]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][77]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][78]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][79]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][80]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][81]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][82]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][83]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][84]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][85]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][86]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][87]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][88]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][89]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][90]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][91]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][92]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][93]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][94]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][95]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][96]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][97]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][98]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][99]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][100]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][101]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][102]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][103]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][104]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][105]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][106]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][107]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][108]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][109]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][110]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][111]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][112]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][113]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][114]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][115]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][116]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][117]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][118]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][119]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][120]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][121]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][122]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][123]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][124]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][125]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][126]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[1][127]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][0]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][1]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][2]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][3]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][4]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][5]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][6]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][7]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][8]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][9]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][10]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][11]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][12]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][13]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][14]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][15]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][16]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][17]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][18]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][19]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][20]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][21]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][22]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][23]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][24]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][25]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][26]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][27]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][28]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][29]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][30]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][31]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][32]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][33]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][34]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][35]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][36]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][37]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][38]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][39]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][40]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][41]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][42]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][43]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][44]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][45]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][46]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][47]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][48]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][49]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][50]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][51]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][52]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][53]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][54]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][55]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][56]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][57]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][58]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][59]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][60]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][61]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][62]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][63]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][64]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][65]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][66]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][67]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][68]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][69]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][70]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][71]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][72]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][73]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][74]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][75]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][76]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][77]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][78]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][79]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][80]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][81]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][82]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][83]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][84]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][85]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][86]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][87]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][88]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][89]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][90]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][91]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][92]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][93]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][94]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][95]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][96]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][97]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][98]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][99]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][100]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][101]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][102]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][103]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][104]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][105]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][106]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][107]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][108]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][109]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][110]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][111]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][112]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][113]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][114]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][115]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][116]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][117]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][118]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][119]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][120]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][121]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][122]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][123]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][124]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][125]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][126]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[2][127]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][0]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][1]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][2]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][3]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][4]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][5]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][6]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][7]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][8]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][9]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][10]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][11]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][12]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][13]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][14]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][15]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][16]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][17]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][18]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][19]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][20]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][21]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][22]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][23]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][24]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][25]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][26]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][27]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][28]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][29]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][30]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][31]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][32]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][33]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][34]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][35]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][36]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][37]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][38]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][39]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][40]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][41]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][42]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][43]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][44]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][45]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][46]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][47]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][48]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][49]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][50]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][51]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][52]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][53]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][54]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][55]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][56]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][57]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][58]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][59]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][60]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][61]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][62]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][63]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][64]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][65]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][66]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][67]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][68]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][69]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][70]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][71]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][72]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][73]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][74]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][75]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][76]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][77]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][78]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][79]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][80]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][81]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][82]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][83]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][84]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][85]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][86]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][87]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][88]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][89]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][90]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][91]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][92]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][93]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][94]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][95]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][96]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][97]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][98]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][99]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][100]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][101]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][102]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][103]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][104]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][105]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][106]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][107]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][108]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][109]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][110]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][111]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][112]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][113]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][114]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][115]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][116]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][117]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][118]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][119]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][120]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][121]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][122]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][123]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][124]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][125]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][126]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.owed[3][127]$_SDFF_PP0_/D
   u_rebalance.g_lane[1].u_lane.pending[0][0]$_SDFF_PP0_/D
   u_rebalance.g_lane[1].u_lane.pending[0][1]$_SDFF_PP0_/D
   u_rebalance.g_lane[1].u_lane.pending[0][2]$_SDFF_PP0_/D
@@ -34004,34 +36253,34 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[1].u_lane.pending[3][125]$_SDFF_PP0_/D
   u_rebalance.g_lane[1].u_lane.pending[3][126]$_SDFF_PP0_/D
   u_rebalance.g_lane[1].u_lane.pending[3][127]$_SDFF_PP0_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[0][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[0][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[0][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[0][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[0][4]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[0][5]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[0][6]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[1][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[1][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[1][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[1][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[1][4]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[1][5]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[1][6]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[2][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[2][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[2][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[2][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[2][4]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[2][5]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[2][6]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[3][0]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[3][1]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[3][2]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[3][3]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[3][4]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[3][5]$_SDFFE_PP0P_/D
-  u_rebalance.g_lane[1].u_lane.pending_entry[3][6]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[0][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[0][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[0][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[0][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[0][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[0][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[0][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[1][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[1][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[1][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[1][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[1][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[1][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[1][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[2][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[2][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[2][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[2][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[2][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[2][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[2][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[3][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[3][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[3][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[3][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[3][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[3][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.pending_entry[3][6]$_DFFE_PP_/D
   u_rebalance.g_lane[1].u_lane.pool_contrib[0]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.pool_contrib[1]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.pool_contrib[2]$_DFF_P_/D
@@ -34152,6 +36401,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[1].u_lane.quick_cfg_min[12]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.quick_cfg_min[13]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.quick_cfg_min[14]$_DFF_P_/D
+  u_rebalance.g_lane[1].u_lane.quick_doubt$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.quick_entry[0]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.quick_entry[1]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.quick_entry[2]$_DFF_P_/D
@@ -34195,6 +36445,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[1].u_lane.quick_issue[2]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.quick_issue_bank[0]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.quick_issue_bank[1]$_DFF_P_/D
+  u_rebalance.g_lane[1].u_lane.quick_issue_doubt$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.quick_issue_entry[0]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.quick_issue_entry[1]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.quick_issue_entry[2]$_DFF_P_/D
@@ -34205,8 +36456,10 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[1].u_lane.quick_kind[0]$_SDFF_PP0_/D
   u_rebalance.g_lane[1].u_lane.quick_kind[1]$_SDFF_PP0_/D
   u_rebalance.g_lane[1].u_lane.quick_kind[2]$_SDFF_PP0_/D
+  u_rebalance.g_lane[1].u_lane.quick_owed$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.rates_bank[0]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.rates_bank[1]$_DFF_P_/D
+  u_rebalance.g_lane[1].u_lane.rates_doubt$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.rates_entry[0]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.rates_entry[1]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.rates_entry[2]$_DFF_P_/D
@@ -34263,10 +36516,13 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[1].u_lane.rates_min_seen[12]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.rates_min_seen[13]$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.rates_min_seen[14]$_DFF_P_/D
+  u_rebalance.g_lane[1].u_lane.rates_owed$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.rates_pending$_DFF_P_/D
   u_rebalance.g_lane[1].u_lane.redo_backlog$_DFFE_PP_/D
   u_rebalance.g_lane[1].u_lane.redo_bank[0]$_DFFE_PP_/D
   u_rebalance.g_lane[1].u_lane.redo_bank[1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.redo_doubt$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.redo_partial$_DFFE_PP_/D
   u_rebalance.g_lane[1].u_lane.redo_share[0]$_DFFE_PP_/D
   u_rebalance.g_lane[1].u_lane.redo_share[1]$_DFFE_PP_/D
   u_rebalance.g_lane[1].u_lane.redo_share[2]$_DFFE_PP_/D
@@ -35471,6 +37727,38 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.g_lane[1].u_lane.sweep_entry[3][4]$_SDFFE_PP0P_/D
   u_rebalance.g_lane[1].u_lane.sweep_entry[3][5]$_SDFFE_PP0P_/D
   u_rebalance.g_lane[1].u_lane.sweep_entry[3][6]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[0][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[0][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[0][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[0][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[0][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[0][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[0][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[1][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[1][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[1][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[1][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[1][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[1][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[1][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[2][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[2][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[2][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[2][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[2][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[2][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[2][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[3][0]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[3][1]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[3][2]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[3][3]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[3][4]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[3][5]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_entry[3][6]$_DFFE_PP_/D
+  u_rebalance.g_lane[1].u_lane.taken_valid[0]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[1].u_lane.taken_valid[1]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[1].u_lane.taken_valid[2]$_SDFFE_PP0P_/D
+  u_rebalance.g_lane[1].u_lane.taken_valid[3]$_SDFFE_PP0P_/D
   u_rebalance.lim_forward$_SDFF_PP0_/D
   u_rebalance.lim_forward_class$_DFFE_PP_/D
   u_rebalance.lim_forward_data[0]$_DFFE_PP_/D
@@ -35622,246 +37910,246 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.u_ctrl.seq_window[7]$_SDFFE_PP0P_/D
   u_rebalance.u_group_engine.ahead_want$_SDFF_PP0_/D
   u_rebalance.u_group_engine.class_config_rate$_SDFF_PP0_/D
-  u_rebalance.u_group_engine.class_ewma[0][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[0][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[1][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[2][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[3][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[4][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[5][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[6][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[7][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[8][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[9][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[10][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[11][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[12][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[13][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[14][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_ewma[15][14]$_SDFFE_PP0P_/D
+  u_rebalance.u_group_engine.class_ewma[0][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[0][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[1][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[2][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[3][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[4][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[5][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[6][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[7][0]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][1]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][2]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][3]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][4]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][5]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][6]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][7]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][8]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][9]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][10]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][11]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][12]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][13]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[7][14]$_DFF_P_/D
+  u_rebalance.u_group_engine.class_ewma[8][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[8][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[9][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[10][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[11][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[12][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[13][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[14][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_ewma[15][14]$_DFFE_PP_/D
   u_rebalance.u_group_engine.class_final_backlog[0]$_DFFE_PP_/D
   u_rebalance.u_group_engine.class_final_backlog[1]$_DFFE_PP_/D
   u_rebalance.u_group_engine.class_final_backlog[2]$_DFFE_PP_/D
@@ -35943,486 +38231,486 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.u_group_engine.class_load_min[13]$_DFFE_PP_/D
   u_rebalance.u_group_engine.class_load_min[14]$_DFFE_PP_/D
   u_rebalance.u_group_engine.class_load_valid$_SDFF_PP0_/D
-  u_rebalance.u_group_engine.class_max[0][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[0][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[1][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[2][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[3][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[4][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[5][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[6][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[7][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[8][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[9][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[10][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[11][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[12][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[13][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[14][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_max[15][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[0][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[1][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[2][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[3][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[4][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[5][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[6][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[7][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[8][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[9][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[10][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[11][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[12][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[13][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[14][14]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][0]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][1]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][2]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][3]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][4]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][5]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][6]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][8]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][9]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][10]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][11]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][12]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][13]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.class_min[15][14]$_SDFFE_PP0P_/D
+  u_rebalance.u_group_engine.class_max[0][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[0][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[1][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[2][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[3][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[4][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[5][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[6][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[7][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[8][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[9][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[10][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[11][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[12][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[13][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[14][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_max[15][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[0][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[1][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[2][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[3][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[4][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[5][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[6][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[7][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[8][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[9][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[10][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[11][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[12][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[13][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[14][14]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][0]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][1]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][2]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][3]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][4]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][5]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][6]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][7]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][8]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][9]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][10]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][11]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][12]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][13]$_DFFE_PP_/D
+  u_rebalance.u_group_engine.class_min[15][14]$_DFFE_PP_/D
   u_rebalance.u_group_engine.class_rate_backlog$_DFFE_PP_/D
   u_rebalance.u_group_engine.class_rate_ewma[0]$_DFFE_PP_/D
   u_rebalance.u_group_engine.class_rate_ewma[1]$_DFFE_PP_/D
@@ -37824,7 +40112,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.u_group_engine.product_pool[15]$_DFF_P_/D
   u_rebalance.u_group_engine.product_pool[16]$_DFF_P_/D
   u_rebalance.u_group_engine.product_pool[17]$_DFF_P_/D
-  u_rebalance.u_group_engine.refresh_asked$_SDFFE_PP0P_/D
+  u_rebalance.u_group_engine.refresh_asked$_DFFE_PP_/D
   u_rebalance.u_group_engine.refresh_due$_SDFFE_PP0P_/D
   u_rebalance.u_group_engine.refresh_entry[0]$_SDFFE_PP0P_/D
   u_rebalance.u_group_engine.refresh_entry[1]$_SDFFE_PP0P_/D
@@ -37910,7 +40198,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.u_group_engine.results_done[5]$_SDFFE_PP0P_/D
   u_rebalance.u_group_engine.results_done[6]$_SDFFE_PP0P_/D
   u_rebalance.u_group_engine.results_done[7]$_SDFFE_PP0P_/D
-  u_rebalance.u_group_engine.rewrite_held$_SDFFE_PP0P_/D
+  u_rebalance.u_group_engine.rewrite_held$_DFFE_PP_/D
   u_rebalance.u_group_engine.scr_addr[0]$_DFF_P_/D
   u_rebalance.u_group_engine.scr_addr[1]$_DFF_P_/D
   u_rebalance.u_group_engine.scr_addr[2]$_DFF_P_/D
@@ -37973,7 +40261,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_pins {
   u_rebalance.u_group_engine.scr_wdata[51]$_DFF_P_/D
   u_rebalance.u_group_engine.scr_wdata[52]$_DFF_P_/D
   u_rebalance.u_group_engine.scr_wdata[53]$_DFF_P_/D
-  u_rebalance.u_group_engine.scr_wdata[54]$_DFF_P_/D
+  u_rebalance.u_group_engine.scr_wdata[54]$_SDFF_PP0_/D
   u_rebalance.u_group_engine.scr_wdata[55]$_DFF_P_/D
   u_rebalance.u_group_engine.scr_wdata[56]$_DFF_P_/D
   u_rebalance.u_group_engine.scr_wdata[57]$_DFF_P_/D
