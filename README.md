@@ -8,139 +8,123 @@ backlogged siblings by water-filling. It is one flat ASAP7 block, `rrb`, at
 1.2 GHz with 28 SRAM macros, full scan, March C- memory BIST and an IEEE 1149.1
 TAP.
 
-Release 1.0 is commit ce5e239, signed off by run r15 (SIGNOFF PASS with the
-release bars). It is frozen: its RTL and layout scripts are in the lock, and
-`make synth eco` rebuilds its routed database byte for byte (run r16).
-Release 1.1 is ECO 1 on that database ([Landing-RRB ECO 1](doc/eco1.rst)): the
-north inputs' buffers moved and sized, plain SDC in the hand-off views, the
-capture protocol, bench runs for the lanes' late load and the held-rewrite
-merge, and the project's gate-level simulations and class bounds proof in the
-team's simulator and equivalence checker. **Release 1.1 is not signed off.** The
-bench run `lane_late` fails on the RTL that its layout carries (design review,
-row G4), so the release bars of `signoff run signoff/rrb_eco1.toml --release`
-can't be met, and the first whole run without them (run r20) had not ended when
-these figures were written. The fix of G4 is kept as `eco/eco1_fix.patch` and passes every bench
-run, but is not in the layout. The release notes are [Landing-RRB release
-1.1](doc/release_notes_1_1.rst), and the table below comes from run r17, the
-ECO's layout, unless a row names another run.
+This README describes release 2.0: the RTL with the mends listed below, laid
+out by run r21 from synthesis to GDS with the VDD and VSS bumps on one array
+of 50 um pitch, and judged by the whole sign-off run r22. **Release 2.0 is not
+signed off.** With the 24 bumps that the pitch allows, the static drop at the
+workload peak is over the specification's bound on both rails, which
+`signoff/pending` lists, so `signoff run signoff/rrb.toml --release` can't
+pass. The release notes are [Landing-RRB release 2.0](doc/release_notes_2_0.rst).
+
+Release 1.0 is commit ce5e239, signed off by run r15. Release 1.1 was ECO 1 on
+the routed database of release 1.0 and was not signed off. The ECO's patches,
+stage and configuration (`eco/`, `flow/eco1.mk`, `flow/eco1.tcl`,
+`flow/settings/eco1.tcl`, `scripts/eco_*.py`, `tools/eco_hooks.tcl` and
+`signoff/rrb_eco1.toml`) stay in the tree for its record, outside the build and
+CI, and run at commit 4ee2d39 ([Landing-RRB ECO 1](doc/eco1.rst)).
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout after ECO 1 (run r17), made by `make
-doc/layout.png`. The placement by unit, the clock tree and the congestion map
-of release 1.0 are in Floorplan and power, section Pictures.
+The picture is the routed layout of run r21, made by `make doc/layout.png`.
+The placement by unit, the clock tree and the congestion map are in Floorplan
+and power, section Pictures, from earlier layouts.
 
 The ports, registers and TAP of the block are given in [Landing-RRB interface](doc/interface.rst), and the hand-off views, clock figures, port budgets, resets, power, scan chains and capture protocol that the NIC top needs in [Landing-RRB integration notes](doc/integration.rst). The tools that run each step are listed in `tools/README.rst`.
 
 ## Targets and results
 
 Layout figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10%
-on the macros and 25 ps setup uncertainty. The flow rows are the layout tool's
-own timing after ECO 1, the clock figures come from `make targets-check` with
-derates off, and the bench figures come from the ECO's bench (`make
-eco1-bench`) on the RTL of release 1.0. Sign-off figures of run r13 stand for
-release 1.0 where no sign-off check was run on the ECO's layout.
+on the macros and 25 ps setup uncertainty, from run r21 unless a row names
+another run. The flow rows are the layout tool's own timing, the clock figures
+come from `make targets-check` with derates off, and the bench figures from
+sign-off's bench on the RTL of release 2.0.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) | setup WNS +9.1 ps, TNS 0 after ECO 1 (r17), as in release 1.0 | met (flow) |
-| Sign-off slack, four modes | no negative slack | ECO 1, run r20: slack 96 of 96 items and corners 17 of 17 at SS and FF in the four modes; release 1.0: 96 of 96 in run r13, worst setup +14.6 ps | met (run r20, not ended) |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | +5.2 ps in the flow after ECO 1 (+12.2 ps in release 1.0), at a register behind a north input | met (flow) |
+| Core clock | 1.2 GHz (833 ps) | setup WNS +12.0 ps, TNS 0 in the flow | met (flow) |
+| Sign-off slack, four modes | no negative slack | SIGNOFF_SLACK | SIGNOFF_SLACK_STATUS |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | +11.4 ps in the flow | met (flow) |
 | Sustained dequeues | at least 992 per 1,000 cycles | 992 | met (RTL) |
 | Dequeue to eligibility, uncontended | at most 8 cycles | 8 | met (RTL) |
+| No eligibility change lost, however long `elig_ready` stays low | every node's last word gives its state once drained | `elig_stall` and `init_fall` pass (stalled picks of tenants 0 to 15, nodes that fall to 00 before their initialization word leaves) | met (RTL) |
 | Full rebalance | 8,192 / LANES cycles | 3,843 at two lanes | met (RTL) |
-| Group limit write to the bucket's rates | within one refresh round (32,768 cycles) | `limit_race` passes, with four merges placed while a stale rewrite of the group waits, two of them while it is held (row G3) | met (RTL) |
-| Tenant limit write to the bucket's rates | within one refresh round (32,768 cycles) | `lane_late`: 20 of 64 writes not loaded after 32,768 cycles on the RTL of the layout; 23,368 cycles at worst with `eco/eco1_fix.patch` | missed on the layout, met with the fix patch (RTL) |
-| Insertion delay, every mode | at most 380 ps | 304.6 to 374.3 ps at SS, 208.4 to 265.1 ps at FF, in all four modes | met |
-| Clock skew, every mode | at most 60 ps | 54.5 ps at SS, 45.9 ps at FF, in all four modes | met |
-| Hold buffers | under 7% of cell area | 0.99% | met |
-| SLVT share | at most 28% of instances | 9.6% of 207,903 logic instances | met |
-| Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,220 to 1,221, longest hop 24.6 um at placement (the ECO moves no flop) | met |
-| Outline | 1.5:1, die at most 58,000 um2 | 293.706 x 197.100 um, 57,889.5 um2, frozen at the outline of run r11 | met |
-| Static IR drop, workload | at most 3% at 1.25 times peak; the block's share 2.4% at the peak | release 1.0, run r13: 1.37% on VDD and 1.49% on VSS; not run on the ECO's layout | not judged on 1.1 |
-| Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | 1.58% on VDD and 1.68% on VSS at 1.25 times 0.170 W, activity from the simulator (`make ir-check`) | met |
-| North input buffers | a bound of 60 ps on the slew at their loads, from the ports that agreed in release 1.0 | 59.7 ps at worst (203.1 ps in release 1.0) | met |
-| Timing views against flat timing | within 2 ps or 1% | 6 north inputs off, up to 16.4 ps at `deq_length[5]` (9 in release 1.0, up to 21.7 ps), listed in `signoff/pending` with their cause | listed miss |
-| ECO changes | at most 60 cells resized and moved, 20 added, 0 removed, 200 nets rerouted | 31 resized, 19 moved, 0 added, 0 removed, 97 nets | met (flow) |
-| Size | first estimate about 85,000 placed instances at eight lanes (55,000 at two); corrected estimate at two lanes about 181,000 synthesized cells and 206,000 placed instances | 182,457 synthesized cells, 207,903 placed logic instances | first estimate missed |
-| Scan shift on the final netlist | every chain | 32 chains, all 39,046 flops read back, and a swapped chain definition fails (`make scan-sim`) | passes on r17 |
-| Capture on the final netlist | one pattern, launch and capture at 833 ps | 166 of 166 predicted bits, and a left-out capture pulse fails (`make capture-sim`) | passes on r17 |
-| March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes on r17 |
-| Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes on r17 |
-| Equivalence | the final netlist equals the RTL | equal to the RTL of release 1.0 (`make equiv`, 109 s) | passes on r17 |
-| Coverage | 90% of lines and branches | ECO's bench on the fix copy: 99.41% of lines, 98.83% of branches (`--only coverage,mutants`); release 1.0, run r13: 99.2%, 98.5% | met on the fix copy; not run on the layout's RTL |
-| Mutants | 85% of all, 70% of control | ECO's bench on the fix copy: 28 of 30 and 15 of 20, survivors 6, 23, 90, 92, 97, 106 and 107 (97 and 106 new, not yet answered by a test); release 1.0, run r13: 28 of 30 and 15 of 20 | met on the fix copy; not run on the layout's RTL |
+| Group limit write to the bucket's rates | within one refresh round (32,768 cycles) | `limit_race` passes | met (RTL) |
+| Tenant limit write to the bucket's rates | `cfg_min << 5` and `cfg_max << 5` within one refresh round at 2 to 8 lanes | `lane_late` 23,368 cycles at worst at two lanes; `limit_displaced` and `limit_offered` pass; all three and `reset_access` pass at eight lanes (`make bench-lanes8`) | met (RTL) |
+| Ring access during a core reset | a read gives the register or an error, a write an error | `reset_access` passes (88 accesses, `rst_n` swept over 44 cycles) | met (RTL) |
+| Insertion delay, every mode | at most 380 ps | 274.8 to 341.2 ps at SS, 185.0 to 241.9 ps at FF, in all four modes | met |
+| Clock skew, every mode | at most 60 ps | 55.1 ps at SS, 49.4 ps at FF, in all four modes | met |
+| Hold buffers | under 7% of cell area | 0.87% | met |
+| SLVT share | at most 28% of instances | 9.2% of 220,823 logic instances | met |
+| Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,291 to 1,292, longest hop 25.6 um at placement | met |
+| Outline | 1.5:1, die at most 58,000 um2 | 293.706 x 197.100 um, 57,889.5 um2 | met |
+| Bumps | VDD and VSS on a 50 um pitch | 24 bumps on one 6 by 4 array, the rails in a checkerboard | met |
+| Static IR drop, workload | at most 3% at 1.25 times peak; the block's share 2.4% at the peak | SIGNOFF_IR | missed, listed in `signoff/pending` |
+| Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | 2.46% on VDD and 2.30% on VSS at 1.25 times 174 mW (`make ir-check`) | met |
+| North input buffers | a bound of 60 ps on the slew at their loads | 58.3 ps at worst | met (flow) |
+| Timing views against flat timing | within 2 ps or 1% | the ten `deq_tenant` inputs off by 2.5 to 15.6 ps, the view the tighter side, listed in `signoff/pending` | listed miss |
+| Size | first estimate about 85,000 placed instances at eight lanes (55,000 at two) | 194,876 synthesized cells, 220,823 placed logic instances at two lanes | first estimate missed |
+| Scan shift on the final netlist | every chain | 32 chains, all flops read back, and a swapped chain definition fails (`make scan-sim`) | passes |
+| Capture on the final netlist | one pattern, launch and capture at 833 ps | 166 predicted bits, and a left-out capture pulse fails (`make capture-sim`) | passes |
+| March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes |
+| Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes |
+| Equivalence | the final netlist equals the RTL | EQUIVALENT (`make equiv`) | passes |
+| Coverage | 90% of lines and branches | SIGNOFF_COVERAGE | SIGNOFF_COVERAGE_STATUS |
+| Mutants | 85% of all, 70% of control | SIGNOFF_MUTANTS | SIGNOFF_MUTANTS_STATUS |
 
 ## Status
 
-The RTL of release 1.0 is frozen. ECO 1 changes no RTL in the layout; its bench
-changes are `eco/eco1.patch`, which `make eco1-src` applies to a copy in
-`build/eco1/src`, and sign-off judges that copy's design with
-`signoff/rrb_eco1.toml` (the same limits, a `[frozen]` table that keeps ports,
-pins, pin order, outline, clock tree and logic, and the ECO's own goals). The
-records are run r16 and r17 ("ECO 1 on the routed layout of release 1.0" in
-`runs/`).
+Release 2.0 mends, in the RTL, the faults found after release 1.0 and carries
+the lanes' fix of row G4 that ECO 1 could not. Each has a bench run that fails
+on the RTL before its mend:
+
+- The eligibility queue compared block indices without checking that a
+  candidate existed, so a stalled pick of tenants 0 to 15 could lose its
+  pending flag. It now compares the one-hot registers (`elig_stall`).
+- A node that fell to 00 before its initialization word left sent no word. The
+  initialization now marks every node as owed a word (`init_fall`).
+- The lanes lost or mistimed tenant limit writes: a displaced rewrite loaded
+  the water-filling minimum, an offered rewrite of the tenant cleared the
+  write's pending bit (G5), a redo read in the limit access's window or meeting
+  a final took old values (G6, G7), and at eight lanes the refresh entry's
+  rewrite was not derived in the rebalance window. A per-tenant owed bit, the
+  stale mark of an offered rewrite, the whole access window and doubted redos
+  mend these (`limit_displaced`, `limit_offered`, `lane_late` at two and
+  eight lanes; G6 and G7 by reading, design review).
+- A core reset while `cfg` answered a ring access cleared the answer under the
+  station, which then passed a cleared read or a write acknowledge. `cfg` now
+  holds its answer until the request falls (`reset_access`).
 
 Open items and known weaknesses:
 
-- Not signed off. The first whole run of `signoff/rrb_eco1.toml` (run r20,
-  without the release bars) passed rebuilt, lock, placement, size, design,
-  structure, grid, crossings, equiv, frozen, rtl, lvs, macros, drc, power,
-  electrical, parasitics, slack and corners, with bench, coverage, mutants and
-  gatesim open under pending rows that all come from `lane_late`. Its drop,
-  routing, clocks, constraints, levels, goals and faults checks had not ended
-  by the landing time of the session, so they have no verdict, and
-  `runs/signoff.csv` holds no figures of `rrb_eco1`. A whole run takes over
-  two and a half hours at eight cores here.
-- The lanes' late load (row G4): `lane_late` fails on the RTL of the layout.
-  Its fix (`eco/eco1_fix.patch`) passes every run of the ECO's bench, but the
-  functional ECO did not serve. By structure 36,591 points differ between the
-  two syntheses (run r17). By function, on random values at the registers,
-  macros and ports (`make eco1-function`, run r19), 535 points differ, and the
-  copy closed in three check rounds at 1,713 cells in and 1,102 out. The
-  equivalence checker gave no answer on that copy against the patched RTL in
-  20 minutes, and the stage's repair and route of it broke the ECO's plan
-  (2,059 cells added, 4,979 nets rerouted, one router violation, four north
-  inputs at up to 232.1 ps of slew), so the copy is not in the layout
-  (Landing-RRB ECO 1, The lanes' fix). `make eco1-fix-bench` passes all 17 of
-  its bench items on the fixed copy and then ends FAIL on one item alone, the
-  pending row of `lane_late`, which holds for the layout's copy and so has
-  nothing to fail on the fixed one.
-- A review of the fix found three more faults by reading (rows G5 to G7): two
-  ways to lose a tenant limit write that release 1.0 has too, and one at eight
-  lanes. They are open, and no run aims at them.
-- Six north inputs still differ between the timing views and flat timing, up
-  to 16.4 ps, listed in `signoff/pending`. At `deq_length[5]` the cause is an
-  AO32x1 with one net on two inputs, which the layout tool and OpenSTA time
-  28.1 and 43.4 ps at the same slew and load; sizing it does not cure it. The
-  paths of `deq_tenant[8]` and `deq_tenant[9]` were not traced.
-- The ECO's hold is +5.2 ps in the flow against +12.2 ps in release 1.0. Hold is
-  repaired only under 2 ps, because hold buffers in a north input's chain
-  brought the slow slew back in a trial.
-- The ECO's bench takes 57 s (on 1.0 RTL) and 66 to 71 s (with the fix) for its
-  twelve runs on this machine at a load of about 7 to 12, against the 40 s
-  that sign-off asks for, and 47 to 60 s in the runs of r20 and its starts
-  (load 9 to 12). The list holds `lane_late` as its own run and `hazards` and
-  `capped` in one. A rework of the runs' phases to bring the list under 40 s
-  was still at 50 s on the fixed copy and is not on main.
-- `make class-bounds` now proves in the equivalence checker, which covers only
-  states after reset and an initialization; its planted fault is caught by a
-  proof that gives no answer within its budget, not by a difference found.
-- The floorplan check passes on the placed layout; on the routed DEF of
-  release 1.0 it fails on a hold buffer in chain 9 that it does not follow and
-  a 34.6 um hop in chain 31 after the later stages' legalization, which the
-  scan target does not allow. This was found by a probe and is not mended.
-- The capture protocol was simulated for one `clk` pattern only. A `ring_clk`
-  capture, `tck` running during capture, overlapped load and unload, the
-  timing of `scan_en` and the pulses, and the register file's read of an entry
-  written at the same edge were not exercised, and no ATPG tool was run, so
-  fault coverage and the masks of a pattern set are unknown (Integration
-  notes, Scan test).
-- Seven mutants of run r11 survive within the bars ("Surviving mutants of the
-  last whole sign-off run").
+- Not signed off. SIGNOFF_VERDICT
+- The static drop at the workload peak is over the bound on both rails
+  (Floorplan and power, Static drop). With 12 bumps a rail on the 50 um array
+  nearly all of the drop is lateral in the M8 and M9 mesh, which is already at
+  the deck's widest straps and spacing, and three arrangements of the array and
+  the mesh missed the bound. More supply metal can only come from the signal
+  tracks of M6 and M7.
+- `signoff run signoff/rrb.toml --release` was not run on release 2.0: it can't
+  pass with the drop rows open, and the record of release 1.0 had to be
+  rewritten for the new layout first (run r22 with `--record`). The release
+  faults (those marked release below) were therefore not planted by sign-off
+  on this layout.
+- The timing views differ from flat timing at the ten `deq_tenant` inputs, the
+  view the tighter side by up to 15.6 ps; the cells behind it were not traced
+  on run r21.
+- Rows G6 and G7 and the held-rewrite wait of the lanes are closed by reading:
+  no bench run fails without their rules.
+- Mutant survivors of run r22: SIGNOFF_SURVIVORS
+- The bench's register run writes depths of 1,000 to 4,000 bytes with
+  MAX_FRAME at 4,660 before it restores them, a setting that the interface now
+  does not allow.
+- A taken dequeue is never held in the skid buffer, so the D1 row of the
+  specification's pipeline table gives no later case.
 - The pending bit proof (`make pending-proof`) is bounded at 24 cycles from
   reset, which reaches no final write; the checker of `make bench-checked`
   runs outside sign-off, whose bench may not bind into the design.
+- The capture protocol was simulated for one `clk` pattern only, and no ATPG
+  tool was run, so fault coverage and the masks of a pattern set are unknown
+  (Integration notes, Scan test).
 - `limit_race` sweeps one phase of the ring clock against the core clock with
   one seed.
 - The size target is missed, as in the table.
@@ -153,11 +137,12 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command. Beside synthesis and the layout it runs the reference model tests, the bench through `signoff` (lock, design, bench, coverage, mutants), the bench with the pending bit checker, the class bounds proof and the pending bit proof; the layout group is synthesis, the flow through its last stage, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the routed netlist with the RTL, the floorplan and scan check, the four-state reset and capture simulations and the target check |
+| `make ci` | the test command. Beside synthesis and the layout it runs the reference model tests, the bench through `signoff` (lock, design, bench, coverage, mutants), the bench with the pending bit checker, the bench's limit and reset runs at eight lanes (`make bench-lanes8`), the class bounds proof and the pending bit proof; the layout group is synthesis, the flow through its last stage, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the routed netlist with the RTL, the floorplan and scan check, the four-state reset and capture simulations and the target check |
 | `make synth` | synthesis at `LANES=2` |
 | `make class-bounds` | the proof that the class state equals its forms before the bounds changes, and its self-test on a copy with one bound moved (in CI) |
 | `make layout-pictures` | the placement by unit, the clock tree and the congestion map of the routed layout |
 | `make timing-summary` | the worst setup and hold paths and the ten worst endpoints of a whole sign-off run, for its record |
+| `make bench-lanes8` | the bench built with the top's LANES default set to 8, and its runs `lane_late`, `limit_displaced`, `limit_offered` and `reset_access` (in CI) |
 | `make bench-checked` | the bench built as sign-off builds it, with the group engine's pending bit checker bound, and every run of its list (in CI) |
 | `make pending-proof` | the bounded proof of the group pending bit rule, 24 cycles from reset, and its self-test with the merge and staged race windows reopened (in CI) |
 | `make route`, `make gds` | the layout flow; each stage is redone only when the content of its inputs changes |
