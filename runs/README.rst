@@ -331,3 +331,14 @@ written by ``signoff run signoff/rrb.toml --record``.
      - 
      - 
      - r20_eco1_signoff.rst
+   * - r21
+     - 7ed284c
+     - release 2.0, synthesis to GDS and the project's checks
+     - 194,876 synthesized, 220,823 placed
+     - 36,242 synthesized, 41,918 placed
+     - +12.0 after the last stage
+     - 0
+     - +11.4
+     - 1,195 at the first global route
+     - 0
+     - r21_release_2_0.rst
