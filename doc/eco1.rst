@@ -1,7 +1,11 @@
 Landing-RRB ECO 1
 =================
 
-ECO 1 is the change from release 1.0 to release 1.1 of ``rrb``. It starts from
+ECO 1 is the change from release 1.0 to release 1.1 of ``rrb``. Release 2.0
+carries its bench runs and the lanes' fix in ``tb/`` and ``rtl/`` and lays the
+block out anew, so the ECO's stage, patches and configuration are outside the
+build and CI from release 2.0 on, and the commands below run at commit
+4ee2d39, the last one that includes ``flow/eco1.mk``. It starts from
 the routed database of release 1.0 (``build/flow/6_eco.odb``, which ``make``
 rebuilds byte for byte from the frozen RTL and layout scripts) and writes its
 own database, DEF, netlist and GDS under ``build/eco1`` with ``make eco1`` and
