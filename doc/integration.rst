@@ -6,7 +6,7 @@ with 28 SRAM macros, supplied from VDD and VSS bumps directly above it. Its
 ports, registers and TAP are given in the interface description (Landing-RRB
 interface).
 
-The figures below come from run r21, the layout built at commit f24f9c9 from
+The figures below come from run r21, the layout built at commit 7ed284c from
 synthesis to the GDS, and from the project's checks on it, each named where its
 figure is given. No sign-off result of run r21 is given here. The few figures
 that come from elsewhere name their source: the peak power and the drop at the
@@ -139,9 +139,9 @@ OpenSTA's warning, and the third on the comparison.
 
 ``make views`` wrote the SDCs of run r21 into ``build/views``, and ``make
 views-sdc-check`` read each of them into OpenSTA on the routed netlist of run
-r21 with no warning, and the three damaged copies failed. The files committed
-in ``views/`` are not those of run r21, since ``make views-commit`` was not run
-on it, and they differ from ``build/views`` in every file.
+r21 with no warning, and the three damaged copies failed. The files in
+``views/`` are those of run r21, committed by ``make views-commit``, and equal
+``build/views`` byte for byte.
 
 Both generations are block constraints. They apply to the netlist ``rrb.v``
 with its SPEF and name pins inside it (the reference pins, the test mode
@@ -172,10 +172,10 @@ are left out.
    set_case_analysis 0 [get_ports scan_en]
 
    # arrival at the reference pins, midpoints of the slow model's paths
-   set clk_arrival 288.0
+   set clk_arrival 291.0
    set ring_arrival 50.1
    set tck_arrival 43.1
-   set tck_fall_arrival 44.6
+   set tck_fall_arrival 45.9
 
    # scheduler and queue manager
    set north_inputs [get_ports {deq_valid deq_tenant* deq_group* deq_class* deq_port deq_length* bklg_* elig_ready}]
@@ -202,7 +202,7 @@ are left out.
 
 OpenSTA read the template without a warning on the wrapper of ``make
 views-check`` with the slow model of run r21. Its worst setup slack there was
--209.1 ps, at ``deq_tenant[2]`` in ``clk``, which was neither analysed nor
+-218.2 ps, at ``deq_tenant[2]`` in ``clk``, which was neither analysed nor
 compared with sign-off's, so the template is not known to give the block's
 own slack.
 
@@ -234,17 +234,16 @@ scan ports. The check must fail on two bad views, the fast model against slow
 flat timing and a slow model that OpenSTA writes with ``set_driving_cell``
 left in, which it compares with one written without the driver. In run r21
 the fast model failed at 137 ports, by up to 261.3 ps, and the model with the
-driver differed from the one without at 132 ports, by up to 27.9 ps.
+driver differed from the one without at 132 ports, by up to 27.8 ps.
 
 In run r21 every output and ring port and both clocks' insertion agreed
-within 0.7 ps at both corners. The check failed at 10 north inputs, all of
-them ``deq_tenant`` bits, on 12 figures at SS and 9 at FF. At each of them the
-model is tighter than flat timing. Four of these ports are listed in
-``signoff/pending``, six are not, and the list still holds ``deq_length[5]``
-and ``deq_valid``, which agree at both corners, so ``make views-check`` fails
-on run r21 until the list is brought up to date:
+within 0.7 ps at both corners. The models differ from flat timing at 10 north
+inputs, all of them ``deq_tenant`` bits, on 12 figures at SS and 9 at FF, and
+at each of them the model is tighter than flat timing. The ten ports are
+listed in ``signoff/pending``, which lists no other port, so the views check
+passes on the reports of run r21:
 
-.. list-table:: North inputs where the views check fails, run r21
+.. list-table:: North inputs where the models differ from flat timing, run r21
    :header-rows: 1
 
    * - Port
@@ -253,154 +252,154 @@ on run r21 until the list is brought up to date:
      - View (ps)
      - Flat (ps)
      - View tighter by (ps)
-     - In ``signoff/pending``
+     - ``signoff/pending``
    * - ``deq_tenant[0]``
      - slow
      - setup
      - 114.8
      - 110.4
      - 4.4
-     - no
+     - listed
    * - ``deq_tenant[0]``
      - slow
      - hold
      - 219.3
      - 207.7
      - 11.6
-     - no
+     - listed
    * - ``deq_tenant[0]``
      - fast
      - hold
      - 152.7
      - 145.3
      - 7.4
-     - no
+     - listed
    * - ``deq_tenant[1]``
      - slow
      - setup
      - 109.9
      - 105.5
      - 4.4
-     - no
+     - listed
    * - ``deq_tenant[1]``
      - slow
      - hold
      - 202.0
      - 194.4
      - 7.6
-     - no
+     - listed
    * - ``deq_tenant[1]``
      - fast
      - hold
      - 146.2
      - 139.4
      - 6.8
-     - no
+     - listed
    * - ``deq_tenant[2]``
      - slow
      - hold
-     - 173.6
-     - 164.8
+     - 173.5
+     - 164.7
      - 8.8
-     - no
+     - listed
    * - ``deq_tenant[2]``
      - fast
      - setup
      - 65.7
      - 62.7
      - 3.0
-     - no
+     - listed
    * - ``deq_tenant[2]``
      - fast
      - hold
-     - 132.6
-     - 127.0
+     - 132.5
+     - 126.9
      - 5.6
-     - no
+     - listed
    * - ``deq_tenant[3]``
      - slow
      - hold
      - 204.5
      - 202.1
      - 2.5
-     - no
+     - listed
    * - ``deq_tenant[4]``
      - slow
      - hold
      - 198.5
      - 184.9
      - 13.6
-     - yes
+     - listed
    * - ``deq_tenant[4]``
      - fast
      - hold
      - 148.8
      - 141.4
      - 7.5
-     - yes
+     - listed
    * - ``deq_tenant[5]``
      - slow
      - hold
-     - 203.9
-     - 201.4
+     - 204.0
+     - 201.5
      - 2.5
-     - no
+     - listed
    * - ``deq_tenant[6]``
      - slow
      - hold
-     - 213.4
-     - 198.5
+     - 213.6
+     - 198.7
      - 14.9
-     - yes
+     - listed
    * - ``deq_tenant[6]``
      - fast
      - hold
-     - 157.9
-     - 150.0
+     - 158.0
+     - 150.1
      - 7.9
-     - yes
+     - listed
    * - ``deq_tenant[7]``
      - slow
      - hold
      - 198.3
      - 182.7
      - 15.6
-     - no
+     - listed
    * - ``deq_tenant[7]``
      - fast
      - hold
      - 147.6
      - 138.5
      - 9.1
-     - no
+     - listed
    * - ``deq_tenant[8]``
      - slow
      - hold
      - 198.3
      - 184.2
      - 14.1
-     - yes
+     - listed
    * - ``deq_tenant[8]``
      - fast
      - hold
      - 149.2
      - 141.6
      - 7.7
-     - yes
+     - listed
    * - ``deq_tenant[9]``
      - slow
      - hold
      - 207.3
      - 193.8
      - 13.5
-     - yes
+     - listed
    * - ``deq_tenant[9]``
      - fast
      - hold
      - 149.3
-     - 141.7
+     - 141.8
      - 7.6
-     - yes
+     - listed
 
 The north input buffers give their loads at most 58.3 ps of slew in run r21,
 within the flow's bound of 60 ps (``make flow-check``). The cells behind the
