@@ -420,7 +420,11 @@ drives 41,226 clock pins: 41,180 register pins (41,178 flops and 2 lockup
 latches) and 46 macro pins (``rclk`` and ``wclk`` of the 18
 fakeregfile_128x64 and ``clk`` of the 10 fakeram7_128x64). The flops take the
 rising edge. The falling edge matters to the lockup latches, which are open
-while ``clk`` is low.
+while ``clk`` is low. Each lockup latch takes ``clk`` from a BUFx4 leaf buffer
+of its own. The ECO stage gives the earliest clock pin of the tree such a
+buffer for as long as the skew at SS is over 56 ps, the specification's 60 ps
+less a margin of 4 ps, and in run r21 the two latches were the earliest pins
+in turn.
 
 The table gives the insertion delay from the ``clk`` pin to the register clock
 pins on the routed and extracted layout of run r21, with derates off and the
@@ -429,10 +433,11 @@ and its logs (``make targets-check``). The logs count 41,208 register clock
 pins. That is the timer's count, which takes the clock pin of each macro that
 has a clock to output arc and so leaves out the 18 ``wclk`` pins. Whether the
 latency report covers the ``wclk`` pins was not checked. The four modes give
-the same figures, since they differ only in their periods and in the case
-analysis of ``scan_en`` and test mode.
+the same figures, except at FF in ``shift``, where the earliest falling
+arrival is 192.60 ps against 192.57 ps and the skew 49.33 ps against 49.36 ps.
+The cause of that difference was not examined.
 
-.. list-table:: Insertion delay and skew of ``clk``, every mode, run r21
+.. list-table:: Insertion delay and skew of ``clk``, run r21
    :header-rows: 1
 
    * - Corner
@@ -440,33 +445,34 @@ analysis of ``scan_en`` and test mode.
      - Falling edge (ps)
      - Skew (ps)
    * - SS
-     - 268.7 to 326.0
-     - 281.1 to 341.2
-     - 60.2
+     - 274.8 to 326.0
+     - 286.2 to 341.2
+     - 55.1
    * - FF
-     - 182.5 to 225.8
-     - 192.3 to 241.9
-     - 49.6
+     - 185.0 to 225.8
+     - 192.6 to 241.9
+     - 49.4 (49.3 in ``shift``)
 
 Skew is the latest minus the earliest arrival of one edge, and
 ``flow/clock_modes.tcl`` reports the larger of the two edges' skews. At SS the
-rising edge has 57.3 ps and the falling edge 60.2 ps, and at FF 43.3 ps and
-49.6 ps. At both corners and on both edges the earliest pin is the clock pin of
-the lockup latch of chain 31 (``scan_lockup_31``) and the latest that of
-``u_rebalance.g_lane[0].u_lane.report_count[1][6]``. The insertion delay is
-taken over both edges, from the earliest rising arrival to the latest falling
-one (268.7 to 341.2 ps at SS, 182.5 to 241.9 ps at FF). The width of that
-range (72.5 ps at SS) compares two different edges and is not a skew. ``make
-targets-check`` compares these two figures with the specification's 380 ps of
-insertion delay and 60 ps of skew. On run r21 it fails: the skew at SS, 60.16
-ps, is over the limit in every mode, while the insertion delay at both corners
-and the skew at FF are within their limits.
+rising edge has 51.3 ps and the falling edge 55.1 ps, and at FF 40.8 ps and
+49.4 ps. At SS the earliest pin on both edges is the clock pin of
+``u_class.full_bound[1][0][5]``, and at FF that of
+``u_debit.u_arbiter.g_hold[1].held_op[1]``. At both corners and on both edges
+the latest is that of ``u_rebalance.g_lane[0].u_lane.report_count[1][6]``. The
+insertion delay is taken over both edges, from the earliest rising arrival to
+the latest falling one (274.75 to 341.22 ps at SS, 184.97 to 241.93 ps at
+FF). The width of that range (66.5 ps at SS) compares two different edges and
+is not a skew. ``make targets-check`` compares these two figures with the
+specification's 380 ps of insertion delay and 60 ps of skew, and on run r21 it
+passes in every mode at both corners, with a skew of 55.06 ps at SS and
+49.36 ps at FF.
 
 The Liberty models carry the block's clock tree as minimum and maximum clock
 tree paths of ``clk``, ``ring_clk`` and ``tck``. Each is a table over the
 transition at the clock pin, from 0 to 319 ps in the slow model, and the top's
 timing run reads it at the transition that the top delivers. For ``clk`` at SS
-the minimum rising path runs from 260.00 ps at 0 ps to 279.85 ps at 319 ps,
+the minimum rising path runs from 266.05 ps at 0 ps to 285.90 ps at 319 ps,
 and the maximum rising path from 316.03 to 335.80 ps. The table below gives
 the 0 ps column of each model, that is an ideal transition.
 
@@ -479,12 +485,12 @@ the 0 ps column of each model, that is an ideal transition.
      - Falling edge, min to max (ps)
    * - ``clk``
      - SS
-     - 260.0 to 316.0
-     - 272.1 to 330.9
+     - 266.1 to 316.0
+     - 277.2 to 330.9
    * - ``clk``
      - FF
-     - 178.4 to 221.2
-     - 188.0 to 237.1
+     - 180.9 to 221.2
+     - 188.3 to 237.1
    * - ``ring_clk``
      - SS
      - 46.7 to 53.5
