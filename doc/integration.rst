@@ -733,7 +733,7 @@ the top needs are these:
      - none. Sign-off times the block at TT too, but the hand-off set has no
        typical model or parasitics.
    * - Cell area
-     - 41,415.927 um2 in ``rrb_slow.lib``, the model writer's area and not the
+     - 41,416.131 um2 in ``rrb_slow.lib``, the model writer's area and not the
        outline. The outline is that of the LEF, 293.706 by 197.100 um
        (57,889.5 um2).
    * - Early clock to output times
@@ -748,7 +748,7 @@ the top needs are these:
    * - ``scan_en``
      - no arc
 
-Most inputs show 0.7 to 12.7 fF. Six show 12.8 to 19.3 fF, because the first
+Most inputs show 0.7 to 12.4 fF. Six show 12.8 to 19.3 fF, because the first
 cell behind the pin is a buffer that stands far inside the block, so the pin
 carries its wire (``build/flow/6_eco.def``):
 
@@ -762,7 +762,7 @@ carries its wire (``build/flow/6_eco.def``):
      - 19.3
      - BUFx2 of the scan port, 102 um
    * - ``bklg_tenant[5]``
-     - 16.8
+     - 16.9
      - BUFx3, 67 um
    * - ``bklg_tenant[9]``
      - 14.5
@@ -1276,15 +1276,15 @@ On the routed netlist of run r21 the simulation gave:
      - Time
    * - Pattern as above
      - pass, 166 of 166 predicted bits, 2,858 of 41,344 unloaded bits unknown
-     - 3 s
+     - 5 s
    * - Capture pulse left out
      - fails, as it must, on 5 flops: ``stage[1]`` and ``late`` of the core
        reset synchronizer, ``u_mbist.u_start_sync.q``, ``u_mbist.start_q`` and
        ``u_cfg.u_req_sync.q``
-     - 3 s
+     - 4 s
    * - Macros set to 0 after the load
      - pass, no unloaded bit unknown
-     - 3 s
+     - 4 s
 
 In the first run test mode was set at 540 ns, the 1,292 load cycles ended at
 13,470 ns, the launch edge came at 13,485.000 ns and the capture edge at
