@@ -888,13 +888,14 @@ Size
 ----
 
 At ``LANES`` = 2 the design is 194,876 synthesized cells, of them 41,388
-registers and the 28 macros, and 220,849 placed instances once the layout has
-added its buffers, with taps, fill and decaps not counted (run r21, commit
-f24f9c9, from the synthesis summary and the routed netlist). The table gives
-each unit's share of the synthesized netlist of run r21. The netlist keeps
-the names of registers, clock gates and macros, and of 13 other cells only, so
-every other cell is counted with the unit of the nearest named cell that it
-feeds.
+registers and the 28 macros, and 220,851 placed instances once the layout has
+added its buffers, the same 28 macros among them and taps, fill and decaps not
+counted (run r21, commit 7ed284c, from the synthesis summary and the routed
+netlist). Without the macros these are the 220,823 logic instances over which
+the layout's share of SLVT cells is taken. The table gives each unit's share
+of the synthesized netlist of run r21. The netlist keeps the names of
+registers, clock gates and macros, and of 13 other cells only, so every other
+cell is counted with the unit of the nearest named cell that it feeds.
 
 .. list-table:: Cells and registers by unit, run r21
    :header-rows: 1
@@ -999,8 +1000,8 @@ standard cells. It was low for these reasons:
   0, 22,762 and 4,621 in lane 1), more than four times the plan, because much
   of its state, such as the dirty and pending bits, is kept per tenant and
   does not shrink with the lane count.
-* The layout of run r21 adds 27,705 instances and removes 1,732 of the
-  netlist's, a net gain of 25,973 or 13% of the netlist. The added cells are
-  11,873 inverters and 8,276 buffers of timing repair, the clock tree and the
-  ports, 4,857 hold buffers, 1,585 tie cells and 1,114 cells of other repairs.
+* The layout of run r21 adds 27,709 instances and removes 1,734 of the
+  netlist's, a net gain of 25,975 or 13% of the netlist. The added cells are
+  11,839 inverters and 8,278 buffers of timing repair, the clock tree and the
+  ports, 4,857 hold buffers, 1,585 tie cells and 1,150 cells of other repairs.
   Taps, end caps, fill and decaps are not counted.
