@@ -6,7 +6,7 @@ with 28 SRAM macros, supplied from VDD and VSS bumps directly above it. Its
 ports, registers and TAP are given in the interface description (Landing-RRB
 interface).
 
-The figures below come from run r21, the layout built at commit f24f9c9 from
+The figures below come from run r21, the layout built at commit 7ed284c from
 synthesis to the GDS, and from the project's checks on it, each named where its
 figure is given. No sign-off result of run r21 is given here. The few figures
 that come from elsewhere name their source: the peak power and the drop at the
@@ -139,9 +139,9 @@ OpenSTA's warning, and the third on the comparison.
 
 ``make views`` wrote the SDCs of run r21 into ``build/views``, and ``make
 views-sdc-check`` read each of them into OpenSTA on the routed netlist of run
-r21 with no warning, and the three damaged copies failed. The files committed
-in ``views/`` are not those of run r21, since ``make views-commit`` was not run
-on it, and they differ from ``build/views`` in every file.
+r21 with no warning, and the three damaged copies failed. The files in
+``views/`` are those of run r21, committed by ``make views-commit``, and equal
+``build/views`` byte for byte.
 
 Both generations are block constraints. They apply to the netlist ``rrb.v``
 with its SPEF and name pins inside it (the reference pins, the test mode
@@ -172,10 +172,10 @@ are left out.
    set_case_analysis 0 [get_ports scan_en]
 
    # arrival at the reference pins, midpoints of the slow model's paths
-   set clk_arrival 288.0
+   set clk_arrival 291.0
    set ring_arrival 50.1
    set tck_arrival 43.1
-   set tck_fall_arrival 44.6
+   set tck_fall_arrival 45.9
 
    # scheduler and queue manager
    set north_inputs [get_ports {deq_valid deq_tenant* deq_group* deq_class* deq_port deq_length* bklg_* elig_ready}]
@@ -202,7 +202,7 @@ are left out.
 
 OpenSTA read the template without a warning on the wrapper of ``make
 views-check`` with the slow model of run r21. Its worst setup slack there was
--209.1 ps, at ``deq_tenant[2]`` in ``clk``, which was neither analysed nor
+-218.2 ps, at ``deq_tenant[2]`` in ``clk``, which was neither analysed nor
 compared with sign-off's, so the template is not known to give the block's
 own slack.
 
@@ -234,17 +234,16 @@ scan ports. The check must fail on two bad views, the fast model against slow
 flat timing and a slow model that OpenSTA writes with ``set_driving_cell``
 left in, which it compares with one written without the driver. In run r21
 the fast model failed at 137 ports, by up to 261.3 ps, and the model with the
-driver differed from the one without at 132 ports, by up to 27.9 ps.
+driver differed from the one without at 132 ports, by up to 27.8 ps.
 
 In run r21 every output and ring port and both clocks' insertion agreed
-within 0.7 ps at both corners. The check failed at 10 north inputs, all of
-them ``deq_tenant`` bits, on 12 figures at SS and 9 at FF. At each of them the
-model is tighter than flat timing. Four of these ports are listed in
-``signoff/pending``, six are not, and the list still holds ``deq_length[5]``
-and ``deq_valid``, which agree at both corners, so ``make views-check`` fails
-on run r21 until the list is brought up to date:
+within 0.7 ps at both corners. The models differ from flat timing at 10 north
+inputs, all of them ``deq_tenant`` bits, on 12 figures at SS and 9 at FF, and
+at each of them the model is tighter than flat timing. The ten ports are
+listed in ``signoff/pending``, which lists no other port, so the views check
+passes on the reports of run r21:
 
-.. list-table:: North inputs where the views check fails, run r21
+.. list-table:: North inputs where the models differ from flat timing, run r21
    :header-rows: 1
 
    * - Port
@@ -253,154 +252,154 @@ on run r21 until the list is brought up to date:
      - View (ps)
      - Flat (ps)
      - View tighter by (ps)
-     - In ``signoff/pending``
+     - ``signoff/pending``
    * - ``deq_tenant[0]``
      - slow
      - setup
      - 114.8
      - 110.4
      - 4.4
-     - no
+     - listed
    * - ``deq_tenant[0]``
      - slow
      - hold
      - 219.3
      - 207.7
      - 11.6
-     - no
+     - listed
    * - ``deq_tenant[0]``
      - fast
      - hold
      - 152.7
      - 145.3
      - 7.4
-     - no
+     - listed
    * - ``deq_tenant[1]``
      - slow
      - setup
      - 109.9
      - 105.5
      - 4.4
-     - no
+     - listed
    * - ``deq_tenant[1]``
      - slow
      - hold
      - 202.0
      - 194.4
      - 7.6
-     - no
+     - listed
    * - ``deq_tenant[1]``
      - fast
      - hold
      - 146.2
      - 139.4
      - 6.8
-     - no
+     - listed
    * - ``deq_tenant[2]``
      - slow
      - hold
-     - 173.6
-     - 164.8
+     - 173.5
+     - 164.7
      - 8.8
-     - no
+     - listed
    * - ``deq_tenant[2]``
      - fast
      - setup
      - 65.7
      - 62.7
      - 3.0
-     - no
+     - listed
    * - ``deq_tenant[2]``
      - fast
      - hold
-     - 132.6
-     - 127.0
+     - 132.5
+     - 126.9
      - 5.6
-     - no
+     - listed
    * - ``deq_tenant[3]``
      - slow
      - hold
      - 204.5
      - 202.1
      - 2.5
-     - no
+     - listed
    * - ``deq_tenant[4]``
      - slow
      - hold
      - 198.5
      - 184.9
      - 13.6
-     - yes
+     - listed
    * - ``deq_tenant[4]``
      - fast
      - hold
      - 148.8
      - 141.4
      - 7.5
-     - yes
+     - listed
    * - ``deq_tenant[5]``
      - slow
      - hold
-     - 203.9
-     - 201.4
+     - 204.0
+     - 201.5
      - 2.5
-     - no
+     - listed
    * - ``deq_tenant[6]``
      - slow
      - hold
-     - 213.4
-     - 198.5
+     - 213.6
+     - 198.7
      - 14.9
-     - yes
+     - listed
    * - ``deq_tenant[6]``
      - fast
      - hold
-     - 157.9
-     - 150.0
+     - 158.0
+     - 150.1
      - 7.9
-     - yes
+     - listed
    * - ``deq_tenant[7]``
      - slow
      - hold
      - 198.3
      - 182.7
      - 15.6
-     - no
+     - listed
    * - ``deq_tenant[7]``
      - fast
      - hold
      - 147.6
      - 138.5
      - 9.1
-     - no
+     - listed
    * - ``deq_tenant[8]``
      - slow
      - hold
      - 198.3
      - 184.2
      - 14.1
-     - yes
+     - listed
    * - ``deq_tenant[8]``
      - fast
      - hold
      - 149.2
      - 141.6
      - 7.7
-     - yes
+     - listed
    * - ``deq_tenant[9]``
      - slow
      - hold
      - 207.3
      - 193.8
      - 13.5
-     - yes
+     - listed
    * - ``deq_tenant[9]``
      - fast
      - hold
      - 149.3
-     - 141.7
+     - 141.8
      - 7.6
-     - yes
+     - listed
 
 The north input buffers give their loads at most 58.3 ps of slew in run r21,
 within the flow's bound of 60 ps (``make flow-check``). The cells behind the
@@ -421,7 +420,11 @@ drives 41,226 clock pins: 41,180 register pins (41,178 flops and 2 lockup
 latches) and 46 macro pins (``rclk`` and ``wclk`` of the 18
 fakeregfile_128x64 and ``clk`` of the 10 fakeram7_128x64). The flops take the
 rising edge. The falling edge matters to the lockup latches, which are open
-while ``clk`` is low.
+while ``clk`` is low. Each lockup latch takes ``clk`` from a BUFx4 leaf buffer
+of its own. The ECO stage gives the earliest clock pin of the tree such a
+buffer for as long as the skew at SS is over 56 ps, the specification's 60 ps
+less a margin of 4 ps, and in run r21 the two latches were the earliest pins
+in turn.
 
 The table gives the insertion delay from the ``clk`` pin to the register clock
 pins on the routed and extracted layout of run r21, with derates off and the
@@ -430,10 +433,11 @@ and its logs (``make targets-check``). The logs count 41,208 register clock
 pins. That is the timer's count, which takes the clock pin of each macro that
 has a clock to output arc and so leaves out the 18 ``wclk`` pins. Whether the
 latency report covers the ``wclk`` pins was not checked. The four modes give
-the same figures, since they differ only in their periods and in the case
-analysis of ``scan_en`` and test mode.
+the same figures, except at FF in ``shift``, where the earliest falling
+arrival is 192.60 ps against 192.57 ps and the skew 49.33 ps against 49.36 ps.
+The cause of that difference was not examined.
 
-.. list-table:: Insertion delay and skew of ``clk``, every mode, run r21
+.. list-table:: Insertion delay and skew of ``clk``, run r21
    :header-rows: 1
 
    * - Corner
@@ -441,33 +445,34 @@ analysis of ``scan_en`` and test mode.
      - Falling edge (ps)
      - Skew (ps)
    * - SS
-     - 268.7 to 326.0
-     - 281.1 to 341.2
-     - 60.2
+     - 274.8 to 326.0
+     - 286.2 to 341.2
+     - 55.1
    * - FF
-     - 182.5 to 225.8
-     - 192.3 to 241.9
-     - 49.6
+     - 185.0 to 225.8
+     - 192.6 to 241.9
+     - 49.4 (49.3 in ``shift``)
 
 Skew is the latest minus the earliest arrival of one edge, and
 ``flow/clock_modes.tcl`` reports the larger of the two edges' skews. At SS the
-rising edge has 57.3 ps and the falling edge 60.2 ps, and at FF 43.3 ps and
-49.6 ps. At both corners and on both edges the earliest pin is the clock pin of
-the lockup latch of chain 31 (``scan_lockup_31``) and the latest that of
-``u_rebalance.g_lane[0].u_lane.report_count[1][6]``. The insertion delay is
-taken over both edges, from the earliest rising arrival to the latest falling
-one (268.7 to 341.2 ps at SS, 182.5 to 241.9 ps at FF). The width of that
-range (72.5 ps at SS) compares two different edges and is not a skew. ``make
-targets-check`` compares these two figures with the specification's 380 ps of
-insertion delay and 60 ps of skew. On run r21 it fails: the skew at SS, 60.16
-ps, is over the limit in every mode, while the insertion delay at both corners
-and the skew at FF are within their limits.
+rising edge has 51.3 ps and the falling edge 55.1 ps, and at FF 40.8 ps and
+49.4 ps. At SS the earliest pin on both edges is the clock pin of
+``u_class.full_bound[1][0][5]``, and at FF that of
+``u_debit.u_arbiter.g_hold[1].held_op[1]``. At both corners and on both edges
+the latest is that of ``u_rebalance.g_lane[0].u_lane.report_count[1][6]``. The
+insertion delay is taken over both edges, from the earliest rising arrival to
+the latest falling one (274.75 to 341.22 ps at SS, 184.97 to 241.93 ps at
+FF). The width of that range (66.5 ps at SS) compares two different edges and
+is not a skew. ``make targets-check`` compares these two figures with the
+specification's 380 ps of insertion delay and 60 ps of skew, and on run r21 it
+passes in every mode at both corners, with a skew of 55.06 ps at SS and
+49.36 ps at FF.
 
 The Liberty models carry the block's clock tree as minimum and maximum clock
 tree paths of ``clk``, ``ring_clk`` and ``tck``. Each is a table over the
 transition at the clock pin, from 0 to 319 ps in the slow model, and the top's
 timing run reads it at the transition that the top delivers. For ``clk`` at SS
-the minimum rising path runs from 260.00 ps at 0 ps to 279.85 ps at 319 ps,
+the minimum rising path runs from 266.05 ps at 0 ps to 285.90 ps at 319 ps,
 and the maximum rising path from 316.03 to 335.80 ps. The table below gives
 the 0 ps column of each model, that is an ideal transition.
 
@@ -480,12 +485,12 @@ the 0 ps column of each model, that is an ideal transition.
      - Falling edge, min to max (ps)
    * - ``clk``
      - SS
-     - 260.0 to 316.0
-     - 272.1 to 330.9
+     - 266.1 to 316.0
+     - 277.2 to 330.9
    * - ``clk``
      - FF
-     - 178.4 to 221.2
-     - 188.0 to 237.1
+     - 180.9 to 221.2
+     - 188.3 to 237.1
    * - ``ring_clk``
      - SS
      - 46.7 to 53.5
@@ -728,7 +733,7 @@ the top needs are these:
      - none. Sign-off times the block at TT too, but the hand-off set has no
        typical model or parasitics.
    * - Cell area
-     - 41,415.927 um2 in ``rrb_slow.lib``, the model writer's area and not the
+     - 41,416.131 um2 in ``rrb_slow.lib``, the model writer's area and not the
        outline. The outline is that of the LEF, 293.706 by 197.100 um
        (57,889.5 um2).
    * - Early clock to output times
@@ -743,7 +748,7 @@ the top needs are these:
    * - ``scan_en``
      - no arc
 
-Most inputs show 0.7 to 12.7 fF. Six show 12.8 to 19.3 fF, because the first
+Most inputs show 0.7 to 12.4 fF. Six show 12.8 to 19.3 fF, because the first
 cell behind the pin is a buffer that stands far inside the block, so the pin
 carries its wire (``build/flow/6_eco.def``):
 
@@ -757,7 +762,7 @@ carries its wire (``build/flow/6_eco.def``):
      - 19.3
      - BUFx2 of the scan port, 102 um
    * - ``bklg_tenant[5]``
-     - 16.8
+     - 16.9
      - BUFx3, 67 um
    * - ``bklg_tenant[9]``
      - 14.5
@@ -1271,15 +1276,15 @@ On the routed netlist of run r21 the simulation gave:
      - Time
    * - Pattern as above
      - pass, 166 of 166 predicted bits, 2,858 of 41,344 unloaded bits unknown
-     - 3 s
+     - 5 s
    * - Capture pulse left out
      - fails, as it must, on 5 flops: ``stage[1]`` and ``late`` of the core
        reset synchronizer, ``u_mbist.u_start_sync.q``, ``u_mbist.start_q`` and
        ``u_cfg.u_req_sync.q``
-     - 3 s
+     - 4 s
    * - Macros set to 0 after the load
      - pass, no unloaded bit unknown
-     - 3 s
+     - 4 s
 
 In the first run test mode was set at 540 ns, the 1,292 load cycles ended at
 13,470 ns, the launch edge came at 13,485.000 ns and the capture edge at
