@@ -168,19 +168,35 @@
 
   // two dequeues of 32,767 bytes of each tenant are offered from the release and taken from the first edge
   // that takes any; every node then sends one word, and each of these a last word of 00
-  task automatic init_fall_judge(string label, int tenants [$], int nodes [$]);
+  task automatic init_fall_judge(string label, int nodes [$], bit stalled = 0);
     longint start;
+    longint released;
+    longint accepted_before;
     int silent;
     string names;
     start = cycle;
+    released = cycle;
+    accepted_before = accepted_total;
     names = "";
     wait_core_up(label);
+
+    // stalled form: elig_ready stays low until every dequeue has been taken and has had time to reach
+    // the queue, and only then rises
+    if (stalled) begin
+      wait_script_done();
+      wait_cycles(64);
+      $display("%s: elig_ready low for %0d cycles from the release, %0d dequeues taken while it was", label,
+               cycle - released, accepted_total - accepted_before);
+      ready_mode = READY_ON;
+      start = cycle;
+    end
+
     while (init_words_left > 0 && cycle - start < 6000)
       @(posedge clk);
     wait_script_done();
     wait_drain();
     $display("%s: %0d of %0d nodes sent a word after the release, dequeues taken from cycle %0d", label,
-             NODES - init_words_left, NODES, init_done_cycle - start);
+             NODES - init_words_left, NODES, init_done_cycle - released);
     silent = 0;
     foreach (nodes[i]) begin
       if (!init_seen[nodes[i]]) begin
@@ -200,30 +216,8 @@
     init_changes = 0;
   endtask
 
-  task automatic run_init_fall();
-    int tenants [$];
-    int nodes [$];
-    int unresolved;
-    init_fall_nodes(tenants, nodes);
-    bench_hold();
-    cycle_limit = cycle + 40000;
-    deq_mode = DEQ_SCRIPT;
-    init_changes = 1;
-    foreach (tenants[i]) begin
-      push_dequeue(tenants[i], 32767);
-      push_dequeue(tenants[i], 32767);
-    end
-    bench_release();
-    init_fall_judge("init_fall, power-up", tenants, nodes);
-    tap_checks = 1;
-    read_status("init_fall");
-    check_last_words("init_fall, power-up", unresolved);
-
-    // the same after a core reset
-    deq_mode = DEQ_SPREAD;
-    spread_all();
-    traffic_spread(50, 64, 1500, 0);
-    wait_cycles(400);
+  // a core reset, with two dequeues of 32,767 bytes of each given tenant waiting at its release
+  task automatic init_fall_reset(int tenants [$]);
     @(posedge clk);
     #(clk_period * 0.3);
     rst_n = 1'b0;
@@ -243,7 +237,48 @@
     @(posedge clk);
     #(clk_period * 0.6);
     rst_n = 1'b1;
-    init_fall_judge("init_fall, core reset", tenants, nodes);
+  endtask
+
+  task automatic run_init_fall();
+    int tenants [$];
+    int nodes [$];
+    int every_tenant [$];
+    int every_node [$];
+    int unresolved;
+    init_fall_nodes(tenants, nodes);
+    bench_hold();
+    cycle_limit = cycle + 40000;
+    deq_mode = DEQ_SCRIPT;
+    init_changes = 1;
+    foreach (tenants[i]) begin
+      push_dequeue(tenants[i], 32767);
+      push_dequeue(tenants[i], 32767);
+    end
+    bench_release();
+    init_fall_judge("init_fall, power-up", nodes);
+    tap_checks = 1;
+    read_status("init_fall");
+    check_last_words("init_fall, power-up", unresolved);
+
+    // the same after a core reset
+    deq_mode = DEQ_SPREAD;
+    spread_all();
+    traffic_spread(50, 64, 1500, 0);
+    wait_cycles(400);
+    init_fall_reset(tenants);
+    init_fall_judge("init_fall, core reset", nodes);
     check_last_words("init_fall, core reset", unresolved);
+
+    // Every tenant, and with them every group and class node, falls to 00 behind an output held low from
+    // the release. Each of the 1,168 nodes must then end with a last word of 00.
+    for (int tenant = 0; tenant < TENANTS; tenant++)
+      every_tenant.push_back(tenant);
+    for (int node = 0; node < NODES; node++)
+      every_node.push_back(node);
+    ready_mode = READY_STALL;
+    stall_until = cycle + 1000000;
+    init_fall_reset(every_tenant);
+    init_fall_judge("init_fall, stalled", every_node, 1);
+    check_last_words("init_fall, stalled", unresolved);
     report_traffic("init_fall");
   endtask
