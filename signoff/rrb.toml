@@ -289,9 +289,9 @@ needs = ["build/flow/6_eco.summary", "build/flow/power_sources.toml"]
 
 [[fault]]
 name = "view_setup_shift"
-build = "python3 tests/faults/shift_view_setup.py build/views/rrb_slow.lib"
+build = "python3 tests/faults/shift_view_setup.py build/views/rrb_slow.lib deq_group[0]"
 command = "make views-check-only"
-says = "FAIL  deq_tenant[0]"
+says = "FAIL  deq_group[0]"
 needs = ["build/views/rrb_slow.lib", "build/views/rrb_fast.lib", "build/views-check/*"]
 
 [[fault]]

@@ -5,7 +5,7 @@ import re
 import sys
 
 path = sys.argv[1] if len(sys.argv) > 1 else "build/views/rrb_slow.lib"
-port = sys.argv[2] if len(sys.argv) > 2 else "deq_tenant[0]"
+port = sys.argv[2] if len(sys.argv) > 2 else "deq_group[0]"
 with open(path) as handle:
     lines = handle.read().split("\n")
 inside = False

@@ -190,7 +190,7 @@ than about two minutes and run only with `--release`.
 | `raise_mbist_drop` | the worst VDD drop of the MBIST analysis two and a half times as large | `make ir-check` | every run |
 | `drop_lef_pin` | the pin of `deq_ready` removed from the hand-off LEF | `make handoff-check` | every run |
 | `north_slew_over` | the last stage's summary with a north input slew 5 ps over its bound | `make flow-check-only` | every run |
-| `view_setup_shift` | the setup arcs of `deq_tenant[0]` in the slow view 10 ps off | `make views-check-only` | every run |
+| `view_setup_shift` | the setup arcs of `deq_group[0]` in the slow view 10 ps off | `make views-check-only` | every run |
 | `views_sdc_method` | a mode view whose case analysis takes its value from a method call | `make views-sdc-check-only` | every run |
 | `held_rewrite_merge` | the group engine's merge without its held-rewrite term (row G3) | sign-off's bench, run `limit_race` | release |
 
