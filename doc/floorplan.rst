@@ -227,7 +227,7 @@ nearest bumps stand 70.7 um apart on the diagonals. The rows are counted down
 from the north edge, where the macro row and the densest logic draw most
 current, so that the top row holds three bumps of each rail.
 
-.. list-table:: Bump centres, ``bumps.csv`` of the power grid stage at commit 0ac8257
+.. list-table:: Bump centres, ``bumps.csv`` of the power grid stage, run r21
    :header-rows: 1
 
    * - Rail
@@ -308,51 +308,51 @@ ideal sources and the kit's sheet resistances (0.401 ohm per square on M7, M8
 and M9). ``make ir-check`` takes the drop of March C- on all 28 macros at once,
 with the switching activity of its first 1,000 cycles on the final netlist at
 1.2 GHz, each macro charged its test power and the bumps taken as 16 um pads.
-The table gives both for the layout built at commit 0ac8257 from synthesis to
-``6_eco.def``, which has no run record, with ``signoff run --only ir`` and
-``make ir-check LAYOUT=base``.
+The table gives both for the layout of run r21, the workload from the whole
+sign-off run r22 and MBIST from ``make ir-check``.
 
-.. list-table:: Worst static drop, layout at commit 0ac8257
+.. list-table:: Worst static drop, run r21
    :header-rows: 1
 
    * - Peak
      - Power
      - VDD
      - VSS
-   * - Workload, sign-off
-     - 333 mW
-     - 23.0 mV, 3.29%
-     - 20.4 mV, 2.91%
+   * - Workload, sign-off run r22
+     - 338 mW
+     - 24.1 mV, 3.45%
+     - 20.9 mV, 2.99%
    * - MBIST, ``make ir-check``
-     - 170 mW
-     - 11.1 mV, 1.59%
-     - 13.1 mV, 1.87%
+     - 174 mW
+     - 13.8 mV, 1.97%
+     - 12.9 mV, 1.84%
 
 The block's allocation is 2.4% of the supply at the peak on each rail, which is
-the specification's 3% at 1.25 times the peak. MBIST meets it, with 1.98% on VDD
-and 2.34% on VSS at 1.25 times its power. The workload does not, with 4.11% on
-VDD and 3.64% on VSS at 1.25 times its power.
+the specification's 3% at 1.25 times the peak. MBIST meets it, with 2.46% on VDD
+and 2.30% on VSS at 1.25 times its power. The workload does not, with 4.31% on
+VDD and 3.74% on VSS at 1.25 times its power, and both rails are listed in
+``signoff/pending``.
 
 The worst point of each rail lies in the fakeregfile row, at the end of the
 top row whose corner bump belongs to the other rail: on VDD the clock buffer
-``clock_macro_37`` at (269.2, 193.1) um, 47 um east of the nearest VDD bump of
-that row, and on VSS the macro ``g_bank[0].u_bucket_lo.u_macro`` at (6.3,
-177.7) um, 66 um west of the nearest VSS bump of that row. The bumps of a rail
-stand 100 um apart along the top row. The drop is almost all lateral, in the
-M8 and M9 mesh between the bumps. A drop analysis with the sign-off's
-resistances and the workload's instance powers on the placed layout of the
-same commit, which has no run record, gave 3.3% on VDD and 3.2% on VSS with the
-mesh as built and 0.5% with M8 and M9 taken as ideal. The mesh is already at
-the limits of the deck, since straps wider than 2.0 um are not allowed on M8
-and M9 and long straps there need 1.0 um of spacing, and M6 and M7 allow no
-strap wider than 0.64 um. Further power straps can only come from the signal
-tracks of M6 and M7.
+``clock_macro_38`` at (269.2, 192.5) um, 47 um east of the nearest VDD bump of
+that row, and on VSS the clock buffer ``clock_macro_2`` at (11.9, 193.3) um,
+60 um west of the nearest VSS bump of that row. The bumps of a rail stand
+100 um apart along the top row. The drop is almost all lateral, in the M8 and
+M9 mesh between the bumps. A drop analysis with the sign-off's resistances and
+the workload's instance powers on a placed layout with the same grid and the
+RTL before the mends (commit 7f00bac, no run record) gave 3.3% on VDD and 3.2%
+on VSS with the mesh as built and 0.5% with M8 and M9 taken as ideal. The mesh
+is already at the limits of the deck, since straps wider than 2.0 um are not
+allowed on M8 and M9 and long straps there need 1.0 um of spacing, and M6 and
+M7 allow no strap wider than 0.64 um. Further power straps can only come from
+the signal tracks of M6 and M7. The arrangements tried are in run record r21.
 
 The grid takes routing resources from M5 to M7, and M8 and M9 carry no
-signals. On the layout at commit 0ac8257 the first global route of the route
-stage left 876 tracks of overflow on 856 gcell edges, with M7 at 36.9% of its
-resource, the detailed router left no violation, and the flow ended with
-setup slack of +6.2 ps and hold slack of +12.4 ps.
+signals. In run r21 the first global route of the route stage left 1,195
+tracks of overflow on 1,169 gcell edges, the detailed router left no
+violation, and the flow ended with setup slack of +12.0 ps and hold slack of
++11.4 ps.
 
 Clock trunk
 ~~~~~~~~~~~

@@ -342,3 +342,14 @@ written by ``signoff run signoff/rrb.toml --record``.
      - 1,195 at the first global route
      - 0
      - r21_release_2_0.rst
+   * - r22
+     - 7ed284c
+     - whole sign-off of release 2.0, SIGNOFF FAIL (faults), ir open
+     - 194,848 synthesized, 220,823 placed
+     - 33,023 placed
+     - +13.8 sign-off
+     - 0
+     - +11.3 sign-off
+     - 
+     - 0
+     - r22_whole_signoff.rst

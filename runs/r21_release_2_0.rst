@@ -137,5 +137,9 @@ drop is lateral in a mesh that is at the deck's widest straps and spacing.
 Not run
 -------
 
-The RTL group of CI was rehearsed on a clean clone of 7ed284c with an empty
-HOME; the layout group was not, since run r22 held the memory.
+Steps of CI were rehearsed on a clean clone of 7ed284c with an empty HOME:
+the reference model tests, ``bench-lanes8`` (4 of 4), ``class-bounds``,
+``pending-proof`` and ``bench-checked`` (12 of 12, built in 1,208 s) passed.
+Its ``bench`` step was stopped to leave memory to run r22, which ran the same
+checks. The layout group was not rehearsed as a whole; each of its steps
+except ``early`` was run on this build as above.

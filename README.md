@@ -42,7 +42,7 @@ sign-off's bench on the RTL of release 2.0.
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Core clock | 1.2 GHz (833 ps) | setup WNS +12.0 ps, TNS 0 in the flow | met (flow) |
-| Sign-off slack, four modes | no negative slack | SIGNOFF_SLACK | SIGNOFF_SLACK_STATUS |
+| Sign-off slack, four modes | no negative slack | run r22: slack 96 of 96 items and corners 17 of 17 at SS and FF in the four modes; worst setup +13.8 ps at SS, worst hold +11.3 ps at FF | met (sign-off) |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | +11.4 ps in the flow | met (flow) |
 | Sustained dequeues | at least 992 per 1,000 cycles | 992 | met (RTL) |
 | Dequeue to eligibility, uncontended | at most 8 cycles | 8 | met (RTL) |
@@ -58,7 +58,7 @@ sign-off's bench on the RTL of release 2.0.
 | Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,291 to 1,292, longest hop 25.6 um at placement | met |
 | Outline | 1.5:1, die at most 58,000 um2 | 293.706 x 197.100 um, 57,889.5 um2 | met |
 | Bumps | VDD and VSS on a 50 um pitch | 24 bumps on one 6 by 4 array, the rails in a checkerboard | met |
-| Static IR drop, workload | at most 3% at 1.25 times peak; the block's share 2.4% at the peak | SIGNOFF_IR | missed, listed in `signoff/pending` |
+| Static IR drop, workload | at most 3% at 1.25 times peak; the block's share 2.4% at the peak | 3.45% on VDD and 2.99% on VSS at 338 mW (run r22); 4.31% and 3.74% at 1.25 times | missed, listed in `signoff/pending` |
 | Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | 2.46% on VDD and 2.30% on VSS at 1.25 times 174 mW (`make ir-check`) | met |
 | North input buffers | a bound of 60 ps on the slew at their loads | 58.3 ps at worst | met (flow) |
 | Timing views against flat timing | within 2 ps or 1% | the ten `deq_tenant` inputs off by 2.5 to 15.6 ps, the view the tighter side, listed in `signoff/pending` | listed miss |
@@ -68,8 +68,8 @@ sign-off's bench on the RTL of release 2.0.
 | March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes |
 | Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes |
 | Equivalence | the final netlist equals the RTL | EQUIVALENT (`make equiv`) | passes |
-| Coverage | 90% of lines and branches | SIGNOFF_COVERAGE | SIGNOFF_COVERAGE_STATUS |
-| Mutants | 85% of all, 70% of control | SIGNOFF_MUTANTS | SIGNOFF_MUTANTS_STATUS |
+| Coverage | 90% of lines and branches | 99.28% of lines, 98.69% of branches (run r22) | met |
+| Mutants | 85% of all, 70% of control | 28 of 30 and 15 of 20 with the stalled phase of `init_fall` (`signoff --only design,bench,coverage,mutants` on 069c3b7); 27 of 30 and 14 of 20 in run r22, before it | met |
 
 ## Status
 
@@ -96,7 +96,12 @@ on the RTL before its mend:
 
 Open items and known weaknesses:
 
-- Not signed off. SIGNOFF_VERDICT
+- Not signed off. The whole run r22 (`signoff run signoff/rrb.toml -j 8
+  --record` on 7ed284c, 2 hours) ended SIGNOFF FAIL: 28 checks passed, `ir`
+  open under its pending rows, and one planted fault, `view_setup_shift`, not
+  caught, because it shifted `deq_tenant[0]`, a port that the pending list now
+  holds. The fault now shifts `deq_group[0]`, and `signoff --only faults` on
+  the commit that moved it is given in run record r22.
 - The static drop at the workload peak is over the bound on both rails
   (Floorplan and power, Static drop). With 12 bumps a rail on the 50 um array
   nearly all of the drop is lateral in the M8 and M9 mesh, which is already at
@@ -113,7 +118,10 @@ Open items and known weaknesses:
   on run r21.
 - Rows G6 and G7 and the held-rewrite wait of the lanes are closed by reading:
   no bench run fails without their rules.
-- Mutant survivors of run r22: SIGNOFF_SURVIVORS
+- Mutant survivors, with the stalled phase of `init_fall`: 6 and 90 in the
+  March C- controller, 25, 93, 98, 107 and 108 in the group engine; none has
+  a better test yet. Run r22, before that phase, also left 22 and 92 in the
+  eligibility queue's initialization mark.
 - The bench's register run writes depths of 1,000 to 4,000 bytes with
   MAX_FRAME at 4,660 before it restores them, a setting that the interface now
   does not allow.
