@@ -136,6 +136,9 @@ Open items and known weaknesses:
 - `limit_race` sweeps one phase of the ring clock against the core clock with
   one seed.
 - The size target is missed, as in the table.
+- `flow/eco.tcl` and `flow/north_inputs.tcl` repeat procedures of
+  `flow/eco1.tcl` (cell and net bookkeeping, the north input chains), which is
+  kept unchanged as the record of ECO 1 and is outside the build.
 
 ## Build and test
 
