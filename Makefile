@@ -19,7 +19,7 @@ define stamp
 endef
 
 .PHONY: all synth model bench early equiv equiv-fault floorplan-check class-bounds ci signoff clean FORCE
-.PHONY: flow-check flow-check-only floorplan-check-only
+.PHONY: flow-check flow-check-only floorplan-check-only chains-check chains-check-only
 all: synth
 FORCE:
 
@@ -70,6 +70,12 @@ floorplan-check: $(PLACED_DEF)
 floorplan-check-only:
 	$(FLOORPLAN_CHECK)
 
+chains-check: $(ROUTED_DEF)
+	@$(MAKE) --no-print-directory chains-check-only
+
+chains-check-only:
+	$(CHAINS_CHECK)
+
 # the class state against its reference, then against a copy with one bound moved
 class-bounds:
 	@$(CLASS_BOUNDS)
@@ -78,7 +84,7 @@ class-bounds:
 # Every step runs, and the last line counts them. The steps on the RTL alone run beside
 # synthesis and the layout, each group in order, so that CI takes about the layout's time.
 CI_RTL_STEPS := model-tests bench bench-checked bench-lanes8
-CI_LAYOUT_STEPS := synth flow flow-check early equiv floorplan-check fourstate-sim capture-sim targets-check class-bounds pending-proof
+CI_LAYOUT_STEPS := synth flow flow-check early equiv floorplan-check chains-check fourstate-sim capture-sim targets-check class-bounds pending-proof
 CI_STEPS := $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 CI_DIR := build/ci
 .PHONY: ci-group $(addprefix ci-,$(CI_STEPS))
@@ -121,6 +127,7 @@ ci-early: early
 ci-equiv: equiv
 ci-flow-check: flow-check
 ci-floorplan-check: floorplan-check
+ci-chains-check: chains-check
 ci-fourstate-sim: $(LAST_NETLIST)
 	$(MAKE) --no-print-directory fourstate-sim
 ci-capture-sim: $(LAST_NETLIST) $(GLS_CHAINS)
@@ -130,7 +137,7 @@ ci-targets-check: targets-check
 # the project's own checks come first, since they build what the whole run's faults copy
 # (gate-level simulations, hand-off and committed views, the drop log); a release adds --release
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS ?= equiv flow-check floorplan-check scan-sim mbist-sim fourstate-sim capture-sim handoff views-check views-sdc-check targets-check ir-check
+PROJECT_CHECKS ?= equiv flow-check floorplan-check chains-check scan-sim mbist-sim fourstate-sim capture-sim handoff views-check views-sdc-check targets-check ir-check
 
 signoff: $(FINAL_GDS) $(LAST_NETLIST) $(SIGNOFF_DESIGN) views
 	@status=0; \

@@ -79,6 +79,13 @@ $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb
 $(FLOW_OUT)/5_route.v: $(FLOW_OUT)/5_route.odb
 	@test -f $@
 
+# chains as stitched at placement, and as handed off after the tree stage's legalization
+$(FLOW_OUT)/3_place_chains.json: $(FLOW_OUT)/3_place.odb
+	@test -f $@
+
+$(FLOW_OUT)/scan_chains.json: $(FLOW_OUT)/4_cts.odb
+	@test -f $@
+
 $(FLOW_OUT)/6_eco.v $(FLOW_OUT)/6_eco.summary: $(FLOW_OUT)/6_eco.odb
 	@test -f $@
 
@@ -91,7 +98,7 @@ FLOW_SUMMARY := $(FLOW_OUT)/6_eco.summary
 CI_FLOW := $(ROUTED_DEF)
 FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py --self-test && \
     $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --record $(FLOW_OUT)/1_floorplan.json \
-    --chains $(FLOW_OUT)/scan_chains.json
+    --chains $(FLOW_OUT)/3_place_chains.json
 
 # stage pictures
 $(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def flow/picture.tcl
@@ -135,6 +142,10 @@ doc/layout.png: $(ROUTED_DEF) flow/picture.tcl
 
 FINAL_ODB := $(FLOW_OUT)/6_eco.odb
 LAYOUT_OUT := $(FLOW_OUT)
+
+# scan chains of the routed layout, in the order of the chain definitions handed off
+CHAINS_CHECK := $(PYTHON) scripts/check_floorplan.py --self-test --chains-only && \
+    $(PYTHON) scripts/check_floorplan.py $(ROUTED_DEF) --chains-only --chains $(LAYOUT_OUT)/scan_chains.json
 SIGNOFF_CONFIG := signoff/rrb.toml
 SIGNOFF_DESIGN := design.json
 include flow/handoff.mk

@@ -18,6 +18,7 @@ SUPPLY_LAYERS = {"M8", "M9"}
 CORNER_REACH_UM = 10.0
 MIN_CHANNEL_UM = 2.0
 LOCKUP_MASTER = "DLLx1_ASAP7_75t_R"
+PASS_CELLS = ("BUF", "HB", "INV", "CKINV")
 BANK_MACRO = "fakeregfile_128x64"
 ESTIMATOR_MACRO = "fakeram7_128x64"
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -460,8 +461,8 @@ def chain_driver(design, pin_net, drivers, inst, pin):
             return None
         driver, output = found[0]
         master = design["components"].get(driver, {}).get("master", "")
-        if master.startswith(("BUF", "HB", "INV")):
-            inversions += master.startswith("INV")
+        if master.startswith(PASS_CELLS):
+            inversions += master.startswith(("INV", "CKINV"))
             net = pin_net.get((plain(driver), "A"))
             continue
         return (plain(driver), output) if inversions % 2 == 0 else None
@@ -479,7 +480,7 @@ def data_source(design, pin_net, drivers, inst):
             master = design["components"].get(term_inst, {}).get("master", "")
             if pin in ("QN", "Q") and master.startswith(("SDF", "DFF", "DLL", "DHL")):
                 return "flop", plain(term_inst)
-            if master.startswith(("INV", "BUF", "HB")):
+            if master.startswith(PASS_CELLS):
                 net = pin_net.get((plain(term_inst), "A"))
                 break
             return "logic", plain(term_inst)
@@ -500,23 +501,25 @@ def check_layers(check, design, settings):
             check.rule("layers/supply", net in ("VDD", "VSS"), f"{net} on {sorted(layers & SUPPLY_LAYERS)}")
 
 
-def run(def_path, record_path, chains_path, settings_folder, lef_paths, limits_path=LIMITS):
+def run(def_path, record_path, chains_path, settings_folder, lef_paths, limits_path=LIMITS, chains_only=False):
     settings = read_settings(settings_folder)
     sizes, sides = read_lef_sizes(lef_paths)
     design = read_def(def_path)
-    with open(record_path) as handle:
-        record = json.load(handle)
     with open(chains_path) as handle:
         chains = json.load(handle)
-    goal = read_goal(limits_path)
     check = Check()
-    check_outline(check, design, record, settings, sizes, goal)
-    check_macros(check, design, sizes, sides, settings)
-    check_pins(check, design, settings)
+    if not chains_only:
+        with open(record_path) as handle:
+            record = json.load(handle)
+        check_outline(check, design, record, settings, sizes, read_goal(limits_path))
+        check_macros(check, design, sizes, sides, settings)
+        check_pins(check, design, settings)
     check_chains(check, design, sizes, chains, settings)
-    check_layers(check, design, settings)
+    if not chains_only:
+        check_layers(check, design, settings)
     failed = sorted(set(check.failures))
-    print(f"floorplan check: {len(set(check.passed) - set(failed))} rules passed, {len(failed)} failed")
+    kind = "scan chain" if chains_only else "floorplan"
+    print(f"{kind} check: {len(set(check.passed) - set(failed))} rules passed, {len(failed)} failed")
     return failed
 
 
@@ -532,11 +535,14 @@ def platform_lefs():
     return paths
 
 
-def self_test():
+def self_test(chains_only=False):
     with open(os.path.join(BAD_CASE, "expected_failures.txt")) as handle:
         expected = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+    if chains_only:
+        expected = {rule for rule in expected if rule.startswith("chains/")}
     failed = set(run(os.path.join(BAD_CASE, "placed.def"), os.path.join(BAD_CASE, "floorplan.json"),
-                     os.path.join(BAD_CASE, "scan_chains.json"), os.path.join(BAD_CASE, "settings"), platform_lefs()))
+                     os.path.join(BAD_CASE, "scan_chains.json"), os.path.join(BAD_CASE, "settings"), platform_lefs(),
+                     chains_only=chains_only))
     unseen = sorted(expected - failed)
     if unseen:
         print(f"self-test: the bad case passed rules it breaks: {unseen}")
@@ -546,22 +552,24 @@ def self_test():
 
 
 def main():
-    parser = argparse.ArgumentParser(description="floorplan and scan rules of the placed layout")
+    parser = argparse.ArgumentParser(description="floorplan and scan rules of the placed layout, or the scan rules alone")
     parser.add_argument("def_file", nargs="?")
     parser.add_argument("--record", help="outline figures of the floorplan stage")
     parser.add_argument("--chains", help="chain definitions of the scan stitch")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings"))
     parser.add_argument("--limits", default=LIMITS, help="the specification's limits, for the outline goal")
+    parser.add_argument("--chains-only", action="store_true",
+                        help="only the scan chain rules, for a routed layout in the order of its hand-off chains")
     parser.add_argument("--self-test", action="store_true", help="run the check on the bad case, which must fail")
     options = parser.parse_args()
     if options.self_test:
-        return self_test()
+        return self_test(options.chains_only)
     if not options.def_file:
         parser.error("a DEF file is needed")
     folder = os.path.dirname(os.path.abspath(options.def_file))
     record = options.record or os.path.join(folder, "1_floorplan.json")
     chains = options.chains or os.path.join(folder, "scan_chains.json")
-    failed = run(options.def_file, record, chains, options.settings, platform_lefs(), options.limits)
+    failed = run(options.def_file, record, chains, options.settings, platform_lefs(), options.limits, options.chains_only)
     return 1 if failed else 0
 
 

@@ -227,7 +227,14 @@ name = "lower_bank_macro"
 build = "python3 tests/faults/lower_bank_macro.py build/flow/3_place.def"
 command = "make floorplan-check-only"
 says = "FAIL macros/north_row: bank 1 pair is not flush"
-needs = ["build/flow/3_place.def", "build/flow/scan_chains.json"]
+needs = ["build/flow/3_place.def", "build/flow/3_place_chains.json"]
+
+[[fault]]
+name = "long_scan_hop"
+build = "python3 tests/faults/long_scan_hop.py build/flow/6_eco.def build/flow/scan_chains.json"
+command = "make chains-check-only"
+says = "FAIL chains/hop"
+needs = ["build/flow/6_eco.def", "build/flow/scan_chains.json"]
 
 [[fault]]
 name = "swap_scan_chains"
