@@ -177,6 +177,20 @@ repair_timing -setup -setup_margin 0
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# chain hops after legalization, and hold on the scan inputs that moved
+set chains [read_chains $out/3_place_chains.json]
+for {set round 1} {$round <= $rechain_rounds} {incr round} {
+  lassign [scan_rechain $chains $rechain_hop $rechain_reach] chains reversed longest
+  puts [format "scan chains: round %d, %d runs reversed, longest hop %.1f um" $round $reversed $longest]
+  if {$reversed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+}
+write_chains $out/scan_chains.json $chains
 global_connect
 check_placement
 

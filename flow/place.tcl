@@ -45,7 +45,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
-scan_stitch $out/scan_chains.json
+scan_stitch $out/3_place_chains.json
 
 # a buffer at every port that switches; clock ports are left to the tree
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

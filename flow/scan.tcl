@@ -335,8 +335,6 @@ proc scan_stitch {chain_file} {
     dict set port_of [lindex $start 0] [lindex $port 0]
   }
 
-  set file [open $chain_file w]
-  puts $file "\{\"scan_enable\": \"scan_en\", \"chains\": \["
   set lockups 0
   set records {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -364,7 +362,6 @@ proc scan_stitch {chain_file} {
     place_near $buffer [lindex $order 0 2]
 
     set previous ""
-    set inverted 0
     set entries {}
     foreach cell $order {
       lassign $cell inst clock place
@@ -376,14 +373,11 @@ proc scan_stitch {chain_file} {
         [$latch findITerm D] connect $source
         set source [odb::dbNet_create $block "scan_lockup_net_$port"]
         [$latch findITerm Q] connect $source
-        lappend entries [format "\{\"cell\": \"%s\", \"clock\": \"%s\", \"lockup\": true, \"inverted\": %s\}" \
-          [$latch getName] [lindex $previous 1] [expr {$inverted ? "true" : "false"}]]
+        lappend entries [list [$latch getName] [lindex $previous 1] 1]
         incr lockups
       }
       [$inst findITerm SI] connect $source
-      lappend entries [format "\{\"cell\": \"%s\", \"clock\": \"%s\", \"inverted\": %s\}" \
-        [string map {\\ \\\\} [$inst getName]] $clock [expr {$inverted ? "true" : "false"}]]
-      set inverted [expr {!$inverted}]
+      lappend entries [list [$inst getName] $clock 0]
       set source [[$inst findITerm QN] getNet]
       if {$source eq "NULL"} {
         set source [odb::dbNet_create $block "scan_net_[$inst getId]"]
@@ -414,19 +408,9 @@ proc scan_stitch {chain_file} {
     [$buffer findITerm Y] connect $out_net
     place_near $buffer [lindex $previous 2]
 
-    lappend records [list $port [llength $order] $inverted $entries]
+    lappend records [list $port $entries]
   }
-
-  set records [lsort -integer -index 0 $records]
-  set last [lindex $records end 0]
-  foreach record $records {
-    lassign $record port length inverted entries
-    puts $file [format "\{\"name\": \"chain%d\", \"scan_in\": \"scan_in\[%d\]\", \"scan_out\": \"scan_out\[%d\]\", \"length\": %d, \"out_inverted\": %s, \"cells\": \[" \
-      $port $port $port $length [expr {$inverted ? "true" : "false"}]]
-    puts $file "  [join $entries ",\n  "]\n\]\}[expr {$port == $last ? "" : ","}]"
-  }
-  puts $file "\]\}"
-  close $file
+  write_chains $chain_file [lsort -integer -index 0 $records]
 
   set lengths {}
   set flops 0
@@ -436,4 +420,191 @@ proc scan_stitch {chain_file} {
   }
   puts [format "scan stitch: %d flops on %d chains of %d to %d, %d lockup latches, longest hop %.1f um" \
     $flops $scan_chains [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $lockups [longest_hop $chains]]
+}
+
+# chain definitions
+# Each chain is {port cells}, each cell {name clock lockup}. Every flop inverts, since the
+# scan flops have only QN, and a lockup latch does not.
+proc write_chains {path chains} {
+  set file [open $path w]
+  puts $file "\{\"scan_enable\": \"scan_en\", \"chains\": \["
+  set last [lindex $chains end 0]
+  foreach chain $chains {
+    lassign $chain port cells
+    set inverted 0
+    set length 0
+    set entries {}
+    foreach cell $cells {
+      lassign $cell name clock lockup
+      set kind [expr {$lockup ? "\"lockup\": true, " : ""}]
+      lappend entries [format "\{\"cell\": \"%s\", \"clock\": \"%s\", %s\"inverted\": %s\}" \
+        [string map {\\ \\\\} $name] $clock $kind [expr {$inverted ? "true" : "false"}]]
+      if {!$lockup} {
+        set inverted [expr {!$inverted}]
+        incr length
+      }
+    }
+    puts $file [format "\{\"name\": \"chain%d\", \"scan_in\": \"scan_in\[%d\]\", \"scan_out\": \"scan_out\[%d\]\", \"length\": %d, \"out_inverted\": %s, \"cells\": \[" \
+      $port $port $port $length [expr {$inverted ? "true" : "false"}]]
+    puts $file "  [join $entries ",\n  "]\n\]\}[expr {$port == $last ? "" : ","}]"
+  }
+  puts $file "\]\}"
+  close $file
+}
+
+# reads back only what write_chains writes
+proc read_chains {path} {
+  set file [open $path]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  set chains {}
+  set port -1
+  foreach line $lines {
+    if {[regexp {^\{"name": "chain([0-9]+)", .*"cells": \[$} $line -> number]} {
+      set port $number
+      set cells {}
+    } elseif {$port >= 0 && [regexp {^  \{"cell": "(.*)", "clock": "(\w+)", ("lockup": true, )?"inverted": (true|false)\},?$} $line -> name clock lockup]} {
+      lappend cells [list [string map {\\\\ \\} $name] $clock [expr {$lockup ne ""}]]
+    } elseif {$port >= 0 && [regexp {^\]\},?$} $line]} {
+      lappend chains [list $port $cells]
+      set port -1
+    } elseif {$line ne "\{\"scan_enable\": \"scan_en\", \"chains\": \[" && $line ne "\]\}"} {
+      error "scan chains: unread line in $path: $line"
+    }
+  }
+  return $chains
+}
+
+# buffers that a moved scan input leaves driving nothing
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# the shortest run of flops next to a long hop whose reversal brings every hop it
+# touches within the bound, as {first last} or empty
+proc chain_reversal {cells places index limit reach} {
+  set count [llength $cells]
+  set clock [lindex $cells $index 1]
+  set best ""
+  set best_length [expr {$reach + 1}]
+  foreach {low high} [list $index [expr {min($count - 2, $index + $reach - 1)}] [expr {max(1, $index - $reach)}] [expr {$index - 1}]] {
+    for {set first $low} {$first <= $high} {incr first} {
+      if {$low == $index} {
+        set start $index
+        set end $first
+      } else {
+        set start $first
+        set end [expr {$index - 1}]
+      }
+      if {$end - $start + 1 >= $best_length || $end < $start} {
+        continue
+      }
+      set clean 1
+      for {set cell [expr {$start - 1}]} {$cell <= $end + 1} {incr cell} {
+        if {[lindex $cells $cell 2] || [lindex $cells $cell 1] ne $clock} {
+          set clean 0
+          break
+        }
+      }
+      if {!$clean} {
+        continue
+      }
+      set before [lindex $places [expr {$start - 1}]]
+      set after [lindex $places [expr {$end + 1}]]
+      if {[hop $before [lindex $places $end]] <= $limit && [hop [lindex $places $start] $after] <= $limit} {
+        set best [list $start $end]
+        set best_length [expr {$end - $start + 1}]
+      }
+    }
+  }
+  return $best
+}
+
+# Legalization after the tree moves flops, and a hop that was near the bound at the stitch
+# can grow past it. The run of flops on one side of such a hop is reversed, with every scan
+# input in it reconnected to its new predecessor, so chain lengths and clock order stay.
+proc scan_rechain {chains limit reach} {
+  set block [ord::get_db_block]
+  set moved 0
+  set longest 0.0
+  set result {}
+  foreach chain $chains {
+    lassign $chain port cells
+    set changed 1
+    while {$changed} {
+      set changed 0
+      set insts {}
+      set places {}
+      foreach cell $cells {
+        set inst [$block findInst [lindex $cell 0]]
+        if {$inst eq "NULL"} {
+          error "scan chains: no cell [lindex $cell 0] in the layout"
+        }
+        lappend insts $inst
+        lappend places [center_of $inst]
+      }
+      for {set index 1} {$index < [llength $cells] - 1} {incr index} {
+        if {[hop [lindex $places $index] [lindex $places [expr {$index - 1}]]] <= $limit} {
+          continue
+        }
+        set run [chain_reversal $cells $places $index $limit $reach]
+        if {$run eq ""} {
+          puts [format "scan chains: chain%d, no reversal mends the hop into %s" $port [[lindex $insts $index] getName]]
+          continue
+        }
+        lassign $run start end
+
+        # new predecessors
+        set old_inputs {}
+        for {set cell $start} {$cell <= $end + 1} {incr cell} {
+          lappend old_inputs [[[lindex $insts $cell] findITerm SI] getNet]
+        }
+        set sources [list [lindex $old_inputs 0]]
+        for {set cell $end} {$cell >= $start} {incr cell -1} {
+          lappend sources [[[lindex $insts $cell] findITerm QN] getNet]
+        }
+        set order [concat [lreverse [lrange $insts $start $end]] [list [lindex $insts [expr {$end + 1}]]]]
+        foreach inst $order source $sources {
+          set iterm [$inst findITerm SI]
+          $iterm disconnect
+          $iterm connect $source
+        }
+        foreach net [lrange $old_inputs 1 end] {
+          remove_unloaded $net
+        }
+        puts [format "scan chains: chain%d, %d flops from %s reversed" $port [expr {$end - $start + 1}] [[lindex $insts $start] getName]]
+
+        set cells [concat [lrange $cells 0 [expr {$start - 1}]] [lreverse [lrange $cells $start $end]] [lrange $cells [expr {$end + 1}] end]]
+        incr moved
+        set changed 1
+        break
+      }
+    }
+    for {set index 1} {$index < [llength $places]} {incr index} {
+      set longest [expr {max($longest, [hop [lindex $places $index] [lindex $places [expr {$index - 1}]]])}]
+    }
+    lappend result [list $port $cells]
+  }
+  return [list $result $moved $longest]
 }

@@ -16,3 +16,10 @@ set max_skew 60
 # hold
 set hold_margin 10
 set hold_buffer_limit_pct 7.0
+
+# scan chains
+# a hop over this after the tree's legalization is mended, leaving the later stages 3 um
+# of the 30 um bound
+set rechain_hop 27.0
+set rechain_rounds 3
+set rechain_reach 200
