@@ -3,7 +3,7 @@ module lane
 #(
   parameter int LANES = 8,
   parameter int LANE = 0,
-  localparam int SIB = 8 / LANES
+  localparam int SIB = (8 + LANES - 1) / LANES
 ) (
   input  logic clk,
   input  logic rst,
@@ -94,6 +94,13 @@ module lane
 
   localparam int SIB_LOG = $clog2(SIB);
   localparam int SIB_W = (SIB > 1) ? SIB_LOG : 1;
+
+  // Where LANES does not divide 8, the last sibling slot of some lanes would
+  // be bank 8 or above. Such a slot has no bank: it keeps its cycles of the
+  // schedule and idles in them, and every value read from it is zero.
+  localparam int OWNED = (8 - LANE + LANES - 1) / LANES;
+  localparam logic [SIB-1:0] OWNED_MASK = SIB'((1 << OWNED) - 1);
+
   localparam logic [14:0] RATE_MAX = 15'h7fff;
 
   // scratch word fields written by the group engine
@@ -110,10 +117,6 @@ module lane
   localparam logic [1:0] MODE_IDLE = 2'd0;
   localparam logic [1:0] MODE_MEASURE = 2'd1;
   localparam logic [1:0] MODE_MISSED = 2'd2;
-
-  function automatic logic [6:0] tenant_index(input int sibling);
-    return 7'(LANE + LANES * sibling);
-  endfunction
 
   // a single-bank lane always works on bank 0
   function automatic logic [SIB_W-1:0] bank_of(input logic [SIB_W-1:0] bank);
@@ -357,6 +360,20 @@ module lane
     end
   end
 
+  // backlog bits of the owned tenants, in the group state and in the scratch word
+  logic [SIB-1:0] tenant_backlog;
+  logic [SIB-1:0] scratch_backlog;
+
+  for (genvar j = 0; j < SIB; j++) begin : g_slot
+    if (j < OWNED) begin : g_owned
+      assign tenant_backlog[j] = bklg_group_state[2 * (LANE + LANES * j) +: 2] == 2'b01;
+      assign scratch_backlog[j] = scr_rdata[SCRATCH_BACKLOG + LANE + LANES * j];
+    end else begin : g_absent
+      assign tenant_backlog[j] = 1'b0;
+      assign scratch_backlog[j] = 1'b0;
+    end
+  end
+
   // estimator step, one tenant every seven cycles
   logic [2:0] step_phase;
   logic [SIB_W-1:0] step_bank;
@@ -447,7 +464,7 @@ module lane
       step_ewma <= step_word.ewma;
       step_missed <= step_word.missed;
       step_value <= cap_count[step_slot][bank_of(step_bank)] - step_word.last_count;
-      step_backlog <= bklg_group_state[2 * tenant_index(int'(bank_of(step_bank))) +: 2] == 2'b01;
+      step_backlog <= tenant_backlog[bank_of(step_bank)];
       if (step_got) begin
         step_mode <= MODE_MEASURE;
         step_last_count <= cap_count[step_slot][bank_of(step_bank)];
@@ -770,7 +787,7 @@ module lane
       if (scr_rdata[SCRATCH_PARTIAL]) begin
         redo_backlog <= slot_backlog[redo_tenant[2:0]][bank_of(redo_bank)];
       end else begin
-        redo_backlog <= scr_rdata[SCRATCH_BACKLOG + int'(tenant_index(int'(bank_of(redo_bank))))];
+        redo_backlog <= scratch_backlog[bank_of(redo_bank)];
       end
     end
   end
@@ -860,7 +877,7 @@ module lane
     quick_owed <= owed[bank_of(quick_issue_bank)][quick_issue_entry];
     if (quick_issue == DERIVE_MERGE) begin
       quick_group_share <= scr_rdata[SCRATCH_SHARE +: 15];
-      quick_group_backlog <= scr_rdata[SCRATCH_BACKLOG + int'(tenant_index(int'(bank_of(quick_issue_bank))))];
+      quick_group_backlog <= scratch_backlog[bank_of(quick_issue_bank)];
     end else begin
       quick_group_share <= redo_share;
       quick_group_backlog <= redo_backlog;
@@ -1155,7 +1172,7 @@ module lane
 
   always_comb begin
     for (int j = 0; j < SIB; j++) begin
-      final_here[j] = rates_kind == DERIVE_FINAL && rates_bank == SIB_W'(j);
+      final_here[j] = OWNED_MASK[j] && rates_kind == DERIVE_FINAL && rates_bank == SIB_W'(j);
       config_pending[j] = (staged_valid[j] && staged_config[j]) || (op_valid[j] && op_reg[j].cause == CAUSE_CONFIG && op_reg[j].set_rates);
       final_doubt[j] = doubt_all[j] || (doubt_valid[j] && doubt_entry[j] == rates_entry) || (op_valid[j] && op_rewrite[j] && !op_final[j] && op_reg[j].entry == rates_entry);
       final_skip[j] = rates_seen && !config_pending[j] && !final_doubt[j];
@@ -1167,7 +1184,7 @@ module lane
 
   always_comb begin
     for (int j = 0; j < SIB; j++) begin
-      op_load[j] = running && (!op_valid[j] || mnt_ready[j]);
+      op_load[j] = OWNED_MASK[j] && running && (!op_valid[j] || mnt_ready[j]);
       op_source[j] = SOURCE_NONE;
       op_next[j] = '0;
       op_next[j].owner = OWNER_LANE;

@@ -80,7 +80,7 @@ module rebalance
   input  logic [63:0] scratch_rdata
 );
 
-  localparam int SIB = 8 / LANES;
+  localparam int SIB = (8 + LANES - 1) / LANES;
   localparam int GROUP = 8;
 
   // window sequence
@@ -232,29 +232,44 @@ module rebalance
     logic [2:0] lim_bank;
     logic lim_early_lane;
 
-    // lane l owns banks l, l + LANES and so on
+    // Lane l owns banks l, l + LANES and so on below 8. A sibling slot past
+    // bank 7 has no bank, and its inputs are tied to zero.
     for (genvar j = 0; j < SIB; j++) begin : g_bank
-      assign mnt_valid[l + LANES * j] = mnt_valid_lane[j];
-      assign mnt_op[l + LANES * j] = mnt_op_lane[j];
-      assign mnt_ready_lane[j] = mnt_ready[l + LANES * j];
-      assign rpt_valid_lane[j] = rpt_valid[l + LANES * j];
-      assign rpt_debit_lane[j] = rpt_debit[l + LANES * j];
-      assign rpt_entry_lane[j] = rpt_entry[l + LANES * j];
-      assign rpt_owner_lane[j] = rpt_owner[l + LANES * j];
-      assign rpt_word_lane[j] = rpt_word[l + LANES * j];
-      assign dq_issue_valid_lane[j] = dq_issue_valid[l + LANES * j];
-      assign dq_issue_entry_lane[j] = dq_issue_entry[l + LANES * j];
-      assign dq_next_valid_lane[j] = dq_next_valid[l + LANES * j];
-      assign dq_next_entry_lane[j] = dq_next_entry[l + LANES * j];
-      assign merge_valid[l + LANES * j] = merge_valid_lane[j];
-      assign merge_min_rate[l + LANES * j] = merge_min_rate_lane[j];
-      assign merge_max_rate[l + LANES * j] = merge_max_rate_lane[j];
-      assign est_ce[l + LANES * j] = est_ce_lane[j];
-      assign est_we[l + LANES * j] = est_we_lane[j];
-      assign est_addr[l + LANES * j] = est_addr_lane[j];
-      assign est_wdata[l + LANES * j] = est_wdata_lane[j];
-      assign est_rdata_lane[j] = est_rdata[l + LANES * j];
-      assign group_backlog[l + LANES * j] = result_backlog[l][j];
+      if (l + LANES * j < 8) begin : g_owned
+        assign mnt_valid[l + LANES * j] = mnt_valid_lane[j];
+        assign mnt_op[l + LANES * j] = mnt_op_lane[j];
+        assign mnt_ready_lane[j] = mnt_ready[l + LANES * j];
+        assign rpt_valid_lane[j] = rpt_valid[l + LANES * j];
+        assign rpt_debit_lane[j] = rpt_debit[l + LANES * j];
+        assign rpt_entry_lane[j] = rpt_entry[l + LANES * j];
+        assign rpt_owner_lane[j] = rpt_owner[l + LANES * j];
+        assign rpt_word_lane[j] = rpt_word[l + LANES * j];
+        assign dq_issue_valid_lane[j] = dq_issue_valid[l + LANES * j];
+        assign dq_issue_entry_lane[j] = dq_issue_entry[l + LANES * j];
+        assign dq_next_valid_lane[j] = dq_next_valid[l + LANES * j];
+        assign dq_next_entry_lane[j] = dq_next_entry[l + LANES * j];
+        assign merge_valid[l + LANES * j] = merge_valid_lane[j];
+        assign merge_min_rate[l + LANES * j] = merge_min_rate_lane[j];
+        assign merge_max_rate[l + LANES * j] = merge_max_rate_lane[j];
+        assign est_ce[l + LANES * j] = est_ce_lane[j];
+        assign est_we[l + LANES * j] = est_we_lane[j];
+        assign est_addr[l + LANES * j] = est_addr_lane[j];
+        assign est_wdata[l + LANES * j] = est_wdata_lane[j];
+        assign est_rdata_lane[j] = est_rdata[l + LANES * j];
+        assign group_backlog[l + LANES * j] = result_backlog[l][j];
+      end else begin : g_absent
+        assign mnt_ready_lane[j] = 1'b0;
+        assign rpt_valid_lane[j] = 1'b0;
+        assign rpt_debit_lane[j] = 1'b0;
+        assign rpt_entry_lane[j] = '0;
+        assign rpt_owner_lane[j] = '0;
+        assign rpt_word_lane[j] = '0;
+        assign dq_issue_valid_lane[j] = 1'b0;
+        assign dq_issue_entry_lane[j] = '0;
+        assign dq_next_valid_lane[j] = 1'b0;
+        assign dq_next_entry_lane[j] = '0;
+        assign est_rdata_lane[j] = '0;
+      end
     end
 
     assign lim_bank = lim_forward_index[2:0];

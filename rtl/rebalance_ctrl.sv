@@ -22,7 +22,7 @@ module rebalance_ctrl
   output logic [6:0] bklg_group_sel
 );
 
-  localparam int SIBLINGS = 8 / LANES;
+  localparam int SIBLINGS = (8 + LANES - 1) / LANES;
   localparam int WINDOW = 7 * SIBLINGS;
 
   // three windows of captures lead the first estimator step, and the last
