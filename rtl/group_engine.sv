@@ -1257,15 +1257,22 @@ module group_engine
   logic [$clog2(LANES)-1:0] pick_next;
   logic any_next;
 
+  // lane numbers wrap at LANES, which need not be a power of two
+  function automatic logic [$clog2(LANES)-1:0] lane_after(input logic [$clog2(LANES)-1:0] lane, input int step);
+    int sum;
+    sum = int'(lane) + step;
+    return $clog2(LANES)'((sum >= LANES) ? sum - LANES : sum);
+  endfunction
+
   assign lane_waiting = lane_scr_req_valid & ~(lane_any ? LANES'(1) << lane_pick : '0);
-  assign turn_next = lane_any ? lane_pick + $clog2(LANES)'(1) : lane_turn;
+  assign turn_next = lane_any ? lane_after(lane_pick, 1) : lane_turn;
 
   always_comb begin
     any_next = 1'b0;
     pick_next = turn_next;
     for (int k = LANES - 1; k >= 0; k--) begin
       logic [$clog2(LANES)-1:0] candidate;
-      candidate = turn_next + $clog2(LANES)'(k);
+      candidate = lane_after(turn_next, k);
       if (lane_waiting[candidate]) begin
         any_next = 1'b1;
         pick_next = candidate;
