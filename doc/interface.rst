@@ -332,11 +332,11 @@ after registers the response header on an idle ring.
      - 1
 
 A limits access waits in the station while a rebalance is in progress, which
-takes at most 8,192 / ``LANES`` cycles of ``clk`` (3,843 at two lanes in the
-bench of run r13). A bucket read on a memory that dequeues keep busy waits for
-a stolen cycle, which comes after 16 cycles of waiting but at most once in 128
-cycles and serves the oldest waiting operation (Landing-RRB specification,
-Slot budget). Access times under dequeue load were not measured.
+takes at most 1,024 * ceil(8 / ``LANES``) cycles of ``clk`` (Landing-RRB
+specification, Schedule), 3,843 at two lanes in the bench of run r13. A bucket
+read on a memory that dequeues keep busy waits for a stolen cycle, which comes
+after 16 cycles of waiting but at most once in 128 cycles and serves the oldest
+waiting operation (Landing-RRB specification, Slot budget). Access times under dequeue load were not measured.
 
 Registers
 ---------

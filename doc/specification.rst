@@ -23,8 +23,8 @@ tenant's own ancestors, and it increments the saturating error counter
 ``TREE_ERRORS``.
 
 The eight siblings of group ``g`` sit at entry ``g`` of the eight tenant banks
-(bank ``t[2:0]``, entry ``t[9:3]``), so eight rebalance lanes work on one group
-in the same cycle and their results are summed by one adder tree.
+(bank ``t[2:0]``, entry ``t[9:3]``), so the rebalance lanes work on one group
+at a time and their results are summed by one adder tree.
 
 Number formats
 --------------
@@ -468,15 +468,18 @@ period.
 Schedule
 ~~~~~~~~
 
-At eight lanes lane ``b`` owns tenant bank ``b`` and estimator macro ``b``. At
-``LANES`` below eight, lane ``l`` owns banks ``l``, ``l + LANES`` and so on, and
-serves ``8 / LANES`` siblings of each group. The lanes take ``56 / LANES``
-cycles per group, pipelined so that several groups are in flight, which is
-``7,168 / LANES`` cycles for the 128 groups. The group engine follows one class
-node behind and runs the class level from flops at the end. The whole rebalance,
-from its start to the hand-off of the last new rate, finishes within
-``8,192 / LANES`` cycles (1,024 at eight lanes). Loading the rates into the
-buckets then follows the slot budget.
+Each lane serves ``S = ceil(8 / LANES)`` sibling slots of every group, four
+at two lanes and one at eight. Slot ``j`` of lane ``l`` is tenant bank
+``l + LANES * j`` with its estimator macro, so every lane count from 2 to 8
+covers the eight banks. Where ``LANES`` does not divide 8, the last slot of
+some lanes would be bank 8 or above. Such a slot has no bank, and its lane
+idles in the slot's cycles and adds nothing to the group's sums. The lanes
+take ``7 * S`` cycles per group, pipelined so that several groups are in
+flight, which is ``896 * S`` cycles for the 128 groups. The group engine
+follows one class node behind and runs the class level from flops at the end.
+The whole rebalance, from its start to the hand-off of the last new rate,
+finishes within ``1,024 * S`` cycles. Loading the rates into the buckets then
+follows the slot budget.
 
 A rate rewrite that waits for a slot is kept as a pending bit per tenant in its
 lane. Its rates are derived again, from the estimator word and the group's
