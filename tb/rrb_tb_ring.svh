@@ -493,11 +493,11 @@
     end
   endtask
 
-  // returns inside a rebalance window with at least room cycles of its longest length, 8,192 / LANES, left
+  // returns inside a rebalance window with at least room cycles of its longest length left
   task automatic wait_rebalance_open(longint room);
     logic [31:0] status;
     reg_read(REG_STATUS, status);
-    if (!status[1] || (cycle - init_done_cycle) % 8192 > 8192 / lanes - room) begin
+    if (!status[1] || (cycle - init_done_cycle) % 8192 > rebalance_bound() - room) begin
       wait_rebalance_idle();
       wait_rebalance_active();
     end

@@ -1,6 +1,11 @@
   int lanes;
   longint stamp_offset;
 
+  // 1,024 cycles for each sibling that a lane serves
+  function automatic int rebalance_bound();
+    return 1024 * ((8 + lanes - 1) / lanes);
+  endfunction
+
   task automatic drivers_idle();
     deq_valid = 1'b0;
     deq_tenant = '0;
@@ -71,7 +76,7 @@
     if (!status[0])
       fail($sformatf("%s: STATUS %h does not show the initialization done", label, status));
     lanes = int'(status[11:8]);
-    if (lanes != 1 && lanes != 2 && lanes != 4 && lanes != 8)
+    if (lanes < 2 || lanes > 8)
       fail($sformatf("%s: STATUS gives %0d lanes", label, lanes));
     if (status[31:12] != 0 || status[7:2] != 0)
       fail($sformatf("%s: STATUS %h has unused bits set", label, status));
@@ -354,7 +359,7 @@
       fail($sformatf("workload: REBALANCE_COUNT is %0d", data[15:0]));
     reg_read(REG_REBALANCE_CYCLES, data);
     $display("FIGURE rebalance_cycles %0d", data[15:0]);
-    if (data[15:0] == 0 || data[15:0] > 8192 / lanes)
+    if (data[15:0] == 0 || data[15:0] > rebalance_bound())
       fail($sformatf("workload: REBALANCE_CYCLES is %0d at %0d lanes", data[15:0], lanes));
     $display("FIGURE lanes %0d", lanes);
 
@@ -1487,7 +1492,7 @@
     if (data[15:0] < 2)
       fail($sformatf("config: REBALANCE_COUNT is %0d after two rebalance windows", data[15:0]));
     reg_read(REG_REBALANCE_CYCLES, data);
-    if (data[15:0] == 0 || data[15:0] > 8192 / lanes)
+    if (data[15:0] == 0 || data[15:0] > rebalance_bound())
       fail($sformatf("config: REBALANCE_CYCLES is %0d at %0d lanes", data[15:0], lanes));
     $display("config: %0d foreign ring words forwarded, %0d responses", foreign_total, responses_total);
     foreign_percent = 0;
