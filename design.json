@@ -86,7 +86,8 @@
       "+test=tap",
       "+test=waterfill",
       "+test=limit_race,limit_offered",
-      "+test=lane_late"
+      "+test=lane_late",
+      "+test=limit_alias"
     ]
   },
   "spec": "doc/specification.rst",

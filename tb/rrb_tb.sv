@@ -165,10 +165,10 @@ module rrb_tb;
   end
 
   // +test=a,b runs a and then b in one simulation, each from its own reset
-  localparam string RUN_NAMES [18] = '{"workload", "hazards", "rewrite", "converge", "burst", "capped", "groups",
+  localparam string RUN_NAMES [19] = '{"workload", "hazards", "rewrite", "converge", "burst", "capped", "groups",
                                        "config", "resets", "tap", "waterfill", "limit_race", "lane_late",
                                        "elig_stall", "init_fall", "reset_access", "limit_displaced",
-                                       "limit_offered"};
+                                       "limit_offered", "limit_alias"};
   int runs [$];
   int current_run = -1;
   int run_index = 0;
@@ -328,6 +328,12 @@ module rrb_tb;
   initial begin
     wait (current_run == 17);
     run_limit_offered();
+    run_done();
+  end
+
+  initial begin
+    wait (current_run == 18);
+    run_limit_alias();
     run_done();
   end
 

@@ -141,3 +141,47 @@
     end
     $display("limit_offered: %0d of %0d tenants lost their second maximum", wrong, OFFERED_TARGETS);
   endtask
+
+  // The limits of all eight tenants of one group, written with the rebalance and the sweep off and no
+  // dequeues, so that only the rewrites of the writes can load their buckets. Each tenant must read back
+  // its own limits, and its rates cfg_min << 5 and cfg_max << 5 once one refresh round has passed since
+  // the last write.
+  localparam int ALIAS_GROUP = 111;
+
+  task automatic run_limit_alias();
+    int minimum_of [8];
+    int maximum_of [8];
+    int wrong;
+    bench_start();
+    cycle_limit = cycle + 50000;
+    set_control(0);
+    minimum_of = '{9431, 2839, 4127, 6650, 1204, 7718, 9082, 3519};
+    maximum_of = '{19453, 19394, 15210, 21877, 9933, 25406, 28079, 11496};
+    for (int position = 0; position < 8; position++)
+      set_limits(ALIAS_GROUP * 8 + position, minimum_of[position], maximum_of[position]);
+    wait_cycles(LATE_BOUND + 200);
+
+    wrong = 0;
+    for (int position = 0; position < 8; position++) begin
+      int tenant;
+      logic [31:0] limit_minimum;
+      logic [31:0] limit_maximum;
+      int minimum;
+      int maximum;
+      tenant = ALIAS_GROUP * 8 + position;
+      reg_read(limits_address(tenant, 0), limit_minimum);
+      reg_read(limits_address(tenant, 1), limit_maximum);
+      read_rates(tenant, minimum, maximum);
+      if (limit_minimum != minimum_of[position] || limit_maximum != maximum_of[position] ||
+          minimum != minimum_of[position] << 5 || maximum != maximum_of[position] << 5) begin
+        wrong++;
+        fail($sformatf("limit_alias: tenant %0d (bank %0d) reads limits %0d and %0d and rates %0d and %0d, expected %0d and %0d and rates %0d and %0d",
+                       tenant, position, limit_minimum, limit_maximum, minimum, maximum, minimum_of[position],
+                       maximum_of[position], minimum_of[position] << 5, maximum_of[position] << 5));
+      end else begin
+        rate_loaded(tenant, cycle, minimum, maximum);
+      end
+    end
+    $display("limit_alias: %0d of 8 tenants of group %0d read other limits or rates than their own, %0d lanes",
+             wrong, ALIAS_GROUP, lanes);
+  endtask
