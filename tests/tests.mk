@@ -135,6 +135,20 @@ BENCH_INC := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 CHECKED_FILES := tb/group_pending_check.sv tb/group_pending_bind.sv
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
+# Runs a list on one build, each into a log of its own. A run passes on BENCH PASS with no failure or
+# error line. The arguments are the label, the simulator, the runs and the log folder.
+define bench_runs
+@passed=0; failed=0; \
+for run in $(3); do \
+    log=$(4)/$$run.log; \
+    $(2) +test=$$run +period_ns=0.833 > $$log 2>&1; \
+    if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL\|%Error\|Assertion failed' $$log; then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); echo "$(1): $$run failed, log in $$log"; grep -m 3 '%Error\|FAIL' $$log; fi; \
+done; \
+echo "$(1): $$passed passed, $$failed failed"; \
+test $$failed -eq 0 -a $$passed -gt 0
+endef
+
 $(CHECKED_DIR)/V$(BENCH_TOP): $(DESIGN_FILES) $(GLS_MODELS) $(CHECKED_CELLS) $(BENCH_FILES) $(CHECKED_FILES) $(wildcard tb/*.svh) tests/tests.mk
 	@echo "bench-checked: building the bench with the pending bit checker bound, log in $(@D)/build.log"
 	@mkdir -p $(@D)
@@ -145,52 +159,48 @@ $(CHECKED_DIR)/V$(BENCH_TOP): $(DESIGN_FILES) $(GLS_MODELS) $(CHECKED_CELLS) $(B
 	    || { tail -30 $(@D)/build.log; exit 1; }; \
 	echo "bench-checked: built in $$(( $$(date +%s) - start )) s"
 
-# every run of the bench's list with the group engine's pending bit checker bound; a run passes
-# on BENCH PASS with no failure or error line
+# every run of the bench's list with the group engine's pending bit checker bound
 bench-checked: $(CHECKED_DIR)/V$(BENCH_TOP)
-	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
-	    log=$(CHECKED_DIR)/$$run.log; \
-	    $< +test=$$run +period_ns=0.833 > $$log 2>&1; \
-	    if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL\|%Error\|Assertion failed' $$log; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "bench-checked: $$run failed, log in $$log"; grep -m 3 '%Error\|FAIL' $$log; fi; \
-	done; \
-	echo "bench-checked: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -gt 0
+	$(call bench_runs,bench-checked,$<,$(BENCH_RUNS),$(CHECKED_DIR))
 
-# The same bench on a copy of the top whose LANES default is 8, since the bench never overrides the
-# design's parameters. The runs are those whose timing depends on the lane count.
-LANES8_DIR := build/bench-lanes8
-LANES8_RUNS ?= lane_late limit_displaced limit_offered reset_access
-LANES8_TOP := $(LANES8_DIR)/rrb.sv
+# The same bench on copies of the top whose LANES default is another count, since the bench never
+# overrides the design's parameters. The runs are those whose timing or bank ownership depends on the
+# lane count, and two that rebalance under traffic against the model. The builds of bench-lanes run one
+# after another.
+LANES_COUNTS := 3 5 6 7 8
+LANES_RUNS ?= limit_alias lane_late limit_displaced limit_offered reset_access converge workload
+LANES_TARGETS := $(addprefix bench-lanes,$(LANES_COUNTS))
+LANES_TOPS := $(foreach count,$(LANES_COUNTS),build/bench-lanes$(count)/rrb.sv)
+LANES_BUILDS := $(foreach count,$(LANES_COUNTS),build/bench-lanes$(count)/V$(BENCH_TOP))
 
-.PHONY: bench-lanes8
+.PHONY: bench-lanes $(LANES_TARGETS)
 
-$(LANES8_TOP): rtl/rrb.sv
+$(LANES_TOPS): build/bench-lanes%/rrb.sv: rtl/rrb.sv
 	@mkdir -p $(@D)
-	@sed 's/^\(  parameter int LANES = \)2$$/\18/' $< > $@
-	@grep -q '^  parameter int LANES = 8$$' $@ || { echo "bench-lanes8: no LANES default of 2 in $<"; rm -f $@; exit 1; }
+	@sed 's/^\(  parameter int LANES = \)2$$/\1$*/' $< > $@
+	@grep -q '^  parameter int LANES = $*$$' $@ || { echo "bench-lanes$*: no LANES default of 2 in $<"; rm -f $@; exit 1; }
 
-$(LANES8_DIR)/V$(BENCH_TOP): $(LANES8_TOP) $(DESIGN_FILES) $(GLS_MODELS) $(CHECKED_CELLS) $(BENCH_FILES) $(CHECKED_FILES) $(wildcard tb/*.svh) tests/tests.mk
-	@echo "bench-lanes8: building the bench at eight lanes, log in $(@D)/build.log"
+$(LANES_BUILDS): build/bench-lanes%/V$(BENCH_TOP): build/bench-lanes%/rrb.sv $(DESIGN_FILES) $(GLS_MODELS) $(CHECKED_CELLS) \
+    $(BENCH_FILES) $(CHECKED_FILES) $(wildcard tb/*.svh) tests/tests.mk
+	@echo "bench-lanes$*: building the bench at $* lanes, log in $(@D)/build.log"
 	@start=$$(date +%s); \
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CHECKED_THREADS) \
 	    --output-groups $(CHECKED_THREADS) --output-split-cfuncs 1000 \
 	    --top-module $(BENCH_TOP) --Mdir $(@D) $(addprefix -I,$(BENCH_INC)) \
-	    -v $(CHECKED_CELLS) $(GLS_MODELS) $(filter-out rtl/rrb.sv,$(DESIGN_FILES)) $(LANES8_TOP) $(CHECKED_FILES) \
+	    -v $(CHECKED_CELLS) $(GLS_MODELS) $(filter-out rtl/rrb.sv,$(DESIGN_FILES)) $< $(CHECKED_FILES) \
 	    $(BENCH_FILES) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }; \
-	echo "bench-lanes8: built in $$(( $$(date +%s) - start )) s"
+	echo "bench-lanes$*: built in $$(( $$(date +%s) - start )) s"
 
-bench-lanes8: $(LANES8_DIR)/V$(BENCH_TOP)
-	@passed=0; failed=0; \
-	for run in $(LANES8_RUNS); do \
-	    log=$(LANES8_DIR)/$$run.log; \
-	    $< +test=$$run +period_ns=0.833 > $$log 2>&1; \
-	    if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL\|%Error\|Assertion failed' $$log; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "bench-lanes8: $$run failed, log in $$log"; grep -m 3 '%Error\|FAIL' $$log; fi; \
+$(LANES_TARGETS): bench-lanes%: build/bench-lanes%/V$(BENCH_TOP)
+	$(call bench_runs,bench-lanes$*,$<,$(LANES_RUNS),$(<D))
+
+bench-lanes:
+	@failed=""; \
+	for count in $(LANES_COUNTS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-lanes$$count || failed="$$failed $$count"; \
 	done; \
-	echo "bench-lanes8: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -gt 0
+	if [ -n "$$failed" ]; then echo "bench-lanes: failed at$$failed lanes"; exit 1; fi; \
+	echo "bench-lanes: passed at $(LANES_COUNTS) lanes"
 
 # bounded proof of the group pending bit rule on the group engine alone, and its self-test
 PENDING_DEPTH ?= 24
