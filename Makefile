@@ -77,7 +77,7 @@ class-bounds:
 
 # Every step runs, and the last line counts them. The steps on the RTL alone run beside
 # synthesis and the layout, each group in order, so that CI takes about the layout's time.
-CI_RTL_STEPS := model-tests bench bench-checked bench-lanes8
+CI_RTL_STEPS := model-tests bench bench-checked bench-lanes
 CI_LAYOUT_STEPS := synth flow flow-check early equiv floorplan-check fourstate-sim capture-sim targets-check class-bounds pending-proof
 CI_STEPS := $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 CI_DIR := build/ci
@@ -112,7 +112,7 @@ ci:
 ci-model-tests: model-tests
 ci-bench: bench
 ci-bench-checked: bench-checked
-ci-bench-lanes8: bench-lanes8
+ci-bench-lanes: bench-lanes
 ci-class-bounds: class-bounds
 ci-pending-proof: pending-proof
 ci-synth: synth
