@@ -355,34 +355,36 @@ if {[info exists ::env(PNR_HOOKS)]} {
 }
 
 # The routed repair can put a hold buffer into a north input's chain or leave a buffer
-# sized on estimated wires over the bound, so the buffers are sized once more on the
-# repaired wires and their nets routed again.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-set repaired_cells [snapshot_cells]
-set repaired_nets [snapshot_nets]
-lassign [size_north_buffers $north_inputs [expr {$north_input_slew_limit - $north_input_slew_margin}] \
-  $north_input_buffer_sizes] steps over
-puts "north inputs after the repair: $steps size steps, [llength $over] over the bound: $over"
-set spread 0
-foreach port $over {
-  incr spread [spread_north_chain [get_ports $port] $north_input_spread_reach]
-}
-puts "north inputs after the repair: $spread buffers moved towards their loads"
-if {$steps || $spread} {
+# sized on estimated wires over the bound, and moving one chain's buffers can push a
+# neighbour's chain aside. The buffers are sized on extracted wires, the chains still over
+# the bound are moved towards their loads, and the changed nets are routed again, in rounds
+# until no chain changes.
+for {set round 1} {$round <= $north_input_rounds} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set round_cells [snapshot_cells]
+  set round_nets [snapshot_nets]
+  set bound [expr {$north_input_slew_limit - $north_input_slew_margin}]
+  lassign [size_north_buffers $north_inputs $bound $north_input_buffer_sizes] steps over
+  set spread 0
+  foreach port $over {
+    incr spread [spread_north_chain [get_ports $port] $north_input_spread_reach]
+  }
+  puts "north inputs, round $round: $steps size steps, $spread buffers moved, [llength $over] over the bound: $over"
+  if {!$steps && !$spread} {
+    break
+  }
   remove_fillers
   global_route -start_incremental
-  legalize_changed $repaired_cells
-}
-# the moved chains are sized again on the placement's estimate of their new wires
-if {$spread} {
-  estimate_parasitics -placement
-  lassign [size_north_buffers [get_ports $over] [expr {$north_input_slew_limit - $north_input_slew_margin}] \
-    $north_input_buffer_sizes] steps over
-  puts "north inputs after the move: $steps size steps, [llength $over] over the bound: $over"
-  legalize_changed $repaired_cells
-}
-if {$steps || $spread} {
-  reroute_changed $repaired_cells $repaired_nets "north inputs"
+  legalize_changed $round_cells
+
+  # the moved chains are sized again on the placement's estimate of their new wires
+  if {$spread} {
+    estimate_parasitics -placement
+    lassign [size_north_buffers [get_ports $over] $bound $north_input_buffer_sizes] steps over
+    puts "north inputs, round $round: $steps size steps after the move, [llength $over] over the bound: $over"
+    legalize_changed $round_cells
+  }
+  reroute_changed $round_cells $round_nets "north inputs, round $round"
   filler_placement $fill_cells
   global_connect
   check_placement

@@ -34,3 +34,7 @@ set north_input_slew_margin 5.0
 # any buffer, so each of its buffers moves to within this reach of its own loads (two
 # inputs of a trial, at 62.3 ps, had a 50 um wire from the port buffer to the next one).
 set north_input_spread_reach 25.0
+
+# rounds of north input sizing after the routed repair (run r23's first trial: one round left
+# deq_length[6] at 62.3 ps, its buffer pushed 4.5 um aside by the move of another chain)
+set north_input_rounds 3
