@@ -390,6 +390,26 @@ for {set round 1} {$round <= $north_input_rounds} {incr round} {
   check_placement
   detailed_route -output_drc $out/6_eco_north_drc.rpt {*}$route_options -verbose 1
 }
+# Sizing the north buffers changes each port's load and its chain's wires, and setup on
+# those paths can fall below the margin again. One more round of routed repair mends it,
+# with the north chains held as they are.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set north_setup [sta::worst_slack -max]
+if {$north_setup < $eco_setup_margin && [info exists ::env(PNR_HOOKS)]} {
+  set held {}
+  foreach port $north_inputs {
+    lappend held {*}[port_chain $port]
+  }
+  set held_nets [get_nets -of_objects [get_pins -of_objects $held]]
+  set_dont_touch $held
+  set_dont_touch $held_nets
+  puts [format "eco: setup %.1f ps after the north inputs, one more round with %d chain cells held" $north_setup [llength $held]]
+  routed_timing_repair $platform/rcx_patterns.rules $eco_setup_margin $hold_margin 1 $route_options
+  unset_dont_touch $held
+  unset_dont_touch $held_nets
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  puts [format "eco: north input slew %.1f ps after that round" [worst_north_slew $north_inputs]]
+}
 drt::check_drc -output_file $out/6_eco_drc.rpt
 
 write_db $out/6_eco.odb
