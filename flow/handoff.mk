@@ -142,7 +142,7 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc constraints/common.tcl $(HANDOFF_DIR)/refe
 	@$(WRITE_VIEW) $< $@ --pins $(HANDOFF_DIR)/reference_pins_$*.txt --queries $(HANDOFF_DIR)/queries_$*.txt
 
 $(VIEWS_DIR)/scan_chains.json: $$(LAYOUT_OUT)/scan_chains.json scripts/write_views.py
-	@$(WRITE_VIEW) $< $@ --generator "flow/scan.tcl at placement"
+	@$(WRITE_VIEW) $< $@ --generator "flow/scan.tcl after the clock tree"
 
 .PHONY: views views-commit views-check views-check-only views-sdc-check views-sdc-check-only
 

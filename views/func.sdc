@@ -33,34 +33,34 @@ set_load 10 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # scheduler and queue manager
-set_input_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[1][23]$_DFFE_PP_/CLK}] -max 330 [get_ports {deq_valid deq_tenant* deq_group* deq_class* deq_port deq_length* bklg_* elig_ready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[1][23]$_DFFE_PP_/CLK}] -min 0 [get_ports {deq_valid deq_tenant* deq_group* deq_class* deq_port deq_length* bklg_* elig_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[1][23]$_DFFE_PP_/CLK}] -max 375 [get_ports {deq_ready elig_valid elig_data*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[1][23]$_DFFE_PP_/CLK}] -min 0 [get_ports {deq_ready elig_valid elig_data*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.dirty[0][76]$_SDFF_PP0_/CLK}] -max 330 [get_ports {deq_valid deq_tenant* deq_group* deq_class* deq_port deq_length* bklg_* elig_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.dirty[0][76]$_SDFF_PP0_/CLK}] -min 0 [get_ports {deq_valid deq_tenant* deq_group* deq_class* deq_port deq_length* bklg_* elig_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.dirty[0][76]$_SDFF_PP0_/CLK}] -max 375 [get_ports {deq_ready elig_valid elig_data*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.dirty[0][76]$_SDFF_PP0_/CLK}] -min 0 [get_ports {deq_ready elig_valid elig_data*}]
 
 # register ring
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -max 2000 [get_ports {ring_in_valid ring_in_data*}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {ring_in_valid ring_in_data*}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -max 2000 [get_ports {ring_out_valid ring_out_data*}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.req_wdata[10]$_SDFFE_PP0P_/CLK}] -max 2000 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.req_wdata[10]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.req_wdata[10]$_SDFFE_PP0P_/CLK}] -max 2000 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.req_wdata[10]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # tap
 # tdo and tdo_en change at the falling edge of tck and are sampled by the tester at the
 # next rising edge, so their budget counts from the falling edge
-set_input_delay -clock tck -reference_pin [get_pins {u_tap.instruction[2]$_DFFE_PN0P_/CLK}] -max 10000.0 [get_ports {tms tdi}]
-set_input_delay -clock tck -reference_pin [get_pins {u_tap.instruction[2]$_DFFE_PN0P_/CLK}] -min 0 [get_ports {tms tdi}]
-set_output_delay -clock tck -reference_pin [get_pins {u_tap.instruction[2]$_DFFE_PN0P_/CLK}] -clock_fall -max 10000.0 [get_ports {tdo tdo_en}]
-set_output_delay -clock tck -reference_pin [get_pins {u_tap.instruction[2]$_DFFE_PN0P_/CLK}] -clock_fall -min 0 [get_ports {tdo tdo_en}]
+set_input_delay -clock tck -reference_pin [get_pins {u_tap.dr_shift[20]$_DFFE_PN0P_/CLK}] -max 10000.0 [get_ports {tms tdi}]
+set_input_delay -clock tck -reference_pin [get_pins {u_tap.dr_shift[20]$_DFFE_PN0P_/CLK}] -min 0 [get_ports {tms tdi}]
+set_output_delay -clock tck -reference_pin [get_pins {u_tap.dr_shift[20]$_DFFE_PN0P_/CLK}] -clock_fall -max 10000.0 [get_ports {tdo tdo_en}]
+set_output_delay -clock tck -reference_pin [get_pins {u_tap.dr_shift[20]$_DFFE_PN0P_/CLK}] -clock_fall -min 0 [get_ports {tdo tdo_en}]
 
 # scan ports serve chains of both clk and ring_clk
-set_input_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[1][23]$_DFFE_PP_/CLK}] -max 416.5 [get_ports {scan_en scan_in*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[1][23]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_en scan_in*}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -max 2000.0 -add_delay [get_ports {scan_en scan_in*}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -min 0 -add_delay [get_ports {scan_en scan_in*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[1][23]$_DFFE_PP_/CLK}] -max 416.5 [get_ports {scan_out*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.cap_min[1][23]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out*}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -max 2000.0 -add_delay [get_ports {scan_out*}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK}] -min 0 -add_delay [get_ports {scan_out*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.dirty[0][76]$_SDFF_PP0_/CLK}] -max 416.5 [get_ports {scan_en scan_in*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.dirty[0][76]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.req_wdata[10]$_SDFFE_PP0P_/CLK}] -max 2000.0 -add_delay [get_ports {scan_en scan_in*}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.req_wdata[10]$_SDFFE_PP0P_/CLK}] -min 0 -add_delay [get_ports {scan_en scan_in*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.dirty[0][76]$_SDFF_PP0_/CLK}] -max 416.5 [get_ports {scan_out*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_rebalance.g_lane[0].u_lane.dirty[0][76]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_out*}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.req_wdata[10]$_SDFFE_PP0P_/CLK}] -max 2000.0 -add_delay [get_ports {scan_out*}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.req_wdata[10]$_SDFFE_PP0P_/CLK}] -min 0 -add_delay [get_ports {scan_out*}]
 
 # each chain's head and tail flop belong to one clock, so a scan port's delays for the
 # other clock would meet the bound between the clocks at the wrong flops; those paths
