@@ -422,6 +422,15 @@ takes the pair of scan ports nearest its first flop along the south edge,
 with a BUFx2 at each port. The SDFH flops have only an inverted output, so
 each stage inverts.
 
+The clock tree stage resizes flops and legalizes them, which can stretch a hop
+that was short at the stitch. After its legalization, the stage reverses the
+shortest run of flops beside each hop over 27 um, within one clock and with no
+lockup latch in it, so that the hops it touches fall under 27 um, and
+reconnects every scan input of the run. Chain lengths, clock order and the
+chains' first and last flops stay as stitched. Hold is repaired again where a
+run was reversed. The 3 um left under the specification's 30 um are for the
+small moves of the ECO stage.
+
 The chains are handed on in ``scan_chains.json`` beside the layout. It lists,
 for each chain, its name, its ports, its length and whether ``scan_out``
 shows the ``scan_in`` stream inverted, and then its cells in shift order, each
@@ -429,31 +438,27 @@ with its clock, whether it is a lockup latch, and whether it holds the
 ``scan_in`` bit inverted. The length counts the chain's flops and leaves out
 its lockup latch. The cells are named as in the routed netlist ``rrb.v`` of
 the hand-off set, with a backslash before each bracket where ``rrb.v`` writes
-an escaped identifier. The place stage writes the file, and the ECO stage
-keeps every name, so in run r14 each of its 39,049 cells is an instance of
-``rrb.v``.
+an escaped identifier. The clock tree stage writes the file, and the later
+stages keep every name. ``make chains-check`` measures the hops of the routed
+layout in the file's order, with the chain rules of the floorplan check.
 
-.. list-table:: Chains
+.. list-table:: Chains, routed layout of run r23
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
    * - Scan flops
-     - 39,046
-     - r13
+     - 41,334
    * - Chain length
-     - 1,220 to 1,221 flops
-     - r13
+     - 1,291 to 1,292 flops
    * - Longest hop
-     - 24.6 um
-     - r13
+     - 25.0 um, in chain 23 (25.0 um at placement)
+   * - Runs reversed after the tree
+     - none, since no hop reached 27 um
    * - Lockup latches
-     - 3
-     - r14
+     - 2, in chains 28 and 29
    * - Flops left out, all on ``tck`` or with an asynchronous reset
      - 54
-     - r14
 
 Pictures
 ~~~~~~~~

@@ -1049,7 +1049,7 @@ simulation uses that count. The chain file, whose ``length`` leaves the latch
 out and whose names are those of ``rrb.v``, is described in the floorplan
 (Floorplan and power, Scan chains).
 
-.. list-table:: Scan chains, run r21
+.. list-table:: Scan chains, routed layout of run r23
    :header-rows: 1
 
    * - Figure
@@ -1061,9 +1061,10 @@ out and whose names are those of ``rrb.v``, is described in the floorplan
    * - Chain length
      - 1,291 to 1,292 flops
    * - Longest hop
-     - 25.6 um
+     - 25.0 um, measured on the routed layout in the order of
+       ``scan_chains.json`` (``make chains-check``)
    * - Lockup latches
-     - 2, in chains 28 and 31
+     - 2, in chains 28 and 29
    * - Chains whose ``scan_out`` shows ``scan_in`` inverted
      - 10
    * - Flops not on the chains
