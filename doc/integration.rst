@@ -6,13 +6,13 @@ with 28 SRAM macros, supplied from VDD and VSS bumps directly above it. Its
 ports, registers and TAP are given in the interface description (Landing-RRB
 interface).
 
-The figures below come from run r21, the layout built at commit 7ed284c from
+The figures below come from run r23, the layout built at commit dc18872 from
 synthesis to the GDS, and from the project's checks on it, each named where its
-figure is given. No sign-off result of run r21 is given here. The few figures
-that come from elsewhere name their source: the peak power and the drop at the
-workload under Pins and power, which come from the sign-off of run r13 on an
-earlier layout, the reset edges, which were counted by reading the RTL, and
-the sign-off records under Open and estimated.
+figure is given. No sign-off result of run r23's layout is given here. The few
+figures that come from elsewhere name their source: the peak power and the drop
+at the workload under Pins and power, which come from the sign-off of run r13
+on an earlier layout, the reset edges, which were counted by reading the RTL,
+and the sign-off records under Open and estimated.
 
 Views
 -----
@@ -130,18 +130,17 @@ check reports but does not judge. Last, OpenSTA's ``write_sdc`` of the view
 must give the same constraints as its ``write_sdc`` of the mode's own SDC with
 the helper on the layout, line for line, each line counted once (856
 constraints in ``func``, ``capture`` and ``mbist`` and 42,182 in ``shift`` on
-run r21). Three
+run r23). Three
 damaged copies of the ``func`` view must fail: one takes the test mode value
 from a method call, one misspells the test
 mode pin, and one has an early cell derate of 0.96. OpenSTA reads the first
 without a warning, so only the interpreter catches it, the second fails on
 OpenSTA's warning, and the third on the comparison.
 
-``make views`` wrote the SDCs of run r21 into ``build/views``, and ``make
+``make views`` wrote the SDCs of run r23 into ``build/views``, and ``make
 views-sdc-check`` read each of them into OpenSTA on the routed netlist of run
-r21 with no warning, and the three damaged copies failed. The files in
-``views/`` are those of run r21, committed by ``make views-commit``, and equal
-``build/views`` byte for byte.
+r23 with no warning, and the three damaged copies failed. The files in
+``views/`` are those of run r23 and equal ``build/views`` byte for byte.
 
 Both generations are block constraints. They apply to the netlist ``rrb.v``
 with its SPEF and name pins inside it (the reference pins, the test mode
@@ -172,10 +171,10 @@ are left out.
    set_case_analysis 0 [get_ports scan_en]
 
    # arrival at the reference pins, midpoints of the slow model's paths
-   set clk_arrival 291.0
-   set ring_arrival 50.1
-   set tck_arrival 43.1
-   set tck_fall_arrival 45.9
+   set clk_arrival 301.6
+   set ring_arrival 49.3
+   set tck_arrival 62.4
+   set tck_fall_arrival 62.0
 
    # scheduler and queue manager
    set north_inputs [get_ports {deq_valid deq_tenant* deq_group* deq_class* deq_port deq_length* bklg_* elig_ready}]
@@ -201,10 +200,10 @@ are left out.
    set_output_delay -clock tck -clock_fall -min [expr {-$tck_fall_arrival}] $tap_outputs
 
 OpenSTA read the template without a warning on the wrapper of ``make
-views-check`` with the slow model of run r21. Its worst setup slack there was
--218.2 ps, at ``deq_tenant[2]`` in ``clk``, which was neither analysed nor
+views-check`` with the slow model of run r23. Its worst setup slack there was
+-233.3 ps, at ``deq_tenant[1]`` in ``clk``, which was neither analysed nor
 compared with sign-off's, so the template is not known to give the block's
-own slack.
+own slack. That run was made by hand, outside the project's checks.
 
 Timing views
 ------------
@@ -232,18 +231,18 @@ is larger. ``rst_n`` and ``ring_rst_n`` are left out, since their paths carry
 a maximum delay that ignores clock latency and no hold check, and so are the
 scan ports. The check must fail on two bad views, the fast model against slow
 flat timing and a slow model that OpenSTA writes with ``set_driving_cell``
-left in, which it compares with one written without the driver. In run r21
-the fast model failed at 137 ports, by up to 261.3 ps, and the model with the
-driver differed from the one without at 132 ports, by up to 27.8 ps.
+left in, which it compares with one written without the driver. In run r23
+the fast model failed at 137 ports, by up to 267.6 ps, and the model with the
+driver differed from the one without at 122 ports, by up to 30.7 ps.
 
-In run r21 every output and ring port and both clocks' insertion agreed
-within 0.7 ps at both corners. The models differ from flat timing at 10 north
-inputs, all of them ``deq_tenant`` bits, on 12 figures at SS and 9 at FF, and
-at each of them the model is tighter than flat timing. The ten ports are
-listed in ``signoff/pending``, which lists no other port, so the views check
-passes on the reports of run r21:
+In run r23 every output and ring port and both clocks' insertion agreed
+within 1.3 ps at both corners. The models differ from flat timing at 11 north
+inputs, ``deq_group[6]``, five ``deq_length`` bits and five ``deq_tenant``
+bits, on 11 figures at SS and 9 at FF, and at each of them the model is
+tighter than flat timing. The 11 ports are listed in ``signoff/pending``, which
+lists no other port, so the views check passes on the reports of run r23:
 
-.. list-table:: North inputs where the models differ from flat timing, run r21
+.. list-table:: North inputs where the models differ from flat timing, run r23
    :header-rows: 1
 
    * - Port
@@ -253,160 +252,153 @@ passes on the reports of run r21:
      - Flat (ps)
      - View tighter by (ps)
      - ``signoff/pending``
+   * - ``deq_group[6]``
+     - slow
+     - hold
+     - 90.9
+     - 86.7
+     - 4.2
+     - listed
+   * - ``deq_group[6]``
+     - fast
+     - hold
+     - 131.8
+     - 123.5
+     - 8.3
+     - listed
+   * - ``deq_length[1]``
+     - slow
+     - hold
+     - 170.4
+     - 153.6
+     - 16.8
+     - listed
+   * - ``deq_length[1]``
+     - fast
+     - hold
+     - 152.6
+     - 144.2
+     - 8.3
+     - listed
+   * - ``deq_length[8]``
+     - slow
+     - hold
+     - 178.9
+     - 162.6
+     - 16.4
+     - listed
+   * - ``deq_length[8]``
+     - fast
+     - hold
+     - 153.3
+     - 145.0
+     - 8.3
+     - listed
+   * - ``deq_length[9]``
+     - slow
+     - hold
+     - 184.4
+     - 168.6
+     - 15.9
+     - listed
+   * - ``deq_length[9]``
+     - fast
+     - hold
+     - 157.1
+     - 149.1
+     - 8.0
+     - listed
+   * - ``deq_length[13]``
+     - slow
+     - hold
+     - 167.3
+     - 151.3
+     - 16.0
+     - listed
+   * - ``deq_length[13]``
+     - fast
+     - hold
+     - 150.9
+     - 142.9
+     - 8.1
+     - listed
+   * - ``deq_length[14]``
+     - slow
+     - hold
+     - 186.6
+     - 171.1
+     - 15.5
+     - listed
+   * - ``deq_length[14]``
+     - fast
+     - hold
+     - 156.8
+     - 148.9
+     - 7.9
+     - listed
    * - ``deq_tenant[0]``
      - slow
      - setup
-     - 114.8
-     - 110.4
-     - 4.4
-     - listed
-   * - ``deq_tenant[0]``
-     - slow
-     - hold
-     - 219.3
-     - 207.7
-     - 11.6
+     - 127.3
+     - 120.9
+     - 6.5
      - listed
    * - ``deq_tenant[0]``
      - fast
-     - hold
-     - 152.7
-     - 145.3
-     - 7.4
+     - setup
+     - 38.8
+     - 34.7
+     - 4.1
      - listed
    * - ``deq_tenant[1]``
      - slow
      - setup
-     - 109.9
-     - 105.5
-     - 4.4
+     - 141.2
+     - 137.0
+     - 4.2
      - listed
    * - ``deq_tenant[1]``
-     - slow
-     - hold
-     - 202.0
-     - 194.4
-     - 7.6
-     - listed
-   * - ``deq_tenant[1]``
-     - fast
-     - hold
-     - 146.2
-     - 139.4
-     - 6.8
-     - listed
-   * - ``deq_tenant[2]``
-     - slow
-     - hold
-     - 173.5
-     - 164.7
-     - 8.8
-     - listed
-   * - ``deq_tenant[2]``
      - fast
      - setup
-     - 65.7
-     - 62.7
-     - 3.0
-     - listed
-   * - ``deq_tenant[2]``
-     - fast
-     - hold
-     - 132.5
-     - 126.9
-     - 5.6
-     - listed
-   * - ``deq_tenant[3]``
-     - slow
-     - hold
-     - 204.5
-     - 202.1
+     - 45.6
+     - 43.1
      - 2.5
      - listed
-   * - ``deq_tenant[4]``
+   * - ``deq_tenant[2]``
      - slow
-     - hold
-     - 198.5
-     - 184.9
-     - 13.6
-     - listed
-   * - ``deq_tenant[4]``
-     - fast
-     - hold
-     - 148.8
-     - 141.4
-     - 7.5
+     - setup
+     - 134.7
+     - 131.4
+     - 3.3
      - listed
    * - ``deq_tenant[5]``
      - slow
      - hold
-     - 204.0
-     - 201.5
+     - 127.2
+     - 124.7
      - 2.5
      - listed
    * - ``deq_tenant[6]``
      - slow
      - hold
-     - 213.6
-     - 198.7
-     - 14.9
+     - 125.4
+     - 119.7
+     - 5.6
      - listed
    * - ``deq_tenant[6]``
      - fast
      - hold
-     - 158.0
-     - 150.1
-     - 7.9
-     - listed
-   * - ``deq_tenant[7]``
-     - slow
-     - hold
-     - 198.3
-     - 182.7
-     - 15.6
-     - listed
-   * - ``deq_tenant[7]``
-     - fast
-     - hold
-     - 147.6
-     - 138.5
-     - 9.1
-     - listed
-   * - ``deq_tenant[8]``
-     - slow
-     - hold
-     - 198.3
-     - 184.2
-     - 14.1
-     - listed
-   * - ``deq_tenant[8]``
-     - fast
-     - hold
-     - 149.2
-     - 141.6
-     - 7.7
-     - listed
-   * - ``deq_tenant[9]``
-     - slow
-     - hold
-     - 207.3
-     - 193.8
-     - 13.5
-     - listed
-   * - ``deq_tenant[9]``
-     - fast
-     - hold
-     - 149.3
-     - 141.8
-     - 7.6
+     - 141.5
+     - 139.1
+     - 2.4
      - listed
 
-The north input buffers give their loads at most 58.3 ps of slew in run r21,
+The north input buffers give their loads at most 54.3 ps of slew in run r23,
 within the flow's bound of 60 ps (``make flow-check``). The cells behind the
 buffers that make the two timers differ at these ports were not examined on
-run r21. Since the model is the tighter side at every such input, a top that
-meets the model meets flat timing there. It may spend up to 15.6 ps of hold
-margin and 4.4 ps of setup margin that flat timing would not ask for.
+run r23. Since the model is the tighter side at every such input, a top that
+meets the model meets flat timing there. It may spend up to 16.8 ps of hold
+margin and 6.5 ps of setup margin that flat timing would not ask for.
 
 Models written by OpenSTA's ``write_timing_model`` are not used, because they
 carry no on-chip derate and their earliest clock to output times were later
@@ -415,29 +407,29 @@ than flat timing's (run record "Rebuild of the signed-off layout").
 Clocks
 ------
 
-``clk`` enters at the southwest corner. In the routed netlist of run r21 it
+``clk`` enters at the southwest corner. In the routed netlist of run r23 it
 drives 41,226 clock pins: 41,180 register pins (41,178 flops and 2 lockup
 latches) and 46 macro pins (``rclk`` and ``wclk`` of the 18
 fakeregfile_128x64 and ``clk`` of the 10 fakeram7_128x64). The flops take the
 rising edge. The falling edge matters to the lockup latches, which are open
-while ``clk`` is low. Each lockup latch takes ``clk`` from a BUFx4 leaf buffer
-of its own. The ECO stage gives the earliest clock pin of the tree such a
-buffer for as long as the skew at SS is over 56 ps, the specification's 60 ps
-less a margin of 4 ps, and in run r21 the two latches were the earliest pins
-in turn.
+while ``clk`` is low. In run r23 both lockup latches take ``clk`` from one
+BUFx8 leaf buffer that drives nothing else. The ECO stage gives the earliest
+clock pin of the tree a BUFx4 leaf buffer of its own for as long as the skew
+at SS is over 56 ps, the specification's 60 ps less a margin of 4 ps. In run
+r23 it gave 54 pins such a buffer, the ``rclk`` pin of one fakeregfile_128x64
+and 53 register clock pins, none of them a lockup latch, and stopped at a
+spread of 55.98 ps (``build/flow/6_eco.log``).
 
 The table gives the insertion delay from the ``clk`` pin to the register clock
-pins on the routed and extracted layout of run r21, with derates off and the
+pins on the routed and extracted layout of run r23, with derates off and the
 BUFx4 driver of the constraints at the pin, from ``build/flow/clock_modes.txt``
 and its logs (``make targets-check``). The logs count 41,208 register clock
 pins. That is the timer's count, which takes the clock pin of each macro that
 has a clock to output arc and so leaves out the 18 ``wclk`` pins. Whether the
 latency report covers the ``wclk`` pins was not checked. The four modes give
-the same figures, except at FF in ``shift``, where the earliest falling
-arrival is 192.60 ps against 192.57 ps and the skew 49.33 ps against 49.36 ps.
-The cause of that difference was not examined.
+the same figures at both corners.
 
-.. list-table:: Insertion delay and skew of ``clk``, run r21
+.. list-table:: Insertion delay and skew of ``clk``, run r23
    :header-rows: 1
 
    * - Corner
@@ -445,38 +437,39 @@ The cause of that difference was not examined.
      - Falling edge (ps)
      - Skew (ps)
    * - SS
-     - 274.8 to 326.0
-     - 286.2 to 341.2
-     - 55.1
+     - 284.5 to 336.3
+     - 299.3 to 355.3
+     - 56.0
    * - FF
-     - 185.0 to 225.8
-     - 192.6 to 241.9
-     - 49.4 (49.3 in ``shift``)
+     - 194.1 to 238.5
+     - 205.3 to 258.1
+     - 52.8
 
 Skew is the latest minus the earliest arrival of one edge, and
 ``flow/clock_modes.tcl`` reports the larger of the two edges' skews. At SS the
-rising edge has 51.3 ps and the falling edge 55.1 ps, and at FF 40.8 ps and
-49.4 ps. At SS the earliest pin on both edges is the clock pin of
-``u_class.full_bound[1][0][5]``, and at FF that of
-``u_debit.u_arbiter.g_hold[1].held_op[1]``. At both corners and on both edges
-the latest is that of ``u_rebalance.g_lane[0].u_lane.report_count[1][6]``. The
-insertion delay is taken over both edges, from the earliest rising arrival to
-the latest falling one (274.75 to 341.22 ps at SS, 184.97 to 241.93 ps at
-FF). The width of that range (66.5 ps at SS) compares two different edges and
-is not a skew. ``make targets-check`` compares these two figures with the
-specification's 380 ps of insertion delay and 60 ps of skew, and on run r21 it
-passes in every mode at both corners, with a skew of 55.06 ps at SS and
-49.36 ps at FF.
+rising edge has 51.87 ps and the falling edge 55.95 ps, and at FF 44.31 ps and
+52.77 ps. At SS the earliest pin is the clock pin of
+``u_class.g_rate[15].max_rate[16]`` on the rising edge and that of
+``u_elig.g_node[286].last_sent[1]`` on the falling edge, and at FF that of
+``u_class.g_node[9].min_tokens[11]`` on both. On both edges the latest is that
+of ``u_rebalance.g_lane[1].u_lane.pending[1][6]`` at SS and that of
+``u_rebalance.g_lane[1].u_lane.owed[2][53]`` at FF. The insertion delay is
+taken over both edges, from the earliest rising arrival to the latest falling
+one (284.47 to 355.26 ps at SS, 194.14 to 258.07 ps at FF). The width of that
+range (70.8 ps at SS) compares two different edges and is not a skew. ``make
+targets-check`` compares these two figures with the specification's 380 ps of
+insertion delay and 60 ps of skew, and on run r23 it passes in every mode at
+both corners, with a skew of 55.95 ps at SS and 52.77 ps at FF.
 
 The Liberty models carry the block's clock tree as minimum and maximum clock
 tree paths of ``clk``, ``ring_clk`` and ``tck``. Each is a table over the
 transition at the clock pin, from 0 to 319 ps in the slow model, and the top's
 timing run reads it at the transition that the top delivers. For ``clk`` at SS
-the minimum rising path runs from 266.05 ps at 0 ps to 285.90 ps at 319 ps,
-and the maximum rising path from 316.03 to 335.80 ps. The table below gives
+the minimum rising path runs from 276.30 ps at 0 ps to 296.21 ps at 319 ps,
+and the maximum rising path from 326.83 to 346.69 ps. The table below gives
 the 0 ps column of each model, that is an ideal transition.
 
-.. list-table:: Clock tree paths at a 0 ps transition, Liberty models of run r21
+.. list-table:: Clock tree paths at a 0 ps transition, Liberty models of run r23
    :header-rows: 1
 
    * - Clock
@@ -485,41 +478,44 @@ the 0 ps column of each model, that is an ideal transition.
      - Falling edge, min to max (ps)
    * - ``clk``
      - SS
-     - 266.1 to 316.0
-     - 277.2 to 330.9
+     - 276.3 to 326.8
+     - 290.8 to 345.4
    * - ``clk``
      - FF
-     - 180.9 to 221.2
-     - 188.3 to 237.1
+     - 190.3 to 234.1
+     - 201.2 to 253.5
    * - ``ring_clk``
      - SS
-     - 46.7 to 53.5
-     - 47.6 to 54.6
+     - 45.4 to 53.2
+     - 46.2 to 54.1
    * - ``ring_clk``
      - FF
-     - 32.1 to 37.3
-     - 32.5 to 38.4
+     - 30.6 to 36.7
+     - 30.9 to 37.6
    * - ``tck``
      - SS
-     - 40.8 to 45.5
-     - 42.2 to 46.9
+     - 60.5 to 64.3
+     - 64.5 to 68.1
    * - ``tck``
      - FF
-     - 27.9 to 31.3
-     - 28.2 to 31.7
+     - 40.5 to 43.6
+     - 40.8 to 44.4
 
 ``tck`` has a second, inverted pair of arcs, for the two flops of ``tdo`` and
-``tdo_en`` that take its falling edge: 44.6 to 47.2 ps at SS and 28.8 to 30.3
+``tdo_en`` that take its falling edge: 60.7 to 63.4 ps at SS and 40.0 to 41.9
 ps at FF from the falling edge at the pin, at 0 ps. ``ring_clk`` and ``tck``
 have no other measured insertion delay.
 
-The maximum falling path of ``clk`` in the slow model grows fastest with the
-transition, from 330.86 ps at 0 ps to 347.16 ps at 80 ps and 373.86 ps at
-319 ps. Both maximum paths of ``clk`` thus stay below the specification's
-380 ps over the whole table of the slow model. These arcs are not derated.
+The maximum falling path of ``clk`` in the slow model is the longest, from
+345.39 ps at 0 ps to 361.69 ps at 80 ps, 372.21 ps at 160 ps and 388.45 ps at
+319 ps. It passes the specification's 380 ps at a transition of about 236 ps
+at the clock pin, read linearly between the last two points of the table, so
+a top that delivers ``clk`` to the block with a slower transition than that
+gets more than 380 ps from the slow model. The maximum rising path stays below
+380 ps over the whole table. These arcs are not derated.
 
-At 0 ps the models' ``clk`` paths lie 8.7 to 10.4 ps below the insertion table
-at SS and 4.1 to 4.8 ps below it at FF, because the table was measured with
+At 0 ps the models' ``clk`` paths lie 8.2 to 9.9 ps below the insertion table
+at SS and 3.8 to 4.6 ps below it at FF, because the table was measured with
 the BUFx4 driver at the pin. The insertion table is the figure against the
 specification's limits, and the models are what a top's timing run uses. A
 top that times the block from the models takes the block's clock latency from
@@ -578,7 +574,7 @@ which the signal reaches the port. An output delay is the time that the top
 needs after the port before its capturing edge, counted at the reference pin.
 Each minimum delay is 0.
 
-.. list-table:: Reference pins in the constraints of ``build/views``, run r21
+.. list-table:: Reference pins in the constraints of ``build/views``, run r23
    :header-rows: 1
 
    * - Clock
@@ -586,20 +582,20 @@ Each minimum delay is 0.
      - Reference pin
    * - ``clk``
      - func, capture, mbist
-     - ``u_rebalance.g_lane[0].u_lane.cap_min[1][23]$_DFFE_PP_/CLK``
+     - ``u_rebalance.g_lane[0].u_lane.dirty[0][76]$_SDFF_PP0_/CLK``
    * - ``clk``
      - shift
-     - ``u_rebalance.g_lane[0].u_lane.cap_min[3][16]$_DFFE_PP_/CLK``
+     - ``u_rebalance.g_lane[0].u_lane.report_min[2][4]$_DFF_P_/CLK``
    * - ``ring_clk``
      - every mode
-     - ``u_ring.rsp_word[11]$_SDFFE_PP0P_/CLK``
+     - ``u_ring.req_wdata[10]$_SDFFE_PP0P_/CLK``
    * - ``tck``
      - every mode
-     - ``u_tap.instruction[2]$_DFFE_PN0P_/CLK``
+     - ``u_tap.dr_shift[20]$_DFFE_PN0P_/CLK``
 
-These pins were picked on the layout of run r21 with the SS and FF parasitics
+These pins were picked on the layout of run r23 with the SS and FF parasitics
 loaded together. A sign-off run picks its own with the corners that it loads,
-so it can name another register. No report of run r21 gives the arrival at
+so it can name another register. No report of run r23 gives the arrival at
 any reference pin, so it was not measured. For ``clk`` it lies within the
 rising-edge range of the insertion table under Clocks.
 
@@ -690,12 +686,12 @@ edge does not use. A tester or another TAP that samples ``tdo``
 at the rising edge, as IEEE 1149.1 has it, has the half period of 10 ns less
 the block's own delay for its wires and setup.
 
-The slow model's late arcs give that delay from the falling edge at the
-``tck`` pin. With an ideal transition at ``tck`` they run from 181.5 to
-189.9 ps for ``tdo`` and 179.8 to 187.8 ps for ``tdo_en`` at the smallest load
-of the model's tables (3.4 and 3.0 fF), to 410.7 to 494.4 ps and 413.4 to
-499.4 ps at the largest (92.2 fF). At the largest transition of the tables
-(315 ps) the ``tdo`` arc reaches 536.2 ps.
+The slow model's late arcs of run r23 give that delay from the falling edge
+at the ``tck`` pin. With an ideal transition at ``tck`` they run from 199.6 to
+207.2 ps for ``tdo`` and 200.6 to 207.7 ps for ``tdo_en`` at the smallest load
+of the model's tables (0.4 and 0.6 fF), to 430.0 to 508.5 ps and 430.3 to
+508.2 ps at the largest (92.2 fF). At the largest transition of the tables
+(315 ps) the ``tdo`` arc reaches 550.3 ps.
 
 ``scan_en`` is held by case analysis in every mode, so sign-off never times a
 change of it, and the constraints' delays for it take no effect. The layout
@@ -706,16 +702,16 @@ other clock keeps only a bound of one ``ring_clk`` period and no hold check.
 
 Every input, the clock ports included, is driven by a BUFx4_ASAP7_75t_R, and
 every output drives 10 fF. Test mode is held at 1 in ``shift`` and ``capture``
-and at 0 in ``func`` and ``mbist``. Sign-off timing of run r21 is not given
-here. The layout flow times the ``func`` constraints, these budgets included,
-and ends run r21 with setup slack of +12.0 ps and hold slack of +11.4 ps
-(``make flow-check``), which is not a sign-off result and covers the ``func``
-mode only.
+and at 0 in ``func`` and ``mbist``. Sign-off timing of run r23's layout is
+not given here. The layout flow times the ``func`` constraints, these budgets
+included, and ends run r23 with setup slack of +7.1 ps and hold slack
+of +12.3 ps (``make flow-check``), which is not a sign-off result and covers
+the ``func`` mode only.
 
 Liberty models
 --------------
 
-The models of run r21 describe the ``func`` mode. Their other properties that
+The models of run r23 describe the ``func`` mode. Their other properties that
 the top needs are these:
 
 .. list-table::
@@ -733,7 +729,7 @@ the top needs are these:
      - none. Sign-off times the block at TT too, but the hand-off set has no
        typical model or parasitics.
    * - Cell area
-     - 41,416.131 um2 in ``rrb_slow.lib``, the model writer's area and not the
+     - 41,273.378 um2 in ``rrb_slow.lib``, the model writer's area and not the
        outline. The outline is that of the LEF, 293.706 by 197.100 um
        (57,889.5 um2).
    * - Early clock to output times
@@ -748,34 +744,34 @@ the top needs are these:
    * - ``scan_en``
      - no arc
 
-Most inputs show 0.7 to 12.4 fF. Six show 12.8 to 19.3 fF, because the first
+Most inputs show 0.7 to 11.1 fF. Six show 12.0 to 21.6 fF, because the first
 cell behind the pin is a buffer that stands far inside the block, so the pin
 carries its wire (``build/flow/6_eco.def``):
 
-.. list-table:: Largest input capacitance, slow model of run r21
+.. list-table:: Largest input capacitance, slow model of run r23
    :header-rows: 1
 
    * - Port
      - Capacitance (fF)
      - First cell and its distance from the pin
-   * - ``scan_in[1]``
-     - 19.3
-     - BUFx2 of the scan port, 102 um
-   * - ``bklg_tenant[5]``
-     - 16.9
-     - BUFx3, 67 um
-   * - ``bklg_tenant[9]``
-     - 14.5
-     - BUFx8, 60 um
+   * - ``bklg_tenant[3]``
+     - 21.6
+     - BUFx16f, 80 um
    * - ``bklg_valid``
-     - 14.2
-     - BUFx2, 91 um
-   * - ``scan_in[16]``
-     - 13.1
-     - BUFx4 hold buffer, 78 um
-   * - ``bklg_tenant[7]``
-     - 12.8
-     - BUFx3, 76 um
+     - 21.3
+     - BUFx3, 106 um
+   * - ``scan_in[20]``
+     - 21.0
+     - HB2xp67, the scan port's buffer, 112 um
+   * - ``scan_in[11]``
+     - 13.9
+     - BUFx2, 107 um
+   * - ``bklg_tenant[1]``
+     - 12.9
+     - BUFx10, 55 um
+   * - ``bklg_tenant[2]``
+     - 12.0
+     - BUFx2, 53 um
 
 The distances are Manhattan, from the pin to the buffer's origin.
 
@@ -839,11 +835,12 @@ register is 4 bits long (Landing-RRB interface, TAP). A chain at the top was
 not simulated.
 
 The ``ring_clk`` edges in the reset table and the ``clk`` edges below are
-counted from the RTL of commit 87d1a52 by reading it. The RTL of run r21
-differs from it in ``cfg``, ``elig_queue``, ``group_engine`` and ``lane``, and
-was not read again for these edges. Of them only the rise of ``deq_ready`` was
-seen in a run, at edge 135 in the capture simulation of run r21. The ``clk`` edges assume ``rst_n`` rising between two edges of
-``clk`` and test mode clear.
+counted from the RTL of commit 87d1a52 by reading it. The RTL of run r23
+differs from it in ``cfg``, ``elig_queue``, ``group_engine``, ``lane``,
+``rebalance`` and ``rebalance_ctrl``, and was not read again for these edges.
+Of them only the rise of ``deq_ready`` was seen in a run, at edge 135 in the
+capture simulation of run r23. The ``clk`` edges assume ``rst_n`` rising
+between two edges of ``clk`` and test mode clear.
 
 .. list-table:: Release of the core reset
    :header-rows: 1
@@ -901,9 +898,9 @@ Pins and power
 --------------
 
 The pins stand on the edges that face their partners (Floorplan and power,
-Pins). Their places in the LEF of run r21 are these:
+Pins). Their places in the LEF of run r23 are these:
 
-.. list-table:: Pins, LEF of run r21
+.. list-table:: Pins, LEF of run r23
    :header-rows: 1
 
    * - Edge and layer
@@ -919,8 +916,11 @@ Pins). Their places in the LEF of run r21 are these:
      - ``clk``, ``rst_n``
      - x 2.98 and 6.00 um
    * - South, M5
-     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``, ``scan_en``
-     - x from 143.38 to 147.02 um
+     - ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``
+     - x from 117.65 to 118.42 um
+   * - South, M5
+     - ``tck``, ``scan_en``
+     - x 134.54 and 176.02 um
    * - South, M5
      - ``scan_in[i]``, ``scan_out[i]``
      - in pairs in order of ``i``, from 14.16 um (``scan_in[0]``) to
@@ -939,7 +939,7 @@ antenna data.
 
 VDD and VSS are pins on the block's M9 straps, which run north to south from
 y 2.151 to 194.949 um, 2.0 um wide at a pitch of 6.25 um for each rail. The
-LEF of run r21 has 46 VDD straps, whose left edges run from x 6.728 to
+LEF of run r23 has 46 VDD straps, whose left edges run from x 6.728 to
 287.978 um, and 46 VSS straps, from x 3.728 to 284.978 um. The M9 obstruction
 covers these pins too. The supply comes from 24 bumps of 16 um straight above
 the block, on one array of six columns and four rows at a pitch of 50 um. The
@@ -950,9 +950,9 @@ supply pins, so a top tool that will not connect inside an obstruction must
 be told to connect the supply pins from above. The power grid stage writes
 the bump centres to ``build/flow/bumps.csv``, and the sign-off configuration
 takes its feed points from the M9 straps under them, 108 for each rail in run
-r21 (``make flow-check``).
+r23 (``make flow-check``).
 
-.. list-table:: Bumps, run r21
+.. list-table:: Bumps, run r23
    :header-rows: 1
 
    * - Rail
@@ -1010,15 +1010,15 @@ grid plan's estimate from an early two-lane layout, not a measured peak.
    * - March C- on all 28 macros at 1.2 GHz, at 1.25 times its power
      - 1.25 times 174 mW
      - 311 mA
-     - 2.46% (1.25 times 13.8 mV)
-     - 2.30% (1.25 times 12.9 mV)
-     - 0.54% and 0.70%
-     - r21, ``make ir-check``
+     - 2.52% (1.25 times 14.1 mV)
+     - 2.45% (1.25 times 13.7 mV)
+     - 0.48% and 0.55%
+     - r23, ``make ir-check``
 
 The currents are the power divided by 0.70 V, and the scaled row uses the
 proportion of static drop to current. The power in ``shift`` and ``capture``
 was not measured. The two rows of run r13 were measured on its own layout,
-whose grid had 48 bumps, and the drop of run r21 at the workload was not
+whose grid had 48 bumps, and the drop of run r23 at the workload was not
 measured for these notes. The floorplan gives the workload's drop on a layout
 with the present grid (Floorplan and power, Static drop).
 
@@ -1036,12 +1036,13 @@ directly. The tester holds every reset high while shifting.
 The tester shifts with ``scan_en`` high and ``clk`` and ``ring_clk`` in phase
 at 100 MHz. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, with a
 buffer at each port. The scan insertion places a BUFx2 there, which the timing
-repair can resize or replace (in run r21, 23 of the 32 ``scan_in`` buffers are
-hold buffers). Within a chain the ``clk`` flops come first, and a DLLx1
-lockup latch on the clock of the last ``clk`` flop joins them to the
-``ring_clk`` flops. The SDFH scan flops have only an inverted output, so each
-stage inverts, and ``scan_chains.json`` says for each chain and flop whether
-the bit is inverted.
+repair can resize, replace or remove (in run r23 the clock tree stage removed
+that of ``scan_in[30]``, and 23 of the other 31 are hold buffers). Within a
+chain the ``clk`` flops come first, and a DLLx1 lockup latch on the clock of
+the last ``clk`` flop joins them to the ``ring_clk`` flops. The SDFH scan
+flops have only an inverted output, so each stage inverts, and
+``scan_chains.json`` says for each chain and flop whether the bit is
+inverted.
 
 The lockup latch adds no shift cycle, so loading every chain takes as many
 shift cycles as the longest chain has flops, 1,292, and the scan shift
@@ -1073,7 +1074,7 @@ out and whose names are those of ``rrb.v``, is described in the floorplan
      - all 32 chains, 41,334 flops read back in 2,584 shift cycles, and a
        chain file with two neighbours of chain 5 swapped fails, as it must
 
-.. list-table:: Flops not on the chains, run r21
+.. list-table:: Flops not on the chains, run r23
    :header-rows: 1
 
    * - Flops
@@ -1152,13 +1153,13 @@ simulation below).
 
 Sign-off does not time ``scan_en`` in any mode (Port timing). Its buffer tree
 reaches 41,375 SE pins (the 41,334 scan flops and the 41 clock gates). On the
-layout of run r21 the latest of them sees a change at the port 1,963 ps later
+layout of run r23 the latest of them sees a change at the port 2,639 ps later
 at SS, with a 5% late derate on cells and nets, the BUFx4 driver and the slow
 SPEF. With ``clk`` propagated through the extracted tree the same run gives
-the SE pin of ``u_debit.g_pipe[7].u_pipe.state_d4[58]`` the least margin: a
-change of ``scan_en`` at an edge of ``clk`` misses the setup time (66.4 ps) of
-the next edge by 910.6 ps. ``scan_en`` must thus fall at least about 1.74 ns
-before the launch edge at the pin. These figures come from a single OpenSTA
+the SE pin of ``u_debit.u_wake.p4_wait[1][2]`` the least margin: a change of
+``scan_en`` at an edge of ``clk`` misses the setup time (67.3 ps) of the next
+edge by 1,576.8 ps. ``scan_en`` must thus fall at least about 2.41 ns before
+the launch edge at the pin. These figures come from a single OpenSTA
 run, outside the project's checks. The 10 ns of the protocol, one shift
 period, leaves the rest as margin. The fastest change of ``scan_en`` that the
 tree allows after the capture edge was not measured, and 10 ns is taken for it
@@ -1226,8 +1227,9 @@ make an unknown, are these:
        bits when an entry is read at the edge that writes it
        (``fakeregfile_128x64`` model).
      - every flop whose D depends on a macro's read data in the launch cycle.
-       In the capture simulation of run r21 these were 2,858 flops, all in
-       ``u_debit``'s pipes (2,706) and the lanes of ``u_rebalance`` (152)
+       In the capture simulation of run r23 these were 435 flops, all in
+       ``u_debit``'s pipes (394), the lanes of ``u_rebalance`` (38) and the
+       MBIST mismatch flags (3)
    * - The TAP, 48 flops, with ``u_tap_reset`` (2) and ``u_done_sync`` (2)
      - steady. Test mode is 1 and start 0, and nothing on ``clk`` reads the
        rest
@@ -1235,7 +1237,7 @@ make an unknown, are these:
    * - ``u_ring_reset``, 2 flops
      - bypassed by test mode
      - none
-   * - The lockup latches in chains 28 and 31
+   * - The lockup latches in chains 28 and 29
      - open while ``clk`` is low, following the last ``clk`` flop of the
        chain. They feed only the SI of a ``ring_clk`` flop.
      - none
@@ -1267,25 +1269,25 @@ A second run leaves out the capture pulse and must fail, and a third sets
 every macro word and read register to 0 after the load and must unload no
 unknown bit.
 
-On the routed netlist of run r21 the simulation gave:
+On the routed netlist of run r23 the simulation gave:
 
-.. list-table:: Capture simulation, run r21
+.. list-table:: Capture simulation, run r23
    :header-rows: 1
 
    * - Run
      - Result
      - Time
    * - Pattern as above
-     - pass, 166 of 166 predicted bits, 2,858 of 41,344 unloaded bits unknown
-     - 5 s
+     - pass, 166 of 166 predicted bits, 435 of 41,344 unloaded bits unknown
+     - 4 s
    * - Capture pulse left out
      - fails, as it must, on 5 flops: ``stage[1]`` and ``late`` of the core
        reset synchronizer, ``u_mbist.u_start_sync.q``, ``u_mbist.start_q`` and
        ``u_cfg.u_req_sync.q``
-     - 4 s
+     - 2 s
    * - Macros set to 0 after the load
      - pass, no unloaded bit unknown
-     - 4 s
+     - 2 s
 
 In the first run test mode was set at 540 ns, the 1,292 load cycles ended at
 13,470 ns, the launch edge came at 13,485.000 ns and the capture edge at
