@@ -86,8 +86,7 @@
       "+test=tap",
       "+test=waterfill",
       "+test=limit_race,limit_offered",
-      "+test=lane_late",
-      "+test=limit_alias"
+      "+test=lane_late,limit_alias"
     ]
   },
   "spec": "doc/specification.rst",
