@@ -890,15 +890,16 @@ Other boundaries
 Size
 ----
 
-At ``LANES`` = 2 the design is 194,876 synthesized cells, of them 41,388
-registers and the 28 macros, and 220,851 placed instances once the layout has
+At ``LANES`` = 2 the design is 194,958 synthesized cells, of them 41,388
+registers and the 28 macros, and 221,558 placed instances once the layout has
 added its buffers, the same 28 macros among them and taps, fill and decaps not
-counted (run r21, commit 7ed284c, from the synthesis summary and the routed
-netlist). Without the macros these are the 220,823 logic instances over which
-the layout's share of SLVT cells is taken. The table gives each unit's share
-of the synthesized netlist of run r21. The netlist keeps the names of
-registers, clock gates and macros, and of 13 other cells only, so every other
-cell is counted with the unit of the nearest named cell that it feeds.
+counted (run r23, from the synthesis summary and the routed netlist). Without
+the macros these are the 221,530 logic instances over which the layout's share
+of SLVT cells is taken. The table gives each unit's share of the synthesized
+netlist of run r21, which holds the same logic in 82 fewer cells. The netlist
+keeps the names of registers, clock gates and macros, and of 13 other cells
+only, so every other cell is counted with the unit of the nearest named cell
+that it feeds.
 
 .. list-table:: Cells and registers by unit, run r21
    :header-rows: 1

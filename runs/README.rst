@@ -353,3 +353,14 @@ written by ``signoff run signoff/rrb.toml --record``.
      - 
      - 0
      - r22_whole_signoff.rst
+   * - r23
+     - dc18872
+     - release 2.1, synthesis to GDS and the project's checks
+     - 194,958 synthesized, 221,558 placed
+     - 36,238 synthesized, 41,775 placed
+     - +7.1 after the last stage
+     - 0
+     - +12.3
+     - 318 at the first global route
+     - 0
+     - r23_release_2_1.rst

@@ -47,9 +47,9 @@ sign-off's bench on the RTL of release 2.0.
 | Sustained dequeues | at least 992 per 1,000 cycles | 992 | met (RTL) |
 | Dequeue to eligibility, uncontended | at most 8 cycles | 8 | met (RTL) |
 | No eligibility change lost, however long `elig_ready` stays low | every node's last word gives its state once drained | `elig_stall` and `init_fall` pass (stalled picks of tenants 0 to 15, nodes that fall to 00 before their initialization word leaves) | met (RTL) |
-| Full rebalance | 8,192 / LANES cycles | 3,843 at two lanes | met (RTL) |
+| Full rebalance | 1,024 cycles at eight lanes, 4,096 at two; 1,024 times ceil(8 / LANES) at any lane count (Schedule) | 3,843 at two lanes; 2,884 at three, 1,925 at five to seven and 979 at eight (`make bench-lanes`) | met (RTL) |
 | Group limit write to the bucket's rates | within one refresh round (32,768 cycles) | `limit_race` passes | met (RTL) |
-| Tenant limit write to the bucket's rates | `cfg_min << 5` and `cfg_max << 5` within one refresh round at 2 to 8 lanes | `lane_late` 23,368 cycles at worst at two lanes; `limit_displaced` and `limit_offered` pass; all three and `reset_access` pass at eight lanes (`make bench-lanes8`) | met (RTL) |
+| Tenant limit write to the bucket's rates | `cfg_min << 5` and `cfg_max << 5` within one refresh round at 2 to 8 lanes | `lane_late` 23,368 cycles at worst at two lanes; `limit_alias`, `limit_displaced` and `limit_offered` pass; all four, `reset_access`, `converge` and `workload` pass at 3, 5, 6, 7 and 8 lanes (`make bench-lanes`); at four lanes, outside CI, `limit_alias`, `converge` and `workload` passed once (`make bench-lanes4 LANES_COUNTS=4`) and the RTL is proved equal to that before the lanes' mend | met (RTL) |
 | Ring access during a core reset | a read gives the register or an error, a write an error | `reset_access` passes (88 accesses, `rst_n` swept over 44 cycles) | met (RTL) |
 | Insertion delay, every mode | at most 380 ps | 274.8 to 341.2 ps at SS, 185.0 to 241.9 ps at FF, in all four modes | met |
 | Clock skew, every mode | at most 60 ps | 55.1 ps at SS, 49.4 ps at FF, in all four modes | met |
@@ -148,17 +148,18 @@ sign-off command `signoff`, which judges the design and is the only sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command. Beside synthesis and the layout it runs the reference model tests, the bench through `signoff` (lock, design, bench, coverage, mutants), the bench with the pending bit checker, the bench's limit and reset runs at eight lanes (`make bench-lanes8`), the class bounds proof and the pending bit proof; the layout group is synthesis, the flow through its last stage, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the routed netlist with the RTL, the floorplan and scan check, the four-state reset and capture simulations and the target check |
+| `make ci` | the test command. Beside synthesis and the layout it runs the reference model tests, the bench through `signoff` (lock, design, bench, coverage, mutants), the bench with the pending bit checker, the bench at 3, 5, 6, 7 and 8 lanes (`make bench-lanes`), the class bounds proof and the pending bit proof; the layout group is synthesis, the flow through its last stage, the route check against `signoff/pending`, `signoff --early` on the placed layout, equivalence of the routed netlist with the RTL, the floorplan and scan check of the placed layout, the scan chain check of the routed layout, the four-state reset and capture simulations and the target check |
 | `make synth` | synthesis at `LANES=2` |
 | `make class-bounds` | the proof that the class state equals its forms before the bounds changes, and its self-test on a copy with one bound moved (in CI) |
 | `make layout-pictures` | the placement by unit, the clock tree and the congestion map of the routed layout |
 | `make timing-summary` | the worst setup and hold paths and the ten worst endpoints of a whole sign-off run, for its record |
-| `make bench-lanes8` | the bench built with the top's LANES default set to 8, and its runs `lane_late`, `limit_displaced`, `limit_offered` and `reset_access` (in CI) |
+| `make bench-lanes` | the bench built on copies of the top whose LANES default is 3, 5, 6, 7 and 8 (`make bench-lanes3` and so on, one count each), with the runs `limit_alias`, `lane_late`, `limit_displaced`, `limit_offered`, `reset_access`, `converge` and `workload` at each (in CI) |
+| `make chains-check` | the scan chain rules (32 chains within 1%, hops of at most 30 um, wiring, lockup latches, chain ends, coverage) on the routed layout, in the order of the hand-off's `scan_chains.json`, after a self-test on a bad case (in CI) |
 | `make bench-checked` | the bench built as sign-off builds it, with the group engine's pending bit checker bound, and every run of its list (in CI) |
 | `make pending-proof` | the bounded proof of the group pending bit rule, 24 cycles from reset, and its self-test with the merge and staged race windows reopened (in CI) |
 | `make route`, `make gds` | the layout flow; each stage is redone only when the content of its inputs changes |
 | `make model` | the two Murphi models of the update rules (needs the Debian package rumur; not in CI) |
-| `make signoff` | everything from a clean checkout to the GDS and the hand-off views, then the project's own checks (equivalence, route check, floorplan and scan check, scan shift, capture, March C- and four-state simulations, hand-off views, their check against flat timing and the plain SDC check of the mode views, target check, static drop at the MBIST peak) and the whole `signoff run signoff/rrb.toml`; `SIGNOFF_FLAGS=--release` applies the release bars and the release faults |
+| `make signoff` | everything from a clean checkout to the GDS and the hand-off views, then the project's own checks (equivalence, route check, floorplan and scan check, routed scan chain check, scan shift, capture, March C- and four-state simulations, hand-off views, their check against flat timing and the plain SDC check of the mode views, target check, static drop at the MBIST peak) and the whole `signoff run signoff/rrb.toml`; `SIGNOFF_FLAGS=--release` applies the release bars and the release faults |
 | `make views-check-only` | the built views timed again against the flat reports already built, and judged |
 | `make handoff`, `make handoff-sums` | the whole hand-off set in `build/handoff` (GDS, routed netlist, LEF, Liberty and SPEF at SS and FF, the mode constraints, the scan chains), and the sha256 of the built GDS, netlist and SPEF and of the committed views |
 | `make views` | the hand-off views in `build/views`: the abstract LEF, the timing views at the slow and fast corners (written by the layout tool, one corner a session, from the constraints without the input driver), the constraints of the four modes (plain SDC with every value written out, and the port budgets' reference pins and the design objects that the constraints query taken from the layout) and the scan chains |
@@ -178,7 +179,7 @@ project and its build, and the named check must then fail where it passes on a
 clean copy. A fault is a patch in `tests/faults/` or a script there that damages a
 built file of the copy. Its command is one of the project's checks, and the
 targets that end in `-only` (`make flow-check-only`, `scan-sim-only`,
-`mbist-sim-only`, `floorplan-check-only`, `handoff-check-only`,
+`mbist-sim-only`, `floorplan-check-only`, `chains-check-only`, `handoff-check-only`,
 `targets-check-only`, `ir-check-only`, `equiv-only`) run a check on the files
 already built and remake nothing, because a copy with new file dates could
 otherwise redo synthesis or the layout. The faults marked for release take more
@@ -193,6 +194,7 @@ than about two minutes and run only with `--release`.
 | `settle_cap_order` | the reference model caps a bucket before the charge | `make model-tests` | every run |
 | `feed_point_shift` | one VDD feed point of the configuration 1 um off its strap | `make flow-check` | every run |
 | `lower_bank_macro` | a bank macro four rows below the north edge in the placed layout | `make floorplan-check` | every run |
+| `long_scan_hop` | a flop in the middle of chain 0 of the routed layout 40 um off its place | `make chains-check` | every run |
 | `swap_scan_chains` | two chains that exchange their flops in the chain definition | `make scan-sim` | every run |
 | `ram_stuck_bit` | bit 9 of every estimator macro read stuck at 1 in the macro model | `make mbist-sim` | release |
 | `cut_ring_reset` | the flop of `ring_out_valid` cut from reset in the routed netlist | `make fourstate-sim`, routed netlist only | every run |
@@ -208,7 +210,7 @@ than about two minutes and run only with `--release`.
 `make capture-sim` has no planted fault of its own; its run without the capture
 pulse is run inside it.
 
-The faults of the floorplan, target, drop and hand-off checks damage the built
+The faults of the floorplan, chain, target, drop and hand-off checks damage the built
 reports and views that those checks read, so they test the checks and not the
 layout steps that write those files.
 
