@@ -12,17 +12,17 @@ rrb,bench_rewrite_dequeues_per_kcycle,992
 rrb,bench_rewrite_load_cycles,1041
 rrb,bench_traffic_end_ns,23264
 rrb,bench_traffic_start_ns,12182
-rrb,cell_area_um2,33022.9
+rrb,cell_area_um2,32880.1
 rrb,core_area_um2,55787.8
 rrb,die_area_um2,57889.5
-rrb,excepted_endpoints,28588
+rrb,excepted_endpoints,28580
 rrb,exceptions,21
-rrb,hold_slack_ns,0.011342
+rrb,hold_slack_ns,0.012047
 rrb,max_delays_ns,34.833
 rrb,period_ns,0.833
-rrb,power_mw,338.03
+rrb,power_mw,337.498
 rrb,rebalance_lane_cycles,7686
-rrb,setup_slack_ns,0.013818
-rrb,synth_cells,194848
-rrb,timed_endpoints,338699
-rrb,wire_length_um,1.75144e+06
+rrb,setup_slack_ns,0.013919
+rrb,synth_cells,194930
+rrb,timed_endpoints,338695
+rrb,wire_length_um,1.67508e+06
