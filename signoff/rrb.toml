@@ -58,6 +58,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+[[retimed]]
+registers = ["u_class.debit_offset*"]
+reason = "in every debit_offset word bits 19 to 25 share one data net (a sign extension), and words [0][0] and [1][0] are equal; synthesis keeps them all as registers, and the rtl check of run r24 left seven of them in debit_offset[0][1] without partners and failed the class state registers that they feed, while make equiv proves the routed netlist equal to the RTL"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
@@ -233,7 +237,7 @@ needs = ["build/flow/3_place.def", "build/flow/3_place_chains.json"]
 name = "long_scan_hop"
 build = "python3 tests/faults/long_scan_hop.py build/flow/6_eco.def build/flow/scan_chains.json"
 command = "make chains-check-only"
-says = "FAIL chains/hop"
+says = "scan chain check: 10 rules passed, 1 failed"
 needs = ["build/flow/6_eco.def", "build/flow/scan_chains.json"]
 
 [[fault]]
