@@ -227,7 +227,7 @@ nearest bumps stand 70.7 um apart on the diagonals. The rows are counted down
 from the north edge, where the macro row and the densest logic draw most
 current, so that the top row holds three bumps of each rail.
 
-.. list-table:: Bump centres, ``bumps.csv`` of the power grid stage, run r21
+.. list-table:: Bump centres, ``bumps.csv`` of the power grid stage, run r23
    :header-rows: 1
 
    * - Rail
@@ -308,51 +308,50 @@ ideal sources and the kit's sheet resistances (0.401 ohm per square on M7, M8
 and M9). ``make ir-check`` takes the drop of March C- on all 28 macros at once,
 with the switching activity of its first 1,000 cycles on the final netlist at
 1.2 GHz, each macro charged its test power and the bumps taken as 16 um pads.
-The table gives both for the layout of run r21, the workload from the whole
-sign-off run r22 and MBIST from ``make ir-check``.
+The table gives both for the layout of run r23, the workload from the whole
+sign-off run r24 and MBIST from ``make ir-check``.
 
-.. list-table:: Worst static drop, run r21
+.. list-table:: Worst static drop, run r23
    :header-rows: 1
 
    * - Peak
      - Power
      - VDD
      - VSS
-   * - Workload, sign-off run r22
-     - 338 mW
-     - 24.1 mV, 3.45%
-     - 20.9 mV, 2.99%
+   * - Workload, sign-off run r24
+     - 337.5 mW
+     - 24.9 mV, 3.56%
+     - 21.3 mV, 3.04%
    * - MBIST, ``make ir-check``
      - 174 mW
-     - 13.8 mV, 1.97%
-     - 12.9 mV, 1.84%
+     - 14.1 mV, 2.02%
+     - 13.7 mV, 1.96%
 
 The block's allocation is 2.4% of the supply at the peak on each rail, which is
-the specification's 3% at 1.25 times the peak. MBIST meets it, with 2.46% on VDD
-and 2.30% on VSS at 1.25 times its power. The workload does not, with 4.31% on
-VDD and 3.74% on VSS at 1.25 times its power, and both rails are listed in
+the specification's 3% at 1.25 times the peak. MBIST meets it, with 2.52% on VDD
+and 2.45% on VSS at 1.25 times its power. The workload does not, with 4.45% on
+VDD and 3.81% on VSS at 1.25 times its power, and both rails are listed in
 ``signoff/pending``.
 
-The worst point of each rail lies in the fakeregfile row, at the end of the
-top row whose corner bump belongs to the other rail: on VDD the clock buffer
-``clock_macro_38`` at (269.2, 192.5) um, 47 um east of the nearest VDD bump of
-that row, and on VSS the clock buffer ``clock_macro_2`` at (11.9, 193.3) um,
-60 um west of the nearest VSS bump of that row. The bumps of a rail stand
-100 um apart along the top row. The drop is almost all lateral, in the M8 and
-M9 mesh between the bumps. A drop analysis with the sign-off's resistances and
-the workload's instance powers on a placed layout with the same grid and the
-RTL before the mends (commit 7f00bac, no run record) gave 3.3% on VDD and 3.2%
-on VSS with the mesh as built and 0.5% with M8 and M9 taken as ideal. The mesh
-is already at the limits of the deck, since straps wider than 2.0 um are not
-allowed on M8 and M9 and long straps there need 1.0 um of spacing, and M6 and
-M7 allow no strap wider than 0.64 um. Further power straps can only come from
-the signal tracks of M6 and M7. The arrangements tried are in run record r21.
+The worst points lie in the fakeregfile row along the north edge, away from
+the bumps of their rail: on VDD the clock buffer ``clock_macro_37`` at
+(269.2, 193.1) um, at the end of the top row whose corner bump belongs to VSS,
+and on VSS the clock buffer ``clock_macro_16`` at (120.1, 193.3) um. The bumps
+of a rail stand 100 um apart along the top row. The drop is almost all
+lateral, in the M8 and M9 mesh between the bumps. A drop analysis with the
+sign-off's resistances and the workload's instance powers on a placed layout
+with the same grid and the RTL before the mends of release 2.0 (commit
+7f00bac, no run record) gave 3.3% on VDD and 3.2% on VSS with the mesh as built
+and 0.5% with M8 and M9 taken as ideal. The mesh is already at the limits of
+the deck, since straps wider than 2.0 um are not allowed on M8 and M9 and long
+straps there need 1.0 um of spacing, and M6 and M7 allow no strap wider than
+0.64 um. Further power straps can only come from the signal tracks of M6 and
+M7. The arrangements tried are in run record r21.
 
 The grid takes routing resources from M5 to M7, and M8 and M9 carry no
-signals. In run r21 the first global route of the route stage left 1,195
-tracks of overflow on 1,169 gcell edges, the detailed router left no
-violation, and the flow ended with setup slack of +12.0 ps and hold slack of
-+11.4 ps.
+signals. In run r23 the first global route of the route stage left 318 tracks
+of overflow, the detailed router left no violation, and the flow ended with
+setup slack of +7.1 ps and hold slack of +12.3 ps.
 
 Clock trunk
 ~~~~~~~~~~~

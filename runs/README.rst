@@ -364,3 +364,14 @@ written by ``signoff run signoff/rrb.toml --record``.
      - 318 at the first global route
      - 0
      - r23_release_2_1.rst
+   * - r24
+     - fb4b7bc
+     - whole sign-off of release 2.1, SIGNOFF FAIL (rtl, faults), ir open
+     - 194,930 synthesized (sign-off's count), 221,558 placed
+     - 32,880 placed
+     - +13.9 sign-off
+     - 0
+     - +12.0 sign-off
+     - 
+     - 0
+     - r24_whole_signoff.rst

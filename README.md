@@ -8,14 +8,17 @@ backlogged siblings by water-filling. It is one flat ASAP7 block, `rrb`, at
 1.2 GHz with 28 SRAM macros, full scan, March C- memory BIST and an IEEE 1149.1
 TAP.
 
-This README describes release 2.0: the RTL with the mends listed below, laid
-out by run r21 from synthesis to GDS with the VDD and VSS bumps on one array
-of 50 um pitch, and judged by the whole sign-off run r22. **Release 2.0 is not
-signed off.** With the 24 bumps that the pitch allows, the static drop at the
-workload peak is over the specification's bound on both rails, which
-`signoff/pending` lists, so `signoff run signoff/rrb.toml --release` can't
-pass. The release notes are [Landing-RRB release 2.0](doc/release_notes_2_0.rst).
+This README describes release 2.1: the RTL of release 2.0 with the lanes
+mended for lane counts that do not divide 8, laid out by run r23 from synthesis
+to GDS with a scan chain repair after the clock tree, and judged by the whole
+sign-off run r24. **Release 2.1 is not signed off.** With the 24 bumps that the
+50 um pitch allows, the static drop at the workload peak is over the
+specification's bound on both rails, which `signoff/pending` lists, so
+`signoff run signoff/rrb.toml --release` can't pass. The release notes are
+[Landing-RRB release 2.1](doc/release_notes_2_1.rst).
 
+Release 2.0 is commit f80ec84, laid out by run r21 and judged by run r22, and
+was not signed off either ([Landing-RRB release 2.0](doc/release_notes_2_0.rst)).
 Release 1.0 is commit ce5e239, signed off by run r15. Release 1.1 was ECO 1 on
 the routed database of release 1.0 and was not signed off. The ECO's patches,
 stage and configuration (`eco/`, `flow/eco1.mk`, `flow/eco1.tcl`,
@@ -25,7 +28,7 @@ CI, and run at commit 4ee2d39 ([Landing-RRB ECO 1](doc/eco1.rst)).
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run r21, made by `make doc/layout.png`.
+The picture is the routed layout of run r23, made by `make doc/layout.png`.
 The placement by unit, the clock tree and the congestion map are in Floorplan
 and power, section Pictures, from earlier layouts.
 
@@ -34,16 +37,16 @@ The ports, registers and TAP of the block are given in [Landing-RRB interface](d
 ## Targets and results
 
 Layout figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10%
-on the macros and 25 ps setup uncertainty, from run r21 unless a row names
+on the macros and 25 ps setup uncertainty, from run r23 unless a row names
 another run. The flow rows are the layout tool's own timing, the clock figures
 come from `make targets-check` with derates off, and the bench figures from
-sign-off's bench on the RTL of release 2.0.
+sign-off's bench on the RTL of release 2.1 in run r24.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) | setup WNS +12.0 ps, TNS 0 in the flow | met (flow) |
-| Sign-off slack, four modes | no negative slack | run r22: slack 96 of 96 items and corners 17 of 17 at SS and FF in the four modes; worst setup +13.8 ps at SS, worst hold +11.3 ps at FF | met (sign-off) |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | +11.4 ps in the flow | met (flow) |
+| Core clock | 1.2 GHz (833 ps) | setup WNS +7.1 ps, TNS 0 in the flow | met (flow) |
+| Sign-off slack, four modes | no negative slack | run r24: slack 96 of 96 items and corners 17 of 17 at SS and FF in the four modes; worst setup +13.9 ps at SS, worst hold +12.0 ps at FF | met (sign-off) |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | +12.3 ps in the flow | met (flow) |
 | Sustained dequeues | at least 992 per 1,000 cycles | 992 | met (RTL) |
 | Dequeue to eligibility, uncontended | at most 8 cycles | 8 | met (RTL) |
 | No eligibility change lost, however long `elig_ready` stays low | every node's last word gives its state once drained | `elig_stall` and `init_fall` pass (stalled picks of tenants 0 to 15, nodes that fall to 00 before their initialization word leaves) | met (RTL) |
@@ -51,77 +54,94 @@ sign-off's bench on the RTL of release 2.0.
 | Group limit write to the bucket's rates | within one refresh round (32,768 cycles) | `limit_race` passes | met (RTL) |
 | Tenant limit write to the bucket's rates | `cfg_min << 5` and `cfg_max << 5` within one refresh round at 2 to 8 lanes | `lane_late` 23,368 cycles at worst at two lanes; `limit_alias`, `limit_displaced` and `limit_offered` pass; all four, `reset_access`, `converge` and `workload` pass at 3, 5, 6, 7 and 8 lanes (`make bench-lanes`); at four lanes, outside CI, `limit_alias`, `converge` and `workload` passed once (`make bench-lanes4 LANES_COUNTS=4`) and the RTL is proved equal to that before the lanes' mend | met (RTL) |
 | Ring access during a core reset | a read gives the register or an error, a write an error | `reset_access` passes (88 accesses, `rst_n` swept over 44 cycles) | met (RTL) |
-| Insertion delay, every mode | at most 380 ps | 274.8 to 341.2 ps at SS, 185.0 to 241.9 ps at FF, in all four modes | met |
-| Clock skew, every mode | at most 60 ps | 55.1 ps at SS, 49.4 ps at FF, in all four modes | met |
-| Hold buffers | under 7% of cell area | 0.87% | met |
-| SLVT share | at most 28% of instances | 9.2% of 220,823 logic instances | met |
-| Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,291 to 1,292, longest hop 25.6 um at placement | met |
+| Insertion delay, every mode | at most 380 ps | 284.5 to 355.3 ps at SS, 194.1 to 258.1 ps at FF, in all four modes | met |
+| Clock skew, every mode | at most 60 ps | 56.0 ps at SS, 52.8 ps at FF, in all four modes | met |
+| Hold buffers | under 7% of cell area | 0.85% | met |
+| SLVT share | at most 28% of instances | 8.5% of 221,530 logic instances | met |
+| Scan chains | 32, within 1%, hops at most 30 um | 32 chains of 1,291 to 1,292; longest hop 25.0 um on the routed layout in the order of the hand-off chains (`make chains-check`), 25.0 um at placement | met |
 | Outline | 1.5:1, die at most 58,000 um2 | 293.706 x 197.100 um, 57,889.5 um2 | met |
 | Bumps | VDD and VSS on a 50 um pitch | 24 bumps on one 6 by 4 array, the rails in a checkerboard | met |
-| Static IR drop, workload | at most 3% at 1.25 times peak; the block's share 2.4% at the peak | 3.45% on VDD and 2.99% on VSS at 338 mW (run r22); 4.31% and 3.74% at 1.25 times | missed, listed in `signoff/pending` |
-| Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | 2.46% on VDD and 2.30% on VSS at 1.25 times 174 mW (`make ir-check`) | met |
-| North input buffers | a bound of 60 ps on the slew at their loads | 58.3 ps at worst | met (flow) |
-| Timing views against flat timing | within 2 ps or 1% | the ten `deq_tenant` inputs off by 2.5 to 15.6 ps, the view the tighter side, listed in `signoff/pending` | listed miss |
-| Size | first estimate about 85,000 placed instances at eight lanes (55,000 at two) | 194,876 synthesized cells, 220,823 placed logic instances at two lanes | first estimate missed |
+| Static IR drop, workload | at most 3% at 1.25 times peak; the block's share 2.4% at the peak | 3.56% on VDD and 3.04% on VSS at 337.5 mW (run r24); 4.45% and 3.81% at 1.25 times | missed, listed in `signoff/pending` |
+| Static IR drop, MBIST on all 28 macros | at most 3% at 1.25 times peak | 2.52% on VDD and 2.45% on VSS at 1.25 times 174 mW (`make ir-check`) | met |
+| North input buffers | a bound of 60 ps on the slew at their loads | 54.3 ps at worst | met (flow) |
+| Timing views against flat timing | within 2 ps or 1% | eleven north inputs off (`deq_group[6]`, five `deq_length` and five `deq_tenant` bits) by 2.4 to 16.8 ps, the view the tighter side, listed in `signoff/pending` | listed miss |
+| Size | first estimate about 85,000 placed instances at eight lanes (55,000 at two) | 194,958 synthesized cells, 221,530 placed logic instances at two lanes | first estimate missed |
 | Scan shift on the final netlist | every chain | 32 chains, all flops read back, and a swapped chain definition fails (`make scan-sim`) | passes |
 | Capture on the final netlist | one pattern, launch and capture at 833 ps | 166 predicted bits, and a left-out capture pulse fails (`make capture-sim`) | passes |
 | March C- on the final netlist | done and 28 pass flags through the TAP | 28 pass; a stuck bit fails only its own macro (`make mbist-sim`) | passes |
 | Four-state reset | no control output unknown after reset | passes, and fails on two cut resets (`make fourstate-sim`) | passes |
 | Equivalence | the final netlist equals the RTL | EQUIVALENT (`make equiv`) | passes |
-| Coverage | 90% of lines and branches | 99.28% of lines, 98.69% of branches (run r22) | met |
-| Mutants | 85% of all, 70% of control | 28 of 30 and 15 of 20 with the stalled phase of `init_fall` (`signoff --only design,bench,coverage,mutants` on 069c3b7); 27 of 30 and 14 of 20 in run r22, before it | met |
+| Coverage | 90% of lines and branches | 99.28% of lines, 98.69% of branches (run r24) | met |
+| Mutants | 85% of all, 70% of control | 28 of 30 and 15 of 20 (run r24) | met |
 
 ## Status
 
-Release 2.0 mends, in the RTL, the faults found after release 1.0 and carries
-the lanes' fix of row G4 that ECO 1 could not. Each has a bench run that fails
-on the RTL before its mend:
+Release 2.1 mends two faults of release 2.0, each with a run of the project's
+own tests or checks that fails before its mend:
 
-- The eligibility queue compared block indices without checking that a
-  candidate existed, so a stalled pick of tenants 0 to 15 could lose its
-  pending flag. It now compares the one-hot registers (`elig_stall`).
-- A node that fell to 00 before its initialization word left sent no word. The
-  initialization now marks every node as owed a word (`init_fall`).
-- The lanes lost or mistimed tenant limit writes: a displaced rewrite loaded
-  the water-filling minimum, an offered rewrite of the tenant cleared the
-  write's pending bit (G5), a redo read in the limit access's window or meeting
-  a final took old values (G6, G7), and at eight lanes the refresh entry's
-  rewrite was not derived in the rebalance window. A per-tenant owed bit, the
-  stale mark of an offered rewrite, the whole access window and doubted redos
-  mend these (`limit_displaced`, `limit_offered`, `lane_late` at two and
-  eight lanes; G6 and G7 by reading, design review).
-- A core reset while `cfg` answered a ring access cleared the answer under the
-  station, which then passed a cleared read or a write acknowledge. `cfg` now
-  holds its answer until the request falls (`reset_access`).
+- At a lane count that does not divide 8 (3, 5, 6 or 7), the lanes took
+  `8 / LANES` banks each, so some banks had no lane, and a limit write to a
+  tenant of such a bank reached a tenant of another. Every lane now serves
+  `ceil(8 / LANES)` sibling slots and idles in a slot that has no bank, and the
+  group engine's round robin of the lanes wraps at `LANES`. `limit_alias` and
+  the limit, convergence and workload runs fail at 3, 5, 6 and 7 lanes before
+  the mend and pass after it (`make bench-lanes`, in CI). The logic at two,
+  four and eight lanes is unchanged: the mended RTL at two lanes is equal to the
+  routed netlist of release 2.0, and at four and eight lanes to the RTL before
+  the mend.
+- The scan hop target was judged on the placed layout only, and the clock tree
+  stage's resizing and legalization can stretch hops afterwards (release 1.0's
+  routed layout reached 34.6 um, release 2.0's 29.5 um). `make chains-check`
+  now judges the routed layout in the order of the hand-off's chain
+  definitions (in CI and among the project's checks, with the planted fault
+  `long_scan_hop`), and the tree stage reverses the shortest run of flops
+  beside any hop over 27 um. On run r23 the longest hop of the routed layout is
+  25.0 um and no run needed reversing; on the placement of release 2.0 the
+  repair took the longest hop from 29.5 to 26.5 um.
+
+The layout of run r23 also needed two changes of the ECO stage: the north input
+buffers are sized on extracted wires in up to three rounds, and a last round of
+routed repair with the north chains held wins back the setup that their sizing
+costs (run record r23).
 
 Open items and known weaknesses:
 
-- Not signed off. The whole run r22 (`signoff run signoff/rrb.toml -j 8
-  --record` on 7ed284c, 2 hours) ended SIGNOFF FAIL: 28 checks passed, `ir`
-  open under its pending rows, and one planted fault, `view_setup_shift`, not
-  caught, because it shifted `deq_tenant[0]`, a port that the pending list now
-  holds. The fault now shifts `deq_group[0]`, and `signoff --only faults` on
-  the commit that moved it is given in run record r22.
+- Not signed off. The whole run r24 (`signoff run signoff/rrb.toml -j 8
+  --record` on fb4b7bc, 1 hour 45 minutes) ended SIGNOFF FAIL: 26 checks
+  passed, `ir` open under its pending rows, `rtl` failed because it could not
+  pair seven equal sign bits of the class state's `debit_offset[0][1]` (which
+  `make equiv` proves), and `faults` erred on `long_scan_hop`, whose expected
+  message the chain check's self-test also prints. Both are mended in the
+  sign-off configuration (run record r24), and `signoff run
+  signoff/rrb.toml -j 8 --only rtl,faults` on 05594dd then passed both (rtl
+  7 of 7, faults 13 of 13). No whole run followed the mends.
+- The listed `debit_offset` registers feed 442 class state registers, whose
+  equality the rtl check now takes from 64 random runs; 68 of them, low bits
+  of the class nodes' `min_tokens`, never changed in those runs, so only `make
+  equiv` and the bench speak for them.
 - The static drop at the workload peak is over the bound on both rails
   (Floorplan and power, Static drop). With 12 bumps a rail on the 50 um array
   nearly all of the drop is lateral in the M8 and M9 mesh, which is already at
   the deck's widest straps and spacing, and three arrangements of the array and
   the mesh missed the bound. More supply metal can only come from the signal
   tracks of M6 and M7.
-- `signoff run signoff/rrb.toml --release` was not run on release 2.0: it can't
-  pass with the drop rows open, and the record of release 1.0 had to be
-  rewritten for the new layout first (run r22 with `--record`). The release
-  faults (those marked release below) were therefore not planted by sign-off
-  on this layout.
-- The timing views differ from flat timing at the ten `deq_tenant` inputs, the
-  view the tighter side by up to 15.6 ps; the cells behind it were not traced
-  on run r21.
+- `signoff run signoff/rrb.toml --release` was not run: it can't pass with the
+  drop rows open. The release faults (those marked release below) were
+  therefore not planted by sign-off on this layout.
+- The timing views differ from flat timing at eleven north inputs, the view
+  the tighter side by up to 16.8 ps; the cells behind it were not traced on
+  run r23.
+- In the slow timing view the latest `clk` path passes the specification's
+  380 ps for a clock transition at the port over about 236 ps (388.5 ps at the
+  table's last point, 319 ps); the specification bounds no transition at the
+  clock port (Integration notes, Clocks).
+- The tree stage's chain repair reversed no run on run r23; it was tried only
+  on the placement of run r21.
+- At four lanes the bench ran once, by hand, and not in CI.
 - Rows G6 and G7 and the held-rewrite wait of the lanes are closed by reading:
   no bench run fails without their rules.
-- Mutant survivors, with the stalled phase of `init_fall`: 6 and 90 in the
-  March C- controller, 25, 93, 98, 107 and 108 in the group engine; none has
-  a better test yet. Run r22, before that phase, also left 22 and 92 in the
-  eligibility queue's initialization mark.
+- Mutant survivors of run r24: 6 and 90 in the March C- controller, 25, 93,
+  98, 107 and 108 in the group engine; none has a better test yet.
 - The bench's register run writes depths of 1,000 to 4,000 bytes with
   MAX_FRAME at 4,660 before it restores them, a setting that the interface now
   does not allow.
