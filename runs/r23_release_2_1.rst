@@ -116,7 +116,11 @@ Every check passed, ``views-check`` with its rows listed:
 Five ``deq_tenant`` rows of run r21 now agree and left the pending list. The
 cells behind the differences were not traced.
 
-Not run
--------
+CI
+--
 
-``make early`` was not run on this layout. The whole sign-off is run r24.
+A clean clone of commit 05594dd with an empty HOME ran ``.ci/run`` in 65
+minutes, beside the ``--only rtl,faults`` run of record r24: 16 steps passed
+and none failed. Its synthesis and layout gave the routed netlist of run r23
+byte for byte, and its ``early`` step is the only ``signoff --early`` run on
+this layout. The whole sign-off is run r24.
